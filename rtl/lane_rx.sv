@@ -16,8 +16,8 @@ module lane_rx (
 
   // EYE CHOICE, SHARED BY THE LANES OF A LINK
   output logic        eye_request,
-  input  logic        eye_shift,
-  output logic [1:0]  eye_oldest,            // clean, later
+  input  logic [6:0]  eye_setting,           // setting read by the eye choice
+  output logic [1:0]  eye_entry,             // clean, later
   input  logic        eye_done,
   input  logic [6:0]  eye_start,
   input  logic [7:0]  eye_length,
@@ -148,7 +148,6 @@ module lane_rx (
   logic [1:0]  hunt_slip;
 
   logic [6:0]  frame_tap;                     // setting of the frame in the scan
-  logic [127:0] clean_map, later_map;         // bit 0 holds setting 127
   logic [2:0]  undo_shifts;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [2:0]  shift_count;                   // kept for the testbench report
@@ -404,24 +403,28 @@ module lane_rx (
     end
 
   // SCAN RESULTS
-  // One entry per setting, shifted in as the scan goes and shifted out,
-  // oldest first, by the eye choice. Settings below the scan start read as
-  // not clean.
+  // One entry per setting in distributed RAM, written as the scan goes and
+  // read by the eye choice in setting order. Every scan starts from START and
+  // covers the settings from its first one up to the last, so the settings
+  // below the first one read as not clean and no entry needs clearing.
 
-  assign eye_request = state == CENTRE;
-  assign eye_oldest  = {clean_map[127], later_map[127]};
+  logic [1:0] scan_results [TAPS];
+  logic [6:0] scan_low;                      // first setting of this scan
+  logic       scan_any;                      // this scan has a result
+
+  always_ff @(posedge clk)
+    if (state == SCAN && result_ready) scan_results[frame_tap] <= {result_clean, result_later};
 
   always_ff @(posedge clk)
     if (state == START) begin
-      clean_map <= '0;
-      later_map <= '0;
-    end else if (state == SCAN && result_ready) begin
-      clean_map <= {clean_map[126:0], result_clean};
-      later_map <= {later_map[126:0], result_later};
-    end else if (eye_shift) begin
-      clean_map <= {clean_map[126:0], 1'b0};
-      later_map <= {later_map[126:0], 1'b0};
+      scan_any <= 1'b0;
+    end else if (state == SCAN && result_ready && !scan_any) begin
+      scan_any <= 1'b1;
+      scan_low <= frame_tap;
     end
+
+  assign eye_request = state == CENTRE;
+  assign eye_entry   = eye_setting >= scan_low ? scan_results[eye_setting] : 2'b00;
 
   // FRAME CHECK
   // Both streams are checked on every frame. While hunting, stream A is held

@@ -24,9 +24,9 @@ module link_rx #(
   logic [3:0][6:0]  frame_tag;
   logic [3:0][79:0] frame_pads;
   logic             restart;
-  logic [3:0]       eye_request, eye_shift, eye_done;
-  logic [3:0][1:0]  eye_oldest;
-  logic [6:0]       eye_start, eye_centre;
+  logic [3:0]       eye_request, eye_done;
+  logic [3:0][1:0]  eye_entry;
+  logic [6:0]       eye_start, eye_centre, eye_setting;
   logic [7:0]       eye_length;
   logic [2:0]       eye_undo;
 
@@ -38,7 +38,7 @@ module link_rx #(
       .trained(trained[k]), .sync_loss(sync_loss[k]), .crc_error(lane_crc_error[k]),
       .frame_valid(frame_valid[k]), .frame_good(frame_good[k]), .frame_tag(frame_tag[k]),
       .frame_mark(frame_mark[k]), .frame_pads(frame_pads[k]),
-      .eye_request(eye_request[k]), .eye_shift(eye_shift[k]), .eye_oldest(eye_oldest[k]),
+      .eye_request(eye_request[k]), .eye_setting(eye_setting), .eye_entry(eye_entry[k]),
       .eye_done(eye_done[k]), .eye_start(eye_start), .eye_length(eye_length),
       .eye_centre(eye_centre), .eye_undo(eye_undo)
     );
@@ -51,7 +51,6 @@ module link_rx #(
 
   logic       eye_busy;
   logic [3:0] eye_lane, eye_waiting;
-  logic [6:0] eye_setting;
   logic       entry_clean, entry_later, continues, becomes_best;
   logic [6:0] run_start, run_centre, best_start, best_centre;
   logic [7:0] run_length, best_length;
@@ -62,15 +61,11 @@ module link_rx #(
 
   assign eye_waiting = eye_request & ~eye_done;
 
-  // A lane that restarts drops its request and is let go at once, so no
-  // zero is shifted into the scan it starts next.
-  assign eye_shift   = eye_busy ? eye_lane & eye_request : 4'd0;
-
   always_comb begin
     entry_clean = 1'b0;
     entry_later = 1'b0;
     for (int k = 0; k < 4; k++)
-      if (eye_lane[k]) {entry_clean, entry_later} = eye_oldest[k];
+      if (eye_lane[k]) {entry_clean, entry_later} = eye_entry[k];
   end
 
   // The centre of a run, its lower middle for an even length, moves up

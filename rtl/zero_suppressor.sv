@@ -111,7 +111,7 @@ module zero_suppressor
     else if (in_valid && in_group.last)   in_index <= in_index + 1'b1;
 
 `ifndef SYNTHESIS
-  // The state line below counts groups, not addresses, so every sample must
+  // The state store below is addressed by the group of stage B and C, so every sample must
   // bring its eight groups in order.
   logic [2:0] group_expected;
 
@@ -220,24 +220,26 @@ module zero_suppressor
     decided     <= positions[7];
   end
 
-  // STATE LINE
-  // The state of the eight groups circulates through flip-flops, one step per
-  // group decided. The group now in stage C always finds its own state from the
-  // previous sample at the far end. Reset clears the line, which stands for a
-  // pad with no open cluster and no valid history.
+  // STATE STORE
+  // The state of each group is kept in distributed RAM at its group number.
+  // Stage B reads the state of its group, which the same group of the previous
+  // sample wrote back from stage C at least seven groups earlier. Reset marks
+  // every group as not yet written, which stands for a pad with no open
+  // cluster and no valid history.
 
-  group_state_t state_line [GROUPS];
-  group_state_t next_state;
+  group_state_t      state_store [GROUPS];
+  logic [GROUPS-1:0] state_live;
+  group_state_t      next_state;
 
-  assign c_state = state_line[GROUPS-1];
+  always_ff @(posedge clk)
+    if (c_valid) state_store[c_group] <= next_state;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      for (int k = 0; k < GROUPS; k++) state_line[k] <= '0;
-    end else if (c_valid) begin
-      state_line[0] <= next_state;
-      for (int k = 1; k < GROUPS; k++) state_line[k] <= state_line[k-1];
-    end
+    if (rst)          state_live <= '0;
+    else if (c_valid) state_live[c_group] <= 1'b1;
+
+  always_ff @(posedge clk)
+    c_state <= state_live[b_group] ? state_store[b_group] : '0;
 
   // DECISION
   // The pass of input sample t decides sample d = t-7. A cluster is closed one
