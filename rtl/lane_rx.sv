@@ -16,8 +16,10 @@ module lane_rx (
 
   // EYE CHOICE, SHARED BY THE LANES OF A LINK
   output logic        eye_request,
-  input  logic [6:0]  eye_setting,           // setting read by the eye choice
-  output logic [1:0]  eye_entry,             // clean, later
+  output logic        scan_write,
+  output logic [6:0]  scan_setting,
+  output logic [1:0]  scan_result,           // clean, later
+  output logic [6:0]  scan_low,              // first setting of this scan
   input  logic        eye_done,
   input  logic [6:0]  eye_start,
   input  logic [7:0]  eye_length,
@@ -403,28 +405,25 @@ module lane_rx (
     end
 
   // SCAN RESULTS
-  // One entry per setting in distributed RAM, written as the scan goes and
-  // read by the eye choice in setting order. Every scan starts from START and
+  // The link keeps the results in block RAM. Every scan starts from START and
   // covers the settings from its first one up to the last, so the settings
-  // below the first one read as not clean and no entry needs clearing.
+  // below scan_low read as not clean and no entry needs clearing.
 
-  logic [1:0] scan_results [TAPS];
-  logic [6:0] scan_low;                      // first setting of this scan
-  logic       scan_any;                      // this scan has a result
+  logic scan_any;                            // this scan has a result
 
-  always_ff @(posedge clk)
-    if (state == SCAN && result_ready) scan_results[frame_tap] <= {result_clean, result_later};
+  assign scan_write   = state == SCAN && result_ready;
+  assign scan_setting = frame_tap;
+  assign scan_result  = {result_clean, result_later};
 
   always_ff @(posedge clk)
     if (state == START) begin
       scan_any <= 1'b0;
-    end else if (state == SCAN && result_ready && !scan_any) begin
+    end else if (scan_write && !scan_any) begin
       scan_any <= 1'b1;
       scan_low <= frame_tap;
     end
 
   assign eye_request = state == CENTRE;
-  assign eye_entry   = eye_setting >= scan_low ? scan_results[eye_setting] : 2'b00;
 
   // FRAME CHECK
   // Both streams are checked on every frame. While hunting, stream A is held

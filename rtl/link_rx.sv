@@ -25,8 +25,10 @@ module link_rx #(
   logic [3:0][79:0] frame_pads;
   logic             restart;
   logic [3:0]       eye_request, eye_done;
-  logic [3:0][1:0]  eye_entry;
-  logic [6:0]       eye_start, eye_centre, eye_setting;
+  logic [3:0]       scan_write;
+  logic [3:0][6:0]  scan_setting, scan_low;
+  logic [3:0][1:0]  scan_result;
+  logic [6:0]       eye_start, eye_centre;
   logic [7:0]       eye_length;
   logic [2:0]       eye_undo;
 
@@ -38,19 +40,60 @@ module link_rx #(
       .trained(trained[k]), .sync_loss(sync_loss[k]), .crc_error(lane_crc_error[k]),
       .frame_valid(frame_valid[k]), .frame_good(frame_good[k]), .frame_tag(frame_tag[k]),
       .frame_mark(frame_mark[k]), .frame_pads(frame_pads[k]),
-      .eye_request(eye_request[k]), .eye_setting(eye_setting), .eye_entry(eye_entry[k]),
+      .eye_request(eye_request[k]), .scan_write(scan_write[k]), .scan_setting(scan_setting[k]),
+      .scan_result(scan_result[k]), .scan_low(scan_low[k]),
       .eye_done(eye_done[k]), .eye_start(eye_start), .eye_length(eye_length),
       .eye_centre(eye_centre), .eye_undo(eye_undo)
     );
   end
 
+  // SCAN RESULTS
+  // The four lanes share one block RAM at lane and setting. A lane has at
+  // most one result per frame, so a held result waits at most three cycles
+  // for the write port.
+
+  logic [3:0]      result_pending, result_pick;
+  logic [3:0][8:0] result_held;              // setting, clean, later
+  logic            results_we;
+  logic [8:0]      results_wr_addr;
+  logic [1:0]      results_wr_data, results_rd_data;
+  logic [8:0]      results_rd_addr;
+  logic            results_rd_en;
+
+  assign result_pick = result_pending & -result_pending;
+
+  always_ff @(posedge word_clk or posedge word_rst)
+    if (word_rst) begin
+      result_pending <= '0;
+      results_we     <= 1'b0;
+    end else begin
+      result_pending <= (result_pending & ~result_pick) | scan_write;
+      results_we     <= |result_pending;
+    end
+
+  always_ff @(posedge word_clk) begin
+    for (int k = 0; k < 4; k++)
+      if (scan_write[k]) result_held[k] <= {scan_setting[k], scan_result[k]};
+    for (int k = 0; k < 4; k++)
+      if (result_pick[k]) begin
+        results_wr_addr <= {2'(k), result_held[k][8:2]};
+        results_wr_data <= result_held[k][1:0];
+      end
+  end
+
+  sdp_ram #(.WIDTH(2), .DEPTH(512)) scan_results (
+    .wr_clk(word_clk), .wr_en(results_we), .wr_addr(results_wr_addr), .wr_data(results_wr_data),
+    .rd_clk(word_clk), .rd_en(results_rd_en), .rd_addr(results_rd_addr), .rd_data(results_rd_data));
+
   // EYE CHOICE
   // One lane at a time, 128 cycles each, oldest setting first. Runs only
   // ever grow by one, so a run becomes the widest exactly when its length
   // before the step equals the best length, and a tie keeps the lower run.
+  // The RAM is read one cycle ahead, at the lane and setting of the next cycle.
 
   logic       eye_busy;
-  logic [3:0] eye_lane, eye_waiting;
+  logic [3:0] eye_lane, eye_waiting, eye_next_lane;
+  logic [6:0] eye_setting, eye_low;
   logic       entry_clean, entry_later, continues, becomes_best;
   logic [6:0] run_start, run_centre, best_start, best_centre;
   logic [7:0] run_length, best_length;
@@ -59,14 +102,23 @@ module link_rx #(
   logic [6:0] next_run_start, next_run_centre;
   logic [2:0] next_shift_total;
 
-  assign eye_waiting = eye_request & ~eye_done;
+  assign eye_waiting   = eye_request & ~eye_done;
+  assign eye_next_lane = eye_busy ? eye_lane : eye_waiting & -eye_waiting;
+  assign results_rd_en = |eye_next_lane;
 
   always_comb begin
-    entry_clean = 1'b0;
-    entry_later = 1'b0;
+    results_rd_addr = {2'd0, eye_busy ? eye_setting + 1'b1 : 7'd0};
     for (int k = 0; k < 4; k++)
-      if (eye_lane[k]) {entry_clean, entry_later} = eye_entry[k];
+      if (eye_next_lane[k]) results_rd_addr[8:7] = 2'(k);
   end
+
+  always_comb begin
+    eye_low = '0;
+    for (int k = 0; k < 4; k++)
+      if (eye_lane[k]) eye_low = scan_low[k];
+  end
+
+  assign {entry_clean, entry_later} = eye_setting >= eye_low ? results_rd_data : 2'b00;
 
   // The centre of a run, its lower middle for an even length, moves up
   // every second step.
