@@ -254,7 +254,10 @@ heartbeat generator keeps its count and free-runs on the oscillator.
   local-clock flag.
 
 Return follows the same steps. The reference must have toggled without a gap
-for ``RETURN_STABLE`` (default 1 ms) before the board switches back. The frame
+for ``RETURN_STABLE`` oscillator cycles (default 1 ms) before the board
+switches back. A value of 0 acts as 1. The oscillator side takes a new
+register value within a few cycles of the boundary that loads it, and the
+new value also applies to a clean run already being counted. The frame
 in which the board switches back is sent empty with the local-clock flag and
 every invalid-link bit set, and so are the frames of the training time after
 it. The first valid message after the return applies the count rules above.

@@ -1,17 +1,19 @@
 // Timing reference loss and return detector, run on the local oscillator.
 module clock_monitor #(
   parameter int LOSS_CYCLES = 8,
-  parameter int RETURN_STABLE = 40000,
+  parameter int RESET_RETURN_STABLE = 40000,
   parameter int GAP_CYCLES = 4                   // no toggle for this long breaks a clean run
 ) (
-  input  logic ref_clk,
-  input  logic ref_rst,
-  input  logic osc_clk,
-  input  logic osc_rst,
-  output logic use_local
+  input  logic        ref_clk,
+  input  logic        ref_rst,
+  input  logic        osc_clk,
+  input  logic        osc_rst,
+  input  logic        core_clk,
+  input  logic        core_rst,
+  input  logic [31:0] return_stable,             // core domain, from registers
+  output logic        use_local
 );
   localparam int STABLE_BITS = $clog2(LOSS_CYCLES + 1);
-  localparam int CLEAN_BITS = $clog2(RETURN_STABLE + 1);
 
   logic                   ref_toggle;
   logic                   toggle_osc;
@@ -19,7 +21,35 @@ module clock_monitor #(
   logic                   changed;
   logic [STABLE_BITS-1:0] stable_cycles;         // oscillator cycles since the last change
   logic [STABLE_BITS-1:0] stable_next;
-  logic [CLEAN_BITS-1:0]  clean_cycles;
+  logic [31:0]            clean_cycles;
+  logic [31:0]            return_limit;
+  logic [31:0]            return_sent;
+  logic                   limit_toggle, limit_toggle_osc, limit_toggle_last;
+
+  // RETURN LIMIT
+  // A new register value toggles a flag, and the oscillator side takes the
+  // value on the synchronized edge. The value is held until the next heartbeat
+  // boundary, far longer than the two oscillator cycles the flag needs, so
+  // every bit has settled when it is taken.
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      return_sent  <= '0;
+      limit_toggle <= 1'b0;
+    end else begin
+      return_sent <= return_stable;
+      if (return_stable != return_sent) limit_toggle <= !limit_toggle;
+    end
+
+  sync_bit limit_sync (.clk(osc_clk), .rst(osc_rst), .d(limit_toggle), .q(limit_toggle_osc));
+
+  always_ff @(posedge osc_clk or posedge osc_rst)
+    if (osc_rst) begin
+      limit_toggle_last <= 1'b0;
+      return_limit      <= 32'(RESET_RETURN_STABLE);
+    end else begin
+      limit_toggle_last <= limit_toggle_osc;
+      if (limit_toggle_osc != limit_toggle_last) return_limit <= return_stable;
+    end
 
   // REFERENCE TOGGLE
   always_ff @(posedge ref_clk or posedge ref_rst)
@@ -52,7 +82,7 @@ module clock_monitor #(
         if (stable_next == STABLE_BITS'(LOSS_CYCLES)) use_local <= 1'b1;
       end else if (stable_cycles >= STABLE_BITS'(GAP_CYCLES)) begin
         clean_cycles <= '0;
-      end else if (clean_cycles == CLEAN_BITS'(RETURN_STABLE - 1)) begin
+      end else if (clean_cycles + 1'b1 >= return_limit) begin
         clean_cycles <= '0;
         use_local    <= 1'b0;
       end else begin

@@ -5,7 +5,7 @@ module timing_core
   parameter settings_t RESET_SETTINGS = SETTINGS_DEFAULT,
   parameter int FIRST_MESSAGE_TIMEOUT = 80000,   // core cycles, 1 ms
   parameter int LOSS_CYCLES = 8,                 // oscillator cycles
-  parameter int RETURN_STABLE = 40000            // oscillator cycles, 1 ms
+  parameter int RETURN_STABLE = 40000            // oscillator cycles before the register is loaded
 ) (
   // CLOCKS AND RESETS
   input  logic               rst_in,             // power-on or PLL not locked
@@ -17,6 +17,7 @@ module timing_core
   input  logic               tx_clk,
   input  logic [2:0]         rx_clk,
   input  logic [7:0]         link_reset,         // core domain, from registers
+  input  logic [31:0]        return_stable,      // core domain, from registers
   output logic               core_rst,
   output logic               osc_rst,
   output logic               word_rst_left,
@@ -102,13 +103,16 @@ module timing_core
   // CLOCK MONITOR
   clock_monitor #(
     .LOSS_CYCLES   (LOSS_CYCLES),
-    .RETURN_STABLE (RETURN_STABLE)
+    .RESET_RETURN_STABLE (RETURN_STABLE)
   ) monitor (
-    .ref_clk   (ref_clk),
-    .ref_rst   (ref_rst),
-    .osc_clk   (osc_clk),
-    .osc_rst   (osc_rst),
-    .use_local (use_local)
+    .ref_clk       (ref_clk),
+    .ref_rst       (ref_rst),
+    .osc_clk       (osc_clk),
+    .osc_rst       (osc_rst),
+    .core_clk      (core_clk),
+    .core_rst      (core_rst),
+    .return_stable (return_stable),
+    .use_local     (use_local)
   );
 
   // CORE DOMAIN INPUTS

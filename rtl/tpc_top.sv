@@ -3,7 +3,7 @@ module tpc_top
   import tpc_pkg::*;
 #(
   parameter settings_t RESET_SETTINGS = SETTINGS_DEFAULT,
-  parameter int        RETURN_STABLE  = 40000        // oscillator cycles, fixed at build time
+  parameter int        RETURN_STABLE  = 40000        // reset value of the register, oscillator cycles
 ) (
   // TIMING SYSTEM AND OSCILLATOR
   input  logic            ref_clk_in,          // LVDS
@@ -142,6 +142,7 @@ module tpc_top
   slot_t              slot;
   frame_info_t        frame_info;
   logic [7:0]         link_reset;
+  logic [31:0]        return_stable;
   logic [3:0]         board_address_core;
   logic               timing_crc_error, timing_type_error, realignment, gap_event, restart_event;
   logic               clock_switch, slot_clock_switch, command_accept;
@@ -154,7 +155,7 @@ module tpc_top
     .rst_in(!(osc_locked && osc_tx_locked)),
     .core_clk(core_clk), .osc_clk(osc_clk_in), .ref_clk(ref_clk_in),
     .word_clk_left(word_clk_left), .word_clk_right(word_clk_right), .tx_clk(tx_clk), .rx_clk(rgmii_rxc),
-    .link_reset(link_reset),
+    .link_reset(link_reset), .return_stable(return_stable),
     .core_rst(core_rst), .osc_rst(osc_rst), .word_rst_left(word_rst_left), .word_rst_right(word_rst_right),
     .link_rst(link_rst), .tx_rst(tx_rst), .rx_rst(rx_rst),
     .timing_data(timing_data_in), .use_local(use_local),
@@ -167,7 +168,7 @@ module tpc_top
     .gap_event(gap_event), .restart_event(restart_event), .clock_switch(clock_switch));
 
   // REGISTER BLOCK
-  logic [31:0]      dest_ip, source_ip, return_stable;
+  logic [31:0]      dest_ip, source_ip;
   logic [47:0]      dest_mac;
   logic [15:0]      dest_port;
   logic [2:0]       port_enable;
@@ -328,7 +329,7 @@ module tpc_top
                         zs_overflow, hb_error, sync_lost_core, crc_error_core};
 
   logic unused_status;
-  assign unused_status = ^{command_accept, rx_rst, return_stable, ref_locked, ref_tx_locked};
+  assign unused_status = ^{command_accept, rx_rst, ref_locked, ref_tx_locked};
 
   // PHY RESET
   // The release waits 2**19 oscillator cycles (13 ms) to cover the reset pulse that common

@@ -27,6 +27,7 @@ module tb_timing_core #(
   localparam int TRAIN = 3;
   localparam int REJOIN = 2;
   localparam int GAP_LIMIT = 8;
+  localparam int RESET_RETURN_STABLE = 6000;        // replaced by the register value after reset
   localparam int RETURN_STABLE = 4000;
   localparam int TIMEOUT = 80000;
   localparam real LOSS_BOUND_NS = 275.0;
@@ -147,6 +148,7 @@ module tb_timing_core #(
   logic               tx_rst;
   logic [2:0]         rx_rst;
   logic [7:0]         link_reset = '0;
+  logic [31:0]        return_stable = 32'(RETURN_STABLE);
   logic               timing_data = 1'b0;
   logic [7:0]         link_ready = '0;
   settings_t          settings_shadow = TEST_SETTINGS;
@@ -173,7 +175,7 @@ module tb_timing_core #(
   timing_core #(
     .RESET_SETTINGS        (TEST_SETTINGS),
     .FIRST_MESSAGE_TIMEOUT (TIMEOUT),
-    .RETURN_STABLE         (RETURN_STABLE)
+    .RETURN_STABLE         (RESET_RETURN_STABLE)
   ) dut (.*);
 
   // TIMING SYSTEM
