@@ -7,7 +7,7 @@ FB_SEED ?= 1
 FB_PNR_SEED ?= 1
 FB_READ = read_slang $(RTL_PKG) $(RTL_LIB) $(FB_RTL) --top frame_builder
 
-.PHONY: fb-lint fb-test fb-test-good fb-test-bad fb-synth fb-timing fb-timing-seeds
+.PHONY: fb-lint fb-test fb-test-good fb-test-bad fb-synth fb-size fb-timing fb-timing-seeds
 
 fb-lint:
 	verilator $(LINT_FLAGS) --top-module frame_builder $(RTL_PKG) $(RTL_LIB) $(FB_RTL)
@@ -48,6 +48,12 @@ $(FB_BUILD)/frame_builder.json: $(RTL_PKG) $(RTL_LIB) $(FB_RTL)
 	yosys -q -l $(FB_BUILD)/synth.log -p '$(FB_READ); synth_ecp5 -top frame_builder -json $@; tee -q -o $(FB_BUILD)/synth_stat.txt stat'
 
 fb-synth: $(FB_BUILD)/frame_builder.json
+
+# The size in the full image, which the flow synthesizes without wide multiplexers.
+fb-size: $(RTL_PKG) $(RTL_LIB) $(FB_RTL)
+	mkdir -p $(FB_BUILD)
+	yosys -q -l $(FB_BUILD)/size.log -p '$(FB_READ); synth_ecp5 -top frame_builder -nowidelut; tee -q -o $(FB_BUILD)/size_stat.txt stat'
+	grep -E ' (LUT4|CCU2C|TRELLIS_DPR16X4|TRELLIS_FF|DP16KD)$$' $(FB_BUILD)/size_stat.txt
 
 # Both clocks at their rates. The aim is a third more, 106.7 MHz and 166.7 MHz, read from the report.
 fb-timing: $(FB_BUILD)/frame_builder.json

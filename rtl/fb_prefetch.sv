@@ -9,16 +9,25 @@ module fb_prefetch
   output logic [1:0]          zs_take,
   input  logic [15:0]         zs_done_passes,
 
-  output logic [2:0]          count,
-  output zs_kind_t [3:0]      kind,
-  output logic [3:0]          header,
-  output logic [3:0][5:0]     cluster_words,   // header plus sample pairs, on header words
-  output logic [3:0][31:0]    data,
+  output logic [1:0]          header,          // oldest word of each lane, words alternate lanes
+  output logic [1:0][31:0]    data,
+  output logic                head_lane,       // lane of the oldest word
+  output logic                marker,          // the oldest word is a pass or overflow marker
+  output logic                overflow,        // the oldest word is an overflow marker
+  output logic [1:0]          data_count,      // data words ahead of the first marker, at most two
+  output logic                marker_after,    // a marker follows those data words
+  output logic                only_data,       // nothing follows those data words
   output logic [15:0]         local_done,      // passes whose words are all here or taken
   input  logic [1:0]          pop
 );
-  logic [5:0]  pairs_left;                     // sample pairs still to come in this cluster
-  logic [15:0] done_q;
+  typedef struct packed {
+    logic        header;
+    logic [31:0] data;
+  } entry_t;
+
+  logic [2:0]   count;
+  logic [5:0]   pairs_left;                    // sample pairs still to come in this cluster
+  logic [15:0]  done_q;
 
   // Take what fits without looking at this cycle's pops, so the suppressor sees a short path.
   logic [2:0] space;
@@ -27,9 +36,8 @@ module fb_prefetch
 
   // TAGGING
   // Both words are classified in parallel from the pair count, to keep the input path short.
-  logic [1:0]      new_header;
-  logic [1:0][5:0] new_words;
-  logic [5:0]      pairs_after;
+  logic [1:0] new_header;
+  logic [5:0] pairs_after;
 
   always_comb begin
     logic [1:0]      is_data;
@@ -37,7 +45,6 @@ module fb_prefetch
     for (int i = 0; i < 2; i++) begin
       is_data[i]      = zs_word[i].kind == ZS_DATA;
       length_pairs[i] = 6'((9'(zs_word[i].data[11:4]) + 9'd1) >> 1);
-      new_words[i]    = 6'((9'(zs_word[i].data[11:4]) + 9'd3) >> 1);
     end
     new_header[0] = is_data[0] && pairs_left == '0;
     new_header[1] = is_data[1] && (!is_data[0] || (!new_header[0] && pairs_left == 6'd1));
@@ -57,50 +64,100 @@ module fb_prefetch
   end
 
   // LOCAL QUEUE
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      count         <= '0;
-      pairs_left    <= '0;
-      done_q        <= '0;
-      local_done    <= '0;
-      kind          <= '{default: ZS_DATA};
-      header        <= '0;
-      cluster_words <= '0;
-      data          <= '0;
-    end else begin
-      zs_kind_t [3:0]   next_kind;
-      logic [3:0]       next_header;
-      logic [3:0][5:0]  next_words;
-      logic [3:0][31:0] next_data;
-      logic [2:0]       kept;
-      kept = count - 3'(pop);
-      next_kind   = kind;
-      next_header = header;
-      next_words  = cluster_words;
-      next_data   = data;
-      for (int i = 0; i < 4; i++) begin
-        if (32'(i) + 32'(pop) < 4) begin
-          next_kind[i]   = kind[i + 32'(pop)];
-          next_header[i] = header[i + 32'(pop)];
-          next_words[i]  = cluster_words[i + 32'(pop)];
-          next_data[i]   = data[i + 32'(pop)];
+  // A ring of four places, and a lane is the pair of places of one parity. Arriving words are
+  // written at the write place whatever the pops, so a pop only moves the read place, the count and
+  // the flags. The oldest word of each lane is shown, and the reader puts the two in order within
+  // choices it makes anyway, which costs fewer LUTs than a 4:1 choice per bit here.
+  entry_t [3:0] place_entry;
+  logic [1:0]   wr_place, rd_place;
+  entry_t [1:0] to_lane;
+
+  always_comb
+    for (int b = 0; b < 2; b++) begin
+      logic source;
+      source = 1'(b) != wr_place[0];
+      to_lane[b] = '{header: new_header[source], data: zs_word[source].data};
+    end
+
+  always_ff @(posedge clk)
+    for (int j = 0; j < 4; j++)
+      if ((zs_take != 2'd0 && wr_place == 2'(j)) || (zs_take == 2'd2 && wr_place + 2'd1 == 2'(j)))
+        place_entry[j] <= to_lane[j % 2];
+
+  for (genvar b = 0; b < 2; b++) begin : g_lane
+    logic   row;
+    entry_t front;
+    assign row       = (1'(b) == rd_place[0]) ? rd_place[1] : 1'((rd_place + 2'd1) >> 1);
+    assign front     = row ? place_entry[b + 2] : place_entry[b];
+    assign header[b] = front.header;
+    assign data[b]   = front.data;
+  end
+
+  assign head_lane = rd_place[0];
+
+  // FLAGS
+  // Word kinds are also kept in order from the oldest word. The next kinds and flags are worked out
+  // for each pop count, and the pop only picks one.
+  logic [3:0]      kind_data, kind_overflow;   // from the oldest word
+  logic [2:0][3:0] data_for, overflow_for;
+  logic [2:0][2:0] count_for;
+  logic [2:0][1:0] leading_for;
+  logic [2:0]      after_for, only_for;
+
+  always_comb begin
+    logic [1:0] in_data, in_overflow;
+    for (int i = 0; i < 2; i++) begin
+      in_data[i]     = zs_word[i].kind == ZS_DATA;
+      in_overflow[i] = zs_word[i].kind == ZS_OVERFLOW;
+    end
+    for (int p = 0; p < 3; p++) begin
+      logic [2:0] left;
+      left = count - 3'(p) + 3'(zs_take);
+      for (int q = 0; q < 4; q++) begin
+        logic arrival;
+        arrival = 1'(3'(q + p) - count);
+        if (q + p < 4 && 3'(q + p) < count) begin
+          data_for[p][q]     = kind_data[(q + p) % 4];
+          overflow_for[p][q] = kind_overflow[(q + p) % 4];
+        end else begin
+          data_for[p][q]     = in_data[arrival];
+          overflow_for[p][q] = in_overflow[arrival];
         end
       end
-      for (int i = 0; i < 2; i++)
-        if (zs_take > 2'(i)) begin
-          logic [1:0] slot;
-          slot = 2'(kept + 3'(i));
-          next_kind[slot]   = zs_word[i].kind;
-          next_header[slot] = new_header[i];
-          next_words[slot]  = new_words[i];
-          next_data[slot]   = zs_word[i].data;
-        end
-      kind          <= next_kind;
-      header        <= next_header;
-      cluster_words <= next_words;
-      data          <= next_data;
-      count         <= kept + 3'(zs_take);
+      count_for[p]   = left;
+      leading_for[p] = (left == 3'd0 || !data_for[p][0]) ? 2'd0 : ((left == 3'd1 || !data_for[p][1]) ? 2'd1 : 2'd2);
+      after_for[p]   = (leading_for[p] == 2'd2) ? (left > 3'd2 && !data_for[p][2]) : (left > 3'(leading_for[p]));
+      only_for[p]    = left == 3'(leading_for[p]);
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      kind_data     <= '1;
+      kind_overflow <= '0;
+      wr_place      <= '0;
+      rd_place      <= '0;
+      count         <= '0;
+      pairs_left    <= '0;
+      marker        <= 1'b0;
+      overflow      <= 1'b0;
+      data_count    <= '0;
+      marker_after  <= 1'b0;
+      only_data     <= 1'b1;
+      done_q        <= '0;
+      local_done    <= '0;
+    end else begin
+      kind_data     <= data_for[pop];
+      kind_overflow <= overflow_for[pop];
+      wr_place      <= wr_place + zs_take;
+      rd_place      <= rd_place + pop;
+      count         <= count_for[pop];
       pairs_left    <= pairs_after;
+      marker        <= count_for[pop] != 3'd0 && !data_for[pop][0];
+      overflow      <= overflow_for[pop][0];
+      data_count    <= leading_for[pop];
+      marker_after  <= after_for[pop];
+      only_data     <= only_for[pop];
 
       // The suppressor counts a pass before all its words are visible, and its head refills one
       // word a cycle behind a take of two. Only an empty port in a cycle proves that every pass

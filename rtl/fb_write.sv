@@ -159,7 +159,8 @@ module fb_write
   word_pos_t           wr_pos;
   logic [ROW_BITS-1:0] frame_start_row;
   logic [ROW_BITS-1:0] frame_rows;
-  logic [ROW_BITS:0]   used_rows;
+  logic [ROW_BITS:0]   used_rows;            // rows in use, less the claim of the last cycle
+  logic                row_claimed;          // a row was claimed in the last cycle
 
   logic                pkt_open;
   logic [ROW_BITS-1:0] pkt_row;
@@ -193,15 +194,14 @@ module fb_write
     end else begin
       lbuf_room1 <= lbuf_room >= (LBITS+1)'(2);
       lbuf_room4 <= lbuf_room >= (LBITS+1)'(5);
-      rows_ok    <= used_rows < (ROW_BITS+1)'(ROWS - 2);
+      rows_ok    <= used_rows + (ROW_BITS+1)'(row_claimed) < (ROW_BITS+1)'(ROWS - 2);
     end
 
   // LOCAL COPIES OF THE SUPPRESSOR OUTPUTS
-  logic [7:0][2:0]        lq_count;
-  zs_kind_t [7:0][3:0]    lq_kind;
-  logic [7:0][3:0]        lq_header;
-  logic [7:0][3:0][5:0]   lq_words;
-  logic [7:0][3:0][31:0]  lq_data;
+  logic [7:0][1:0]        lq_header;
+  logic [7:0][1:0][31:0]  lq_data;
+  logic [7:0]             lq_head_lane, lq_marker, lq_overflow, lq_marker_after, lq_only_data;
+  logic [7:0][1:0]        lq_data_count;
   logic [7:0][15:0]       lq_done;
   logic [7:0][1:0]        lq_pop;
 
@@ -209,8 +209,10 @@ module fb_write
     fb_prefetch prefetch (
       .clk(clk), .rst(rst),
       .zs_avail(zs_avail[k]), .zs_word(zs_word[k]), .zs_take(zs_take[k]), .zs_done_passes(zs_done_passes[k]),
-      .count(lq_count[k]), .kind(lq_kind[k]), .header(lq_header[k]), .cluster_words(lq_words[k]),
-      .data(lq_data[k]), .local_done(lq_done[k]), .pop(lq_pop[k])
+      .header(lq_header[k]), .data(lq_data[k]), .head_lane(lq_head_lane[k]), .marker(lq_marker[k]),
+      .overflow(lq_overflow[k]), .data_count(lq_data_count[k]), .marker_after(lq_marker_after[k]),
+      .only_data(lq_only_data[k]),
+      .local_done(lq_done[k]), .pop(lq_pop[k])
     );
   end
 
@@ -265,11 +267,10 @@ module fb_write
       has_frame     = done_with[k] ? next_valid : cur_valid;
       expect_sample = done_with[k] ? next_sample : cur_sample;
       seen_all      = next_fresh && (done_with[k] ? seen_next[k] : seen_cur[k]);
-      res_match[k]  = has_frame && lq_count[k] != 3'd0 && lq_kind[k][0] != ZS_DATA &&
-                      lq_data[k][0] == expect_sample;
-      res_act[k]    = !res_ok[k] && !res_fire[k] && (!done_with[k] || next_fresh) &&
-                      (res_match[k] || (lq_count[k] != 3'd0 && lq_kind[k][0] != ZS_DATA) || seen_all);
-      res_ovf[k]    = res_match[k] && lq_kind[k][0] == ZS_OVERFLOW;
+      res_match[k]  = has_frame && lq_marker[k] &&
+                      (lq_head_lane[k] ? lq_data[k][1] == expect_sample : lq_data[k][0] == expect_sample);
+      res_act[k]    = !res_ok[k] && !res_fire[k] && (!done_with[k] || next_fresh) && (lq_marker[k] || seen_all);
+      res_ovf[k]    = res_match[k] && lq_overflow[k];
     end
 
   always_ff @(posedge clk or posedge rst)
@@ -288,10 +289,10 @@ module fb_write
   assign ovf_to_next = |(res_fire & res_fire_ovf & done_with);
 
   // CURRENT ASIC
-  // The ASIC to copy from is registered. Within a pass the open set only shrinks, so a stale
+  // The ASIC to copy from is registered one-hot. Within a pass the open set only shrinks, so a stale
   // choice is never ahead of the lowest open ASIC, and a closed one only costs a cycle.
-  logic [7:0] open_set;
-  logic [2:0] a_idx, first_open, second_open;
+  logic [7:0] open_set, a_sel;
+  logic [2:0] first_open, second_open;
   logic       a_found, a_ready;
 
   always_comb begin
@@ -299,9 +300,9 @@ module fb_write
     first_open = '0;
     for (int k = 7; k >= 0; k--) if (open_set[k]) first_open = 3'(k);
     second_open = '0;
-    for (int k = 7; k >= 0; k--) if (open_set[k] && 3'(k) != a_idx) second_open = 3'(k);
+    for (int k = 7; k >= 0; k--) if (open_set[k] && !a_sel[k]) second_open = 3'(k);
     a_found = |open_set;
-    a_ready = open_set[a_idx] && res_ok[a_idx];
+    a_ready = |(a_sel & ~done_with & res_ok & res_has);
   end
 
   // MERGE STEP
@@ -313,31 +314,48 @@ module fb_write
   logic [3:0][31:0] m_data;
   logic [1:0]       m_push, m_pop;
   logic             a_ends;
+  logic [1:0]       a_header;                 // lane fronts of the current ASIC
+  logic [1:0][31:0] a_data;
+  logic             a_head_lane;
 
   always_comb begin
-    logic [2:0] count, space;
+    logic [2:0] space;
     logic [1:0] data_count;
-    logic       rest_marker;
-    count = lq_count[a_idx];
+    logic       marker_after, only_data, seen;
+    data_count   = '0;
+    marker_after = 1'b0;
+    only_data    = 1'b0;
+    seen         = 1'b0;
+    a_header     = '0;
+    a_data       = '0;
+    a_head_lane  = 1'b0;
+    for (int k = 0; k < 8; k++)
+      if (a_sel[k]) begin
+        data_count   = data_count | lq_data_count[k];
+        marker_after = marker_after | lq_marker_after[k];
+        only_data    = only_data | lq_only_data[k];
+        seen         = seen | seen_cur[k];
+        a_header     = a_header | lq_header[k];
+        a_data       = a_data | lq_data[k];
+        a_head_lane  = a_head_lane | lq_head_lane[k];
+      end
     space = 3'd4 - m_count;
-    data_count = '0;
-    if (count != 3'd0 && lq_kind[a_idx][0] == ZS_DATA) begin
-      data_count = 2'd1;
-      if (count >= 3'd2 && lq_kind[a_idx][1] == ZS_DATA) data_count = 2'd2;
-    end
     m_push = '0;
     if (run && a_ready) m_push = (space >= 3'd2) ? data_count : ((space == 3'd1 && data_count != '0) ? 2'd1 : 2'd0);
-    rest_marker = count > 3'(m_push) && lq_kind[a_idx][m_push] != ZS_DATA;
-    a_ends = run && a_ready && m_push == data_count &&
-             (rest_marker || (count == 3'(m_push) && next_fresh && seen_cur[a_idx]));
+    a_ends = run && a_ready && m_push == data_count && (marker_after || (only_data && next_fresh && seen));
     pass_done = run && !a_found && next_fresh;
   end
 
-  always_comb begin
-    lq_pop = '0;
-    for (int k = 0; k < 8; k++)
-      lq_pop[k] = (res_fire[k] && res_fire_match[k]) ? 2'd1 : ((k == int'(a_idx)) ? m_push : 2'd0);
-  end
+  // The pops are formed per ASIC from its own flags, not from the merged ones, because they cross
+  // to the prefetch of each suppressor.
+  always_comb
+    for (int k = 0; k < 8; k++) begin
+      logic [1:0] fit;
+      fit = (m_count <= 3'd2) ? lq_data_count[k] : ((m_count == 3'd3 && lq_data_count[k] != '0) ? 2'd1 : 2'd0);
+      if (res_fire[k] && res_fire_match[k])                                  lq_pop[k] = 2'd1;
+      else if (run && a_sel[k] && !done_with[k] && res_ok[k] && res_has[k]) lq_pop[k] = fit;
+      else                                                                   lq_pop[k] = 2'd0;
+    end
 
   // WRITE STEP
   logic        writing;
@@ -347,7 +365,6 @@ module fb_write
   logic [1:0]  s_valid;
   logic [1:0][31:0] s_word;
   logic [1:0]  s_head;
-  logic [1:0][5:0] s_cluster;
   logic [1:0]  s_take;
   logic        write_ok, need_row, row_refused, close_write, close_refused;
   desc_packet_t close_entry;
@@ -357,6 +374,25 @@ module fb_write
   logic [ROW_BITS-1:0] n_pkt_row;
   logic [8:0]          n_pkt_words, n_pkt_clusters;
   logic [6:0]          n_frame_pkts;
+  logic                head0, head1, open0, open1;
+  logic [1:0]          room_short, room_short_or_equal;
+  logic [ROW_BITS-1:0] row_next, row_after;
+  logic [6:0]          frame_pkts_next;
+  logic [1:0][8:0]     words_more, clusters_more, room_less, limit_less;
+
+  // oldest word of each merge lane
+  logic [1:0]       m_front_head;
+  logic [1:0][5:0]  m_front_cluster;
+  logic [1:0][31:0] m_front_data;
+
+  always_comb
+    for (int b = 0; b < 2; b++) begin
+      logic row;
+      row = (1'(b) == m_rd[0]) ? m_rd[1] : 1'((m_rd + 2'd1) >> 1);
+      m_front_head[b]    = row ? m_head[b + 2] : m_head[b];
+      m_front_cluster[b] = row ? m_cluster[b + 2] : m_cluster[b];
+      m_front_data[b]    = row ? m_data[b + 2] : m_data[b];
+    end
 
   // A flush overrides whatever the copy does in its cycle, so it does not gate the copy itself.
   assign run      = state == S_RUN;
@@ -368,22 +404,39 @@ module fb_write
     logic close0, close1, cut;
 
     s_valid   = {m_count >= 3'd2, m_count != 3'd0};
-    s_word    = {m_data[m_rd + 2'd1], m_data[m_rd]};
-    s_head    = {m_head[m_rd + 2'd1], m_head[m_rd]};
-    s_cluster = {m_cluster[m_rd + 2'd1], m_cluster[m_rd]};
+    for (int i = 0; i < 2; i++) begin
+      s_word[i]    = m_front_data[m_rd[0] ^ 1'(i)];
+      s_head[i]    = m_front_head[m_rd[0] ^ 1'(i)];
+    end
 
     // a header after a header cannot happen for a valid length, and such a pair is cut below
-    close0 = s_head[0] && pkt_open && 9'(s_cluster[0]) > pkt_room;
-    close1 = s_head[1] && !s_head[0] && pkt_open && 9'(s_cluster[1]) >= pkt_room;
+    close0 = s_head[0] && pkt_open && room_short[m_rd[0]];
+    close1 = s_head[1] && !s_head[0] && pkt_open && room_short_or_equal[!m_rd[0]];
 
     // a packet starts on an even word
-    pos0 = (close0 && wr_pos.half) ? '{row: next_row(wr_pos.row), half: 1'b0} : wr_pos;
-    pos1 = next_pos(pos0);
-    cut  = s_valid[1] && !dropping && ((close1 && pos1.half) || (s_head[0] && s_head[1]));
+    case ({wr_pos.half, close0})
+      2'b10: begin
+        pos0      = wr_pos;
+        pos1      = '{row: row_next, half: 1'b0};
+        pos_after = '{row: row_next, half: 1'b1};
+      end
+      2'b11: begin
+        pos0      = '{row: row_next, half: 1'b0};
+        pos1      = '{row: row_next, half: 1'b1};
+        pos_after = '{row: row_after, half: 1'b0};
+      end
+      default: begin
+        pos0      = wr_pos;
+        pos1      = '{row: wr_pos.row, half: 1'b1};
+        pos_after = '{row: row_next, half: 1'b0};
+      end
+    endcase
+    // close0 and close1 never hold together, so close1 finds pos1 odd exactly when wr_pos is even
+    cut  = s_valid[1] && !dropping && ((close1 && !wr_pos.half) || (s_head[0] && s_head[1]));
 
     s_take = writing ? {s_valid[1] && !cut, s_valid[0]} : 2'b00;
     m_pop  = 2'(s_take[0]) + 2'(s_take[1]);
-    pos_after = s_take[1] ? next_pos(pos1) : (s_take[0] ? pos1 : wr_pos);
+    if (!s_take[1]) pos_after = s_take[0] ? pos1 : wr_pos;
 
     need_row      = (s_take[0] && !pos0.half) || (s_take[1] && !pos1.half);
     row_refused   = !dropping && need_row && (!rows_ok || busy_hold);
@@ -391,76 +444,104 @@ module fb_write
     close_refused = close_write && !lbuf_room1;
     write_ok      = !dropping && !row_refused && !close_refused;
 
-    close_entry = '{zero: 1'b0, row: pkt_row, words: close0 ? pkt_words : pkt_words + 1'b1,
+    // a packet closes before word 0 when that is a header, and after it otherwise
+    close_entry = '{zero: 1'b0, row: pkt_row, words: s_head[0] ? pkt_words : pkt_words + 1'b1,
                     clusters: pkt_clusters};
 
-    // packet bookkeeping, word by word
-    n_pkt_open     = pkt_open;
-    n_pkt_row      = pkt_row;
-    n_pkt_words    = pkt_words;
-    n_pkt_clusters = pkt_clusters;
-    n_frame_pkts   = frame_pkts;
-    n_pkt_room     = pkt_room;
-    if (s_take[0]) begin
-      if (!s_head[0]) begin
-        n_pkt_words = pkt_words + 1'b1;
-        n_pkt_room  = pkt_room - 1'b1;
-      end else if (close0 || !pkt_open) begin
-        n_frame_pkts   = frame_pkts + 7'(close0);
-        n_pkt_open     = 1'b1;
-        n_pkt_row      = pos0.row;
-        n_pkt_words    = 9'd1;
-        n_pkt_clusters = 9'd1;
-        n_pkt_room     = limit_words - 1'b1;
-      end else begin
-        n_pkt_words    = pkt_words + 1'b1;
-        n_pkt_clusters = pkt_clusters + 1'b1;
-        n_pkt_room     = pkt_room - 1'b1;
-      end
+    // packet bookkeeping
+    // The sums are formed from the registers, and the late decisions only choose among them.
+    head0  = s_take[0] && s_head[0];
+    head1  = s_take[1] && s_head[1];
+    open0  = head0 && (close0 || !pkt_open);
+    open1  = head1 && (close1 || !(pkt_open || open0));
+    n_pkt_open   = pkt_open || open0 || open1;
+    n_frame_pkts = ((s_take[0] && close0) || (s_take[1] && close1)) ? frame_pkts_next : frame_pkts;
+    if (open1) begin
+      n_pkt_row      = pos1.row;
+      n_pkt_words    = 9'd1;
+      n_pkt_clusters = 9'd1;
+      n_pkt_room     = limit_less[0];
+    end else if (open0) begin
+      n_pkt_row      = pos0.row;
+      n_pkt_words    = s_take[1] ? 9'd2 : 9'd1;
+      n_pkt_clusters = head1 ? 9'd2 : 9'd1;
+      n_pkt_room     = limit_less[s_take[1]];
+    end else begin
+      n_pkt_row      = pkt_row;
+      n_pkt_words    = (s_take == 2'b11) ? words_more[1] : (s_take != 2'b00 ? words_more[0] : pkt_words);
+      n_pkt_clusters = (head0 && head1) ? clusters_more[1]
+                                        : ((head0 || head1) ? clusters_more[0] : pkt_clusters);
+      n_pkt_room     = (s_take == 2'b11) ? room_less[1] : (s_take != 2'b00 ? room_less[0] : pkt_room);
     end
-    if (s_take[1]) begin
-      if (!s_head[1]) begin
-        n_pkt_words = n_pkt_words + 1'b1;
-        n_pkt_room  = n_pkt_room - 1'b1;
-      end else if (close1 || !n_pkt_open) begin
-        n_frame_pkts   = n_frame_pkts + 7'(close1);
-        n_pkt_open     = 1'b1;
-        n_pkt_row      = pos1.row;
-        n_pkt_words    = 9'd1;
-        n_pkt_clusters = 9'd1;
-        n_pkt_room     = limit_words - 1'b1;
-      end else begin
-        n_pkt_words    = n_pkt_words + 1'b1;
-        n_pkt_clusters = n_pkt_clusters + 1'b1;
-        n_pkt_room     = n_pkt_room - 1'b1;
-      end
+  end
+
+  // Each merge lane front is compared with the room before the lanes are put in order. A cluster
+  // holds at most 33 words, so a room of 64 or more never closes a packet.
+  always_comb
+    for (int b = 0; b < 2; b++) begin
+      room_short[b]          = pkt_room[8:6] == '0 && m_front_cluster[b] > pkt_room[5:0];
+      room_short_or_equal[b] = pkt_room[8:6] == '0 && m_front_cluster[b] >= pkt_room[5:0];
+    end
+
+  // candidates from the registers
+  logic [ROW_BITS:0]   rows_kept;
+  logic [ROW_BITS-1:0] frame_rows_next;
+  logic [1:0][14:0]    frame_words_more;
+  logic [LBITS:0]      lbuf_wr_next;
+
+  always_comb begin
+    rows_kept           = used_rows + (ROW_BITS+1)'(row_claimed) - (free_pop ? (ROW_BITS+1)'(free_rows) : '0);
+    frame_rows_next     = frame_rows + 1'b1;
+    frame_words_more[0] = frame_words + 15'd1;
+    frame_words_more[1] = frame_words + 15'd2;
+    lbuf_wr_next        = lbuf_wr + 1'b1;
+    row_next            = next_row(wr_pos.row);
+    row_after           = next_row(row_next);
+    frame_pkts_next     = frame_pkts + 1'b1;
+    for (int i = 0; i < 2; i++) begin
+      words_more[i]    = pkt_words + 9'(i + 1);
+      clusters_more[i] = pkt_clusters + 9'(i + 1);
+      room_less[i]     = pkt_room - 9'(i + 1);
+      limit_less[i]    = limit_words - 9'(i + 1);
     end
   end
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)         a_idx <= '0;
-    else if (a_ends) a_idx <= second_open;
-    else             a_idx <= first_open;
+    if (rst)         a_sel <= 8'd1;
+    else if (a_ends) a_sel <= 8'd1 << second_open;
+    else             a_sel <= 8'd1 << first_open;
 
   // merge queue
   // A ring with its own read and write places, so the pops, which wait for the packet checks,
-  // only move the read place and never steer the data.
+  // only move the read place and never steer the data. Places of one parity form a lane, which
+  // always takes the same lane of the prefetch in a cycle.
+  logic [1:0]       m_in_head;
+  logic [1:0][5:0]  m_in_cluster;
+  logic [1:0][31:0] m_in_data;
+
+  always_comb
+    for (int b = 0; b < 2; b++) begin
+      logic lane;
+      lane = a_head_lane ^ m_wr[0] ^ 1'(b);
+      m_in_head[b]    = a_header[lane];
+      m_in_data[b]    = a_data[lane];
+      m_in_cluster[b] = 6'((9'(a_data[lane][11:4]) + 9'd3) >> 1);
+    end
+
+  always_ff @(posedge clk)
+    for (int j = 0; j < 4; j++)
+      if ((m_push != 2'd0 && m_wr == 2'(j)) || (m_push == 2'd2 && m_wr + 2'd1 == 2'(j))) begin
+        m_head[j]    <= m_in_head[j % 2];
+        m_cluster[j] <= m_in_cluster[j % 2];
+        m_data[j]    <= m_in_data[j % 2];
+      end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       m_count   <= '0;
       m_rd      <= '0;
       m_wr      <= '0;
-      m_head    <= '0;
-      m_cluster <= '0;
-      m_data    <= '0;
     end else begin
-      for (int i = 0; i < 2; i++)
-        if (m_push > 2'(i)) begin
-          m_head[m_wr + 2'(i)]    <= lq_header[a_idx][i];
-          m_cluster[m_wr + 2'(i)] <= lq_words[a_idx][i];
-          m_data[m_wr + 2'(i)]    <= lq_data[a_idx][i];
-        end
-
       if (flush) begin
         m_count <= '0;
         m_rd    <= '0;
@@ -550,7 +631,9 @@ module fb_write
     if (flush) begin
       lbuf_we = 1'b0;
     end else if (writing) begin
-      lbuf_we = close_write && write_ok;
+      // The entry at the write place is rewritten in every cycle, and it counts only once
+      // lbuf_wr moves past it. The room flag keeps it clear of entries still to be forwarded.
+      lbuf_we = lbuf_room1;
     end else if (state == S_CLOSE) begin
       lbuf_we    = close_last;
       lbuf_wdata = '{kind: DESC_PACKET, data: last_entry};
@@ -615,6 +698,7 @@ module fb_write
       frame_start_row <= '0;
       frame_rows      <= '0;
       used_rows       <= '0;
+      row_claimed     <= 1'b0;
       pkt_open        <= 1'b0;
       pkt_row         <= '0;
       pkt_words       <= '0;
@@ -650,23 +734,28 @@ module fb_write
 
       if (fwd_read) lbuf_rd <= lbuf_rd + 1'b1;
 
-      used_rows <= used_rows + (ROW_BITS+1)'(need_row && write_ok)
-                             - (free_pop ? (ROW_BITS+1)'(free_rows) : '0);
+      // A refused write marks the frame for discard, which puts back its rows, position, packet
+      // entries and counts. So the counts below move on every write of a frame that is not yet
+      // dropping, to keep the refusal off their enables, and a row claimed by a refused write is
+      // counted in used_rows and frame_rows alike. A claim reaches used_rows a cycle late, which
+      // keeps the decision off its carry chain, and rows_ok adds it back.
+      row_claimed <= need_row && !dropping;
+      used_rows   <= rows_kept;
 
       if (writing) begin
         if (row_refused)   full_seen <= 1'b1;
         if (close_refused) lbuf_lost <= 1'b1;
-        if (write_ok) begin
+        if (!dropping) begin
           wr_pos       <= pos_after;
-          frame_rows   <= frame_rows + ROW_BITS'(need_row);
-          frame_words  <= frame_words + 15'(s_take[0]) + 15'(s_take[1]);
+          if (need_row) frame_rows <= frame_rows_next;
+          if (s_take != 2'b00) frame_words <= s_take[1] ? frame_words_more[1] : frame_words_more[0];
           pkt_open     <= n_pkt_open;
           pkt_row      <= n_pkt_row;
           pkt_words    <= n_pkt_words;
           pkt_clusters <= n_pkt_clusters;
           pkt_room     <= n_pkt_room;
           frame_pkts   <= n_frame_pkts;
-          if (close_write) lbuf_wr <= lbuf_wr + 1'b1;
+          if (close_write) lbuf_wr <= lbuf_wr_next;
         end
       end
 
@@ -675,8 +764,11 @@ module fb_write
 
         S_RUN: if (!flush) begin
           if (a_ends) begin
-            done_with[a_idx] <= 1'b1;
-            res_ok[a_idx]    <= 1'b0;
+            for (int k = 0; k < 8; k++)
+              if (a_sel[k]) begin
+                done_with[k] <= 1'b1;
+                res_ok[k]    <= 1'b0;
+              end
           end
 
           if (pass_done) begin
@@ -702,8 +794,7 @@ module fb_write
                      17'((21'(elapsed_ticks) << 4) + (21'(elapsed_ticks) << 2) + 21'(since_tick));
           if (discard) begin
             wr_pos          <= '{row: frame_start_row, half: 1'b0};
-            used_rows       <= used_rows - (ROW_BITS+1)'(frame_rows)
-                               - (free_pop ? (ROW_BITS+1)'(free_rows) : '0);
+            used_rows       <= rows_kept - (ROW_BITS+1)'(frame_rows);
             frame_rows      <= '0;
             frame_pkts      <= '0;
             frame_words     <= '0;
@@ -746,7 +837,7 @@ module fb_write
           state       <= (gap_left != 8'd0) ? S_GAP : S_LOAD;
         end
 
-        S_GAP: if (lbuf_we) begin
+        S_GAP: if (!flush && (entry_idx != 2'd0 || lbuf_room4)) begin
           lbuf_wr   <= lbuf_wr + 1'b1;
           entry_idx <= entry_idx + 1'b1;
           if (entry_idx == 2'd3) begin
@@ -783,6 +874,7 @@ module fb_write
       // TX restart voids every row and every descriptor not yet forwarded
       if (flush) begin
         used_rows       <= '0;
+        row_claimed     <= 1'b0;
         wr_pos          <= '0;
         frame_start_row <= '0;
         frame_rows      <= '0;

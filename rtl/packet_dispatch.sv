@@ -43,15 +43,19 @@ module packet_dispatch
     logic [8:0]          clusters;
   } pkt_rec_t;
 
+  // Frame records are split by reader: the stream reads the header fields, the deadline check the
+  // deadline of the newest frame, and retirement the rows of the oldest.
   typedef struct packed {
     logic [31:0]         heartbeat;
     frame_flags_t        flags;
     logic [7:0]          invalid_mask;
     logic [3:0]          board_address;
-    logic [6:0]          packets;
+  } frame_head_t;
+
+  typedef struct packed {
+    logic                overflow;
     logic [ROW_BITS-1:0] rows;
-    logic [31:0]         deadline_at;
-  } frame_rec_t;
+  } frame_end_t;
 
   function automatic logic [16:0] wire_length(input logic [8:0] words);
     return 17'(PACKET_OVERHEAD) + (17'(words) << 2);
@@ -64,7 +68,11 @@ module packet_dispatch
     else     now <= now + 1'b1;
 
   // FRAME RING
-  frame_rec_t       ring [4];
+  // Each record field lives in distributed RAM with one read port.
+  frame_head_t      ring_head [4];
+  logic [31:0]      ring_deadline [4];
+  frame_end_t       ring_end [4];
+  logic [3:0]       rows_void;              // rows of the entry were lost with a core restart
   logic [3:0]       ring_valid;
   logic [3:0][7:0]  unsent;                 // packets still to be reported sent or dropped
   logic [3:0]       cancelled;
@@ -263,7 +271,9 @@ module packet_dispatch
                      overflow: act_packets != '0 || cancelled[act], row: '0, words: '0, clusters: '0};
       cand_valid = 1'b1;
     end
-    cand_length = wire_length(cand.words);
+    // the length of each source is formed beside the choice, not after it
+    cand_length = !resend_empty ? wire_length(resend_head.words)
+                                : (data_left ? wire_length(fifo_packet.words) : wire_length(9'd0));
 
     for (int i = 0; i < 3; i++)
       eligible[i] = port_up[i] && !lost[i] && pkt_ready[i] && slot_count[i] != 2'd2 && tokens_ok[i];
@@ -322,8 +332,8 @@ module packet_dispatch
   logic [31:0]         out_word;
 
   logic [31:0] header_word;
-  frame_rec_t header_frame;
-  assign header_frame = ring[stream_rec.frame];
+  frame_head_t header_frame;
+  assign header_frame = ring_head[stream_rec.frame];
 
   always_comb begin
     logic [7:0] flags;
@@ -369,7 +379,7 @@ module packet_dispatch
     end
 
   // PORT SLOTS
-  logic [2:0]  sent_ok;
+  logic [2:0]  sent_ok, slot_shift;
   logic [1:0]  mover_port;
   logic        mover_valid;
 
@@ -382,7 +392,8 @@ module packet_dispatch
         mover_port  = 2'(i);
       end
     for (int i = 0; i < 3; i++) begin
-      sent_ok[i]     = pkt_sent[i] && port_up[i] && !lost[i] && slot_count[i] != 2'd0;
+      sent_ok[i]    = pkt_sent[i] && port_up[i] && !lost[i] && slot_count[i] != 2'd0;
+      slot_shift[i] = sent_ok[i] || (mover_valid && !resend_full && mover_port == 2'(i));
     end
   end
 
@@ -400,19 +411,26 @@ module packet_dispatch
         if (port_up_q[i] && !port_up[i]) lost[i] <= 1'b1;
         else if (lost[i] && slot_count[i] == 2'd0) lost[i] <= 1'b0;
 
-        if ((sent_ok[i] || (resend_push && mover_port == 2'(i))) && !(assign_now && chosen == 2'(i))) begin
-          slot_rec[i][0] <= slot_rec[i][1];
-          slot_count[i]  <= slot_count[i] - 1'b1;
-        end else if (assign_now && chosen == 2'(i)) begin
-          if (sent_ok[i]) begin
-            slot_rec[i][0] <= held;
-          end else begin
-            slot_rec[i][slot_count[i][0]] <= held;
-            slot_count[i] <= slot_count[i] + 1'b1;
-          end
-        end
+        if (slot_shift[i] && !token_take[i])      slot_count[i] <= slot_count[i] - 1'b1;
+        else if (token_take[i] && !sent_ok[i])    slot_count[i] <= slot_count[i] + 1'b1;
       end
     end
+
+  // Free slots are loaded with the held packet in every cycle, so the records do not wait for the
+  // port choice. Only the count says whether a packet was assigned.
+  always_ff @(posedge clk)
+    for (int i = 0; i < 3; i++)
+      case (slot_count[i])
+        2'd0: begin
+          slot_rec[i][0] <= held;
+          slot_rec[i][1] <= held;
+        end
+        2'd1: begin
+          if (slot_shift[i]) slot_rec[i][0] <= held;
+          slot_rec[i][1] <= held;
+        end
+        default: if (slot_shift[i]) slot_rec[i][0] <= slot_rec[i][1];
+      endcase
 
   // The cancel packet waits until no slot holds a packet of its frame, so that it leaves last.
   // The flag is a cycle old, which is safe because a packet assigned to a slot puts the dispatcher
@@ -430,7 +448,8 @@ module packet_dispatch
   // Wire bytes of every packet not yet sent or dropped, the newest frame's undelivered entries included.
   // Changes are applied a few cycles late, which only delays the deadline checks.
   logic [17:0] backlog, backlog_add, backlog_sub, backlog_add_q, backlog_sub_q;
-  logic [17:0] left_bytes, left_taken, left_taken_q;  // newest frame's entries not yet taken
+  logic [17:0] left_bytes, left_taken;      // newest frame's entries not yet taken
+  logic        took_fifo;                   // a packet entry was loaded into the held register
   logic [7:0]  act_adjust, act_adjust_q;
   logic [1:0]  act_q;
 
@@ -442,17 +461,21 @@ module packet_dispatch
   // unfinished in between, and the decision is dropped in the cycle it fires.
   logic       retire_ready, retire_q;
   assign retire_ready = !ring_empty && unsent[head_idx] == 8'd0 && !(active && act == head_idx);
-  assign retire       = retire_q && (ring[head_idx].rows == '0 || !free_full);
+  frame_end_t  oldest;
+  logic [ROW_BITS-1:0] oldest_rows;
+  assign oldest       = ring_end[head_idx];
+  assign oldest_rows  = rows_void[head_idx] ? '0 : oldest.rows;
+  assign retire       = retire_q && (oldest_rows == '0 || !free_full);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) retire_q <= 1'b0;
     else     retire_q <= retire_ready && !retire;
 
-  assign free_push = retire && ring[head_idx].rows != '0;
-  assign free_rows = ring[head_idx].rows;
+  assign free_push = retire && oldest_rows != '0;
+  assign free_rows = oldest_rows;
 
   // per-frame packet counts
-  logic [3:0][7:0] unsent_down, unsent_down_q;
+  logic [3:0][2:0] unsent_down, unsent_down_q;  // three sent and one discarded or killed at most
 
   always_comb
     for (int f = 0; f < 4; f++) begin
@@ -464,28 +487,31 @@ module packet_dispatch
     end
 
   // new ring entry, written when the release check ends
-  frame_rec_t new_frame;
-  logic       ring_write;
+  frame_head_t new_head;
+  logic        new_overflow, ring_write;
 
-  assign ring_write = state == D_CHECK_IN && check_state == C_DONE;
-  assign new_frame = '{
+  assign ring_write   = state == D_CHECK_IN && check_state == C_DONE;
+  assign new_overflow = in_flags.flags.overflow || frame_discard;
+  assign new_head = '{
     heartbeat:     in_heartbeat,
     flags:         '{restart: in_flags.flags.restart, gap: in_flags.flags.gap,
-                     local_clock: in_flags.flags.local_clock,
-                     overflow: in_flags.flags.overflow || frame_discard},
+                     local_clock: in_flags.flags.local_clock, overflow: new_overflow},
     invalid_mask:  in_flags.invalid_mask,
-    board_address: in_board,
-    packets:       in_flags.packets,
-    rows:          stale_rows ? '0 : in_flags.rows,
-    deadline_at:   now + 32'({in_timing.budget, 1'b0})
+    board_address: in_board
   };
 
+  always_ff @(posedge clk)
+    if (ring_write) begin
+      ring_head[tail[1:0]]     <= new_head;
+      ring_deadline[tail[1:0]] <= now + 32'({in_timing.budget, 1'b0});
+      ring_end[tail[1:0]]      <= '{overflow: new_overflow, rows: stale_rows ? '0 : in_flags.rows};
+    end
+
   // The rows still held at a core restart are no longer ours to release.
-  always_ff @(posedge clk) begin
-    if (ring_write) ring[tail[1:0]] <= new_frame;
-    if (core_restart && !restart_q)
-      for (int f = 0; f < 4; f++) ring[f].rows <= '0;
-  end
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                             rows_void <= '0;
+    else if (core_restart && !restart_q) rows_void <= '1;
+    else if (ring_write)                 rows_void[tail[1:0]] <= 1'b0;
 
   // CONTROL
   logic intake_ready;
@@ -498,7 +524,7 @@ module packet_dispatch
   logic [31:0] time_left;
 
   always_ff @(posedge clk)
-    time_left <= ring[act].deadline_at - now - 32'd1;
+    time_left <= ring_deadline[act] - now - 32'd1;
 
   assign check_start = check_state == C_IDLE && (state == D_CHECK_IN || state == D_CHECK_DOWN);
 
@@ -532,7 +558,7 @@ module packet_dispatch
 
     // packets of the newest frame lost with a core restart
     act_adjust = '0;
-    left_taken = (load_now && cand_fifo) ? 18'(cand_length) : 18'd0;
+    left_taken = took_fifo ? 18'(held_length) : 18'd0;
     if (state == D_CHECK_DOWN && check_state == C_DONE && !check_ok) act_adjust = 8'd1;
     if (cut_now) act_adjust = 8'(!final_pending) - 8'(act_packets - taken);
   end
@@ -590,23 +616,10 @@ module packet_dispatch
       backlog_add_q  <= '0;
       backlog_sub_q  <= '0;
       left_bytes     <= '0;
-      left_taken_q   <= '0;
+      took_fifo      <= 1'b0;
       turn           <= '0;
       recheck        <= 1'b0;
-      stream_port    <= '0;
-      stream_count   <= '0;
-      held           <= '0;
       held_valid     <= 1'b0;
-      held_resend    <= 1'b0;
-      held_drop      <= 1'b0;
-      held_length    <= '0;
-      stream_rec     <= '0;
-      stream_row     <= '0;
-      stream_half    <= 1'b0;
-      in_heartbeat   <= '0;
-      in_flags       <= '0;
-      in_timing      <= '0;
-      in_board       <= '0;
       frame_sent     <= 1'b0;
       frame_overflow <= 1'b0;
       packet_resent  <= 1'b0;
@@ -621,11 +634,11 @@ module packet_dispatch
       // counts change up to two cycles late, which only delays retirement
       unsent_down_q <= unsent_down;
       for (int f = 0; f < 4; f++)
-        unsent[f] <= unsent[f] - unsent_down_q[f] + ((act_q == 2'(f)) ? act_adjust_q : 8'd0);
+        unsent[f] <= unsent[f] - 8'(unsent_down_q[f]) + ((act_q == 2'(f)) ? act_adjust_q : 8'd0);
       act_adjust_q <= act_adjust;
       act_q        <= act;
-      left_taken_q <= left_taken;
-      left_bytes   <= left_bytes - left_taken_q;
+      took_fifo    <= load_now && cand_fifo;
+      left_bytes   <= left_bytes - left_taken;
 
       // A loss during the release check counts as a loss after release, because the check may
       // have sampled the port before it fell.
@@ -635,7 +648,7 @@ module packet_dispatch
       if (retire) begin
         ring_valid[head_idx] <= 1'b0;
         head <= head + 1'b1;
-        if (ring[head_idx].flags.overflow || cancelled[head_idx]) frame_overflow <= 1'b1;
+        if (oldest.overflow || cancelled[head_idx]) frame_overflow <= 1'b1;
         else frame_sent <= 1'b1;
       end
 
@@ -647,19 +660,10 @@ module packet_dispatch
           end else if (assign_now) begin
             state        <= D_STREAM;
             held_valid   <= 1'b0;
-            stream_rec   <= held;
-            stream_port  <= chosen;
-            stream_count <= '0;
-            stream_row   <= held.row;
-            stream_half  <= 1'b0;
             turn         <= (chosen == 2'd2) ? 2'd0 : chosen + 1'b1;
             if (held_resend) packet_resent <= 1'b1;
           end else if (load_now) begin
-            held        <= cand;
             held_valid  <= 1'b1;
-            held_resend <= cand_resend;
-            held_drop   <= cand_drop;
-            held_length <= cand_length;
             if (cand_fifo) begin
               taken      <= taken + 1'b1;
               dispatched <= dispatched + 1'b1;
@@ -672,7 +676,6 @@ module packet_dispatch
           end else if (discard_now) begin
             // a drained packet gives its index back
             held_valid <= 1'b0;
-            held_drop  <= 1'b0;
             if (!held_resend) dispatched <= dispatched - 1'b1;
           end else if (cut_now) begin
             taken          <= act_packets;
@@ -688,21 +691,11 @@ module packet_dispatch
           end else if (intake_go) begin
             // frame descriptors arrive as heartbeat, flags, timing, settings
             case (intake_stage)
-              2'd0: if (desc_data.kind == DESC_HEARTBEAT) begin
-                in_heartbeat <= desc_data.data[31:0];
-                intake_stage <= 2'd1;
-              end
-              2'd1: if (desc_data.kind == DESC_FLAGS) begin
-                in_flags     <= desc_flags_t'(desc_data.data);
-                intake_stage <= 2'd2;
-              end else intake_stage <= 2'd0;
-              2'd2: if (desc_data.kind == DESC_TIMING) begin
-                in_timing    <= desc_timing_t'(desc_data.data);
-                intake_stage <= 2'd3;
-              end else intake_stage <= 2'd0;
+              2'd0: if (desc_data.kind == DESC_HEARTBEAT) intake_stage <= 2'd1;
+              2'd1: intake_stage <= (desc_data.kind == DESC_FLAGS) ? 2'd2 : 2'd0;
+              2'd2: intake_stage <= (desc_data.kind == DESC_TIMING) ? 2'd3 : 2'd0;
               default: begin
                 if (desc_data.kind == DESC_SETTINGS) begin
-                  in_board    <= fifo_settings.board_address;
                   port_share  <= fifo_settings.port_share;
                   recheck     <= 1'b0;
                   state       <= D_CHECK_IN;
@@ -746,15 +739,7 @@ module packet_dispatch
           state <= D_IDLE;
         end
 
-        D_STREAM: begin
-          stream_count <= stream_count + 1'b1;
-          if (stream_count >= 10'd4) begin
-            stream_half <= !stream_half;
-            if (stream_half)
-              stream_row <= (stream_row == ROW_BITS'(ROWS - 1)) ? '0 : stream_row + 1'b1;
-          end
-          if (stream_end || stream_abort) state <= D_GAP;
-        end
+        D_STREAM: if (stream_end || stream_abort) state <= D_GAP;
 
         default: state <= D_IDLE;
       endcase
@@ -763,6 +748,49 @@ module packet_dispatch
       if (core_restart && !restart_q) stale_rows <= 1'b1;
       if (intake_go && desc_data.kind == DESC_RESTART) stale_rows <= 1'b0;
     end
+
+  // INTAKE REGISTERS
+  // Each field is loaded whenever the head of the store is the descriptor that its stage expects,
+  // whether or not the intake step wins its cycle. The stage moves only when it does, so the field
+  // then holds that same descriptor.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      in_heartbeat <= '0;
+      in_flags     <= '0;
+      in_timing    <= '0;
+      in_board     <= '0;
+    end else if (intake_ready) begin
+      if (intake_stage == 2'd0 && desc_data.kind == DESC_HEARTBEAT) in_heartbeat <= desc_data.data[31:0];
+      if (intake_stage == 2'd1 && desc_data.kind == DESC_FLAGS)     in_flags <= desc_flags_t'(desc_data.data);
+      if (intake_stage == 2'd2 && desc_data.kind == DESC_TIMING)    in_timing <= desc_timing_t'(desc_data.data);
+      if (intake_stage == 2'd3 && desc_data.kind == DESC_SETTINGS)  in_board <= fifo_settings.board_address;
+    end
+
+  // HELD PACKET AND STREAM
+  // The held register follows the candidate while it is empty, and the stream registers follow the
+  // held packet while the dispatcher waits, so neither waits for the load or the port choice.
+  always_ff @(posedge clk) begin
+    if (!held_valid) begin
+      held        <= cand;
+      held_resend <= cand_resend;
+      held_drop   <= cand_drop;
+      held_length <= cand_length;
+    end
+
+    if (state == D_STREAM) begin
+      stream_count <= stream_count + 1'b1;
+      if (stream_count >= 10'd4) begin
+        stream_half <= !stream_half;
+        if (stream_half) stream_row <= (stream_row == ROW_BITS'(ROWS - 1)) ? '0 : stream_row + 1'b1;
+      end
+    end else begin
+      stream_rec   <= held;
+      stream_port  <= chosen;
+      stream_count <= '0;
+      stream_row   <= held.row;
+      stream_half  <= 1'b0;
+    end
+  end
 
   always_comb
     for (int i = 0; i < 3; i++) token_take[i] = assign_now && chosen == 2'(i);
@@ -774,6 +802,5 @@ module packet_dispatch
     else     busy <= !ring_empty || !store_empty || intake_stage != '0 || state == D_CHECK_IN;
 
   logic unused;
-  assign unused = ^{ring_valid, fifo_packet.zero, fifo_settings.zero, stream_rec.row, stream_rec.frame,
-                    header_frame.packets, header_frame.rows, header_frame.deadline_at};
+  assign unused = ^{ring_valid, fifo_packet.zero, fifo_settings.zero, stream_rec.row, stream_rec.frame};
 endmodule

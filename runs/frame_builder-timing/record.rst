@@ -1,225 +1,206 @@
-Frame builder: lost cluster, timing and size
-============================================
+Frame builder timing and size
+=============================
 
-In the full top level the frame builder dropped the last cluster of a frame
-and then stopped for good. We found the cause in the per-suppressor prefetch,
-fixed it there, gave the unit testbench a suppressor model with the timing of
-the real output path, and then worked on the two worst timing paths. Tools
-were Verilator 5.046, Yosys with ``read_slang`` and nextpnr-ecp5, all out of
-context for the timing figures.
+Out of context the frame builder of commit ``ea7c87b`` missed the core
+clock's aim of 106.7 MHz on every seed and 125 MHz on the TX clock on two of
+three, and it took about 13,300 TRELLIS_COMB against the estimate of 3,500.
+We read the worst paths of each seed, moved the late decisions off wide
+enables and multiplexers, and put the frame records of the TX side into
+distributed RAM. In the unit scenarios every word reaches the ports in the same
+cycle as before. Tools were Yosys with ``read_slang``, nextpnr-ecp5 and Verilator
+5.046.
 
-Lost cluster and stall
-----------------------
+Figures come from ``make fb-synth`` and ``make fb-timing-seeds``, which place
+the builder alone with ``core_clk`` at 80 MHz and ``tx_clk`` at 125 MHz, and
+from ``make fb-size``, which synthesizes with ``-nowidelut`` as the full flow
+does. The aims of a third above the rates are read from the reports.
 
-In ``dead_link`` the first data frames matched the model. In count 0x3f6
-(samples 896 to 959), packet 1 lacked the cluster of pad 253 (start 57,
-length 7), which ends on the frame's last sample, and the builder then sat on
-pass 968 while the suppressors filled up. These lines come from a monitor on
-suppressor 7 (words taken and ``done_passes``) and on the builder (pass and
-state at every tick):
+Worst paths before
+------------------
+
+The flattened net names are generated, so we traced each path through its
+cells and the registers at its ends.
+
+* Core clock, all seeds. A merge decision (``run``, the resolver results and
+  the room in the merge queue) formed the pops of the current ASIC, and each
+  pop steered all 164 bits of the four-word shift queue in every
+  ``fb_prefetch``. The path had about a dozen LUTs and 8.3 to 9.2 ns of routing,
+  because the eight prefetches spread over the device.
+* TX clock, seeds 2 and 3. The round-robin port choice (``eligible``,
+  ``chosen``, ``assign_now``) drove the enables of the 90 bits of
+  ``slot_rec`` of every port.
+* TX clock, seed 1. A sent report went through the frame compares of
+  ``unsent_down`` into an 8-bit sum of at most four ones.
 
 ::
 
-  [344188000] zs7 take 1 w0 1 000003bf  done 967
-  [344413000] zs7 take 2 w0 0 ed03c040  done 968
-  [344450000] zs7 take 1 w0 0 401a4025  done 968
-  [344463000] zs7 take 1 w0 0 40180000  done 968
-  [344475000] zs7 take 1 w0 0 fd039070  done 968
-  [344513000] tick sample 970 pass 967 cur_sample 959 done7 968 state 3
-  [344763000] tick sample 971 pass 968 cur_sample 960 done7 970 state 0
+  core_clk seed 2, 89.77 MHz
+    clk-to-q  0.40  0.40 Source tx_to_core.chain_TRELLIS_FF_DI_Q_LUT4_Z_2...
+    routing   1.47  6.76 Net zs_take_LUT4_Z_5_D_LUT4_D_Z_LUT4_Z_B_...
+    routing   2.28 10.20 Net zs_take_LUT4_Z_10_D_LUT4_C_Z_CCU2C_S1_...
+    setup     0.00 11.14 Source write_side.res_match_LUT4_Z_5_D_...
+    2.33 ns logic, 8.81 ns routing
+  tx_clk seed 3, 118.96 MHz
+    clk-to-q  0.40  0.40 Source pkt_ready_LUT4_D_Z_LUT4_D_Z_LUT4_Z_C_...
+    logic     0.13  2.79 Source dispatch.chosen.OFX
+    setup     0.00  8.41 Source dispatch.slot_rec[0]_TRELLIS_FF_Q_55.CE
+    1.96 ns logic, 6.45 ns routing
 
-The packet as sent held 102 words and 23 clusters against 108 and 24. It ends
-with the pad 240 cluster one pair short (``40180000`` missing) and has no pad
-253 cluster, so the builder closed pass 967 of ASIC 7 just after it took
-``401a4025``.
+Changes
+-------
 
-The suppressor counts a pass in ``done_passes`` four cycles after its last
-word is issued, whatever the reader takes. Its head refills from RAM one word
-a cycle, while the builder takes up to two, so a counted pass can still have
-words in RAM or on their way to the head. The prefetch moved its local count
-(``local_done``) to ``done_passes`` whenever the port showed no word, and also
-when it showed one word that was taken in the same cycle. That second case is
-wrong: the port shows one word while the next one is still arriving. The
-builder then saw pass 967 complete, closed ASIC 7 after ``401a4025`` and
-closed the frame. The rest of the pass stayed at the head of the local queue
-as data words without a pass marker, so no later pass of ASIC 7 could be
-resolved, the local queue stayed full and ``local_done`` never moved again.
+Core side:
 
-The fix is in ``fb_prefetch``. ``local_done`` now follows ``done_passes`` only
-in a cycle in which the port shows no word, and takes the count of the cycle
-before. An empty port in cycle c means that the RAM of the output buffer was
-empty in cycle c-2, so every word issued before c-4 has been taken, and the
-count of cycle c-1 covers only such words. The interface rule this relies on
-is: when ``out_avail`` is zero, every word of every pass counted by
-``done_passes`` one cycle earlier has been taken.
+* Each prefetch is a ring of four places, so a pop moves only the read
+  place, the count and a few flags. The flags that the merge step needs
+  (marker at the head, data words ahead of the next marker, marker after
+  them, nothing after them) are registered, worked out for each pop count
+  and picked by the pop. The cluster length in words is formed after the
+  choice of ASIC instead of being stored in every entry.
+* The prefetch shows the oldest word of each lane (places of one parity),
+  and the reader puts the two in order inside choices it makes anyway. The
+  two words then cost two LUT4 per bit instead of two 4:1 choices, which
+  ``synth_ecp5`` maps to three LUT4 each with ``-nowidelut`` and to four LUT4,
+  two PFUMX and an L6MUX21 without it. The merge queue reads its lanes the
+  same way.
+* The current ASIC is held one-hot, and each ASIC forms its own pop from its
+  own flags.
+* In the write step the room compare is made on each merge lane before the
+  lanes are put in order, and it needs only six bits, because a cluster holds
+  at most 33 words. The packet counts choose among sums formed from the
+  registers. A refused write no longer gates the counts, the position and the
+  write place of the descriptor buffer, because a refusal discards the frame,
+  which restores all of them. The descriptor buffer entry at the write place
+  is rewritten in every cycle and counts only when ``lbuf_wr`` moves on.
+* A claimed row reaches ``used_rows`` a cycle late, and ``rows_ok`` adds it
+  back, so the room check is exact as before.
+* The derandomizer registers its write once more beside the 40 blocks.
 
-Unit testbench
---------------
+TX side:
 
-``tb_zs_source`` used to put all words of a pass on the port at four a cycle
-in the cycle of its tick and count the pass at once, so the builder never saw
-a counted pass with words still to come. The model now follows the real
-output path:
+* Free slots of each port are loaded with the held packet in every cycle,
+  and the held packet and stream registers follow their source while empty
+  or idle, so the port choice reaches only the counts.
+* ``unsent_down`` is three bits wide. The length of each candidate source is
+  formed beside the choice, and the bytes left of the newest frame are taken
+  from the held packet a cycle after its load, as before.
+* The intake registers load whenever the store shows the descriptor of
+  their stage, since the stage moves only when the intake step wins.
+* The frame ring is split by reader (header fields for the stream, deadline
+  for the newest frame, rows and overflow for retirement) into three
+  distributed RAMs. A flag per entry marks rows lost with a core restart.
 
-* A pass starts a fixed latency after its tick (34 cycles plus 3 per ASIC, as
-  seen at the top level), and its words are issued one a cycle.
-* Words reach a RAM three cycles after issue and refill a four-word head one a
-  cycle. The port shows two words of the head.
-* A pass is counted four cycles after its last word is issued, so under
-  back-pressure its words can still be in RAM.
-* The RAM holds 512 words. A pass that starts while it is full is sent as an
-  overflow marker only, as the suppressor does.
+No block RAM was added. The builder keeps its 42 DP16KD (40 derandomizer, the
+descriptor buffer and the descriptor store).
 
-The stimulus gained frames in which every pad of one ASIC closes a cluster on
-the frame's last sample (count 101 on ASIC 7, count 5001 on ASIC 0), so the
-frame's last pass is a burst of about 200 words. The old check on a peak depth
-of 1,536 words is gone, because the model now drops at the real buffer size
-and a frame that must arrive whole fails the packet comparison instead.
-
-======================  =====================  ===============================
-RTL                     Model                  ``make fb-test`` runs
-======================  =====================  ===============================
-committed               old                    plain 17 whole, 2 empty, 1
-                                               cancelled, pass
-committed               new                    plain, tx-reset, core-reset
-                                               fail, 0 packets sent
-fixed                   new                    plain 16 whole, 3 empty, 1
-                                               cancelled, all three pass,
-                                               bad run caught
-======================  =====================  ===============================
-
-With the committed RTL and the new model the builder stops in pass 30, in the
-first frame, as at the top level: ``local_done`` of ASIC 7 moved to 31 in a
-cycle in which the port showed one word and three words of pass 30 were still
-to come. The committed RTL also stops with latencies of 5 and 70 cycles.
-
-With the new timing, counts 0x67 (one ASIC fully hit) and 0x68 (20 %
-occupancy) now come out empty with the overflow flag. Both may do so. The
-builder drains one ASIC at a time, and each suppressor delivers one word a
-cycle once its four-word head is empty. From the rate at which a model without
-drops worked off the backlog of the 20 % frame, the builder moves about 1.1
-words a cycle, not the two that the derandomizer write port allows.
-
-The fixed RTL also passes all three runs with stimulus seeds 2 and 3, and the
-plain run with latencies of 5 and 70 cycles.
-
-Top level
+Behaviour
 ---------
 
-The four cases ran on the committed tree with only the frame builder files
-replaced and a monitor added to ``tb_top``. The results were the same with the
-prefetch fix alone and with the final RTL.
+``make fb-test`` passes (plain, tx-reset, core-reset, release-loss and
+cut-cancel runs, and the bad run) with the same summary lines as the
+committed RTL. For a stronger check the testbench can write every word handed
+to a port with its time (``+trace=``). We ran the five scenarios on a build of
+the committed RTL and on the final RTL. The traces are identical, between
+54,162 and 82,660 words each.
 
-===================  ======  ==================================================
-Case                 Result  Summary line
-===================  ======  ==================================================
-``dead_link``        pass    18 packets matched, 0 wrong, 0 missing
-``pulses_20_sigma``  pass    18 packets matched, 0 wrong, 0 missing
-``crc_errors``       pass    26 packets matched, 0 wrong, 0 missing
-``register_writes``  fail    22 matched, 5 wrong, 6 missing, 1 of 12 replies
-===================  ======  ==================================================
+The six top-level cases below ran in a worktree of commit ``ea7c87b`` with only
+the frame builder files replaced (``make top-build TOP_JOBS=2``, then
+``tb/top/run_cases.py``). Every payload matched the model's.
 
-``register_writes`` still fails, and not in the frame builder. Only the first
-of its twelve register requests (at 50 us) was answered. The eleven writes from
-312 us on (thresholds, weights, masks, a pedestal, pre and post samples and
-the maximum cluster length) got no
-reply and were not applied, so counts 0x3f7 (packets 1 and 2) and 0x3f8
-(packets 0 to 3) differ from the model in cluster starts and lengths. In
-count 0x3f8 packet 0, for example, the model expects a header ``e1000071`` and
-the board sent ``e1000041``, a cluster three samples shorter. The builder
-packed what the suppressors sent, and the packet boundaries follow from it.
-Runs of the committed tree, in which the builder still stops after the first
-data frames, also answered only 1 of the 12 requests.
+===================  ======  =======  =====  =======  ========  =======
+Case                 Result  Packets  Wrong  Missing  Per port  Replies
+===================  ======  =======  =====  =======  ========  =======
+``dead_link``        PASS    18       0      0        8/7/8     1 of 1
+``pulses_20_sigma``  PASS    18       0      0        8/7/8     1 of 1
+``occupancy_20``     PASS    24       0      0        10/10/11  1 of 1
+``full_hit_asic``    PASS    25       0      0        10/9/11   1 of 1
+``port_down``        PASS    25       0      0        12/8/11   1 of 1
+``register_writes``  PASS    28       0      0        12/12/12  4 of 4
+===================  ======  =======  =====  =======  ========  =======
 
-Timing and size
----------------
+Results
+-------
 
-The merge queue pop was the worst core path. The builder's four-word merge
-queue is now a ring with read and write places, so a pop moves the read place
-and the count only, and the words are written at the write place, which
-depends on the push alone. ``done_passes`` is also registered in the prefetch
-before use (part of the fix above).
+Synthesis figures are from ``stat``, TRELLIS_COMB from the nextpnr packer,
+and the clocks from the routed design of each seed.
 
-On the TX side the candidate selection fed the per-frame packet counts and
-the enables of the dispatch registers in one cycle. We made these changes:
+================================  ===========  ===========
+Figure                            ``ea7c87b``  Final
+================================  ===========  ===========
+LUT4                              10,151       7,078
+PFUMX                             2,205        714
+L6MUX21                           52           53
+CCU2C                             1,042        988
+TRELLIS_FF                        4,320        3,913
+TRELLIS_DPR16X4                   60           84
+DP16KD                            42           42
+TRELLIS_COMB                      13,307       10,206
+LUT4, ``-nowidelut``              10,015       6,953
+``core_clk``, seed 1              93.98 MHz    110.11 MHz
+``core_clk``, seed 2              89.77 MHz    111.15 MHz
+``core_clk``, seed 3              87.54 MHz    108.11 MHz
+``tx_clk``, seed 1                132.40 MHz   134.08 MHz
+``tx_clk``, seed 2                119.72 MHz   142.05 MHz
+``tx_clk``, seed 3                118.96 MHz   139.86 MHz
+================================  ===========  ===========
 
-* Every candidate packet is loaded into the held register. A stale resend or
-  a drained packet is discarded from there a cycle later and gives its index
-  back, so the stale check no longer reaches the enables.
-* The adjustment of the newest frame's packet count is registered with its
-  frame index, like the other decrements.
-* The time left to the deadline is registered a cycle ahead, and the capacity
-  sum and the byte compare of the deadline check are split over two states.
-* ``busy`` is registered before it is synchronized into the core domain. It
-  was a combinational signal feeding a synchronizer.
+Both clocks now meet their rates on all three seeds, and the core clock meets
+its aim of 106.7 MHz. The TX clock stays well below its aim of 166.7 MHz.
 
-Two more changes were tried and dropped:
+The order of the changes mattered. Narrower shift queues with the old pop
+path took 2,100 LUT4 off but left the core at 83 and 98 MHz on seeds 1 and 2,
+because the pop still steered every data bit of each prefetch. The core
+reached 102 to 106 MHz once the queues were rings and the write step chose
+among precomputed sums, and 108 to 111 MHz with the per-ASIC pops and the
+always-written descriptor entry.
 
-* A ring for the eight prefetch queues made the builder about 300 LUT4 and
-  360 PFUMX larger, because the read side needs a rotation, and it did not
-  touch the worst core path.
-* Starting the descriptor intake only when no packet is held and no resend is
-  queued took the port choice off the intake register enables. TX reached
-  124.13 MHz on seed 1 but 109.40 MHz on seed 2, and Yosys mapped the builder
-  to 11,823 LUT4 and 1,011 L6MUX21, 1,700 LUT4 more for a change of one line.
+Registering the empty and full flags of the small FIFOs (the resend queue and
+the frame and mask queues) was tried and dropped. The TX clock rose to 138.73
+and 144.47 MHz on seeds 1 and 2, but the core clock fell to 102.63 and
+103.56 MHz.
 
-Figures are from ``make fb-synth`` and ``make fb-timing FB_PNR_SEED=n``, out of
-context with both clocks constrained at 80 MHz and 125 MHz. TRELLIS_COMB is
-from the nextpnr packer. The middle column has the merge ring, the registered
-count adjustment, deadline time and ``busy``, but not the held-register
-discard.
+Worst paths after
+-----------------
 
-===========================  ==========  ================  ==========
-Figure                       Committed   Merge ring        Final
-===========================  ==========  ================  ==========
-LUT4 (Yosys)                 14,684      10,108            10,081
-PFUMX                        4,831       2,367             2,659
-L6MUX21                      2,177       30                68
-CCU2C                        1,042       1,042             1,042
-TRELLIS_FF                   4,102       4,316             4,317
-TRELLIS_COMB (nextpnr)       17,834      13,258            13,231
-DP16KD                       42          42                42
-core_clk, seed 1             83.61 MHz   92.52 MHz         83.81 MHz
-core_clk, seed 2             76.91 MHz   89.57 MHz         89.00 MHz
-core_clk, seed 3             84.80 MHz   89.09 MHz         90.01 MHz
-tx_clk, seed 1               121.14 MHz  109.27 MHz        120.80 MHz
-tx_clk, seed 2               121.30 MHz  111.63 MHz        116.90 MHz
-tx_clk, seed 3               120.92 MHz  112.70 MHz        112.88 MHz
-===========================  ==========  ================  ==========
+On the core clock the worst path on every seed now starts at a merge lane
+front, runs through the room compare and the close decision, and ends at
+``lbuf_wr``, ``ram_en`` or the descriptor buffer address. On the TX clock it
+starts at the resend FIFO pointers and runs through ``resend_empty`` and the
+candidate choice to the pop of the descriptor store or the held register.
 
-The core side now meets 80 MHz on every seed but is far from the 106.7 MHz
-aim. Its worst paths are now in the write step (the room compare and the word
-and cluster counts of the open packet, and the descriptor buffer write) and
-in the take decision towards the suppressors, with about 2.2 ns of logic and
-9 to 10 ns of routing.
+::
 
-The TX side fails 125 MHz on every seed, committed and now. The held-register
-discard gained up to 12 MHz over the middle column (nothing on seed 3) but did
-not reach the committed figures. The worst TX path has 2.3 ns of logic and
-about 6 ns of routing, and the flattened net names do not show clearly where
-it runs. The middle column was slower on TX than the committed RTL although
-its TX changes only added registers, and we have no explanation beyond
-placement.
+  core_clk seed 3, 108.11 MHz
+    routing   1.03   2.47 Net busy_sync.q_TRELLIS_FF_CE_Q_LUT4_D_Z_...
+    logic     0.33   3.21 Source $nextpnr_CCU2C_310$CCU2_COMB0.F
+    routing   1.23   7.04 Net busy_sync.q_TRELLIS_FF_CE_Q_LUT4_D_Z_LUT4_Z_1_C[2]
+    setup     0.00   9.25 Source write_side.lbuf_wr_TRELLIS_FF_Q_5.M
+    2.41 ns logic, 6.84 ns routing
+  tx_clk seed 1, 134.08 MHz
+    clk-to-q  0.40   0.40 Source dispatch.resend_fifo.wr_ptr_TRELLIS_FF_Q_2.Q
+    logic     0.18   2.76 Source dispatch.cand_resend_LUT4_Z.F
+    logic     0.18   6.86 Source dispatch.store.move_LUT4_Z.F
+    setup     0.00   7.46 Source dispatch.held_valid_TRELLIS_FF_Q_CE_...
+    2.02 ns logic, 5.44 ns routing
 
-An earlier run reported about 13,500 TRELLIS_COMB. We could not reproduce it
-from the committed RTL, which gives 17,834 here with the same flow.
+Most of both paths is routing, about 0.5 to 1.2 ns per hop.
 
 Not done
 --------
 
-* TX timing is not met (125 MHz on no seed), and the core misses the
-  106.7 MHz aim.
-* Nothing was moved into block RAM. The size went down through the merge queue
-  alone, and the builder is still about 3.8 times the estimate.
-* The builder's throughput is limited to about one word a cycle by the
-  suppressors' head refill. At 20 % occupancy frames now overflow in the unit
-  test.
-* ``register_writes`` fails on the missing register replies, whose cause was
-  not traced.
-* Synthesized-netlist and four-state runs of the builder were not made.
-* The cycle model of the dispatcher (``model/murphi/dispatch_cycles.m``)
-  still follows the committed RTL. It must learn the held-register discard,
-  the registered count adjustment and the added ``C_COMPARE`` state before it
-  checks this RTL again. The three faults it found (loss during the release
-  check, cancel overtaken by its own packet, final packet counted twice) are
-  not fixed here.
+* The TX clock misses its aim by 25 to 33 MHz. The next step would take the
+  port choice off the intake step and the store pop, which changes the
+  dispatcher's cycles, so the cycle model in ``model/murphi/dispatch_cycles.m``
+  would have to follow. The cycle behaviour is unchanged here, and
+  ``make murphi`` was not run again.
+* The builder is still about 2.9 times the estimate in TRELLIS_COMB. The eight prefetches
+  take about 300 LUT4 each, nearly half of it for the flags and the tagging.
+* The port traces cover the five unit scenarios only. The comparison is a
+  manual step, not a make target, because it needs a build of the committed
+  RTL. A planted fault (the round-robin turn never advancing) passed
+  ``make fb-test`` and was caught by the traces.
+* Nothing was checked on the synthesized netlist or in a four-state run. The
+  new write registers of the derandomizer have no reset, so they are unknown
+  for one cycle after power-up.
+* All figures are out of context, where the suppressor ports are not placed.
+  The full device will move the prefetches towards the suppressors.

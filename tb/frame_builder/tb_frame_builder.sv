@@ -195,6 +195,24 @@ module tb_frame_builder;
     core_rst = 1'b0;
   end
 
+  // PORT TRACE
+  // With +trace=file every word handed to a port is written with its time, so that two versions
+  // of the RTL can be compared cycle by cycle.
+  int trace_file = 0;
+
+  initial begin
+    string trace_path;
+    if ($value$plusargs("trace=%s", trace_path)) begin
+      trace_file = $fopen(trace_path, "w");
+      if (trace_file == 0) $fatal(1, "cannot open %s", trace_path);
+    end
+  end
+
+  always @(posedge tx_clk)
+    if (trace_file != 0)
+      for (int i = 0; i < 3; i++)
+        if (pkt_valid[i]) $fwrite(trace_file, "%0t %0d %08x %0d\n", $time, i, pkt_data[i], pkt_last[i]);
+
   // COUNTERS
   int frames_sent, frames_overflowed, packets_resent;
 
