@@ -1,0 +1,648 @@
+Clock crossings
+===============
+
+The image has eight clock domains and a few asynchronous inputs, and every
+signal that passes between them goes through one of a small set of structures
+from ``rtl/lib``: a two-flop synchronizer of a level (``sync_bit``), a toggle
+synchronizer (``pulse_sync``), a Gray-pointer FIFO (``async_fifo``) or a reset
+synchronizer (``reset_sync``). A few wider crossings rely instead on a rule of
+the design, such as data held stable under a toggle handshake or a RAM slot
+whose tag is written after its data.
+
+nextpnr does not time paths between clocks that it does not know to be
+related, and it ignores ``set_false_path``. What it does give, per pair of
+clocks, is the worst routed path between them (``Max delay`` in ``pnr.log``,
+``critical_paths`` in ``report.json``). Every crossing is therefore built to
+be safe for any delay up to a bound, and the routed worst case of each clock
+pair is compared with the tightest bound of the crossings between that pair.
+
+Clocks
+------
+
+The clocks are those of the specification (Rates and clocks). The last column
+gives the name under which the crossing figures of nextpnr appear, after the
+``$glbnet$`` and ``$TRELLIS_IO_IN`` decorations are removed. One edge clock
+and one CLKDIVF serve both sides, so the left and right word clocks are one
+net.
+
+=====================  =========  =======  ===========================
+Clock                  Frequency  Period   Name in the routed report
+=====================  =========  =======  ===========================
+``ref_clk``            40 MHz     25 ns    ``posedge ref_clk_in``
+``osc_clk``            40 MHz     25 ns    ``posedge osc_clk_in``
+``eclk_left``, right   200 MHz    5 ns     no fabric paths
+word clock             100 MHz    10 ns    ``posedge word_clk_left``
+``core_clk``           80 MHz     12.5 ns  ``posedge core_clk``
+``tx_clk``             125 MHz    8 ns     ``posedge tx_clk``
+``rx_clk[n]``          125 MHz    8 ns     ``posedge rgmii_rxc[n]``
+=====================  =========  =======  ===========================
+
+Pins, PLL lock outputs and the select inputs of the clock multiplexers have no
+clock, and nextpnr reports paths from or to them as ``<async>``.
+
+Although ``core_clk``, ``tx_clk`` and the word clock all come from the
+selected 40 MHz source, no crossing relies on their phase, and each is
+treated as unrelated to the others.
+
+Crossings
+---------
+
+Instances are given below ``tpc_top``. ``n`` is an Ethernet port, ``a`` an
+ASIC and ``k`` a lane. The bound is in nanoseconds, with the rule of the next
+section that derives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 22 18 22 11
+
+   * - ID
+     - From
+     - To
+     - Structure
+     - File, instance
+     - Bound
+   * - X1
+     - PLL lock of the oscillator chain
+     - ``core_clk``, ``timing.resets.core_reset``
+     - reset synchronizer
+     - ``reset_control.sv``
+     - 12.5 (R)
+   * - X2
+     - PLL lock of the oscillator chain
+     - ``osc_clk``, ``timing.resets.osc_reset``
+     - reset synchronizer
+     - ``reset_control.sv``
+     - 25 (R)
+   * - X3
+     - PLL lock of the oscillator chain
+     - ``ref_clk``, ``timing.resets.ref_reset``
+     - reset synchronizer
+     - ``reset_control.sv``
+     - 25 (R)
+   * - X4
+     - PLL lock of the oscillator chain
+     - word clock, ``timing.resets.word_left_reset``, ``word_right_reset``
+     - reset synchronizer
+     - ``reset_control.sv``
+     - 10 (R)
+   * - X5
+     - PLL lock of the oscillator chain
+     - ``tx_clk``, ``timing.resets.tx_reset``
+     - reset synchronizer
+     - ``reset_control.sv``
+     - 8 (R)
+   * - X6
+     - PLL lock of the oscillator chain
+     - ``rx_clk[n]``, ``timing.resets.g_rx[n].rx_reset``
+     - reset synchronizer, output unused and removed by synthesis
+     - ``reset_control.sv``
+     - 8 (R)
+   * - X7
+     - ``core_clk``, ``timing.resets.link_request``
+     - word clock, ``timing.resets.g_link[a]...link_reset_sync``
+     - reset synchronizer set by a one-cycle request
+     - ``reset_control.sv``
+     - 45 (R)
+   * - X8
+     - ``core_clk``, ``clocks.word_clk_ready``
+     - word clock, ``left_hold``, ``right_hold``
+     - reset synchronizer
+     - ``tpc_top.sv``
+     - 45 (R)
+   * - X9
+     - ``tx_clk``, ``tx_rst``
+     - ``rx_clk[n]``, ``g_port[n].port_unit.rx_reset``
+     - reset synchronizer
+     - ``eth_port.sv``
+     - 32 (R)
+   * - X10
+     - ``core_clk``, ``core_rst``
+     - ``rx_clk[n]``, ``g_port[n].port_unit.rx_core_reset``
+     - reset synchronizer
+     - ``eth_port.sv``
+     - 41 (R)
+   * - X11
+     - ``core_clk``, ``core_rst``
+     - ``tx_clk``, ``g_port[n].port_unit.tx_core_reset``
+     - reset synchronizer
+     - ``eth_port.sv``
+     - 41 (R)
+   * - X12
+     - ``core_clk``, ``core_rst``
+     - ``tx_clk``, ``builder.core_to_tx``
+     - reset synchronizer, output also used as data
+     - ``frame_builder.sv``
+     - 41 (R), weakness 6
+   * - X13
+     - ``tx_clk``, ``tx_rst``
+     - ``core_clk``, ``builder.tx_to_core``
+     - reset synchronizer, output also used as data
+     - ``frame_builder.sv``
+     - 41 (R), weakness 6
+   * - X14
+     - ``ref_clk``, ``timing.monitor.ref_toggle``
+     - ``osc_clk``, ``timing.monitor.toggle_sync``
+     - two-flop synchronizer of the divided reference
+     - ``clock_monitor.sv``
+     - 12.5 (M)
+   * - X15
+     - ``osc_clk``, ``timing.monitor.use_local``
+     - ``core_clk``, ``clocks.select_sync``, ``timing.local_sync``, ``local_led_sync``
+     - two-flop synchronizer of a level
+     - ``clocking.sv``, ``timing_core.sv``, ``tpc_top.sv``
+     - 12.5 (S)
+   * - X16
+     - PLL locks, chosen by ``use_local`` (``osc_clk``)
+     - ``core_clk``, ``clocks.lock_sync``
+     - two-flop synchronizer of a level behind a multiplexer
+     - ``clocking.sv``
+     - 12.5 (S)
+   * - X17
+     - word clock, ``g_asic[a].link.ready``
+     - ``core_clk``, ``timing.g_ready[a].ready_sync``
+     - two-flop synchronizer of a level
+     - ``timing_core.sv``
+     - 12.5 (S)
+   * - X18
+     - pin ``timing_data_in``
+     - ``core_clk``, ``timing.receiver.data_sync``
+     - pin sampled twice per bit by a fabric clock
+     - ``timing_receiver.sv``
+     - none, weakness 3
+   * - X19
+     - pins ``board_address``
+     - ``core_clk``, ``g_strap[i].strap_sync``
+     - strap held by the board, two-flop synchronizer
+     - ``tpc_top.sv``
+     - 12.5 (S)
+   * - X20
+     - ``tx_clk``, ``port_up`` of the three ports, ORed
+     - ``core_clk``, ``port_led_sync``
+     - two-flop synchronizer of a level (LED only)
+     - ``tpc_top.sv``
+     - 12.5 (S)
+   * - X21
+     - ``tx_clk``, ``builder.dispatch.busy``
+     - ``core_clk``, ``builder.busy_sync``
+     - two-flop synchronizer of a level, reset to busy
+     - ``frame_builder.sv``
+     - 12.5 (S)
+   * - X22
+     - ``rx_clk[n]``, ``receiver.link_up``
+     - ``tx_clk``, ``g_port[n].port_unit.link_sync``
+     - two-flop synchronizer of a level
+     - ``eth_port.sv``
+     - 8 (S)
+   * - X23
+     - ``rx_clk[n]``, ``rx_divider[3]``
+     - ``tx_clk``, ``g_port[n].port_unit.beat_sync``
+     - two-flop synchronizer of a level that shows the RX clock running
+     - ``eth_port.sv``
+     - 8 (S)
+   * - X24
+     - word clock, ``g_asic[a].link.crc_error[k]``
+     - ``core_clk``, ``g_link_events[a].g_lane[k].crc_event``
+     - toggle synchronizer
+     - ``tpc_top.sv``
+     - 12.5 (T)
+   * - X25
+     - word clock, ``g_asic[a].link.sync_lost``
+     - ``core_clk``, ``g_link_events[a].sync_event``
+     - toggle synchronizer
+     - ``tpc_top.sv``
+     - 12.5 (T), weakness 4
+   * - X26
+     - ``tx_clk``, ``builder.dispatch`` ``frame_sent``, ``frame_overflow``, ``packet_resent``
+     - ``core_clk``, ``sent_event``, ``overflow_event``, ``resent_event``
+     - toggle synchronizer
+     - ``tpc_top.sv``
+     - 12.5 (T), weakness 5
+   * - X27
+     - ``rx_clk[n]``, ``event_toggle``
+     - ``core_clk``, ``g_port[n].port_unit.g_event[i].event_sync``
+     - toggle synchronizer
+     - ``eth_port.sv``
+     - 12.5 (T)
+   * - X28
+     - ``rx_clk[n]``, ``arp_toggle`` with ``arp_mac``, ``arp_ip``
+     - ``tx_clk``, ``arp_sync``, then ``transmitter.head_dest_mac``, ``head_dest_ip``
+     - toggle handshake with data held until acknowledged
+     - ``eth_port.sv``, ``eth_tx.sv``
+     - 8 (T), data 16 (H)
+   * - X29
+     - ``tx_clk``, ``arp_ack``
+     - ``rx_clk[n]``, ``arp_ack_sync``
+     - toggle handshake, acknowledgement
+     - ``eth_port.sv``
+     - 8 (T)
+   * - X30
+     - ``rx_clk[n]``, ``request.request_toggle`` with ``reply_mac``, ``reply_ip``, ``reply_port``
+     - ``tx_clk``, ``request.request_sync``, then ``transmitter.head_*``
+     - toggle handshake with data held while the request is open
+     - ``eth_request.sv``, ``eth_tx.sv``
+     - 8 (T), data 24 (H)
+   * - X31
+     - ``tx_clk``, ``request.done_toggle``
+     - ``rx_clk[n]``, ``request.done_sync``
+     - toggle handshake, acknowledgement
+     - ``eth_request.sv``
+     - 8 (T)
+   * - X32
+     - ``rx_clk[n]``, write side of ``request.request_fifo``
+     - ``core_clk``, its read side
+     - Gray-pointer FIFO, 16 words of 33 bits
+     - ``eth_request.sv``
+     - 8 (G)
+   * - X33
+     - ``core_clk``, write side of ``request.reply_fifo``
+     - ``tx_clk``, its read side
+     - Gray-pointer FIFO, 16 words of 33 bits
+     - ``eth_request.sv``
+     - 8 (G)
+   * - X34
+     - ``core_clk``, write side of ``builder.desc_fifo``
+     - ``tx_clk``, its read side
+     - Gray-pointer FIFO, 16 descriptors
+     - ``frame_builder.sv``
+     - 8 (G)
+   * - X35
+     - ``tx_clk``, write side of ``builder.free_fifo``
+     - ``core_clk``, its read side
+     - Gray-pointer FIFO, 16 row counts
+     - ``frame_builder.sv``
+     - 8 (G)
+   * - X36
+     - word clock, ``g_asic[a].skew.u_pads`` and the tag records
+     - ``core_clk``, ``skew.read_data`` and ``skew.tag_capture``
+     - RAM written in one domain and read in the other, tag written after data
+     - ``skew_buffer.sv``
+     - none needed (K)
+   * - X37
+     - ``core_clk``, ``builder.buffer`` banks
+     - ``tx_clk``, their read port
+     - block RAM whose rows pass through X34 and return through X35
+     - ``derandomizer.sv``
+     - those of X34, X35 (P)
+   * - X38
+     - ``core_clk``, ``dest_ip``, ``dest_mac``, ``dest_port``, ``source_ip``, ``source_mac``
+     - ``tx_clk``, ``g_port[n].port_unit.transmitter.head_*``
+     - setting held for a frame, no handshake
+     - ``register_block.sv``, ``tpc_top.sv``, ``eth_tx.sv``
+     - 8 (Q), weakness 2
+   * - X39
+     - ``core_clk``, ``source_mac``, ``source_ip``
+     - ``rx_clk[n]``, ``receiver.dest_own``, ``receiver.target_own``
+     - setting held for a frame, no handshake
+     - ``tpc_top.sv``, ``eth_rx.sv``
+     - 8 (Q), weakness 2
+   * - X40
+     - ``core_clk``, ``registers.port_enable``
+     - ``tx_clk``, ``builder.dispatch`` flops that read ``port_up``
+     - none
+     - ``tpc_top.sv``, ``packet_dispatch.sv``
+     - 8 (Q), weakness 1
+   * - X41
+     - ``osc_clk``, ``timing.monitor.use_local``
+     - select inputs of ``clocks.core_select``, ``clocks.tx_select`` (DCSC) and ``clocks.bridge`` (ECLKBRIDGECS)
+     - clock multiplexer with an asynchronous select
+     - ``clocking.sv``
+     - 100 (C)
+   * - X42
+     - ``core_clk``, ``clocks.eclk_stop``, ``clocks.divider_reset``
+     - ``clocks.bridge_sync`` STOP (ECLKSYNCB), ``clocks.divider`` RST (CLKDIVF)
+     - edge clock restart sequence
+     - ``clocking.sv``
+     - 100 (C)
+   * - X43
+     - word clock, ``u_lane.delay_loadn``, ``delay_move``
+     - DELAYF of the lane
+     - delay control with a settle time
+     - ``lane_rx.sv``
+     - 70 (D)
+   * - X44
+     - pins ``lane_in``
+     - edge and word clock, IDDRX2F behind the DELAYF
+     - pin sampled in the I/O logic, delay trained to the eye centre
+     - ``lane_rx.sv``
+     - no fabric path
+   * - X45
+     - pins ``rgmii_rxd``, ``rgmii_rx_ctl``
+     - ``rx_clk[n]``, IDDRX1F
+     - pin sampled in the I/O logic by its own forwarded clock
+     - ``rgmii_io.sv``
+     - RGMII budget
+   * - X46
+     - ``core_clk`` ``leds``, ``osc_clk`` ``phy_reset_count``
+     - pins ``leds``, ``phy_reset_n``
+     - static outputs
+     - ``tpc_top.sv``
+     - none needed
+
+Bounds
+------
+
+Every bound is compared with the figure that nextpnr prints, which runs from
+the clock pin of the launching cell to the data pin of the capturing cell and
+includes clock-to-output and setup but no clock insertion delay.
+
+* S, level. A single bit through two flops is correct for any delay, because
+  the delay only moves the edge at which the change is first taken. The bound
+  is therefore a latency budget. We hold the path to one destination period,
+  so that the latency stays within one cycle of the two to three destination
+  cycles that the RTL counts, for example in the specification's loss
+  detection bound and in the wait of ``fb_write`` for ``tx_busy`` after a
+  core reset.
+* T, toggle. Consecutive toggles of one flop share one path and arrive with
+  the spacing they left with, whatever the delay. ``pulse_sync`` needs its
+  source pulses at least two destination cycles apart. The delay adds only
+  latency, so the bound is the budget of rule S.
+* H, data under a toggle handshake. The data changes at the source edge that
+  flips the toggle and is first used one destination edge after the second
+  synchronizer flop, that is two destination periods after the toggle is
+  first taken. A data path shorter than two destination periods (16 ns at
+  ``tx_clk``) is in time whatever the toggle's own delay. The reply
+  registers of X30 are loaded when a request is accepted and read only after
+  the request has crossed ``request_fifo`` and its reply ``reply_fifo``, at
+  least three core and three TX periods (61.5 ns) later. We bound them by
+  three TX periods, 24 ns. The source changes the data of X28 and X30 only
+  after the acknowledgement has come back, so it never changes while read.
+* G, Gray-pointer FIFO. A Gray pointer changes one bit at a time, at most once
+  per source period. When every bit's path is shorter than one source period,
+  no bit can overtake the one before it, and a sampled pointer is always the
+  old or the new value. The other side's reset reaches each side through two
+  stages and the pointer through three, so the reset is seen first as long as
+  the two paths differ by less than one destination period. Both hold when
+  every FIFO path is shorter than the smaller of the two periods, 8 ns for
+  all four FIFOs. The words sit in distributed RAM and are read no earlier
+  than three read periods after the pointer reaches the first stage. nextpnr
+  has no timing arc from the write clock of a LUT RAM to its output, so the
+  write-to-read path is missing from its figures, but the part after the RAM
+  output is a read-domain path that closes within one read period when that
+  clock meets timing, so the words are in place.
+* R, reset synchronizer. The chain is set asynchronously and released by two
+  destination edges, so the destination itself is safe for any delay. What
+  needs a bound is the race with the source domain, which leaves reset two of
+  its own edges after its reset input falls and can then send again. What it
+  sends reaches the destination through at least two synchronizer stages.
+  The reset therefore arrives first when its path is shorter than two source
+  periods plus two destination periods, 41 ns between ``core_clk`` and a
+  125 MHz clock, 32 ns from ``tx_clk`` to ``rx_clk[n]`` and 45 ns from
+  ``core_clk`` to the word clock. The PLL lock of X1 to X6 has no source
+  domain and resets every domain at once, and for it the bound is the latency
+  budget of rule S.
+* M, clock monitor. The specification's loss detection bound of 275 ns counts
+  one oscillator cycle (25 ns) for the half reference period (12.5 ns). A
+  toggle path of up to 12.5 ns therefore stays inside the bound.
+* K, tag after data. A slot's tag record is written one word cycle after the
+  slot's last pads and captured by ``tag_capture`` one core cycle before the
+  first pad read. A record captured new at edge E was written at least its
+  path delay d before E, and its pads 10 ns before that, while the first pad
+  read is at E + 12.5 ns. The pads are in place for every d, so no upper bound
+  is needed, and a long path only makes a lane read as stale for one sample,
+  which the skew window absorbs. ``tag_capture`` is retimed into ``tag_sync``
+  one core cycle later, which gives a metastable capture one core period,
+  less that path, to settle. The records are distributed RAM, so this
+  crossing is not in nextpnr's figures.
+* P, derandomizer. The block RAM has no fabric path between its ports. A
+  word reaches its bank two core cycles after the writer takes it, because
+  ``derandomizer`` registers the write once more. The descriptors of a frame
+  are pushed only after the frame is complete, the TX side reads a row only
+  after popping the descriptor that names it, at least three TX periods after
+  the push, and the core writes the row again only after it has come back
+  through ``free_fifo``. The order is therefore kept by the bounds of X34 and X35.
+* Q, setting without a handshake. These settings change only at a heartbeat
+  boundary and hold for at least a frame, but the reading side latches them
+  at a time of its own. A latch that falls within the skew between the bits
+  takes a mix of old and new values, or goes metastable, whatever the delay.
+  One destination period limits the exposure to one destination cycle per
+  change, and the crossings are listed as weaknesses.
+* C, clock control. The DCSC and ECLKBRIDGECS selects are asynchronous by
+  design. After ``use_local`` changes, the core takes it through
+  ``select_sync`` and stops the edge clock eight core cycles later, and the
+  bridge must have switched by then, so its select path must stay below eight
+  core periods (100 ns). The divider reset (start count 16 to 23) lies eight
+  core cycles inside the edge clock stop (start count 8 to 31) at both ends,
+  so the STOP and RST paths may differ by up to 100 ns.
+* D, delay control. A lane ignores its data for ``SETTLE_CYCLES`` (7) word
+  cycles after each delay step, so the LOADN and MOVE paths may take up to
+  70 ns.
+
+X44 and X45 have no fabric path. The lanes are sampled in the I/O logic on the
+edge clock, and training centres the delay in the eye (Front-end link in the
+specification). The RGMII inputs are sampled in the I/O logic by the port's
+own RX clock, delayed in the PHY, and their setup and hold belong to the RGMII
+timing budget. X46 drives LEDs and the PHY reset, whose timing does not
+matter.
+
+Bounds per clock pair
+---------------------
+
+nextpnr gives one figure per clock pair, its worst path, so each pair is bounded
+by the tightest crossing between its clocks. ``flow/crossing_bounds.csv``
+holds the same rows for the check, with the build in its first column.
+
+==========================================  ==========  ==============================
+Pair                                        Bound (ns)  Set by
+==========================================  ==========  ==============================
+``core_clk`` to ``tx_clk``                  8.0         X33 to X35, X38, X40
+``tx_clk`` to ``core_clk``                  8.0         X33, X34, X35
+``core_clk`` to ``rgmii_rxc[n]``            8.0         X32, X39
+``rgmii_rxc[n]`` to ``core_clk``            8.0         X32
+``rgmii_rxc[n]`` to ``tx_clk``              8.0         X22, X23, X28, X30
+``tx_clk`` to ``rgmii_rxc[n]``              8.0         X29, X31
+word clock to ``core_clk``                  12.5        X17, X24, X25
+``core_clk`` to word clock                  45          X7, X8
+``ref_clk_in`` to ``osc_clk_in``            12.5        X14
+``osc_clk_in`` to ``core_clk``              12.5        X15, X16
+``osc_clk_in`` to ``<async>``               100         X41
+``core_clk`` to ``<async>``                 100         X42
+word clock to ``<async>``                   70          X43
+``<async>`` to ``core_clk``                 12.5        X1, X16, X19
+``<async>`` to ``osc_clk_in``               25          X2
+``<async>`` to ``ref_clk_in``               25          X3
+``<async>`` to word clock                   10          X4
+``<async>`` to ``tx_clk``                   8.0         X5
+``<async>`` to ``rgmii_rxc[n]``             8.0         X6
+==========================================  ==========  ==============================
+
+A figure for ``<async>`` to ``rgmii_rxc[n]`` that comes from an RGMII pin
+rather than a reset is held to the same 8 ns here, but only the RGMII budget
+decides whether that input is sampled correctly. In the same way the
+``<async>`` to ``core_clk`` figure also covers X18, whose safety no upper
+bound decides (weakness 3).
+
+Clocking-only build
+-------------------
+
+The clocking-only build (``TPC_CLOCKING_ONLY``) replaces the units by small
+loads that keep every clock alive. Its crossings are rows of their own in the
+table, so the check can also be run on its routed results.
+
+====  ============================================================  ===================================  ==========
+ID    Crossing                                                      Pair                                 Bound (ns)
+====  ============================================================  ===================================  ==========
+K1    strap ``board_address[3]`` to the DCSC and bridge selects      ``<async>`` to ``<async>``           100 (C)
+K2    straps and PLL locks to ``clocks.lock_sync`` and the LEDs      ``<async>`` to ``core_clk``          12.5 (S)
+K3    ``timing_data_in`` to ``timing_sample``                        ``<async>`` to ``ref_clk_in``        25 (S)
+K4    RGMII pins to the parity flop of each port                     ``<async>`` to ``rgmii_rxc[n]``      8 (S)
+K5    LEDs, ``eclk_stop`` and ``divider_reset``                      ``core_clk`` to ``<async>``          100 (C)
+K6    ``word_clk_ready`` to ``left_reset`` and ``right_reset``       ``core_clk`` to word clock           45 (R)
+K7    ``timing_sample`` to ``timing_sync``                           ``ref_clk_in`` to ``core_clk``       12.5 (S)
+K8    ``rx_parity[n]`` to ``g_port[n].rx_sync``                      ``rgmii_rxc[n]`` to ``core_clk``     12.5 (S)
+K9    ``tx_rst`` to the ``phy_reset_n`` pin                          ``tx_clk`` to ``<async>``            1000
+K10   ``side_parity`` to ``g_side[s].parity_sync``                   word clock to ``core_clk``           12.5 (S)
+====  ============================================================  ===================================  ==========
+
+The PHY samples its reset pin as a level that lasts milliseconds, so K9 gets
+a loose bound of 1 us.
+
+Check
+-----
+
+``make cdc-check`` runs ``tools/check_crossings.py`` on the routed runs in
+``CDC_SEEDS`` (by default the four full-image seeds of ``make flow-full``).
+For every run it reads the post-route analysis of ``pnr.log`` and the
+``critical_paths`` of ``report.json``, requires the two to agree on every
+crossing pair, and compares the worst figure over the runs with the bound of
+its pair. Each bound of the table must also equal the tightest bound of the
+rows of this note that the table names for it. The check fails when:
+
+* a run folder lacks ``pnr.log`` or ``report.json``, or the log has no
+  post-route timing analysis
+* a ``Max delay`` line cannot be parsed, a pair is in only one of the log
+  and the report, or their figures differ by more than the log's rounding
+* a routed pair has no row in the table, or its figure exceeds the bound
+* the table is malformed, disagrees with this note, or no pair could be judged
+
+Pairs of one clock (a rising edge to a falling edge) are timed by nextpnr and
+are shown but not judged. ``make cdc-check-bad`` copies the first run and the
+table, breaks one thing in each copy (a bound cut 0.01 ns below its routed
+figure, a missing row, a bound that differs from this note, a wrong header, a
+missing run, a log cut before routing, an unparsable line, a report without
+paths, a report that disagrees with the log), and passes only when the
+untouched copy passes and every broken copy fails for its own reason.
+``make cdc-check-clocking`` runs both on the clocking-only build.
+
+What the figures do not show:
+
+* the LUT RAM write-to-read paths of X36 and of the FIFO words, which rules K
+  and G argue instead
+* clock insertion delay and skew, which add to the skew between Gray pointer
+  bits (a few hundred picoseconds on the global network)
+* shortest paths, which no crossing here needs
+* the I/O logic paths of X44 and X45
+* any path of a pair but its worst. A pair is judged on its tightest bound
+  even when the worst path belongs to a crossing with a looser one (the data
+  of X28, for example), so such a result fails and needs a look at the path
+  that the check names.
+
+Routed figures
+--------------
+
+No seed of the full image had finished routing when this note was written,
+so ``make cdc-check`` fails on it with ``report.json missing`` for every
+seed. Four static-placer seeds were stopped while routing, and a fifth
+placement was run without routing. Their post-placement estimates are not
+routed figures and are not judged, but they already exceed 8 ns on three
+pairs, ``core_clk`` to ``tx_clk`` (8.10 to 11.69 ns), ``core_clk`` to
+``rgmii_rxc[n]`` (up to 9.05 ns) and ``tx_clk`` to ``rgmii_rxc[n]`` (up to
+10.35 ns). The log names no path at that stage, and we
+expect the routed check to fail on these pairs. The synthesized netlist
+shows why. Between ``core_clk`` and ``tx_clk`` the ``PORT_ENABLE`` bits reach
+717 flops of the dispatcher through up to 13 levels of logic (X40), and the
+board address and ``SOURCE_IP`` reach the transmitters through the address
+adder (X38). Into ``rgmii_rxc[n]`` the same adder feeds the receivers'
+address compare through up to 10 levels (X39). These are weaknesses 1 and 2,
+so the core pairs fail for a real reason. From ``tx_clk`` to
+``rgmii_rxc[n]`` there is no logic at all, and the long estimate is
+``tx_rst`` routed to the receivers' reset synchronizers (X9), whose own bound
+is 32 ns. That pair would fail only because it is judged on the 8 ns
+latency budget of the toggles X29 and X31.
+
+The clocking-only build's four routed seeds pass
+(``make cdc-check-clocking``):
+
+=====================================  =====  ======  ======  ======  ======
+Pair                                   Bound  Seed 1  Seed 2  Seed 3  Seed 4
+=====================================  =====  ======  ======  ======  ======
+``<async>`` to ``<async>``             100    3.13    3.13    3.13    3.13
+``<async>`` to ``core_clk``            12.5   4.97    4.90    4.88    4.89
+``<async>`` to ``ref_clk_in``          25     2.66    2.95    2.51    3.12
+``<async>`` to ``rgmii_rxc[0]``        8      4.17    4.51    4.14    4.27
+``<async>`` to ``rgmii_rxc[1]``        8      4.06    4.26    4.12    4.19
+``<async>`` to ``rgmii_rxc[2]``        8      4.32    4.30    4.22    4.09
+``core_clk`` to ``<async>``            100    3.76    3.76    3.76    3.50
+``core_clk`` to word clock             45     2.41    2.30    2.46    2.34
+``ref_clk_in`` to ``core_clk``         12.5   0.91    0.92    0.77    0.92
+``rgmii_rxc[0]`` to ``core_clk``       12.5   0.92    0.92    0.77    0.77
+``rgmii_rxc[1]`` to ``core_clk``       12.5   0.92    0.76    0.92    0.92
+``rgmii_rxc[2]`` to ``core_clk``       12.5   0.92    0.92    0.79    0.92
+``tx_clk`` to ``<async>``              1000   4.48    4.16    4.87    4.47
+word clock to ``core_clk``             12.5   0.93    0.91    0.91    0.93
+=====================================  =====  ======  ======  ======  ======
+
+The least margin is 3.49 ns, on ``<async>`` to ``rgmii_rxc[0]`` of seed 2.
+
+Weaknesses
+----------
+
+These crossings are not safe by construction, or rest on something the check
+cannot see.
+
+1. ``port_enable`` (core) is ANDed with ``port_up`` (TX) at the top level and
+   read by the dispatcher without a synchronizer (X40). A write to
+   ``PORT_ENABLE`` changes it at a boundary, and in that TX cycle some of the
+   many flops that read ``port_up`` can take the old value and others the new
+   one. A ``sync_bit`` per bit in front of the AND would make it safe.
+2. The network settings (X38, X39) change only at a boundary but carry no
+   handshake. A frame that starts in the TX cycle in which a new
+   ``DEST_IP``, ``DEST_MAC``, ``DEST_PORT`` or ``SOURCE_IP`` arrives can latch
+   a mix of old and new bits. Its IP checksum is computed from the latched
+   copy, so the frame is well formed but can go to neither address. The
+   receivers compare addresses against the same values and can misjudge one
+   frame. A toggle sent with the boundary load, after which each port copies
+   the settings into its own registers, would make them safe.
+3. The timing data line (X18) is sampled by ``core_clk`` straight from the
+   pin. Each bit is taken 12.5 ns + x after its edge reaches the first flop,
+   where x (0 to 12.5 ns) is the time from that edge to the next core edge.
+   x depends on the routed input delay, the clock insertion delay and the
+   board. When a data edge reaches the flop close to a core edge, x can come
+   out close to 12.5 ns, and the sample then lands on the next data edge.
+   No upper bound on the routed delay makes this safe, and nextpnr does not
+   report the phase. Sampling in the I/O logic with a trained delay, as the
+   lanes do, or choosing the sample from an oversampled edge position would.
+4. ``sync_lost`` (X25) follows ``restart``, the OR of the four lanes' sync loss
+   pulses. When two lanes lose sync in consecutive word cycles, it is high for
+   two cycles, and ``pulse_sync`` sees two toggles 10 ns apart, less than one
+   core period. The core can then miss both, and the sync loss counter misses
+   the event. Sending only the rising edge of ``restart`` would fix it.
+5. The dispatcher can retire frames every second TX cycle, so ``frame_sent``
+   and ``frame_overflow`` (X26) can pulse 16 ns apart, below the two core
+   cycles (25 ns) that ``pulse_sync`` asks for. Each level still lasts longer
+   than one core period, so no count is lost while setup and clock jitter stay
+   within the remaining 3.5 ns.
+6. A reset of the other domain is asserted asynchronously into logic that
+   keeps running. ``core_restart`` (``builder.core_to_tx``) is edge-detected by
+   the dispatcher, and the flops that record the edge can disagree in the
+   cycle of the assertion, so the restart marker can be lost. ``flush``
+   (``builder.tx_to_core``) steers ``fb_write``, which is safe only if every
+   flop it steers is forced to the same state on each cycle while it lasts.
+   That has not been shown for the frame and mask FIFO pops that it gates.
+   The same resets clear both FIFOs of the frame builder from the far side,
+   so ``rd_empty``, ``rd_data`` and ``wr_full`` change in mid-cycle for a
+   side that is not in reset. In ``eth_request`` the core reset clears ``reply_pending``, the
+   reply address registers and ``stage_free`` while ``eth_tx`` and ``eth_rx``
+   run on, so the transmitter's start decision can split in that cycle.
+   Taking the far side's reset through a ``sync_bit`` wherever it is used as
+   data would make these safe.
+7. The LUT RAM write-to-read paths of X36 and of the four FIFOs' words are
+   not in nextpnr's figures, so rules K and G stand on argument alone.
+8. Minor. ``clocks.lock_sync`` and ``port_led_sync`` take combinational logic
+   of asynchronous inputs, which can glitch. The first glitch restarts the
+   edge clock sequence, which a clock switch restarts anyway, and the second
+   reaches an LED. ``pulse_sync`` counts one false event when its source side
+   alone is reset while the toggle is high.
+
+A ``SKEW_WINDOW`` of 4, the smallest allowed, is below the 4.1 samples of
+latency in the specification's skew buffer table. Rule K still holds, but the
+lanes then read as stale.
