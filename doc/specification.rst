@@ -597,42 +597,48 @@ reads 1 after it.
 Register map
 ~~~~~~~~~~~~
 
-=========  ===========================  =======  ===========================
-Address    Name                         Reset    Notes
-=========  ===========================  =======  ===========================
+=========  ===========================  ==========  ===========================
+Address    Name                         Reset       Notes
+=========  ===========================  ==========  ===========================
 0x0000     ``ID``                       0x54504342  read only
-0x0004     ``VERSION``                  1        read only
-0x0010     ``HB_PERIOD``                512      samples, 16 to 4096
-0x0014     ``TRAIN_HEARTBEATS``         8        board-wide training time
+0x0004     ``VERSION``                  1           read only
+0x0010     ``HB_PERIOD``                512         samples, 16 to 4096
+0x0014     ``TRAIN_HEARTBEATS``         8           board-wide training time
 0x0018     ``REJOIN_HEARTBEATS``        2
-0x001C     ``SKEW_WINDOW``              8        samples, 4 to 32
+0x001C     ``SKEW_WINDOW``              8           samples, 4 to 32
 0x0020     ``LINK_ENABLE``              0xFF
-0x0024     ``PRE_SAMPLES``              2        0 to 7
-0x0028     ``POST_SAMPLES``             3        0 to 15
-0x002C     ``MAX_CLUSTER``              64       1 to 64
-0x0030     ``PAYLOAD_LIMIT``            1472     bytes, 1024 to 1472
-0x0034     ``PORT_SHARE``               205      of 256
-0x0038     ``DEADLINE``                 500      microseconds
-0x003C     ``MIN_PADS``                 8        0 to 32
-0x0040     ``PED_SHIFT``                12       0 to 15
-0x0044     ``LEARN_SHIFT``              4        0 to 15
+0x0024     ``PRE_SAMPLES``              2           0 to 7
+0x0028     ``POST_SAMPLES``             3           0 to 15
+0x002C     ``MAX_CLUSTER``              64          1 to 64
+0x0030     ``PAYLOAD_LIMIT``            1472        bytes, 1024 to 1472
+0x0034     ``PORT_SHARE``               205         of 256
+0x0038     ``DEADLINE``                 500         microseconds
+0x003C     ``MIN_PADS``                 8           0 to 32
+0x0040     ``PED_SHIFT``                12          0 to 15
+0x0044     ``LEARN_SHIFT``              4           0 to 15
 0x0048     ``LEARN_SAMPLES``            256
 0x004C     ``STUCK_LIMIT``              1024
 0x0050     ``GAP_LIMIT``                64
-0x0054     ``RETURN_STABLE``            40000    oscillator cycles
+0x0054     ``RETURN_STABLE``            40000       oscillator cycles
 0x0058     ``DEST_IP``                  10.0.0.1
 0x005C     ``DEST_MAC_HIGH``            0x0200
 0x0060     ``DEST_MAC_LOW``             0x00000001
 0x0064     ``DEST_PORT``                0x5450
 0x0068     ``SOURCE_IP``                10.0.0.16
 0x006C     ``PORT_ENABLE``              0x7
-0x0070     ``LINK_RESET``               0        write 1 to retrain a link
-0x1000     ``THRESHOLD[256]``           20       one word per pad
+0x0070     ``LINK_RESET``               0           write 1 to retrain a link
+0x1000     ``THRESHOLD[256]``           20          one word per pad
 0x1400     ``WEIGHT[256]``              256
 0x1800     ``MASK[256]``                0
-0x1C00     ``PEDESTAL[256]``            0        write loads, read returns
-0x2000     counters                              see below
-=========  ===========================  =======  ===========================
+0x1C00     ``PEDESTAL[256]``            0           write loads, read returns
+0x2000     counters                                 see below
+0x3000     ``INJECT_ENABLE``            0           bit ``a`` injects link ``a``
+0x3004     ``INJECT_LENGTH``            64          samples, 1 to 64
+0x3008     ``PACKET_LENGTH``            60          bytes, 1 to 1518
+0x300C     ``PACKET_SEND``              0           port mask, write sends
+0x4000     ``PATTERN[1024]``                        write only, two pads a word
+0x5000     ``PACKET[380]``                          write only, four bytes a word
+=========  ===========================  ==========  ===========================
 
 Counters are 32 bits, saturating, at ``0x2000 + 4i``:
 
@@ -659,6 +665,100 @@ Index        Counter
 
 The board's own MAC address is 02:00:00:00:``b``:``n`` for port ``n``, where
 ``b`` is the board address.
+
+Test-data injection
+~~~~~~~~~~~~~~~~~~~
+
+Two injectors let us exercise the data path and the receiving computers
+without a detector. The pattern injector replaces the pads of any set of links
+with a stored pattern, and the packet injector sends one stored Ethernet frame
+on any set of ports.
+
+The pattern holds up to 64 samples of 32 pads and is shared by every injected
+link. Word ``16s + i`` of the ``PATTERN`` window holds pad ``2i`` of pattern
+sample ``s`` in bits 9:0 and pad ``2i + 1`` in bits 25:16, as unsigned ADC
+counts, and the other bits are zero. Sample ``n`` of a frame, counted from 0 at
+its boundary, takes pattern sample ``n mod INJECT_LENGTH``, so the pattern
+restarts at every heartbeat boundary, cut frames included. The pattern goes
+through the engine and the suppressor like real data, so 0 and 1023 count as
+saturated.
+
+``INJECT_ENABLE`` and ``INJECT_LENGTH`` are data-path settings. They load at
+the next boundary like every other setting, and from the first sample of that
+frame the pads of an injected link carry the pattern. The pads are valid
+whenever the link is in service, whatever its lanes receive. CRC errors, mark
+errors and sync losses of the real link are still counted.
+
+An injected link counts as ready. Its readiness passes the skew window like
+that of a real link, so it shows in the processing timeline
+``SKEW_WINDOW + 2`` samples after the boundary at which injection takes force.
+
+* A link in service stays in service and carries the pattern from that
+  boundary on.
+* A link that is untrained, retraining or dead enters service by the service
+  rules at the first boundary at least ``SKEW_WINDOW + 2`` samples after the
+  one at which injection took force. This is the next boundary unless a
+  realignment cuts the frame. Its engine then learns for ``LEARN_SAMPLES``
+  samples, so the pedestals follow the pattern. Until it enters, its pads are
+  invalid and its bit of the invalid-link mask is set.
+* A link whose ``LINK_ENABLE`` bit is clear is never in service, injected or
+  not.
+* When injection of a link ends, its own readiness applies again from the
+  sample ``SKEW_WINDOW + 1`` after the boundary. A link that is not ready then
+  leaves service at that sample as on a sync loss, and rejoins
+  ``REJOIN_HEARTBEATS`` boundaries later once it is ready.
+
+The packet memory holds one Ethernet frame from its destination address to the
+end of its payload. Word ``w`` of the ``PACKET`` window holds bytes ``4w`` to
+``4w + 3``, the first in bits 31:24. The memory holds 1518 bytes, the largest
+VLAN-tagged frame without its FCS, and ``PACKET_LENGTH`` is clamped to it, so a
+send never reads past the memory. A write of a nonzero mask to
+``PACKET_SEND`` sends the first ``PACKET_LENGTH`` bytes once on each port of
+the mask whose link is up when the TX side takes the request, a few TX cycles
+after the write. The port adds the preamble, pads a frame shorter than 60 bytes
+with zero bytes to 60, and appends the FCS. ``PORT_ENABLE`` does not apply.
+
+* A busy port sends the stored packet when the frame on its wire ends, behind
+  any ARP or register reply and ahead of its data packets, so the packet goes
+  out between two data packets.
+* A port whose link is down when the request arrives, or goes down before the
+  packet has left, skips it and does not send it later.
+* The ports take turns on the memory, the lowest port first. Each port can
+  wait for the data packet on its wire and a register and an ARP reply, and
+  then sends the stored packet. These take at most 12.3, 4.7, 0.7 and 12.3 us
+  (1542 bytes with preamble and gap for the largest stored packet), so a send
+  on three ports ends within 100 us of its write.
+* The stored packet takes no tokens and the deadline check does not see it.
+
+``PACKET_SEND`` reads the mask of the send under way, and 0 when none is. A
+write of 0 sends nothing. The two windows are write only, because the
+memories have no read path back to the register block, and a read of them
+returns data 0 with bit 23 set.
+
+A register write meets an injection in three ways:
+
+* A write to the ``PATTERN`` window is refused while ``INJECT_ENABLE`` is
+  nonzero, as written or in force, because the pattern is being read. To
+  change the pattern, we write ``INJECT_ENABLE`` to 0 and write the pattern in
+  a later request. The reply to the first request comes after the boundary at
+  which injection stops, so the second one is accepted.
+* A write to the ``PACKET`` window, ``PACKET_LENGTH`` or ``PACKET_SEND`` is
+  refused while a send is under way, so every accepted send goes out once, with
+  the memory as it was at the write.
+* ``INJECT_ENABLE`` and ``INJECT_LENGTH`` can be written at any time, and a
+  frame is always injected with one setting.
+
+A refused write returns data 0 with bit 23 set and leaves the register or
+memory unchanged. A core reset stops injection and drops a send that the TX
+side has not yet taken. A ``tx_clk`` reset drops every send that has not
+finished, and refuses new ones until it ends. No reset clears the two
+memories, so they must be written after power-up before they are used.
+
+The injectors take three EBR. The pattern is two memories of 512 words of 20
+bits (pads 0 and 1 of every group in one, pads 2 and 3 in the other), read at
+``{pattern sample, group}`` in step with the skew buffer reads, and the packet
+is one memory of 512 words of 32 bits, written on ``core_clk`` and read on
+``tx_clk``.
 
 Resets
 ------
@@ -726,7 +826,8 @@ Zero suppressor             8      9 each      0
 Frame builder               1      42          0
 Ethernet port               3      4 each      0
 Register block              1      4           0
-Total                              194 of 208  40 of 156
+Test-data injectors         1      3           0
+Total                              197 of 208  40 of 156
 ==========================  =====  ==========  ===========
 
 Internal streams
@@ -749,3 +850,8 @@ Departures from the plan
 * The board-wide empty period after a clock switch ends after a programmed
   training time, not when every link is back, because one dead link would
   otherwise keep the board empty.
+* The pattern replaces the output of the skew buffer, not its input. At the
+  input, the pattern would have to be written into both word-clock domains
+  with tags of its own. At the output it is one memory in the core domain,
+  read in step with the skew buffer reads, and the injected link's readiness
+  decides whether its samples count.

@@ -108,3 +108,58 @@ reg-pnr: $(REG_BUILD)/register_block.json
 	  --log $(REG_BUILD)/pnr.log > /dev/null 2>&1 || { tail -20 $(REG_BUILD)/pnr.log; exit 1; }
 	grep 'Max frequency for clock' $(REG_BUILD)/pnr.log | tail -3
 	grep -q "Max frequency for clock *'clk'.*PASS" $(REG_BUILD)/pnr.log
+
+# TEST-DATA INJECTORS
+# The register block and both injectors synthesized together, and the same
+# for the register block alone, so the difference is the injectors' cost.
+INJECT_RTL := rtl/test_injector.sv rtl/test_packet.sv
+INJECT_OOC := tb/register_block/inject_ooc_top.sv
+INJECT_TX_FREQ ?= 166.7
+
+.PHONY: inject-lint inject-synth inject-pnr inject-top-test
+
+inject-lint:
+	verilator $(LINT_FLAGS) --top-module inject_ooc_top $(RTL_PKG) $(RTL_LIB) $(REG_RTL) $(INJECT_RTL) $(INJECT_OOC)
+
+$(REG_BUILD)/inject.json: $(RTL_PKG) $(RTL_LIB) $(REG_RTL) $(INJECT_RTL) $(INJECT_OOC) mk/reg.mk
+	mkdir -p $(REG_BUILD)
+	yosys -q -l $(REG_BUILD)/inject_synth.log \
+	  -p 'read_slang $(RTL_PKG) $(RTL_LIB) $(REG_RTL) $(INJECT_RTL) $(INJECT_OOC) --top inject_ooc_top' \
+	  -p 'hierarchy -check -top inject_ooc_top' \
+	  -p 'synth_ecp5 -nowidelut -top inject_ooc_top -json $@' \
+	  -p 'tee -o $(REG_BUILD)/inject.stat stat'
+
+$(REG_BUILD)/register_alone.stat: $(RTL_PKG) $(RTL_LIB) $(REG_RTL) mk/reg.mk
+	mkdir -p $(REG_BUILD)
+	yosys -q -l $(REG_BUILD)/register_alone_synth.log \
+	  -p 'read_slang $(RTL_PKG) $(RTL_LIB) $(REG_RTL) --top register_block' \
+	  -p 'synth_ecp5 -nowidelut -top register_block' \
+	  -p 'tee -o $@ stat'
+
+inject-synth: $(REG_BUILD)/inject.json $(REG_BUILD)/register_alone.stat
+	@for stat in $(REG_BUILD)/inject.stat $(REG_BUILD)/register_alone.stat; do \
+	  printf '%s:' $$stat; \
+	  for cell in LUT4 CCU2C DPR16X4 TRELLIS_FF DP16KD; do \
+	    printf ' %s %s' $$cell $$(awk -v cell=$$cell '$$2 == cell { n = $$1 } END { print n + 0 }' $$stat); \
+	  done; echo; \
+	done
+
+# Out of context, the core clock at REG_FREQ and the TX clock at INJECT_TX_FREQ,
+# both a third above their own rates.
+inject-pnr: $(REG_BUILD)/inject.json
+	printf 'ctx.addClock("clk", $(REG_FREQ))\nctx.addClock("tx_clk", $(INJECT_TX_FREQ))\n' > $(REG_BUILD)/inject_clocks.py
+	rm -f $(REG_BUILD)/inject_pnr.log
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --seed 1 --threads 1 \
+	  --json $< --pre-pack $(REG_BUILD)/inject_clocks.py --log $(REG_BUILD)/inject_pnr.log > /dev/null 2>&1 || true
+	grep -q "Program finished normally" $(REG_BUILD)/inject_pnr.log
+	grep "Max frequency for clock" $(REG_BUILD)/inject_pnr.log | tail -2
+	test $$(grep "Max frequency for clock" $(REG_BUILD)/inject_pnr.log | tail -2 | grep -c PASS) -eq 2
+
+# The top-level case of the injectors, then the same case with one wrong
+# expected data packet and with one wrong stored packet, each of which must fail.
+INJECT_CASE := tests/cases/test_injection.yaml
+
+inject-top-test: $(BUILD)/top/obj/Vtb_top
+	$(PYTHON) tb/top/run_cases.py --binary $(BUILD)/top/obj/Vtb_top --build $(BUILD)/top/inject $(INJECT_CASE)
+	$(PYTHON) tb/top/run_cases.py --binary $(BUILD)/top/obj/Vtb_top --build $(BUILD)/top/inject_bad --bad-expected $(INJECT_CASE)
+	$(PYTHON) tb/top/run_cases.py --binary $(BUILD)/top/obj/Vtb_top --build $(BUILD)/top/inject_bad_stored --bad-stored $(INJECT_CASE)

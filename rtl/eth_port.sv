@@ -15,6 +15,12 @@ module eth_port #(
   input  logic [47:0] dest_mac,
   input  logic [31:0] dest_ip,
   input  logic [15:0] dest_port,
+  input  logic        stored_pending,           // stored test packet, TX side
+  input  logic [10:0] stored_bytes,
+  output logic        stored_rd_en,
+  output logic [8:0]  stored_rd_addr,
+  input  logic [31:0] stored_rd_data,
+  output logic        stored_done,
 
   input  logic        core_clk,
   input  logic        core_rst,
@@ -162,6 +168,7 @@ module eth_port #(
     .arp_pending, .arp_mac, .arp_ip, .arp_done,
     .reply_pending, .reply_words, .reply_mac, .reply_ip, .reply_port,
     .reply_rd_en, .reply_rd_addr, .reply_rd_data, .reply_active, .reply_done,
+    .stored_pending, .stored_bytes, .stored_rd_en, .stored_rd_addr, .stored_rd_data, .stored_done,
     .tx_data, .tx_en, .tx_er);
 
   // COUNTER EVENTS

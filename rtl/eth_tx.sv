@@ -32,16 +32,24 @@ module eth_tx (
   output logic        reply_active,
   output logic        reply_done,
 
+  input  logic        stored_pending,
+  input  logic [10:0] stored_bytes,             // stable while pending
+  output logic        stored_rd_en,
+  output logic [8:0]  stored_rd_addr,
+  input  logic [31:0] stored_rd_data,
+  output logic        stored_done,
+
   output logic [7:0]  tx_data,
   output logic        tx_en,
   output logic        tx_er
 );
   localparam int SLOT_WORDS = 368;              // 1472 bytes
   localparam int MIN_BODY_BYTES = 18;           // 60 bytes ahead of the FCS
+  localparam int MIN_FRAME_BYTES = 60;
   localparam int GAP_BYTES = 12;
 
   typedef enum logic [2:0] {IDLE, PREAMBLE, HEADER, BODY, CHECK, GAP} state_t;
-  typedef enum logic [1:0] {KIND_DATA, KIND_REPLY, KIND_ARP} kind_t;
+  typedef enum logic [1:0] {KIND_DATA, KIND_REPLY, KIND_ARP, KIND_STORED} kind_t;
 
   state_t      state;
   kind_t       kind;
@@ -112,13 +120,16 @@ module eth_tx (
   assign arp_done     = (frame_end && kind == KIND_ARP) || (arp_pending && !port_up);
   assign reply_done   = (frame_end && kind == KIND_REPLY) || (reply_pending && !port_up);
   assign reply_active = in_frame && kind == KIND_REPLY;
+  assign stored_done  = (frame_end && kind == KIND_STORED) || (stored_pending && !port_up);
 
   // FRAME START
   logic        start;
   kind_t       start_kind;
   logic [10:0] start_bytes;
 
-  assign start = state == IDLE && port_up && (arp_pending || reply_pending || slot_full[read_slot]);
+  // The stored packet goes ahead of data packets, so it leaves between two of them.
+  assign start = state == IDLE && port_up &&
+                 (arp_pending || reply_pending || stored_pending || slot_full[read_slot]);
 
   always_comb begin
     if (arp_pending) begin
@@ -127,6 +138,9 @@ module eth_tx (
     end else if (reply_pending) begin
       start_kind  = KIND_REPLY;
       start_bytes = {reply_words, 2'b00};
+    end else if (stored_pending) begin
+      start_kind  = KIND_STORED;
+      start_bytes = stored_bytes;
     end else begin
       start_kind  = KIND_DATA;
       start_bytes = {slot_words[read_slot], 2'b00};
@@ -145,7 +159,7 @@ module eth_tx (
   logic [5:0]  header_index;                    // counts down, byte 0 is element 41
   logic [7:0]  header_byte, body_byte;
   logic [1:0][31:0] slot_word_q;
-  logic [31:0] payload_word, reply_word;
+  logic [31:0] payload_word, reply_word, stored_word;
 
   assign udp_header = {head_dest_mac, head_source_mac, 16'h0800,
                        8'h45, 8'h00, head_ip_length, head_id, 16'h4000, 8'd64, 8'd17,
@@ -157,7 +171,7 @@ module eth_tx (
                        head_source_mac, head_source_ip, head_dest_mac, head_dest_ip};
 
   assign header_byte  = kind == KIND_ARP ? arp_header[header_index] : udp_header[header_index];
-  assign payload_word = kind == KIND_REPLY ? reply_word : slot_word_q[read_slot];
+  assign payload_word = kind == KIND_REPLY ? reply_word : kind == KIND_STORED ? stored_word : slot_word_q[read_slot];
   assign body_byte    = in_payload ? payload_word[{~count[1:0], 3'b000} +: 8] : 8'h00;
 
   // A payload word is read two bytes ahead of its first byte. The block RAM
@@ -165,11 +179,16 @@ module eth_tx (
   always_ff @(posedge clk) begin
     slot_word_q <= slot_word;
     reply_word  <= reply_rd_data;
+    stored_word <= stored_rd_data;
   end
 
-  assign word_rd_en    = (state == HEADER && count[5:0] == 6'd40) || (state == BODY && count[1:0] == 2'd2);
-  assign reply_rd_en   = word_rd_en && kind == KIND_REPLY;
-  assign reply_rd_addr = word_addr;
+  // A stored packet has no header, so its first word is read in the preamble.
+  assign word_rd_en     = (state == HEADER && count[5:0] == 6'd40) || (state == BODY && count[1:0] == 2'd2) ||
+                          (state == PREAMBLE && count[2:0] == 3'd6 && kind == KIND_STORED);
+  assign reply_rd_en    = word_rd_en && kind == KIND_REPLY;
+  assign reply_rd_addr  = word_addr;
+  assign stored_rd_en   = word_rd_en && kind == KIND_STORED;
+  assign stored_rd_addr = word_addr;
 
   // GENERATOR
   logic [7:0] stage_byte;
@@ -248,7 +267,7 @@ module eth_tx (
                   head_dest_port   <= dest_port;
                 end
               endcase
-              if (start_kind != KIND_ARP) begin
+              if (start_kind == KIND_DATA || start_kind == KIND_REPLY) begin
                 head_id <= ident;
                 ident   <= ident + 1'b1;
               end
@@ -256,7 +275,8 @@ module eth_tx (
           end
 
           PREAMBLE: begin
-            word_addr    <= '0;
+            if (count[2:0] == 3'd0) word_addr <= '0;
+            else if (word_rd_en)    word_addr <= word_addr + 1'b1;
             header_index <= 6'd41;
             stage_en     <= 1'b1;
             stage_byte   <= count[2:0] == 3'd7 ? 8'hD5 : 8'h55;
@@ -264,7 +284,10 @@ module eth_tx (
 
             if (count[2:0] == 3'd0) begin
               payload_last    <= payload_bytes - 1'b1;
-              body_last       <= payload_bytes < 11'(MIN_BODY_BYTES) ? 11'(MIN_BODY_BYTES - 1) : payload_bytes - 1'b1;
+              if (kind == KIND_STORED)
+                body_last <= payload_bytes < 11'(MIN_FRAME_BYTES) ? 11'(MIN_FRAME_BYTES - 1) : payload_bytes - 1'b1;
+              else
+                body_last <= payload_bytes < 11'(MIN_BODY_BYTES) ? 11'(MIN_BODY_BYTES - 1) : payload_bytes - 1'b1;
               in_payload      <= payload_bytes != '0;
               head_ip_length  <= 16'(payload_bytes) + 16'd28;
               head_udp_length <= 16'(payload_bytes) + 16'd8;
@@ -282,7 +305,7 @@ module eth_tx (
             endcase
 
             if (count[2:0] == 3'd7) begin
-              state <= HEADER;
+              state <= kind == KIND_STORED ? BODY : HEADER;
               count <= '0;
             end
           end

@@ -41,6 +41,20 @@ module register_block
   output logic [31:0]        return_stable,
   output logic [7:0]         link_reset,         // one-cycle pulses
 
+  // TEST DATA
+  output logic [7:0]         inject_enable,      // in force from a boundary
+  output logic [6:0]         inject_length,
+  output logic               pattern_we,
+  output logic [9:0]         pattern_addr,       // {sample, pad pair}
+  output logic [19:0]        pattern_data,       // {odd pad, even pad}
+  output logic               packet_we,
+  output logic [8:0]         packet_addr,
+  output logic [31:0]        packet_data,
+  output logic               send_request,       // held until send_ack
+  output logic [2:0]         send_mask,
+  output logic [10:0]        send_length,
+  input  logic               send_ack,           // synchronized
+
   // COUNTERS
   input  logic [COUNTERS-1:0] count_pulse
 );
@@ -63,6 +77,10 @@ module register_block
 
   localparam logic [9:0] THRESHOLD_DEFAULT = 10'd20;
   localparam logic [9:0] WEIGHT_DEFAULT = 10'd256;
+  localparam int PACKET_BYTES = 1518;
+  localparam int PACKET_WORDS = (PACKET_BYTES + 3) / 4;
+  localparam logic [10:0] PACKET_LENGTH_DEFAULT = 11'd60;
+  localparam logic [6:0] INJECT_LENGTH_DEFAULT = 7'd64;
 
   // Icarus reads no member of a struct parameter, so the check goes through
   // a function argument.
@@ -393,6 +411,8 @@ module register_block
   logic [31:0] data_d;
   logic [4:0]  global_index_d;
   logic        aligned_d, global_d, table_d, counter_d;
+  logic        inject_d, pattern_d, packet_d;
+  logic [1:0]  inject_index_d;
   logic        global_exists_d, counter_exists_d, allowed_d;
   logic [31:0] write_value_d;
   logic [9:0]  table_address_d;
@@ -405,6 +425,10 @@ module register_block
   assign global_d       = aligned_d && address_d[15:7] == 9'd0;
   assign table_d        = aligned_d && address_d[15:12] == 4'h1;
   assign counter_d      = aligned_d && address_d[15:9] == 7'h10;
+  assign inject_d       = aligned_d && address_d[15:4] == 12'h300;
+  assign pattern_d      = aligned_d && address_d[15:12] == 4'h4;
+  assign packet_d       = aligned_d && address_d[15:12] == 4'h5 && address_d[11:2] < 10'(PACKET_WORDS);
+  assign inject_index_d = address_d[3:2];
 
   assign global_exists_d  = global_d && (global_index_d <= 5'd1 ||
                                          (global_index_d >= 5'd4 && global_index_d <= 5'd28));
@@ -413,8 +437,9 @@ module register_block
 
   always_comb
     case (opcode_d)
-      8'd1:    allowed_d = global_exists_d || table_d || counter_exists_d;
-      8'd2:    allowed_d = (global_exists_d && global_index_d >= 5'd4) || table_d;
+      8'd1:    allowed_d = global_exists_d || table_d || counter_exists_d || inject_d;
+      8'd2:    allowed_d = (global_exists_d && global_index_d >= 5'd4) || table_d || inject_d ||
+                           pattern_d || packet_d;
       8'd3:    allowed_d = counter_exists_d;
       default: allowed_d = 1'b0;
     endcase
@@ -426,7 +451,16 @@ module register_block
     if (table_d) begin
       if (address_d[11:10] == TABLE_MASK) write_value_d = {31'd0, data_d[0]};
       else                                write_value_d = limit(data_d, 0, 1023);
-    end else
+    end else if (inject_d) begin
+      case (inject_index_d)
+        2'd0:    write_value_d = {24'd0, data_d[7:0]};
+        2'd1:    write_value_d = limit(data_d, 1, 64);
+        2'd2:    write_value_d = limit(data_d, 1, PACKET_BYTES);
+        default: write_value_d = {29'd0, data_d[2:0]};
+      endcase
+    end else if (pattern_d) begin
+      write_value_d = data_d & 32'h03FF_03FF;
+    end else if (!packet_d)
       case (global_index_d)
         5'd4:        write_value_d = limit(data_d, 16, 4096);
         5'd5, 5'd6:  write_value_d = limit(data_d, 0, 255);
@@ -461,6 +495,11 @@ module register_block
   logic [31:0] first_e, write_value_e;
   logic [4:0]  global_index_e;
   logic        global_e, table_e, counter_e, allowed_e;
+  logic        inject_e, pattern_e, packet_e, blocked_e, permitted_e;
+  logic [1:0]  inject_index_e;
+  logic        packet_busy;
+  logic [7:0]  inject_enable_written;
+  logic [6:0]  inject_length_written;
   logic [7:0]  opcode_e;
   logic [1:0]  table_sel_e;
   logic [7:0]  table_pad_e;
@@ -468,7 +507,16 @@ module register_block
   logic        forward_e;
   logic [9:0]  forward_value_e;
 
-  assign table_write_e = valid_e && allowed_e && table_e && opcode_e == 8'd2;
+  // A pattern write is refused while injection is on, as written or in
+  // force, and a packet or send write while a send is under way, because
+  // the memory behind it is being read.
+  assign packet_busy = send_request || send_ack;
+  assign blocked_e   = opcode_e == 8'd2 &&
+                       ((pattern_e && (inject_enable_written != 0 || inject_enable != 0)) ||
+                        ((packet_e || (inject_e && inject_index_e[1])) && packet_busy));
+  assign permitted_e = allowed_e && !blocked_e;
+
+  assign table_write_e = valid_e && permitted_e && table_e && opcode_e == 8'd2;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -482,6 +530,10 @@ module register_block
       table_e         <= 1'b0;
       counter_e       <= 1'b0;
       allowed_e       <= 1'b0;
+      inject_e        <= 1'b0;
+      pattern_e       <= 1'b0;
+      packet_e        <= 1'b0;
+      inject_index_e  <= '0;
       table_sel_e     <= '0;
       table_pad_e     <= '0;
       forward_e       <= 1'b0;
@@ -497,6 +549,10 @@ module register_block
       table_e        <= table_d;
       counter_e      <= counter_d;
       allowed_e      <= valid_d && allowed_d;
+      inject_e       <= inject_d;
+      pattern_e      <= pattern_d;
+      packet_e       <= packet_d;
+      inject_index_e <= inject_index_d;
       table_sel_e    <= address_d[11:10];
       table_pad_e    <= address_d[9:2];
 
@@ -515,7 +571,7 @@ module register_block
   logic [2:0]  port_enable_written;
   logic        global_write_e;
 
-  assign global_write_e = valid_e && allowed_e && global_e && opcode_e == 8'd2;
+  assign global_write_e = valid_e && permitted_e && global_e && opcode_e == 8'd2;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -584,8 +640,67 @@ module register_block
       return_stable <= return_stable_written;
     end
 
+  // TEST DATA SETTINGS
+  logic        inject_write_e;
+
+  assign inject_write_e = valid_e && permitted_e && inject_e && opcode_e == 8'd2;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      inject_enable_written <= '0;
+      inject_length_written <= INJECT_LENGTH_DEFAULT;
+      inject_enable         <= '0;
+      inject_length         <= INJECT_LENGTH_DEFAULT;
+      send_length           <= PACKET_LENGTH_DEFAULT;
+      send_mask             <= '0;
+      send_request          <= 1'b0;
+    end else begin
+      if (send_ack) send_request <= 1'b0;
+      if (inject_write_e)
+        case (inject_index_e)
+          2'd0: inject_enable_written <= write_value_e[7:0];
+          2'd1: inject_length_written <= write_value_e[6:0];
+          2'd2: send_length           <= write_value_e[10:0];
+          default:
+            if (write_value_e[2:0] != 0) begin
+              send_mask    <= write_value_e[2:0];
+              send_request <= 1'b1;
+            end
+        endcase
+      if (boundary) begin
+        inject_enable <= inject_enable_written;
+        inject_length <= inject_length_written;
+      end
+    end
+
+  // Memory writes leave through a register, like the table writes.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      pattern_we   <= 1'b0;
+      pattern_addr <= '0;
+      pattern_data <= '0;
+      packet_we    <= 1'b0;
+      packet_addr  <= '0;
+      packet_data  <= '0;
+    end else begin
+      pattern_we   <= valid_e && permitted_e && pattern_e && opcode_e == 8'd2;
+      pattern_addr <= {table_sel_e, table_pad_e};
+      pattern_data <= {write_value_e[25:16], write_value_e[9:0]};
+      packet_we    <= valid_e && permitted_e && packet_e && opcode_e == 8'd2;
+      packet_addr  <= {table_sel_e[0], table_pad_e};
+      packet_data  <= write_value_e;
+    end
+
   // REGISTER READ
-  logic [31:0] global_value_e;
+  logic [31:0] global_value_e, inject_value_e;
+
+  always_comb
+    case (inject_index_e)
+      2'd0:    inject_value_e = 32'(inject_enable_written);
+      2'd1:    inject_value_e = 32'(inject_length_written);
+      2'd2:    inject_value_e = 32'(send_length);
+      default: inject_value_e = packet_busy ? 32'(send_mask) : 32'd0;
+    endcase
 
   always_comb
     case (global_index_e)
@@ -626,9 +741,9 @@ module register_block
 
   always_comb begin
     result_e = '0;
-    if (allowed_e)
+    if (permitted_e)
       case (opcode_e)
-        8'd1:    result_e = table_e ? table_value_e : global_value_e;
+        8'd1:    result_e = table_e ? table_value_e : inject_e ? inject_value_e : global_value_e;
         8'd2:    result_e = write_value_e;
         default: result_e = '0;
       endcase
@@ -649,9 +764,9 @@ module register_block
     end else begin
       valid_f   <= valid_e;
       entry_f   <= entry_e;
-      first_f   <= {first_e[31:24], !allowed_e, first_e[22:0]};
+      first_f   <= {first_e[31:24], !permitted_e, first_e[22:0]};
       result_f  <= result_e;
-      counter_f <= allowed_e && counter_e && opcode_e != 8'd2;
+      counter_f <= permitted_e && counter_e && opcode_e != 8'd2;
       valid_w   <= valid_f;
       entry_w   <= entry_f;
       first_w   <= first_f;

@@ -148,6 +148,10 @@ module tpc_top
   logic               clock_switch, slot_clock_switch, command_accept;
   logic               osc_rst, word_rst_left, word_rst_right;
   logic [2:0]         rx_rst;
+  logic [7:0]         inject_enable;
+
+  // An injected link counts as ready, so it enters service and its engine
+  // learns the pattern like a link that has just trained.
 
   // The oscillator chain alone releases the resets. Waiting for the reference chain as well
   // would hold the clock monitor in reset when the reference is absent at power-up.
@@ -159,7 +163,7 @@ module tpc_top
     .core_rst(core_rst), .osc_rst(osc_rst), .word_rst_left(word_rst_left), .word_rst_right(word_rst_right),
     .link_rst(link_rst), .tx_rst(tx_rst), .rx_rst(rx_rst),
     .timing_data(timing_data_in), .use_local(use_local),
-    .link_ready(link_ready), .settings_shadow(settings_shadow), .settings(settings),
+    .link_ready(link_ready | inject_enable), .settings_shadow(settings_shadow), .settings(settings),
     .table_write_in(table_write_in), .table_write(table_write),
     .slot(slot), .frame_info(frame_info), .slot_clock_switch(slot_clock_switch),
     .command_valid(1'b0), .command_opcode(3'd0), .command_address(4'd0), .command_argument(7'd0),
@@ -175,6 +179,14 @@ module tpc_top
   logic [2:0]       req_valid, req_last, req_ready, rsp_valid, rsp_last, rsp_ready;
   logic [2:0][31:0] req_data, rsp_data;
   logic [73:0]      count_pulse;
+  logic [6:0]       inject_length;
+  logic             pattern_we, packet_we, send_request, send_ack;
+  logic [9:0]       pattern_addr;
+  logic [19:0]      pattern_data;
+  logic [8:0]       packet_addr;
+  logic [31:0]      packet_data;
+  logic [2:0]       send_mask;
+  logic [10:0]      send_length;
 
   for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_strap
     sync_bit strap_sync (.clk(core_clk), .rst(core_rst), .d(board_address[bit_index]),
@@ -189,6 +201,10 @@ module tpc_top
     .board_address(board_address_core), .settings_shadow(settings_shadow), .table_write(table_write_in),
     .dest_ip(dest_ip), .dest_mac(dest_mac), .dest_port(dest_port), .source_ip(source_ip),
     .port_enable(port_enable), .return_stable(return_stable), .link_reset(link_reset),
+    .inject_enable(inject_enable), .inject_length(inject_length),
+    .pattern_we(pattern_we), .pattern_addr(pattern_addr), .pattern_data(pattern_data),
+    .packet_we(packet_we), .packet_addr(packet_addr), .packet_data(packet_data),
+    .send_request(send_request), .send_mask(send_mask), .send_length(send_length), .send_ack(send_ack),
     .count_pulse(count_pulse));
 
   // ASIC CHAINS
@@ -199,6 +215,8 @@ module tpc_top
   logic [7:0][15:0]     zs_done_passes;
   logic [7:0]           zs_overflow, hb_error, sync_lost;
   logic [7:0][3:0]      crc_error;
+  logic [7:0]           skew_valid, engine_valid;
+  raw_group_t [7:0]     skew_group, engine_group;
 
   reset_sync left_hold (.clk(word_clk_left), .rst_in(!word_clk_ready), .rst_out(word_hold_left));
   reset_sync right_hold (.clk(word_clk_right), .rst_in(!word_clk_ready), .rst_out(word_hold_right));
@@ -212,8 +230,7 @@ module tpc_top
     logic [3:0]       buf_tag_we;
     logic [3:0][5:0]  buf_tag_addr;
     logic [3:0][8:0]  buf_tag_record;
-    logic             raw_valid, corrected_valid;
-    raw_group_t       raw_group;
+    logic             corrected_valid;
     cm_group_t        corrected_group;
 
     assign eclk = LEFT ? eclk_left : eclk_right;
@@ -231,11 +248,12 @@ module tpc_top
       .buf_data_we(buf_data_we), .buf_data_addr(buf_data_addr), .buf_data(buf_data),
       .buf_tag_we(buf_tag_we), .buf_tag_addr(buf_tag_addr), .buf_tag_record(buf_tag_record),
       .core_clk(core_clk), .core_rst(core_rst), .slot(slot),
-      .out_valid(raw_valid), .out_group(raw_group), .hb_error(hb_error[asic]));
+      .out_valid(skew_valid[asic]), .out_group(skew_group[asic]), .hb_error(hb_error[asic]));
 
     cm_engine #(.ASIC(asic)) engine (
       .clk(core_clk), .rst(core_rst), .settings(settings), .table_write(table_write[asic]),
-      .in_valid(raw_valid), .in_group(raw_group), .out_valid(corrected_valid), .out_group(corrected_group));
+      .in_valid(engine_valid[asic]), .in_group(engine_group[asic]),
+      .out_valid(corrected_valid), .out_group(corrected_group));
 
     zero_suppressor #(.ASIC(asic)) suppressor (
       .clk(core_clk), .rst(core_rst), .settings(settings),
@@ -244,21 +262,50 @@ module tpc_top
       .done_passes(zs_done_passes[asic]), .overflow(zs_overflow[asic]));
   end
 
+  // TEST DATA INJECTION
+  // The pattern replaces the skew buffer output, which keeps the pattern
+  // memory in the core domain.
+  test_injector injector (
+    .clk(core_clk), .rst(core_rst), .slot(slot),
+    .inject_enable(inject_enable), .inject_length(inject_length),
+    .pattern_we(pattern_we), .pattern_addr(pattern_addr), .pattern_data(pattern_data),
+    .in_valid(skew_valid), .in_group(skew_group), .out_valid(engine_valid), .out_group(engine_group));
+
   // FRAME BUILDER
-  logic [2:0]       pkt_valid, pkt_last, pkt_ready, pkt_sent, port_up;
+  logic [2:0]       pkt_valid, pkt_last, pkt_ready, pkt_sent, port_up, port_enable_tx;
   logic [2:0][31:0] pkt_data;
   logic             frame_sent, frame_overflow, packet_resent;
+
+  // Each enable bit reaches the dispatcher through one synchronizer, so all
+  // its readers see a change in the same cycle.
+  for (genvar port = 0; port < 3; port++) begin : g_enable_sync
+    sync_bit #(.RESET_VALUE(1'b1)) enable_sync (
+      .clk(tx_clk), .rst(tx_rst), .d(port_enable[port]), .q(port_enable_tx[port]));
+  end
 
   frame_builder builder (
     .core_clk(core_clk), .core_rst(core_rst), .settings(settings), .slot(slot), .frame_info(frame_info),
     .clock_switch(slot_clock_switch), .zs_avail(zs_avail), .zs_word(zs_word), .zs_take(zs_take), .zs_done_passes(zs_done_passes),
     .tx_clk(tx_clk), .tx_rst(tx_rst),
     .pkt_valid(pkt_valid), .pkt_data(pkt_data), .pkt_last(pkt_last), .pkt_ready(pkt_ready),
-    .pkt_sent(pkt_sent), .port_up(port_up & port_enable),
+    .pkt_sent(pkt_sent), .port_up(port_up & port_enable_tx),
     .frame_sent(frame_sent), .frame_overflow(frame_overflow), .packet_resent(packet_resent));
 
   // ETHERNET PORTS
   logic [2:0]       count_frame, count_fcs_error, count_request_dropped;
+  logic [2:0]       stored_pending, stored_rd_en, stored_done;
+  logic [2:0][8:0]  stored_rd_addr;
+  logic [10:0]      stored_bytes;
+  logic [31:0]      stored_rd_data;
+
+  test_packet stored_packet (
+    .core_clk(core_clk), .core_rst(core_rst),
+    .write_enable(packet_we), .write_addr(packet_addr), .write_data(packet_data),
+    .send_request(send_request), .send_mask(send_mask), .send_length(send_length), .send_ack(send_ack),
+    .tx_clk(tx_clk), .tx_rst(tx_rst), .port_up(port_up),
+    .stored_pending(stored_pending), .stored_bytes(stored_bytes),
+    .stored_rd_en(stored_rd_en), .stored_rd_addr(stored_rd_addr), .stored_rd_data(stored_rd_data),
+    .stored_done(stored_done));
 
   for (genvar port = 0; port < 3; port++) begin : g_port
     eth_port #(.PORT(port)) port_unit (
@@ -268,6 +315,9 @@ module tpc_top
       .source_mac({32'h0200_0000, 4'd0, settings.board_address, 8'(port)}),
       .source_ip(source_ip + {28'd0, settings.board_address}),
       .dest_mac(dest_mac), .dest_ip(dest_ip), .dest_port(dest_port),
+      .stored_pending(stored_pending[port]), .stored_bytes(stored_bytes),
+      .stored_rd_en(stored_rd_en[port]), .stored_rd_addr(stored_rd_addr[port]),
+      .stored_rd_data(stored_rd_data), .stored_done(stored_done[port]),
       .core_clk(core_clk), .core_rst(core_rst),
       .req_valid(req_valid[port]), .req_data(req_data[port]), .req_last(req_last[port]),
       .req_ready(req_ready[port]),

@@ -6,7 +6,7 @@ import numpy as np
 from . import packets
 from .cm import EngineBank
 from .ports import DERANDOMIZER_BYTES, Packet, PortModel
-from .settings import decode_address
+from .settings import PACKET_BYTES, PACKET_WORDS, decode_address
 from .zs import ZeroSuppressor
 
 ASICS = 8
@@ -26,6 +26,10 @@ DERANDOMIZER_WORDS_PER_SAMPLE = 40   # 64 bits per core cycle, 20 cycles
 MARGIN = 0.1                     # closer than this to a limit, overflow is not predicted
 RECOVERY_BLOCK = 256             # samples per block of the recovery figure
 RECOVERY_HITS = 0.05             # hit fraction of a block that has not recovered
+PATTERN_SAMPLES = 64
+SEND_BUSY_NS = 100000.0          # longest time a send can hold the packet memory
+PORT_EVENT_GUARD_NS = 100000.0   # a port event this close to a send makes its ports unknown
+MIN_FRAME_BYTES = 60
 
 LANE_GOOD = 0
 LANE_CRC_ERROR = 1
@@ -119,6 +123,7 @@ class Board:
         output, stats = run.execute()
         self.frames = run.frames
         self.sent = run.ports.sent
+        self.stored = run.stored
         return output, stats
 
 
@@ -152,6 +157,12 @@ class _Run:
         self.training_forced = False
         self.on_oscillator = False
         self.recovery_pads = {pad: {} for pad in scenario.watch_pads}
+        self.pattern = [[None] * 32 for _ in range(PATTERN_SAMPLES)]
+        self.packet = [None] * PACKET_WORDS
+        self.inject_history = [(-(1 << 30), 0)]   # (first step, links injected)
+        self.inject_in_force = 0
+        self.last_send = None
+        self.stored = []                 # (port, frame bytes ahead of the FCS)
         for kind, port, time in scenario.phy_events:
             action = self.ports.port_down if kind == "down" else self.ports.port_up
             self.ports.schedule(time, action, port)
@@ -193,11 +204,14 @@ class _Run:
             window_end = time
         else:
             window_end = current.open_time + (settings.skew_window + WRITE_WINDOW_SAMPLES) * SAMPLE_NS
+        self.inject_in_force = settings.inject_enable
         while self.writes and self.writes[0][0] + REGISTER_LATENCY_NS <= window_end:
             written, address, data = self.writes.pop(0)
             if current is not None and window_end - (written + REGISTER_LATENCY_NS) < REGISTER_MARGIN_NS:
                 self._uncertain(len(self.frames))
-            self._apply_write(address, data)
+            self._apply_write(address, data, time)
+        if settings.inject_enable != self.inject_history[-1][1]:
+            self.inject_history.append((step, settings.inject_enable))
 
         frame = Frame(count=count, start_pass=step, start_sample=sample,
                       payload_limit=settings.payload_limit, board_address=settings.board_address)
@@ -220,17 +234,81 @@ class _Run:
         else:
             self.highest_sent = frame.count
 
-    def _apply_write(self, address, data):
+    def _apply_write(self, address, data, time):
         decoded = decode_address(address)
         if decoded is None:
             return
         kind, name, pad = decoded
+        if kind in ("send", "packet") or name == "packet_length":
+            self._check_send_done(time)
+        if kind == "send":
+            self._send(data & 7, time)
+            return
+        if kind == "pattern":
+            # refused while injection is on, as written or in force
+            if self.inject_in_force or self.settings.inject_enable:
+                return
+            row = self.pattern[pad // 16]
+            row[2 * (pad % 16)] = data & 0x3FF
+            row[2 * (pad % 16) + 1] = data >> 16 & 0x3FF
+            return
+        if kind == "packet":
+            self.packet[pad] = data & 0xFFFFFFFF
+            return
         if kind == "scalar":
+            if name == "inject_enable":
+                data &= 0xFF
+            elif name == "inject_length":
+                data = min(max(data, 1), PATTERN_SAMPLES)
+            elif name == "packet_length":
+                data = min(max(data, 1), PACKET_BYTES)
             setattr(self.settings, name, data)
             if name == "port_share":
                 self.ports.share = data
             return
         self.engines.write_table(pad // 32, name, pad % 32, data)
+
+    # TEST DATA
+    def _check_send_done(self, time):
+        if self.last_send is not None and time - self.last_send < SEND_BUSY_NS:
+            raise ValueError("a packet write or send comes while the previous send may be under way")
+
+    def _send(self, mask, time):
+        if mask == 0:
+            return
+        self.last_send = time
+        length = self.settings.packet_length
+        words = self.packet[:(length + 3) // 4]
+        if None in words:
+            raise ValueError("a send uses packet words that were never written")
+        body = b"".join(word.to_bytes(4, "big") for word in words)[:length]
+        body += bytes(max(0, MIN_FRAME_BYTES - length))
+        for kind, port, at in self.scenario.phy_events:
+            if mask >> port & 1 and abs(at - time) < PORT_EVENT_GUARD_NS:
+                raise ValueError(f"port {port} changes state too close to a send")
+        for port in range(3):
+            if mask >> port & 1 and self.ports.ports[port].up:
+                self.stored.append((port, body))
+
+    def _injected(self, step):
+        """Links injected in the frame that holds this step."""
+        for first, mask in reversed(self.inject_history):
+            if first <= step:
+                return mask
+        return 0
+
+    def _inject_ready(self, step, asic):
+        # Readiness goes through the skew window, and a record holds the AND
+        # over its sample period, so a change shows one or two samples later.
+        window = self.settings.skew_window
+        both = self._injected(step - window - 1) & self._injected(step - window - 2)
+        return bool(both >> asic & 1)
+
+    def _pattern_sample(self, position):
+        row = self.pattern[position % self.settings.inject_length]
+        if None in row:
+            raise ValueError("injection reads pattern entries that were never written")
+        return np.array(row, dtype=np.int16)
 
     def _uncertain(self, frame_index):
         if self.uncertain_from is None or frame_index < self.uncertain_from:
@@ -253,13 +331,14 @@ class _Run:
                 continue
             if link.lost and link.boundaries_since_loss < settings.rejoin_heartbeats:
                 continue
-            if step < link.ready_at:
+            injected = self._inject_ready(step, asic)
+            if step < link.ready_at and not injected:
                 if not link.dead and link.waiting_since is None:
                     link.waiting_since = frame_index
                 continue
-            if link.waiting_since is not None:
+            if link.waiting_since is not None and not injected:
                 self._uncertain(link.waiting_since)
-                link.waiting_since = None
+            link.waiting_since = None
             link.in_service = True
             link.lost = False
             entering.append(asic)
@@ -280,11 +359,18 @@ class _Run:
                 link.bad_run[lane] = link.bad_run[lane] + 1 if bad[lane] else 0
             if bad.any() and (link.lost or link.in_service) and not link.dead:
                 link.ready_at = max(link.ready_at, step + 1 + TRAIN_MAX_SAMPLES)
-            if link.in_service and max(link.bad_run) >= SYNC_LOSS_FRAMES:
+            injected = self._inject_ready(step, asic)
+            if link.in_service and max(link.bad_run) >= SYNC_LOSS_FRAMES and not injected:
                 link.in_service = False
                 link.lost = True
                 link.boundaries_since_loss = 0
                 link.ready_at = step + 1 + TRAIN_MAX_SAMPLES
+            # A link held ready by injection alone leaves service when injection ends.
+            if link.in_service and not injected and self._inject_ready(step - 1, asic) \
+                    and step < link.ready_at:
+                link.in_service = False
+                link.lost = True
+                link.boundaries_since_loss = 0
 
     # DATA PATH
     def _data(self, step, frame, position, sample, frame_start, entering):
@@ -296,6 +382,14 @@ class _Run:
         for asic in np.flatnonzero(~in_service):
             frame.mask |= 1 << int(asic)
         valid = np.repeat(status == LANE_GOOD, 8, axis=1) & in_service[:, None]
+        injected = self.settings.inject_enable
+        if injected:
+            raw = raw.copy()
+            pattern = self._pattern_sample(position)
+            for asic in range(ASICS):
+                if injected >> asic & 1:
+                    raw[asic] = pattern
+                    valid[asic] = in_service[asic]
         service_start = np.zeros(ASICS, dtype=bool)
         service_start[list(entering)] = True
         result = self.engines.process(raw, valid, service_start, frame_start)

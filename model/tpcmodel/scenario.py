@@ -17,7 +17,8 @@ REGISTER_SETUP_NS = 50000.0       # initial settings are written before the firs
 RETURN_PHASE = 0.25               # switch-back lands a quarter frame into a local frame
 MESSAGE_PHASE = 0.5               # returning messages land half a frame off the local grid
 EVENT_TYPES = ("crc_error", "dead_link", "link_drop", "saturate", "baseline_step", "rate",
-               "missing_heartbeat", "register", "port_down", "clock_loss", "watch")
+               "missing_heartbeat", "register", "port_down", "clock_loss", "watch",
+               "inject_pattern", "stored_packet")
 
 
 @dataclass
@@ -194,6 +195,17 @@ def build(spec):
         elif kind == "register":
             address = address_of(event["name"], event.get("pad"))
             scenario.register_writes.append((time, address, int(event["value"])))
+        elif kind == "inject_pattern":
+            for index, word in enumerate(pattern_words(event)):
+                scenario.register_writes.append((time, address_of("pattern", index), word))
+        elif kind == "stored_packet":
+            body = stored_packet_bytes(event)
+            body += bytes(-len(body) % 4)
+            for index in range(len(body) // 4):
+                word = int.from_bytes(body[4 * index:4 * index + 4], "big")
+                scenario.register_writes.append((time, address_of("packet", index), word))
+            scenario.register_writes.append((time + SAMPLE_NS, address_of("packet_length"),
+                                             int(event["length"])))
         elif kind == "port_down":
             scenario.phy_events.append(("down", int(event["port"]), time))
             scenario.phy_events.append(("up", int(event["port"]),
@@ -220,6 +232,24 @@ def build(spec):
     if time >= origin - 10000.0:
         raise ValueError("too many setup writes before the first boundary")
     return scenario
+
+
+def pattern_words(event):
+    """Pattern window words of an inject_pattern event: a baseline with single pads set."""
+    samples = int(event["samples"])
+    values = [[int(event.get("baseline", 150))] * 32 for _ in range(samples)]
+    for sample, pad, value in event.get("set", []):
+        values[sample][pad] = int(value)
+    return [values[sample][2 * pair] | values[sample][2 * pair + 1] << 16
+            for sample in range(samples) for pair in range(16)]
+
+
+def stored_packet_bytes(event):
+    """An Ethernet frame without its FCS: broadcast, a local source, the type, then a ramp."""
+    length = int(event["length"])
+    header = bytes.fromhex("ffffffffffff0200000000fe") + int(event.get("ethertype", 0x88B5)).to_bytes(2, "big")
+    body = header + bytes((7 * i + int(event.get("start", 3))) & 0xFF for i in range(max(0, length - 14)))
+    return body[:length]
 
 
 # TESTBENCH FILES
@@ -303,6 +333,9 @@ def write_expected(scenario, outdir):
     with open(os.path.join(outdir, "expected.txt"), "w") as handle:
         for count, index, payload in lines:
             handle.write(f"{count:08x} {index} {payload}\n")
+    with open(os.path.join(outdir, "stored.txt"), "w") as handle:
+        for port, body in scenario.board.stored:
+            handle.write(f"{port} {body.hex()}\n")
 
     output = scenario.result()[0]
     delivered = {(count, index) for count, index, _ in output}
@@ -338,6 +371,7 @@ def write_expected(scenario, outdir):
         "last_count": max(counts) if counts else None,
         "free_counts": sorted(free),
         "crc_errors": int((scenario.status == LANE_CRC_ERROR).sum()),
+        "stored_packets": len(scenario.board.stored),
         "held_counts": sorted(held),
         "tolerances": {
             "duplicates_allowed": True,

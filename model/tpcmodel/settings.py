@@ -25,6 +25,9 @@ class Settings:
     gap_limit: int = 64
     return_stable: int = 40000
     board_address: int = 0
+    inject_enable: int = 0
+    inject_length: int = 64
+    packet_length: int = 60
     threshold: list = field(default_factory=lambda: [20] * PADS)
     weight: list = field(default_factory=lambda: [256] * PADS)
     mask: list = field(default_factory=lambda: [0] * PADS)
@@ -81,7 +84,18 @@ SCALAR_REGISTERS = {
     0x004C: "stuck_limit",
     0x0050: "gap_limit",
     0x0054: "return_stable",
+    0x3000: "inject_enable",
+    0x3004: "inject_length",
+    0x3008: "packet_length",
 }
+
+# Test data registers outside the settings
+PACKET_SEND = 0x300C
+PATTERN_BASE = 0x4000
+PATTERN_WORDS = 64 * 16          # 64 samples of 16 pad pairs
+PACKET_BASE = 0x5000
+PACKET_BYTES = 1518
+PACKET_WORDS = (PACKET_BYTES + 3) // 4
 
 TABLE_REGISTERS = {
     0x1000: "threshold",
@@ -94,9 +108,16 @@ TABLE_MASKS = {"threshold": 0x3FF, "weight": 0x3FF, "mask": 0x1, "pedestal": 0x3
 
 
 def decode_address(address):
-    """Return ('scalar', name, None) or ('table', name, global pad) or None."""
+    """Return ('scalar', name, None), ('table', name, global pad), ('send', None, None),
+    ('pattern', None, word), ('packet', None, word) or None."""
     if address in SCALAR_REGISTERS:
         return "scalar", SCALAR_REGISTERS[address], None
+    if address == PACKET_SEND:
+        return "send", None, None
+    if address % 4 == 0 and PATTERN_BASE <= address < PATTERN_BASE + 4 * PATTERN_WORDS:
+        return "pattern", None, (address - PATTERN_BASE) // 4
+    if address % 4 == 0 and PACKET_BASE <= address < PACKET_BASE + 4 * PACKET_WORDS:
+        return "packet", None, (address - PACKET_BASE) // 4
     base = address & ~0x3FF
     if base in TABLE_REGISTERS and address % 4 == 0:
         return "table", TABLE_REGISTERS[base], (address - base) // 4
@@ -104,6 +125,12 @@ def decode_address(address):
 
 
 def address_of(name, pad=None):
+    if name == "packet_send":
+        return PACKET_SEND
+    if name == "pattern":
+        return PATTERN_BASE + 4 * pad
+    if name == "packet":
+        return PACKET_BASE + 4 * pad
     if pad is None:
         for address, register in SCALAR_REGISTERS.items():
             if register == name:

@@ -149,6 +149,16 @@ module tb_register_block #(
   logic [COUNTERS-1:0] count_pulse;
   logic [COUNTERS-1:0] pulse_manual = '0;
   logic [COUNTERS-1:0] pulse_collide = '0;
+  logic [7:0]         inject_enable;
+  logic [6:0]         inject_length;
+  logic               pattern_we, packet_we, send_request;
+  logic [9:0]         pattern_addr;
+  logic [19:0]        pattern_data;
+  logic [8:0]         packet_addr;
+  logic [31:0]        packet_data;
+  logic [2:0]         send_mask;
+  logic [10:0]        send_length;
+  logic               send_ack;
 
   assign count_pulse = pulse_manual | pulse_collide;
 
@@ -173,7 +183,51 @@ module tb_register_block #(
     .slot(dut_slot), .frame_info(dut_frame_info), .realignment,
     .board_address, .settings_shadow, .table_write,
     .dest_ip, .dest_mac, .dest_port, .source_ip, .port_enable, .return_stable,
-    .link_reset, .count_pulse);
+    .link_reset,
+    .inject_enable, .inject_length, .pattern_we, .pattern_addr, .pattern_data,
+    .packet_we, .packet_addr, .packet_data, .send_request, .send_mask, .send_length, .send_ack,
+    .count_pulse);
+
+  // TX SIDE OF THE STORED PACKET
+  // Takes a request after a synchronizer delay, stays busy while tx_hold is
+  // set or for a random time, and lets go once the request has gone. It
+  // reads as busy through a reset, as the real synchronizer does.
+  bit          tx_hold = 1'b0;
+  bit          tx_busy;
+  int          tx_left;
+  logic [2:0]  request_delay;
+  logic [1:0]  busy_delay;
+  logic [13:0] sends_taken[$];
+
+  always @(posedge clk)
+    if (rst) begin
+      tx_busy       = 1'b1;
+      tx_left       = 2;
+      request_delay <= '1;
+      busy_delay    <= '1;
+    end else begin
+      request_delay <= {request_delay[1:0], send_request};
+      if (!tx_busy && request_delay[2]) begin
+        tx_busy = 1'b1;
+        tx_left = $urandom_range(5, 200);
+        sends_taken.push_back({send_mask, send_length});
+      end else if (tx_busy) begin
+        if (tx_left > 0) tx_left--;
+        else if (!tx_hold && !request_delay[2]) tx_busy = 1'b0;
+      end
+      busy_delay <= {busy_delay[0], tx_busy};
+    end
+
+  assign send_ack = busy_delay[1];
+
+  int unsigned pattern_seen[$];
+  logic [40:0] packet_seen[$];
+
+  always @(posedge clk)
+    if (!rst) begin
+      if (pattern_we) pattern_seen.push_back({2'd0, pattern_addr, pattern_data});
+      if (packet_we)  packet_seen.push_back({packet_addr, packet_data});
+    end
 
   // REFERENCE MODEL
   // Register values as the specification's map gives them, tables, counters.
@@ -181,6 +235,12 @@ module tb_register_block #(
   int unsigned model_table[1024];
   int unsigned model_counter[COUNTERS];
   int unsigned expected_link_reset[$];
+  int unsigned model_inject[4];                  // enable, length, packet length, send mask
+  int unsigned model_inject_in_force;            // enable as in force when a request runs
+  bit          model_busy;                       // a send holds the packet memory
+  int unsigned pattern_expected[$];
+  logic [40:0] packet_expected[$];
+  logic [13:0] sends_expected[$];
 
   function automatic void model_reset();
     model_global = '{default: 0};
@@ -210,6 +270,9 @@ module tb_register_block #(
     model_global[27] = 7;
     for (int i = 0; i < 1024; i++) model_table[i] = i < 256 ? 20 : i < 512 ? 256 : 0;
     model_counter = '{default: 0};
+    model_inject = '{0, 64, 60, 0};
+    model_inject_in_force = 0;
+    model_busy = 1'b0;
   endfunction
 
   function automatic int unsigned clamp(int unsigned value, int unsigned low, int unsigned high);
@@ -257,6 +320,7 @@ module tb_register_block #(
   function automatic logic [63:0] model_command(logic [31:0] first, logic [31:0] data, Request request);
     int unsigned opcode, address, index, result;
     bit          global_exists, table_exists, counter_exists, ok;
+    bit          inject_exists, pattern_exists, packet_exists;
 
     opcode  = first[31:24];
     address = first[15:0];
@@ -264,6 +328,9 @@ module tb_register_block #(
     global_exists  = address % 4 == 0 && address <= 'h70 && (index <= 1 || index >= 4);
     table_exists   = address % 4 == 0 && address >= 'h1000 && address < 'h2000;
     counter_exists = address % 4 == 0 && address >= 'h2000 && address < 'h2000 + 4 * COUNTERS;
+    inject_exists  = address % 4 == 0 && address >= 'h3000 && address <= 'h300C;
+    pattern_exists = address % 4 == 0 && address >= 'h4000 && address < 'h5000;
+    packet_exists  = address % 4 == 0 && address >= 'h5000 && address < 'h5000 + 4 * 380;
     ok     = 1'b0;
     result = 0;
 
@@ -278,6 +345,9 @@ module tb_register_block #(
         end else if (counter_exists) begin
           ok = 1'b1;
           result = model_counter[(address - 'h2000) / 4];
+        end else if (inject_exists) begin
+          ok = 1'b1;
+          result = address == 'h300C ? (model_busy ? model_inject[3] : 0) : model_inject[(address - 'h3000) / 4];
         end
       2:
         if (global_exists && index >= 4) begin
@@ -292,6 +362,28 @@ module tb_register_block #(
           ok = 1'b1;
           result = address >= 'h1800 && address < 'h1C00 ? data & 1 : clamp(data, 0, 1023);
           model_table[(address - 'h1000) / 4] = result;
+        end else if (inject_exists && !(address >= 'h3008 && model_busy)) begin
+          ok = 1'b1;
+          case (address)
+            'h3000:  result = data & 'hFF;
+            'h3004:  result = clamp(data, 1, 64);
+            'h3008:  result = clamp(data, 1, 1518);
+            default: result = data & 7;
+          endcase
+          if (address != 'h300C) model_inject[(address - 'h3000) / 4] = result;
+          else if (result != 0) begin
+            model_inject[3] = result;
+            model_busy = 1'b1;
+            sends_expected.push_back({3'(result), 11'(model_inject[2])});
+          end
+        end else if (pattern_exists && model_inject[0] == 0 && model_inject_in_force == 0) begin
+          ok = 1'b1;
+          result = data & 'h03FF_03FF;
+          pattern_expected.push_back({2'd0, 10'((address - 'h4000) / 4), 10'(result >> 16), 10'(result)});
+        end else if (packet_exists && !model_busy) begin
+          ok = 1'b1;
+          result = data;
+          packet_expected.push_back({9'((address - 'h5000) / 4), 32'(data)});
         end
       3:
         if (counter_exists) begin
@@ -318,6 +410,8 @@ module tb_register_block #(
     logic [47:0] dest_mac;
     logic [15:0] dest_port;
     logic [2:0]  port_enable;
+    logic [7:0]  inject_enable;
+    logic [6:0]  inject_length;
     int unsigned table_value[1024];
   endclass
 
@@ -350,6 +444,8 @@ module tb_register_block #(
     snapshot.dest_port     = 16'(model_global[25]);
     snapshot.source_ip     = model_global[26];
     snapshot.port_enable   = 3'(model_global[27]);
+    snapshot.inject_enable = 8'(model_inject[0]);
+    snapshot.inject_length = 7'(model_inject[1]);
     snapshot.table_value   = model_table;
     return snapshot;
   endfunction
@@ -521,6 +617,7 @@ module tb_register_block #(
       expected.push_back(32'(4 * request.words.size()));
     end else begin
       commands = (request.words.size() - 1) / 2;
+      model_inject_in_force = model_inject[0];
       for (int i = 0; i < commands; i++) begin
         logic [63:0] pair;
         pair = model_command(request.words[1 + 2 * i], request.words[2 + 2 * i], request);
@@ -580,6 +677,7 @@ module tb_register_block #(
   Snapshot            in_force[$];
   settings_t          settings_last;
   logic [31:0]        dest_ip_last;
+  logic [14:0]        inject_last;
   int                 table_writes = 0;
   int unsigned        link_reset_seen[$];
 
@@ -597,6 +695,7 @@ module tb_register_block #(
       last_boundary = -1000;
       settings_last = settings;
       dest_ip_last  = dest_ip;
+      inject_last   = {inject_enable, inject_length};
     end else begin
       // Window after a boundary
       if (slot.tick && slot.pos.frame_start) begin
@@ -634,16 +733,20 @@ module tb_register_block #(
         seen.source_ip     = source_ip;
         seen.port_enable   = port_enable;
         seen.return_stable = return_stable;
+        seen.inject_enable = inject_enable;
+        seen.inject_length = inject_length;
         seen.table_value   = engine_active;
         in_force.push_back(seen);
       end
 
       // Changes only in the cycle after a boundary tick
       checks++;
-      if ((settings != settings_last || dest_ip != dest_ip_last) && cycle != last_boundary + 1)
+      if ((settings != settings_last || dest_ip != dest_ip_last || {inject_enable, inject_length} != inject_last) &&
+          cycle != last_boundary + 1)
         fail("settings in force changed away from a boundary");
       settings_last = settings;
       dest_ip_last  = dest_ip;
+      inject_last   = {inject_enable, inject_length};
 
       if (link_reset != 0) link_reset_seen.push_back(link_reset);
     end
@@ -670,6 +773,11 @@ module tb_register_block #(
           in_force[i].dest_port != expected.dest_port || in_force[i].source_ip != expected.source_ip ||
           in_force[i].port_enable != expected.port_enable || in_force[i].return_stable != expected.return_stable)
         fail($sformatf("network settings at count %0d differ from the model", in_force[i].count));
+      checks++;
+      if (in_force[i].inject_enable != expected.inject_enable || in_force[i].inject_length != expected.inject_length)
+        fail($sformatf("injection at count %0d is 0x%0h/%0d, the model has 0x%0h/%0d", in_force[i].count,
+                       in_force[i].inject_enable, in_force[i].inject_length, expected.inject_enable,
+                       expected.inject_length));
       for (int t = 0; t < 1024; t++) begin
         checks++;
         if (in_force[i].table_value[t] != expected.table_value[t]) begin
@@ -732,6 +840,44 @@ module tb_register_block #(
         end
       end
 
+  // MEMORY WRITES AND SENDS
+  // Every write that left for the pattern or packet memory, and every send
+  // that the TX side took, in order, against the model's.
+  function automatic void check_test_data();
+    expect_equal(pattern_seen.size(), pattern_expected.size(), "pattern writes");
+    foreach (pattern_seen[i])
+      if (i < pattern_expected.size()) expect_equal(pattern_seen[i], pattern_expected[i], $sformatf("pattern write %0d", i));
+    expect_equal(packet_seen.size(), packet_expected.size(), "packet writes");
+    foreach (packet_seen[i])
+      if (i < packet_expected.size()) expect_equal(packet_seen[i], packet_expected[i], $sformatf("packet write %0d", i));
+    expect_equal(sends_taken.size(), sends_expected.size(), "sends taken");
+    foreach (sends_taken[i])
+      if (i < sends_expected.size()) expect_equal(sends_taken[i], sends_expected[i], $sformatf("send %0d", i));
+    pattern_seen.delete();
+    pattern_expected.delete();
+    packet_seen.delete();
+    packet_expected.delete();
+    sends_taken.delete();
+    sends_expected.delete();
+  endfunction
+
+  task automatic wait_send_done();
+    int limit;
+    limit = 0;
+    while ((send_request || send_ack) && limit < 2000) begin
+      @(posedge clk);
+      limit++;
+    end
+    if (send_request || send_ack) fail("the send did not end");
+    model_busy = 1'b0;
+  endtask
+
+  function automatic void push_command(ref logic [31:0] words[$], input int opcode, input int address,
+                                       input logic [31:0] data);
+    words.push_back(command_word(opcode, address));
+    words.push_back(data);
+  endfunction
+
   // SCENARIO HELPERS
   function automatic logic [31:0] command_word(int opcode, int address);
     return {8'(opcode), 8'd0, 16'(address)};
@@ -772,7 +918,10 @@ module tb_register_block #(
         if ($urandom_range(0, 9) == 0) address = 'h1000 + 4 * $urandom_range(0, 1023);
       end else begin
         address = $urandom_range(0, 9) == 0 ? $urandom_range(0, 'hFFFF) : 'h2000 + 4 * $urandom_range(0, 79);
+        if ($urandom_range(0, 9) == 0) address = 'h4000 + 4 * $urandom_range(0, 1023) + 'h1000 * $urandom_range(0, 1);
       end
+      // The enable and the send depend on timing that the model does not follow.
+      if (address >= 'h3000 && address < 'h4000) address = 'h3004;
       opcode = $urandom_range(0, 99) < 55 ? 2 : $urandom_range(0, 99) < 90 ? 1 : $urandom_range(0, 5);
       if (opcode == 3) opcode = 1;
       if (address == 'h70) opcode = 1;
@@ -818,6 +967,7 @@ module tb_register_block #(
     words.push_back(32'd0);
     words.push_back(command_word(1, 'h2000 + 4 * (COUNTERS - 1)));
     words.push_back(32'd0);
+    for (int address = 'h3000; address <= 'h300C; address += 4) push_command(words, 1, address, 0);
     send(make_request(0, words));
     wait_idle();
 
@@ -827,7 +977,7 @@ module tb_register_block #(
     for (int i = 0; i < 8; i++) begin
       int address;
       address = i == 0 ? 'h0008 : i == 1 ? 'h000C : i == 2 ? 'h0074 : i == 3 ? 'h0002 :
-                i == 4 ? 'h0F00 : i == 5 ? 'h2000 + 4 * COUNTERS : i == 6 ? 'h3000 : 'hFFFC;
+                i == 4 ? 'h0F00 : i == 5 ? 'h2000 + 4 * COUNTERS : i == 6 ? 'h3010 : 'hFFFC;
       words.push_back(command_word(1, address));
       words.push_back(32'h1234_5678);
     end
@@ -922,7 +1072,10 @@ module tb_register_block #(
     wait_idle();
     expect_equal(collisions, 2, "increments placed on a clear");
 
-    // Saturation, from a value placed in the counter RAM
+    // Saturation, from a value placed in the counter RAM. The value is placed
+    // while the scan is far from the counter, so no drain in flight writes over it.
+    do @(posedge clk); while (dut.counters.scan_index != 7'd40);
+    #1;
     dut.counters.counter_ram.mem[7] = 32'hFFFF_FFFD;
     model_counter[7] = 32'hFFFF_FFFD;
     pulse_counter(7, 4);
@@ -930,6 +1083,71 @@ module tb_register_block #(
                           command_word(3, 'h2000 + 4 * 7), 32'd0,
                           command_word(1, 'h2000 + 4 * 7), 32'd0}));
     wait_idle();
+
+    // Pattern and packet windows, clamps, and writes refused while injection
+    // is on or a send is under way
+    phase_name = "test data";
+    words = {32'hBBBB_0000};
+    push_command(words, 2, 'h4000, 32'h0FFF_FFFF);
+    push_command(words, 2, 'h4000 + 4 * 1023, 32'h0155_0AAA);
+    push_command(words, 1, 'h4000, 0);
+    push_command(words, 1, 'h5000, 0);
+    push_command(words, 2, 'h5000, 32'h1122_3344);
+    push_command(words, 2, 'h5000 + 4 * 379, 32'hAABB_CCDD);
+    push_command(words, 2, 'h5000 + 4 * 380, 32'h1);
+    push_command(words, 2, 'h4002, 32'h1);
+    push_command(words, 2, 'h3004, 0);
+    push_command(words, 2, 'h3004, 100);
+    push_command(words, 2, 'h3004, 5);
+    push_command(words, 2, 'h3008, 0);
+    push_command(words, 2, 'h3008, 5000);
+    push_command(words, 2, 'h3008, 42);
+    push_command(words, 2, 'h3000, 32'h1A5);
+    push_command(words, 2, 'h4004, 7);
+    for (int address = 'h3000; address <= 'h300C; address += 4) push_command(words, 1, address, 0);
+    send(make_request(0, words));
+    wait_idle();
+    words = {32'hBBBB_0001};
+    push_command(words, 2, 'h3000, 0);
+    push_command(words, 2, 'h4008, 9);
+    push_command(words, 1, 'h3000, 0);
+    send(make_request(1, words));
+    wait_idle();
+    words = {32'hBBBB_0002};
+    push_command(words, 2, 'h400C, 32'h0003_0004);
+    push_command(words, 2, 'h4000 + 4 * 16 * 63, 32'h03FF_0000);
+    send(make_request(2, words));
+    wait_idle();
+    tx_hold = 1'b1;
+    words = {32'hBBBB_0003};
+    push_command(words, 2, 'h300C, 0);
+    push_command(words, 1, 'h300C, 0);
+    push_command(words, 2, 'h300C, 32'hD);
+    push_command(words, 1, 'h300C, 0);
+    push_command(words, 2, 'h300C, 2);
+    push_command(words, 2, 'h3008, 100);
+    push_command(words, 2, 'h5004, 1);
+    push_command(words, 2, 'h3004, 7);
+    push_command(words, 2, 'h4010, 8);
+    push_command(words, 1, 'h3008, 0);
+    send(make_request(0, words));
+    wait_idle();
+    words = {32'hBBBB_0004};
+    push_command(words, 2, 'h300C, 1);
+    push_command(words, 1, 'h300C, 0);
+    send(make_request(1, words));
+    wait_idle();
+    tx_hold = 1'b0;
+    wait_send_done();
+    words = {32'hBBBB_0005};
+    push_command(words, 1, 'h300C, 0);
+    push_command(words, 2, 'h5008, 32'h55);
+    push_command(words, 2, 'h3008, 1518);
+    push_command(words, 2, 'h300C, 3);
+    send(make_request(2, words));
+    wait_idle();
+    wait_send_done();
+    check_test_data();
 
     // Events on every counter while three ports read and clear them
     phase_name = "counter traffic";
@@ -1011,6 +1229,7 @@ module tb_register_block #(
     phase_name = "in force";
     repeat (4 * PERIOD * 20) @(posedge clk);
     check_in_force(reset_state, 64'h7FFF_FFFF_FFFF_FFFF);
+    check_test_data();
 
     phase_name = "reset";
     for (int port = 0; port < 3; port++) send(random_request(port));
@@ -1033,6 +1252,10 @@ module tb_register_block #(
     boundaries.delete();
     expected_link_reset.delete();
     link_reset_seen.delete();
+    pattern_seen.delete();
+    pattern_expected.delete();
+    packet_seen.delete();
+    packet_expected.delete();
     model_reset();
     engine_reset();
 
@@ -1073,6 +1296,8 @@ module tb_register_block #(
     repeat (4 * PERIOD * 20) @(posedge clk);
     phase_name = "in force after reset";
     check_in_force(reset_state, 64'h7FFF_FFFF_FFFF_FFFF);
+
+    check_test_data();
 
     phase_name = "end";
     expect_equal(link_reset_seen.size(), expected_link_reset.size(), "LINK_RESET pulses");

@@ -54,6 +54,24 @@ module tb_register_block_xcheck;
   wire [2:0]          port_enable;
   wire [7:0]          link_reset;
   reg  [73:0]         count_pulse = '0;
+  wire [7:0]          inject_enable;
+  wire [6:0]          inject_length;
+  wire                pattern_we, packet_we, packet_request;
+  wire [9:0]          pattern_addr;
+  wire [19:0]         pattern_data;
+  wire [8:0]          packet_addr;
+  wire [31:0]         packet_data;
+  wire [2:0]          send_mask;
+  wire [10:0]         send_length;
+  reg                 send_ack = 1'b0;
+
+  // The TX side takes a send two cycles after its request and lets go two cycles after it ends.
+  reg [1:0] ack_delay = 2'b00;
+
+  always @(posedge clk) begin
+    ack_delay <= {ack_delay[0], packet_request};
+    send_ack  <= ack_delay[1];
+  end
 
   register_block dut (
     .clk(clk), .rst(rst),
@@ -63,6 +81,10 @@ module tb_register_block_xcheck;
     .board_address(4'd3), .settings_shadow(settings_shadow), .table_write(table_write),
     .dest_ip(dest_ip), .dest_mac(dest_mac), .dest_port(dest_port), .source_ip(source_ip),
     .port_enable(port_enable), .return_stable(return_stable), .link_reset(link_reset),
+    .inject_enable(inject_enable), .inject_length(inject_length),
+    .pattern_we(pattern_we), .pattern_addr(pattern_addr), .pattern_data(pattern_data),
+    .packet_we(packet_we), .packet_addr(packet_addr), .packet_data(packet_data),
+    .send_request(packet_request), .send_mask(send_mask), .send_length(send_length), .send_ack(send_ack),
     .count_pulse(count_pulse));
 
   always @(negedge clk) count_pulse <= {$random, $random, $random} & {$random, $random, $random};
@@ -73,7 +95,8 @@ module tb_register_block_xcheck;
     if (!rst) begin
       checks = checks + 1;
       if ($isunknown({req_ready, rsp_valid, rsp_last, settings_shadow, table_write, dest_ip, dest_mac,
-                      dest_port, source_ip, port_enable, return_stable, link_reset})) begin
+                      dest_port, source_ip, port_enable, return_stable, link_reset, inject_enable,
+                      inject_length, pattern_we, packet_we, packet_request, send_mask, send_length})) begin
         errors = errors + 1;
         if (errors < 10) $display("ERROR %0t unknown control output", $time);
       end
@@ -89,7 +112,7 @@ module tb_register_block_xcheck;
 
   // REQUEST ON PORT 0
   task send_request(input integer first);
-    reg [31:0] words [0:8];
+    reg [31:0] words [0:14];
     integer i;
     begin
       words[0] = 32'h5A5A_0000 + first;
@@ -101,10 +124,16 @@ module tb_register_block_xcheck;
       words[6] = 32'd0;
       words[7] = 32'h0200_0070;
       words[8] = 32'd1;
-      for (i = 0; i < 9; i = i + 1) begin
+      words[9] = 32'h0200_4000 + 4 * first;
+      words[10] = 32'h0123_0045;
+      words[11] = 32'h0200_5000 + 4 * first;
+      words[12] = 32'hCAFE_0000 + first;
+      words[13] = 32'h0200_300C;
+      words[14] = 32'd3;
+      for (i = 0; i < 15; i = i + 1) begin
         req_valid[0] = 1'b1;
         req_data[0]  = words[i];
-        req_last[0]  = i == 8;
+        req_last[0]  = i == 14;
         @(posedge clk);
         while (!req_ready[0]) @(posedge clk);
         #1;

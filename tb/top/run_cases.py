@@ -70,6 +70,16 @@ def corrupt_one_packet(outdir):
     raise RuntimeError("no packet with data to corrupt")
 
 
+def corrupt_stored_packet(outdir):
+    path = outdir / "stored.txt"
+    lines = path.read_text().splitlines()
+    if not lines:
+        raise RuntimeError("no stored packet to corrupt")
+    port, body = lines[0].split()
+    lines[0] = f"{port} {body[:-2]}{int(body[-2:], 16) ^ 0x01:02x}"
+    path.write_text("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--binary", required=True)
@@ -78,6 +88,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--bad-expected", action="store_true",
                         help="corrupt one expected packet and require the case to fail")
+    parser.add_argument("--bad-stored", action="store_true",
+                        help="corrupt the first expected stored packet and require the case to fail")
     parser.add_argument("cases", nargs="+")
     args = parser.parse_args()
 
@@ -89,12 +101,17 @@ def main():
             scenario, end_ns, period = prepare(case, outdir)
             if args.bad_expected:
                 corrupt_one_packet(outdir)
+            if args.bad_stored:
+                corrupt_stored_packet(outdir)
             ok, summary = simulate(args.binary, outdir, name, end_ns, period, args.timeout)
         except (subprocess.CalledProcessError, RuntimeError, KeyError, ValueError) as error:
             ok, summary = False, f"preparation failed: {error}"
         if args.bad_expected:
             ok = not ok and "differs" in (outdir / "sim.log").read_text()
             summary = "wrong expected packet detected" if ok else f"wrong expected packet NOT detected: {summary}"
+        elif args.bad_stored:
+            ok = not ok and "missing stored packet" in (outdir / "sim.log").read_text()
+            summary = "wrong stored packet detected" if ok else f"wrong stored packet NOT detected: {summary}"
         print(f"{'PASS' if ok else 'FAIL'} {name}: {summary}", flush=True)
         return ok
 

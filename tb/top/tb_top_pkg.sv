@@ -57,6 +57,13 @@ package tb_top_pkg;
   int     frames_cut;
   int     replies_seen;
 
+  // Stored test packets expected, as the frame ahead of its FCS, with their
+  // ports. One flat queue, because Verilator mixes up an array of queues.
+  string  stored_expected [$];
+  int     stored_port [$];
+  int     stored_matched;
+  int     stored_unexpected;
+
   function automatic string packet_key(input longint count, input int index);
     return $sformatf("%08x_%0d", count, index);
   endfunction
@@ -80,6 +87,18 @@ package tb_top_pkg;
 
     file = $fopen({path, "/tb_config.txt"}, "r");
     if (file == 0 || $fscanf(file, "last_count %h", last_count) != 1) $fatal(1, "scoreboard: bad %s/tb_config.txt", path);
+    $fclose(file);
+
+    file = $fopen({path, "/stored.txt"}, "r");
+    if (file == 0) $fatal(1, "scoreboard: cannot open %s/stored.txt", path);
+    while ($fgets(line, file)) begin
+      int port;
+      if (line.len() <= 1) continue;
+      if ($sscanf(line, "%d %s", port, payload) != 2 || port < 0 || port > 2)
+        $fatal(1, "stored.txt: bad line %s", line);
+      stored_expected.push_back(payload.tolower());
+      stored_port.push_back(port);
+    end
     $fclose(file);
 
     file = $fopen({path, "/tb_free.txt"}, "r");
@@ -107,6 +126,7 @@ package tb_top_pkg;
     int          start, length, ip, udp, sum;
     logic [31:0] fcs;
     byte         payload [$];
+    string       body, next_stored;
 
     // preamble and FCS
     start = 8;
@@ -124,9 +144,27 @@ package tb_top_pkg;
       return;
     end
 
-    // IPv4 and UDP
+    // Stored test packet, in the order of the sends
+    body = "";
+    for (int i = start; i < frame.size() - 4; i++) body = {body, $sformatf("%02x", frame[i])};
+    next_stored = "nothing";
+    foreach (stored_port[i])
+      if (stored_port[i] == port) begin
+        next_stored = stored_expected[i];
+        if (body == stored_expected[i]) begin
+          stored_expected.delete(i);
+          stored_port.delete(i);
+          stored_matched++;
+          return;
+        end
+        break;
+      end
+
+    // IPv4 and UDP. The testbench sends no ARP request, so any other frame
+    // comes from the stored packet path.
     if (field16(frame, start + 12) != 'h0800) begin
-      frames_other++;
+      stored_unexpected++;
+      $display("[%0t] port %0d: unexpected frame\n  got      %s\n  expected %s", $realtime, port, body, next_stored);
       return;
     end
     ip = start + 14;
@@ -192,17 +230,20 @@ package tb_top_pkg;
   endfunction
 
   function automatic int final_report(input string name);
-    int missing;
+    int missing, stored_missing;
     missing = 0;
+    stored_missing = stored_expected.size();
+    foreach (stored_expected[i]) $display("missing stored packet on port %0d: %s", stored_port[i], stored_expected[i]);
     foreach (expected_seen[key]) if (expected_seen[key] == 0) begin
       missing++;
       if (missing <= 10) $display("missing packet %s", key);
     end
-    $display("case %s: %0d packets matched, %0d wrong or unexpected, %0d missing, %0d bad frames, ports %0d/%0d/%0d, %0d command parity errors, %0d of %0d register replies, %0d frames cut by a link loss",
+    $display("case %s: %0d packets matched, %0d wrong or unexpected, %0d missing, %0d bad frames, ports %0d/%0d/%0d, %0d command parity errors, %0d of %0d register replies, %0d frames cut by a link loss, %0d stored packets matched, %0d unexpected, %0d missing",
              name, packets_matched, packets_failed, missing, frames_bad,
              packets_per_port[0], packets_per_port[1], packets_per_port[2], command_errors,
-             replies_seen, requests_sent, frames_cut);
-    return packets_failed + missing + frames_bad + command_errors + (requests_sent - replies_seen);
+             replies_seen, requests_sent, frames_cut, stored_matched, stored_unexpected, stored_missing);
+    return packets_failed + missing + frames_bad + command_errors + (requests_sent - replies_seen) +
+           stored_unexpected + stored_missing;
   endfunction
 
 endpackage

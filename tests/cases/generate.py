@@ -169,6 +169,35 @@ def sustained_occupancy(period, length):
             "data_frames": 6 if length == "short" else 160}
 
 
+def test_injection(period, length):
+    # ASIC 2 trains normally and ASIC 5 is dead. Both are injected with a three-sample
+    # pattern, so ASIC 5 enters service and learns it. A short stored packet goes to all
+    # ports with the first request and a longer one to ports 0 and 2 seven frames later.
+    # Requests leave in mid-frame, so each one misses the write window of its own frame
+    # whatever its length. With the setup write there are four requests, so every port but
+    # port 0 gets one.
+    start = period // 2
+    pattern = {"type": "inject_pattern", "frame": 0, "sample": start, "samples": 3, "baseline": 150,
+               "set": [[1, 4, 190], [1, 5, 260], [1, 6, 190], [2, 5, 200], [0, 20, 1023],
+                       [2, 25, 0]]}
+    events = [
+        pattern,
+        {"type": "stored_packet", "frame": 0, "sample": start + 1, "length": 42},
+        {"type": "register", "frame": 0, "sample": start + 3, "name": "inject_length", "value": 3},
+        {"type": "register", "frame": 0, "sample": start + 3, "name": "inject_enable",
+         "value": 0x24},
+        {"type": "register", "frame": 0, "sample": start + 3, "name": "packet_send", "value": 7},
+        {"type": "register", "frame": 4, "sample": start, "name": "inject_enable", "value": 0x20},
+        {"type": "stored_packet", "frame": 7, "sample": start, "length": 200, "start": 11},
+        {"type": "register", "frame": 7, "sample": start + 2, "name": "packet_send", "value": 5},
+        {"type": "register", "frame": 7, "sample": start + 2, "name": "inject_enable", "value": 0},
+        {"type": "dead_link", "asic": 5},
+    ]
+    return {"description": "Pattern injected on a live and a dead link, and two stored packets.",
+            "signal": signal(pulse_rate=0.006), "data_frames": 11,
+            "settings": {"learn_samples": 128}, "events": events}
+
+
 CASES = {
     "pad_noise": pad_noise,
     "common_mode_swing": common_mode_swing,
@@ -190,6 +219,7 @@ CASES = {
     "clock_loss_dead_link": clock_loss(0, dead_asic=5),
     "count_restart_ahead": clock_loss(100),
     "count_restart_behind": clock_loss(-100),
+    "test_injection": test_injection,
 }
 
 

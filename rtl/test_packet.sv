@@ -1,0 +1,82 @@
+// Stored test packet, written from the core and sent once on each port of a mask.
+module test_packet (
+  // CORE SIDE
+  input  logic             core_clk,
+  input  logic             core_rst,
+  input  logic             write_enable,
+  input  logic [8:0]       write_addr,
+  input  logic [31:0]      write_data,
+  input  logic             send_request,       // held until send_ack
+  input  logic [2:0]       send_mask,          // stable while requested
+  input  logic [10:0]      send_length,
+  output logic             send_ack,
+
+  // TX SIDE
+  input  logic             tx_clk,
+  input  logic             tx_rst,
+  input  logic [2:0]       port_up,
+  output logic [2:0]       stored_pending,
+  output logic [10:0]      stored_bytes,
+  input  logic [2:0]       stored_rd_en,
+  input  logic [2:0][8:0]  stored_rd_addr,
+  output logic [31:0]      stored_rd_data,
+  input  logic [2:0]       stored_done
+);
+  // HANDSHAKE
+  // Four phases: the core holds the request until it sees the TX side busy,
+  // and the TX side stays busy until every port is done and the request has
+  // gone. Both synchronizers reset to one, so a reset of either side drops a
+  // send instead of repeating it.
+  logic       request_seen, busy;
+  logic [2:0] pending;
+  logic       owner_valid;
+  logic [1:0] owner;
+
+  sync_bit #(.RESET_VALUE(1'b1)) request_sync (.clk(tx_clk), .rst(tx_rst), .d(send_request), .q(request_seen));
+  sync_bit #(.RESET_VALUE(1'b1)) ack_sync (.clk(core_clk), .rst(core_rst), .d(busy), .q(send_ack));
+
+  // The mask and length were set at least two TX cycles before the request is seen.
+  always_ff @(posedge tx_clk or posedge tx_rst)
+    if (tx_rst) begin
+      busy         <= 1'b1;
+      pending      <= '0;
+      stored_bytes <= '0;
+    end else begin
+      if (!busy && request_seen) begin
+        busy         <= 1'b1;
+        pending      <= send_mask & port_up;
+        stored_bytes <= send_length;
+      end else begin
+        if (busy && pending == 0 && !request_seen) busy <= 1'b0;
+        pending <= pending & ~stored_done & port_up;
+      end
+    end
+
+  // MEMORY OWNER
+  // One port at a time reads the memory, the lowest pending port first.
+  always_ff @(posedge tx_clk or posedge tx_rst)
+    if (tx_rst) begin
+      owner_valid <= 1'b0;
+      owner       <= '0;
+    end else if (owner_valid) begin
+      if (!pending[owner]) owner_valid <= 1'b0;
+    end else if (pending != 0) begin
+      owner_valid <= 1'b1;
+      owner       <= pending[0] ? 2'd0 : pending[1] ? 2'd1 : 2'd2;
+    end
+
+  always_comb
+    for (int port = 0; port < 3; port++)
+      stored_pending[port] = pending[port] && owner_valid && owner == 2'(port);
+
+  // MEMORY
+  logic       read_enable;
+  logic [8:0] read_addr;
+
+  assign read_enable = owner_valid && stored_rd_en[owner];
+  assign read_addr   = stored_rd_addr[owner];
+
+  sdp_ram #(.WIDTH(32), .DEPTH(512)) packet_ram (
+    .wr_clk(core_clk), .wr_en(write_enable), .wr_addr(write_addr), .wr_data(write_data),
+    .rd_clk(tx_clk), .rd_en(read_enable), .rd_addr(read_addr), .rd_data(stored_rd_data));
+endmodule
