@@ -129,6 +129,9 @@ module cm_engine
   logic [3:0]      pedestal_loading;
   logic [3:0]      pedestal_loaded;
 
+  // Kept per engine, because the request fields other than valid are the same
+  // for every engine and Yosys would merge them into one far-reaching copy.
+  (* keep *)
   always_ff @(posedge clk or posedge rst)
     if (rst) table_request <= '0;
     else     table_request <= table_write;

@@ -173,15 +173,23 @@ module link_rx #(
   assign eye_centre = best_centre;
   assign eye_undo   = shift_total - best_shift;
 
+  // Lanes can lose sync in consecutive cycles of one event, and the counter
+  // crossing needs its pulses at least two core cycles apart, so a loss is
+  // reported once and the next three cycles are ignored.
+  logic [1:0] loss_holdoff;
+
   always_ff @(posedge word_clk or posedge word_rst)
     if (word_rst) begin
-      ready     <= 1'b0;
-      sync_lost <= 1'b0;
-      crc_error <= '0;
+      ready        <= 1'b0;
+      sync_lost    <= 1'b0;
+      crc_error    <= '0;
+      loss_holdoff <= '0;
     end else begin
       ready     <= &trained && !restart;
-      sync_lost <= restart;
+      sync_lost <= restart && loss_holdoff == 2'd0;
       crc_error <= lane_crc_error;
+      if (restart)                   loss_holdoff <= 2'd3;
+      else if (loss_holdoff != 2'd0) loss_holdoff <= loss_holdoff - 1'b1;
     end
 
   // WRITER

@@ -19,16 +19,32 @@ module rgmii_io (
 );
   logic [3:0] rx_rise, rx_fall;
   logic       ctl_rise, ctl_fall;
+  logic [1:0][7:0] tx_data_stage, rx_data_stage;
+  logic [1:0]      tx_en_stage, tx_er_stage, rx_dv_stage, rx_er_stage;
+
+  // PIPELINE
+  // Two register stages on each side let the placer put the port logic away
+  // from its pins without a long route in one 8 ns cycle.
+  always_ff @(posedge tx_clk or posedge tx_rst)
+    if (tx_rst) begin
+      tx_data_stage <= '0;
+      tx_en_stage   <= '0;
+      tx_er_stage   <= '0;
+    end else begin
+      tx_data_stage <= {tx_data_stage[0], tx_data};
+      tx_en_stage   <= {tx_en_stage[0], tx_en};
+      tx_er_stage   <= {tx_er_stage[0], tx_er};
+    end
 
   // TRANSMIT
   // The PHY delays TXC internally, so the clock leaves in phase with the data.
   ODDRX1F txc_out (.SCLK(tx_clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc));
 
   for (genvar i = 0; i < 4; i++) begin : g_txd
-    ODDRX1F txd_out (.SCLK(tx_clk), .RST(tx_rst), .D0(tx_data[i]), .D1(tx_data[i+4]), .Q(rgmii_txd[i]));
+    ODDRX1F txd_out (.SCLK(tx_clk), .RST(tx_rst), .D0(tx_data_stage[1][i]), .D1(tx_data_stage[1][i+4]), .Q(rgmii_txd[i]));
   end
 
-  ODDRX1F tx_ctl_out (.SCLK(tx_clk), .RST(tx_rst), .D0(tx_en), .D1(tx_en ^ tx_er), .Q(rgmii_tx_ctl));
+  ODDRX1F tx_ctl_out (.SCLK(tx_clk), .RST(tx_rst), .D0(tx_en_stage[1]), .D1(tx_en_stage[1] ^ tx_er_stage[1]), .Q(rgmii_tx_ctl));
 
   // RECEIVE
   for (genvar i = 0; i < 4; i++) begin : g_rxd
@@ -39,12 +55,18 @@ module rgmii_io (
 
   always_ff @(posedge rgmii_rxc or posedge rx_rst)
     if (rx_rst) begin
-      rx_data <= '0;
-      rx_dv   <= 1'b0;
-      rx_er   <= 1'b0;
+      rx_data_stage <= '0;
+      rx_dv_stage   <= '0;
+      rx_er_stage   <= '0;
+      rx_data       <= '0;
+      rx_dv         <= 1'b0;
+      rx_er         <= 1'b0;
     end else begin
-      rx_data <= {rx_fall, rx_rise};
-      rx_dv   <= ctl_rise;
-      rx_er   <= ctl_rise ^ ctl_fall;
+      rx_data_stage <= {rx_data_stage[0], rx_fall, rx_rise};
+      rx_dv_stage   <= {rx_dv_stage[0], ctl_rise};
+      rx_er_stage   <= {rx_er_stage[0], ctl_rise ^ ctl_fall};
+      rx_data       <= rx_data_stage[1];
+      rx_dv         <= rx_dv_stage[1];
+      rx_er         <= rx_er_stage[1];
     end
 endmodule

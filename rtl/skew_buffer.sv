@@ -90,6 +90,10 @@ module skew_buffer #(
     assign lane_ok[k]  = current && !mark_bad[k];
   end
 
+  // Every buffer keeps its own sequence registers. Yosys would otherwise merge
+  // the identical registers of the eight buffers into one copy that drives
+  // all of them across the device.
+  (* keep *)
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
       step    <= '0;
@@ -102,6 +106,7 @@ module skew_buffer #(
       if (step == 4'd10) reading <= 1'b0;
     end
 
+  (* keep *)
   always_ff @(posedge core_clk) begin
     if (slot.tick) begin
       sample        <= slot.sample;
