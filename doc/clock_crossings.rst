@@ -132,13 +132,13 @@ section that derives it.
      - ``tx_clk``, ``builder.core_to_tx``
      - reset synchronizer, output also used as data
      - ``frame_builder.sv``
-     - 41 (R), weakness 6
+     - 41 (R), weakness 4
    * - X13
      - ``tx_clk``, ``tx_rst``
      - ``core_clk``, ``builder.tx_to_core``
      - reset synchronizer, output also used as data
      - ``frame_builder.sv``
-     - 41 (R), weakness 6
+     - 41 (R), weakness 4
    * - X14
      - ``ref_clk``, ``timing.monitor.ref_toggle``
      - ``osc_clk``, ``timing.monitor.toggle_sync``
@@ -168,7 +168,7 @@ section that derives it.
      - ``core_clk``, ``timing.receiver.data_sync``
      - pin sampled twice per bit by a fabric clock
      - ``timing_receiver.sv``
-     - none, weakness 3
+     - none, weakness 2
    * - X19
      - pins ``board_address``
      - ``core_clk``, ``g_strap[i].strap_sync``
@@ -210,13 +210,13 @@ section that derives it.
      - ``core_clk``, ``g_link_events[a].sync_event``
      - toggle synchronizer
      - ``tpc_top.sv``
-     - 12.5 (T), weakness 4
+     - 12.5 (T)
    * - X26
      - ``tx_clk``, ``builder.dispatch`` ``frame_sent``, ``frame_overflow``, ``packet_resent``
      - ``core_clk``, ``sent_event``, ``overflow_event``, ``resent_event``
      - toggle synchronizer
      - ``tpc_top.sv``
-     - 12.5 (T), weakness 5
+     - 12.5 (T), weakness 3
    * - X27
      - ``rx_clk[n]``, ``event_toggle``
      - ``core_clk``, ``g_port[n].port_unit.g_event[i].event_sync``
@@ -288,19 +288,19 @@ section that derives it.
      - ``tx_clk``, ``g_port[n].port_unit.transmitter.head_*``
      - setting held for a frame, no handshake
      - ``register_block.sv``, ``tpc_top.sv``, ``eth_tx.sv``
-     - 8 (Q), weakness 2
+     - 8 (Q), weakness 1
    * - X39
      - ``core_clk``, ``source_mac``, ``source_ip``
      - ``rx_clk[n]``, ``receiver.dest_own``, ``receiver.target_own``
      - setting held for a frame, no handshake
      - ``tpc_top.sv``, ``eth_rx.sv``
-     - 8 (Q), weakness 2
+     - 8 (Q), weakness 1
    * - X40
      - ``core_clk``, ``registers.port_enable``
-     - ``tx_clk``, ``builder.dispatch`` flops that read ``port_up``
-     - none
-     - ``tpc_top.sv``, ``packet_dispatch.sv``
-     - 8 (Q), weakness 1
+     - ``tx_clk``, ``g_enable_sync[n].enable_sync``
+     - two-flop synchronizer of a level, one per port
+     - ``tpc_top.sv``
+     - 12.5 (S)
    * - X41
      - ``osc_clk``, ``timing.monitor.use_local``
      - select inputs of ``clocks.core_select``, ``clocks.tx_select`` (DCSC) and ``clocks.bridge`` (ECLKBRIDGECS)
@@ -469,7 +469,7 @@ A figure for ``<async>`` to ``rgmii_rxc[n]`` that comes from an RGMII pin
 rather than a reset is held to the same 8 ns here, but only the RGMII budget
 decides whether that input is sampled correctly. In the same way the
 ``<async>`` to ``core_clk`` figure also covers X18, whose safety no upper
-bound decides (weakness 3).
+bound decides (weakness 2).
 
 Clocking-only build
 -------------------
@@ -548,12 +548,13 @@ pairs, ``core_clk`` to ``tx_clk`` (8.10 to 11.69 ns), ``core_clk`` to
 ``rgmii_rxc[n]`` (up to 9.05 ns) and ``tx_clk`` to ``rgmii_rxc[n]`` (up to
 10.35 ns). The log names no path at that stage, and we
 expect the routed check to fail on these pairs. The synthesized netlist
-shows why. Between ``core_clk`` and ``tx_clk`` the ``PORT_ENABLE`` bits reach
-717 flops of the dispatcher through up to 13 levels of logic (X40), and the
-board address and ``SOURCE_IP`` reach the transmitters through the address
-adder (X38). Into ``rgmii_rxc[n]`` the same adder feeds the receivers'
-address compare through up to 10 levels (X39). These are weaknesses 1 and 2,
-so the core pairs fail for a real reason. From ``tx_clk`` to
+shows why. Between ``core_clk`` and ``tx_clk`` the ``PORT_ENABLE`` bits
+reached 717 flops of the dispatcher through up to 13 levels of logic (X40,
+now taken through a synchronizer per port), and the board address and
+``SOURCE_IP`` reach the transmitters through the address adder (X38). Into
+``rgmii_rxc[n]`` the same adder feeds the receivers' address compare through
+up to 10 levels (X39). These are weakness 1, so the core pairs fail for a
+real reason. From ``tx_clk`` to
 ``rgmii_rxc[n]`` there is no logic at all, and the long estimate is
 ``tx_rst`` routed to the receivers' reset synchronizers (X9), whose own bound
 is 32 ns. That pair would fail only because it is judged on the 8 ns
@@ -589,12 +590,7 @@ Weaknesses
 These crossings are not safe by construction, or rest on something the check
 cannot see.
 
-1. ``port_enable`` (core) is ANDed with ``port_up`` (TX) at the top level and
-   read by the dispatcher without a synchronizer (X40). A write to
-   ``PORT_ENABLE`` changes it at a boundary, and in that TX cycle some of the
-   many flops that read ``port_up`` can take the old value and others the new
-   one. A ``sync_bit`` per bit in front of the AND would make it safe.
-2. The network settings (X38, X39) change only at a boundary but carry no
+1. The network settings (X38, X39) change only at a boundary but carry no
    handshake. A frame that starts in the TX cycle in which a new
    ``DEST_IP``, ``DEST_MAC``, ``DEST_PORT`` or ``SOURCE_IP`` arrives can latch
    a mix of old and new bits. Its IP checksum is computed from the latched
@@ -602,7 +598,7 @@ cannot see.
    receivers compare addresses against the same values and can misjudge one
    frame. A toggle sent with the boundary load, after which each port copies
    the settings into its own registers, would make them safe.
-3. The timing data line (X18) is sampled by ``core_clk`` straight from the
+2. The timing data line (X18) is sampled by ``core_clk`` straight from the
    pin. Each bit is taken 12.5 ns + x after its edge reaches the first flop,
    where x (0 to 12.5 ns) is the time from that edge to the next core edge.
    x depends on the routed input delay, the clock insertion delay and the
@@ -611,17 +607,12 @@ cannot see.
    No upper bound on the routed delay makes this safe, and nextpnr does not
    report the phase. Sampling in the I/O logic with a trained delay, as the
    lanes do, or choosing the sample from an oversampled edge position would.
-4. ``sync_lost`` (X25) follows ``restart``, the OR of the four lanes' sync loss
-   pulses. When two lanes lose sync in consecutive word cycles, it is high for
-   two cycles, and ``pulse_sync`` sees two toggles 10 ns apart, less than one
-   core period. The core can then miss both, and the sync loss counter misses
-   the event. Sending only the rising edge of ``restart`` would fix it.
-5. The dispatcher can retire frames every second TX cycle, so ``frame_sent``
+3. The dispatcher can retire frames every second TX cycle, so ``frame_sent``
    and ``frame_overflow`` (X26) can pulse 16 ns apart, below the two core
    cycles (25 ns) that ``pulse_sync`` asks for. Each level still lasts longer
    than one core period, so no count is lost while setup and clock jitter stay
    within the remaining 3.5 ns.
-6. A reset of the other domain is asserted asynchronously into logic that
+4. A reset of the other domain is asserted asynchronously into logic that
    keeps running. ``core_restart`` (``builder.core_to_tx``) is edge-detected by
    the dispatcher, and the flops that record the edge can disagree in the
    cycle of the assertion, so the restart marker can be lost. ``flush``
@@ -635,9 +626,9 @@ cannot see.
    run on, so the transmitter's start decision can split in that cycle.
    Taking the far side's reset through a ``sync_bit`` wherever it is used as
    data would make these safe.
-7. The LUT RAM write-to-read paths of X36 and of the four FIFOs' words are
+5. The LUT RAM write-to-read paths of X36 and of the four FIFOs' words are
    not in nextpnr's figures, so rules K and G stand on argument alone.
-8. Minor. ``clocks.lock_sync`` and ``port_led_sync`` take combinational logic
+6. Minor. ``clocks.lock_sync`` and ``port_led_sync`` take combinational logic
    of asynchronous inputs, which can glitch. The first glitch restarts the
    edge clock sequence, which a clock switch restarts anyway, and the second
    reaches an LED. ``pulse_sync`` counts one false event when its source side
