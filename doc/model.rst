@@ -68,6 +68,10 @@ timing models, and their results can differ from the RTL by a few cycles:
   after its request is sent.
 * A link is taken to be ready 400 samples (``T_TRAIN_MAX``) after its last bad
   frame or after a clock switch.
+* A stored test packet is only checked for its content and its order on each
+  port. Its wire time is not charged to the port, and the model rejects a
+  scenario in which two sends, a packet write after a send, or a port change
+  come within 100 us of a send.
 
 A decision that depends on these models is flagged when it is close. A frame
 whose deadline slack or buffer fill comes within 10% of its limit is listed
