@@ -155,8 +155,16 @@ module tpc_top
 
   // The oscillator chain alone releases the resets. Waiting for the reference chain as well
   // would hold the clock monitor in reset when the reference is absent at power-up.
+  // RESET COPIES
+  // Every unit takes its own copy of its domain resets, so no reset net spans
+  // the device.
+  logic reset_request, word_request;
+
+  assign reset_request = !(osc_locked && osc_tx_locked);
+  assign word_request  = reset_request || !word_clk_ready;
+
   timing_core #(.RESET_SETTINGS(RESET_SETTINGS), .RETURN_STABLE(RETURN_STABLE)) timing (
-    .rst_in(!(osc_locked && osc_tx_locked)),
+    .rst_in(reset_request),
     .core_clk(core_clk), .osc_clk(osc_clk_in), .ref_clk(ref_clk_in),
     .word_clk_left(word_clk_left), .word_clk_right(word_clk_right), .tx_clk(tx_clk), .rx_clk(rgmii_rxc),
     .link_reset(link_reset), .return_stable(return_stable),
@@ -193,8 +201,12 @@ module tpc_top
                          .q(board_address_core[bit_index]));
   end
 
+  logic registers_rst;
+
+  reset_local registers_reset (.clk(core_clk), .rst_request(reset_request), .rst_domain(core_rst), .rst(registers_rst));
+
   register_block #(.RESET_SETTINGS(RESET_SETTINGS), .RESET_RETURN_STABLE(32'(RETURN_STABLE))) registers (
-    .clk(core_clk), .rst(core_rst),
+    .clk(core_clk), .rst(registers_rst),
     .req_valid(req_valid), .req_data(req_data), .req_last(req_last), .req_ready(req_ready),
     .rsp_valid(rsp_valid), .rsp_data(rsp_data), .rsp_last(rsp_last), .rsp_ready(rsp_ready),
     .slot(slot), .frame_info(frame_info), .realignment(realignment),
@@ -235,7 +247,12 @@ module tpc_top
 
     assign eclk = LEFT ? eclk_left : eclk_right;
     assign word_clk = LEFT ? word_clk_left : word_clk_right;
-    assign word_rst = link_rst[asic] || (LEFT ? word_hold_left : word_hold_right);
+    logic             chain_rst;
+
+    reset_local word_reset (
+      .clk(word_clk), .rst_request(word_request),
+      .rst_domain(link_rst[asic] || (LEFT ? word_hold_left : word_hold_right)), .rst(word_rst));
+    reset_local chain_reset (.clk(core_clk), .rst_request(reset_request), .rst_domain(core_rst), .rst(chain_rst));
 
     link_rx #(.ASIC(asic)) link (
       .eclk(eclk), .word_clk(word_clk), .word_rst(word_rst), .lane(lane_in[4 * asic +: 4]),
@@ -247,16 +264,16 @@ module tpc_top
       .word_clk(word_clk), .word_rst(word_rst),
       .buf_data_we(buf_data_we), .buf_data_addr(buf_data_addr), .buf_data(buf_data),
       .buf_tag_we(buf_tag_we), .buf_tag_addr(buf_tag_addr), .buf_tag_record(buf_tag_record),
-      .core_clk(core_clk), .core_rst(core_rst), .slot(slot),
+      .core_clk(core_clk), .core_rst(chain_rst), .slot(slot),
       .out_valid(skew_valid[asic]), .out_group(skew_group[asic]), .hb_error(hb_error[asic]));
 
     cm_engine #(.ASIC(asic)) engine (
-      .clk(core_clk), .rst(core_rst), .settings(settings), .table_write(table_write[asic]),
+      .clk(core_clk), .rst(chain_rst), .settings(settings), .table_write(table_write[asic]),
       .in_valid(engine_valid[asic]), .in_group(engine_group[asic]),
       .out_valid(corrected_valid), .out_group(corrected_group));
 
     zero_suppressor #(.ASIC(asic)) suppressor (
-      .clk(core_clk), .rst(core_rst), .settings(settings),
+      .clk(core_clk), .rst(chain_rst), .settings(settings),
       .in_valid(corrected_valid), .in_group(corrected_group),
       .out_avail(zs_avail[asic]), .out_word(zs_word[asic]), .out_take(zs_take[asic]),
       .done_passes(zs_done_passes[asic]), .overflow(zs_overflow[asic]));
@@ -283,10 +300,16 @@ module tpc_top
       .clk(tx_clk), .rst(tx_rst), .d(port_enable[port]), .q(port_enable_tx[port]));
   end
 
+  logic builder_core_rst, builder_tx_rst;
+
+  reset_local builder_core_reset (
+    .clk(core_clk), .rst_request(reset_request), .rst_domain(core_rst), .rst(builder_core_rst));
+  reset_local builder_tx_reset (.clk(tx_clk), .rst_request(reset_request), .rst_domain(tx_rst), .rst(builder_tx_rst));
+
   frame_builder builder (
-    .core_clk(core_clk), .core_rst(core_rst), .settings(settings), .slot(slot), .frame_info(frame_info),
+    .core_clk(core_clk), .core_rst(builder_core_rst), .settings(settings), .slot(slot), .frame_info(frame_info),
     .clock_switch(slot_clock_switch), .zs_avail(zs_avail), .zs_word(zs_word), .zs_take(zs_take), .zs_done_passes(zs_done_passes),
-    .tx_clk(tx_clk), .tx_rst(tx_rst),
+    .tx_clk(tx_clk), .tx_rst(builder_tx_rst),
     .pkt_valid(pkt_valid), .pkt_data(pkt_data), .pkt_last(pkt_last), .pkt_ready(pkt_ready),
     .pkt_sent(pkt_sent), .port_up(port_up & port_enable_tx),
     .frame_sent(frame_sent), .frame_overflow(frame_overflow), .packet_resent(packet_resent));
@@ -308,8 +331,13 @@ module tpc_top
     .stored_done(stored_done));
 
   for (genvar port = 0; port < 3; port++) begin : g_port
+    logic port_core_rst, port_tx_rst;
+
+    reset_local core_reset (.clk(core_clk), .rst_request(reset_request), .rst_domain(core_rst), .rst(port_core_rst));
+    reset_local tx_reset (.clk(tx_clk), .rst_request(reset_request), .rst_domain(tx_rst), .rst(port_tx_rst));
+
     eth_port #(.PORT(port)) port_unit (
-      .tx_clk(tx_clk), .tx_rst(tx_rst),
+      .tx_clk(tx_clk), .tx_rst(port_tx_rst),
       .pkt_valid(pkt_valid[port]), .pkt_data(pkt_data[port]), .pkt_last(pkt_last[port]),
       .pkt_ready(pkt_ready[port]), .pkt_sent(pkt_sent[port]), .port_up(port_up[port]),
       .source_mac({32'h0200_0000, 4'd0, settings.board_address, 8'(port)}),
@@ -318,7 +346,7 @@ module tpc_top
       .stored_pending(stored_pending[port]), .stored_bytes(stored_bytes),
       .stored_rd_en(stored_rd_en[port]), .stored_rd_addr(stored_rd_addr[port]),
       .stored_rd_data(stored_rd_data), .stored_done(stored_done[port]),
-      .core_clk(core_clk), .core_rst(core_rst),
+      .core_clk(core_clk), .core_rst(port_core_rst),
       .req_valid(req_valid[port]), .req_data(req_data[port]), .req_last(req_last[port]),
       .req_ready(req_ready[port]),
       .rsp_valid(rsp_valid[port]), .rsp_data(rsp_data[port]), .rsp_last(rsp_last[port]),
