@@ -22,3 +22,96 @@ top-test: $(TOP_OBJ)/Vtb_top
 
 top-test-bad: $(TOP_OBJ)/Vtb_top
 	$(PYTHON) tb/top/run_cases.py --binary $(TOP_OBJ)/Vtb_top --build $(BUILD)/top/bad --bad-expected $(TOP_BAD_CASE)
+
+# FULL-LENGTH CASES
+# Built with the reset defaults, so the full-length cases need no setup writes.
+# Outside CI. A 512-sample frame takes about 50 s of one core.
+TOP_FULL_OBJ := $(BUILD)/top/obj_full
+TOP_FULL_JOBS ?= 4
+TOP_FULL_TIMEOUT ?= 14400
+TOP_FULL_CASES ?= occupancy_20_full sustained_occupancy_full pulses_20_sigma_full full_hit_asic_full \
+                  clock_loss_dead_link_full register_writes_full port_down_full dead_link_full crc_errors_full
+
+$(TOP_FULL_OBJ)/Vtb_top: $(TOP_RTL) $(TOP_SIM_MODELS) $(TOP_TB) mk/top.mk
+	mkdir -p $(TOP_FULL_OBJ)
+	verilator --binary --timing -j $(TOP_FULL_JOBS) --timescale 1ns/1ps -O2 \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -GFULL_SETTINGS=1 \
+	  --top-module tb_top -Mdir $(TOP_FULL_OBJ) $(TOP_RTL) $(TOP_SIM_MODELS) $(TOP_TB) > $(TOP_FULL_OBJ)/build.log 2>&1 \
+	  || { tail -30 $(TOP_FULL_OBJ)/build.log; exit 1; }
+
+.PHONY: top-full-build top-full
+top-full-build: $(TOP_FULL_OBJ)/Vtb_top
+
+top-full: $(TOP_FULL_OBJ)/Vtb_top
+	$(PYTHON) tb/top/run_cases.py --jobs $(TOP_FULL_JOBS) --timeout $(TOP_FULL_TIMEOUT) --binary $(TOP_FULL_OBJ)/Vtb_top \
+	  --build $(BUILD)/top/full $(addprefix tests/cases/,$(addsuffix .yaml,$(TOP_FULL_CASES)))
+
+# LINE COVERAGE
+# The short cases on a build with line coverage, merged, and the share of
+# rtl/ lines checked against TOP_COVERAGE_LIMIT. Outside CI, about 100 min of
+# one core.
+TOP_COV_OBJ := $(BUILD)/top/obj_cov
+TOP_COV_DIR := $(BUILD)/top/coverage
+TOP_COV_JOBS ?= 4
+TOP_COVERAGE_LIMIT ?= 90
+
+$(TOP_COV_OBJ)/Vtb_top: $(TOP_RTL) $(TOP_SIM_MODELS) $(TOP_TB) mk/top.mk
+	mkdir -p $(TOP_COV_OBJ)
+	verilator --binary --timing -j $(TOP_COV_JOBS) --timescale 1ns/1ps -O2 --coverage-line \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  --top-module tb_top -Mdir $(TOP_COV_OBJ) $(TOP_RTL) $(TOP_SIM_MODELS) $(TOP_TB) > $(TOP_COV_OBJ)/build.log 2>&1 \
+	  || { tail -30 $(TOP_COV_OBJ)/build.log; exit 1; }
+
+.PHONY: top-cov-build top-coverage-run top-coverage-report top-coverage
+top-cov-build: $(TOP_COV_OBJ)/Vtb_top
+
+top-coverage-run: $(TOP_COV_OBJ)/Vtb_top
+	rm -rf $(TOP_COV_DIR)
+	$(PYTHON) tb/top/run_cases.py --coverage --jobs $(TOP_COV_JOBS) --binary $(TOP_COV_OBJ)/Vtb_top \
+	  --build $(TOP_COV_DIR)/cases $(TOP_CASES)
+	verilator_coverage --write $(TOP_COV_DIR)/merged.dat --write-info $(TOP_COV_DIR)/merged.info \
+	  $(TOP_COV_DIR)/cases/*/coverage.dat
+	verilator_coverage --annotate $(TOP_COV_DIR)/annotated $(TOP_COV_DIR)/merged.dat > /dev/null
+
+# the report alone, so that another limit can be tried on the same merged run
+top-coverage-report:
+	$(PYTHON) tools/line_coverage.py $(TOP_COV_DIR)/merged.info --limit $(TOP_COVERAGE_LIMIT) --missed 8
+
+top-coverage: top-coverage-run
+	$(MAKE) --no-print-directory top-coverage-report
+
+# NETLIST SMOKE TEST
+# The synthesized netlist, written back as Verilog, on the first frames of one
+# full-length case. LUTs, flip-flops, carry chains and RAMs use the cell models
+# of the installed Yosys, the clocking and I/O primitives sim/ecp5, and
+# MULT18X18D and the MDIO tristate tb/top/netlist_cells.sv. The C++ of the
+# 108,000 cells is compiled at -O1 to keep the build near half an hour.
+# Without TOP_NETLIST_JSON the flow's synthesis runs first. Outside CI.
+TOP_NETLIST_JSON ?= $(BUILD)/flow/full/tpc_top.json
+TOP_NET_DIR := $(BUILD)/top/netlist
+TOP_NET_JOBS ?= 4
+TOP_NET_CASE ?= zero_pedestals_full
+TOP_NET_FRAMES ?= 10
+TOP_NET_TIMEOUT ?= 14400
+ECP5_CELLS_DIR = $(shell yosys-config --datdir)/ecp5
+
+$(TOP_NET_DIR)/tpc_top_netlist.v: $(TOP_NETLIST_JSON)
+	mkdir -p $(TOP_NET_DIR)
+	yosys -q -l $(TOP_NET_DIR)/convert.log -p 'read_json $<; write_verilog -noattr $@'
+
+$(TOP_NET_DIR)/obj/Vtb_top: $(TOP_NET_DIR)/tpc_top_netlist.v $(TOP_SIM_MODELS) $(TOP_TB) tb/top/netlist_cells.sv mk/top.mk
+	mkdir -p $(TOP_NET_DIR)/obj
+	verilator --binary --timing -j $(TOP_NET_JOBS) --timescale 1ns/1ps -O2 \
+	  -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_SLOW=-O0 \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -GFULL_SETTINGS=1 -DTB_NETLIST \
+	  +incdir+$(ECP5_CELLS_DIR) --top-module tb_top -Mdir $(TOP_NET_DIR)/obj \
+	  $(RTL_PKG) $(ECP5_CELLS_DIR)/cells_sim.v $(TOP_SIM_MODELS) tb/top/netlist_cells.sv $(TOP_NET_DIR)/tpc_top_netlist.v \
+	  $(TOP_TB) > $(TOP_NET_DIR)/obj/build.log 2>&1 \
+	  || { tail -30 $(TOP_NET_DIR)/obj/build.log; exit 1; }
+
+.PHONY: top-netlist-build top-netlist
+top-netlist-build: $(TOP_NET_DIR)/obj/Vtb_top
+
+top-netlist: $(TOP_NET_DIR)/obj/Vtb_top
+	$(PYTHON) tb/top/run_cases.py --timeout $(TOP_NET_TIMEOUT) --frames $(TOP_NET_FRAMES) \
+	  --binary $(TOP_NET_DIR)/obj/Vtb_top --build $(TOP_NET_DIR)/cases tests/cases/$(TOP_NET_CASE).yaml

@@ -3,30 +3,47 @@
 import argparse
 import concurrent.futures
 import json
+import math
 import os
 import pathlib
 import subprocess
 import sys
+import time
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 REFERENCE_PERIOD_NS = 25
 SAMPLE_PERIOD_NS = 250
+FLAG_GAP = 0x08
 
 
-def prepare(case, outdir):
+def prepare(case, outdir, frames_kept=0):
     env = dict(os.environ, PYTHONPATH=str(ROOT / "model"))
     subprocess.run([sys.executable, "-m", "tpcmodel.run", str(case), str(outdir)],
                    check=True, env=env, cwd=ROOT)
     scenario = json.loads((outdir / "scenario.json").read_text())
     free = scenario.get("free_counts", [])
     (outdir / "tb_free.txt").write_text("".join(f"{count:08x}\n" for count in free))
+    may_overflow = scenario["tolerances"]["may_overflow"]
+    (outdir / "tb_may_overflow.txt").write_text("".join(f"{count:08x}\n" for count in may_overflow))
     # The frame last in time, which after a count restart backwards is not the
     # highest count. The testbench ignores the few frames that follow it.
     frames = [line.split() for line in (outdir / "frames.txt").read_text().splitlines() if line.strip()]
     if not frames:
         raise RuntimeError(f"{case}: frames.txt is empty")
+    if frames_kept:
+        # the first frames in time alone, for runs too slow for the whole case
+        frames = frames[:frames_kept]
+        kept = {fields[0] for fields in frames}
+        expected = (outdir / "expected.txt").read_text().splitlines()
+        (outdir / "expected.txt").write_text("".join(line + "\n" for line in expected
+                                                     if line.split()[0] in kept))
     last_in_time = int(frames[-1][0], 16)
-    (outdir / "tb_config.txt").write_text(f"last_count {last_in_time:08x}\n")
+    settings = scenario["settings"]
+    period = settings["hb_period"]
+    (outdir / "tb_config.txt").write_text(f"last_count {last_in_time:08x}\n"
+                                          f"deadline_us {settings['deadline_us']}\n"
+                                          f"hb_period {period}\n")
+    write_frame_table(outdir / "tb_frames.txt", frames, settings)
     boundaries = {}
     for line in (outdir / "timing.txt").read_text().splitlines():
         fields = line.split()
@@ -34,16 +51,40 @@ def prepare(case, outdir):
             boundaries[int(fields[2])] = int(fields[1])
     if not boundaries:
         raise RuntimeError(f"{case}: timing.txt has no boundary")
-    period = scenario["settings"]["hb_period"]
     last = boundaries.get(last_in_time, max(boundaries.values()))
     # last frame, skew window, suppressor delay, then time on the ports
-    end_ns = last * REFERENCE_PERIOD_NS + (period + 32) * SAMPLE_PERIOD_NS + 60_000
+    tail_ns = 60_000 if frames_kept else max(60_000, 2 * period * SAMPLE_PERIOD_NS)
+    end_ns = last * REFERENCE_PERIOD_NS + (period + 32) * SAMPLE_PERIOD_NS + tail_ns
     return scenario, end_ns, period
 
 
-def simulate(binary, outdir, name, end_ns, period, timeout):
+def write_frame_table(path, frames, settings):
+    """Last sample number of every frame but gap frames, and whether it is a data frame."""
+    period = settings["hb_period"]
+    data_start = (settings["train_heartbeats"] + math.ceil(settings["learn_samples"] / period)) * period
+    timed = []
+    for fields in frames:
+        values = dict(zip(fields[1::2], fields[2::2]))
+        if int(values["flags"], 16) & FLAG_GAP:
+            continue
+        timed.append((int(fields[0], 16), int(values["sample"]), int(values["pass"])))
+    lines = []
+    for position, (count, sample, first_pass) in enumerate(timed):
+        length = timed[position + 1][2] - first_pass if position + 1 < len(timed) else period
+        if length <= 0:
+            raise RuntimeError(f"frame {count:08x} has no samples")
+        lines.append(f"{count:08x} {sample + length - 1} {int(sample >= data_start)}\n")
+    path.write_text("".join(lines))
+
+
+def simulate(binary, outdir, name, end_ns, period, timeout, coverage, dump):
     command = [str(binary), f"+case={outdir}", f"+end_ns={end_ns}", f"+name={name}",
                f"+hb_period={period}"]
+    if dump:
+        command.append(f"+dump={outdir / 'received.txt'}")
+    if coverage:
+        (outdir / "coverage.dat").unlink(missing_ok=True)
+        command.append(f"+verilator+coverage+file+{outdir / 'coverage.dat'}")
     with open(outdir / "sim.log", "w") as log:
         try:
             result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
@@ -51,10 +92,12 @@ def simulate(binary, outdir, name, end_ns, period, timeout):
             return False, "time-out"
     text = (outdir / "sim.log").read_text()
     summary = [line for line in text.splitlines() if line.startswith(f"case {name}:")]
-    if result.returncode != 0 or not summary:
+    if result.returncode != 0 or len(summary) < 3:
         tail = "\n".join(text.splitlines()[-15:])
-        return False, summary[0] if summary else f"exit {result.returncode}\n{tail}"
-    return True, summary[0]
+        return False, "\n  ".join(summary) if summary else f"exit {result.returncode}\n{tail}"
+    if coverage and not (outdir / "coverage.dat").is_file():
+        return False, "no coverage.dat written"
+    return True, "\n  ".join(summary)
 
 
 def corrupt_one_packet(outdir):
@@ -86,6 +129,12 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--jobs", type=int, default=1)
+    parser.add_argument("--frames", type=int, default=0,
+                        help="compare the first N frames of each case and stop after them")
+    parser.add_argument("--dump", action="store_true",
+                        help="write every data packet received to received.txt in the case folder")
+    parser.add_argument("--coverage", action="store_true",
+                        help="write coverage.dat into each case folder and require it")
     parser.add_argument("--bad-expected", action="store_true",
                         help="corrupt one expected packet and require the case to fail")
     parser.add_argument("--bad-stored", action="store_true",
@@ -98,12 +147,15 @@ def main():
         outdir = pathlib.Path(args.build).resolve() / name
         outdir.mkdir(parents=True, exist_ok=True)
         try:
-            scenario, end_ns, period = prepare(case, outdir)
+            scenario, end_ns, period = prepare(case, outdir, args.frames)
             if args.bad_expected:
                 corrupt_one_packet(outdir)
             if args.bad_stored:
                 corrupt_stored_packet(outdir)
-            ok, summary = simulate(args.binary, outdir, name, end_ns, period, args.timeout)
+            started = time.monotonic()
+            ok, summary = simulate(args.binary, outdir, name, end_ns, period, args.timeout, args.coverage,
+                                   args.dump)
+            summary += f"\n  wall time {time.monotonic() - started:.0f} s for {end_ns / 1e6:.2f} ms simulated"
         except (subprocess.CalledProcessError, RuntimeError, KeyError, ValueError) as error:
             ok, summary = False, f"preparation failed: {error}"
         if args.bad_expected:

@@ -131,7 +131,16 @@ module tb_asic #(
       lane_frame[k] = (!training && number >= 0 && number < frames.size()) ? frames[number][k]
                                                                              : quiet_frame(sent_tag, k);
     for (int k = 0; k < 4; k++) send_lane(k, lane_frame[k], clock_period / 10.0);
+    if (frame_end.exists(number + base)) note_sample_end(number + base, clock_period / 10.0);
   end
+
+  function automatic void note_sample_end(input longint sample, input realtime bit_period);
+    realtime at;
+    for (int k = 0; k < 4; k++) begin
+      at = $realtime + ASIC_LATENCY_NS + lane_skew_ns(ASIC, k) + 100 * bit_period;
+      if (!last_sample_at.exists(sample) || at > last_sample_at[sample]) last_sample_at[sample] = at;
+    end
+  endfunction
 
   task automatic send_lane(input int k, input logic [99:0] bits, input realtime bit_period);
     fork

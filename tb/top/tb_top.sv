@@ -1,5 +1,7 @@
 // Top-level testbench: ASICs, timing system and PHYs around the real top level.
-module tb_top;
+module tb_top #(
+  parameter bit FULL_SETTINGS = 1'b0     // reset defaults, for the full-length cases
+);
   import tpc_pkg::*;
   import tb_top_pkg::*;
 
@@ -24,6 +26,9 @@ module tb_top;
     board_address:     4'd0
   };
 
+  localparam settings_t BOARD_SETTINGS = FULL_SETTINGS ? SETTINGS_DEFAULT : SHORT_SETTINGS;
+  localparam int        BOARD_RETURN_STABLE = FULL_SETTINGS ? 40000 : 4000;
+
   // BOARD PINS
   logic        ref_clk, timing_data, osc_clk;
   logic [31:0] lane;
@@ -36,7 +41,14 @@ module tb_top;
 
   assign board_address = 4'd0;
 
-  tpc_top #(.RESET_SETTINGS(SHORT_SETTINGS), .RETURN_STABLE(4000)) board (
+  // The synthesized netlist has the reset defaults built in and no parameters.
+`ifdef TB_NETLIST
+  initial if (!FULL_SETTINGS) $fatal(1, "tb_top: the netlist needs FULL_SETTINGS");
+
+  tpc_top board (
+`else
+  tpc_top #(.RESET_SETTINGS(BOARD_SETTINGS), .RETURN_STABLE(BOARD_RETURN_STABLE)) board (
+`endif
     .ref_clk_in     (ref_clk),
     .timing_data_in (timing_data),
     .osc_clk_in     (osc_clk),
@@ -87,6 +99,13 @@ module tb_top;
     if (!$value$plusargs("end_ns=%d", end_ns)) $fatal(1, "tb_top: +end_ns=N missing");
     if (!$value$plusargs("name=%s", name)) name = path;
     load_expected(path);
+    fork
+      forever begin
+        #1_000_000;
+        $display("[%0t] %0d packets matched", $realtime, packets_matched);
+        $fflush;
+      end
+    join_none
     #(end_ns * 1.0);
     errors = final_report(name);
     if (errors != 0) $fatal(1, "case %s failed", name);

@@ -45,6 +45,9 @@ package tb_top_pkg;
   string  expected_payload [string];
   int     expected_seen [string];
   bit     free_count [longint];
+  bit     may_overflow [longint];          // whole frame or the empty overflow frame
+  bit     overflowed [longint];
+  int     frames_overflowed;
   int     packets_matched;
   int     packets_failed;
   int     frames_bad;
@@ -64,15 +67,37 @@ package tb_top_pkg;
   int     stored_matched;
   int     stored_unexpected;
 
+  // PORT LOAD AND FRAME LATENCY
+  longint  wire_bytes [3];                 // every frame on the wire, gap included
+  longint  data_wire_bytes [3];            // packets of data frames
+  longint  late_wire_bytes [3];            // packets of the second half of the data frames
+  int      data_frames;
+  longint  late_first_count;
+  longint  frame_last_sample [longint];    // by heartbeat count
+  bit      data_frame [longint];
+  bit      frame_end [longint];            // sample numbers that end a frame
+  realtime last_sample_at [longint];       // by sample number, last lane bit at the pins
+  realtime last_packet_at [longint];       // by heartbeat count
+  realtime deadline_ns = 500_000.0;
+  int      dump_file;                      // every data packet received, with +dump=FILE
+  realtime period_ns = 64 * SAMPLE_PERIOD_NS;
+
   function automatic string packet_key(input longint count, input int index);
     return $sformatf("%08x_%0d", count, index);
   endfunction
 
   function automatic void load_expected(input string path);
+    string  dump_path;
+    bit     have_last;
     int     file;
     string  line, count_text, payload;
     longint count;
     int     index;
+
+    if ($value$plusargs("dump=%s", dump_path)) begin
+      dump_file = $fopen(dump_path, "w");
+      if (dump_file == 0) $fatal(1, "scoreboard: cannot write %s", dump_path);
+    end
 
     file = $fopen({path, "/expected.txt"}, "r");
     if (file == 0) $fatal(1, "scoreboard: cannot open %s/expected.txt", path);
@@ -86,8 +111,47 @@ package tb_top_pkg;
     if (expected_payload.num() == 0) $fatal(1, "scoreboard: no expected packets in %s", path);
 
     file = $fopen({path, "/tb_config.txt"}, "r");
-    if (file == 0 || $fscanf(file, "last_count %h", last_count) != 1) $fatal(1, "scoreboard: bad %s/tb_config.txt", path);
+    if (file == 0) $fatal(1, "scoreboard: cannot open %s/tb_config.txt", path);
+    have_last = 1'b0;
+    while ($fgets(line, file)) begin
+      string  key;
+      longint value;
+      if (line.len() <= 1) continue;
+      if ($sscanf(line, "%s %d", key, value) != 2) $fatal(1, "tb_config.txt: bad line %s", line);
+      case (key)
+        "last_count":  have_last = $sscanf(line, "%s %h", key, last_count) == 2;
+        "deadline_us": deadline_ns = value * 1000.0;
+        "hb_period":   period_ns = value * SAMPLE_PERIOD_NS;
+        default:       $fatal(1, "tb_config.txt: unknown key %s", key);
+      endcase
+    end
     $fclose(file);
+    if (!have_last) $fatal(1, "scoreboard: no last_count in %s/tb_config.txt", path);
+
+    // count, last sample number and whether it is a data frame, gap frames left out
+    file = $fopen({path, "/tb_frames.txt"}, "r");
+    if (file == 0) $fatal(1, "scoreboard: cannot open %s/tb_frames.txt", path);
+    while ($fgets(line, file)) begin
+      longint last;
+      int     data;
+      if (line.len() <= 1) continue;
+      if ($sscanf(line, "%h %d %d", count, last, data) != 3) $fatal(1, "tb_frames.txt: bad line %s", line);
+      frame_last_sample[count] = last;
+      frame_end[last] = 1'b1;
+      data_frame[count] = data != 0;
+      if (data != 0) data_frames++;
+    end
+    $fclose(file);
+    if (frame_last_sample.num() == 0) $fatal(1, "scoreboard: no frames in %s/tb_frames.txt", path);
+    begin
+      int seen;
+      seen = 0;
+      late_first_count = -1;
+      foreach (data_frame[c]) if (data_frame[c]) begin
+        if (seen == data_frames / 2) late_first_count = c;
+        seen++;
+      end
+    end
 
     file = $fopen({path, "/stored.txt"}, "r");
     if (file == 0) $fatal(1, "scoreboard: cannot open %s/stored.txt", path);
@@ -104,6 +168,12 @@ package tb_top_pkg;
     file = $fopen({path, "/tb_free.txt"}, "r");
     if (file != 0) begin
       while ($fscanf(file, "%h", count) == 1) free_count[count] = 1'b1;
+      $fclose(file);
+    end
+
+    file = $fopen({path, "/tb_may_overflow.txt"}, "r");
+    if (file != 0) begin
+      while ($fscanf(file, "%h", count) == 1) may_overflow[count] = 1'b1;
       $fclose(file);
     end
   endfunction
@@ -127,6 +197,9 @@ package tb_top_pkg;
     logic [31:0] fcs;
     byte         payload [$];
     string       body, next_stored;
+
+    // preamble to FCS, plus the inter-frame gap
+    wire_bytes[port] += frame.size() + 12;
 
     // preamble and FCS
     start = 8;
@@ -193,10 +266,10 @@ package tb_top_pkg;
     end
     for (int i = 0; i < length; i++) payload.push_back(frame[udp + 8 + i]);
     packets_per_port[port]++;
-    check_packet(port, payload);
+    check_packet(port, payload, frame.size() + 12);
   endfunction
 
-  function automatic void check_packet(input int port, input byte payload [$]);
+  function automatic void check_packet(input int port, input byte payload [$], input int wire_length);
     longint count;
     int     index;
     string  key, text;
@@ -211,6 +284,18 @@ package tb_top_pkg;
     key = packet_key(count, index);
     text = "";
     foreach (payload[i]) text = {text, $sformatf("%02x", payload[i])};
+    if (dump_file != 0) $fdisplay(dump_file, "%08x %0d %0d %0t %s", count, index, port, $realtime, text);
+    if (data_frame.exists(count) && data_frame[count]) begin
+      data_wire_bytes[port] += wire_length;
+      if (late_first_count >= 0 && count >= late_first_count) late_wire_bytes[port] += wire_length;
+    end
+    if (frame_last_sample.exists(count)) last_packet_at[count] = $realtime;
+    // the empty frame with the overflow and last flags stands for a frame close to a limit
+    if (may_overflow.exists(count) && index == 0 && payload.size() == 16 && (payload[10] & 8'h03) == 8'h03) begin
+      if (!overflowed.exists(count)) frames_overflowed++;
+      overflowed[count] = 1'b1;
+      return;
+    end
     if (!expected_payload.exists(key)) begin
       if (free_count.exists(count)) return;
       if (count > last_count && count <= last_count + 8) begin
@@ -229,21 +314,76 @@ package tb_top_pkg;
     end
   endfunction
 
+  function automatic real percent(input longint bytes, input realtime span_ns);
+    return span_ns > 0 ? 100.0 * 8.0 * bytes / span_ns : 0.0;
+  endfunction
+
+  // Port load over the data frames, and the longest time from the last sample of
+  // a frame at the pins to the end of its last packet on the wire.
+  function automatic int rate_report(input string name);
+    realtime span, late_span, latency, worst;
+    longint  worst_count, late_frames, total;
+    int      timed, untimed, late;
+
+    span = data_frames * period_ns;
+    late_frames = 0;
+    foreach (data_frame[c]) if (data_frame[c] && late_first_count >= 0 && c >= late_first_count) late_frames++;
+    late_span = late_frames * period_ns;
+    total = data_wire_bytes[0] + data_wire_bytes[1] + data_wire_bytes[2];
+    $display("case %s: wire bytes per port %0d/%0d/%0d over the run, %0d/%0d/%0d in %0d data frames",
+             name, wire_bytes[0], wire_bytes[1], wire_bytes[2],
+             data_wire_bytes[0], data_wire_bytes[1], data_wire_bytes[2], data_frames);
+    $display("case %s: data frame load %.1f/%.1f/%.1f %%, %.3f Gb/s, second half %.1f/%.1f/%.1f %%",
+             name, percent(data_wire_bytes[0], span), percent(data_wire_bytes[1], span),
+             percent(data_wire_bytes[2], span), span > 0 ? 8.0 * total / span : 0.0,
+             percent(late_wire_bytes[0], late_span), percent(late_wire_bytes[1], late_span),
+             percent(late_wire_bytes[2], late_span));
+
+    worst = 0;
+    worst_count = -1;
+    timed = 0;
+    untimed = 0;
+    late = 0;
+    foreach (last_packet_at[c]) begin
+      if (!last_sample_at.exists(frame_last_sample[c])) begin
+        untimed++;
+        continue;
+      end
+      latency = last_packet_at[c] - last_sample_at[frame_last_sample[c]];
+      timed++;
+      if (latency > deadline_ns) begin
+        late++;
+        if (late <= 10) $display("frame %08x left %.1f us after its last sample", c, latency / 1000.0);
+      end
+      if (latency > worst) begin
+        worst = latency;
+        worst_count = c;
+      end
+    end
+    $display("case %s: frame latency at most %.1f us (frame %08x), %0d frames timed, %0d untimed, %0d over the %.0f us deadline",
+             name, worst / 1000.0, worst_count, timed, untimed, late, deadline_ns / 1000.0);
+    return late + (timed == 0 ? 1 : 0);
+  endfunction
+
   function automatic int final_report(input string name);
     int missing, stored_missing;
+    if (dump_file != 0) $fflush(dump_file);
     missing = 0;
     stored_missing = stored_expected.size();
     foreach (stored_expected[i]) $display("missing stored packet on port %0d: %s", stored_port[i], stored_expected[i]);
     foreach (expected_seen[key]) if (expected_seen[key] == 0) begin
+      longint count;
+      void'($sscanf(key, "%h_", count));
+      if (overflowed.exists(count)) continue;
       missing++;
       if (missing <= 10) $display("missing packet %s", key);
     end
-    $display("case %s: %0d packets matched, %0d wrong or unexpected, %0d missing, %0d bad frames, ports %0d/%0d/%0d, %0d command parity errors, %0d of %0d register replies, %0d frames cut by a link loss, %0d stored packets matched, %0d unexpected, %0d missing",
-             name, packets_matched, packets_failed, missing, frames_bad,
+    $display("case %s: %0d packets matched, %0d wrong or unexpected, %0d missing, %0d frames empty with overflow where allowed, %0d bad frames, ports %0d/%0d/%0d, %0d command parity errors, %0d of %0d register replies, %0d frames cut by a link loss, %0d stored packets matched, %0d unexpected, %0d missing",
+             name, packets_matched, packets_failed, missing, frames_overflowed, frames_bad,
              packets_per_port[0], packets_per_port[1], packets_per_port[2], command_errors,
              replies_seen, requests_sent, frames_cut, stored_matched, stored_unexpected, stored_missing);
     return packets_failed + missing + frames_bad + command_errors + (requests_sent - replies_seen) +
-           stored_unexpected + stored_missing;
+           stored_unexpected + stored_missing + rate_report(name);
   endfunction
 
 endpackage
