@@ -9,9 +9,10 @@ gigabit ports. The target is an LFE5U-85F, speed grade 8, CABGA381, with an
 80 MHz core, closed with Yosys and nextpnr-ecp5.
 
 The design is described in `doc/specification.rst`, the review of the plan in
-`doc/design_review.rst`, the pins in `doc/pin_plan.rst`, the Python model in
-`doc/model.rst` and the model checking of the packet dispatch in
-`doc/dispatch_check.rst`. Records of decisive runs are in `runs/`.
+`doc/design_review.rst`, the pins in `doc/pin_plan.rst`, the clock crossings
+in `doc/clock_crossings.rst`, the Python model in `doc/model.rst` and the
+model checking of the packet dispatch in `doc/dispatch_check.rst`. Records of
+decisive runs are in `runs/`.
 
 ## Test command
 
@@ -20,7 +21,7 @@ The design is described in `doc/specification.rst`, the review of the plan in
 `make test` runs every check in its own log under `build/` and closes with
 one line `checks: N passed, M failed`: Verilator and Yosys `read_slang` lint,
 the model tests (pytest), the model's case checks, the seven unit
-testbenches, the top-level testbench against the model on the 20 short cases
+testbenches, the top-level testbench against the model on the 21 short cases
 and on one deliberately wrong expected packet, the pin plan check and its
 rejected bad plans, the planted faults of `tests/mutants.tsv`, and synthesis
 of the whole design with `synth_ecp5` followed by nextpnr-ecp5 packing.
@@ -29,6 +30,11 @@ of the whole design with `synth_ecp5` followed by nextpnr-ecp5 packing.
 | Other target | What it does |
 |---|---|
 | `make flow-full` | synthesis, place and route of the whole design on four seeds with the real constraints, and the report check |
+| `make cdc-check` | routed delay of every clock pair against the bounds of `doc/clock_crossings.rst` |
+| `make top-full` | chosen full-length cases on a testbench built with the reset defaults |
+| `make top-coverage` | line coverage of the RTL over the 20 short cases |
+| `make top-netlist` | one short case on the synthesized netlist |
+| `make inject-top-test` | the injection case, with a wrong data packet and a wrong stored packet that must fail |
 | `make model-full` | full-length model runs of every case |
 | `make model-efficiency` | the efficiency measurement of the model |
 | `make model` | model checking of the packet dispatch with rumur (outside CI) |
@@ -38,25 +44,33 @@ reruns when the content of its inputs changes.
 
 ## Status
 
-Figures come from commit `a46bfc1` (top level and CI checks, `.ci/run` in a
-clean clone: 21 of 21 checks in 15 min 52 s) and `0d40a2e` (full synthesis),
-both on the way to this commit, unless a run record names another.
+Figures come from commit `feded80` (top-level cases and the full
+synthesis) and the run records named in each row. `.ci/run` passed in a
+clean clone with an empty HOME on commit `3f04275`: 21 of 21 checks in
+18 min 8 s, with full-device runs loading the machine.
 
 | Item | State | Evidence |
 |---|---|---|
 | Specification and review table R1-R9, P1-P6 | written | `doc/specification.rst`, `doc/design_review.rst` |
-| Bit-exact model, 20 cases in short and full versions | done | `doc/model.rst`, `tests/cases/` |
-| Model tests | 212 pass | `make model-test` |
+| Bit-exact model, 21 cases in short and full versions | done | `doc/model.rst`, `tests/cases/` |
+| Model tests | 226 pass | `make model-test` |
 | Efficiency, 5 sigma swing, pulses at 20 sigma | met: 100.00% of pulse samples kept, 0.000% of noise-only samples | `runs/efficiency/record.rst` |
-| Output at 10% occupancy | 2.147 Gb/s on the wire, 71.6% port load | `runs/efficiency/record.rst` |
-| Top-level testbench, 20 short cases bit for bit | 20 pass | `runs/top-cases/record.rst` |
+| Output at 10% occupancy, model | 2.147 Gb/s on the wire, 71.6% port load | `runs/efficiency/record.rst` |
+| Top-level testbench, 21 short cases bit for bit | 21 pass | `make top-test` |
+| Full-length cases at the top level | 5 of 9 run pass, 4 fail (see known issues), 11 not run | `runs/top-full/record.rst` (commit `ea7c87b`) |
+| Output at 10% occupancy, RTL | 2.11-2.24 Gb/s, 72.6% of the three ports | `runs/top-full/record.rst` |
+| Frame deadline of 500 us | no frame later than 189 us in 9 full-length cases | `runs/top-full/record.rst` |
+| Line coverage of the RTL by the top-level testbench | 94.6% (3018 of 3190 lines), target 90% | `runs/top-full/record.rst` (commit `ea7c87b`) |
+| Smoke test on the synthesized netlist | **fails**: no packet leaves | `runs/top-full/record.rst` |
 | Unit testbenches (engine, link, suppressor, frame builder, Ethernet, timing, registers) | pass | `make unit-test` |
 | Packet dispatch model checking | passes, three faults found and fixed | `doc/dispatch_check.rst` |
 | Planted faults | 4 of 4 caught | `tests/mutants.tsv`, `make mutants` |
 | Pin plan from the Trellis database, with check | done, 7 bad plans rejected | `doc/pin_plan.rst` |
 | Clock tree (4 EHXPLLL, 2 DCSC, ECLKSYNCB, ECLKBRIDGECS, CLKDIVF) placed and routed on the real pins | met on 4 seeds | `runs/clocking-first/record.rst` |
-| Whole design fits | 64,830 LUT4 (77%), 69,179 logic cells (82%), 66,937 FF (80%), 178 of 208 EBR, 40 of 156 multipliers | `runs/full-second/record.rst` |
-| Whole design placed and routed | **open**: no seed finished placement | `runs/full-second/record.rst` |
+| Clock-crossing list and routed-bound check | 46 crossings listed; check passes on the clocking build, not run on the full image | `doc/clock_crossings.rst`, `make cdc-check-clocking` |
+| Whole design fits | 67,252 LUT4 (80%), 71,885 logic cells (85%), 52,414 FF (62%), 197 of 208 EBR, 40 of 156 multipliers | `runs/full-fourth/record.rst` |
+| Whole design placed | every seed, 16 to 18 minutes | `runs/full-third/record.rst`, `runs/full-fourth/record.rst` |
+| Whole design routed | **open**: router2 does not converge on any seed; router1 still running at the close | `runs/full-fourth/record.rst` |
 
 Out-of-context timing of each unit alone, LFE5U-85F grade 8 (aim a third
 above the clock):
@@ -66,48 +80,77 @@ above the clock):
 | Common-mode engine | 80 MHz | 124-142 MHz | `runs/cm_engine-area/record.rst` |
 | Zero suppressor | 80 MHz | 111-118 MHz | `runs/zs-area/record.rst` |
 | Link receiver and skew buffer | 100 / 80 MHz | 134-147 / 169-181 MHz | `runs/link-area/record.rst` |
-| Frame builder, core side | 80 MHz | 90-94 MHz, aim of 107 MHz missed | `runs/frame_builder-timing/record.rst` |
-| Frame builder, TX side | 125 MHz | 120-132 MHz, 125 MHz missed on one of two seeds | `runs/frame_builder-timing/record.rst` |
+| Frame builder, core side | 80 MHz | 108-111 MHz | `runs/frame_builder-timing/record.rst` |
+| Frame builder, TX side | 125 MHz | 134-142 MHz, aim of 167 MHz missed | `runs/frame_builder-timing/record.rst` |
 | Ethernet port | 125 MHz TX and RX | 155-159 MHz TX, 176-180 MHz RX | unit run, `make eth-pnr` |
 | Timing core | 80 MHz | 127-128 MHz | unit run, `make timing-pnr` |
-| Register block | 80 MHz | 135.5 MHz | unit run, `make reg-pnr` |
+| Register block and injectors | 80 / 125 MHz | 126.8 / 282 MHz, seed 1 | unit run, `make inject-pnr` |
+
+The full-device estimates after placement are far below these (core 50-70
+MHz, TX 60-70 MHz, word clock 60-89 MHz, `rgmii_rxc[0]` 72-88 MHz, commit
+`feded80`), see `runs/full-fourth/record.rst`.
 
 ## Known issues
 
 Misses and parts not built:
 
-- The whole design has not been placed and routed. Four static-placer seeds
-  stayed in strict legalisation and two heap-placer seeds in the first
-  analytical placement for over an hour, and a heap seed with a finite
-  placement timeout named a link receiver's eye-scan flip-flop that it could
-  not place (`runs/full-second/record.rst`). No clock figure, hold result or
-  routed crossing delay of the full image exists yet.
-- The frame builder misses the aim of a third above its clocks, and its TX
-  side misses 125 MHz on seed 2 out of context (119.7 MHz).
-- Resource use is above the requirements' estimate of 53,700 LUTs: 64,830
-  LUT4. The frame builder (12,300 LUT equivalents against 3,500) and the link
-  receivers (11,600 against 7,200) are furthest over.
-- Test-data injectors are not built.
+- The whole design is placed but not routed. router2 brings the overused
+  wires down to 3,700 to 9,000 in 11 to 20 iterations and then lets them
+  grow again on every seed, also with alternate weights and without timing
+  weighting, and router1 was still working through its last 62,000 of
+  346,000 arcs when the session closed (`runs/full-fourth/record.rst`). The
+  overuse sits in one band along the upper block RAM rows and at the
+  Ethernet corners. No routed clock figure, hold result or routed crossing
+  delay of the full image exists.
+- The placer groups the units by kind instead of by chain (links at the
+  pins, engines in the middle, suppressors on the left, the frame builder
+  lower left, the ports lower right), so every chain crosses the device
+  several times. Placement regions per chain are the planned fix; two
+  half-device regions stalled the legaliser.
+- Every clock misses its target in the placement estimates of the full
+  image: `core_clk` 50-70 MHz, `tx_clk` 60-70 MHz, word clock 60-89 MHz and
+  `rgmii_rxc[0]` 72-88 MHz (commit `feded80`). Port 0's receive logic is
+  placed up to 136 tiles from its pins. The per-unit reset copies did not
+  help, because the units they serve are spread over more than 100 tiles.
+- Four full-length cases fail at the top level (`runs/top-full/record.rst`,
+  commit `ea7c87b`):
+  - `full_hit_asic_full` (the R7 case): suppressor 3 drops clusters for
+    about 400 us with its output buffer full, and frames lose clusters
+    without the overflow flag. While an overflow word is owed, the
+    suppressor keeps only the first and last dropped pass, so frames in
+    between are never marked. The model's suppressor buffer holds 1,536
+    words against the RTL's 512, so the model expects these frames whole.
+  - `occupancy_20_full`, `sustained_occupancy_full` and `crc_errors_full`:
+    the dispatcher frees derandomizer rows when the oldest frame retires,
+    while the model frees them packet by packet, so the RTL sends frames
+    empty with overflow that the model sends whole.
+- The netlist smoke test sends no packet. Clocks, resets, timing messages,
+  sample counting and the descriptor crossing work on the netlist, and the
+  dispatcher's `busy` stays set. The cause is not found.
+- The frame builder's TX side misses the aim of 167 MHz out of context
+  (134-142 MHz).
+- Resource use is above the requirements' estimate of 53,700 LUTs: 67,252
+  LUT4. The frame builder (10,700 LUT equivalents against 3,500) and the link
+  receivers (12,500 against 7,200) are furthest over.
 - The later change (exclusion of both neighbours of a hit pad) is not built.
   The engine keeps room for it in its existing stage.
 - A reset of one clock domain alone has no input at the top level. Resets
   alone, in mid-traffic and with an access in the first cycle after them,
   were tested in the unit testbenches of the engine, suppressor, frame
   builder, Ethernet port, timing core and register block only.
-- `RETURN_STABLE` is a build-time parameter; the register is stored and read
-  back but has no effect.
 - The live pedestal cannot be read; `PEDESTAL` reads return the value last
   loaded.
-- The full-length cases have not run at the top level: the testbench is built
-  with the short-run reset settings.
 - Not done for the release: the RGMII and front-end interface timing budgets,
-  the clock-crossing list bounded by routed delays, line coverage of the
-  top-level testbench, a smoke test on the synthesized netlist, a four-state
-  Icarus run of the whole top level (unit runs exist for the link receiver
-  and the register block), and `doc/interface.rst`.
+  a four-state Icarus run of the whole top level (unit runs exist for the
+  link receiver and the register block), `doc/interface.rst`, and the
+  full-length cases not yet run.
 
 Weaknesses found by the work:
 
+- The network settings (`DEST_IP`, `DEST_MAC`, `DEST_PORT`, `SOURCE_IP`,
+  board address) reach the TX and RX clocks without a handshake, so one
+  frame can carry a mix of old and new bits when they change
+  (`doc/clock_crossings.rst`, weakness 1). The crossing list has five more.
 - The main PLLs run their VCO at 400 MHz, the published minimum, and a
   reference 50 ppm slow puts it 20 kHz below. The only other choice for 200,
   80 and 40 MHz is 800 MHz, the maximum.
@@ -116,14 +159,18 @@ Weaknesses found by the work:
 - The skew buffer's tag crossing relies on a LUT-RAM write-to-read delay that
   nextpnr does not time.
 - The core reset can be released while the reference PLL is still locking.
-- The timing data line is sampled twice per bit, so data edges within about
-  2 ns of a core edge can be misread.
+- The timing data line is sampled by `core_clk` straight from the pin, so a
+  data edge close to a core edge can be misread.
+- The injected links' ready bits are ORed with the links' own ready bits in
+  front of the synchronizer into the core domain.
+- The stored-packet path has no unit testbench; only the top-level case
+  covers it, with 42- and 200-byte packets.
+- The top-level testbench's PHY model sends the fifth register request group
+  from port 0 whatever its number, so cases use at most four groups.
 - A boundary moved by a timing message gets no HEARTBEAT command in time, so
   the ASIC marks of that frame are wrong for its first sample.
 - Link training time assumes varied pad data. Pad data full of the sync
   pattern costs up to two frames per false candidate.
-- If the frame builder stops reading for more than one frame while clusters
-  keep dropping, a suppressor flags only the first and last such frames.
 - A suppressor that loses a group stays misaligned until reset.
 - The frame builder's frame and mask FIFOs hold 16 frames and their overflow
   is not checked. Older frames resent after a port loss are not rechecked
