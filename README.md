@@ -62,6 +62,7 @@ clean clone with an empty HOME on commit `3f04275`: 21 of 21 checks in
 | Frame deadline of 500 us | no frame later than 189 us in 9 full-length cases | `runs/top-full/record.rst` |
 | Line coverage of the RTL by the top-level testbench | 94.6% (3018 of 3190 lines), target 90% | `runs/top-full/record.rst` (commit `ea7c87b`) |
 | Smoke test on the synthesized netlist | **fails**: no packet leaves | `runs/top-full/record.rst` |
+| Test-data injectors (pattern samples per link, stored packet per port) | built; case `test_injection` passes and fails on a wrong data or stored packet | `make inject-top-test` |
 | Unit testbenches (engine, link, suppressor, frame builder, Ethernet, timing, registers) | pass | `make unit-test` |
 | Packet dispatch model checking | passes, three faults found and fixed | `doc/dispatch_check.rst` |
 | Planted faults | 4 of 4 caught | `tests/mutants.tsv`, `make mutants` |
