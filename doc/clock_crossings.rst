@@ -337,6 +337,12 @@ section that derives it.
      - static outputs
      - ``tpc_top.sv``
      - none needed
+   * - X47
+     - ``core_clk``, ``timing.monitor.limit_toggle`` and ``return_stable``
+     - ``osc_clk``, ``timing.monitor.limit_sync``, ``return_limit``
+     - toggle synchronizer, value held until the next heartbeat boundary
+     - ``clock_monitor.sv``
+     - 25 (T)
 
 Bounds
 ------
@@ -454,6 +460,7 @@ word clock to ``core_clk``                  12.5        X17, X24, X25
 ``core_clk`` to word clock                  45          X7, X8
 ``ref_clk_in`` to ``osc_clk_in``            12.5        X14
 ``osc_clk_in`` to ``core_clk``              12.5        X15, X16
+``core_clk`` to ``osc_clk_in``              25          X47
 ``osc_clk_in`` to ``<async>``               100         X41
 ``core_clk`` to ``<async>``                 100         X42
 word clock to ``<async>``                   70          X43

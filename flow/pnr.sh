@@ -12,7 +12,7 @@ lpf_options=()
 for lpf in "$@"; do
     lpf_options+=(--lpf "$lpf")
 done
-command=(nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer static --router router2 --threads 1 --seed "$seed"
+command=(nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer static --router router1 --threads 1 --seed "$seed"
          --json "$json" "${lpf_options[@]}"
          --report "$out/report.json" --write "$out/routed.json" --textcfg "$out/tpc_top.config")
 

@@ -104,8 +104,7 @@ seed 1, ``--no-tmdriv``                      6,683 (it. 12)   15,289 (it. 27)
 ===========================================  ===============  ================
 
 Only the alternate weights kept the count falling, slowly, until the run was
-stopped. router1 on seed 2 had 62,423 of 346,000 arcs left after 35 minutes
-of routing, at 13 s per thousand and slowing, when this record was written.
+stopped. router1 on seed 2 finished, see below.
 
 Congestion
 ----------
@@ -133,25 +132,57 @@ the three ports lead. The derandomizer is 20 blocks of 1K x 18 per bank, ten
 deep, so every read goes through 32 ten-way multiplexers and every write
 fans its address and data out to twenty blocks.
 
-Tried on the same netlist and not finished when the session closed:
-router1, router2 with ``--router2-alt-weights``, router2 without timing-driven
-placement and routing (``--no-tmdriv``), and a floorplan that keeps chains 0
+Tried on the same netlist and stopped unfinished: router2 with
+``--router2-alt-weights``, router2 without timing-driven placement and
+routing (``--no-tmdriv``), and a floorplan that keeps chains 0
 to 3 and port 0 in the left half and the others in the right half
 (``--pre-place`` region script). Keeping the suppressor state in flip-flops
 (72% FF, 83% logic cells) brought strict legalisation back to a halt, as in
 the second full build.
 
-Placement
----------
+Routed seed
+-----------
 
-Seed 1 of ``feded80``, drawn by ``flow/picture.py`` from the placement dump
-(blue link receivers, light blue skew buffers, red engines, orange
-suppressors, green frame builder, purple ports, brown timing core, olive
-others):
+router1 routed seed 2 of ``feded80`` (same placement as the router2 seed 2)
+in 3,825 s, the first full image to route. ``flow/pnr.sh`` routes with
+router1 again, so ``make flow-full`` repeats this run. nextpnr then stopped on the
+failed clocks, as it must without an allow-fail option, so no bitstream was
+packed. From ``pnr.log`` after routing (MHz):
+
+================  ======  ========  ==========================================
+Clock             Target  Achieved  Worst path
+================  ======  ========  ==========================================
+``core_clk``      80      70.7      frame builder reset copy, builder take, suppressor 2 output buffer space count; 4.8 ns and 3.7 ns routes across the device
+``tx_clk``        125     83.4      derandomizer block RAM output (4.26 ns, no output register), bank multiplexer, 2.7 ns and 1.4 ns routes to the port slot RAMs
+word clock        100     86.7      link 0 scan-result block RAM at (96,22), 4.36 ns route to its eye choice at (10,7)
+``rgmii_rxc[0]``  125     117.2     port 0 receive register at (13,80) to its receiver at (102,87), 7.24 ns of routing
+``rgmii_rxc[1]``  125     160.9
+``rgmii_rxc[2]``  125     147.6
+``osc_clk_in``    40      158.4
+``ref_clk_in``    40      1059.3
+================  ======  ========  ==========================================
+
+nextpnr printed no hold violation. All four PLLs, both DCSC, the bridge,
+ECLKSYNCB and CLKDIVF, 86 I/O and 69 I/O logic cells are placed and routed.
+``tools/check_crossings.py`` on this run, after the core-to-oscillator
+handshake of ``RETURN_STABLE`` was added to the crossing list (X47)::
+
+  check_crossings: PASS, 22 routed pairs within bound over 1 runs, least margin 0.04 ns
+
+The least margin is ``core_clk`` to ``rgmii_rxc[1]``, 7.96 ns against 8 ns,
+through the network settings (weakness 1 of the crossing list).
 
 .. image:: placement.png
 
-The placer groups the units by kind, not by chain. The link receivers line
+Black tiles hold clocking cells, grey tiles I/O, blue link receivers, light
+blue skew buffers, red engines, orange suppressors, green the frame builder,
+purple the ports, brown the timing core and olive the rest.
+
+Placement
+---------
+
+In seed 1 of ``feded80`` (placement dump) and in the routed seed 2 alike,
+the placer groups the units by kind, not by chain. The link receivers line
 the top and the sides next to their pins, the eight engines fill the middle,
 the suppressors the left, the frame builder the lower left and the three
 ports the lower right, although port 0's pins are on the left. Every chain
@@ -172,8 +203,12 @@ they serve are themselves spread over more than 100 tiles.
 Next
 ----
 
+* register the block RAM outputs that cross the device (derandomizer, link
+  scan results), which takes 4.26 ns off the TX and word clock paths;
 * cut the routing demand of the derandomizer: wider and shallower blocks, or
   the write and read buses registered per group of blocks;
+* take the frame builder's reset copy off the take path to the suppressors,
+  and put a register slice on each suppressor output;
 * keep each chain and each port beside its pins with placement regions; a
   first try with two half-device regions stalled in strict legalisation, so
   the regions must leave the legaliser room, for example one region per
@@ -184,8 +219,8 @@ Next
 Not checked
 -----------
 
-* No seed routed, so the clocks, hold, the crossing bounds
-  (``make cdc-check``) and the placement picture of a routed image are
-  missing.
+* One seed routed. The others were stopped, so the release rule of the
+  committed seed and one of three others is not met even where a clock
+  would pass.
 * The placement picture and net list come from a rerun of seed 1 with
   ``flow/placement_dump.py``, which gives the same placement as seed 1.

@@ -68,10 +68,12 @@ clean clone with an empty HOME on commit `3f04275`: 21 of 21 checks in
 | Planted faults | 4 of 4 caught | `tests/mutants.tsv`, `make mutants` |
 | Pin plan from the Trellis database, with check | done, 7 bad plans rejected | `doc/pin_plan.rst` |
 | Clock tree (4 EHXPLLL, 2 DCSC, ECLKSYNCB, ECLKBRIDGECS, CLKDIVF) placed and routed on the real pins | met on 4 seeds | `runs/clocking-first/record.rst` |
-| Clock-crossing list and routed-bound check | 46 crossings listed; check passes on the clocking build, not run on the full image | `doc/clock_crossings.rst`, `make cdc-check-clocking` |
+| Clock-crossing list and routed-bound check | 47 crossings listed; check passes on the clocking build and on the routed seed | `doc/clock_crossings.rst`, `make cdc-check` |
 | Whole design fits | 67,252 LUT4 (80%), 71,885 logic cells (85%), 52,414 FF (62%), 197 of 208 EBR, 40 of 156 multipliers | `runs/full-fourth/record.rst` |
 | Whole design placed | every seed, 16 to 18 minutes | `runs/full-third/record.rst`, `runs/full-fourth/record.rst` |
-| Whole design routed | **open**: router2 does not converge on any seed; router1 still running at the close | `runs/full-fourth/record.rst` |
+| Whole design routed | routed on one seed (router1, seed 2, commit `feded80`); router2 converges on none | `runs/full-fourth/record.rst` |
+| Clocks of the routed image | **missed**: `core_clk` 70.7 of 80 MHz, `tx_clk` 83.4 of 125, word clock 86.7 of 100, `rgmii_rxc[0]` 117.2 of 125; `rgmii_rxc[1]`/`[2]` 160.9/147.6 MHz met; no hold violation | `runs/full-fourth/record.rst` |
+| Routed clock crossings within their bounds | 22 of 22 pairs, least margin 0.04 ns (one seed) | `runs/full-fourth/record.rst`, `make cdc-check` |
 
 Out-of-context timing of each unit alone, LFE5U-85F grade 8 (aim a third
 above the clock):
@@ -87,32 +89,33 @@ above the clock):
 | Timing core | 80 MHz | 127-128 MHz | unit run, `make timing-pnr` |
 | Register block and injectors | 80 / 125 MHz | 126.8 / 282 MHz, seed 1 | unit run, `make inject-pnr` |
 
-The full-device estimates after placement are far below these (core 50-70
-MHz, TX 60-70 MHz, word clock 60-89 MHz, `rgmii_rxc[0]` 72-88 MHz, commit
-`feded80`), see `runs/full-fourth/record.rst`.
+The routed full image is far below these (core 70.7 MHz, TX 83.4 MHz, word
+clock 86.7 MHz, `rgmii_rxc[0]` 117.2 MHz, commit `feded80`), see
+`runs/full-fourth/record.rst`.
 
 ## Known issues
 
 Misses and parts not built:
 
-- The whole design is placed but not routed. router2 brings the overused
-  wires down to 3,700 to 9,000 in 11 to 20 iterations and then lets them
-  grow again on every seed, also with alternate weights and without timing
-  weighting, and router1 was still working through its last 62,000 of
-  346,000 arcs when the session closed (`runs/full-fourth/record.rst`). The
-  overuse sits in one band along the upper block RAM rows and at the
-  Ethernet corners. No routed clock figure, hold result or routed crossing
-  delay of the full image exists.
+- Four of the eight clocks miss in the one
+  routed seed (router1, seed 2, commit `feded80`): `core_clk` 70.7 MHz
+  against 80, `tx_clk` 83.4 against 125, the word clock 86.7 against 100
+  and `rgmii_rxc[0]` 117.2 against 125 (`runs/full-fourth/record.rst`).
+  The worst paths run across the device: the frame builder's take decision
+  into a suppressor's output buffer count, unregistered block RAM outputs of
+  the derandomizer and of a link's scan results (4.26 ns clock to output)
+  into far logic, and port 0's receive data to a receiver placed on the
+  right. Only one seed routed: router2 converges on no seed (overuse
+  minimum 6,700 to 13,900 wires, then rising), so the release rule of the
+  committed seed and one of three others is not met, and no bitstream was
+  packed because nextpnr stops on the failed clocks.
 - The placer groups the units by kind instead of by chain (links at the
   pins, engines in the middle, suppressors on the left, the frame builder
   lower left, the ports lower right), so every chain crosses the device
   several times. Placement regions per chain are the planned fix; two
   half-device regions stalled the legaliser.
-- Every clock misses its target in the placement estimates of the full
-  image: `core_clk` 50-70 MHz, `tx_clk` 60-70 MHz, word clock 60-89 MHz and
-  `rgmii_rxc[0]` 72-88 MHz (commit `feded80`). Port 0's receive logic is
-  placed up to 136 tiles from its pins. The per-unit reset copies did not
-  help, because the units they serve are spread over more than 100 tiles.
+- The per-unit reset copies of commit `feded80` did not shorten the reset
+  nets, because the units they serve are spread over more than 100 tiles.
 - Four full-length cases fail at the top level (`runs/top-full/record.rst`,
   commit `ea7c87b`):
   - `full_hit_asic_full` (the R7 case): suppressor 3 drops clusters for
