@@ -46,8 +46,8 @@ reruns when the content of its inputs changes.
 
 Figures come from commit `feded80` (top-level cases and the full
 synthesis) and the run records named in each row. `.ci/run` passed in a
-clean clone with an empty HOME on commit `3f04275`: 21 of 21 checks in
-18 min 8 s, with full-device runs loading the machine.
+clean clone with an empty HOME on commit `99a5473`: 21 of 21 checks in
+13 min 59 s.
 
 | Item | State | Evidence |
 |---|---|---|
