@@ -40,14 +40,11 @@ zs-test-bad: $(ZS_BUILD)/sim/Vtb_zero_suppressor $(ZS_BUILD)/cases/random_mid.st
 	    +expect=$(ZS_BUILD)/cases/bad.expect > $(ZS_BUILD)/bad.log
 	grep -q '^FAIL' $(ZS_BUILD)/bad.log
 
-# The drain check must fail with the one-word-per-cycle buffer of the revision
-# before the two-bank rework.
-ZS_SLOW_BUFFER ?= b03bac3
-
-$(ZS_BUILD)/slow/zs_output_buffer.sv:
+# The drain check must fail with a buffer that reads one word per cycle.
+$(ZS_BUILD)/slow/zs_output_buffer.sv: rtl/zs_output_buffer.sv
 	mkdir -p $(@D)
-	git show $(ZS_SLOW_BUFFER):rtl/zs_output_buffer.sv > $@.tmp
-	! cmp -s $@.tmp rtl/zs_output_buffer.sv
+	sed -e 's/issue = stored;/issue = (stored != 2'"'"'d0) ? 2'"'"'d1 : 2'"'"'d0;/' $< > $@.tmp
+	! cmp -s $@.tmp $<
 	mv $@.tmp $@
 
 $(ZS_BUILD)/slow/Vtb_zero_suppressor: $(RTL_PKG) $(RTL_LIB) rtl/zero_suppressor.sv $(ZS_TB)/tb_zero_suppressor.sv \
@@ -118,7 +115,9 @@ ZS_EQUIV_DUT ?= rtl/zero_suppressor.sv
 $(ZS_BUILD)/reference/zero_suppressor_reference.sv: mk/zs.mk
 	mkdir -p $(@D)
 	set -o pipefail; git show $(ZS_REFERENCE):rtl/zero_suppressor.sv \
-	  | sed -e 's/\<module zero_suppressor\>/module zero_suppressor_reference/' > $@.tmp
+	  | sed -e 's/\<module zero_suppressor\>/module zero_suppressor_reference/' \
+	        -e 's/output logic \[1:0\]      out_avail/output logic [2:0]      out_avail/' \
+	        -e 's/output zs_word_t \[1:0\]  out_word/output zs_word_t [3:0]  out_word/' > $@.tmp
 	mv $@.tmp $@
 
 $(ZS_BUILD)/equiv/%/Vtb_zs_equivalence: $(ZS_RTL) $(ZS_EQUIV_DUT) $(ZS_TB)/tb_zs_equivalence.sv \

@@ -12,10 +12,11 @@ module derandomizer #(
   input  logic                  rd_en,
   input  logic [RBITS-1:0]      rd_row,
   input  logic                  rd_half,
-  output logic [31:0]           rd_data     // one cycle after rd_en
+  output logic [31:0]           rd_data     // three cycles after rd_en
 );
-  logic [1:0][31:0] bank_data;
-  logic             half_q;
+  localparam int BLOCK_ROWS = 1024;
+  localparam int BLOCKS = ROWS / BLOCK_ROWS;
+  localparam int BBITS = $clog2(BLOCK_ROWS);
 
   // The write is registered once more beside the banks, because their enables and addresses spread
   // over 40 blocks and would otherwise pull the writer's decision logic across the device. The TX
@@ -30,21 +31,48 @@ module derandomizer #(
     write_data <= wr_data;
   end
 
-  for (genvar b = 0; b < 2; b++) begin : g_bank
-    sdp_ram #(.WIDTH(32), .DEPTH(ROWS)) bank (
-      .wr_clk (wr_clk),
-      .wr_en  (write_en[b]),
-      .wr_addr(write_row[b]),
-      .wr_data(write_data[b]),
-      .rd_clk (rd_clk),
-      .rd_en  (rd_en),
-      .rd_addr(rd_row),
-      .rd_data(bank_data[b])
-    );
-  end
+  // STORAGE
+  // Both banks of the addressed block read, and the bank chosen is kept as a one-hot select.
+  // Each block's output is gated and registered beside it, so the slow block RAM output never
+  // meets a wide multiplexer, and the chosen word is an OR of the gated registers.
+  logic [BLOCKS-1:0]            block_read;
+  logic [BLOCKS-1:0][1:0]       chosen;
+  logic [BLOCKS-1:0][1:0][31:0] block_data, gated;
+
+  always_comb
+    for (int k = 0; k < BLOCKS; k++)
+      block_read[k] = rd_en && rd_row[RBITS-1:BBITS] == (RBITS-BBITS)'(k);
 
   always_ff @(posedge rd_clk)
-    if (rd_en) half_q <= rd_half;
+    for (int k = 0; k < BLOCKS; k++)
+      for (int b = 0; b < 2; b++)
+        chosen[k][b] <= block_read[k] && rd_half == 1'(b);
 
-  assign rd_data = bank_data[half_q];
+  for (genvar k = 0; k < BLOCKS; k++) begin : g_block
+    for (genvar b = 0; b < 2; b++) begin : g_bank
+      sdp_ram #(.WIDTH(32), .DEPTH(BLOCK_ROWS)) bank (
+        .wr_clk (wr_clk),
+        .wr_en  (write_en[b] && write_row[b][RBITS-1:BBITS] == (RBITS-BBITS)'(k)),
+        .wr_addr(write_row[b][BBITS-1:0]),
+        .wr_data(write_data[b]),
+        .rd_clk (rd_clk),
+        .rd_en  (block_read[k]),
+        .rd_addr(rd_row[BBITS-1:0]),
+        .rd_data(block_data[k][b])
+      );
+
+      always_ff @(posedge rd_clk)
+        gated[k][b] <= chosen[k][b] ? block_data[k][b] : '0;
+    end
+  end
+
+  // READ OUTPUT
+  always_ff @(posedge rd_clk) begin
+    logic [31:0] word;
+    word = '0;
+    for (int k = 0; k < BLOCKS; k++)
+      for (int b = 0; b < 2; b++)
+        word |= gated[k][b];
+    rd_data <= word;
+  end
 endmodule

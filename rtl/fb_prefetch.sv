@@ -4,9 +4,9 @@ module fb_prefetch
 (
   input  logic                clk,
   input  logic                rst,
-  input  logic [1:0]          zs_avail,
-  input  zs_word_t [1:0]      zs_word,
-  output logic [1:0]          zs_take,
+  input  logic [2:0]          zs_avail,
+  input  zs_word_t [3:0]      zs_word,
+  output logic [1:0]          zs_take,         // registered, the suppressor drops the words a cycle later
   input  logic [15:0]         zs_done_passes,
 
   output logic [1:0]          header,          // oldest word of each lane, words alternate lanes
@@ -29,10 +29,30 @@ module fb_prefetch
   logic [5:0]   pairs_left;                    // sample pairs still to come in this cluster
   logic [15:0]  done_q;
 
-  // Take what fits without looking at this cycle's pops, so the suppressor sees a short path.
+  // SUPPRESSOR PORT
+  // The take is registered on its way to the suppressor, so the words taken in the cycle before are
+  // still shown there and are skipped here.
+  logic [1:0]     took, take, avail;
+  zs_word_t [1:0] word;
+
+  always_comb begin
+    logic [2:0] fresh;
+    fresh = zs_avail - 3'(took);
+    avail = (fresh >= 3'd2) ? 2'd2 : fresh[1:0];
+    for (int i = 0; i < 2; i++)
+      word[i] = zs_word[took + 2'(i)];
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) took <= '0;
+    else     took <= take;
+
+  assign zs_take = took;
+
+  // Take what fits without looking at this cycle's pops, so the input path stays short.
   logic [2:0] space;
-  assign space   = 3'd4 - count;
-  assign zs_take = rst ? 2'd0 : ((space >= 3'd2) ? zs_avail : ((space == 3'd1 && zs_avail != 2'd0) ? 2'd1 : 2'd0));
+  assign space = 3'd4 - count;
+  assign take  = (space >= 3'd2) ? avail : ((space == 3'd1 && avail != 2'd0) ? 2'd1 : 2'd0);
 
   // TAGGING
   // Both words are classified in parallel from the pair count, to keep the input path short.
@@ -43,19 +63,19 @@ module fb_prefetch
     logic [1:0]      is_data;
     logic [1:0][5:0] length_pairs;
     for (int i = 0; i < 2; i++) begin
-      is_data[i]      = zs_word[i].kind == ZS_DATA;
-      length_pairs[i] = 6'((9'(zs_word[i].data[11:4]) + 9'd1) >> 1);
+      is_data[i]      = word[i].kind == ZS_DATA;
+      length_pairs[i] = 6'((9'(word[i].data[11:4]) + 9'd1) >> 1);
     end
     new_header[0] = is_data[0] && pairs_left == '0;
     new_header[1] = is_data[1] && (!is_data[0] || (!new_header[0] && pairs_left == 6'd1));
 
     pairs_after = pairs_left;
-    if (zs_take != 2'd0) begin
+    if (take != 2'd0) begin
       if (!is_data[0])        pairs_after = '0;
       else if (new_header[0]) pairs_after = length_pairs[0];
       else                    pairs_after = pairs_left - 6'd1;
     end
-    if (zs_take == 2'd2) begin
+    if (take == 2'd2) begin
       if (!is_data[1])        pairs_after = '0;
       else if (new_header[1]) pairs_after = length_pairs[1];
       else if (new_header[0]) pairs_after = length_pairs[0] - 6'd1;
@@ -76,12 +96,12 @@ module fb_prefetch
     for (int b = 0; b < 2; b++) begin
       logic source;
       source = 1'(b) != wr_place[0];
-      to_lane[b] = '{header: new_header[source], data: zs_word[source].data};
+      to_lane[b] = '{header: new_header[source], data: word[source].data};
     end
 
   always_ff @(posedge clk)
     for (int j = 0; j < 4; j++)
-      if ((zs_take != 2'd0 && wr_place == 2'(j)) || (zs_take == 2'd2 && wr_place + 2'd1 == 2'(j)))
+      if ((take != 2'd0 && wr_place == 2'(j)) || (take == 2'd2 && wr_place + 2'd1 == 2'(j)))
         place_entry[j] <= to_lane[j % 2];
 
   for (genvar b = 0; b < 2; b++) begin : g_lane
@@ -107,12 +127,12 @@ module fb_prefetch
   always_comb begin
     logic [1:0] in_data, in_overflow;
     for (int i = 0; i < 2; i++) begin
-      in_data[i]     = zs_word[i].kind == ZS_DATA;
-      in_overflow[i] = zs_word[i].kind == ZS_OVERFLOW;
+      in_data[i]     = word[i].kind == ZS_DATA;
+      in_overflow[i] = word[i].kind == ZS_OVERFLOW;
     end
     for (int p = 0; p < 3; p++) begin
       logic [2:0] left;
-      left = count - 3'(p) + 3'(zs_take);
+      left = count - 3'(p) + 3'(take);
       for (int q = 0; q < 4; q++) begin
         logic arrival;
         arrival = 1'(3'(q + p) - count);
@@ -149,7 +169,7 @@ module fb_prefetch
     end else begin
       kind_data     <= data_for[pop];
       kind_overflow <= overflow_for[pop];
-      wr_place      <= wr_place + zs_take;
+      wr_place      <= wr_place + take;
       rd_place      <= rd_place + pop;
       count         <= count_for[pop];
       pairs_left    <= pairs_after;
@@ -159,10 +179,10 @@ module fb_prefetch
       marker_after  <= after_for[pop];
       only_data     <= only_for[pop];
 
-      // The suppressor counts a pass before all its words are visible, and its head refills one
-      // word a cycle behind a take of two. Only an empty port in a cycle proves that every pass
-      // counted a cycle earlier has been taken, so a port that shows one word never moves the count.
+      // The suppressor counts a pass before all its words are shown. Only a port with no fresh word
+      // in a cycle proves that every pass counted a cycle earlier has been taken, so a port that
+      // shows a word never moves the count.
       done_q <= zs_done_passes;
-      if (zs_avail == 2'd0) local_done <= done_q;
+      if (avail == 2'd0) local_done <= done_q;
     end
 endmodule

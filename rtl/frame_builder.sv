@@ -9,8 +9,8 @@ module frame_builder
   input  slot_t               slot,
   input  frame_info_t         frame_info,
   input  logic                clock_switch = 1'b0,  // with a tick, the clocks switched in this frame
-  input  logic [7:0][1:0]     zs_avail,
-  input  zs_word_t [7:0][1:0] zs_word,
+  input  logic [7:0][2:0]     zs_avail,
+  input  zs_word_t [7:0][3:0] zs_word,
   output logic [7:0][1:0]     zs_take,
   input  logic [7:0][15:0]    zs_done_passes,
 

@@ -56,7 +56,7 @@ module link_rx #(
   logic [3:0][8:0] result_held;              // setting, clean, later
   logic            results_we;
   logic [8:0]      results_wr_addr;
-  logic [1:0]      results_wr_data, results_rd_data;
+  logic [1:0]      results_wr_data, results_rd_data, results_q;
   logic [8:0]      results_rd_addr;
   logic            results_rd_en;
 
@@ -89,9 +89,11 @@ module link_rx #(
   // One lane at a time, 128 cycles each, oldest setting first. Runs only
   // ever grow by one, so a run becomes the widest exactly when its length
   // before the step equals the best length, and a tie keeps the lower run.
-  // The RAM is read one cycle ahead, at the lane and setting of the next cycle.
+  // The RAM output is registered, because the block can be placed far from
+  // this logic, so the RAM is read two cycles ahead and a lane's first cycle
+  // only primes the read.
 
-  logic       eye_busy;
+  logic       eye_busy, eye_primed;
   logic [3:0] eye_lane, eye_waiting, eye_next_lane;
   logic [6:0] eye_setting, eye_low;
   logic       entry_clean, entry_later, continues, becomes_best;
@@ -107,7 +109,7 @@ module link_rx #(
   assign results_rd_en = |eye_next_lane;
 
   always_comb begin
-    results_rd_addr = {2'd0, eye_busy ? eye_setting + 1'b1 : 7'd0};
+    results_rd_addr = {2'd0, !eye_busy ? 7'd0 : (eye_primed ? eye_setting + 7'd2 : 7'd1)};
     for (int k = 0; k < 4; k++)
       if (eye_next_lane[k]) results_rd_addr[8:7] = 2'(k);
   end
@@ -118,7 +120,10 @@ module link_rx #(
       if (eye_lane[k]) eye_low = scan_low[k];
   end
 
-  assign {entry_clean, entry_later} = eye_setting >= eye_low ? results_rd_data : 2'b00;
+  always_ff @(posedge word_clk)
+    results_q <= results_rd_data;
+
+  assign {entry_clean, entry_later} = eye_setting >= eye_low ? results_q : 2'b00;
 
   // The centre of a run, its lower middle for an even length, moves up
   // every second step.
@@ -138,7 +143,7 @@ module link_rx #(
       eye_done <= '0;
       if (eye_busy && (eye_lane & eye_request) == 0) begin
         eye_busy <= 1'b0;
-      end else if (eye_busy && eye_setting == 7'd127) begin
+      end else if (eye_busy && eye_primed && eye_setting == 7'd127) begin
         eye_busy <= 1'b0;
         eye_done <= eye_lane;
       end else if (!eye_busy && |eye_waiting) begin
@@ -149,11 +154,14 @@ module link_rx #(
 
   always_ff @(posedge word_clk)
     if (!eye_busy) begin
+      eye_primed  <= 1'b0;
       eye_setting <= '0;
       run_length  <= '0;
       best_length <= '0;
       shift_total <= '0;
       best_shift  <= '0;
+    end else if (!eye_primed) begin
+      eye_primed  <= 1'b1;
     end else begin
       eye_setting <= eye_setting + 1'b1;
       run_start   <= next_run_start;

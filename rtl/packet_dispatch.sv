@@ -225,6 +225,7 @@ module packet_dispatch
   logic      cand_valid, cand_resend, cand_fifo, cand_final, cand_drop;
   pkt_rec_t  cand;
   logic [2:0] eligible;
+  logic [2:0] port_filling;                 // words of a packet still on their way to the port
   logic [1:0] chosen;
   logic       chosen_valid;
   logic       resend_stale;
@@ -276,7 +277,8 @@ module packet_dispatch
                                 : (data_left ? wire_length(fifo_packet.words) : wire_length(9'd0));
 
     for (int i = 0; i < 3; i++)
-      eligible[i] = port_up[i] && !lost[i] && pkt_ready[i] && slot_count[i] != 2'd2 && tokens_ok[i];
+      eligible[i] = port_up[i] && !lost[i] && pkt_ready[i] && slot_count[i] != 2'd2 && tokens_ok[i] &&
+                    !port_filling[i];
     chosen = turn;
     chosen_valid = 1'b0;
     for (int j = 2; j >= 0; j--) begin
@@ -327,9 +329,10 @@ module packet_dispatch
   logic [9:0]          stream_count;        // words issued, header included
   logic [ROW_BITS-1:0] stream_row;
   logic                stream_half;
-  logic                out_valid, out_last, out_header;
-  logic [1:0]          out_port;
-  logic [31:0]         out_word;
+  localparam int READ_DELAY = 3;            // derandomizer read latency
+  logic [READ_DELAY-1:0]       out_valid, out_last, out_header;
+  logic [READ_DELAY-1:0][1:0]  out_port;
+  logic [READ_DELAY-1:0][31:0] out_word;
 
   logic [31:0] header_word;
   frame_head_t header_frame;
@@ -356,27 +359,39 @@ module packet_dispatch
   assign ram_row  = stream_row;
   assign ram_half = stream_half;
 
+  // The stream waits for the derandomizer's read data, and the port outputs are registered once
+  // more because the slot RAMs of the three ports lie across the device.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      out_valid <= 1'b0;
-      out_last  <= 1'b0;
+      out_valid <= '0;
+      out_last  <= '0;
+      pkt_valid <= '0;
+      pkt_last  <= '0;
     end else begin
-      out_valid <= state == D_STREAM && !stream_abort;
-      out_last  <= stream_end;
+      out_valid <= {out_valid[READ_DELAY-2:0], state == D_STREAM && !stream_abort};
+      out_last  <= {out_last[READ_DELAY-2:0], stream_end};
+      for (int i = 0; i < 3; i++) begin
+        pkt_valid[i] <= out_valid[READ_DELAY-1] && out_port[READ_DELAY-1] == 2'(i) && port_up[i];
+        pkt_last[i]  <= out_last[READ_DELAY-1];
+      end
+    end
+
+  // A port's ready flag counts only once the last word sent to it has arrived, because the port
+  // takes a second packet only while the first is on the wire.
+  always_comb
+    for (int i = 0; i < 3; i++) begin
+      port_filling[i] = pkt_valid[i];
+      for (int k = 0; k < READ_DELAY; k++)
+        if (out_valid[k] && out_port[k] == 2'(i)) port_filling[i] = 1'b1;
     end
 
   always_ff @(posedge clk) begin
-    out_port   <= stream_port;
-    out_header <= stream_count < 10'd4;
-    out_word   <= header_word;
+    out_port   <= {out_port[READ_DELAY-2:0], stream_port};
+    out_header <= {out_header[READ_DELAY-2:0], stream_count < 10'd4};
+    out_word   <= {out_word[READ_DELAY-2:0], header_word};
+    for (int i = 0; i < 3; i++)
+      pkt_data[i] <= out_header[READ_DELAY-1] ? out_word[READ_DELAY-1] : ram_data;
   end
-
-  always_comb
-    for (int i = 0; i < 3; i++) begin
-      pkt_valid[i] = out_valid && out_port == 2'(i) && port_up[i];
-      pkt_last[i]  = out_last;
-      pkt_data[i]  = out_header ? out_word : ram_data;
-    end
 
   // PORT SLOTS
   logic [2:0]  sent_ok, slot_shift;

@@ -222,8 +222,9 @@ module tpc_top
   // ASIC CHAINS
   // Each side's word reset is held while the edge and word clocks are being aligned.
   logic                 word_hold_left, word_hold_right;
-  logic [7:0][1:0]      zs_avail, zs_take;
-  zs_word_t [7:0][1:0]  zs_word;
+  logic [7:0][2:0]      zs_avail;
+  logic [7:0][1:0]      zs_take;
+  zs_word_t [7:0][3:0]  zs_word;
   logic [7:0][15:0]     zs_done_passes;
   logic [7:0]           zs_overflow, hb_error, sync_lost;
   logic [7:0][3:0]      crc_error;
@@ -254,6 +255,15 @@ module tpc_top
       .rst_domain(link_rst[asic] || (LEFT ? word_hold_left : word_hold_right)), .rst(word_rst));
     reset_local chain_reset (.clk(core_clk), .rst_request(reset_request), .rst_domain(core_rst), .rst(chain_rst));
 
+    // Settings change only in the cycle after a boundary tick, and the engine
+    // and suppressor take them at the first group of a frame, several cycles
+    // later. A registered copy per chain keeps the settings nets short, and it
+    // is kept, because Yosys would merge the eight copies into one.
+    settings_t chain_settings;
+
+    (* keep *)
+    always_ff @(posedge core_clk) chain_settings <= settings;
+
     link_rx #(.ASIC(asic)) link (
       .eclk(eclk), .word_clk(word_clk), .word_rst(word_rst), .lane(lane_in[4 * asic +: 4]),
       .ready(link_ready[asic]), .crc_error(crc_error[asic]), .sync_lost(sync_lost[asic]),
@@ -268,12 +278,12 @@ module tpc_top
       .out_valid(skew_valid[asic]), .out_group(skew_group[asic]), .hb_error(hb_error[asic]));
 
     cm_engine #(.ASIC(asic)) engine (
-      .clk(core_clk), .rst(chain_rst), .settings(settings), .table_write(table_write[asic]),
+      .clk(core_clk), .rst(chain_rst), .settings(chain_settings), .table_write(table_write[asic]),
       .in_valid(engine_valid[asic]), .in_group(engine_group[asic]),
       .out_valid(corrected_valid), .out_group(corrected_group));
 
     zero_suppressor #(.ASIC(asic)) suppressor (
-      .clk(core_clk), .rst(chain_rst), .settings(settings),
+      .clk(core_clk), .rst(chain_rst), .settings(chain_settings),
       .in_valid(corrected_valid), .in_group(corrected_group),
       .out_avail(zs_avail[asic]), .out_word(zs_word[asic]), .out_take(zs_take[asic]),
       .done_passes(zs_done_passes[asic]), .overflow(zs_overflow[asic]));

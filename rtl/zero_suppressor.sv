@@ -9,9 +9,9 @@ module zero_suppressor
   input  settings_t       settings,
   input  logic            in_valid,
   input  cm_group_t       in_group,
-  output logic [1:0]      out_avail,
-  output zs_word_t [1:0]  out_word,
-  input  logic [1:0]      out_take,
+  output logic [2:0]      out_avail,
+  output zs_word_t [3:0]  out_word,
+  input  logic [1:0]      out_take,       // words taken a cycle earlier
   output logic [15:0]     done_passes,
   output logic            overflow
 );

@@ -1,4 +1,4 @@
-// Output word buffer of a zero suppressor, even and odd words in two block RAMs behind a four-word head.
+// Output word buffer of a zero suppressor, even and odd words in two block RAMs behind a six-word head.
 module zs_output_buffer
   import tpc_pkg::*;
 #(
@@ -12,11 +12,11 @@ module zs_output_buffer
   input  zs_word_t        wr_word,
   output logic [ABITS:0]  space,          // free RAM slots
 
-  output logic [1:0]      out_avail,
-  output zs_word_t [1:0]  out_word,
-  input  logic [1:0]      out_take
+  output logic [2:0]      out_avail,
+  output zs_word_t [3:0]  out_word,
+  input  logic [1:0]      out_take        // words taken a cycle earlier
 );
-  localparam int HEAD = 4;
+  localparam int HEAD = 6;
   localparam int BANK_DEPTH = DEPTH / 2;
   localparam logic [ABITS:0] EMPTY = (ABITS+1)'(DEPTH);
   localparam logic [ABITS:0] ONE_STORED = (ABITS+1)'(DEPTH - 1);
@@ -25,13 +25,13 @@ module zs_output_buffer
   logic [1:0][ABITS-2:0] rd_addr;         // next unread word of each bank
   logic                  rd_bank;         // bank of the oldest unread word
   logic [1:0]            stored;          // unread RAM words, at most two counted
-  logic [2:0]            room;
+  logic [3:0]            room;
   logic [1:0]            issue;           // words read this cycle
   logic [1:0]            bank_read;
   logic [1:0]            arrive;          // words on the RAM outputs
   logic                  arrive_bank;     // bank of the older arriving word
   zs_word_t [1:0]        rd_data;
-  zs_word_t              head [HEAD];     // oldest first, entries 0 and 1 drive the port
+  zs_word_t              head [HEAD];     // oldest first, entries 0 to 3 drive the port
   logic [2:0]            head_count;
   logic [2:0]            kept;
 
@@ -47,10 +47,10 @@ module zs_output_buffer
   // HEAD REFILL
   // Up to two words are read per cycle, one from each bank, and only as many
   // as will find free head slots on arrival, so the head never drops a word
-  // and never holds more than four.
+  // and never holds more than six.
 
   assign kept = head_count - 3'(out_take);
-  assign room = 3'(HEAD) - kept - 3'(arrive);
+  assign room = 4'(HEAD) - 4'(kept) - 4'(arrive);
 
   always_comb begin
     if (space == EMPTY)                              stored = 2'd0;
@@ -58,8 +58,8 @@ module zs_output_buffer
     else                                             stored = 2'd2;
 
     if (rst)                                         issue = 2'd0;
-    else if (room >= 3'd2)                           issue = stored;
-    else if (room == 3'd1 && stored != 2'd0)         issue = 2'd1;
+    else if (room >= 4'd2)                           issue = stored;
+    else if (room == 4'd1 && stored != 2'd0)         issue = 2'd1;
     else                                             issue = 2'd0;
 
     for (int b = 0; b < 2; b++)
@@ -105,9 +105,12 @@ module zs_output_buffer
     end
   end
 
-  // The two words at the head are registers, because they cross the device
-  // to the frame builder.
-  assign out_word[0] = head[0];
-  assign out_word[1] = head[1];
-  assign out_avail = (head_count >= 3'd2) ? 2'd2 : head_count[1:0];
+  // The frame builder registers its take before it reaches this buffer, so
+  // that neither direction of the handshake crosses the device twice in one
+  // cycle. It sees four words, because the two it took in the cycle before
+  // are still here, and the head holds six to keep two words a cycle.
+  for (genvar j = 0; j < 4; j++) begin : g_out
+    assign out_word[j] = head[j];
+  end
+  assign out_avail = (head_count >= 3'd4) ? 3'd4 : head_count;
 endmodule

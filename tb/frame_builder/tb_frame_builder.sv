@@ -28,8 +28,8 @@ module tb_frame_builder;
   int          slot_deadline [$];
 
   // SUPPRESSORS
-  logic [7:0][1:0]     zs_avail;
-  zs_word_t [7:0][1:0] zs_word;
+  logic [7:0][2:0]     zs_avail;
+  zs_word_t [7:0][3:0] zs_word;
   logic [7:0][1:0]     zs_take;
   logic [7:0][15:0]    zs_done_passes;
   int                  zs_peak [8];

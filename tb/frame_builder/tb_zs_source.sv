@@ -10,14 +10,14 @@ module tb_zs_source
   input  int unsigned   latency,            // core cycles from a pass's tick to its first word
   input  logic          tick,
   input  string         path,
-  output logic [1:0]    avail,
-  output zs_word_t [1:0] word,
-  input  logic [1:0]    take,
+  output logic [2:0]    avail,
+  output zs_word_t [3:0] word,
+  input  logic [1:0]    take,               // words taken a cycle earlier
   output logic [15:0]   done_passes,
   output int            peak_depth,
   output int            dropped             // passes sent as an overflow marker only
 );
-  localparam int HEAD = 4;
+  localparam int HEAD = 6;
   localparam int WRITE_DELAY = 3;             // issue to the first cycle a RAM read can see the word
   localparam int DONE_DELAY = 4;
   localparam int CAPACITY = 512;              // output buffer words
@@ -62,7 +62,7 @@ module tb_zs_source
   logic [15:0]  done_pipe [$];
 
   // The copy engine issues one word a cycle, from the pass's tick plus the latency on. Words are
-  // written to RAM and refill a four-word head one a cycle, and the port shows two of the head.
+  // written to RAM and refill a six-word head one a cycle, and the port shows four of the head.
   // The pass count moves DONE_DELAY cycles after a pass's last word is issued, whatever the reader
   // takes, so under back-pressure a counted pass can still have words in RAM.
   always_ff @(posedge clk)
@@ -89,7 +89,7 @@ module tb_zs_source
       int          kept, depth, backlog;
       logic        issue;
 
-      // port: words taken this cycle leave the head
+      // port: words taken in the cycle before leave the head
       for (int i = 0; i < int'(take); i++) void'(head.pop_front());
       kept = head.size();
 
@@ -143,9 +143,9 @@ module tb_zs_source
     end
 
   always_comb begin
-    avail = head.size() >= 2 ? 2'd2 : 2'(head.size());
+    avail = head.size() >= 4 ? 3'd4 : 3'(head.size());
     word  = '0;
-    if (head.size() > 0) word[0] = head[0];
-    if (head.size() > 1) word[1] = head[1];
+    for (int i = 0; i < 4; i++)
+      if (head.size() > i) word[i] = head[i];
   end
 endmodule

@@ -19,8 +19,8 @@ module tb_zero_suppressor;
   settings_t       settings;
   logic            in_valid;
   cm_group_t       in_group;
-  logic [1:0]      out_avail;
-  zs_word_t [1:0]  out_word;
+  logic [2:0]      out_avail;
+  zs_word_t [3:0]  out_word;
   logic [1:0]      out_take;
   logic [15:0]     done_passes;
   logic            overflow;
@@ -198,7 +198,7 @@ module tb_zero_suppressor;
       in_valid <= 1'b1;
       in_group <= cm_group_t'({next_random(), next_random(), next_random(), next_random()});
       @(posedge clk);
-      if (out_avail != 2'd0 || done_passes != 16'd0) fail("output not idle during reset");
+      if (out_avail != 3'd0 || done_passes != 16'd0) fail("output not idle during reset");
     end
     rst <= 1'b0;
     in_valid <= 1'b0;
@@ -317,14 +317,20 @@ module tb_zero_suppressor;
     if (pointer >= segment_end[segment_now] || expect_word[pointer].kind == ZS_PASS) pass_sample = -1;
   endtask
 
-  logic [1:0] want;
+  // The reader registers its take, as the frame builder does, so the words
+  // it took in the cycle before are still shown and are skipped.
+  logic [1:0] want, took, take_now;
+  logic [2:0] fresh;
 
-  assign out_take = (want > out_avail) ? out_avail : want;
+  assign fresh    = out_avail - 3'(took);
+  assign take_now = (3'(want) > fresh) ? fresh[1:0] : want;
+  assign out_take = took;
 
   always @(posedge clk) begin
     logic [1:0] take;
     if (rst) begin
       want <= 2'd0;
+      took <= 2'd0;
       done_before <= 16'd0;
       done_full = 0;
       visible <= 0;
@@ -336,7 +342,7 @@ module tb_zero_suppressor;
       done_full += int'(16'(done_passes - done_before));
 
       // No pass may be counted while one of its words cannot be seen.
-      if (out_avail == 2'd0 && pointer < segment_end[segment_now] && expect_pass[pointer] < done_full)
+      if (fresh == 3'd0 && pointer < segment_end[segment_now] && expect_pass[pointer] < done_full)
         fail($sformatf("pass %0d counted with words not visible", expect_pass[pointer]));
 
       // Without drops, every word of a counted pass must have reached the buffer.
@@ -352,15 +358,16 @@ module tb_zero_suppressor;
           fail($sformatf("pass %0d counted before its words were written", counted_pass - 1));
       end
       // The head refills two words per cycle, so every word written three
-      // cycles ago or earlier must be on the port unless two words are.
+      // cycles ago or earlier must be on the port unless two fresh words are.
       held = visible - taken;
-      if (out_avail != 2'd2 && int'(out_avail) < held)
-        fail($sformatf("out_avail %0d with %0d words held", out_avail, held));
+      if (fresh < 3'd2 && int'(fresh) < held)
+        fail($sformatf("out_avail %0d with %0d words held", fresh, held));
       if (draining && held >= 2) begin
         drain_cycles++;
-        drain_words += int'(out_take);
+        drain_words += int'(take_now);
       end
-      taken += int'(out_take);
+      taken += int'(take_now);
+      took <= take_now;
 
       if (dut.write_en) written++;
       visible <= written_pipe[1];
@@ -381,7 +388,7 @@ module tb_zero_suppressor;
         max_age = int'(16'(dut.in_index - dut.next.first));
 
       for (int i = 0; i < 2; i++)
-        if (i < int'(out_take)) check_word(out_word[i]);
+        if (i < int'(take_now)) check_word(out_word[int'(took) + i]);
 
       case (reader_mode)
         READER_GREEDY: take = 2'd2;
@@ -458,7 +465,7 @@ module tb_zero_suppressor;
 
     for (drain = 0; drain < DRAIN_CYCLES; drain++) begin
       @(posedge clk);
-      if (done_passes == 16'(passes_sent) && out_avail == 2'd0 && dut.queue_count == 0) break;
+      if (done_passes == 16'(passes_sent) && out_avail == 3'd0 && dut.queue_count == 0) break;
     end
     repeat (50) @(posedge clk);
 

@@ -11,8 +11,8 @@ module tb_zs_equivalence;
   cm_group_t       in_group;
   logic [1:0]      out_take;
 
-  logic [1:0]      avail, avail_ref;
-  zs_word_t [1:0]  word, word_ref;
+  logic [2:0]      avail, avail_ref;
+  zs_word_t [3:0]  word, word_ref;
   logic [15:0]     done, done_ref;
   logic            overflow, overflow_ref;
 
@@ -64,7 +64,7 @@ module tb_zs_equivalence;
                    avail_ref, done, done_ref, overflow, overflow_ref);
         mismatches++;
       end
-      for (int i = 0; i < 2; i++)
+      for (int i = 0; i < 4; i++)
         if (i < int'(avail_ref)) begin
           if (word[i] !== word_ref[i]) begin
             if (mismatches < 10)
@@ -72,7 +72,7 @@ module tb_zs_equivalence;
                        word[i].data, word_ref[i].kind, word_ref[i].data);
             mismatches++;
           end
-          if (i < int'(out_take)) words++;
+          if (i >= int'(out_take) && i < int'(out_take) + int'(take_now)) words++;
         end
     end
   end
@@ -81,14 +81,20 @@ module tb_zs_equivalence;
   // Phases of greedy reading, random reading and long stalls, so that the
   // buffer both runs dry and fills up.
 
+  // The take is registered, as in the frame builder.
   int reader_mode, reader_left;
-  logic [1:0] want;
+  logic [1:0] want, take_now;
+  logic [2:0] fresh;
 
-  assign out_take = (want > avail_ref) ? avail_ref : want;
+  assign fresh    = avail_ref - 3'(out_take);
+  assign take_now = (3'(want) > fresh) ? fresh[1:0] : want;
 
   always @(posedge clk)
-    if (rst) want <= 2'd0;
-    else begin
+    if (rst) begin
+      want     <= 2'd0;
+      out_take <= 2'd0;
+    end else begin
+      out_take <= take_now;
       if (reader_left == 0) begin
         reader_mode = int'(next_random() % 4);
         reader_left = 50 + int'(next_random() % 3000);
