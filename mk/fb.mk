@@ -68,3 +68,40 @@ fb-timing-seeds: $(FB_BUILD)/frame_builder.json
 	status=0; for seed in 1 2 3; do \
 	  echo "seed $$seed"; $(MAKE) --no-print-directory fb-timing FB_PNR_SEED=$$seed || status=1; \
 	done; exit $$status
+
+# NETLIST
+# The frame builder synthesized as flow/synth.tcl does, on the cell models of the netlist smoke
+# test. Each run must pass and hand the ports the same words in the same cycles as the RTL. The
+# directed runs probe the dispatcher's state, which the netlist no longer has. Outside CI, about
+# 8 minutes.
+FB_NET_DIR := $(FB_BUILD)/netlist
+FB_NET_RUNS := plain tx-reset core-reset
+FB_NET_SYNTH = read_slang -v $(ECP5_CELLS_DIR)/cells_bb.v $(RTL_PKG) $(RTL_LIB) $(FB_RTL) --top frame_builder; \
+  hierarchy -check -top frame_builder; synth_ecp5 -top frame_builder -nowidelut
+
+$(FB_NET_DIR)/frame_builder_netlist.v: $(RTL_PKG) $(RTL_LIB) $(FB_RTL) mk/fb.mk
+	mkdir -p $(FB_NET_DIR)
+	yosys -q -l $(FB_NET_DIR)/synth.log -p '$(FB_NET_SYNTH); write_verilog -noattr $@'
+
+$(FB_NET_DIR)/obj/Vtb_frame_builder: $(FB_NET_DIR)/frame_builder_netlist.v $(FB_TB) tb/top/netlist_cells.sv mk/fb.mk
+	mkdir -p $(FB_NET_DIR)/obj
+	verilator --binary --timing -j 2 --timescale 1ns/1ps -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -DTB_NETLIST \
+	  +incdir+$(ECP5_CELLS_DIR) --top-module tb_frame_builder -Mdir $(FB_NET_DIR)/obj \
+	  $(RTL_PKG) rtl/fb_pkg.sv $(ECP5_CELLS) tb/top/netlist_cells.sv $< $(FB_TB) \
+	  > $(FB_NET_DIR)/build.log 2>&1 || { tail -30 $(FB_NET_DIR)/build.log; exit 1; }
+
+.PHONY: fb-netlist
+fb-netlist: $(FB_BUILD)/obj/Vtb_frame_builder $(FB_NET_DIR)/obj/Vtb_frame_builder
+	set -e; for run in $(FB_NET_RUNS); do \
+	  case $$run in plain) option= ;; *) option=--$$run ;; esac; \
+	  $(PYTHON) tb/frame_builder/make_stimulus.py --out $(FB_NET_DIR)/$$run --seed $(FB_SEED) $$option; \
+	  timeout 600 $(FB_BUILD)/obj/Vtb_frame_builder +dir=$(FB_NET_DIR)/$$run +trace=$(FB_NET_DIR)/$$run.rtl.trace \
+	    > $(FB_NET_DIR)/$$run.rtl.log 2>&1 || true; \
+	  timeout 1200 $(FB_NET_DIR)/obj/Vtb_frame_builder +dir=$(FB_NET_DIR)/$$run +trace=$(FB_NET_DIR)/$$run.netlist.trace \
+	    > $(FB_NET_DIR)/$$run.netlist.log 2>&1 || true; \
+	  grep -E '^frames' $(FB_NET_DIR)/$$run.netlist.log; \
+	  grep -q '^fb-test: 1 passed, 0 failed' $(FB_NET_DIR)/$$run.rtl.log || { echo "$$run: the RTL failed"; exit 1; }; \
+	  grep -q '^fb-test: 1 passed, 0 failed' $(FB_NET_DIR)/$$run.netlist.log || { tail -20 $(FB_NET_DIR)/$$run.netlist.log; exit 1; }; \
+	  cmp $(FB_NET_DIR)/$$run.rtl.trace $(FB_NET_DIR)/$$run.netlist.trace; \
+	  echo "fb-netlist: $$run passes, $$(wc -l < $(FB_NET_DIR)/$$run.netlist.trace) port words as in the RTL"; \
+	done

@@ -82,10 +82,12 @@ top-coverage: top-coverage-run
 
 # NETLIST SMOKE TEST
 # The synthesized netlist, written back as Verilog, on the first frames of one
-# full-length case. LUTs, flip-flops, carry chains and RAMs use the cell models
-# of the installed Yosys, the clocking and I/O primitives sim/ecp5, and
-# MULT18X18D and the MDIO tristate tb/top/netlist_cells.sv. The C++ of the
-# 108,000 cells is compiled at -O1 to keep the build near half an hour.
+# full-length case. LUTs, flip-flops, carry chains and distributed RAMs use the
+# cell models of the installed Yosys, the clocking and I/O primitives sim/ecp5,
+# and DP16KD, MULT18X18D and the MDIO tristate tb/top/netlist_cells.sv. The C++
+# of the 108,000 cells is compiled at -O1 to keep the build near half an hour.
+# The Yosys models are read without cells_sim.v, because that file declares
+# DP16KD as an empty blackbox, whose outputs Verilator would read as zero.
 # Without TOP_NETLIST_JSON the flow's synthesis runs first. Outside CI.
 TOP_NETLIST_JSON ?= $(BUILD)/flow/full/tpc_top.json
 TOP_NET_DIR := $(BUILD)/top/netlist
@@ -94,6 +96,7 @@ TOP_NET_CASE ?= zero_pedestals_full
 TOP_NET_FRAMES ?= 10
 TOP_NET_TIMEOUT ?= 14400
 ECP5_CELLS_DIR = $(shell yosys-config --datdir)/ecp5
+ECP5_CELLS = $(ECP5_CELLS_DIR)/common_sim.vh $(ECP5_CELLS_DIR)/ccu2c_sim.vh
 
 $(TOP_NET_DIR)/tpc_top_netlist.v: $(TOP_NETLIST_JSON)
 	mkdir -p $(TOP_NET_DIR)
@@ -105,7 +108,7 @@ $(TOP_NET_DIR)/obj/Vtb_top: $(TOP_NET_DIR)/tpc_top_netlist.v $(TOP_SIM_MODELS) $
 	  -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_SLOW=-O0 \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -GFULL_SETTINGS=1 -DTB_NETLIST \
 	  +incdir+$(ECP5_CELLS_DIR) --top-module tb_top -Mdir $(TOP_NET_DIR)/obj \
-	  $(RTL_PKG) $(ECP5_CELLS_DIR)/cells_sim.v $(TOP_SIM_MODELS) tb/top/netlist_cells.sv $(TOP_NET_DIR)/tpc_top_netlist.v \
+	  $(RTL_PKG) $(ECP5_CELLS) $(TOP_SIM_MODELS) tb/top/netlist_cells.sv $(TOP_NET_DIR)/tpc_top_netlist.v \
 	  $(TOP_TB) > $(TOP_NET_DIR)/obj/build.log 2>&1 \
 	  || { tail -30 $(TOP_NET_DIR)/obj/build.log; exit 1; }
 

@@ -205,11 +205,11 @@ clocks run, the resets release at 3.44 us, the timing message with count
 they cross the descriptor FIFO, and the dispatcher's store takes them after
 the restart marker and reads all 9 out by 232.54 us. The dispatcher's ``busy``
 stays set from 3.45 us on (not compared with the RTL), and nothing leaves any
-port. The cause is not found. It lies between the dispatcher's descriptor
-store and the pins, most likely in the dispatcher, and either in the netlist
-itself or in a cell model of the RAMs it uses. Finding it needs a netlist
-build with a trace of that unit. The default of 10 frames (to the first data
-frame) was not run and would take about 16 minutes.
+port. The default of 10 frames (to the first data frame) was not run.
+
+The cause was later found in the simulation of the block RAMs, which read
+zero because Yosys gives ``DP16KD`` no model. The Netlist smoke test and the
+block RAM model record has the cause, the fix and the passing run.
 
 Short cases
 -----------

@@ -147,12 +147,33 @@ module tb_frame_builder;
   event        cut_event;
   int          cut_trigger;
 
+  // DISPATCHER PROBES
+  // A netlist has no hierarchy left to probe, so it runs without directed triggers.
+  int          probe_state, probe_check_state;
+  logic [31:0] probe_heartbeat;
+  logic        probe_pop;
+  desc_t       probe_desc;
+
+`ifdef TB_NETLIST
+  assign probe_state       = -1;
+  assign probe_check_state = -1;
+  assign probe_heartbeat   = '0;
+  assign probe_pop         = 1'b0;
+  assign probe_desc        = '0;
+`else
+  assign probe_state       = int'(dut.dispatch.state);
+  assign probe_check_state = int'(dut.dispatch.check_state);
+  assign probe_heartbeat   = dut.dispatch.in_heartbeat;
+  assign probe_pop         = dut.dispatch.fifo_pop;
+  assign probe_desc        = dut.dispatch.fifo_data;
+`endif
+
   always_comb begin
     for (int i = 0; i < 3; i++) directed_down[i] = directed_left[i] != 0;
     for (int t = 0; t < TRIGGERS; t++)
       if (t < trigger_total && trigger_kind[t] == "check" && !trigger_fired[t] &&
-          int'(dut.dispatch.state) == D_CHECK_IN_CODE && int'(dut.dispatch.check_state) == trigger_value[t] - 1 &&
-          dut.dispatch.in_heartbeat == trigger_frame[t])
+          probe_state == D_CHECK_IN_CODE && probe_check_state == trigger_value[t] - 1 &&
+          probe_heartbeat == trigger_frame[t])
         directed_down[trigger_port[t]] = 1'b1;
   end
 
@@ -160,19 +181,19 @@ module tb_frame_builder;
     for (int i = 0; i < 3; i++) if (directed_left[i] != 0) directed_left[i] <= directed_left[i] - 1;
     for (int t = 0; t < TRIGGERS; t++)
       if (t < trigger_total && trigger_kind[t] == "check" && !trigger_fired[t] &&
-          int'(dut.dispatch.state) == D_CHECK_IN_CODE && int'(dut.dispatch.check_state) == trigger_value[t] - 1 &&
-          dut.dispatch.in_heartbeat == trigger_frame[t]) begin
+          probe_state == D_CHECK_IN_CODE && probe_check_state == trigger_value[t] - 1 &&
+          probe_heartbeat == trigger_frame[t]) begin
         trigger_fired[t] <= 1'b1;
         directed_left[trigger_port[t]] <= trigger_length[t];
         $display("port %0d forced down in check state %0d of count %08x at %0t", trigger_port[t],
                  trigger_value[t] - 1, trigger_frame[t], $time);
       end
 
-    if (dut.dispatch.fifo_pop && dut.dispatch.fifo_data.kind == DESC_HEARTBEAT) begin
-      popped_heartbeat <= dut.dispatch.fifo_data.data[31:0];
+    if (probe_pop && probe_desc.kind == DESC_HEARTBEAT) begin
+      popped_heartbeat <= probe_desc.data[31:0];
       popped_packet    <= 1'b0;
     end
-    if (dut.dispatch.fifo_pop && dut.dispatch.fifo_data.kind == DESC_PACKET) begin
+    if (probe_pop && probe_desc.kind == DESC_PACKET) begin
       popped_packet <= 1'b1;
       for (int t = 0; t < TRIGGERS; t++)
         if (t < trigger_total && trigger_kind[t] == "cut" && !trigger_fired[t] && !popped_packet &&
@@ -290,6 +311,9 @@ module tb_frame_builder;
       trigger_total++;
     end
     $fclose(file);
+`ifdef TB_NETLIST
+    if (trigger_total != 0) $fatal(1, "directed triggers need the RTL");
+`endif
 
     tb_fb_pkg::load({dir, "/expected.txt"});
     for (int k = 0; k < 8; k++) zs_path[k] = $sformatf("%s/zs_%0d.txt", dir, k);

@@ -34,6 +34,7 @@ of the whole design with `synth_ecp5` followed by nextpnr-ecp5 packing.
 | `make top-full` | chosen full-length cases on a testbench built with the reset defaults |
 | `make top-coverage` | line coverage of the RTL over the 20 short cases |
 | `make top-netlist` | one short case on the synthesized netlist |
+| `make fb-netlist` | the frame builder's netlist against its RTL in three unit scenarios, port words compared cycle by cycle |
 | `make inject-top-test` | the injection case, with a wrong data packet and a wrong stored packet that must fail |
 | `make model-full` | full-length model runs of every case |
 | `make model-efficiency` | the efficiency measurement of the model |
@@ -61,7 +62,7 @@ clean clone with an empty HOME on commit `99a5473`: 21 of 21 checks in
 | Output at 10% occupancy, RTL | 2.11-2.24 Gb/s, 72.6% of the three ports | `runs/top-full/record.rst` |
 | Frame deadline of 500 us | no frame later than 189 us in 9 full-length cases | `runs/top-full/record.rst` |
 | Line coverage of the RTL by the top-level testbench | 94.6% (3018 of 3190 lines), target 90% | `runs/top-full/record.rst` (commit `ea7c87b`) |
-| Smoke test on the synthesized netlist | **fails**: no packet leaves | `runs/top-full/record.rst` |
+| Smoke test on the synthesized netlist | passes: 10 of 10 packets in the first 10 frames of `zero_pedestals_full`, 47 of 47 in the first 12 of `pulses_20_sigma_full`; frame builder netlist identical to the RTL at its ports | `runs/top-netlist/record.rst` |
 | Test-data injectors (pattern samples per link, stored packet per port) | built; case `test_injection` passes and fails on a wrong data or stored packet | `make inject-top-test` |
 | Unit testbenches (engine, link, suppressor, frame builder, Ethernet, timing, registers) | pass | `make unit-test` |
 | Packet dispatch model checking | passes, three faults found and fixed | `doc/dispatch_check.rst` |
@@ -128,9 +129,9 @@ Misses and parts not built:
     the dispatcher frees derandomizer rows when the oldest frame retires,
     while the model frees them packet by packet, so the RTL sends frames
     empty with overflow that the model sends whole.
-- The netlist smoke test sends no packet. Clocks, resets, timing messages,
-  sample counting and the descriptor crossing work on the netlist, and the
-  dispatcher's `busy` stays set. The cause is not found.
+- The netlist has run only the first frames of two cases, and the `DP16KD`
+  model of the netlist tests covers only the modes that the image uses and
+  stops on any other (`runs/top-netlist/record.rst`).
 - The frame builder's TX side misses the aim of 167 MHz out of context
   (134-142 MHz).
 - Resource use is above the requirements' estimate of 53,700 LUTs: 67,252
