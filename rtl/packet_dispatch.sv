@@ -105,6 +105,21 @@ module packet_dispatch
   logic [7:0]       port_share;
 
   // PORTS
+  // The ports' flags are registered on entry, because the ports lie across the device and the
+  // flags feed the port choice.
+  logic [2:0]       ready_in, sent_in, up_in;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      ready_in <= '0;
+      sent_in  <= '0;
+      up_in    <= '0;
+    end else begin
+      ready_in <= pkt_ready;
+      sent_in  <= pkt_sent;
+      up_in    <= port_up;
+    end
+
   logic [2:0][1:0]  slot_count;
   pkt_rec_t         slot_rec [3][2];
   logic [2:0]       lost;
@@ -174,7 +189,7 @@ module packet_dispatch
     for (int i = 0; i < 3; i++) begin
       port_capacity[i] = 18'(tokens[i]) + 18'(check_product >> 8);
       if (port_capacity[i] > 18'(check_time_q)) port_capacity[i] = 18'(check_time_q);
-      if (!port_up[i]) port_capacity[i] = '0;
+      if (!up_in[i]) port_capacity[i] = '0;
     end
 
   always_ff @(posedge clk or posedge rst)
@@ -277,7 +292,7 @@ module packet_dispatch
                                 : (data_left ? wire_length(fifo_packet.words) : wire_length(9'd0));
 
     for (int i = 0; i < 3; i++)
-      eligible[i] = port_up[i] && !lost[i] && pkt_ready[i] && slot_count[i] != 2'd2 && tokens_ok[i] &&
+      eligible[i] = up_in[i] && !lost[i] && ready_in[i] && slot_count[i] != 2'd2 && tokens_ok[i] &&
                     !port_filling[i];
     chosen = turn;
     chosen_valid = 1'b0;
@@ -353,7 +368,7 @@ module packet_dispatch
 
   logic stream_end, stream_abort;
   assign stream_end   = state == D_STREAM && stream_count == 10'd3 + 10'(stream_rec.words);
-  assign stream_abort = state == D_STREAM && !port_up[stream_port];
+  assign stream_abort = state == D_STREAM && !up_in[stream_port];
 
   assign ram_en   = state == D_STREAM && stream_count >= 10'd4;
   assign ram_row  = stream_row;
@@ -371,16 +386,23 @@ module packet_dispatch
       out_valid <= {out_valid[READ_DELAY-2:0], state == D_STREAM && !stream_abort};
       out_last  <= {out_last[READ_DELAY-2:0], stream_end};
       for (int i = 0; i < 3; i++) begin
-        pkt_valid[i] <= out_valid[READ_DELAY-1] && out_port[READ_DELAY-1] == 2'(i) && port_up[i];
+        pkt_valid[i] <= out_valid[READ_DELAY-1] && out_port[READ_DELAY-1] == 2'(i) && up_in[i];
         pkt_last[i]  <= out_last[READ_DELAY-1];
       end
     end
 
-  // A port's ready flag counts only once the last word sent to it has arrived, because the port
-  // takes a second packet only while the first is on the wire.
+  // A port's ready flag counts only once the last word sent to it has arrived and the flag has
+  // passed its entry register, because the port takes a second packet only while the first is on
+  // the wire.
+  logic [2:0] arrived;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) arrived <= '0;
+    else     arrived <= pkt_valid;
+
   always_comb
     for (int i = 0; i < 3; i++) begin
-      port_filling[i] = pkt_valid[i];
+      port_filling[i] = pkt_valid[i] || arrived[i];
       for (int k = 0; k < READ_DELAY; k++)
         if (out_valid[k] && out_port[k] == 2'(i)) port_filling[i] = 1'b1;
     end
@@ -407,7 +429,7 @@ module packet_dispatch
         mover_port  = 2'(i);
       end
     for (int i = 0; i < 3; i++) begin
-      sent_ok[i]    = pkt_sent[i] && port_up[i] && !lost[i] && slot_count[i] != 2'd0;
+      sent_ok[i]    = sent_in[i] && up_in[i] && !lost[i] && slot_count[i] != 2'd0;
       slot_shift[i] = sent_ok[i] || (mover_valid && !resend_full && mover_port == 2'(i));
     end
   end
@@ -421,9 +443,9 @@ module packet_dispatch
       lost       <= '0;
       port_up_q  <= '0;
     end else begin
-      port_up_q <= port_up;
+      port_up_q <= up_in;
       for (int i = 0; i < 3; i++) begin
-        if (port_up_q[i] && !port_up[i]) lost[i] <= 1'b1;
+        if (port_up_q[i] && !up_in[i]) lost[i] <= 1'b1;
         else if (lost[i] && slot_count[i] == 2'd0) lost[i] <= 1'b0;
 
         if (slot_shift[i] && !token_take[i])      slot_count[i] <= slot_count[i] - 1'b1;
@@ -657,7 +679,7 @@ module packet_dispatch
 
       // A loss during the release check counts as a loss after release, because the check may
       // have sampled the port before it fell.
-      if (|(port_up_q & ~port_up) && (active && !drain || state == D_CHECK_IN)) recheck <= 1'b1;
+      if (|(port_up_q & ~up_in) && (active && !drain || state == D_CHECK_IN)) recheck <= 1'b1;
 
       // retire the oldest frame
       if (retire) begin
