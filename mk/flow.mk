@@ -10,6 +10,10 @@ FLOW_DEFINES_clocking := TPC_CLOCKING_ONLY
 FLOW_CLOCKS_full := core_clk tx_clk word_clk_left|word_clk_right|clocks.word_clk rgmii_rxc[0] rgmii_rxc[1] rgmii_rxc[2] osc_clk_in
 FLOW_CLOCKS_clocking := core_clk tx_clk word_clk_left|word_clk_right|clocks.word_clk rgmii_rxc[0] rgmii_rxc[1] rgmii_rxc[2]
 FLOW_DEVICE := --85k --package CABGA381 --speed 8
+# Floorplan script run before placement. The clocking image has no chains.
+FLOW_FLOORPLAN_full := flow/floorplan.py
+FLOW_FLOORPLAN_clocking :=
+FLOW_FLOORPLAN ?= $(FLOW_FLOORPLAN_$(FLOW_VARIANT))
 
 .PHONY: flow-pins flow-pins-bad flow-synth flow-pack flow-fit flow-pnr flow-report flow-picture flow-clocking flow-full FORCE
 
@@ -71,7 +75,7 @@ flow-fit: flow-pack
 
 # PLACE AND ROUTE
 flow-pnr: $(FLOW_DIR)/tpc_top.json
-	printf '%s\n' $(FLOW_SEEDS) | xargs -P $(FLOW_JOBS) -I{} flow/pnr.sh $(FLOW_DIR) {} $(FLOW_LPF)
+	printf '%s\n' $(FLOW_SEEDS) | FLOW_FLOORPLAN=$(FLOW_FLOORPLAN) xargs -P $(FLOW_JOBS) -I{} flow/pnr.sh $(FLOW_DIR) {} $(FLOW_LPF)
 
 flow-report: flow-pnr
 	$(PYTHON) flow/report.py --clocks "$(FLOW_CLOCKS_$(FLOW_VARIANT))" --summary $(FLOW_DIR)/summary.txt \

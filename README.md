@@ -9,10 +9,11 @@ gigabit ports. The target is an LFE5U-85F, speed grade 8, CABGA381, with an
 80 MHz core, closed with Yosys and nextpnr-ecp5.
 
 The design is described in `doc/specification.rst`, the review of the plan in
-`doc/design_review.rst`, the pins in `doc/pin_plan.rst`, the clock crossings
-in `doc/clock_crossings.rst`, the Python model in `doc/model.rst` and the
-model checking of the packet dispatch in `doc/dispatch_check.rst`. Records of
-decisive runs are in `runs/`.
+`doc/design_review.rst`, the pins in `doc/pin_plan.rst`, the floorplan in
+`doc/floorplan.rst`, the clock crossings in `doc/clock_crossings.rst`, the
+Python model in `doc/model.rst` and the model checking of the packet
+dispatch in `doc/dispatch_check.rst`. Records of decisive runs are in
+`runs/`.
 
 ## Test command
 
@@ -29,7 +30,7 @@ of the whole design with `synth_ecp5` followed by nextpnr-ecp5 packing.
 
 | Other target | What it does |
 |---|---|
-| `make flow-full` | synthesis, place and route of the whole design on four seeds with the real constraints, and the report check |
+| `make flow-full` | synthesis, place and route of the whole design on four seeds with the real constraints and the floorplan script, and the report check |
 | `make cdc-check` | routed delay of every clock pair against the bounds of `doc/clock_crossings.rst` |
 | `make top-full` | chosen full-length cases on a testbench built with the reset defaults |
 | `make top-coverage` | line coverage of the RTL over the 20 short cases |
@@ -69,12 +70,13 @@ clean clone with an empty HOME on commit `99a5473`: 21 of 21 checks in
 | Planted faults | 4 of 4 caught | `tests/mutants.tsv`, `make mutants` |
 | Pin plan from the Trellis database, with check | done, 7 bad plans rejected | `doc/pin_plan.rst` |
 | Clock tree (4 EHXPLLL, 2 DCSC, ECLKSYNCB, ECLKBRIDGECS, CLKDIVF) placed and routed on the real pins | met on 4 seeds | `runs/clocking-first/record.rst` |
-| Clock-crossing list and routed-bound check | 47 crossings listed; check passes on the clocking build and on the routed seed | `doc/clock_crossings.rst`, `make cdc-check` |
+| Clock-crossing list and routed-bound check | 47 crossings listed; check passes on the clocking build and on the routed seed without the floorplan, fails with it (see below) | `doc/clock_crossings.rst`, `make cdc-check` |
 | Whole design fits | 67,252 LUT4 (80%), 71,885 logic cells (85%), 52,414 FF (62%), 197 of 208 EBR, 40 of 156 multipliers | `runs/full-fourth/record.rst` |
 | Whole design placed | every seed, 16 to 18 minutes | `runs/full-third/record.rst`, `runs/full-fourth/record.rst` |
-| Whole design routed | routed on one seed (router1, seed 2, commit `feded80`); router2 converges on none | `runs/full-fourth/record.rst` |
-| Clocks of the routed image | **missed**: `core_clk` 70.7 of 80 MHz, `tx_clk` 83.4 of 125, word clock 86.7 of 100, `rgmii_rxc[0]` 117.2 of 125; `rgmii_rxc[1]`/`[2]` 160.9/147.6 MHz met; no hold violation | `runs/full-fourth/record.rst` |
-| Routed clock crossings within their bounds | 22 of 22 pairs, least margin 0.04 ns (one seed) | `runs/full-fourth/record.rst`, `make cdc-check` |
+| Whole design routed | routed on one seed (router1, seed 2), without and with the floorplan; router2 converges on none | `runs/full-fourth/record.rst`, `runs/floorplan-first/record.rst` |
+| Floorplan (block RAMs and multipliers of each chain anchored beside its pins) | chains placed in order from their pins inwards; cells are not held to the regions, because both placers stall or stop with them | `doc/floorplan.rst`, `runs/floorplan-first/record.rst` |
+| Clocks of the routed image, with the floorplan | **missed**: `tx_clk` 82.5 of 125 MHz, `rgmii_rxc[2]` 123.9 of 125; `core_clk` 93.9, word clock 100.4, `rgmii_rxc[0]`/`[1]` 143.8/137.7 MHz met; no hold violation (seed 2) | `runs/floorplan-first/record.rst` |
+| Routed clock crossings within their bounds | **missed** with the floorplan: 19 of 22 pairs, the settings into the three RX clocks take 8.41 to 8.50 ns against 8 ns; 22 of 22 without it (commit `feded80`) | `runs/floorplan-first/record.rst`, `make cdc-check` |
 
 Out-of-context timing of each unit alone, LFE5U-85F grade 8 (aim a third
 above the clock):
@@ -90,31 +92,37 @@ above the clock):
 | Timing core | 80 MHz | 127-128 MHz | unit run, `make timing-pnr` |
 | Register block and injectors | 80 / 125 MHz | 126.8 / 282 MHz, seed 1 | unit run, `make inject-pnr` |
 
-The routed full image is far below these (core 70.7 MHz, TX 83.4 MHz, word
-clock 86.7 MHz, `rgmii_rxc[0]` 117.2 MHz, commit `feded80`), see
-`runs/full-fourth/record.rst`.
+The routed full image with the floorplan meets the core and word clocks but
+not `tx_clk` (82.5 MHz) or `rgmii_rxc[2]` (123.9 MHz), see
+`runs/floorplan-first/record.rst`.
 
 ## Known issues
 
 Misses and parts not built:
 
-- Four of the eight clocks miss in the one
-  routed seed (router1, seed 2, commit `feded80`): `core_clk` 70.7 MHz
-  against 80, `tx_clk` 83.4 against 125, the word clock 86.7 against 100
-  and `rgmii_rxc[0]` 117.2 against 125 (`runs/full-fourth/record.rst`).
-  The worst paths run across the device: the frame builder's take decision
-  into a suppressor's output buffer count, unregistered block RAM outputs of
-  the derandomizer and of a link's scan results (4.26 ns clock to output)
-  into far logic, and port 0's receive data to a receiver placed on the
-  right. Only one seed routed: router2 converges on no seed (overuse
-  minimum 6,700 to 13,900 wires, then rising), so the release rule of the
-  committed seed and one of three others is not met, and no bitstream was
-  packed because nextpnr stops on the failed clocks.
-- The placer groups the units by kind instead of by chain (links at the
-  pins, engines in the middle, suppressors on the left, the frame builder
-  lower left, the ports lower right), so every chain crosses the device
-  several times. Placement regions per chain are the planned fix; two
-  half-device regions stalled the legaliser.
+- Two of the eight clocks miss in the routed seed with the floorplan
+  (router1, seed 2, `runs/floorplan-first/record.rst`): `tx_clk` 82.5 MHz
+  against 125, through the derandomizer's unregistered block RAM output
+  (4.26 ns clock to output) and its bank multiplexer into the port slot
+  RAMs, and `rgmii_rxc[2]` 123.9 against 125, through port 2's receiver,
+  which sits up to 72 tiles from its RX input registers. A variant that
+  also anchors each port's stage RAM met every clock but `tx_clk` on the
+  same seed, with 0.02 ns to spare on `core_clk`. Without the floorplan four
+  clocks missed (`runs/full-fourth/record.rst`). Only one seed routed:
+  router2 converges on no seed (overuse minimum 6,700 to 13,900 wires, then
+  rising), so the release rule of the committed seed and one of three
+  others is not met, and no bitstream was packed because nextpnr stops on
+  the failed clocks.
+- With the floorplan the network settings reach the three receivers in 8.41
+  to 8.50 ns, over the bound of one RX period in the crossing list, so the
+  crossing check fails on 3 of 22 routed pairs of seed 2
+  (`runs/floorplan-first/record.rst`).
+- The floorplan anchors hard blocks but holds no cell to its region. In
+  nextpnr-ecp5 0.11.1 the static placer's strict legalisation did not finish
+  in 14 to 41 minutes with any set of regions, and the HeAP placer stopped in
+  its first iteration (`doc/floorplan.rst`). The receive domains of ports 1
+  and 2 and the per-chain word reset copies are therefore still placed away
+  from their pins and links.
 - The per-unit reset copies of commit `feded80` did not shorten the reset
   nets, because the units they serve are spread over more than 100 tiles.
 - Four full-length cases fail at the top level (`runs/top-full/record.rst`,
