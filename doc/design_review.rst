@@ -80,9 +80,10 @@ First review
      - medium
      - 64-bit derandomizer writes, and a suppressor overflow marks the frame
        for the overflow rule.
-     - Scenarios ``full_hit_asic`` and ``occupancy_20``, the suppressor unit
-       case of a fully hit ASIC for 512 samples, and the frame builder unit
-       testbench.
+     - Scenarios ``full_hit_asic`` and ``occupancy_20`` in short and full
+       length, the suppressor unit case of a fully hit ASIC for 512 samples
+       and its overflow cases, and the frame builder unit testbench, which
+       drops a pass after its pass marker in counts 100 and 110.
    * - R8
      - At a sustained 12.5% occupancy the ports run at 86% and nothing limits
        them to the 80% average load.

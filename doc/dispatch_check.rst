@@ -64,11 +64,14 @@ of the RTL. The model contains:
   and discarded from there a cycle later, as in the RTL;
 * the descriptor store, which receives a frame's entries at once, or a frame
   cut after its first packet entry by a core restart;
+* a full row release window (``order_room`` low), as a free input that keeps
+  a packet entry from being loaded in any cycle in which it would be;
 * each port's slots, which take the packet when its last word leaves the
   output register and drop everything while ``port_up`` is low.
 
 The inputs of a cycle are ``port_up``, ``pkt_sent``, the ports whose tokens fall
-short, the check result (in ``C_COMPARE`` only) and the arrival of a frame.
+short, the check result (in ``C_COMPARE`` only), the full release window and
+the arrival of a frame.
 The check result is free, except that it fails when no port was up in
 ``C_PORTS``.
 
@@ -81,8 +84,9 @@ those states.
 Checks
 ------
 
-Both models check the same properties. A frame "retires" when its derandomizer
-space is released (``free_push`` in the RTL).
+Both models check the same properties. A frame "retires" when its ring entry
+is released (``retire`` in the RTL). Derandomizer rows are given back apart
+from this, packet by packet in write order (see Left out).
 
 =======================================  ====================================================
 Property                                 How it is checked
@@ -121,12 +125,16 @@ rumur's own summary from ``make murphi``.
 ======================================  ==========  ========  ==============================================
 Run                                     States      Time      Result
 ======================================  ==========  ========  ==============================================
-``messages``                            7,843,061   109 s     no error
-``cycles``                              3,541,748   292 s     no error
+``messages``                            7,843,061   105 s     no error
+``cycles``                              3,604,700   297 s     no error
 ======================================  ==========  ========  ==============================================
 
 The cycle model has little margin against the five-minute limit. On a loaded
-machine it can time out, which ``make murphi`` reports as a failure.
+machine it can time out, which ``make murphi`` reports as a failure. The full
+release window added 62,952 states. Offered as an input of its own, it doubled
+the rules of a cycle, and that run took 456 s on a loaded machine. It is
+therefore carried by the check result input, which is unused outside
+``C_COMPARE``.
 
 Each planted fault must be reported with its own message, or
 ``murphi-selftest`` fails:
@@ -244,5 +252,12 @@ Left out
 * The four cycles of intake and the eight of the multiply are one cycle each.
 * The TX and core resets, other than the restart marker in the descriptor
   store.
-* A full free-row FIFO. The model retires a frame in the cycle after it is
-  found finished, as the RTL does when ``free_full`` is low.
+* The row release itself. The RTL gives each packet entry the next of 32
+  places in write order when it is first loaded, marks the place done on the
+  same events that count the packet down in ``unsent`` (``sent_ok``,
+  ``discard_now``, ``held_kill``), and returns the rows of the oldest done
+  places through the free FIFO. The models see only the stall that a full
+  window causes. That every packet entry is counted down exactly once is
+  what the unsent-count invariant checks, and the frame builder testbench and
+  the top-level cases check in simulation that the packets of each frame
+  return exactly the rows that its writer claimed.

@@ -52,12 +52,14 @@ long as every asynchronous event lands clear of the boundaries that it could
 move. The generator places events with that margin. The following parts are
 timing models, and their results can differ from the RTL by a few cycles:
 
-* The suppressor output buffers hold 1536 words each and drain into the
-  derandomizer at 40 words per sample period (64 bits per core cycle), in frame
-  order.
+* The suppressor output buffers hold 512 words each, as in the RTL, and drain
+  into the derandomizer at 40 words per sample period (64 bits per core
+  cycle), in frame order. A cluster that finds its buffer full is dropped and
+  overflows its frame.
 * The derandomizer holds 80 KB of cluster words. A frame claims space as its
-  words are written and frees it packet by packet as the ports report them
-  sent. Packet headers are not stored.
+  words are written. Space is given back in the order in which it was written,
+  so a packet's space is freed when it and every packet written before it have
+  been sent or dropped. Packet headers are not stored.
 * A frame is released ``SKEW_WINDOW`` samples after the pass that closes its
   last cluster.
 * Each port sends its packet in (payload + 28, at least 46) + 38 byte times of

@@ -418,9 +418,21 @@ cluster whose last sample is ``t`` is closed in the pass that decides
 last sample. Clusters are emitted in the order of their last sample and, for
 one sample, by pad.
 
-Each suppressor has an output buffer. When a cluster does not fit, the
-suppressor drops it and marks its frame as overflowed. The frame builder then
-replaces the frame with an empty frame carrying the overflow flag.
+Each suppressor has an output buffer of 512 words. When a cluster does not
+fit in time, the suppressor drops it with the rest of its pass and marks its
+frame as overflowed. The frame builder then replaces the frame with an empty
+frame carrying the overflow flag.
+
+The mark is an overflow marker in the suppressor's output, carrying the sample
+number of a dropped pass. It takes the place of the pass marker, or follows the
+pass's data when the pass marker has already gone out, and the frame builder
+takes the second kind as a mark of the frame of the pass it has just finished.
+A drop that finds no room even for the marker leaves the marker owed, and every
+later pass is dropped until the owed markers are written. The suppressor owes
+one marker for the pass that started the run and one for each frame that
+loses clusters after it, four in all. A drop in a fifth frame would take
+the last place and leave that frame without its mark. The simulation reports
+this as an error.
 
 Output format
 -------------
@@ -507,6 +519,15 @@ and each port holds at most one packet ahead of the one it is sending. A
 packet stays in the derandomizer until its port reports it sent. The packets
 held by a port that goes down are given to another port, so a packet can
 arrive twice. The order of packets of one frame across ports is free.
+
+The derandomizer is written as a ring, and its space is given back in the
+order in which it was written. A packet's space is released once it and every
+packet written before it have been sent or dropped, so a packet that finishes
+ahead of an older one on another port keeps its space until the older one is
+done. A packet dropped by a deadline check counts as done when it is dropped.
+At most 32 packets can lie between the oldest packet still holding space and
+the newest one handed to a port, and the next packet waits while that many
+do.
 
 The port for the next packet is chosen round robin after the last port used,
 skipping ports that are down, already hold two packets, or lack tokens.

@@ -260,28 +260,41 @@ module fb_write
   logic [7:0] res_act, res_match, res_ovf;
   logic [7:0] res_fire, res_fire_match, res_fire_ovf;   // decisions of the previous cycle
 
+  // A suppressor that drops the rest of a pass after its pass marker has been taken sends an
+  // overflow marker with that same sample behind the pass's data. It is taken here as a late mark
+  // of the current frame. Left in place, it would match no later pass and block the ASIC for good.
+  logic [7:0] res_late, res_fire_late;
+  logic       late_pending;
+
   always_comb
     for (int k = 0; k < 8; k++) begin
       logic        has_frame, seen_all;
-      logic [31:0] expect_sample;
+      logic [31:0] expect_sample, head_sample;
       has_frame     = done_with[k] ? next_valid : cur_valid;
       expect_sample = done_with[k] ? next_sample : cur_sample;
+      head_sample   = lq_head_lane[k] ? lq_data[k][1] : lq_data[k][0];
       seen_all      = next_fresh && (done_with[k] ? seen_next[k] : seen_cur[k]);
-      res_match[k]  = has_frame && lq_marker[k] &&
-                      (lq_head_lane[k] ? lq_data[k][1] == expect_sample : lq_data[k][0] == expect_sample);
-      res_act[k]    = !res_ok[k] && !res_fire[k] && (!done_with[k] || next_fresh) && (lq_marker[k] || seen_all);
+      res_match[k]  = has_frame && lq_marker[k] && head_sample == expect_sample;
+      res_late[k]   = done_with[k] && cur_valid && lq_marker[k] && lq_overflow[k] && head_sample == cur_sample &&
+                      !res_fire_late[k];
+      res_act[k]    = !res_ok[k] && !res_fire[k] && !res_late[k] && !res_fire_late[k] &&
+                      (!done_with[k] || next_fresh) && (lq_marker[k] || seen_all);
       res_ovf[k]    = res_match[k] && lq_overflow[k];
     end
+
+  assign late_pending = |res_late || |res_fire_late;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       res_fire       <= '0;
       res_fire_match <= '0;
       res_fire_ovf   <= '0;
+      res_fire_late  <= '0;
     end else begin
       res_fire       <= res_act;
       res_fire_match <= res_match;
       res_fire_ovf   <= res_ovf;
+      res_fire_late  <= res_late;
     end
 
   logic ovf_to_cur, ovf_to_next;
@@ -343,7 +356,7 @@ module fb_write
     m_push = '0;
     if (run && a_ready) m_push = (space >= 3'd2) ? data_count : ((space == 3'd1 && data_count != '0) ? 2'd1 : 2'd0);
     a_ends = run && a_ready && m_push == data_count && (marker_after || (only_data && next_fresh && seen));
-    pass_done = run && !a_found && next_fresh;
+    pass_done = run && !a_found && next_fresh && !late_pending;
   end
 
   // The pops are formed per ASIC from its own flags, not from the merged ones, because they cross
@@ -352,7 +365,7 @@ module fb_write
     for (int k = 0; k < 8; k++) begin
       logic [1:0] fit;
       fit = (m_count <= 3'd2) ? lq_data_count[k] : ((m_count == 3'd3 && lq_data_count[k] != '0) ? 2'd1 : 2'd0);
-      if (res_fire[k] && res_fire_match[k])                                  lq_pop[k] = 2'd1;
+      if (res_fire_late[k] || (res_fire[k] && res_fire_match[k]))           lq_pop[k] = 2'd1;
       else if (run && a_sel[k] && !done_with[k] && res_ok[k] && res_has[k]) lq_pop[k] = fit;
       else                                                                   lq_pop[k] = 2'd0;
     end
@@ -730,7 +743,7 @@ module fb_write
           res_has[k] <= res_fire_match[k];
         end
       if (ovf_to_next) ovf_next <= 1'b1;
-      if (ovf_to_cur)  ovf_cur <= 1'b1;
+      if (ovf_to_cur || res_fire_late != '0) ovf_cur <= 1'b1;
 
       if (fwd_read) lbuf_rd <= lbuf_rd + 1'b1;
 

@@ -32,19 +32,24 @@ module packet_dispatch
   output logic                frame_overflow,
   output logic                packet_resent
 );
+  localparam int ORDER_DEPTH = 32;          // packets between the oldest unreleased and the newest
+  localparam int ORDER_BITS = $clog2(ORDER_DEPTH);
+
   typedef struct packed {
-    logic [1:0]          frame;
-    logic [7:0]          index;
-    logic                last;
-    logic                cancel;
-    logic                overflow;
-    logic [ROW_BITS-1:0] row;
-    logic [8:0]          words;
-    logic [8:0]          clusters;
+    logic [1:0]            frame;
+    logic [7:0]            index;
+    logic                  last;
+    logic                  cancel;
+    logic                  overflow;
+    logic [ROW_BITS-1:0]   row;
+    logic [8:0]            words;
+    logic [8:0]            clusters;
+    logic                  owns_rows;        // a packet entry, not a header-only final packet
+    logic [ORDER_BITS-1:0] order;            // place in the release order
   } pkt_rec_t;
 
   // Frame records are split by reader: the stream reads the header fields, the deadline check the
-  // deadline of the newest frame, and retirement the rows of the oldest.
+  // deadline of the newest frame, and retirement the flags of the oldest.
   typedef struct packed {
     logic [31:0]         heartbeat;
     frame_flags_t        flags;
@@ -54,7 +59,6 @@ module packet_dispatch
 
   typedef struct packed {
     logic                overflow;
-    logic [ROW_BITS-1:0] rows;
   } frame_end_t;
 
   function automatic logic [16:0] wire_length(input logic [8:0] words);
@@ -72,7 +76,7 @@ module packet_dispatch
   frame_head_t      ring_head [4];
   logic [31:0]      ring_deadline [4];
   frame_end_t       ring_end [4];
-  logic [3:0]       rows_void;              // rows of the entry were lost with a core restart
+  logic [3:0]       rows_void;              // rows of the entry were written before a core restart
   logic [3:0]       ring_valid;
   logic [3:0][7:0]  unsent;                 // packets still to be reported sent or dropped
   logic [3:0]       cancelled;
@@ -128,6 +132,10 @@ module packet_dispatch
   logic [2:0]       token_take;
   logic [16:0]      token_bytes;
   logic [1:0]       turn;
+
+  // RELEASE ORDER
+  logic [ORDER_BITS:0] order_next, order_free;  // next place to hand out, oldest place not released
+  logic                order_room;
 
   // RESEND QUEUE
   pkt_rec_t         resend_head, resend_push_rec;
@@ -273,18 +281,20 @@ module packet_dispatch
       cand_drop   = resend_stale;
       cand_valid  = 1'b1;
     end else if (data_left) begin
-      if (desc_valid && desc_data.kind == DESC_PACKET) begin
+      if (desc_valid && desc_data.kind == DESC_PACKET && order_room) begin
         cand_fifo = 1'b1;
         cand_drop = drain;
         cand      = '{frame: act, index: dispatched, last: taken == act_last,
                       cancel: 1'b0, overflow: 1'b0, row: fifo_packet.row,
-                      words: fifo_packet.words, clusters: fifo_packet.clusters};
+                      words: fifo_packet.words, clusters: fifo_packet.clusters,
+                      owns_rows: 1'b1, order: order_next[ORDER_BITS-1:0]};
         cand_valid = 1'b1;
       end
     end else if (active && final_pending && !(final_cancel && act_in_slots)) begin
       cand_final = 1'b1;
       cand       = '{frame: act, index: dispatched, last: 1'b1, cancel: final_cancel,
-                     overflow: act_packets != '0 || cancelled[act], row: '0, words: '0, clusters: '0};
+                     overflow: act_packets != '0 || cancelled[act], row: '0, words: '0, clusters: '0,
+                     owns_rows: 1'b0, order: '0};
       cand_valid = 1'b1;
     end
     // the length of each source is formed beside the choice, not after it
@@ -499,17 +509,86 @@ module packet_dispatch
   logic       retire_ready, retire_q;
   assign retire_ready = !ring_empty && unsent[head_idx] == 8'd0 && !(active && act == head_idx);
   frame_end_t  oldest;
-  logic [ROW_BITS-1:0] oldest_rows;
-  assign oldest       = ring_end[head_idx];
-  assign oldest_rows  = rows_void[head_idx] ? '0 : oldest.rows;
-  assign retire       = retire_q && (oldest_rows == '0 || !free_full);
+  assign oldest = ring_end[head_idx];
+  assign retire = retire_q;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) retire_q <= 1'b0;
     else     retire_q <= retire_ready && !retire;
 
-  assign free_push = retire && oldest_rows != '0;
-  assign free_rows = oldest_rows;
+  // ROW RELEASE
+  // The writer fills the derandomizer as a ring and only counts the rows given back, so rows must
+  // return in the order they were written. Every packet entry takes the next place in the release
+  // order when it is first loaded, and the oldest places are released as soon as their packets are
+  // sent or dropped. A packet sent ahead of an older one on another port waits for it.
+  logic [ORDER_DEPTH-1:0] order_done, order_void, order_finish;
+  logic [8:0]             order_rows [ORDER_DEPTH];
+  logic                   order_issue, order_step;
+  logic [ORDER_BITS-1:0]  free_place;
+  logic [ROW_BITS-1:0]    rows_owed;        // released, not yet in the free FIFO
+  logic [8:0]             step_rows, packet_rows;
+
+  assign order_issue = load_now && cand_fifo;
+  assign free_place  = order_free[ORDER_BITS-1:0];
+  assign order_step  = order_free != order_next && order_done[free_place];
+  assign step_rows   = order_void[free_place] ? 9'd0 : order_rows[free_place];
+  assign packet_rows = 9'((10'(fifo_packet.words) + 10'd1) >> 1);
+
+  always_comb begin
+    order_finish = '0;
+    for (int i = 0; i < 3; i++)
+      if (sent_ok[i] && slot_rec[i][0].owns_rows) order_finish[slot_rec[i][0].order] = 1'b1;
+    if ((discard_now || held_kill) && held.owns_rows) order_finish[held.order] = 1'b1;
+  end
+
+  always_ff @(posedge clk)
+    if (order_issue) order_rows[order_next[ORDER_BITS-1:0]] <= packet_rows;
+
+  // The room flag is a cycle old, so it keeps one place spare for the load of that cycle.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      order_next <= '0;
+      order_free <= '0;
+      order_done <= '0;
+      order_void <= '0;
+      order_room <= 1'b0;
+      rows_owed  <= '0;
+    end else begin
+      order_room <= (ORDER_BITS+1)'(order_next - order_free) < (ORDER_BITS+1)'(ORDER_DEPTH - 1);
+      order_done <= order_done | order_finish;
+      if (order_issue) begin
+        order_next                               <= order_next + 1'b1;
+        order_done[order_next[ORDER_BITS-1:0]]   <= 1'b0;
+        order_void[order_next[ORDER_BITS-1:0]]   <= rows_void[act];
+      end
+      if (order_step) order_free <= order_free + 1'b1;
+      rows_owed <= (free_push ? '0 : rows_owed) + (order_step ? ROW_BITS'(step_rows) : '0);
+
+      // every place handed out so far holds rows that are no longer ours to release
+      if (core_restart && !restart_q) begin
+        order_void <= '1;
+        rows_owed  <= '0;
+      end
+    end
+
+  assign free_push = rows_owed != '0 && !free_full;
+  assign free_rows = rows_owed;
+
+`ifndef SYNTHESIS
+  // The packets of a frame must give back exactly the rows that its writer claimed.
+  logic [ROW_BITS-1:0] frame_rows_claimed, frame_rows_seen;
+
+  always_ff @(posedge clk)
+    if (ring_write) begin
+      frame_rows_claimed <= in_flags.rows;
+      frame_rows_seen    <= '0;
+    end else if (order_issue) begin
+      frame_rows_seen <= frame_rows_seen + ROW_BITS'(packet_rows);
+      if (cand.last && !rows_void[act] && frame_rows_seen + ROW_BITS'(packet_rows) != frame_rows_claimed)
+        $error("packet_dispatch: packets of frame %h hold %0d rows, its writer claimed %0d", in_heartbeat,
+               frame_rows_seen + ROW_BITS'(packet_rows), frame_rows_claimed);
+    end
+`endif
 
   // per-frame packet counts
   logic [3:0][2:0] unsent_down, unsent_down_q;  // three sent and one discarded or killed at most
@@ -541,14 +620,15 @@ module packet_dispatch
     if (ring_write) begin
       ring_head[tail[1:0]]     <= new_head;
       ring_deadline[tail[1:0]] <= now + 32'({in_timing.budget, 1'b0});
-      ring_end[tail[1:0]]      <= '{overflow: new_overflow, rows: stale_rows ? '0 : in_flags.rows};
+      ring_end[tail[1:0]]      <= '{overflow: new_overflow};
     end
 
-  // The rows still held at a core restart are no longer ours to release.
+  // The rows still held at a core restart are no longer ours to release, nor are those of frames
+  // taken in before its marker.
   always_ff @(posedge clk or posedge rst)
     if (rst)                             rows_void <= '0;
     else if (core_restart && !restart_q) rows_void <= '1;
-    else if (ring_write)                 rows_void[tail[1:0]] <= 1'b0;
+    else if (ring_write)                 rows_void[tail[1:0]] <= stale_rows;
 
   // CONTROL
   logic intake_ready;
@@ -839,5 +919,6 @@ module packet_dispatch
     else     busy <= !ring_empty || !store_empty || intake_stage != '0 || state == D_CHECK_IN;
 
   logic unused;
-  assign unused = ^{ring_valid, fifo_packet.zero, fifo_settings.zero, stream_rec.row, stream_rec.frame};
+  assign unused = ^{ring_valid, fifo_packet.zero, fifo_settings.zero, stream_rec.row, stream_rec.frame,
+                    stream_rec.owns_rows, stream_rec.order, in_flags.rows};
 endmodule

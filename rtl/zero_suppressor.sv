@@ -22,6 +22,7 @@ module zero_suppressor
   localparam int PASS_DEPTH = 32;
   localparam int PASS_PRESSURE = 24;
   localparam int DONE_DELAY = 4;             // word register, then write, read and head refill
+  localparam int OWED_DEPTH = 4;             // frames that can wait for an overflow word
 
   // Closure of one pad in one pass.
   typedef struct packed {
@@ -36,6 +37,7 @@ module zero_suppressor
     logic [15:0] id;
     logic [31:0] sample;                     // last sample of the clusters
     logic [11:0] sif_last;
+    logic [2:0]  frame;                      // frame number modulo 8
   } pass_t;
 
   // Queue entry, one per group that closes clusters.
@@ -71,6 +73,7 @@ module zero_suppressor
     logic [11:0] sif;
     logic        frame_start;
     logic [5:0]  limit_m1;
+    logic [2:0]  frame;
   } position_t;
 
   // SETTINGS LATCH
@@ -105,10 +108,17 @@ module zero_suppressor
   // INPUT INDEX
 
   logic [15:0] in_index;                     // input sample now arriving
+  logic [2:0]  in_frame, frame_now;          // frames started since reset, modulo 8
 
   always_ff @(posedge clk or posedge rst)
     if (rst)                              in_index <= '0;
     else if (in_valid && in_group.last)   in_index <= in_index + 1'b1;
+
+  assign frame_now = frame_begin ? in_frame + 1'b1 : in_frame;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) in_frame <= '0;
+    else     in_frame <= frame_now;
 
 `ifndef SYNTHESIS
   // The state store below is addressed by the group of stage B and C, so every sample must
@@ -161,7 +171,7 @@ module zero_suppressor
   always_ff @(posedge clk)
     if (in_valid && in_group.first) begin
       positions[0] <= '{sample: in_group.sample, sif: in_group.pos.sample_in_frame,
-                        frame_start: in_group.pos.frame_start, limit_m1: limit_now_m1};
+                        frame_start: in_group.pos.frame_start, limit_m1: limit_now_m1, frame: frame_now};
       for (int k = 1; k < 8; k++) positions[k] <= positions[k-1];
     end
 
@@ -330,7 +340,8 @@ module zero_suppressor
 
   assign queue_write   = c_valid && close != 4'd0;
   assign queue_wr_data = '{first: !pass_open, group: c_group, mask: close, closed: closed,
-                           pass: '{id: c_index, sample: previous_sample, sif_last: previous_sif}};
+                           pass: '{id: c_index, sample: previous_sample, sif_last: previous_sif,
+                                   frame: previous.frame}};
   assign queue_rd_next = queue_rd + QBITS'(queue_pop);
 
   // A read of the address being written is skipped. That entry is not visible
@@ -377,6 +388,7 @@ module zero_suppressor
     logic        pass_first;                 // first cluster of its pass
     logic [15:0] pass_id;
     logic [31:0] sample;
+    logic [2:0]  frame;
     logic [31:0] header;
     logic [15:0] first;                      // input index of the first sample
     logic [4:0]  pairs_m1;                   // pair words less one
@@ -426,6 +438,7 @@ module zero_suppressor
     unpacked.pass_first = current_opens;
     unpacked.pass_id = current_pass.id;
     unpacked.sample  = current_pass.sample;
+    unpacked.frame   = current_pass.frame;
     unpacked.header  = {8'(PADS * ASIC) + 8'({current.group, pick}),
                         current_pass.sif_last - 12'(picked.length_m1), 8'(picked.length_m1) + 8'd1,
                         1'b0, picked.fallback, picked.saturated, picked.continued};
@@ -503,9 +516,25 @@ module zero_suppressor
   logic [6:0]   samples_left;
   logic [2:0]   pair_group;
   logic [1:0]   lane;
-  logic [15:0]  held_id;                    // pass of the pairs being copied or of the owed word
-  logic         owed, owed_twice;
-  logic [31:0]  owed_first, owed_last;
+  logic [15:0]  held_id;                    // pass of the pairs being copied or of the first owed word
+
+  // OWED OVERFLOW WORDS
+  // A pass dropped without room for its overflow word leaves one owed, and every later pass is
+  // dropped until the owed words are out. The first word keeps the pass that started it, which
+  // can be one whose pass word is already out. After it one word is kept per frame, with the
+  // frame's latest dropped pass, so every frame that lost clusters gets its mark.
+  logic [31:0]                owed_sample [OWED_DEPTH];   // distributed RAM
+  logic [OWED_DEPTH-1:0][2:0] owed_frame;
+  logic [OWED_DEPTH-1:0]      owed_first;                // the word that started the owed run
+  logic [1:0]                 owed_head, owed_newest, owed_place;
+  logic [2:0]                 owed_count;
+  logic                       owed, owed_same, owed_full, owed_write;
+
+  assign owed        = owed_count != '0;
+  assign owed_full   = owed_count == 3'(OWED_DEPTH);
+  assign owed_newest = owed_head + 2'(owed_count - 3'd1);
+  assign owed_same   = owed && !owed_first[owed_newest] && owed_frame[owed_newest] == next.frame;
+  assign owed_place  = (owed_same || owed_full) ? owed_newest : owed_head + 2'(owed_count);
 
   logic         room;                       // a word can be issued
   logic [10:0]  room_pairs;                 // free space less six, signed
@@ -553,7 +582,7 @@ module zero_suppressor
     emit_second = 1'b0;
     emit_bank   = sample_index[0];
     emit_header = 1'b0;
-    emit_word   = '{kind: ZS_DATA, data: owed_out ? owed_first : next.sample};
+    emit_word   = '{kind: ZS_DATA, data: owed_out ? owed_sample[owed_head] : next.sample};
     slot_pop    = 1'b0;
     store_rd_en = '0;
     store_rd_addr[0] = {6'((sample_index + 7'(sample_index[0])) >> 1), pair_group};
@@ -589,10 +618,10 @@ module zero_suppressor
       pass_word_written <= 1'b0;
       drop_pass         <= 1'b0;
       drop_id           <= '0;
-      owed              <= 1'b0;
-      owed_twice        <= 1'b0;
+      owed_count        <= '0;
+      owed_head         <= '0;
+      owed_frame        <= '0;
       owed_first        <= '0;
-      owed_last         <= '0;
       held_id           <= '0;
       sample_index      <= '0;
       samples_left      <= '0;
@@ -608,9 +637,8 @@ module zero_suppressor
         samples_left <= samples_left - 7'd2;
         if (samples_left <= 7'd2) copy_state <= SCAN;
       end else if (owed_out) begin
-        owed_first <= owed_last;
-        owed_twice <= 1'b0;
-        owed <= owed_twice;
+        owed_head  <= owed_head + 1'b1;
+        owed_count <= owed_count - 1'b1;
       end else if (next_valid) begin
         pass_word_written <= !slot_pop && (pass_word_written || emit);
         if (next.pass_first && !give_up) drop_pass <= 1'b0;
@@ -621,15 +649,11 @@ module zero_suppressor
           drop_pass <= 1'b1;
           drop_id   <= next.pass_id;
           overflow  <= 1'b1;
-          if (owed) begin
-            owed_last  <= next.sample;
-            owed_twice <= next.sample != owed_first;
-          end else if (!room) begin
-            owed       <= 1'b1;
-            owed_twice <= 1'b0;
-            owed_first <= next.sample;
-            owed_last  <= next.sample;
-            held_id    <= next.pass_id;
+          if (owed_write && !owed_same) begin
+            owed_frame[owed_place] <= next.frame;
+            owed_first[owed_place] <= !owed;
+            if (!owed_full) owed_count <= owed_count + 1'b1;
+            if (!owed)      held_id <= next.pass_id;
           end
         end else if (admit) begin
           if (!pass_word_due) begin
@@ -643,6 +667,17 @@ module zero_suppressor
         end
       end
     end
+
+  assign owed_write = copy_state == SCAN && !owed_out && next_valid && give_up && !dropping && (owed || !room);
+
+  always_ff @(posedge clk)
+    if (owed_write) owed_sample[owed_place] <= next.sample;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && owed_write && owed_full && !owed_same)
+      $error("zero_suppressor: overflow words owed to more than %0d frames, a frame loses its mark", OWED_DEPTH);
+`endif
 
   // Pass numbers wrap after 2^16 passes, so the drop mark is cleared once its
   // pass is decided and nothing of it is left.

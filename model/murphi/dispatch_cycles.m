@@ -240,12 +240,17 @@ end;
 
 -- ONE TX CLOCK CYCLE
 -- up is port_up for this cycle, sent is pkt_sent, short marks ports whose tokens fall short,
--- ok is the check result and arrive adds a frame's descriptors to the store.
+-- ok is the check result and arrive adds a frame's descriptors to the store. Outside C_COMPARE,
+-- ok stands for a full row release window, which keeps a packet entry from being loaded. It is
+-- offered only in the cycles where it changes something. Folding it into ok adds no rules, which
+-- keeps the run inside its time limit.
 
 ruleset up : mask_t; sent : mask_t; short : mask_t; ok : boolean; arrive : 0..3 do
 rule "cycle"
   (arrive = 0 | store_count = 0 & !frozen) &
-  (!ok | check_state = C_COMPARE & exists p : port_t do sampled[p] endexists) &
+  (!ok | check_state = C_COMPARE & exists p : port_t do sampled[p] endexists
+       | check_state != C_COMPARE & state = D_IDLE & !held_valid & resend_count = 0 & data_left &
+         store_count > 0 & store_kind[0] = DESC_PACKET) &
   (short = 0 | state = D_IDLE & held_valid & held_settled) &
   (!frozen | up = up_mask()) &
   falls(up) <= losses &
@@ -258,6 +263,7 @@ var
   chosen_valid : boolean;
   cand : pkt_rec_t;
   cand_valid, cand_resend, cand_fifo, cand_final, cand_drop : boolean;
+  held_back : boolean;
   desc_valid : boolean;
   desc_kind : desc_kind_t;
   recheck_go, dispatch_idle, assign_now, load_now, discard_now, cut_now, held_kill : boolean;
@@ -288,6 +294,7 @@ begin
   endfor;
 
   -- COMBINATIONAL
+  held_back := ok & check_state != C_COMPARE;
   desc_valid := store_count > 0;
   if desc_valid then desc_kind := store_kind[0]; else undefine desc_kind; endif;
 
@@ -321,7 +328,7 @@ begin
     cand_valid := true;
   elsif data_left then
     if desc_valid then
-      if desc_kind = DESC_PACKET then
+      if desc_kind = DESC_PACKET & !held_back then
         cand_fifo := true;
         cand_drop := drain;
         cand.frame := act;

@@ -21,7 +21,7 @@ REGISTER_LATENCY_NS = 2000.0
 REGISTER_MARGIN_NS = 1000.0
 WRITE_WINDOW_SAMPLES = 10
 SYNC_LOSS_FRAMES = 4
-ZS_BUFFER_WORDS = 1536
+ZS_BUFFER_WORDS = 512
 DERANDOMIZER_WORDS_PER_SAMPLE = 40   # 64 bits per core cycle, 20 cycles
 MARGIN = 0.1                     # closer than this to a limit, overflow is not predicted
 RECOVERY_BLOCK = 256             # samples per block of the recovery figure
@@ -484,10 +484,10 @@ class _Run:
         wire = sum(packets.wire_bytes(len(payload)) for payload in frame.whole)
         queued = sum(packet.wire for packet in self.ports.pending)
         frame.slack_ns = self._slack(frame, queued + wire)
-        if frame.slack_ns < 0:
-            overflow = True
         if overflow:
             self._to_overflow(frame)
+        elif frame.slack_ns < 0:
+            self._to_overflow(frame, late=True)
         else:
             frame.packets = frame.whole
             self._enqueue(frame, frame.whole)
@@ -501,9 +501,17 @@ class _Run:
             frame.marginal = True
         return slack
 
-    def _to_overflow(self, frame):
+    def _to_overflow(self, frame, late=False):
         frame.overflow = True
-        self._free(frame)
+        if late:
+            # The deadline check discards a frame that is already written, so its space goes back
+            # in write order.
+            space = Packet(frame=frame, index=0, payload=b"", data_bytes=frame.data_bytes)
+            self.ports.hold(space)
+            self.ports.finish(space)
+            frame.data_bytes = 0
+        else:
+            self._free(frame)
         flags = frame.flags | packets.FLAG_OVERFLOW
         frame.packets = packets.build_frame(frame.count, [], flags, frame.mask,
                                             frame.payload_limit, frame.board_address)
@@ -514,8 +522,9 @@ class _Run:
         for index, payload in enumerate(payloads):
             data = min(remaining, len(payload) - packets.HEADER_BYTES)
             remaining -= data
-            self.ports.pending.append(Packet(frame=frame, index=index, payload=payload,
-                                             data_bytes=data))
+            packet = Packet(frame=frame, index=index, payload=payload, data_bytes=data)
+            self.ports.pending.append(packet)
+            self.ports.hold(packet)
 
     def _recheck_deadlines(self):
         backlog = 0
@@ -531,7 +540,7 @@ class _Run:
             dropped = [packet for packet in pending if packet.frame is frame]
             kept = [packet for packet in pending if packet.frame is not frame]
             for packet in dropped:
-                self.ports.derandomizer_used -= packet.data_bytes
+                self.ports.finish(packet)
                 backlog -= packet.wire
             position -= len(dropped)
             frame.data_bytes = 0

@@ -1,3 +1,4 @@
+import collections
 import heapq
 import itertools
 from dataclasses import dataclass, field
@@ -22,6 +23,7 @@ class Packet:
     payload: bytes
     data_bytes: int                        # cluster bytes held in the derandomizer
     sent: bool = False
+    finished: bool = False                 # sent or dropped, its space may be released
 
     @property
     def wire(self):
@@ -52,6 +54,7 @@ class PortModel:
         self.order = itertools.count()
         self.derandomizer_used = 0
         self.derandomizer_peak = 0
+        self.written = collections.deque()     # packets holding space, in the order written
         self.occupancy_area = 0.0
         self.sent = []
         self.on_port_down = None
@@ -127,11 +130,23 @@ class PortModel:
         packet.sent = True
         port.wire_bytes += packet.wire
         port.packets += 1
-        self.derandomizer_used -= packet.data_bytes
+        self.finish(packet)
         frame = packet.frame
         frame.sent_packets += 1
         frame.finish_time = self.now
         self.sent.append((frame.count, packet.index, packet.payload, port.number, self.now))
+
+    # DERANDOMIZER SPACE
+    # Space is released in the order in which it was written, so a packet sent ahead of an older
+    # one waits for it.
+    def hold(self, packet):
+        if packet.data_bytes:
+            self.written.append(packet)
+
+    def finish(self, packet):
+        packet.finished = True
+        while self.written and self.written[0].finished:
+            self.derandomizer_used -= self.written.popleft().data_bytes
 
     def _dispatch(self):
         while self.pending:

@@ -26,13 +26,13 @@ CHECK_STATES = {"sum": 3, "compare": 4, "done": 5}   # check_state codes of pack
 # One entry per heartbeat frame: count, samples, occupancy per ASIC, and the special cases.
 # "allow" marks frames that may arrive empty with the overflow flag or be cancelled.
 SCENARIO = [
-    dict(count=100, samples=512, occupancy=0.10),
+    dict(count=100, samples=512, occupancy=0.10, late_overflow=(1, 300)),
     dict(count=101, samples=512, occupancy=0.10, end_burst=7),
     dict(count=102, samples=512, occupancy=0.10, local_clock=1, out_of_service=[3]),
     dict(count=103, samples=512, occupancy=0.10, full_asic=2, allow=1),
     dict(count=104, samples=512, occupancy=0.20, allow=1),
     dict(count=105, samples=256, occupancy=0.10, zs_overflow=(5, 90)),
-    dict(count=110, samples=256, occupancy=0.10, gap_frames=4),
+    dict(count=110, samples=256, occupancy=0.10, gap_frames=4, late_overflow=(6, 255)),
     dict(count=111, samples=256, occupancy=0.10, force_empty=1, local_clock=1,
          out_of_service=list(range(8))),
     dict(count=109, samples=128, occupancy=0.10, hold=1),
@@ -167,16 +167,20 @@ def main():
                 f"{frame.get('hold', 0)} {frame.get('gap_frames', 0):02x} {frame.get('deadline_us', 500)}")
             for asic in range(ASICS):
                 overflow = frame.get("zs_overflow") == (asic, offset)
+                late = frame.get("late_overflow") == (asic, offset)
                 items = clusters.get((offset, asic), [])
                 if overflow:
                     zs_lines[asic].append(f"{pass_number:x} {ZS_OVERFLOW} {sample:08x}")
-                elif items:
+                elif items or late:
                     zs_lines[asic].append(f"{pass_number:x} {ZS_PASS} {sample:08x}")
                 for _, words in items:
                     ordered.append(words)
                     if not overflow:
                         for word in words:
                             zs_lines[asic].append(f"{pass_number:x} {ZS_DATA} {word:08x}")
+                # the rest of the pass dropped after its pass word, as a suppressor reports it
+                if late:
+                    zs_lines[asic].append(f"{pass_number:x} {ZS_OVERFLOW} {sample:08x}")
             tick += 1
             sample += 1
         end_ns = (FIRST_TICK_CYCLE + CORE_CYCLES_PER_SAMPLE * tick) * CORE_NS
@@ -197,7 +201,7 @@ def main():
         data = ordered
         if frame.get("force_empty"):
             data = []
-        if frame.get("zs_overflow"):
+        if frame.get("zs_overflow") or frame.get("late_overflow"):
             data = []
             flags |= packets.FLAG_OVERFLOW
         payloads = packets.build_frame(frame["count"], data, flags, invalid_mask,

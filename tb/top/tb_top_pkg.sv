@@ -373,7 +373,8 @@ package tb_top_pkg;
     foreach (stored_expected[i]) $display("missing stored packet on port %0d: %s", stored_port[i], stored_expected[i]);
     foreach (expected_seen[key]) if (expected_seen[key] == 0) begin
       longint count;
-      void'($sscanf(key, "%h_", count));
+      // %h would take the underscore and the index as digits
+      count = key.substr(0, 7).atohex();
       if (overflowed.exists(count)) continue;
       missing++;
       if (missing <= 10) $display("missing packet %s", key);

@@ -58,10 +58,10 @@ clean clone with an empty HOME on commit `99a5473`: 21 of 21 checks in
 | Model tests | 226 pass | `make model-test` |
 | Efficiency, 5 sigma swing, pulses at 20 sigma | met: 100.00% of pulse samples kept, 0.000% of noise-only samples | `runs/efficiency/record.rst` |
 | Output at 10% occupancy, model | 2.147 Gb/s on the wire, 71.6% port load | `runs/efficiency/record.rst` |
-| Top-level testbench, 21 short cases bit for bit | 21 pass | `make top-test` |
-| Full-length cases at the top level | 5 of 9 run pass, 4 fail (see known issues), 11 not run | `runs/top-full/record.rst` (commit `ea7c87b`) |
+| Top-level testbench, 21 short cases bit for bit | 21 pass | `make top-test`, `runs/top-full-second/record.rst` |
+| Full-length cases at the top level | 8 of 9 run pass; `sustained_occupancy_full` not yet rerun after the fixes, 11 not run | `runs/top-full/record.rst` (commit `ea7c87b`), `runs/top-full-second/record.rst` |
 | Output at 10% occupancy, RTL | 2.11-2.24 Gb/s, 72.6% of the three ports | `runs/top-full/record.rst` |
-| Frame deadline of 500 us | no frame later than 189 us in 9 full-length cases | `runs/top-full/record.rst` |
+| Frame deadline of 500 us | no frame later than 195 us in 9 full-length cases | `runs/top-full/record.rst`, `runs/top-full-second/record.rst` |
 | Line coverage of the RTL by the top-level testbench | 94.6% (3018 of 3190 lines), target 90% | `runs/top-full/record.rst` (commit `ea7c87b`) |
 | Smoke test on the synthesized netlist | passes: 10 of 10 packets in the first 10 frames of `zero_pedestals_full`, 47 of 47 in the first 12 of `pulses_20_sigma_full`; frame builder netlist identical to the RTL at its ports | `runs/top-netlist/record.rst` |
 | Test-data injectors (pattern samples per link, stored packet per port) | built; case `test_injection` passes and fails on a wrong data or stored packet | `make inject-top-test` |
@@ -125,18 +125,11 @@ Misses and parts not built:
   from their pins and links.
 - The per-unit reset copies of commit `feded80` did not shorten the reset
   nets, because the units they serve are spread over more than 100 tiles.
-- Four full-length cases fail at the top level (`runs/top-full/record.rst`,
-  commit `ea7c87b`):
-  - `full_hit_asic_full` (the R7 case): suppressor 3 drops clusters for
-    about 400 us with its output buffer full, and frames lose clusters
-    without the overflow flag. While an overflow word is owed, the
-    suppressor keeps only the first and last dropped pass, so frames in
-    between are never marked. The model's suppressor buffer holds 1,536
-    words against the RTL's 512, so the model expects these frames whole.
-  - `occupancy_20_full`, `sustained_occupancy_full` and `crc_errors_full`:
-    the dispatcher frees derandomizer rows when the oldest frame retires,
-    while the model frees them packet by packet, so the RTL sends frames
-    empty with overflow that the model sends whole.
+- `sustained_occupancy_full` has not been rerun to its end since the row
+  release was changed to packet by packet (`runs/top-full-second/record.rst`).
+- A suppressor owes overflow markers to at most four frames at once. A drop
+  in a fifth frame while the markers wait would leave that frame unmarked,
+  which the simulation reports as an error.
 - The netlist has run only the first frames of two cases, and the `DP16KD`
   model of the netlist tests covers only the modes that the image uses and
   stops on any other (`runs/top-netlist/record.rst`).
@@ -188,10 +181,15 @@ Weaknesses found by the work:
 - The frame builder's frame and mask FIFOs hold 16 frames and their overflow
   is not checked. Older frames resent after a port loss are not rechecked
   against the deadline.
-- The dispatch cycle model runs 292 s against its 300 s limit and covers two
+- The dispatch cycle model runs 297 s against its 300 s limit and covers two
   ports and one port loss.
 - The model's port, buffer and deadline timing is approximate, and decisions
-  within 10% of a limit are listed as may-overflow.
+  within 10% of a limit are listed as may-overflow. The model queues a whole
+  suppressor pass at once, so a fully hit ASIC overflows its 512 words at
+  every split of 64 samples in the model, where the RTL may drain it in time.
+- A packet sent ahead of an older one keeps its derandomizer rows until the
+  older one is done, and at most 32 packets can lie between the oldest held
+  and the newest handed out.
 - The efficiency result depends on the assumed pulse shape. A CR-RC2 shaper
   needs `POST_SAMPLES` = 5 to keep 99%.
 - The 2.1 Gb/s output figure holds for clusters of 10 samples; isolated
