@@ -6,8 +6,8 @@ signal that passes between them goes through one of a small set of structures
 from ``rtl/lib``: a two-flop synchronizer of a level (``sync_bit``), a toggle
 synchronizer (``pulse_sync``), a Gray-pointer FIFO (``async_fifo``) or a reset
 synchronizer (``reset_sync``). A few wider crossings rely instead on a rule of
-the design, such as data held stable under a toggle handshake or a RAM slot
-whose tag is written after its data.
+the design, such as data held stable under a toggle handshake (``settings_copy``
+for the network settings) or a RAM slot whose tag is written after its data.
 
 nextpnr does not time paths between clocks that it does not know to be
 related, and it ignores ``set_false_path``. What it does give, per pair of
@@ -132,13 +132,13 @@ section that derives it.
      - ``tx_clk``, ``builder.core_to_tx``
      - reset synchronizer, output also used as data
      - ``frame_builder.sv``
-     - 41 (R), weakness 4
+     - 41 (R), weakness 3
    * - X13
      - ``tx_clk``, ``tx_rst``
      - ``core_clk``, ``builder.tx_to_core``
      - reset synchronizer, output also used as data
      - ``frame_builder.sv``
-     - 41 (R), weakness 4
+     - 41 (R), weakness 3
    * - X14
      - ``ref_clk``, ``timing.monitor.ref_toggle``
      - ``osc_clk``, ``timing.monitor.toggle_sync``
@@ -168,7 +168,7 @@ section that derives it.
      - ``core_clk``, ``timing.receiver.data_sync``
      - pin sampled twice per bit by a fabric clock
      - ``timing_receiver.sv``
-     - none, weakness 2
+     - none, weakness 1
    * - X19
      - pins ``board_address``
      - ``core_clk``, ``g_strap[i].strap_sync``
@@ -216,7 +216,7 @@ section that derives it.
      - ``core_clk``, ``sent_event``, ``overflow_event``, ``resent_event``
      - toggle synchronizer
      - ``tpc_top.sv``
-     - 12.5 (T), weakness 3
+     - 12.5 (T), weakness 2
    * - X27
      - ``rx_clk[n]``, ``event_toggle``
      - ``core_clk``, ``g_port[n].port_unit.g_event[i].event_sync``
@@ -284,17 +284,17 @@ section that derives it.
      - ``derandomizer.sv``
      - those of X34, X35 (P)
    * - X38
-     - ``core_clk``, ``dest_ip``, ``dest_mac``, ``dest_port``, ``source_ip``, ``source_mac``
-     - ``tx_clk``, ``g_port[n].port_unit.transmitter.head_*``
-     - setting held for a frame, no handshake
-     - ``register_block.sv``, ``tpc_top.sv``, ``eth_tx.sv``
-     - 8 (Q), weakness 1
+     - ``core_clk``, ``network.toggle`` with ``network.hold`` (``DEST_MAC``, ``DEST_IP``, ``DEST_PORT``, port IP, board address)
+     - ``tx_clk``, ``network.tx_side.toggle_sync``, then ``network.tx_side.copy``
+     - toggle handshake with data held from a core cycle before the toggle
+     - ``network_settings.sv``, ``settings_copy.sv``
+     - 8 (T), data 28.5 (H)
    * - X39
-     - ``core_clk``, ``source_mac``, ``source_ip``
-     - ``rx_clk[n]``, ``receiver.dest_own``, ``receiver.target_own``
-     - setting held for a frame, no handshake
-     - ``tpc_top.sv``, ``eth_rx.sv``
-     - 8 (Q), weakness 1
+     - ``core_clk``, ``network.toggle`` with ``network.hold`` (port IP, board address)
+     - ``rx_clk[n]``, ``g_port[n].port_unit.address_copy.toggle_sync``, then ``address_copy.copy``
+     - toggle handshake with data held from a core cycle before the toggle
+     - ``network_settings.sv``, ``eth_port.sv``, ``settings_copy.sv``
+     - 8 (T), data 28.5 (H)
    * - X40
      - ``core_clk``, ``registers.port_enable``
      - ``tx_clk``, ``g_enable_sync[n].enable_sync``
@@ -372,6 +372,18 @@ includes clock-to-output and setup but no clock insertion delay.
   least three core and three TX periods (61.5 ns) later. We bound them by
   three TX periods, 24 ns. The source changes the data of X28 and X30 only
   after the acknowledgement has come back, so it never changes while read.
+  The hold register of X38 and X39 loads one core cycle before its toggle
+  flips, and each copy loads one destination edge after the second
+  synchronizer flop, so its paths may take one core and two destination
+  periods (28.5 ns at 125 MHz). The same holds for the first load after a
+  destination reset, which waits for a toggle sampled after the release.
+  There is no acknowledgement. The hold register instead stays put for five
+  core cycles (62.5 ns) after each flip, which is longer than the toggle
+  bound of 8 ns plus four destination periods that a copy needs to load,
+  metastable first sample included. Two flips made while an RX clock is
+  stopped cancel, so the toggle also flips every 1024 core cycles without a
+  load, and such a receiver loads the current values within 13 us of its
+  clock's return.
 * G, Gray-pointer FIFO. A Gray pointer changes one bit at a time, at most once
   per source period. When every bit's path is shorter than one source period,
   no bit can overtake the one before it, and a sampled pointer is always the
@@ -416,12 +428,6 @@ includes clock-to-output and setup but no clock insertion delay.
   after popping the descriptor that names it, at least three TX periods after
   the push, and the core writes the row again only after it has come back
   through ``free_fifo``. The order is therefore kept by the bounds of X34 and X35.
-* Q, setting without a handshake. These settings change only at a heartbeat
-  boundary and hold for at least a frame, but the reading side latches them
-  at a time of its own. A latch that falls within the skew between the bits
-  takes a mix of old and new values, or goes metastable, whatever the delay.
-  One destination period limits the exposure to one destination cycle per
-  change, and the crossings are listed as weaknesses.
 * C, clock control. The DCSC and ECLKBRIDGECS selects are asynchronous by
   design. After ``use_local`` changes, the core takes it through
   ``select_sync`` and stops the edge clock eight core cycles later, and the
@@ -476,7 +482,7 @@ A figure for ``<async>`` to ``rgmii_rxc[n]`` that comes from an RGMII pin
 rather than a reset is held to the same 8 ns here, but only the RGMII budget
 decides whether that input is sampled correctly. In the same way the
 ``<async>`` to ``core_clk`` figure also covers X18, whose safety no upper
-bound decides (weakness 2).
+bound decides (weakness 1).
 
 Clocking-only build
 -------------------
@@ -558,10 +564,11 @@ expect the routed check to fail on these pairs. The synthesized netlist
 shows why. Between ``core_clk`` and ``tx_clk`` the ``PORT_ENABLE`` bits
 reached 717 flops of the dispatcher through up to 13 levels of logic (X40,
 now taken through a synchronizer per port), and the board address and
-``SOURCE_IP`` reach the transmitters through the address adder (X38). Into
-``rgmii_rxc[n]`` the same adder feeds the receivers' address compare through
-up to 10 levels (X39). These are weakness 1, so the core pairs fail for a
-real reason. From ``tx_clk`` to
+``SOURCE_IP`` reached the transmitters through the address adder (X38). Into
+``rgmii_rxc[n]`` the same adder fed the receivers' address compare through
+up to 10 levels (X39). The adder now sits on the core side ahead of the hold
+register, and both crossings copy register to register under a toggle, so no
+logic is left on their paths. From ``tx_clk`` to
 ``rgmii_rxc[n]`` there is no logic at all, and the long estimate is
 ``tx_rst`` routed to the receivers' reset synchronizers (X9), whose own bound
 is 32 ns. That pair would fail only because it is judged on the 8 ns
@@ -597,15 +604,7 @@ Weaknesses
 These crossings are not safe by construction, or rest on something the check
 cannot see.
 
-1. The network settings (X38, X39) change only at a boundary but carry no
-   handshake. A frame that starts in the TX cycle in which a new
-   ``DEST_IP``, ``DEST_MAC``, ``DEST_PORT`` or ``SOURCE_IP`` arrives can latch
-   a mix of old and new bits. Its IP checksum is computed from the latched
-   copy, so the frame is well formed but can go to neither address. The
-   receivers compare addresses against the same values and can misjudge one
-   frame. A toggle sent with the boundary load, after which each port copies
-   the settings into its own registers, would make them safe.
-2. The timing data line (X18) is sampled by ``core_clk`` straight from the
+1. The timing data line (X18) is sampled by ``core_clk`` straight from the
    pin. Each bit is taken 12.5 ns + x after its edge reaches the first flop,
    where x (0 to 12.5 ns) is the time from that edge to the next core edge.
    x depends on the routed input delay, the clock insertion delay and the
@@ -614,12 +613,12 @@ cannot see.
    No upper bound on the routed delay makes this safe, and nextpnr does not
    report the phase. Sampling in the I/O logic with a trained delay, as the
    lanes do, or choosing the sample from an oversampled edge position would.
-3. The dispatcher can retire frames every second TX cycle, so ``frame_sent``
+2. The dispatcher can retire frames every second TX cycle, so ``frame_sent``
    and ``frame_overflow`` (X26) can pulse 16 ns apart, below the two core
    cycles (25 ns) that ``pulse_sync`` asks for. Each level still lasts longer
    than one core period, so no count is lost while setup and clock jitter stay
    within the remaining 3.5 ns.
-4. A reset of the other domain is asserted asynchronously into logic that
+3. A reset of the other domain is asserted asynchronously into logic that
    keeps running. ``core_restart`` (``builder.core_to_tx``) is edge-detected by
    the dispatcher, and the flops that record the edge can disagree in the
    cycle of the assertion, so the restart marker can be lost. ``flush``
@@ -633,9 +632,9 @@ cannot see.
    run on, so the transmitter's start decision can split in that cycle.
    Taking the far side's reset through a ``sync_bit`` wherever it is used as
    data would make these safe.
-5. The LUT RAM write-to-read paths of X36 and of the four FIFOs' words are
+4. The LUT RAM write-to-read paths of X36 and of the four FIFOs' words are
    not in nextpnr's figures, so rules K and G stand on argument alone.
-6. Minor. ``clocks.lock_sync`` and ``port_led_sync`` take combinational logic
+5. Minor. ``clocks.lock_sync`` and ``port_led_sync`` take combinational logic
    of asynchronous inputs, which can glitch. The first glitch restarts the
    edge clock sequence, which a clock switch restarts anyway, and the second
    reaches an LED. ``pulse_sync`` counts one false event when its source side

@@ -578,6 +578,17 @@ sends data packets from UDP port 0x5450 to ``DEST_IP`` and ``DEST_PORT`` with
 the MAC address ``DEST_MAC``. IPv4 headers carry no options, a TTL of 64, DF
 set, and an identification that counts per port. The UDP checksum is zero.
 
+The network settings (``DEST_IP``, ``DEST_MAC``, ``DEST_PORT``, ``SOURCE_IP``
+and the board address) load at a heartbeat boundary like the data-path
+settings and reach the ports within 0.2 us of the boundary tick. A frame whose
+preamble starts at the pins 0.2 us or more after the tick carries the new
+values. An earlier frame carries either the old or the new values, never a
+mix of the two, and once a frame has carried the new values no later frame
+carries the old ones. A received frame whose last byte arrives 0.2 us or more
+after the tick is checked against the new address. A port leaving a
+``tx_clk`` or ``rx_clk`` reset takes the values in force, and a receiver whose
+clock has stopped takes them within 15 us of the clock's return.
+
 Register protocol
 ~~~~~~~~~~~~~~~~~
 

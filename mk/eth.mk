@@ -1,4 +1,5 @@
-ETH_RTL := rtl/eth_crc32.sv rtl/rgmii_io.sv rtl/eth_rx.sv rtl/eth_request.sv rtl/eth_tx.sv rtl/eth_port.sv
+ETH_RTL := rtl/eth_crc32.sv rtl/rgmii_io.sv rtl/eth_rx.sv rtl/eth_request.sv rtl/eth_tx.sv rtl/eth_port.sv \
+  rtl/network_settings.sv
 ETH_MODELS := sim/ecp5/IDDRX1F.sv sim/ecp5/ODDRX1F.sv
 ETH_BUILD := $(BUILD)/eth
 

@@ -10,7 +10,7 @@ module eth_port #(
   output logic        pkt_ready,
   output logic        pkt_sent,
   output logic        port_up,
-  input  logic [47:0] source_mac,
+  input  logic [3:0]  board_address,            // TX clock copies of the network settings
   input  logic [31:0] source_ip,
   input  logic [47:0] dest_mac,
   input  logic [31:0] dest_ip,
@@ -24,6 +24,8 @@ module eth_port #(
 
   input  logic        core_clk,
   input  logic        core_rst,
+  input  logic        address_toggle,
+  input  logic [35:0] address_hold,             // {source_ip, board_address}, held under the toggle
   output logic        req_valid,
   output logic [31:0] req_data,
   output logic        req_last,
@@ -66,6 +68,19 @@ module eth_port #(
     .rx_rst, .rgmii_rxc, .rgmii_rxd, .rgmii_rx_ctl,
     .rx_data, .rx_dv, .rx_er);
 
+  // OWN ADDRESS
+  // The receiver compares against its own copy, loaded on the RX clock after
+  // the core side flips the toggle.
+  logic [47:0] source_mac, own_mac;
+  logic [31:0] own_ip;
+  logic [3:0]  own_board;
+
+  settings_copy #(.WIDTH(36)) address_copy (
+    .clk(rx_clk), .rst(rx_rst), .toggle(address_toggle), .hold(address_hold), .copy({own_ip, own_board}));
+
+  assign source_mac = {32'h0200_0000, 4'd0, board_address, 8'(PORT)};
+  assign own_mac    = {32'h0200_0000, 4'd0, own_board, 8'(PORT)};
+
   // RECEIVER
   logic        link_up_rx, stage_free, stage_wr_en;
   logic [7:0]  stage_wr_addr, request_words;
@@ -79,7 +94,7 @@ module eth_port #(
   eth_rx receiver (
     .clk(rx_clk), .rst(rx_rst),
     .rx_data, .rx_dv, .rx_er,
-    .own_mac(source_mac), .own_ip(source_ip),
+    .own_mac, .own_ip,
     .link_up(link_up_rx),
     .stage_free, .stage_wr_en, .stage_wr_addr, .stage_wr_data,
     .request_accept, .request_drop, .request_words,

@@ -5,7 +5,7 @@ module eth_rx (
   input  logic [7:0]  rx_data,
   input  logic        rx_dv,
   input  logic        rx_er,
-  input  logic [47:0] own_mac,                  // quasi-static
+  input  logic [47:0] own_mac,                  // RX clock copy
   input  logic [31:0] own_ip,
   output logic        link_up,                  // PHY in-band status, 1000 Mb/s full duplex
 

@@ -10,7 +10,7 @@ module eth_tx (
   output logic        pkt_ready,
   output logic        pkt_sent,
 
-  input  logic [47:0] source_mac,               // quasi-static
+  input  logic [47:0] source_mac,               // latched at the start of each frame
   input  logic [31:0] source_ip,
   input  logic [47:0] dest_mac,
   input  logic [31:0] dest_ip,

@@ -340,6 +340,28 @@ module tpc_top
     .stored_rd_en(stored_rd_en), .stored_rd_addr(stored_rd_addr), .stored_rd_data(stored_rd_data),
     .stored_done(stored_done));
 
+  // NETWORK SETTINGS
+  // The port address is summed on the core side, and the settings reach the
+  // TX clock and each RX clock as copies loaded through a toggle.
+  logic        network_core_rst, network_tx_rst, address_toggle;
+  logic [35:0] address_hold;
+  logic [47:0] tx_dest_mac;
+  logic [31:0] tx_dest_ip, tx_source_ip;
+  logic [15:0] tx_dest_port;
+  logic [3:0]  tx_board_address;
+
+  reset_local network_core_reset (
+    .clk(core_clk), .rst_request(reset_request), .rst_domain(core_rst), .rst(network_core_rst));
+  reset_local network_tx_reset (.clk(tx_clk), .rst_request(reset_request), .rst_domain(tx_rst), .rst(network_tx_rst));
+
+  network_settings network (
+    .core_clk(core_clk), .core_rst(network_core_rst),
+    .dest_mac(dest_mac), .dest_ip(dest_ip), .dest_port(dest_port), .source_ip(source_ip),
+    .board_address(settings.board_address), .address_toggle(address_toggle), .address_hold(address_hold),
+    .tx_clk(tx_clk), .tx_rst(network_tx_rst),
+    .tx_dest_mac(tx_dest_mac), .tx_dest_ip(tx_dest_ip), .tx_dest_port(tx_dest_port),
+    .tx_source_ip(tx_source_ip), .tx_board_address(tx_board_address));
+
   for (genvar port = 0; port < 3; port++) begin : g_port
     logic port_core_rst, port_tx_rst;
 
@@ -350,13 +372,13 @@ module tpc_top
       .tx_clk(tx_clk), .tx_rst(port_tx_rst),
       .pkt_valid(pkt_valid[port]), .pkt_data(pkt_data[port]), .pkt_last(pkt_last[port]),
       .pkt_ready(pkt_ready[port]), .pkt_sent(pkt_sent[port]), .port_up(port_up[port]),
-      .source_mac({32'h0200_0000, 4'd0, settings.board_address, 8'(port)}),
-      .source_ip(source_ip + {28'd0, settings.board_address}),
-      .dest_mac(dest_mac), .dest_ip(dest_ip), .dest_port(dest_port),
+      .board_address(tx_board_address), .source_ip(tx_source_ip),
+      .dest_mac(tx_dest_mac), .dest_ip(tx_dest_ip), .dest_port(tx_dest_port),
       .stored_pending(stored_pending[port]), .stored_bytes(stored_bytes),
       .stored_rd_en(stored_rd_en[port]), .stored_rd_addr(stored_rd_addr[port]),
       .stored_rd_data(stored_rd_data), .stored_done(stored_done[port]),
       .core_clk(core_clk), .core_rst(port_core_rst),
+      .address_toggle(address_toggle), .address_hold(address_hold),
       .req_valid(req_valid[port]), .req_data(req_data[port]), .req_last(req_last[port]),
       .req_ready(req_ready[port]),
       .rsp_valid(rsp_valid[port]), .rsp_data(rsp_data[port]), .rsp_last(rsp_last[port]),

@@ -3,11 +3,15 @@ module tb_eth;
 
   localparam logic [47:0] OWN_MAC   = 48'h02_00_00_00_01_01;
   localparam logic [31:0] OWN_IP    = 32'h0A_00_00_11;
+  localparam logic [31:0] SOURCE_IP = 32'h0A_00_00_10;
+  localparam logic [3:0]  BOARD     = 4'd1;
   localparam logic [47:0] DEST_MAC  = 48'h02_00_00_00_00_01;
   localparam logic [31:0] DEST_IP   = 32'h0A_00_00_01;
   localparam logic [15:0] DEST_PORT = 16'h5450;
   localparam logic [47:0] HOST_MAC  = 48'h02_00_00_00_00_99;
   localparam logic [31:0] HOST_IP   = 32'h0A_00_00_32;
+  localparam logic [47:0] OTHER_MAC = 48'h02_00_00_00_00_98;    // asks for addresses no longer in force
+  localparam logic [31:0] OTHER_IP  = 32'h0A_00_00_33;
   localparam int SLOT_WORDS = 368;
 
   // CLOCKS
@@ -30,12 +34,30 @@ module tb_eth;
   logic [3:0]  rgmii_txd, rgmii_rxd;
   logic        count_frame, count_fcs_error, count_request_dropped;
 
+  // Network settings as the register block drives them, changed only at a core clock edge.
+  logic [47:0] net_dest_mac = DEST_MAC;
+  logic [31:0] net_dest_ip = DEST_IP, net_source_ip = SOURCE_IP;
+  logic [15:0] net_dest_port = DEST_PORT;
+  logic [3:0]  net_board = BOARD;
+  logic        address_toggle;
+  logic [35:0] address_hold;
+  logic [47:0] tx_dest_mac;
+  logic [31:0] tx_dest_ip, tx_source_ip;
+  logic [15:0] tx_dest_port;
+  logic [3:0]  tx_board_address;
+
+  network_settings network (
+    .core_clk, .core_rst,
+    .dest_mac(net_dest_mac), .dest_ip(net_dest_ip), .dest_port(net_dest_port), .source_ip(net_source_ip),
+    .board_address(net_board), .address_toggle, .address_hold,
+    .tx_clk, .tx_rst, .tx_dest_mac, .tx_dest_ip, .tx_dest_port, .tx_source_ip, .tx_board_address);
+
   eth_port #(.PORT(1)) dut (
     .tx_clk, .tx_rst,
     .pkt_valid, .pkt_data, .pkt_last, .pkt_ready, .pkt_sent, .port_up,
-    .source_mac(OWN_MAC), .source_ip(OWN_IP),
-    .dest_mac(DEST_MAC), .dest_ip(DEST_IP), .dest_port(DEST_PORT),
-    .core_clk, .core_rst,
+    .board_address(tx_board_address), .source_ip(tx_source_ip),
+    .dest_mac(tx_dest_mac), .dest_ip(tx_dest_ip), .dest_port(tx_dest_port),
+    .core_clk, .core_rst, .address_toggle, .address_hold,
     .req_valid, .req_data, .req_last, .req_ready,
     .rsp_valid, .rsp_data, .rsp_last, .rsp_ready,
     .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl,
@@ -204,6 +226,64 @@ module tb_eth;
     if (count_request_dropped) drop_pulses++;
   end
 
+  // NETWORK SETTINGS
+  // Each set is kept with the boundary tick from which it is in force. A
+  // frame that starts 0.2 us or more after a tick carries that set, and one
+  // that starts earlier carries it or the set before, whole in either case.
+  localparam realtime SETTLE = 200.0;           // ns
+
+  Network network_history[$];
+  int     network_carried = 0;                  // newest set seen on the wire
+  int     network_frames[2];                    // frames checked with the older and the newer set
+
+  function automatic Network network_set(input logic [47:0] dest_mac, input logic [31:0] dest_ip,
+                                         input logic [15:0] dest_port, input logic [31:0] source_ip,
+                                         input logic [3:0] board, input realtime boundary);
+    Network entry = new;
+    entry.boundary  = boundary;
+    entry.dest_mac  = dest_mac;
+    entry.dest_ip   = dest_ip;
+    entry.dest_port = dest_port;
+    entry.own_ip    = source_ip + 32'(board);
+    entry.own_mac   = {32'h0200_0000, 8'(board), 8'd1};
+    return entry;
+  endfunction
+
+  function automatic bit network_matches(input bytes_t body, input logic [15:0] kind,
+                                         input Network entry);
+    bit match = get48(body, 6) == entry.own_mac;
+    if (kind == 16'h0806)
+      match &= get48(body, 22) == entry.own_mac && get32(body, 28) == entry.own_ip;
+    if (kind == 16'h0800)
+      match &= get32(body, 26) == entry.own_ip;
+    if (kind == 16'h0800 && get16(body, 34) == 16'h5450)
+      match &= get48(body, 0) == entry.dest_mac && get32(body, 30) == entry.dest_ip &&
+               get16(body, 36) == entry.dest_port;
+    return match;
+  endfunction
+
+  function automatic void check_network(input Capture capture, input bytes_t body, input logic [15:0] kind);
+    int newest = 0;
+    int carried = -1;
+    while (newest + 1 < network_history.size() && network_history[newest + 1].boundary <= capture.start)
+      newest++;
+
+    if (network_matches(body, kind, network_history[newest]))
+      carried = newest;
+    else if (newest > 0 && capture.start < network_history[newest].boundary + SETTLE &&
+             network_matches(body, kind, network_history[newest - 1]))
+      carried = newest - 1;
+
+    check(carried >= 0, $sformatf("frame at %0.1f ns carries neither set %0d whole nor, within 0.2 us of its boundary, set %0d",
+                                  capture.start, newest, newest - 1));
+    if (carried < 0) return;
+    check(carried >= network_carried, $sformatf("frame at %0.1f ns carries set %0d after set %0d was sent",
+                                               capture.start, carried, network_carried));
+    if (carried > network_carried) network_carried = carried;
+    if (newest > 0 && capture.start < network_history[newest].boundary + SETTLE)
+      network_frames[carried == newest]++;
+  endfunction
+
   // FRAME CHECKER
   task automatic check_capture(input Capture capture);
     bytes_t      body;
@@ -232,8 +312,8 @@ module tb_eth;
 
     for (int i = 0; i < 7; i++) check(capture.data[i] == 8'h55, "preamble byte");
     check(capture.data[7] == 8'hD5, "SFD");
-    check(get48(body, 6) == OWN_MAC, "source MAC");
     kind = get16(body, 12);
+    check_network(capture, body, kind);
 
     if (kind == 16'h0806) begin
       check(arp_expected.size() != 0, "unexpected ARP reply");
@@ -243,7 +323,6 @@ module tb_eth;
       check(length == 64, "ARP frame length");
       check(get48(body, 0) == reply.mac, "ARP destination MAC");
       check(get32(body, 14) == 32'h0001_0800 && get32(body, 18) == 32'h0604_0002, "ARP fixed fields");
-      check(get48(body, 22) == OWN_MAC && get32(body, 28) == OWN_IP, "ARP sender");
       check(get48(body, 32) == reply.mac && get32(body, 38) == reply.ip, "ARP target");
       for (int i = 42; i < 60; i++) check(body[i] == 8'h00, "ARP padding");
       return;
@@ -257,7 +336,6 @@ module tb_eth;
     check(get16(body, 20) == 16'h4000, "DF set, no fragment");
     check(body[22] == 8'd64 && body[23] == 8'd17, "TTL and protocol");
     check(ones_sum(body, 14, 20) == 16'hFFFF, "IPv4 header checksum");
-    check(get32(body, 26) == OWN_IP, "source IP");
     ident = get16(body, 18);
     if (ident_known) check(ident == last_ident + 16'd1, $sformatf("identification %0d after %0d", ident, last_ident));
     ident_known = 1'b1;
@@ -278,8 +356,6 @@ module tb_eth;
       data_checked++;
       expected_payload = words_to_bytes(packet.words);
       if (corrupt_expected && data_checked == 3) expected_payload[0] ^= 8'h01;
-      check(get48(body, 0) == DEST_MAC && get32(body, 30) == DEST_IP && get16(body, 36) == DEST_PORT,
-            "data packet addresses");
       check(payload_bytes == expected_payload.size(),
             $sformatf("data payload of %0d bytes, %0d written", payload_bytes, expected_payload.size()));
       if (payload_bytes == expected_payload.size())
@@ -321,14 +397,15 @@ module tb_eth;
     else                          frames_good_sent++;
   endfunction
 
-  function automatic void send_arp(input logic [31:0] target, input bit expect_reply);
+  function automatic void send_arp(input logic [31:0] target, input bit expect_reply,
+                                   input logic [47:0] host_mac = HOST_MAC, input logic [31:0] host_ip = HOST_IP);
     Frame frame = new;
     Reply entry = new;
-    frame.ethernet(48'hFFFF_FFFF_FFFF, HOST_MAC, 16'h0806);
-    frame.arp_request(HOST_MAC, HOST_IP, target);
+    frame.ethernet(48'hFFFF_FFFF_FFFF, host_mac, 16'h0806);
+    frame.arp_request(host_mac, host_ip, target);
     send_frame(frame, 0);
-    entry.mac = HOST_MAC;
-    entry.ip  = HOST_IP;
+    entry.mac = host_mac;
+    entry.ip  = host_ip;
     if (expect_reply) arp_expected.push_back(entry);
   endfunction
 
@@ -398,11 +475,32 @@ module tb_eth;
     check(port_up == level, $sformatf("port_up did not become %0d", level));
   endtask
 
+  // The register block changes the settings in the cycle after a boundary
+  // tick, so the tick is one core period before the edge that takes them.
+  task automatic change_network(input logic [47:0] dest_mac, input logic [31:0] dest_ip,
+                                input logic [15:0] dest_port, input logic [31:0] source_ip,
+                                input logic [3:0] board);
+    @(negedge core_clk);
+    net_dest_mac  = dest_mac;
+    net_dest_ip   = dest_ip;
+    net_dest_port = dest_port;
+    net_source_ip = source_ip;
+    net_board     = board;
+    @(posedge core_clk);
+    network_history.push_back(network_set(dest_mac, dest_ip, dest_port, source_ip, board, $realtime - 12.5));
+  endtask
+
+  function automatic Network network_now();
+    return network_history[network_history.size() - 1];
+  endfunction
+
   initial begin : scenario
     int corrupt_wire;
     int sent_before;
+    Network old_set, new_set;
 
     if ($value$plusargs("corrupt_wire=%d", corrupt_wire)) phy.corrupt_frame = corrupt_wire;
+    network_history.push_back(network_set(DEST_MAC, DEST_IP, DEST_PORT, SOURCE_IP, BOARD, 0.0));
     if ($test$plusargs("corrupt_expected")) corrupt_expected = 1'b1;
 
     begin
@@ -554,6 +652,78 @@ module tb_eth;
     send_request(5, 16'd121, 0, 0);
     send_arp(OWN_IP, 1'b1);
     wait_drained(1000);
+
+    // NETWORK SETTINGS CHANGED IN MID-TRAFFIC
+    // Short packets keep frames starting all the time, so frames start close
+    // to every change. Changes are at least 4 us apart, the shortest
+    // heartbeat period. After each one the port must answer ARP on the new
+    // address only, and now and then a register request as well.
+    $display("%0t network settings changed in mid-traffic", $time);
+    for (int change = 0; change < 100; change++) begin
+      for (int i = 0; i < 10; i++) queue_packet($urandom_range(1, 24));
+      wait_tx($urandom_range(50, 400));
+      old_set = network_now();
+      if (change % 3 == 2)
+        change_network({16'h0200, 32'($urandom)}, $urandom, 16'($urandom), $urandom, 4'($urandom));
+      else
+        change_network(old_set.dest_mac, $urandom, old_set.dest_port, $urandom, net_board);
+      new_set = network_now();
+
+      wait_tx(30);
+      wait_arp_answered();
+      send_arp(old_set.own_ip, 1'b0, OTHER_MAC, OTHER_IP);
+      send_arp(new_set.own_ip, 1'b1);
+      if (change % 5 == 4) begin
+        wait_request_closed();
+        send_request(1, 16'(200 + change), 2, 0, old_set.own_mac, old_set.own_ip);
+        send_request(2, 16'(300 + change), 0, 0, new_set.own_mac, new_set.own_ip);
+      end
+      wait_tx($urandom_range(500, 1200));
+    end
+    wait_drained(1000);
+    check(network_frames[0] != 0 && network_frames[1] != 0,
+          $sformatf("%0d frames with the old set and %0d with the new set within 0.2 us of a change",
+                    network_frames[0], network_frames[1]));
+
+    // CHANGE DURING A TX RESET
+    // The TX and RX sides leave reset with the values in force.
+    $display("%0t network settings changed during a TX reset", $time);
+    @(negedge tx_clk) tx_rst = 1'b1;
+    wait_tx(10);
+    old_set = network_now();
+    change_network(old_set.dest_mac ^ 48'h1, $urandom, old_set.dest_port + 1'b1, $urandom, net_board + 1'b1);
+    new_set = network_now();
+    wait_tx(10);
+    @(negedge tx_clk) tx_rst = 1'b0;
+    wait_port_up(1'b1);
+    for (int i = 0; i < 4; i++) queue_packet($urandom_range(1, 24));
+    send_arp(old_set.own_ip, 1'b0, OTHER_MAC, OTHER_IP);
+    send_arp(new_set.own_ip, 1'b1);
+    send_request(2, 16'd400, 0, 0, new_set.own_mac, new_set.own_ip);
+    wait_drained(500);
+
+    // RX CLOCK STOPPED ACROSS TWO CHANGES
+    // The receiver sees neither change while its clock is stopped, and must
+    // take the newest values within 15 us of the clock's return.
+    $display("%0t network settings changed twice while the RX clock is stopped", $time);
+    phy.clock_stopped = 1'b1;
+    wait_port_up(1'b0);
+    old_set = network_now();
+    change_network(old_set.dest_mac, $urandom, old_set.dest_port, $urandom, net_board);
+    wait_tx(600);
+    change_network(old_set.dest_mac, $urandom, old_set.dest_port, $urandom, net_board);
+    new_set = network_now();
+    wait_tx(600);
+    phy.clock_stopped = 1'b0;
+    wait_port_up(1'b1);
+    wait_tx(15000 / 8);
+    send_arp(old_set.own_ip, 1'b0, OTHER_MAC, OTHER_IP);
+    send_arp(new_set.own_ip, 1'b1);
+    send_request(1, 16'd401, 2, 0, old_set.own_mac, old_set.own_ip);
+    send_request(2, 16'd402, 0, 0, new_set.own_mac, new_set.own_ip);
+    wait_drained(500);
+    $display("%0d network changes, %0d old and %0d new frames within 0.2 us of a change",
+             network_history.size() - 1, network_frames[0], network_frames[1]);
 
     // COUNTERS
     wait_tx(500);

@@ -82,8 +82,10 @@ module tb_eth_phy import tb_eth_pkg::*; (
   int         idle_bytes = 0;
   logic [3:0] low_nibble;
   logic       ctl_rise;
+  realtime    rise_time;
 
   always @(posedge rgmii_txc) begin
+    rise_time = $realtime;
     #2.0;
     low_nibble = rgmii_txd;
     ctl_rise   = rgmii_tx_ctl;
@@ -98,7 +100,8 @@ module tb_eth_phy import tb_eth_pkg::*; (
     end else if (ctl_rise) begin
       if (!in_frame) begin
         building = new;
-        building.gap = idle_bytes;
+        building.gap   = idle_bytes;
+        building.start = rise_time;
         in_frame = 1'b1;
       end
       building.data.push_back(value);

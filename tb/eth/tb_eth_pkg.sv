@@ -159,9 +159,18 @@ package tb_eth_pkg;
   endclass
 
   class Capture;
-    bytes_t data;                               // preamble to FCS
-    bit     error;                              // TX_ER seen
-    int     gap;                                // idle bytes before the frame
+    bytes_t  data;                              // preamble to FCS
+    bit      error;                             // TX_ER seen
+    int      gap;                               // idle bytes before the frame
+    realtime start;                             // TXC edge of the first preamble byte
+  endclass
+
+  // One set of network settings and the boundary tick from which it is in force.
+  class Network;
+    realtime     boundary;
+    logic [47:0] dest_mac, own_mac;
+    logic [31:0] dest_ip, own_ip;
+    logic [15:0] dest_port;
   endclass
 
 endpackage

@@ -153,10 +153,8 @@ Misses and parts not built:
 
 Weaknesses found by the work:
 
-- The network settings (`DEST_IP`, `DEST_MAC`, `DEST_PORT`, `SOURCE_IP`,
-  board address) reach the TX and RX clocks without a handshake, so one
-  frame can carry a mix of old and new bits when they change
-  (`doc/clock_crossings.rst`, weakness 1). The crossing list has five more.
+- The clock-crossing note lists five weaknesses of its own
+  (`doc/clock_crossings.rst`, Weaknesses).
 - The main PLLs run their VCO at 400 MHz, the published minimum, and a
   reference 50 ppm slow puts it 20 kHz below. The only other choice for 200,
   80 and 40 MHz is 800 MHz, the maximum.
