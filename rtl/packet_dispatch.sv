@@ -527,6 +527,8 @@ module packet_dispatch
   logic [ORDER_BITS-1:0]  free_place;
   logic [ROW_BITS-1:0]    rows_owed;        // released, not yet in the free FIFO
   logic [8:0]             step_rows, packet_rows;
+  logic                   step_q;           // released a cycle ago, rows not yet owed
+  logic [8:0]             step_rows_q;
 
   assign order_issue = load_now && cand_fifo;
   assign free_place  = order_free[ORDER_BITS-1:0];
@@ -553,6 +555,7 @@ module packet_dispatch
       order_void <= '0;
       order_room <= 1'b0;
       rows_owed  <= '0;
+      step_q     <= 1'b0;
     end else begin
       order_room <= (ORDER_BITS+1)'(order_next - order_free) < (ORDER_BITS+1)'(ORDER_DEPTH - 1);
       order_done <= order_done | order_finish;
@@ -562,12 +565,18 @@ module packet_dispatch
         order_void[order_next[ORDER_BITS-1:0]]   <= rows_void[act];
       end
       if (order_step) order_free <= order_free + 1'b1;
-      rows_owed <= (free_push ? '0 : rows_owed) + (order_step ? ROW_BITS'(step_rows) : '0);
+
+      // The rows of a released place are owed a cycle later, to keep the place choice and the
+      // row RAM read off the sum.
+      step_q      <= order_step;
+      step_rows_q <= step_rows;
+      rows_owed   <= (free_push ? '0 : rows_owed) + (step_q ? ROW_BITS'(step_rows_q) : '0);
 
       // every place handed out so far holds rows that are no longer ours to release
       if (core_restart && !restart_q) begin
         order_void <= '1;
         rows_owed  <= '0;
+        step_q     <= 1'b0;
       end
     end
 
