@@ -129,7 +129,10 @@ Next
 ----
 
 * register the row count of a released place before it is summed into
-  ``rows_owed`` (commit after ``1d0aa5f``, not yet routed);
+  ``rows_owed``. Commit ``826968c`` does this, and out of context
+  (``make fb-timing``, seeds 1 and 2) the frame builder's TX side rises from
+  106.5 and 107.6 MHz to 123.1 and 123.4 MHz. It is not yet routed in the
+  full image;
 * use the block RAM output register of the derandomizer blocks
   (``REGMODE`` set to ``OUTREG`` on an instantiated ``DP16KD``), because
   the placer can put a fabric register far from its block, and

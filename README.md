@@ -46,10 +46,15 @@ reruns when the content of its inputs changes.
 
 ## Status
 
-Figures come from commit `feded80` (top-level cases and the full
-synthesis) and the run records named in each row. `.ci/run` passed in a
-clean clone with an empty HOME on commit `99a5473`: 21 of 21 checks in
-13 min 59 s.
+Figures come from commit `1d0aa5f` (short top-level cases, full synthesis
+and the routed image of `runs/full-sixth/record.rst`) unless a row names
+another run. `make test` passed on `1d0aa5f` with 21 of 21 checks, on a
+machine shared with place-and-route runs. The last `.ci/run` in a clean
+clone with an empty HOME passed on commit `99a5473` (21 of 21 checks in
+13 min 59 s). Commit `826968c` registers the dispatcher's row count before
+its sum (the worst `tx_clk` path of every routed seed); it passes the unit and
+short top-level tests and lifts the frame builder's TX side out of context
+from 106.5-107.6 to 123.1-123.4 MHz, but has not been routed.
 
 | Item | State | Evidence |
 |---|---|---|
@@ -58,7 +63,7 @@ clean clone with an empty HOME on commit `99a5473`: 21 of 21 checks in
 | Model tests | 226 pass | `make model-test` |
 | Efficiency, 5 sigma swing, pulses at 20 sigma | met: 100.00% of pulse samples kept, 0.000% of noise-only samples | `runs/efficiency/record.rst` |
 | Output at 10% occupancy, model | 2.147 Gb/s on the wire, 71.6% port load | `runs/efficiency/record.rst` |
-| Top-level testbench, 21 short cases bit for bit | 21 pass | `make top-test`, `runs/top-full-second/record.rst` |
+| Top-level testbench, 21 short cases bit for bit | 21 pass | `make top-test` |
 | Full-length cases at the top level | 8 of 9 run pass; `sustained_occupancy_full` not yet rerun after the fixes, 11 not run | `runs/top-full/record.rst` (commit `ea7c87b`), `runs/top-full-second/record.rst` |
 | Output at 10% occupancy, RTL | 2.11-2.24 Gb/s, 72.6% of the three ports | `runs/top-full/record.rst` |
 | Frame deadline of 500 us | no frame later than 195 us in 9 full-length cases | `runs/top-full/record.rst`, `runs/top-full-second/record.rst` |
@@ -70,13 +75,17 @@ clean clone with an empty HOME on commit `99a5473`: 21 of 21 checks in
 | Planted faults | 4 of 4 caught | `tests/mutants.tsv`, `make mutants` |
 | Pin plan from the Trellis database, with check | done, 7 bad plans rejected | `doc/pin_plan.rst` |
 | Clock tree (4 EHXPLLL, 2 DCSC, ECLKSYNCB, ECLKBRIDGECS, CLKDIVF) placed and routed on the real pins | met on 4 seeds | `runs/clocking-first/record.rst` |
-| Clock-crossing list and routed-bound check | 47 crossings listed; check passes on the clocking build and on the routed seed without the floorplan, fails with it (see below) | `doc/clock_crossings.rst`, `make cdc-check` |
-| Whole design fits | 67,252 LUT4 (80%), 71,885 logic cells (85%), 52,414 FF (62%), 197 of 208 EBR, 40 of 156 multipliers | `runs/full-fourth/record.rst` |
-| Whole design placed | every seed, 16 to 18 minutes | `runs/full-third/record.rst`, `runs/full-fourth/record.rst` |
-| Whole design routed | routed on one seed (router1, seed 2), without and with the floorplan; router2 converges on none | `runs/full-fourth/record.rst`, `runs/floorplan-first/record.rst` |
+| Clock-crossing list and routed-bound check | 47 crossings listed, the network settings now through a toggle handshake; check passes on the clocking build and on the four routed seeds | `doc/clock_crossings.rst`, `make cdc-check` |
+| Whole design fits | 70,909 LUT4 (84%), 75,642 logic cells (90%), 54,946 FF (65%), 197 of 208 EBR, 40 of 156 multipliers | `runs/full-sixth/record.rst` |
+| Whole design placed and routed | every seed, 14 to 16 minutes of placement and 59 to 62 minutes of router1; router2 converges on none | `runs/full-sixth/record.rst`, `runs/full-fourth/record.rst` |
 | Floorplan (block RAMs and multipliers of each chain anchored beside its pins) | chains placed in order from their pins inwards; cells are not held to the regions, because both placers stall or stop with them | `doc/floorplan.rst`, `runs/floorplan-first/record.rst` |
-| Clocks of the routed image, with the floorplan | **missed**: `tx_clk` 82.5 of 125 MHz, `rgmii_rxc[2]` 123.9 of 125; `core_clk` 93.9, word clock 100.4, `rgmii_rxc[0]`/`[1]` 143.8/137.7 MHz met; no hold violation (seed 2) | `runs/floorplan-first/record.rst` |
-| Routed clock crossings within their bounds | **missed** with the floorplan: 19 of 22 pairs, the settings into the three RX clocks take 8.41 to 8.50 ns against 8 ns; 22 of 22 without it (commit `feded80`) | `runs/floorplan-first/record.rst`, `make cdc-check` |
+| `core_clk`, 80 MHz | met on 4 of 4 seeds: 86.6, 80.5, 84.0, 87.7 MHz | `runs/full-sixth/record.rst` |
+| Word clock, 100 MHz | met on 4 of 4 seeds: 106.6, 103.5, 110.5, 106.3 MHz | `runs/full-sixth/record.rst` |
+| `rgmii_rxc[0]`/`[1]`/`[2]`, 125 MHz | met on seeds 1, 2 and 4 (130.0 to 163.9 MHz); seed 3 misses `rgmii_rxc[1]` at 124.95 MHz | `runs/full-sixth/record.rst` |
+| `tx_clk`, 125 MHz | **missed** on every seed: 109.3, 99.4, 106.6, 100.7 MHz | `runs/full-sixth/record.rst` |
+| Hold | no violation on any seed | `runs/full-sixth/record.rst` |
+| Routed clock crossings within their bounds | 22 of 22 pairs on each of the four seeds, least margin 1.81 ns | `runs/full-sixth/record.rst`, `make cdc-check` |
+| Bitstream | not packed, because nextpnr stops on the failed clock | `runs/full-sixth/record.rst` |
 
 Out-of-context timing of each unit alone, LFE5U-85F grade 8 (aim a third
 above the clock):
@@ -86,37 +95,31 @@ above the clock):
 | Common-mode engine | 80 MHz | 124-142 MHz | `runs/cm_engine-area/record.rst` |
 | Zero suppressor | 80 MHz | 111-118 MHz | `runs/zs-area/record.rst` |
 | Link receiver and skew buffer | 100 / 80 MHz | 134-147 / 169-181 MHz | `runs/link-area/record.rst` |
-| Frame builder, core side | 80 MHz | 108-111 MHz | `runs/frame_builder-timing/record.rst` |
-| Frame builder, TX side | 125 MHz | 134-142 MHz, aim of 167 MHz missed | `runs/frame_builder-timing/record.rst` |
+| Frame builder, core side | 80 MHz | 93.1-94.3 MHz on commit `826968c` (seeds 1 and 2), aim of 106.7 MHz missed | `make fb-timing` |
+| Frame builder, TX side | 125 MHz | 123.1-123.4 MHz on commit `826968c` (seeds 1 and 2), below the clock and the aim of 167 MHz | `make fb-timing`, `runs/full-sixth/record.rst` |
 | Ethernet port | 125 MHz TX and RX | 155-159 MHz TX, 176-180 MHz RX | unit run, `make eth-pnr` |
 | Timing core | 80 MHz | 127-128 MHz | unit run, `make timing-pnr` |
 | Register block and injectors | 80 / 125 MHz | 126.8 / 282 MHz, seed 1 | unit run, `make inject-pnr` |
 
-The routed full image with the floorplan meets the core and word clocks but
-not `tx_clk` (82.5 MHz) or `rgmii_rxc[2]` (123.9 MHz), see
-`runs/floorplan-first/record.rst`.
+The routed full image meets every clock but `tx_clk` on three of four seeds
+(commit `1d0aa5f`, `runs/full-sixth/record.rst`).
 
 ## Known issues
 
 Misses and parts not built:
 
-- Two of the eight clocks miss in the routed seed with the floorplan
-  (router1, seed 2, `runs/floorplan-first/record.rst`): `tx_clk` 82.5 MHz
-  against 125, through the derandomizer's unregistered block RAM output
-  (4.26 ns clock to output) and its bank multiplexer into the port slot
-  RAMs, and `rgmii_rxc[2]` 123.9 against 125, through port 2's receiver,
-  which sits up to 72 tiles from its RX input registers. A variant that
-  also anchors each port's stage RAM met every clock but `tx_clk` on the
-  same seed, with 0.02 ns to spare on `core_clk`. Without the floorplan four
-  clocks missed (`runs/full-fourth/record.rst`). Only one seed routed:
-  router2 converges on no seed (overuse minimum 6,700 to 13,900 wires, then
-  rising), so the release rule of the committed seed and one of three
-  others is not met, and no bitstream was packed because nextpnr stops on
-  the failed clocks.
-- With the floorplan the network settings reach the three receivers in 8.41
-  to 8.50 ns, over the bound of one RX period in the crossing list, so the
-  crossing check fails on 3 of 22 routed pairs of seed 2
-  (`runs/floorplan-first/record.rst`).
+- `tx_clk` misses on all four routed seeds of commit `1d0aa5f`: 99.4 to
+  109.3 MHz against 125 (`runs/full-sixth/record.rst`). On every seed the
+  worst path is the dispatcher's row release (the oldest place's done flag,
+  its row count read from distributed RAM and the sum into `rows_owed`),
+  which the next commit registers. The paths behind it, seen on commit
+  `a918ec5`, are a derandomizer block's output register placed 80 columns
+  from its block and the transmitter's `pkt_ready` to `pkt_sent` logic
+  (115.5 MHz at best). Seed 3 also misses `rgmii_rxc[1]` by 0.05 MHz. So no
+  seed meets every clock, the release rule of the committed seed and one of
+  three others is not met, and no bitstream was packed because nextpnr
+  stops on a failed clock. router2 converges on no seed, so the image routes
+  only with router1 (about an hour per seed).
 - The floorplan anchors hard blocks but holds no cell to its region. In
   nextpnr-ecp5 0.11.1 the static placer's strict legalisation did not finish
   in 14 to 41 minutes with any set of regions, and the HeAP placer stopped in
@@ -133,11 +136,19 @@ Misses and parts not built:
 - The netlist has run only the first frames of two cases, and the `DP16KD`
   model of the netlist tests covers only the modes that the image uses and
   stops on any other (`runs/top-netlist/record.rst`).
-- The frame builder's TX side misses the aim of 167 MHz out of context
-  (134-142 MHz).
-- Resource use is above the requirements' estimate of 53,700 LUTs: 67,252
-  LUT4. The frame builder (10,700 LUT equivalents against 3,500) and the link
-  receivers (12,500 against 7,200) are furthest over.
+- The frame builder's TX side reaches 123.1-123.4 MHz out of context on
+  commit `826968c`, below its 125 MHz clock and the aim of 167 MHz. Its worst
+  paths run from the port choice through a token bucket's take into the
+  stream's end, and from the token take into the release flags. The 134-142
+  MHz of `runs/frame_builder-timing/record.rst` predate the registered
+  derandomizer read, the packet-by-packet row release and the registered
+  port flags. The core side, at 108-111 MHz in that record, now reaches
+  93.1-94.3 MHz, short of its aim of 106.7 MHz, and its worst paths were not
+  read.
+- Resource use is above the requirements' estimate of 53,700 LUTs: 70,909
+  LUT4 in commit `1d0aa5f`. The frame builder (10,700 LUT equivalents
+  against 3,500 in commit `feded80`) and the link receivers (12,500 against
+  7,200) are furthest over.
 - The later change (exclusion of both neighbours of a hit pad) is not built.
   The engine keeps room for it in its existing stage.
 - A reset of one clock domain alone has no input at the top level. Resets
