@@ -18,6 +18,8 @@ module token_bucket #(
 
   // The take is applied a cycle late and the last byte is filled at once, to keep one carry
   // chain per cycle. Takes are at least a packet header apart, so a late take is never overtaken.
+  // The fill flag lags the level by a cycle, so a take clears it, or the next cycle would refill
+  // the bucket over the take.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       level        <= FULL;
@@ -27,7 +29,7 @@ module token_bucket #(
     end else begin
       take_q       <= take;
       take_bytes_q <= take_bytes;
-      near_full    <= level >= FULL - 25'd256;
+      near_full    <= level >= FULL - 25'd256 && !take_q;
       level        <= (near_full ? FULL : level + 25'(share)) - (take_q ? {take_bytes_q, 8'd0} : 25'd0);
     end
 
