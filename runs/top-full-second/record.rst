@@ -130,12 +130,31 @@ packet dispatch models ran with ``make model`` and found no error (Packet
 dispatch model check, section Results). The cycle model now offers a full release
 window in any cycle in which a packet entry would be loaded.
 
+Sustained occupancy
+-------------------
+
+``sustained_occupancy_full`` ran to its end on commit ``1d0aa5f``
+(``make top-full TOP_FULL_CASES=sustained_occupancy_full``, 7,944 s) and
+passes bit for bit::
+
+  PASS sustained_occupancy_full: case sustained_occupancy_full: 4579 packets matched, 0 wrong or unexpected, 0 missing, ...
+  case sustained_occupancy_full: data frame load 89.7/89.6/90.0 %, 2.693 Gb/s, second half 90.0/89.6/90.3 %
+  case sustained_occupancy_full: frame latency at most 140.5 us (frame 00000426), 168 frames timed, 0 untimed, 0 over the 500 us deadline
+
+The ports ran at 90% of line rate over 159 data frames, above the 80% that
+their token buckets allow (review row R8). Over those frames the buckets could pass
+at most 2.12 MB per port, and each port sent 2.28 to 2.29 MB. The cause is in
+``token_bucket``: its fill flag is registered from the level of the cycle
+before, so in the cycle after a take from a near-full bucket the flag still
+reads full and the level is set back to full, undoing the take. A bucket that
+starts full therefore never limits. The first record's 78% came from the
+frames that the RTL then discarded. The bucket now clears the flag with a
+take, and the case has not been rerun with that change.
+
 Not run
 -------
 
-``sustained_occupancy_full`` was started on the first version of the owed
-words and had matched 3,739 packets without a wrong one at 18 ms of its
-21.9 ms when this note was written. Its result is not part of this note. The other 11 full-length cases, line
+The other 11 full-length cases, line
 coverage, the netlist smoke test, the place and route of the full image and
 the efficiency run of the model were not repeated. The derived figures of the
 specification (derandomizer peak at 10%) come from the efficiency run before

@@ -54,7 +54,10 @@ clone with an empty HOME passed on commit `99a5473` (21 of 21 checks in
 13 min 59 s). Commit `826968c` registers the dispatcher's row count before
 its sum (the worst `tx_clk` path of every routed seed); it passes the unit and
 short top-level tests and lifts the frame builder's TX side out of context
-from 106.5-107.6 to 123.1-123.4 MHz, but has not been routed.
+from 106.5-107.6 to 123.1-123.4 MHz, but has not been routed. Commit
+`b768a4e` makes the token buckets limit the ports, which they did not (see
+known issues); it passes the frame builder unit scenarios and the 21 short
+cases and has not been routed or run at full length.
 
 | Item | State | Evidence |
 |---|---|---|
@@ -64,7 +67,7 @@ from 106.5-107.6 to 123.1-123.4 MHz, but has not been routed.
 | Efficiency, 5 sigma swing, pulses at 20 sigma | met: 100.00% of pulse samples kept, 0.000% of noise-only samples | `runs/efficiency/record.rst` |
 | Output at 10% occupancy, model | 2.147 Gb/s on the wire, 71.6% port load | `runs/efficiency/record.rst` |
 | Top-level testbench, 21 short cases bit for bit | 21 pass | `make top-test` |
-| Full-length cases at the top level | 8 of 9 run pass; `sustained_occupancy_full` not yet rerun after the fixes, 11 not run | `runs/top-full/record.rst` (commit `ea7c87b`), `runs/top-full-second/record.rst` |
+| Full-length cases at the top level | 9 of 9 run pass bit for bit: five on commit `ea7c87b`, three after the row-release and overflow fixes, `sustained_occupancy_full` on commit `1d0aa5f` (at 90% port load, see known issues); 11 not run | `runs/top-full/record.rst` (commit `ea7c87b`), `runs/top-full-second/record.rst` |
 | Output at 10% occupancy, RTL | 2.11-2.24 Gb/s, 72.6% of the three ports | `runs/top-full/record.rst` |
 | Frame deadline of 500 us | no frame later than 195 us in 9 full-length cases | `runs/top-full/record.rst`, `runs/top-full-second/record.rst` |
 | Line coverage of the RTL by the top-level testbench | 94.6% (3018 of 3190 lines), target 90% | `runs/top-full/record.rst` (commit `ea7c87b`) |
@@ -112,7 +115,7 @@ Misses and parts not built:
   109.3 MHz against 125 (`runs/full-sixth/record.rst`). On every seed the
   worst path is the dispatcher's row release (the oldest place's done flag,
   its row count read from distributed RAM and the sum into `rows_owed`),
-  which the next commit registers. The paths behind it, seen on commit
+  which commit `826968c` registers. The paths behind it, seen on commit
   `a918ec5`, are a derandomizer block's output register placed 80 columns
   from its block and the transmitter's `pkt_ready` to `pkt_sent` logic
   (115.5 MHz at best). Seed 3 also misses `rgmii_rxc[1]` by 0.05 MHz. So no
@@ -128,8 +131,13 @@ Misses and parts not built:
   from their pins and links.
 - The per-unit reset copies of commit `feded80` did not shorten the reset
   nets, because the units they serve are spread over more than 100 tiles.
-- `sustained_occupancy_full` has not been rerun to its end since the row
-  release was changed to packet by packet (`runs/top-full-second/record.rst`).
+- The token buckets did not limit the ports. A take from a near-full bucket
+  was undone in the next cycle, so a bucket that starts full never drained,
+  and `sustained_occupancy_full` ran the ports at 90% of line rate against
+  the 80% of review row R8 (`runs/top-full-second/record.rst`, commit
+  `1d0aa5f`). Commit `b768a4e` clears the fill flag with a take. It passes
+  the frame builder unit scenarios and the 21 short cases, and the
+  full-length case has not been rerun with it.
 - A suppressor owes overflow markers to at most four frames at once. A drop
   in a fifth frame while the markers wait would leave that frame unmarked,
   which the simulation reports as an error.
