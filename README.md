@@ -49,7 +49,8 @@ reruns when the content of its inputs changes.
 Figures come from commit `1d0aa5f` (short top-level cases, full synthesis
 and the routed image of `runs/full-sixth/record.rst`) unless a row names
 another run. `make test` passed on `1d0aa5f` with 21 of 21 checks, on a
-machine shared with place-and-route runs. The last `.ci/run` in a clean
+machine shared with place-and-route runs, and again on `cc6e272` (21 of 21,
+about 15 minutes). The last `.ci/run` in a clean
 clone with an empty HOME passed on commit `99a5473` (21 of 21 checks in
 13 min 59 s). Commit `826968c` registers the dispatcher's row count before
 its sum (the worst `tx_clk` path of every routed seed); it passes the unit and
