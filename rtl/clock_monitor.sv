@@ -52,9 +52,16 @@ module clock_monitor #(
     end
 
   // REFERENCE TOGGLE
-  always_ff @(posedge ref_clk or posedge ref_rst)
-    if (ref_rst) ref_toggle <= 1'b0;
-    else         ref_toggle <= !ref_toggle;
+  // Free-running, with no reset: only its changes are seen on the oscillator side, so its value
+  // at any reset does not matter, and a reset input would only add a hold-critical path from the
+  // reference reset synchronizer. ref_rst is kept on the port for the reset table.
+  initial ref_toggle = 1'b0;
+
+  always_ff @(posedge ref_clk)
+    ref_toggle <= !ref_toggle;
+
+  logic unused;
+  assign unused = ref_rst;
 
   sync_bit toggle_sync (.clk(osc_clk), .rst(osc_rst), .d(ref_toggle), .q(toggle_osc));
 

@@ -19,7 +19,10 @@ module fb_prefetch
   output logic                marker_after,    // a marker follows those data words
   output logic                only_data,       // nothing follows those data words
   output logic [15:0]         local_done,      // passes whose words are all here or taken
-  input  logic [1:0]          pop
+  input  logic [1:0]          pop,
+  input  logic [31:0]         cur_sample,      // sample of the builder's current pass
+  output logic                head_eq,         // the oldest word's data equaled cur_sample a cycle ago
+  output logic                head_new         // the oldest word arrived a cycle ago, head_eq not yet valid
 );
   typedef struct packed {
     logic        header;
@@ -115,6 +118,27 @@ module fb_prefetch
   end
 
   assign head_lane = rd_place[0];
+
+  // SAMPLE COMPARE
+  // Each place is compared with the current pass's sample in every cycle, one cycle ahead of its
+  // use, so the 32-bit compare is off the builder's pass decision. The flag of a place written in
+  // the last cycle is not yet valid, and head_new says so. The builder clears every done_with bit
+  // whenever cur_sample moves, and it uses head_eq only for an ASIC it is done with, so a flag of
+  // the old sample is never used (assertion in fb_write).
+  logic [3:0] place_eq, place_new;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      place_eq  <= '0;
+      place_new <= '0;
+    end else
+      for (int j = 0; j < 4; j++) begin
+        place_eq[j]  <= place_entry[j].data == cur_sample;
+        place_new[j] <= (take != 2'd0 && wr_place == 2'(j)) || (take == 2'd2 && wr_place + 2'd1 == 2'(j));
+      end
+
+  assign head_eq  = place_eq[rd_place];
+  assign head_new = place_new[rd_place];
 
   // FLAGS
   // Word kinds are also kept in order from the oldest word. The next kinds and flags are worked out

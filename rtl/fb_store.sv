@@ -15,20 +15,22 @@ module fb_store #(
   output logic             empty       // nothing stored, head included
 );
   logic [ABITS:0]   wr_ptr, rd_ptr;
+  logic [ABITS:0]   fill, fill_next;
   logic [WIDTH-1:0] ram_data;
-  logic             stored, read, ram_valid, move;
+  logic             stored, read, ram_valid, move, write;
 
   // The RAM output is registered once more, because its clock-to-output delay is long. A read
   // does not wait for this cycle's pop, which keeps the pop off the RAM enable but halves the
-  // rate under back-to-back pops.
-  assign stored = wr_ptr != rd_ptr;
-  assign full   = (wr_ptr[ABITS] != rd_ptr[ABITS]) && (wr_ptr[ABITS-1:0] == rd_ptr[ABITS-1:0]);
-  assign move   = ram_valid && (!valid || pop);
-  assign read   = stored && (!ram_valid || !valid);
-  assign empty  = !stored && !ram_valid && !valid;
+  // rate under back-to-back pops. The fill level and the flags that drive the RAM enables are
+  // registered, so no pointer compare lies in front of a block RAM enable.
+  assign write     = push && !full;
+  assign move      = ram_valid && (!valid || pop);
+  assign read      = stored && (!ram_valid || !valid);
+  assign empty     = !stored && !ram_valid && !valid;
+  assign fill_next = fill + (ABITS+1)'(write) - (ABITS+1)'(read);
 
   sdp_ram #(.WIDTH(WIDTH), .DEPTH(DEPTH)) ram (
-    .wr_clk(clk), .wr_en(push && !full), .wr_addr(wr_ptr[ABITS-1:0]), .wr_data(push_data),
+    .wr_clk(clk), .wr_en(write), .wr_addr(wr_ptr[ABITS-1:0]), .wr_data(push_data),
     .rd_clk(clk), .rd_en(read), .rd_addr(rd_ptr[ABITS-1:0]), .rd_data(ram_data)
   );
 
@@ -36,12 +38,18 @@ module fb_store #(
     if (rst) begin
       wr_ptr    <= '0;
       rd_ptr    <= '0;
+      fill      <= '0;
+      stored    <= 1'b0;
+      full      <= 1'b0;
       ram_valid <= 1'b0;
       valid     <= 1'b0;
       head      <= '0;
     end else begin
-      if (push && !full) wr_ptr <= wr_ptr + 1'b1;
+      if (write) wr_ptr <= wr_ptr + 1'b1;
       if (read) rd_ptr <= rd_ptr + 1'b1;
+      fill   <= fill_next;
+      stored <= fill_next != '0;
+      full   <= fill_next == (ABITS+1)'(DEPTH);
 
       if (read)      ram_valid <= 1'b1;
       else if (move) ram_valid <= 1'b0;

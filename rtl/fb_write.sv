@@ -228,6 +228,7 @@ module fb_write
   logic [7:0][1:0]        lq_data_count;
   logic [7:0][15:0]       lq_done;
   logic [7:0][1:0]        lq_pop;
+  logic [7:0]             lq_head_eq, lq_head_new;
 
   for (genvar k = 0; k < 8; k++) begin : g_prefetch
     fb_prefetch prefetch (
@@ -236,7 +237,8 @@ module fb_write
       .header(lq_header[k]), .data(lq_data[k]), .head_lane(lq_head_lane[k]), .marker(lq_marker[k]),
       .overflow(lq_overflow[k]), .span(lq_span[k]), .data_count(lq_data_count[k]), .marker_after(lq_marker_after[k]),
       .only_data(lq_only_data[k]),
-      .local_done(lq_done[k]), .pop(lq_pop[k])
+      .local_done(lq_done[k]), .pop(lq_pop[k]),
+      .cur_sample(cur_sample), .head_eq(lq_head_eq[k]), .head_new(lq_head_new[k])
     );
   end
 
@@ -287,7 +289,7 @@ module fb_write
   // A suppressor that drops the rest of a pass after its pass marker has been taken sends an
   // overflow marker with that same sample behind the pass's data. It is taken here as a late mark
   // of the current frame. Left in place, it would match no later pass and block the ASIC for good.
-  logic [7:0] res_late, res_fire_late;
+  logic [7:0] res_late, res_fire_late, res_wait;
   logic       late_pending;
 
   always_comb
@@ -299,15 +301,28 @@ module fb_write
       head_sample   = lq_head_lane[k] ? lq_data[k][1] : lq_data[k][0];
       seen_all      = next_fresh && (done_with[k] ? seen_next[k] : seen_cur[k]);
       res_match[k]  = has_frame && lq_marker[k] && head_sample == expect_sample;
-      res_late[k]   = done_with[k] && cur_valid && lq_marker[k] && lq_overflow[k] && head_sample == cur_sample &&
-                      !res_fire_late[k];
+      // The compare with cur_sample is registered in the prefetch. A head that arrived in the last
+      // cycle has no valid compare yet, and holds the pass back for that cycle (late_pending).
+      res_late[k]   = done_with[k] && cur_valid && lq_marker[k] && lq_overflow[k] && lq_head_eq[k] &&
+                      !lq_head_new[k] && !res_fire_late[k];
+      res_wait[k]   = done_with[k] && cur_valid && lq_marker[k] && lq_overflow[k] && lq_head_new[k];
       res_act[k]    = !res_ok[k] && !res_fire[k] && !res_late[k] && !res_fire_late[k] &&
                       (!done_with[k] || next_fresh) && (lq_marker[k] || seen_all);
       // A span marker of a later pass also marks every frame that the builder passes meanwhile.
       res_ovf[k]    = (res_match[k] && lq_overflow[k]) || (has_frame && lq_marker[k] && lq_span[k]);
     end
 
-  assign late_pending = |res_late || |res_fire_late;
+  assign late_pending = |res_late || |res_fire_late || |res_wait;
+
+`ifndef SYNTHESIS
+  // The registered compare stands for the one it replaced wherever res_late can use it.
+  always @(posedge clk)
+    if (!rst)
+      for (int k = 0; k < 8; k++)
+        if (done_with[k] && cur_valid && lq_marker[k] && !lq_head_new[k] &&
+            lq_head_eq[k] != ((lq_head_lane[k] ? lq_data[k][1] : lq_data[k][0]) == cur_sample))
+          $error("fb_write: registered sample compare of ASIC %0d is stale", k);
+`endif
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -616,8 +631,31 @@ module fb_write
   desc_t            lbuf_rdata;
   logic             fwd_read, fwd_pending;
 
+  // The write reaches the block RAM through one register stage, because the write decisions lie
+  // far from it. Reads wait for lbuf_commit_q, a cycle behind lbuf_commit, so no entry is read
+  // before its late write; a late write lands where a write would have, one cycle later, and the
+  // room flags keep it clear of unread entries as before.
+  logic             lbuf_we_q;
+  logic [LBITS-1:0] lbuf_waddr_q;
+  desc_t            lbuf_wdata_q;
+  logic [LBITS:0]   lbuf_commit_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      lbuf_we_q     <= 1'b0;
+      lbuf_commit_q <= '0;
+    end else begin
+      lbuf_we_q     <= lbuf_we;
+      lbuf_commit_q <= lbuf_commit;
+    end
+
+  always_ff @(posedge clk) begin
+    lbuf_waddr_q <= lbuf_waddr;
+    lbuf_wdata_q <= lbuf_wdata;
+  end
+
   sdp_ram #(.WIDTH($bits(desc_t)), .DEPTH(LBUF_DEPTH)) lbuf (
-    .wr_clk(clk), .wr_en(lbuf_we), .wr_addr(lbuf_waddr), .wr_data(lbuf_wdata),
+    .wr_clk(clk), .wr_en(lbuf_we_q), .wr_addr(lbuf_waddr_q), .wr_data(lbuf_wdata_q),
     .rd_clk(clk), .rd_en(fwd_read), .rd_addr(lbuf_rd[LBITS-1:0]), .rd_data(lbuf_rdata)
   );
 
@@ -688,7 +726,7 @@ module fb_write
   // forward committed entries to the crossing FIFO
   assign desc_push = fwd_pending && !desc_full;
   assign desc_data = lbuf_rdata;
-  assign fwd_read  = !flush && lbuf_rd != lbuf_commit && (!fwd_pending || desc_push);
+  assign fwd_read  = !flush && lbuf_rd != lbuf_commit && lbuf_rd != lbuf_commit_q && (!fwd_pending || desc_push);
 
   always_ff @(posedge clk or posedge rst)
     if (rst)        fwd_pending <= 1'b0;
