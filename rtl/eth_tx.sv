@@ -188,7 +188,20 @@ module eth_tx (
                        16'h0001, 16'h0800, 8'd6, 8'd4, 16'h0002,
                        head_source_mac, head_source_ip, head_dest_mac, head_dest_ip};
 
-  assign header_byte  = kind == KIND_ARP ? arp_header[header_index] : udp_header[header_index];
+  // The header goes out of a word register, loaded a cycle ahead with the word of the next byte,
+  // so that no 42-way byte choice lies in front of the output stage.
+  logic [15:0][31:0] udp_words, arp_words;
+  logic [5:2]        header_next;                // word of the next byte
+  logic [31:0]       header_word;
+
+  assign udp_words   = {176'b0, udp_header};
+  assign arp_words   = {176'b0, arp_header};
+  assign header_next = state == HEADER ? 4'((header_index - 6'd1) >> 2) : 4'd10;
+
+  always_ff @(posedge clk)
+    header_word <= kind == KIND_ARP ? arp_words[header_next] : udp_words[header_next];
+
+  assign header_byte  = header_word[{header_index[1:0], 3'b000} +: 8];
   assign payload_word = kind == KIND_REPLY ? reply_word : kind == KIND_STORED ? stored_word : slot_word_q[read_slot];
   assign body_byte    = in_payload ? payload_word[{~count[1:0], 3'b000} +: 8] : 8'h00;
 
