@@ -152,7 +152,7 @@ Clock domains
 ==================  ========  ==================================  ===================================
 Domain              Freq.     Source                              Reset sources
 ==================  ========  ==================================  ===================================
-``ref_clk``         40 MHz    ball A4, LVDS                       lock of the oscillator chain
+``ref_clk``         40 MHz    ball A4, LVDS                       none, one free-running toggle
 ``osc_clk``         40 MHz    ball P3, LVCMOS25                   lock of the oscillator chain
 ``eclk``            200 MHz   main PLL CLKOP, ECLKBRIDGECS,       none, stopped during the start
                               ECLKSYNCB                           sequence

@@ -916,9 +916,11 @@ Each clock domain has its own reset, and each link can be reset alone. A
 domain reset is asserted asynchronously and held until its clock has run for
 at least 16 cycles after the last of its sources ended, and it is released on
 an edge of that clock. An ``rx_clk`` reset of a port whose clock is stopped is
-therefore held until 16 cycles after the clock returns. The ``osc_clk`` and
-``ref_clk`` domains of the clock monitor are reset at power-up alone, until the
-oscillator PLLs lock, and are released two edges of their clock later.
+therefore held until 16 cycles after the clock returns. The ``osc_clk`` domain
+of the clock monitor is reset at power-up alone, until the oscillator PLLs
+lock, and is released two edges of its clock later. The ``ref_clk`` domain
+holds only the monitor's free-running toggle, which has no reset, because the
+oscillator side looks at its changes and never at its value.
 
 ===============  ===========================================================
 Reset            Effect
