@@ -58,6 +58,21 @@ module counter_bank #(
       end
     end
 
+  // PENDING COUNT CHOICE
+  // The pending counts lie beside their event sources all over the device, so the choice of the
+  // drained one is split over the two cycles before the add, eight counters a group first.
+  localparam int GROUPS = (COUNT + 7) / 8;
+  logic [GROUPS-1:0][PENDING_BITS-1:0] group_1;
+  logic [GROUPS*8-1:0][PENDING_BITS-1:0] pending_padded;
+
+  assign pending_padded = (GROUPS*8*PENDING_BITS)'(pending);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) group_1 <= '0;
+    else
+      for (int g = 0; g < GROUPS; g++)
+        group_1[g] <= pending_padded[g * 8 + int'(drain_index[2:0])];
+
   // READ, ADD, WRITE
   // The RAM output is registered before the add. Three drains before this one
   // have not reached the RAM word that was read, so their results are
@@ -65,7 +80,7 @@ module counter_bank #(
   logic                    zero_1, clear_1, zero_2, clear_2;
   logic                    after_1, after_2, after_3;
   logic [IBITS-1:0]        index_1, index_2, index_3, index_4;
-  logic [PENDING_BITS-1:0] drained_1, drained_2;
+  logic [PENDING_BITS-1:0] drained_2;
   logic [31:0]             stored, stored_2, base, written_3, written_4, written_5;
   logic [32:0]             sum;
 
@@ -76,7 +91,6 @@ module counter_bank #(
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       index_1   <= '0;
-      drained_1 <= '0;
       zero_1    <= 1'b0;
       clear_1   <= 1'b0;
       index_2   <= '0;
@@ -89,12 +103,11 @@ module counter_bank #(
       after_3   <= 1'b0;
     end else begin
       index_1   <= drain_index;
-      drained_1 <= pending[drain_index];
       zero_1    <= sweeping && !access_q;
       clear_1   <= access_q && clear_q;
 
       index_2   <= index_1;
-      drained_2 <= drained_1;
+      drained_2 <= group_1[index_1[IBITS-1:3]];
       zero_2    <= zero_1;
       clear_2   <= clear_1;
       stored_2  <= stored;

@@ -21,13 +21,19 @@ module fb_store #(
 
   // The RAM output is registered once more, because its clock-to-output delay is long. A read
   // does not wait for this cycle's pop, which keeps the pop off the RAM enable but halves the
-  // rate under back-to-back pops. The fill level and the flags that drive the RAM enables are
-  // registered, so no pointer compare lies in front of a block RAM enable.
+  // rate under back-to-back pops. The flags that drive the RAM enables are registered, and they
+  // are updated from compares of the registered fill, so the late push passes one LUT to them.
   assign write     = push && !full;
   assign move      = ram_valid && (!valid || pop);
   assign read      = stored && (!ram_valid || !valid);
   assign empty     = !stored && !ram_valid && !valid;
   assign fill_next = fill + (ABITS+1)'(write) - (ABITS+1)'(read);
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && (stored != (fill != '0) || full != (fill == (ABITS+1)'(DEPTH))))
+      $error("fb_store: flags disagree with the fill level %0d", fill);
+`endif
 
   sdp_ram #(.WIDTH(WIDTH), .DEPTH(DEPTH)) ram (
     .wr_clk(clk), .wr_en(write), .wr_addr(wr_ptr[ABITS-1:0]), .wr_data(push_data),
@@ -48,8 +54,8 @@ module fb_store #(
       if (write) wr_ptr <= wr_ptr + 1'b1;
       if (read) rd_ptr <= rd_ptr + 1'b1;
       fill   <= fill_next;
-      stored <= fill_next != '0;
-      full   <= fill_next == (ABITS+1)'(DEPTH);
+      stored <= write || (stored && !(read && fill == (ABITS+1)'(1)));
+      full   <= (write && !read && fill == (ABITS+1)'(DEPTH - 1)) || (full && !(read && !write));
 
       if (read)      ram_valid <= 1'b1;
       else if (move) ram_valid <= 1'b0;
