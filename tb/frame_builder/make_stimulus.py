@@ -50,6 +50,10 @@ SCENARIO = [
 
 HOLD_FRAMES = 40
 HOLD_NS = 150_000              # TX reset of the hold, 37.5 short frames
+LONG_HOLD_FRAMES = 90
+LONG_HOLD_NS = 300_000         # 75 short frames, more than the frame queue holds
+DOWN_FRAMES = 600
+DOWN_NS = 2_000_000            # every port down, 500 short frames
 LATE_RESEND_DOWN_NS = 60_000   # ports down after the final packet of the late-resend frame
 
 
@@ -123,12 +127,24 @@ def main():
                         help="hold the TX domain in reset while 40 short frames close")
     parser.add_argument("--late-resend", action="store_true",
                         help="port 0 falls just before the deadline of frame 5004")
+    parser.add_argument("--tx-hold-long", action="store_true",
+                        help="hold the TX domain in reset for 300 us while 90 short frames close")
+    parser.add_argument("--ports-down", action="store_true",
+                        help="every port down for 2 ms while 600 short frames close")
+    parser.add_argument("--ports-down-deadline", action="store_true",
+                        help="the same, with the deadline of every short frame checked")
     args = parser.parse_args()
 
     scenario = [dict(frame) for frame in SCENARIO]
-    if args.tx_hold:
+    hold_frames, hold_ns = (LONG_HOLD_FRAMES, LONG_HOLD_NS) if args.tx_hold_long else (HOLD_FRAMES, HOLD_NS)
+    if args.tx_hold or args.tx_hold_long:
         # frames of 16 samples, so that more than 16 close while the TX side is held
-        short = [dict(count=6000 + number, samples=16, occupancy=0.05) for number in range(HOLD_FRAMES)]
+        short = [dict(count=6000 + number, samples=16, occupancy=0.05) for number in range(hold_frames)]
+        scenario[-1:-1] = short
+    args.ports_down = args.ports_down or args.ports_down_deadline
+    if args.ports_down:
+        # frames of 16 samples, the shortest heartbeat period, so that the frame queue fills
+        short = [dict(count=6000 + number, samples=16, occupancy=0.05) for number in range(DOWN_FRAMES)]
         scenario[-1:-1] = short
     if args.late_resend:
         frame = next(item for item in scenario if item["count"] == 5004)
@@ -265,18 +281,33 @@ def main():
                 count, _, payloads = frames[index]
                 frames[index] = (count, 2, payloads)
 
-    if args.tx_hold:
+    if args.tx_hold or args.tx_hold_long:
         # Frames cut by the reset may be lost. Every frame that closes while the TX side is
         # held must still go out, whole or empty with the overflow flag, and later ones whole.
         start_tick = frame_starts[6002]
         reset_ns = (FIRST_TICK_CYCLE + CORE_CYCLES_PER_SAMPLE * start_tick) * CORE_NS + 100.0
-        resets.append(("tx", int(reset_ns), HOLD_NS))
+        resets.append(("tx", int(reset_ns), hold_ns))
         for index, end in frame_ends:
             count, _, payloads = frames[index]
             if reset_ns - 700_000.0 <= end <= reset_ns + 4_000.0:
                 frames[index] = (count, 2, payloads)
-            elif reset_ns < end <= reset_ns + HOLD_NS + 50_000.0:
+            elif reset_ns < end <= reset_ns + hold_ns + 50_000.0:
                 frames[index] = (count, 1, payloads)
+
+    if args.ports_down:
+        # Frames closing up to a deadline before the ports fall, while they are down, or while
+        # the backlog drains after they return, may go out empty with the overflow flag or be
+        # cancelled. Every one must still go out.
+        down_ns = next(end for index, end in frame_ends if frames[index][0] == 6002)
+        for port in range(3):
+            port_events.append((int(down_ns / TX_NS), port, int(DOWN_NS / TX_NS)))
+        for index, end in frame_ends:
+            count, _, payloads = frames[index]
+            if down_ns - 600_000.0 <= end <= down_ns + DOWN_NS + 400_000.0:
+                frames[index] = (count, 1, payloads)
+            if args.ports_down_deadline and count >= 6000:
+                last_tick_ns = RESET_NS + end - CORE_CYCLES_PER_SAMPLE * CORE_NS
+                deadlines[count] = int(last_tick_ns + 500_000.0)
 
     if args.late_resend:
         # Every port falls once the final data packet of the frame has gone to port 1, and comes
