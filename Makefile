@@ -78,16 +78,23 @@ model: murphi
 # LISTED MISSES
 # Directed tests of faults that are still open, outside CI. Each fails until its fault is fixed,
 # and the target fails with them: a boundary moved by a timing message without a HEARTBEAT command
-# in time, and a register reply lost around a receiver reset of port 1 (top-level case
-# reset_rx_clk_1).
+# in time, a register reply lost around a receiver reset of port 1 (top-level case
+# reset_rx_clk_1), and frames sent whole after their deadline once every port returns from a
+# 2 ms outage (frame builder run ports-down-deadline).
 .PHONY: known-misses
-known-misses: timing-build $(TOP_OBJ)/Vtb_top
+known-misses: timing-build $(TOP_OBJ)/Vtb_top $(FB_BUILD)/obj/Vtb_frame_builder
 	@status=0; \
 	$(PYTHON) tb/top/run_cases.py --binary $(TOP_OBJ)/Vtb_top --build $(BUILD)/top/misses $(TOP_MISSES) \
 	  || status=1; \
 	timeout 600 $(TIMING_BUILD)/obj/Vtb_timing_core +moved_boundary > $(TIMING_BUILD)/test_moved.log 2>&1; \
 	if grep -q '^PASS tb_timing_core' $(TIMING_BUILD)/test_moved.log; then echo "moved-boundary: passes"; \
 	else echo "moved-boundary: fails"; grep -m 5 ERROR $(TIMING_BUILD)/test_moved.log; status=1; fi; \
+	$(PYTHON) tb/frame_builder/make_stimulus.py --out $(FB_BUILD)/ports-down-deadline --seed $(FB_SEED) \
+	  --ports-down-deadline > /dev/null || status=1; \
+	timeout 600 $(FB_BUILD)/obj/Vtb_frame_builder +dir=$(FB_BUILD)/ports-down-deadline \
+	  > $(FB_BUILD)/ports-down-deadline.log 2>&1; \
+	if grep -q '^fb-test: 1 passed, 0 failed' $(FB_BUILD)/ports-down-deadline.log; then echo "ports-down-deadline: passes"; \
+	else echo "ports-down-deadline: fails"; grep -m 5 ERROR $(FB_BUILD)/ports-down-deadline.log; status=1; fi; \
 	exit $$status
 
 # RELEASE

@@ -145,8 +145,9 @@ module fb_write
   );
 
   // FRAME QUEUE LEVEL
-  // A builder that waits for descriptor room while the queue is almost full
-  // drops the frame instead, so the queue never overflows (see S_LOAD).
+  // A builder that waits for descriptor room or for the end of a flush while the queue is almost
+  // full drops the frame instead, so the queue never overflows. A dropped frame is owed as a lost
+  // frame and sent later (see LOST FRAMES).
   logic [$clog2(FRAME_DEPTH):0] frames_waiting;
   logic                         queue_crowded;
 
@@ -196,6 +197,7 @@ module fb_write
   logic [1:0]          entry_idx;
   logic [7:0]          gap_left;
   logic [31:0]         gap_heartbeat;
+  logic                cur_lost;             // taken up without descriptors, owed as a lost frame
   logic [16:0]         elapsed;              // core cycles since the frame's last tick
   logic [15:0]         budget;
   logic [16:0]         wire_bytes;
@@ -219,6 +221,20 @@ module fb_write
       lbuf_room4 <= lbuf_room >= (LBITS+1)'(5);
       rows_ok    <= used_rows + (ROW_BITS+1)'(row_claimed) < (ROW_BITS+1)'(ROWS - 2);
     end
+
+  // LOST FRAMES
+  // Frames and gap frames dropped from a crowded queue form one run of counts, sent as empty
+  // frames with the overflow flag ahead of the next frame. Their masks and local-clock flags are
+  // merged. A count restart inside a run starts a new run, so the older one is never sent.
+  logic [23:0] lost;                         // lost frames owed
+  logic        lost_owed;                    // lost != 0
+  logic [31:0] lost_first;                   // count of the next lost frame to send
+  logic [7:0]  lost_mask;
+  logic        lost_local;
+  logic        lose_now;                     // a flush lets a crowded queue drop the current frame
+  logic        lose_cur, fold_gaps;
+  logic [7:0]  cur_mask;
+  logic        cur_local;
 
   // LOCAL COPIES OF THE SUPPRESSOR OUTPUTS
   logic [7:0][1:0]        lq_header;
@@ -671,14 +687,15 @@ module fb_write
     desc_flags_t    flags_field;
     desc_timing_t   timing_field;
     desc_settings_t settings_field;
-    logic           gap_entry;
-    gap_entry = state == S_GAP;
+    logic           gap_entry, lost_entry;
+    gap_entry  = state == S_GAP;
+    lost_entry = gap_entry && lost_owed;
 
     flags_field = '{
-      flags: '{restart: !gap_entry && cur.info.count_restart, gap: gap_entry,
-               local_clock: !gap_entry && (cur.info.local_clock || switched),
-               overflow: !gap_entry && discard && !cur.info.force_empty && !switched},
-      invalid_mask: gap_entry ? 8'h00 : (switched ? 8'hFF : mask_head[7:0]),
+      flags: '{restart: !gap_entry && cur.info.count_restart, gap: gap_entry && !lost_owed,
+               local_clock: lost_entry ? lost_local : !gap_entry && cur_local,
+               overflow: lost_entry || (!gap_entry && discard && !cur.info.force_empty && !switched)},
+      invalid_mask: lost_entry ? lost_mask : (gap_entry ? 8'h00 : cur_mask),
       packets: gap_entry ? 7'd0 : frame_pkts,
       rows: gap_entry ? '0 : frame_rows
     };
@@ -688,7 +705,7 @@ module fb_write
                        board_address: gap_entry ? ff_head.board_address : cur.board_address};
     case (entry_idx)
       2'd0:    entry = '{kind: DESC_HEARTBEAT,
-                         data: {1'b0, gap_entry ? gap_heartbeat : cur.info.heartbeat}};
+                         data: {1'b0, lost_entry ? lost_first : (gap_entry ? gap_heartbeat : cur.info.heartbeat)}};
       2'd1:    entry = '{kind: DESC_FLAGS, data: flags_field};
       2'd2:    entry = '{kind: DESC_TIMING, data: timing_field};
       default: entry = '{kind: DESC_SETTINGS, data: settings_field};
@@ -751,8 +768,57 @@ module fb_write
                          17'(ff_head.deadline_us);
 
   // CONTROL
-  assign ff_pop   = state == S_LOAD && !flush && (lbuf_room4 || queue_crowded);
-  assign mask_pop = state == S_COMMIT && !flush && cur_valid;
+  assign ff_pop   = state == S_LOAD && (queue_crowded || (!flush && lbuf_room4 && !lost_owed));
+  assign mask_pop = (state == S_COMMIT && !flush && cur_valid) || lose_now;
+
+  logic load_lost;
+  assign load_lost = flush || !lbuf_room4 || lost_owed;
+
+  assign cur_mask  = switched ? 8'hFF : mask_head[7:0];
+  assign cur_local = cur.info.local_clock || switched;
+  assign lose_now  = state == S_CLOSE && flush && queue_crowded;
+  assign lose_cur  = (state == S_COMMIT && !flush && cur_lost) || (lose_now && (cur_lost || !cur.info.hold));
+  assign fold_gaps = state == S_GAP && entry_idx == 2'd0 && (flush || !lbuf_room4) && queue_crowded;
+
+  // A lost run counts on from its first count, so a frame joins it at its end.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      lost       <= '0;
+      lost_owed  <= 1'b0;
+      lost_first <= '0;
+      lost_mask  <= '0;
+      lost_local <= 1'b0;
+    end else if (lose_cur) begin
+      lost_owed <= 1'b1;
+      if (!lost_owed || cur.info.count_restart) begin
+        lost       <= 24'd1;
+        lost_first <= cur.info.heartbeat;
+        lost_mask  <= cur_mask;
+        lost_local <= cur_local;
+      end else begin
+        lost       <= lost + 1'b1;
+        lost_mask  <= lost_mask | cur_mask;
+        lost_local <= lost_local | cur_local;
+      end
+    end else if (fold_gaps) begin
+      lost_owed <= 1'b1;
+      lost      <= lost + 24'(gap_left);
+      if (!lost_owed) begin
+        lost_first <= gap_heartbeat;
+        lost_mask  <= '0;
+        lost_local <= 1'b0;
+      end
+    end else if (state == S_GAP && !flush && lost_owed && entry_idx == 2'd3) begin
+      lost       <= lost - 1'b1;
+      lost_owed  <= lost != 24'd1;
+      lost_first <= lost_first + 1'b1;
+    end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && lose_cur && lost_owed && lost == '1)
+      $error("fb_write: the lost frame count wraps");
+`endif
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -788,6 +854,7 @@ module fb_write
       entry_idx       <= '0;
       gap_left        <= '0;
       gap_heartbeat   <= '0;
+      cur_lost        <= 1'b0;
       pkt_room        <= '0;
       limit_words     <= '0;
       elapsed         <= '0;
@@ -838,7 +905,7 @@ module fb_write
       case (state)
         S_DRAIN: if (m_count == '0) state <= S_CLOSE;
 
-        S_RUN: if (!flush) begin
+        S_RUN: if (!flush || queue_crowded) begin
           if (a_ends) begin
             for (int k = 0; k < 8; k++)
               if (a_sel[k]) begin
@@ -868,7 +935,15 @@ module fb_write
         S_CLOSE: begin
           elapsed <= (elapsed_ticks > 16'd6000) ? '1 :
                      17'((21'(elapsed_ticks) << 4) + (21'(elapsed_ticks) << 2) + 21'(since_tick));
-          if (discard) begin
+          if (flush) begin
+            // the frame is lost, and the flush keeps every row and entry void
+            if (lose_now) begin
+              gap_heartbeat <= ff_head.info.heartbeat - 32'(gap_left);
+              budget        <= 16'(gap_budget_tx >> 1);
+              entry_idx     <= '0;
+              state         <= (lost_owed || lose_cur || gap_left != 8'd0) ? S_GAP : S_LOAD;
+            end
+          end else if (discard) begin
             wr_pos          <= '{row: frame_start_row, half: 1'b0};
             used_rows       <= rows_kept - (ROW_BITS+1)'(frame_rows);
             frame_rows      <= '0;
@@ -910,31 +985,36 @@ module fb_write
           gap_heartbeat <= ff_head.info.heartbeat - 32'(gap_left);
           budget      <= 16'(gap_budget_tx >> 1);
           entry_idx   <= '0;
-          state       <= (gap_left != 8'd0) ? S_GAP : S_LOAD;
+          state       <= (gap_left != 8'd0 || lost_owed || lose_cur) ? S_GAP : S_LOAD;
         end
 
-        // Gap frames that find no descriptor room while the frame queue is crowded are dropped.
-        S_GAP: if (!flush && entry_idx == 2'd0 && !lbuf_room4 && queue_crowded) begin
+        // Lost frames go first, then gap frames. What finds no descriptor room, or a flush, while
+        // the frame queue is crowded joins the lost run.
+        S_GAP: if (fold_gaps) begin
           gap_left <= '0;
           state    <= S_LOAD;
         end else if (!flush && (entry_idx != 2'd0 || lbuf_room4)) begin
           lbuf_wr   <= lbuf_wr + 1'b1;
           entry_idx <= entry_idx + 1'b1;
           if (entry_idx == 2'd3) begin
-            lbuf_commit   <= lbuf_wr + 1'b1;
-            gap_left      <= gap_left - 1'b1;
-            gap_heartbeat <= gap_heartbeat + 1'b1;
-            if (gap_left == 8'd1) state <= S_LOAD;
+            lbuf_commit <= lbuf_wr + 1'b1;
+            if (!lost_owed) begin
+              gap_left      <= gap_left - 1'b1;
+              gap_heartbeat <= gap_heartbeat + 1'b1;
+            end
+            if (lost_owed ? (lost == 24'd1 && gap_left == 8'd0) : gap_left == 8'd1) state <= S_LOAD;
           end
         end
 
-        // A frame loaded without descriptor room is held, so it sends nothing.
+        // A frame dropped from a crowded queue is held, so it writes nothing, and is owed as a lost
+        // frame once its passes are done. Lost frames owed go out before a frame is taken up.
         default: if (ff_pop) begin
           frame_base      <= lbuf_wr;
-          lbuf_wr         <= lbuf_room4 ? lbuf_wr + (LBITS+1)'(4) : lbuf_wr;
+          lbuf_wr         <= load_lost ? lbuf_wr : lbuf_wr + (LBITS+1)'(4);
           cur_valid       <= 1'b1;
           cur             <= ff_head;
-          cur.info.hold   <= ff_head.info.hold || !lbuf_room4;
+          cur.info.hold   <= ff_head.info.hold || load_lost;
+          cur_lost        <= !ff_head.info.hold && load_lost;
           cur_sample      <= ff_head.start_sample;
           pass            <= pass + 1'b1;
           done_with       <= '0;
@@ -950,6 +1030,10 @@ module fb_write
           frame_words     <= '0;
           pkt_open        <= 1'b0;
           state           <= S_RUN;
+        end else if (!flush && lost_owed && lbuf_room4) begin
+          budget    <= 16'(gap_budget_tx >> 1);
+          entry_idx <= '0;
+          state     <= S_GAP;
         end
       endcase
 
@@ -973,8 +1057,8 @@ module fb_write
             flushed     <= 1'b1;
             lbuf_rd     <= frame_base;
             lbuf_commit <= frame_base;
-            lbuf_wr     <= frame_base + (LBITS+1)'(4);
-            if (state != S_RUN) state <= S_CLOSE;
+            lbuf_wr     <= lose_now ? frame_base : frame_base + (LBITS+1)'(4);
+            if (state != S_RUN && !lose_now) state <= S_CLOSE;
           end
         endcase
       end
