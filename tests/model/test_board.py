@@ -2,9 +2,10 @@ import functools
 import tempfile
 
 import pytest
+import yaml
 
 from conftest import (FLAG_CANCEL, FLAG_GAP, FLAG_LAST, FLAG_LOCAL, FLAG_OVERFLOW, FLAG_RESTART,
-                      frames_of, header_fields, run_body, run_file)
+                      board, frames_of, header_fields, run_body, run_file, scenario)
 from tpcmodel.packets import parse_packet
 
 TRAIN_FRAMES = 8
@@ -297,3 +298,33 @@ def test_cancel_when_every_port_goes_down(tmp_path):
 
     # Every other frame is whole.
     check_whole_frames([packet for packet in sent if packet[0] != count])
+
+
+def test_every_count_leaves_when_every_port_is_down(tmp_path):
+    # Every port is down for 1 ms at the shortest heartbeat period, which is more frames than
+    # the frame queue and the descriptor buffer hold. Every count still goes out, a frame that
+    # cannot leave by its deadline goes out empty with the overflow flag, and no frame with data
+    # leaves late.
+    body = {"name": "ports_down_long", "base": "short", "seed": 31, "first_count": 3000,
+            "description": "Every port down for 1 ms at the shortest heartbeat period.",
+            "signal": {"noise": 2.0, "pulse_rate": 0.0108, "pulse_rise": 4.0}, "data_frames": 320,
+            "events": [{"type": "port_down", "frame": 20, "sample": 8, "port": port,
+                        "duration_us": 1000} for port in range(3)],
+            "settings": {"hb_period": 16, "train_heartbeats": 1}}
+    path = tmp_path / "ports_down_long.yaml"
+    with open(path, "w") as stream:
+        yaml.safe_dump(body, stream)
+    case = scenario.load(str(path))
+    model = board.Board(case.settings)
+    sent, _ = model.run(case)
+    frames = fields_by_count(sent)
+    assert sorted(frames) == list(range(min(frames), max(frames) + 1))
+    empty = [count for count, packets in frames.items() if packets[0]["flags"] & FLAG_OVERFLOW]
+    assert len(empty) >= 240
+    for count in empty:
+        assert single(sent, count)["words"] == 0
+    deadline_ns = case.settings.deadline_us * 1000.0
+    late = [frame.count for frame in model.frames
+            if not frame.overflow and frame.finish_time is not None
+            and frame.finish_time > frame.last_sample_time + deadline_ns]
+    assert late == []
