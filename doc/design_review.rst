@@ -172,8 +172,9 @@ Architecture changes
 
 The later changes to the frame queue, the suppressor overflow marks, the
 timing data sampling, the domain resets and the TX read path were reviewed in
-the same way. Rows A1 to A4 are open faults. A5 and A6 record what was worked
-where no fault was found.
+the same way. Rows A1 to A3 are fixed, A4 and A7 are open faults, and A5 and
+A6 record what was worked where no fault was found. A7 was found by the
+directed run written for A2.
 
 .. list-table::
    :header-rows: 1
@@ -187,32 +188,46 @@ where no fault was found.
    * - A1
      - ``HB_PERIOD`` of 16 and the chosen TX PLL out of lock for 300 us
        while ``core_clk`` runs. The TX reset holds the builder's flush for the
-       whole time, and both the pop of the frame queue and the drop of a
-       crowded queue wait for the flush to end, so 75 frames start against 64
-       places. The frame builder testbench's TX hold run, lengthened to 90
-       frames of 16 samples and a 300 us reset, stops on the queue assertion
-       256 us into the reset. The bound in the specification holds for the two
-       ways it lists (240 samples of lag over 6.1 samples per boundary is 40
-       frames), but a TX reset is a third. At the default ``HB_PERIOD`` the
-       limit is 8.2 ms.
+       whole time. The builder waits inside the frame it was copying, and both
+       the pop of the frame queue and the drop of a crowded queue wait for the
+       flush to end, so 75 frames start against 64 places. The frame builder
+       run ``tx-hold-long`` (90 frames of 16 samples, a 300 us reset) stopped
+       on the queue assertion 256 us into the reset. The bound in the
+       specification held for the two ways it listed (240 samples of lag over
+       6.1 samples per boundary is 40 frames), but a TX reset is a third. At
+       the default ``HB_PERIOD`` the limit is 8.2 ms.
      - high
-     - Not fixed. A crowded queue should drop frames during a flush as well,
-       since a restarted TX side has no descriptor room, and the TX reset
-       must be added to the queue bound.
-     - None. The ``tx-hold`` run holds the TX side for 150 us only.
+     - Fixed. While a flush meets a crowded queue the builder goes on, and
+       the frame in progress, the gap frames and each frame it takes up are
+       dropped and owed as in A2, so the queue stays at 60 frames. Allowing
+       the drop in the pop alone would not have been enough, because the
+       builder never reaches the pop during a flush. The specification lists
+       the TX reset as the third way to fall behind.
+     - Run ``tx-hold-long`` of ``make fb-test``: every frame leaves whole
+       (50), empty with the overflow flag (57), cancelled (1) or cut by the
+       reset (2).
    * - A2
-     - ``HB_PERIOD`` of 16 and all three ports down for 1 ms. Once 60 frames
-       wait, every further frame is dropped without a packet, about 190
-       counts. After the ports return the event builder sees these counts
-       missing, with no packet and no overflow flag, which breaks the
-       requirement that every frame leaves in time or goes out empty with the
-       overflow flag. At the default ``HB_PERIOD`` this starts 7.7 ms into the
-       outage.
+     - ``HB_PERIOD`` of 16 and all three ports down. Once 60 frames wait,
+       every further frame is dropped without a packet, and after the ports
+       return the event builder sees these counts missing, with no packet and
+       no overflow flag. This breaks the requirement that every frame leaves
+       in time or goes out empty with the overflow flag, and the
+       specification allowed it. In the frame builder testbench, at 5%
+       occupancy, the TX side and the descriptor buffer take in about 830 us
+       of frames, so the first drop comes 1.07 ms into the outage and not
+       within 1 ms as first estimated. Run ``ports-down`` holds the ports down
+       for 2 ms, and 236 of its 620 counts never left.
      - medium
-     - Not fixed. A dropped frame should be counted on the next queued frame,
-       as gap frames are, and sent later as an empty frame with the overflow
-       flag, which needs no queue place of its own.
-     - None.
+     - Fixed. Dropped frames and gap frames are owed as one run of counts,
+       sent as empty frames with the overflow flag ahead of the next frame,
+       which needs no queue place. The run keeps its first count, so unlike
+       the gap count of the next queued frame that was first proposed, it
+       stays right when the next frame follows a count restart or a held
+       count.
+     - Run ``ports-down`` of ``make fb-test``: every count leaves (250 whole,
+       368 empty with the overflow flag, 2 cancelled). Model test of every
+       port down for 1 ms at an ``HB_PERIOD`` of 16, in which every count
+       leaves and none with data after its deadline.
    * - A3
      - ``HB_PERIOD`` of 16 and a suppressor output buffer that stays full
        while the builder trails by 140 samples, well inside its own bound.
@@ -273,3 +288,19 @@ where no fault was found.
      - none
      - None needed.
      - Frame builder unit testbench (``make fb-test``).
+   * - A7
+     - ``HB_PERIOD`` of 16 and all three ports down for 2 ms. The TX side
+       takes in one frame and waits for a port, so the descriptors of later
+       frames wait in the core side's descriptor buffer. Their time left was
+       computed when they closed, and the TX side counts it from its own
+       intake, so once the ports return, 208 frames pass the release check
+       and leave whole 0.9 to 1.5 ms after their deadline. The 275 us spent
+       on them also makes later frames go out empty. The model sends them
+       empty with the overflow flag.
+     - high
+     - Not fixed. The core side should take the time a frame's entries wait
+       in its descriptor buffer off the time left before it forwards them,
+       or mark a frame whose time has run out for the overflow rule.
+     - Run ``ports-down-deadline`` of ``make known-misses``, *not yet
+       passing* ("count 00001771 index 0 on the wire 1509294 ns after its
+       deadline").

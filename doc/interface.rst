@@ -660,6 +660,17 @@ Ethernet ports and the stored packet
        packet can therefore arrive twice.
      - Ethernet port, link drop in mid-frame, frame builder, frames 5002,
        5003 and 5006, and top level, ``port_down``
+   * - Every port stays down while more frames close than the frame queue
+       and the descriptor buffer hold
+     - No count is missing. A frame that the queue cannot keep is dropped
+       and leaves later as an empty frame with the overflow flag, in count
+       order, ahead of the next frame that is taken up (Ports, tokens and the
+       deadline).
+     - frame builder, run ``ports-down``
+   * - A ``tx_clk`` reset lasts longer than 60 frames
+     - As above, the frames beyond what the queue keeps leave as empty frames
+       with the overflow flag once the reset has ended.
+     - frame builder, run ``tx-hold-long``
    * - The stored packet is sent while its port goes down
      - The frame on the wire ends with TX_ER. The port is done with this send
        and does not send it later. The other ports of the mask go on.
@@ -708,6 +719,13 @@ they say otherwise.
 * ``LINK_RESET`` holds the link's reset for one core cycle plus two to
   three word cycles, where Resets asks for 16 cycles of the domain's clock
   for every domain reset.
+* The time left to a frame's deadline is counted from the moment the TX
+  side takes in the frame's descriptors, not from its last sample. A frame
+  whose descriptors wait in the core side's descriptor buffer, because every
+  port is down, therefore leaves whole after its deadline once a port
+  returns (up to 1.5 ms late in the frame builder run
+  ``ports-down-deadline``), where the specification sends it empty with the
+  overflow flag.
 
 Outcomes without a test
 -----------------------

@@ -661,11 +661,26 @@ up, in a queue of 64 frames. It falls behind in two ways:
   40 frames start in that time.
 * No port takes packets, so the descriptor buffer (512 entries, four per
   frame and one per packet) stays full and the builder waits for room.
+* A ``tx_clk`` reset voids the descriptor buffer and holds the builder for
+  as long as it lasts, because nothing can be handed to the TX side. At an
+  ``HB_PERIOD`` of 16 a reset of 300 us lets 75 frames start.
 
-Once 60 frames wait, a frame or gap frame that finds no room in the
-descriptor buffer is dropped without a packet, as a held frame is, so the
-queue never overflows. The simulation reports an error if a frame start ever
-finds the queue full.
+Once 60 frames wait, a frame or gap frame that finds no descriptor room, or
+that meets a ``tx_clk`` reset, is dropped, and so is the frame in progress
+when a ``tx_clk`` reset meets a crowded queue. The queue therefore never
+overflows. The simulation reports an error if a frame start ever finds it
+full.
+
+A dropped frame is owed instead of lost. The owed counts form one run, which
+is sent as soon as there is descriptor room, ahead of the next frame taken up
+and its gap frames. Each count of the run goes out as an empty frame with the
+overflow and last flags and the union of the invalid-link masks and
+local-clock flags of the frames in the run. A dropped gap frame is sent in
+the run the same way, without the gap flag. A dropped frame whose count was
+already sent sends nothing, as it would have. The run counts on from its
+first count, so a count restart inside a run starts a new run and the older
+run is not sent. The run holds up to 2^24 counts, 67 s of frames at an
+``HB_PERIOD`` of 16.
 
 Ethernet and registers
 ----------------------
@@ -934,7 +949,9 @@ core             sample numbering, engines, suppressors, the register block
 tx_clk           ports and the read side of the derandomizer restart. Frames
                  being sent are cut short without a cancel packet, the frame
                  still being collected goes out empty with the overflow flag,
-                 and later frames are normal. The receivers carry on.
+                 and later frames are normal. Frames that close during a long
+                 reset are kept or owed as in Ports, tokens and the deadline.
+                 The receivers carry on.
 rx_clk ``n``     port ``n``'s receiver drops the frame in progress
 one link         that link leaves service and retrains, the others carry on
 ===============  ===========================================================

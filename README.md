@@ -103,11 +103,18 @@ instead of 1,437 flip-flops per link, word clock 141.4-149.7 MHz). `make test`
 passed on the merged tip, every check (reg-test and mutants on `b5a444c`,
 the rest on its parent).
 
+The fix of design review rows A1 and A2 follows, not placed and routed in the
+image either. A crowded frame queue now drops frames during a `tx_clk` reset
+too, and every dropped frame leaves later as an empty frame with the overflow
+flag (`runs/fb-lost-frames/record.rst`). The frame builder grows by 310 LUT4
+and reaches 93.4-101.4 MHz on `core_clk` and 131.5-145.4 MHz on `tx_clk` out
+of context on seeds 1 to 3 (95.3-101.8 and 137.9-142.8 MHz before).
+
 ## Status
 
 | Item | State | Evidence |
 |---|---|---|
-| Specification, review table of the plan (R1-R9, P1-P6) and of its later changes (A1-A6) | written; A1-A4 are open faults | `doc/specification.rst`, `doc/design_review.rst` |
+| Specification, review table of the plan (R1-R9, P1-P6) and of its later changes (A1-A7) | written; A4 and A7 are open faults | `doc/specification.rst`, `doc/design_review.rst` |
 | Interface specification and interface timing budgets | written; every budget has margin on its assumed figures, RGMII receive within its assumed range of clock insertion only | `doc/interface.rst`, `doc/interface_timing.rst` |
 | Clock and reset plan | written | `doc/clock_plan.rst` |
 | Bit-exact model, 30 cases in short and full versions | done | `doc/model.rst`, `tests/cases/` |
@@ -196,14 +203,17 @@ Misses and parts not built:
     lost (case `reset_rx_clk_1`). The likely cause, from the code and not yet
   confirmed by a trace, is that the reply to a request still open on port 1
   is dropped while the reset port reports itself down (`eth_tx.sv`,
-  `reply_done`), against the domain reset rule of `doc/interface.rst`.
-- Open faults of the design review of the changes (`doc/design_review.rst`,
-  A1, A2 and A4; A3 is fixed), none with a test in CI: the 64-frame queue of the builder's write
-  side overflows when a TX reset lasts 300 us at an `HB_PERIOD` of 16 (A1),
-  and drops frames without a packet or overflow flag when every port is
-  down for 1 ms at that period (A2); a timing data edge within 0.5 ns of a
-  core edge moves `message_valid` by one cycle, which counts as a
-  realignment (A4).
+  `reply_done`), against the domain reset rule of `doc/interface.rst`;
+  - frames sent whole after their deadline when every port returns from a
+    2 ms outage at an `HB_PERIOD` of 16 (frame builder run
+    `ports-down-deadline`, design review A7).
+- Open faults of the design review of the changes (`doc/design_review.rst`;
+  A1 to A3 are fixed): a timing data edge within 0.5 ns of a core edge
+  moves `message_valid` by one cycle, which counts as a realignment (A4, no
+  test in CI); and once every port returns from a long outage, frames whose
+  descriptors waited in the write side's descriptor buffer leave whole up to
+  1.5 ms after their deadline, because the time left is counted from the TX
+  side's intake (A7, listed above).
 - The floorplan anchors block RAMs, multipliers and the reset copies but
   holds no other cell to a region, because both placers of nextpnr-ecp5
   0.11.1 stall or stop with regions (`doc/floorplan.rst`).
