@@ -80,10 +80,10 @@ fb-timing-seeds: $(FB_BUILD)/frame_builder.json
 # NETLIST
 # The frame builder synthesized as flow/synth.tcl does, on the cell models of the netlist smoke
 # test. Each run must pass and hand the ports the same words in the same cycles as the RTL. The
-# directed runs probe the dispatcher's state, which the netlist no longer has. Outside CI, about
-# 8 minutes.
+# directed runs that probe the dispatcher's state are left out, because the netlist no longer has
+# it. Outside CI, about 11 minutes.
 FB_NET_DIR := $(FB_BUILD)/netlist
-FB_NET_RUNS := plain tx-reset core-reset
+FB_NET_RUNS := plain tx-reset core-reset tx-hold-long ports-down
 FB_NET_SYNTH = read_slang -v $(ECP5_CELLS_DIR)/cells_bb.v -v flow/dp16kd_blackbox.sv $(RTL_PKG) $(RTL_LIB) $(FB_RTL) --top frame_builder; \
   hierarchy -check -top frame_builder; synth_ecp5 -top frame_builder -nowidelut
 

@@ -79,6 +79,13 @@ descriptor buffer write or the row count, with 7 to 9 LUT levels and 7.5 to
    Info:      setup  0.00  9.87 Source write_side.ram_en_TRELLIS_FF_Q_1.DI
    Info: Max frequency for clock 'core_clk': 101.36 MHz (PASS at 80.00 MHz)
 
+``make test`` with three jobs passed 21 of 22 checks. ``top-test`` timed out
+on ``baseline_step`` (900 s for 1.50 ms simulated, eight cases side by side),
+and the case passed alone in 332 s. ``make fb-netlist`` passes on its three
+runs, and on ``tx-hold-long`` and ``ports-down`` the netlist hands the ports
+the same 65,537 and 85,222 words in the same cycles as the RTL, so both runs
+are now part of it.
+
 Not checked: the whole image was not placed and routed with the change, and
 it adds about 430 logic cells to an image at 95.8% of the device. The aim of
 106.7 MHz for ``core_clk`` is still missed on every seed, as before. A count

@@ -109,6 +109,10 @@ too, and every dropped frame leaves later as an empty frame with the overflow
 flag (`runs/fb-lost-frames/record.rst`). The frame builder grows by 310 LUT4
 and reaches 93.4-101.4 MHz on `core_clk` and 131.5-145.4 MHz on `tx_clk` out
 of context on seeds 1 to 3 (95.3-101.8 and 137.9-142.8 MHz before).
+`make test` with three jobs passed 21 of 22 checks. `top-test` passed 29 of
+30 cases and timed out on `baseline_step` (900 s for 1.50 ms simulated, with
+eight cases side by side), which passed alone in 332 s. `make fb-netlist`
+passes.
 
 ## Status
 
