@@ -400,6 +400,12 @@ section that derives it.
      - LUT RAM write to read, tag written after data
      - ``skew_buffer.sv``
      - 12.5 (K)
+   * - X56
+     - ``rx_clk[n]``, ``receiver.link_down``
+     - ``tx_clk``, ``g_port[n].port_unit.down_sync``
+     - two-flop synchronizer of a level
+     - ``eth_port.sv``
+     - 8 (S)
 
 Bounds
 ------
@@ -559,7 +565,7 @@ Pair                                        Bound (ns)  Set by
 ``tx_clk`` to ``core_clk``                  8.0         X26, X33, X34, X35
 ``core_clk`` to ``rgmii_rxc[n]``            8.0         X32, X39
 ``rgmii_rxc[n]`` to ``core_clk``            8.0         X32
-``rgmii_rxc[n]`` to ``tx_clk``              8.0         X22, X23, X28, X30
+``rgmii_rxc[n]`` to ``tx_clk``              8.0         X22, X23, X28, X30, X56
 ``tx_clk`` to ``rgmii_rxc[n]``              8.0         X29, X31
 word clock to ``core_clk``                  12.5        X17, X24, X25
 ``core_clk`` to word clock                  45          X7, X8

@@ -85,7 +85,7 @@ module eth_port #(
   assign own_mac    = {32'h0200_0000, 4'd0, own_board, 8'(PORT)};
 
   // RECEIVER
-  logic        link_up_rx, stage_free, stage_wr_en;
+  logic        link_up_rx, link_down_rx, stage_free, stage_wr_en;
   logic [7:0]  stage_wr_addr, request_words;
   logic [31:0] stage_wr_data;
   logic        request_accept, request_drop, arp_free, arp_accept;
@@ -98,7 +98,7 @@ module eth_port #(
     .clk(rx_clk), .rst(rx_rst),
     .rx_data, .rx_dv, .rx_er,
     .own_mac, .own_ip,
-    .link_up(link_up_rx),
+    .link_up(link_up_rx), .link_down(link_down_rx),
     .stage_free, .stage_wr_en, .stage_wr_addr, .stage_wr_data,
     .request_accept, .request_drop, .request_words,
     .arp_free, .arp_accept,
@@ -108,7 +108,10 @@ module eth_port #(
   // LINK STATE
   // The port is up while the PHY reports a full-duplex gigabit link and its
   // RX clock runs. A stopped RX clock would otherwise freeze the status.
-  logic       link_up_tx, beat, beat_seen, beat_last;
+  // The port is lost only when the PHY has reported the link down or the RX
+  // clock has stopped. A port that is down for its own TX or RX reset is not
+  // lost, so it keeps a register reply until it is up again.
+  logic       link_up_tx, link_down_tx, port_lost, beat, beat_seen, beat_last;
   logic [3:0] rx_divider;
   logic [6:0] quiet;
 
@@ -119,6 +122,7 @@ module eth_port #(
   assign beat = rx_divider[3];
 
   sync_bit link_sync (.clk(tx_clk), .rst(tx_rst), .d(link_up_rx), .q(link_up_tx));
+  sync_bit down_sync (.clk(tx_clk), .rst(tx_rst), .d(link_down_rx), .q(link_down_tx));
   sync_bit beat_sync (.clk(tx_clk), .rst(tx_rst), .d(beat), .q(beat_seen));
 
   always_ff @(posedge tx_clk or posedge tx_rst)
@@ -126,11 +130,13 @@ module eth_port #(
       beat_last <= 1'b0;
       quiet     <= '0;
       port_up   <= 1'b0;
+      port_lost <= 1'b0;
     end else begin
       beat_last <= beat_seen;
       if (beat_seen != beat_last) quiet <= '0;
       else if (!quiet[6])         quiet <= quiet + 1'b1;
-      port_up <= link_up_tx && !quiet[6];
+      port_up   <= link_up_tx && !quiet[6];
+      port_lost <= link_down_tx || quiet[6];
     end
 
   // ARP REPLY HANDSHAKE
@@ -180,7 +186,7 @@ module eth_port #(
 
   // TRANSMITTER
   eth_tx transmitter (
-    .clk(tx_clk), .rst(tx_rst), .port_up,
+    .clk(tx_clk), .rst(tx_rst), .port_up, .port_lost,
     .pkt_valid, .pkt_data, .pkt_last, .pkt_ready, .pkt_sent,
     .source_mac, .source_ip, .dest_mac, .dest_ip, .dest_port,
     .arp_pending, .arp_mac, .arp_ip, .arp_done,

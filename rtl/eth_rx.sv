@@ -8,6 +8,7 @@ module eth_rx (
   input  logic [47:0] own_mac,                  // RX clock copy
   input  logic [31:0] own_ip,
   output logic        link_up,                  // PHY in-band status, 1000 Mb/s full duplex
+  output logic        link_down,                // PHY in-band status seen and not as above
 
   // register request staging
   input  logic        stage_free,
@@ -42,6 +43,7 @@ module eth_rx (
   logic [39:0] shift;                           // last five bytes
   logic [47:0] shift_next;
   logic        error_seen, stage_open;
+  logic [2:0]  settle;                          // cycles since the reset, saturating
   logic [7:0]  payload_words;
 
   // header fields
@@ -55,6 +57,11 @@ module eth_rx (
   logic        checksum_ok;
 
   assign shift_next = {shift, rx_data};
+
+  // link up, 1000 Mb/s, full duplex
+  logic status_good;
+
+  assign status_good = rx_data[0] && rx_data[2:1] == 2'b10 && rx_data[3];
 
   eth_crc32 crc_step (.crc_in(crc), .data(rx_data), .crc_out(crc_next));
 
@@ -111,6 +118,8 @@ module eth_rx (
       stage_open     <= 1'b0;
       payload_words  <= '0;
       link_up        <= 1'b0;
+      link_down      <= 1'b0;
+      settle         <= '0;
       dest_mac       <= '0;
       ether_type     <= '0;
       word17         <= '0;
@@ -140,12 +149,18 @@ module eth_rx (
       arp_accept     <= 1'b0;
       frame_good     <= 1'b0;
       frame_bad      <= 1'b0;
+      if (settle != 3'd7) settle <= settle + 1'b1;
 
       case (state)
         IDLE: begin
-          // In-band status is sent while RX_CTL is low on both edges.
-          if (!rx_dv && !rx_er)
-            link_up <= rx_data[0] && rx_data[2:1] == 2'b10 && rx_data[3];
+          // In-band status is sent while RX_CTL is low on both edges. Until the
+          // first status after a reset the link is neither up nor down. The pin
+          // pipeline holds its reset zeros for five cycles, which would read as a
+          // link down, so no status is taken before the eighth cycle.
+          if (!rx_dv && !rx_er && settle == 3'd7) begin
+            link_up   <= status_good;
+            link_down <= !status_good;
+          end
 
           if (rx_dv) begin
             if (rx_data == 8'h55) state <= PREAMBLE;

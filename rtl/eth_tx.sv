@@ -3,6 +3,7 @@ module eth_tx (
   input  logic        clk,
   input  logic        rst,
   input  logic        port_up,
+  input  logic        port_lost,                // down for a link loss, not for a reset
 
   input  logic        pkt_valid,
   input  logic [31:0] pkt_data,
@@ -128,8 +129,9 @@ module eth_tx (
     end
 
   // REPLY HANDSHAKES
+  // A register reply cut on the wire by a reset stays pending and leaves again whole.
   assign arp_done     = (frame_end && kind == KIND_ARP) || (arp_pending && !port_up);
-  assign reply_done   = (frame_end && kind == KIND_REPLY) || (reply_pending && !port_up);
+  assign reply_done   = (frame_end && kind == KIND_REPLY) || (reply_pending && !port_up && port_lost);
   assign reply_active = in_frame && kind == KIND_REPLY;
   assign stored_done  = (frame_end && kind == KIND_STORED) || (stored_pending && !port_up);
 

@@ -22,7 +22,7 @@ module tb_eth;
   always #6.25 core_clk = !core_clk;
 
   // DEVICE UNDER TEST
-  logic        tx_rst = 1'b1, core_rst = 1'b1;
+  logic        tx_rst = 1'b1, core_rst = 1'b1, rx_domain_rst = 1'b1;
   logic        pkt_valid = 1'b0, pkt_last = 1'b0;
   logic [31:0] pkt_data = '0;
   logic        pkt_ready, pkt_sent, port_up;
@@ -53,7 +53,7 @@ module tb_eth;
     .tx_clk, .tx_rst, .tx_dest_mac, .tx_dest_ip, .tx_dest_port, .tx_source_ip, .tx_board_address);
 
   eth_port #(.PORT(1)) dut (
-    .tx_clk, .tx_rst, .rx_domain_rst(tx_rst),
+    .tx_clk, .tx_rst, .rx_domain_rst,
     .pkt_valid, .pkt_data, .pkt_last, .pkt_ready, .pkt_sent, .port_up,
     .board_address(tx_board_address), .source_ip(tx_source_ip),
     .dest_mac(tx_dest_mac), .dest_ip(tx_dest_ip), .dest_port(tx_dest_port),
@@ -456,14 +456,18 @@ module tb_eth;
     while (request_expected.size() != 0 || reply_expected.size() != 0) @(negedge tx_clk);
   endtask
 
-  // Waits until a data frame is this many bytes onto the wire.
-  task automatic wait_data_frame(input int position);
+  // Waits until a frame from this UDP source port is this many bytes onto the wire.
+  task automatic wait_frame(input logic [15:0] source_port, input int position);
     int waited = 0;
-    while (!(phy.frame_source_port() == 16'h5450 && phy.bytes_in_frame() >= position) && waited < 200000) begin
+    while (!(phy.frame_source_port() == source_port && phy.bytes_in_frame() >= position) && waited < 200000) begin
       @(negedge tx_clk);
       waited++;
     end
-    check(waited < 200000, "no data frame on the wire");
+    check(waited < 200000, $sformatf("no frame from UDP port %h on the wire", source_port));
+  endtask
+
+  task automatic wait_data_frame(input int position);
+    wait_frame(16'h5450, position);
   endtask
 
   task automatic wait_port_up(input bit level);
@@ -514,7 +518,10 @@ module tb_eth;
     // The pins hold power-up values until the first tx_clk edge in reset.
     #40 phy.listening = 1'b1;
     #60;
-    @(negedge tx_clk) tx_rst = 1'b0;
+    @(negedge tx_clk) begin
+      tx_rst        = 1'b0;
+      rx_domain_rst = 1'b0;
+    end
     @(negedge core_clk) core_rst = 1'b0;
     wait_tx(50);
     check(!port_up, "port up before the PHY reports a link");
@@ -651,6 +658,53 @@ module tb_eth;
       data_expected.delete();
     end
 
+    // RX RESET ALONE
+    // The port is down while its receiver is reset, but an open request stays
+    // open. A reply cut on the wire by the reset, and a reply that becomes
+    // ready while the port is down for the reset, must both leave whole once
+    // the port is up. The reset lasts about 25 RX cycles, like one from
+    // DOMAIN_RESET, well short of the 64 TX cycles that take a port with a
+    // quiet RX clock down as lost.
+    $display("%0t RX reset with a reply on the wire", $time);
+    send_request(30, 16'd130, 0, 0);
+    wait_frame(16'h5451, 100);
+    aborts_expected++;
+    rx_domain_rst = 1'b1;
+    wait_port_up(1'b0);
+    repeat (20) @(posedge rgmii_rxc);
+    rx_domain_rst = 1'b0;
+    check(!pkt_ready && !pkt_sent, "TX interface active while the port is down for the RX reset");
+    wait_port_up(1'b1);
+    wait_drained(200);
+    check(aborts_seen == aborts_expected, "reply frame cut by the RX reset");
+
+    $display("%0t RX reset with a reply ready while the port is down", $time);
+    begin
+      int waited = 0;
+      reply_gate_closed = 1'b1;
+      send_request(1, 16'd131, 0, 0);
+      while (request_expected.size() != 0 && waited < 20000) begin
+        @(negedge tx_clk);
+        waited++;
+      end
+      check(request_expected.size() == 0, "request not delivered before the RX reset");
+      rx_domain_rst = 1'b1;
+      wait_port_up(1'b0);
+      reply_gate_closed = 1'b0;
+      waited = 0;
+      while (!dut.reply_pending && waited < 40) begin
+        @(negedge tx_clk);
+        waited++;
+      end
+      check(dut.reply_pending && !port_up, "reply not ready while the port is down for the RX reset");
+      repeat (4) @(posedge rgmii_rxc);
+      rx_domain_rst = 1'b0;
+    end
+    wait_port_up(1'b1);
+    wait_drained(200);
+    send_request(2, 16'd132, 0, 0);
+    wait_drained(200);
+
     // CORE RESET ALONE
     // The core takes part of a request and is then reset. Data keeps flowing.
     $display("%0t core reset in mid-request", $time);
@@ -709,15 +763,22 @@ module tb_eth;
                     network_frames[0], network_frames[1]));
 
     // CHANGE DURING A TX RESET
-    // The TX and RX sides leave reset with the values in force.
+    // The TX and RX sides are reset together, as by the TX PLL, and leave
+    // reset with the values in force.
     $display("%0t network settings changed during a TX reset", $time);
-    @(negedge tx_clk) tx_rst = 1'b1;
+    @(negedge tx_clk) begin
+      tx_rst        = 1'b1;
+      rx_domain_rst = 1'b1;
+    end
     wait_tx(10);
     old_set = network_now();
     change_network(old_set.dest_mac ^ 48'h1, $urandom, old_set.dest_port + 1'b1, $urandom, net_board + 1'b1);
     new_set = network_now();
     wait_tx(10);
-    @(negedge tx_clk) tx_rst = 1'b0;
+    @(negedge tx_clk) begin
+      tx_rst        = 1'b0;
+      rx_domain_rst = 1'b0;
+    end
     wait_port_up(1'b1);
     for (int i = 0; i < 4; i++) queue_packet($urandom_range(1, 24));
     send_arp(old_set.own_ip, 1'b0, OTHER_MAC, OTHER_IP);
