@@ -3,9 +3,7 @@ TOP_RTL = $(ALL_RTL)
 TOP_SIM_MODELS := $(wildcard sim/ecp5/*.sv)
 TOP_TB := tb/top/tb_top_pkg.sv tb/top/tb_reset_checks.sv tb/top/tb_asic.sv tb/top/tb_timing_system.sv tb/top/tb_rgmii_phy.sv tb/top/tb_top.sv
 TOP_OBJ := $(BUILD)/top/obj
-# A short case that fails on an open fault runs under make known-misses instead.
-TOP_MISSES := tests/cases/reset_rx_clk_1.yaml
-TOP_CASES ?= $(sort $(filter-out %_full.yaml $(TOP_MISSES),$(wildcard tests/cases/*.yaml)))
+TOP_CASES ?= $(sort $(filter-out %_full.yaml,$(wildcard tests/cases/*.yaml)))
 TOP_JOBS ?= 8
 TOP_BAD_CASE ?= tests/cases/pulses_20_sigma.yaml
 TOP_RESET_BAD_CASE ?= tests/cases/pad_noise.yaml

@@ -88,6 +88,7 @@ module tb_rgmii_phy #(
     longint  at, address, data;
     realtime group_time;
     int      request_number;
+    int      ports [$];
     longint  entry_at [$];
     longint  entry_address [$];
     longint  entry_data [$];
@@ -131,11 +132,18 @@ module tb_rgmii_phy #(
 
     // Commands within 2 us of the first of a group go in one request, and the
     // requests take the ports in turn, because each port holds one open request.
+    // A port whose receiver the case resets is left out, because the request
+    // that starts in the first cycle after that reset would otherwise meet an
+    // open request and be dropped, as the specification requires.
+    wait (tb_reset_pkg::plan_loaded);
+    for (int port = 0; port < 3; port++)
+      if (tb_reset_pkg::rx_request_ns[port] < 0) ports.push_back(port);
+    if (ports.size() == 0) ports = '{0, 1, 2};
     request_number = 0;
     group_time = -1;
     foreach (entry_at[i]) begin
       if (group_address.size() > 0 && entry_at[i] - group_time >= 2000) begin
-        if (request_number % 3 == PORT)
+        if (ports[request_number % ports.size()] == PORT)
           send_request(group_time, request_number + 1, group_address, group_data, group_read, group_tolerance);
         request_number++;
         group_address.delete();
@@ -149,7 +157,7 @@ module tb_rgmii_phy #(
       group_read.push_back(entry_read[i]);
       group_tolerance.push_back(entry_tolerance[i]);
     end
-    if (group_address.size() > 0 && request_number % 3 == PORT)
+    if (group_address.size() > 0 && ports[request_number % ports.size()] == PORT)
       send_request(group_time, request_number + 1, group_address, group_data, group_read, group_tolerance);
   end
 
