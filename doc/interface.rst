@@ -435,6 +435,15 @@ its reply still leaves once the port is up. No interface accepts a transfer
 while the logic behind it is in reset, and a reset port reports itself down
 to the dispatcher.
 
+A port that is down for its own reset keeps a register reply. The reply waits
+until the port is up, and a reply frame that the reset cuts on the wire is
+sent again whole. An RX reset leaves the port down until the PHY's first
+in-band status after it, which is taken from the eighth RX cycle after the
+release. A register reply is dropped only when the port is down because the
+PHY reports the link down or the RX clock has stopped for 64 TX cycles. An RX
+reset from ``DOMAIN_RESET`` lasts about 20 RX cycles, so it never looks like
+a stopped clock.
+
 Where requests meet
 -------------------
 
@@ -498,7 +507,7 @@ Register requests
    * - A second request arrives on a port with an open request
      - Dropped without a reply, counted as a dropped request of that port.
      - Ethernet port, requests dropped or ignored
-   * - The reply is ready while its port is down
+   * - The reply is ready while its port is down for a link loss
      - The reply is dropped and the request closes. A client sees a time-out.
      - Ethernet port, link drop in mid-frame
    * - A core reset with requests queued or open
@@ -509,6 +518,18 @@ Register requests
    * - A ``tx_clk`` reset with a request open
      - The request stays open and its reply leaves after the reset.
      - Ethernet port, TX reset alone
+   * - An RX reset with a request open, its reply on the wire or ready
+       while the port is down for the reset
+     - The request stays open. Its reply leaves whole once the port is up,
+       and a reply frame cut by the reset is sent again.
+     - Ethernet port, RX reset alone
+   * - An RX reset while a request frame is arriving
+     - The frame is dropped without a reply. If the PHY is still sending it
+       when the reset ends, the rest counts as an FCS error. A request
+       that starts in the first RX cycle after the reset is served normally
+       when no request is open on the port, and dropped as a second request
+       otherwise.
+     - top level, ``reset_rx_clk_0`` to ``reset_rx_clk_2``
 
 Settings, tables and counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -165,7 +165,8 @@ core                   every frame not yet handed to the TX side sends
                        ``may_overflow``. Frames held by a port or waiting for
                        one, and frames handed or finished within 4 us before
                        the reset, are free, since they may be cut on the wire.
-``rgmii_rxc`` ``n``    no change to the packets
+``rgmii_rxc`` ``n``    no change to the packets, and every open register request
+                       keeps its reply
 =====================  ========================================================
 
 A core reset must end at least 4 us from the start of the next heartbeat

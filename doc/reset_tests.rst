@@ -76,7 +76,11 @@ bit-exact model note, Domain resets). In short:
   with the overflow flag, and later frames are normal. A frame cut on the wire
   is counted as cut and not checked.
 * A receiver reset changes no packet. The long request must get no reply, and
-  the short one must be answered.
+  the short one must be answered. The case's own requests take the other two
+  ports in turn, because a port holds one open request and the short one
+  would otherwise be dropped as a second request. A reply that is ready or on
+  the wire while the port is down for its receiver reset is covered by the
+  Ethernet port testbench (RX reset alone).
 
 The core reset restarts the numbering at sample 896 of the stimulus, a
 multiple of 128, so the ASIC tags, which follow the board through SYNC, agree

@@ -934,8 +934,12 @@ core             sample numbering, engines, suppressors, the register block
 tx_clk           ports and the read side of the derandomizer restart. Frames
                  being sent are cut short without a cancel packet, the frame
                  still being collected goes out empty with the overflow flag,
-                 and later frames are normal. The receivers carry on.
-rx_clk ``n``     port ``n``'s receiver drops the frame in progress
+                 and later frames are normal. The receivers carry on, and an
+                 open register request keeps its reply.
+rx_clk ``n``     port ``n``'s receiver drops the frame in progress, and the
+                 port is down until the PHY's next in-band status. An open
+                 register request keeps its reply, which leaves once the
+                 port is up.
 one link         that link leaves service and retrains, the others carry on
 ===============  ===========================================================
 

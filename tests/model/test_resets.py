@@ -132,11 +132,12 @@ def test_reset_never_executed_is_refused():
 
 # RECEIVE CLOCKS
 @pytest.mark.parametrize("value", [0x10, 0x20, 0x40])
-def test_rx_reset_leaves_packets_alone(value):
+def test_rx_reset_leaves_packets_and_replies_alone(value):
     signal = {"noise": 2.0, "pulse_rate": 0.0108, "pulse_rise": 4.0}
-    _, reset_sent, _ = run_spec(body(f"rx_{value}", value, signal=signal))
+    case, reset_sent, _ = run_spec(body(f"rx_{value}", value, signal=signal))
     _, plain_sent, _ = run_spec(body("rx_none", None, signal=signal))
     assert frames_of(reset_sent) == frames_of(plain_sent)
+    assert case.board.replies_dropped == 0
 
 
 def test_reset_registers_are_written_to_the_stimulus(tmp_path):
