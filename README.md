@@ -192,11 +192,16 @@ Misses and parts not built:
   - a boundary moved by a timing message gets no HEARTBEAT command in time
     (`tb_timing_core +moved_boundary`). The specification now states the
     marks the ASICs then carry, but the model still marks every frame start;
-  - around a receiver reset of port 1, one of four register replies is
-    lost (case `reset_rx_clk_1`). The likely cause, from the code and not yet
-  confirmed by a trace, is that the reply to a request still open on port 1
-  is dropped while the reset port reports itself down (`eth_tx.sv`,
-  `reply_done`), against the domain reset rule of `doc/interface.rst`.
+  - fixed: the register reply lost around a receiver reset of port 1 (case
+    `reset_rx_clk_1`, back in `make test`). A trace showed that the lost
+    reply was that of the request sent in the first RX cycle after the
+    reset, which the port dropped as a second request because the case's
+    earlier request on port 1 was still open. The top-level testbench now
+    sends a case's own requests on the ports it does not reset. The suspected
+    drop in `eth_tx.sv` (`reply_done`) was real but not hit by the case: a
+    reply ready or on the wire while the port was down for its own TX or RX
+    reset was dropped. It now waits and leaves whole, and only a link loss
+    drops it (`tb/eth`, RX reset alone; `runs/eth-reply/record.rst`).
 - Open faults of the design review of the changes (`doc/design_review.rst`,
   A1, A2 and A4; A3 is fixed), none with a test in CI: the 64-frame queue of the builder's write
   side overflows when a TX reset lasts 300 us at an `HB_PERIOD` of 16 (A1),
