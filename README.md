@@ -203,11 +203,6 @@ Misses and parts not built:
   - a boundary moved by a timing message gets no HEARTBEAT command in time
     (`tb_timing_core +moved_boundary`). The specification now states the
     marks the ASICs then carry, but the model still marks every frame start;
-  - around a receiver reset of port 1, one of four register replies is
-    lost (case `reset_rx_clk_1`). The likely cause, from the code and not yet
-  confirmed by a trace, is that the reply to a request still open on port 1
-  is dropped while the reset port reports itself down (`eth_tx.sv`,
-  `reply_done`), against the domain reset rule of `doc/interface.rst`;
   - frames sent whole after their deadline when every port returns from a
     2 ms outage at an `HB_PERIOD` of 16 (frame builder run
     `ports-down-deadline`, design review A7).
