@@ -93,12 +93,19 @@ module board_clocks (
   // The divider is reset while the edge clock is stopped, so the word clock starts on a known
   // edge clock phase and never gives a runt pulse. This runs after lock and again after every
   // switch of the clock source.
-  logic selected_locked, local_selected, local_selected_last;
+  logic [1:0] locked_core;
+  logic       selected_locked, local_selected, local_selected_last;
   logic [5:0] start_count;
 
-  sync_bit lock_sync (
-    .clk(core_clk), .rst(1'b0), .d(use_local ? main_locked[1] : main_locked[0]), .q(selected_locked));
+  // Each lock is synchronized alone and the choice is made behind the
+  // synchronizers, because a multiplexer of asynchronous locks can glitch
+  // while its select moves.
+  for (genvar chain = 0; chain < 2; chain++) begin : g_lock
+    sync_bit lock_sync (.clk(core_clk), .rst(1'b0), .d(main_locked[chain]), .q(locked_core[chain]));
+  end
   sync_bit select_sync (.clk(core_clk), .rst(1'b0), .d(use_local), .q(local_selected));
+
+  assign selected_locked = locked_core[local_selected];
 
   always_ff @(posedge core_clk) begin
     local_selected_last <= local_selected;
