@@ -49,8 +49,8 @@ timing-test: timing-build
 	  tail -3 test_reset.log; test $$status -eq 0 && grep -q '^PASS tb_reset_control' test_reset.log
 	$(MAKE) --no-print-directory timing-test-bad timing-rx-test
 
-# A corrupted message count must make the frame checks fail, and a lock
-# wired from a PLL that is still locking must make the reset checks fail.
+# A corrupted message count must make the frame checks fail, and a main or TX
+# lock wired from a PLL that is still locking must make the reset checks fail.
 timing-test-bad: $(TIMING_OBJ)/Vtb_timing_core $(TIMING_BUILD)/obj_reset/Vtb_reset_control
 	cd $(TIMING_BUILD) && timeout 600 obj/Vtb_timing_core +bad_count > test_bad.log 2>&1; status=$$?; \
 	  grep '^ERROR' test_bad.log | head -5; \
@@ -58,6 +58,9 @@ timing-test-bad: $(TIMING_OBJ)/Vtb_timing_core $(TIMING_BUILD)/obj_reset/Vtb_res
 	cd $(TIMING_BUILD) && timeout 600 obj_reset/Vtb_reset_control +bad_lock > test_bad_lock.log 2>&1; \
 	  status=$$?; grep '^ERROR' test_bad_lock.log | head -3; \
 	  test $$status -ne 0 && grep -q '^FAIL tb_reset_control' test_bad_lock.log && ! grep -q '^PASS' test_bad_lock.log
+	cd $(TIMING_BUILD) && timeout 600 obj_reset/Vtb_reset_control +bad_tx_lock > test_bad_tx_lock.log 2>&1; \
+	  status=$$?; grep '^ERROR' test_bad_tx_lock.log | head -3; \
+	  test $$status -ne 0 && grep -q '^FAIL tb_reset_control' test_bad_tx_lock.log && ! grep -q '^PASS' test_bad_tx_lock.log
 
 # DATA LINE SAMPLING
 # The receiver alone against a line that drifts over several bit periods with

@@ -1,10 +1,9 @@
-// Reset of every clock domain, held while the PLLs feeding it lock and released in a fixed order.
+// Reset of every clock domain, held until the PLLs feeding it are locked under a steady clock choice.
 module reset_control #(
   parameter int STABLE_CYCLES = 32,              // oscillator cycles of a steady clock choice
   parameter int STAGE_CYCLES  = 8,               // oscillator cycles between the domains' holds
   parameter int LOSS_CYCLES   = 16               // oscillator cycles of lost lock that set a hold
 ) (
-  input  logic       rst_in,                     // oscillator PLLs not locked, asynchronous
   input  logic       core_clk,
   input  logic       osc_clk,
   input  logic       ref_clk,
@@ -35,62 +34,83 @@ module reset_control #(
   localparam int STEADY_BITS = $clog2(STABLE_CYCLES + 2 * STAGE_CYCLES + 1);
   localparam int LOSS_BITS   = $clog2(LOSS_CYCLES + 1);
 
+  // PLL LOCKS
+  // Each lock is synchronized alone, and every choice or combination of
+  // locks is made in a flop behind the synchronizers, because logic of
+  // asynchronous locks can glitch while they or the choice move.
+  logic [1:0] main_locked_osc, tx_locked_osc;
+
+  for (genvar chain = 0; chain < 2; chain++) begin : g_lock
+    sync_bit main_lock_sync (.clk(osc_clk), .rst(1'b0), .d(main_locked[chain]), .q(main_locked_osc[chain]));
+    sync_bit tx_lock_sync (.clk(osc_clk), .rst(1'b0), .d(tx_locked[chain]), .q(tx_locked_osc[chain]));
+  end
+
+  // POWER-UP RESET
+  // The oscillator chain alone ends it, so that the clock monitor runs when
+  // the reference is absent. It is never set again, because a later loss of
+  // lock is the holds' work and the monitor runs from the oscillator ball.
+  logic osc_chain_locked;
+  logic power_reset;
+
+  initial osc_chain_locked = 1'b0;
+
+  always_ff @(posedge osc_clk)
+    if (main_locked_osc[1] && tx_locked_osc[1]) osc_chain_locked <= 1'b1;
+
+  assign power_reset = !osc_chain_locked;
+
   // MONITOR DOMAINS
-  reset_sync osc_reset (.clk(osc_clk), .rst_in(rst_in), .rst_out(osc_rst));
-  reset_sync ref_reset (.clk(ref_clk), .rst_in(rst_in), .rst_out(ref_rst));
+  reset_domain osc_reset (.clk(osc_clk), .rst_request(power_reset), .rst(osc_rst));
+  reset_domain ref_reset (.clk(ref_clk), .rst_request(power_reset), .rst(ref_rst));
 
   // PLL HOLDS
-  // Each lock is synchronized alone and the chosen one is picked by a flop,
-  // because a multiplexer of asynchronous locks can glitch while its select
-  // moves.
-  logic [1:0]             main_locked_osc, tx_locked_osc;
   logic                   main_ready, chain_ready, choice_last;
-  logic [STEADY_BITS-1:0] steady;
+  logic [STEADY_BITS-1:0] main_steady, chain_steady;
   logic [LOSS_BITS-1:0]   main_lost, chain_lost;
   logic                   tx_hold, core_hold, word_hold;
 
-  for (genvar chain = 0; chain < 2; chain++) begin : g_lock
-    sync_bit main_lock_sync (.clk(osc_clk), .rst(rst_in), .d(main_locked[chain]), .q(main_locked_osc[chain]));
-    sync_bit tx_lock_sync (.clk(osc_clk), .rst(rst_in), .d(tx_locked[chain]), .q(tx_locked_osc[chain]));
-  end
-
   // A hold is set by a loss of lock of a PLL that feeds its domain and is
-  // cleared once the chosen chain has stayed locked under one choice. A
-  // change of choice alone sets no hold. The loss must last LOSS_CYCLES,
-  // longer than the clock monitor takes to switch away from a reference that
-  // stopped (11 cycles), because the reference PLL loses lock within a
-  // period of the stop and that case must switch clocks without a reset.
-  always_ff @(posedge osc_clk or posedge rst_in)
-    if (rst_in) begin
-      main_ready  <= 1'b0;
-      chain_ready <= 1'b0;
-      choice_last <= 1'b0;
-      steady      <= '0;
-      main_lost   <= '0;
-      chain_lost  <= '0;
-      tx_hold     <= 1'b1;
-      core_hold   <= 1'b1;
-      word_hold   <= 1'b1;
+  // cleared once that PLL has stayed locked under one choice. The core and
+  // word clocks run from the main PLL alone, so their holds never wait for
+  // the TX PLL. A change of choice alone sets no hold. The loss must last
+  // LOSS_CYCLES, longer than the clock monitor takes to switch away from a
+  // reference that stopped (11 cycles), because the reference PLL loses
+  // lock within a period of the stop and that case must switch clocks
+  // without a reset.
+  always_ff @(posedge osc_clk or posedge power_reset)
+    if (power_reset) begin
+      main_ready   <= 1'b0;
+      chain_ready  <= 1'b0;
+      choice_last  <= 1'b0;
+      main_steady  <= '0;
+      chain_steady <= '0;
+      main_lost    <= '0;
+      chain_lost   <= '0;
+      tx_hold      <= 1'b1;
+      core_hold    <= 1'b1;
+      word_hold    <= 1'b1;
     end else begin
       main_ready  <= main_locked_osc[use_local];
       chain_ready <= main_locked_osc[use_local] && tx_locked_osc[use_local];
       choice_last <= use_local;
 
-      if (!chain_ready || use_local != choice_last) steady <= '0;
-      else if (steady != '1)                        steady <= steady + 1'b1;
+      if (!main_ready || use_local != choice_last) main_steady <= '0;
+      else if (main_steady != '1)                  main_steady <= main_steady + 1'b1;
+      if (!chain_ready || use_local != choice_last) chain_steady <= '0;
+      else if (chain_steady != '1)                  chain_steady <= chain_steady + 1'b1;
 
       if (main_ready)                                main_lost <= '0;
       else if (main_lost != LOSS_BITS'(LOSS_CYCLES)) main_lost <= main_lost + 1'b1;
       if (chain_ready)                                 chain_lost <= '0;
       else if (chain_lost != LOSS_BITS'(LOSS_CYCLES)) chain_lost <= chain_lost + 1'b1;
 
-      if (chain_lost == LOSS_BITS'(LOSS_CYCLES))                          tx_hold <= 1'b1;
-      else if (chain_ready && steady >= STEADY_BITS'(STABLE_CYCLES))      tx_hold <= 1'b0;
-      if (main_lost == LOSS_BITS'(LOSS_CYCLES))                           core_hold <= 1'b1;
-      else if (chain_ready && steady >= STEADY_BITS'(STABLE_CYCLES + STAGE_CYCLES))
+      if (chain_lost == LOSS_BITS'(LOSS_CYCLES))                               tx_hold <= 1'b1;
+      else if (chain_ready && chain_steady >= STEADY_BITS'(STABLE_CYCLES))     tx_hold <= 1'b0;
+      if (main_lost == LOSS_BITS'(LOSS_CYCLES))                                core_hold <= 1'b1;
+      else if (main_ready && main_steady >= STEADY_BITS'(STABLE_CYCLES + STAGE_CYCLES))
         core_hold <= 1'b0;
-      if (main_lost == LOSS_BITS'(LOSS_CYCLES))                           word_hold <= 1'b1;
-      else if (chain_ready && steady >= STEADY_BITS'(STABLE_CYCLES + 2 * STAGE_CYCLES))
+      if (main_lost == LOSS_BITS'(LOSS_CYCLES))                                word_hold <= 1'b1;
+      else if (main_ready && main_steady >= STEADY_BITS'(STABLE_CYCLES + 2 * STAGE_CYCLES))
         word_hold <= 1'b0;
     end
 
@@ -99,8 +119,8 @@ module reset_control #(
   // lasts a whole cycle even when it resets the register block behind it.
   logic [6:0] domain_request;
 
-  always_ff @(posedge core_clk or posedge rst_in)
-    if (rst_in) domain_request <= '0;
+  always_ff @(posedge core_clk or posedge power_reset)
+    if (power_reset) domain_request <= '0;
     else        domain_request <= domain_reset;
 
   // DOMAIN RESETS

@@ -8,7 +8,6 @@ module timing_core
   parameter int RETURN_STABLE = 40000            // oscillator cycles before the register is loaded
 ) (
   // CLOCKS AND RESETS
-  input  logic               rst_in,             // oscillator PLLs not locked
   input  logic [1:0]         main_locked,        // asynchronous, [0] reference chain, [1] oscillator chain
   input  logic [1:0]         tx_locked,
   input  logic               word_clk_ready,     // core domain
@@ -89,7 +88,6 @@ module timing_core
 
   // RESETS
   reset_control resets (
-    .rst_in         (rst_in),
     .core_clk       (core_clk),
     .osc_clk        (osc_clk),
     .ref_clk        (ref_clk),

@@ -63,8 +63,18 @@ module tpc_top
 
   assign use_local = board_address[3];
 
+  // Each TX lock is synchronized alone and the two are ORed in a flop, so the
+  // TX reset sees no glitch of the OR.
+  logic [1:0] tx_lock_core;
+  logic       tx_locked_core;
+
+  sync_bit ref_tx_lock_sync (.clk(core_clk), .rst(1'b0), .d(ref_tx_locked), .q(tx_lock_core[0]));
+  sync_bit osc_tx_lock_sync (.clk(core_clk), .rst(1'b0), .d(osc_tx_locked), .q(tx_lock_core[1]));
+
+  always_ff @(posedge core_clk) tx_locked_core <= |tx_lock_core;
+
   reset_sync core_reset (.clk(core_clk), .rst_in(!word_clk_ready), .rst_out(core_rst));
-  reset_sync tx_reset (.clk(tx_clk), .rst_in(!(ref_tx_locked || osc_tx_locked)), .rst_out(tx_rst));
+  reset_sync tx_reset (.clk(tx_clk), .rst_in(!tx_locked_core), .rst_out(tx_rst));
   reset_sync left_reset (.clk(word_clk_left), .rst_in(!word_clk_ready), .rst_out(word_rst_left));
   reset_sync right_reset (.clk(word_clk_right), .rst_in(!word_clk_ready), .rst_out(word_rst_right));
 
@@ -155,18 +165,12 @@ module tpc_top
   // An injected link counts as ready, so it enters service and its engine
   // learns the pattern like a link that has just trained.
 
-  // The oscillator chain alone ends the power-up reset. Waiting for the reference chain as well
-  // would hold the clock monitor in reset when the reference is absent at power-up. Each
-  // domain is then held until the chain it runs from is locked.
   // RESET COPIES
   // Every unit takes its own copy of its domain resets, so no reset net spans
   // the device.
-  logic reset_request, core_request, tx_request, word_request_left, word_request_right;
-
-  assign reset_request = !(osc_locked && osc_tx_locked);
+  logic core_request, tx_request, word_request_left, word_request_right;
 
   timing_core #(.RESET_SETTINGS(RESET_SETTINGS), .RETURN_STABLE(RETURN_STABLE)) timing (
-    .rst_in(reset_request),
     .main_locked({osc_locked, ref_locked}), .tx_locked({osc_tx_locked, ref_tx_locked}),
     .word_clk_ready(word_clk_ready), .domain_reset(domain_reset),
     .core_clk(core_clk), .osc_clk(osc_clk_in), .ref_clk(ref_clk_in),

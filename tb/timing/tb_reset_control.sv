@@ -2,10 +2,13 @@ module tb_reset_control;
   // CHECK BOOKKEEPING
   int    errors = 0;
   int    checks = 0;
-  bit    bad_lock;
+  bit    bad_lock, bad_tx_lock;
   string phase_name = "start";
 
-  initial bad_lock = $test$plusargs("bad_lock");
+  initial begin
+    bad_lock    = $test$plusargs("bad_lock");
+    bad_tx_lock = $test$plusargs("bad_tx_lock");
+  end
 
   task automatic fail(string message);
     errors++;
@@ -30,9 +33,9 @@ module tb_reset_control;
 
   // DEVICE UNDER TEST
   // The locks the testbench holds as true, and what reaches the device. With
-  // +bad_lock the reference chain's main lock is wired high, so the device
-  // releases its resets while that PLL is still locking.
-  logic       rst_in = 1'b1;
+  // +bad_lock the reference chain's main lock is wired high, and with
+  // +bad_tx_lock its TX lock, so the device releases resets while that PLL is
+  // still locking.
   logic [1:0] main_locked_true = '0, tx_locked_true = '0;
   logic [1:0] main_locked, tx_locked;
   logic       use_local = 1'b0;
@@ -46,7 +49,7 @@ module tb_reset_control;
   logic       core_request, tx_request, word_request_left, word_request_right;
 
   assign main_locked = bad_lock ? {main_locked_true[1], 1'b1} : main_locked_true;
-  assign tx_locked   = tx_locked_true;
+  assign tx_locked   = bad_tx_lock ? {tx_locked_true[1], 1'b1} : tx_locked_true;
 
   reset_control dut (.*);
 
@@ -58,15 +61,56 @@ module tb_reset_control;
   assign domain_rst = {rx_rst, tx_rst, core_rst, word_rst_right, word_rst_left};
   assign domain_clk = {rx_clk, tx_clk, core_clk, word_clk_right, word_clk_left};
 
-  // Lock state that a release needs: the chosen chain locked and the choice
-  // unchanged, both since this time
-  realtime steady_since = 0;
+  // Lock state that a release needs: the PLL feeding the domain locked and
+  // the choice unchanged, both since this time. The core and word clocks
+  // need the chosen main PLL, tx_clk and rx_clk both PLLs of the chain.
+  realtime main_steady_since = 0, chain_steady_since = 0;
   bit      chosen_main, chosen_tx;
 
   assign chosen_main = main_locked_true[use_local];
   assign chosen_tx   = main_locked_true[use_local] && tx_locked_true[use_local];
 
-  always @(chosen_main or chosen_tx or use_local) steady_since = $realtime;
+  // Each time is taken in a loop that waits for its event, because an
+  // always block with an event list and no delay becomes combinational
+  // logic in this simulator, and a time set in it never moves.
+  initial forever begin
+    @(chosen_main or use_local);
+    main_steady_since = $realtime;
+  end
+
+  initial forever begin
+    @(chosen_tx or use_local);
+    chain_steady_since = $realtime;
+  end
+
+  // Monitor domain resets seen
+  int monitor_resets = 0;
+
+  always @(posedge osc_rst or posedge ref_rst) monitor_resets++;
+
+  // Monitor domain releases, each 16 or more cycles of its clock after both
+  // oscillator PLLs are locked
+  realtime osc_chain_since = 0;
+  bit      osc_chain;
+
+  assign osc_chain = main_locked_true[1] && tx_locked_true[1];
+
+  initial forever begin
+    @(osc_chain);
+    osc_chain_since = $realtime;
+  end
+
+  always @(negedge osc_rst) begin
+    checks++;
+    if ($realtime - osc_chain_since < 400.0)
+      fail($sformatf("osc_clk released %0.1f ns after the oscillator chain locked", $realtime - osc_chain_since));
+  end
+
+  always @(negedge ref_rst) begin
+    checks++;
+    if ($realtime - osc_chain_since < 400.0)
+      fail($sformatf("ref_clk released %0.1f ns after the oscillator chain locked", $realtime - osc_chain_since));
+  end
 
   // Each domain: cycles since its request ended, time of its last release
   int      quiet_cycles[DOMAINS];
@@ -104,12 +148,12 @@ module tb_reset_control;
       if ($realtime != last_edge[domain]) fail($sformatf("domain %0d released off its clock edge", domain));
       if (quiet_cycles[domain] < 16)
         fail($sformatf("domain %0d released %0d cycles after its request", domain, quiet_cycles[domain]));
-      if (domain <= 2 && (!chosen_main || $realtime - steady_since < 800.0))
+      if (domain <= 2 && (!chosen_main || $realtime - main_steady_since < 800.0))
         fail($sformatf("domain %0d released %0.1f ns after the chosen main PLL locked", domain,
-                       chosen_main ? $realtime - steady_since : -1.0));
-      if (domain >= 3 && (!chosen_tx || $realtime - steady_since < 800.0) && !dut.domain_request[domain])
+                       chosen_main ? $realtime - main_steady_since : -1.0));
+      if (domain >= 3 && (!chosen_tx || $realtime - chain_steady_since < 800.0) && !dut.domain_request[domain])
         fail($sformatf("domain %0d released %0.1f ns after the chosen TX PLL locked", domain,
-                       chosen_tx ? $realtime - steady_since : -1.0));
+                       chosen_tx ? $realtime - chain_steady_since : -1.0));
     end
   end
 
@@ -147,12 +191,14 @@ module tb_reset_control;
     $timeformat(-9, 1, " ns", 12);
 
     // Power-up: the oscillator chain locks first, the reference chain is
-    // chosen and still locking, so every domain it feeds stays in reset.
+    // chosen and still locking, so every domain it feeds stays in reset. Its
+    // TX PLL locks late, which holds tx_clk and rx_clk alone.
     phase_name = "power-up";
     #300;
     main_locked_true[1] = 1'b1;
+    checks++;
+    if (!osc_rst || !ref_rst) fail("monitor domains free before the oscillator chain locked");
     #200 tx_locked_true[1] = 1'b1;
-    #100 rst_in = 1'b0;
     #5000;
     expect_free(0, "");
     checks++;
@@ -161,7 +207,8 @@ module tb_reset_control;
 
     main_locked_true[0] = 1'b1;
     #3000;
-    expect_held(7'b111_1111, "reference TX PLL still locking");
+    expect_free(7'b000_0111, "reference main PLL locked");
+    expect_held(7'b111_1000, "reference TX PLL still locking");
     tx_locked_true[0] = 1'b1;
     #3000;
     expect_free(7'b111_1111, "both reference PLLs locked");
@@ -181,6 +228,27 @@ module tb_reset_control;
       checks++;
       if (released_at[2] <= released_at[4 + port]) fail($sformatf("rx_clk %0d released after the core", port));
     end
+
+    // Both PLLs of the chosen chain lost, and the TX PLL locks again 5 us
+    // after the main PLL: the core and word clocks leave reset without it.
+    phase_name = "TX PLL locks late";
+    main_locked_true[0] = 1'b0;
+    tx_locked_true[0] = 1'b0;
+    #700;
+    expect_held(7'b111_1111, "reference chain lost");
+    main_locked_true[0] = 1'b1;
+    #2000;
+    expect_free(7'b000_0111, "reference main PLL locked again");
+    expect_held(7'b111_1000, "reference TX PLL still locking");
+    #3000;
+    expect_held(7'b111_1000, "reference TX PLL still locking");
+    tx_locked_true[0] = 1'b1;
+    #500;
+    expect_held(7'b111_1000, "reference TX PLL locked for less than 32 cycles");
+    #2500;
+    expect_free(7'b111_1111, "reference TX PLL locked again");
+    checks++;
+    if (released_at[3] - released_at[2] < 3000.0) fail("tx_clk not held until its PLL locked");
 
     // The choice moving while held delays the release
     phase_name = "unsteady choice";
@@ -282,14 +350,21 @@ module tb_reset_control;
     if (link_rst != 8'hFF) fail("edge clock restart did not reset every link");
     #1000 expect_free(7'b111_1111, "after the edge clock restart");
 
-    // Power-up again
+    // The power-up reset is not repeated: a loss of the oscillator chain
+    // while the reference is chosen resets nothing, the monitor included.
     phase_name = "oscillator chain lost";
-    rst_in = 1'b1;
-    #20 expect_held(7'b111_1111, "oscillator chain lost");
+    monitor_resets = 0;
+    fork
+      watch_others('0, 4000, "oscillator chain lost, not chosen");
+      begin
+        #200 main_locked_true[1] = 1'b0;
+        tx_locked_true[1] = 1'b0;
+        #1000 main_locked_true[1] = 1'b1;
+        #500 tx_locked_true[1] = 1'b1;
+      end
+    join
     checks++;
-    if (!osc_rst || !ref_rst) fail("monitor domains not reset");
-    #200 rst_in = 1'b0;
-    #3000 expect_free(7'b111_1111, "oscillator chain back");
+    if (monitor_resets != 0) fail("monitor domains reset after power-up");
 
     $display("checks %0d", checks);
     if (errors == 0) begin

@@ -139,7 +139,6 @@ module tb_timing_core #(
   end
 
   // DEVICE UNDER TEST
-  logic               rst_in = 1'b1;
   logic               core_rst;
   logic               osc_rst;
   logic               word_rst_left;
@@ -147,7 +146,7 @@ module tb_timing_core #(
   logic [7:0]         link_rst;
   logic               tx_rst;
   logic [2:0]         rx_rst;
-  logic [1:0]         main_locked = 2'b11;
+  logic [1:0]         main_locked = 2'b01;     // the oscillator chain's lock ends the power-up reset
   logic [1:0]         tx_locked = 2'b11;
   logic               word_clk_ready = 1'b1;
   logic [6:0]         domain_reset = '0;
@@ -757,7 +756,7 @@ module tb_timing_core #(
     int          sync_before;
 
     $timeformat(-9, 1, " ns", 12);
-    #200 rst_in = 1'b0;
+    #200 main_locked[1] = 1'b1;
 
     // regular heartbeats from count 1000, links enter after the training time
     phase_name = "regular";
@@ -902,15 +901,17 @@ module tb_timing_core #(
       send(boundary, count);
     end
 
-    // core reset in mid-frame with a command waiting, then no messages:
-    // numbering starts on the timeout and the command leaves after the reset
+    // both main PLLs out of lock in mid-frame reset the core with a command
+    // waiting, then no messages: numbering starts on the timeout and the
+    // command leaves after the reset
     phase_name = "timeout";
     #3000;
+    main_locked = 2'b00;
+    wait (dut.core_rst);
     @(negedge core_clk);
     command_valid = 1'b1;
-    rst_in = 1'b1;
     accepts = 0;
-    #100 rst_in = 1'b0;
+    #100 main_locked = 2'b11;
     do @(negedge core_clk); while (!command_accept);
     @(negedge core_clk) command_valid = 1'b0;
     expect_equal(accepts, 1, "commands accepted after reset");
