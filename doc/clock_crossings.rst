@@ -77,15 +77,15 @@ section that derives it.
      - ``reset_control.sv``
      - 12.5 (R)
    * - X2
-     - oscillator PLLs not locked
+     - ``osc_clk``, ``timing.resets.osc_chain_locked`` (power-up reset, set once from X48)
      - ``osc_clk``, ``timing.resets.osc_reset`` and the holds
-     - reset synchronizer, asynchronous set of the hold flops
+     - domain reset, asynchronous set of the hold flops
      - ``reset_control.sv``
-     - 25 (R)
+     - one clock
    * - X3
-     - oscillator PLLs not locked
+     - ``osc_clk``, ``timing.resets.osc_chain_locked``
      - ``ref_clk``, ``timing.resets.ref_reset``
-     - reset synchronizer
+     - domain reset
      - ``reset_control.sv``
      - 25 (R)
    * - X4
@@ -161,9 +161,9 @@ section that derives it.
      - ``clocking.sv``, ``timing_core.sv``, ``tpc_top.sv``
      - 12.5 (S)
    * - X16
-     - PLL locks, chosen by ``use_local`` (``osc_clk``)
-     - ``core_clk``, ``clocks.lock_sync``
-     - two-flop synchronizer of a level behind a multiplexer
+     - main PLL lock outputs
+     - ``core_clk``, ``clocks.g_lock[c].lock_sync``
+     - two-flop synchronizer of a level, one per lock, chosen behind them by ``select_sync``
      - ``clocking.sv``
      - 12.5 (S)
    * - X17
@@ -355,7 +355,7 @@ section that derives it.
    * - X48
      - PLL lock outputs
      - ``osc_clk``, ``timing.resets.g_lock[c].main_lock_sync``, ``tx_lock_sync``
-     - two-flop synchronizer of a level, one per lock
+     - two-flop synchronizer of a level, one per lock, combined only in flops behind them
      - ``reset_control.sv``
      - 25 (S)
    * - X49
@@ -365,7 +365,7 @@ section that derives it.
      - ``reset_control.sv``
      - 41 (R), word clock 45 (R)
    * - X50
-     - oscillator PLLs not locked
+     - ``osc_clk``, ``timing.resets.osc_chain_locked``
      - ``core_clk``, ``timing.resets.domain_request``
      - asynchronous clear of a request flop
      - ``reset_control.sv``
@@ -478,19 +478,25 @@ includes clock-to-output and setup but no clock insertion delay.
   periods plus two destination periods, 41 ns between ``core_clk`` and a
   125 MHz clock, 32 ns from ``tx_clk`` to ``rx_clk[n]`` and 45 ns from
   ``core_clk`` to the word clock. The holds of X1 and X4 to X6 and the power-up
-  request of X2, X3 and X50 race no data, so for them the bound is the
-  latency budget of rule S.
+  reset of X3 and X50 race no data, so for them the bound is the latency
+  budget of rule S.
 
   A domain reset (``reset_domain``) is set asynchronously by its request and
   released on its own clock after two synchronizer edges and 16 further
   cycles. Every request is an OR of flops (a hold in ``osc_clk``, a
   ``DOMAIN_RESET`` request in ``core_clk``, or ``word_clk_ready``), so it
-  cannot glitch high. The holds take each PLL lock through its own
-  synchronizer (X48) and choose the chain in a flop. A hold is set by a loss
-  of lock that lasts 16 oscillator cycles, and it clears only after the
-  chosen chain has stayed locked under one choice for 32 oscillator cycles. The ``tx_clk``, core and word holds clear 8 oscillator cycles apart
-  in that order, which fixes the release order of the specification's Resets
-  section.
+  cannot glitch high. It can glitch low while one input rises as another
+  falls, but a low glitch shorter than 16 cycles of the domain's clock never
+  releases the reset. The holds take each PLL lock through its own
+  synchronizer (X48) and choose the chain in a flop, and the power-up reset
+  (X2) is a flop behind the two oscillator locks that is set once. A hold is
+  set by a loss of lock that lasts 16 oscillator cycles, and it clears only
+  after the PLLs feeding its domain have stayed locked under one choice for
+  32 oscillator cycles. The core and word holds wait for the chosen main PLL
+  alone, the ``tx_clk`` hold for both PLLs of the chain. When both lock
+  together, the ``tx_clk``, core and word holds clear 8 oscillator cycles
+  apart in that order, which gives the release order of the specification's
+  Resets section.
 
   Where one domain reads another's reset as data, the reset crosses through
   ``reset_cross`` (X10 to X13). Its first flop is set asynchronously, so a
@@ -514,7 +520,7 @@ includes clock-to-output and setup but no clock insertion delay.
   which the skew window absorbs. ``tag_capture`` is retimed into ``tag_sync``
   one core cycle later, which gives a metastable capture one core period,
   less that path, to settle. The records are distributed RAM, and the check
-  sums their write-to-read path (X52). We hold it to one core period as a
+  sums their write-to-read path (X55). We hold it to one core period as a
   latency budget, as under rule S, so that a lane reads as stale for at most
   the one sample that the skew window absorbs.
 * P, derandomizer. The block RAM has no fabric path between its ports. A
@@ -564,23 +570,23 @@ Pair                                        Bound (ns)  Set by
 word clock to ``core_clk``                  12.5        X17, X24, X25
 ``core_clk`` to word clock                  45          X7, X8
 ``ref_clk_in`` to ``osc_clk_in``            12.5        X14
-``osc_clk_in`` to ``core_clk``              12.5        X1, X15, X16
+``osc_clk_in`` to ``core_clk``              12.5        X1, X15, X50
 ``osc_clk_in`` to ``tx_clk``                8.0         X5
 ``osc_clk_in`` to word clock                10          X4
 ``osc_clk_in`` to ``rgmii_rxc[n]``          8.0         X6
+``osc_clk_in`` to ``ref_clk_in``            25          X3
 ``core_clk`` to ``osc_clk_in``              25          X47
 ``osc_clk_in`` to ``<async>``               100         X41
 ``core_clk`` to ``<async>``                 100         X42
 word clock to ``<async>``                   70          X43
-``<async>`` to ``core_clk``                 12.5        X16, X19, X50
-``<async>`` to ``osc_clk_in``               25          X2, X48
-``<async>`` to ``ref_clk_in``               25          X3
+``<async>`` to ``core_clk``                 12.5        X16, X19
+``<async>`` to ``osc_clk_in``               25          X48
 ``<async>`` to ``rgmii_rxc[n]``             8.0         X6
-``request_fifo`` words to ``core_clk``      37.5        X48
-``reply_fifo`` words to ``tx_clk``          24          X49
-``desc_fifo`` words to ``tx_clk``           24          X50
-``free_fifo`` words to ``core_clk``         37.5        X51
-skew tag records to ``core_clk``            12.5        X52
+``request_fifo`` words to ``core_clk``      37.5        X51
+``reply_fifo`` words to ``tx_clk``          24          X52
+``desc_fifo`` words to ``tx_clk``           24          X53
+``free_fifo`` words to ``core_clk``         37.5        X54
+skew tag records to ``core_clk``            12.5        X55
 ==========================================  ==========  ==============================
 
 The last five rows are LUT RAM paths, which nextpnr does not report. In the
@@ -591,9 +597,9 @@ A figure for ``<async>`` to ``rgmii_rxc[n]`` that comes from an RGMII pin
 rather than a reset is held to the same 8 ns here, but only the RGMII budget
 decides whether that input is sampled correctly.
 
-No reset reaches ``tx_clk``, the word clock or ``rgmii_rxc[n]`` from
-``<async>``, because the PLL locks pass through the hold flops of
-``osc_clk`` first.
+No reset reaches any clock from ``<async>``, because the PLL locks pass
+through their synchronizers and the hold and power-up flops of ``osc_clk``
+first.
 
 Clocking-only build
 -------------------
@@ -606,7 +612,7 @@ table, so the check can also be run on its routed results.
 ID    Crossing                                                      Pair                                 Bound (ns)
 ====  ============================================================  ===================================  ==========
 K1    strap ``board_address[3]`` to the DCSC and bridge selects      ``<async>`` to ``<async>``           100 (C)
-K2    straps and PLL locks to ``clocks.lock_sync`` and the LEDs      ``<async>`` to ``core_clk``          12.5 (S)
+K2    straps and PLL locks to the lock synchronizers and the LEDs    ``<async>`` to ``core_clk``          12.5 (S)
 K3    ``timing_data_in`` to ``timing_sample``                        ``<async>`` to ``ref_clk_in``        25 (S)
 K4    RGMII pins to the parity flop of each port                     ``<async>`` to ``rgmii_rxc[n]``      8 (S)
 K5    LEDs, ``eclk_stop`` and ``divider_reset``                      ``core_clk`` to ``<async>``          100 (C)
@@ -615,6 +621,7 @@ K7    ``timing_sample`` to ``timing_sync``                           ``ref_clk_i
 K8    ``rx_parity[n]`` to ``g_port[n].rx_sync``                      ``rgmii_rxc[n]`` to ``core_clk``     12.5 (S)
 K9    ``tx_rst`` to the ``phy_reset_n`` pin                          ``tx_clk`` to ``<async>``            1000
 K10   ``side_parity`` to ``g_side[s].parity_sync``                   word clock to ``core_clk``           12.5 (S)
+K11   ``tx_locked_core`` to ``tx_reset``                             ``core_clk`` to ``tx_clk``           8 (R)
 ====  ============================================================  ===================================  ==========
 
 The PHY samples its reset pin as a level that lasts milliseconds, so K9 gets
@@ -676,7 +683,7 @@ a row that matches no cell, a missing LUT RAM row and a run without
 
 What the figures do not show:
 
-* the LUT RAM paths X48 to X52, which the check sums itself as above
+* the LUT RAM paths X51 to X55, which the check sums itself as above
 * clock insertion delay and skew, which add to the skew between Gray pointer
   bits (a few hundred picoseconds on the global network)
 * shortest paths, which no crossing here needs
@@ -779,12 +786,12 @@ paths (X51 to X55), which the check bounds from the routed nets.
    200 and 80 MHz share no other VCO in range. With the assumed +-100 ppm of
    the reference and the oscillator the VCO can run 40 kHz below the minimum
    (clock plan, PLLs).
-3. Minor. ``clocks.lock_sync`` (X16) takes a multiplexer of the two
-   asynchronous main PLL locks, which can glitch while ``use_local`` moves.
-   A glitch restarts the edge clock sequence, which drops ``word_clk_ready``
-   and resets both word clock sides, as a clock switch does anyway. The
-   domain resets do not depend on it, because they take each lock through
-   its own synchronizer (X48).
+
+No synchronizer of the image takes logic of asynchronous signals. Every PLL
+lock has its own synchronizer in each domain that reads it (X16, X48, and the
+TX locks of the clocking-only build), and the chosen lock, the power-up reset
+and the clocking-only TX reset are picked or combined behind them. The reset
+requests that combine flops of two domains are ORs, which rule R covers.
 
 A ``SKEW_WINDOW`` of 4, the smallest allowed, is below the 4.1 samples of
 latency in the specification's skew buffer table. Rule K still holds, but the

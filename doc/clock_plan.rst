@@ -101,6 +101,12 @@ from start count 8 to 31, the divider is reset from count 16 to 23, and
 edge clock is stopped, so the word clock starts on a known edge clock phase
 and never gives a runt pulse.
 
+The count runs while the chosen main PLL is locked. Each main PLL lock has its
+own synchronizer into ``core_clk`` (``clocks.g_lock[c].lock_sync``), and the
+synchronized ``use_local`` picks one of them behind the synchronizers. A
+multiplexer in front of one synchronizer would glitch while its select moves
+and restart the sequence a second time.
+
 Timing data sampling
 --------------------
 
@@ -152,17 +158,17 @@ Clock domains
 ==================  ========  ==================================  ===================================
 Domain              Freq.     Source                              Reset sources
 ==================  ========  ==================================  ===================================
-``ref_clk``         40 MHz    ball A4, LVDS                       lock of the oscillator chain
-``osc_clk``         40 MHz    ball P3, LVCMOS25                   lock of the oscillator chain
+``ref_clk``         40 MHz    ball A4, LVDS                       first lock of the oscillator chain
+``osc_clk``         40 MHz    ball P3, LVCMOS25                   first lock of the oscillator chain
 ``eclk``            200 MHz   main PLL CLKOP, ECLKBRIDGECS,       none, stopped during the start
                               ECLKSYNCB                           sequence
-word clock, left    100 MHz   CLKDIVF of ``eclk``                 lock, ``word_clk_ready``,
+word clock, left    100 MHz   CLKDIVF of ``eclk``                 main lock, ``word_clk_ready``,
                                                                   DOMAIN_RESET bit 0, LINK_RESET
-word clock, right   100 MHz   same net as the left side           lock, ``word_clk_ready``,
+word clock, right   100 MHz   same net as the left side           main lock, ``word_clk_ready``,
                                                                   DOMAIN_RESET bit 1, LINK_RESET
-``core_clk``        80 MHz    main PLL CLKOS through DCSC         lock, DOMAIN_RESET bit 2
-``tx_clk``          125 MHz   TX PLL CLKOP through DCSC           lock, DOMAIN_RESET bit 3
-``rx_clk[n]``       125 MHz   PHY RXC on a PCLK ball              lock, DOMAIN_RESET bit 4 + n
+``core_clk``        80 MHz    main PLL CLKOS through DCSC         main lock, DOMAIN_RESET bit 2
+``tx_clk``          125 MHz   TX PLL CLKOP through DCSC           chain lock, DOMAIN_RESET bit 3
+``rx_clk[n]``       125 MHz   PHY RXC on a PCLK ball              chain lock, DOMAIN_RESET bit 4 + n
 ==================  ========  ==================================  ===================================
 
 Resets
@@ -172,6 +178,8 @@ Each domain reset is asserted asynchronously and released in step with its
 clock, and its effect on the logic is given in the specification's Resets
 section. The sources are:
 
+* the power-up reset, which holds every domain until both oscillator PLLs
+  have locked for the first time
 * loss of lock of a PLL, which resets every domain that the PLL feeds until
   it is locked again and the clock choice is stable
 * a bit of the DOMAIN_RESET register, which resets that domain alone
@@ -189,7 +197,16 @@ Oscillator TX      ``tx_clk`` while the oscillator is selected
 =================  ==========================================================
 
 ``ref_clk``, ``osc_clk`` and the RX clocks come from balls, and no PLL feeds
-them.
+them. The RX domains are held with ``tx_clk`` all the same, as the
+specification's reset sources require. "Main lock" in the domain table is the
+chosen main PLL alone, "chain lock" both PLLs of the chosen chain.
+
+Every lock is taken through its own synchronizer into ``osc_clk``, and every
+choice or combination of locks is made in a flop behind the synchronizers.
+The power-up reset is such a flop. It is set once, when both oscillator locks
+are seen together, and is never cleared afterwards, so a later loss of
+oscillator lock is left to the holds and resets nothing while the reference
+is chosen.
 
 Register 0x0074 ``DOMAIN_RESET`` has the reset value 0 and reads return 0.
 Writing 1 to a bit resets that domain alone when the command executes, as
@@ -218,17 +235,23 @@ is stopped is held until 16 cycles after the clock returns.
 Release order
 ~~~~~~~~~~~~~
 
-At power-up, and after the oscillator chain loses lock, the resets leave in
-this order:
+At power-up the resets leave in this order:
 
 #. The oscillator main PLL and its TX PLL lock. The reference chain is not
    waited for, so that the clock monitor runs when the reference is absent.
-#. Every domain reset is released two edges of its own clock later. An RX
-   domain whose PHY clock is not running stays in reset until it runs.
+#. The ``osc_clk`` and ``ref_clk`` resets are released 16 cycles of their
+   own clock later.
+#. Once the chosen chain has been locked under one choice for 32 oscillator
+   cycles, ``tx_clk`` and every RX domain whose PHY clock runs leave reset,
+   and ``core_clk`` follows 8 oscillator cycles later. Each domain is
+   released 16 cycles of its own clock after its hold ends. The core waits
+   for the main PLL alone, so a TX PLL that locks late releases ``tx_clk``
+   and the RX domains after the core and the word clocks.
 #. The edge clock start sequence runs in the ``core_clk`` domain and sets
    ``word_clk_ready`` 63 core cycles after the selected chain's lock is seen.
-#. Both word clock sides leave reset two word cycles after
-   ``word_clk_ready``, and the link receivers start training.
+#. Both word clock sides leave reset 16 word cycles after
+   ``word_clk_ready`` and their own hold, which ends 8 oscillator cycles
+   after the core's, and the link receivers start training.
 #. The PHY reset ball is released 2^19 oscillator cycles (13 ms) after the
    oscillator domain reset.
 #. The core waits for the first heartbeat message or for

@@ -73,8 +73,8 @@ Pin behaviour
   on the falling edge, and TXD carries bits 3:0 on the rising edge.
 * ``rgmii_rxc`` must come from a PHY that adds the RX clock delay. RX_CTL and
   RXD are taken on both edges, low nibble on the rising edge.
-* ``phy_reset_n`` is low while the oscillator PLLs are not locked and for
-  2\ :sup:`19` oscillator cycles (13.1 ms) after that.
+* ``phy_reset_n`` is low after power-up until both oscillator PLLs have
+  locked and for 2\ :sup:`19` oscillator cycles (13.1 ms) after that.
 
 ====  ===============================================================
 LED   Lit when

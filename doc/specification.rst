@@ -917,8 +917,8 @@ domain reset is asserted asynchronously and held until its clock has run for
 at least 16 cycles after the last of its sources ended, and it is released on
 an edge of that clock. An ``rx_clk`` reset of a port whose clock is stopped is
 therefore held until 16 cycles after the clock returns. The ``osc_clk`` and
-``ref_clk`` domains of the clock monitor are reset at power-up alone, until the
-oscillator PLLs lock, and are released two edges of their clock later.
+``ref_clk`` domains of the clock monitor are reset at power-up alone, until
+both oscillator PLLs have locked for the first time.
 
 ===============  ===========================================================
 Reset            Effect
@@ -944,7 +944,7 @@ A domain reset has these sources:
 ===================================  =========================================
 Source                               Domains reset
 ===================================  =========================================
-oscillator PLLs not locked           every domain (power-up)
+oscillator PLLs not yet locked       every domain (power-up)
 PLL feeding a domain not locked      that domain, until the PLL is locked and
                                      the clock choice is stable
 edge clock start after a switch      both word clock sides
@@ -964,10 +964,12 @@ reference that stops takes its PLLs out of lock at once, but the board
 switches to the oscillator within the 275 ns loss detection bound, so that
 loss resets nothing.
 
-A domain held for its PLL is released only after both PLLs of the chosen
-chain have been locked, and ``use_local`` has not changed, for 32 oscillator
-cycles (0.8 us). The holds then end in a fixed order, 8 oscillator cycles
-(200 ns) apart, so the domains leave reset in this order:
+A domain held for its PLL is released only after the PLLs that feed it have
+been locked, and ``use_local`` has not changed, for 32 oscillator cycles
+(0.8 us). The core and word clock domains wait for the chosen main PLL alone,
+and ``tx_clk`` and the ``rx_clk`` domains wait for both PLLs of the chosen
+chain. When both PLLs are locked at the same time, the holds end 8 oscillator
+cycles (200 ns) apart, and the domains leave reset in this order:
 
 #. ``osc_clk`` and ``ref_clk``
 #. ``tx_clk``, and each ``rx_clk`` whose clock runs
@@ -975,7 +977,11 @@ cycles (0.8 us). The holds then end in a fixed order, 8 oscillator cycles
 #. the left and right word clock sides together, each once its edge clock
    has started
 
-Each later domain leaves reset at least 50 ns after the one before it.
+Each later domain then leaves reset at least 50 ns after the one before it. A
+TX PLL that locks later releases ``tx_clk`` and the ``rx_clk`` domains after
+the core and word clocks, which is the state of a ``tx_clk`` reset alone.
+The oscillator PLLs end the power-up reset once. A later loss of their lock
+resets only the domains that they feed while the oscillator is chosen.
 
 ``DOMAIN_RESET`` (0x0074) resets one or more domains from a register write.
 Its reset value is 0 and reads return 0. Writing 1 to a bit resets that

@@ -221,12 +221,19 @@ Misses and parts not built:
 
 Weaknesses found by the work:
 
-- The clock-crossing note lists three weaknesses of its own
-  (`doc/clock_crossings.rst`, Weaknesses): the shared CLKDIVF, the PLL VCO
-  and the lock multiplexer of `clocks.lock_sync`, whose glitch restarts the
-  edge clock sequence.
-- The core and word clock resets also wait for the chosen TX PLL to lock,
-  and the `osc_clk` and `ref_clk` resets release after two edges, not 16.
+- The clock-crossing note lists two weaknesses of its own
+  (`doc/clock_crossings.rst`, Weaknesses): the shared CLKDIVF and the PLL
+  VCO. The lock multiplexer in front of `clocks.lock_sync` and the
+  unregistered AND of the oscillator locks that made the power-up reset are
+  gone, because every lock now has its own synchronizer and is chosen or
+  combined in flops behind it. The power-up reset is now set once, so a loss of the
+  oscillator TX PLL no longer resets every domain. The core and word clock
+  resets wait for the chosen main PLL alone, and the `osc_clk` and `ref_clk`
+  resets hold 16 cycles like every other domain (`make timing-test`, with a
+  TX PLL that locks late at power-up and after a loss). None of this has
+  been placed and routed, so the routed crossing check has not seen the
+  moved pairs of X3 (now `osc_clk` to `ref_clk`) and X50 (now `osc_clk` to
+  `core_clk`) or the new row K11.
 - For two to three cycles after a far reset begins, a FIFO writer or the RX
   side of `eth_request` can still accept a word, which is then discarded
   when both sides restart.
