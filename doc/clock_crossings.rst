@@ -85,7 +85,7 @@ section that derives it.
    * - X3
      - ``osc_clk``, ``timing.resets.osc_chain_locked``
      - ``ref_clk``, ``timing.resets.ref_reset``
-     - domain reset
+     - domain reset, which no flop takes because the reference toggle has none
      - ``reset_control.sv``
      - 25 (R)
    * - X4

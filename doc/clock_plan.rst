@@ -158,7 +158,7 @@ Clock domains
 ==================  ========  ==================================  ===================================
 Domain              Freq.     Source                              Reset sources
 ==================  ========  ==================================  ===================================
-``ref_clk``         40 MHz    ball A4, LVDS                       first lock of the oscillator chain
+``ref_clk``         40 MHz    ball A4, LVDS                       none, one free-running toggle
 ``osc_clk``         40 MHz    ball P3, LVCMOS25                   first lock of the oscillator chain
 ``eclk``            200 MHz   main PLL CLKOP, ECLKBRIDGECS,       none, stopped during the start
                               ECLKSYNCB                           sequence
@@ -178,8 +178,8 @@ Each domain reset is asserted asynchronously and released in step with its
 clock, and its effect on the logic is given in the specification's Resets
 section. The sources are:
 
-* the power-up reset, which holds every domain until both oscillator PLLs
-  have locked for the first time
+* the power-up reset, which holds every domain that has a reset until both
+  oscillator PLLs have locked for the first time
 * loss of lock of a PLL, which resets every domain that the PLL feeds until
   it is locked again and the clock choice is stable
 * a bit of the DOMAIN_RESET register, which resets that domain alone
@@ -239,8 +239,7 @@ At power-up the resets leave in this order:
 
 #. The oscillator main PLL and its TX PLL lock. The reference chain is not
    waited for, so that the clock monitor runs when the reference is absent.
-#. The ``osc_clk`` and ``ref_clk`` resets are released 16 cycles of their
-   own clock later.
+#. The ``osc_clk`` reset is released 16 cycles of its own clock later.
 #. Once the chosen chain has been locked under one choice for 32 oscillator
    cycles, ``tx_clk`` and every RX domain whose PHY clock runs leave reset,
    and ``core_clk`` follows 8 oscillator cycles later. Each domain is

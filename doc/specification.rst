@@ -916,9 +916,11 @@ Each clock domain has its own reset, and each link can be reset alone. A
 domain reset is asserted asynchronously and held until its clock has run for
 at least 16 cycles after the last of its sources ended, and it is released on
 an edge of that clock. An ``rx_clk`` reset of a port whose clock is stopped is
-therefore held until 16 cycles after the clock returns. The ``osc_clk`` and
-``ref_clk`` domains of the clock monitor are reset at power-up alone, until
-both oscillator PLLs have locked for the first time.
+therefore held until 16 cycles after the clock returns. The ``osc_clk`` domain
+of the clock monitor is reset at power-up alone, until both oscillator PLLs
+have locked for the first time. The ``ref_clk`` domain holds only the
+monitor's free-running toggle, which has no reset, because the oscillator side
+looks at its changes and never at its value.
 
 ===============  ===========================================================
 Reset            Effect
@@ -971,7 +973,7 @@ and ``tx_clk`` and the ``rx_clk`` domains wait for both PLLs of the chosen
 chain. When both PLLs are locked at the same time, the holds end 8 oscillator
 cycles (200 ns) apart, and the domains leave reset in this order:
 
-#. ``osc_clk`` and ``ref_clk``
+#. ``osc_clk``
 #. ``tx_clk``, and each ``rx_clk`` whose clock runs
 #. ``core_clk``
 #. the left and right word clock sides together, each once its edge clock

@@ -47,8 +47,9 @@ module reset_control #(
 
   // POWER-UP RESET
   // The oscillator chain alone ends it, so that the clock monitor runs when
-  // the reference is absent. It is never set again, because a later loss of
-  // lock is the holds' work and the monitor runs from the oscillator ball.
+  // the reference is absent. It is never asserted again, because a later
+  // loss of lock is the holds' work and the monitor runs from the oscillator
+  // ball.
   logic osc_chain_locked;
   logic power_reset;
 
