@@ -323,6 +323,8 @@ CASES = {
 }
 
 
+# A case's seed is its place in the table, so a new case goes at the end and the seeds of the
+# cases before it stay as they are.
 def main(outdir=HERE):
     written = []
     for seed, (name, case) in enumerate(CASES.items(), start=1):
