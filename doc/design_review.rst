@@ -172,8 +172,8 @@ Architecture changes
 
 The later changes to the frame queue, the suppressor overflow marks, the
 timing data sampling, the domain resets and the TX read path were reviewed in
-the same way. Rows A1 to A4 are open faults. A5 and A6 record what was worked
-where no fault was found.
+the same way. Rows A1 and A2 are open faults, and A3 and A4 are fixed. A5
+and A6 record what was worked where no fault was found.
 
 .. list-table::
    :header-rows: 1
@@ -242,12 +242,19 @@ where no fault was found.
        sample to 39 or 21 core cycles. The margin table itself holds (3.82 ns
        and 10.07 ns recomputed).
      - medium
-     - Not fixed. Keep the sample choice between messages while the core is
-       locked and move it only when a start bit lies two or more samples from
-       it, or let the generator take a message boundary within one core cycle
-       of its own tick as on time.
-     - None. ``make timing-rx-test`` drifts the phase, and its latency window
-       accepts both cycles.
+     - Fixed. Once started, the generator takes a boundary due one core cycle
+       before or after its own tick at the own tick, with no realignment and
+       no SYNC. The same run showed that a tick forced on an even core cycle
+       put two ASIC clock edges in consecutive cycles, which merge into one at
+       the pin, and a RESET command lost a bit. The odd edge before such a
+       tick is now left out.
+     - The ``+hold_phase`` run of ``make timing-test``, which puts the data
+       edge 0.5 ns before and after a rising core edge on alternate messages
+       and checks the tick position and the realignment pulse at every tick.
+       Before the fix it failed with 31 errors ("realignment at the tick: got
+       1, expected 0", and command ``c400`` with a bad parity bit). The check
+       that no two ASIC clock edges fall in consecutive core cycles failed in
+       the wide run and the ``+hold_phase`` run before the fix.
    * - A5
      - Domain resets. We worked the release of ``reset_domain`` (19 cycles
        after the request ends, clock stopped or not), a stopped reference (the

@@ -196,6 +196,16 @@ rising core edge at or after the start of the last CRC bit at the ball, which
 is the boundary's reference edge, or 12.5 ns later when that start falls in
 the second half of the reference period. A realignment never makes a short
 sample: the sample in progress is stretched, to at most 39 core cycles.
+
+Once the numbering has started, a boundary tick that falls within one core
+cycle of the generator's own tick is taken at the own tick. This is not a
+realignment, so no SYNC is sent and the realignment counter does not count
+it. A data edge within 0.5 ns of a core edge makes the receiver's sample choice
+move from message to message, and without this rule every second message
+would realign. The tick can therefore lie one core cycle from the position
+given above. When a tick is forced on an even core cycle, the ASIC clock edge
+of the cycle before it is left out, so that the two do not merge into one
+pulse at the pin.
 Messages are ignored while the core runs on the oscillator, including the
 ``RETURN_STABLE`` wait.
 

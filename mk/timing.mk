@@ -39,12 +39,15 @@ timing-build: $(TIMING_OBJ)/Vtb_timing_core $(TIMING_BUILD)/obj_wide/Vtb_timing_
 
 # The testbench prints one PASS line and exits with status 0 only when every
 # check ran. A crash, a time-out or a missing binary leaves no PASS line. The
-# second run moves the data edges into the second half of the reference period.
+# second run moves the data edges into the second half of the reference period,
+# and the third puts them 0.5 ns before and after a rising core edge in turn.
 timing-test: timing-build
 	cd $(TIMING_BUILD) && timeout 600 obj/Vtb_timing_core > test.log 2>&1; status=$$?; \
 	  tail -8 test.log; test $$status -eq 0 && grep -q '^PASS tb_timing_core' test.log
 	cd $(TIMING_BUILD) && timeout 600 obj_wide/Vtb_timing_core +data_delay_ns=14 > test_wide.log 2>&1; \
 	  status=$$?; tail -8 test_wide.log; test $$status -eq 0 && grep -q '^PASS tb_timing_core' test_wide.log
+	cd $(TIMING_BUILD) && timeout 600 obj/Vtb_timing_core +hold_phase > test_hold.log 2>&1; status=$$?; \
+	  tail -8 test_hold.log; test $$status -eq 0 && grep -q '^PASS tb_timing_core' test_hold.log
 	cd $(TIMING_BUILD) && timeout 600 obj_reset/Vtb_reset_control > test_reset.log 2>&1; status=$$?; \
 	  tail -3 test_reset.log; test $$status -eq 0 && grep -q '^PASS tb_reset_control' test_reset.log
 	$(MAKE) --no-print-directory timing-test-bad timing-rx-test

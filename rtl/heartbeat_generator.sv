@@ -44,6 +44,10 @@ module heartbeat_generator
   logic [4:0]  cycle;                            // core cycle within the board sample
   logic        advance;
   logic        free_tick;
+  logic        early_by_one;                     // boundary due one cycle before the own tick
+  logic        late_by_one;                      // boundary due one cycle after the own tick
+  logic        quiet;
+  logic        edge_hold;
   logic        forced;
   logic        start_now;
 
@@ -95,13 +99,25 @@ module heartbeat_generator
   // A pending message suppresses a free tick less than one sample before its
   // boundary, so a phase change stretches one sample to at most 39 cycles and
   // never makes a short one.
-  assign free_tick = cycle == 5'(SAMPLE_CYCLES - 1);
-  assign forced    = pending && wait_left == 0;
-  assign advance   = forced || (free_tick && !(pending && wait_left < 5'(SAMPLE_CYCLES)));
-  assign start_now = !started && (forced || (advance && timed_out));
+  // Once started, a boundary due one core cycle before or after the own tick
+  // is taken at the own tick. The receiver's sample choice moves message_valid
+  // by one cycle when the data edge lies close to a core edge, and that must
+  // not count as a realignment.
+  assign free_tick    = cycle == 5'(SAMPLE_CYCLES - 1);
+  assign early_by_one = started && wait_left == 0 && cycle == 5'(SAMPLE_CYCLES - 2);
+  assign late_by_one  = started && wait_left == 1 && free_tick;
+  assign forced       = pending && ((wait_left == 0 && !early_by_one) || late_by_one);
+  assign quiet        = pending && wait_left < (started ? 5'(SAMPLE_CYCLES - 1) : 5'(SAMPLE_CYCLES));
+  assign advance      = forced || (free_tick && !quiet);
+  assign start_now    = !started && (forced || (advance && timed_out));
 
-  assign asic_edge    = advance || cycle[0];
-  assign command_slot = cycle == 5'd7 && !advance;
+  // A forced tick on an even cycle would follow the odd cycle's ASIC clock edge
+  // directly, and the two would merge into one pulse at the pin while the
+  // command shifter counts two. The odd edge before such a tick is dropped,
+  // which stretches that ASIC clock cycle instead.
+  assign edge_hold = pending && wait_left == 1 && !forced && !(started && cycle == 5'(SAMPLE_CYCLES - 3));
+  assign asic_edge = advance || (cycle[0] && !edge_hold);
+  assign command_slot = cycle == 5'd7 && !advance && !edge_hold;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

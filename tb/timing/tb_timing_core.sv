@@ -34,12 +34,17 @@ module tb_timing_core #(
   localparam real LINK_TRAIN_NS = 10000.0;
   localparam int REF_PER_FRAME = PERIOD * REF_CYCLES_PER_SAMPLE;
 
-  // Data edge after the reference edge, +data_delay_ns=N to move it.
+  // Data edge after the reference edge, +data_delay_ns=N to move it. With
+  // +hold_phase the edge alternates from message to message between 0.5 ns
+  // before and 0.5 ns after the rising core edge in the reference period, so
+  // the receiver's sample choice moves message_valid by one core cycle.
   int  data_delay_ns = 6;
   real data_delay;
+  bit  hold_phase;
   initial begin
     if (!$value$plusargs("data_delay_ns=%d", data_delay_ns)) data_delay_ns = 6;
     data_delay = real'(data_delay_ns);
+    hold_phase = $test$plusargs("hold_phase");
   end
 
   // CHECK BOOKKEEPING
@@ -215,6 +220,7 @@ module tb_timing_core #(
   // MODEL OF BOARD TIME
   typedef struct {
     realtime     boundary_time;
+    realtime     tick_time;                      // boundary tick from the receiver latency alone
     int unsigned count;
   } expected_message_t;
 
@@ -250,20 +256,28 @@ module tb_timing_core #(
   bit          expect_timeout_start;
   int          forced_phase_changes;
   int          boundary_offset_max = -1000;
+  int          messages_sent;
+  int          phase_holds [2];                // boundary due a cycle before, after the own tick
+  int          realignment_checks;
 
   // A message for the boundary at reference edge B starts on edge B - 60 and
   // its last CRC bit goes out on edge B - 16. Kind 1 has a bad CRC and kind 2
   // a foreign type. The model expects only good messages that arrive while the
-  // core runs on the reference.
+  // core runs on the reference. A data edge in the second half of the
+  // reference period puts the tick one core cycle after edge B.
   task automatic send(longint boundary, int unsigned count, int kind = 0);
     int unsigned sent_count;
+    realtime     tick_time;
     sent_count = count;
     if ($test$plusargs("bad_count") && phase_name == "ahead") sent_count = count + 1;
     wait_ref(boundary - 61);
+    if (hold_phase) data_delay = messages_sent % 2 ? 13.0 : 12.0;
+    messages_sent++;
     message_bits  = make_message(sent_count, kind == 2 ? 4'd2 : TIMING_TYPE_HEARTBEAT, kind == 1);
     message_first = boundary - 60;
+    tick_time = ref_time(boundary) + (data_delay > 12.5 ? 12.5 : 0.0);
     wait_ref(boundary - 15);
-    if (kind == 0 && !dut.local_last) messages.push_back('{ref_time(boundary), count});
+    if (kind == 0 && !dut.local_last) messages.push_back('{ref_time(boundary), tick_time, count});
   endtask
 
   function automatic bit later(int unsigned a, int unsigned b);
@@ -283,22 +297,45 @@ module tb_timing_core #(
     };
   endfunction
 
+  // A boundary whose tick falls within one core cycle of the generator's own
+  // tick is taken at the own tick, with no realignment. Any other boundary
+  // moves the tick to where the receiver puts it.
+  realtime previous_tick_time;
+
   task automatic model_step(realtime tick_time);
     bit          forced;
+    bit          on_own_tick;
+    bit          moved_phase;
+    bit          expect_realignment;
     int unsigned count;
+    int unsigned sample_before;
     int          difference;
     int          span;
+    realtime     own_time;
+    realtime     expected_time;
 
     forced = 1'b0;
-    if (messages.size() > 0 && messages[0].boundary_time <= tick_time + 1.0) begin
+    moved_phase = 1'b0;
+    own_time = previous_tick_time + CORE_CYCLES_PER_SAMPLE * 12.5;
+    previous_tick_time = tick_time;
+    if (messages.size() > 0 && messages[0].tick_time <= tick_time + 13.5) begin
       span = int'(tick_time - messages[0].boundary_time);
       if (span > boundary_offset_max) boundary_offset_max = span;
-      if (span < 0 || span > 13)
-        fail($sformatf("boundary tick %0.1f ns after the reference edge", tick_time - messages[0].boundary_time));
+      on_own_tick = model_started && messages[0].tick_time > own_time - 13.0 &&
+                    messages[0].tick_time < own_time + 13.0;
+      expected_time = on_own_tick ? own_time : messages[0].tick_time;
+      moved_phase = !on_own_tick;
+      if (on_own_tick && messages[0].tick_time != own_time) phase_holds[messages[0].tick_time > own_time]++;
+      checks++;
+      if (tick_time < expected_time - 1.0 || tick_time > expected_time + 1.0)
+        fail($sformatf("boundary tick %0.1f ns after the reference edge, expected %0.1f ns",
+                       tick_time - messages[0].boundary_time, expected_time - messages[0].boundary_time));
       forced = 1'b1;
       count = messages[0].count;
       void'(messages.pop_front());
     end
+    sample_before = model_sample;
+    expect_realignment = 1'b0;
 
     if (switches_pending > 0 && model_started) begin
       model_boundaries = 0;
@@ -343,6 +380,7 @@ module tb_timing_core #(
       model_count = count;
       model_frame(restart, hold, gap);
       if (core_cycles - last_tick_cycle != CORE_CYCLES_PER_SAMPLE) forced_phase_changes++;
+      expect_realignment = difference != 0 || model_sample != sample_before + 1 || moved_phase;
     end else begin
       model_sample++;
       model_in_frame++;
@@ -368,6 +406,10 @@ module tb_timing_core #(
         fail($sformatf("forced tick after %0d cycles", core_cycles - last_tick_cycle));
     end
 
+    if (model_started) begin
+      realignment_checks++;
+      expect_equal(realignment, expect_realignment, "realignment at the tick");
+    end
     expect_equal(dut.heartbeat.board_sample, model_sample, "board sample");
     expect_equal(dut.heartbeat.sample_in_frame, model_in_frame, "board sample in frame");
     expect_equal(dut.heartbeat.frame_start, model_in_frame == 0, "board frame start");
@@ -669,6 +711,20 @@ module tb_timing_core #(
     if (dut.heartbeat.tick) sample_before_tick <= dut.heartbeat.board_sample;
   end
 
+  // Every ASIC clock edge that the command shifter counts is its own rising
+  // edge at the pin, so no two come in consecutive core cycles.
+  logic edge_last;
+  int   edges_merged;
+
+  always @(posedge core_clk) begin
+    if (!dut.core_rst && dut.asic_edge && edge_last) begin
+      edges_merged++;
+      fail($sformatf("ASIC clock edges in consecutive core cycles at board sample %0d",
+                     dut.heartbeat.board_sample));
+    end
+    edge_last <= dut.asic_edge && !dut.core_rst;
+  end
+
   // No command is taken while the core is in reset.
   int     accepts;
   longint accept_cycle;
@@ -930,6 +986,9 @@ module tb_timing_core #(
     checks++;
     if (check_moved && moved_checks < 1) fail("no boundary moved by a message was checked");
     checks++;
+    if (hold_phase && (phase_holds[0] < 2 || phase_holds[1] < 2))
+      fail($sformatf("only %0d boundaries a core cycle early and %0d late", phase_holds[0], phase_holds[1]));
+    checks++;
     if (sync_count < 4) fail($sformatf("only %0d SYNC commands", sync_count));
     expect_equal(reset_commands, 2, "RESET commands");
     checks++;
@@ -947,6 +1006,8 @@ module tb_timing_core #(
              sync_count, sync_landings, heartbeat_count, heartbeat_checks);
     $display("realignments %0d, phase changes %0d, gap events %0d, restarts %0d, %0d moved boundaries checked",
              realignments, forced_phase_changes, gaps, restarts, moved_checks);
+    $display("%0d ticks checked for a realignment, boundaries taken at the own tick: %0d a core cycle early, %0d late",
+             realignment_checks, phase_holds[0], phase_holds[1]);
     $display("%0d checks, %0d errors", checks, errors);
     if (errors == 0 && checks > 1000) begin
       $display("PASS tb_timing_core");
