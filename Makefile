@@ -77,18 +77,11 @@ model: murphi
 
 # LISTED MISSES
 # Directed tests of faults that are still open, outside CI. Each fails until its fault is fixed,
-# and the target fails with them: a boundary moved by a timing message without a HEARTBEAT command
-# in time, and a register reply lost around a receiver reset of port 1 (top-level case
-# reset_rx_clk_1).
+# and the target fails with them: a register reply lost around a receiver reset of port 1
+# (top-level case reset_rx_clk_1).
 .PHONY: known-misses
-known-misses: timing-build $(TOP_OBJ)/Vtb_top
-	@status=0; \
-	$(PYTHON) tb/top/run_cases.py --binary $(TOP_OBJ)/Vtb_top --build $(BUILD)/top/misses $(TOP_MISSES) \
-	  || status=1; \
-	timeout 600 $(TIMING_BUILD)/obj/Vtb_timing_core +moved_boundary > $(TIMING_BUILD)/test_moved.log 2>&1; \
-	if grep -q '^PASS tb_timing_core' $(TIMING_BUILD)/test_moved.log; then echo "moved-boundary: passes"; \
-	else echo "moved-boundary: fails"; grep -m 5 ERROR $(TIMING_BUILD)/test_moved.log; status=1; fi; \
-	exit $$status
+known-misses: $(TOP_OBJ)/Vtb_top
+	$(PYTHON) tb/top/run_cases.py --binary $(TOP_OBJ)/Vtb_top --build $(BUILD)/top/misses $(TOP_MISSES)
 
 # RELEASE
 # Every result of a release from committed files, outside CI: the full-size flow on four seeds,

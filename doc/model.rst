@@ -239,8 +239,13 @@ File               Contents
 Settings that differ from the reset values are written as register writes
 from 50 us on, so they load at the first boundary (4000 reference cycles).
 Before sample 0 the ASIC model may send any valid frames, because no link is
-in service before the training time ends. The heartbeat mark is set on every
-sample that starts a frame in the model's run.
+in service before the training time ends. The heartbeat mark is set on the
+samples that a HEARTBEAT command announces, that is on the sample after every
+frame of the model's run that reaches its fourth last sample, numbered as in
+that frame. Sample 0 and a boundary moved by a message are not marked. The
+model refuses a case that moves a boundary while a link is in service, because
+the lanes of that link are then invalid for samples it cannot place (see the
+specification, ASIC commands).
 
 A case can also list register reads under ``reads``, each with a frame, a
 sample, a table and its pads. The model ignores them. The top-level

@@ -167,9 +167,12 @@ follow only from the third sample after the one in which the SYNC starts. By
 the lane rule under Link training and service, the lanes of every link in
 service are therefore invalid from the first sample of such a frame until the
 tags follow, three samples or more, and the wrong marks count heartbeat-mark
-errors. The model and the testbench ASICs mark every frame start of the model,
-and the cases place moved boundaries only in frames that are sent empty, so
-these samples are not compared.
+errors. The model marks exactly the samples that a HEARTBEAT announces, which
+are the own boundaries of every frame that reaches its fourth last sample, in
+that frame's numbering. It does not mark sample 0 or a moved boundary. Because
+the samples with stale tags cannot be placed exactly, the model refuses a case
+that moves a boundary while a link is in service, and the cases place moved
+boundaries only in frames that are sent empty.
 
 Timing link and heartbeats
 --------------------------

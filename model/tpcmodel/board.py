@@ -39,6 +39,7 @@ RESET_TX = 1 << 3
 RESET_MARGIN_NS = 4000.0         # a frame handed or sent this close before a reset is not compared
 RELEASE_MARGIN_NS = 1000.0       # a frame released this close after a reset is not compared
 MESSAGE_LEAD_NS = 61 * REFERENCE_NS   # start bit of a message ahead of its boundary
+HEARTBEAT_LEAD = 4               # HEARTBEAT starts this many samples before an own boundary
 TAG_SAMPLES = 128
 
 LANE_GOOD = 0
@@ -139,6 +140,7 @@ class Board:
         self.replies_dropped = run.replies_dropped
         self.reset_log = run.reset_log
         self.stored = run.stored
+        self.announced = run.announced
         return output, stats
 
 
@@ -185,6 +187,7 @@ class _Run:
         self.restart_pending = False
         self.reset_end = None
         self.replies_dropped = 0
+        self.announced = set()           # stimulus samples that a HEARTBEAT command marks
         for kind, port, time in scenario.phy_events:
             action = self.ports.port_down if kind == "down" else self.ports.port_up
             self.ports.schedule(time, action, port)
@@ -743,6 +746,18 @@ class _Run:
         self.suppressor.passes = step
         self.training_end_steps = step + self.settings.train_heartbeats * self.settings.hb_period
 
+    # HEARTBEAT MARKS
+    # The board announces only its own boundaries, so the ASICs leave a boundary moved by a
+    # message unmarked, and their tags follow the new numbering only after SYNC. The lanes of
+    # a link in service are then invalid for a few samples that the model cannot place.
+    def _check_announced(self, frame):
+        if frame.offset + frame.start_sample in self.announced:
+            return
+        serving = [asic for asic, link in enumerate(self.links) if link.in_service]
+        if serving:
+            raise ValueError(f"the boundary of count {frame.count} is moved by a message while "
+                             f"links {serving} are in service")
+
     # CLOCK SWITCHES
     def _switch(self, step, frame_index, to_oscillator):
         self.on_oscillator = to_oscillator
@@ -845,6 +860,7 @@ class _Run:
                 if self.on_oscillator:
                     frame.flags |= packets.FLAG_LOCAL_CLOCK
                 entering = self._service_at_boundary(step, index)
+                self._check_announced(frame)
             else:
                 entering = []
                 index = len(self.frames) - 1
@@ -855,6 +871,8 @@ class _Run:
                     frame.flags |= packets.FLAG_LOCAL_CLOCK
 
             sample = frame.start_sample + position
+            if position == frame.period - HEARTBEAT_LEAD:
+                self.announced.add(frame.offset + frame.start_sample + frame.period)
             frame.last_sample_time = time
             self._data(step, frame, position, sample, frame_start, entering)
             self.stats.samples += 1

@@ -268,7 +268,7 @@ def _compared(scenario):
 def write_stimulus(scenario, outdir):
     os.makedirs(outdir, exist_ok=True)
     output, stats, frames = scenario.result()
-    marks = {frame.start_sample + frame.offset for frame in frames if not frame.gap}
+    marks = scenario.board.announced
     samples = len(scenario.raw)
     raw = scenario.raw
     status = scenario.status

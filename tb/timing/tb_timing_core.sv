@@ -686,29 +686,44 @@ module tb_timing_core #(
                        dut.heartbeat.board_sample));
     end
 
-  // A boundary that a message moved must be announced too, by a HEARTBEAT latched before the
-  // ASIC clock edge that starts the boundary sample, or the ASICs mark another sample. The SYNC
-  // for a jump of the sample number lands later, so the tag may be in the old numbering (the
-  // sample before the tick plus one) or the new one.
+  // HEARTBEAT announces only the generator's own boundary: it starts four samples before the
+  // end of the frame and carries the tag of the sample after it. A boundary that a message
+  // moved is therefore not announced, and a HEARTBEAT already sent for the own boundary
+  // still carries the tag in the old numbering. The model marks its stimulus by this rule.
   int          moved_checks;
-  logic [31:0] sample_before_tick;
-  bit          check_moved;
-
-  initial check_moved = $test$plusargs("moved_boundary");
+  int          moved_after_heartbeat;
+  int          heartbeat_starts;
+  logic [31:0] own_boundary;                     // sample after the last frame, old numbering
+  longint      boundary_edge;
 
   always @(posedge core_clk) begin
-    if (check_moved && dut.heartbeat.tick && dut.heartbeat.frame_start && realignment &&
+    if (!dut.core_rst && dut.commands.start && dut.commands.opcode == CMD_HEARTBEAT) begin
+      checks++;
+      heartbeat_starts++;
+      if (dut.heartbeat.sample_in_frame != 12'(PERIOD - 4) || dut.commands.argument != 7'(dut.heartbeat.board_sample + 4))
+        fail($sformatf("HEARTBEAT %0d started in board sample %0d, %0d into its frame",
+                       dut.commands.argument, dut.heartbeat.board_sample, dut.heartbeat.sample_in_frame));
+    end
+
+    if (dut.heartbeat.tick && dut.heartbeat.frame_start && realignment &&
         dut.heartbeat.board_sample != 0) begin
       checks++;
       moved_checks++;
-      if ((last_heartbeat.argument != int'(dut.heartbeat.board_sample[6:0]) &&
-           last_heartbeat.argument != int'(7'(sample_before_tick + 1))) ||
-          asic_edges - last_heartbeat.latch_edge < 1)
-        fail($sformatf("moved boundary sample %0d (%0d before the move): last HEARTBEAT %0d latched %0d ASIC clocks before",
-                       dut.heartbeat.board_sample, sample_before_tick + 1, last_heartbeat.argument,
-                       asic_edges - last_heartbeat.latch_edge));
+      if (last_heartbeat.latch_edge > boundary_edge && last_heartbeat.argument != int'(own_boundary[6:0])) begin
+        fail($sformatf("moved boundary sample %0d: HEARTBEAT %0d latched since the last boundary, own boundary %0d",
+                       dut.heartbeat.board_sample, last_heartbeat.argument, own_boundary));
+      end
+      if (last_heartbeat.latch_edge > boundary_edge) moved_after_heartbeat++;
+      checks++;
+      if (last_heartbeat.argument == int'(dut.heartbeat.board_sample[6:0]) &&
+          dut.heartbeat.board_sample[6:0] != own_boundary[6:0])
+        fail($sformatf("moved boundary sample %0d announced by HEARTBEAT %0d", dut.heartbeat.board_sample,
+                       last_heartbeat.argument));
     end
-    if (dut.heartbeat.tick) sample_before_tick <= dut.heartbeat.board_sample;
+    if (dut.heartbeat.tick && dut.heartbeat.frame_start) begin
+      own_boundary <= dut.heartbeat.board_sample + 32'(PERIOD);
+      boundary_edge <= asic_edges;
+    end
   end
 
   // Every ASIC clock edge that the command shifter counts is its own rising
@@ -892,6 +907,17 @@ module tb_timing_core #(
     send(boundary, count);
     expect_equal(sync_count - sync_before, 1, "SYNC after the realignment");
 
+    // a message two samples before the own boundary, after its HEARTBEAT has gone out
+    phase_name = "late move";
+    sync_before = sync_count;
+    boundary += REF_PER_FRAME - 2 * REF_CYCLES_PER_SAMPLE;
+    count++;
+    send(boundary, count);
+    boundary += REF_PER_FRAME;
+    count++;
+    send(boundary, count);
+    expect_equal(sync_count - sync_before, 1, "SYNC after the late move");
+
     // corrupted and foreign messages are dropped and counted
     phase_name = "bad messages";
     boundary += REF_PER_FRAME;
@@ -984,7 +1010,9 @@ module tb_timing_core #(
     checks++;
     if (forced_phase_changes < 1) fail("no realignment changed the sample phase");
     checks++;
-    if (check_moved && moved_checks < 1) fail("no boundary moved by a message was checked");
+    if (moved_checks < 1 || moved_after_heartbeat < 1 || heartbeat_starts < 40)
+      fail($sformatf("%0d moved boundaries, %0d of them after a HEARTBEAT, %0d HEARTBEAT commands checked",
+                     moved_checks, moved_after_heartbeat, heartbeat_starts));
     checks++;
     if (hold_phase && (phase_holds[0] < 2 || phase_holds[1] < 2))
       fail($sformatf("only %0d boundaries a core cycle early and %0d late", phase_holds[0], phase_holds[1]));
@@ -1004,8 +1032,8 @@ module tb_timing_core #(
     $display("boundary tick at most %0d ns after the reference edge of the boundary", boundary_offset_max);
     $display("slots %0d, SYNC %0d (%0d landings checked), HEARTBEAT %0d (%0d boundaries checked)", slots,
              sync_count, sync_landings, heartbeat_count, heartbeat_checks);
-    $display("realignments %0d, phase changes %0d, gap events %0d, restarts %0d, %0d moved boundaries checked",
-             realignments, forced_phase_changes, gaps, restarts, moved_checks);
+    $display("realignments %0d, phase changes %0d, gap events %0d, restarts %0d, %0d moved boundaries checked (%0d after a HEARTBEAT)",
+             realignments, forced_phase_changes, gaps, restarts, moved_checks, moved_after_heartbeat);
     $display("%0d ticks checked for a realignment, boundaries taken at the own tick: %0d a core cycle early, %0d late",
              realignment_checks, phase_holds[0], phase_holds[1]);
     $display("%0d checks, %0d errors", checks, errors);
