@@ -186,24 +186,22 @@ Misses and parts not built:
 - `core_clk` misses on two seeds of `88eb599` on the frame builder's line
   buffer write enable (`runs/full-seventh/record.rst`); a register stage in
   front of that write is not built.
-- `make model-cases` fails: the ten committed `reset_*` case files carry
-  seeds two lower than `tests/cases/generate.py` gives now.
-- Open faults with a directed test that fails (`make known-misses`):
-  - a boundary moved by a timing message gets no HEARTBEAT command in time
-    (`tb_timing_core +moved_boundary`). The specification now states the
-    marks the ASICs then carry, but the model still marks every frame start;
-  - around a receiver reset of port 1, one of four register replies is
-    lost (case `reset_rx_clk_1`). The likely cause, from the code and not yet
-  confirmed by a trace, is that the reply to a request still open on port 1
-  is dropped while the reset port reports itself down (`eth_tx.sv`,
-  `reply_done`), against the domain reset rule of `doc/interface.rst`.
+- Open fault with a directed test that fails (`make known-misses`): around
+  a receiver reset of port 1, one of four register replies is lost (case
+  `reset_rx_clk_1`). The likely cause, from the code and not yet confirmed
+  by a trace, is that the reply to a request still open on port 1 is dropped
+  while the reset port reports itself down (`eth_tx.sv`, `reply_done`),
+  against the domain reset rule of `doc/interface.rst`.
+- A boundary moved by a timing message is not announced by HEARTBEAT, as the
+  specification states, so the ASICs leave it unmarked and the model marks
+  only announced boundaries. The model refuses a case that moves a boundary
+  while a link is in service, so moved boundaries are tested in empty frames
+  only.
 - Open faults of the design review of the changes (`doc/design_review.rst`,
-  A1, A2 and A4; A3 is fixed), none with a test in CI: the 64-frame queue of the builder's write
+  A1 and A2; A3 and A4 are fixed), none with a test in CI: the 64-frame queue of the builder's write
   side overflows when a TX reset lasts 300 us at an `HB_PERIOD` of 16 (A1),
   and drops frames without a packet or overflow flag when every port is
-  down for 1 ms at that period (A2); a timing data edge within 0.5 ns of a
-  core edge moves `message_valid` by one cycle, which counts as a
-  realignment (A4).
+  down for 1 ms at that period (A2).
 - The floorplan anchors block RAMs, multipliers and the reset copies but
   holds no other cell to a region, because both placers of nextpnr-ecp5
   0.11.1 stall or stop with regions (`doc/floorplan.rst`).
