@@ -77,15 +77,11 @@ model: murphi
 
 # LISTED MISSES
 # Directed tests of faults that are still open, outside CI. Each fails until its fault is fixed,
-# and the target fails with them: a boundary moved by a timing message without a HEARTBEAT command
-# in time, and frames sent whole after their deadline once every port returns from a 2 ms outage
-# (frame builder run ports-down-deadline).
+# and the target fails with them: frames sent whole after their deadline once every port returns
+# from a 2 ms outage (frame builder run ports-down-deadline).
 .PHONY: known-misses
-known-misses: timing-build $(FB_BUILD)/obj/Vtb_frame_builder
+known-misses: $(FB_BUILD)/obj/Vtb_frame_builder
 	@status=0; \
-	timeout 600 $(TIMING_BUILD)/obj/Vtb_timing_core +moved_boundary > $(TIMING_BUILD)/test_moved.log 2>&1; \
-	if grep -q '^PASS tb_timing_core' $(TIMING_BUILD)/test_moved.log; then echo "moved-boundary: passes"; \
-	else echo "moved-boundary: fails"; grep -m 5 ERROR $(TIMING_BUILD)/test_moved.log; status=1; fi; \
 	$(PYTHON) tb/frame_builder/make_stimulus.py --out $(FB_BUILD)/ports-down-deadline --seed $(FB_SEED) \
 	  --ports-down-deadline > /dev/null || status=1; \
 	timeout 600 $(FB_BUILD)/obj/Vtb_frame_builder +dir=$(FB_BUILD)/ports-down-deadline \

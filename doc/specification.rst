@@ -167,9 +167,12 @@ follow only from the third sample after the one in which the SYNC starts. By
 the lane rule under Link training and service, the lanes of every link in
 service are therefore invalid from the first sample of such a frame until the
 tags follow, three samples or more, and the wrong marks count heartbeat-mark
-errors. The model and the testbench ASICs mark every frame start of the model,
-and the cases place moved boundaries only in frames that are sent empty, so
-these samples are not compared.
+errors. The model marks exactly the samples that a HEARTBEAT announces, which
+are the own boundaries of every frame that reaches its fourth last sample, in
+that frame's numbering. It does not mark sample 0 or a moved boundary. Because
+the samples with stale tags cannot be placed exactly, the model refuses a case
+that moves a boundary while a link is in service, and the cases place moved
+boundaries only in frames that are sent empty.
 
 Timing link and heartbeats
 --------------------------
@@ -196,6 +199,16 @@ rising core edge at or after the start of the last CRC bit at the ball, which
 is the boundary's reference edge, or 12.5 ns later when that start falls in
 the second half of the reference period. A realignment never makes a short
 sample: the sample in progress is stretched, to at most 39 core cycles.
+
+Once the numbering has started, a boundary tick that falls within one core
+cycle of the generator's own tick is taken at the own tick. This is not a
+realignment, so no SYNC is sent and the realignment counter does not count
+it. A data edge within 0.5 ns of a core edge makes the receiver's sample choice
+move from message to message, and without this rule every second message
+would realign. The tick can therefore lie one core cycle from the position
+given above. When a tick is forced on an even core cycle, the ASIC clock edge
+of the cycle before it is left out, so that the two do not merge into one
+pulse at the pin.
 Messages are ignored while the core runs on the oscillator, including the
 ``RETURN_STABLE`` wait.
 

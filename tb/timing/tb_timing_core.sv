@@ -34,12 +34,17 @@ module tb_timing_core #(
   localparam real LINK_TRAIN_NS = 10000.0;
   localparam int REF_PER_FRAME = PERIOD * REF_CYCLES_PER_SAMPLE;
 
-  // Data edge after the reference edge, +data_delay_ns=N to move it.
+  // Data edge after the reference edge, +data_delay_ns=N to move it. With
+  // +hold_phase the edge alternates from message to message between 0.5 ns
+  // before and 0.5 ns after the rising core edge in the reference period, so
+  // the receiver's sample choice moves message_valid by one core cycle.
   int  data_delay_ns = 6;
   real data_delay;
+  bit  hold_phase;
   initial begin
     if (!$value$plusargs("data_delay_ns=%d", data_delay_ns)) data_delay_ns = 6;
     data_delay = real'(data_delay_ns);
+    hold_phase = $test$plusargs("hold_phase");
   end
 
   // CHECK BOOKKEEPING
@@ -214,6 +219,7 @@ module tb_timing_core #(
   // MODEL OF BOARD TIME
   typedef struct {
     realtime     boundary_time;
+    realtime     tick_time;                      // boundary tick from the receiver latency alone
     int unsigned count;
   } expected_message_t;
 
@@ -249,20 +255,28 @@ module tb_timing_core #(
   bit          expect_timeout_start;
   int          forced_phase_changes;
   int          boundary_offset_max = -1000;
+  int          messages_sent;
+  int          phase_holds [2];                // boundary due a cycle before, after the own tick
+  int          realignment_checks;
 
   // A message for the boundary at reference edge B starts on edge B - 60 and
   // its last CRC bit goes out on edge B - 16. Kind 1 has a bad CRC and kind 2
   // a foreign type. The model expects only good messages that arrive while the
-  // core runs on the reference.
+  // core runs on the reference. A data edge in the second half of the
+  // reference period puts the tick one core cycle after edge B.
   task automatic send(longint boundary, int unsigned count, int kind = 0);
     int unsigned sent_count;
+    realtime     tick_time;
     sent_count = count;
     if ($test$plusargs("bad_count") && phase_name == "ahead") sent_count = count + 1;
     wait_ref(boundary - 61);
+    if (hold_phase) data_delay = messages_sent % 2 ? 13.0 : 12.0;
+    messages_sent++;
     message_bits  = make_message(sent_count, kind == 2 ? 4'd2 : TIMING_TYPE_HEARTBEAT, kind == 1);
     message_first = boundary - 60;
+    tick_time = ref_time(boundary) + (data_delay > 12.5 ? 12.5 : 0.0);
     wait_ref(boundary - 15);
-    if (kind == 0 && !dut.local_last) messages.push_back('{ref_time(boundary), count});
+    if (kind == 0 && !dut.local_last) messages.push_back('{ref_time(boundary), tick_time, count});
   endtask
 
   function automatic bit later(int unsigned a, int unsigned b);
@@ -282,22 +296,45 @@ module tb_timing_core #(
     };
   endfunction
 
+  // A boundary whose tick falls within one core cycle of the generator's own
+  // tick is taken at the own tick, with no realignment. Any other boundary
+  // moves the tick to where the receiver puts it.
+  realtime previous_tick_time;
+
   task automatic model_step(realtime tick_time);
     bit          forced;
+    bit          on_own_tick;
+    bit          moved_phase;
+    bit          expect_realignment;
     int unsigned count;
+    int unsigned sample_before;
     int          difference;
     int          span;
+    realtime     own_time;
+    realtime     expected_time;
 
     forced = 1'b0;
-    if (messages.size() > 0 && messages[0].boundary_time <= tick_time + 1.0) begin
+    moved_phase = 1'b0;
+    own_time = previous_tick_time + CORE_CYCLES_PER_SAMPLE * 12.5;
+    previous_tick_time = tick_time;
+    if (messages.size() > 0 && messages[0].tick_time <= tick_time + 13.5) begin
       span = int'(tick_time - messages[0].boundary_time);
       if (span > boundary_offset_max) boundary_offset_max = span;
-      if (span < 0 || span > 13)
-        fail($sformatf("boundary tick %0.1f ns after the reference edge", tick_time - messages[0].boundary_time));
+      on_own_tick = model_started && messages[0].tick_time > own_time - 13.0 &&
+                    messages[0].tick_time < own_time + 13.0;
+      expected_time = on_own_tick ? own_time : messages[0].tick_time;
+      moved_phase = !on_own_tick;
+      if (on_own_tick && messages[0].tick_time != own_time) phase_holds[messages[0].tick_time > own_time]++;
+      checks++;
+      if (tick_time < expected_time - 1.0 || tick_time > expected_time + 1.0)
+        fail($sformatf("boundary tick %0.1f ns after the reference edge, expected %0.1f ns",
+                       tick_time - messages[0].boundary_time, expected_time - messages[0].boundary_time));
       forced = 1'b1;
       count = messages[0].count;
       void'(messages.pop_front());
     end
+    sample_before = model_sample;
+    expect_realignment = 1'b0;
 
     if (switches_pending > 0 && model_started) begin
       model_boundaries = 0;
@@ -342,6 +379,7 @@ module tb_timing_core #(
       model_count = count;
       model_frame(restart, hold, gap);
       if (core_cycles - last_tick_cycle != CORE_CYCLES_PER_SAMPLE) forced_phase_changes++;
+      expect_realignment = difference != 0 || model_sample != sample_before + 1 || moved_phase;
     end else begin
       model_sample++;
       model_in_frame++;
@@ -367,6 +405,10 @@ module tb_timing_core #(
         fail($sformatf("forced tick after %0d cycles", core_cycles - last_tick_cycle));
     end
 
+    if (model_started) begin
+      realignment_checks++;
+      expect_equal(realignment, expect_realignment, "realignment at the tick");
+    end
     expect_equal(dut.heartbeat.board_sample, model_sample, "board sample");
     expect_equal(dut.heartbeat.sample_in_frame, model_in_frame, "board sample in frame");
     expect_equal(dut.heartbeat.frame_start, model_in_frame == 0, "board frame start");
@@ -643,29 +685,58 @@ module tb_timing_core #(
                        dut.heartbeat.board_sample));
     end
 
-  // A boundary that a message moved must be announced too, by a HEARTBEAT latched before the
-  // ASIC clock edge that starts the boundary sample, or the ASICs mark another sample. The SYNC
-  // for a jump of the sample number lands later, so the tag may be in the old numbering (the
-  // sample before the tick plus one) or the new one.
+  // HEARTBEAT announces only the generator's own boundary: it starts four samples before the
+  // end of the frame and carries the tag of the sample after it. A boundary that a message
+  // moved is therefore not announced, and a HEARTBEAT already sent for the own boundary
+  // still carries the tag in the old numbering. The model marks its stimulus by this rule.
   int          moved_checks;
-  logic [31:0] sample_before_tick;
-  bit          check_moved;
-
-  initial check_moved = $test$plusargs("moved_boundary");
+  int          moved_after_heartbeat;
+  int          heartbeat_starts;
+  logic [31:0] own_boundary;                     // sample after the last frame, old numbering
+  longint      boundary_edge;
 
   always @(posedge core_clk) begin
-    if (check_moved && dut.heartbeat.tick && dut.heartbeat.frame_start && realignment &&
+    if (!dut.core_rst && dut.commands.start && dut.commands.opcode == CMD_HEARTBEAT) begin
+      checks++;
+      heartbeat_starts++;
+      if (dut.heartbeat.sample_in_frame != 12'(PERIOD - 4) || dut.commands.argument != 7'(dut.heartbeat.board_sample + 4))
+        fail($sformatf("HEARTBEAT %0d started in board sample %0d, %0d into its frame",
+                       dut.commands.argument, dut.heartbeat.board_sample, dut.heartbeat.sample_in_frame));
+    end
+
+    if (dut.heartbeat.tick && dut.heartbeat.frame_start && realignment &&
         dut.heartbeat.board_sample != 0) begin
       checks++;
       moved_checks++;
-      if ((last_heartbeat.argument != int'(dut.heartbeat.board_sample[6:0]) &&
-           last_heartbeat.argument != int'(7'(sample_before_tick + 1))) ||
-          asic_edges - last_heartbeat.latch_edge < 1)
-        fail($sformatf("moved boundary sample %0d (%0d before the move): last HEARTBEAT %0d latched %0d ASIC clocks before",
-                       dut.heartbeat.board_sample, sample_before_tick + 1, last_heartbeat.argument,
-                       asic_edges - last_heartbeat.latch_edge));
+      if (last_heartbeat.latch_edge > boundary_edge && last_heartbeat.argument != int'(own_boundary[6:0])) begin
+        fail($sformatf("moved boundary sample %0d: HEARTBEAT %0d latched since the last boundary, own boundary %0d",
+                       dut.heartbeat.board_sample, last_heartbeat.argument, own_boundary));
+      end
+      if (last_heartbeat.latch_edge > boundary_edge) moved_after_heartbeat++;
+      checks++;
+      if (last_heartbeat.argument == int'(dut.heartbeat.board_sample[6:0]) &&
+          dut.heartbeat.board_sample[6:0] != own_boundary[6:0])
+        fail($sformatf("moved boundary sample %0d announced by HEARTBEAT %0d", dut.heartbeat.board_sample,
+                       last_heartbeat.argument));
     end
-    if (dut.heartbeat.tick) sample_before_tick <= dut.heartbeat.board_sample;
+    if (dut.heartbeat.tick && dut.heartbeat.frame_start) begin
+      own_boundary <= dut.heartbeat.board_sample + 32'(PERIOD);
+      boundary_edge <= asic_edges;
+    end
+  end
+
+  // Every ASIC clock edge that the command shifter counts is its own rising
+  // edge at the pin, so no two come in consecutive core cycles.
+  logic edge_last;
+  int   edges_merged;
+
+  always @(posedge core_clk) begin
+    if (!dut.core_rst && dut.asic_edge && edge_last) begin
+      edges_merged++;
+      fail($sformatf("ASIC clock edges in consecutive core cycles at board sample %0d",
+                     dut.heartbeat.board_sample));
+    end
+    edge_last <= dut.asic_edge && !dut.core_rst;
   end
 
   // No command is taken while the core is in reset.
@@ -835,6 +906,17 @@ module tb_timing_core #(
     send(boundary, count);
     expect_equal(sync_count - sync_before, 1, "SYNC after the realignment");
 
+    // a message two samples before the own boundary, after its HEARTBEAT has gone out
+    phase_name = "late move";
+    sync_before = sync_count;
+    boundary += REF_PER_FRAME - 2 * REF_CYCLES_PER_SAMPLE;
+    count++;
+    send(boundary, count);
+    boundary += REF_PER_FRAME;
+    count++;
+    send(boundary, count);
+    expect_equal(sync_count - sync_before, 1, "SYNC after the late move");
+
     // corrupted and foreign messages are dropped and counted
     phase_name = "bad messages";
     boundary += REF_PER_FRAME;
@@ -929,7 +1011,12 @@ module tb_timing_core #(
     checks++;
     if (forced_phase_changes < 1) fail("no realignment changed the sample phase");
     checks++;
-    if (check_moved && moved_checks < 1) fail("no boundary moved by a message was checked");
+    if (moved_checks < 1 || moved_after_heartbeat < 1 || heartbeat_starts < 40)
+      fail($sformatf("%0d moved boundaries, %0d of them after a HEARTBEAT, %0d HEARTBEAT commands checked",
+                     moved_checks, moved_after_heartbeat, heartbeat_starts));
+    checks++;
+    if (hold_phase && (phase_holds[0] < 2 || phase_holds[1] < 2))
+      fail($sformatf("only %0d boundaries a core cycle early and %0d late", phase_holds[0], phase_holds[1]));
     checks++;
     if (sync_count < 4) fail($sformatf("only %0d SYNC commands", sync_count));
     expect_equal(reset_commands, 2, "RESET commands");
@@ -946,8 +1033,10 @@ module tb_timing_core #(
     $display("boundary tick at most %0d ns after the reference edge of the boundary", boundary_offset_max);
     $display("slots %0d, SYNC %0d (%0d landings checked), HEARTBEAT %0d (%0d boundaries checked)", slots,
              sync_count, sync_landings, heartbeat_count, heartbeat_checks);
-    $display("realignments %0d, phase changes %0d, gap events %0d, restarts %0d, %0d moved boundaries checked",
-             realignments, forced_phase_changes, gaps, restarts, moved_checks);
+    $display("realignments %0d, phase changes %0d, gap events %0d, restarts %0d, %0d moved boundaries checked (%0d after a HEARTBEAT)",
+             realignments, forced_phase_changes, gaps, restarts, moved_checks, moved_after_heartbeat);
+    $display("%0d ticks checked for a realignment, boundaries taken at the own tick: %0d a core cycle early, %0d late",
+             realignment_checks, phase_holds[0], phase_holds[1]);
     $display("%0d checks, %0d errors", checks, errors);
     if (errors == 0 && checks > 1000) begin
       $display("PASS tb_timing_core");

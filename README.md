@@ -197,22 +197,18 @@ Misses and parts not built:
 - `core_clk` misses on two seeds of `88eb599` on the frame builder's line
   buffer write enable (`runs/full-seventh/record.rst`); a register stage in
   front of that write is not built.
-- `make model-cases` fails: the ten committed `reset_*` case files carry
-  seeds two lower than `tests/cases/generate.py` gives now.
-- Open faults with a directed test that fails (`make known-misses`):
-  - a boundary moved by a timing message gets no HEARTBEAT command in time
-    (`tb_timing_core +moved_boundary`). The specification now states the
-    marks the ASICs then carry, but the model still marks every frame start;
-  - frames sent whole after their deadline when every port returns from a
-    2 ms outage at an `HB_PERIOD` of 16 (frame builder run
-    `ports-down-deadline`, design review A7).
-- Open faults of the design review of the changes (`doc/design_review.rst`;
-  A1 to A3 are fixed): a timing data edge within 0.5 ns of a core edge
-  moves `message_valid` by one cycle, which counts as a realignment (A4, no
-  test in CI); and once every port returns from a long outage, frames whose
+- Open fault with a directed test that fails (`make known-misses`): frames
+  sent whole after their deadline when every port returns from a 2 ms
+  outage at an `HB_PERIOD` of 16 (frame builder run `ports-down-deadline`,
+  design review A7). Once every port returns from a long outage, frames whose
   descriptors waited in the write side's descriptor buffer leave whole up to
   1.5 ms after their deadline, because the time left is counted from the TX
-  side's intake (A7, listed above).
+  side's intake.
+- A boundary moved by a timing message is not announced by HEARTBEAT, as the
+  specification states, so the ASICs leave it unmarked and the model marks
+  only announced boundaries. The model refuses a case that moves a boundary
+  while a link is in service, so moved boundaries are tested in empty frames
+  only.
 - The floorplan anchors block RAMs, multipliers and the reset copies but
   holds no other cell to a region, because both placers of nextpnr-ecp5
   0.11.1 stall or stop with regions (`doc/floorplan.rst`).
