@@ -102,4 +102,7 @@ timing-pnr: $(TIMING_BUILD)/timing_core.json
 	  --freq $(TIMING_FREQ) --json $(TIMING_BUILD)/timing_core_ooc.json --report $(TIMING_BUILD)/pnr.json \
 	  --log $(TIMING_BUILD)/pnr.log > /dev/null 2>&1 || { tail -20 $(TIMING_BUILD)/pnr.log; exit 1; }
 	grep 'Max frequency for clock' $(TIMING_BUILD)/pnr.log | tail -9
-	grep -q "Max frequency for clock *'core_clk'.*PASS" $(TIMING_BUILD)/pnr.log
+	$(PYTHON) -c 'import json, sys; fmax = json.load(open(sys.argv[1]))["fmax"]; \
+	  late = [name for name, f in fmax.items() if f["achieved"] < f["constraint"]]; \
+	  sys.exit("timing-pnr: no clock in the report" if not fmax else ("timing-pnr: below its clock: " + " ".join(late) if late else 0))' \
+	  $(TIMING_BUILD)/pnr.json
