@@ -1032,7 +1032,7 @@ Bit  Domain              Notes
 1    word clock, right   links 4 to 7 retrain and leave service
 2    core                the open register request, this one included, is
                          dropped with its reply
-3    ``tx_clk``          the receivers are reset with it
+3    ``tx_clk``          the receivers carry on
 4    ``rx_clk`` 0
 5    ``rx_clk`` 1
 6    ``rx_clk`` 2
