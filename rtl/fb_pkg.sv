@@ -36,10 +36,34 @@ package fb_pkg;
     logic [ROW_BITS-1:0]  rows;
   } desc_flags_t;
 
+  // Between the two sides the budget field holds TX cycles left to the deadline, in pairs. Inside
+  // the descriptor buffer of either side it holds the deadline itself on that side's own time
+  // count, so that the time an entry waits there is taken off.
   typedef struct packed {
-    logic [15:0] budget;                     // TX cycles left to the deadline, in pairs
+    logic [15:0] budget;
     logic [16:0] wire_bytes;
   } desc_timing_t;
+
+  // DEADLINE STAMPS
+  // Time is counted in units of 32 tx_clk cycles (256 ns). An entry older than EXPIRY_UNITS is
+  // past any deadline (DEADLINE is at most 1,023 us, 127,875 cycles), so within the stamp's range
+  // a deadline is never more than 2 * EXPIRY_UNITS behind.
+  localparam int EXPIRY_UNITS = 4096;
+
+  function automatic logic [15:0] stamp_deadline(input logic [11:0] budget_units, input logic [15:0] now_units);
+    return now_units + 16'(budget_units);
+  endfunction
+
+  // The unit in progress is counted as spent, so the budget is never longer than the time left.
+  // A deadline lies at most 4,095 units ahead, so bits 14:12 of what is left are always zero.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [15:0] budget_left(input logic [15:0] deadline, input logic [15:0] now_units,
+                                              input logic expired);
+    logic [15:0] left;
+    left = deadline + ~now_units;
+    return (expired || left[15]) ? 16'd0 : {left[11:0], 4'd0};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   typedef struct packed {
     logic [20:0] zero;

@@ -28,6 +28,7 @@ module fb_write
   input  logic [ROW_BITS-1:0]      free_rows,
   output logic                     free_pop,
 
+  input  logic                     store_crowded, // TX descriptor store close to full
   input  logic                     flush,        // TX side restarted, every row is free again
   input  logic                     tx_busy       // TX side still sends rows written before a core reset
 );
@@ -675,6 +676,51 @@ module fb_write
     .rd_clk(clk), .rd_en(fwd_read), .rd_addr(lbuf_rd[LBITS-1:0]), .rd_data(lbuf_rdata)
   );
 
+  // TIME COUNT
+  // 25/512 of a unit per core cycle, because a unit of 32 tx_clk cycles is 20.48 core cycles.
+  logic [15:0] now_units;
+  logic [8:0]  now_fraction;
+  logic [15:0] deadline_stamp;               // deadline of the budget register
+  logic        boundary_bit;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      now_units      <= '0;
+      now_fraction   <= '0;
+      deadline_stamp <= '0;
+      boundary_bit   <= 1'b0;
+    end else begin
+      {now_units, now_fraction} <= {now_units, now_fraction} + 25'd25;
+      deadline_stamp <= stamp_deadline(budget[15:4], now_units);
+      boundary_bit   <= now_units[$clog2(EXPIRY_UNITS)];
+    end
+
+  // ENTRY EXPIRY
+  // At every boundary, EXPIRY_UNITS apart, the entries committed before the one before are past
+  // their deadline. They are counted off as they leave, oldest first, and leave with no budget.
+  logic [LBITS:0] older, expired;
+  logic           boundary, fwd_expired;
+  assign boundary = boundary_bit != now_units[$clog2(EXPIRY_UNITS)];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      older       <= '0;
+      expired     <= '0;
+      fwd_expired <= 1'b0;
+    end else begin
+      if (fwd_read) fwd_expired <= expired != '0;
+      if (flush) begin
+        older   <= '0;
+        expired <= '0;
+      end else if (boundary) begin
+        older   <= lbuf_commit - lbuf_rd - (LBITS+1)'(fwd_read);
+        expired <= older - (LBITS+1)'(fwd_read && older != '0);
+      end else if (fwd_read) begin
+        if (older != '0)   older   <= older - 1'b1;
+        if (expired != '0) expired <= expired - 1'b1;
+      end
+    end
+
   // frame descriptor entries, for the frame in commit or a gap frame
   desc_t entry;
   logic  discard;
@@ -699,7 +745,7 @@ module fb_write
       packets: gap_entry ? 7'd0 : frame_pkts,
       rows: gap_entry ? '0 : frame_rows
     };
-    timing_field = '{budget: budget, wire_bytes: gap_entry ? 17'(PACKET_OVERHEAD) : wire_bytes};
+    timing_field = '{budget: deadline_stamp, wire_bytes: gap_entry ? 17'(PACKET_OVERHEAD) : wire_bytes};
     settings_field = '{zero: '0,
                        port_share: gap_entry ? ff_head.port_share : cur.port_share,
                        board_address: gap_entry ? ff_head.board_address : cur.board_address};
@@ -741,9 +787,19 @@ module fb_write
   end
 
   // forward committed entries to the crossing FIFO
+  // Nothing is forwarded while the TX store is crowded, so that entries wait here and not in the
+  // crossing FIFO, where their wait would be counted by neither side.
   assign desc_push = fwd_pending && !desc_full;
-  assign desc_data = lbuf_rdata;
-  assign fwd_read  = !flush && lbuf_rd != lbuf_commit && lbuf_rd != lbuf_commit_q && (!fwd_pending || desc_push);
+  assign fwd_read  = !flush && !store_crowded && lbuf_rd != lbuf_commit && lbuf_rd != lbuf_commit_q &&
+                     (!fwd_pending || desc_push);
+
+  always_comb begin
+    desc_timing_t timing;
+    timing        = desc_timing_t'(lbuf_rdata.data);
+    timing.budget = budget_left(timing.budget, now_units, fwd_expired);
+    desc_data     = lbuf_rdata;
+    if (lbuf_rdata.kind == DESC_TIMING) desc_data.data = timing;
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst)        fwd_pending <= 1'b0;
@@ -1065,6 +1121,6 @@ module fb_write
     end
 
   logic unused;
-  assign unused = ^{ff_full, mask_full, mask_empty, slot.service_start, cur.start_tick, cur.start_sample,
+  assign unused = ^{ff_full, mask_full, mask_empty, slot.service_start, cur.start_tick, cur.start_sample, budget[3:0],
                     cur.info.gap_frames, cur.payload_limit, settings};
 endmodule

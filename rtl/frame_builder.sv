@@ -49,6 +49,7 @@ module frame_builder
   logic                     free_valid, free_pop, free_empty;
   logic [ROW_BITS-1:0]      free_rows_core;
   logic                     tx_busy, tx_busy_core;
+  logic                     store_crowded, store_crowded_core;
 
   fb_write write_side (
     .clk           (core_clk),
@@ -70,6 +71,7 @@ module frame_builder
     .free_valid    (free_valid),
     .free_rows     (free_rows_core),
     .free_pop      (free_pop),
+    .store_crowded (store_crowded_core),
     .flush         (tx_restart_core),
     .tx_busy       (tx_busy_core)
   );
@@ -77,6 +79,7 @@ module frame_builder
   assign free_valid = !free_empty;
 
   sync_bit #(.RESET_VALUE(1'b1)) busy_sync (.clk(core_clk), .rst(core_rst), .d(tx_busy), .q(tx_busy_core));
+  sync_bit crowded_sync (.clk(core_clk), .rst(core_rst), .d(store_crowded), .q(store_crowded_core));
 
   // CROSSINGS
   desc_t               desc_out;
@@ -135,6 +138,7 @@ module frame_builder
     .busy          (tx_busy),
     .frame_sent    (frame_sent),
     .frame_overflow(frame_overflow),
-    .packet_resent (packet_resent)
+    .packet_resent (packet_resent),
+    .store_crowded (store_crowded)
   );
 endmodule

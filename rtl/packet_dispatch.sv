@@ -30,7 +30,8 @@ module packet_dispatch
   output logic                busy,          // rows or frames still held
   output logic                frame_sent,
   output logic                frame_overflow,
-  output logic                packet_resent
+  output logic                packet_resent,
+  output logic                store_crowded  // the core side holds its descriptors back
 );
   localparam int ORDER_DEPTH = 32;          // packets between the oldest unreleased and the newest
   localparam int ORDER_BITS = $clog2(ORDER_DEPTH);
@@ -170,14 +171,51 @@ module packet_dispatch
   desc_t store_in, desc_data;
 
   assign store_push = mark_pending || fifo_valid;
-  assign store_in   = mark_pending ? '{kind: DESC_RESTART, data: '0} : fifo_data;
   assign fifo_pop   = fifo_valid && !store_full && !mark_pending;
+
+  // A budget is stored as its deadline, so the wait in the store is taken off at intake.
+  always_comb begin
+    desc_timing_t timing;
+    timing        = desc_timing_t'(fifo_data.data);
+    timing.budget = stamp_deadline(timing.budget[15:4], now[20:5]);
+    store_in      = fifo_data;
+    if (mark_pending)                        store_in = '{kind: DESC_RESTART, data: '0};
+    else if (fifo_data.kind == DESC_TIMING) store_in.data = timing;
+  end
 
   fb_store #(.WIDTH($bits(desc_t)), .DEPTH(512)) store (
     .clk(clk), .rst(rst),
     .push(store_push), .push_data(store_in), .full(store_full),
     .pop(desc_pop_q), .head(desc_data), .valid(desc_valid), .empty(store_empty)
   );
+
+  // STORE EXPIRY
+  // As on the core side, the entries stored before the last boundary but one are past their
+  // deadline. The store is crowded 32 entries before full, which leaves room for the crossing FIFO
+  // and for what the core side forwards before it sees the flag.
+  logic [9:0] store_level, store_older, store_expired;
+  logic       store_bit, store_boundary;
+  assign store_boundary = store_bit != now[$clog2(EXPIRY_UNITS) + 5];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      store_level   <= '0;
+      store_older   <= '0;
+      store_expired <= '0;
+      store_bit     <= 1'b0;
+      store_crowded <= 1'b0;
+    end else begin
+      store_level   <= store_level + 10'(store_push && !store_full) - 10'(desc_pop_q);
+      store_bit     <= now[$clog2(EXPIRY_UNITS) + 5];
+      store_crowded <= store_level >= 10'd480;
+      if (store_boundary) begin
+        store_older   <= store_level - 10'(desc_pop_q);
+        store_expired <= store_older - 10'(desc_pop_q && store_older != '0);
+      end else if (desc_pop_q) begin
+        if (store_older != '0)   store_older   <= store_older - 1'b1;
+        if (store_expired != '0) store_expired <= store_expired - 1'b1;
+      end
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -1089,6 +1127,14 @@ module packet_dispatch
       if (intake_go && desc_data.kind == DESC_RESTART) stale_rows <= 1'b0;
     end
 
+  // the budget left to the deadline stored with the head
+  desc_timing_t head_timing;
+
+  always_comb begin
+    head_timing        = desc_timing_t'(desc_data.data);
+    head_timing.budget = budget_left(head_timing.budget, now[20:5], store_expired != '0);
+  end
+
   // INTAKE REGISTERS
   // Each field is loaded whenever the head of the store is the descriptor that its stage expects,
   // whether or not the intake step wins its cycle. The stage moves only when it does, so the field
@@ -1102,7 +1148,7 @@ module packet_dispatch
     end else if (intake_ready) begin
       if (intake_stage == 2'd0 && desc_data.kind == DESC_HEARTBEAT) in_heartbeat <= desc_data.data[31:0];
       if (intake_stage == 2'd1 && desc_data.kind == DESC_FLAGS)     in_flags <= desc_flags_t'(desc_data.data);
-      if (intake_stage == 2'd2 && desc_data.kind == DESC_TIMING)    in_timing <= desc_timing_t'(desc_data.data);
+      if (intake_stage == 2'd2 && desc_data.kind == DESC_TIMING)    in_timing <= head_timing;
       if (intake_stage == 2'd3 && desc_data.kind == DESC_SETTINGS)  in_board <= fifo_settings.board_address;
     end
 

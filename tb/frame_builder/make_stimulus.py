@@ -54,6 +54,8 @@ LONG_HOLD_FRAMES = 90
 LONG_HOLD_NS = 300_000         # 75 short frames, more than the frame queue holds
 DOWN_FRAMES = 600
 DOWN_NS = 2_000_000            # every port down, 500 short frames
+LONG_DOWN_FRAMES = 2750
+LONG_DOWN_NS = 9_200_000       # past the range of a deadline stamp
 LATE_RESEND_DOWN_NS = 60_000   # ports down after the final packet of the late-resend frame
 
 
@@ -133,6 +135,8 @@ def main():
                         help="every port down for 2 ms while 600 short frames close")
     parser.add_argument("--ports-down-deadline", action="store_true",
                         help="the same, with the deadline of every short frame checked")
+    parser.add_argument("--ports-down-long", action="store_true",
+                        help="every port down for 9.2 ms while 2750 short frames close, deadlines checked")
     args = parser.parse_args()
 
     scenario = [dict(frame) for frame in SCENARIO]
@@ -141,10 +145,12 @@ def main():
         # frames of 16 samples, so that more than 16 close while the TX side is held
         short = [dict(count=6000 + number, samples=16, occupancy=0.05) for number in range(hold_frames)]
         scenario[-1:-1] = short
+    args.ports_down_deadline = args.ports_down_deadline or args.ports_down_long
     args.ports_down = args.ports_down or args.ports_down_deadline
+    down_frames, down_length = (LONG_DOWN_FRAMES, LONG_DOWN_NS) if args.ports_down_long else (DOWN_FRAMES, DOWN_NS)
     if args.ports_down:
         # frames of 16 samples, the shortest heartbeat period, so that the frame queue fills
-        short = [dict(count=6000 + number, samples=16, occupancy=0.05) for number in range(DOWN_FRAMES)]
+        short = [dict(count=6000 + number, samples=16, occupancy=0.05) for number in range(down_frames)]
         scenario[-1:-1] = short
     if args.late_resend:
         frame = next(item for item in scenario if item["count"] == 5004)
@@ -299,11 +305,13 @@ def main():
         # the backlog drains after they return, may go out empty with the overflow flag or be
         # cancelled. Every one must still go out.
         down_ns = next(end for index, end in frame_ends if frames[index][0] == 6002)
+        # the owed run of a long outage takes about 0.5 us a count to drain
+        drain_ns = 2_000_000.0 if args.ports_down_long else 400_000.0
         for port in range(3):
-            port_events.append((int(down_ns / TX_NS), port, int(DOWN_NS / TX_NS)))
+            port_events.append((int(down_ns / TX_NS), port, int(down_length / TX_NS)))
         for index, end in frame_ends:
             count, _, payloads = frames[index]
-            if down_ns - 600_000.0 <= end <= down_ns + DOWN_NS + 400_000.0:
+            if down_ns - 600_000.0 <= end <= down_ns + down_length + drain_ns:
                 frames[index] = (count, 1, payloads)
             if args.ports_down_deadline and count >= 6000:
                 last_tick_ns = RESET_NS + end - CORE_CYCLES_PER_SAMPLE * CORE_NS
