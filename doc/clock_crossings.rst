@@ -406,6 +406,13 @@ section that derives it.
      - two-flop synchronizer of a level
      - ``eth_port.sv``
      - 8 (S)
+   * - X57
+     - ``tx_clk``, ``builder.dispatch.store_crowded``
+     - ``core_clk``, ``builder.crowded_sync``
+     - two-flop synchronizer of a level, which holds back the forwarding of
+       descriptors
+     - ``frame_builder.sv``
+     - 12.5 (S)
 
 Bounds
 ------

@@ -172,9 +172,9 @@ Architecture changes
 
 The later changes to the frame queue, the suppressor overflow marks, the
 timing data sampling, the domain resets and the TX read path were reviewed in
-the same way. Rows A1 to A4 are fixed, A7 is an open fault, and A5 and A6
-record what was worked where no fault was found. A7 was found by the directed
-run written for A2.
+the same way. Rows A1 to A4 and A7 are fixed, and A5 and A6 record what was
+worked where no fault was found. A7 was found by the directed run written for
+A2.
 
 .. list-table::
    :header-rows: 1
@@ -305,9 +305,20 @@ run written for A2.
        on them also makes later frames go out empty. The model sends them
        empty with the overflow flag.
      - high
-     - Not fixed. The core side should take the time a frame's entries wait
-       in its descriptor buffer off the time left before it forwards them,
-       or mark a frame whose time has run out for the overflow rule.
-     - Run ``ports-down-deadline`` of ``make known-misses``, *not yet
-       passing* ("count 00001771 index 0 on the wire 1509294 ns after its
-       deadline").
+     - Fixed. The descriptors wait in three places, and each must count. The
+       core side's buffer and the TX side's store each keep a frame's
+       deadline on their own count of 256 ns units and turn it back into the
+       time left as the entry leaves. Entries that wait across two
+       boundaries of 1.05 ms leave with no time left, which keeps the 16-bit
+       deadline clear of wrapping. The crossing FIFO counts for neither
+       side, so the core side forwards nothing while the store holds 480 of
+       its 512 entries, and the FIFO then drains at once. With the wait taken
+       off in the core side's buffer alone, frames still left 1.5 ms late,
+       and without the hold, 1.1 ms late.
+     - Run ``ports-down-deadline`` of ``make fb-test``: 100 whole, 518 empty
+       with the overflow flag, 2 cancelled, none late. It failed before
+       the fix ("count 00001771 index 0 on the wire 1509294 ns after its
+       deadline"). Run ``ports-down-long`` (9.2 ms) sends none late either,
+       and sends frames 8.7 ms late without the expiry, but it stops on the
+       frame queue assertion after the ports return, so it is listed in
+       ``make known-misses``.

@@ -740,13 +740,6 @@ they say otherwise.
 * ``LINK_RESET`` holds the link's reset for one core cycle plus two to
   three word cycles, where Resets asks for 16 cycles of the domain's clock
   for every domain reset.
-* The time left to a frame's deadline is counted from the moment the TX
-  side takes in the frame's descriptors, not from its last sample. A frame
-  whose descriptors wait in the core side's descriptor buffer, because every
-  port is down, therefore leaves whole after its deadline once a port
-  returns (up to 1.5 ms late in the frame builder run
-  ``ports-down-deadline``), where the specification sends it empty with the
-  overflow flag.
 
 Outcomes without a test
 -----------------------

@@ -623,8 +623,14 @@ plus this frame are compared with what the ports that are up can send in the
 time left ``R``, which is the sum over those ports of
 ``min(R, tokens + R * PORT_SHARE / 256)`` in bytes. When they do not fit, the
 frame is discarded and sent as one header-only packet with the overflow and
-last flags and the frame's own flags and mask. The check is repeated for the
-newest frame still being handed out whenever a port goes down:
+last flags and the frame's own flags and mask. ``R`` runs from the release
+to the deadline, so the time that the frame's descriptors waited on either
+side, for example while every port was down, is already spent. Each side
+holds the deadline in units of 256 ns and rounds down, so ``R`` can be short
+by up to 1.6 us.
+
+The check is repeated for the newest frame still being handed out whenever a
+port goes down:
 
 * if none of its packets has left, it becomes the empty overflow frame;
 * otherwise the rest are dropped and one header-only packet is sent with the

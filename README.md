@@ -118,7 +118,7 @@ passes.
 
 | Item | State | Evidence |
 |---|---|---|
-| Specification, review table of the plan (R1-R9, P1-P6) and of its later changes (A1-A7) | written; A4 and A7 are open faults | `doc/specification.rst`, `doc/design_review.rst` |
+| Specification, review table of the plan (R1-R9, P1-P6) and of its later changes (A1-A7) | written; A4 is an open fault | `doc/specification.rst`, `doc/design_review.rst` |
 | Interface specification and interface timing budgets | written; every budget has margin on its assumed figures, RGMII receive within its assumed range of clock insertion only | `doc/interface.rst`, `doc/interface_timing.rst` |
 | Clock and reset plan | written | `doc/clock_plan.rst` |
 | Bit-exact model, 30 cases in short and full versions | done | `doc/model.rst`, `tests/cases/` |
@@ -197,13 +197,15 @@ Misses and parts not built:
 - `core_clk` misses on two seeds of `88eb599` on the frame builder's line
   buffer write enable (`runs/full-seventh/record.rst`); a register stage in
   front of that write is not built.
-- Open fault with a directed test that fails (`make known-misses`): frames
-  sent whole after their deadline when every port returns from a 2 ms
-  outage at an `HB_PERIOD` of 16 (frame builder run `ports-down-deadline`,
-  design review A7). Once every port returns from a long outage, frames whose
-  descriptors waited in the write side's descriptor buffer leave whole up to
-  1.5 ms after their deadline, because the time left is counted from the TX
-  side's intake.
+- Open fault with a directed test that fails (`make known-misses`): the
+  frame queue overflows when every port returns from a 9.2 ms outage at an
+  `HB_PERIOD` of 16 (frame builder run `ports-down-long`, written for design
+  review A7, which is fixed). No frame leaves after its deadline, but the
+  queue assertion stops the run about 1.0 ms after the ports return. The
+  design before the A7 fix stops the same way after an 8.6 ms outage. The
+  cause has not been traced. The outage leaves roughly 2,000 owed counts, which
+  take about 1 ms to send while a frame starts every 4 us, so the builder
+  most likely falls more than 64 frames behind.
 - A boundary moved by a timing message is not announced by HEARTBEAT, as the
   specification states, so the ASICs leave it unmarked and the model marks
   only announced boundaries. The model refuses a case that moves a boundary
