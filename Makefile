@@ -87,7 +87,8 @@ known-misses: $(FB_BUILD)/obj/Vtb_frame_builder
 	timeout 600 $(FB_BUILD)/obj/Vtb_frame_builder +dir=$(FB_BUILD)/ports-down-long \
 	  > $(FB_BUILD)/ports-down-long.log 2>&1; \
 	if grep -q '^fb-test: 1 passed, 0 failed' $(FB_BUILD)/ports-down-long.log; then echo "ports-down-long: passes"; \
-	else echo "ports-down-long: fails"; grep -m 5 -E 'ERROR|Assertion' $(FB_BUILD)/ports-down-long.log; status=1; fi; \
+	else echo "ports-down-long: fails"; grep -m 1 Assertion $(FB_BUILD)/ports-down-long.log; \
+	  grep -m 3 ERROR $(FB_BUILD)/ports-down-long.log; status=1; fi; \
 	exit $$status
 
 # RELEASE

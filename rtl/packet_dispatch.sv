@@ -189,6 +189,13 @@ module packet_dispatch
     .pop(desc_pop_q), .head(desc_data), .valid(desc_valid), .empty(store_empty)
   );
 
+`ifndef SYNTHESIS
+  // The core side's hold must keep the crossing FIFO from waiting, since no side counts that wait.
+  always_ff @(posedge clk)
+    if (!rst && fifo_valid && store_full)
+      $error("packet_dispatch: descriptors wait in the crossing FIFO on a full store");
+`endif
+
   // STORE EXPIRY
   // As on the core side, the entries stored before the last boundary but one are past their
   // deadline. The store is crowded 32 entries before full, which leaves room for the crossing FIFO
