@@ -65,7 +65,9 @@ that was already in ``make fb-test`` still passes.
 ``make test CHECK_JOBS=3 TOP_JOBS=3`` passed 22 of 22 checks, ``top-test`` in
 1,450 s with every case at 0 frames over the 500 us deadline. The dispatcher
 assertion was added after that run, and ``make fb-test`` (12 of 12),
-``lint-verilator`` and ``lint-yosys`` passed again with it.
+``lint-verilator`` and ``lint-yosys`` passed again with it. ``make fb-netlist``
+passes its five runs on the synthesized frame builder, each with the same port
+words in the same cycles as the RTL.
 
 Timing and size
 ---------------
@@ -81,6 +83,10 @@ TRELLIS_FF                  5,493        5,582
 DP16KD                      42           42
 ``core_clk``, seed 1        104.32 MHz   98.34 MHz
 ``tx_clk``, seed 1          138.54 MHz   155.16 MHz
+``core_clk``, seed 2        not run      102.51 MHz
+``tx_clk``, seed 2          not run      144.03 MHz
+``core_clk``, seed 3        not run      108.26 MHz
+``tx_clk``, seed 3          not run      140.10 MHz
 ==========================  ===========  ===========
 
 The worst ``core_clk`` path after routing runs through the write step into the
@@ -100,7 +106,8 @@ on the held packet or the stream.
 Not run
 -------
 
-Seeds 2 and 3 and the full image were not placed and routed with the fix.
+Seeds 2 and 3 were not run on the design before the fix, and the full image
+was not placed and routed with it.
 The crossing X57 has not been through the routed crossing check, and the
 words of ``desc_fifo`` (X53) now pass the stamp adder on their way into the
 store, which lengthens that routed path.
