@@ -25,7 +25,7 @@ dispatch in `doc/dispatch_check.rst`. Records of decisive runs are in `runs/`.
 `make test` runs every check in its own log under `build/` and closes with
 one line `checks: N passed, M failed`: Verilator and Yosys `read_slang` lint,
 the model tests (pytest), the model's case checks, the seven unit
-testbenches, the top-level testbench against the model on 29 short cases
+testbenches, the top-level testbench against the model on 31 short cases
 (among them a domain reset of each clock domain and a link reset), on one
 deliberately wrong expected packet and on transfers forced during reset that
 the reset checks must catch, the pin plan check and its rejected bad plans,
@@ -43,6 +43,7 @@ Python packages it needs and calls `make test`.
 | `make top-netlist` | one case on the synthesized netlist |
 | `make top-fourstate` | four-state run of the whole board in Icarus, every output port checked for x or z after reset |
 | `make known-misses` | the directed tests of the faults still open, each expected to fail |
+| `make fb-timing`, `make eth-pnr`, `make timing-pnr` | a unit placed and routed alone, out of context |
 | `make fb-netlist` | the frame builder's netlist against its RTL in three unit scenarios, port words compared cycle by cycle |
 | `make inject-top-test` | the injection case, with a wrong data packet and a wrong stored packet that must fail |
 | `make model-full` | full-length model runs of every case |
@@ -52,151 +53,122 @@ Python packages it needs and calls `make test`.
 `build/` holds every output and can be a link to a cache folder. Every stage
 reruns when the content of its inputs changes.
 
-## Release 1.0
+## Where it stands
 
-Release 1.0 is commit `3c8b296`. Its checks ran from a clean clone with an
-empty `build/`, on one machine shared between them, and are recorded in
-`runs/release-1.0/record.rst`. Met on the release commit: the
-functional checks of the list below, with the faults listed as known issues,
-the full-length cases with their rates, line coverage, the netlist smoke test
-on two whole cases, the four-state run, and every interface budget on its
-assumed figures. Not met: the release rule. The image grew to 95.8% of the
-logic cells with the fixes of this release, and router1 had not finished on
-any of the four seeds when the session's work ended (27,000 to 42,000 arcs
-unrouted after about 6,500 s), so there is no routed figure, no routed
-crossing check and no bitstream for this commit. The placement estimates
-point to misses of `tx_clk`, `core_clk` and the word clock on most seeds. The
-last routed figures are those of commit `1d0aa5f`
-(`runs/full-sixth/record.rst`): every clock met on three of four seeds but
-`tx_clk`, at 99.4 to 109.3 MHz.
+The routed figures come from three commits placed and routed on four seeds
+each in this order, all with hold met and the routed crossing check passed:
 
-Commit `61ddc28` follows the release. It makes a `tx_clk` reset leave the
-Ethernet receivers alone, so that a reset of one domain touches that domain
-only (the release commit fails its own case `reset_tx_clk` on this), and
-`c351324` brings the specification's reset table in line. It registers the
-dispatcher's port choice and its resend mover, and moves the case
-`reset_rx_clk_1`, which fails on an open fault, from `make test` to
-`make known-misses`. It passes the unit and short top-level tests
-(`make test` passed on `c351324`, 22 of 22 checks, in about 26 minutes on a
-loaded machine) and has not been placed and routed.
+| Commit | `core_clk` (80 MHz) | `tx_clk` (125 MHz) | Other clocks | Record |
+|---|---|---|---|---|
+| `892d97a` | 79.1 / 87.2 / 81.6 / 74.1 | 121.7 / 116.5 / 119.0 / 112.3 | met | `runs/full-eighth/record.rst` |
+| `8bbe65e` | 83.6 / 88.4 / 91.1 / 92.6 | 104.0 / 105.8 / 113.9 / 122.4 | `rgmii_rxc[0]` 120.9 on seed 3, the rest met | `runs/full-ninth/record.rst` |
+| `4ce8692` | 83.6 / 90.4 / 88.7 / 89.2 | 109.7 / 120.3 / 122.9 / 101.1 | `rgmii_rxc[2]` 121.7 on seed 2, the rest met | `runs/full-tenth/record.rst` |
 
-## Since release 1.0
+So the release rule (the committed seed and one of three others meeting
+every clock) is not met, and no bitstream was packed. `core_clk` is met on
+every seed of `8bbe65e` and `4ce8692`: the frame builder's pass decision, the worst path of
+every seed of `88eb599`, now takes its sample compare from a register in the
+prefetch, and the line buffer write goes through a register stage. `tx_clk`
+is now the one clock that misses on every seed. Its worst paths have two to
+nine LUTs and 6 to 8 ns of routing, on the dispatcher's held packet and the
+transmitters' header word, which the placer spreads across a device that is
+96-97% full.
 
-Commit `88eb599` routed on all four seeds (`runs/full-seventh/record.rst`):
-every clock passes on some seed, but each seed misses one or two by a small
-margin (`core_clk` 78.4-80.8 MHz, `tx_clk` 119.9-130.3 MHz, seed 2 one hold
-miss of 0.16 ns), so the release rule is still not met and no bitstream was
-packed. The routed crossing check passes on all four seeds (least margin
-2.55 ns).
+`4ce8692` holds, beyond `8bbe65e`, the counter bank's pending count chosen
+in two steps, the builder store's flags formed from the registered fill, and
+the fixes of design review rows A1, A2 and A4, of the lost register reply
+around a receiver reset, of the reset release of each domain after its own
+PLL, of the lock multiplexer in front of a synchronizer and of the model's
+marks of moved boundaries. `make test` passed on it, 22 of 22 checks.
 
-The tip adds, on top of `88eb599`, none of it placed and routed yet: the
-neighbour exclusion (`NEIGHBOUR_EXCLUSION` at 0x0078, reset 1; the engine
-grows by 1.3% out of context, 152-157 MHz; efficiency 100.00% of pulse
-samples and 0.000% of noise-only samples kept, `runs/efficiency/record.rst`;
-`runs/cm_engine-neighbours/record.rst`), model tests and a top-level case
-`neighbour_exclusion` for it; the late-resend fix (a resend checked against
-its frame's deadline, builder TX side 154-155 MHz out of context); the fix
-of design review row A3 with its case `owed_quiet`; a smaller suppressor
-output buffer (1,682 instead of 1,832 LUT equivalents each, 114.7-119.7 MHz);
-and a smaller link receiver (1,629 instead of 1,660 LUT equivalents and 1,355
-instead of 1,437 flip-flops per link, word clock 141.4-149.7 MHz). `make test`
-passed on the merged tip, every check (reg-test and mutants on `b5a444c`,
-the rest on its parent).
+The tip adds the fix of design review row A7 (`runs/fb-deadline-stamps/record.rst`),
+which is not placed and routed: the frame builder grows by 382 logic cells,
+and alone reaches 98.3-108.3 MHz on `core_clk` and 140.1-155.2 MHz on
+`tx_clk`. `make test` passed on the merge `7304d89`, 22 of 22 checks.
 
-The fix of design review rows A1 and A2 follows, not placed and routed in the
-image either. A crowded frame queue now drops frames during a `tx_clk` reset
-too, and every dropped frame leaves later as an empty frame with the overflow
-flag (`runs/fb-lost-frames/record.rst`). The frame builder grows by 310 LUT4
-and reaches 93.4-101.4 MHz on `core_clk` and 131.5-145.4 MHz on `tx_clk` out
-of context on seeds 1 to 3 (95.3-101.8 and 137.9-142.8 MHz before).
-`make test` with three jobs passed 21 of 22 checks. `top-test` passed 29 of
-30 cases and timed out on `baseline_step` (900 s for 1.50 ms simulated, with
-eight cases side by side), which passed alone in 332 s. `make fb-netlist`
-passes.
+Release 1.0 is commit `3c8b296` (`runs/release-1.0/record.rst`). Its
+full-length cases, coverage, netlist smoke test and four-state run were run
+on that commit and have not been rerun since.
 
 ## Status
 
+Figures of the release commit `3c8b296` are marked as such; the others name
+their commit.
+
 | Item | State | Evidence |
 |---|---|---|
-| Specification, review table of the plan (R1-R9, P1-P6) and of its later changes (A1-A7) | written; A4 is an open fault | `doc/specification.rst`, `doc/design_review.rst` |
+| Specification, review table of the plan (R1-R9, P1-P6) and of its later changes (A1-A7) | written; A1-A4 and A7 fixed | `doc/specification.rst`, `doc/design_review.rst` |
 | Interface specification and interface timing budgets | written; every budget has margin on its assumed figures, RGMII receive within its assumed range of clock insertion only | `doc/interface.rst`, `doc/interface_timing.rst` |
 | Clock and reset plan | written | `doc/clock_plan.rst` |
-| Bit-exact model, 30 cases in short and full versions | done | `doc/model.rst`, `tests/cases/` |
-| Model tests | 240 pass | `make model-test` |
+| Bit-exact model, 31 cases in short and full versions | done; `make model-cases` passes | `doc/model.rst`, `tests/cases/` |
+| Model tests | 266 pass | `make model-test` |
 | Efficiency, 5 sigma swing, pulses at 20 sigma | met: 100.00% of pulse samples kept, 0.000% of noise-only samples | `runs/efficiency/record.rst` |
 | Output at 10% occupancy, model | 2.147 Gb/s on the wire, 71.6% port load | `runs/efficiency/record.rst` |
-| `make test` | on the release commit every check but `top-test`, which passed 28 of 30 short cases (`reset_tx_clk`, fixed after the release, and `reset_rx_clk_1`, now a listed miss); 22 of 22 checks on commit `c351324` | `runs/release-1.0/record.rst` |
-| Full-length cases at the top level | 29 of 30 ran: 26 pass bit for bit, `reset_tx_clk_full`, `reset_rx_clk_0_full` and `reset_rx_clk_1_full` fail on the faults of the short cases, and `sustained_occupancy_full` (21.9 ms of simulation) did not finish in the session | `runs/release-1.0/record.rst` |
-| Input rate | 10.24 Gb/s of samples on every full-length case (32 lanes at 400 Mb/s, 8 ASICs at 4 MS/s, 10 bits) | `runs/release-1.0/record.rst` |
-| Output at 10% occupancy, RTL | 2.142-2.165 Gb/s, 69-73% of each port (the three `reset_rx_clk` cases, which carry the 10% occupancy signal) | `runs/release-1.0/record.rst` |
-| Frame deadline of 500 us | no frame later than 194.9 us in 29 full-length cases | `runs/release-1.0/record.rst` |
-| Line coverage of the RTL by the top-level testbench | 94.8% (3591 of 3788 lines) over 27 of the 30 short cases, target 90% | `runs/release-1.0/record.rst` |
-| Smoke test on the synthesized netlist | passes on two whole full-length cases: 12 of 12 packets of `zero_pedestals_full` (1.90 ms) and 91 of 91 of `pulses_20_sigma_full` (2.41 ms) | `runs/release-1.0/record.rst` |
-| Four-state run of the whole board (Icarus) | no unknown on any of the 9 output ports after reset, 130 us; a forced x is caught | `runs/top-fourstate/record.rst`, `runs/release-1.0/record.rst` |
-| Domain resets at the top level | each domain reset alone through `DOMAIN_RESET` in mid-traffic and compared with the model; the checks that no port takes a transfer in reset catch forced transfers | `doc/reset_tests.rst`, `runs/top-resets/record.rst` |
+| `make test` | 22 of 22 checks on `4ce8692`, 31 of 31 short top-level cases | this README |
+| Full-length cases at the top level | release commit: 26 of 30 pass bit for bit, three failed on faults fixed since, one did not finish. `sustained_occupancy_full` ran to its end on `892d97a` and on `9d3f047` and fails the same way on both: six of the largest frames (about 41 kB) go out empty with the overflow flag where the model sends them whole | `runs/release-1.0/record.rst`, `runs/top-sustained/record.rst` |
+| Input rate | 10.24 Gb/s of samples on every full-length case (32 lanes at 400 Mb/s, 8 ASICs at 4 MS/s, 10 bits), release commit | `runs/release-1.0/record.rst` |
+| Output at 10% occupancy, RTL | 2.142-2.165 Gb/s, 69-73% of each port, release commit | `runs/release-1.0/record.rst` |
+| Frame deadline of 500 us | no frame later than 194.9 us in 29 full-length cases of the release commit; at most 286.5 us in `sustained_occupancy_full` on `892d97a` | `runs/release-1.0/record.rst`, `runs/top-sustained/record.rst` |
+| Line coverage of the RTL by the top-level testbench | 94.8% (3591 of 3788 lines) over 27 of the 30 short cases of the release commit, target 90% | `runs/release-1.0/record.rst` |
+| Smoke test on the synthesized netlist | passes on two whole full-length cases of the release commit | `runs/release-1.0/record.rst` |
+| Four-state run of the whole board (Icarus) | no unknown on any of the 9 output ports after reset, 130 us, release commit; passed again on the reset changes of `810182b` | `runs/top-fourstate/record.rst` |
+| Domain resets at the top level | each domain reset alone through `DOMAIN_RESET` in mid-traffic and compared with the model, `reset_rx_clk_1` included | `doc/reset_tests.rst`, `runs/top-resets/record.rst`, `runs/eth-reply/record.rst` |
 | Planted faults | 4 of 4 caught | `tests/mutants.tsv`, `make mutants` |
 | Pin plan from the Trellis database, with check | done, 7 bad plans rejected | `doc/pin_plan.rst` |
-| Clock-crossing list and routed-bound check | 55 crossings listed; the LUT RAM write-to-read paths are now bounded from the routed nets (within bound on the seeds of `a918ec5`); the check did not run on the release, which has no routed seed | `doc/clock_crossings.rst`, `make cdc-check` |
-| Whole design fits | 80,167 of 83,640 logic cells (95.8%), 56,688 FF (68%), 197 of 208 EBR, 40 of 156 multipliers; 72,078 LUT equivalents | `runs/release-1.0/record.rst` |
-| `core_clk`, 80 MHz | release not routed; placement estimates 67.1-73.5 MHz. Commit `1d0aa5f`: met on 4 of 4 seeds, 80.5-87.7 MHz | `runs/release-1.0/record.rst` |
-| Word clock, 100 MHz | release not routed; placement estimates 69.7-104.7 MHz. Commit `1d0aa5f`: met on 4 of 4 seeds, 103.5-110.5 MHz | `runs/release-1.0/record.rst` |
-| `rgmii_rxc[0]`/`[1]`/`[2]`, 125 MHz | release not routed; placement estimates 89.5-127.1 MHz. Commit `1d0aa5f`: met on seeds 1, 2 and 4, seed 3 missed `rgmii_rxc[1]` at 124.95 MHz | `runs/release-1.0/record.rst` |
-| `tx_clk`, 125 MHz | **not met**: release not routed, placement estimates 84.5-107.4 MHz; commit `1d0aa5f` missed on every seed, 99.4-109.3 MHz | `runs/release-1.0/record.rst` |
-| Hold | release not routed; no violation on any seed of `1d0aa5f` | `runs/release-1.0/record.rst` |
-| Bitstream | not packed: the release has no routed seed, and nextpnr stopped on the failed `tx_clk` for `1d0aa5f` | `runs/release-1.0/record.rst` |
+| Clock-crossing list and routed-bound check | passes on the four seeds of `892d97a` (least margin 2.97 ns), `8bbe65e` (2.17 ns) and `4ce8692` (2.64 ns) | `doc/clock_crossings.rst`, `make cdc-check` |
+| Whole design fits | `4ce8692`: 81,039 of 83,640 logic cells (96.9%), 56,230 FF, 197 of 208 EBR, 40 of 156 multipliers | `runs/full-tenth/record.rst` |
+| `core_clk`, 80 MHz | met on 4 of 4 seeds of `8bbe65e` (83.6-92.6 MHz) and of `4ce8692` (83.6-90.4 MHz) | `runs/full-ninth/record.rst`, `runs/full-tenth/record.rst` |
+| Word clock, 100 MHz | met on every seed of `892d97a`, `8bbe65e` and `4ce8692`, 104.3-117.6 MHz | `runs/full-eighth/record.rst` to `runs/full-tenth/record.rst` |
+| `rgmii_rxc[0]`/`[1]`/`[2]`, 125 MHz | met on every seed of `892d97a`; missed once on `8bbe65e` (`rgmii_rxc[0]`, seed 3, 120.9 MHz) and once on `4ce8692` (`rgmii_rxc[2]`, seed 2, 121.7 MHz) | `runs/full-eighth/record.rst` to `runs/full-tenth/record.rst` |
+| `tx_clk`, 125 MHz | **not met**: 112.3-121.7 MHz on `892d97a`, 104.0-122.4 MHz on `8bbe65e`, 101.1-122.9 MHz on `4ce8692` | `runs/full-eighth/record.rst` to `runs/full-tenth/record.rst` |
+| Hold | met on every seed of the three commits | same |
+| Bitstream | not packed, because `tx_clk` fails on every seed | same |
 
-Out-of-context timing of each unit alone on the release commit, LFE5U-85F
-grade 8 (aim a third above the clock):
+Out-of-context timing of each unit alone, LFE5U-85F grade 8 (aim a third
+above the clock):
 
 | Unit | Clock | Achieved | Run |
 |---|---|---|---|
-| Common-mode engine | 80 MHz | 125.0-150.6 MHz on seeds 1 to 4 | `runs/cm_engine-readback/record.rst` |
-| Zero suppressor | 80 MHz | 116.0 / 116.6 MHz, seeds 1 and 2 | `make zs-pnr` |
-| Link receiver | 100 MHz | 138.2 / 137.4 MHz, seeds 1 and 2 | `runs/receive-anchors/record.rst` |
-| Frame builder, core side | 80 MHz | 93.8 / 90.1 MHz, seeds 1 and 2, aim of 106.7 MHz missed | `make fb-timing` |
-| Frame builder, TX side | 125 MHz | 131.6 / 126.4 MHz, seeds 1 and 2, aim of 166.7 MHz missed | `make fb-timing` |
-| Ethernet port | 125 MHz TX and RX | 172.7 / 166.6 MHz TX, 186.7 / 178.8 MHz RX, seeds 1 and 2 | `make eth-pnr` |
-| Timing core | 80 MHz | 130.5 MHz, seed 1 | `make timing-pnr` |
-| Register block and injectors | 80 / 125 MHz | 123.3 / 256.1 MHz, seed 1 | `make inject-pnr` |
+| Common-mode engine | 80 MHz | 152-157 MHz | `runs/cm_engine-neighbours/record.rst` |
+| Zero suppressor | 80 MHz | 114.7-119.7 MHz | `make zs-pnr`, commit `9d3f047` |
+| Link receiver | 100 MHz | 141.4-149.7 MHz | `make link-pnr`, commit `9d3f047` |
+| Frame builder, core side | 80 MHz | 98.3 / 102.5 / 108.3 MHz, seeds 1 to 3, aim of 106.7 MHz met on seed 3 only | `runs/fb-deadline-stamps/record.rst`, tip |
+| Frame builder, TX side | 125 MHz | 155.2 / 144.0 / 140.1 MHz, seeds 1 to 3, aim of 166.7 MHz missed | `runs/fb-deadline-stamps/record.rst`, tip |
+| Ethernet port | 125 MHz TX and RX | 176.6 MHz TX, 170.4 MHz RX, seed 1 | `make eth-pnr`, tip |
+| Timing core | 80 MHz | 111.1 MHz, seed 1 | `make timing-pnr`, tip |
+| Register block and injectors | 80 / 125 MHz | 123.3 / 256.1 MHz, seed 1, release commit | `make inject-pnr` |
 
 ## Known issues
 
 Misses and parts not built:
 
-- The release rule is not met. `tx_clk` has missed 125 MHz on every routed
-  attempt: commit `a918ec5` (98.5 to 115.5 MHz), commit `1d0aa5f` (99.4 to
-  109.3 MHz, `runs/full-sixth/record.rst`), and the release, whose route did
-  not finish, estimates 84.5 to 107.4 MHz after placement. The causes found
-  and fixed in turn were the dispatcher's row release, the derandomizer's
-  block RAM output (now its own output register, 0.7 ns instead of 4.3 ns
-  clock to output), the pop and load decisions of the dispatcher (now
-  registered, with the store's pop a cycle late) and the transmitter's frame
-  choice (registered). Out of context the frame builder's TX side went from
-  116.5 to 140-143 MHz on the TX branch, and to 126.4-131.6 MHz once the
-  reset and fault fixes were merged; its worst path runs from the port
-  choice into the slot records' shift, which commit `61ddc28` registers.
-  The image is now at 95.8% of the logic cells, which leaves the placer no
-  room, and the placement estimates of `core_clk` (67 to 74 MHz) and of the
-  word clock (70 to 105 MHz) are below those of `1d0aa5f`, where both were
-  met after routing. The frame builder core side stays at 90.1-93.8 MHz out
-  of context against its aim of 106.7 MHz, on a path from the write side's
-  input words into its line buffer write enable.
-- The routed crossing check, the hold report, the placement picture and the
-  bitstream are missing for the release, because router1 had not finished.
-- `sustained_occupancy_full` (21.9 ms of simulation) did not finish, so the
-  token bucket fix at the 80% share is shown by the short case only.
-- Resource use is above the requirements' estimate of 53,700 LUTs: 72,078
-  LUT equivalents in the release netlist, with 80,167 of 83,640 logic cells
-  (95.8%) after packing. The link receivers (12,717 against 7,200), the
-  engines (19,448 against 17,600), the suppressors (14,683 against 9,600)
-  and the frame builder (11,705 against 3,500) are over. The fixes of this
-  release added about 3,900 (suppressor span markers and realignment,
-  the engines' pedestal read-back, the registered dispatch and receive
-  paths), and the fill now leaves the placer little room.
-- The neighbour exclusion has not been placed and routed in the whole image.
-- `core_clk` misses on two seeds of `88eb599` on the frame builder's line
-  buffer write enable (`runs/full-seventh/record.rst`); a register stage in
-  front of that write is not built.
+- The release rule is not met, because `tx_clk` misses 125 MHz on every
+  routed seed: 112.3-121.7 MHz on `892d97a`, 104.0-122.4 MHz on `8bbe65e`
+  and 101.1-122.9 MHz on `4ce8692`, against 119.9-130.3 MHz on `88eb599`. Each run's worst
+  paths were traced to the RTL and fixed in the next commit: the dispatcher's
+  row release, the derandomizer's block RAM output, the store's RAM enables,
+  the transmitter's header byte choice. What is left are paths of two to nine
+  LUTs with 6 to 8 ns of routing, on the dispatcher's held packet (read by the
+  token buckets, the stream and the frame records, and spread across the
+  device), on the late-resend check of the held packet, and on the
+  transmitters' own state. At 96% of the logic cells the placer has no room to
+  keep these units together, so the next step is to cut the size (below) and
+  to give the held packet a registered copy beside each far reader.
+- Resource use is above the requirements' estimate of 53,700 LUTs: 81,039 of
+  83,640 logic cells (96.9%) after packing on `4ce8692`. By the release
+  netlist, the link receivers (12,717 LUT equivalents against 7,200), the
+  engines (19,448 against 17,600), the suppressors (14,683 against 9,600) and
+  the frame builder (11,705 against 3,500) are over. The fixes since the
+  release add about 300 LUTs net (the A1 and A2 fix alone 310 LUT4).
+- `sustained_occupancy_full` fails on `892d97a` and on `9d3f047`: six of
+  the largest frames go out empty with the overflow flag where the model
+  sends them whole, 170 packets in all. The port load over the second half
+  is 79.8%, at the share, and no frame is late. The likely cause is a
+  disagreement of more than the model's 10% margin between the dispatcher's
+  admission check and the model's approximate port timing; no trace has
+  confirmed it (`runs/top-sustained/record.rst`).
+- The A7 fix on the tip is not placed and routed (`4ce8692` is the last
+  routed commit).
 - Open fault with a directed test that fails (`make known-misses`): the
   frame queue overflows when every port returns from a 9.2 ms outage at an
   `HB_PERIOD` of 16 (frame builder run `ports-down-long`, written for design
@@ -211,6 +183,8 @@ Misses and parts not built:
   only announced boundaries. The model refuses a case that moves a boundary
   while a link is in service, so moved boundaries are tested in empty frames
   only.
+- The full-length cases, line coverage and netlist smoke test were last run
+  on the release commit.
 - The floorplan anchors block RAMs, multipliers and the reset copies but
   holds no other cell to a region, because both placers of nextpnr-ecp5
   0.11.1 stall or stop with regions (`doc/floorplan.rst`).
@@ -237,10 +211,33 @@ Weaknesses found by the work:
   of the oscillator TX PLL no longer resets every domain. The core and word
   clock resets wait for the chosen main PLL alone, and the `osc_clk` reset
   holds 16 cycles like every other domain (`make timing-test`, with a TX PLL
-  that locks late at power-up and after a loss). None of this has been
-  placed and routed, so the routed crossing check has not seen the moved
-  pairs of X3 (now `osc_clk` to `ref_clk`) and X50 (now `osc_clk` to
-  `core_clk`) or the new row K11.
+  that locks late at power-up and after a loss). The routed crossing check
+  passed on `4ce8692`, which holds these changes; X3 (now `osc_clk` to
+  `ref_clk`) has no routed path, because the `ref_clk` toggle has no reset,
+  and the clocking-only build with row K11 was not synthesized. X57, the
+  forwarding hold of the A7 fix, is not routed.
+- A TX reset discards every descriptor the write side has not yet forwarded,
+  and those frames, owed lost frames included, leave no packet. A count
+  restart inside a run of dropped frames starts a new run and the older run
+  is never sent, and dropped frames carry the merged invalid-link masks and
+  local-clock flags of their whole run. Neither case has a test.
+- An RX reset takes its port down, which cuts a data frame on the TX wire and
+  drops the packets the port holds. The RX clock watchdog is reset with the
+  receiver, so an RX reset longer than about 56 TX cycles would drop a pending
+  reply (a `DOMAIN_RESET` lasts about 22). The ARP and stored-packet
+  handshakes still drop on any port-down. The top-level PHY model can send a
+  request to a port whose previous request is open.
+- After a clock return, a tick whose first message lands within one core
+  cycle of the free-running grid stays one cycle from its specified place
+  until a larger move (stated in the specification). The timing core reaches
+  111.1 MHz alone after the A4 fix, against 126.7 MHz before.
+- `ref_rst` is still made by the reset control but drives nothing.
+- A frame's time left can be up to 1.6 us short, from the 256 ns rounding of
+  the deadline stamps on each side of the crossing. The write side holds its
+  forwarding while the TX store holds 480 or more entries, and only a
+  testbench assertion shows that the crossing FIFO and the forwards in flight
+  fit in the 32 places left. Since the lost time is counted, the builder run
+  `ports-down` sends 100 frames whole and 518 empty, where it sent 250 whole.
 - For two to three cycles after a far reset begins, a FIFO writer or the RX
   side of `eth_request` can still accept a word, which is then discarded
   when both sides restart.
