@@ -443,13 +443,14 @@ includes clock-to-output and setup but no clock insertion delay.
   three TX periods, 24 ns. The source changes the data of X28 and X30 only
   after the acknowledgement has come back, so it never changes while read.
   The hold register of X38 and X39 loads one core cycle before its toggle
-  flips, and each copy loads one destination edge after the second
-  synchronizer flop, so its paths may take one core and two destination
-  periods (28.5 ns at 125 MHz). The same holds for the first load after a
+  flips, and each copy loads two destination edges after the second
+  synchronizer flop, through a registered load enable. Its paths may take one
+  core and three destination periods, and we keep the tighter bound of one
+  core and two destination periods (28.5 ns at 125 MHz). The same holds for the first load after a
   destination reset, which waits for a toggle sampled after the release.
   There is no acknowledgement. The hold register instead stays put for five
   core cycles (62.5 ns) after each flip, which is longer than the toggle
-  bound of 8 ns plus four destination periods that a copy needs to load,
+  bound of 8 ns plus five destination periods that a copy needs to load,
   metastable first sample included. Two flips made while an RX clock is
   stopped cancel, so the toggle also flips every 1024 core cycles without a
   load, and such a receiver loads the current values within 13 us of its

@@ -191,17 +191,23 @@ module eth_tx (
                        head_source_mac, head_source_ip, head_dest_mac, head_dest_ip};
 
   // The header goes out of a word register, loaded a cycle ahead with the word of the next byte,
-  // so that no 42-way byte choice lies in front of the output stage.
+  // so that no 42-way byte choice lies in front of the output stage. The word's index is a counter
+  // of its own, kept beside the byte index, so no subtraction lies in front of the word choice.
   logic [15:0][31:0] udp_words, arp_words;
-  logic [5:2]        header_next;                // word of the next byte
+  logic [3:0]        header_next;                // word of the next byte
   logic [31:0]       header_word;
 
-  assign udp_words   = {176'b0, udp_header};
-  assign arp_words   = {176'b0, arp_header};
-  assign header_next = state == HEADER ? 4'((header_index - 6'd1) >> 2) : 4'd10;
+  assign udp_words = {176'b0, udp_header};
+  assign arp_words = {176'b0, arp_header};
 
   always_ff @(posedge clk)
     header_word <= kind == KIND_ARP ? arp_words[header_next] : udp_words[header_next];
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && header_next != (state == HEADER ? 4'((header_index - 6'd1) >> 2) : 4'd10))
+      $error("eth_tx: header word %0d for byte index %0d", header_next, header_index);
+`endif
 
   assign header_byte  = header_word[{header_index[1:0], 3'b000} +: 8];
   assign payload_word = kind == KIND_REPLY ? reply_word : kind == KIND_STORED ? stored_word : slot_word_q[read_slot];
@@ -249,6 +255,7 @@ module eth_tx (
       in_payload       <= 1'b0;
       word_addr        <= '0;
       header_index     <= '0;
+      header_next      <= 4'd10;
       checksum_sum     <= '0;
       stage_byte       <= '0;
       stage_en         <= 1'b0;
@@ -265,6 +272,7 @@ module eth_tx (
       stage_crc   <= 1'b0;
       stage_fcs   <= 1'b0;
       count       <= count + 1'b1;
+      header_next <= 4'd10;
 
       if (in_frame && !port_up) begin
         // A frame cut by a link loss ends with one TX_ER byte.
@@ -348,8 +356,10 @@ module eth_tx (
             stage_crc  <= 1'b1;
             stage_byte   <= header_byte;
             header_index <= header_index - 1'b1;
+            header_next  <= header_index[1:0] == 2'd1 ? header_next - 1'b1 : header_next;
             if (word_rd_en) word_addr <= word_addr + 1'b1;
             if (count[5:0] == 6'd41) begin
+              header_next <= 4'd10;
               state <= BODY;
               count <= '0;
             end

@@ -855,7 +855,7 @@ module packet_dispatch
   always_ff @(posedge clk)
     if (ring_write) begin
       ring_packets[tail[1:0]] <= in_flags.packets;
-      late_time[tail[1:0]]    <= now[17:0] + 18'({in_timing.budget, 1'b0}) - 18'(LATE_MARGIN);
+      late_time[tail[1:0]]    <= now[17:0] + 18'({in_timing.budget, 1'b0}) - 18'(LATE_MARGIN + 1);
     end
 
   // LATE RESEND CHECK
@@ -864,13 +864,37 @@ module packet_dispatch
   // the resend itself at the largest payload limit, and an ARP reply and the pipeline between.
   // The time counter steps by one every cycle, so the flag is set when its low 18 bits equal the
   // entry's late time, which needs no carry chain. Deadlines lie less than 2^17 cycles ahead, and
-  // a frame released inside the margin is late at once.
+  // a frame released inside the margin is late at once. The flag is set a cycle before the
+  // margin is reached, because the held packet takes it through a register.
   always_ff @(posedge clk or posedge rst)
     if (rst) frame_late <= '0;
     else
       for (int f = 0; f < 4; f++)
-        if (ring_write && tail[1:0] == 2'(f)) frame_late[f] <= {in_timing.budget, 1'b0} <= 17'(LATE_MARGIN);
+        if (ring_write && tail[1:0] == 2'(f)) frame_late[f] <= {in_timing.budget, 1'b0} <= 17'(LATE_MARGIN + 1);
         else if (now[17:0] == late_time[f])   frame_late[f] <= 1'b1;
+
+  // The held packet's check is registered, so that the frame choice stays off the held register's
+  // enables. A packet just loaded is checked a cycle later than before, still ahead of its first
+  // possible assignment, and one that waits is dropped in the same cycle as before.
+  logic held_late;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) held_late <= 1'b0;
+    else     held_late <= held_valid && held_resend && frame_late[held.frame];
+
+  // The held register loads under an inverted copy of its valid flag, which drives nothing else,
+  // because the flag itself reaches the dispatch decisions and spreads across the builder.
+  logic held_open;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) held_open <= 1'b1;
+    else     held_open <= held_valid ? assign_now || discard_now || held_kill : !load_now;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && held_open == held_valid)
+      $error("packet_dispatch: held register open %0b while its packet is valid %0b", held_open, held_valid);
+`endif
 
   // The rows still held at a core restart are no longer ours to release, nor are those of frames
   // taken in before its marker.
@@ -1163,16 +1187,18 @@ module packet_dispatch
   // The held register follows the candidate while it is empty, and the stream registers follow the
   // held packet while the dispatcher waits, so neither waits for the load or the port choice.
   always_ff @(posedge clk) begin
-    if (!held_valid) begin
+    if (held_open) begin
       held        <= cand_q;
       held_resend <= cand_resend_q;
-      held_drop   <= cand_drop_q;
       held_length <= cand_length_q;
-    end else if (held_resend && frame_late[held.frame]) begin
-      // a late empty frame goes out as the empty overflow frame instead
-      if (held.owns_rows)    held_drop    <= 1'b1;
-      else if (!held.cancel) held.overflow <= 1'b1;
     end
+
+    // A late resend is dropped, and a late empty frame goes out as the empty overflow frame
+    // instead. Both flags are written without an enable, because a flip-flop with control signals
+    // of its own finds no slice near its readers in a nearly full device.
+    held_drop     <= held_open ? cand_drop_q : held_drop || held_late && held.owns_rows;
+    held.overflow <= held_open ? cand_q.overflow
+                               : held.overflow || held_late && !held.owns_rows && !held.cancel;
 
     if (state == D_STREAM) begin
       stream_count <= stream_count + 1'b1;
