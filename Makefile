@@ -75,22 +75,6 @@ mutants:
 .PHONY: model
 model: murphi
 
-# LISTED MISSES
-# Directed tests of faults that are still open, outside CI. Each fails until its fault is fixed,
-# and the target fails with them: the frame queue overflows once every port returns from a 9.2 ms
-# outage at the shortest heartbeat period (frame builder run ports-down-long).
-.PHONY: known-misses
-known-misses: $(FB_BUILD)/obj/Vtb_frame_builder
-	@status=0; \
-	$(PYTHON) tb/frame_builder/make_stimulus.py --out $(FB_BUILD)/ports-down-long --seed $(FB_SEED) \
-	  --ports-down-long > /dev/null || status=1; \
-	timeout 600 $(FB_BUILD)/obj/Vtb_frame_builder +dir=$(FB_BUILD)/ports-down-long \
-	  > $(FB_BUILD)/ports-down-long.log 2>&1; \
-	if grep -q '^fb-test: 1 passed, 0 failed' $(FB_BUILD)/ports-down-long.log; then echo "ports-down-long: passes"; \
-	else echo "ports-down-long: fails"; grep -m 1 Assertion $(FB_BUILD)/ports-down-long.log; \
-	  grep -m 3 ERROR $(FB_BUILD)/ports-down-long.log; status=1; fi; \
-	exit $$status
-
 # RELEASE
 # Every result of a release from committed files, outside CI: the full-size flow on four seeds,
 # the routed crossing check, every full-length case, line coverage, the netlist smoke test on two

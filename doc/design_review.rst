@@ -319,6 +319,23 @@ A2.
        with the overflow flag, 2 cancelled, none late. It failed before
        the fix ("count 00001771 index 0 on the wire 1509294 ns after its
        deadline"). Run ``ports-down-long`` (9.2 ms) sends none late either,
-       and sends frames 8.7 ms late without the expiry, but it stops on the
-       frame queue assertion after the ports return, so it is listed in
-       ``make known-misses``.
+       and sends frames 8.7 ms late without the expiry. It stopped on the
+       frame queue assertion after the ports returned until the fix of A8.
+   * - A8
+     - ``HB_PERIOD`` of 16 and all three ports down for 9.2 ms. The
+       suppressors hold a backlog for the whole outage, so no prefetch runs
+       empty and each keeps the done count of the pass where the backlog
+       began. Once the builder's pass is 2^15 passes past it, the 16-bit
+       compare reads the stale count as ahead, every pass counts as done
+       with no word in sight, and the pass runs past the next frame's start
+       tick, which it then never meets. The builder stays in one frame until
+       the queue of 64 frames overflows, 0.3 ms after the ports return.
+     - high
+     - Fixed. A done count 2^14 or more ticks behind the tick count shows no
+       pass as done, so the builder closes passes on the markers, as it does
+       under any backlog, until the prefetch runs empty and takes a fresh
+       count.
+     - Run ``ports-down-long`` of ``make fb-test``: 289 whole, 2,479 empty
+       with the overflow flag, 2 cancelled, none late. It failed before the
+       fix ("fb_write: frame queue overflow, a frame record is lost" at
+       12.11 ms).

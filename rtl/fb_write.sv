@@ -287,14 +287,20 @@ module fb_write
   // value is only late, except just after the pass moves, where next_fresh holds every user back.
   logic [7:0] seen_cur, seen_next;
 
+  // A prefetch that never runs empty keeps its done count, so under a long backlog the count can
+  // fall 2^15 passes behind and then read as ahead. A count that far behind the ticks shows nothing.
+  logic [7:0] done_stale;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      seen_cur  <= '0;
-      seen_next <= '0;
+      seen_cur   <= '0;
+      seen_next  <= '0;
+      done_stale <= '0;
     end else
       for (int k = 0; k < 8; k++) begin
-        seen_cur[k]  <= visible(lq_done[k], pass);
-        seen_next[k] <= visible(lq_done[k], pass + 16'd1);
+        done_stale[k] <= (tick_count - lq_done[k]) >= 16'h4000;
+        seen_cur[k]   <= visible(lq_done[k], pass) && !done_stale[k];
+        seen_next[k]  <= visible(lq_done[k], pass + 16'd1) && !done_stale[k];
       end
 
   // MARKER RESOLVERS
