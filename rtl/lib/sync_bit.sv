@@ -8,7 +8,11 @@ module sync_bit #(
   input  logic d,
   output logic q
 );
-  (* keep *) logic [STAGES-1:0] chain;
+  // The chain starts at its reset value, as the device's flip-flops do after configuration,
+  // because an instance without a reset would otherwise start unknown in a four-state run.
+  /* verilator lint_off PROCASSINIT */
+  (* keep *) logic [STAGES-1:0] chain = {STAGES{RESET_VALUE}};
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk or posedge rst)
     if (rst) chain <= {STAGES{RESET_VALUE}};

@@ -137,3 +137,28 @@ Not covered
 * The inputs were never unknown, and the check covers the ports only, not
   the internal control signals.
 * Glitches between the two samples of a clock period are not seen.
+
+Lock synchronizers at power-up
+------------------------------
+
+The release checks of commit ``27dfe5f`` ran ``make top-fourstate``. It
+passed, but its summary read ``Ethernet frames started 0`` where the first
+run had 14. The same count came from every commit from ``78dd609`` on, and
+14 from ``84b7b41`` before it. Commit ``78dd609`` synchronized each PLL lock
+alone in ``sync_bit`` instances without a reset, whose flops start unknown
+in Icarus. The reset synchronizers read the unknown request as no request,
+so the core, TX and oscillator resets were released at 0.3 to 0.5 us,
+before any PLL of the model had locked, against 3.5 to 4.8 us before. The
+design then ran on clocks that were still starting, and no frame left. In
+the device every flip-flop starts at its configured value, so this is a
+fault of the simulation only, but it hid the traffic that the run is meant
+to carry.
+
+Every ``sync_bit`` chain now starts at its reset value. The run then starts
+14 Ethernet frames again, with no unknown on any of the nine ports::
+
+  heartbeats 15, Ethernet frames started 14, leds 1111, ...
+  PASS tb_fourstate: 9 of 9 ports never unknown after reset in 130 us
+
+The run still passes when no frame leaves, because it checks for unknowns
+only. Its frame count is read here by hand.

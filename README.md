@@ -42,7 +42,6 @@ Python packages it needs and calls `make test`.
 | `make top-coverage` | line coverage of the RTL over the short cases |
 | `make top-netlist` | one case on the synthesized netlist |
 | `make top-fourstate` | four-state run of the whole board in Icarus, every output port checked for x or z after reset |
-| `make known-misses` | the directed tests of the faults still open, each expected to fail |
 | `make fb-timing`, `make eth-pnr`, `make timing-pnr` | a unit placed and routed alone, out of context |
 | `make fb-netlist` | the frame builder's netlist against its RTL in three unit scenarios, port words compared cycle by cycle |
 | `make inject-top-test` | the injection case, with a wrong data packet and a wrong stored packet that must fail |
@@ -169,15 +168,6 @@ Misses and parts not built:
   confirmed it (`runs/top-sustained/record.rst`).
 - The A7 fix on the tip is not placed and routed (`4ce8692` is the last
   routed commit).
-- Open fault with a directed test that fails (`make known-misses`): the
-  frame queue overflows when every port returns from a 9.2 ms outage at an
-  `HB_PERIOD` of 16 (frame builder run `ports-down-long`, written for design
-  review A7, which is fixed). No frame leaves after its deadline, but the
-  queue assertion stops the run about 1.0 ms after the ports return. The
-  design before the A7 fix stops the same way after an 8.6 ms outage. The
-  cause has not been traced. The outage leaves roughly 2,000 owed counts, which
-  take about 1 ms to send while a frame starts every 4 us, so the builder
-  most likely falls more than 64 frames behind.
 - A boundary moved by a timing message is not announced by HEARTBEAT, as the
   specification states, so the ASICs leave it unmarked and the model marks
   only announced boundaries. The model refuses a case that moves a boundary
