@@ -1,7 +1,7 @@
 # Top-level testbench under Verilator.
 TOP_RTL = $(ALL_RTL)
 TOP_SIM_MODELS := $(wildcard sim/ecp5/*.sv)
-TOP_TB := tb/top/tb_top_pkg.sv tb/top/tb_reset_checks.sv tb/top/tb_asic.sv tb/top/tb_timing_system.sv tb/top/tb_rgmii_phy.sv tb/top/tb_top.sv
+TOP_TB := tb/top/tb_top_pkg.sv tb/top/tb_reset_checks.sv tb/top/tb_dispatch_trace.sv tb/top/tb_asic.sv tb/top/tb_timing_system.sv tb/top/tb_rgmii_phy.sv tb/top/tb_top.sv
 TOP_OBJ := $(BUILD)/top/obj
 TOP_CASES ?= $(sort $(filter-out %_full.yaml,$(wildcard tests/cases/*.yaml)))
 TOP_JOBS ?= 8

@@ -92,6 +92,11 @@ module tb_top #(
   // RESET CHECKS
   tb_reset_checks resets ();
 
+  // DISPATCH TRACE
+`ifndef TB_NETLIST
+  tb_dispatch_trace dispatch_trace ();
+`endif
+
   // RUN
   initial begin
     string   path, name;

@@ -1,0 +1,80 @@
+// Trace of every frame's close on the core side and release check on the TX side, on request.
+`ifndef TB_NETLIST
+module tb_dispatch_trace;
+
+  // encodings of state_t in fb_write, check_state_t and dispatch_state_t in packet_dispatch
+  localparam logic [3:0] WRITE_BUDGET = 4'd4;
+  localparam logic [2:0] CHECK_DONE = 3'd6;
+  localparam logic [2:0] CHECK_IN = 3'd1;
+  localparam logic [2:0] CHECK_DOWN = 3'd2;
+
+  int          file;
+  logic [31:0] stop_count;
+  bit          stop_set;
+
+  initial begin
+    string path;
+    file = 0;
+    if ($value$plusargs("dispatch_trace=%s", path)) begin
+      file = $fopen(path, "w");
+      if (file == 0) $fatal(1, "tb_dispatch_trace: cannot open %s", path);
+    end
+    stop_set = $value$plusargs("trace_stop=%h", stop_count);
+  end
+
+  // CORE SIDE
+  // One line per frame in S_BUDGET, where the discard causes are still held.
+  always @(posedge tb_top.board.builder.write_side.clk)
+    if (file != 0 && tb_top.board.builder.write_side.state == WRITE_BUDGET)
+      $fwrite(file, "close %0t count %08x zs_overflow %0d full %0d lbuf_lost %0d flushed %0d empty %0d hold %0d packets %0d words %0d rows %0d used_rows %0d deadline %0d elapsed %0d\n",
+              $time,
+              tb_top.board.builder.write_side.cur.info.heartbeat,
+              tb_top.board.builder.write_side.ovf_cur,
+              tb_top.board.builder.write_side.full_seen,
+              tb_top.board.builder.write_side.lbuf_lost,
+              tb_top.board.builder.write_side.flushed,
+              tb_top.board.builder.write_side.cur.info.force_empty,
+              tb_top.board.builder.write_side.cur.info.hold,
+              tb_top.board.builder.write_side.frame_pkts,
+              tb_top.board.builder.write_side.frame_words,
+              tb_top.board.builder.write_side.frame_rows,
+              tb_top.board.builder.write_side.used_rows,
+              tb_top.board.builder.write_side.deadline_q,
+              tb_top.board.builder.write_side.elapsed_q);
+
+  // TX SIDE
+  // One line per release check and per check after a port loss, in the cycle of its result.
+  always @(posedge tb_top.board.builder.dispatch.clk)
+    if (file != 0 && tb_top.board.builder.dispatch.check_state == CHECK_DONE &&
+        (tb_top.board.builder.dispatch.state == CHECK_IN ||
+         tb_top.board.builder.dispatch.state == CHECK_DOWN)) begin
+      $fwrite(file, "%s %0t now %0d count %08x overflow %0d packets %0d rows %0d time %0d wire %0d backlog %0d bytes %0d tokens %0d %0d %0d up %b capacity %0d %0d %0d sum %0d ok %0d\n",
+              tb_top.board.builder.dispatch.state == CHECK_IN ? "release" : "recheck",
+              $time,
+              tb_top.board.builder.dispatch.now,
+              tb_top.board.builder.dispatch.in_heartbeat,
+              tb_top.board.builder.dispatch.in_flags.flags.overflow,
+              tb_top.board.builder.dispatch.in_flags.packets,
+              tb_top.board.builder.dispatch.in_flags.rows,
+              tb_top.board.builder.dispatch.check_time_q,
+              tb_top.board.builder.dispatch.in_timing.wire_bytes,
+              tb_top.board.builder.dispatch.backlog,
+              tb_top.board.builder.dispatch.check_bytes_q,
+              tb_top.board.builder.dispatch.tokens[0],
+              tb_top.board.builder.dispatch.tokens[1],
+              tb_top.board.builder.dispatch.tokens[2],
+              tb_top.board.builder.dispatch.up_in,
+              tb_top.board.builder.dispatch.port_capacity_q[0],
+              tb_top.board.builder.dispatch.port_capacity_q[1],
+              tb_top.board.builder.dispatch.port_capacity_q[2],
+              tb_top.board.builder.dispatch.capacity_sum,
+              tb_top.board.builder.dispatch.check_ok);
+      $fflush(file);
+      if (stop_set && tb_top.board.builder.dispatch.in_heartbeat == stop_count &&
+          tb_top.board.builder.dispatch.state == CHECK_IN) begin
+        $display("tb_dispatch_trace: stopped after the release check of %08x", stop_count);
+        $finish;
+      end
+    end
+endmodule
+`endif
