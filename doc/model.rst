@@ -64,7 +64,10 @@ timing models, and their results can differ from the RTL by a few cycles:
   last cluster.
 * Each port sends its packet in (payload + 28, at least 46) + 38 byte times of
   8 ns and charges payload + 66 bytes of tokens. Tokens fill continuously at
-  ``PORT_SHARE``/256 byte per 8 ns up to 80 KB.
+  ``PORT_SHARE``/256 byte per 8 ns up to 80 KB. As in the specification, a
+  packet is given to the first port after the last one used that is up, holds
+  fewer than two packets and has the packet's wire length in its bucket, and
+  the length is charged then. A port sends the packets it holds back to back.
 * Loss of the reference is taken 275 ns after the last edge, return after
   ``RETURN_STABLE`` oscillator cycles plus 100 ns, and a register write 2 us
   after its request is sent.
@@ -78,7 +81,19 @@ timing models, and their results can differ from the RTL by a few cycles:
 A decision that depends on these models is flagged when it is close. A frame
 whose deadline slack or buffer fill comes within 10% of its limit is listed
 under ``may_overflow``, and the testbench accepts either the whole frame or the
-empty frame with the overflow flag. A frame whose contents cannot be predicted
+empty frame with the overflow flag.
+
+A close decision also sets the room and port time left to the frames after
+it. When the model drops a close frame, it keeps the frame's derandomizer and
+wire bytes as a surplus, the state that the other outcome would have. A later
+frame that would not fit, or would miss its deadline, with the surplus added
+is listed under ``may_overflow`` too, and its own bytes are then taken off the
+surplus. The surplus drains only through ports that the model leaves idle, at
+their token rate. One turned decision is followed at a time, so two close
+decisions in a row that both go the other way are not covered. A model test
+turns decisions with a derandomizer 512 and 1024 bytes larger and smaller.
+
+A frame whose contents cannot be predicted
 at all is listed in ``free_counts`` and not compared. This covers a cancelled
 frame, and every frame from the point where a link could have entered service
 at more than one boundary or a register write came within 4 us of a boundary.

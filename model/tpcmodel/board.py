@@ -76,6 +76,8 @@ class Frame:
     cancelled: bool = False
     free: bool = False
     marginal: bool = False
+    kept_otherwise: bool = False     # dropped here, whole had its close decision gone the other way
+    dropped_otherwise: bool = False  # whole here, dropped in that other outcome
     slack_ns: float = None
     whole: list = field(default_factory=list)   # payloads as if nothing overflowed
     period: int = 0
@@ -167,6 +169,8 @@ class _Run:
         self.stats = Statistics()
         self.zs_queue = []
         self.zs_used = [0] * ASICS
+        self.other_bytes = 0             # derandomizer bytes that the other outcome holds beyond ours
+        self.other_wire = 0              # wire bytes that it has queued beyond ours
         self.uncertain_from = None
         self.writes = sorted(scenario.register_writes)
         self.training_end_steps = None   # steps after a switch or reset before links enter
@@ -447,6 +451,9 @@ class _Run:
         self.stats.kept_samples += len(cluster.words)
         if self.zs_used[asic] + words > ZS_BUFFER_WORDS:
             frame.zs_overflow = True
+            if frame.marginal:
+                frame.kept_otherwise = True
+                self.other_bytes += 4 * words
             return
         if self.zs_used[asic] + words > (1 - MARGIN) * ZS_BUFFER_WORDS:
             frame.marginal = True
@@ -455,6 +462,7 @@ class _Run:
         self.zs_queue.append([asic, words, frame])
 
     def _drain(self):
+        self._other_drain()
         budget = DERANDOMIZER_WORDS_PER_SAMPLE
         while self.zs_queue and budget > 0:
             entry = self.zs_queue[0]
@@ -463,21 +471,46 @@ class _Run:
             budget -= moved
             self.zs_used[entry[0]] -= moved
             frame = entry[2]
+            size = 4 * moved
             if frame.derandomizer_overflow or frame.zs_overflow:
-                pass
-            elif self.ports.derandomizer_used + 4 * moved > DERANDOMIZER_BYTES:
+                if frame.kept_otherwise:
+                    self.other_bytes += size
+            elif self.ports.derandomizer_used + size > DERANDOMIZER_BYTES:
                 frame.derandomizer_overflow = True
+                if frame.marginal:
+                    frame.kept_otherwise = True
+                    self.other_bytes += frame.data_bytes + size
                 self.ports.derandomizer_used -= frame.data_bytes
                 frame.data_bytes = 0
             else:
-                if self.ports.derandomizer_used + 4 * moved > (1 - MARGIN) * DERANDOMIZER_BYTES:
+                used = self.ports.derandomizer_used + size
+                if used > (1 - MARGIN) * DERANDOMIZER_BYTES:
                     frame.marginal = True
-                self.ports.derandomizer_used += 4 * moved
-                frame.data_bytes += 4 * moved
+                if frame.dropped_otherwise:
+                    self.other_bytes = max(0, self.other_bytes - size)
+                elif self.other_bytes and used + self.other_bytes > DERANDOMIZER_BYTES:
+                    frame.marginal = True
+                    frame.dropped_otherwise = True
+                    self.other_bytes = max(0, self.other_bytes - frame.data_bytes - size)
+                self.ports.derandomizer_used = used
+                frame.data_bytes += size
                 self.ports.derandomizer_peak = max(self.ports.derandomizer_peak,
                                                    self.ports.derandomizer_used)
             if entry[1] == 0:
                 self.zs_queue.pop(0)
+
+    # OTHER OUTCOME
+    # A close decision lets the testbench accept either outcome, but the outcome also sets the
+    # room and port time left to the frames after it. The other outcome is followed as a surplus
+    # of held and queued bytes, and a frame that the surplus would turn is close as well. The
+    # surplus drains only through ports left idle here, at their token rate.
+    def _other_drain(self):
+        if not self.other_wire or self.ports.pending:
+            return
+        idle = sum(1 for port in self.ports.ports if port.up and not port.queue)
+        sent = min(self.other_wire, idle * self.ports.refill * SAMPLE_NS)
+        self.other_bytes = max(0, self.other_bytes - self.other_bytes * sent / self.other_wire)
+        self.other_wire -= sent
 
     # RELEASE AND DEADLINE
     def _release_ready(self, step, time):
@@ -519,6 +552,20 @@ class _Run:
         wire = sum(packets.wire_bytes(len(payload)) for payload in frame.whole)
         queued = sum(packet.wire for packet in self.ports.pending)
         frame.slack_ns = self._slack(frame, queued + wire)
+        close = MARGIN * self.settings.deadline_us * 1000.0
+        if not overflow and -close < frame.slack_ns < 0:
+            frame.kept_otherwise = True
+        elif not overflow and frame.slack_ns >= 0 and not frame.dropped_otherwise and self.other_wire \
+                and self._slack(frame, queued + wire + self.other_wire) < 0:
+            frame.marginal = True
+            frame.dropped_otherwise = True
+            self.other_bytes = max(0, self.other_bytes - frame.data_bytes)
+        surplus = wire - packets.wire_bytes(packets.HEADER_BYTES)
+        if frame.kept_otherwise:
+            self.other_bytes += frame.data_bytes
+            self.other_wire += surplus
+        elif frame.dropped_otherwise:
+            self.other_wire = max(0, self.other_wire - surplus)
         if overflow:
             self._to_overflow(frame)
         elif frame.slack_ns < 0:

@@ -94,17 +94,28 @@ class PortModel:
         self._account(max(until, self.now))
 
     # PORTS
+    # As in the specification, a packet is given to the first port in turn that is up, holds
+    # fewer than two packets and has the packet's wire length in its bucket, and the length is
+    # taken from the bucket then. A port sends what it holds back to back.
     def _next_port_time(self):
+        best = self._token_time()
+        for port in self.ports:
+            if port.up and port.busy_until is not None and (best is None or port.busy_until < best):
+                best = port.busy_until
+        return best
+
+    def _token_time(self):
+        """Time at which a port with room will hold the wire length of the next packet."""
+        if not self.pending:
+            return None
+        need = self.pending[0].wire
         best = None
         for port in self.ports:
-            if not port.up or not port.queue:
+            if not port.up or len(port.queue) >= 2:
                 continue
-            if port.busy_until is not None:
-                time = port.busy_until
-            else:
-                self._tokens(port, self.now)
-                need = port.queue[0].wire - port.tokens
-                time = self.now if need <= 0 else self.now + need / self.refill
+            self._tokens(port, self.now)
+            short = need - port.tokens
+            time = self.now if short <= 1e-6 else self.now + short / self.refill
             if best is None or time < best:
                 best = time
         return best
@@ -118,13 +129,9 @@ class PortModel:
                 port.busy_until = None
                 self._finish(port, packet)
             if port.busy_until is None and port.queue:
-                self._tokens(port, self.now)
-                packet = port.queue[0]
-                if port.tokens + 1e-6 >= packet.wire:
-                    port.tokens -= packet.wire
-                    duration = wire_time_ns(len(packet.payload))
-                    port.busy_until = self.now + duration
-                    port.busy_ns += duration
+                duration = wire_time_ns(len(port.queue[0].payload))
+                port.busy_until = self.now + duration
+                port.busy_ns += duration
 
     def _finish(self, port, packet):
         packet.sent = True
@@ -150,20 +157,22 @@ class PortModel:
 
     def _dispatch(self):
         while self.pending:
-            live = [port for port in self.ports if port.up]
-            if not live:
-                return
-            port = self.ports[self.turn]
-            if not port.up:
-                self.turn = (self.turn + 1) % PORTS
-                continue
-            if len(port.queue) >= 2:
-                return
-            packet = self.pending.pop(0)
-            if port.queue == [] and port.busy_until is None:
+            packet = self.pending[0]
+            chosen = None
+            for offset in range(PORTS):
+                port = self.ports[(self.turn + offset) % PORTS]
+                if not port.up or len(port.queue) >= 2:
+                    continue
                 self._tokens(port, self.now)
-            port.queue.append(packet)
-            self.turn = (self.turn + 1) % PORTS
+                if port.tokens + 1e-6 >= packet.wire:
+                    chosen = port
+                    break
+            if chosen is None:
+                return
+            self.pending.pop(0)
+            chosen.tokens -= packet.wire
+            chosen.queue.append(packet)
+            self.turn = (chosen.number + 1) % PORTS
             self._step_ports()
 
     def port_down(self, number):

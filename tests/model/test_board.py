@@ -1,4 +1,5 @@
 import functools
+import os
 import tempfile
 
 import pytest
@@ -328,3 +329,43 @@ def test_every_count_leaves_when_every_port_is_down(tmp_path):
             if not frame.overflow and frame.finish_time is not None
             and frame.finish_time > frame.last_sample_time + deadline_ns]
     assert late == []
+
+
+
+# CLOSE DECISIONS
+CROWDED = {"name": "crowded", "base": "short", "seed": 3, "first_count": 1000,
+           "description": "Derandomizer full at 18% occupancy.",
+           "signal": {"noise": 2.0, "pulse_rate": 0.02, "pulse_rise": 4.0}, "data_frames": 12,
+           "settings": {"hb_period": 512, "train_heartbeats": 1}}
+
+
+def crowded_outcomes():
+    with tempfile.TemporaryDirectory() as directory:
+        path = os.path.join(directory, "crowded.yaml")
+        with open(path, "w") as stream:
+            yaml.safe_dump(CROWDED, stream)
+        case = scenario.load(path)
+        model = board.Board(case.settings)
+        model.run(case)
+    return {frame.count: (frame.overflow, frame.marginal) for frame in model.frames}
+
+
+@functools.lru_cache(maxsize=None)
+def crowded_expected():
+    return crowded_outcomes()
+
+
+@pytest.mark.parametrize("change", [-1024, -512, 512, 1024])
+def test_may_overflow_covers_a_close_decision_and_the_frame_after(monkeypatch, change):
+    # Above the sustained occupancy the derandomizer fills, and which frame finds it full can
+    # turn on a few hundred bytes. A derandomizer up to 1 KB larger or smaller stands for the
+    # RTL's own timing, and a frame whose outcome it changes must be listed as may overflow.
+    # A frame kept where the model drops it leaves less room for the next one, which must be
+    # listed too.
+    expected = crowded_expected()
+    assert sum(overflow for overflow, _ in expected.values()) >= 3
+    monkeypatch.setattr(board, "DERANDOMIZER_BYTES", board.DERANDOMIZER_BYTES + change)
+    other = crowded_outcomes()
+    turned = [count for count in expected if expected[count][0] != other[count][0]]
+    unlisted = [count for count in turned if not expected[count][1]]
+    assert unlisted == []

@@ -1,0 +1,52 @@
+from types import SimpleNamespace
+
+from conftest import board, scenario  # noqa: F401  (puts the model on the path)
+from tpcmodel import packets
+from tpcmodel.ports import TOKEN_CAPACITY, Packet, PortModel
+
+SHARE = 205
+PAYLOAD = 1472
+
+
+def packet(index):
+    frame = SimpleNamespace(count=1000, sent_packets=0, finish_time=None)
+    return Packet(frame=frame, index=index, payload=bytes(PAYLOAD), data_bytes=0)
+
+
+def hand_out(model, count, until=0.0):
+    # released as the board releases a frame, from an event
+    model.schedule(0.0, model.pending.extend, [packet(index) for index in range(count)])
+    model.advance(until)
+    return {port.number: [item.index for item in port.queue] for port in model.ports}
+
+
+# PORT CHOICE
+def test_port_short_of_tokens_is_skipped():
+    # Port 0 is next in turn but its bucket is empty, so the packet goes to port 1 at once
+    # instead of waiting for port 0's tokens.
+    model = PortModel(SHARE)
+    model.ports[0].tokens = 0.0
+    held = hand_out(model, 1)
+    assert held == {0: [], 1: [0], 2: []}
+    assert model.ports[1].busy_until is not None
+
+
+def test_tokens_taken_when_a_packet_is_given():
+    # Six packets fill the two places of every port at once, and each bucket loses both
+    # wire lengths then, not as each packet starts.
+    model = PortModel(SHARE)
+    held = hand_out(model, 6)
+    assert held == {0: [0, 3], 1: [1, 4], 2: [2, 5]}
+    wire = packets.wire_bytes(PAYLOAD)
+    for port in model.ports:
+        assert port.tokens == TOKEN_CAPACITY - 2 * wire
+
+
+def test_turn_follows_the_last_port_used():
+    # Port 1 is next but short of tokens, so the packet goes to port 2, and the next one to
+    # port 0, the port after the last one used.
+    model = PortModel(SHARE)
+    model.turn = 1
+    model.ports[1].tokens = 0.0
+    held = hand_out(model, 2)
+    assert held == {0: [1], 1: [], 2: [0]}
