@@ -48,9 +48,12 @@ $(TOP_FULL_OBJ)/Vtb_top: $(TOP_RTL) $(TOP_SIM_MODELS) $(TOP_TB) mk/top.mk
 .PHONY: top-full-build top-full
 top-full-build: $(TOP_FULL_OBJ)/Vtb_top
 
+# TOP_FULL_TRACE=1 writes the frame builder's decisions to dispatch_trace.txt in each case folder.
+TOP_FULL_TRACE ?=
+
 top-full: $(TOP_FULL_OBJ)/Vtb_top
 	$(PYTHON) tb/top/run_cases.py --jobs $(TOP_FULL_JOBS) --timeout $(TOP_FULL_TIMEOUT) --binary $(TOP_FULL_OBJ)/Vtb_top \
-	  --build $(BUILD)/top/full $(addprefix tests/cases/,$(addsuffix .yaml,$(TOP_FULL_CASES)))
+	  $(if $(TOP_FULL_TRACE),--trace) --build $(BUILD)/top/full $(addprefix tests/cases/,$(addsuffix .yaml,$(TOP_FULL_CASES)))
 
 # LINE COVERAGE
 # The short cases on a build with line coverage, merged, and the share of

@@ -139,6 +139,8 @@ def main():
                         help="compare the first N frames of each case and stop after them")
     parser.add_argument("--dump", action="store_true",
                         help="write every data packet received to received.txt in the case folder")
+    parser.add_argument("--trace", action="store_true",
+                        help="write every frame's close and release check to dispatch_trace.txt in the case folder")
     parser.add_argument("--coverage", action="store_true",
                         help="write coverage.dat into each case folder and require it")
     parser.add_argument("--bad-expected", action="store_true",
@@ -161,8 +163,11 @@ def main():
             if args.bad_stored:
                 corrupt_stored_packet(outdir)
             started = time.monotonic()
+            extra = ["+bad_reset_accept"] if args.bad_reset else []
+            if args.trace:
+                extra.append(f"+dispatch_trace={outdir / 'dispatch_trace.txt'}")
             ok, summary = simulate(args.binary, outdir, name, end_ns, period, args.timeout, args.coverage,
-                                   args.dump, ["+bad_reset_accept"] if args.bad_reset else [])
+                                   args.dump, extra)
             summary += f"\n  wall time {time.monotonic() - started:.0f} s for {end_ns / 1e6:.2f} ms simulated"
         except (subprocess.CalledProcessError, RuntimeError, KeyError, ValueError) as error:
             ok, summary = False, f"preparation failed: {error}"
