@@ -134,13 +134,12 @@ and the RTL must do the same.
   is the error at which 1% of samples are still hits.
 * A pedestal write loads ``data[9:0] << 14``. Table writes take effect at the
   next boundary and leave ``hit_run`` and ``prev_hit`` alone.
-* Packets are handed to the ports in strict turn, skipping ports that are
-  down. When the port in turn already holds a packet ahead, the builder waits
-  for it.
 * The deadline estimate is the smallest time ``x`` for which the ports that
   are up can send the backlog, where port ``i`` can send
   ``min(125 x, tokens_i + refill x)`` bytes in ``x`` us. The backlog is
   everything the ports hold, every packet waiting ahead and the frame itself.
+  A packet that a port holds has already been charged to its bucket, so it
+  counts against the tokens twice, as in the RTL.
 * A cancel packet takes the index after the last packet of the frame as
   packed. Packets of the frame that no port holds yet are dropped.
 
