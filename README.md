@@ -160,13 +160,17 @@ Misses and parts not built:
   engines (19,448 against 17,600), the suppressors (14,683 against 9,600) and
   the frame builder (11,705 against 3,500) are over. The fixes since the
   release add about 300 LUTs net (the A1 and A2 fix alone 310 LUT4).
-- `sustained_occupancy_full` fails on `892d97a` and on `9d3f047`: six of
-  the largest frames go out empty with the overflow flag where the model
-  sends them whole, 170 packets in all. The port load over the second half
-  is 79.8%, at the share, and no frame is late. The likely cause is a
-  disagreement of more than the model's 10% margin between the dispatcher's
-  admission check and the model's approximate port timing; no trace has
-  confirmed it (`runs/top-sustained/record.rst`).
+- `sustained_occupancy_full` failed on `892d97a` and on `9d3f047`, where
+  six of the largest frames went out empty with the overflow flag and the
+  model sent them whole. A trace of the frame decisions showed the RTL right.
+  Each frame found the derandomizer full, because the RTL had kept the frame
+  before it, which the model dropped as a close call. The model gave packets
+  to the ports in strict turn and charged tokens as a packet started, against
+  the specification, and it did not list the frame after a close call. Both
+  are fixed in the model, and the case passes on `630497c` with the RTL
+  unchanged. The model still follows only one turned close decision at a
+  time, and the other full-length cases were not run again at the top level
+  (`runs/top-sustained/record.rst`).
 - The A7 fix on the tip is not placed and routed (`4ce8692` is the last
   routed commit).
 - Open fault with a directed test that fails (`make known-misses`): the
