@@ -1,7 +1,7 @@
 # Top-level testbench under Verilator.
 TOP_RTL = $(ALL_RTL)
 TOP_SIM_MODELS := $(wildcard sim/ecp5/*.sv)
-TOP_TB := tb/top/tb_top_pkg.sv tb/top/tb_reset_checks.sv tb/top/tb_asic.sv tb/top/tb_timing_system.sv tb/top/tb_rgmii_phy.sv tb/top/tb_top.sv
+TOP_TB := tb/top/tb_top_pkg.sv tb/top/tb_reset_checks.sv tb/top/tb_dispatch_trace.sv tb/top/tb_asic.sv tb/top/tb_timing_system.sv tb/top/tb_rgmii_phy.sv tb/top/tb_top.sv
 TOP_OBJ := $(BUILD)/top/obj
 TOP_CASES ?= $(sort $(filter-out %_full.yaml,$(wildcard tests/cases/*.yaml)))
 TOP_JOBS ?= 8
@@ -48,9 +48,12 @@ $(TOP_FULL_OBJ)/Vtb_top: $(TOP_RTL) $(TOP_SIM_MODELS) $(TOP_TB) mk/top.mk
 .PHONY: top-full-build top-full
 top-full-build: $(TOP_FULL_OBJ)/Vtb_top
 
+# TOP_FULL_TRACE=1 writes the frame builder's decisions to dispatch_trace.txt in each case folder.
+TOP_FULL_TRACE ?=
+
 top-full: $(TOP_FULL_OBJ)/Vtb_top
 	$(PYTHON) tb/top/run_cases.py --jobs $(TOP_FULL_JOBS) --timeout $(TOP_FULL_TIMEOUT) --binary $(TOP_FULL_OBJ)/Vtb_top \
-	  --build $(BUILD)/top/full $(addprefix tests/cases/,$(addsuffix .yaml,$(TOP_FULL_CASES)))
+	  $(if $(TOP_FULL_TRACE),--trace) --build $(BUILD)/top/full $(addprefix tests/cases/,$(addsuffix .yaml,$(TOP_FULL_CASES)))
 
 # LINE COVERAGE
 # The short cases on a build with line coverage, merged, and the share of
