@@ -1,4 +1,4 @@
-FB_RTL := rtl/fb_pkg.sv rtl/fb_sync_fifo.sv rtl/fb_store.sv rtl/fb_prefetch.sv rtl/fb_write.sv rtl/token_bucket.sv rtl/derandomizer.sv \
+FB_RTL := rtl/fb_pkg.sv rtl/fb_sync_fifo.sv rtl/fb_record_fifo.sv rtl/fb_store.sv rtl/fb_prefetch.sv rtl/fb_write.sv rtl/token_bucket.sv rtl/derandomizer.sv \
           rtl/packet_dispatch.sv rtl/frame_builder.sv
 FB_TB := tb/frame_builder/tb_fb_pkg.sv tb/frame_builder/tb_zs_source.sv tb/frame_builder/tb_port.sv \
          tb/frame_builder/tb_frame_builder.sv

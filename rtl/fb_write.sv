@@ -114,7 +114,7 @@ module fb_write
 
   // Settings are taken one cycle after the start tick, because a new frame's settings load then.
   frame_rec_t ff_push_rec, ff_head;
-  logic       ff_empty, ff_full, ff_pop;
+  logic       ff_valid, ff_settling, ff_full, ff_pop;
 
   assign ff_push_rec = '{
     start_tick:    start_tick_q,
@@ -126,10 +126,10 @@ module fb_write
     board_address: settings.board_address
   };
 
-  fb_sync_fifo #(.WIDTH($bits(frame_rec_t)), .DEPTH(FRAME_DEPTH)) frame_fifo (
+  fb_record_fifo #(.WIDTH($bits(frame_rec_t)), .DEPTH(FRAME_DEPTH)) frame_fifo (
     .clk(clk), .rst(rst),
     .push(start_q), .push_data(ff_push_rec), .full(ff_full),
-    .pop(ff_pop), .head(ff_head), .empty(ff_empty)
+    .pop(ff_pop), .head(ff_head), .valid(ff_valid), .settling(ff_settling)
   );
 
   // The mask entry also records a clock switch during the frame, which makes it
@@ -158,7 +158,7 @@ module fb_write
       queue_crowded  <= 1'b0;
     end else begin
       frames_waiting <= frames_waiting + ($clog2(FRAME_DEPTH)+1)'(start_q && !ff_full)
-                                       - ($clog2(FRAME_DEPTH)+1)'(ff_pop && !ff_empty);
+                                       - ($clog2(FRAME_DEPTH)+1)'(ff_pop && ff_valid);
       queue_crowded  <= frames_waiting >= ($clog2(FRAME_DEPTH)+1)'(FRAME_DEPTH - 4);
     end
 
@@ -263,6 +263,8 @@ module fb_write
   // The pass of tick t closes the clusters whose last sample is that of tick t - 8
   // (SUPPRESS_DELAY + 1), so the next pass starts a frame when its start tick is pass + 1 - 8.
   // Registered one cycle late, so they are not used in the cycle after the pass or the frame FIFO moves.
+  // The frame FIFO takes a few cycles to bring a record to its head, and the pass waits for it,
+  // because a frame start missed in its own pass is never seen again.
   logic        next_starts, next_valid, next_fresh;
   logic [31:0] next_sample;
 
@@ -276,10 +278,10 @@ module fb_write
       next_valid  <= 1'b0;
       next_sample <= '0;
     end else begin
-      advanced    <= (run && pass_done && !next_starts) || ff_pop || start_q;
-      next_starts <= !ff_empty && (ff_head.start_tick == pass - 16'd7);
-      next_valid  <= (!ff_empty && (ff_head.start_tick == pass - 16'd7)) || cur_valid;
-      next_sample <= (!ff_empty && (ff_head.start_tick == pass - 16'd7)) ? ff_head.start_sample
+      advanced    <= (run && pass_done && !next_starts) || ff_pop || ff_settling;
+      next_starts <= ff_valid && (ff_head.start_tick == pass - 16'd7);
+      next_valid  <= (ff_valid && (ff_head.start_tick == pass - 16'd7)) || cur_valid;
+      next_sample <= (ff_valid && (ff_head.start_tick == pass - 16'd7)) ? ff_head.start_sample
                                                                          : cur_sample + 1'b1;
     end
 
