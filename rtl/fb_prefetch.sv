@@ -21,7 +21,9 @@ module fb_prefetch
   output logic [15:0]         local_done,      // passes whose words are all here or taken
   input  logic [1:0]          pop,
   input  logic [31:0]         cur_sample,      // sample of the builder's current pass
+  input  logic [4:0]          following,       // bits 4:0 of cur_sample + 1
   output logic                head_eq,         // the oldest word's data equaled cur_sample a cycle ago
+  output logic                head_eq_following, // the same for following, when it shares bits 31:5
   output logic                head_new         // the oldest word arrived a cycle ago, head_eq not yet valid
 );
   typedef struct packed {
@@ -120,25 +122,31 @@ module fb_prefetch
   assign head_lane = rd_place[0];
 
   // SAMPLE COMPARE
-  // Each place is compared with the current pass's sample in every cycle, one cycle ahead of its
-  // use, so the 32-bit compare is off the builder's pass decision. The flag of a place written in
-  // the last cycle is not yet valid, and head_new says so. The builder clears every done_with bit
-  // whenever cur_sample moves, and it uses head_eq only for an ASIC it is done with, so a flag of
-  // the old sample is never used (assertion in fb_write).
-  logic [3:0] place_eq, place_new;
+  // Each place is compared with cur_sample and cur_sample + 1 in every cycle, one cycle ahead of
+  // their use, so no 32-bit compare lies on the builder's decisions and none is repeated per lane.
+  // Both compares share the one of bits 31:5, so the builder does not use the second one where
+  // cur_sample ends in 31. The flags of a place written in the last cycle are not yet valid, and
+  // head_new says so. The builder knows which flags are stale after cur_sample moves (assertions
+  // in fb_write).
+  logic [3:0] place_high, place_low, place_low_following, place_new;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      place_eq  <= '0;
-      place_new <= '0;
+      place_high          <= '0;
+      place_low           <= '0;
+      place_low_following <= '0;
+      place_new           <= '0;
     end else
       for (int j = 0; j < 4; j++) begin
-        place_eq[j]  <= place_entry[j].data == cur_sample;
-        place_new[j] <= (take != 2'd0 && wr_place == 2'(j)) || (take == 2'd2 && wr_place + 2'd1 == 2'(j));
+        place_high[j]          <= place_entry[j].data[31:5] == cur_sample[31:5];
+        place_low[j]           <= place_entry[j].data[4:0] == cur_sample[4:0];
+        place_low_following[j] <= place_entry[j].data[4:0] == following;
+        place_new[j]          <= (take != 2'd0 && wr_place == 2'(j)) || (take == 2'd2 && wr_place + 2'd1 == 2'(j));
       end
 
-  assign head_eq  = place_eq[rd_place];
-  assign head_new = place_new[rd_place];
+  assign head_eq           = place_high[rd_place] && place_low[rd_place];
+  assign head_eq_following = place_high[rd_place] && place_low_following[rd_place];
+  assign head_new          = place_new[rd_place];
 
   // FLAGS
   // Word kinds are also kept in order from the oldest word. The next kinds and flags are worked out

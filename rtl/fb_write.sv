@@ -174,6 +174,7 @@ module fb_write
   logic                cur_valid;
   frame_rec_t          cur;
   logic [31:0]         cur_sample;
+  logic [31:0]         following;            // cur_sample + 1
   logic [7:0]          done_with;            // finished with this ASIC for the pass
   logic [7:0]          res_ok, res_has;      // marker resolved, and the ASIC has words
   logic                ovf_cur, ovf_next;
@@ -245,7 +246,7 @@ module fb_write
   logic [7:0][1:0]        lq_data_count;
   logic [7:0][15:0]       lq_done;
   logic [7:0][1:0]        lq_pop;
-  logic [7:0]             lq_head_eq, lq_head_new;
+  logic [7:0]             lq_head_eq, lq_head_eq_following, lq_head_new;
 
   for (genvar k = 0; k < 8; k++) begin : g_prefetch
     fb_prefetch prefetch (
@@ -255,7 +256,8 @@ module fb_write
       .overflow(lq_overflow[k]), .span(lq_span[k]), .data_count(lq_data_count[k]), .marker_after(lq_marker_after[k]),
       .only_data(lq_only_data[k]),
       .local_done(lq_done[k]), .pop(lq_pop[k]),
-      .cur_sample(cur_sample), .head_eq(lq_head_eq[k]), .head_new(lq_head_new[k])
+      .cur_sample(cur_sample), .following(following[4:0]),
+      .head_eq(lq_head_eq[k]), .head_eq_following(lq_head_eq_following[k]), .head_new(lq_head_new[k])
     );
   end
 
@@ -265,7 +267,9 @@ module fb_write
   // Registered one cycle late, so they are not used in the cycle after the pass or the frame FIFO moves.
   // The frame FIFO takes a few cycles to bring a record to its head, and the pass waits for it,
   // because a frame start missed in its own pass is never seen again.
-  logic        next_starts, next_valid, next_fresh;
+  // next_follows says that the next pass's sample is cur_sample + 1, which holds except where a
+  // frame starts after a break in the sample count.
+  logic        next_starts, next_valid, next_fresh, next_follows;
   logic [31:0] next_sample;
 
   logic advanced;
@@ -273,16 +277,34 @@ module fb_write
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      advanced    <= 1'b1;
-      next_starts <= 1'b0;
-      next_valid  <= 1'b0;
-      next_sample <= '0;
+      advanced     <= 1'b1;
+      next_starts  <= 1'b0;
+      next_valid   <= 1'b0;
+      next_follows <= 1'b0;
+      next_sample  <= '0;
     end else begin
-      advanced    <= (run && pass_done && !next_starts) || ff_pop || ff_settling;
-      next_starts <= ff_valid && (ff_head.start_tick == pass - 16'd7);
-      next_valid  <= (ff_valid && (ff_head.start_tick == pass - 16'd7)) || cur_valid;
-      next_sample <= (ff_valid && (ff_head.start_tick == pass - 16'd7)) ? ff_head.start_sample
-                                                                         : cur_sample + 1'b1;
+      advanced     <= (run && pass_done && !next_starts) || ff_pop || ff_settling;
+      next_starts  <= ff_valid && (ff_head.start_tick == pass - 16'd7);
+      next_valid   <= (ff_valid && (ff_head.start_tick == pass - 16'd7)) || cur_valid;
+      next_follows <= !(ff_valid && (ff_head.start_tick == pass - 16'd7)) || ff_head.start_sample == following;
+      next_sample  <= (ff_valid && (ff_head.start_tick == pass - 16'd7)) ? ff_head.start_sample
+                                                                          : cur_sample + 1'b1;
+    end
+
+  // Moves of cur_sample in the last cycle, a step by one or any other, and whether following
+  // shared bits 31:5 with it.
+  logic step_pass, cur_moved, cur_stepped, following_near;
+  assign step_pass = run && (!flush || queue_crowded) && pass_done && !next_starts;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      cur_moved      <= 1'b1;
+      cur_stepped    <= 1'b0;
+      following_near <= 1'b0;
+    end else begin
+      cur_moved      <= step_pass || ff_pop;
+      cur_stepped    <= step_pass;
+      following_near <= cur_sample[4:0] != 5'd31;
     end
 
   // Visibility of the current and next pass per ASIC, registered. Done counts only grow, so a stale
@@ -301,7 +323,11 @@ module fb_write
 
   // MARKER RESOLVERS
   // A resolver decides in one cycle and takes the marker in the next. Nothing else pops an
-  // unresolved ASIC, so its head stays in place meanwhile.
+  // unresolved ASIC, so its head stays in place meanwhile. The head's sample is compared with
+  // cur_sample and following in the prefetch, a cycle ahead. Just after a step of the pass the old
+  // compare with following is the new one with cur_sample. A marker waits a cycle after it reaches
+  // the head and after a frame is taken up, and the next pass is resolved ahead only when its
+  // sample follows on.
   logic [7:0] res_act, res_match, res_ovf;
   logic [7:0] res_fire, res_fire_match, res_fire_ovf;   // decisions of the previous cycle
 
@@ -313,20 +339,20 @@ module fb_write
 
   always_comb
     for (int k = 0; k < 8; k++) begin
-      logic        has_frame, seen_all;
-      logic [31:0] expect_sample, head_sample;
+      logic has_frame, seen_all, head_match, compare_ready;
       has_frame     = done_with[k] ? next_valid : cur_valid;
-      expect_sample = done_with[k] ? next_sample : cur_sample;
-      head_sample   = lq_head_lane[k] ? lq_data[k][1] : lq_data[k][0];
       seen_all      = next_fresh && (done_with[k] ? seen_next[k] : seen_cur[k]);
-      res_match[k]  = has_frame && lq_marker[k] && head_sample == expect_sample;
+      head_match    = (done_with[k] || cur_stepped) ? lq_head_eq_following[k] : lq_head_eq[k];
+      compare_ready = !lq_head_new[k] && (done_with[k] ? next_fresh && next_follows && following_near
+                                                       : (cur_stepped ? following_near : !cur_moved));
+      res_match[k]  = has_frame && lq_marker[k] && head_match;
       // The compare with cur_sample is registered in the prefetch. A head that arrived in the last
       // cycle has no valid compare yet, and holds the pass back for that cycle (late_pending).
       res_late[k]   = done_with[k] && cur_valid && lq_marker[k] && lq_overflow[k] && lq_head_eq[k] &&
                       !lq_head_new[k] && !res_fire_late[k];
       res_wait[k]   = done_with[k] && cur_valid && lq_marker[k] && lq_overflow[k] && lq_head_new[k];
       res_act[k]    = !res_ok[k] && !res_fire[k] && !res_late[k] && !res_fire_late[k] &&
-                      (!done_with[k] || next_fresh) && (lq_marker[k] || seen_all);
+                      (lq_marker[k] ? compare_ready : seen_all);
       // A span marker of a later pass also marks every frame that the builder passes meanwhile.
       res_ovf[k]    = (res_match[k] && lq_overflow[k]) || (has_frame && lq_marker[k] && lq_span[k]);
     end
@@ -334,13 +360,27 @@ module fb_write
   assign late_pending = |res_late || |res_fire_late || |res_wait;
 
 `ifndef SYNTHESIS
-  // The registered compare stands for the one it replaced wherever res_late can use it.
+  // The registered compares stand for direct ones wherever res_late or a resolver uses them.
   always @(posedge clk)
     if (!rst)
-      for (int k = 0; k < 8; k++)
+      for (int k = 0; k < 8; k++) begin
+        logic [31:0] head_sample;
+        head_sample = lq_head_lane[k] ? lq_data[k][1] : lq_data[k][0];
         if (done_with[k] && cur_valid && lq_marker[k] && !lq_head_new[k] &&
-            lq_head_eq[k] != ((lq_head_lane[k] ? lq_data[k][1] : lq_data[k][0]) == cur_sample))
+            lq_head_eq[k] != (head_sample == cur_sample))
           $error("fb_write: registered sample compare of ASIC %0d is stale", k);
+        if (res_act[k] && res_match[k] != ((done_with[k] ? next_valid : cur_valid) && lq_marker[k] &&
+                                           head_sample == (done_with[k] ? next_sample : cur_sample)))
+          $error("fb_write: registered sample compare of ASIC %0d is stale at its decision", k);
+      end
+
+  logic [31:0] cur_sample_q;
+  always @(posedge clk) begin
+    cur_sample_q <= cur_sample;
+    if (!rst && (following != cur_sample + 1'b1 || (!cur_moved && cur_sample != cur_sample_q) ||
+                 (cur_stepped && cur_sample != cur_sample_q + 1'b1)))
+      $error("fb_write: the moves of cur_sample are not those flagged");
+  end
 `endif
 
   always_ff @(posedge clk or posedge rst)
@@ -885,6 +925,7 @@ module fb_write
       cur_valid       <= 1'b0;
       cur             <= '0;
       cur_sample      <= '0;
+      following       <= 32'd1;
       done_with       <= '0;
       res_ok          <= '0;
       res_has         <= '0;
@@ -984,6 +1025,7 @@ module fb_write
               done_with  <= '0;
               pass       <= pass + 1'b1;
               cur_sample <= cur_sample + 1'b1;
+              following  <= following + 1'b1;
               ovf_cur    <= ovf_cur | ovf_next | ovf_to_next;
               ovf_next   <= 1'b0;
             end
@@ -1074,6 +1116,7 @@ module fb_write
           cur.info.hold   <= ff_head.info.hold || load_lost;
           cur_lost        <= !ff_head.info.hold && load_lost;
           cur_sample      <= ff_head.start_sample;
+          following       <= ff_head.start_sample + 1'b1;
           pass            <= pass + 1'b1;
           done_with       <= '0;
           ovf_cur         <= ovf_next | ovf_to_next;
