@@ -43,6 +43,7 @@ module fb_write
     logic [9:0]  deadline_us;
     logic [7:0]  port_share;
     logic [3:0]  board_address;
+    logic [8:0]  prior_mask;                 // clock switch and invalid-link mask of the frame before
   } frame_rec_t;
 
   typedef struct packed {
@@ -71,19 +72,18 @@ module fb_write
   // TICK LOG
   logic [15:0] tick_count;                   // ticks since reset, the first tick is pass 0
   logic [4:0]  since_tick;
-  logic        in_frame;
   logic [7:0]  mask_accum;
   logic        switch_accum;
   logic        start_q;
   logic [15:0] start_tick_q;
   logic [31:0] start_sample_q;
   frame_info_t start_info_q;
+  logic [8:0]  start_prior_q;                // unused in the first record after a reset
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       tick_count <= '0;
       since_tick <= '1;
-      in_frame   <= 1'b0;
       mask_accum <= '0;
       switch_accum <= 1'b0;
       start_q    <= 1'b0;
@@ -93,7 +93,6 @@ module fb_write
         tick_count <= tick_count + 1'b1;
         since_tick <= '0;
         if (slot.pos.frame_start) begin
-          in_frame     <= 1'b1;
           mask_accum   <= ~slot.in_service;
           switch_accum <= clock_switch;
         end else begin
@@ -110,6 +109,7 @@ module fb_write
       start_tick_q   <= tick_count;
       start_sample_q <= slot.sample;
       start_info_q   <= frame_info;
+      start_prior_q  <= {switch_accum, mask_accum};
     end
 
   // Settings are taken one cycle after the start tick, because a new frame's settings load then.
@@ -123,7 +123,8 @@ module fb_write
     payload_limit: settings.payload_limit,
     deadline_us:   settings.deadline_us,
     port_share:    settings.port_share,
-    board_address: settings.board_address
+    board_address: settings.board_address,
+    prior_mask:    start_prior_q
   };
 
   fb_record_fifo #(.WIDTH($bits(frame_rec_t)), .DEPTH(FRAME_DEPTH)) frame_fifo (
@@ -132,18 +133,10 @@ module fb_write
     .pop(ff_pop), .head(ff_head), .valid(ff_valid), .settling(ff_settling)
   );
 
-  // The mask entry also records a clock switch during the frame, which makes it
-  // empty with the local-clock flag and every invalid-link bit set.
-  logic [8:0] mask_head;
-  logic       mask_empty, mask_full, mask_pop;
-  logic       switched;
-
-  fb_sync_fifo #(.WIDTH(9), .DEPTH(FRAME_DEPTH)) mask_fifo (
-    .clk(clk), .rst(rst),
-    .push(slot.tick && slot.pos.frame_start && in_frame), .push_data({switch_accum, mask_accum}),
-    .full(mask_full),
-    .pop(mask_pop), .head(mask_head), .empty(mask_empty)
-  );
+  // A frame's mask and clock switch are known when the next one starts, so they travel in the next
+  // frame's record, which is at the head from the frame's close to its commit. A clock switch
+  // during the frame makes it empty with the local-clock flag and every invalid-link bit set.
+  logic switched;
 
   // FRAME QUEUE LEVEL
   // A builder that waits for descriptor room or for the end of a flush while the queue is almost
@@ -164,7 +157,7 @@ module fb_write
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (!rst && ((start_q && ff_full) || (slot.tick && slot.pos.frame_start && in_frame && mask_full)))
+    if (!rst && start_q && ff_full)
       $error("fb_write: frame queue overflow, a frame record is lost");
 `endif
 
@@ -767,7 +760,7 @@ module fb_write
   desc_t entry;
   logic  discard;
 
-  assign switched = mask_head[8];
+  assign switched = ff_head.prior_mask[8];
   assign discard = ovf_cur || full_seen || lbuf_lost || flushed || cur.info.force_empty || cur.info.hold ||
                    switched;
 
@@ -867,12 +860,11 @@ module fb_write
 
   // CONTROL
   assign ff_pop   = state == S_LOAD && (queue_crowded || (!flush && lbuf_room4 && !lost_owed));
-  assign mask_pop = (state == S_COMMIT && !flush && cur_valid) || lose_now;
 
   logic load_lost;
   assign load_lost = flush || !lbuf_room4 || lost_owed;
 
-  assign cur_mask  = switched ? 8'hFF : mask_head[7:0];
+  assign cur_mask  = switched ? 8'hFF : ff_head.prior_mask[7:0];
   assign cur_local = cur.info.local_clock || switched;
   assign lose_now  = state == S_CLOSE && flush && queue_crowded;
   assign lose_cur  = (state == S_COMMIT && !flush && cur_lost) || (lose_now && (cur_lost || !cur.info.hold));
@@ -1166,6 +1158,6 @@ module fb_write
     end
 
   logic unused;
-  assign unused = ^{ff_full, mask_full, mask_empty, slot.service_start, cur.start_tick, cur.start_sample, budget[3:0],
+  assign unused = ^{ff_full, cur.prior_mask, slot.service_start, cur.start_tick, cur.start_sample, budget[3:0],
                     cur.info.gap_frames, cur.payload_limit, settings};
 endmodule
