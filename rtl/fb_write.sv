@@ -63,12 +63,6 @@ module fb_write
     return pos.half ? '{row: next_row(pos.row), half: 1'b0} : '{row: pos.row, half: 1'b1};
   endfunction
 
-  function automatic logic visible(input logic [15:0] done, input logic [15:0] pass);
-    logic [15:0] ahead;
-    ahead = done - pass;
-    return (ahead != 16'd0) && !ahead[15];
-  endfunction
-
   // TICK LOG
   logic [15:0] tick_count;                   // ticks since reset, the first tick is pass 0
   logic [4:0]  since_tick;
@@ -302,6 +296,8 @@ module fb_write
 
   // Visibility of the current and next pass per ASIC, registered. Done counts only grow, so a stale
   // value is only late, except just after the pass moves, where next_fresh holds every user back.
+  // Both come from one difference, ahead = done - pass: the current pass is seen for ahead in 1 to
+  // 0x7FFF, and the next one for ahead in 2 to 0x8000.
   logic [7:0] seen_cur, seen_next;
 
   always_ff @(posedge clk or posedge rst)
@@ -310,8 +306,10 @@ module fb_write
       seen_next <= '0;
     end else
       for (int k = 0; k < 8; k++) begin
-        seen_cur[k]  <= visible(lq_done[k], pass);
-        seen_next[k] <= visible(lq_done[k], pass + 16'd1);
+        logic [15:0] ahead;
+        ahead        = lq_done[k] - pass;
+        seen_cur[k]  <= !ahead[15] && ahead != 16'd0;
+        seen_next[k] <= (!ahead[15] && ahead[14:1] != 14'd0) || ahead == 16'h8000;
       end
 
   // MARKER RESOLVERS
