@@ -132,8 +132,8 @@ above the clock):
 | Common-mode engine | 80 MHz | 152-157 MHz | `runs/cm_engine-neighbours/record.rst` |
 | Zero suppressor | 80 MHz | 114.7-119.7 MHz | `make zs-pnr`, commit `9d3f047` |
 | Link receiver | 100 MHz | 141.4-149.7 MHz | `make link-pnr`, commit `9d3f047` |
-| Frame builder, core side | 80 MHz | 98.3 / 102.5 / 108.3 MHz, seeds 1 to 3, aim of 106.7 MHz met on seed 3 only | `runs/fb-deadline-stamps/record.rst`, tip |
-| Frame builder, TX side | 125 MHz | 155.2 / 144.0 / 140.1 MHz, seeds 1 to 3, aim of 166.7 MHz missed | `runs/fb-deadline-stamps/record.rst`, tip |
+| Frame builder, core side | 80 MHz | 107.0 / 104.5 / 107.1 MHz, seeds 1 to 3, aim of 106.7 MHz met on seeds 1 and 3 | `make fb-timing`, commit `0c5c5c2` |
+| Frame builder, TX side | 125 MHz | 149.3 / 153.0 / 152.5 MHz, seeds 1 to 3, aim of 166.7 MHz missed | `make fb-timing`, commit `0c5c5c2` |
 | Ethernet port | 125 MHz TX and RX | 176.6 MHz TX, 170.4 MHz RX, seed 1 | `make eth-pnr`, tip |
 | Timing core | 80 MHz | 111.1 MHz, seed 1 | `make timing-pnr`, tip |
 | Register block and injectors | 80 / 125 MHz | 123.3 / 256.1 MHz, seed 1, release commit | `make inject-pnr` |
