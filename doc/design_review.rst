@@ -336,6 +336,7 @@ A2.
        under any backlog, until the prefetch runs empty and takes a fresh
        count.
      - Run ``ports-down-long`` of ``make fb-test``: 289 whole, 2,479 empty
-       with the overflow flag, 2 cancelled, none late. It failed before the
+       with the overflow flag, 2 cancelled, none late (288 and 2,480 with
+       the smaller builder of ``0c5c5c2``). It failed before the
        fix ("fb_write: frame queue overflow, a frame record is lost" at
        12.11 ms).

@@ -43,6 +43,7 @@ module fb_write
     logic [9:0]  deadline_us;
     logic [7:0]  port_share;
     logic [3:0]  board_address;
+    logic [8:0]  prior_mask;                 // clock switch and invalid-link mask of the frame before
   } frame_rec_t;
 
   typedef struct packed {
@@ -62,28 +63,21 @@ module fb_write
     return pos.half ? '{row: next_row(pos.row), half: 1'b0} : '{row: pos.row, half: 1'b1};
   endfunction
 
-  function automatic logic visible(input logic [15:0] done, input logic [15:0] pass);
-    logic [15:0] ahead;
-    ahead = done - pass;
-    return (ahead != 16'd0) && !ahead[15];
-  endfunction
-
   // TICK LOG
   logic [15:0] tick_count;                   // ticks since reset, the first tick is pass 0
   logic [4:0]  since_tick;
-  logic        in_frame;
   logic [7:0]  mask_accum;
   logic        switch_accum;
   logic        start_q;
   logic [15:0] start_tick_q;
   logic [31:0] start_sample_q;
   frame_info_t start_info_q;
+  logic [8:0]  start_prior_q;                // unused in the first record after a reset
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       tick_count <= '0;
       since_tick <= '1;
-      in_frame   <= 1'b0;
       mask_accum <= '0;
       switch_accum <= 1'b0;
       start_q    <= 1'b0;
@@ -93,7 +87,6 @@ module fb_write
         tick_count <= tick_count + 1'b1;
         since_tick <= '0;
         if (slot.pos.frame_start) begin
-          in_frame     <= 1'b1;
           mask_accum   <= ~slot.in_service;
           switch_accum <= clock_switch;
         end else begin
@@ -110,11 +103,12 @@ module fb_write
       start_tick_q   <= tick_count;
       start_sample_q <= slot.sample;
       start_info_q   <= frame_info;
+      start_prior_q  <= {switch_accum, mask_accum};
     end
 
   // Settings are taken one cycle after the start tick, because a new frame's settings load then.
   frame_rec_t ff_push_rec, ff_head;
-  logic       ff_empty, ff_full, ff_pop;
+  logic       ff_valid, ff_settling, ff_full, ff_pop;
 
   assign ff_push_rec = '{
     start_tick:    start_tick_q,
@@ -123,27 +117,20 @@ module fb_write
     payload_limit: settings.payload_limit,
     deadline_us:   settings.deadline_us,
     port_share:    settings.port_share,
-    board_address: settings.board_address
+    board_address: settings.board_address,
+    prior_mask:    start_prior_q
   };
 
-  fb_sync_fifo #(.WIDTH($bits(frame_rec_t)), .DEPTH(FRAME_DEPTH)) frame_fifo (
+  fb_record_fifo #(.WIDTH($bits(frame_rec_t)), .DEPTH(FRAME_DEPTH)) frame_fifo (
     .clk(clk), .rst(rst),
     .push(start_q), .push_data(ff_push_rec), .full(ff_full),
-    .pop(ff_pop), .head(ff_head), .empty(ff_empty)
+    .pop(ff_pop), .head(ff_head), .valid(ff_valid), .settling(ff_settling)
   );
 
-  // The mask entry also records a clock switch during the frame, which makes it
-  // empty with the local-clock flag and every invalid-link bit set.
-  logic [8:0] mask_head;
-  logic       mask_empty, mask_full, mask_pop;
-  logic       switched;
-
-  fb_sync_fifo #(.WIDTH(9), .DEPTH(FRAME_DEPTH)) mask_fifo (
-    .clk(clk), .rst(rst),
-    .push(slot.tick && slot.pos.frame_start && in_frame), .push_data({switch_accum, mask_accum}),
-    .full(mask_full),
-    .pop(mask_pop), .head(mask_head), .empty(mask_empty)
-  );
+  // A frame's mask and clock switch are known when the next one starts, so they travel in the next
+  // frame's record, which is at the head from the frame's close to its commit. A clock switch
+  // during the frame makes it empty with the local-clock flag and every invalid-link bit set.
+  logic switched;
 
   // FRAME QUEUE LEVEL
   // A builder that waits for descriptor room or for the end of a flush while the queue is almost
@@ -158,13 +145,13 @@ module fb_write
       queue_crowded  <= 1'b0;
     end else begin
       frames_waiting <= frames_waiting + ($clog2(FRAME_DEPTH)+1)'(start_q && !ff_full)
-                                       - ($clog2(FRAME_DEPTH)+1)'(ff_pop && !ff_empty);
+                                       - ($clog2(FRAME_DEPTH)+1)'(ff_pop && ff_valid);
       queue_crowded  <= frames_waiting >= ($clog2(FRAME_DEPTH)+1)'(FRAME_DEPTH - 4);
     end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (!rst && ((start_q && ff_full) || (slot.tick && slot.pos.frame_start && in_frame && mask_full)))
+    if (!rst && start_q && ff_full)
       $error("fb_write: frame queue overflow, a frame record is lost");
 `endif
 
@@ -174,6 +161,7 @@ module fb_write
   logic                cur_valid;
   frame_rec_t          cur;
   logic [31:0]         cur_sample;
+  logic [31:0]         following;            // cur_sample + 1
   logic [7:0]          done_with;            // finished with this ASIC for the pass
   logic [7:0]          res_ok, res_has;      // marker resolved, and the ASIC has words
   logic                ovf_cur, ovf_next;
@@ -245,7 +233,7 @@ module fb_write
   logic [7:0][1:0]        lq_data_count;
   logic [7:0][15:0]       lq_done;
   logic [7:0][1:0]        lq_pop;
-  logic [7:0]             lq_head_eq, lq_head_new;
+  logic [7:0]             lq_head_eq, lq_head_eq_following, lq_head_new;
 
   for (genvar k = 0; k < 8; k++) begin : g_prefetch
     fb_prefetch prefetch (
@@ -255,7 +243,8 @@ module fb_write
       .overflow(lq_overflow[k]), .span(lq_span[k]), .data_count(lq_data_count[k]), .marker_after(lq_marker_after[k]),
       .only_data(lq_only_data[k]),
       .local_done(lq_done[k]), .pop(lq_pop[k]),
-      .cur_sample(cur_sample), .head_eq(lq_head_eq[k]), .head_new(lq_head_new[k])
+      .cur_sample(cur_sample), .following(following[4:0]),
+      .head_eq(lq_head_eq[k]), .head_eq_following(lq_head_eq_following[k]), .head_new(lq_head_new[k])
     );
   end
 
@@ -263,7 +252,11 @@ module fb_write
   // The pass of tick t closes the clusters whose last sample is that of tick t - 8
   // (SUPPRESS_DELAY + 1), so the next pass starts a frame when its start tick is pass + 1 - 8.
   // Registered one cycle late, so they are not used in the cycle after the pass or the frame FIFO moves.
-  logic        next_starts, next_valid, next_fresh;
+  // The frame FIFO takes a few cycles to bring a record to its head, and the pass waits for it,
+  // because a frame start missed in its own pass is never seen again.
+  // next_follows says that the next pass's sample is cur_sample + 1, which holds except where a
+  // frame starts after a break in the sample count.
+  logic        next_starts, next_valid, next_fresh, next_follows;
   logic [31:0] next_sample;
 
   logic advanced;
@@ -271,20 +264,40 @@ module fb_write
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      advanced    <= 1'b1;
-      next_starts <= 1'b0;
-      next_valid  <= 1'b0;
-      next_sample <= '0;
+      advanced     <= 1'b1;
+      next_starts  <= 1'b0;
+      next_valid   <= 1'b0;
+      next_follows <= 1'b0;
+      next_sample  <= '0;
     end else begin
-      advanced    <= (run && pass_done && !next_starts) || ff_pop || start_q;
-      next_starts <= !ff_empty && (ff_head.start_tick == pass - 16'd7);
-      next_valid  <= (!ff_empty && (ff_head.start_tick == pass - 16'd7)) || cur_valid;
-      next_sample <= (!ff_empty && (ff_head.start_tick == pass - 16'd7)) ? ff_head.start_sample
-                                                                         : cur_sample + 1'b1;
+      advanced     <= (run && pass_done && !next_starts) || ff_pop || ff_settling;
+      next_starts  <= ff_valid && (ff_head.start_tick == pass - 16'd7);
+      next_valid   <= (ff_valid && (ff_head.start_tick == pass - 16'd7)) || cur_valid;
+      next_follows <= !(ff_valid && (ff_head.start_tick == pass - 16'd7)) || ff_head.start_sample == following;
+      next_sample  <= (ff_valid && (ff_head.start_tick == pass - 16'd7)) ? ff_head.start_sample
+                                                                          : cur_sample + 1'b1;
+    end
+
+  // Moves of cur_sample in the last cycle, a step by one or any other, and whether following
+  // shared bits 31:5 with it.
+  logic step_pass, cur_moved, cur_stepped, following_near;
+  assign step_pass = run && (!flush || queue_crowded) && pass_done && !next_starts;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      cur_moved      <= 1'b1;
+      cur_stepped    <= 1'b0;
+      following_near <= 1'b0;
+    end else begin
+      cur_moved      <= step_pass || ff_pop;
+      cur_stepped    <= step_pass;
+      following_near <= cur_sample[4:0] != 5'd31;
     end
 
   // Visibility of the current and next pass per ASIC, registered. Done counts only grow, so a stale
   // value is only late, except just after the pass moves, where next_fresh holds every user back.
+  // Both come from one difference, ahead = done - pass: the current pass is seen for ahead in 1 to
+  // 0x7FFF, and the next one for ahead in 2 to 0x8000.
   logic [7:0] seen_cur, seen_next;
 
   // A prefetch that never runs empty keeps its done count, so under a long backlog the count can
@@ -298,14 +311,20 @@ module fb_write
       done_stale <= '0;
     end else
       for (int k = 0; k < 8; k++) begin
+        logic [15:0] ahead;
+        ahead         = lq_done[k] - pass;
         done_stale[k] <= (tick_count - lq_done[k]) >= 16'h4000;
-        seen_cur[k]   <= visible(lq_done[k], pass) && !done_stale[k];
-        seen_next[k]  <= visible(lq_done[k], pass + 16'd1) && !done_stale[k];
+        seen_cur[k]   <= !ahead[15] && ahead != 16'd0 && !done_stale[k];
+        seen_next[k]  <= ((!ahead[15] && ahead[14:1] != 14'd0) || ahead == 16'h8000) && !done_stale[k];
       end
 
   // MARKER RESOLVERS
   // A resolver decides in one cycle and takes the marker in the next. Nothing else pops an
-  // unresolved ASIC, so its head stays in place meanwhile.
+  // unresolved ASIC, so its head stays in place meanwhile. The head's sample is compared with
+  // cur_sample and following in the prefetch, a cycle ahead. Just after a step of the pass the old
+  // compare with following is the new one with cur_sample. A marker waits a cycle after it reaches
+  // the head and after a frame is taken up, and the next pass is resolved ahead only when its
+  // sample follows on.
   logic [7:0] res_act, res_match, res_ovf;
   logic [7:0] res_fire, res_fire_match, res_fire_ovf;   // decisions of the previous cycle
 
@@ -317,20 +336,20 @@ module fb_write
 
   always_comb
     for (int k = 0; k < 8; k++) begin
-      logic        has_frame, seen_all;
-      logic [31:0] expect_sample, head_sample;
+      logic has_frame, seen_all, head_match, compare_ready;
       has_frame     = done_with[k] ? next_valid : cur_valid;
-      expect_sample = done_with[k] ? next_sample : cur_sample;
-      head_sample   = lq_head_lane[k] ? lq_data[k][1] : lq_data[k][0];
       seen_all      = next_fresh && (done_with[k] ? seen_next[k] : seen_cur[k]);
-      res_match[k]  = has_frame && lq_marker[k] && head_sample == expect_sample;
+      head_match    = (done_with[k] || cur_stepped) ? lq_head_eq_following[k] : lq_head_eq[k];
+      compare_ready = !lq_head_new[k] && (done_with[k] ? next_fresh && next_follows && following_near
+                                                       : (cur_stepped ? following_near : !cur_moved));
+      res_match[k]  = has_frame && lq_marker[k] && head_match;
       // The compare with cur_sample is registered in the prefetch. A head that arrived in the last
       // cycle has no valid compare yet, and holds the pass back for that cycle (late_pending).
       res_late[k]   = done_with[k] && cur_valid && lq_marker[k] && lq_overflow[k] && lq_head_eq[k] &&
                       !lq_head_new[k] && !res_fire_late[k];
       res_wait[k]   = done_with[k] && cur_valid && lq_marker[k] && lq_overflow[k] && lq_head_new[k];
       res_act[k]    = !res_ok[k] && !res_fire[k] && !res_late[k] && !res_fire_late[k] &&
-                      (!done_with[k] || next_fresh) && (lq_marker[k] || seen_all);
+                      (lq_marker[k] ? compare_ready : seen_all);
       // A span marker of a later pass also marks every frame that the builder passes meanwhile.
       res_ovf[k]    = (res_match[k] && lq_overflow[k]) || (has_frame && lq_marker[k] && lq_span[k]);
     end
@@ -338,13 +357,27 @@ module fb_write
   assign late_pending = |res_late || |res_fire_late || |res_wait;
 
 `ifndef SYNTHESIS
-  // The registered compare stands for the one it replaced wherever res_late can use it.
+  // The registered compares stand for direct ones wherever res_late or a resolver uses them.
   always @(posedge clk)
     if (!rst)
-      for (int k = 0; k < 8; k++)
+      for (int k = 0; k < 8; k++) begin
+        logic [31:0] head_sample;
+        head_sample = lq_head_lane[k] ? lq_data[k][1] : lq_data[k][0];
         if (done_with[k] && cur_valid && lq_marker[k] && !lq_head_new[k] &&
-            lq_head_eq[k] != ((lq_head_lane[k] ? lq_data[k][1] : lq_data[k][0]) == cur_sample))
+            lq_head_eq[k] != (head_sample == cur_sample))
           $error("fb_write: registered sample compare of ASIC %0d is stale", k);
+        if (res_act[k] && res_match[k] != ((done_with[k] ? next_valid : cur_valid) && lq_marker[k] &&
+                                           head_sample == (done_with[k] ? next_sample : cur_sample)))
+          $error("fb_write: registered sample compare of ASIC %0d is stale at its decision", k);
+      end
+
+  logic [31:0] cur_sample_q;
+  always @(posedge clk) begin
+    cur_sample_q <= cur_sample;
+    if (!rst && (following != cur_sample + 1'b1 || (!cur_moved && cur_sample != cur_sample_q) ||
+                 (cur_stepped && cur_sample != cur_sample_q + 1'b1)))
+      $error("fb_write: the moves of cur_sample are not those flagged");
+  end
 `endif
 
   always_ff @(posedge clk or posedge rst)
@@ -731,7 +764,7 @@ module fb_write
   desc_t entry;
   logic  discard;
 
-  assign switched = mask_head[8];
+  assign switched = ff_head.prior_mask[8];
   assign discard = ovf_cur || full_seen || lbuf_lost || flushed || cur.info.force_empty || cur.info.hold ||
                    switched;
 
@@ -831,12 +864,11 @@ module fb_write
 
   // CONTROL
   assign ff_pop   = state == S_LOAD && (queue_crowded || (!flush && lbuf_room4 && !lost_owed));
-  assign mask_pop = (state == S_COMMIT && !flush && cur_valid) || lose_now;
 
   logic load_lost;
   assign load_lost = flush || !lbuf_room4 || lost_owed;
 
-  assign cur_mask  = switched ? 8'hFF : mask_head[7:0];
+  assign cur_mask  = switched ? 8'hFF : ff_head.prior_mask[7:0];
   assign cur_local = cur.info.local_clock || switched;
   assign lose_now  = state == S_CLOSE && flush && queue_crowded;
   assign lose_cur  = (state == S_COMMIT && !flush && cur_lost) || (lose_now && (cur_lost || !cur.info.hold));
@@ -889,6 +921,7 @@ module fb_write
       cur_valid       <= 1'b0;
       cur             <= '0;
       cur_sample      <= '0;
+      following       <= 32'd1;
       done_with       <= '0;
       res_ok          <= '0;
       res_has         <= '0;
@@ -988,6 +1021,7 @@ module fb_write
               done_with  <= '0;
               pass       <= pass + 1'b1;
               cur_sample <= cur_sample + 1'b1;
+              following  <= following + 1'b1;
               ovf_cur    <= ovf_cur | ovf_next | ovf_to_next;
               ovf_next   <= 1'b0;
             end
@@ -1078,6 +1112,7 @@ module fb_write
           cur.info.hold   <= ff_head.info.hold || load_lost;
           cur_lost        <= !ff_head.info.hold && load_lost;
           cur_sample      <= ff_head.start_sample;
+          following       <= ff_head.start_sample + 1'b1;
           pass            <= pass + 1'b1;
           done_with       <= '0;
           ovf_cur         <= ovf_next | ovf_to_next;
@@ -1127,6 +1162,6 @@ module fb_write
     end
 
   logic unused;
-  assign unused = ^{ff_full, mask_full, mask_empty, slot.service_start, cur.start_tick, cur.start_sample, budget[3:0],
+  assign unused = ^{ff_full, cur.prior_mask, slot.service_start, cur.start_tick, cur.start_sample, budget[3:0],
                     cur.info.gap_frames, cur.payload_limit, settings};
 endmodule
