@@ -409,8 +409,7 @@ section that derives it.
    * - X57
      - ``tx_clk``, ``builder.dispatch.store_crowded``
      - ``core_clk``, ``builder.crowded_sync``
-     - two-flop synchronizer of a level, which holds back the forwarding of
-       descriptors
+     - two-flop synchronizer of a level that holds back the forwarding
      - ``frame_builder.sv``
      - 12.5 (S)
 
