@@ -54,74 +54,85 @@ reruns when the content of its inputs changes.
 
 ## Where it stands
 
-The routed figures come from three commits placed and routed on four seeds
-each in this order, all with hold met and the routed crossing check passed:
+The routed figures come from four commits placed and routed on four seeds
+each in this order, all with hold met and every routed clock pair within its
+crossing bound:
 
 | Commit | `core_clk` (80 MHz) | `tx_clk` (125 MHz) | Other clocks | Record |
 |---|---|---|---|---|
 | `892d97a` | 79.1 / 87.2 / 81.6 / 74.1 | 121.7 / 116.5 / 119.0 / 112.3 | met | `runs/full-eighth/record.rst` |
 | `8bbe65e` | 83.6 / 88.4 / 91.1 / 92.6 | 104.0 / 105.8 / 113.9 / 122.4 | `rgmii_rxc[0]` 120.9 on seed 3, the rest met | `runs/full-ninth/record.rst` |
 | `4ce8692` | 83.6 / 90.4 / 88.7 / 89.2 | 109.7 / 120.3 / 122.9 / 101.1 | `rgmii_rxc[2]` 121.7 on seed 2, the rest met | `runs/full-tenth/record.rst` |
+| `27dfe5f` | 85.1 / 88.3 / 87.9 / 91.7 | 118.7 / **125.7** / 116.7 / **128.1** | `rgmii_rxc[0]` 117.7 on seed 3 and 116.6 on seed 4, the rest met | `runs/full-eleventh/record.rst` |
 
-So the release rule (the committed seed and one of three others meeting
-every clock) is not met, and no bitstream was packed. `core_clk` is met on
-every seed of `8bbe65e` and `4ce8692`: the frame builder's pass decision, the worst path of
-every seed of `88eb599`, now takes its sample compare from a register in the
-prefetch, and the line buffer write goes through a register stage. `tx_clk`
-is now the one clock that misses on every seed. Its worst paths have two to
-nine LUTs and 6 to 8 ns of routing, on the dispatcher's held packet and the
-transmitters' header word, which the placer spreads across a device that is
-96-97% full.
+On `27dfe5f` seed 2 meets every clock with hold, for the first time, and
+its bitstream was packed. The release rule (the committed seed 1 and one of
+three others meeting every clock) is still not met: seed 1 misses `tx_clk`
+by 5%, seed 3 misses `tx_clk` and `rgmii_rxc[0]`, and seed 4 meets `tx_clk`
+but misses `rgmii_rxc[0]`. The held packet and header word paths of the
+three commits before are gone. The worst paths left are the descriptor FIFO
+pointer into the store's crowded flag, a request acknowledge enable of port
+1 and the dispatcher's order issue on `tx_clk`, and on `rgmii_rxc[0]` the
+port 0 receiver, whose cells lie in two groups 30 rows apart.
 
-`4ce8692` holds, beyond `8bbe65e`, the counter bank's pending count chosen
-in two steps, the builder store's flags formed from the registered fill, and
-the fixes of design review rows A1, A2 and A4, of the lost register reply
-around a receiver reset, of the reset release of each domain after its own
-PLL, of the lock multiplexer in front of a synchronizer and of the model's
-marks of moved boundaries. `make test` passed on it, 22 of 22 checks.
+`27dfe5f` is the last commit placed and routed. All release checks ran on
+it from a clean clone (`runs/release-run-2/record.rst`): `make test`, the
+full-size flow, every full-length case, coverage, the netlist smoke test
+and the four-state run. The release rule fails, so it is not a release.
+Release 1.0 stays commit `3c8b296` (`runs/release-1.0/record.rst`), whose
+release rule was undecided.
 
-The tip adds the fix of design review row A7 (`runs/fb-deadline-stamps/record.rst`),
-which is not placed and routed: the frame builder grows by 382 logic cells,
-and alone reaches 98.3-108.3 MHz on `core_clk` and 140.1-155.2 MHz on
-`tx_clk`. `make test` passed on the merge `7304d89`, 22 of 22 checks.
+The tip adds, tested but not placed and routed:
 
-Release 1.0 is commit `3c8b296` (`runs/release-1.0/record.rst`). Its
-full-length cases, coverage, netlist smoke test and four-state run were run
-on that commit and have not been rerun since.
+- the builder ignores a done count 2^14 ticks behind the tick count, which
+  fixes the frame queue overflow of `ports-down-long` (design review A8,
+  `cbf32df`);
+- the model's port choice follows the specification, and
+  `sustained_occupancy_full` passes (`runs/top-sustained/record.rst`);
+- a smaller frame builder: its frame queue in one block RAM, its sample
+  compares a cycle ahead, and the masks carried in the frame records. The
+  builder goes from 14,331 to 12,429 LUT equivalents alone, and the packed
+  image of its branch (`0c5c5c2`) from 81,338 to 79,049 logic cells (94.5%)
+  and 198 block RAMs;
+- synchronizer chains that start at their reset value, so that the
+  four-state run releases its resets after the PLLs lock and starts
+  Ethernet frames again (`runs/top-fourstate/record.rst`).
 
 ## Status
 
-Figures of the release commit `3c8b296` are marked as such; the others name
-their commit.
+Figures name their commit. Those of `27dfe5f` come from
+`runs/release-run-2/record.rst` and `runs/full-eleventh/record.rst`.
 
 | Item | State | Evidence |
 |---|---|---|
-| Specification, review table of the plan (R1-R9, P1-P6) and of its later changes (A1-A7) | written; A1-A4 and A7 fixed | `doc/specification.rst`, `doc/design_review.rst` |
+| Specification, review table of the plan (R1-R9, P1-P6) and of its later changes (A1-A8) | written; A1-A4, A7 and A8 fixed | `doc/specification.rst`, `doc/design_review.rst` |
 | Interface specification and interface timing budgets | written; every budget has margin on its assumed figures, RGMII receive within its assumed range of clock insertion only | `doc/interface.rst`, `doc/interface_timing.rst` |
 | Clock and reset plan | written | `doc/clock_plan.rst` |
 | Bit-exact model, 31 cases in short and full versions | done; `make model-cases` passes | `doc/model.rst`, `tests/cases/` |
-| Model tests | 266 pass | `make model-test` |
-| Efficiency, 5 sigma swing, pulses at 20 sigma | met: 100.00% of pulse samples kept, 0.000% of noise-only samples | `runs/efficiency/record.rst` |
+| Model tests | 273 pass on `1babc97` | `make model-test` |
+| Efficiency, 5 sigma swing, pulses at 20 sigma | met: 100.00% of pulse samples kept, 0.000% of noise-only samples; not rerun with the model's port choice of `1babc97` | `runs/efficiency/record.rst` |
 | Output at 10% occupancy, model | 2.147 Gb/s on the wire, 71.6% port load | `runs/efficiency/record.rst` |
-| `make test` | 22 of 22 checks on `4ce8692`, 31 of 31 short top-level cases | this README |
-| Full-length cases at the top level | release commit: 26 of 30 pass bit for bit, three failed on faults fixed since, one did not finish. `sustained_occupancy_full` ran to its end on `892d97a` and on `9d3f047` and fails the same way on both: six of the largest frames (about 41 kB) go out empty with the overflow flag where the model sends them whole | `runs/release-1.0/record.rst`, `runs/top-sustained/record.rst` |
-| Input rate | 10.24 Gb/s of samples on every full-length case (32 lanes at 400 Mb/s, 8 ASICs at 4 MS/s, 10 bits), release commit | `runs/release-1.0/record.rst` |
-| Output at 10% occupancy, RTL | 2.142-2.165 Gb/s, 69-73% of each port, release commit | `runs/release-1.0/record.rst` |
-| Frame deadline of 500 us | no frame later than 194.9 us in 29 full-length cases of the release commit; at most 286.5 us in `sustained_occupancy_full` on `892d97a` | `runs/release-1.0/record.rst`, `runs/top-sustained/record.rst` |
-| Line coverage of the RTL by the top-level testbench | 94.8% (3591 of 3788 lines) over 27 of the 30 short cases of the release commit, target 90% | `runs/release-1.0/record.rst` |
-| Smoke test on the synthesized netlist | passes on two whole full-length cases of the release commit | `runs/release-1.0/record.rst` |
-| Four-state run of the whole board (Icarus) | no unknown on any of the 9 output ports after reset, 130 us, release commit; passed again on the reset changes of `810182b` | `runs/top-fourstate/record.rst` |
+| `make test` | 22 of 22 checks, 31 of 31 short top-level cases, on `27dfe5f` | `runs/release-run-2/record.rst` |
+| Full-length cases at the top level | 30 of 31 pass bit for bit on `27dfe5f`; `sustained_occupancy_full` fails there on the model's port choice and passes on `630497c` | `runs/release-run-2/record.rst`, `runs/top-sustained/record.rst` |
+| Input rate | 10.24 Gb/s of samples on every full-length case (32 lanes at 400 Mb/s, 8 ASICs at 4 MS/s, 10 bits), `27dfe5f` | `runs/release-run-2/record.rst` |
+| Output at 10% occupancy, RTL | 2.126-2.166 Gb/s, 69.6-73.2% of each port, `27dfe5f` | `runs/release-run-2/record.rst` |
+| Sustained load at the 80% share | 79.8/79.9/79.8% over the second half, `27dfe5f` | `runs/release-run-2/record.rst` |
+| Frame deadline of 500 us | no frame later than 286.5 us in the 31 full-length cases of `27dfe5f` | `runs/release-run-2/record.rst` |
+| Line coverage of the RTL by the top-level testbench | 94.6% (3,817 of 4,037 lines) over the 31 short cases of `27dfe5f`, target 90% | `runs/release-run-2/record.rst` |
+| Smoke test on the synthesized netlist | passes on two whole full-length cases of `27dfe5f` | `runs/release-run-2/record.rst` |
+| Four-state run of the whole board (Icarus) | no unknown on any of the 9 output ports after reset, 130 us, on `27dfe5f`, where no frame left; 14 Ethernet frames again on `c039b1d` | `runs/top-fourstate/record.rst` |
 | Domain resets at the top level | each domain reset alone through `DOMAIN_RESET` in mid-traffic and compared with the model, `reset_rx_clk_1` included | `doc/reset_tests.rst`, `runs/top-resets/record.rst`, `runs/eth-reply/record.rst` |
 | Planted faults | 4 of 4 caught | `tests/mutants.tsv`, `make mutants` |
 | Pin plan from the Trellis database, with check | done, 7 bad plans rejected | `doc/pin_plan.rst` |
-| Clock-crossing list and routed-bound check | passes on the four seeds of `892d97a` (least margin 2.97 ns), `8bbe65e` (2.17 ns) and `4ce8692` (2.64 ns) | `doc/clock_crossings.rst`, `make cdc-check` |
-| Whole design fits | `4ce8692`: 81,039 of 83,640 logic cells (96.9%), 56,230 FF, 197 of 208 EBR, 40 of 156 multipliers | `runs/full-tenth/record.rst` |
-| `core_clk`, 80 MHz | met on 4 of 4 seeds of `8bbe65e` (83.6-92.6 MHz) and of `4ce8692` (83.6-90.4 MHz) | `runs/full-ninth/record.rst`, `runs/full-tenth/record.rst` |
-| Word clock, 100 MHz | met on every seed of `892d97a`, `8bbe65e` and `4ce8692`, 104.3-117.6 MHz | `runs/full-eighth/record.rst` to `runs/full-tenth/record.rst` |
-| `rgmii_rxc[0]`/`[1]`/`[2]`, 125 MHz | met on every seed of `892d97a`; missed once on `8bbe65e` (`rgmii_rxc[0]`, seed 3, 120.9 MHz) and once on `4ce8692` (`rgmii_rxc[2]`, seed 2, 121.7 MHz) | `runs/full-eighth/record.rst` to `runs/full-tenth/record.rst` |
-| `tx_clk`, 125 MHz | **not met**: 112.3-121.7 MHz on `892d97a`, 104.0-122.4 MHz on `8bbe65e`, 101.1-122.9 MHz on `4ce8692` | `runs/full-eighth/record.rst` to `runs/full-tenth/record.rst` |
-| Hold | met on every seed of the three commits | same |
-| Bitstream | not packed, because `tx_clk` fails on every seed | same |
+| Clock-crossing list and routed-bound check | passes on the four seeds of `892d97a`, `8bbe65e` and `4ce8692`; on `27dfe5f` every pair is within bound (least margin 2.67 ns), and the check passes once row X57 is on one line (`9068808`) | `doc/clock_crossings.rst`, `make cdc-check` |
+| Whole design fits | `27dfe5f`: 81,338 of 83,640 logic cells (97.2%), 56,325 FF, 197 of 208 EBR, 40 of 156 multipliers; commit `0c5c5c2` of the smaller builder packs into 79,049 cells (94.5%) | `runs/full-eleventh/record.rst` |
+| `core_clk`, 80 MHz | met on 4 of 4 seeds of `8bbe65e`, `4ce8692` and `27dfe5f` (85.1-91.7 MHz) | `runs/full-ninth/record.rst` to `runs/full-eleventh/record.rst` |
+| Word clock, 100 MHz | met on every seed of the four commits, 103.8-117.6 MHz | `runs/full-eighth/record.rst` to `runs/full-eleventh/record.rst` |
+| `rgmii_rxc[0]`/`[1]`/`[2]`, 125 MHz | met on every seed of `892d97a`; on `27dfe5f` `rgmii_rxc[0]` misses on seeds 3 and 4 (117.7 and 116.6 MHz) | `runs/full-eighth/record.rst` to `runs/full-eleventh/record.rst` |
+| `tx_clk`, 125 MHz | **met on 2 of 4 seeds** of `27dfe5f` (125.7 and 128.1 MHz), 116.7 and 118.7 MHz on the others | `runs/full-eleventh/record.rst` |
+| Hold | met on every seed of the four commits | same |
+| Release rule | **not met**: seed 2 of `27dfe5f` meets every clock, no second seed does | `runs/full-eleventh/record.rst` |
+| Bitstream | packed for seed 2 of `27dfe5f`, not for the committed seed 1 | `runs/full-eleventh/record.rst` |
 
 Out-of-context timing of each unit alone, LFE5U-85F grade 8 (aim a third
 above the clock):
@@ -133,32 +144,31 @@ above the clock):
 | Link receiver | 100 MHz | 141.4-149.7 MHz | `make link-pnr`, commit `9d3f047` |
 | Frame builder, core side | 80 MHz | 107.0 / 104.5 / 107.1 MHz, seeds 1 to 3, aim of 106.7 MHz met on seeds 1 and 3 | `make fb-timing`, commit `0c5c5c2` |
 | Frame builder, TX side | 125 MHz | 149.3 / 153.0 / 152.5 MHz, seeds 1 to 3, aim of 166.7 MHz missed | `make fb-timing`, commit `0c5c5c2` |
-| Ethernet port | 125 MHz TX and RX | 176.6 MHz TX, 170.4 MHz RX, seed 1 | `make eth-pnr`, tip |
-| Timing core | 80 MHz | 111.1 MHz, seed 1 | `make timing-pnr`, tip |
-| Register block and injectors | 80 / 125 MHz | 123.3 / 256.1 MHz, seed 1, release commit | `make inject-pnr` |
+| Ethernet port | 125 MHz TX and RX | 167.9 MHz TX, 189.2 MHz RX, seed 1 | `make eth-pnr`, commit `27dfe5f` |
+| Timing core | 80 MHz | 111.1 MHz, seed 1 | `make timing-pnr`, commit `7304d89` |
+| Register block and injectors | 80 / 125 MHz | 123.3 / 256.1 MHz, seed 1, release commit `3c8b296` | `make inject-pnr` |
 
 ## Known issues
 
 Misses and parts not built:
 
-- The release rule is not met, because `tx_clk` misses 125 MHz on every
-  routed seed: 112.3-121.7 MHz on `892d97a`, 104.0-122.4 MHz on `8bbe65e`
-  and 101.1-122.9 MHz on `4ce8692`, against 119.9-130.3 MHz on `88eb599`. Each run's worst
-  paths were traced to the RTL and fixed in the next commit: the dispatcher's
-  row release, the derandomizer's block RAM output, the store's RAM enables,
-  the transmitter's header byte choice. What is left are paths of two to nine
-  LUTs with 6 to 8 ns of routing, on the dispatcher's held packet (read by the
-  token buckets, the stream and the frame records, and spread across the
-  device), on the late-resend check of the held packet, and on the
-  transmitters' own state. At 96% of the logic cells the placer has no room to
-  keep these units together, so the next step is to cut the size (below) and
-  to give the held packet a registered copy beside each far reader.
-- Resource use is above the requirements' estimate of 53,700 LUTs: 81,039 of
-  83,640 logic cells (96.9%) after packing on `4ce8692`. By the release
-  netlist, the link receivers (12,717 LUT equivalents against 7,200), the
-  engines (19,448 against 17,600), the suppressors (14,683 against 9,600) and
-  the frame builder (11,705 against 3,500) are over. The fixes since the
-  release add about 300 LUTs net (the A1 and A2 fix alone 310 LUT4).
+- The release rule is not met. On `27dfe5f` only seed 2 meets every clock;
+  seed 1 misses `tx_clk` (118.7 MHz), seed 3 `tx_clk` and `rgmii_rxc[0]`,
+  and seed 4 `rgmii_rxc[0]` (116.6 MHz). The paths left have 6 to 7 ns of
+  routing: the descriptor FIFO pointer into the store's crowded flag, the
+  enable of port 1's request acknowledge, the dispatcher's order issue, and
+  port 0's receiver, split between its pins and a group of cells 30 rows
+  away. None of them has been changed yet, and the tip's smaller builder is
+  not routed.
+- Resource use is above the requirements' estimate of 53,700 LUTs: 81,338 of
+  83,640 logic cells (97.2%) after packing on `27dfe5f`, 79,049 (94.5%) on
+  `0c5c5c2`, the smaller builder now merged. By the netlist of `27dfe5f`, the link receivers (12,801 LUT
+  equivalents against 7,200), the engines (19,733 against 17,600), the
+  suppressors (12,392 against 9,600) and the frame builder (15,147 against
+  3,500, 13,049 on the tip) are over. Most of the builder's rest is its
+  eight prefetch units and its 8-way merge choice; a suppressor interface
+  of two output banks instead of four reordered words would remove about
+  1,000 LUTs on each side, and is not built.
 - `sustained_occupancy_full` failed on `892d97a` and on `9d3f047`, where
   six of the largest frames went out empty with the overflow flag and the
   model sent them whole. A trace of the frame decisions showed the RTL right.
@@ -170,15 +180,14 @@ Misses and parts not built:
   unchanged. The model still follows only one turned close decision at a
   time, and the other full-length cases were not run again at the top level
   (`runs/top-sustained/record.rst`).
-- The A7 fix on the tip is not placed and routed (`4ce8692` is the last
-  routed commit).
 - A boundary moved by a timing message is not announced by HEARTBEAT, as the
   specification states, so the ASICs leave it unmarked and the model marks
   only announced boundaries. The model refuses a case that moves a boundary
   while a link is in service, so moved boundaries are tested in empty frames
   only.
-- The full-length cases, line coverage and netlist smoke test were last run
-  on the release commit.
+- The four-state run passes whether or not any frame leaves, because it
+  checks for unknowns only. On `27dfe5f` no frame left, which was found by
+  reading its summary (`runs/top-fourstate/record.rst`).
 - The floorplan anchors block RAMs, multipliers and the reset copies but
   holds no other cell to a region, because both placers of nextpnr-ecp5
   0.11.1 stall or stop with regions (`doc/floorplan.rst`).
@@ -196,6 +205,27 @@ Misses and parts not built:
 
 Weaknesses found by the work:
 
+- A signal named in a port connection before its declaration simulates
+  correctly in Verilator, but `read_slang` in Yosys makes it an undriven
+  one-bit net, and only a warning of the synthesis log shows it. No check
+  fails on that warning.
+- The descriptor buffer's block RAM output reaches the budget subtraction
+  and the crossing FIFO without a register, so that path depends on where
+  the RAM is placed.
+- The release check of a frame runs only once every packet of the frame
+  before it has been handed to a port, up to 141 us after the frame is
+  complete under token-limited load; the specification says it runs when the
+  frame is complete. A packet already handed to a port is counted both in
+  the backlog and as taken tokens, so the check is pessimistic by up to six
+  packets (about 9 kB), in the RTL and the model alike.
+- The model follows one turned close decision at a time, and the surplus of
+  queued wire bytes that it carries has no test of its own. The efficiency
+  run was not repeated with the model's port choice of `1babc97`.
+- The top-level dispatch trace reads RTL signals and state encodings by
+  name, so a reordered state type gives wrong trace lines without an error.
+- A done count more than 2^14 ticks behind is taken to show no pass as done,
+  which holds because a prefetch that runs empty refreshes its count and a
+  suppressor finishes every pass within its age limit of 126 samples.
 - The clock-crossing note lists two weaknesses of its own
   (`doc/clock_crossings.rst`, Weaknesses): the shared CLKDIVF and the PLL
   VCO. The lock multiplexer in front of `clocks.lock_sync` and the
@@ -209,7 +239,8 @@ Weaknesses found by the work:
   passed on `4ce8692`, which holds these changes; X3 (now `osc_clk` to
   `ref_clk`) has no routed path, because the `ref_clk` toggle has no reset,
   and the clocking-only build with row K11 was not synthesized. X57, the
-  forwarding hold of the A7 fix, is not routed.
+  forwarding hold of the A7 fix, is within its bound on the four routed
+  seeds of `27dfe5f`.
 - A TX reset discards every descriptor the write side has not yet forwarded,
   and those frames, owed lost frames included, leave no packet. A count
   restart inside a run of dropped frames starts a new run and the older run
