@@ -112,7 +112,7 @@ Figures name their commit. Those of `27dfe5f` come from
 | Model tests | 273 pass on `1babc97` | `make model-test` |
 | Efficiency, 5 sigma swing, pulses at 20 sigma | met: 100.00% of pulse samples kept, 0.000% of noise-only samples; not rerun with the model's port choice of `1babc97` | `runs/efficiency/record.rst` |
 | Output at 10% occupancy, model | 2.147 Gb/s on the wire, 71.6% port load | `runs/efficiency/record.rst` |
-| `make test` | 22 of 22 checks, 31 of 31 short top-level cases, on `27dfe5f` | `runs/release-run-2/record.rst` |
+| `make test` | 22 of 22 checks, 31 of 31 short top-level cases, on `27dfe5f`, and through `.ci/run` in a clean clone with an empty `HOME` on `5c35363` (13 min) | `runs/release-run-2/record.rst` |
 | Full-length cases at the top level | 30 of 31 pass bit for bit on `27dfe5f`; `sustained_occupancy_full` fails there on the model's port choice and passes on `630497c` | `runs/release-run-2/record.rst`, `runs/top-sustained/record.rst` |
 | Input rate | 10.24 Gb/s of samples on every full-length case (32 lanes at 400 Mb/s, 8 ASICs at 4 MS/s, 10 bits), `27dfe5f` | `runs/release-run-2/record.rst` |
 | Output at 10% occupancy, RTL | 2.126-2.166 Gb/s, 69.6-73.2% of each port, `27dfe5f` | `runs/release-run-2/record.rst` |
