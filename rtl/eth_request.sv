@@ -129,10 +129,16 @@ module eth_request (
     .wr_clk(tx_clk), .wr_en(reply_take && fill < 9'(REPLY_MAX_WORDS)), .wr_addr(fill), .wr_data(rsp_word[31:0]),
     .rd_clk(tx_clk), .rd_en(reply_rd_en), .rd_addr(reply_rd_addr), .rd_data(reply_rd_data));
 
+  // The acknowledge toggle flips a cycle after the reply ends, from a register, because it lies
+  // beside the receiver's synchronizer, away from the transmitter that ends the reply. The request
+  // side waits for the flip, so request_seen cannot move in that cycle.
+  logic reply_finished;
+
   always_ff @(posedge tx_clk or posedge tx_rst)
     if (tx_rst) begin
-      done_toggle <= 1'b0;
-      reply_ready <= 1'b0;
+      done_toggle    <= 1'b0;
+      reply_finished <= 1'b0;
+      reply_ready    <= 1'b0;
       reply_words <= '0;
       fill        <= '0;
     end else begin
@@ -146,9 +152,8 @@ module eth_request (
         end
       end
 
-      if (reply_ready && reply_done) begin
-        reply_ready <= 1'b0;
-        done_toggle <= request_seen;
-      end
+      reply_finished <= reply_ready && reply_done;
+      if (reply_ready && reply_done) reply_ready <= 1'b0;
+      if (reply_finished) done_toggle <= request_seen;
     end
 endmodule
