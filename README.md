@@ -54,7 +54,7 @@ reruns when the content of its inputs changes.
 
 ## Where it stands
 
-The routed figures come from four commits placed and routed on four seeds
+The routed figures come from five commits placed and routed on four seeds
 each in this order, all with hold met and every routed clock pair within its
 crossing bound:
 
@@ -64,10 +64,18 @@ crossing bound:
 | `8bbe65e` | 83.6 / 88.4 / 91.1 / 92.6 | 104.0 / 105.8 / 113.9 / 122.4 | `rgmii_rxc[0]` 120.9 on seed 3, the rest met | `runs/full-ninth/record.rst` |
 | `4ce8692` | 83.6 / 90.4 / 88.7 / 89.2 | 109.7 / 120.3 / 122.9 / 101.1 | `rgmii_rxc[2]` 121.7 on seed 2, the rest met | `runs/full-tenth/record.rst` |
 | `27dfe5f` | 85.1 / 88.3 / 87.9 / 91.7 | 118.7 / **125.7** / 116.7 / **128.1** | `rgmii_rxc[0]` 117.7 on seed 3 and 116.6 on seed 4, the rest met | `runs/full-eleventh/record.rst` |
+| `5c35363` | 91.9 / 95.1 / 85.1 / 90.8 | 119.3 / **132.1** / **131.3** / **132.6** | `rgmii_rxc[0]` 119.1 on seed 3, the rest met | `runs/full-twelfth/record.rst` |
 
-On `27dfe5f` seed 2 meets every clock with hold, for the first time, and
-its bitstream was packed. The release rule (the committed seed 1 and one of
-three others meeting every clock) is still not met: seed 1 misses `tx_clk`
+On `5c35363`, with the smaller frame builder (94.8% of the logic cells),
+seeds 2 and 4 meet every clock with hold and both bitstreams were packed.
+The release rule (the committed seed 1 and one of three others meeting
+every clock) is still not met: seed 1 misses `tx_clk` at 119.3 MHz, on the
+dispatcher's one-cycle choice behind a port's sent flag, and seed 3 misses
+`rgmii_rxc[0]` at 119.1 MHz, on port 0's receiver decode placed 25 to 30
+rows from its pins.
+
+On `27dfe5f` seed 2 met every clock with hold, for the first time, and
+its bitstream was packed. Seed 1 missed `tx_clk`
 by 5%, seed 3 misses `tx_clk` and `rgmii_rxc[0]`, and seed 4 meets `tx_clk`
 but misses `rgmii_rxc[0]`. The held packet and header word paths of the
 three commits before are gone. The worst paths left are the descriptor FIFO
@@ -75,14 +83,15 @@ pointer into the store's crowded flag, a request acknowledge enable of port
 1 and the dispatcher's order issue on `tx_clk`, and on `rgmii_rxc[0]` the
 port 0 receiver, whose cells lie in two groups 30 rows apart.
 
-`27dfe5f` is the last commit placed and routed. All release checks ran on
-it from a clean clone (`runs/release-run-2/record.rst`): `make test`, the
+`5c35363` is the last commit placed and routed. All release checks ran on
+`27dfe5f` from a clean clone (`runs/release-run-2/record.rst`): `make test`, the
 full-size flow, every full-length case, coverage, the netlist smoke test
 and the four-state run. The release rule fails, so it is not a release.
 Release 1.0 stays commit `3c8b296` (`runs/release-1.0/record.rst`), whose
 release rule was undecided.
 
-The tip adds, tested but not placed and routed:
+`5c35363` adds to `27dfe5f` the first four items below; the tip also holds
+the fifth, which is tested but not placed and routed:
 
 - the builder ignores a done count 2^14 ticks behind the tick count, which
   fixes the frame queue overflow of `ports-down-long` (design review A8,
@@ -96,7 +105,8 @@ The tip adds, tested but not placed and routed:
   and 198 block RAMs;
 - synchronizer chains that start at their reset value, so that the
   four-state run releases its resets after the PLLs lock and starts
-  Ethernet frames again (`runs/top-fourstate/record.rst`).
+  Ethernet frames again (`runs/top-fourstate/record.rst`);
+- the register reply's acknowledge toggle flips from a register (`2b6593e`).
 
 ## Status
 
@@ -124,15 +134,15 @@ Figures name their commit. Those of `27dfe5f` come from
 | Domain resets at the top level | each domain reset alone through `DOMAIN_RESET` in mid-traffic and compared with the model, `reset_rx_clk_1` included | `doc/reset_tests.rst`, `runs/top-resets/record.rst`, `runs/eth-reply/record.rst` |
 | Planted faults | 4 of 4 caught | `tests/mutants.tsv`, `make mutants` |
 | Pin plan from the Trellis database, with check | done, 7 bad plans rejected | `doc/pin_plan.rst` |
-| Clock-crossing list and routed-bound check | passes on the four seeds of `892d97a`, `8bbe65e` and `4ce8692`; on `27dfe5f` every pair is within bound (least margin 2.67 ns), and the check passes once row X57 is on one line (`9068808`) | `doc/clock_crossings.rst`, `make cdc-check` |
-| Whole design fits | `27dfe5f`: 81,338 of 83,640 logic cells (97.2%), 56,325 FF, 197 of 208 EBR, 40 of 156 multipliers; commit `0c5c5c2` of the smaller builder packs into 79,049 cells (94.5%) | `runs/full-eleventh/record.rst` |
-| `core_clk`, 80 MHz | met on 4 of 4 seeds of `8bbe65e`, `4ce8692` and `27dfe5f` (85.1-91.7 MHz) | `runs/full-ninth/record.rst` to `runs/full-eleventh/record.rst` |
+| Clock-crossing list and routed-bound check | passes on the four seeds of `892d97a`, `8bbe65e`, `4ce8692` and `5c35363` (least margin 2.39 ns); on `27dfe5f` every pair is within bound (2.67 ns), and the check passes once row X57 is on one line (`9068808`) | `doc/clock_crossings.rst`, `make cdc-check` |
+| Whole design fits | `5c35363`: 79,298 of 83,640 logic cells (94.8%), 56,671 FF, 198 of 208 EBR, 40 of 156 multipliers; `27dfe5f`: 81,338 (97.2%) | `runs/full-twelfth/record.rst`, `runs/full-eleventh/record.rst` |
+| `core_clk`, 80 MHz | met on 4 of 4 seeds of `8bbe65e`, `4ce8692`, `27dfe5f` and `5c35363` (85.1-95.1 MHz) | `runs/full-ninth/record.rst` to `runs/full-eleventh/record.rst` |
 | Word clock, 100 MHz | met on every seed of the four commits, 103.8-117.6 MHz | `runs/full-eighth/record.rst` to `runs/full-eleventh/record.rst` |
-| `rgmii_rxc[0]`/`[1]`/`[2]`, 125 MHz | met on every seed of `892d97a`; on `27dfe5f` `rgmii_rxc[0]` misses on seeds 3 and 4 (117.7 and 116.6 MHz) | `runs/full-eighth/record.rst` to `runs/full-eleventh/record.rst` |
-| `tx_clk`, 125 MHz | **met on 2 of 4 seeds** of `27dfe5f` (125.7 and 128.1 MHz), 116.7 and 118.7 MHz on the others | `runs/full-eleventh/record.rst` |
+| `rgmii_rxc[0]`/`[1]`/`[2]`, 125 MHz | met on every seed of `892d97a`; `rgmii_rxc[0]` misses on seeds 3 and 4 of `27dfe5f` (117.7 and 116.6 MHz) and on seed 3 of `5c35363` (119.1 MHz) | `runs/full-eighth/record.rst` to `runs/full-eleventh/record.rst` |
+| `tx_clk`, 125 MHz | **met on 3 of 4 seeds** of `5c35363` (131.3-132.6 MHz), 119.3 MHz on seed 1; 2 of 4 on `27dfe5f` | `runs/full-twelfth/record.rst`, `runs/full-eleventh/record.rst` |
 | Hold | met on every seed of the four commits | same |
-| Release rule | **not met**: seed 2 of `27dfe5f` meets every clock, no second seed does | `runs/full-eleventh/record.rst` |
-| Bitstream | packed for seed 2 of `27dfe5f`, not for the committed seed 1 | `runs/full-eleventh/record.rst` |
+| Release rule | **not met**: seeds 2 and 4 of `5c35363` meet every clock, the committed seed 1 does not | `runs/full-twelfth/record.rst` |
+| Bitstream | packed for seeds 2 and 4 of `5c35363` and seed 2 of `27dfe5f`, not for the committed seed 1 | `runs/full-twelfth/record.rst`, `runs/full-eleventh/record.rst` |
 
 Out-of-context timing of each unit alone, LFE5U-85F grade 8 (aim a third
 above the clock):
@@ -152,17 +162,18 @@ above the clock):
 
 Misses and parts not built:
 
-- The release rule is not met. On `27dfe5f` only seed 2 meets every clock;
-  seed 1 misses `tx_clk` (118.7 MHz), seed 3 `tx_clk` and `rgmii_rxc[0]`,
-  and seed 4 `rgmii_rxc[0]` (116.6 MHz). The paths left have 6 to 7 ns of
-  routing: the descriptor FIFO pointer into the store's crowded flag, the
-  enable of port 1's request acknowledge, the dispatcher's order issue, and
-  port 0's receiver, split between its pins and a group of cells 30 rows
-  away. None of them has been changed yet, and the tip's smaller builder is
-  not routed.
+- The release rule is not met. On `5c35363` seeds 2 and 4 meet every
+  clock, but the committed seed 1 misses `tx_clk` (119.3 MHz) and seed 3
+  misses `rgmii_rxc[0]` (119.1 MHz). The two paths have 6.6 and 7.1 ns of
+  routing: a port's sent flag through the slot shift into the dispatcher's
+  one-cycle choice among assign, load, discard and intake, and port 0's
+  `rx_data` decode, placed 25 to 30 rows from the pins, into the payload
+  word enable. The receiver path also failed on two seeds of `27dfe5f`.
+  Registering the decode from the stage before `rx_data` and splitting the
+  dispatcher's choice over two cycles are not built.
 - Resource use is above the requirements' estimate of 53,700 LUTs: 81,338 of
-  83,640 logic cells (97.2%) after packing on `27dfe5f`, 79,049 (94.5%) on
-  `0c5c5c2`, the smaller builder now merged. By the netlist of `27dfe5f`, the link receivers (12,801 LUT
+  83,640 logic cells (97.2%) after packing on `27dfe5f`, 79,298 (94.8%) on
+  `5c35363` with the smaller builder. By the netlist of `27dfe5f`, the link receivers (12,801 LUT
   equivalents against 7,200), the engines (19,733 against 17,600), the
   suppressors (12,392 against 9,600) and the frame builder (15,147 against
   3,500, 13,049 on the tip) are over. Most of the builder's rest is its
