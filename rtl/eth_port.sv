@@ -63,13 +63,13 @@ module eth_port #(
 
   // PINS
   logic [7:0] tx_data, rx_data;
-  logic       tx_en, tx_er, rx_dv, rx_er;
+  logic       tx_en, tx_er, rx_dv, rx_er, rx_preamble, rx_sfd, rx_status_good;
 
   rgmii_io pins (
     .tx_clk, .tx_rst, .tx_data, .tx_en, .tx_er,
     .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl,
     .rx_rst, .rgmii_rxc, .rgmii_rxd, .rgmii_rx_ctl,
-    .rx_data, .rx_dv, .rx_er);
+    .rx_data, .rx_dv, .rx_er, .rx_preamble, .rx_sfd, .rx_status_good);
 
   // OWN ADDRESS
   // The receiver compares against its own copy, loaded on the RX clock after
@@ -96,7 +96,7 @@ module eth_port #(
 
   eth_rx receiver (
     .clk(rx_clk), .rst(rx_rst),
-    .rx_data, .rx_dv, .rx_er,
+    .rx_data, .rx_dv, .rx_er, .rx_preamble, .rx_sfd, .rx_status_good,
     .own_mac, .own_ip,
     .link_up(link_up_rx), .link_down(link_down_rx),
     .stage_free, .stage_wr_en, .stage_wr_addr, .stage_wr_data,

@@ -5,6 +5,9 @@ module eth_rx (
   input  logic [7:0]  rx_data,
   input  logic        rx_dv,
   input  logic        rx_er,
+  input  logic        rx_preamble,              // rx_data is 0x55
+  input  logic        rx_sfd,                   // rx_data is 0xD5
+  input  logic        rx_status_good,           // status byte of a full-duplex gigabit link
   input  logic [47:0] own_mac,                  // RX clock copy
   input  logic [31:0] own_ip,
   output logic        link_up,                  // PHY in-band status, 1000 Mb/s full duplex
@@ -45,6 +48,7 @@ module eth_rx (
   logic        error_seen, stage_open;
   logic [2:0]  settle;                          // cycles since the reset, saturating
   logic [7:0]  payload_words;
+  logic        payload_full;                  // payload_words at its limit
 
   // header fields
   logic [47:0] dest_mac;
@@ -57,11 +61,6 @@ module eth_rx (
   logic        checksum_ok;
 
   assign shift_next = {shift, rx_data};
-
-  // link up, 1000 Mb/s, full duplex
-  logic status_good;
-
-  assign status_good = rx_data[0] && rx_data[2:1] == 2'b10 && rx_data[3];
 
   eth_crc32 crc_step (.crc_in(crc), .data(rx_data), .crc_out(crc_next));
 
@@ -117,6 +116,7 @@ module eth_rx (
       error_seen     <= 1'b0;
       stage_open     <= 1'b0;
       payload_words  <= '0;
+      payload_full   <= 1'b0;
       link_up        <= 1'b0;
       link_down      <= 1'b0;
       settle         <= '0;
@@ -158,12 +158,12 @@ module eth_rx (
           // pipeline holds its reset zeros for five cycles, which would read as a
           // link down, so no status is taken before the eighth cycle.
           if (!rx_dv && !rx_er && settle == 3'd7) begin
-            link_up   <= status_good;
-            link_down <= !status_good;
+            link_up   <= rx_status_good;
+            link_down <= !rx_status_good;
           end
 
           if (rx_dv) begin
-            if (rx_data == 8'h55) state <= PREAMBLE;
+            if (rx_preamble) state <= PREAMBLE;
             else                  state <= DISCARD;
           end
         end
@@ -172,17 +172,18 @@ module eth_rx (
           if (!rx_dv) begin
             state     <= IDLE;
             frame_bad <= 1'b1;
-          end else if (rx_data == 8'hD5) begin
+          end else if (rx_sfd) begin
             state         <= BODY;
             offset        <= '0;
             crc           <= '1;
             error_seen    <= rx_er;
             stage_open    <= stage_free;
             payload_words <= '0;
+            payload_full  <= 1'b0;
             ether_type    <= '0;
             checksum_sum  <= '0;
             checksum_ok   <= 1'b0;
-          end else if (rx_data != 8'h55) begin
+          end else if (!rx_preamble) begin
             state <= DISCARD;
           end
         end
@@ -222,11 +223,12 @@ module eth_rx (
               checksum_ok <= checksum_sum[15:0] == 16'hFFFF;
 
             // UDP payload words into the staging buffer
-            if (stage_open && payload_reached && offset[1:0] == 2'd1 && payload_words != '1) begin
+            if (stage_open && payload_reached && offset[1:0] == 2'd1 && !payload_full) begin
               stage_wr_en   <= 1'b1;
               stage_wr_addr <= payload_words;
               stage_wr_data <= shift_next[31:0];
               payload_words <= payload_words + 1'b1;
+              payload_full  <= payload_words == 8'hFE;
             end
           end else begin
             state      <= IDLE;

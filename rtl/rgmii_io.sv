@@ -17,7 +17,10 @@ module rgmii_io #(
   input  logic       rgmii_rx_ctl,
   output logic [7:0] rx_data,
   output logic       rx_dv,
-  output logic       rx_er
+  output logic       rx_er,
+  output logic       rx_preamble,             // rx_data is 0x55
+  output logic       rx_sfd,                  // rx_data is 0xD5
+  output logic       rx_status_good           // in-band status of a full-duplex gigabit link
 );
   logic [3:0] rx_rise, rx_fall;
   logic       ctl_rise, ctl_fall;
@@ -65,18 +68,27 @@ module rgmii_io #(
 
   always_ff @(posedge rgmii_rxc or posedge rx_rst)
     if (rx_rst) begin
-      rx_data_stage <= '0;
-      rx_dv_stage   <= '0;
-      rx_er_stage   <= '0;
-      rx_data       <= '0;
-      rx_dv         <= 1'b0;
-      rx_er         <= 1'b0;
+      rx_data_stage  <= '0;
+      rx_dv_stage    <= '0;
+      rx_er_stage    <= '0;
+      rx_data        <= '0;
+      rx_dv          <= 1'b0;
+      rx_er          <= 1'b0;
+      rx_preamble    <= 1'b0;
+      rx_sfd         <= 1'b0;
+      rx_status_good <= 1'b0;
     end else begin
-      rx_data_stage <= {rx_data_stage[0], rx_fall, rx_rise};
-      rx_dv_stage   <= {rx_dv_stage[0], ctl_rise};
-      rx_er_stage   <= {rx_er_stage[0], ctl_rise ^ ctl_fall};
-      rx_data       <= rx_data_stage[1];
-      rx_dv         <= rx_dv_stage[1];
-      rx_er         <= rx_er_stage[1];
+      rx_data_stage  <= {rx_data_stage[0], rx_fall, rx_rise};
+      rx_dv_stage    <= {rx_dv_stage[0], ctl_rise};
+      rx_er_stage    <= {rx_er_stage[0], ctl_rise ^ ctl_fall};
+      rx_data        <= rx_data_stage[1];
+      rx_dv          <= rx_dv_stage[1];
+      rx_er          <= rx_er_stage[1];
+
+      // The receiver's byte compares are made here, a stage ahead, because they
+      // reached its state and enables through several levels far from the pins.
+      rx_preamble    <= rx_data_stage[1] == 8'h55;
+      rx_sfd         <= rx_data_stage[1] == 8'hD5;
+      rx_status_good <= rx_data_stage[1][0] && rx_data_stage[1][2:1] == 2'b10 && rx_data_stage[1][3];
     end
 endmodule
