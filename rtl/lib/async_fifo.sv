@@ -31,9 +31,9 @@ module async_fifo #(
     sync_bit #(.STAGES(3)) rd_ptr_bit (.clk(wr_clk), .rst(wr_rst), .d(rd_gray[i]), .q(rd_gray_wr[i]));
   end
 
-  // Full while either side is in reset, so no write is accepted then.
-  assign wr_full = wr_rst || rd_rst_wr ||
-                   (wr_gray == {~rd_gray_wr[ABITS:ABITS-1], rd_gray_wr[ABITS-2:0]});
+  // Full while either side is in reset, so no write is accepted then. The synchronized far
+  // reset is set by the own reset as well, so the flag takes no reset net as data.
+  assign wr_full = rd_rst_wr || (wr_gray == {~rd_gray_wr[ABITS:ABITS-1], rd_gray_wr[ABITS-2:0]});
 
   always_ff @(posedge wr_clk)
     if (wr_en && !wr_full) mem[wr_bin[ABITS-1:0]] <= wr_data;
@@ -61,7 +61,7 @@ module async_fifo #(
     sync_bit #(.STAGES(3)) wr_ptr_bit (.clk(rd_clk), .rst(rd_rst), .d(wr_gray[i]), .q(wr_gray_rd[i]));
   end
 
-  assign rd_empty = rd_rst || wr_rst_rd || (rd_gray == wr_gray_rd);
+  assign rd_empty = wr_rst_rd || (rd_gray == wr_gray_rd);
   assign rd_data  = mem[rd_bin[ABITS-1:0]];
 
   always_ff @(posedge rd_clk or posedge rd_rst)
