@@ -200,23 +200,28 @@ module packet_dispatch
   // As on the core side, the entries stored before the last boundary but one are past their
   // deadline. The store is crowded 32 entries before full, which leaves room for the crossing FIFO
   // and for what the core side forwards before it sees the flag.
-  logic [9:0] store_level, store_older, store_expired;
-  logic       store_bit, store_boundary;
+  // The level takes each write a cycle late, from a register, because the write follows the
+  // crossing FIFO's pointer compare. level_now adds that write back, so the compares are exact.
+  logic [9:0] store_level, store_older, store_expired, level_now;
+  logic       store_bit, store_boundary, store_write_q;
   assign store_boundary = store_bit != now[$clog2(EXPIRY_UNITS) + 5];
+  assign level_now      = store_level + 10'(store_write_q);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       store_level   <= '0;
+      store_write_q <= 1'b0;
       store_older   <= '0;
       store_expired <= '0;
       store_bit     <= 1'b0;
       store_crowded <= 1'b0;
     end else begin
-      store_level   <= store_level + 10'(store_push && !store_full) - 10'(desc_pop_q);
+      store_write_q <= store_push && !store_full;
+      store_level   <= level_now - 10'(desc_pop_q);
       store_bit     <= now[$clog2(EXPIRY_UNITS) + 5];
-      store_crowded <= store_level >= 10'd480;
+      store_crowded <= level_now >= 10'd480;
       if (store_boundary) begin
-        store_older   <= store_level - 10'(desc_pop_q);
+        store_older   <= level_now - 10'(desc_pop_q);
         store_expired <= store_older - 10'(desc_pop_q && store_older != '0);
       end else if (desc_pop_q) begin
         if (store_older != '0)   store_older   <= store_older - 1'b1;
@@ -437,10 +442,12 @@ module packet_dispatch
 
   // The next packet is loaded into the held register and assigned to a port in a later cycle.
   // A stale or drained packet is loaded as well and discarded from there, so the stale check
-  // stays off the enables of the dispatch registers.
-  logic assign_now, load_now, discard_now, recheck_go, dispatch_idle;
+  // stays off the enables of the dispatch registers. The release check starts a cycle after the
+  // intake takes the settings descriptor, from a flag of its own, so that the intake decision
+  // stays off the state register.
+  logic assign_now, load_now, discard_now, recheck_go, dispatch_idle, check_in_pending;
   assign recheck_go    = state == D_IDLE && recheck && data_left && !drain;
-  assign dispatch_idle = state == D_IDLE && !recheck_go;
+  assign dispatch_idle = state == D_IDLE && !recheck_go && !check_in_pending;
   assign assign_now    = dispatch_idle && held_valid && !held_drop && held_settled && chosen_valid;
 
   // Token comparison registered. Tokens only grow between assignments, and a packet just loaded
@@ -500,9 +507,10 @@ module packet_dispatch
     endcase
   end
 
-  logic stream_end, stream_abort;
-  logic [9:0] stream_final;
-  assign stream_end   = state == D_STREAM && stream_count == stream_final;
+  // The end of the stream is compared a word ahead.
+  logic stream_end, stream_abort, stream_at_end;
+  logic [9:0] stream_before_end;
+  assign stream_end   = state == D_STREAM && stream_at_end;
   assign stream_abort = state == D_STREAM && !up_in[stream_port];
 
   // The read enable is registered a cycle ahead, because it fans out to every derandomizer block.
@@ -905,13 +913,13 @@ module packet_dispatch
 
   // CONTROL
   logic intake_ready;
-  assign intake_ready = !active && !ring_full && state == D_IDLE;
+  assign intake_ready = !active && !ring_full && state == D_IDLE && !check_in_pending;
   logic intake_go;
   assign intake_go = intake_ready && settled && desc_valid_q && !assign_now && !load_now && !discard_now;
   assign desc_pop  = intake_go || (load_now && cand_fifo_q);
 
-  assign quiet = state == D_IDLE && !recheck_go && !assign_now && !load_now && !discard_now && !cut_now &&
-                 !intake_go && !(active && taken == act_packets && !final_pending);
+  assign quiet = state == D_IDLE && !recheck_go && !check_in_pending && !assign_now && !load_now &&
+                 !discard_now && !cut_now && !intake_go && !(active && taken == act_packets && !final_pending);
 
   // registered a cycle ahead, so it is exact when used
   logic [31:0] time_left;
@@ -1020,6 +1028,7 @@ module packet_dispatch
       frame_sent     <= 1'b0;
       frame_overflow <= 1'b0;
       packet_resent  <= 1'b0;
+      check_in_pending <= 1'b0;
     end else begin
       frame_sent     <= 1'b0;
       frame_overflow <= 1'b0;
@@ -1040,7 +1049,8 @@ module packet_dispatch
 
       // A loss during the release check counts as a loss after release, because the check may
       // have sampled the port before it fell.
-      if (|(port_up_q & ~up_in) && (active && !drain || state == D_CHECK_IN)) recheck <= 1'b1;
+      if (|(port_up_q & ~up_in) && (active && !drain || state == D_CHECK_IN || check_in_pending))
+        recheck <= 1'b1;
 
       // retire the oldest frame
       if (retire) begin
@@ -1105,9 +1115,9 @@ module packet_dispatch
               2'd2: intake_stage <= (desc_data.kind == DESC_TIMING) ? 2'd3 : 2'd0;
               default: begin
                 if (desc_data.kind == DESC_SETTINGS) begin
-                  port_share  <= fifo_settings.port_share;
-                  recheck     <= 1'b0;
-                  state       <= D_CHECK_IN;
+                  port_share       <= fifo_settings.port_share;
+                  recheck          <= 1'b0;
+                  check_in_pending <= 1'b1;
                 end
                 intake_stage <= 2'd0;
               end
@@ -1152,6 +1162,11 @@ module packet_dispatch
 
         default: state <= D_IDLE;
       endcase
+
+      if (check_in_pending) begin
+        check_in_pending <= 1'b0;
+        state            <= D_CHECK_IN;
+      end
 
       // rows of frames written before a core restart are no longer ours to release
       if (core_restart && !restart_q) stale_rows <= 1'b1;
@@ -1201,20 +1216,29 @@ module packet_dispatch
                                : held.overflow || held_late && !held.owns_rows && !held.cancel;
 
     if (state == D_STREAM) begin
-      stream_count <= stream_count + 1'b1;
+      stream_count  <= stream_count + 1'b1;
+      stream_at_end <= stream_count == stream_before_end;
       if (stream_body) begin
         stream_half <= !stream_half;
         if (stream_half) stream_row <= (stream_row == ROW_BITS'(ROWS - 1)) ? '0 : stream_row + 1'b1;
       end
     end else begin
-      stream_rec   <= held;
-      stream_final <= 10'd3 + 10'(held.words);
-      stream_port  <= chosen;
-      stream_count <= '0;
-      stream_row   <= held.row;
-      stream_half  <= 1'b0;
+      stream_rec        <= held;
+      stream_before_end <= 10'd2 + 10'(held.words);
+      stream_at_end     <= 1'b0;
+      stream_port       <= chosen;
+      stream_count      <= '0;
+      stream_row        <= held.row;
+      stream_half       <= 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && state == D_STREAM && stream_at_end != (stream_count == 10'd3 + 10'(stream_rec.words)))
+      $error("packet_dispatch: end flag %0b at word %0d of %0d", stream_at_end, stream_count,
+             stream_rec.words);
+`endif
 
   always_comb
     for (int i = 0; i < 3; i++) token_take[i] = assign_now && chosen == 2'(i);
@@ -1223,7 +1247,8 @@ module packet_dispatch
   // registered, because it crosses into the core domain
   always_ff @(posedge clk or posedge rst)
     if (rst) busy <= 1'b1;
-    else     busy <= !ring_empty || !store_empty || intake_stage != '0 || state == D_CHECK_IN;
+    else     busy <= !ring_empty || !store_empty || intake_stage != '0 || check_in_pending ||
+                     state == D_CHECK_IN;
 
   logic unused;
   assign unused = ^{ring_valid, fifo_packet.zero, fifo_settings.zero, stream_rec.row, stream_rec.frame,
