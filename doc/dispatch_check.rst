@@ -250,6 +250,10 @@ Left out
 * Rows and words. A packet is a frame entry and an index, so data
   corruption inside a packet is outside the models.
 * The four cycles of intake and the eight of the multiply are one cycle each.
+  The cycle between the intake step that takes the settings descriptor and
+  the first cycle of ``D_CHECK_IN`` (``check_in_pending``) is merged into the
+  check, because no other step runs in it and a port loss in it sets
+  ``recheck`` as one in ``D_CHECK_IN`` does.
 * The TX and core resets, other than the restart marker in the descriptor
   store.
 * The row release itself. The RTL gives each packet entry the next of 32

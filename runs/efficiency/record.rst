@@ -68,6 +68,28 @@ The column for exclusion 0 is the earlier run of this record. The other
 tables of this record are from that run as well, apart from the wire and
 load figures above, and we did not rerun ``make model-full``.
 
+Rerun with the model's port choice
+----------------------------------
+
+We reran ``make model-efficiency`` on commit ``ccf834f``, whose model skips a
+port short of tokens and charges tokens at hand-over (since ``1babc97``). It
+took 109 s on one core. The pulse and noise figures are those of the tables
+above to the precision shown. The output figures moved as follows:
+
+====================================  ============  ==============
+Figure                                Earlier run   ``ccf834f``
+====================================  ============  ==============
+Output on the wire at 10%             2.147 Gb/s    2.148 Gb/s
+Port load at 10%                      71.6%         71.6%
+Output, clusters of 7.6               2.269 Gb/s    2.269 Gb/s
+Sustained 10.8%, second half          77.4%         77.3%
+Sustained 12.0%, second half          80.2%         80.2%
+Sustained 12.0%, overflowed frames    6 of 199      5 of 199
+Longest period without overflow       1216          1216
+====================================  ============  ==============
+
+The tables below are from the earlier run.
+
 Output at 10% occupancy
 -----------------------
 
