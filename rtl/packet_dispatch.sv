@@ -543,19 +543,37 @@ module packet_dispatch
 
   // A port's ready flag counts only once the last word sent to it has arrived and the flag has
   // passed its entry register, because the port takes a second packet only while the first is on
-  // the wire.
-  logic [2:0] arrived;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) arrived <= '0;
-    else     arrived <= pkt_valid;
+  // the wire. The flag is registered, so it rises a cycle after the first word of a stream and
+  // falls a cycle late. A port is chosen again only after the stream, its gap and one idle cycle,
+  // when the flag has long been up.
+  logic [2:0] arrived, filling_now;
 
   always_comb
     for (int i = 0; i < 3; i++) begin
-      port_filling[i] = pkt_valid[i] || arrived[i];
+      filling_now[i] = pkt_valid[i] || arrived[i];
       for (int k = 0; k < READ_DELAY; k++)
-        if (out_valid[k] && out_port[k] == 2'(i)) port_filling[i] = 1'b1;
+        if (out_valid[k] && out_port[k] == 2'(i)) filling_now[i] = 1'b1;
     end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      arrived      <= '0;
+      port_filling <= '0;
+    end else begin
+      arrived      <= pkt_valid;
+      port_filling <= filling_now;
+    end
+
+`ifndef SYNTHESIS
+  // a choice made while the flag still lagged a rise is never used
+  logic [2:0] rise_unseen;
+
+  always_ff @(posedge clk) begin
+    rise_unseen <= filling_now & ~port_filling;
+    if (!rst && assign_now && rise_unseen[chosen])
+      $error("packet_dispatch: port %0d assigned while its filling flag lagged", chosen);
+  end
+`endif
 
   always_ff @(posedge clk) begin
     out_port   <= {out_port[READ_DELAY-2:0], stream_port};
@@ -722,6 +740,7 @@ module packet_dispatch
   logic                   order_issue, order_step;
   logic [ORDER_BITS-1:0]  free_place;
   logic [ROW_BITS-1:0]    rows_owed;        // released, not yet in the free FIFO
+  logic                   owed_any;         // rows_owed is not zero
   logic [8:0]             step_rows, packet_rows;
   logic                   step_q;           // released a cycle ago, rows not yet owed
   logic [8:0]             step_rows_q;
@@ -782,6 +801,7 @@ module packet_dispatch
       order_void <= '0;
       order_room <= 1'b0;
       rows_owed  <= '0;
+      owed_any   <= 1'b0;
       step_q     <= 1'b0;
     end else begin
       order_room <= (ORDER_BITS+1)'(order_next + (ORDER_BITS+1)'(issue_q) - order_free) <
@@ -799,16 +819,27 @@ module packet_dispatch
       step_q      <= order_step;
       step_rows_q <= step_rows;
       rows_owed   <= (free_push ? '0 : rows_owed) + (step_q ? ROW_BITS'(step_rows_q) : '0);
+      owed_any    <= (owed_any && !free_push) || (step_q && step_rows_q != '0);
 
       // every place handed out so far holds rows that are no longer ours to release
       if (core_restart && !restart_q) begin
         order_void <= '1;
         rows_owed  <= '0;
+        owed_any   <= 1'b0;
         step_q     <= 1'b0;
       end
     end
 
-  assign free_push = rows_owed != '0 && !free_full;
+  // The push takes a flag of its own, because the zero compare of rows_owed went through the push
+  // into the sum in one cycle.
+  assign free_push = owed_any && !free_full;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && owed_any != (rows_owed != '0))
+      $error("packet_dispatch: owed flag %0b with %0d rows owed", owed_any, rows_owed);
+`endif
+
   assign free_rows = rows_owed;
 
 `ifndef SYNTHESIS
