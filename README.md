@@ -54,7 +54,13 @@ reruns when the content of its inputs changes.
 
 ## Where it stands
 
-The routed figures come from five commits placed and routed on four seeds
+Release 1.1 is commit `a462b98` (`runs/release-1.1/record.rst`). On it the
+release rule is met: nextpnr-ecp5 meets every clock with hold on all four
+seeds, the committed seed 1 included, and every bitstream packs. Every
+release check ran on that commit from clean clones and passed. The resource
+use is still above the requirements' estimate (Known issues).
+
+The routed figures come from seven commits placed and routed on four seeds
 each in this order, all with hold met and every routed clock pair within its
 crossing bound:
 
@@ -65,53 +71,30 @@ crossing bound:
 | `4ce8692` | 83.6 / 90.4 / 88.7 / 89.2 | 109.7 / 120.3 / 122.9 / 101.1 | `rgmii_rxc[2]` 121.7 on seed 2, the rest met | `runs/full-tenth/record.rst` |
 | `27dfe5f` | 85.1 / 88.3 / 87.9 / 91.7 | 118.7 / **125.7** / 116.7 / **128.1** | `rgmii_rxc[0]` 117.7 on seed 3 and 116.6 on seed 4, the rest met | `runs/full-eleventh/record.rst` |
 | `5c35363` | 91.9 / 95.1 / 85.1 / 90.8 | 119.3 / **132.1** / **131.3** / **132.6** | `rgmii_rxc[0]` 119.1 on seed 3, the rest met | `runs/full-twelfth/record.rst` |
+| `ccf834f` | 87.7 / 84.4 / 86.3 / 84.2 | 121.8 / **129.3** / **130.1** / **135.7** | met | `runs/full-thirteenth/record.rst` |
+| `a462b98` | **85.2 / 88.5 / 90.0 / 80.2** | **135.6 / 138.2 / 137.2 / 133.5** | met, `rgmii_rxc[0..2]` 133.8-168.9 | `runs/full-fourteenth/record.rst` |
 
-On `5c35363`, with the smaller frame builder (94.8% of the logic cells),
-seeds 2 and 4 meet every clock with hold and both bitstreams were packed.
-The release rule (the committed seed 1 and one of three others meeting
-every clock) is still not met: seed 1 misses `tx_clk` at 119.3 MHz, on the
-dispatcher's one-cycle choice behind a port's sent flag, and seed 3 misses
-`rgmii_rxc[0]` at 119.1 MHz, on port 0's receiver decode placed 25 to 30
-rows from its pins.
+The last two commits took the two failing paths of `5c35363` and the one of
+`ccf834f` off the critical list:
 
-On `27dfe5f` seed 2 met every clock with hold, for the first time, and
-its bitstream was packed. Seed 1 missed `tx_clk`
-by 5%, seed 3 misses `tx_clk` and `rgmii_rxc[0]`, and seed 4 meets `tx_clk`
-but misses `rgmii_rxc[0]`. The held packet and header word paths of the
-three commits before are gone. The worst paths left are the descriptor FIFO
-pointer into the store's crowded flag, a request acknowledge enable of port
-1 and the dispatcher's order issue on `tx_clk`, and on `rgmii_rxc[0]` the
-port 0 receiver, whose cells lie in two groups 30 rows apart.
+- the Ethernet receiver takes its preamble, SFD and status compares
+  registered from the pin stage, and `rgmii_rxc[0]` went from 119.1-140.0
+  to 128.3-151.3 MHz;
+- the dispatcher starts the release check a cycle after the intake step,
+  compares the stream end a word ahead, takes the store write into its
+  level from a register, gives the free FIFO push a registered owed flag and
+  registers each port's filling flag;
+- the crossing FIFO's full and empty flags no longer take the reset net as
+  data.
 
-`5c35363` is the last commit placed and routed. All release checks ran on
-`27dfe5f` from a clean clone (`runs/release-run-2/record.rst`): `make test`, the
-full-size flow, every full-length case, coverage, the netlist smoke test
-and the four-state run. The release rule fails, so it is not a release.
-Release 1.0 stays commit `3c8b296` (`runs/release-1.0/record.rst`), whose
-release rule was undecided.
-
-`5c35363` adds to `27dfe5f` the first four items below; the tip also holds
-the fifth, which is tested but not placed and routed:
-
-- the builder ignores a done count 2^14 ticks behind the tick count, which
-  fixes the frame queue overflow of `ports-down-long` (design review A8,
-  `cbf32df`);
-- the model's port choice follows the specification, and
-  `sustained_occupancy_full` passes (`runs/top-sustained/record.rst`);
-- a smaller frame builder: its frame queue in one block RAM, its sample
-  compares a cycle ahead, and the masks carried in the frame records. The
-  builder goes from 14,331 to 12,429 LUT equivalents alone, and the packed
-  image of its branch (`0c5c5c2`) from 81,338 to 79,049 logic cells (94.5%)
-  and 198 block RAMs;
-- synchronizer chains that start at their reset value, so that the
-  four-state run releases its resets after the PLLs lock and starts
-  Ethernet frames again (`runs/top-fourstate/record.rst`);
-- the register reply's acknowledge toggle flips from a register (`2b6593e`).
+The margins left are thin on `core_clk` on seed 4 (80.2 MHz, the engine's
+pad table read and write in one cycle) and on the word clock on seed 2
+(103.8 MHz, the bit-slip word).
 
 ## Status
 
-Figures name their commit. Those of `27dfe5f` come from
-`runs/release-run-2/record.rst` and `runs/full-eleventh/record.rst`.
+Figures name their commit. Those of the release commit `a462b98` come from
+`runs/release-1.1/record.rst` and `runs/full-fourteenth/record.rst`.
 
 | Item | State | Evidence |
 |---|---|---|
@@ -120,29 +103,29 @@ Figures name their commit. Those of `27dfe5f` come from
 | Clock and reset plan | written | `doc/clock_plan.rst` |
 | Bit-exact model, 31 cases in short and full versions | done; `make model-cases` passes | `doc/model.rst`, `tests/cases/` |
 | Model tests | 273 pass on `1babc97` | `make model-test` |
-| Efficiency, 5 sigma swing, pulses at 20 sigma | met: 100.00% of pulse samples kept, 0.000% of noise-only samples; not rerun with the model's port choice of `1babc97` | `runs/efficiency/record.rst` |
-| Output at 10% occupancy, model | 2.147 Gb/s on the wire, 71.6% port load | `runs/efficiency/record.rst` |
-| `make test` | 22 of 22 checks, 31 of 31 short top-level cases, on `27dfe5f`, and through `.ci/run` in a clean clone with an empty `HOME` on `5c35363` (13 min) | `runs/release-run-2/record.rst` |
-| Full-length cases at the top level | 30 of 31 pass bit for bit on `27dfe5f`; `sustained_occupancy_full` fails there on the model's port choice and passes on `630497c` | `runs/release-run-2/record.rst`, `runs/top-sustained/record.rst` |
-| Input rate | 10.24 Gb/s of samples on every full-length case (32 lanes at 400 Mb/s, 8 ASICs at 4 MS/s, 10 bits), `27dfe5f` | `runs/release-run-2/record.rst` |
-| Output at 10% occupancy, RTL | 2.126-2.166 Gb/s, 69.6-73.2% of each port, `27dfe5f` | `runs/release-run-2/record.rst` |
-| Sustained load at the 80% share | 79.8/79.9/79.8% over the second half, `27dfe5f` | `runs/release-run-2/record.rst` |
-| Frame deadline of 500 us | no frame later than 286.5 us in the 31 full-length cases of `27dfe5f` | `runs/release-run-2/record.rst` |
-| Line coverage of the RTL by the top-level testbench | 94.6% (3,817 of 4,037 lines) over the 31 short cases of `27dfe5f`, target 90% | `runs/release-run-2/record.rst` |
-| Smoke test on the synthesized netlist | passes on two whole full-length cases of `27dfe5f` | `runs/release-run-2/record.rst` |
-| Four-state run of the whole board (Icarus) | no unknown on any of the 9 output ports after reset, 130 us, on `27dfe5f`, where no frame left; 14 Ethernet frames again on `c039b1d` | `runs/top-fourstate/record.rst` |
+| Efficiency, 5 sigma swing, pulses at 20 sigma | met: 100.00% of pulse samples kept, 0.000% of noise-only samples, rerun on `ccf834f` with the model's port choice | `runs/efficiency/record.rst` |
+| Output at 10% occupancy, model | 2.148 Gb/s on the wire, 71.6% port load, `ccf834f` | `runs/efficiency/record.rst` |
+| `make test` | 22 of 22 checks, 31 of 31 short top-level cases, on the tree of `a462b98` and on `ccf834f`; through `.ci/run` in a clean clone with an empty `HOME` on `d21f929`, which holds the RTL of `a462b98` (10 min) | `runs/release-1.1/record.rst` |
+| Full-length cases at the top level | 31 of 31 pass bit for bit on `a462b98` and on `ccf834f` | `runs/release-1.1/record.rst` |
+| Input rate | 10.24 Gb/s of samples on every full-length case (32 lanes at 400 Mb/s, 8 ASICs at 4 MS/s, 10 bits), `a462b98` | `runs/release-1.1/record.rst` |
+| Output at 10% occupancy, RTL | 2.126-2.166 Gb/s, 69.6-73.2% of each port, `a462b98` | `runs/release-1.1/record.rst` |
+| Sustained load at the 80% share | 79.8/79.9/79.8% over the second half, `a462b98` | `runs/release-1.1/record.rst` |
+| Frame deadline of 500 us | no frame later than 286.5 us in the 31 full-length cases of `a462b98` | `runs/release-1.1/record.rst` |
+| Line coverage of the RTL by the top-level testbench | 94.7% (3,909 of 4,129 lines) over the 31 short cases of `a462b98`, target 90% | `runs/release-1.1/record.rst` |
+| Smoke test on the synthesized netlist | passes on two whole full-length cases of `a462b98` | `runs/release-1.1/record.rst` |
+| Four-state run of the whole board (Icarus) | no unknown on any of the 9 output ports after reset, 130 us, 14 Ethernet frames started, on `a462b98` | `runs/release-1.1/record.rst` |
 | Domain resets at the top level | each domain reset alone through `DOMAIN_RESET` in mid-traffic and compared with the model, `reset_rx_clk_1` included | `doc/reset_tests.rst`, `runs/top-resets/record.rst`, `runs/eth-reply/record.rst` |
-| Planted faults | 4 of 4 caught | `tests/mutants.tsv`, `make mutants` |
+| Planted faults | 4 of 4 caught, `a462b98` | `tests/mutants.tsv`, `make mutants` |
 | Pin plan from the Trellis database, with check | done, 7 bad plans rejected | `doc/pin_plan.rst` |
-| Clock-crossing list and routed-bound check | passes on the four seeds of `892d97a`, `8bbe65e`, `4ce8692` and `5c35363` (least margin 2.39 ns); on `27dfe5f` every pair is within bound (2.67 ns), and the check passes once row X57 is on one line (`9068808`) | `doc/clock_crossings.rst`, `make cdc-check` |
-| Whole design fits | `5c35363`: 79,298 of 83,640 logic cells (94.8%), 56,671 FF, 198 of 208 EBR, 40 of 156 multipliers; `27dfe5f`: 81,338 (97.2%) | `runs/full-twelfth/record.rst`, `runs/full-eleventh/record.rst` |
-| `core_clk`, 80 MHz | met on 4 of 4 seeds of `8bbe65e`, `4ce8692`, `27dfe5f` and `5c35363` (85.1-95.1 MHz) | `runs/full-ninth/record.rst` to `runs/full-eleventh/record.rst` |
-| Word clock, 100 MHz | met on every seed of the four commits, 103.8-117.6 MHz | `runs/full-eighth/record.rst` to `runs/full-eleventh/record.rst` |
-| `rgmii_rxc[0]`/`[1]`/`[2]`, 125 MHz | met on every seed of `892d97a`; `rgmii_rxc[0]` misses on seeds 3 and 4 of `27dfe5f` (117.7 and 116.6 MHz) and on seed 3 of `5c35363` (119.1 MHz) | `runs/full-eighth/record.rst` to `runs/full-eleventh/record.rst` |
-| `tx_clk`, 125 MHz | **met on 3 of 4 seeds** of `5c35363` (131.3-132.6 MHz), 119.3 MHz on seed 1; 2 of 4 on `27dfe5f` | `runs/full-twelfth/record.rst`, `runs/full-eleventh/record.rst` |
-| Hold | met on every seed of the four commits | same |
-| Release rule | **not met**: seeds 2 and 4 of `5c35363` meet every clock, the committed seed 1 does not | `runs/full-twelfth/record.rst` |
-| Bitstream | packed for seeds 2 and 4 of `5c35363` and seed 2 of `27dfe5f`, not for the committed seed 1 | `runs/full-twelfth/record.rst`, `runs/full-eleventh/record.rst` |
+| Clock-crossing list and routed-bound check | passes on the four seeds of `a462b98` (least margin 2.71 ns) and of `ccf834f`, `5c35363`, `4ce8692`, `8bbe65e` and `892d97a` | `doc/clock_crossings.rst`, `make cdc-check` |
+| Whole design fits | `a462b98`: 79,126 of 83,640 logic cells (94.6%), 56,692 FF, 198 of 208 EBR, 40 of 156 multipliers | `runs/full-fourteenth/record.rst` |
+| `core_clk`, 80 MHz | met on 4 of 4 seeds of `a462b98` (80.2-90.0 MHz) and of the five commits before | `runs/full-fourteenth/record.rst` |
+| Word clock, 100 MHz | met on every seed of every routed commit, 103.8-115.0 MHz on `a462b98` | `runs/full-fourteenth/record.rst` |
+| `rgmii_rxc[0]`/`[1]`/`[2]`, 125 MHz | met on every seed of `a462b98` (133.8-168.9 MHz) and `ccf834f` | `runs/full-fourteenth/record.rst` |
+| `tx_clk`, 125 MHz | met on 4 of 4 seeds of `a462b98` (133.5-138.2 MHz); 3 of 4 on `ccf834f` (121.8 MHz on seed 1) | `runs/full-fourteenth/record.rst`, `runs/full-thirteenth/record.rst` |
+| Hold | met on every seed of every routed commit | same |
+| Release rule | **met** on `a462b98`: every seed, the committed seed 1 included, meets every clock | `runs/full-fourteenth/record.rst` |
+| Bitstream | packed for all four seeds of `a462b98` (not committed) | `runs/full-fourteenth/record.rst` |
 
 Out-of-context timing of each unit alone, LFE5U-85F grade 8 (aim a third
 above the clock):
@@ -152,9 +135,9 @@ above the clock):
 | Common-mode engine | 80 MHz | 152-157 MHz | `runs/cm_engine-neighbours/record.rst` |
 | Zero suppressor | 80 MHz | 114.7-119.7 MHz | `make zs-pnr`, commit `9d3f047` |
 | Link receiver | 100 MHz | 141.4-149.7 MHz | `make link-pnr`, commit `9d3f047` |
-| Frame builder, core side | 80 MHz | 107.0 / 104.5 / 107.1 MHz, seeds 1 to 3, aim of 106.7 MHz met on seeds 1 and 3 | `make fb-timing`, commit `0c5c5c2` |
-| Frame builder, TX side | 125 MHz | 149.3 / 153.0 / 152.5 MHz, seeds 1 to 3, aim of 166.7 MHz missed | `make fb-timing`, commit `0c5c5c2` |
-| Ethernet port | 125 MHz TX and RX | 167.9 MHz TX, 189.2 MHz RX, seed 1 | `make eth-pnr`, commit `27dfe5f` |
+| Frame builder, core side | 80 MHz | 102.2 / 109.3 / 98.4 MHz, seeds 1 to 3, aim of 106.7 MHz met on seed 2 | `make fb-timing`, RTL of `a462b98` |
+| Frame builder, TX side | 125 MHz | 155.1 / 149.6 / 142.1 MHz, seeds 1 to 3, aim of 166.7 MHz missed | `make fb-timing`, RTL of `a462b98` |
+| Ethernet port | 125 MHz TX and RX | 183.9 MHz TX, 168.0 MHz RX, seed 1 | `make eth-pnr`, RTL of `a462b98` |
 | Timing core | 80 MHz | 111.1 MHz, seed 1 | `make timing-pnr`, commit `7304d89` |
 | Register block and injectors | 80 / 125 MHz | 123.3 / 256.1 MHz, seed 1, release commit `3c8b296` | `make inject-pnr` |
 
@@ -162,35 +145,20 @@ above the clock):
 
 Misses and parts not built:
 
-- The release rule is not met. On `5c35363` seeds 2 and 4 meet every
-  clock, but the committed seed 1 misses `tx_clk` (119.3 MHz) and seed 3
-  misses `rgmii_rxc[0]` (119.1 MHz). The two paths have 6.6 and 7.1 ns of
-  routing: a port's sent flag through the slot shift into the dispatcher's
-  one-cycle choice among assign, load, discard and intake, and port 0's
-  `rx_data` decode, placed 25 to 30 rows from the pins, into the payload
-  word enable. The receiver path also failed on two seeds of `27dfe5f`.
-  Registering the decode from the stage before `rx_data` and splitting the
-  dispatcher's choice over two cycles are not built.
-- Resource use is above the requirements' estimate of 53,700 LUTs: 81,338 of
-  83,640 logic cells (97.2%) after packing on `27dfe5f`, 79,298 (94.8%) on
-  `5c35363` with the smaller builder. By the netlist of `27dfe5f`, the link receivers (12,801 LUT
+- The routed margins of `a462b98` are thin in two places: `core_clk` on
+  seed 4 (80.2 MHz, 0.03 ns, engine 2's pad table, which reads and writes
+  its LUT RAM in one cycle) and the word clock on seed 2 (103.8 MHz, the
+  lane bit-slip word). On `ccf834f` the committed seed 1 missed `tx_clk`
+  (121.8 MHz), so a change of placement can still fail one of them.
+- Resource use is above the requirements' estimate of 53,700 LUTs: 79,126 of
+  83,640 logic cells (94.6%) after packing on `a462b98`, from 81,338 (97.2%)
+  on `27dfe5f`. By the netlist of `27dfe5f`, the link receivers (12,801 LUT
   equivalents against 7,200), the engines (19,733 against 17,600), the
   suppressors (12,392 against 9,600) and the frame builder (15,147 against
-  3,500, 13,049 on the tip) are over. Most of the builder's rest is its
+  3,500, 13,049 with the smaller builder) are over. Most of the builder's rest is its
   eight prefetch units and its 8-way merge choice; a suppressor interface
   of two output banks instead of four reordered words would remove about
   1,000 LUTs on each side, and is not built.
-- `sustained_occupancy_full` failed on `892d97a` and on `9d3f047`, where
-  six of the largest frames went out empty with the overflow flag and the
-  model sent them whole. A trace of the frame decisions showed the RTL right.
-  Each frame found the derandomizer full, because the RTL had kept the frame
-  before it, which the model dropped as a close call. The model gave packets
-  to the ports in strict turn and charged tokens as a packet started, against
-  the specification, and it did not list the frame after a close call. Both
-  are fixed in the model, and the case passes on `630497c` with the RTL
-  unchanged. The model still follows only one turned close decision at a
-  time, and the other full-length cases were not run again at the top level
-  (`runs/top-sustained/record.rst`).
 - A boundary moved by a timing message is not announced by HEARTBEAT, as the
   specification states, so the ASICs leave it unmarked and the model marks
   only announced boundaries. The model refuses a case that moves a boundary
@@ -230,8 +198,8 @@ Weaknesses found by the work:
   the backlog and as taken tokens, so the check is pessimistic by up to six
   packets (about 9 kB), in the RTL and the model alike.
 - The model follows one turned close decision at a time, and the surplus of
-  queued wire bytes that it carries has no test of its own. The efficiency
-  run was not repeated with the model's port choice of `1babc97`.
+  queued wire bytes that it carries has no test of its own
+  (`runs/top-sustained/record.rst`).
 - The top-level dispatch trace reads RTL signals and state encodings by
   name, so a reordered state type gives wrong trace lines without an error.
 - A done count more than 2^14 ticks behind is taken to show no pass as done,
