@@ -78,16 +78,45 @@ model: murphi
 # RELEASE
 # Every result of a release from committed files, outside CI: the full-size flow on four seeds,
 # the routed crossing check, every full-length case, line coverage, the netlist smoke test on two
-# whole cases and the four-state run. Each step runs even when one before it fails, and the
-# target fails if any did.
+# whole cases and the four-state run. The steps run side by side after one synthesis, each in its
+# own log under build/release. Each step runs even when another fails, and the target fails if
+# any did or left no result.
 RELEASE_NET_CASES ?= zero_pedestals_full pulses_20_sigma_full
-RELEASE_FULL_CASES = $(patsubst tests/cases/%.yaml,%,$(sort $(wildcard tests/cases/*_full.yaml)))
+RELEASE_LONG_CASES := sustained_occupancy_full
+RELEASE_FULL_CASES = $(RELEASE_LONG_CASES) $(filter-out $(RELEASE_LONG_CASES),$(patsubst tests/cases/%.yaml,%,$(sort $(wildcard tests/cases/*_full.yaml))))
+RELEASE_DIR := $(BUILD)/release
+RELEASE_STEPS ?= flow full-cases coverage netlist fourstate
 
-.PHONY: release
+.PHONY: release $(addprefix release-,$(RELEASE_STEPS)) release-synth
 release:
-	@failed=; \
-	for step in flow-full cdc-check "top-full TOP_FULL_CASES='$(RELEASE_FULL_CASES)'" top-coverage \
-	            $(foreach case,$(RELEASE_NET_CASES),"top-netlist TOP_NET_CASE=$(case) TOP_NET_FRAMES=0") top-fourstate; do \
-	  echo "release: $$step"; eval $(MAKE) --no-print-directory $$step || failed="$$failed; $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "release: failed$$failed"; exit 1; fi; echo "release: every step passed"
+	@rm -rf $(RELEASE_DIR); mkdir -p $(RELEASE_DIR)
+	@$(MAKE) --no-print-directory -k -j$(words $(RELEASE_STEPS)) $(addprefix release-,$(RELEASE_STEPS)) || true
+	@cat $(RELEASE_DIR)/steps.log
+	@passed=$$(grep -c '^PASS' $(RELEASE_DIR)/steps.log); \
+	  if [ $$passed -ne $(words $(RELEASE_STEPS)) ]; then echo "release: $$passed of $(words $(RELEASE_STEPS)) steps passed"; exit 1; fi; \
+	  echo "release: every step passed"
+
+release-synth:
+	@$(MAKE) --no-print-directory flow-synth > $(RELEASE_DIR)/synth.log 2>&1 \
+	  || { echo "FAIL synth, see $(RELEASE_DIR)/synth.log" >> $(RELEASE_DIR)/steps.log; exit 1; }
+
+# One step: its commands in a shell, a PASS or FAIL line with the time taken.
+release_step = start=$$(date +%s); \
+	if ( $(2) ) > $(RELEASE_DIR)/$(1).log 2>&1; then result=PASS; else result=FAIL; fi; \
+	echo "$$result $(1) ($$(( $$(date +%s) - start )) s), log $(RELEASE_DIR)/$(1).log" >> $(RELEASE_DIR)/steps.log; \
+	test $$result = PASS
+
+release-flow: release-synth
+	@$(call release_step,flow,$(MAKE) --no-print-directory flow-full FLOW_JOBS=4 && $(MAKE) --no-print-directory cdc-check)
+
+release-full-cases:
+	@$(call release_step,full-cases,$(MAKE) --no-print-directory top-full TOP_FULL_JOBS=6 TOP_FULL_CASES='$(RELEASE_FULL_CASES)')
+
+release-coverage:
+	@$(call release_step,coverage,$(MAKE) --no-print-directory top-coverage)
+
+release-netlist: release-synth
+	@$(call release_step,netlist,$(foreach case,$(RELEASE_NET_CASES),$(MAKE) --no-print-directory top-netlist TOP_NET_CASE=$(case) TOP_NET_FRAMES=0 &&) true)
+
+release-fourstate:
+	@$(call release_step,fourstate,$(MAKE) --no-print-directory top-fourstate)
