@@ -692,6 +692,27 @@ Ethernet ports and the stored packet
      - As above, the frames beyond what the queue keeps leave as empty frames
        with the overflow flag once the reset has ended.
      - frame builder, run ``tx-hold-long``
+   * - A ``tx_clk`` reset while the write side holds descriptor entries that
+       it has not forwarded, and while lost counts are owed
+     - Each count of those frames and of the owed runs leaves once a port is
+       up, in the order taken up, as one empty packet with the overflow and
+       last flags. Frames that the TX side held are lost with it.
+     - top level, ``reset_tx_owed`` (fails on this revision)
+   * - A count restart while dropped frames are owed
+     - The older run leaves first, then the run of the restarted counts, each
+       count as one empty packet with the overflow and last flags, the first
+       count after the restart also with the count-restart flag.
+     - top level, ``restart_in_lost_run`` (fails on this revision)
+   * - An ASIC loses clusters in more frames than its four owed markers
+       hold, with quiet frames between them
+     - Only the frames in which it lost clusters carry the overflow flag, and
+       the quiet frames leave whole.
+     - frame builder, run ``span-marker`` (fails on this revision)
+   * - A frame completes while packets of earlier frames wait for tokens
+     - Its deadline check runs at once, with the packets that the ports hold
+       counted in the backlog and given back to their buckets.
+     - frame builder, run ``release-wait``, and model test (fail on this
+       revision)
    * - The stored packet is sent while its port goes down
      - The frame on the wire ends with TX_ER. The port is done with this send
        and does not send it later. The other ports of the mask go on.

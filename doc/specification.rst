@@ -483,11 +483,32 @@ later pass is dropped until the owed markers are written. The suppressor keeps
 one owed marker for the pass that started the run and one for each frame that
 loses clusters after it, with the frame's latest dropped pass, in four places.
 When a fifth frame loses clusters, the newest place becomes a span marker
-(``ZS_OVERFLOW_SPAN``), and every later dropped pass moves it on. The frame
-builder marks every frame from the one after the previous marker up to the span
-marker's frame as overflowed, and so every frame that lost clusters carries
-the overflow flag. Frames in that range in which this ASIC lost nothing are
-flagged as well.
+(``ZS_OVERFLOW_SPAN``), and every later dropped pass moves it on. The span
+covers the frames from the one after the previous marker's frame up to the
+span marker's own frame, and the suppressor keeps one loss bit for each frame
+of the span, set when that frame lost clusters of this ASIC. The span marker
+is followed by its loss list, four ``ZS_OVERFLOW_SPAN`` words whose data hold
+the bits of frames 0 to 127 of the span (frame ``i`` in bit ``i mod 32`` of
+word ``i / 32``). The bit of the span marker's own frame is always set, and no
+bit above it is. The frame builder flags exactly the frames of the span whose
+bit is set, so a frame in which this ASIC lost nothing is not flagged by the
+span and goes out whole unless another cause empties it.
+
+A span holds at most 81 frames. Markers are owed only while the ASIC's output
+buffer has no room, that is while the frame builder takes none of its words.
+The builder stops taking words only while it waits for descriptor room or for
+the end of a ``tx_clk`` reset with fewer than 60 frames queued, so at most 60
+frames start in that wait, and a pass can be held back by the suppressor's
+age limit of 126 samples, in which at most 21 frames start 6.1 samples apart.
+The list of 128 bits therefore covers every span, and the simulation reports
+an error if a span ever reaches 128 frames.
+
+For example, with four places owed for frames 10, 11, 12 and 13, passes of
+frames 15 and 18 are dropped while frames 14, 16 and 17 close no cluster of
+this ASIC. The span marker carries the sample of the dropped pass of frame 18
+and the list word 0 holds 0b10010 (frames 14 to 18 are span frames 0 to 4).
+Frames 10 to 13, 15 and 18 carry the overflow flag, and frames 14, 16 and 17
+go out with their clusters.
 
 A dropped pass opens a new place when a frame started between it and the pass
 queued before it, however many frames lie between them. The suppressor keeps
@@ -591,7 +612,10 @@ the local-clock flag when they follow a clock switch.
 Ports, tokens and the deadline
 ------------------------------
 
-A frame is released to the ports when it is complete in the derandomizer.
+A frame is released to the ports when it is complete in the derandomizer,
+that is when its last descriptor entry has reached the TX side. Its release
+check (below) runs then, also while packets of earlier frames still wait for
+a port, and its packets follow those of the earlier frames.
 Packets are given to the ports in turn, skipping ports whose link is down,
 and each port holds at most one packet ahead of the one it is sending. A
 packet stays in the derandomizer until its port reports it sent. The packets
@@ -618,16 +642,34 @@ starts full. A port is given a packet only when its bucket holds the packet's
 wire length, and the length is then taken from the bucket.
 
 A frame must be on the wire within ``DEADLINE`` (500 us) of the slot tick of
-its last sample. At release the wire bytes not yet sent of every frame ahead
-plus this frame are compared with what the ports that are up can send in the
-time left ``R``, which is the sum over those ports of
-``min(R, tokens + R * PORT_SHARE / 256)`` in bytes. When they do not fit, the
-frame is discarded and sent as one header-only packet with the overflow and
+its last sample. At release the backlog is compared with what the ports that
+are up can send in the time left ``R``. The backlog is the wire bytes of every
+packet that a port holds, of every packet of an earlier frame that waits for a
+port, and of this frame. A packet that a port holds has already been charged
+to that port's bucket, so its bytes are given back on the side of what can be
+sent. With ``R`` counted in byte times (8 ns), the ports can send the sum over
+the ports that are up of ``min(R, T + H + R * PORT_SHARE / 256)`` bytes,
+where ``T`` is the port's tokens and ``H`` the wire bytes of the packets it
+holds. When the backlog does not fit, the frame is discarded and sent as one header-only packet with the overflow and
 last flags and the frame's own flags and mask. ``R`` runs from the release
 to the deadline, so the time that the frame's descriptors waited on either
 side, for example while every port was down, is already spent. Each side
 holds the deadline in units of 256 ns and rounds down, so ``R`` can be short
 by up to 1.6 us.
+
+Two worked cases fix the check:
+
+* Every port holds two packets of 1,538 wire bytes and has no tokens left,
+  nothing else waits, and a frame of three such packets is released with
+  ``R`` = 5,000 byte times (40 us). The backlog is 9 x 1,538 = 13,842 bytes.
+  Each port can send ``min(5000, 0 + 3076 + 4003)`` = 5,000 bytes, 15,000 in
+  all, so the frame is sent whole. Without ``H`` each port would give 4,003
+  bytes, 12,009 in all, and the frame would be discarded.
+* Frame ``n`` is complete while 40 packets of frame ``n - 1`` still wait for
+  tokens. The check of frame ``n`` runs when frame ``n`` is complete and
+  counts those 40 packets in its backlog, and does not wait until the last of
+  them has been given to a port, which under token-limited load can take
+  140 us.
 
 The check is repeated for the newest frame still being handed out whenever a
 port goes down:
@@ -659,15 +701,17 @@ flag instead. Overflow and cancel packets may leave after the deadline and are
 not checked.
 
 A frame whose suppressor output overflowed (a ``ZS_OVERFLOW`` word in any of
-its passes, or a span marker that covers it), that does not fit in the free
+its passes, or a span marker whose loss list has the frame's bit set), that does not fit in the free
 derandomizer space, or that finds the descriptor buffer full, is sent as an
 empty frame with the overflow flag.
 Gap frames are sent after the previous frame and before the frame that
 carries them. A held frame sends nothing.
 
-A span marker (see Zero suppressor) at the head of an ASIC's output marks the
-frame of every pass that the builder takes up before it reaches the marker's
-own pass.
+A span marker (see Zero suppressor) at the head of an ASIC's output stands
+for every frame that the builder takes up before it reaches the marker's own
+pass. Each of these frames, and the marker's own frame, is marked as
+overflowed when its bit in the loss list is set, and is taken as having no
+words of this ASIC otherwise.
 
 The builder queues every frame that has started and that it has not yet taken
 up, in a queue of 64 frames. It falls behind in two ways:
@@ -680,9 +724,9 @@ up, in a queue of 64 frames. It falls behind in two ways:
   40 frames start in that time.
 * No port takes packets, so the descriptor buffer (512 entries, four per
   frame and one per packet) stays full and the builder waits for room.
-* A ``tx_clk`` reset voids the descriptor buffer and holds the builder for
-  as long as it lasts, because nothing can be handed to the TX side. At an
-  ``HB_PERIOD`` of 16 a reset of 300 us lets 75 frames start.
+* A ``tx_clk`` reset holds the builder for as long as it lasts, because
+  nothing can be handed to the TX side. At an ``HB_PERIOD`` of 16 a reset of
+  300 us lets 75 frames start.
 
 Once 60 frames wait, a frame or gap frame that finds no descriptor room, or
 that meets a ``tx_clk`` reset, is dropped, and so is the frame in progress
@@ -690,16 +734,45 @@ when a ``tx_clk`` reset meets a crowded queue. The queue therefore never
 overflows. The simulation reports an error if a frame start ever finds it
 full.
 
-A dropped frame is owed instead of lost. The owed counts form one run, which
-is sent as soon as there is descriptor room, ahead of the next frame taken up
-and its gap frames. Each count of the run goes out as an empty frame with the
-overflow and last flags and the union of the invalid-link masks and
-local-clock flags of the frames in the run. A dropped gap frame is sent in
-the run the same way, without the gap flag. A dropped frame whose count was
-already sent sends nothing, as it would have. The run counts on from its
-first count, so a count restart inside a run starts a new run and the older
-run is not sent. The run holds up to 2^24 counts, 67 s of frames at an
-``HB_PERIOD`` of 16.
+A dropped frame is owed instead of lost. Owed counts are kept as runs of
+consecutive counts, oldest first. A dropped frame whose count follows the last
+count of the newest run joins that run, and any other dropped frame, the one
+after a count restart for example, opens a new run behind it. The runs are
+sent as soon as there is descriptor room, oldest first, ahead of the next
+frame taken up and its gap frames. Each count goes out as one header-only
+packet with the overflow and last flags and the union of the invalid-link
+masks and local-clock flags of the frames in its run. The first count of a run
+opened by a frame with the count-restart flag carries that flag too. A dropped
+gap frame is sent in a run the same way, without the gap flag. A dropped frame
+whose count was already sent sends nothing, as it would have. A run holds up
+to 2^24 counts, 67 s of frames at an ``HB_PERIOD`` of 16.
+
+Four runs are kept, which covers three count restarts while the builder can
+send nothing. A frame that would open a fifth run is not owed and sends
+nothing, and the simulation reports an error. It takes three timing messages
+more than ``GAP_LIMIT`` counts off the expected count within at most 60 frames
+to reach this.
+
+For example, counts 2000 to 2011 are dropped while every port is down, and a
+message then restarts the count at 1100, so counts 1100 to 1104 are dropped as
+well. Two runs are owed: 2000 to 2011 and 1100 to 1104, with the restart flag
+on 1100. Once there is room, the board sends 2000, 2001, up to 2011, then 1100
+to 1104, each as one empty packet with the overflow and last flags, and then
+frame 1105 and the later frames as usual.
+
+A ``tx_clk`` reset voids the TX side and every descriptor entry that the write
+side holds and has not yet forwarded to it. The frames and gap frames of those
+entries, and lost counts whose entries were written but not forwarded, are
+owed instead, in the order in which they were taken up and ahead of every run
+already owed, and leave by the rules above once there is room. Frames taken up
+during the reset are dropped and owed as before. The frames that the TX side
+held when the reset began are lost with it (see Resets).
+
+For example, the TX store is crowded while every port is down, the write side
+holds the entries of frames 3000 to 3040, and counts 3041 to 3050 are owed.
+A ``tx_clk`` reset then starts, and frames 3051 to 3055 close during it and
+are dropped. Once a port is up, counts 3000 to 3055 leave in this order, each
+as one empty packet with the overflow and last flags.
 
 Ethernet and registers
 ----------------------
@@ -968,10 +1041,14 @@ core             sample numbering, engines, suppressors, the register block
                  mid-transfer is cancelled. An open register request is
                  dropped with its reply.
 tx_clk           ports and the read side of the derandomizer restart. Frames
-                 being sent are cut short without a cancel packet, the frame
-                 still being collected goes out empty with the overflow flag,
-                 and later frames are normal. Frames that close during a long
-                 reset are kept or owed as in Ports, tokens and the deadline.
+                 being sent are cut short without a cancel packet, and the
+                 other frames that the TX side holds are lost. Frames whose
+                 descriptor entries the write side has not forwarded, lost
+                 counts included, and frames that close during the reset
+                 are owed and leave as empty frames with the overflow flag,
+                 as in Ports, tokens and the deadline. The frame still
+                 being collected goes out empty with the overflow flag, and
+                 later frames are normal.
                  The receivers carry on, and an open register request keeps
                  its reply.
 rx_clk ``n``     port ``n``'s receiver drops the frame in progress, and the
