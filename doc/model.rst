@@ -91,12 +91,24 @@ is listed under ``may_overflow`` too, and its own bytes are then taken off the
 surplus. The surplus drains only through ports that the model leaves idle, at
 their token rate. One turned decision is followed at a time, so two close
 decisions in a row that both go the other way are not covered. A model test
-turns decisions with a derandomizer 512 and 1024 bytes larger and smaller.
+turns decisions with a derandomizer 512 and 1024 bytes larger and smaller,
+and ``tests/model/test_surplus.py`` checks the queued wire bytes of the
+surplus alone: the drain through idle ports, the hold while packets wait or
+ports are busy, and a frame that fits alone but is listed once the surplus is
+queued ahead of it.
 
 A frame whose contents cannot be predicted
 at all is listed in ``free_counts`` and not compared. This covers a cancelled
 frame, and every frame from the point where a link could have entered service
 at more than one boundary or a register write came within 4 us of a boundary.
+
+The model does not keep the frame queue or the owed runs of the frame
+builder. A frame that the board drops and owes is a frame that the model
+releases with no port able to send it, so it goes out empty with the overflow
+flag in both. The model gives each such frame its own invalid-link mask and
+local-clock flag, where the board sends the union over its run, so a case
+whose owed frames differ in mask or clock flag would fail with a correct
+board. No case does this.
 
 Rules the model fixes
 ---------------------
@@ -138,8 +150,9 @@ and the RTL must do the same.
   are up can send the backlog, where port ``i`` can send
   ``min(125 x, tokens_i + refill x)`` bytes in ``x`` us. The backlog is
   everything the ports hold, every packet waiting ahead and the frame itself.
-  A packet that a port holds has already been charged to its bucket, so it
-  counts against the tokens twice, as in the RTL.
+  A packet that a port holds has already been charged to its bucket, so its
+  bytes are added back to that port's tokens (the specification, Ports,
+  tokens and the deadline). The RTL of this revision still counts them twice.
 * A cancel packet takes the index after the last packet of the frame as
   packed. Packets of the frame that no port holds yet are dropped.
 
@@ -176,9 +189,15 @@ core                   every frame not yet handed to the TX side sends
                        frame still being collected goes out empty with the
                        overflow flag. The open frame may have had a cluster of
                        its first samples written, so it is listed under
-                       ``may_overflow``. Frames held by a port or waiting for
-                       one, and frames handed or finished within 4 us before
-                       the reset, are free, since they may be cut on the wire.
+                       ``may_overflow``. Frames waiting for a port are split
+                       at the TX store's crowded level of 480 entries, four
+                       per frame and one per packet, counted in the order
+                       handed out. Frames past it wait on the write side and
+                       leave as empty frames with the overflow flag. Frames
+                       within 64 entries of the level, frames held by a port
+                       or below the level, and frames handed or finished
+                       within 4 us before the reset, are free, since they may
+                       be cut on the wire or lost with the TX side.
 ``rgmii_rxc`` ``n``    no change to the packets, and every open register request
                        keeps its reply
 =====================  ========================================================

@@ -41,6 +41,9 @@ RELEASE_MARGIN_NS = 1000.0       # a frame released this close after a reset is 
 MESSAGE_LEAD_NS = 61 * REFERENCE_NS   # start bit of a message ahead of its boundary
 HEARTBEAT_LEAD = 4               # HEARTBEAT starts this many samples before an own boundary
 TAG_SAMPLES = 128
+FRAME_ENTRIES = 4                # descriptor entries of a frame besides one per packet
+STORE_CROWDED_ENTRIES = 480      # the write side holds its entries while the TX store holds this many
+STORE_MARGIN_ENTRIES = 64        # a frame this close to the crowded level may be on either side
 
 LANE_GOOD = 0
 LANE_CRC_ERROR = 1
@@ -706,12 +709,21 @@ class _Run:
             port.busy_until = None
             port.tokens = TOKEN_CAPACITY
             port.updated = now
+        owed = self._write_side_frames()
         for packet in ports.pending:
-            packet.frame.free = True
+            if packet.frame not in owed:
+                packet.frame.free = True
         ports.pending = []
         ports.written.clear()
         ports.derandomizer_used = 0
         ports.turn = 0
+        for frame in owed:
+            frame.data_bytes = 0
+            frame.overflow = True
+            flags = frame.flags | packets.FLAG_OVERFLOW
+            frame.packets = packets.build_frame(frame.count, [], flags, frame.mask,
+                                                frame.payload_limit, frame.board_address)
+            self._enqueue(frame, frame.packets)
         for frame in self.frames:
             if frame.gap or frame.dropped:
                 continue
@@ -731,6 +743,27 @@ class _Run:
             frame.data_bytes = 0
             if self._released_before(frame, now) is None:
                 frame.free = True
+
+    def _write_side_frames(self):
+        """Frames whose descriptors wait on the write side behind a crowded TX store."""
+        entries = 0
+        owed = []
+        seen = set()
+        held = [packet for port in self.ports.ports for packet in port.queue]
+        waiting = {id(packet) for packet in self.ports.pending}
+        for packet in held + self.ports.pending:
+            frame = packet.frame
+            if id(frame) in seen:
+                entries += 1
+                continue
+            seen.add(id(frame))
+            if abs(entries - STORE_CROWDED_ENTRIES) < STORE_MARGIN_ENTRIES:
+                frame.free = True
+            elif entries > STORE_CROWDED_ENTRIES and id(packet) in waiting \
+                    and frame.sent_packets == 0 and not frame.cancelled:
+                owed.append(frame)
+            entries += FRAME_ENTRIES + 1
+        return owed
 
     def _reset_core(self, step, time, frame, position):
         if self.on_oscillator:

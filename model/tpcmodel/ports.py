@@ -203,9 +203,11 @@ class PortModel:
         for port in self.ports:
             if not port.up:
                 continue
-            backlog += sum(packet.wire for packet in port.queue)
+            # held packets were charged when given, so their bytes go back to the bucket
+            held = sum(packet.wire for packet in port.queue)
+            backlog += held
             self._tokens(port, self.now)
-            levels.append(port.tokens)
+            levels.append(port.tokens + held)
         if not levels:
             return float("inf")
         if backlog <= 0:

@@ -50,3 +50,31 @@ def test_turn_follows_the_last_port_used():
     model.ports[1].tokens = 0.0
     held = hand_out(model, 2)
     assert held == {0: [1], 1: [], 2: [0]}
+
+
+# DEADLINE ESTIMATE
+def test_held_packets_are_given_back_to_their_buckets():
+    # Every port holds two packets of 1,538 wire bytes and has no tokens left, and a frame of
+    # three such packets comes. The nine packets fit in 40 us at line rate on three ports, so
+    # the estimate must not charge the held packets against the tokens a second time.
+    model = PortModel(SHARE)
+    held = hand_out(model, 6)
+    assert all(len(queue) == 2 for queue in held.values())
+    for port in model.ports:
+        port.tokens = 0.0
+        port.updated = model.now
+    wire = packets.wire_bytes(PAYLOAD)
+    assert wire == 1538
+    needed = model.time_needed(3 * wire)
+    assert needed <= 40_000.0
+    assert needed == 9 * wire / 3 / 0.125
+
+
+def test_estimate_without_held_packets_follows_the_tokens():
+    # Nothing held and empty buckets: the ports send at the token rate alone.
+    model = PortModel(SHARE)
+    for port in model.ports:
+        port.tokens = 0.0
+    backlog = 3 * 4000
+    expected = backlog / (3 * model.refill)
+    assert abs(model.time_needed(backlog) - expected) < 1e-6
