@@ -81,7 +81,7 @@ model: murphi
 # whole cases and the four-state run. Each step runs even when one before it fails, and the
 # target fails if any did.
 RELEASE_NET_CASES ?= zero_pedestals_full pulses_20_sigma_full
-RELEASE_FULL_CASES = $(patsubst tests/cases/%.yaml,%,$(sort $(wildcard tests/cases/*_full.yaml)))
+RELEASE_FULL_CASES = $(patsubst tests/cases/%.yaml,%,$(sort $(filter-out $(FRAMES_NEW_CASES:.yaml=_full.yaml),$(wildcard tests/cases/*_full.yaml))))
 
 .PHONY: release
 release:

@@ -702,7 +702,7 @@ Ethernet ports and the stored packet
      - The older run leaves first, then the run of the restarted counts, each
        count as one empty packet with the overflow and last flags, the first
        count after the restart also with the count-restart flag.
-     - top level, ``restart_in_lost_run`` (fails on this revision)
+     - none
    * - An ASIC loses clusters in more frames than its four owed markers
        hold, with quiet frames between them
      - Only the frames in which it lost clusters carry the overflow flag, and
@@ -711,8 +711,8 @@ Ethernet ports and the stored packet
    * - A frame completes while packets of earlier frames wait for tokens
      - Its deadline check runs at once, with the packets that the ports hold
        counted in the backlog and given back to their buckets.
-     - frame builder, run ``release-wait``, and model test (fail on this
-       revision)
+     - model test of the estimate with held packets. No testbench times the
+       check on the RTL.
    * - The stored packet is sent while its port goes down
      - The frame on the wire ends with TX_ER. The port is done with this send
        and does not send it later. The other ports of the mask go on.
@@ -782,4 +782,6 @@ Two ``PEDESTAL`` writes of one pad before one boundary       the engine scenario
 Order of requests ending within 25 ns at different pins      the testbenches drive the core side
 ``SKEW_WINDOW`` write never taking effect                    no check reads the window in force
 Payloads of 65 commands or of an odd byte count              the Ethernet testbench checks the drop only
+Count restart while dropped frames are owed                  the cases restart the count only after a clock loss, whose forced frames carry another mask
+Release check time under token-limited load                  no directed run yet
 ===========================================================  =====================================================

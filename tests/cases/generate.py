@@ -288,6 +288,26 @@ def neighbour_exclusion(period, length):
             "events": events}
 
 
+def reset_tx_owed(period, length):
+    # Every port is down for 2.6 ms at 8 us frames, which is more frames than the TX store, the
+    # descriptor buffer and the frame queue hold, so frames are dropped and owed from about
+    # 2 ms on. A tx_clk reset then voids the entries that the write side has not forwarded. At
+    # 5% occupancy every frame of the outage leaves as one empty packet with the overflow flag.
+    # Frames of 8 us are the shortest that leave a reset request room between write windows.
+    short = length == "short"
+    down_frame = 2
+    frames = 325 if short else 40
+    events = [{"type": "port_down", "frame": down_frame, "sample": 4, "port": port,
+               "duration_us": frames * 8 if short else 2600} for port in range(3)]
+    events.append({"type": "register", "frame": down_frame + frames - 25, "sample": 24,
+                   "name": "domain_reset", "value": 8})
+    return {"description": "Every port down past the frame queue, then a tx_clk reset while "
+                           "frames are owed.",
+            "signal": signal(pulse_rate=0.0054, pulse_rise=4.0),
+            "data_frames": down_frame + frames + 30,
+            "settings": {"hb_period": 32 if short else 512}, "events": events}
+
+
 CASES = {
     "pad_noise": pad_noise,
     "common_mode_swing": common_mode_swing,
@@ -320,6 +340,7 @@ CASES = {
     "reset_rx_clk_2": domain_reset("rgmii_rxc[2]", 0x40),
     "reset_link_5": domain_reset("Link 5", 0x20, register="link_reset"),
     "neighbour_exclusion": neighbour_exclusion,
+    "reset_tx_owed": reset_tx_owed,
 }
 
 
