@@ -18,7 +18,8 @@ CORE_NS = 12.5
 TX_NS = 8.0
 RESET_NS = 100.0               # testbench sources leave reset
 FIRST_TICK_CYCLE = 40          # core cycles from the end of reset to tick 0, as driven by the testbench
-ZS_DATA, ZS_PASS, ZS_OVERFLOW = 0, 1, 2
+ZS_DATA, ZS_PASS, ZS_OVERFLOW, ZS_OVERFLOW_SPAN = 0, 1, 2, 3
+SPAN_LIST_WORDS = 4
 WIRE_OVERHEAD = 66             # bytes per packet on the wire besides the payload
 RELEASE_DELAY_US = 5           # last sample's tick to the release check, about
 CHECK_STATES = {"sum": 3, "compare": 4, "done": 5}   # check_state codes of packet_dispatch
@@ -85,6 +86,8 @@ def clusters_of_frame(rng, frame):
     for asic in range(ASICS):
         if asic in frame.get("out_of_service", []) and not frame.get("force_empty"):
             continue
+        if asic in frame.get("quiet", []):
+            continue
         full = frame.get("full_asic") == asic
         burst = frame.get("end_burst") == asic
         for pad in range(PADS):
@@ -135,6 +138,8 @@ def main():
                         help="every port down for 2 ms while 600 short frames close")
     parser.add_argument("--ports-down-deadline", action="store_true",
                         help="the same, with the deadline of every short frame checked")
+    parser.add_argument("--span-marker", action="store_true",
+                        help="ASIC 4 loses clusters in seven of ten frames, the last three behind a span marker")
     parser.add_argument("--ports-down-long", action="store_true",
                         help="every port down for 9.2 ms while 2750 short frames close, deadlines checked")
     args = parser.parse_args()
@@ -177,6 +182,20 @@ def main():
         scenario[place:place] = short
         scenario[place + len(short)].update(allow=1)
 
+    if args.span_marker:
+        # Four owed markers for 7000 to 7003, then a span over 7004 to 7008 in which ASIC 4
+        # loses clusters in 7005 and 7008 alone and closes none in 7004, 7006 and 7007.
+        place = next(index for index, item in enumerate(scenario) if item["count"] == 5008)
+        span = [dict(count=7000 + number, samples=64, occupancy=0.10) for number in range(10)]
+        for number in range(4):
+            span[number].update(zs_overflow=(4, 20 + number))
+        for number in (4, 6, 7):
+            span[number].update(quiet=[4])
+        span[5].update(lost=4)
+        span[8].update(lost=4, span=(4, 40, 0b10010))
+        span[4].update(span_head=4)
+        scenario[place:place] = span
+
     rng = random.Random(args.seed)
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -190,6 +209,20 @@ def main():
     deadlines = {}
     tick = 0
     sample = 0
+    span_words = {}
+    for frame in scenario:
+        if frame.get("span"):
+            asic, offset, bits = frame["span"]
+            span_words[asic] = [(ZS_OVERFLOW_SPAN, None, frame, offset)] + [
+                (ZS_OVERFLOW_SPAN, (bits >> (32 * word)) & 0xFFFFFFFF, None, None)
+                for word in range(SPAN_LIST_WORDS)]
+    span_frames = {}
+    span_sample = 0
+    for frame in scenario:
+        span_sample += frame.get("sample_jump", 0)
+        if frame.get("span"):
+            span_frames[frame["count"]] = span_sample
+        span_sample += frame["samples"]
     for frame in scenario:
         if frame.get("sample_jump"):
             sample += frame["sample_jump"]
@@ -217,6 +250,15 @@ def main():
                 overflow = frame.get("zs_overflow") == (asic, offset)
                 late = frame.get("late_overflow") == (asic, offset)
                 items = clusters.get((offset, asic), [])
+                if frame.get("span_head") == asic and offset == 0:
+                    # The span marker reaches the head while the builder takes up the first
+                    # frame of the span, as when the builder trails a stalled suppressor.
+                    for kind, data, owner, at in span_words[asic]:
+                        if data is None:
+                            data = span_frames[owner["count"]] + at
+                        zs_lines[asic].append(f"{pass_number:x} {kind} {data:08x}")
+                if frame.get("lost") == asic:
+                    continue
                 if overflow:
                     zs_lines[asic].append(f"{pass_number:x} {ZS_OVERFLOW} {sample:08x}")
                 elif items or late:
@@ -249,7 +291,7 @@ def main():
         data = ordered
         if frame.get("force_empty"):
             data = []
-        if frame.get("zs_overflow") or frame.get("late_overflow"):
+        if frame.get("zs_overflow") or frame.get("late_overflow") or frame.get("lost") is not None:
             data = []
             flags |= packets.FLAG_OVERFLOW
         payloads = packets.build_frame(frame["count"], data, flags, invalid_mask,
