@@ -48,6 +48,7 @@ Python packages it needs and calls `make test`.
 | `make model-full` | full-length model runs of every case |
 | `make model-efficiency` | the efficiency measurement of the model |
 | `make model` | model checking of the packet dispatch with rumur (outside CI) |
+| `make frames-new` | the directed runs of lost and dropped frames (`runs/frames-new/record.rst`), which fail on this RTL and stay out of `make test` |
 
 `build/` holds every output and can be a link to a cache folder. Every stage
 reruns when the content of its inputs changes.
@@ -102,7 +103,7 @@ Figures name their commit. Those of the release commit `a462b98` come from
 | Interface specification and interface timing budgets | written; every budget has margin on its assumed figures, RGMII receive within its assumed range of clock insertion only | `doc/interface.rst`, `doc/interface_timing.rst` |
 | Clock and reset plan | written | `doc/clock_plan.rst` |
 | Bit-exact model, 31 cases in short and full versions | done; `make model-cases` passes | `doc/model.rst`, `tests/cases/` |
-| Model tests | 273 pass on `1babc97` | `make model-test` |
+| Model tests | 281 pass on `9c67b27` | `make model-test` |
 | Efficiency, 5 sigma swing, pulses at 20 sigma | met: 100.00% of pulse samples kept, 0.000% of noise-only samples, rerun on `ccf834f` with the model's port choice | `runs/efficiency/record.rst` |
 | Output at 10% occupancy, model | 2.148 Gb/s on the wire, 71.6% port load, `ccf834f` | `runs/efficiency/record.rst` |
 | `make test` | 22 of 22 checks, 31 of 31 short top-level cases, on the tree of `a462b98` and on `ccf834f`; through `.ci/run` in a clean clone with an empty `HOME` on `d21f929`, which holds the RTL of `a462b98` (10 min) | `runs/release-1.1/record.rst` |
@@ -195,11 +196,12 @@ Weaknesses found by the work:
   before it has been handed to a port, up to 141 us after the frame is
   complete under token-limited load; the specification says it runs when the
   frame is complete. A packet already handed to a port is counted both in
-  the backlog and as taken tokens, so the check is pessimistic by up to six
-  packets (about 9 kB), in the RTL and the model alike.
-- The model follows one turned close decision at a time, and the surplus of
-  queued wire bytes that it carries has no test of its own
-  (`runs/top-sustained/record.rst`).
+  the backlog and as taken tokens, so the RTL's check is pessimistic by up
+  to six packets (about 9 kB). The model gives held packets back to their
+  buckets from `9c67b27` on. No testbench times the check on the RTL.
+- The model follows one turned close decision at a time
+  (`runs/top-sustained/record.rst`). The queued wire bytes of its surplus
+  have their own model tests from `9c67b27` on.
 - The top-level dispatch trace reads RTL signals and state encodings by
   name, so a reordered state type gives wrong trace lines without an error.
 - A done count more than 2^14 ticks behind is taken to show no pass as done,
@@ -223,8 +225,18 @@ Weaknesses found by the work:
 - A TX reset discards every descriptor the write side has not yet forwarded,
   and those frames, owed lost frames included, leave no packet. A count
   restart inside a run of dropped frames starts a new run and the older run
-  is never sent, and dropped frames carry the merged invalid-link masks and
-  local-clock flags of their whole run. Neither case has a test.
+  is never sent. The specification states the wanted rules (owed runs,
+  oldest first), and the top-level case `reset_tx_owed` in `make
+  frames-new` covers the first. The count restart has no case, because the
+  cases restart the count only after a clock loss.
+- Dropped frames carry the merged invalid-link masks and local-clock flags
+  of their whole run, while the model gives each its own, so a case whose
+  owed frames differ in mask would fail with a correct board. Four runs are
+  kept, and a frame that would open a fifth sends nothing.
+- Frames that the TX side holds when a `tx_clk` reset begins are lost
+  without any packet, as the specification states, so such a reset can
+  leave a count that never goes out, against the frame deadline rule of the
+  requirements.
 - An RX reset takes its port down, which cuts a data frame on the TX wire and
   drops the packets the port holds. The RX clock watchdog is reset with the
   receiver, so an RX reset longer than about 56 TX cycles would drop a pending
@@ -246,7 +258,9 @@ Weaknesses found by the work:
   side of `eth_request` can still accept a word, which is then discarded
   when both sides restart.
 - A span marker flags every frame up to its own, including frames in which
-  its ASIC lost nothing, and no builder unit scenario sends one.
+  its ASIC lost nothing. The specification adds a loss list behind the span
+  marker, and the builder run `span-marker` in `make frames-new` fails on
+  this RTL. The suppressor does not send the list yet.
 - `make zs-equiv` fails on seed 1: the suppressor and the revision it is
   compared with part at 350 us, where the first span marker goes out.
 - The top-level reset checks reach RTL signals by name, so a rename stops the
