@@ -97,6 +97,11 @@ surplus alone: the drain through idle ports, the hold while packets wait or
 ports are busy, and a frame that fits alone but is listed once the surplus is
 queued ahead of it.
 
+A frame released while every port is down is discarded by the model, but the
+board releases it only when its entries reach the TX side, which can be after
+a port is back. Such a frame is listed under ``may_overflow`` when a port
+comes back before its deadline.
+
 A frame whose contents cannot be predicted
 at all is listed in ``free_counts`` and not compared. This covers a cancelled
 frame, and every frame from the point where a link could have entered service

@@ -555,6 +555,10 @@ class _Run:
         wire = sum(packets.wire_bytes(len(payload)) for payload in frame.whole)
         queued = sum(packet.wire for packet in self.ports.pending)
         frame.slack_ns = self._slack(frame, queued + wire)
+        if frame.slack_ns == float("-inf") and self._port_returns_before(frame):
+            # The RTL releases a frame only when its entries reach the TX side, which can be
+            # after a port is back, so the frame may still leave whole.
+            frame.marginal = True
         close = MARGIN * self.settings.deadline_us * 1000.0
         if not overflow and -close < frame.slack_ns < 0:
             frame.kept_otherwise = True
@@ -578,6 +582,11 @@ class _Run:
             self._enqueue(frame, frame.whole)
         if self.stats.min_slack_ns is None or frame.slack_ns < self.stats.min_slack_ns:
             self.stats.min_slack_ns = frame.slack_ns
+
+    def _port_returns_before(self, frame):
+        deadline = frame.last_sample_time + self.settings.deadline_us * 1000.0
+        return any(action == self.ports.port_up and time <= deadline
+                   for time, _, action, _ in self.ports.events)
 
     def _slack(self, frame, backlog_wire):
         deadline = frame.last_sample_time + self.settings.deadline_us * 1000.0

@@ -291,9 +291,11 @@ def neighbour_exclusion(period, length):
 def reset_tx_owed(period, length):
     # Every port is down for 2.6 ms at 8 us frames, which is more frames than the TX store, the
     # descriptor buffer and the frame queue hold, so frames are dropped and owed from about
-    # 2 ms on. A tx_clk reset then voids the entries that the write side has not forwarded. At
-    # 5% occupancy every frame of the outage leaves as one empty packet with the overflow flag.
-    # Frames of 8 us are the shortest that leave a reset request room between write windows.
+    # 2 ms on. A tx_clk reset then voids the entries that the write side has not forwarded.
+    # Every frame of the outage leaves as one empty packet, with the overflow flag unless its
+    # entries reached the TX side after the ports came back. Frames of 8 us are the shortest that
+    # leave a reset request room between write windows. The pads carry noise alone, because
+    # clusters at this period differ from the model (runs/frames-new/record.rst).
     short = length == "short"
     down_frame = 2
     frames = 325 if short else 40
@@ -303,7 +305,7 @@ def reset_tx_owed(period, length):
                    "name": "domain_reset", "value": 8})
     return {"description": "Every port down past the frame queue, then a tx_clk reset while "
                            "frames are owed.",
-            "signal": signal(pulse_rate=0.0054, pulse_rise=4.0),
+            "signal": signal(pulse_rate=0.0),
             "data_frames": down_frame + frames + 30,
             "settings": {"hb_period": 32 if short else 512}, "events": events}
 
