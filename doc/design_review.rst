@@ -176,6 +176,13 @@ the same way. Rows A1 to A4 and A7 are fixed, and A5 and A6 record what was
 worked where no fault was found. A7 was found by the directed run written for
 A2.
 
+Rows A9 to A17 review three later specifications before their RTL: lost and
+dropped frames (as of ``702665f``), blocking of crossings at domain resets
+(``6fe31b6``) and moved boundaries (``a37dc80``). Their cases were worked by
+hand against these texts and the present RTL, and nothing was simulated for
+them. The fixes are proposals that the specification does not contain yet, and
+every test named for them is not yet written.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 27
@@ -340,3 +347,185 @@ A2.
        the smaller builder of ``0c5c5c2``). It failed before the
        fix ("fb_write: frame queue overflow, a frame record is lost" at
        12.11 ms).
+   * - A9
+     - ``HB_PERIOD`` of 16 and every port down, so the TX store holds 480 of
+       its 512 entries, about 120 frames (counts 2880 to 2999), and the
+       crossing FIFO four more. A ``tx_clk`` reset then voids them. The
+       specification owes only the entries still on the write side (3000 on),
+       so 124 counts never leave, with no packet and no overflow flag. At
+       2.1 Gb/s with the ports up, the same reset loses the two or three frames
+       being handed out, and the one cut on the wire leaves its first packets
+       with no last packet.
+     - high
+     - The write side keeps the counts of the frames that it has forwarded and
+       the TX side has not yet retired, as runs like the owed runs (first
+       count, length, mask and flags). The retire events already cross to the
+       core (``frame_sent`` and ``frame_overflow``, X26), so each one shortens
+       the oldest run. At a ``tx_clk`` reset, once the events in flight have
+       arrived, these runs are owed ahead of the write side's own entries.
+       Each of their counts leaves as one header-only packet with the
+       overflow, cancel and last flags, because some of its packets may have
+       left before the reset.
+     - Case ``reset_tx_owed`` with the TX store crowded when the reset starts,
+       every count from the oldest one held by the TX side checked to leave,
+       and a frame builder run that resets ``tx_clk`` while a frame is on the
+       wire. Not yet written.
+   * - A10
+     - The release check now runs when a frame is complete, so several frames
+       can have passed it while none of their packets has been handed out, but
+       a port loss still rechecks only one frame. With no tokens and two
+       packets held on each port, frame ``n - 1`` has 10 packets of 1,538
+       bytes waiting, frame ``n`` 35 and frame ``n + 1`` five. Frame ``n``
+       passes with ``R`` = 32,500 byte times (78,438 bytes against 87,303),
+       and ``n + 1`` passes 0.5 us later (about 86,100 against 88,353). Port 2 is
+       then lost. Whether the recheck takes ``n - 1`` (it fits) or ``n + 1``
+       (it is emptied), frame ``n`` is never rechecked. The two ports left
+       send 200 bytes per microsecond, so its last packet leaves about 100 us
+       after its deadline. Before the change frame ``n`` would have been
+       checked at its turn, with two ports, and emptied.
+     - high
+     - Each released frame keeps the mask of ports that were up at its check.
+       A frame whose mask has lost a port is checked again when its first
+       packet is about to be handed out, besides the recheck of the frame
+       being handed out. This costs three bits per released frame.
+     - Frame builder run ``release-early-loss`` with the numbers of this case,
+       in which no data packet may leave after its deadline.
+   * - A11
+     - The span marker's loss list costs 128 flip-flops in each suppressor,
+       1,024 in all, with their set logic and a 32-bit output multiplexer,
+       about 1,000 LUTs on a nearly full device, and four more words in the
+       output format. The same outcome comes from a cheaper rule. In the
+       specification's case (owed places for frames 10 to 13, passes of 15
+       and 18 dropped, 14, 16 and 17 quiet), a dropped pass always belongs to
+       a frame that the builder has not taken up, because the builder has not
+       reached this ASIC's older words. A loss bit per frame in the builder,
+       set by the suppressor at the drop, gives the same flags (10 to 13, 15
+       and 18) and leaves 14, 16 and 17 whole.
+     - low
+     - No loss list and no format change. Each suppressor raises a registered
+       loss strobe with its frame number modulo 128 (counted from the
+       frame-start bit that each pass already carries). The builder takes one
+       strobe per cycle in turn, which keeps up since an ASIC drops at most
+       one pass per sample of 20 cycles. It sets one bit of a 128-bit vector,
+       which is cleared when it takes the frame up, and a frame with its bit
+       set is overflowed. The vector covers the same 128 frames as the list,
+       against the span bound of 81. This is about 130
+       flip-flops and 200 LUTs.
+     - Builder run ``span-marker``, unchanged, which must pass with the loss
+       bits in place of the list.
+   * - A12
+     - A frame that would open a fifth owed run sends nothing. The
+       specification bounds this by three restarts "within at most 60
+       frames", but runs stay owed as long as there is no descriptor room,
+       that is for the whole time that every port is down. With
+       ``HB_PERIOD`` 16 and every port down for 9.2 ms (as in run
+       ``ports-down-long``), a timing system that restarts its count every
+       2 ms makes five runs, and the fifth, about 500 counts, never leaves. A
+       ``tx_clk`` reset adds the runs of the write side's entries, which can
+       span restarts too.
+     - low
+     - The bound in the specification is restated as restarts during one
+       outage. The run table is kept in LUT RAM with 16 entries (16 by about
+       64 bits). A frame that still finds it full counts in a new counter, and
+       the remaining case is listed among the known issues.
+     - Model test with four and then sixteen count restarts during a 9.2 ms
+       outage, and a frame builder run with four.
+   * - A13
+     - Counts 2000 to 2011 are owed while every port is down, and link 5 loses
+       sync in frame 2005. The board sends all twelve with mask bit 5, the
+       union over the run that the specification gives. The model sends
+       2000 to 2004 without it, so any case that combines a port outage with
+       a link change or a clock switch fails the comparison bit for bit.
+       Splitting a run wherever the mask or the local-clock flag changes
+       would match the model, but a link that fails every few frames would
+       then use up the four runs of A12.
+     - medium
+     - The model follows the specification and gives every count of a run
+       the union of its frames' masks and local-clock flags. The RTL needs no
+       change.
+     - Model test of a run with a link lost in its middle, and case
+       ``ports_down_dead_link`` compared with the model.
+   * - A14
+     - The specification keeps a waiting ARP reply and a taken stored send
+       across a port's own resets, but their handshake state sits in the
+       domains being reset and the blocking does not save it. After a first
+       ARP request is answered (``arp_toggle`` and ``arp_ack`` both 1), a
+       second one flips ``arp_toggle`` to 0 and waits. A ``tx_clk`` reset
+       clears ``arp_ack``, so both are 0 and the reply is forgotten. An RX reset
+       after the first reply instead clears ``arp_toggle``, ``arp_mac`` and
+       ``arp_ip``, so the TX side sees a new request and sends an ARP reply to
+       MAC 00:00:00:00:00:00 and IP 0.0.0.0. A ``tx_clk`` reset also clears the
+       ``pending`` mask of ``test_packet``, so a stored send that was taken
+       1 us earlier is lost on all three ports, and nothing is counted.
+     - medium
+     - The ARP handshake (toggle, address and acknowledgement) and the stored
+       send's pending mask and busy flag follow the core reset only, as the
+       request path's toggles already do. They are cleared besides only when
+       the send is done or the port is lost. A lost port drops a waiting ARP
+       reply by setting ``arp_ack`` to the seen toggle and counts it in
+       counter ``74 + n``.
+     - Ethernet port cases of ``make resets-new`` (RX reset with an ARP reply
+       waiting), extended with a ``tx_clk`` reset on a second ARP request,
+       an RX reset after an answered request (no frame may leave), and a
+       ``tx_clk`` reset with a stored send taken.
+   * - A15
+     - Domain reset blocking, worked with no fault found beyond A14. We
+       recomputed the core reset sequence (assertion at 75 ns, request end
+       87.5 ns, release 325 ns, flag cleared by 375 ns, far ends accepting by
+       407 ns), the ``tx_clk`` reset (release 231.5 to 239.5 ns, the FIFOs'
+       crossed reset ending by about 277 ns before the core ends accept at
+       315 ns), the RX reset (322 ns), and the watchdog (about 0.6 us to
+       ``E0``, a beat change every 8 TX cycles against 64 at 125 MHz). We
+       also worked a register RX reset and the watchdog on one port at once
+       (the blocks are ORed and both wait for the one release), a PHY linked
+       at 10 or 100 Mb/s (the watchdog fires at 10 Mb/s, but the port is down
+       at any speed other than 1 Gb/s and takes no request), the loss-of-lock
+       windows (24, 30 and 37.5 ns), and a second request in the 32 ns
+       between a reply's end and ``done_seen``.
+     - none
+     - None needed.
+     - ``make resets-new`` and the top-level ``reset_*`` cases.
+   * - A16
+     - ``HB_PERIOD`` of 512 (the default), own boundary of count ``c`` at
+       sample 5120, and a message at 5125 with count ``c + 1``. The frame is
+       numbered from 5632, a jump of 507, which is -5 modulo 128. With the
+       SYNC at ``n + 1``, the first record of the new numbering is 5636 at
+       time 5129. When that record has a CRC error on one lane, the lane
+       writes it with the good bit clear to the slot of its expected tag
+       (the old 5128 plus one, slot 9). Slot 4 still holds the old record
+       5124, with tag 4, the good bit set and no mark, which matches sample
+       5636 exactly. The eight pads then carry data five samples old as
+       valid, just after the four blank samples of ``STALE_SAMPLES``, in a
+       frame that is sent, while the model has them invalid. The worked
+       table at ``HB_PERIOD`` 64 does not show this, because there the jump
+       is +59 and the stale tag differs.
+     - low
+     - Each tag record gets one more bit, an epoch that the word-clock side
+       writes from a toggle flipped at every moved boundary. The lane check
+       also requires the epoch of the sample's frame. The toggle crosses from
+       the core as a level and has the four blank samples (1 us) to arrive.
+       The cost is 32 bits of LUT RAM width and one crossing, to be listed.
+     - Case ``moved_behind_crc`` (``HB_PERIOD`` 512, a move behind by 5 with
+       the count stepping on, a CRC error on one lane at the first sample
+       after the blank samples), compared with the model.
+   * - A17
+     - Moved boundaries, worked with no fault found beyond A16. Against
+       ``asic_command`` we worked a command started in ``n - 1`` (the line is
+       free again at cycle 7 of ``n + 1``, so the SYNC starts there at the
+       latest and tags follow from ``n + 4``), a HEARTBEAT started at 636 with
+       moves ahead by 1 to 4 (a mark on the old 640 always falls in the blank
+       samples, and at a move by 4 the HEARTBEAT is not sent), and a forced
+       tick on an even cycle (no ASIC clock edge is lost before the SYNC).
+       A boundary 19 core cycles behind is taken at the own tick as a move
+       behind by one, which matches the rule. Two moves at the smallest
+       message spacing give frames of at least 4.5 samples, so the blank
+       samples never overlap, and the builder's bound of 6.1 samples between
+       frames still holds because a message that arrives while one is
+       pending is ignored. A bad sync field is written like a CRC error, so
+       a slot cannot be skipped. At ``HB_PERIOD`` 512 a message at the own
+       boundary with another count moves the numbering by a multiple of 128,
+       so no tag changes and the blank samples only cost data.
+     - none
+     - None needed.
+     - Cases ``moved_ahead``, ``moved_behind`` and ``moved_retrain`` of
+       ``make boundary-new``.
