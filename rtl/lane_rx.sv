@@ -61,12 +61,9 @@ module lane_rx (
     .Q0(gear[3]), .Q1(gear[2]), .Q2(gear[1]), .Q3(gear[0])
   );
 
-  logic [3:0] word_now, word_prev;
+  logic [3:0] word_now;
 
-  always_ff @(posedge clk) begin
-    word_now  <= gear;
-    word_prev <= word_now;
-  end
+  always_ff @(posedge clk) word_now <= gear;
 
   // BIT SLIP
   // Bit 7 of the window is the earliest. Slip k takes window[7-k -: 4], so a
@@ -74,30 +71,50 @@ module lane_rx (
   // stream A and follows the boundary when a scan step crosses a bit. Both
   // words are registered from the next window with the next slip, so they
   // match the current window and slip with no mux in front of the CRC.
-  logic [7:0] window, window_next;
+  logic [7:0] window_next;
   logic [1:0] slip, slip_next;
   logic [3:0] word_a, word_b;
 
-  assign window      = {word_prev, word_now};
   assign window_next = {word_now, gear};
 
   // A later shift in the scan moves both streams one bit, so stream A takes
-  // the word of B and B the word one bit later. The late good_a and good_b
-  // then only drive the last 2:1 mux. After a shift from slip 3 the next
-  // word is a bubble, so the padding bit of window_wide is never used.
-  logic [8:0] window_wide;
-  logic [1:0] slip_base;
-  logic       shift_later;
-  logic [3:0] base_a, base_b, later_b;
+  // the word of B and B the word one bit later. After a shift from slip 3 the
+  // next word is a bubble, so the padding bit of window_wide is never used.
+  //
+  // The words are chosen per source of the slip. A hunt hit takes its words
+  // straight from the registered sync matches, the held and undone slips
+  // from registers alone, so the late hunt and shift decisions only drive
+  // the last two mux levels. The three sources belong to different states.
+  logic [8:0]      window_wide;
+  logic [5:0][3:0] offset_word;              // word starting n bits after bit 7
+  logic [3:0]      hunt_found;               // sync field at a slip still allowed
+  logic            hunt_take, undo_step, shift_later;
+  logic [1:0]      slip_back;
+  logic [3:0]      hunt_a, hunt_b, hold_a, hold_b;
 
   assign window_wide = {window_next, 1'b0};
-  assign base_a      = window_next[7 - slip_base -: 4];
-  assign base_b      = window_next[6 - slip_base -: 4];
-  assign later_b     = window_wide[6 - slip -: 4];
+
+  for (genvar n = 0; n < 6; n++) begin : g_offset_word
+    assign offset_word[n] = window_wide[8 - n -: 4];
+  end
+
+  assign slip_back = slip - 1'b1;
+  assign hold_a    = undo_step ? offset_word[slip_back] : offset_word[slip];
+  assign hold_b    = undo_step ? offset_word[3'(slip_back) + 3'd1] : offset_word[3'(slip) + 3'd1];
+
+  always_comb begin
+    hunt_a = offset_word[3];
+    hunt_b = offset_word[4];
+    for (int k = 2; k >= 0; k--)
+      if (hunt_found[k]) begin
+        hunt_a = offset_word[k];
+        hunt_b = offset_word[k + 1];
+      end
+  end
 
   always_ff @(posedge clk) begin
-    word_a <= shift_later ? base_b : base_a;
-    word_b <= shift_later ? later_b : base_b;
+    word_a <= shift_later ? offset_word[3'(slip) + 3'd1] : hunt_take ? hunt_a : hold_a;
+    word_b <= shift_later ? offset_word[3'(slip) + 3'd2] : hunt_take ? hunt_b : hold_b;
   end
 
   function automatic logic [7:0] crc8_word(input logic [7:0] crc, input logic [3:0] word);
@@ -159,7 +176,7 @@ module lane_rx (
 
   logic [2:0]  probe;
   logic [4:0]  hunt_words;                    // positions examined in this pass, or skipped counts
-  logic [2:0]  hunt_from;                     // first slip examined this cycle
+  logic [3:0]  hunt_allow;                    // slips examined this cycle
   logic        hunt_hit;
   logic [1:0]  hunt_slip;
 
@@ -205,37 +222,38 @@ module lane_rx (
 
   logic [7:0] crc_b;
   logic       b_last, crc_high_a, crc_high_b;
-  logic [3:0] crc_low_b;                     // crc_b[3:0], taken with crc_high_b
+  logic       crc_low_a, crc_low_b;          // low nibble matches the last word
 
-  // The low half of crc_b is registered with crc_high_b, one word before the
-  // check, because its XOR tree ran through good_b and slip_next into the
-  // word muxes and set the word clock.
+  // The low nibbles are compared a word early, against the words that the
+  // held slip registers next, because the compare ran through good_b and
+  // slip_next into the word muxes and set the word clock. Every state that
+  // reads good_a or good_b holds its slip over the last word of a frame.
   assign crc_b  = crc8_step(crc_a, b_last) ^ B_FIXED ^ (body[87] ? B_FIRST : 8'h00);
-  assign good_a = sync_a && crc_high_a && crc_a[3:0] == word_a;
-  assign good_b = sync_b && crc_high_b && crc_low_b == word_b;
+  assign good_a = sync_a && crc_high_a && crc_low_a;
+  assign good_b = sync_b && crc_high_b && crc_low_b;
+
+  // The sync compares of each slip are made on the next window and
+  // registered, which takes them off the path into the word muxes.
+  logic [3:0] sync_seen;                     // window[7 - k -: 4] is the sync field
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < 4; k++) sync_seen[k] <= window_next[7 - k -: 4] == LANE_SYNC;
+
+  assign hunt_found = sync_seen & hunt_allow;
+  assign hunt_hit   = |hunt_found;
 
   always_comb begin
-    hunt_hit  = 1'b0;
     hunt_slip = '0;
     for (int k = 3; k >= 0; k--)
-      if (3'(k) >= hunt_from && window[7 - k -: 4] == LANE_SYNC) begin
-        hunt_hit  = 1'b1;
-        hunt_slip = 2'(k);
-      end
+      if (hunt_found[k]) hunt_slip = 2'(k);
   end
 
   logic result_ready, result_clean, result_later;
 
-  always_comb begin
-    slip_base = slip;
-    if (state == HUNT && hunt_hit)
-      slip_base = hunt_slip;
-    else if (state == VERIFY_WAIT && hunt_words == 0 && undo_shifts != 0)
-      slip_base = slip - 1'b1;
-  end
-
+  assign hunt_take   = state == HUNT && hunt_hit;
+  assign undo_step   = state == VERIFY_WAIT && hunt_words == 0 && undo_shifts != 0;
   assign shift_later = state == SCAN && end_of_frame && !good_a && good_b;
-  assign slip_next   = shift_later ? slip + 1'b1 : slip_base;
+  assign slip_next   = shift_later ? slip + 1'b1 : hunt_take ? hunt_slip : undo_step ? slip_back : slip;
 
   logic [6:0] tag_now;
   assign tag_now = good_a ? body[87:81] : expected_tag;
@@ -249,7 +267,7 @@ module lane_rx (
       centre         <= '0;
       probe          <= '0;
       hunt_words     <= '0;
-      hunt_from      <= '0;
+      hunt_allow     <= '1;
       frame_tap      <= '0;
       shift_count    <= '0;
       undo_shifts    <= '0;
@@ -274,7 +292,7 @@ module lane_rx (
       frame_valid  <= 1'b0;
       bubble       <= 1'b0;
       result_ready <= 1'b0;
-      hunt_from    <= '0;
+      hunt_allow   <= '1;
 
       // Frame word counter, overridden below by the hunt.
       if (word_ok) index <= (index == 5'(WORDS - 1)) ? '0 : index + 1'b1;
@@ -326,7 +344,7 @@ module lane_rx (
                 state        <= SCAN_WAIT;
               end
             end else begin
-              hunt_from <= 3'(slip) + 1'b1;
+              hunt_allow <= 4'b1110 << slip;
               state     <= HUNT;
             end
           end
@@ -458,9 +476,23 @@ module lane_rx (
       end else if (index == 5'(LAST_BODY_WORD + 1)) begin
         crc_high_a <= crc_a[7:4] == word_a;
         crc_high_b <= crc_b[7:4] == word_b;
-        crc_low_b  <= crc_b[3:0];
+        crc_low_a  <= crc_a[3:0] == hold_a;
+        crc_low_b  <= crc_b[3:0] == hold_b;
       end
     end
+
+`ifndef SYNTHESIS
+  // EARLY COMPARE CHECK
+  logic [3:0] crc_b_low;
+
+  always_ff @(posedge clk)
+    if (state != HUNT && word_ok && index == 5'(LAST_BODY_WORD + 1)) crc_b_low <= crc_b[3:0];
+
+  always @(posedge clk)
+    if (!rst && end_of_frame && (state == CHECK || state == SCAN || state == VERIFY || state == DATA)
+        && (crc_low_a != (crc_a[3:0] == word_a) || crc_low_b != (crc_b_low == word_b)))
+      $error("lane_rx: early CRC compare differs from the last word of the frame");
+`endif
 
   // FRAME OUTPUT
   // A bad frame is written with the tag that the slot already holds from
