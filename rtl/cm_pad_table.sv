@@ -33,20 +33,31 @@ module cm_pad_table
   logic [7:0]       source_valids;             // pending | written, likewise
 
   // WRITE
+  // The merged word is registered and written to the memory a cycle later,
+  // which keeps the read, merge and write of a request out of one cycle. The
+  // word in flight is forwarded to the two reads that can meet it: the source
+  // of a write to the same group in the next cycle, and the mask read in the
+  // cycle after a frame start that switched its group in.
   logic             write;
   logic [2:0]       write_group;
   logic [1:0]       write_lane;
   logic             source_bank;
   logic             source_valid;
+  logic             source_forward;
   pad_entry_t [3:0] source;
   pad_entry_t [3:0] merged;
+  logic             flight_write;            // merged word waits for the memory
+  logic [3:0]       flight_address;
+  pad_entry_t [3:0] flight_word;
 
-  assign write        = request.valid && request.sel != TABLE_PEDESTAL;
-  assign write_group  = request.pad[4:2];
-  assign write_lane   = request.pad[1:0];
-  assign source_bank  = source_banks[write_group];
-  assign source_valid = source_valids[write_group];
-  assign source       = source_valid ? memory[{source_bank, write_group}] : GROUP_DEFAULT;
+  assign write          = request.valid && request.sel != TABLE_PEDESTAL;
+  assign write_group    = request.pad[4:2];
+  assign write_lane     = request.pad[1:0];
+  assign source_bank    = source_banks[write_group];
+  assign source_valid   = source_valids[write_group];
+  assign source_forward = flight_write && flight_address[2:0] == write_group;
+  assign source         = source_forward ? flight_word
+                        : source_valid ? memory[{source_bank, write_group}] : GROUP_DEFAULT;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_merge
     logic here;
@@ -57,8 +68,19 @@ module cm_pad_table
     assign merged[lane].mask      = here && request.sel == TABLE_MASK      ? request.data[0]   : source[lane].mask;
   end
 
+  // A second write to the group in flight names the same word, because the
+  // first one set the group pending or, with a frame start, switched it in.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) flight_write <= 1'b0;
+    else     flight_write <= write;
+
+  always_ff @(posedge clk) begin
+    flight_address <= {~bank[write_group], write_group};
+    flight_word    <= merged;
+  end
+
   always_ff @(posedge clk)
-    if (write) memory[{~bank[write_group], write_group}] <= merged;
+    if (flight_write) memory[flight_address] <= flight_word;
 
   // BANK CONTROL
   assign switching = pending | (write ? 8'd1 << write_group : 8'd0);
@@ -128,6 +150,7 @@ module cm_pad_table
   // reset inputs.
   logic [2:0]       group;
   logic             read_bank, read_written;
+  logic             mask_forward;            // the read meets the word in flight
   logic [3:0]       address;
   pad_entry_t [3:0] entry;
 
@@ -135,17 +158,47 @@ module cm_pad_table
     group        <= read_group;
     read_bank    <= bank_next[read_group];
     read_written <= written_next[read_group];
+    mask_forward <= write && apply && write_group == read_group;
   end
 
   assign address = setting_read ? {setting_bank, setting_group} : {read_bank, group};
   assign entry   = memory[address];
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    assign mask[lane] = read_written && entry[lane].mask;
+    assign mask[lane] = read_written && (mask_forward ? flight_word[lane].mask : entry[lane].mask);
 
     always_ff @(posedge clk) begin
       threshold[lane] <= setting_written ? entry[lane].threshold : PAD_DEFAULT.threshold;
       weight[lane]    <= setting_written ? entry[lane].weight : PAD_DEFAULT.weight;
     end
   end
+
+`ifndef SYNTHESIS
+  // FORWARDING CHECK
+  // A copy written in the cycle of the request, as the memory was before the
+  // write stage, must agree with every read that is used. The setting read
+  // needs no forwarding, because its bank bit is taken in the cycle that the
+  // word in flight was addressed, and then names the other word.
+  pad_entry_t [3:0] shadow [16];
+  pad_entry_t [3:0] shadow_entry;
+
+  always_ff @(posedge clk)
+    if (write) shadow[{~bank[write_group], write_group}] <= merged;
+
+  assign shadow_entry = shadow[address];
+
+  always_ff @(posedge clk)
+    if (!rst) begin
+      if (write && source_valid)
+        assert (source == shadow[{source_bank, write_group}])
+          else $error("pad table: source of the write to group %0d differs from the memory", write_group);
+      if (!setting_read)
+        for (int lane = 0; lane < 4; lane++)
+          assert (mask[lane] == (read_written && shadow_entry[lane].mask))
+            else $error("pad table: mask of group %0d lane %0d differs from the memory", group, lane);
+      if (setting_read && setting_written)
+        assert (entry == shadow_entry)
+          else $error("pad table: setting read of group %0d differs from the memory", setting_group);
+    end
+`endif
 endmodule

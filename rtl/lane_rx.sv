@@ -476,8 +476,8 @@ module lane_rx (
       end else if (index == 5'(LAST_BODY_WORD + 1)) begin
         crc_high_a <= crc_a[7:4] == word_a;
         crc_high_b <= crc_b[7:4] == word_b;
-        crc_low_a  <= crc_a[3:0] == hold_a;
-        crc_low_b  <= crc_b[3:0] == hold_b;
+        crc_low_a  <= crc_a[3:0] == offset_word[slip];
+        crc_low_b  <= crc_b[3:0] == offset_word[3'(slip) + 3'd1];
       end
     end
 

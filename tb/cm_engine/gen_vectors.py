@@ -280,6 +280,14 @@ def build(vectors):
     for _ in range(3):
         vectors.put_sample(*vectors.sample_raw())
 
+    # writes to group 0 in the two cycles before its frame start, so the mask
+    # read of that group 0 meets the write still in flight
+    for value in (1, 0):
+        vectors.to_frame_start()
+        vectors.put_sample(*vectors.sample_raw(pulses={1: 60.0}),
+                           writes={-2: ("threshold", 1, 30 + value), -1: ("mask", 2, value)})
+        vectors.put_sample(*vectors.sample_raw())
+
     # fewer than MIN_PADS usable: mask most pads, then raise MIN_PADS beyond 32
     vectors.to_frame_start()
     for pad in range(PADS - 6):
