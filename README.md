@@ -150,6 +150,10 @@ Misses and parts not built:
   its LUT RAM in one cycle) and the word clock on seed 2 (103.8 MHz, the
   lane bit-slip word). On `ccf834f` the committed seed 1 missed `tx_clk`
   (121.8 MHz), so a change of placement can still fail one of them.
+  Commit `4b38640` registers the pad table's merged write and splits the
+  lane's word muxes (`runs/cm-lane-margin/record.rst`). Both units stay
+  above their out-of-context aims, but the full image has not been routed
+  with them, so the routed margins of these paths are not known.
 - Resource use is above the requirements' estimate of 53,700 LUTs: 79,126 of
   83,640 logic cells (94.6%) after packing on `a462b98`, from 81,338 (97.2%)
   on `27dfe5f`. By the netlist of `27dfe5f`, the link receivers (12,801 LUT
