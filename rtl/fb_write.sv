@@ -828,23 +828,44 @@ module fb_write
   // forward committed entries to the crossing FIFO
   // Nothing is forwarded while the TX store is crowded, so that entries wait here and not in the
   // crossing FIFO, where their wait would be counted by neither side.
-  assign desc_push = fwd_pending && !desc_full;
+  // The block RAM output is registered (fwd_entry) before the budget is taken off, because the RAM's
+  // clock-to-output delay left no room for the subtraction. The budget is still worked out in the
+  // cycle of the push, so the register costs latency only.
+  desc_t fwd_entry;
+  logic  fwd_valid, fwd_move, fwd_entry_expired;
+
+  assign desc_push = fwd_valid && !desc_full;
+  assign fwd_move  = fwd_pending && (!fwd_valid || desc_push);
   assign fwd_read  = !flush && !store_crowded && lbuf_rd != lbuf_commit && lbuf_rd != lbuf_commit_q &&
-                     (!fwd_pending || desc_push);
+                     (!fwd_pending || fwd_move);
 
   always_comb begin
     desc_timing_t timing;
-    timing        = desc_timing_t'(lbuf_rdata.data);
-    timing.budget = budget_left(timing.budget, now_units, fwd_expired);
-    desc_data     = lbuf_rdata;
-    if (lbuf_rdata.kind == DESC_TIMING) desc_data.data = timing;
+    timing        = desc_timing_t'(fwd_entry.data);
+    timing.budget = budget_left(timing.budget, now_units, fwd_entry_expired);
+    desc_data     = fwd_entry;
+    if (fwd_entry.kind == DESC_TIMING) desc_data.data = timing;
   end
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)        fwd_pending <= 1'b0;
-    else if (flush) fwd_pending <= 1'b0;
-    else if (fwd_read) fwd_pending <= 1'b1;
-    else if (desc_push) fwd_pending <= 1'b0;
+    if (rst) begin
+      fwd_pending <= 1'b0;
+      fwd_valid   <= 1'b0;
+    end else if (flush) begin
+      fwd_pending <= 1'b0;
+      fwd_valid   <= 1'b0;
+    end else begin
+      if (fwd_read)      fwd_pending <= 1'b1;
+      else if (fwd_move) fwd_pending <= 1'b0;
+      if (fwd_move)       fwd_valid <= 1'b1;
+      else if (desc_push) fwd_valid <= 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    if (fwd_move) begin
+      fwd_entry         <= lbuf_rdata;
+      fwd_entry_expired <= fwd_expired;
+    end
 
   // RELEASED ROWS
   assign free_pop = free_valid && !flush;
