@@ -213,8 +213,8 @@ module fb_prefetch
       count         <= count_for[pop];
       pairs_left    <= pairs_after;
       marker        <= count_for[pop] != 3'd0 && !data_for[pop][0];
-      overflow      <= overflow_for[pop][0];
-      span          <= span_for[pop][0];
+      overflow      <= count_for[pop] != 3'd0 && overflow_for[pop][0];
+      span          <= count_for[pop] != 3'd0 && span_for[pop][0];
       data_count    <= leading_for[pop];
       marker_after  <= after_for[pop];
       only_data     <= only_for[pop];

@@ -345,13 +345,13 @@ module fb_write
       res_match[k]  = has_frame && lq_marker[k] && head_match;
       // The compare with cur_sample is registered in the prefetch. A head that arrived in the last
       // cycle has no valid compare yet, and holds the pass back for that cycle (late_pending).
-      res_late[k]   = done_with[k] && cur_valid && lq_marker[k] && lq_overflow[k] && lq_head_eq[k] &&
+      res_late[k]   = done_with[k] && cur_valid && lq_overflow[k] && lq_head_eq[k] &&
                       !lq_head_new[k] && !res_fire_late[k];
-      res_wait[k]   = done_with[k] && cur_valid && lq_marker[k] && lq_overflow[k] && lq_head_new[k];
+      res_wait[k]   = done_with[k] && cur_valid && lq_overflow[k] && lq_head_new[k];
       res_act[k]    = !res_ok[k] && !res_fire[k] && !res_late[k] && !res_fire_late[k] &&
                       (lq_marker[k] ? compare_ready : seen_all);
       // A span marker of a later pass also marks every frame that the builder passes meanwhile.
-      res_ovf[k]    = (res_match[k] && lq_overflow[k]) || (has_frame && lq_marker[k] && lq_span[k]);
+      res_ovf[k]    = (res_match[k] && lq_overflow[k]) || (has_frame && lq_span[k]);
     end
 
   assign late_pending = |res_late || |res_fire_late || |res_wait;
