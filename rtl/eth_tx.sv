@@ -172,8 +172,9 @@ module eth_tx (
   logic [31:0] head_source_ip, head_dest_ip;
   logic [15:0] head_source_port, head_dest_port;
   logic [15:0] head_ip_length, head_udp_length, head_id, ident;
-  logic [10:0] payload_bytes, payload_last, body_last;
+  logic [10:0] payload_bytes, payload_last, body_last, body_before;
   logic        in_payload;
+  logic        body_end;                        // count equals body_last in the body
   logic [19:0] checksum_sum;
   logic [41:0][7:0] udp_header, arp_header;
   logic [5:0]  header_index;                    // counts down, byte 0 is element 41
@@ -371,7 +372,7 @@ module eth_tx (
             stage_byte <= body_byte;
             if (word_rd_en) word_addr <= word_addr + 1'b1;
             if (count == payload_last) in_payload <= 1'b0;
-            if (count == body_last) begin
+            if (body_end) begin
               state <= CHECK;
               count <= '0;
             end
@@ -396,6 +397,25 @@ module eth_tx (
         endcase
       end
     end
+
+  // BODY END
+  // The end of the body is compared a byte ahead, so the 11-bit compare is kept off the count
+  // and state registers. A body is at least MIN_BODY_BYTES long, so the flag is never needed in
+  // its first byte.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      body_before <= '0;
+      body_end    <= 1'b0;
+    end else begin
+      body_before <= body_last - 1'b1;
+      body_end    <= state == BODY && count == body_before;
+    end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && state == BODY && body_end != (count == body_last))
+      $error("eth_tx: body end flag %0b at byte %0d of %0d", body_end, count, body_last);
+`endif
 
   // CRC AND OUTPUT
   logic [31:0] crc, crc_next;
