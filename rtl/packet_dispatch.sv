@@ -251,6 +251,13 @@ module packet_dispatch
   logic [2:0]   check_bit;
   logic [2:0][17:0] port_capacity, port_capacity_q, port_fill_q;
 
+  // The three capacities are added in carry-save form, one LUT and one carry chain, because two
+  // chained adders did not fit a TX cycle.
+  logic [17:0] capacity_bits, capacity_carries;
+  assign capacity_bits    = port_capacity_q[0] ^ port_capacity_q[1] ^ port_capacity_q[2];
+  assign capacity_carries = (port_capacity_q[0] & port_capacity_q[1]) | (port_capacity_q[0] & port_capacity_q[2]) |
+                            (port_capacity_q[1] & port_capacity_q[2]);
+
   // The tokens plus the fill are registered before the clamp, to keep one carry chain per cycle.
   always_comb
     for (int i = 0; i < 3; i++) begin
@@ -292,7 +299,7 @@ module packet_dispatch
           check_state     <= C_SUM;
         end
         C_SUM: begin
-          capacity_sum  <= 20'(port_capacity_q[0]) + 20'(port_capacity_q[1]) + 20'(port_capacity_q[2]);
+          capacity_sum  <= 20'(capacity_bits) + (20'(capacity_carries) << 1);
           check_bytes_q <= check_bytes;
           check_state   <= C_COMPARE;
         end
@@ -744,6 +751,9 @@ module packet_dispatch
   logic [8:0]             step_rows, packet_rows;
   logic                   step_q;           // released a cycle ago, rows not yet owed
   logic [8:0]             step_rows_q;
+  logic [8:0]             step_owed;
+
+  assign step_owed = step_q ? step_rows_q : 9'd0;
 
   assign order_issue = load_now && cand_fifo_q;
   assign free_place  = order_free[ORDER_BITS-1:0];
@@ -815,10 +825,11 @@ module packet_dispatch
       if (order_step) order_free <= order_free + 1'b1;
 
       // The rows of a released place are owed a cycle later, to keep the place choice and the
-      // row RAM read off the sum.
+      // row RAM read off the sum. The push picks between two sums, so the FIFO flags stay off
+      // the carry chain.
       step_q      <= order_step;
       step_rows_q <= step_rows;
-      rows_owed   <= (free_push ? '0 : rows_owed) + (step_q ? ROW_BITS'(step_rows_q) : '0);
+      rows_owed   <= free_push ? ROW_BITS'(step_owed) : rows_owed + ROW_BITS'(step_owed);
       owed_any    <= (owed_any && !free_push) || (step_q && step_rows_q != '0);
 
       // every place handed out so far holds rows that are no longer ours to release
