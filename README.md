@@ -135,8 +135,8 @@ above the clock):
 | Common-mode engine | 80 MHz | 152-157 MHz | `runs/cm_engine-neighbours/record.rst` |
 | Zero suppressor | 80 MHz | 114.7-119.7 MHz | `make zs-pnr`, commit `9d3f047` |
 | Link receiver | 100 MHz | 141.4-149.7 MHz | `make link-pnr`, commit `9d3f047` |
-| Frame builder, core side | 80 MHz | 102.2 / 109.3 / 98.4 MHz, seeds 1 to 3, aim of 106.7 MHz met on seed 2 | `make fb-timing`, RTL of `a462b98` |
-| Frame builder, TX side | 125 MHz | 155.1 / 149.6 / 142.1 MHz, seeds 1 to 3, aim of 166.7 MHz missed | `make fb-timing`, RTL of `a462b98` |
+| Frame builder, core side | 80 MHz | 105.4 / 110.8 / 107.2 MHz, seeds 1 to 3, aim of 106.7 MHz met on seeds 2 and 3 | `make fb-timing`, commit `233f13e`, `runs/tx-margin/record.rst` |
+| Frame builder, TX side | 125 MHz | 143.2 / 148.2 / 134.2 MHz, seeds 1 to 3, aim of 166.7 MHz missed | `make fb-timing`, commit `233f13e`, `runs/tx-margin/record.rst` |
 | Ethernet port | 125 MHz TX and RX | 183.9 MHz TX, 168.0 MHz RX, seed 1 | `make eth-pnr`, RTL of `a462b98` |
 | Timing core | 80 MHz | 111.1 MHz, seed 1 | `make timing-pnr`, commit `7304d89` |
 | Register block and injectors | 80 / 125 MHz | 123.3 / 256.1 MHz, seed 1, release commit `3c8b296` | `make inject-pnr` |
@@ -150,6 +150,11 @@ Misses and parts not built:
   its LUT RAM in one cycle) and the word clock on seed 2 (103.8 MHz, the
   lane bit-slip word). On `ccf834f` the committed seed 1 missed `tx_clk`
   (121.8 MHz), so a change of placement can still fail one of them.
+- The frame builder alone misses its out-of-context aim on `tx_clk`
+  (134.2 to 148.2 MHz on `233f13e` against 166.7 MHz), on the dispatcher's
+  candidate and release logic, and on `core_clk` seed 1 (105.4 MHz). The
+  full image was not routed after the changes of `runs/tx-margin`, so the
+  release figures above are still those of `a462b98`.
 - Resource use is above the requirements' estimate of 53,700 LUTs: 79,126 of
   83,640 logic cells (94.6%) after packing on `a462b98`, from 81,338 (97.2%)
   on `27dfe5f`. By the netlist of `27dfe5f`, the link receivers (12,801 LUT
