@@ -95,6 +95,44 @@ Ethernet port FF       1,561        1,573
 The builder loses 75 logic cells and gains 101 flip-flops, most of them the
 store's write register and the registered descriptor.
 
+In the whole image (``flow/unit_size.py`` on the ``make flow-synth``
+netlist, LUT equivalents count a CCU2C as two LUTs and a DPR16X4 as four)
+the builder grows instead:
+
+======================  ==========  ==========  ======  ======
+Unit                    LUT equiv.  LUT equiv.  FF      FF
+                        8bcd520     233f13e     before  after
+======================  ==========  ==========  ======  ======
+Link receiver           12,836      12,846      10,616  10,602
+Skew buffer             1,521       1,565       1,104   1,118
+Common-mode engine      19,744      19,727      16,631  16,623
+Zero suppressor         12,364      12,246      13,243  13,238
+Frame builder           13,284      13,437      5,797   5,893
+Ethernet ports          6,850       6,836       5,041   5,105
+Register block          1,942       2,030       1,206   1,212
+Timing core             2,037       2,054       1,474   1,463
+Top level and clocking  835         838         1,580   1,575
+Total                   71,413      71,579      56,692  56,829
+======================  ==========  ==========  ======  ======
+
+The carry-save sum and the second ``rows_owed`` sum account for part of the
+builder's growth of 153 LUT equivalents, and units whose RTL did not change
+moved by up to 118
+LUTs between the two syntheses. After packing the image takes 79,296 of
+83,640 logic cells (94.8%), against 79,126 on ``a462b98``.
+
+Checks
+------
+
+On ``233f13e``: ``make fb-test`` (13 runs), ``make eth-test``,
+``make fb-netlist`` (5 runs, every port word as in the RTL) and
+``make test CHECK_JOBS=3`` ran. The last gave 21 of 22 checks passed. In
+``top-test`` three long cases (``baseline_step``, ``clock_loss_ahead``,
+``clock_loss_behind``) hit the 900 s wall-clock limit on a machine loaded by
+other runs, and were run again alone (see below).
+
+TOP_RERUN
+
 What was not run
 ----------------
 
