@@ -117,8 +117,7 @@ Total                   71,413      71,579      56,692  56,829
 
 The carry-save sum and the second ``rows_owed`` sum account for part of the
 builder's growth of 153 LUT equivalents, and units whose RTL did not change
-moved by up to 118
-LUTs between the two syntheses. After packing the image takes 79,296 of
+moved by up to 118 between the two syntheses. After packing the image takes 79,296 of
 83,640 logic cells (94.8%), against 79,126 on ``a462b98``.
 
 Checks
@@ -131,7 +130,16 @@ On ``233f13e``: ``make fb-test`` (13 runs), ``make eth-test``,
 ``clock_loss_behind``) hit the 900 s wall-clock limit on a machine loaded by
 other runs, and were run again alone (see below).
 
-TOP_RERUN
+Run again alone (``tb/top/run_cases.py --jobs 3``), all three pass, in 226
+to 324 s each::
+
+  PASS baseline_step: case baseline_step: 130 packets matched, 0 wrong or unexpected, 0 missing, ...
+  PASS clock_loss_ahead: case clock_loss_ahead: 58 packets matched, 0 wrong or unexpected, 0 missing, ...
+  PASS clock_loss_behind: case clock_loss_behind: 54 packets matched, 0 wrong or unexpected, 0 missing, ...
+  top: 3 passed, 0 failed
+
+So every top-level case passes on this commit, but not within one
+``make test``. The time limit was not raised.
 
 What was not run
 ----------------

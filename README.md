@@ -154,7 +154,8 @@ Misses and parts not built:
   (134.2 to 148.2 MHz on `233f13e` against 166.7 MHz), on the dispatcher's
   candidate and release logic, and on `core_clk` seed 1 (105.4 MHz). The
   full image was not routed after the changes of `runs/tx-margin`, so the
-  release figures above are still those of `a462b98`.
+  release figures above are still those of `a462b98`. Those changes add
+  153 LUT equivalents to the builder (79,296 logic cells packed, 94.8%).
 - Resource use is above the requirements' estimate of 53,700 LUTs: 79,126 of
   83,640 logic cells (94.6%) after packing on `a462b98`, from 81,338 (97.2%)
   on `27dfe5f`. By the netlist of `27dfe5f`, the link receivers (12,801 LUT
