@@ -137,7 +137,7 @@ above the clock):
 | Link receiver | 100 MHz | 141.4-149.7 MHz | `make link-pnr`, commit `9d3f047` |
 | Frame builder, core side | 80 MHz | 105.4 / 110.8 / 107.2 MHz, seeds 1 to 3, aim of 106.7 MHz met on seeds 2 and 3 | `make fb-timing`, commit `233f13e`, `runs/tx-margin/record.rst` |
 | Frame builder, TX side | 125 MHz | 143.2 / 148.2 / 134.2 MHz, seeds 1 to 3, aim of 166.7 MHz missed | `make fb-timing`, commit `233f13e`, `runs/tx-margin/record.rst` |
-| Ethernet port | 125 MHz TX and RX | 183.9 MHz TX, 168.0 MHz RX, seed 1 | `make eth-pnr`, RTL of `a462b98` |
+| Ethernet port | 125 MHz TX and RX | 190.0 MHz TX, 169.2 MHz RX, seed 1 | `make eth-pnr`, commit `233f13e` |
 | Timing core | 80 MHz | 111.1 MHz, seed 1 | `make timing-pnr`, commit `7304d89` |
 | Register block and injectors | 80 / 125 MHz | 123.3 / 256.1 MHz, seed 1, release commit `3c8b296` | `make inject-pnr` |
 
