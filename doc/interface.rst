@@ -72,7 +72,8 @@ Pin behaviour
   TX clock delay. TX_CTL carries TX_EN on the rising edge and TX_EN xor TX_ER
   on the falling edge, and TXD carries bits 3:0 on the rising edge.
 * ``rgmii_rxc`` must come from a PHY that adds the RX clock delay. RX_CTL and
-  RXD are taken on both edges, low nibble on the rising edge.
+  RXD are taken on both edges, low nibble on the rising edge, after the
+  data delay set by ``RX_DELAY``.
 * ``phy_reset_n`` is low after power-up until both oscillator PLLs have
   locked and for 2\ :sup:`19` oscillator cycles (13.1 ms) after that.
 
@@ -212,9 +213,9 @@ returned as received. A command is refused when:
 
 * the opcode is not 1, 2 or 3
 * the address does not exist, or is not a multiple of 4
-* it writes a read-only register or the counters, or reads a write-only
-  window
-* it clears anything that is not a counter
+* it writes a read-only register, a status register or the counters, or
+  reads a write-only window
+* it clears anything that is not a counter, a status register included
 * it writes the ``PATTERN`` window while injection is on, or the ``PACKET``
   window, ``PACKET_LENGTH`` or ``PACKET_SEND`` while a send is under way
   (Test-data injection).
@@ -290,6 +291,8 @@ Address    Name                      Reset       Range         Read             
 =========  ========================  ==========  ============  ===========================  ==================================
 0x0000     ``ID``                    0x54504342  read only     constant                     refused
 0x0004     ``VERSION``               1           read only     constant                     refused
+0x0008     ``BUILD_COMMIT``          build       read only     constant                     refused
+0x000C     ``BUILD_FLAGS``           build       read only     constant                     refused
 0x0010     ``HB_PERIOD``             512         16 to 4096    last value taken             boundary
 0x0014     ``TRAIN_HEARTBEATS``      8           0 to 255      last value taken             boundary
 0x0018     ``REJOIN_HEARTBEATS``     2           0 to 255      last value taken             boundary
@@ -317,6 +320,12 @@ Address    Name                      Reset       Range         Read             
 0x0070     ``LINK_RESET``            0           bits 7:0      0                            when the command executes
 0x0074     ``DOMAIN_RESET``          0           bits 6:0      0                            when the command executes
 0x0078     ``NEIGHBOUR_EXCLUSION``   1           bit 0         last value taken             boundary
+0x0080+4n  ``RX_DELAY[n]``           90          0 to 127      last value taken             when the command executes, n 0 to 2
+0x0800+4l  ``LANE_STATUS[l]``        0           read only     lane ``l``, below            refused, l from 0 to 31
+0x0880     ``LINK_STATUS``           below       read only     below                        refused
+0x0884     ``CLOCK_STATUS``          below       read only     below                        refused
+0x0888     ``TIMING_COUNT``          0           read only     below                        refused
+0x088C+4n  ``PORT_STATUS[n]``        below       read only     below                        refused, n 0 to 2
 0x1000+4p  ``THRESHOLD[p]``          20          0 to 1023     last value taken             boundary
 0x1400+4p  ``WEIGHT[p]``             256         0 to 1023     last value taken             boundary
 0x1800+4p  ``MASK[p]``               0           bit 0         last value taken             boundary
@@ -334,8 +343,8 @@ Address    Name                      Reset       Range         Read             
 ``p`` is the pad, ``32 * asic + pad``. Values outside a range are clamped to
 its nearer end, and the reply gives the clamped value. ``DEADLINE`` is in
 microseconds and ``RETURN_STABLE`` in oscillator cycles, where 0 acts as 1.
-Addresses not in the table, and the gaps 0x0008, 0x000C and 0x3010 to
-0x3FFC, do not exist. The meaning of each setting is in the specification
+Addresses not in the table, among them 0x007C, 0x008C to 0x07FC, 0x0898 to
+0x0FFC and 0x3010 to 0x3FFC, do not exist. The meaning of each setting is in the specification
 section that uses it, and ``DEST_MAC`` is ``DEST_MAC_HIGH`` in its bits
 47:32 and ``DEST_MAC_LOW`` in bits 31:0.
 
@@ -362,6 +371,152 @@ Notes on single registers:
   zero.
 * ``PACKET``. Word ``w`` holds bytes ``4w`` to ``4w + 3`` of the stored
   frame, the first in bits 31:24. No reset clears either memory.
+* ``RX_DELAY``. The setting of the receive data delay of port ``n``, in
+  steps of the input delay cell, for RXD and RX_CTL alike. The range and
+  its use are in the interface timing budgets (RGMII receive).
+
+Status registers
+~~~~~~~~~~~~~~~~
+
+The status registers show the state of the board as it runs. They are read
+only. A write or a clear of one is refused, and the clear of a status
+register returns data 0 like any refused command. Bits not listed read 0.
+
+``BUILD_COMMIT`` holds the first eight hexadecimal digits of the commit from
+which the image was synthesized, as a 32-bit number (commit ``3f9a07c2...``
+reads 0x3F9A07C2). ``BUILD_FLAGS`` qualifies it:
+
+===  ==============================================================
+Bit  Set when
+===  ==============================================================
+0    the checkout held uncommitted changes of tracked files at synthesis
+1    no commit was given, as in every simulation build
+===  ==============================================================
+
+A simulation build reads 0x00000000 in ``BUILD_COMMIT`` and 0x2 in
+``BUILD_FLAGS``.
+
+``LANE_STATUS[l]`` describes lane ``l = 4a + k``, lane ``k`` of link ``a``:
+
+======  ===========  ============================================================
+Bits    Field        Meaning
+======  ===========  ============================================================
+0       aligned      the lane has trained and passes frames (its data state)
+5:4     slip         bit-slip position of the word boundary, 0 to 3
+14:8    delay        delay setting chosen by the last eye choice, 0 to 127
+23:16   eye          width of the chosen clean run in settings, 0 to 128
+======  ===========  ============================================================
+
+``slip`` follows the lane through the hunt and the scan, and holds still
+while the lane is aligned. ``delay`` and ``eye`` are those of the lane's
+last eye choice since its link's reset, and 0 before the first. A reset of
+the link (``LINK_RESET``, a word-clock domain reset or a clock switch) sets
+all four fields to 0. A lane can show ``aligned`` clear with a nonzero
+``delay`` and ``eye`` while it retrains after a loss of sync.
+
+``LINK_STATUS`` holds one byte per flag, bit ``a`` of each byte for link
+``a``:
+
+======  ===========  ============================================================
+Bits    Field        Bit ``a`` set when
+======  ===========  ============================================================
+7:0     enabled      bit ``a`` of ``LINK_ENABLE`` is in force
+15:8    training     the link receiver is not ready, because its lanes train or
+                     it is held in reset
+23:16   in service   the link is in service for the latest processing sample
+31:24   invalid      the link was out of service for a sample of the last
+                     processing frame that ended, so that frame carries its bit
+                     of the invalid-link mask
+======  ===========  ============================================================
+
+An injected link (``INJECT_ENABLE``) counts as in service but still shows its
+own receiver in ``training``. ``invalid`` is 0 until the first processing
+frame has ended. After reset ``LINK_STATUS`` reads 0x0000FFFF until the
+links train, and ``enabled`` follows ``LINK_ENABLE``.
+
+``CLOCK_STATUS``:
+
+====  =========================================================================
+Bit   Set when
+====  =========================================================================
+0     the core runs from the local oscillator, clear while it runs from the
+      timing reference
+1     the PLL of the timing reference is locked
+2     the PLL of the local oscillator is locked
+3     the TX PLL cascaded from the reference PLL is locked
+4     the TX PLL cascaded from the oscillator PLL is locked
+8     the sample numbering has started
+9     a good heartbeat message arrived within the last 2\ :sup:`18` core
+      cycles (3.28 ms)
+====  =========================================================================
+
+``TIMING_COUNT`` is the heartbeat count of the last good timing message, 0
+until one arrives. It keeps its value while the core runs on the
+oscillator, during which messages are ignored by the board timeline but
+still decoded and shown here.
+
+``PORT_STATUS[n]`` describes Ethernet port ``n``:
+
+======  ===========  ============================================================
+Bits    Field        Meaning
+======  ===========  ============================================================
+0       enabled      bit ``n`` of ``PORT_ENABLE`` is in force
+1       RX clock     the RX clock of the port runs, an edge seen within the last
+                     64 TX cycles
+2       link up      the PHY's in-band status reports a full-duplex gigabit link
+3       port up      the port is up for the dispatcher (link up, RX clock present
+                     and neither port reset active)
+14:8    delay        receive data delay setting in force at the delay cells
+15      moving       the delay cells are stepping towards ``RX_DELAY[n]``
+======  ===========  ============================================================
+
+After a core reset ``PORT_STATUS[n]`` reads 90 in ``delay`` and bit ``n`` of
+``PORT_ENABLE`` in ``enabled``.
+
+Status updates and coherence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each field is taken from registers that the logic already holds, crosses to
+the core clock whole, and is read through the register pipeline. A read
+returns the state of a field at most this long before the command executes:
+
+==================================================  ====================
+Field                                               Age
+==================================================  ====================
+``enabled`` of ``LINK_STATUS`` and ``PORT_STATUS``  0.1 µs
+``in service`` and ``TIMING_COUNT``                 0.1 µs
+``CLOCK_STATUS`` bits 8 and 9                       0.1 µs
+``delay`` and ``moving`` of ``PORT_STATUS``         0.1 µs
+``training`` and ``CLOCK_STATUS`` bits 0 to 4       0.2 µs
+``RX clock``, ``link up`` and ``port up``           1.5 µs
+``invalid``                                         one processing frame
+every field of ``LANE_STATUS``                      5 µs
+==================================================  ====================
+
+``invalid`` changes at the processing boundary. ``CLOCK_STATUS`` bit 9
+clears 2\ :sup:`18` core cycles after the last good message.
+
+A field of more than one bit that is read while it changes returns either
+its old or its new value, never a mix of the two. This holds for every field
+above, the ``LANE_STATUS`` word as a whole included, because each lane's
+word is copied to the core clock in one piece under a handshake. Separate
+fields and separate registers are not taken at one instant, so two reads
+(or two fields of different rows of the table above) can show states that
+never held together. A lane's word keeps its last copied value while its
+word-clock domain is in reset, and shows the reset values within the age
+above once the reset ends.
+
+Receive delay
+~~~~~~~~~~~~~
+
+A write to ``RX_DELAY[n]`` sets the target of port ``n`` when the command
+executes. The five delay cells of the port (RXD and RX_CTL) then move
+together, one step every eight core cycles (100 ns), until they reach the
+target, so a change of the whole range takes 12.7 µs. ``PORT_STATUS[n]``
+shows the setting in force. A frame received while the delay moves can be
+damaged and is then counted as an FCS error. A core reset sets the target
+and the cells back to 90 steps at once. A write that comes while the cells
+move replaces the target, and the cells turn towards the new one.
 
 Counters
 ~~~~~~~~
@@ -716,6 +871,40 @@ Ethernet ports and the stored packet
        values in force.
      - Ethernet port, network settings changed in mid-traffic, change
        during a TX reset, RX clock stopped across two changes
+
+Status and the receive delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Case
+     - Outcome
+     - Test
+   * - A status field of more than one bit is read while it changes
+     - The read returns the old or the new value, never a mix.
+     - register block, status
+   * - Two status registers, or two fields of different sources, are read in
+       one request
+     - Each is taken on its own, so together they can show states that never
+       held at one time.
+     - none
+   * - A lane retrains while its ``LANE_STATUS`` is read
+     - The word is one copy of the lane's registers, old or new.
+     - register block, status
+   * - ``RX_DELAY`` is written while the delay cells move
+     - The cells turn towards the new target. ``PORT_STATUS`` shows every
+       setting that the cells pass.
+     - Ethernet port, receive delay
+   * - ``RX_DELAY`` is written while a frame arrives
+     - The frame can be damaged and counted as an FCS error. Later frames
+       are taken at the new setting.
+     - Ethernet port, receive delay
+   * - A core reset while the delay cells move
+     - Target and cells return to 90 steps. The first read after the reset
+       shows 90 in ``PORT_STATUS``.
+     - none
 
 Disagreements
 -------------

@@ -139,9 +139,10 @@ RGMII receive
 Each PHY adds the RX clock delay (RGMII-ID), so at the board's pins the
 clock edge lies inside the data eye. RXC enters on a PCLK pin and reaches
 the IDDRX1F of RXD and RX_CTL over the primary clock network. Each data pad
-goes through a DELAYG of 90 steps (``RX_DELAY_STEPS`` of ``rgmii_io``,
-2.25 ns at the nominal 25 ps a step) into the IDDRX1F of the same I/O tile.
-Without the delay the budget is:
+goes through a DELAYF into the IDDRX1F of the same I/O tile. Its setting is
+``RX_DELAY[n]`` (Interface of the image, Receive delay), 90 steps after
+reset, 2.25 ns at the nominal 25 ps a step (assumed). Without the delay the
+budget is:
 
 ================================================  ==============  ============================
 Item                                              ns              Source
@@ -162,27 +163,45 @@ achieves. This budget has no margin and is a finding. The application note
 expects a centred receiver to balance the clock and data delays inside the
 device (External Interface Description), and the image does not.
 
-The fix is built. A DELAYG on each RXD and RX_CTL input delays the data
-by ``D``, the middle of the assumed range of Δ, so the margins become:
+The fix is built. A DELAYF on each RXD and RX_CTL input delays the data
+by ``D``, set per port by register, so the margins become:
 
 ================================================  ==============  ============================
 Item                                              ns              Source
 ================================================  ==============  ============================
-Data delay ``D``, 90 steps                        2.25            ``rgmii_io``, step assumed
-Setup margin, 1.0 + Δ − D − 0.05 − 0.305          −0.11 to 1.39
-Hold margin, 1.0 − Δ + D − 0.05 − 0.197           0.0 to 1.50
+Data delay ``D``, ``RX_DELAY`` times the step     0 to 3.175      128 settings, step assumed
+Setup margin, 1.0 + Δ − D − 0.05 − 0.305          0.645 + Δ − D
+Hold margin, 1.0 − Δ + D − 0.05 − 0.197           0.753 − Δ + D
+Setup and hold with ``D`` equal to Δ              0.645 / 0.753
 ================================================  ==============  ============================
 
-With Δ set to ``D`` exactly the margins are 0.65 ns of setup and 0.75 ns of
-hold, so an error of up to ±0.6 ns in the setting is covered. Over the whole
-assumed range of Δ the setup is 0.11 ns short at its low end, so the setting
-is an assumption until Δ is measured on the board, for example by sweeping
-``RX_DELAY_STEPS`` and counting FCS errors. A second way is to clear the
-PHY's RX delay over MDIO. The clock then arrives aligned with the data
+Both margins are positive when ``D`` lies between Δ − 0.753 and Δ + 0.645.
+The 128 settings therefore cover every insertion Δ from 0 to 3.93 ns, and
+for Δ up to 3.175 ns the data can be delayed by Δ exactly, which leaves
+0.645 ns of setup and 0.753 ns of hold. The assumed range of Δ (1.5 to
+3.0 ns) lies well inside. The eye at the capture cell is 1.40 ns wide, or
+56 settings at the nominal step, so a sweep sees it whole.
+
+The reset value keeps the earlier fixed setting of 2.25 ns. Over the assumed
+range of Δ it gives −0.11 to 1.39 ns of setup and 0.0 to 1.50 ns of hold, so
+it is 0.11 ns short of setup at the low end. A board is tuned without a rebuild:
+
+* write ``RX_DELAY[n]``, wait for ``moving`` of ``PORT_STATUS[n]`` to clear
+* send a fixed number of frames to the port and read its FCS error and
+  frame counters
+* repeat over the settings and keep the centre of the run of settings
+  without errors.
+
+The step of the DELAYF is not in the Trellis database and varies with
+process, voltage and temperature, so the sweep should be made on the board
+at its working temperature. A second way is to clear the PHY's RX delay over MDIO. The clock then arrives aligned with the data
 (±0.5 ns, RGMII v2.0, TskewT), and the insertion alone places it inside the
 bit when Δ lies between 0.75 and 3.1 ns, with as little as 0.1 ns of setup.
-The simulation models the DELAYG without delay, because it gives RXC no
-insertion delay either.
+The delay cells are controlled from core-clock flops: ``LOADN`` is held low
+in a core reset, and each step sets ``DIRECTION`` two cycles ahead of a
+``MOVE`` pulse two cycles long, followed by four cycles low. The simulation
+gives the delay cells their nominal 25 ps a step, and the testbench PHY
+models add 2.25 ns of RXC insertion, which matches the reset value.
 
 The fabric side of each receiver met 125 MHz on seeds 1, 2 and 4, at 130.0
 to 163.9 MHz, and missed by 0.05 MHz on seed 3 for port 1
@@ -269,7 +288,7 @@ Interface                  Worst margin            State
 Front-end LVDS lanes       382 ps each side        met on assumed figures, word clock skew not budgeted
 Timing reference           inside the PLL range    met
 Timing data                3.82 ns                 four samples per bit in the I/O logic
-RGMII receive              −0.11 ns setup          DELAYG of 2.25 ns built, Δ to measure
+RGMII receive              0.645 ns setup          at a tuned ``RX_DELAY``, Δ to measure
 RGMII transmit             0.32 ns                 met on assumed figures, duty cycle to measure
 MDC and MDIO               not used                none
 ASIC command               5.4 ns hold             command moved to the falling edge

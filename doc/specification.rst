@@ -775,6 +775,28 @@ one. The sample at the boundary uses ``data[9:0] << 14``, and its own update
 is applied to that value, so a read after the boundary returns the written
 value moved by at most one update step.
 
+Board status
+~~~~~~~~~~~~
+
+The status registers are read through the register pipeline and never
+reach back into the data path. A status unit in the core domain keeps them:
+
+* Each link side has a word-clock snapshot that copies one lane's word
+  (aligned, slip, chosen delay, eye width) at a time into a holding register
+  and hands it to the core under a toggle handshake. The core writes it into
+  a 32-word memory, which a read takes in stage D like the table copy.
+* Single flags from other clocks (PLL locks, link ready, RX clock present,
+  link up, port up) cross through their own two-flop synchronizers.
+* Core-domain fields (settings in force, service, the invalid-link
+  accumulation, the last good timing count) are registered once in the unit.
+
+The read reaches the reply in stage W, two cycles after the memory read, so
+the execution pipeline keeps its length. Every field of more than one bit
+crosses whole, which gives the coherence rule of the interface. The build
+commit is a parameter of ``tpc_top`` that the synthesis flow sets from the
+checkout. ``RX_DELAY`` drives one controller per port on the core clock,
+which steps the five DELAYF cells of the port towards the register value.
+
 Register map
 ~~~~~~~~~~~~
 
@@ -783,6 +805,8 @@ Address    Name                         Reset       Notes
 =========  ===========================  ==========  ===========================
 0x0000     ``ID``                       0x54504342  read only
 0x0004     ``VERSION``                  1           read only
+0x0008     ``BUILD_COMMIT``             build       read only, commit of the image
+0x000C     ``BUILD_FLAGS``              build       read only
 0x0010     ``HB_PERIOD``                512         samples, 16 to 4096
 0x0014     ``TRAIN_HEARTBEATS``         8           board-wide training time
 0x0018     ``REJOIN_HEARTBEATS``        2
@@ -810,6 +834,12 @@ Address    Name                         Reset       Notes
 0x0070     ``LINK_RESET``               0           write 1 to retrain a link
 0x0074     ``DOMAIN_RESET``             0           write 1 to reset a domain, reads 0
 0x0078     ``NEIGHBOUR_EXCLUSION``      1           bit 0
+0x0080     ``RX_DELAY[3]``              90          RGMII data delay steps, 0 to 127
+0x0800     ``LANE_STATUS[32]``          0           read only, Board status
+0x0880     ``LINK_STATUS``                          read only
+0x0884     ``CLOCK_STATUS``                         read only
+0x0888     ``TIMING_COUNT``             0           read only
+0x088C     ``PORT_STATUS[3]``                       read only
 0x1000     ``THRESHOLD[256]``           20          one word per pad
 0x1400     ``WEIGHT[256]``              256
 0x1800     ``MASK[256]``                0
