@@ -1,6 +1,6 @@
-ETH_RTL := rtl/eth_crc32.sv rtl/rgmii_io.sv rtl/eth_rx.sv rtl/eth_request.sv rtl/eth_tx.sv rtl/eth_port.sv \
+ETH_RTL := rtl/eth_crc32.sv rtl/rx_delay_control.sv rtl/rgmii_io.sv rtl/eth_rx.sv rtl/eth_request.sv rtl/eth_tx.sv rtl/eth_port.sv \
   rtl/network_settings.sv
-ETH_MODELS := sim/ecp5/IDDRX1F.sv sim/ecp5/ODDRX1F.sv sim/ecp5/DELAYG.sv
+ETH_MODELS := sim/ecp5/IDDRX1F.sv sim/ecp5/ODDRX1F.sv sim/ecp5/DELAYF.sv
 ETH_BUILD := $(BUILD)/eth
 
 .PHONY: eth-lint
@@ -55,7 +55,7 @@ eth-synth: $(ETH_BUILD)/eth_port.json
 # their pins become ports of the block. Paths into and out of them are then
 # not timed.
 eth-pnr: $(ETH_BUILD)/eth_port.json
-	yosys -q -p 'read_json $<; expose -evert t:IDDRX1F t:ODDRX1F t:DELAYG; write_json $(ETH_BUILD)/eth_port_ooc.json'
+	yosys -q -p 'read_json $<; expose -evert t:IDDRX1F t:ODDRX1F t:DELAYF; write_json $(ETH_BUILD)/eth_port_ooc.json'
 	printf 'ctx.addClock("tx_clk", $(ETH_TX_MHZ))\nctx.addClock("rgmii_rxc", $(ETH_TX_MHZ))\nctx.addClock("core_clk", $(ETH_CORE_MHZ))\n' \
 	  > $(ETH_BUILD)/clocks.py
 	rm -f $(ETH_BUILD)/pnr.log
@@ -86,3 +86,27 @@ eth-coverage:
 	awk -F'[:,]' '/^SF:/ { file = $$2 } /^DA:/ && file ~ /^rtl\/(eth_|rgmii_)/ { total[file]++; if ($$3 > 0) hit[file]++ } \
 	  END { for (f in total) { printf "%-22s %4d of %4d lines\n", f, hit[f], total[f]; h += hit[f]; t += total[f] } \
 	        if (t == 0) exit 1; printf "port RTL line coverage %.1f%%\n", 100 * h / t }' $(ETH_COV)/coverage.info
+
+# DELAY CELL CHECK
+# The receive pins of port 0 with their delay controller, synthesized, placed on the pins of
+# the pin plan and packed, to show that the tools take the DELAYF with fabric-driven LOADN,
+# MOVE and DIRECTION.
+ETH_DELAYF := $(ETH_BUILD)/delayf
+ETH_DELAYF_RTL := rtl/rx_delay_control.sv rtl/rgmii_io.sv tests/cases/delayf_check/delayf_top.sv
+ETH_DELAYF_PORTS := osc_clk_in|board_address\[[0-3]\]|leds\[[0-3]\]|rgmii_[rt]x(c|_ctl)\[0\]|rgmii_[rt]xd\[[0-3]\]
+
+.PHONY: eth-delayf-check
+eth-delayf-check:
+	mkdir -p $(ETH_DELAYF)
+	grep -E '"($(ETH_DELAYF_PORTS))"' constraints/tpc_pins.lpf \
+	  | sed -E 's/"(rgmii_(rx|tx)(c|_ctl))\[0\]"/"\1"/' > $(ETH_DELAYF)/delayf_top.lpf
+	yosys -q -l $(ETH_DELAYF)/synth.log -p 'read_slang --top delayf_top -v $(shell yosys-config --datdir)/ecp5/cells_bb.v $(ETH_DELAYF_RTL); synth_ecp5 -top delayf_top -json $(ETH_DELAYF)/delayf.json; tee -o $(ETH_DELAYF)/stat.txt stat'
+	grep -E "^ +5 +DELAYF$$" $(ETH_DELAYF)/stat.txt
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --threads 1 --json $(ETH_DELAYF)/delayf.json \
+	  --lpf $(ETH_DELAYF)/delayf_top.lpf --textcfg $(ETH_DELAYF)/delayf.config -l $(ETH_DELAYF)/pnr.log > /dev/null 2>&1
+	grep -q "Program finished normally" $(ETH_DELAYF)/pnr.log
+	ecppack $(ETH_DELAYF)/delayf.config $(ETH_DELAYF)/delayf.bit
+	test -s $(ETH_DELAYF)/delayf.bit
+	test $$(grep -c "DELAY.DEL_VALUE 1011010" $(ETH_DELAYF)/delayf.config) -eq 5
+	grep -c "IOLOGIC component pins.*delay connected" $(ETH_DELAYF)/pnr.log | sed 's/$$/ delay cells placed at their pins/'
+	@echo "PASS eth-delayf-check"

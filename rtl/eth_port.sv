@@ -43,6 +43,12 @@ module eth_port #(
   input  logic [3:0]  rgmii_rxd,
   input  logic        rgmii_rx_ctl,
 
+  input  logic [6:0]  rx_delay,                 // core clock, RX_DELAY of the port
+  output logic [6:0]  rx_delay_setting,         // core clock, setting at the cells
+  output logic        rx_delay_moving,
+  output logic        rx_clock_running,         // tx_clk, status flags
+  output logic        link_up_seen,
+
   output logic        count_frame,              // core_clk pulses
   output logic        count_fcs_error,
   output logic        count_request_dropped
@@ -65,10 +71,18 @@ module eth_port #(
   logic [7:0] tx_data, rx_data;
   logic       tx_en, tx_er, rx_dv, rx_er, rx_preamble, rx_sfd, rx_status_good;
 
+  logic rx_delay_loadn, rx_delay_move, rx_delay_direction;
+
+  rx_delay_control delay_control (
+    .clk(core_clk), .rst(core_rst), .target(rx_delay),
+    .loadn(rx_delay_loadn), .move(rx_delay_move), .direction(rx_delay_direction),
+    .setting(rx_delay_setting), .moving(rx_delay_moving));
+
   rgmii_io pins (
     .tx_clk, .tx_rst, .tx_data, .tx_en, .tx_er,
     .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl,
     .rx_rst, .rgmii_rxc, .rgmii_rxd, .rgmii_rx_ctl,
+    .rx_delay_loadn, .rx_delay_move, .rx_delay_direction,
     .rx_data, .rx_dv, .rx_er, .rx_preamble, .rx_sfd, .rx_status_good);
 
   // OWN ADDRESS
@@ -138,6 +152,9 @@ module eth_port #(
       port_up   <= link_up_tx && !quiet[6];
       port_lost <= link_down_tx || quiet[6];
     end
+
+  assign rx_clock_running = !quiet[6];
+  assign link_up_seen     = link_up_tx;
 
   // ARP REPLY HANDSHAKE
   logic        arp_toggle, arp_ack, arp_ack_seen, arp_seen, arp_pending, arp_done;

@@ -13,6 +13,7 @@ module lane_rx (
   output logic [6:0]  frame_tag,
   output logic        frame_mark,
   output logic [79:0] frame_pads,
+  output logic [17:0] status,                // eye width, delay, slip, aligned
 
   // EYE CHOICE, SHARED BY THE LANES OF A LINK
   output logic        eye_request,
@@ -436,6 +437,9 @@ module lane_rx (
   assign scan_low     = (probe == 0) ? 7'd0 : {probe - 1'b1, 4'd1};
 
   assign eye_request = state == CENTRE;
+
+  // STATUS
+  assign status = {best_length, centre, slip, trained};
 
   // FRAME CHECK
   // Both streams are checked on every frame. While hunting, stream A is held

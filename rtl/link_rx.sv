@@ -9,6 +9,7 @@ module link_rx #(
   output logic            ready,
   output logic [3:0]      crc_error,
   output logic            sync_lost,
+  output logic [3:0][17:0] lane_status,        // word clock, per lane
 
   // SKEW BUFFER WRITE PORT
   output logic            buf_data_we,
@@ -39,7 +40,7 @@ module link_rx #(
       .clk(word_clk), .rst(word_rst), .eclk(eclk), .pad(lane[k]), .restart(restart),
       .trained(trained[k]), .sync_loss(sync_loss[k]), .crc_error(lane_crc_error[k]),
       .frame_valid(frame_valid[k]), .frame_good(frame_good[k]), .frame_tag(frame_tag[k]),
-      .frame_mark(frame_mark[k]), .frame_pads(frame_pads[k]),
+      .frame_mark(frame_mark[k]), .frame_pads(frame_pads[k]), .status(lane_status[k]),
       .eye_request(eye_request[k]), .scan_write(scan_write[k]), .scan_setting(scan_setting[k]),
       .scan_result(scan_result[k]), .scan_low(scan_low[k]),
       .eye_done(eye_done[k]), .eye_start(eye_start), .eye_length(eye_length),

@@ -9,6 +9,8 @@ module register_block
   parameter logic [31:0] RESET_SOURCE_IP     = {8'd10, 8'd0, 8'd0, 8'd16},
   parameter logic [2:0]  RESET_PORT_ENABLE   = 3'b111,
   parameter logic [31:0] RESET_RETURN_STABLE = 32'd40000,
+  parameter logic [31:0] BUILD_COMMIT        = 32'd0,      // first eight hex digits of the commit
+  parameter logic [1:0]  BUILD_FLAGS         = 2'b10,      // no commit, modified checkout
   localparam int         COUNTERS            = 74
 ) (
   input  logic               clk,
@@ -42,6 +44,7 @@ module register_block
   output logic               neighbour_exclusion, // in force from a boundary
   output logic [7:0]         link_reset,         // one-cycle pulses
   output logic [6:0]         domain_reset,       // one-cycle pulses
+  output logic [2:0][6:0]    rx_delay,           // at once
 
   // TEST DATA
   output logic [7:0]         inject_enable,      // in force from a boundary
@@ -62,7 +65,11 @@ module register_block
 
   // PEDESTAL READS
   output logic [4:0]         pedestal_pad,       // pad of the read in stage E
-  input  logic [7:0][10:0]   pedestal_value      // per engine, in stage F
+  input  logic [7:0][10:0]   pedestal_value,     // per engine, in stage F
+
+  // STATUS READS
+  output logic [5:0]         status_index,       // stage D
+  input  logic [31:0]        status_value        // stage F
 );
   localparam logic [31:0] BOARD_ID = 32'h5450_4342;
   localparam logic [31:0] BOARD_VERSION = 32'd1;
@@ -84,6 +91,8 @@ module register_block
   localparam logic [9:0] THRESHOLD_DEFAULT = 10'd20;
   localparam logic [9:0] WEIGHT_DEFAULT = 10'd256;
   localparam int PACKET_BYTES = 1518;
+  localparam logic [6:0] RX_DELAY_DEFAULT = 7'd90;
+  localparam int STATUS_WORDS = 38;
   localparam int PACKET_WORDS = (PACKET_BYTES + 3) / 4;
   localparam logic [10:0] PACKET_LENGTH_DEFAULT = 11'd60;
   localparam logic [6:0] INJECT_LENGTH_DEFAULT = 7'd64;
@@ -415,8 +424,8 @@ module register_block
   logic [7:0]  opcode_d;
   logic [15:0] address_d;
   logic [31:0] data_d;
-  logic [4:0]  global_index_d;
-  logic        aligned_d, global_d, table_d, counter_d;
+  logic [5:0]  global_index_d;
+  logic        aligned_d, global_d, table_d, counter_d, status_d;
   logic        inject_d, pattern_d, packet_d;
   logic [1:0]  inject_index_d;
   logic        global_exists_d, counter_exists_d, allowed_d;
@@ -426,9 +435,10 @@ module register_block
   assign opcode_d       = command_d[63:56];
   assign address_d      = command_d[47:32];
   assign data_d         = command_d[31:0];
-  assign global_index_d = address_d[6:2];
+  assign global_index_d = address_d[7:2];
   assign aligned_d      = address_d[1:0] == 2'd0;
-  assign global_d       = aligned_d && address_d[15:7] == 9'd0;
+  assign global_d       = aligned_d && address_d[15:8] == 8'h00;
+  assign status_d       = aligned_d && address_d[15:8] == 8'h08 && address_d[7:2] < 6'(STATUS_WORDS);
   assign table_d        = aligned_d && address_d[15:12] == 4'h1;
   assign counter_d      = aligned_d && address_d[15:9] == 7'h10;
   assign inject_d       = aligned_d && address_d[15:4] == 12'h300;
@@ -436,15 +446,15 @@ module register_block
   assign packet_d       = aligned_d && address_d[15:12] == 4'h5 && address_d[11:2] < 10'(PACKET_WORDS);
   assign inject_index_d = address_d[3:2];
 
-  assign global_exists_d  = global_d && (global_index_d <= 5'd1 ||
-                                         (global_index_d >= 5'd4 && global_index_d <= 5'd30));
+  assign global_exists_d  = global_d && (global_index_d <= 6'd30 ||
+                                         (global_index_d >= 6'd32 && global_index_d <= 6'd34));
   assign counter_exists_d = counter_d && int'(address_d[8:2]) < COUNTERS;
   assign table_address_d  = {address_d[11:10], address_d[9:2]};
 
   always_comb
     case (opcode_d)
-      8'd1:    allowed_d = global_exists_d || table_d || counter_exists_d || inject_d;
-      8'd2:    allowed_d = (global_exists_d && global_index_d >= 5'd4) || table_d || inject_d ||
+      8'd1:    allowed_d = global_exists_d || table_d || counter_exists_d || inject_d || status_d;
+      8'd2:    allowed_d = (global_exists_d && global_index_d >= 6'd4) || table_d || inject_d ||
                            pattern_d || packet_d;
       8'd3:    allowed_d = counter_exists_d;
       default: allowed_d = 1'b0;
@@ -468,25 +478,26 @@ module register_block
       write_value_d = data_d & 32'h03FF_03FF;
     end else if (!packet_d)
       case (global_index_d)
-        5'd4:        write_value_d = limit(data_d, 16, 4096);
-        5'd5, 5'd6:  write_value_d = limit(data_d, 0, 255);
-        5'd7:        write_value_d = limit(data_d, 4, 32);
-        5'd8:        write_value_d = {24'd0, data_d[7:0]};
-        5'd9:        write_value_d = limit(data_d, 0, PRE_MAX);
-        5'd10:       write_value_d = limit(data_d, 0, POST_MAX);
-        5'd11:       write_value_d = limit(data_d, 1, 64);
-        5'd12:       write_value_d = limit(data_d, 1024, 1472);
-        5'd13:       write_value_d = limit(data_d, 0, 255);
-        5'd14:       write_value_d = limit(data_d, 0, 1023);
-        5'd15:       write_value_d = limit(data_d, 0, 32);
-        5'd16, 5'd17: write_value_d = limit(data_d, 0, 15);
-        5'd18, 5'd19: write_value_d = limit(data_d, 0, 65535);
-        5'd20:       write_value_d = limit(data_d, 0, 255);
-        5'd23, 5'd25: write_value_d = {16'd0, data_d[15:0]};
-        5'd27:       write_value_d = {29'd0, data_d[2:0]};
-        5'd28:       write_value_d = {24'd0, data_d[7:0]};
-        5'd29:       write_value_d = {25'd0, data_d[6:0]};
-        5'd30:       write_value_d = {31'd0, data_d[0]};
+        6'd4:        write_value_d = limit(data_d, 16, 4096);
+        6'd5, 6'd6:  write_value_d = limit(data_d, 0, 255);
+        6'd7:        write_value_d = limit(data_d, 4, 32);
+        6'd8:        write_value_d = {24'd0, data_d[7:0]};
+        6'd9:        write_value_d = limit(data_d, 0, PRE_MAX);
+        6'd10:       write_value_d = limit(data_d, 0, POST_MAX);
+        6'd11:       write_value_d = limit(data_d, 1, 64);
+        6'd12:       write_value_d = limit(data_d, 1024, 1472);
+        6'd13:       write_value_d = limit(data_d, 0, 255);
+        6'd14:       write_value_d = limit(data_d, 0, 1023);
+        6'd15:       write_value_d = limit(data_d, 0, 32);
+        6'd16, 6'd17: write_value_d = limit(data_d, 0, 15);
+        6'd18, 6'd19: write_value_d = limit(data_d, 0, 65535);
+        6'd20:       write_value_d = limit(data_d, 0, 255);
+        6'd23, 6'd25: write_value_d = {16'd0, data_d[15:0]};
+        6'd27:       write_value_d = {29'd0, data_d[2:0]};
+        6'd28:       write_value_d = {24'd0, data_d[7:0]};
+        6'd29:       write_value_d = {25'd0, data_d[6:0]};
+        6'd30:       write_value_d = {31'd0, data_d[0]};
+        6'd32, 6'd33, 6'd34: write_value_d = limit(data_d, 0, 127);
         default:     write_value_d = data_d;
       endcase
   end
@@ -501,8 +512,8 @@ module register_block
 
   // STAGE E
   logic [31:0] first_e, write_value_e;
-  logic [4:0]  global_index_e;
-  logic        global_e, table_e, counter_e, allowed_e;
+  logic [5:0]  global_index_e;
+  logic        global_e, table_e, counter_e, allowed_e, status_e;
   logic        inject_e, pattern_e, packet_e, blocked_e, permitted_e;
   logic [1:0]  inject_index_e;
   logic        packet_busy;
@@ -535,6 +546,7 @@ module register_block
       write_value_e   <= '0;
       global_index_e  <= '0;
       global_e        <= 1'b0;
+      status_e        <= 1'b0;
       table_e         <= 1'b0;
       counter_e       <= 1'b0;
       allowed_e       <= 1'b0;
@@ -554,6 +566,7 @@ module register_block
       write_value_e  <= write_value_d;
       global_index_e <= global_index_d;
       global_e       <= global_d;
+      status_e       <= status_d;
       table_e        <= table_d;
       counter_e      <= counter_d;
       allowed_e      <= valid_d && allowed_d;
@@ -592,6 +605,7 @@ module register_block
       port_enable_written   <= RESET_PORT_ENABLE;
       return_stable_written <= RESET_RETURN_STABLE;
       neighbour_exclusion_written <= 1'b1;
+      rx_delay              <= {3{RX_DELAY_DEFAULT}};
       link_reset            <= '0;
       domain_reset          <= '0;
     end else begin
@@ -599,33 +613,36 @@ module register_block
       domain_reset <= '0;
       if (global_write_e)
         case (global_index_e)
-          5'd4:  written.hb_period         <= write_value_e[12:0];
-          5'd5:  written.train_heartbeats  <= write_value_e[7:0];
-          5'd6:  written.rejoin_heartbeats <= write_value_e[7:0];
-          5'd7:  written.skew_window       <= write_value_e[5:0];
-          5'd8:  written.link_enable       <= write_value_e[7:0];
-          5'd9:  written.pre_samples       <= write_value_e[2:0];
-          5'd10: written.post_samples      <= write_value_e[3:0];
-          5'd11: written.max_cluster       <= write_value_e[7:0];
-          5'd12: written.payload_limit     <= write_value_e[10:0];
-          5'd13: written.port_share        <= write_value_e[7:0];
-          5'd14: written.deadline_us       <= write_value_e[9:0];
-          5'd15: written.min_pads          <= write_value_e[5:0];
-          5'd16: written.ped_shift         <= write_value_e[3:0];
-          5'd17: written.learn_shift       <= write_value_e[3:0];
-          5'd18: written.learn_samples     <= write_value_e[15:0];
-          5'd19: written.stuck_limit       <= write_value_e[15:0];
-          5'd20: written.gap_limit         <= write_value_e;
-          5'd21: return_stable_written     <= write_value_e;
-          5'd22: dest_ip_written           <= write_value_e;
-          5'd23: dest_mac_written[47:32]   <= write_value_e[15:0];
-          5'd24: dest_mac_written[31:0]    <= write_value_e;
-          5'd25: dest_port_written         <= write_value_e[15:0];
-          5'd26: source_ip_written         <= write_value_e;
-          5'd27: port_enable_written       <= write_value_e[2:0];
-          5'd28: link_reset                <= write_value_e[7:0];
-          5'd29: domain_reset              <= write_value_e[6:0];
-          5'd30: neighbour_exclusion_written <= write_value_e[0];
+          6'd4:  written.hb_period         <= write_value_e[12:0];
+          6'd5:  written.train_heartbeats  <= write_value_e[7:0];
+          6'd6:  written.rejoin_heartbeats <= write_value_e[7:0];
+          6'd7:  written.skew_window       <= write_value_e[5:0];
+          6'd8:  written.link_enable       <= write_value_e[7:0];
+          6'd9:  written.pre_samples       <= write_value_e[2:0];
+          6'd10: written.post_samples      <= write_value_e[3:0];
+          6'd11: written.max_cluster       <= write_value_e[7:0];
+          6'd12: written.payload_limit     <= write_value_e[10:0];
+          6'd13: written.port_share        <= write_value_e[7:0];
+          6'd14: written.deadline_us       <= write_value_e[9:0];
+          6'd15: written.min_pads          <= write_value_e[5:0];
+          6'd16: written.ped_shift         <= write_value_e[3:0];
+          6'd17: written.learn_shift       <= write_value_e[3:0];
+          6'd18: written.learn_samples     <= write_value_e[15:0];
+          6'd19: written.stuck_limit       <= write_value_e[15:0];
+          6'd20: written.gap_limit         <= write_value_e;
+          6'd21: return_stable_written     <= write_value_e;
+          6'd22: dest_ip_written           <= write_value_e;
+          6'd23: dest_mac_written[47:32]   <= write_value_e[15:0];
+          6'd24: dest_mac_written[31:0]    <= write_value_e;
+          6'd25: dest_port_written         <= write_value_e[15:0];
+          6'd26: source_ip_written         <= write_value_e;
+          6'd27: port_enable_written       <= write_value_e[2:0];
+          6'd28: link_reset                <= write_value_e[7:0];
+          6'd29: domain_reset              <= write_value_e[6:0];
+          6'd30: neighbour_exclusion_written <= write_value_e[0];
+          6'd32: rx_delay[0]               <= write_value_e[6:0];
+          6'd33: rx_delay[1]               <= write_value_e[6:0];
+          6'd34: rx_delay[2]               <= write_value_e[6:0];
           default: ;
         endcase
     end
@@ -720,33 +737,38 @@ module register_block
 
   always_comb
     case (global_index_e)
-      5'd0:    global_value_e = BOARD_ID;
-      5'd1:    global_value_e = BOARD_VERSION;
-      5'd4:    global_value_e = 32'(written.hb_period);
-      5'd5:    global_value_e = 32'(written.train_heartbeats);
-      5'd6:    global_value_e = 32'(written.rejoin_heartbeats);
-      5'd7:    global_value_e = 32'(written.skew_window);
-      5'd8:    global_value_e = 32'(written.link_enable);
-      5'd9:    global_value_e = 32'(written.pre_samples);
-      5'd10:   global_value_e = 32'(written.post_samples);
-      5'd11:   global_value_e = 32'(written.max_cluster);
-      5'd12:   global_value_e = 32'(written.payload_limit);
-      5'd13:   global_value_e = 32'(written.port_share);
-      5'd14:   global_value_e = 32'(written.deadline_us);
-      5'd15:   global_value_e = 32'(written.min_pads);
-      5'd16:   global_value_e = 32'(written.ped_shift);
-      5'd17:   global_value_e = 32'(written.learn_shift);
-      5'd18:   global_value_e = 32'(written.learn_samples);
-      5'd19:   global_value_e = 32'(written.stuck_limit);
-      5'd20:   global_value_e = written.gap_limit;
-      5'd21:   global_value_e = return_stable_written;
-      5'd22:   global_value_e = dest_ip_written;
-      5'd23:   global_value_e = 32'(dest_mac_written[47:32]);
-      5'd24:   global_value_e = dest_mac_written[31:0];
-      5'd25:   global_value_e = 32'(dest_port_written);
-      5'd26:   global_value_e = source_ip_written;
-      5'd27:   global_value_e = 32'(port_enable_written);
-      5'd30:   global_value_e = 32'(neighbour_exclusion_written);
+      6'd0:    global_value_e = BOARD_ID;
+      6'd1:    global_value_e = BOARD_VERSION;
+      6'd2:    global_value_e = BUILD_COMMIT;
+      6'd3:    global_value_e = 32'(BUILD_FLAGS);
+      6'd4:    global_value_e = 32'(written.hb_period);
+      6'd5:    global_value_e = 32'(written.train_heartbeats);
+      6'd6:    global_value_e = 32'(written.rejoin_heartbeats);
+      6'd7:    global_value_e = 32'(written.skew_window);
+      6'd8:    global_value_e = 32'(written.link_enable);
+      6'd9:    global_value_e = 32'(written.pre_samples);
+      6'd10:   global_value_e = 32'(written.post_samples);
+      6'd11:   global_value_e = 32'(written.max_cluster);
+      6'd12:   global_value_e = 32'(written.payload_limit);
+      6'd13:   global_value_e = 32'(written.port_share);
+      6'd14:   global_value_e = 32'(written.deadline_us);
+      6'd15:   global_value_e = 32'(written.min_pads);
+      6'd16:   global_value_e = 32'(written.ped_shift);
+      6'd17:   global_value_e = 32'(written.learn_shift);
+      6'd18:   global_value_e = 32'(written.learn_samples);
+      6'd19:   global_value_e = 32'(written.stuck_limit);
+      6'd20:   global_value_e = written.gap_limit;
+      6'd21:   global_value_e = return_stable_written;
+      6'd22:   global_value_e = dest_ip_written;
+      6'd23:   global_value_e = 32'(dest_mac_written[47:32]);
+      6'd24:   global_value_e = dest_mac_written[31:0];
+      6'd25:   global_value_e = 32'(dest_port_written);
+      6'd26:   global_value_e = source_ip_written;
+      6'd27:   global_value_e = 32'(port_enable_written);
+      6'd30:   global_value_e = 32'(neighbour_exclusion_written);
+      6'd32:   global_value_e = 32'(rx_delay[0]);
+      6'd33:   global_value_e = 32'(rx_delay[1]);
+      6'd34:   global_value_e = 32'(rx_delay[2]);
       default: global_value_e = '0;
     endcase
 
@@ -755,7 +777,7 @@ module register_block
   // like the counter value in stage W.
   logic [31:0] result_e, table_value_e, first_f, result_f, first_w, result_w;
   logic        counter_f, counter_w;
-  logic        pedestal_read_e, pedestal_read_f;
+  logic        pedestal_read_e, pedestal_read_f, status_read_f;
   logic [2:0]  pedestal_asic_f;
 
   assign pedestal_read_e = permitted_e && table_e && opcode_e == 8'd1 && table_sel_e == TABLE_PEDESTAL;
@@ -766,6 +788,9 @@ module register_block
   end
 
   assign table_value_e = {22'd0, forward_e ? forward_value_e : table_rd_data};
+
+  // A status word is read in stage D by the status unit and arrives in stage F.
+  assign status_index = address_d[7:2];
 
   always_comb begin
     result_e = '0;
@@ -785,6 +810,7 @@ module register_block
       result_f  <= '0;
       counter_f <= 1'b0;
       pedestal_read_f <= 1'b0;
+      status_read_f <= 1'b0;
       valid_w   <= 1'b0;
       entry_w   <= '0;
       first_w   <= '0;
@@ -797,10 +823,12 @@ module register_block
       result_f  <= result_e;
       counter_f <= permitted_e && counter_e && opcode_e != 8'd2;
       pedestal_read_f <= pedestal_read_e;
+      status_read_f <= permitted_e && status_e && opcode_e == 8'd1;
       valid_w   <= valid_f;
       entry_w   <= entry_f;
       first_w   <= first_f;
-      result_w  <= pedestal_read_f ? 32'(pedestal_value[pedestal_asic_f]) : result_f;
+      result_w  <= pedestal_read_f ? 32'(pedestal_value[pedestal_asic_f]) :
+                   status_read_f ? status_value : result_f;
       counter_w <= counter_f;
     end
 

@@ -1,6 +1,6 @@
 // RGMII pin registers of one port, DDR in both directions.
 module rgmii_io #(
-  parameter int RX_DELAY_STEPS = 90           // 25 ps steps, the RXC insertion delay to the IDDRX1F
+  parameter int RX_DELAY_STEPS = 90           // reset setting of the data delay, 25 ps steps
 ) (
   input  logic       tx_clk,
   input  logic       tx_rst,
@@ -15,6 +15,9 @@ module rgmii_io #(
   input  logic       rgmii_rxc,
   input  logic [3:0] rgmii_rxd,
   input  logic       rgmii_rx_ctl,
+  input  logic       rx_delay_loadn,          // core clock flops, see rx_delay_control
+  input  logic       rx_delay_move,
+  input  logic       rx_delay_direction,
   output logic [7:0] rx_data,
   output logic       rx_dv,
   output logic       rx_er,
@@ -54,16 +57,22 @@ module rgmii_io #(
   // RECEIVE
   // The PHY centres RXC in the data eye at the pins, and the clock then reaches the IDDRX1F later
   // than the data by its insertion delay, which takes the whole hold window. Each data input is
-  // delayed by the same amount to put the clock back in the middle of the eye.
+  // delayed by about the same amount to put the clock back in the middle of the eye, and the
+  // setting is tuned on the board by register.
   logic [3:0] rxd_delayed;
   logic       rx_ctl_delayed;
+  logic [4:0] delay_limit;
 
   for (genvar i = 0; i < 4; i++) begin : g_rxd
-    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_STEPS)) rxd_delay (.A(rgmii_rxd[i]), .Z(rxd_delayed[i]));
+    DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_STEPS)) rxd_delay (
+      .A(rgmii_rxd[i]), .LOADN(rx_delay_loadn), .MOVE(rx_delay_move), .DIRECTION(rx_delay_direction),
+      .Z(rxd_delayed[i]), .CFLAG(delay_limit[i]));
     IDDRX1F rxd_in (.D(rxd_delayed[i]), .SCLK(rgmii_rxc), .RST(rx_rst), .Q0(rx_rise[i]), .Q1(rx_fall[i]));
   end
 
-  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_STEPS)) rx_ctl_delay (.A(rgmii_rx_ctl), .Z(rx_ctl_delayed));
+  DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_STEPS)) rx_ctl_delay (
+    .A(rgmii_rx_ctl), .LOADN(rx_delay_loadn), .MOVE(rx_delay_move), .DIRECTION(rx_delay_direction),
+    .Z(rx_ctl_delayed), .CFLAG(delay_limit[4]));
   IDDRX1F rx_ctl_in (.D(rx_ctl_delayed), .SCLK(rgmii_rxc), .RST(rx_rst), .Q0(ctl_rise), .Q1(ctl_fall));
 
   always_ff @(posedge rgmii_rxc or posedge rx_rst)
@@ -91,4 +100,8 @@ module rgmii_io #(
       rx_sfd         <= rx_data_stage[1] == 8'hD5;
       rx_status_good <= rx_data_stage[1][0] && rx_data_stage[1][2:1] == 2'b10 && rx_data_stage[1][3];
     end
+
+  // The controller keeps its own count of the setting.
+  logic unused_limit;
+  assign unused_limit = ^delay_limit;
 endmodule

@@ -65,7 +65,12 @@ module timing_core
   output logic               realignment,
   output logic               gap_event,
   output logic               restart_event,
-  output logic               clock_switch
+  output logic               clock_switch,
+
+  // STATUS, CORE DOMAIN
+  output logic               started,
+  output logic               message_valid,
+  output logic [31:0]        message_count
 );
   logic        ref_rst;
   logic        local_clock;
@@ -73,13 +78,10 @@ module timing_core
   logic [2:0]  settle;
   logic [7:0]  ready;
 
-  logic        message_valid;
-  logic [31:0] message_count;
 
   logic        tick;
   logic        asic_edge;
   logic        command_slot;
-  logic        started;
   logic [31:0] board_sample;
   logic [11:0] sample_in_frame;
   logic        frame_start;

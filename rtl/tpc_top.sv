@@ -3,7 +3,9 @@ module tpc_top
   import tpc_pkg::*;
 #(
   parameter settings_t RESET_SETTINGS = SETTINGS_DEFAULT,
-  parameter int        RETURN_STABLE  = 40000        // reset value of the register, oscillator cycles
+  parameter int        RETURN_STABLE  = 40000,       // reset value of the register, oscillator cycles
+  parameter logic [31:0] BUILD_COMMIT = 32'd0,       // set by the synthesis flow
+  parameter logic [1:0]  BUILD_FLAGS  = 2'b10
 ) (
   // TIMING SYSTEM AND OSCILLATOR
   input  logic            ref_clk_in,          // LVDS
@@ -161,6 +163,8 @@ module tpc_top
   logic [2:0]         rx_rst;
   logic [7:0]         inject_enable;
   logic [6:0]         domain_reset;
+  logic               timing_started, message_valid;
+  logic [31:0]        message_count;
 
   // An injected link counts as ready, so it enters service and its engine
   // learns the pattern like a link that has just trained.
@@ -187,7 +191,8 @@ module tpc_top
     .command_valid(1'b0), .command_opcode(3'd0), .command_address(4'd0), .command_argument(7'd0),
     .command_accept(command_accept), .asic_cmd(asic_cmd), .asic_clk_toggle(asic_clk_toggle),
     .timing_crc_error(timing_crc_error), .timing_type_error(timing_type_error), .realignment(realignment),
-    .gap_event(gap_event), .restart_event(restart_event), .clock_switch(clock_switch));
+    .gap_event(gap_event), .restart_event(restart_event), .clock_switch(clock_switch),
+    .started(timing_started), .message_valid(message_valid), .message_count(message_count));
 
   // REGISTER BLOCK
   logic [31:0]      dest_ip, source_ip;
@@ -217,7 +222,15 @@ module tpc_top
 
   reset_local registers_reset (.clk(core_clk), .rst_request(core_request), .rst_domain(core_rst), .rst(registers_rst));
 
-  register_block #(.RESET_SETTINGS(RESET_SETTINGS), .RESET_RETURN_STABLE(32'(RETURN_STABLE))) registers (
+  logic [2:0][6:0]  rx_delay, rx_delay_setting;
+  logic [2:0]       rx_delay_moving;
+  logic [5:0]       status_index;
+  logic [31:0]      status_value;
+
+  register_block #(
+    .RESET_SETTINGS(RESET_SETTINGS), .RESET_RETURN_STABLE(32'(RETURN_STABLE)),
+    .BUILD_COMMIT(BUILD_COMMIT), .BUILD_FLAGS(BUILD_FLAGS)
+  ) registers (
     .clk(core_clk), .rst(registers_rst),
     .req_valid(req_valid), .req_data(req_data), .req_last(req_last), .req_ready(req_ready),
     .rsp_valid(rsp_valid), .rsp_data(rsp_data), .rsp_last(rsp_last), .rsp_ready(rsp_ready),
@@ -229,7 +242,8 @@ module tpc_top
     .pattern_we(pattern_we), .pattern_addr(pattern_addr), .pattern_data(pattern_data),
     .packet_we(packet_we), .packet_addr(packet_addr), .packet_data(packet_data),
     .send_request(send_request), .send_mask(send_mask), .send_length(send_length), .send_ack(send_ack),
-    .count_pulse(count_pulse), .pedestal_pad(pedestal_pad), .pedestal_value(pedestal_value));
+    .count_pulse(count_pulse), .pedestal_pad(pedestal_pad), .pedestal_value(pedestal_value),
+    .rx_delay(rx_delay), .status_index(status_index), .status_value(status_value));
 
   // ASIC CHAINS
   logic [7:0][2:0]      zs_avail;
@@ -239,6 +253,7 @@ module tpc_top
   logic [7:0]           zs_overflow, hb_error, sync_lost;
   logic [7:0][3:0]      crc_error;
   logic [7:0]           skew_valid, engine_valid;
+  logic [7:0][3:0][17:0] lane_status;
   raw_group_t [7:0]     skew_group, engine_group;
 
   for (genvar asic = 0; asic < ASICS; asic++) begin : g_asic
@@ -278,6 +293,7 @@ module tpc_top
     link_rx #(.ASIC(asic)) link (
       .eclk(eclk), .word_clk(word_clk), .word_rst(word_rst), .lane(lane_in[4 * asic +: 4]),
       .ready(link_ready[asic]), .crc_error(crc_error[asic]), .sync_lost(sync_lost[asic]),
+      .lane_status(lane_status[asic]),
       .buf_data_we(buf_data_we), .buf_data_addr(buf_data_addr), .buf_data(buf_data),
       .buf_tag_we(buf_tag_we), .buf_tag_addr(buf_tag_addr), .buf_tag_record(buf_tag_record));
 
@@ -339,6 +355,7 @@ module tpc_top
 
   // ETHERNET PORTS
   logic [2:0]       count_frame, count_fcs_error, count_request_dropped;
+  logic [2:0]       rx_clock_running, link_up_seen;
   logic [2:0]       stored_pending, stored_rd_en, stored_done;
   logic [2:0][8:0]  stored_rd_addr;
   logic [10:0]      stored_bytes;
@@ -398,9 +415,32 @@ module tpc_top
       .rsp_ready(rsp_ready[port]),
       .rgmii_txc(rgmii_txc[port]), .rgmii_txd(rgmii_txd[port]), .rgmii_tx_ctl(rgmii_tx_ctl[port]),
       .rgmii_rxc(rgmii_rxc[port]), .rgmii_rxd(rgmii_rxd[port]), .rgmii_rx_ctl(rgmii_rx_ctl[port]),
+      .rx_delay(rx_delay[port]), .rx_delay_setting(rx_delay_setting[port]),
+      .rx_delay_moving(rx_delay_moving[port]),
+      .rx_clock_running(rx_clock_running[port]), .link_up_seen(link_up_seen[port]),
       .count_frame(count_frame[port]), .count_fcs_error(count_fcs_error[port]),
       .count_request_dropped(count_request_dropped[port]));
   end
+
+  // BOARD STATUS
+  logic status_rst, status_word_rst_left, status_word_rst_right;
+
+  reset_local status_reset (.clk(core_clk), .rst_request(core_request), .rst_domain(core_rst), .rst(status_rst));
+  reset_local status_left_reset (
+    .clk(word_clk_left), .rst_request(word_request_left), .rst_domain(word_rst_left), .rst(status_word_rst_left));
+  reset_local status_right_reset (
+    .clk(word_clk_right), .rst_request(word_request_right), .rst_domain(word_rst_right), .rst(status_word_rst_right));
+
+  board_status status (
+    .core_clk(core_clk), .core_rst(status_rst),
+    .word_clk_left(word_clk_left), .word_clk_right(word_clk_right),
+    .word_rst_left(status_word_rst_left), .word_rst_right(status_word_rst_right),
+    .lane_status(lane_status), .link_ready(link_ready), .link_enable(settings.link_enable), .slot(slot),
+    .use_local(use_local), .pll_locked({osc_tx_locked, ref_tx_locked, osc_locked, ref_locked}),
+    .started(timing_started), .message_valid(message_valid), .message_count(message_count),
+    .port_enable(port_enable), .rx_clock_running(rx_clock_running), .link_up(link_up_seen), .port_up(port_up),
+    .rx_delay_setting(rx_delay_setting), .rx_delay_moving(rx_delay_moving),
+    .read_index(status_index), .read_value(status_value));
 
   // ASIC CLOCK AND COMMAND OUTPUTS
   // A command bit leaves on the falling core edge, half a cycle after the clock edge that the
@@ -467,7 +507,7 @@ module tpc_top
                         zs_overflow, hb_error, sync_lost_core, crc_error_core};
 
   logic unused_status;
-  assign unused_status = ^{command_accept, word_rst_left, word_rst_right};
+  assign unused_status = command_accept;
 
   // PHY RESET
   // The release waits 2**19 oscillator cycles (13 ms) to cover the reset pulse that common

@@ -14,22 +14,27 @@ module tb_eth_phy import tb_eth_pkg::*; (
   // RX CLOCK
   // Four periods of 8.001 ns and one of 8.000 ns average 8.0008 ns, which is
   // 100 ppm slower than tx_clk. RXC lags the data by 2 ns, the PHY's internal
-  // delay.
+  // delay, and by 2.25 ns more, which stands for the RXC insertion inside the
+  // device that the simulation does not give. It balances the reset setting of
+  // the data delay cells. Each delay stays below half a period, so no edge is
+  // lost.
   logic phy_clk = 1'b0;
+  logic phy_rxc = 1'b0;
 
   initial begin
-    rgmii_rxc = 1'b0;
     #3.3;
     for (int n = 0; ; n++) begin
       while (clock_stopped) #8.0;
       phy_clk = 1'b1;
-      #2.0 rgmii_rxc = 1'b1;
-      #2.0 phy_clk = 1'b0;
-      #2.0 rgmii_rxc = 1'b0;
-      if (n % 5 == 4) #2.0;
-      else            #2.001;
+      #4.0 phy_clk = 1'b0;
+      if (n % 5 == 4) #4.0;
+      else            #4.001;
     end
   end
+
+  initial rgmii_rxc = 1'b0;
+  always @(phy_clk) phy_rxc <= #2.0 phy_clk;
+  always @(phy_rxc) rgmii_rxc <= #2.25 phy_rxc;
 
   // RECEIVE DIRECTION, PHY TO PORT
   typedef struct packed {

@@ -102,7 +102,11 @@ module tb_fourstate;
       rgmii_rx_ctl[port] <= 1'b0;
     end
 
-    assign #2.0 rgmii_rxc[port] = rx_clock;
+    // 2 ns of PHY delay and 2.25 ns for the device's RXC insertion.
+    logic rxc_pin;
+
+    assign #2.0 rxc_pin = rx_clock;
+    assign #2.25 rgmii_rxc[port] = rxc_pin;
   end
 
   // CHECKS

@@ -249,7 +249,13 @@ module tb_rgmii_phy #(
     end
   end
 
-  assign #2.0 rxc = rx_clock;
+  // RXC lags the data by the PHY's 2 ns and by 2.25 ns that stand for the clock
+  // insertion inside the device, which the simulation does not give. The
+  // delay is split so that each part stays below half a period.
+  logic rxc_pin;
+
+  assign #2.0 rxc_pin = rx_clock;
+  assign #2.25 rxc = rxc_pin;
 
   // TRANSMIT SIDE OF THE BOARD
   logic [3:0] low_nibble;
