@@ -6,12 +6,16 @@ set defines {}
 foreach name $::env(FLOW_DEFINES) {
     lappend defines -D $name
 }
+set build {}
+foreach setting $::env(FLOW_BUILD) {
+    lappend build -G $setting
+}
 
 # READ
 # The ECP5 cell library goes to read_slang as a library file, because primitives that Yosys
 # already knows as blackboxes reach slang without their parameters.
 set cells [file join [file dirname [exec which yosys]] .. share yosys ecp5 cells_bb.v]
-read_slang {*}$defines --top tpc_top -v $cells -v flow/dp16kd_blackbox.sv {*}$rtl
+read_slang {*}$defines {*}$build --top tpc_top -v $cells -v flow/dp16kd_blackbox.sv {*}$rtl
 hierarchy -check -top tpc_top
 
 # SYNTHESIZE

@@ -15,6 +15,7 @@ UNITS = [
     ("Ethernet ports", re.compile(r"\.port_unit\.")),
     ("Register block", re.compile(r"^registers\.")),
     ("Timing core", re.compile(r"^timing\.")),
+    ("Board status", re.compile(r"^status\.")),
 ]
 TYPES = ["LUT4", "CCU2C", "TRELLIS_DPR16X4", "TRELLIS_FF", "DP16KD", "MULT18X18D"]
 

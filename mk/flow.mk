@@ -44,15 +44,24 @@ flow-pins-bad:
 	done
 
 # SYNTHESIS
+# The image carries the first eight digits of the checked-out commit and a flag for
+# uncommitted changes of tracked files. Outside a checkout it carries the no-commit flag.
+FLOW_COMMIT := $(shell git rev-parse --short=8 HEAD 2>/dev/null)
+FLOW_MODIFIED := $(shell git diff --quiet HEAD -- 2>/dev/null || echo 1)
+FLOW_BUILD_COMMIT := $(if $(FLOW_COMMIT),32'h$(FLOW_COMMIT),32'h0)
+FLOW_BUILD_FLAGS := $(if $(FLOW_COMMIT),2'b0$(if $(FLOW_MODIFIED),1,0),2'b10)
+
 # Stamps hold the input hashes and change only when an input's content changes.
 $(FLOW_DIR)/synth.sha: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(FLOW_RTL) flow/synth.tcl flow/dp16kd_blackbox.sv; echo "defines $(FLOW_DEFINES_$(FLOW_VARIANT))"; } > $@.new
+	@{ sha256sum $(FLOW_RTL) flow/synth.tcl flow/dp16kd_blackbox.sv; echo "defines $(FLOW_DEFINES_$(FLOW_VARIANT))"; \
+	  echo "build $(FLOW_BUILD_COMMIT) $(FLOW_BUILD_FLAGS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_DIR)/tpc_top.json: $(FLOW_DIR)/synth.sha
 	FLOW_JSON=$@.tmp FLOW_STAT=$(FLOW_DIR)/synth.stat FLOW_RTL="$(FLOW_RTL)" \
-	  FLOW_DEFINES="$(FLOW_DEFINES_$(FLOW_VARIANT))" yosys -q -l $(FLOW_DIR)/synth.log -c flow/synth.tcl
+	  FLOW_DEFINES="$(FLOW_DEFINES_$(FLOW_VARIANT))" \
+	  FLOW_BUILD="BUILD_COMMIT=$(FLOW_BUILD_COMMIT) BUILD_FLAGS=$(FLOW_BUILD_FLAGS)" yosys -q -l $(FLOW_DIR)/synth.log -c flow/synth.tcl
 	mv $@.tmp $@
 
 flow-synth: $(FLOW_DIR)/tpc_top.json

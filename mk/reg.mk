@@ -126,9 +126,10 @@ reg-pnr: $(REG_BUILD)/register_block.json
 # TEST-DATA INJECTORS
 # The register block and both injectors synthesized together, and the same
 # for the register block alone, so the difference is the injectors' cost.
-INJECT_RTL := rtl/test_injector.sv rtl/test_packet.sv
+INJECT_RTL := rtl/test_injector.sv rtl/test_packet.sv rtl/board_status.sv rtl/status_snapshot.sv
 INJECT_OOC := tb/register_block/inject_ooc_top.sv
 INJECT_TX_FREQ ?= 166.7
+INJECT_WORD_FREQ ?= 133.3
 
 .PHONY: inject-lint inject-synth inject-pnr inject-top-test
 
@@ -158,16 +159,18 @@ inject-synth: $(REG_BUILD)/inject.json $(REG_BUILD)/register_alone.stat
 	  done; echo; \
 	done
 
-# Out of context, the core clock at REG_FREQ and the TX clock at INJECT_TX_FREQ,
-# both a third above their own rates.
+# Out of context, the core clock at REG_FREQ, the TX clock at INJECT_TX_FREQ and the word
+# clocks of the status snapshots at INJECT_WORD_FREQ, each a third above its own rate.
 inject-pnr: $(REG_BUILD)/inject.json
 	printf 'ctx.addClock("clk", $(REG_FREQ))\nctx.addClock("tx_clk", $(INJECT_TX_FREQ))\n' > $(REG_BUILD)/inject_clocks.py
+	printf 'ctx.addClock("word_clk_left", $(INJECT_WORD_FREQ))\nctx.addClock("word_clk_right", $(INJECT_WORD_FREQ))\n' \
+	  >> $(REG_BUILD)/inject_clocks.py
 	rm -f $(REG_BUILD)/inject_pnr.log
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --seed 1 --threads 1 \
 	  --json $< --pre-pack $(REG_BUILD)/inject_clocks.py --log $(REG_BUILD)/inject_pnr.log > /dev/null 2>&1 || true
 	grep -q "Program finished normally" $(REG_BUILD)/inject_pnr.log
-	grep "Max frequency for clock" $(REG_BUILD)/inject_pnr.log | tail -2
-	test $$(grep "Max frequency for clock" $(REG_BUILD)/inject_pnr.log | tail -2 | grep -c PASS) -eq 2
+	grep "Max frequency for clock" $(REG_BUILD)/inject_pnr.log | tail -4
+	test $$(grep "Max frequency for clock" $(REG_BUILD)/inject_pnr.log | tail -4 | grep -c PASS) -eq 4
 
 # The top-level case of the injectors, then the same case with one wrong
 # expected data packet and with one wrong stored packet, each of which must fail.

@@ -43,7 +43,24 @@ module inject_ooc_top
   input  logic [2:0]         stored_rd_en,
   input  logic [2:0][8:0]    stored_rd_addr,
   output logic [31:0]        stored_rd_data,
-  input  logic [2:0]         stored_done
+  input  logic [2:0]         stored_done,
+
+  input  logic               word_clk_left,
+  input  logic               word_clk_right,
+  input  logic               word_rst_left,
+  input  logic               word_rst_right,
+  input  logic [7:0][3:0][17:0] lane_status,
+  input  logic [7:0]         link_ready,
+  input  logic               use_local,
+  input  logic [3:0]         pll_locked,
+  input  logic               started,
+  input  logic               message_valid,
+  input  logic [31:0]        message_count,
+  input  logic [2:0]         rx_clock_running,
+  input  logic [2:0]         link_up,
+  input  logic [2:0][6:0]    rx_delay_setting,
+  input  logic [2:0]         rx_delay_moving,
+  output logic [2:0][6:0]    rx_delay
 );
   logic [6:0]       inject_length;
   logic             pattern_we, packet_we, send_request, send_ack;
@@ -55,6 +72,8 @@ module inject_ooc_top
   logic [10:0]      send_length;
   logic [7:0]       in_valid_q, out_valid_d;
   raw_group_t [7:0] in_group_q, out_group_d;
+  logic [5:0]       status_index;
+  logic [31:0]      status_value;
 
   always_ff @(posedge clk) begin
     in_valid_q <= in_valid;
@@ -69,7 +88,14 @@ module inject_ooc_top
     .dest_ip, .dest_mac, .dest_port, .source_ip, .port_enable, .return_stable, .link_reset, .domain_reset,
     .inject_enable, .inject_length, .pattern_we, .pattern_addr, .pattern_data,
     .packet_we, .packet_addr, .packet_data, .send_request, .send_mask, .send_length, .send_ack,
-    .count_pulse, .pedestal_pad(), .pedestal_value('0));
+    .count_pulse, .pedestal_pad(), .pedestal_value('0), .neighbour_exclusion(), .rx_delay, .status_index, .status_value);
+
+  board_status status (
+    .core_clk(clk), .core_rst(rst), .word_clk_left, .word_clk_right, .word_rst_left, .word_rst_right,
+    .lane_status, .link_ready, .link_enable(settings_shadow.link_enable), .slot,
+    .use_local, .pll_locked, .started, .message_valid, .message_count,
+    .port_enable, .rx_clock_running, .link_up, .port_up, .rx_delay_setting, .rx_delay_moving,
+    .read_index(status_index), .read_value(status_value));
 
   test_injector injector (
     .clk, .rst, .slot, .inject_enable, .inject_length, .pattern_we, .pattern_addr, .pattern_data,

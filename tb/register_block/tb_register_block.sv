@@ -162,6 +162,22 @@ module tb_register_block #(
   logic               send_ack;
   logic [4:0]         pedestal_pad;
   logic [7:0][10:0]   pedestal_value;
+  logic [2:0][6:0]    rx_delay;
+  logic [5:0]         status_index;
+  logic [5:0]         status_index_e;
+  logic [31:0]        status_value;
+
+  // STATUS STAND-IN
+  // Each status word reads a value of its own, two cycles after its index, as the status unit
+  // gives it.
+  function automatic logic [31:0] status_word(int index);
+    return 32'h5A00_0000 | (index << 16) | (index * 97);
+  endfunction
+
+  always @(posedge clk) begin
+    status_index_e <= status_index;
+    status_value   <= status_word(status_index_e);
+  end
 
   assign count_pulse = pulse_manual | pulse_collide;
 
@@ -199,7 +215,7 @@ module tb_register_block #(
     .link_reset, .domain_reset,
     .inject_enable, .inject_length, .pattern_we, .pattern_addr, .pattern_data,
     .packet_we, .packet_addr, .packet_data, .send_request, .send_mask, .send_length, .send_ack,
-    .count_pulse, .pedestal_pad, .pedestal_value);
+    .count_pulse, .pedestal_pad, .pedestal_value, .rx_delay, .status_index, .status_value);
 
   // TX SIDE OF THE STORED PACKET
   // Takes a request after a synchronizer delay, stays busy while tx_hold is
@@ -244,7 +260,7 @@ module tb_register_block #(
 
   // REFERENCE MODEL
   // Register values as the specification's map gives them, tables, counters.
-  int unsigned model_global[32];
+  int unsigned model_global[35];
   int unsigned model_table[1024];
   int unsigned model_counter[COUNTERS];
   int unsigned expected_link_reset[$];
@@ -259,6 +275,11 @@ module tb_register_block #(
   function automatic void model_reset();
     model_global = '{default: 0};
     model_global[30] = 1;
+    model_global[2]  = 0;
+    model_global[3]  = 2;
+    model_global[32] = 90;
+    model_global[33] = 90;
+    model_global[34] = 90;
     model_global[4]  = 512;
     model_global[5]  = 8;
     model_global[6]  = 2;
@@ -317,6 +338,7 @@ module tb_register_block #(
       28:      return data & 'hFF;
       29:      return data & 'h7F;
       30:      return data & 1;
+      32, 33, 34: return clamp(data, 0, 127);
       default: return data;
     endcase
   endfunction
@@ -337,12 +359,13 @@ module tb_register_block #(
   function automatic logic [63:0] model_command(logic [31:0] first, logic [31:0] data, Request request);
     int unsigned opcode, address, index, result;
     bit          global_exists, table_exists, counter_exists, ok;
-    bit          inject_exists, pattern_exists, packet_exists;
+    bit          inject_exists, pattern_exists, packet_exists, status_exists;
 
     opcode  = first[31:24];
     address = first[15:0];
     index   = address / 4;
-    global_exists  = address % 4 == 0 && address <= 'h78 && (index <= 1 || index >= 4);
+    global_exists  = address % 4 == 0 && address <= 'h88 && (index <= 30 || index >= 32);
+    status_exists  = address % 4 == 0 && address >= 'h800 && address < 'h800 + 4 * 38;
     table_exists   = address % 4 == 0 && address >= 'h1000 && address < 'h2000;
     counter_exists = address % 4 == 0 && address >= 'h2000 && address < 'h2000 + 4 * COUNTERS;
     inject_exists  = address % 4 == 0 && address >= 'h3000 && address <= 'h300C;
@@ -362,6 +385,9 @@ module tb_register_block #(
         end else if (counter_exists) begin
           ok = 1'b1;
           result = model_counter[(address - 'h2000) / 4];
+        end else if (status_exists) begin
+          ok = 1'b1;
+          result = status_word((address - 'h800) / 4);
         end else if (inject_exists) begin
           ok = 1'b1;
           result = address == 'h300C ? (model_busy ? model_inject[3] : 0) : model_inject[(address - 'h3000) / 4];
@@ -931,7 +957,8 @@ module tb_register_block #(
       int address, opcode, pick;
       pick = $urandom_range(0, 99);
       if (kind == 0 || pick < 10) begin
-        address = 4 * $urandom_range(0, 31);
+        address = 4 * $urandom_range(0, 35);
+        if ($urandom_range(0, 9) == 0) address = 'h800 + 4 * $urandom_range(0, 39);
         if ($urandom_range(0, 19) == 0) address = address + 1;
       end else if (pick < 95) begin
         // Mostly one ASIC, so the writes queue up on one engine
@@ -997,7 +1024,7 @@ module tb_register_block #(
     words = {32'h2222_0002};
     for (int i = 0; i < 8; i++) begin
       int address;
-      address = i == 0 ? 'h0008 : i == 1 ? 'h000C : i == 2 ? 'h0074 : i == 3 ? 'h0002 :
+      address = i == 0 ? 'h007C : i == 1 ? 'h0898 : i == 2 ? 'h0074 : i == 3 ? 'h0002 :
                 i == 4 ? 'h0F00 : i == 5 ? 'h2000 + 4 * COUNTERS : i == 6 ? 'h3010 : 'hFFFC;
       words.push_back(command_word(1, address));
       words.push_back(32'h1234_5678);
@@ -1081,6 +1108,29 @@ module tb_register_block #(
     end
     send(make_request(2, words));
     wait_idle();
+
+    // Build, status and receive delay registers, and writes and clears of them refused
+    phase_name = "status";
+    words = {32'h6666_0002};
+    push_command(words, 1, 'h0008, 0);
+    push_command(words, 1, 'h000C, 0);
+    for (int index = 0; index < 38; index++) push_command(words, 1, 'h800 + 4 * index, 0);
+    push_command(words, 2, 'h0800, 1);
+    push_command(words, 2, 'h0884, 1);
+    push_command(words, 3, 'h0880, 0);
+    push_command(words, 3, 'h0008, 0);
+    push_command(words, 2, 'h0008, 1);
+    push_command(words, 2, 'h0080, 200);
+    push_command(words, 2, 'h0084, 5);
+    push_command(words, 1, 'h0084, 0);
+    push_command(words, 2, 'h0088, 'hFFFF_FF5A);
+    push_command(words, 1, 'h0080, 0);
+    push_command(words, 1, 'h0088, 0);
+    send(make_request(0, words));
+    wait_idle();
+    expect_equal(rx_delay[0], 127, "RX_DELAY[0] output");
+    expect_equal(rx_delay[1], 5, "RX_DELAY[1] output");
+    expect_equal(rx_delay[2], 127, "RX_DELAY[2] output");
 
     // Counters, and increments that meet a clear
     phase_name = "counters";
@@ -1337,6 +1387,8 @@ module tb_register_block #(
     repeat (4 * PERIOD * 20) @(posedge clk);
     phase_name = "in force after reset";
     check_in_force(reset_state, 64'h7FFF_FFFF_FFFF_FFFF);
+    for (int port = 0; port < 3; port++)
+      expect_equal(rx_delay[port], model_global[32 + port], $sformatf("RX_DELAY[%0d] output after reset", port));
 
     check_test_data();
 

@@ -86,7 +86,8 @@ module tb_register_block_xcheck;
     .pattern_we(pattern_we), .pattern_addr(pattern_addr), .pattern_data(pattern_data),
     .packet_we(packet_we), .packet_addr(packet_addr), .packet_data(packet_data),
     .send_request(packet_request), .send_mask(send_mask), .send_length(send_length), .send_ack(send_ack),
-    .count_pulse(count_pulse), .pedestal_pad(), .pedestal_value('0));
+    .count_pulse(count_pulse), .pedestal_pad(), .pedestal_value('0),
+    .rx_delay(), .status_index(), .status_value(32'd0));
 
   always @(negedge clk) count_pulse <= {$random, $random, $random} & {$random, $random, $random};
 
