@@ -412,6 +412,31 @@ section that derives it.
      - two-flop synchronizer of a level that holds back the forwarding
      - ``frame_builder.sv``
      - 12.5 (S)
+   * - X58
+     - word clock, ``status.g_side[s].snapshot.answer`` and ``hold``
+     - ``core_clk``, ``snapshot.answer_sync``, ``write_index``, ``write_data``
+     - four-phase handshake, the hold register stable while the answer is high
+     - ``status_snapshot.sv``
+     - 12.5 (S), data 25 (H)
+   * - X59
+     - ``core_clk``, ``status.g_side[s].snapshot.request``
+     - word clock, ``snapshot.request_sync``
+     - two-flop synchronizer of a level
+     - ``status_snapshot.sv``
+     - 45 (S)
+   * - X60
+     - word clock ``link_ready``, ``tx_clk`` ``rx_clock_running``, ``link_up_seen``, ``port_up``,
+       ``osc_clk`` ``use_local``, PLL lock outputs
+     - ``core_clk``, ``status.g_ready``, ``g_port``, ``local_sync``, ``g_lock``
+     - two-flop synchronizer of a level, one per flag, status only
+     - ``board_status.sv``
+     - 12.5 (S), ``tx_clk`` 8 (S)
+   * - X61
+     - ``core_clk``, ``port_unit.delay_control`` ``loadn``, ``move``, ``direction``
+     - DELAYF controls of ``rgmii_rxd`` and ``rgmii_rx_ctl``
+     - flops held for two core cycles or more, no clocked capture
+     - ``rx_delay_control.sv``, ``rgmii_io.sv``
+     - none needed
 
 Bounds
 ------
@@ -431,6 +456,15 @@ includes clock-to-output and setup but no clock insertion delay.
   the spacing they left with, whatever the delay. ``pulse_sync`` needs its
   source pulses at least two destination cycles apart. The delay adds only
   latency, so the bound is the budget of rule S.
+* H, data under a handshake. The status snapshot (X58) is a four-phase
+  handshake. Its hold register loads on the word-clock edge that raises the
+  answer and stays put until the word side has seen the request fall, which
+  takes the core flop, two word-clock synchronizer flops and a word period.
+  The core takes the data on the edge after its second synchronizer flop
+  shows the answer, so a data path shorter than two core periods (25 ns) is
+  in time whatever the answer's own delay. The word side takes each lane
+  word twice on consecutive cycles and hands it over only when both takes
+  agree, because a link reset asserts without regard to the word clock.
 * H, data under a toggle handshake. The data changes at the source edge that
   flips the toggle and is first used one destination edge after the second
   synchronizer flop, that is two destination periods after the toggle is

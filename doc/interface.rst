@@ -884,7 +884,7 @@ Status and the receive delay
      - Test
    * - A status field of more than one bit is read while it changes
      - The read returns the old or the new value, never a mix.
-     - register block, status
+     - register block, status snapshot
    * - Two status registers, or two fields of different sources, are read in
        one request
      - Each is taken on its own, so together they can show states that never
@@ -892,7 +892,7 @@ Status and the receive delay
      - none
    * - A lane retrains while its ``LANE_STATUS`` is read
      - The word is one copy of the lane's registers, old or new.
-     - register block, status
+     - register block, status snapshot with resets of either side
    * - ``RX_DELAY`` is written while the delay cells move
      - The cells turn towards the new target. ``PORT_STATUS`` shows every
        setting that the cells pass.

@@ -36,6 +36,14 @@ $(REG_BUILD)/obj_event/Vtb_event_sync: $(RTL_LIB) tb/register_block/tb_event_syn
 	  --top-module tb_event_sync -Mdir $(REG_BUILD)/obj_event $(RTL_LIB) tb/register_block/tb_event_sync.sv \
 	  > $(REG_BUILD)/obj_event/build.log 2>&1 || { tail -30 $(REG_BUILD)/obj_event/build.log; exit 1; }
 
+$(REG_BUILD)/obj_snapshot/Vtb_status_snapshot: rtl/lib/sync_bit.sv rtl/status_snapshot.sv \
+  tb/register_block/tb_status_snapshot.sv mk/reg.mk
+	mkdir -p $(REG_BUILD)/obj_snapshot
+	verilator --binary --timing -j 2 --timescale 1ns/1ps -O2 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_status_snapshot -Mdir $(REG_BUILD)/obj_snapshot rtl/lib/sync_bit.sv rtl/status_snapshot.sv \
+	  tb/register_block/tb_status_snapshot.sv > $(REG_BUILD)/obj_snapshot/build.log 2>&1 \
+	  || { tail -30 $(REG_BUILD)/obj_snapshot/build.log; exit 1; }
+
 # Four-state run under Icarus: no unknown control output after each reset.
 $(REG_BUILD)/xcheck: $(RTL_PKG) rtl/lib/sdp_ram.sv $(REG_RTL) tb/register_block/tb_register_block_xcheck.sv \
   tb/register_block/icarus.f mk/reg.mk
@@ -49,7 +57,8 @@ reg-xcheck: $(REG_BUILD)/xcheck
 	  grep "^replies\|^PASS\|^FAIL" test_xcheck.log; test $$status -eq 0 && grep -q '^PASS tb_register_block_xcheck' test_xcheck.log
 
 reg-build: $(REG_BUILD)/obj/Vtb_register_block $(REG_BUILD)/obj_narrow/Vtb_register_block \
-  $(REG_BUILD)/obj_pulse/Vtb_pulse_sync $(REG_BUILD)/obj_event/Vtb_event_sync
+  $(REG_BUILD)/obj_pulse/Vtb_pulse_sync $(REG_BUILD)/obj_event/Vtb_event_sync \
+  $(REG_BUILD)/obj_snapshot/Vtb_status_snapshot
 
 # The testbench prints one PASS line and exits with status 0 only when every
 # check ran. A crash, a time-out or a missing binary leaves no PASS line.
@@ -62,6 +71,12 @@ reg-test: reg-build
 	  grep "^pulses\|^PASS\|^FAIL" test_pulse.log; test $$status -eq 0 && grep -q '^PASS tb_pulse_sync' test_pulse.log
 	cd $(REG_BUILD) && timeout 600 obj_event/Vtb_event_sync > test_event.log 2>&1; status=$$?; \
 	  grep "^events\|^PASS\|^FAIL" test_event.log; test $$status -eq 0 && grep -q '^PASS tb_event_sync' test_event.log
+	cd $(REG_BUILD) && timeout 600 obj_snapshot/Vtb_status_snapshot > test_snapshot.log 2>&1; status=$$?; \
+	  grep "^snapshot\|^PASS\|^FAIL" test_snapshot.log; test $$status -eq 0 && grep -q '^PASS tb_status_snapshot' test_snapshot.log
+	cd $(REG_BUILD) && timeout 600 obj_snapshot/Vtb_status_snapshot +bad_index > test_snapshot_bad.log 2>&1; \
+	  status=$$?; grep '^ERROR' test_snapshot_bad.log | head -2; \
+	  test $$status -ne 0 && grep -q '^FAIL tb_status_snapshot' test_snapshot_bad.log \
+	    && ! grep -q '^PASS' test_snapshot_bad.log || { echo "a word written to the wrong index was not caught"; exit 1; }
 	$(MAKE) --no-print-directory reg-xcheck
 	$(MAKE) --no-print-directory reg-test-bad
 

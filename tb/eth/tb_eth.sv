@@ -33,6 +33,8 @@ module tb_eth;
   logic        rgmii_txc, rgmii_tx_ctl, rgmii_rxc, rgmii_rx_ctl;
   logic [3:0]  rgmii_txd, rgmii_rxd;
   logic        count_frame, count_fcs_error, count_request_dropped;
+  logic [6:0]  rx_delay = 7'd90, rx_delay_setting;
+  logic        rx_delay_moving, rx_clock_running, link_up_seen;
 
   // Network settings as the register block drives them, changed only at a core clock edge.
   logic [47:0] net_dest_mac = DEST_MAC;
@@ -62,6 +64,7 @@ module tb_eth;
     .rsp_valid, .rsp_data, .rsp_last, .rsp_ready,
     .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl,
     .rgmii_rxc, .rgmii_rxd, .rgmii_rx_ctl,
+    .rx_delay, .rx_delay_setting, .rx_delay_moving, .rx_clock_running, .link_up_seen,
     .count_frame, .count_fcs_error, .count_request_dropped);
 
   tb_eth_phy phy (.*);
@@ -809,6 +812,34 @@ module tb_eth;
     $display("%0d network changes, %0d old and %0d new frames within 0.2 us of a change",
              network_history.size() - 1, network_frames[0], network_frames[1]);
 
+    // RECEIVE DELAY
+    // The testbench PHY places RXC 4.25 ns after the data at the pins, so settings from 11 to
+    // 127 take every nibble whole and settings below 10 take the nibble of the other edge.
+    $display("%0t receive delay moved", $time);
+    check(rx_delay_setting == 7'd90 && !rx_delay_moving, $sformatf("delay setting %0d at the start", rx_delay_setting));
+    check(rx_clock_running && link_up_seen, "RX clock and link status flags");
+    foreach (delay_targets[i]) begin
+      realtime started_at;
+      int      steps;
+      steps = rx_delay_setting > delay_targets[i] ? rx_delay_setting - delay_targets[i] : delay_targets[i] - rx_delay_setting;
+      @(negedge core_clk) rx_delay = delay_targets[i];
+      started_at = $realtime;
+      delay_steps_seen = 0;
+      wait (!rx_delay_moving && rx_delay_setting == delay_targets[i]);
+      check($realtime - started_at <= (steps + 2) * 8 * 12.5, $sformatf("delay to %0d took %0t", delay_targets[i], $realtime - started_at));
+      check(delay_steps_seen == steps, $sformatf("%0d setting changes for %0d steps", delay_steps_seen, steps));
+      check(dut.delay_control.setting == delay_targets[i], "setting at the cells");
+      if (delay_targets[i] >= 11) begin
+        send_request(3, 16'(600 + i), 0, 0, new_set.own_mac, new_set.own_ip);
+        wait_drained(200);
+      end else begin
+        send_arp(OWN_IP + 1, 1'b0);
+        frames_good_sent--;
+        frames_bad_sent++;
+        wait_drained(200);
+      end
+    end
+
     // COUNTERS
     wait_tx(500);
     check(frame_pulses == frames_good_sent, $sformatf("%0d frame counts, %0d good frames sent", frame_pulses, frames_good_sent));
@@ -820,6 +851,20 @@ module tb_eth;
     $display("eth: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "eth port testbench failed");
     $finish;
+  end
+
+  // Every change of the setting at the cells is one step.
+  int         delay_steps_seen = 0;
+  logic [6:0] delay_last = 7'd90;
+  int         delay_targets[5] = '{40, 127, 2, 11, 90};
+
+  always @(posedge core_clk) begin
+    if (!core_rst && rx_delay_setting != delay_last) begin
+      delay_steps_seen++;
+      check(rx_delay_setting == delay_last + 7'd1 || rx_delay_setting == delay_last - 7'd1,
+            $sformatf("setting jumped from %0d to %0d", delay_last, rx_delay_setting));
+    end
+    delay_last <= rx_delay_setting;
   end
 
   initial begin : watchdog
