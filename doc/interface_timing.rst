@@ -199,7 +199,7 @@ at its working temperature. A second way is to clear the PHY's RX delay over MDI
 bit when Δ lies between 0.75 and 3.1 ns, with as little as 0.1 ns of setup.
 The delay cells are controlled from core-clock flops: ``LOADN`` is held low
 in a core reset, and each step sets ``DIRECTION`` two cycles ahead of a
-``MOVE`` pulse two cycles long, followed by four cycles low. The simulation
+``MOVE`` pulse two cycles long, followed by six cycles low. The simulation
 gives the delay cells their nominal 25 ps a step, and the testbench PHY
 models add 2.25 ns of RXC insertion, which matches the reset value.
 

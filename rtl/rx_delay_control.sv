@@ -12,7 +12,7 @@ module rx_delay_control #(
   output logic       moving
 );
   // One step every eight cycles. DIRECTION settles two cycles ahead of MOVE,
-  // MOVE is high for two cycles and low for four, so the cells see slow and
+  // MOVE is high for two cycles and low for six, so the cells see slow and
   // clean edges from flops alone.
   logic [2:0] phase;
 
