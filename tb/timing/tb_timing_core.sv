@@ -181,6 +181,8 @@ module tb_timing_core #(
   logic               gap_event;
   logic               restart_event;
   logic               clock_switch;
+  logic               started, message_valid;
+  logic [31:0]        message_count;
 
   timing_core #(
     .RESET_SETTINGS        (TEST_SETTINGS),

@@ -43,6 +43,7 @@ Python packages it needs and calls `make test`.
 | `make top-netlist` | one case on the synthesized netlist |
 | `make top-fourstate` | four-state run of the whole board in Icarus, every output port checked for x or z after reset |
 | `make fb-timing`, `make eth-pnr`, `make timing-pnr` | a unit placed and routed alone, out of context |
+| `make eth-delayf-check` | the RGMII receive pins of port 0 with their DELAYF cells and delay controller, placed on the pin plan's pins and packed |
 | `make fb-netlist` | the frame builder's netlist against its RTL in three unit scenarios, port words compared cycle by cycle |
 | `make inject-top-test` | the injection case, with a wrong data packet and a wrong stored packet that must fail |
 | `make model-full` | full-length model runs of every case |
@@ -139,12 +140,17 @@ above the clock):
 | Frame builder, TX side | 125 MHz | 155.1 / 149.6 / 142.1 MHz, seeds 1 to 3, aim of 166.7 MHz missed | `make fb-timing`, RTL of `a462b98` |
 | Ethernet port | 125 MHz TX and RX | 183.9 MHz TX, 168.0 MHz RX, seed 1 | `make eth-pnr`, RTL of `a462b98` |
 | Timing core | 80 MHz | 111.1 MHz, seed 1 | `make timing-pnr`, commit `7304d89` |
-| Register block and injectors | 80 / 125 MHz | 123.3 / 256.1 MHz, seed 1, release commit `3c8b296` | `make inject-pnr` |
+| Register block, injectors and status unit | 80 / 125 / 100 MHz | 129.0 / 257.5 / 173.6 MHz, seed 1, commit `8c02b2a` | `make inject-pnr`, `runs/status-registers/record.rst` |
 
 ## Known issues
 
 Misses and parts not built:
 
+- The status registers, the build commit and the adjustable RGMII receive
+  delay (`runs/status-registers/record.rst`) add 1,209 LUT equivalents by
+  netlist. No routed run of the whole design has been made with them, so
+  the routed crossing check of rows X58 to X61 and the release timing are
+  not shown for this revision.
 - The routed margins of `a462b98` are thin in two places: `core_clk` on
   seed 4 (80.2 MHz, 0.03 ns, engine 2's pad table, which reads and writes
   its LUT RAM in one cycle) and the word clock on seed 2 (103.8 MHz, the
