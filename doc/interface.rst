@@ -950,4 +950,6 @@ Two ``PEDESTAL`` writes of one pad before one boundary       the engine scenario
 Order of requests ending within 25 ns at different pins      the testbenches drive the core side
 ``SKEW_WINDOW`` write never taking effect                    no check reads the window in force
 Payloads of 65 commands or of an odd byte count              the Ethernet testbench checks the drop only
+A core reset while the delay cells move                      no scenario
+Status words read at the top level                           no top-level case yet
 ===========================================================  =====================================================
