@@ -31,6 +31,13 @@ each lane, which synthesis dropped before because nothing read them. The
 register block holds the wider global decode, the three ``RX_DELAY``
 registers and the status select in stage W.
 
+A second synthesis of the same RTL (b5229a5, ``make test``) gave 52,409 LUT4
+and 72,537 LUT equivalents in all, with the register block at 1,508 LUT4
+instead of 2,232, which shows the size of the noise on one unit. Against
+8bcd520 the growth is 1,010 to 1,061 LUT4 and 1,124 to 1,209 LUT
+equivalents. After packing (``make flow-pack``, b5229a5) the design takes
+80,322 of 83,640 logic cells (96.0%), against 79,126 (94.6%) on a462b98.
+
 Timing out of context
 ---------------------
 
@@ -58,5 +65,7 @@ Not checked
 
 * The routed crossing check of rows X58 to X61 needs a full routed run,
   which was not made.
+* ``make eth-pnr`` was not run on this RTL, so the Ethernet port with its
+  delay controller is not timed out of context.
 * The delay step and its range are the assumed 25 ps a step, and the cells
   have not been moved on a board.

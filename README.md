@@ -147,8 +147,9 @@ above the clock):
 Misses and parts not built:
 
 - The status registers, the build commit and the adjustable RGMII receive
-  delay (`runs/status-registers/record.rst`) add 1,209 LUT equivalents by
-  netlist. No routed run of the whole design has been made with them, so
+  delay (`runs/status-registers/record.rst`) add 1,124 to 1,209 LUT
+  equivalents by netlist, and the packed design takes 80,322 of 83,640
+  logic cells (96.0%) on `b5229a5`. No routed run of the whole design has been made with them, so
   the routed crossing check of rows X58 to X61 and the release timing are
   not shown for this revision.
 - The routed margins of `a462b98` are thin in two places: `core_clk` on
