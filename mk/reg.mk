@@ -36,6 +36,14 @@ $(REG_BUILD)/obj_event/Vtb_event_sync: $(RTL_LIB) tb/register_block/tb_event_syn
 	  --top-module tb_event_sync -Mdir $(REG_BUILD)/obj_event $(RTL_LIB) tb/register_block/tb_event_sync.sv \
 	  > $(REG_BUILD)/obj_event/build.log 2>&1 || { tail -30 $(REG_BUILD)/obj_event/build.log; exit 1; }
 
+$(REG_BUILD)/obj_snapshot/Vtb_status_snapshot: rtl/lib/sync_bit.sv rtl/status_snapshot.sv \
+  tb/register_block/tb_status_snapshot.sv mk/reg.mk
+	mkdir -p $(REG_BUILD)/obj_snapshot
+	verilator --binary --timing -j 2 --timescale 1ns/1ps -O2 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_status_snapshot -Mdir $(REG_BUILD)/obj_snapshot rtl/lib/sync_bit.sv rtl/status_snapshot.sv \
+	  tb/register_block/tb_status_snapshot.sv > $(REG_BUILD)/obj_snapshot/build.log 2>&1 \
+	  || { tail -30 $(REG_BUILD)/obj_snapshot/build.log; exit 1; }
+
 # Four-state run under Icarus: no unknown control output after each reset.
 $(REG_BUILD)/xcheck: $(RTL_PKG) rtl/lib/sdp_ram.sv $(REG_RTL) tb/register_block/tb_register_block_xcheck.sv \
   tb/register_block/icarus.f mk/reg.mk
@@ -49,7 +57,8 @@ reg-xcheck: $(REG_BUILD)/xcheck
 	  grep "^replies\|^PASS\|^FAIL" test_xcheck.log; test $$status -eq 0 && grep -q '^PASS tb_register_block_xcheck' test_xcheck.log
 
 reg-build: $(REG_BUILD)/obj/Vtb_register_block $(REG_BUILD)/obj_narrow/Vtb_register_block \
-  $(REG_BUILD)/obj_pulse/Vtb_pulse_sync $(REG_BUILD)/obj_event/Vtb_event_sync
+  $(REG_BUILD)/obj_pulse/Vtb_pulse_sync $(REG_BUILD)/obj_event/Vtb_event_sync \
+  $(REG_BUILD)/obj_snapshot/Vtb_status_snapshot
 
 # The testbench prints one PASS line and exits with status 0 only when every
 # check ran. A crash, a time-out or a missing binary leaves no PASS line.
@@ -62,6 +71,12 @@ reg-test: reg-build
 	  grep "^pulses\|^PASS\|^FAIL" test_pulse.log; test $$status -eq 0 && grep -q '^PASS tb_pulse_sync' test_pulse.log
 	cd $(REG_BUILD) && timeout 600 obj_event/Vtb_event_sync > test_event.log 2>&1; status=$$?; \
 	  grep "^events\|^PASS\|^FAIL" test_event.log; test $$status -eq 0 && grep -q '^PASS tb_event_sync' test_event.log
+	cd $(REG_BUILD) && timeout 600 obj_snapshot/Vtb_status_snapshot > test_snapshot.log 2>&1; status=$$?; \
+	  grep "^snapshot\|^PASS\|^FAIL" test_snapshot.log; test $$status -eq 0 && grep -q '^PASS tb_status_snapshot' test_snapshot.log
+	cd $(REG_BUILD) && timeout 600 obj_snapshot/Vtb_status_snapshot +bad_index > test_snapshot_bad.log 2>&1; \
+	  status=$$?; grep '^ERROR' test_snapshot_bad.log | head -2; \
+	  test $$status -ne 0 && grep -q '^FAIL tb_status_snapshot' test_snapshot_bad.log \
+	    && ! grep -q '^PASS' test_snapshot_bad.log || { echo "a word written to the wrong index was not caught"; exit 1; }
 	$(MAKE) --no-print-directory reg-xcheck
 	$(MAKE) --no-print-directory reg-test-bad
 
@@ -126,9 +141,10 @@ reg-pnr: $(REG_BUILD)/register_block.json
 # TEST-DATA INJECTORS
 # The register block and both injectors synthesized together, and the same
 # for the register block alone, so the difference is the injectors' cost.
-INJECT_RTL := rtl/test_injector.sv rtl/test_packet.sv
+INJECT_RTL := rtl/test_injector.sv rtl/test_packet.sv rtl/board_status.sv rtl/status_snapshot.sv
 INJECT_OOC := tb/register_block/inject_ooc_top.sv
 INJECT_TX_FREQ ?= 166.7
+INJECT_WORD_FREQ ?= 133.3
 
 .PHONY: inject-lint inject-synth inject-pnr inject-top-test
 
@@ -158,16 +174,18 @@ inject-synth: $(REG_BUILD)/inject.json $(REG_BUILD)/register_alone.stat
 	  done; echo; \
 	done
 
-# Out of context, the core clock at REG_FREQ and the TX clock at INJECT_TX_FREQ,
-# both a third above their own rates.
+# Out of context, the core clock at REG_FREQ, the TX clock at INJECT_TX_FREQ and the word
+# clocks of the status snapshots at INJECT_WORD_FREQ, each a third above its own rate.
 inject-pnr: $(REG_BUILD)/inject.json
 	printf 'ctx.addClock("clk", $(REG_FREQ))\nctx.addClock("tx_clk", $(INJECT_TX_FREQ))\n' > $(REG_BUILD)/inject_clocks.py
+	printf 'ctx.addClock("word_clk_left", $(INJECT_WORD_FREQ))\nctx.addClock("word_clk_right", $(INJECT_WORD_FREQ))\n' \
+	  >> $(REG_BUILD)/inject_clocks.py
 	rm -f $(REG_BUILD)/inject_pnr.log
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --seed 1 --threads 1 \
 	  --json $< --pre-pack $(REG_BUILD)/inject_clocks.py --log $(REG_BUILD)/inject_pnr.log > /dev/null 2>&1 || true
 	grep -q "Program finished normally" $(REG_BUILD)/inject_pnr.log
-	grep "Max frequency for clock" $(REG_BUILD)/inject_pnr.log | tail -2
-	test $$(grep "Max frequency for clock" $(REG_BUILD)/inject_pnr.log | tail -2 | grep -c PASS) -eq 2
+	grep "Max frequency for clock" $(REG_BUILD)/inject_pnr.log | tail -4
+	test $$(grep "Max frequency for clock" $(REG_BUILD)/inject_pnr.log | tail -4 | grep -c PASS) -eq 4
 
 # The top-level case of the injectors, then the same case with one wrong
 # expected data packet and with one wrong stored packet, each of which must fail.
