@@ -258,3 +258,68 @@ At power-up the resets leave in this order:
 
 A clock switch does not reset the core or TX domains. It restarts the edge
 clock sequence, and every link receiver is reset and retrains.
+
+Sequence of a reset started by the board
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``DOMAIN_RESET`` bit, ``LINK_RESET`` and the RX clock watchdog block the
+far ends of the domain's crossings before the reset and unblock them after
+it (the specification's Resets section, Blocking of crossings). The sequencer
+sits in ``reset_control`` beside the request flops and, like them, is reset
+by the power-up reset alone, so a core reset that it starts cannot cut it
+short. We work the sequence through at the nominal clocks, with ``E0`` the
+core edge at which the command registers its request and 0 ns at ``E0``.
+The release takes 19 edges of the domain's clock after the request ends: two
+for the chain of ``reset_domain``, 16 for its count and one for the output
+flop.
+
+Core reset (bit 2). The far ends are the TX reader of the reply FIFO and
+the TX ends of the descriptor and free-row FIFOs (``tx_clk``), and the RX
+side of each port's request path (``rx_clk``).
+
+=====================================  =========  ===========  ===================
+Step                                   Time (ns)  Core edges   TX or RX edges
+=====================================  =========  ===========  ===================
+block flag set                         0          ``E0``
+TX and RX ends refuse                  32 or      ``E0`` + 3   4th after ``E0``
+                                       earlier
+core reset asserted                    75         ``E0`` + 6
+request ends                           87.5       ``E0`` + 7
+core reset released (``R``)            325        ``E0`` + 26
+block flag cleared (``U``)             375 or     ``E0`` + 30
+                                       earlier    at most
+TX and RX ends accept                  407 or     ``U`` + 3    4th after ``U``
+                                       earlier
+=====================================  =========  ===========  ===================
+
+``tx_clk`` reset (bit 3). The far ends are core ends: the writer of the
+descriptor and reply FIFOs and the reader of the free-row FIFO. They refuse
+from ``E0`` + 2 (25 ns). The TX reset is asserted at 75 ns, and its request
+ends at 87.5 ns, so the release falls on the 19th TX edge after that, between
+231.5 and 239.5 ns. The release reaches the core through a two-flop
+synchronizer, the flag is cleared at most 4 core edges after it (290 ns) and
+the core ends accept from 2 core edges later (315 ns).
+
+``rx_clk[n]`` reset (bits 4 to 6). The request path follows the core reset
+alone, so the far ends are the TX ends of the port's ARP handshake and link
+status. They refuse from the fourth TX edge after ``E0`` (32 ns). The RX
+reset is asserted at 75 ns and released on the 19th RX edge after 87.5 ns,
+between 231.5 and 239.5 ns at 125 MHz, and the TX ends accept again at most
+4 core and 4 TX edges later (under 320 ns).
+
+Link reset (``LINK_RESET`` or a clock switch). The far ends are the core
+ends of the link's crossings. They refuse from ``E0`` + 2, the link reset is
+asserted at 75 ns, and they accept at most 6 core edges after the link's
+release.
+
+RX clock watchdog. Here ``E0`` is the TX edge at which the count of TX cycles
+without a beat reaches 64, about 0.6 us after the RX clock stops. The far
+ends are the TX ends of the port's ARP handshake and link status, as for
+bits 4 to 6, and they refuse from ``E0`` + 2. The RX reset is asserted at
+``E0`` + 6 TX cycles (48 ns) and released on the 19th RX edge after the clock
+returns. The TX ends accept again at most 6 TX edges after the release.
+
+The wait before the assertion is set by the slowest far clock. Four word
+clock edges take 40 ns, against the 75 ns wait of a register source. The bound does not hold for an RX clock slower than
+53 MHz, which only a PHY linked below 1 Gb/s gives, and a stopped RX clock
+takes no transfer at all.

@@ -387,13 +387,15 @@ Index     Event                                         Counted in
 65 to 67  frame received, port ``n``                    ``rx_clk[n]``
 68 to 70  FCS error, port ``n``                         ``rx_clk[n]``
 71 to 73  dropped register request, port ``n``          ``rx_clk[n]``
+74 to 76  reply or stored packet dropped at a port      ``tx_clk``
+          loss, port ``n``
 ========  ============================================  =============
 
 Events from other clocks reach the counters through toggle synchronizers, a
 few core cycles late. Each counter gathers up to 15 events between two
-visits of a scan that passes every counter in 74 core cycles, plus one core
+visits of a scan that passes every counter in 77 core cycles, plus one core
 cycle for each counter command in between. The longest gap between two
-visits is therefore 138 cycles, with a request of 64 counter commands in
+visits is therefore 141 cycles, with a request of 64 counter commands in
 between, and no counter can see 15 events in that time. A frame received counts every frame with a good FCS, and an
 FCS error counts every other frame, including runts and broken preambles.
 
@@ -435,14 +437,33 @@ its reply still leaves once the port is up. No interface accepts a transfer
 while the logic behind it is in reset, and a reset port reports itself down
 to the dispatcher.
 
-A port that is down for its own reset keeps a register reply. The reply waits
-until the port is up, and a reply frame that the reset cuts on the wire is
-sent again whole. An RX reset leaves the port down until the PHY's first
-in-band status after it, which is taken from the eighth RX cycle after the
-release. A register reply is dropped only when the port is down because the
-PHY reports the link down or the RX clock has stopped for 64 TX cycles. An RX
-reset from ``DOMAIN_RESET`` lasts about 20 RX cycles, so it never looks like
-a stopped clock.
+A port is down for its own reset while its TX or RX domain is in reset, and
+lost while the PHY reports the link down or its RX clock has stopped. An RX
+reset leaves the port down until the PHY's first in-band status after it,
+which is taken from the eighth RX cycle after the release. The RX clock is
+judged stopped when 64 TX cycles pass without a change of a beat at 1/16 of
+the RX clock, and the beat runs through every reset of the port, so an RX
+reset of any length with a running clock never makes the port lost.
+
+A port that is down for its own reset keeps its register reply, its ARP
+reply and a stored packet send that it has taken. Each waits until the port
+is up and then leaves whole, and a frame of theirs that the reset cuts on the
+wire is sent again whole. A lost port drops all three. The request closes,
+the ARP reply is forgotten, the port is done with the send, and each of them
+counts once in counter ``74 + n`` of the port. A send that the TX side takes
+while a port of its mask is lost is dropped and counted in the same way.
+
+A stopped RX clock also resets the port's RX domain (the specification's
+Resets section, RX clock watchdog), so the receiver starts from idle when the
+clock returns.
+
+The resets that the board starts itself (``DOMAIN_RESET``, ``LINK_RESET``
+and the RX clock watchdog) block the far ends of every crossing of the domain
+before the reset is asserted and unblock them after the release, with the
+cycle counts of the specification's Resets section. The far end takes no
+transfer in between. A reset after a loss of lock is asserted at once, and a
+far end can then take a transfer at up to three of its own edges after the
+assertion (at most 37.5 ns), which is discarded.
 
 Where requests meet
 -------------------
@@ -506,10 +527,23 @@ Register requests
      - register block, cut frames
    * - A second request arrives on a port with an open request
      - Dropped without a reply, counted as a dropped request of that port.
-     - Ethernet port, requests dropped or ignored
+       The open request is answered normally.
+     - Ethernet port, requests dropped or ignored, and top level,
+       ``register_ports`` with a second request (``make resets-new``)
+   * - A request frame ends while the port's request path is blocked for a
+       core reset
+     - Dropped without a reply and not counted, since the counters restart
+       with the core.
+     - top level, ``make resets-new``, strict reset checks
    * - The reply is ready while its port is down for a link loss
-     - The reply is dropped and the request closes. A client sees a time-out.
-     - Ethernet port, link drop in mid-frame
+     - The reply is dropped, the request closes and counter ``74 + n``
+       counts it. A client sees a time-out.
+     - Ethernet port, link drop in mid-frame (the count has no test)
+   * - An RX reset longer than 64 TX cycles with a reply ready, the RX
+       clock running
+     - The port is down for its reset and not lost. The reply leaves whole
+       once the port is up, and nothing is counted.
+     - Ethernet port, ``make resets-new``, long RX reset with a reply ready
    * - A core reset with requests queued or open
      - Every queued and open request is dropped with its reply. The first
        request after the reset is served normally, also one whose first word
@@ -626,8 +660,10 @@ Links and resets
    * - ``DOMAIN_RESET`` of any bit, and an access in the first cycle after
        it ends
      - As Domain resets. The interface behind the reset accepts nothing
-       until it ends.
-     - top level, cases ``reset_*`` and ``make top-reset-bad``
+       until it ends, and the far end of every crossing of the domain
+       refuses from before the assertion until after the release.
+     - top level, cases ``reset_*`` and ``make top-reset-bad``, and with
+       the far-end checks, ``make resets-new``
 
 Timing input
 ~~~~~~~~~~~~
@@ -675,6 +711,13 @@ Ethernet ports and the stored packet
    * - A second ARP request while a reply waits
      - Ignored.
      - Ethernet port, requests dropped or ignored
+   * - An ARP reply waits while the port goes down for its own RX reset
+     - The reply leaves once the port is up.
+     - Ethernet port, ``make resets-new``, RX reset with an ARP reply
+       waiting
+   * - An ARP reply waits while the port is lost
+     - The reply is dropped and counted in counter ``74 + n``.
+     - none
    * - A port goes down with data packets held or on the wire
      - The frame on the wire ends with TX_ER, the held packets are not
        reported sent, and the dispatcher gives them to another port. A
@@ -692,12 +735,24 @@ Ethernet ports and the stored packet
      - As above, the frames beyond what the queue keeps leave as empty frames
        with the overflow flag once the reset has ended.
      - frame builder, run ``tx-hold-long``
-   * - The stored packet is sent while its port goes down
-     - The frame on the wire ends with TX_ER. The port is done with this send
-       and does not send it later. The other ports of the mask go on.
+   * - The stored packet is sent while its port goes down for its own
+       reset
+     - The frame on the wire ends with TX_ER, and the packet is sent again
+       whole once the port is up. The other ports of the mask go on.
      - none
-   * - A port is down when the TX side takes a send
-     - That port is skipped for this send.
+   * - The stored packet waits while its port goes down for its own RX
+       reset
+     - The packet leaves once the port is up.
+     - Ethernet port, ``make resets-new``, RX reset with the stored packet
+       waiting
+   * - The stored packet waits or is on the wire while its port is lost
+     - A frame on the wire ends with TX_ER. The port is done with this send,
+       does not send it later and counts it in counter ``74 + n``. The other
+       ports of the mask go on.
+     - none
+   * - A port of the mask is lost when the TX side takes a send
+     - That port is skipped for this send and counts it in counter
+       ``74 + n``.
      - none
    * - A send on three ports
      - The ports take turns on the memory, the lowest first, and every copy
@@ -740,6 +795,17 @@ they say otherwise.
 * ``LINK_RESET`` holds the link's reset for one core cycle plus two to
   three word cycles, where Resets asks for 16 cycles of the domain's clock
   for every domain reset.
+* No reset is sequenced with blocking. The far end of a FIFO, and the RX side
+  of a port's request path, learn of a reset through a two-flop synchronizer
+  and can take a transfer at two to three of their own edges after the
+  reset is asserted, for the resets that the board starts too.
+* The RX clock beat is reset with the receiver, so an RX reset longer than
+  about 56 TX cycles makes the port lost and drops a waiting register reply.
+  The RX clock watchdog resets nothing.
+* A port drops a waiting ARP reply and a taken stored packet send on any
+  port-down, its own resets included, and a port that is down for any reason
+  when the TX side takes a send is skipped.
+* Counters 74 to 76 do not exist. Their addresses are refused.
 
 Outcomes without a test
 -----------------------
@@ -754,7 +820,10 @@ Outcome                                                      Reason
 ``LINK_RESET`` while the link is training                    no scenario
 ``LINK_RESET`` together with a clock switch                  no scenario
 False CRC or sync-loss count at a word-clock reset           no scenario
-Stored packet while its port goes down, or with a port down  no unit testbench of the path
+Stored packet cut on the wire by a port's own reset           no scenario
+Stored packet or ARP reply with its port lost                 no scenario
+Counter ``74 + n`` of a dropped reply or stored packet        the counter is not built
+Unblocking after a watchdog reset of the RX domain           no scenario stops the clock at the top level
 ``PORT_ENABLE`` cleared while the port holds packets         no scenario
 ``RETURN_STABLE`` written during a clean run                 the timing testbench keeps the reset value
 Two ``PEDESTAL`` writes of one pad before one boundary       the engine scenario writes threshold and weight twice

@@ -992,6 +992,7 @@ PLL feeding a domain not locked      that domain, until the PLL is locked and
 edge clock start after a switch      both word clock sides
 ``DOMAIN_RESET`` bit set             the domain of that bit
 hold of the chosen TX PLL            the three ``rx_clk`` domains
+RX clock watchdog of a port          that port's ``rx_clk`` domain
 ===================================  =========================================
 
 ``core_clk`` comes from the main PLL of the chosen chain, ``tx_clk`` from its
@@ -1048,6 +1049,85 @@ Bit  Domain              Notes
 resets all eight. No interface accepts a transfer while the logic behind it is
 in reset. A FIFO between two domains reports full to its writer and empty to
 its reader while either side is in reset, and both sides restart empty.
+
+Blocking of crossings
+~~~~~~~~~~~~~~~~~~~~~
+
+Every point where a domain hands a transfer to another clock has two ends:
+the near end in the domain being reset and the far end on the other clock
+(a FIFO's writer or reader, the RX side of the request path, a toggle
+handshake). A reset that the board starts itself blocks every far end before
+the reset is asserted and unblocks it only after the release. These resets
+are started by the board:
+
+* a ``DOMAIN_RESET`` bit
+* ``LINK_RESET`` and the link reset of a clock switch, which share one
+  request flop
+* the RX clock watchdog of a port
+
+Each of them runs through a sequencer that only the power-up reset resets.
+Its steps are counted from the edge ``E0`` of the origin clock at which the
+request is registered (``core_clk`` for the register and clock-switch
+sources, ``tx_clk`` for the watchdog):
+
+=====  =====================================  ==================================
+Step   Origin clock                           Far end
+=====  =====================================  ==================================
+1      block flag set at ``E0``               an end on the origin clock refuses
+                                              from ``E0`` + 2, an end on
+                                              another clock through a two-flop
+                                              synchronizer from its own fourth
+                                              edge after ``E0`` at the latest
+2      reset request asserted at ``E0`` + 6   refusing
+       for one cycle
+3      the domain's reset is released on its  refusing
+       own edge ``R``, 16 or more of its
+       cycles after the request ends
+4      the release is seen through a two-     refusing
+       flop synchronizer and the block flag
+       is cleared at edge ``U``, at most 4
+       origin edges after ``R``
+5                                             an end on the origin clock accepts
+                                              from ``U`` + 2, an end on another
+                                              clock from its fourth edge after
+                                              ``U`` at the latest
+=====  =====================================  ==================================
+
+The wait of step 2 covers four edges of the slowest far clock that the
+sequence serves. Six core cycles are 75 ns against 40 ns for four word clock
+edges, and the watchdog's far ends are on ``tx_clk`` itself. A far
+end is never unblocked while the near end is in reset, and a transfer that
+the far end offers in the first cycle after step 5 is taken. An end of the
+reset domain itself refuses while its own reset is asserted, as before.
+
+A request frame that ends at a port while its request path is blocked is
+dropped without a reply and is not counted, since the counters restart with
+the core.
+
+Resets after a loss of lock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A hold for a PLL that lost lock, the power-up reset and the word clock reset
+of an edge clock restart are asserted at once, because the clock of the
+domain can no longer be trusted. The far ends are not blocked ahead. They see
+the reset through their two-flop synchronizers, so a far end can take a
+transfer at up to three of its own edges after the reset is asserted, at
+most 24 ns for ``tx_clk`` and the RX clocks, 30 ns for the word clocks and
+37.5 ns for the core. A word taken in that window is discarded, because
+both sides of every crossing restart empty. A register request taken in
+it is dropped without a reply, and a data packet taken by a port in it is
+not reported sent, so the dispatcher gives it to another port.
+
+RX clock watchdog
+~~~~~~~~~~~~~~~~~
+
+Each port counts ``tx_clk`` cycles without a change of a beat that divides
+its RX clock by 16. The divider runs on the RX clock and no reset of the
+port's RX domain stops it, so an RX reset of any length with a running clock
+never looks like a stopped clock. When 64 TX cycles pass without a change,
+the port is lost (interface specification, Domain resets) and the watchdog starts a reset of the
+port's RX domain through the sequence above. That reset is held until 16 RX
+cycles after the clock returns, and the receiver starts from idle.
 
 Derived figures
 ---------------
