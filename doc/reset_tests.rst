@@ -119,12 +119,44 @@ request FIFO of port 0. ``make top-reset-bad`` runs ``pad_noise`` that way and
 passes only when the case fails with the receiver, TX, register block and
 FIFO messages. It is part of ``make test``.
 
+Checks of the blocking order
+----------------------------
+
+``make resets-new`` holds the checks of the blocking order of the
+specification's Resets section (Blocking of crossings) and of the port
+outcomes of the interface specification (Domain resets). The present RTL
+does not meet them, so the target is not part of ``make test``.
+
+* The reset cases run with ``+strict_resets``. A reset requested by the case
+  then grants the far side no edges. At every write clock edge at which the
+  read side is in reset the FIFO must report full, at every read clock edge
+  at which the write side is in reset it must report empty, and at every RX
+  edge at which the core is in reset the port's request path must be closed
+  (``stage_free`` low) and take no request. Every reset after the first
+  request of a reset case is started by the board, so the rule applies to
+  all of them, and the power-on reset keeps the two edges.
+* ``register_ports`` runs with ``+second_request``. The PHY model of the
+  port that carries the case's first request sends a second request 1 us
+  after the first has left it, while the first waits for its reply. The
+  testbench requires no reply to the second, the reply to the first, exactly
+  one dropped-request count on that port and none on the others.
+* The Ethernet port testbench runs with ``+resets_new``. It sends the stored
+  packet with the port up, then holds the receiver in reset for 100 RX cycles
+  with a register reply ready, resets the receiver for 20 RX cycles while an
+  ARP reply waits behind a reply frame on the wire, and has the TX side take
+  a stored packet send while the receiver is in reset. The reply, the ARP
+  reply and the stored packet must each leave once the port is up.
+  ``+long_reset=20`` shortens the first reset to that of ``DOMAIN_RESET``.
+
+The RX clock watchdog reset, the counters 74 to 76 and the loss-of-lock
+window have no test yet.
+
 Limits
 ------
 
-* The far side of a crossing FIFO learns of a reset through a two-flop
-  synchronizer, so the check grants it two clock edges. The reset table asks
-  for a full FIFO from the first edge, which no synchronized FIFO can give.
+* Without ``+strict_resets`` the far side of a crossing FIFO learns of a
+  reset through a two-flop synchronizer, so the check grants it two clock
+  edges.
 * The first cycle after a reset is met exactly only for the receivers. For the
   word clock the lanes carry data in every cycle. For the core and
   ``tx_clk`` the release time is not known ahead, so the testbench cannot aim

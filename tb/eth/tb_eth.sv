@@ -33,6 +33,9 @@ module tb_eth;
   logic        rgmii_txc, rgmii_tx_ctl, rgmii_rxc, rgmii_rx_ctl;
   logic [3:0]  rgmii_txd, rgmii_rxd;
   logic        count_frame, count_fcs_error, count_request_dropped;
+  logic        stored_pending = 1'b0, stored_rd_en, stored_done;
+  logic [8:0]  stored_rd_addr;
+  logic [31:0] stored_rd_data;
 
   // Network settings as the register block drives them, changed only at a core clock edge.
   logic [47:0] net_dest_mac = DEST_MAC;
@@ -62,7 +65,21 @@ module tb_eth;
     .rsp_valid, .rsp_data, .rsp_last, .rsp_ready,
     .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl,
     .rgmii_rxc, .rgmii_rxd, .rgmii_rx_ctl,
+    .stored_pending, .stored_bytes(11'd60), .stored_rd_en, .stored_rd_addr, .stored_rd_data, .stored_done,
     .count_frame, .count_fcs_error, .count_request_dropped);
+
+  // STORED PACKET
+  // Every word reads 0x88B588B5, so the frame's EtherType is 0x88B5 and the checker tells it
+  // from the port's own frames. The send is held until the port reports it done.
+  int stored_expected = 0, stored_checked = 0, stored_done_count = 0;
+
+  always_ff @(posedge tx_clk) if (stored_rd_en) stored_rd_data <= 32'h88B5_88B5;
+
+  always @(posedge tx_clk)
+    if (stored_done && stored_pending) begin
+      stored_pending <= 1'b0;
+      stored_done_count++;
+    end
 
   tb_eth_phy phy (.*);
 
@@ -313,6 +330,13 @@ module tb_eth;
     for (int i = 0; i < 7; i++) check(capture.data[i] == 8'h55, "preamble byte");
     check(capture.data[7] == 8'hD5, "SFD");
     kind = get16(body, 12);
+    if (kind == 16'h88B5) begin
+      check(stored_expected != 0, "unexpected stored packet");
+      if (stored_expected != 0) stored_expected--;
+      stored_checked++;
+      check(length == 64, "stored packet length");
+      return;
+    end
     check_network(capture, body, kind);
 
     if (kind == 16'h0806) begin
@@ -498,6 +522,105 @@ module tb_eth;
     return network_history[network_history.size() - 1];
   endfunction
 
+  // PORT DOWN FOR ITS OWN RESET
+  // Scenarios of +resets_new. A port down for its own reset keeps a register reply, an ARP
+  // reply and a stored packet send, however long the reset lasts while the RX clock runs.
+  task automatic reset_outcomes();
+    int waited;
+    int long_reset = 100;
+
+    // The send machinery alone, with the port up
+    $display("%0t stored packet with the port up", $time);
+    @(negedge tx_clk);
+    stored_pending = 1'b1;
+    stored_expected++;
+    waited = 0;
+    while (stored_pending && waited < 2000) begin
+      @(negedge tx_clk);
+      waited++;
+    end
+    wait_tx(200);
+    check(stored_checked == 1 && stored_expected == 0, "stored packet not sent with the port up");
+    stored_pending = 1'b0;
+    stored_expected = 0;
+    stored_checked = 0;
+    stored_done_count = 0;
+
+    // 100 RX cycles are 800 ns, against the 64 TX cycles (512 ns) of a stopped RX clock.
+    // +long_reset=20 gives the length of a DOMAIN_RESET, which must pass on any revision.
+    void'($value$plusargs("long_reset=%d", long_reset));
+    $display("%0t RX reset of %0d RX cycles with a reply ready", $time, long_reset);
+    reply_gate_closed = 1'b1;
+    send_request(1, 16'd140, 0, 0);
+    waited = 0;
+    while (request_expected.size() != 0 && waited < 20000) begin
+      @(negedge tx_clk);
+      waited++;
+    end
+    check(request_expected.size() == 0, "request not delivered before the long RX reset");
+    rx_domain_rst = 1'b1;
+    wait_port_up(1'b0);
+    reply_gate_closed = 1'b0;
+    waited = 0;
+    while (!dut.reply_pending && waited < 40) begin
+      @(negedge tx_clk);
+      waited++;
+    end
+    check(dut.reply_pending && !port_up, "reply not ready while the port is down for the long RX reset");
+    repeat (long_reset) @(posedge rgmii_rxc);
+    rx_domain_rst = 1'b0;
+    wait_port_up(1'b1);
+    wait_drained(200);
+    check(replies_checked == 1, $sformatf("reply dropped by an RX reset of %0d RX cycles", long_reset));
+    reply_expected.delete();
+
+    // The reply of a 64-command request holds the wire while the ARP request arrives.
+    $display("%0t RX reset with an ARP reply waiting", $time);
+    send_request(64, 16'd141, 0, 0);
+    wait_frame(16'h5451, 40);
+    send_arp(OWN_IP, 1'b1);
+    waited = 0;
+    while (dut.arp_accept !== 1'b1 && waited < 20000) begin
+      @(posedge rgmii_rxc);
+      waited++;
+    end
+    check(dut.arp_accept === 1'b1 && phy.frame_source_port() == 16'h5451, "ARP request not taken while the reply is on the wire");
+    @(posedge rgmii_rxc);
+    check(dut.arp_pending || dut.arp_toggle != dut.arp_ack_seen, "ARP reply not waiting at the RX reset");
+    aborts_expected++;
+    rx_domain_rst = 1'b1;
+    wait_port_up(1'b0);
+    repeat (20) @(posedge rgmii_rxc);
+    rx_domain_rst = 1'b0;
+    wait_port_up(1'b1);
+    wait_drained(200);
+    check(arps_checked == 1, "ARP reply dropped by an RX reset of 20 RX cycles");
+    check(aborts_seen == aborts_expected, "reply frame cut by the RX reset");
+    arp_expected.delete();
+
+    // The TX side takes the send while the port is down for its receiver reset.
+    $display("%0t RX reset with the stored packet waiting", $time);
+    rx_domain_rst = 1'b1;
+    wait_port_up(1'b0);
+    @(negedge tx_clk);
+    stored_pending = 1'b1;
+    stored_expected++;
+    wait_tx(40);
+    check(stored_done_count == 0, "stored packet send ended while the port is down for its own reset");
+    repeat (20) @(posedge rgmii_rxc);
+    rx_domain_rst = 1'b0;
+    wait_port_up(1'b1);
+    waited = 0;
+    while (stored_pending && waited < 2000) begin
+      @(negedge tx_clk);
+      waited++;
+    end
+    wait_tx(200);
+    check(stored_checked == 1 && stored_expected == 0, "stored packet not sent once the port is up");
+    stored_pending = 1'b0;
+    wait_drained(200);
+  endtask
+
   initial begin : scenario
     int corrupt_wire;
     int sent_before;
@@ -527,6 +650,13 @@ module tb_eth;
     check(!port_up, "port up before the PHY reports a link");
     phy.link_up = 1'b1;
     wait_port_up(1'b1);
+
+    if ($test$plusargs("resets_new")) begin
+      reset_outcomes();
+      $display("eth: %0d passed, %0d failed", passed, failed);
+      if (failed != 0) $fatal(1, "eth port testbench failed");
+      $finish;
+    end
 
     // DATA WITH ARP AND REGISTER TRAFFIC
     $display("%0t data packets with ARP and register requests", $time);

@@ -149,6 +149,8 @@ def main():
                         help="corrupt the first expected stored packet and require the case to fail")
     parser.add_argument("--bad-reset", action="store_true",
                         help="force transfers into ports, FIFO and register block in reset and require each reported")
+    parser.add_argument("--plusarg", action="append", default=[],
+                        help="extra simulator plusarg, without the +, given to every case")
     parser.add_argument("cases", nargs="+")
     args = parser.parse_args()
 
@@ -164,6 +166,7 @@ def main():
                 corrupt_stored_packet(outdir)
             started = time.monotonic()
             extra = ["+bad_reset_accept"] if args.bad_reset else []
+            extra += [f"+{plusarg}" for plusarg in args.plusarg]
             if args.trace:
                 extra.append(f"+dispatch_trace={outdir / 'dispatch_trace.txt'}")
             ok, summary = simulate(args.binary, outdir, name, end_ns, period, args.timeout, args.coverage,

@@ -6,6 +6,12 @@ package tb_reset_pkg;
   localparam int DOMAIN_RX = 4;            // bits 4 to 6, one per port
   localparam int OTHER_SIDE_EDGES = 2;     // edges a synchronized reset takes to reach the far side
 
+  // With +strict_resets a reset that the case requests grants the far side no edges: its end of
+  // every FIFO, and the RX side of each port's request path, must already refuse at the first
+  // far edge at which the reset is asserted, and until the last. The power-on reset keeps the
+  // two edges of a reset that is not blocked ahead.
+  bit      strict_resets;
+
   // PLAN
   bit      plan_loaded;
   realtime first_request_ns = -1;          // earliest reset request of the case
@@ -24,6 +30,9 @@ package tb_reset_pkg;
   int      domains_seen [7];
   int      links_seen [8];
   int      tx_first_take [3];              // TX cycles from the release to the first packet word
+  int      drop_counts [3];                // dropped-request counter events by port
+  int      second_request_port = -1;       // port that gets a request while its last one is open
+  bit      second_request_open;            // that port's first request was open at the second's start
 
   function automatic void load_plan(input string path);
     int     file;
@@ -55,6 +64,7 @@ package tb_reset_pkg;
     end
     $fclose(file);
     foreach (tx_first_take[port]) tx_first_take[port] = -1;
+    strict_resets = $test$plusargs("strict_resets");
     plan_loaded = 1'b1;
   endfunction
 
@@ -108,6 +118,20 @@ package tb_reset_pkg;
                  name, port, rx_cut[port], rx_first[port]);
       end
     end
+    // SECOND REQUEST ON AN OPEN PORT
+    if (second_request_port >= 0) begin
+      for (int port = 0; port < 3; port++) begin
+        if (drop_counts[port] == (port == second_request_port)) continue;
+        errors++;
+        $display("case %s: second request check: port %0d counted %0d dropped requests, %0d expected",
+                 name, port, drop_counts[port], port == second_request_port);
+      end
+      if (!second_request_open) begin
+        errors++;
+        $display("case %s: second request check: the first request was not open when the second started", name);
+      end
+    end
+
     $display("case %s: reset checks: %0d violations, resets seen by DOMAIN_RESET bit%0s, links %0d%0d%0d%0d%0d%0d%0d%0d, first packet word after a TX reset at cycle %0d/%0d/%0d",
              name, reset_errors, seen, links_seen[0], links_seen[1], links_seen[2], links_seen[3],
              links_seen[4], links_seen[5], links_seen[6], links_seen[7],
@@ -138,12 +162,16 @@ module tb_fifo_reset_check (
     read_side_edges = rd_rst ? read_side_edges + 1 : 0;
     if (wr_en && !wr_full && (wr_rst || read_side_edges > OTHER_SIDE_EDGES))
       reset_error($sformatf("%m: write taken while the %0s side is in reset", wr_rst ? "write" : "read"));
+    if (strict_resets && after_request() && rd_rst && !wr_full)
+      reset_error($sformatf("%m: writer not blocked while the read side is in reset"));
   end
 
   always @(posedge rd_clk) begin
     write_side_edges = wr_rst ? write_side_edges + 1 : 0;
     if (rd_en && !rd_empty && (rd_rst || write_side_edges > OTHER_SIDE_EDGES))
       reset_error($sformatf("%m: read taken while the %0s side is in reset", rd_rst ? "read" : "write"));
+    if (strict_resets && after_request() && wr_rst && !rd_empty)
+      reset_error($sformatf("%m: reader not blocked while the write side is in reset"));
   end
 endmodule
 
@@ -160,7 +188,11 @@ module tb_port_reset_check #(
   input logic rx_clk,
   input logic rx_rst,
   input logic rgmii_rx_ctl,
-  input logic request_accept
+  input logic request_accept,
+  input logic core_clk,
+  input logic core_rst,
+  input logic stage_free,
+  input logic count_request_dropped
 );
   import tb_reset_pkg::*;
 
@@ -173,8 +205,14 @@ module tb_port_reset_check #(
   always @(posedge rx_rst) if (after_request()) domains_seen[DOMAIN_RX + PORT]++;
   always @(posedge tx_rst) if (after_request() && PORT == 0) domains_seen[DOMAIN_TX]++;
 
+  always @(posedge core_clk) if (count_request_dropped) drop_counts[PORT]++;
+
   always @(posedge rx_clk) begin
     if (rx_rst && request_accept) reset_error($sformatf("port %0d: request taken while its receiver is in reset", PORT));
+    if (strict_resets && after_request() && core_rst && stage_free)
+      reset_error($sformatf("port %0d: request path open while the core is in reset", PORT));
+    if (strict_resets && after_request() && core_rst && request_accept)
+      reset_error($sformatf("port %0d: request taken while the core is in reset", PORT));
     if (rx_release && !rx_rst && rgmii_rx_ctl && after_request()) rx_first[PORT]++;
     rx_release <= rx_rst;
   end
@@ -235,7 +273,9 @@ module tb_reset_checks;
   bind async_fifo tb_fifo_reset_check fifo_reset_check (.*);
   bind eth_port tb_port_reset_check #(.PORT(PORT)) port_reset_check (
     .tx_clk(tx_clk), .tx_rst(tx_rst), .pkt_valid(pkt_valid), .pkt_ready(pkt_ready),
-    .rx_clk(rx_clk), .rx_rst(rx_rst), .rgmii_rx_ctl(rgmii_rx_ctl), .request_accept(request_accept));
+    .rx_clk(rx_clk), .rx_rst(rx_rst), .rgmii_rx_ctl(rgmii_rx_ctl), .request_accept(request_accept),
+    .core_clk(core_clk), .core_rst(core_rst), .stage_free(stage_free),
+    .count_request_dropped(count_request_dropped));
   bind register_block tb_register_reset_check register_reset_check (
     .clk(clk), .rst(rst), .req_valid(req_valid), .req_ready(req_ready));
   bind link_rx tb_link_reset_check #(.ASIC(ASIC)) link_reset_check (.word_rst(word_rst));

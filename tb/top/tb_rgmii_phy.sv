@@ -208,6 +208,29 @@ module tb_rgmii_phy #(
         #(at - $realtime);
         foreach (frame[i]) send_queue.push_back(frame[i]);
         requests_sent++;
+        if (request_number == 1 && $test$plusargs("second_request")) send_second_request();
+      end
+    join_none
+  endtask
+
+  // SECOND REQUEST ON AN OPEN PORT
+  // With +second_request the port of the case's first request sends another 1 us after that
+  // request's frame has left the PHY, while the first waits for its reply. The second must be
+  // dropped without a reply and counted as a dropped request of the port.
+  task automatic send_second_request();
+    longint addresses [$] = '{0};
+    longint values [$] = '{0};
+    bit     reads [$] = '{1'b0};
+    int     tolerances [$] = '{0};
+
+    tb_reset_pkg::second_request_port = PORT;
+    fork
+      begin
+        wait (send_queue.size() == 0);
+        #1000;
+        tb_reset_pkg::second_request_open = !replied.exists(1);
+        send_request($realtime, 200 + PORT, addresses, values, reads, tolerances);
+        requests_dropped++;
       end
     join_none
   endtask

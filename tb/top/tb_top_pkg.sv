@@ -65,6 +65,7 @@ package tb_top_pkg;
   // Each reply must leave on the port of its request. Expected read data are keyed by the
   // sequence number and the command index, with the difference allowed.
   int          request_port [int];
+  bit          replied [int];              // replies seen, by sequence number
   logic [31:0] read_expected [string];
   int          read_tolerance [string];
   int          reply_errors;
@@ -219,6 +220,7 @@ package tb_top_pkg;
       $display("[%0t] port %0d: reply to unknown request %0d", $realtime, port, sequence_number);
       return;
     end
+    replied[sequence_number] = 1'b1;
     if (request_port[sequence_number] != port) begin
       reply_errors++;
       $display("[%0t] port %0d: reply to request %0d, which was sent on port %0d", $realtime, port,

@@ -48,6 +48,7 @@ Python packages it needs and calls `make test`.
 | `make model-full` | full-length model runs of every case |
 | `make model-efficiency` | the efficiency measurement of the model |
 | `make model` | model checking of the packet dispatch with rumur (outside CI) |
+| `make resets-new` | the blocking order of board-started resets on the reset cases, a second request on a port with an open one, and the Ethernet port kept across its own resets (`doc/reset_tests.rst`); fails on the present RTL, outside CI |
 
 `build/` holds every output and can be a link to a cache folder. Every stage
 reruns when the content of its inputs changes.
@@ -229,8 +230,12 @@ Weaknesses found by the work:
   drops the packets the port holds. The RX clock watchdog is reset with the
   receiver, so an RX reset longer than about 56 TX cycles would drop a pending
   reply (a `DOMAIN_RESET` lasts about 22). The ARP and stored-packet
-  handshakes still drop on any port-down. The top-level PHY model can send a
-  request to a port whose previous request is open.
+  handshakes still drop on any port-down. The wanted outcomes are in the
+  interface specification (Domain resets), with counters 74 to 76 for what a
+  lost port drops, and `make resets-new` fails on all three in the Ethernet
+  port testbench. The counters are not built and have no test. Apart from
+  the case of `make resets-new` that does it on purpose, the top-level PHY
+  model can send a request to a port whose previous request is open.
 - After a clock return, a tick whose first message lands within one core
   cycle of the free-running grid stays one cycle from its specified place
   until a larger move (stated in the specification). The timing core reaches
@@ -244,7 +249,11 @@ Weaknesses found by the work:
   `ports-down` sends 100 frames whole and 518 empty, where it sent 250 whole.
 - For two to three cycles after a far reset begins, a FIFO writer or the RX
   side of `eth_request` can still accept a word, which is then discarded
-  when both sides restart.
+  when both sides restart. The specification now blocks every far end before
+  a reset that the board starts (`DOMAIN_RESET`, `LINK_RESET`, the RX clock
+  watchdog) and bounds the window after a loss of lock, and the reset checks
+  without the two-edge tolerance (`make resets-new`) fail on the present RTL.
+  The RX clock watchdog resets nothing yet.
 - A span marker flags every frame up to its own, including frames in which
   its ASIC lost nothing, and no builder unit scenario sends one.
 - `make zs-equiv` fails on seed 1: the suppressor and the revision it is
