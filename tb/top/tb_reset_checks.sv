@@ -119,7 +119,13 @@ package tb_reset_pkg;
       end
     end
     // SECOND REQUEST ON AN OPEN PORT
+    if ($test$plusargs("second_request") && second_request_port < 0) begin
+      errors++;
+      $display("case %s: second request check: no second request was sent", name);
+    end
     if (second_request_port >= 0) begin
+      $display("case %s: second request on port %0d, first request open %0d, dropped-request counts %0d/%0d/%0d",
+               name, second_request_port, second_request_open, drop_counts[0], drop_counts[1], drop_counts[2]);
       for (int port = 0; port < 3; port++) begin
         if (drop_counts[port] == (port == second_request_port)) continue;
         errors++;

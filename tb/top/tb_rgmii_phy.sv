@@ -216,18 +216,22 @@ module tb_rgmii_phy #(
   // SECOND REQUEST ON AN OPEN PORT
   // With +second_request the port of the case's first request sends another 1 us after that
   // request's frame has left the PHY, while the first waits for its reply. The second must be
-  // dropped without a reply and counted as a dropped request of the port.
+  // dropped without a reply and counted as a dropped request of the port. A later start
+  // (+second_request_delay_us=N) meets a closed request and must fail the checks.
   task automatic send_second_request();
     longint addresses [$] = '{0};
     longint values [$] = '{0};
     bit     reads [$] = '{1'b0};
     int     tolerances [$] = '{0};
+    int     delay_us = 1;
+
+    void'($value$plusargs("second_request_delay_us=%d", delay_us));
 
     tb_reset_pkg::second_request_port = PORT;
     fork
       begin
         wait (send_queue.size() == 0);
-        #1000;
+        #(delay_us * 1000.0);
         tb_reset_pkg::second_request_open = !replied.exists(1);
         send_request($realtime, 200 + PORT, addresses, values, reads, tolerances);
         requests_dropped++;
