@@ -140,6 +140,8 @@ does not meet them, so the target is not part of ``make test``.
   after the first has left it, while the first waits for its reply. The
   testbench requires no reply to the second, the reply to the first, exactly
   one dropped-request count on that port and none on the others.
+  ``+second_request_delay_us=200`` sends it after the first has closed, and
+  the case must then fail.
 * The Ethernet port testbench runs with ``+resets_new``. It sends the stored
   packet with the port up, then holds the receiver in reset for 100 RX cycles
   with a register reply ready, resets the receiver for 20 RX cycles while an
@@ -148,8 +150,10 @@ does not meet them, so the target is not part of ``make test``.
   reply and the stored packet must each leave once the port is up.
   ``+long_reset=20`` shortens the first reset to that of ``DOMAIN_RESET``.
 
-The RX clock watchdog reset, the counters 74 to 76 and the loss-of-lock
-window have no test yet.
+On the present RTL ``reset_core``, ``reset_tx_clk`` and the three Ethernet
+port scenarios fail, and the second request passes
+(``runs/resets-new/record.rst``). The RX clock watchdog reset, the counters
+74 to 76 and the loss-of-lock window have no test yet.
 
 Limits
 ------
