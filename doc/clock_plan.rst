@@ -305,7 +305,7 @@ alone, so the far ends are the TX ends of the port's ARP handshake and link
 status. They refuse from the fourth TX edge after ``E0`` (32 ns). The RX
 reset is asserted at 75 ns and released on the 19th RX edge after 87.5 ns,
 between 231.5 and 239.5 ns at 125 MHz, and the TX ends accept again at most
-4 core and 4 TX edges later (under 320 ns).
+4 core and 4 TX edges later (322 ns at the latest).
 
 Link reset (``LINK_RESET`` or a clock switch). The far ends are the core
 ends of the link's crossings. They refuse from ``E0`` + 2, the link reset is
