@@ -32,6 +32,7 @@ model-check: model-short
 
 # the checker must reject a case with one corrupted lane frame
 model-selftest: $(BUILD)/cases/crc_errors/scenario.json
+	mkdir -p $(BUILD)/model
 	rm -rf $(BUILD)/model/selftest && cp -r $(BUILD)/cases/crc_errors $(BUILD)/model/selftest
 	sed -i '900s/^\(.\{30\}\)./\1f/' $(BUILD)/model/selftest/asic2.hex
 	if $(PYTHON) model/check_case.py $(BUILD)/model/selftest; then \
