@@ -394,7 +394,9 @@ few core cycles late. Each counter gathers up to 15 events between two
 visits of a scan that passes every counter in 74 core cycles, plus one core
 cycle for each counter command in between. The longest gap between two
 visits is therefore 138 cycles, with a request of 64 counter commands in
-between, and no counter can see 15 events in that time. A frame received counts every frame with a good FCS, and an
+between, and no counter can see 15 events in that time. The heartbeat-mark
+error counter of a link does not count in the first four samples of a frame
+that starts at a moved boundary (specification, Moved boundaries). A frame received counts every frame with a good FCS, and an
 FCS error counts every other frame, including runts and broken preambles.
 
 Domain resets
@@ -642,8 +644,11 @@ Timing input
    * - A valid message defines a boundary away from the generator's own
      - The frame in progress is cut at that boundary and sent normally, the
        sample in progress is stretched, and SYNC follows. No write request
-       executes for 34 processing ticks.
-     - timing core, realign, and register block, cut frames
+       executes for 34 processing ticks. When the sample number jumps, the
+       pads of every link are invalid in the first four samples of the new
+       frame, and no heartbeat-mark error is counted there.
+     - timing core, realign, and register block, cut frames, and top level,
+       ``moved_ahead``, ``moved_behind`` and ``moved_retrain``
    * - A message arrives while the core runs on the oscillator, or during
        the ``RETURN_STABLE`` wait
      - Ignored. The first valid message after the switch back applies the

@@ -108,9 +108,10 @@ A frame with a correct sync field but a wrong CRC marks that lane's eight pads
 invalid for that sample and increments the lane's CRC error counter. A bad
 frame is written to the slot of the expected tag (the last good tag plus one)
 with its good bit clear. A lane is valid for a sample when the link is in
-service, the record is good, its tag equals the sample number modulo 128, and
-its heartbeat mark equals the sample's frame start. A wrong mark on a current
-record counts a heartbeat-mark error.
+service, the sample lies outside the window of a moved boundary (see Moved
+boundaries), the record is good, its tag equals the sample number modulo 128,
+and its heartbeat mark equals the sample's frame start. A wrong mark on a
+current record outside that window counts a heartbeat-mark error.
 
 A training run of one lane (eye scan and alignment) must end within
 ``T_TRAIN_MAX`` = 100 us. The board-wide training time register must be set
@@ -162,17 +163,11 @@ boundary, and no other command starts in that window.
 A boundary moved by a message comes only 1.6 samples after the message, too
 late for a HEARTBEAT, so the ASICs do not mark its first sample. A HEARTBEAT
 already sent for the generator's own boundary still marks the sample with its
-tag. A moved boundary also makes the sample number jump, and the ASIC tags
-follow only from the third sample after the one in which the SYNC starts. By
-the lane rule under Link training and service, the lanes of every link in
-service are therefore invalid from the first sample of such a frame until the
-tags follow, three samples or more, and the wrong marks count heartbeat-mark
-errors. The model marks exactly the samples that a HEARTBEAT announces, which
+tag. The model marks exactly the samples that a HEARTBEAT announces, which
 are the own boundaries of every frame that reaches its fourth last sample, in
-that frame's numbering. It does not mark sample 0 or a moved boundary. Because
-the samples with stale tags cannot be placed exactly, the model refuses a case
-that moves a boundary while a link is in service, and the cases place moved
-boundaries only in frames that are sent empty.
+that frame's numbering. It does not mark sample 0 or a moved boundary. The
+samples that follow a moved boundary with stale tags are dealt with under
+Moved boundaries.
 
 Timing link and heartbeats
 --------------------------
@@ -252,6 +247,103 @@ count ``c`` that follows a frame with count ``c'`` starting at sample ``s'``
 gets the number ``s' + HB_PERIOD * (c - c')``. Without a realignment this is
 ordinary counting. After a realignment the sample number jumps, and the board
 sends SYNC so that the ASIC tags follow.
+
+Moved boundaries
+~~~~~~~~~~~~~~~~
+
+A boundary is moved when the first sample of its frame is not numbered one
+above the sample before it. This happens when a message cuts a frame (the
+boundary moves ahead), when its boundary comes one sample or more after the
+own boundary (behind), and when a message at the own boundary carries a count
+other than the expected one. A message whose boundary lies fewer than 19 core
+cycles behind the own one only stretches the last sample and is not a move,
+and neither is the start of the numbering.
+
+The ASICs keep their old numbering until the SYNC takes effect. The SYNC
+starts in the first sample ``n`` of the moved frame, or in ``n + 1`` when a
+command that started in ``n - 1`` still holds the line, because a command and
+its four idle bits take 20 ASIC clocks and the next command can start only two
+samples after it. The tags therefore follow from ``n + 3`` or ``n + 4``. Until
+then each ASIC sends the samples that continue its old numbering, and their
+records can match by accident:
+
+* after a move ahead by a few samples the old numbering reaches ``n`` inside
+  the window, and that record is current when it is read,
+* after a move behind the slots of ``n`` to ``n + 3`` still hold good records
+  of the same numbers from the first time round, with matching tags and marks,
+* after a large move the stale records fail the tag check, but whether
+  ``n + 3`` is current depends on the commands in flight.
+
+The rule is that the pads of every link are invalid in the first
+``STALE_SAMPLES`` = 4 samples of a frame that starts at a moved boundary,
+whatever their records hold. Four is the latest start of the new tags derived
+above. Nothing else changes:
+
+* A link in service stays in service, and its bit of the invalid-link mask is
+  not set for these samples, as for a sample with a wrong CRC.
+* No heartbeat-mark error is counted for these samples. CRC errors and sync
+  losses are counted on the frames as received, as at any other time.
+* The engine and the suppressor treat the pads like any invalid pad
+  (``v`` clear). A link that enters service at a moved boundary starts
+  learning there, with these samples invalid.
+* A link fed by the test-data injector keeps the pattern and its own valid
+  bits.
+
+We chose this rule because it costs almost nothing on a nearly full device.
+The generator already forms the jump to decide on the SYNC. It becomes one
+more bit of the frame description, which travels with the sample record
+through the sequencer's ring, and each skew buffer clears its lane checks
+while the bit is set and the sample in frame is below four. That is one bit of
+LUT RAM in the ring, one bit of the slot, a compare of the slot's
+sample-in-frame count and one more input on each of the 32 lane checks, about
+20 LUTs. The alternatives were worse:
+
+* a window that ends when the SYNC takes effect depends on the register
+  commands in flight, which the model does not follow cycle by cycle,
+* a check of the tag alone cannot catch a move behind, where the stale record
+  carries the right tag,
+* blanking the whole moved frame loses up to a heartbeat period of data for a
+  step of one sample.
+
+A move therefore costs every link 4 samples (1 us) of data. Two messages are
+at least 45 reference cycles apart and the receiver takes no message while one
+is pending, so a moved frame is at least four samples long and the windows of
+two moves never overlap.
+
+The cases below use ``HB_PERIOD`` = 64 and an own boundary of count ``c`` at
+sample 640, after a frame of count ``c - 1`` from sample 576. A boundary "at
+639" is a message boundary at the time at which sample 639 would have started.
+The last column gives what the tag rule alone would read in samples 640 to
+643 of the moved frame. The rule makes all four invalid in every row.
+
+=======================  ================================  ===========  ========================
+Move                     Frames                            SYNC starts  Tag rule alone
+=======================  ================================  ===========  ========================
+Ahead by 1, at 639       ``c - 1`` 576 to 638 sent,        640          640, 641, 643 valid,
+                         ``c`` from 640                                 642 invalid
+Ahead by 3, at 637       ``c - 1`` 576 to 636 sent,        641          640 valid, 641 to 643
+                         ``c`` from 640                                 invalid
+Ahead by 40, at 600      ``c - 1`` 576 to 599 sent,        640 or 641   640 to 642 invalid, 643
+                         ``c`` from 640                                 open
+Behind by 1, at 641      ``c`` 640 sent, ``c`` again       640          all four valid, records
+                         from 640 held                                  of the first time round
+Behind by 30, at 670     ``c`` 640 to 669 sent, ``c``      640          all four valid, records
+                         again from 640 held                            of the first time round
+Behind by 5, at 645,     ``c`` 640 to 644 sent,            704          704 to 706 invalid,
+count ``c + 1``          ``c + 1`` from 704                             707 valid
+=======================  ================================  ===========  ========================
+
+In the second row the HEARTBEAT for 640 started at 636 and holds the line
+through 640, which is why the window is four samples and not three. In the
+first row the same HEARTBEAT has freed the line by 640. In the rows behind,
+the held frame sends nothing, so the window shows only in the engine state
+that the following frames inherit. The last row is a move behind whose count
+steps on, so its frame is sent with its first four samples empty.
+
+A link that lost sync is out of service through a move, and its lanes train
+on the stale samples like on any other frames. It counts a moved boundary for
+``REJOIN_HEARTBEATS`` and can enter service at one, and then learns from the
+fifth sample of that frame on.
 
 Clock loss and return
 ~~~~~~~~~~~~~~~~~~~~~
@@ -341,7 +433,8 @@ The tag of a slot is written one word-clock cycle after the last data of that
 slot and read before the data. Consecutive tags of one slot differ by 64, so
 they differ in bit 6 alone, and a tag read during its write returns either the
 old or the new value. A lane's pads are valid for the engine only when its
-stored tag equals ``s mod 128``, its CRC was good, and the link is in service.
+stored tag equals ``s mod 128``, its CRC was good, the link is in service, and
+the sample lies outside the window of a moved boundary.
 
 Common-mode engine
 ------------------
@@ -584,8 +677,8 @@ Flag    Meaning
 ======  ==================================================================
 
 An ASIC's bit in the invalid-link mask is set when its link was out of service
-for any sample of the frame. Gap frames carry the gap and last flags and an
-empty mask. Frames forced empty by a training time carry every mask bit, and
+for any sample of the frame. The window of a moved boundary sets no bit. Gap
+frames carry the gap and last flags and an empty mask. Frames forced empty by a training time carry every mask bit, and
 the local-clock flag when they follow a clock switch.
 
 Ports, tokens and the deadline
