@@ -216,6 +216,10 @@ Event                  Effect
 ``clock_loss``         reference and timing data stop and return, with the
                        returning count offset from the board's own
 ``watch``              pads whose hits are tracked for the recovery figure
+``move_boundary``      the timing system's phase steps by ``shift`` samples
+                       (later when positive) and its count by
+                       ``count_offset``, from the message of the frame's
+                       boundary on
 =====================  ========================================================
 
 The simulated ASICs have pedestals drawn between 100 and 200 counts, 2 counts
@@ -257,10 +261,21 @@ Before sample 0 the ASIC model may send any valid frames, because no link is
 in service before the training time ends. The heartbeat mark is set on the
 samples that a HEARTBEAT command announces, that is on the sample after every
 frame of the model's run that reaches its fourth last sample, numbered as in
-that frame. Sample 0 and a boundary moved by a message are not marked. The
-model refuses a case that moves a boundary while a link is in service, because
-the lanes of that link are then invalid for samples it cannot place (see the
-specification, ASIC commands).
+that frame. Sample 0 and a boundary moved by a message are not marked.
+
+A frame whose first sample is not numbered one above the sample before it is
+moved, and the model clears the valid bits of every link in its first four
+samples, as the specification gives under Moved boundaries. In those samples
+the ASICs still send the lines that follow the last sample before the move,
+while the model takes lane faults from the board's numbering. The model
+therefore refuses a case with a CRC error or a sync fault on a link that is not
+dead on either set of four lines. ``move_boundary`` cannot be combined with
+``clock_loss`` in one case.
+
+The model takes a message at the sample nearest to its boundary, whereas the
+RTL stretches the last sample for a boundary up to 18 core cycles behind its
+own one. The two disagree for a message 10 to 18 core cycles late, so every
+case places its messages on whole samples.
 
 A case can also list register reads under ``reads``, each with a frame, a
 sample, a table and its pads. The model ignores them. The top-level

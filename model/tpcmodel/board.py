@@ -40,6 +40,7 @@ RESET_MARGIN_NS = 4000.0         # a frame handed or sent this close before a re
 RELEASE_MARGIN_NS = 1000.0       # a frame released this close after a reset is not compared
 MESSAGE_LEAD_NS = 61 * REFERENCE_NS   # start bit of a message ahead of its boundary
 HEARTBEAT_LEAD = 4               # HEARTBEAT starts this many samples before an own boundary
+STALE_SAMPLES = 4                # samples of a moved frame in which every link is invalid
 TAG_SAMPLES = 128
 
 LANE_GOOD = 0
@@ -83,6 +84,7 @@ class Frame:
     period: int = 0
     offset: int = 0                  # stimulus sample of board sample 0
     dropped: bool = False            # lost in a core reset, sends nothing
+    moved: bool = False              # first sample not numbered one above the sample before
     handed: bool = False             # given to the TX side
 
 
@@ -414,6 +416,8 @@ class _Run:
         for asic in np.flatnonzero(~in_service):
             frame.mask |= 1 << int(asic)
         valid = np.repeat(status == LANE_GOOD, 8, axis=1) & in_service[:, None]
+        if frame.moved and position < STALE_SAMPLES:
+            valid[:] = False
         injected = self.settings.inject_enable
         if injected:
             raw = raw.copy()
@@ -793,17 +797,22 @@ class _Run:
         self.suppressor.passes = step
         self.training_end_steps = step + self.settings.train_heartbeats * self.settings.hb_period
 
-    # HEARTBEAT MARKS
-    # The board announces only its own boundaries, so the ASICs leave a boundary moved by a
-    # message unmarked, and their tags follow the new numbering only after SYNC. The lanes of
-    # a link in service are then invalid for a few samples that the model cannot place.
-    def _check_announced(self, frame):
-        if frame.offset + frame.start_sample in self.announced:
-            return
-        serving = [asic for asic, link in enumerate(self.links) if link.in_service]
-        if serving:
-            raise ValueError(f"the boundary of count {frame.count} is moved by a message while "
-                             f"links {serving} are in service")
+    # MOVED BOUNDARIES
+    # Until the SYNC takes effect the ASICs send the samples that follow the last one before
+    # the move, so the lanes see other stimulus lines than the board's numbering gives. The
+    # model takes lane faults from the board's numbering, so it refuses any fault on either
+    # set of lines.
+    def _check_moved(self, frame, previous):
+        lines = [previous + 1 + index for index in range(STALE_SAMPLES)]
+        lines += [frame.start_sample + index for index in range(STALE_SAMPLES)]
+        for line in lines:
+            status = self.scenario.lane_status(line + frame.offset)
+            for asic, link in enumerate(self.links):
+                if not link.dead and (status[asic] != LANE_GOOD).any():
+                    raise ValueError(f"a lane fault of link {asic} lies on sample "
+                                     f"{line + frame.offset}, which the lanes may see in the "
+                                     f"stale samples of the moved boundary of count "
+                                     f"{frame.count}")
 
     # CLOCK SWITCHES
     def _switch(self, step, frame_index, to_oscillator):
@@ -832,6 +841,7 @@ class _Run:
         oscillator_ns = SAMPLE_NS / (1.0 + scenario.osc_ppm * 1e-6)
         time = first_time
         origin = first_time
+        previous = None                  # board sample of the step before
         back_time = None
         frame = None
         position = 0
@@ -888,8 +898,13 @@ class _Run:
                 time = message_time
             frame_start = frame is None or message is not None or position >= frame.period
             if frame_start:
+                restarted = self.restart_pending
                 frame = self._open_frame(step, time, message)
                 self.restart_pending = False
+                frame.moved = previous is not None and not restarted \
+                    and frame.start_sample != previous + 1
+                if frame.moved:
+                    self._check_moved(frame, previous)
                 frame.period = self.settings.hb_period
                 position = 0
                 index = len(self.frames) - 1
@@ -907,7 +922,6 @@ class _Run:
                 if self.on_oscillator:
                     frame.flags |= packets.FLAG_LOCAL_CLOCK
                 entering = self._service_at_boundary(step, index)
-                self._check_announced(frame)
             else:
                 entering = []
                 index = len(self.frames) - 1
@@ -918,6 +932,7 @@ class _Run:
                     frame.flags |= packets.FLAG_LOCAL_CLOCK
 
             sample = frame.start_sample + position
+            previous = sample
             if position == frame.period - HEARTBEAT_LEAD:
                 self.announced.add(frame.offset + frame.start_sample + frame.period)
             frame.last_sample_time = time

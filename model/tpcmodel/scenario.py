@@ -18,7 +18,7 @@ RETURN_PHASE = 0.25               # switch-back lands a quarter frame into a loc
 MESSAGE_PHASE = 0.5               # returning messages land half a frame off the local grid
 EVENT_TYPES = ("crc_error", "dead_link", "link_drop", "saturate", "baseline_step", "rate",
                "missing_heartbeat", "register", "port_down", "clock_loss", "watch",
-               "inject_pattern", "stored_packet")
+               "inject_pattern", "stored_packet", "move_boundary")
 
 
 @dataclass
@@ -100,11 +100,30 @@ def build(spec):
     lowest = 0
     missing = set()
     loss = None
+    moves = []
     for event in events:
         if event["type"] == "missing_heartbeat":
             missing |= {data_start + period * frame for frame in event["frames"]}
         if event["type"] == "clock_loss":
             loss = event
+        if event["type"] == "move_boundary":
+            moves.append((data_start + period * int(event["frame"]), int(event["shift"]),
+                          int(event.get("count_offset", 0))))
+    if moves and loss is not None:
+        raise ValueError("a case cannot both move a boundary and lose the clock")
+    moves.sort()
+
+    # A move steps the timing system's phase by its shift in samples, later when positive,
+    # and its count by the offset, from the boundary of its frame on.
+    def stepped(boundary):
+        shift = sum(move[1] for move in moves if move[0] <= boundary)
+        offset = sum(move[2] for move in moves if move[0] <= boundary)
+        return shift, offset
+
+    if moves:
+        final_shift, final_offset = stepped(steps)
+        highest = max(highest, steps + period * final_offset - final_shift + period)
+        lowest = min(lowest, period * final_offset)
 
     # TIMING SYSTEM
     messages = []
@@ -143,8 +162,9 @@ def build(spec):
     for boundary in range(0, last_message_sample, period):
         if boundary in missing and boundary != 0:
             continue
-        messages.append((origin + boundary * SAMPLE_NS,
-                         scenario.first_count + boundary // period))
+        shift, offset = stepped(boundary)
+        messages.append((origin + (boundary + shift) * SAMPLE_NS,
+                         scenario.first_count + boundary // period + offset))
     messages.sort()
     scenario.messages = messages
     for time, count in messages:

@@ -288,6 +288,48 @@ def neighbour_exclusion(period, length):
             "events": events}
 
 
+# A move steps the timing system's phase by its shift in samples, ahead when negative, from the
+# boundary of its data frame on. The rows follow the worked cases of the specification, Moved
+# boundaries: one sample, the HEARTBEAT still on the line, and many samples.
+def moved_ahead(period, length):
+    many = 40 if length == "short" else 300
+    return {"description": "Boundaries moved ahead by 1, 3 and many samples while every link is "
+                           "in service.",
+            "signal": signal(pulse_rate=0.006), "data_frames": 5,
+            "events": [{"type": "move_boundary", "frame": 1, "shift": -1},
+                       {"type": "move_boundary", "frame": 2, "shift": -3},
+                       {"type": "move_boundary", "frame": 3, "shift": -many}]}
+
+
+# A move behind with the same count repeats the count, and that frame is held. The last move
+# steps the count on as well, so its frame is sent.
+def moved_behind(period, length):
+    many = 30 if length == "short" else 300
+    return {"description": "Boundaries moved behind by 1 and many samples with the count "
+                           "repeated, and by 5 with the count stepped on.",
+            "signal": signal(pulse_rate=0.006), "data_frames": 5,
+            "events": [{"type": "move_boundary", "frame": 1, "shift": 1},
+                       {"type": "move_boundary", "frame": 2, "shift": many},
+                       {"type": "move_boundary", "frame": 3, "shift": 5, "count_offset": 1}]}
+
+
+# ASIC 2 retrains through a move behind with the count stepped on, and enters service again at
+# a boundary moved ahead (short) or at the moved one behind (full). The short frames need the
+# longer rejoin wait, as in retraining_link, so that the entry lies past the training bound.
+def moved_retrain(period, length):
+    entry = 8 if length == "short" else 3
+    body = {"description": "ASIC 2 drops its lanes for 40 samples and retrains while boundaries "
+                           "move behind by 3 and ahead by 2.",
+            "signal": signal(pulse_rate=0.006), "data_frames": entry + 4,
+            "events": [{"type": "link_drop", "asic": 2, "frame": 1, "sample": 8,
+                        "samples": 40},
+                       {"type": "move_boundary", "frame": 2, "shift": 3, "count_offset": 1},
+                       {"type": "move_boundary", "frame": entry, "shift": -2}]}
+    if length == "short":
+        body["settings"] = {"rejoin_heartbeats": 8}
+    return body
+
+
 CASES = {
     "pad_noise": pad_noise,
     "common_mode_swing": common_mode_swing,
@@ -320,6 +362,9 @@ CASES = {
     "reset_rx_clk_2": domain_reset("rgmii_rxc[2]", 0x40),
     "reset_link_5": domain_reset("Link 5", 0x20, register="link_reset"),
     "neighbour_exclusion": neighbour_exclusion,
+    "moved_ahead": moved_ahead,
+    "moved_behind": moved_behind,
+    "moved_retrain": moved_retrain,
 }
 
 

@@ -3,9 +3,7 @@ import os
 import pytest
 import yaml
 
-from conftest import CASES
 from tpcmodel import scenario
-from tpcmodel.board import SAMPLE_NS
 
 FIRST_COUNT = 1000
 
@@ -71,17 +69,3 @@ def test_only_announced_boundaries_are_marked(tmp_path, offset):
     assert set(marks) - own_starts <= {beyond} | ({moved[0]} & announced_before)
     assert set(marks) == case.board.announced & set(range(case.first_sample,
                                                           case.first_sample + len(case.raw)))
-
-
-# A boundary moved while links are in service leaves their lanes invalid for samples that the
-# model cannot place, so the model refuses the case.
-def test_moved_boundary_with_links_in_service_is_refused():
-    case = scenario.load(os.path.join(CASES, "pad_noise.yaml"))
-    period = case.settings.hb_period
-    boundary = case.data_start + period
-    times = [time for time, count in case.messages]
-    index = min(range(len(times)), key=lambda k: abs(times[k] - times[0] - boundary * SAMPLE_NS))
-    time, count = case.messages[index]
-    case.messages[index] = (time - 10 * SAMPLE_NS, count)
-    with pytest.raises(ValueError, match="moved by a message while links"):
-        case.result()
