@@ -271,8 +271,8 @@ records can match by accident:
   the window, and that record is current when it is read,
 * after a move behind the slots of ``n`` to ``n + 3`` still hold good records
   of the same numbers from the first time round, with matching tags and marks,
-* after a large move the stale records fail the tag check, but whether
-  ``n + 3`` is current depends on the commands in flight.
+* after a large move most stale records fail the tag check, and which ones
+  pass depends on the commands in flight and on the ASIC clock at the move.
 
 The rule is that the pads of every link are invalid in the first
 ``STALE_SAMPLES`` = 4 samples of a frame that starts at a moved boundary,
@@ -313,32 +313,35 @@ two moves never overlap.
 The cases below use ``HB_PERIOD`` = 64 and an own boundary of count ``c`` at
 sample 640, after a frame of count ``c - 1`` from sample 576. A boundary "at
 639" is a message boundary at the time at which sample 639 would have started.
-The last column gives what the tag rule alone would read in samples 640 to
-643 of the moved frame. The rule makes all four invalid in every row.
+In every row samples 640 to 643 of the moved frame are invalid on every link,
+and the tags follow from 644 at the latest.
 
-=======================  ================================  ===========  ========================
-Move                     Frames                            SYNC starts  Tag rule alone
-=======================  ================================  ===========  ========================
-Ahead by 1, at 639       ``c - 1`` 576 to 638 sent,        640          640, 641, 643 valid,
-                         ``c`` from 640                                 642 invalid
-Ahead by 3, at 637       ``c - 1`` 576 to 636 sent,        641          640 valid, 641 to 643
-                         ``c`` from 640                                 invalid
-Ahead by 40, at 600      ``c - 1`` 576 to 599 sent,        640 or 641   640 to 642 invalid, 643
-                         ``c`` from 640                                 open
-Behind by 1, at 641      ``c`` 640 sent, ``c`` again       640          all four valid, records
-                         from 640 held                                  of the first time round
-Behind by 30, at 670     ``c`` 640 to 669 sent, ``c``      640          all four valid, records
-                         again from 640 held                            of the first time round
-Behind by 5, at 645,     ``c`` 640 to 644 sent,            704          704 to 706 invalid,
-count ``c + 1``          ``c + 1`` from 704                             707 valid
-=======================  ================================  ===========  ========================
+=======================  ================================  ==============
+Move                     Frames                            Latest SYNC
+=======================  ================================  ==============
+Ahead by 1, at 639       ``c - 1`` 576 to 638 sent,        641
+                         ``c`` from 640
+Ahead by 3, at 637       ``c - 1`` 576 to 636 sent,        641
+                         ``c`` from 640
+Ahead by 40, at 600      ``c - 1`` 576 to 599 sent,        641
+                         ``c`` from 640
+Behind by 1, at 641      ``c`` 640 sent, ``c`` again       641
+                         from 640 held
+Behind by 30, at 670     ``c`` 640 to 669 sent, ``c``      641
+                         again from 640 held
+Behind by 5, at 645,     ``c`` 640 to 644 sent,            705
+count ``c + 1``          ``c + 1`` from 704
+=======================  ================================  ==============
 
-In the second row the HEARTBEAT for 640 started at 636 and holds the line
-through 640, which is why the window is four samples and not three. In the
-first row the same HEARTBEAT has freed the line by 640. In the rows behind,
-the held frame sends nothing, so the window shows only in the engine state
-that the following frames inherit. The last row is a move behind whose count
-steps on, so its frame is sent with its first four samples empty.
+In the second row the HEARTBEAT for 640 starts at 636, the last sample before
+the move, and can hold the line through 640. In the other rows a register
+command started in the sample before the move can do the same. Without the rule the stale
+records read valid in some of the four samples and invalid in others, in a
+pattern set by the move, the commands and the ASIC clock at the move. In the
+rows behind, the held frame sends nothing, so the window shows in the
+clusters of the frame before, whose pre-samples reach into it, and in the
+engine state. The last row is a move behind whose count steps on, so its frame
+is sent with its first four samples empty.
 
 A link that lost sync is out of service through a move, and its lanes train
 on the stale samples like on any other frames. It counts a moved boundary for
