@@ -46,6 +46,7 @@ Python packages it needs and calls `make test`.
 | `make fb-netlist` | the frame builder's netlist against its RTL in three unit scenarios, port words compared cycle by cycle |
 | `make inject-top-test` | the injection case, with a wrong data packet and a wrong stored packet that must fail |
 | `make model-full` | full-length model runs of every case |
+| `make boundary-new`, `make boundary-new-full` | the cases that move boundaries under data, short and full-length, at the top level (they fail until the RTL blanks moved frames) |
 | `make model-efficiency` | the efficiency measurement of the model |
 | `make model` | model checking of the packet dispatch with rumur (outside CI) |
 
@@ -159,11 +160,18 @@ Misses and parts not built:
   eight prefetch units and its 8-way merge choice; a suppressor interface
   of two output banks instead of four reordered words would remove about
   1,000 LUTs on each side, and is not built.
-- A boundary moved by a timing message is not announced by HEARTBEAT, as the
-  specification states, so the ASICs leave it unmarked and the model marks
-  only announced boundaries. The model refuses a case that moves a boundary
-  while a link is in service, so moved boundaries are tested in empty frames
-  only.
+- The RTL does not yet blank the first four samples of a frame that starts at
+  a moved boundary, as the specification requires (Moved boundaries). The
+  model does, and the three cases that move boundaries under data
+  (`moved_ahead`, `moved_behind`, `moved_retrain`) fail at the top level on
+  `666b8b6` (`make boundary-new`, `runs/boundary-new/record.rst`). They are
+  kept out of `make test` and `top-coverage` until the RTL follows, and their
+  full-length versions are part of `make release`, which fails on them.
+  `make boundary-new-full` was not run.
+- The model takes a timing message at the sample nearest to its boundary,
+  while the RTL stretches the last sample for a boundary up to 18 core cycles
+  late, so the two differ for a message 10 to 18 core cycles late. Every case
+  places its messages on whole samples.
 - The four-state run passes whether or not any frame leaves, because it
   checks for unknowns only. On `27dfe5f` no frame left, which was found by
   reading its summary (`runs/top-fourstate/record.rst`).
