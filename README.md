@@ -102,12 +102,12 @@ Figures name their commit. Those of the release commit `a462b98` come from
 | Specification, review table of the plan (R1-R9, P1-P6) and of its later changes (A1-A8) | written; A1-A4, A7 and A8 fixed | `doc/specification.rst`, `doc/design_review.rst` |
 | Interface specification and interface timing budgets | written; every budget has margin on its assumed figures, RGMII receive within its assumed range of clock insertion only | `doc/interface.rst`, `doc/interface_timing.rst` |
 | Clock and reset plan | written | `doc/clock_plan.rst` |
-| Bit-exact model, 31 cases in short and full versions | done; `make model-cases` passes | `doc/model.rst`, `tests/cases/` |
-| Model tests | 273 pass on `1babc97` | `make model-test` |
+| Bit-exact model, 34 cases in short and full versions | done; `make model-cases` passes; the three moved-boundary cases fail at the top level until the RTL blanks moved frames | `doc/model.rst`, `tests/cases/` |
+| Model tests | 280 pass on `666b8b6` | `make model-test` |
 | Efficiency, 5 sigma swing, pulses at 20 sigma | met: 100.00% of pulse samples kept, 0.000% of noise-only samples, rerun on `ccf834f` with the model's port choice | `runs/efficiency/record.rst` |
 | Output at 10% occupancy, model | 2.148 Gb/s on the wire, 71.6% port load, `ccf834f` | `runs/efficiency/record.rst` |
 | `make test` | 22 of 22 checks, 31 of 31 short top-level cases, on the tree of `a462b98` and on `ccf834f`; through `.ci/run` in a clean clone with an empty `HOME` on `d21f929`, which holds the RTL of `a462b98` (10 min) | `runs/release-1.1/record.rst` |
-| Full-length cases at the top level | 31 of 31 pass bit for bit on `a462b98` and on `ccf834f` | `runs/release-1.1/record.rst` |
+| Full-length cases at the top level | 31 of 31 pass bit for bit on `a462b98` and on `ccf834f`; the three moved-boundary cases added since were not run | `runs/release-1.1/record.rst` |
 | Input rate | 10.24 Gb/s of samples on every full-length case (32 lanes at 400 Mb/s, 8 ASICs at 4 MS/s, 10 bits), `a462b98` | `runs/release-1.1/record.rst` |
 | Output at 10% occupancy, RTL | 2.126-2.166 Gb/s, 69.6-73.2% of each port, `a462b98` | `runs/release-1.1/record.rst` |
 | Sustained load at the 80% share | 79.8/79.9/79.8% over the second half, `a462b98` | `runs/release-1.1/record.rst` |
