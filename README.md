@@ -47,6 +47,7 @@ Python packages it needs and calls `make test`.
 | `make fb-netlist` | the frame builder's netlist against its RTL in three unit scenarios, port words compared cycle by cycle |
 | `make inject-top-test` | the injection case, with a wrong data packet and a wrong stored packet that must fail |
 | `make model-full` | full-length model runs of every case |
+| `make boundary-new`, `make boundary-new-full` | the cases that move boundaries under data, short and full-length, at the top level (they fail until the RTL blanks moved frames) |
 | `make model-efficiency` | the efficiency measurement of the model |
 | `make model` | model checking of the packet dispatch with rumur (outside CI) |
 | `make frames-new` | the directed runs of lost and dropped frames (`runs/frames-new/record.rst`), which fail on this RTL and stay out of `make test` |
@@ -106,10 +107,12 @@ Figures name their commit. Those of the release commit `a462b98` come from
 | Clock and reset plan | written | `doc/clock_plan.rst` |
 | Bit-exact model, 31 cases in short and full versions | done; `make model-cases` passes | `doc/model.rst`, `tests/cases/` |
 | Model tests | 281 pass on `9c67b27` | `make model-test` |
+| Bit-exact model, 34 cases in short and full versions | done; `make model-cases` passes; the three moved-boundary cases fail at the top level until the RTL blanks moved frames | `doc/model.rst`, `tests/cases/` |
+| Model tests | 280 pass on `666b8b6` | `make model-test` |
 | Efficiency, 5 sigma swing, pulses at 20 sigma | met: 100.00% of pulse samples kept, 0.000% of noise-only samples, rerun on `ccf834f` with the model's port choice | `runs/efficiency/record.rst` |
 | Output at 10% occupancy, model | 2.148 Gb/s on the wire, 71.6% port load, `ccf834f` | `runs/efficiency/record.rst` |
 | `make test` | 22 of 22 checks, 31 of 31 short top-level cases, on the tree of `a462b98` and on `ccf834f`; through `.ci/run` in a clean clone with an empty `HOME` on `d21f929`, which holds the RTL of `a462b98` (10 min) | `runs/release-1.1/record.rst` |
-| Full-length cases at the top level | 31 of 31 pass bit for bit on `a462b98` and on `ccf834f` | `runs/release-1.1/record.rst` |
+| Full-length cases at the top level | 31 of 31 pass bit for bit on `a462b98` and on `ccf834f`; the three moved-boundary cases added since were not run | `runs/release-1.1/record.rst` |
 | Input rate | 10.24 Gb/s of samples on every full-length case (32 lanes at 400 Mb/s, 8 ASICs at 4 MS/s, 10 bits), `a462b98` | `runs/release-1.1/record.rst` |
 | Output at 10% occupancy, RTL | 2.126-2.166 Gb/s, 69.6-73.2% of each port, `a462b98` | `runs/release-1.1/record.rst` |
 | Sustained load at the 80% share | 79.8/79.9/79.8% over the second half, `a462b98` | `runs/release-1.1/record.rst` |
@@ -178,11 +181,18 @@ Misses and parts not built:
   eight prefetch units and its 8-way merge choice; a suppressor interface
   of two output banks instead of four reordered words would remove about
   1,000 LUTs on each side, and is not built.
-- A boundary moved by a timing message is not announced by HEARTBEAT, as the
-  specification states, so the ASICs leave it unmarked and the model marks
-  only announced boundaries. The model refuses a case that moves a boundary
-  while a link is in service, so moved boundaries are tested in empty frames
-  only.
+- The RTL does not yet blank the first four samples of a frame that starts at
+  a moved boundary, as the specification requires (Moved boundaries). The
+  model does, and the three cases that move boundaries under data
+  (`moved_ahead`, `moved_behind`, `moved_retrain`) fail at the top level on
+  `666b8b6` (`make boundary-new`, `runs/boundary-new/record.rst`). They are
+  kept out of `make test` and `top-coverage` until the RTL follows, and their
+  full-length versions are part of `make release`, which fails on them.
+  `make boundary-new-full` was not run.
+- The model takes a timing message at the sample nearest to its boundary,
+  while the RTL stretches the last sample for a boundary up to 18 core cycles
+  late, so the two differ for a message 10 to 18 core cycles late. Every case
+  places its messages on whole samples.
 - The four-state run passes whether or not any frame leaves, because it
   checks for unknowns only. On `27dfe5f` no frame left, which was found by
   reading its summary (`runs/top-fourstate/record.rst`).
