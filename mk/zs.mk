@@ -114,7 +114,10 @@ $(ZS_BUILD)/zero_suppressor.json: $(ZS_RTL)
 # EQUIVALENCE WITH THE FIVE-EBR REVISION
 # The suppressor is compared cycle by cycle with the revision before the block
 # RAM rework, taken from git history under a renamed module. Both use the
-# current output buffer, whose timing differs from that of the revision.
+# current output buffer, whose timing differs from that of the revision. The
+# revision keeps two owed overflow words per run where the specification now
+# keeps one per frame and a span word, so the testbench lets the owed words
+# after the first of a run differ and compares again once both have drained.
 ZS_REFERENCE ?= 68c169f
 ZS_EQUIV_SEEDS ?= 1 2 3 4
 ZS_EQUIV_SAMPLES ?= 20000
@@ -137,19 +140,30 @@ $(ZS_BUILD)/equiv/%/Vtb_zs_equivalence: $(ZS_RTL) $(ZS_EQUIV_DUT) $(ZS_TB)/tb_zs
 
 .PHONY: zs-equiv zs-equiv-bad
 zs-equiv: $(ZS_BUILD)/equiv/good/Vtb_zs_equivalence
-	set -e -o pipefail; for seed in $(ZS_EQUIV_SEEDS); do \
-	  timeout 900 $< +seed=$$seed +samples=$(ZS_EQUIV_SAMPLES) > $(ZS_BUILD)/equiv/seed$$seed.log; \
-	  grep -E '^(PASS|FAIL)' $(ZS_BUILD)/equiv/seed$$seed.log; \
-	  grep -q '^PASS' $(ZS_BUILD)/equiv/seed$$seed.log; \
-	done
+	failed=; for seed in $(ZS_EQUIV_SEEDS); do \
+	  status=0; timeout 900 $< +seed=$$seed +samples=$(ZS_EQUIV_SAMPLES) > $(ZS_BUILD)/equiv/seed$$seed.log \
+	    || status=$$?; \
+	  grep -E '^(PASS|FAIL)' $(ZS_BUILD)/equiv/seed$$seed.log | head -12; \
+	  if [ $$status -ne 0 ] || ! grep -q '^PASS' $(ZS_BUILD)/equiv/seed$$seed.log; then failed="$$failed $$seed"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "zs-equiv failed on seeds$$failed"; exit 1; fi
 
-# The comparison must fail on a copy with the age limit one sample shorter.
+# The comparison must fail on a copy with the age limit one sample shorter,
+# and on one whose owed words after the first of a run are all span words.
 $(ZS_BUILD)/equiv/bad/zero_suppressor.sv: rtl/zero_suppressor.sv
 	mkdir -p $(@D)
 	sed 's/AGE_LIMIT = 126/AGE_LIMIT = 125/' $< > $@
 	! cmp -s $< $@
 
-zs-equiv-bad: $(ZS_BUILD)/equiv/bad/zero_suppressor.sv
-	$(MAKE) $(ZS_BUILD)/equiv/bad/Vtb_zs_equivalence ZS_EQUIV_DUT=$<
+$(ZS_BUILD)/equiv/span/zero_suppressor.sv: rtl/zero_suppressor.sv
+	mkdir -p $(@D)
+	sed 's/owed_span\[owed_place\]  <= owed_full;/owed_span[owed_place]  <= owed;/' $< > $@
+	! cmp -s $< $@
+
+zs-equiv-bad: $(ZS_BUILD)/equiv/bad/zero_suppressor.sv $(ZS_BUILD)/equiv/span/zero_suppressor.sv
+	$(MAKE) $(ZS_BUILD)/equiv/bad/Vtb_zs_equivalence ZS_EQUIV_DUT=$(ZS_BUILD)/equiv/bad/zero_suppressor.sv
 	! timeout 900 $(ZS_BUILD)/equiv/bad/Vtb_zs_equivalence +seed=1 +samples=$(ZS_EQUIV_SAMPLES) > $(ZS_BUILD)/equiv/bad.log
-	grep -q '^FAIL' $(ZS_BUILD)/equiv/bad.log
+	grep -q '^FAIL at .*overflow' $(ZS_BUILD)/equiv/bad.log
+	$(MAKE) $(ZS_BUILD)/equiv/span/Vtb_zs_equivalence ZS_EQUIV_DUT=$(ZS_BUILD)/equiv/span/zero_suppressor.sv
+	! timeout 900 $(ZS_BUILD)/equiv/span/Vtb_zs_equivalence +seed=1 +samples=$(ZS_EQUIV_SAMPLES) > $(ZS_BUILD)/equiv/span.log
+	grep -q '^FAIL at .*owed word' $(ZS_BUILD)/equiv/span.log
