@@ -148,11 +148,18 @@ zs-equiv: $(ZS_BUILD)/equiv/good/Vtb_zs_equivalence
 	done; \
 	if [ -n "$$failed" ]; then echo "zs-equiv failed on seeds$$failed"; exit 1; fi
 
-# The comparison must fail on a copy with the age limit one sample shorter,
-# and on one whose owed words after the first of a run are all span words.
+# The comparison must fail on a copy with the age limit one sample shorter and
+# on one whose owed words all carry the next sample, the first of a run
+# included. The owed word model must fail on one whose owed words after the
+# first of a run are all span words.
 $(ZS_BUILD)/equiv/bad/zero_suppressor.sv: rtl/zero_suppressor.sv
 	mkdir -p $(@D)
 	sed 's/AGE_LIMIT = 126/AGE_LIMIT = 125/' $< > $@
+	! cmp -s $< $@
+
+$(ZS_BUILD)/equiv/first/zero_suppressor.sv: rtl/zero_suppressor.sv
+	mkdir -p $(@D)
+	sed 's/owed_sample\[owed_place\] <= next.sample;/owed_sample[owed_place] <= next.sample + 32'"'"'d1;/' $< > $@
 	! cmp -s $< $@
 
 $(ZS_BUILD)/equiv/span/zero_suppressor.sv: rtl/zero_suppressor.sv
@@ -160,10 +167,17 @@ $(ZS_BUILD)/equiv/span/zero_suppressor.sv: rtl/zero_suppressor.sv
 	sed 's/owed_span\[owed_place\]  <= owed_full;/owed_span[owed_place]  <= owed;/' $< > $@
 	! cmp -s $< $@
 
-zs-equiv-bad: $(ZS_BUILD)/equiv/bad/zero_suppressor.sv $(ZS_BUILD)/equiv/span/zero_suppressor.sv
-	$(MAKE) $(ZS_BUILD)/equiv/bad/Vtb_zs_equivalence ZS_EQUIV_DUT=$(ZS_BUILD)/equiv/bad/zero_suppressor.sv
+ZS_EQUIV_BAD = bad first span
+
+zs-equiv-bad: $(foreach copy,$(ZS_EQUIV_BAD),$(ZS_BUILD)/equiv/$(copy)/zero_suppressor.sv)
+	for copy in $(ZS_EQUIV_BAD); do \
+	  $(MAKE) --no-print-directory $(ZS_BUILD)/equiv/$$copy/Vtb_zs_equivalence \
+	    ZS_EQUIV_DUT=$(ZS_BUILD)/equiv/$$copy/zero_suppressor.sv || exit 1; \
+	done
 	! timeout 900 $(ZS_BUILD)/equiv/bad/Vtb_zs_equivalence +seed=1 +samples=$(ZS_EQUIV_SAMPLES) > $(ZS_BUILD)/equiv/bad.log
-	grep -q '^FAIL at .*overflow' $(ZS_BUILD)/equiv/bad.log
-	$(MAKE) $(ZS_BUILD)/equiv/span/Vtb_zs_equivalence ZS_EQUIV_DUT=$(ZS_BUILD)/equiv/span/zero_suppressor.sv
+	grep -q '^FAIL at .*: write' $(ZS_BUILD)/equiv/bad.log
+	! timeout 900 $(ZS_BUILD)/equiv/first/Vtb_zs_equivalence +seed=1 +samples=$(ZS_EQUIV_SAMPLES) > $(ZS_BUILD)/equiv/first.log
+	grep -q '^FAIL at .*: write' $(ZS_BUILD)/equiv/first.log
 	! timeout 900 $(ZS_BUILD)/equiv/span/Vtb_zs_equivalence +seed=1 +samples=$(ZS_EQUIV_SAMPLES) > $(ZS_BUILD)/equiv/span.log
-	grep -q '^FAIL at .*owed word' $(ZS_BUILD)/equiv/span.log
+	grep -q '^FAIL at .*: owed word' $(ZS_BUILD)/equiv/span.log
+	! grep -q '^FAIL at .*: write' $(ZS_BUILD)/equiv/span.log

@@ -48,19 +48,20 @@ module tb_zs_equivalence;
   // latest. The suppressor keeps one word per frame after the first, in four places, and turns
   // the newest into a span word when a fifth frame loses clusters (specification, Zero
   // suppressor). From its second owed word on, a run can therefore hold more or fewer words,
-  // and a word can be a span word. Those words may differ, and nothing else. The extra words
-  // take buffer slots and cycles, so later drops and the output timing part as well. The
-  // comparison is then suspended until both suppressors have drained and hold the same copy
-  // engine state, which is compared field by field below.
+  // and a word can be a span word. Only a difference that starts at those words is let
+  // through, and the owed word model below checks them instead. The extra words take buffer
+  // slots and cycles, so later drops and the output timing part as well. The comparison is
+  // then suspended until both suppressors have drained and hold the same copy engine state.
 
   logic dut_run_going, ref_run_going;            // the first owed word of the run is out
   logic dut_later_word, ref_later_word;          // an owed word after the first is issued
-  logic owed_cause;
+  logic owed_cause;                              // the two issue different owed words, or one is still owed
   logic [5:0] owed_history;
 
   assign dut_later_word = dut.owed_out && !dut.owed_first[dut.owed_head];
   assign ref_later_word = reference.owed_out && ref_run_going;
-  assign owed_cause = dut_later_word || ref_later_word ||
+  assign owed_cause = ((dut_later_word || ref_later_word) &&
+                       (dut.emit != reference.emit || dut.emit_word != reference.emit_word)) ||
                       (dut.owed != reference.owed && (dut_run_going || ref_run_going));
 
   always @(posedge clk)
@@ -171,15 +172,24 @@ module tb_zs_equivalence;
         $display("compared again from %0t", $time);
       end
 
+      // A difference is let through only if an owed cause came no later than the cycle that
+      // made it: the issue two cycles before a buffer write, the drop a cycle before the
+      // overflow pulse, and done_now four cycles before done_passes.
       if (compared) begin
-        bit parted;
-        parted = dut.write_en != reference.write_en || avail != avail_ref || done != done_ref ||
-                 overflow != overflow_ref ||
-                 (dut.write_en && dut.write_word != reference.write_word);
+        bit parted, excused;
+        bit write_parted, overflow_parted, late_parted;
+        write_parted = dut.write_en != reference.write_en ||
+                       (dut.write_en && dut.write_word != reference.write_word);
+        overflow_parted = overflow != overflow_ref;
+        late_parted = avail != avail_ref || done != done_ref;
         for (int i = 0; i < 4; i++)
-          if (i < int'(avail_ref) && word[i] !== word_ref[i]) parted = 1'b1;
+          if (i < int'(avail_ref) && word[i] !== word_ref[i]) late_parted = 1'b1;
+        parted = write_parted || overflow_parted || late_parted;
+        excused = (!write_parted || owed_history[5:1] != '0) &&
+                  (!overflow_parted || owed_history != '0) &&
+                  (!late_parted || owed_history[5:3] != '0);
 
-        if (parted && owed_history != '0) begin
+        if (parted && excused) begin
           compared = 1'b0;
           partings++;
           $display("parted at %0t by the owed words of a run, write %0d %0d %h, reference %0d %0d %h",
