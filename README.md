@@ -247,8 +247,24 @@ Weaknesses found by the work:
   when both sides restart.
 - A span marker flags every frame up to its own, including frames in which
   its ASIC lost nothing, and no builder unit scenario sends one.
-- `make zs-equiv` fails on seed 1: the suppressor and the revision it is
-  compared with part at 350 us, where the first span marker goes out.
+- `make zs-equiv` compares the suppressor with commit `68c169f`, which keeps
+  two owed overflow words per run (the first dropped pass and the latest).
+  The specification now keeps one per frame in four places and a span word,
+  and the run of seed 1 failed at 350 us on such a run, where the suppressor
+  sent four owed words, the last one a span word, and the revision two. The
+  suppressor just before that change (`7e55563`) passes all four seeds
+  against the revision. The testbench now lets a difference through only if
+  it starts at an owed word after the first of a run, checks those words
+  against its own model of the four places, and suspends the comparison
+  until both suppressors have drained. On `de47531` seeds 1 to 4 pass, with
+  10 to 13 of 32 to 87 owed runs parted and 88 to 91% of the words compared
+  (20,000 samples each), and so do the same seeds at 300,000 samples (161 to
+  171 of 830 to 937 runs parted, 89 to 90% compared). The words between a
+  parting and the next drain or reset are not compared with anything, and
+  `zs-equiv` is not part of `make test`. `make zs-equiv-bad` fails on a copy
+  with the age limit at 125 and on one whose owed words are one sample off,
+  and the owed word model fails on one that makes every later owed word a
+  span word, which the comparison alone lets through.
 - The top-level reset checks reach RTL signals by name, so a rename stops the
   build, and the four-state run (Icarus, without `bind`) skips them. The
   four-state run simulates Yosys's elaborated netlist of the RTL, not the RTL
