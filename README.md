@@ -253,7 +253,7 @@ Weaknesses found by the work:
   and the run of seed 1 failed at 350 us on such a run, where the suppressor
   sent four owed words, the last one a span word, and the revision two. The
   suppressor just before that change (`7e55563`) passes all four seeds
-  against the revision. The testbench now lets a difference through only if
+  against the revision on the unchanged testbench. The testbench now lets a difference through only if
   it starts at an owed word after the first of a run, checks those words
   against its own model of the four places, and suspends the comparison
   until both suppressors have drained. On `de47531` seeds 1 to 4 pass, with
