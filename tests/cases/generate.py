@@ -308,6 +308,8 @@ def reset_tx_owed(period, length):
             "signal": signal(pulse_rate=0.0),
             "data_frames": down_frame + frames + 30,
             "settings": {"hb_period": 32 if short else 512}, "events": events}
+
+
 # A move steps the timing system's phase by its shift in samples, ahead when negative, from the
 # boundary of its data frame on. The rows follow the worked cases of the specification, Moved
 # boundaries: one sample, the HEARTBEAT still on the line, and many samples.
