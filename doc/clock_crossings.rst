@@ -58,7 +58,9 @@ Crossings
 
 Instances are given below ``tpc_top``. ``n`` is an Ethernet port, ``a`` an
 ASIC and ``k`` a lane. The bound is in nanoseconds, with the rule of the next
-section that derives it.
+section that derives it. X3 is no longer used. It was the power-up reset of the
+``ref_clk`` domain, which is gone because the reference toggle, the only flop of
+that domain, has no reset.
 
 .. list-table::
    :header-rows: 1
@@ -82,12 +84,6 @@ section that derives it.
      - domain reset, asynchronous set of the hold flops
      - ``reset_control.sv``
      - one clock
-   * - X3
-     - ``osc_clk``, ``timing.resets.osc_chain_locked``
-     - ``ref_clk``, ``timing.resets.ref_reset``
-     - domain reset, which no flop takes because the reference toggle has none
-     - ``reset_control.sv``
-     - 25 (R)
    * - X4
      - ``osc_clk``, ``timing.resets.word_hold``
      - word clock, ``timing.resets.word_left_reset``, ``word_right_reset``
@@ -491,7 +487,7 @@ includes clock-to-output and setup but no clock insertion delay.
   periods plus two destination periods, 41 ns between ``core_clk`` and a
   125 MHz clock, 32 ns from ``tx_clk`` to ``rx_clk[n]`` and 45 ns from
   ``core_clk`` to the word clock. The holds of X1 and X4 to X6 and the power-up
-  reset of X3 and X50 race no data, so for them the bound is the latency
+  reset of X50 race no data, so for them the bound is the latency
   budget of rule S.
 
   A domain reset (``reset_domain``) is set asynchronously by its request and
@@ -587,7 +583,6 @@ word clock to ``core_clk``                  12.5        X17, X24, X25
 ``osc_clk_in`` to ``tx_clk``                8.0         X5
 ``osc_clk_in`` to word clock                10          X4
 ``osc_clk_in`` to ``rgmii_rxc[n]``          8.0         X6
-``osc_clk_in`` to ``ref_clk_in``            25          X3
 ``core_clk`` to ``osc_clk_in``              25          X47
 ``osc_clk_in`` to ``<async>``               100         X41
 ``core_clk`` to ``<async>``                 100         X42

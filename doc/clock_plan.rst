@@ -199,7 +199,9 @@ Oscillator TX      ``tx_clk`` while the oscillator is selected
 ``ref_clk``, ``osc_clk`` and the RX clocks come from balls, and no PLL feeds
 them. The RX domains are held with ``tx_clk`` all the same, as the
 specification's reset sources require. "Main lock" in the domain table is the
-chosen main PLL alone, "chain lock" both PLLs of the chosen chain.
+chosen main PLL alone, "chain lock" both PLLs of the chosen chain. The
+``ref_clk`` domain has no reset. Its only flop is the clock monitor's toggle,
+whose changes are read and never its value.
 
 Every lock is taken through its own synchronizer into ``osc_clk``, and every
 choice or combination of locks is made in a flop behind the synchronizers.

@@ -5,7 +5,6 @@ module clock_monitor #(
   parameter int GAP_CYCLES = 4                   // no toggle for this long breaks a clean run
 ) (
   input  logic        ref_clk,
-  input  logic        ref_rst,
   input  logic        osc_clk,
   input  logic        osc_rst,
   input  logic        core_clk,
@@ -53,15 +52,11 @@ module clock_monitor #(
 
   // REFERENCE TOGGLE
   // Free-running, with no reset: only its changes are seen on the oscillator side, so its value
-  // at any reset does not matter, and a reset input would only add a hold-critical path from the
-  // reference reset synchronizer. ref_rst is kept on the port for the reset table.
+  // at any reset does not matter, and the ref_clk domain needs no reset of its own.
   initial ref_toggle = 1'b0;
 
   always_ff @(posedge ref_clk)
     ref_toggle <= !ref_toggle;
-
-  logic unused;
-  assign unused = ref_rst;
 
   sync_bit toggle_sync (.clk(osc_clk), .rst(osc_rst), .d(ref_toggle), .q(toggle_osc));
 

@@ -6,7 +6,6 @@ module reset_control #(
 ) (
   input  logic       core_clk,
   input  logic       osc_clk,
-  input  logic       ref_clk,
   input  logic       word_clk_left,
   input  logic       word_clk_right,
   input  logic       tx_clk,
@@ -20,7 +19,6 @@ module reset_control #(
   input  logic       retrain,                    // core domain, every link
   output logic       core_rst,
   output logic       osc_rst,
-  output logic       ref_rst,
   output logic       word_rst_left,
   output logic       word_rst_right,
   output logic [7:0] link_rst,                   // word clock of the link's side
@@ -62,7 +60,6 @@ module reset_control #(
 
   // MONITOR DOMAINS
   reset_domain osc_reset (.clk(osc_clk), .rst_request(power_reset), .rst(osc_rst));
-  reset_domain ref_reset (.clk(ref_clk), .rst_request(power_reset), .rst(ref_rst));
 
   // PLL HOLDS
   logic                   main_ready, chain_ready, choice_last;

@@ -67,7 +67,6 @@ module timing_core
   output logic               restart_event,
   output logic               clock_switch
 );
-  logic        ref_rst;
   logic        local_clock;
   logic        local_last;
   logic [2:0]  settle;
@@ -90,7 +89,6 @@ module timing_core
   reset_control resets (
     .core_clk       (core_clk),
     .osc_clk        (osc_clk),
-    .ref_clk        (ref_clk),
     .word_clk_left  (word_clk_left),
     .word_clk_right (word_clk_right),
     .tx_clk         (tx_clk),
@@ -104,7 +102,6 @@ module timing_core
     .retrain        (clock_switch),
     .core_rst       (core_rst),
     .osc_rst        (osc_rst),
-    .ref_rst        (ref_rst),
     .word_rst_left  (word_rst_left),
     .word_rst_right (word_rst_right),
     .link_rst       (link_rst),
@@ -122,7 +119,6 @@ module timing_core
     .RESET_RETURN_STABLE (RETURN_STABLE)
   ) monitor (
     .ref_clk       (ref_clk),
-    .ref_rst       (ref_rst),
     .osc_clk       (osc_clk),
     .osc_rst       (osc_rst),
     .core_clk      (core_clk),

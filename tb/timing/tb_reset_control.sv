@@ -16,13 +16,12 @@ module tb_reset_control;
   endtask
 
   // CLOCKS
-  logic       osc_clk = 1'b0, ref_clk = 1'b0, core_clk = 1'b0, tx_clk = 1'b0;
+  logic       osc_clk = 1'b0, core_clk = 1'b0, tx_clk = 1'b0;
   logic       word_clk_left = 1'b0, word_clk_right = 1'b0;
   logic [2:0] rx_clk = '0;
   bit   [2:0] rx_running = 3'b111;
 
   always #12.5 osc_clk = !osc_clk;
-  always #12.5 ref_clk = !ref_clk;
   always #6.25 core_clk = !core_clk;
   always #4 tx_clk = !tx_clk;
   always #5 word_clk_left = !word_clk_left;
@@ -43,7 +42,7 @@ module tb_reset_control;
   logic [6:0] domain_reset = '0;
   logic [7:0] link_reset = '0;
   logic       retrain = 1'b0;
-  logic       core_rst, osc_rst, ref_rst, word_rst_left, word_rst_right, tx_rst;
+  logic       core_rst, osc_rst, word_rst_left, word_rst_right, tx_rst;
   logic [7:0] link_rst;
   logic [2:0] rx_rst;
   logic       core_request, tx_request, word_request_left, word_request_right;
@@ -86,9 +85,9 @@ module tb_reset_control;
   // Monitor domain resets seen
   int monitor_resets = 0;
 
-  always @(posedge osc_rst or posedge ref_rst) monitor_resets++;
+  always @(posedge osc_rst) monitor_resets++;
 
-  // Monitor domain releases, each 16 or more cycles of its clock after both
+  // Monitor domain release, 16 or more cycles of its clock after both
   // oscillator PLLs are locked
   realtime osc_chain_since = 0;
   bit      osc_chain;
@@ -104,12 +103,6 @@ module tb_reset_control;
     checks++;
     if ($realtime - osc_chain_since < 400.0)
       fail($sformatf("osc_clk released %0.1f ns after the oscillator chain locked", $realtime - osc_chain_since));
-  end
-
-  always @(negedge ref_rst) begin
-    checks++;
-    if ($realtime - osc_chain_since < 400.0)
-      fail($sformatf("ref_clk released %0.1f ns after the oscillator chain locked", $realtime - osc_chain_since));
   end
 
   // Each domain: cycles since its request ended, time of its last release
@@ -197,12 +190,12 @@ module tb_reset_control;
     #300;
     main_locked_true[1] = 1'b1;
     checks++;
-    if (!osc_rst || !ref_rst) fail("monitor domains free before the oscillator chain locked");
+    if (!osc_rst) fail("monitor domain free before the oscillator chain locked");
     #200 tx_locked_true[1] = 1'b1;
     #5000;
     expect_free(0, "");
     checks++;
-    if (osc_rst || ref_rst) fail("monitor domains held after the oscillator chain locked");
+    if (osc_rst) fail("monitor domain held after the oscillator chain locked");
     expect_held(7'b111_1111, "reference chain still locking");
 
     main_locked_true[0] = 1'b1;
@@ -364,7 +357,7 @@ module tb_reset_control;
       end
     join
     checks++;
-    if (monitor_resets != 0) fail("monitor domains reset after power-up");
+    if (monitor_resets != 0) fail("monitor domain reset after power-up");
 
     $display("checks %0d", checks);
     if (errors == 0) begin

@@ -215,9 +215,10 @@ Weaknesses found by the work:
   clock resets wait for the chosen main PLL alone, and the `osc_clk` reset
   holds 16 cycles like every other domain (`make timing-test`, with a TX PLL
   that locks late at power-up and after a loss). The routed crossing check
-  passed on `4ce8692`, which holds these changes; X3 (now `osc_clk` to
-  `ref_clk`) has no routed path, because the `ref_clk` toggle has no reset,
-  and the clocking-only build with row K11 was not synthesized. X57, the
+  passed on `4ce8692`, which holds these changes, and the clocking-only
+  build with row K11 was not synthesized. The `ref_clk` domain reset and its
+  crossing X3 are removed, because the `ref_clk` toggle has no reset; no
+  routed crossing check has been run since. X57, the
   forwarding hold of the A7 fix, is within its bound on the four routed
   seeds of `27dfe5f`.
 - A TX reset discards every descriptor the write side has not yet forwarded,
@@ -235,7 +236,6 @@ Weaknesses found by the work:
   cycle of the free-running grid stays one cycle from its specified place
   until a larger move (stated in the specification). The timing core reaches
   111.1 MHz alone after the A4 fix, against 126.7 MHz before.
-- `ref_rst` is still made by the reset control but drives nothing.
 - A frame's time left can be up to 1.6 us short, from the 256 ns rounding of
   the deadline stamps on each side of the crossing. The write side holds its
   forwarding while the TX store holds 480 or more entries, and only a
