@@ -16,15 +16,46 @@ SIM_MODELS = $(wildcard sim/ecp5/*.sv)
 
 # LINT
 
-.PHONY: lint lint-verilator lint-yosys
+.PHONY: lint lint-verilator lint-yosys lint-yosys-bad
 lint: lint-verilator lint-yosys
 
 lint-verilator:
 	verilator $(LINT_FLAGS) --timing --top-module tpc_top $(ALL_RTL) $(SIM_MODELS)
 
+# read_slang makes a name it does not know in a port connection a one-bit
+# implicit net and only warns, so that warning is an error here and in the
+# flow. An undriven net fails check -assert. An unassigned variable reads as x
+# in Yosys and is left to the UNDRIVEN warning of lint-verilator.
+YOSYS_READ = read_slang -Werror=implicit-net --top tpc_top -v $(shell yosys-config --datdir)/ecp5/cells_bb.v \
+  -v flow/dp16kd_blackbox.sv $(1); hierarchy -check -top tpc_top; check -assert
+
 lint-yosys:
 	mkdir -p $(BUILD)/lint
-	yosys -q -l $(BUILD)/lint/read_slang.log -p 'read_slang --top tpc_top -v $(shell yosys-config --datdir)/ecp5/cells_bb.v -v flow/dp16kd_blackbox.sv $(ALL_RTL); hierarchy -check -top tpc_top'
+	yosys -q -l $(BUILD)/lint/read_slang.log -p '$(call YOSYS_READ,$(ALL_RTL))'
+
+# Each file of tests/cases/lint must be refused by lint-yosys and by the read
+# step of flow/synth.tcl, each for its own reason.
+LINT_BAD = implicit_net:"implicit net 'count_next' created" undriven_net:"is used but has no driver"
+
+lint-yosys-bad:
+	@mkdir -p $(BUILD)/lint/bad
+	@for entry in $(LINT_BAD); do \
+	  name=$${entry%%:*}; reason=$${entry#*:}; source=tests/cases/lint/$$name.sv; \
+	  for step in lint synth; do \
+	    log=$(BUILD)/lint/bad/$$name-$$step.log; \
+	    if [ $$step = lint ]; then \
+	      yosys -q -l $$log -p "$(call YOSYS_READ,$$source)" > /dev/null 2>&1; \
+	    else \
+	      FLOW_JSON=$(BUILD)/lint/bad/$$name.json FLOW_STAT=$(BUILD)/lint/bad/$$name.stat FLOW_RTL=$$source \
+	        FLOW_DEFINES= yosys -q -l $$log -c flow/synth.tcl > /dev/null 2>&1; \
+	    fi; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ] || ! grep -q "$$reason" $$log; then \
+	      echo "lint-yosys-bad: $$step accepted $$source or failed for another reason (status $$status)"; exit 1; \
+	    fi; \
+	    echo "lint-yosys-bad: $$step refused $$source: $$(grep -m1 "$$reason" $$log)"; \
+	  done; \
+	done
 
 # MODEL TESTS
 .PHONY: model-test
@@ -35,7 +66,7 @@ model-test:
 # Each check runs in its own make with its own log. Checks that share build
 # outputs are ordered, the rest run side by side.
 UNIT_TESTS = cm-test link-test zs-test fb-test eth-test timing-test reg-test
-CHECKS = lint-verilator lint-yosys model-test model-check model-selftest model-crc $(UNIT_TESTS) \
+CHECKS = lint-verilator lint-yosys lint-yosys-bad model-test model-check model-selftest model-crc $(UNIT_TESTS) \
          top-build top-test top-test-bad top-reset-bad flow-pins flow-pins-bad mutants flow-synth flow-pack
 CHECK_JOBS ?= 6
 

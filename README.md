@@ -23,7 +23,8 @@ dispatch in `doc/dispatch_check.rst`. Records of decisive runs are in `runs/`.
     make test
 
 `make test` runs every check in its own log under `build/` and closes with
-one line `checks: N passed, M failed`: Verilator and Yosys `read_slang` lint,
+one line `checks: N passed, M failed`: Verilator and Yosys `read_slang` lint
+with its refused bad files,
 the model tests (pytest), the model's case checks, the seven unit
 testbenches, the top-level testbench against the model on 31 short cases
 (among them a domain reset of each clock domain and a link reset), on one
@@ -186,8 +187,11 @@ Weaknesses found by the work:
 
 - A signal named in a port connection before its declaration simulates
   correctly in Verilator, but `read_slang` in Yosys makes it an undriven
-  one-bit net, and only a warning of the synthesis log shows it. No check
-  fails on that warning.
+  one-bit net. `make lint-yosys` and the flow's synthesis now stop on the
+  implicit-net warning and on any undriven net (`check -assert`), and
+  `make lint-yosys-bad` shows both refusing the two files of
+  `tests/cases/lint`. An unassigned variable reads as x in Yosys and passes
+  there, so only the Verilator lint catches it.
 - The descriptor buffer's block RAM output reaches the budget subtraction
   and the crossing FIFO without a register, so that path depends on where
   the RAM is placed.
