@@ -15,7 +15,7 @@ $(TOP_OBJ)/Vtb_top: $(TOP_RTL) $(TOP_SIM_MODELS) $(TOP_TB) mk/top.mk
 	  --top-module tb_top -Mdir $(TOP_OBJ) $(TOP_RTL) $(TOP_SIM_MODELS) $(TOP_TB) > $(TOP_OBJ)/build.log 2>&1 \
 	  || { tail -30 $(TOP_OBJ)/build.log; exit 1; }
 
-.PHONY: top-build top-test top-test-bad top-reset-bad
+.PHONY: top-build top-test top-test-bad top-reset-bad top-trace-bad
 top-build: $(TOP_OBJ)/Vtb_top
 
 top-test: $(TOP_OBJ)/Vtb_top
@@ -28,6 +28,18 @@ top-test-bad: $(TOP_OBJ)/Vtb_top
 # during their power-on reset, and the reset checks must report every one.
 top-reset-bad: $(TOP_OBJ)/Vtb_top
 	$(PYTHON) tb/top/run_cases.py --binary $(TOP_OBJ)/Vtb_top --build $(BUILD)/top/reset_bad --bad-reset $(TOP_RESET_BAD_CASE)
+
+# The dispatch trace takes its state encodings from the RTL by name, so a renamed
+# dispatcher state must stop the build of the testbench.
+TOP_TRACE_BAD := $(BUILD)/top/trace_bad
+
+top-trace-bad:
+	mkdir -p $(TOP_TRACE_BAD)
+	sed 's/\bD_CHECK_DOWN\b/D_RECHECK/g' rtl/packet_dispatch.sv > $(TOP_TRACE_BAD)/packet_dispatch.sv
+	! verilator --lint-only --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  --top-module tb_top $(filter-out rtl/packet_dispatch.sv,$(TOP_RTL)) $(TOP_TRACE_BAD)/packet_dispatch.sv \
+	  $(TOP_SIM_MODELS) $(TOP_TB) > $(TOP_TRACE_BAD)/lint.log 2>&1
+	grep -m1 "Can't find definition of 'D_CHECK_DOWN'" $(TOP_TRACE_BAD)/lint.log
 
 # FULL-LENGTH CASES
 # Built with the reset defaults, so the full-length cases need no setup writes.

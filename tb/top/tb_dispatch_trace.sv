@@ -2,12 +2,6 @@
 `ifndef TB_NETLIST
 module tb_dispatch_trace;
 
-  // encodings of state_t in fb_write, check_state_t and dispatch_state_t in packet_dispatch
-  localparam logic [3:0] WRITE_BUDGET = 4'd4;
-  localparam logic [2:0] CHECK_DONE = 3'd6;
-  localparam logic [2:0] CHECK_IN = 3'd1;
-  localparam logic [2:0] CHECK_DOWN = 3'd2;
-
   int          file;
   logic [31:0] stop_count;
   bit          stop_set;
@@ -22,10 +16,13 @@ module tb_dispatch_trace;
     stop_set = $value$plusargs("trace_stop=%h", stop_count);
   end
 
+  // The states are compared with the enum constants of fb_write and packet_dispatch, reached by
+  // name, so a reordered state type keeps the trace right and a renamed state stops the build.
+
   // CORE SIDE
   // One line per frame in S_BUDGET, where the discard causes are still held.
   always @(posedge tb_top.board.builder.write_side.clk)
-    if (file != 0 && tb_top.board.builder.write_side.state == WRITE_BUDGET)
+    if (file != 0 && tb_top.board.builder.write_side.state == tb_top.board.builder.write_side.S_BUDGET)
       $fwrite(file, "close %0t count %08x zs_overflow %0d full %0d lbuf_lost %0d flushed %0d empty %0d hold %0d packets %0d words %0d rows %0d used_rows %0d deadline %0d elapsed %0d\n",
               $time,
               tb_top.board.builder.write_side.cur.info.heartbeat,
@@ -45,11 +42,11 @@ module tb_dispatch_trace;
   // TX SIDE
   // One line per release check and per check after a port loss, in the cycle of its result.
   always @(posedge tb_top.board.builder.dispatch.clk)
-    if (file != 0 && tb_top.board.builder.dispatch.check_state == CHECK_DONE &&
-        (tb_top.board.builder.dispatch.state == CHECK_IN ||
-         tb_top.board.builder.dispatch.state == CHECK_DOWN)) begin
+    if (file != 0 && tb_top.board.builder.dispatch.check_state == tb_top.board.builder.dispatch.C_DONE &&
+        (tb_top.board.builder.dispatch.state == tb_top.board.builder.dispatch.D_CHECK_IN ||
+         tb_top.board.builder.dispatch.state == tb_top.board.builder.dispatch.D_CHECK_DOWN)) begin
       $fwrite(file, "%s %0t now %0d count %08x overflow %0d packets %0d rows %0d time %0d wire %0d backlog %0d bytes %0d tokens %0d %0d %0d up %b capacity %0d %0d %0d sum %0d ok %0d\n",
-              tb_top.board.builder.dispatch.state == CHECK_IN ? "release" : "recheck",
+              tb_top.board.builder.dispatch.state == tb_top.board.builder.dispatch.D_CHECK_IN ? "release" : "recheck",
               $time,
               tb_top.board.builder.dispatch.now,
               tb_top.board.builder.dispatch.in_heartbeat,
@@ -71,7 +68,7 @@ module tb_dispatch_trace;
               tb_top.board.builder.dispatch.check_ok);
       $fflush(file);
       if (stop_set && tb_top.board.builder.dispatch.in_heartbeat == stop_count &&
-          tb_top.board.builder.dispatch.state == CHECK_IN) begin
+          tb_top.board.builder.dispatch.state == tb_top.board.builder.dispatch.D_CHECK_IN) begin
         $display("tb_dispatch_trace: stopped after the release check of %08x", stop_count);
         $finish;
       end

@@ -204,8 +204,13 @@ Weaknesses found by the work:
 - The model follows one turned close decision at a time, and the surplus of
   queued wire bytes that it carries has no test of its own
   (`runs/top-sustained/record.rst`).
-- The top-level dispatch trace reads RTL signals and state encodings by
-  name, so a reordered state type gives wrong trace lines without an error.
+- The top-level dispatch trace reads RTL signals by name and compares states
+  with the enum constants of `fb_write` and `packet_dispatch`, reached by
+  name, so a reordered state type is followed and a renamed state stops the
+  build (`make top-trace-bad`). The reset checks use the `DOMAIN_RESET` bit
+  numbers of the interface, which the RTL also writes as literals; a moved
+  bit makes the reset plan check fail, because the reset seen is then in
+  another domain than the one planned.
 - A done count more than 2^14 ticks behind is taken to show no pass as done,
   which holds because a prefetch that runs empty refreshes its count and a
   suppressor finishes every pass within its age limit of 126 samples.
