@@ -5,6 +5,7 @@ const
   RESEND  : 4;                     -- resend FIFO entries, 8 in the RTL
   STREAM  : 2;                     -- cycles in D_STREAM, 4 plus the words in the RTL
   LOSSES  : 1;                     -- port losses between two empty rings
+  DEADLOCK_RUN : false;            -- ports can freeze, and frames arrive full or cut, never empty
 
   -- planted faults, all false in the real model
   FAULT_NO_MOVE   : false;         -- slots of a lost port are dropped instead of resent
@@ -12,6 +13,7 @@ const
   FAULT_RECHECK_IN : false;        -- a loss during the release check is forgotten
   FAULT_CANCEL_WAIT : false;       -- the cancel packet does not wait for the slots
   FAULT_RECHECK_DATA : false;      -- a frame without data packets left is rechecked
+  FAULT_CANCEL_STUCK : false;      -- a cancelled frame is never retired
 
 type
   port_t   : 0..PORTS-1;
@@ -247,6 +249,7 @@ end;
 
 ruleset up : mask_t; sent : mask_t; short : mask_t; ok : boolean; arrive : 0..3 do
 rule "cycle"
+  (arrive != 1 | !DEADLOCK_RUN) &
   (arrive = 0 | store_count = 0 & !frozen) &
   (!ok | check_state = C_COMPARE & exists p : port_t do sampled[p] endexists
        | check_state != C_COMPARE & state = D_IDLE & !held_valid & resend_count = 0 & data_left &
@@ -374,7 +377,8 @@ begin
 
   head_idx := head % RING;
   tail_idx := tail % RING;
-  retire_ready := !ring_empty() & unsent[head_idx] = 0 & !(active & act = head_idx);
+  retire_ready := !ring_empty() & unsent[head_idx] = 0 & !(active & act = head_idx)
+                  & !(FAULT_CANCEL_STUCK & cancelled[head_idx]);
   retire := retire_q;
 
   intake_go := !active & !ring_full() & state = D_IDLE & desc_valid & !assign_now & !load_now & !discard_now;
@@ -690,10 +694,12 @@ endruleset;
 
 -- DEADLOCK CHECK
 -- With the ports frozen and at least one of them up, the ring must drain without new frames.
--- A drained frozen state is let go, so that only a stuck one is reported as a deadlock.
+-- A drained frozen state is let go, so that only a stuck one is reported as a deadlock. The
+-- frozen states double the state space, so they are explored in a run of their own, without
+-- empty frames, which alone more than double it again.
 
 rule "freeze ports"
-  !frozen & !drained() & exists p : port_t do port_up[p] endexists
+  DEADLOCK_RUN & !frozen & !drained() & exists p : port_t do port_up[p] endexists
 ==>
 begin
   frozen := true;
