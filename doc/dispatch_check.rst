@@ -14,7 +14,8 @@ testbench covers it:
   with its tables, its pipeline registers and the slots of each port.
 
 ``make murphi`` builds and runs both, and the planted faults below, outside CI.
-Outputs go to ``build/murphi``.
+The cycle model runs twice, once for every property but deadlock and once for
+deadlock alone (see Results). Outputs go to ``build/murphi``.
 
 Message model
 -------------
@@ -112,7 +113,10 @@ Port loss during the release check       A frame admitted after a port fell behi
 No deadlock                              The ports can freeze at any point with at least one
                                          up, and no new frames arrive. A frozen state that
                                          cannot drain the ring is a stuttering deadlock in
-                                         rumur. A drained frozen state is let go.
+                                         rumur. A drained frozen state is let go. In the
+                                         cycle model this is a run of its own
+                                         (``cycles_deadlock``), in which every frame is full
+                                         or cut by a restart.
 =======================================  ====================================================
 
 Results
@@ -126,14 +130,37 @@ rumur's own summary from ``make murphi``.
 Run                                     States      Time      Result
 ======================================  ==========  ========  ==============================================
 ``messages``                            7,843,061   105 s     no error
-``cycles``                              3,604,700   297 s     no error
+``cycles``                              1,830,636   165 s     no error
+``cycles_deadlock``                     1,614,420   110 s     no error
 ======================================  ==========  ========  ==============================================
 
-The cycle model has little margin against the five-minute limit. On a loaded
-machine it can time out, which ``make murphi`` reports as a failure. The full
-release window added 62,952 states. Offered as an input of its own, it doubled
-the rules of a cycle, and that run took 456 s on a loaded machine. It is
-therefore carried by the check result input, which is unused outside
+The two cycle runs used the model of commit ``7dcc4dc`` before its planted
+deadlock fault was added, which is off in both runs and changes no state. The
+machine had a load average of about 20 on 15 cores. The ``messages`` figure is
+from an earlier commit and was not run again. ``make murphi-selftest`` caught
+all nine planted faults on ``7dcc4dc``.
+
+The cycle model in one run, with the deadlock check and every kind of frame,
+reached 3,604,700 states in 297 s on a loaded machine and 226 s on a quieter
+one, too close to the limit. The frozen states of the deadlock check double
+the state space (1,830,636 states without them), and empty frames more than
+double it again (1,614,420 states with freezing but without empty frames).
+The model is therefore run twice:
+
+* ``cycles`` checks every property but deadlock, with empty, full and cut
+  frames.
+* ``cycles_deadlock`` (constant ``DEADLOCK_RUN``) adds the frozen ports and
+  checks deadlock and every other property, but its frames are only full or
+  cut by a restart.
+
+We also tried a stream of one cycle (3,163,860 states), the multiply cycle
+left out (3,550,248 states), both together (3,109,260 states) and freezing only
+in idle dispatcher and check states (over 2,710,000 states when stopped), and
+none of them saved enough.
+
+The full release window added 62,952 states. Offered as an input of its own,
+it doubled the rules of a cycle, and that run took 456 s on a loaded machine.
+It is therefore carried by the check result input, which is unused outside
 ``C_COMPARE``.
 
 Each planted fault must be reported with its own message, or
@@ -152,9 +179,13 @@ end of the release check                rechecked
 Cycle model, cancel without waiting     packet follows the cancel packet of its count
 Cycle model, recheck without data       the invariant that the unsent count matches the
 left                                    packets still owed
+Deadlock run, cancelled frame never     deadlock
+retired
 ======================================  ==================================================
 
-The last three put back, one at a time, the faults described below.
+The three before the last put back, one at a time, the faults described
+below. The last one shows that the deadlock run reports a ring that cannot
+drain.
 
 Findings
 --------
@@ -245,6 +276,13 @@ Left out
   minutes, so both models use two.
 * A second port loss before the ring drains. The cycle model with two
   losses did not finish in five minutes, so it allows one.
+* A deadlock that needs an empty frame. The deadlock run has only full frames
+  and frames cut by a restart, and the run with empty frames has no frozen
+  ports. An empty frame leaves as one final packet, as a cut frame's cancel
+  packet does, so the deadlock run still has frames whose last packet is a
+  final one, but an empty frame waiting behind a held packet of the frame
+  before it (the third finding) is checked for deadlock only through the
+  unsent-count invariant.
 * Token arithmetic, the backlog and the deadline arithmetic. The check
   results are free choices, and tokens only hide ports from the choice.
 * Rows and words. A packet is a frame entry and an index, so data

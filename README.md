@@ -265,8 +265,10 @@ Weaknesses found by the work:
 - Under load, short top-level cases can exceed their 900 s time-out
   (`baseline_step` did once on the post-release commit and passed when run
   alone).
-- The dispatch cycle model runs 297 s against its 300 s limit and covers two
-  ports and one port loss.
+- The dispatch cycle model covers two ports and one port loss. It now runs
+  twice, 165 s without the deadlock check and 110 s with it but without
+  empty frames, against 297 s for the single run before, so a deadlock that
+  needs an empty frame is outside it (`doc/dispatch_check.rst`, Left out).
 - The model's port, buffer and deadline timing is approximate, and decisions
   within 10% of a limit are listed as may-overflow.
 - A packet sent ahead of an older one keeps its derandomizer rows until the
