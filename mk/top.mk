@@ -15,7 +15,7 @@ $(TOP_OBJ)/Vtb_top: $(TOP_RTL) $(TOP_SIM_MODELS) $(TOP_TB) mk/top.mk
 	  --top-module tb_top -Mdir $(TOP_OBJ) $(TOP_RTL) $(TOP_SIM_MODELS) $(TOP_TB) > $(TOP_OBJ)/build.log 2>&1 \
 	  || { tail -30 $(TOP_OBJ)/build.log; exit 1; }
 
-.PHONY: top-build top-test top-test-bad top-reset-bad top-trace-bad
+.PHONY: top-build top-test top-test-bad top-reset-bad top-trace-bad top-wire-bad
 top-build: $(TOP_OBJ)/Vtb_top
 
 top-test: $(TOP_OBJ)/Vtb_top
@@ -28,6 +28,10 @@ top-test-bad: $(TOP_OBJ)/Vtb_top
 # during their power-on reset, and the reset checks must report every one.
 top-reset-bad: $(TOP_OBJ)/Vtb_top
 	$(PYTHON) tb/top/run_cases.py --binary $(TOP_OBJ)/Vtb_top --build $(BUILD)/top/reset_bad --bad-reset $(TOP_RESET_BAD_CASE)
+
+# A stray byte in a gap of port 0 must fail the PHY model's gap and preamble checks.
+top-wire-bad: $(TOP_OBJ)/Vtb_top
+	$(PYTHON) tb/top/run_cases.py --binary $(TOP_OBJ)/Vtb_top --build $(BUILD)/top/wire_bad --frames 4 --bad-wire $(TOP_BAD_CASE)
 
 # The dispatch trace takes its state encodings from the RTL by name, so a renamed
 # dispatcher state must stop the build of the testbench.

@@ -18,6 +18,7 @@ BAD_RESET_MESSAGES = ("request taken while its receiver is in reset",
                       "packet word taken while its TX side is in reset",
                       "register block: request word taken while in reset",
                       "write taken while the write side is in reset")
+BAD_WIRE_MESSAGES = ("port 0: gap of 4 byte times before a frame", "port 0: bad preamble or short frame (1 bytes)")
 
 
 def prepare(case, outdir, frames_kept=0):
@@ -147,6 +148,8 @@ def main():
                         help="corrupt one expected packet and require the case to fail")
     parser.add_argument("--bad-stored", action="store_true",
                         help="corrupt the first expected stored packet and require the case to fail")
+    parser.add_argument("--bad-wire", action="store_true",
+                        help="put a stray byte into a gap on port 0 and require the gap and preamble checks to fail")
     parser.add_argument("--bad-reset", action="store_true",
                         help="force transfers into ports, FIFO and register block in reset and require each reported")
     parser.add_argument("cases", nargs="+")
@@ -164,6 +167,8 @@ def main():
                 corrupt_stored_packet(outdir)
             started = time.monotonic()
             extra = ["+bad_reset_accept"] if args.bad_reset else []
+            if args.bad_wire:
+                extra.append("+bad_wire")
             if args.trace:
                 extra.append(f"+dispatch_trace={outdir / 'dispatch_trace.txt'}")
             ok, summary = simulate(args.binary, outdir, name, end_ns, period, args.timeout, args.coverage,
@@ -180,6 +185,12 @@ def main():
             ok = not ok and not unseen
             summary = ("every transfer taken in reset detected" if ok
                        else f"transfer taken in reset NOT detected ({'; '.join(unseen)}): {summary}")
+        elif args.bad_wire:
+            text = (outdir / "sim.log").read_text()
+            unseen = [message for message in BAD_WIRE_MESSAGES if message not in text]
+            ok = not ok and not unseen
+            summary = ("stray byte caught by the gap and preamble checks" if ok
+                       else f"stray byte NOT caught ({'; '.join(unseen)}): {summary}")
         elif args.bad_stored:
             ok = not ok and "missing stored packet" in (outdir / "sim.log").read_text()
             summary = "wrong stored packet detected" if ok else f"wrong stored packet NOT detected: {summary}"

@@ -256,8 +256,16 @@ module tb_rgmii_phy #(
   logic       enable;
   logic       in_frame;
   byte        frame [$];
+  int         idle_bytes_seen;                 // byte times with TX_EN low since the last frame
+  int         frames_ended;
+  bit         bad_wire;
 
-  initial in_frame = 1'b0;
+  initial begin
+    in_frame = 1'b0;
+    idle_bytes_seen = 0;
+    frames_ended = 0;
+    bad_wire = $test$plusargs("bad_wire") && PORT == 0;
+  end
 
   // A frame on the wire when the link drops ends with an error byte, so it is
   // counted as cut and not checked.
@@ -270,12 +278,32 @@ module tb_rgmii_phy #(
   // A TX reset of the board cuts the frame on the wire in the same way.
   always @(posedge tb_reset_pkg::port_tx_reset[PORT]) if (in_frame) link_lost = 1'b1;
 
+  // With +bad_wire, port 0 sees one stray byte four byte times after its second frame, which
+  // must fail both the gap and the preamble check.
+  logic stray_byte;
+
   always @(posedge txc) begin
     #2.0;
-    low_nibble = txd;
-    enable = tx_ctl;
+    stray_byte = bad_wire && frames_ended == 2 && idle_bytes_seen == 4 && !in_frame;
+    low_nibble = stray_byte ? 4'h0 : txd;
+    enable = tx_ctl || stray_byte;
+    if (enable && !in_frame) begin
+      if (frames_ended > 0 && idle_bytes_seen < MIN_GAP_BYTES) begin
+        frames_bad++;
+        $display("[%0t] port %0d: gap of %0d byte times before a frame, %0d required", $realtime, PORT,
+                 idle_bytes_seen, MIN_GAP_BYTES);
+      end
+      if (idle_bytes_seen < gap_least[PORT] && frames_ended > 0) gap_least[PORT] = idle_bytes_seen;
+    end
+    if (!enable) begin
+      idle_bytes_seen++;
+    end else if (!in_frame) begin
+      idle_bytes_seen = 0;
+    end
     if (!enable && in_frame) begin
       in_frame = 1'b0;
+      frames_ended++;
+      wire_bytes[PORT] += frame.size() + MIN_GAP_BYTES;
       if (link_lost || !link_up) frames_cut++;
       else check_frame(PORT, frame);
       link_lost = 1'b0;
@@ -287,7 +315,7 @@ module tb_rgmii_phy #(
     #2.0;
     if (enable) begin
       in_frame = 1'b1;
-      frame.push_back({txd, low_nibble});
+      frame.push_back({stray_byte ? 4'h0 : txd, low_nibble});
     end
   end
 endmodule

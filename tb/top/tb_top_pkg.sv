@@ -78,7 +78,9 @@ package tb_top_pkg;
   int     stored_unexpected;
 
   // PORT LOAD AND FRAME LATENCY
-  longint  wire_bytes [3];                 // every frame on the wire, gap included
+  localparam int MIN_GAP_BYTES = 12;
+  longint  wire_bytes [3];                 // every frame on the wire, preamble and least gap included
+  int      gap_least [3] = '{1 << 30, 1 << 30, 1 << 30};
   longint  data_wire_bytes [3];            // packets of data frames
   longint  late_wire_bytes [3];            // packets of the second half of the data frames
   int      data_frames;
@@ -247,9 +249,6 @@ package tb_top_pkg;
     byte         payload [$];
     string       body, next_stored;
 
-    // preamble to FCS, plus the inter-frame gap
-    wire_bytes[port] += frame.size() + 12;
-
     // preamble and FCS
     start = 8;
     for (int i = 0; i < 7; i++) if (frame.size() < 8 || frame[i] != 8'h55) start = -1;
@@ -316,7 +315,7 @@ package tb_top_pkg;
     end
     for (int i = 0; i < length; i++) payload.push_back(frame[udp + 8 + i]);
     packets_per_port[port]++;
-    check_packet(port, payload, frame.size() + 12);
+    check_packet(port, payload, frame.size() + MIN_GAP_BYTES);
   endfunction
 
   function automatic void check_packet(input int port, input byte payload [$], input int wire_length);
@@ -383,6 +382,9 @@ package tb_top_pkg;
     $display("case %s: wire bytes per port %0d/%0d/%0d over the run, %0d/%0d/%0d in %0d data frames",
              name, wire_bytes[0], wire_bytes[1], wire_bytes[2],
              data_wire_bytes[0], data_wire_bytes[1], data_wire_bytes[2], data_frames);
+    $display("case %s: port load over the run (%.1f us) %.1f/%.1f/%.1f %%, least gap %0d/%0d/%0d byte times",
+             name, $realtime / 1000.0, percent(wire_bytes[0], $realtime), percent(wire_bytes[1], $realtime),
+             percent(wire_bytes[2], $realtime), gap_least[0], gap_least[1], gap_least[2]);
     $display("case %s: data frame load %.1f/%.1f/%.1f %%, %.3f Gb/s, second half %.1f/%.1f/%.1f %%",
              name, percent(data_wire_bytes[0], span), percent(data_wire_bytes[1], span),
              percent(data_wire_bytes[2], span), span > 0 ? 8.0 * total / span : 0.0,
