@@ -4,7 +4,8 @@ TOP_SIM_MODELS := $(wildcard sim/ecp5/*.sv)
 TOP_TB := tb/top/tb_top_pkg.sv tb/top/tb_reset_checks.sv tb/top/tb_dispatch_trace.sv tb/top/tb_asic.sv tb/top/tb_timing_system.sv tb/top/tb_rgmii_phy.sv tb/top/tb_top.sv
 TOP_OBJ := $(BUILD)/top/obj
 TOP_CASES ?= $(sort $(filter-out %_full.yaml,$(wildcard tests/cases/*.yaml)))
-TOP_JOBS ?= 8
+# As many cases at once as make test runs checks, because the other checks run beside them.
+TOP_JOBS ?= $(CHECK_JOBS)
 TOP_BAD_CASE ?= tests/cases/pulses_20_sigma.yaml
 TOP_RESET_BAD_CASE ?= tests/cases/pad_noise.yaml
 

@@ -6,6 +6,7 @@ import json
 import math
 import os
 import pathlib
+import re
 import subprocess
 import sys
 import time
@@ -107,6 +108,12 @@ def simulate(binary, outdir, name, end_ns, period, timeout, coverage, dump, extr
     return True, "\n  ".join(summary)
 
 
+def planned_frames(case):
+    """Data frames of a case, read from its file, to start the longest cases first."""
+    match = re.search(r"^data_frames: *([0-9]+)", case.read_text(), re.MULTILINE)
+    return int(match.group(1)) if match else 0
+
+
 def corrupt_one_packet(outdir):
     path = outdir / "expected.txt"
     lines = path.read_text().splitlines()
@@ -197,8 +204,10 @@ def main():
         print(f"{'PASS' if ok else 'FAIL'} {name}: {summary}", flush=True)
         return ok
 
+    # The longest cases go first, so that none of them is left to run alone at the end.
+    cases = sorted(map(pathlib.Path, args.cases), key=planned_frames, reverse=True)
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = list(pool.map(run_one, map(pathlib.Path, args.cases)))
+        results = list(pool.map(run_one, cases))
     passed = sum(results)
     failed = len(results) - passed
     print(f"top: {passed} passed, {failed} failed")

@@ -111,11 +111,16 @@ def missing_heartbeats(period, length):
 
 def baseline_step(period, length):
     pads = [9, 40, 41, 77, 130, 131, 200, 255]
-    frames = 72 if length == "short" else 10
-    return {"description": "Baseline of eight pads steps by 30 counts and must recover.",
-            "signal": signal(pulse_rate=0.002), "data_frames": frames,
+    body = {"description": "Baseline of eight pads steps by 30 counts and must recover.",
+            "signal": signal(pulse_rate=0.002), "data_frames": 10,
             "events": [{"type": "baseline_step", "frame": 0, "sample": period // 2,
                         "pads": pads, "step": 30}]}
+    # Frames of 64 samples would need 72 of them to recover at the reset tracking rate, which
+    # alone made the longest short case, so the short case tracks 16 times faster.
+    if length == "short":
+        body["data_frames"] = 12
+        body["settings"] = {"ped_shift": 8, "stuck_limit": 256}
+    return body
 
 
 def zero_pedestals(period, length):
