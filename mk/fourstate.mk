@@ -4,10 +4,9 @@
 # it with read_slang and proc, and Icarus runs the word-level netlist. An if or
 # case on an unknown condition becomes a mux, which is more pessimistic than
 # the RTL. The hierarchy is kept, because Icarus takes over 6 min to compile
-# the flat netlist and 10 s with one module per instance. Outside CI, about
-# 9 min of one core.
+# the flat netlist and 10 s with one module per instance. Outside CI.
 FOURSTATE_BUILD := $(BUILD)/fourstate
-FOURSTATE_US ?= 130
+FOURSTATE_US ?= 220
 FOURSTATE_BAD_US ?= 20
 FOURSTATE_TIMEOUT ?= 3600
 FOURSTATE_TB := tb/fourstate/tb_fourstate.sv
@@ -29,13 +28,28 @@ $(FOURSTATE_BUILD)/tb_fourstate.vvp: $(FOURSTATE_BUILD)/board.v $(SIM_MODELS) $(
 .PHONY: top-fourstate-build top-fourstate
 top-fourstate-build: $(FOURSTATE_BUILD)/tb_fourstate.vvp
 
-# The clean run must pass, and the ASIC clock toggle forced to x for one cycle
-# must fail on asic_clk_out.
+# The clean run must pass, and each bad run must fail for its own reason: the ASIC clock
+# toggle forced to x for one cycle on asic_clk_out, every port disabled by the first request on
+# the frames that never leave, and a first request with a bad FCS on its missing reply. The four
+# runs take three cores side by side.
+FOURSTATE_PORTS_US ?= 100
+FOURSTATE_REQUEST_US ?= 80
+FOURSTATE_RUN = cd $(FOURSTATE_BUILD) && timeout $(FOURSTATE_TIMEOUT) vvp -n tb_fourstate.vvp
+
+# $(1) log, $(2) expected error
+fourstate_caught = grep '^ERROR\|^FAIL' $(FOURSTATE_BUILD)/$(1) | head -3; \
+	grep -q '^FAIL tb_fourstate' $(FOURSTATE_BUILD)/$(1) && grep -q '$(2)' $(FOURSTATE_BUILD)/$(1) \
+	  && ! grep -q '^PASS' $(FOURSTATE_BUILD)/$(1) || { echo "top-fourstate: $(1) was not caught by '$(2)'"; exit 1; }
+
 top-fourstate: $(FOURSTATE_BUILD)/tb_fourstate.vvp
-	cd $(FOURSTATE_BUILD) && timeout $(FOURSTATE_TIMEOUT) vvp -n tb_fourstate.vvp +run_us=$(FOURSTATE_US) \
-	  > run.log 2>&1; status=$$?; grep '^ERROR\|^heartbeats\|^PASS\|^FAIL' run.log | head -20; \
-	  test $$status -eq 0 && grep -q '^PASS tb_fourstate' run.log && ! grep -q '^ERROR\|^FAIL' run.log
-	cd $(FOURSTATE_BUILD) && timeout $(FOURSTATE_TIMEOUT) vvp -n tb_fourstate.vvp +run_us=$(FOURSTATE_BAD_US) +bad_register \
-	  > run_bad.log 2>&1; status=$$?; grep '^ERROR\|^FAIL' run_bad.log | head -5; \
-	  test $$status -eq 0 && grep -q '^FAIL tb_fourstate' run_bad.log && grep -q 'ERROR .* asic_clk_out is unknown' run_bad.log \
-	    && ! grep -q '^PASS' run_bad.log || { echo "top-fourstate: the forced register was not caught"; exit 1; }
+	rm -f $(FOURSTATE_BUILD)/run*.log
+	($(FOURSTATE_RUN) +run_us=$(FOURSTATE_US) > run.log 2>&1) & \
+	($(FOURSTATE_RUN) +run_us=$(FOURSTATE_PORTS_US) +bad_ports > run_bad_ports.log 2>&1) & \
+	{ ($(FOURSTATE_RUN) +run_us=$(FOURSTATE_BAD_US) +bad_register > run_bad.log 2>&1); \
+	  ($(FOURSTATE_RUN) +run_us=$(FOURSTATE_REQUEST_US) +bad_request > run_bad_request.log 2>&1); } & \
+	wait
+	grep '^ERROR\|^heartbeats\|^core reset\|^PASS\|^FAIL' $(FOURSTATE_BUILD)/run.log | head -20
+	grep -q '^PASS tb_fourstate' $(FOURSTATE_BUILD)/run.log && ! grep -q '^ERROR\|^FAIL' $(FOURSTATE_BUILD)/run.log
+	$(call fourstate_caught,run_bad.log,ERROR .* asic_clk_out is unknown)
+	$(call fourstate_caught,run_bad_ports.log,ERROR no packet of heartbeat count)
+	$(call fourstate_caught,run_bad_request.log,ERROR no reply to request 1 on port 0)

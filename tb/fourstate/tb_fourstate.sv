@@ -88,30 +88,107 @@ module tb_fourstate;
   end
 
   // PHYS
-  // Idle receive side with in-band status for a 1000 Mb/s full-duplex link, RXC 2 ns after the data.
+  // The receive side sends in-band status for a 1000 Mb/s full-duplex link between request
+  // frames, and RXC leaves 2 ns after the data.
+  localparam int REQUEST_BYTES = 72;               // preamble, 60 bytes and the FCS
+
+  logic [7:0] request_byte [0:2][0:REQUEST_BYTES-1];
+  integer     request_length [0:2];
+  integer     request_place [0:2];
+  integer     requests_sent = 0;
+
+  initial
+    for (int port = 0; port < 3; port++) begin
+      request_length[port] = 0;
+      request_place[port] = 0;
+    end
+
   for (genvar port = 0; port < 3; port++) begin : g_phy
-    logic rx_clock = 1'b0;
+    logic       rx_clock = 1'b0;
+    logic       sending = 1'b0;
+    logic [7:0] current;
 
     initial begin
       #(1.7 * (port + 1));
       forever #(4.0 / (1.0 + (port - 1) * 100.0e-6)) rx_clock = ~rx_clock;
     end
 
-    always @(rx_clock) begin
-      rgmii_rxd[port]    <= 4'b1101;
-      rgmii_rx_ctl[port] <= 1'b0;
+    always @(posedge rx_clock) begin
+      sending = request_place[port] < request_length[port];
+      if (sending) begin
+        current = request_byte[port][request_place[port]];
+        request_place[port] = request_place[port] + 1;
+      end
+      rgmii_rx_ctl[port] <= sending;
+      rgmii_rxd[port]    <= sending ? current[3:0] : 4'b1101;
+    end
+
+    always @(negedge rx_clock) begin
+      rgmii_rx_ctl[port] <= sending;
+      rgmii_rxd[port]    <= sending ? current[7:4] : 4'b1101;
     end
 
     assign #2.0 rgmii_rxc[port] = rx_clock;
   end
+
+  // REGISTER REQUESTS
+  // One command per request, to the board's own MAC and IP address on the port (board address 0).
+  function automatic logic [31:0] ethernet_crc(input int port, input int first, input int last);
+    logic [31:0] crc;
+    crc = 32'hFFFF_FFFF;
+    for (int i = first; i <= last; i++) begin
+      crc = crc ^ {24'd0, request_byte[port][i]};
+      for (int b = 0; b < 8; b++) crc = crc[0] ? (crc >> 1) ^ 32'hEDB8_8320 : crc >> 1;
+    end
+    return ~crc;
+  endfunction
+
+  task automatic send_request(input int port, input logic [31:0] sequence_number, input logic [7:0] opcode,
+                              input logic [15:0] address, input logic [31:0] data, input bit bad_fcs);
+    logic [42*8-1:0] header;
+    logic [31:0]     sum, fcs;
+
+    // Ethernet, IPv4 with its checksum still zero, UDP without a checksum
+    header = {8'h02, 8'h00, 8'h00, 8'h00, 8'h00, port[7:0], 8'h02, 8'h00, 8'h00, 8'h00, 8'h99, 8'h01,
+              8'h08, 8'h00,
+              8'h45, 8'h00, 8'h00, 8'd40, 8'h00, sequence_number[7:0], 8'h40, 8'h00, 8'd64, 8'd17,
+              8'h00, 8'h00, 8'd10, 8'd0, 8'd0, 8'd1, 8'd10, 8'd0, 8'd0, 8'd16,
+              8'h54, 8'h51, 8'h54, 8'h51, 8'h00, 8'd20, 8'h00, 8'h00};
+
+    request_length[port] = 0;
+    for (int i = 0; i < 7; i++) request_byte[port][i] = 8'h55;
+    request_byte[port][7] = 8'hD5;
+    for (int i = 0; i < 42; i++) request_byte[port][8 + i] = header[8 * (41 - i) +: 8];
+    sum = 0;
+    for (int i = 22; i < 42; i += 2) sum = sum + {request_byte[port][i], request_byte[port][i + 1]};
+    while (sum > 32'hFFFF) sum = (sum & 32'hFFFF) + (sum >> 16);
+    request_byte[port][32] = ~sum[15:8];
+    request_byte[port][33] = ~sum[7:0];
+    for (int i = 0; i < 4; i++) begin
+      request_byte[port][50 + i] = sequence_number[31 - 8 * i -: 8];
+      request_byte[port][54 + i] = {opcode, 8'h00, address} >> (24 - 8 * i);
+      request_byte[port][58 + i] = data[31 - 8 * i -: 8];
+    end
+    for (int i = 62; i < 68; i++) request_byte[port][i] = 8'h00;
+    fcs = ethernet_crc(port, 8, 67);
+    if (bad_fcs) fcs = ~fcs;
+    for (int i = 0; i < 4; i++) request_byte[port][68 + i] = fcs[8 * i +: 8];
+    request_place[port] = 0;
+    request_length[port] = REQUEST_BYTES;
+    requests_sent = requests_sent + 1;
+    $display("%0t ns: request %0d on port %0d, opcode %0d address %04h data %08h, FCS %0s", $realtime,
+             sequence_number, port, opcode, address, data, bad_fcs ? "wrong" : "right");
+  endtask
 
   // CHECKS
   // Each port is sampled 1 ns after both edges of its domain clock, so the
   // high and the low half of the DDR outputs are both seen.
   string  port_name [0:PORTS-1];
   integer checked [0:PORTS-1];
+  integer checked_again [0:PORTS-1];              // after the core reset
   integer unknown [0:PORTS-1];
   logic   core_released = 1'b0, tx_released = 1'b0, osc_released = 1'b0;
+  realtime core_reset_at = -1.0, core_back_at = -1.0;  // DOMAIN_RESET of the core
 
   initial begin
     port_name[0] = "asic_clk_out";
@@ -125,12 +202,14 @@ module tb_fourstate;
     port_name[8] = "phy_reset_n";
     for (int i = 0; i < PORTS; i++) begin
       checked[i] = 0;
+      checked_again[i] = 0;
       unknown[i] = 0;
     end
   end
 
   task automatic check_port(input int index, input logic is_unknown);
     checked[index] = checked[index] + 1;
+    if (core_back_at >= 0) checked_again[index] = checked_again[index] + 1;
     if (is_unknown) begin
       if (unknown[index] < 3) $display("ERROR %0t ns: %s is unknown", $realtime, port_name[index]);
       unknown[index] = unknown[index] + 1;
@@ -168,11 +247,106 @@ module tb_fourstate;
   end
 
   // TRAFFIC SEEN
-  integer tx_frames = 0;
+  // Every frame on a TX port is taken in as the PHY would, 2 ns after each edge of TXC, and
+  // sorted by its UDP source port into data packets and register replies.
+  localparam int MAX_COUNT = 64;                   // heartbeat counts of a run
 
-  for (genvar port = 0; port < 3; port++) begin : g_count
-    always @(posedge rgmii_tx_ctl[port]) tx_frames = tx_frames + 1;
+  integer     tx_frames = 0, data_packets = 0, replies = 0, frames_bad = 0;
+  bit         count_sent [0:MAX_COUNT-1];
+  integer     reply_port [0:3];
+
+  initial begin
+    for (int c = 0; c < MAX_COUNT; c++) count_sent[c] = 1'b0;
+    for (int r = 0; r < 4; r++) reply_port[r] = -1;
   end
+
+  for (genvar port = 0; port < 3; port++) begin : g_capture
+    logic [7:0] bytes [0:1599];
+    logic [3:0] low;
+    logic       enable = 1'b0, in_frame = 1'b0;
+    integer     length = 0;
+
+    always @(posedge rgmii_txc[port]) begin
+      #2.0;
+      low = rgmii_txd[port];
+      enable = rgmii_tx_ctl[port] === 1'b1;
+      if (!enable && in_frame) begin
+        in_frame = 1'b0;
+        take_frame();
+        length = 0;
+      end
+    end
+
+    always @(negedge rgmii_txc[port]) begin
+      #2.0;
+      if (enable) begin
+        in_frame = 1'b1;
+        if (length < 1600) bytes[length] = {rgmii_txd[port], low};
+        length = length + 1;
+      end
+    end
+
+    task automatic take_frame;
+      logic [31:0] crc, count, sequence_number;
+      logic [15:0] source_port;
+
+      tx_frames = tx_frames + 1;
+      if (length < 8 + 64 || length > 1600 || bytes[7] !== 8'hD5 || {bytes[0], bytes[1], bytes[2], bytes[3]} !== 32'h5555_5555
+          || {bytes[4], bytes[5], bytes[6]} !== 24'h55_5555) begin
+        frames_bad = frames_bad + 1;
+        $display("ERROR %0t ns: port %0d sent a frame of %0d bytes without preamble or too short", $realtime, port, length);
+        return;
+      end
+      crc = 32'hFFFF_FFFF;
+      for (int i = 8; i <= length - 5; i++) begin
+        crc = crc ^ {24'd0, bytes[i]};
+        for (int b = 0; b < 8; b++) crc = crc[0] ? (crc >> 1) ^ 32'hEDB8_8320 : crc >> 1;
+      end
+      if (~crc !== {bytes[length - 1], bytes[length - 2], bytes[length - 3], bytes[length - 4]}) begin
+        frames_bad = frames_bad + 1;
+        $display("ERROR %0t ns: port %0d sent a frame with a bad FCS", $realtime, port);
+        return;
+      end
+      if ({bytes[20], bytes[21]} != 16'h0800 || bytes[31] != 8'd17) return;
+      source_port = {bytes[42], bytes[43]};
+      if (source_port == 16'h5450) begin
+        count = {bytes[54], bytes[55], bytes[56], bytes[57]};
+        data_packets = data_packets + 1;
+        if (count < MAX_COUNT) count_sent[count] = 1'b1;
+        if (data_packets <= 400)
+          $display("%0t ns: port %0d packet count %0d index %0d flags %02h", $realtime, port, count,
+                   {bytes[58], bytes[59]}, bytes[60]);
+      end else if (source_port == 16'h5451) begin
+        sequence_number = {bytes[50], bytes[51], bytes[52], bytes[53]};
+        replies = replies + 1;
+        $display("%0t ns: port %0d reply to request %0d", $realtime, port, sequence_number);
+        if (sequence_number < 4) reply_port[sequence_number] = port;
+      end
+    endtask
+  end
+
+  // REQUESTS AND THE CORE RESET
+  // A read before the core reset, a DOMAIN_RESET of the core, whose reply is dropped with it, and a
+  // read after it, each on its own port. With +bad_ports the first request disables every port
+  // instead, and with +bad_request its FCS is wrong, so it is never answered.
+  localparam realtime FIRST_REQUEST = 40_000.0;
+  localparam realtime RESET_REQUEST = 110_000.0;
+  localparam realtime LAST_REQUEST = 150_000.0;
+  localparam realtime REPLY_TIME = 30_000.0;        // two heartbeat frames and the port
+  localparam realtime FRAME_LATENCY = 8_000.0;      // from the end of a frame to its last packet
+
+  initial begin
+    #(FIRST_REQUEST);
+    if ($test$plusargs("bad_ports")) send_request(0, 1, 8'd2, 16'h006C, 32'h0, 1'b0);
+    else                             send_request(0, 1, 8'd1, 16'h0000, 32'h0, $test$plusargs("bad_request"));
+    #(RESET_REQUEST - FIRST_REQUEST);
+    send_request(1, 2, 8'd2, 16'h0074, 32'h4, 1'b0);
+    #(LAST_REQUEST - RESET_REQUEST);
+    send_request(2, 3, 8'd1, 16'h0000, 32'h0, 1'b0);
+  end
+
+  always @(posedge core_rst) if (core_released && core_reset_at < 0) core_reset_at = $realtime;
+  always @(negedge core_rst) if (core_reset_at >= 0 && core_back_at < 0) core_back_at = $realtime;
 
   // PLANTED FAULT
   // With +bad_register the ASIC clock toggle register is forced to x for one core cycle after its reset.
@@ -186,7 +360,7 @@ module tb_fourstate;
 
   // RUN
   initial begin
-    integer run_us, errors, ports_bad;
+    integer run_us, errors, ports_bad, missing, expected;
     string  summary;
 
     if (!$value$plusargs("run_us=%d", run_us)) run_us = 200;
@@ -204,13 +378,65 @@ module tb_fourstate;
     if (!osc_released) $display("ERROR osc_rst never released");
     if (!core_released || !tx_released || !osc_released) errors = errors + 1;
 
+    // replies
+    if (run_us * 1000.0 >= FIRST_REQUEST + REPLY_TIME && reply_port[1] != 0) begin
+      $display("ERROR no reply to request 1 on port 0");
+      errors = errors + 1;
+    end
+    if (reply_port[2] != -1) begin
+      $display("ERROR request 2 reset the core and was answered on port %0d", reply_port[2]);
+      errors = errors + 1;
+    end
+    if (run_us * 1000.0 >= LAST_REQUEST + REPLY_TIME && reply_port[3] != 2) begin
+      $display("ERROR no reply to request 3 on port 2");
+      errors = errors + 1;
+    end
+
+    // core reset, and every port checked after it
+    if (run_us * 1000.0 >= RESET_REQUEST + REPLY_TIME) begin
+      if (core_back_at < 0) begin
+        $display("ERROR the core was not reset and released after request 2");
+        errors = errors + 1;
+      end
+      for (int i = 0; i < PORTS; i++)
+        if (checked_again[i] == 0) begin
+          $display("ERROR %s never checked after the core reset", port_name[i]);
+          errors = errors + 1;
+        end
+    end
+
+    // data frames
+    missing = 0;
+    expected = 0;
+    for (int count = 1; count < MAX_COUNT; count++) begin
+      realtime frame_start, frame_end;
+      frame_start = (FIRST_BOUNDARY + (count - 1) * BOUNDARY_CYCLES) * REF_PERIOD;
+      frame_end = frame_start + BOUNDARY_CYCLES * REF_PERIOD;
+      if (frame_end + FRAME_LATENCY > run_us * 1000.0) break;
+      // a frame whose packet is not out when the core reset comes is dropped with it
+      if (core_reset_at >= 0 && frame_end + FRAME_LATENCY > core_reset_at && frame_start < core_back_at) continue;
+      expected = expected + 1;
+      if (!count_sent[count]) begin
+        missing = missing + 1;
+        $display("ERROR no packet of heartbeat count %0d, frame %.1f to %.1f us", count, frame_start / 1000.0,
+                 frame_end / 1000.0);
+      end
+    end
+    if (missing != 0) errors = errors + 1;
+
     // leds from bit 3 down: running, a port up, every enabled link in service, reference clock
-    $display("heartbeats %0d, Ethernet frames started %0d, leds %b, ports unknown/checked:%s",
-             boundaries, tx_frames, leds, summary);
+    $display("heartbeats %0d, Ethernet frames %0d (data packets %0d, replies %0d, bad %0d), frames with a packet %0d of %0d, leds %b, ports unknown/checked:%s",
+             boundaries, tx_frames, data_packets, replies, frames_bad, expected - missing, expected, leds, summary);
+    summary = "";
+    for (int i = 0; i < PORTS; i++) summary = {summary, $sformatf(" %0d", checked_again[i])};
+    $display("core reset %.1f to %.1f us, samples after it:%s", core_reset_at / 1000.0, core_back_at / 1000.0, summary);
+    if (frames_bad != 0) errors = errors + 1;
     if (errors == 0 && ports_bad == 0)
-      $display("PASS tb_fourstate: %0d of %0d ports never unknown after reset in %0d us", PORTS, PORTS, run_us);
+      $display("PASS tb_fourstate: %0d of %0d ports never unknown after reset, %0d of %0d frames sent, every reply right in %0d us",
+               PORTS, PORTS, expected, expected, run_us);
     else
-      $display("FAIL tb_fourstate: %0d of %0d ports unknown or unchecked after reset in %0d us", ports_bad, PORTS, run_us);
+      $display("FAIL tb_fourstate: %0d of %0d ports unknown or unchecked after reset, %0d other errors in %0d us",
+               ports_bad, PORTS, errors, run_us);
     $finish;
   end
 endmodule
