@@ -162,3 +162,61 @@ Every ``sync_bit`` chain now starts at its reset value. The run then starts
 
 The run still passes when no frame leaves, because it checks for unknowns
 only. Its frame count is read here by hand.
+
+Frames, replies and a core reset
+--------------------------------
+
+On commit ``04af515`` the run also checks the traffic. The testbench takes in
+every frame of the three TX ports as a PHY would, checks its preamble, SFD
+and FCS, and sorts it by UDP source port into data packets and register
+replies. Three requests are sent, each on its own port:
+
+=========  =====  ====  =====================================  ==================
+Request    Time   Port  Command                                Reply
+=========  =====  ====  =====================================  ==================
+1          40 us  0     read ``ID``                            must come, port 0
+2          110 us 1     write 4 to ``DOMAIN_RESET`` (core)     dropped with the
+                                                               core reset
+3          150 us 2     read ``ID``                            must come, port 2
+=========  =====  ====  =====================================  ==================
+
+The run is now 220 us long. It fails when a reply is missing or on another
+port, when request 2 is answered or the core is not reset by it, when an
+output is never sampled after the core reset, and when a heartbeat frame has
+no packet although it ended at least 8 us before the end of the run. A frame
+whose packet is not out when the core reset starts is left out of that
+count, because the reset drops it. The clean run::
+
+  44739000 ns: port 0 reply to request 1
+  156739000 ns: port 2 reply to request 3
+  heartbeats 27, Ethernet frames 25 (data packets 23, replies 2, bad 0), frames with a packet 23 of 23, leds 1111, ...
+  core reset 116.3 to 116.6 us, samples after it: 16548 16548 16548 16548 16548 25856 25856 25856 4138
+  PASS tb_fourstate: 9 of 9 ports never unknown after reset, 23 of 23 frames sent, every reply right in 220 us
+
+Frame 13 (106 to 114 us) was the one left out. Its packet would have left at
+about 119 us, and frames 14 on left 5.4 us after their end as before.
+
+Each bad run must fail with its own message:
+
+================================  =======  ===============================================
+Bad input                         Length   Reported
+================================  =======  ===============================================
+``+bad_register``, toggle forced  20 us    ``ERROR 6038500 ns: asic_clk_out is unknown``
+to x
+``+bad_ports``, request 1 writes  100 us   ``ERROR no packet of heartbeat count 5``, 4 of
+0 to ``PORT_ENABLE``                       10 frames sent
+``+bad_request``, request 1 with  80 us    ``ERROR no reply to request 1 on port 0``
+a wrong FCS
+================================  =======  ===============================================
+
+A first version of the disabled-port run was 130 us long and so included
+the core reset, which set ``PORT_ENABLE`` back to 7, and the twelve held
+frames then left at once between 117 and 119 us. Its length is now 100 us.
+
+``make top-fourstate`` runs the four simulations side by side on three cores
+in about 7 min of wall time, elaboration included.
+
+Still not covered: the TX, RX and word clock domains are not reset alone, no
+link, port or clock is lost, the content of the packets is not compared with
+the model, and a frame late by more than 8 us still counts as missing only
+when it never leaves within the run.

@@ -42,7 +42,7 @@ Python packages it needs and calls `make test`.
 | `make top-full` | chosen full-length cases on a testbench built with the reset defaults |
 | `make top-coverage` | line coverage of the RTL over the short cases |
 | `make top-netlist` | one case on the synthesized netlist |
-| `make top-fourstate` | four-state run of the whole board in Icarus, every output port checked for x or z after reset |
+| `make top-fourstate` | four-state run of the whole board in Icarus with register requests and a core reset, every output port checked for x or z after each reset, every frame and reply required, and three bad runs that must fail |
 | `make fb-timing`, `make eth-pnr`, `make timing-pnr` | a unit placed and routed alone, out of context |
 | `make fb-netlist` | the frame builder's netlist against its RTL in three unit scenarios, port words compared cycle by cycle |
 | `make inject-top-test` | the injection case, with a wrong data packet and a wrong stored packet that must fail |
@@ -165,9 +165,6 @@ Misses and parts not built:
   only announced boundaries. The model refuses a case that moves a boundary
   while a link is in service, so moved boundaries are tested in empty frames
   only.
-- The four-state run passes whether or not any frame leaves, because it
-  checks for unknowns only. On `27dfe5f` no frame left, which was found by
-  reading its summary (`runs/top-fourstate/record.rst`).
 - The floorplan anchors block RAMs, multipliers and the reset copies but
   holds no other cell to a region, because both placers of nextpnr-ecp5
   0.11.1 stall or stop with regions (`doc/floorplan.rst`).
@@ -211,6 +208,14 @@ Weaknesses found by the work:
   numbers of the interface, which the RTL also writes as literals; a moved
   bit makes the reset plan check fail, because the reset seen is then in
   another domain than the one planned.
+- The top-level PHY model checks the preamble, the SFD and a gap of at least
+  12 byte times before every frame (`make top-wire-bad` shows both failing on
+  a stray byte). The data-frame load is taken over the data frames' own
+  span, while their packets leave over a longer time, so it can read above
+  100% (126.1/107.0/86.9% on `crc_errors`, 105.5% on `crc_errors_full` at
+  the release). Each case now also reports the load over the whole run
+  (21.7/19.1/20.1% on `crc_errors`, testbench of `e7e0ab6`). The full-length cases
+  were not run again.
 - A done count more than 2^14 ticks behind is taken to show no pass as done,
   which holds because a prefetch that runs empty refreshes its count and a
   suppressor finishes every pass within its age limit of 126 samples.
@@ -261,10 +266,18 @@ Weaknesses found by the work:
 - The top-level reset checks reach RTL signals by name, so a rename stops the
   build, and the four-state run (Icarus, without `bind`) skips them. The
   four-state run simulates Yosys's elaborated netlist of the RTL, not the RTL
-  text, because Icarus 13 cannot read it, and covered only power-on resets.
-- Under load, short top-level cases can exceed their 900 s time-out
-  (`baseline_step` did once on the post-release commit and passed when run
-  alone).
+  text, because Icarus 13 cannot read it. It now fails when a heartbeat
+  frame has no packet or a register reply is missing, and resets the core
+  once with `DOMAIN_RESET`, every output checked again after it, but resets
+  no other domain alone and does not compare packet contents (commit
+  `04af515`, `runs/top-fourstate/record.rst`).
+- Short top-level cases could exceed their 900 s time-out under load, and
+  `baseline_step` did once. It simulated 72 data frames (1.50 ms, 407 s of
+  wall time), against 3 to 16 for the other short cases, because its pads
+  recovered at the reset tracking rate. The short case now tracks 16 times
+  faster and runs 12 frames (0.54 ms, 145 s), the longest cases start first,
+  and `make top-test` runs as many cases at once as `make test` runs checks
+  (`CHECK_JOBS`) instead of 8.
 - The dispatch cycle model covers two ports and one port loss. It now runs
   twice, 165 s without the deadlock check and 110 s with it but without
   empty frames, against 297 s for the single run before, so a deadlock that
