@@ -23,13 +23,14 @@ dispatch in `doc/dispatch_check.rst`. Records of decisive runs are in `runs/`.
     make test
 
 `make test` runs every check in its own log under `build/` and closes with
-one line `checks: N passed, M failed`: Verilator and Yosys `read_slang` lint
-with its refused bad files,
-the model tests (pytest), the model's case checks, the seven unit
-testbenches, the top-level testbench against the model on 31 short cases
-(among them a domain reset of each clock domain and a link reset), on one
-deliberately wrong expected packet and on transfers forced during reset that
-the reset checks must catch, the pin plan check and its rejected bad plans,
+one line `checks: N passed, M failed`: Verilator and Yosys `read_slang` lint,
+the two files the Yosys lint and synthesis must refuse, the model tests
+(pytest), the model's case checks, the seven unit testbenches, the top-level
+testbench against the model on 31 short cases (among them a domain reset of
+each clock domain and a link reset), on one deliberately wrong expected
+packet, on a stray byte in a gap, on transfers forced during reset that the
+reset checks must catch and on a renamed dispatcher state that must stop its
+build, the pin plan check and its rejected bad plans,
 the planted faults of `tests/mutants.tsv`, and synthesis of the whole design
 with `synth_ecp5` followed by nextpnr-ecp5 packing. `.ci/run` installs the
 Python packages it needs and calls `make test`.
