@@ -5,7 +5,8 @@ TOP_TB := tb/top/tb_top_pkg.sv tb/top/tb_reset_checks.sv tb/top/tb_dispatch_trac
 TOP_OBJ := $(BUILD)/top/obj
 BOUNDARY_CASES := $(sort $(filter-out %_full.yaml,$(wildcard tests/cases/moved_*.yaml)))
 TOP_CASES ?= $(sort $(filter-out %_full.yaml $(FRAMES_NEW_CASES) $(BOUNDARY_CASES),$(wildcard tests/cases/*.yaml)))
-TOP_JOBS ?= 8
+# As many cases at once as make test runs checks, because the other checks run beside them.
+TOP_JOBS ?= $(CHECK_JOBS)
 TOP_BAD_CASE ?= tests/cases/pulses_20_sigma.yaml
 TOP_RESET_BAD_CASE ?= tests/cases/pad_noise.yaml
 
@@ -16,7 +17,7 @@ $(TOP_OBJ)/Vtb_top: $(TOP_RTL) $(TOP_SIM_MODELS) $(TOP_TB) mk/top.mk
 	  --top-module tb_top -Mdir $(TOP_OBJ) $(TOP_RTL) $(TOP_SIM_MODELS) $(TOP_TB) > $(TOP_OBJ)/build.log 2>&1 \
 	  || { tail -30 $(TOP_OBJ)/build.log; exit 1; }
 
-.PHONY: top-build top-test top-test-bad top-reset-bad
+.PHONY: top-build top-test top-test-bad top-reset-bad top-trace-bad top-wire-bad
 top-build: $(TOP_OBJ)/Vtb_top
 
 top-test: $(TOP_OBJ)/Vtb_top
@@ -29,6 +30,22 @@ top-test-bad: $(TOP_OBJ)/Vtb_top
 # during their power-on reset, and the reset checks must report every one.
 top-reset-bad: $(TOP_OBJ)/Vtb_top
 	$(PYTHON) tb/top/run_cases.py --binary $(TOP_OBJ)/Vtb_top --build $(BUILD)/top/reset_bad --bad-reset $(TOP_RESET_BAD_CASE)
+
+# A stray byte in a gap of port 0 must fail the PHY model's gap and preamble checks.
+top-wire-bad: $(TOP_OBJ)/Vtb_top
+	$(PYTHON) tb/top/run_cases.py --binary $(TOP_OBJ)/Vtb_top --build $(BUILD)/top/wire_bad --frames 4 --bad-wire $(TOP_BAD_CASE)
+
+# The dispatch trace takes its state encodings from the RTL by name, so a renamed
+# dispatcher state must stop the build of the testbench.
+TOP_TRACE_BAD := $(BUILD)/top/trace_bad
+
+top-trace-bad:
+	mkdir -p $(TOP_TRACE_BAD)
+	sed 's/\bD_CHECK_DOWN\b/D_RECHECK/g' rtl/packet_dispatch.sv > $(TOP_TRACE_BAD)/packet_dispatch.sv
+	! verilator --lint-only --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  --top-module tb_top $(filter-out rtl/packet_dispatch.sv,$(TOP_RTL)) $(TOP_TRACE_BAD)/packet_dispatch.sv \
+	  $(TOP_SIM_MODELS) $(TOP_TB) > $(TOP_TRACE_BAD)/lint.log 2>&1
+	grep -m1 "Can't find definition of 'D_CHECK_DOWN'" $(TOP_TRACE_BAD)/lint.log
 
 # FULL-LENGTH CASES
 # Built with the reset defaults, so the full-length cases need no setup writes.

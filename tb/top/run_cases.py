@@ -6,6 +6,7 @@ import json
 import math
 import os
 import pathlib
+import re
 import subprocess
 import sys
 import time
@@ -18,6 +19,7 @@ BAD_RESET_MESSAGES = ("request taken while its receiver is in reset",
                       "packet word taken while its TX side is in reset",
                       "register block: request word taken while in reset",
                       "write taken while the write side is in reset")
+BAD_WIRE_MESSAGES = ("port 0: gap of 4 byte times before a frame", "port 0: bad preamble or short frame (1 bytes)")
 
 
 def prepare(case, outdir, frames_kept=0):
@@ -106,6 +108,12 @@ def simulate(binary, outdir, name, end_ns, period, timeout, coverage, dump, extr
     return True, "\n  ".join(summary)
 
 
+def planned_frames(case):
+    """Data frames of a case, read from its file, to start the longest cases first."""
+    match = re.search(r"^data_frames: *([0-9]+)", case.read_text(), re.MULTILINE)
+    return int(match.group(1)) if match else 0
+
+
 def corrupt_one_packet(outdir):
     path = outdir / "expected.txt"
     lines = path.read_text().splitlines()
@@ -147,6 +155,8 @@ def main():
                         help="corrupt one expected packet and require the case to fail")
     parser.add_argument("--bad-stored", action="store_true",
                         help="corrupt the first expected stored packet and require the case to fail")
+    parser.add_argument("--bad-wire", action="store_true",
+                        help="put a stray byte into a gap on port 0 and require the gap and preamble checks to fail")
     parser.add_argument("--bad-reset", action="store_true",
                         help="force transfers into ports, FIFO and register block in reset and require each reported")
     parser.add_argument("--plusarg", action="append", default=[],
@@ -167,6 +177,8 @@ def main():
             started = time.monotonic()
             extra = ["+bad_reset_accept"] if args.bad_reset else []
             extra += [f"+{plusarg}" for plusarg in args.plusarg]
+            if args.bad_wire:
+                extra.append("+bad_wire")
             if args.trace:
                 extra.append(f"+dispatch_trace={outdir / 'dispatch_trace.txt'}")
             ok, summary = simulate(args.binary, outdir, name, end_ns, period, args.timeout, args.coverage,
@@ -183,14 +195,22 @@ def main():
             ok = not ok and not unseen
             summary = ("every transfer taken in reset detected" if ok
                        else f"transfer taken in reset NOT detected ({'; '.join(unseen)}): {summary}")
+        elif args.bad_wire:
+            text = (outdir / "sim.log").read_text()
+            unseen = [message for message in BAD_WIRE_MESSAGES if message not in text]
+            ok = not ok and not unseen
+            summary = ("stray byte caught by the gap and preamble checks" if ok
+                       else f"stray byte NOT caught ({'; '.join(unseen)}): {summary}")
         elif args.bad_stored:
             ok = not ok and "missing stored packet" in (outdir / "sim.log").read_text()
             summary = "wrong stored packet detected" if ok else f"wrong stored packet NOT detected: {summary}"
         print(f"{'PASS' if ok else 'FAIL'} {name}: {summary}", flush=True)
         return ok
 
+    # The longest cases go first, so that none of them is left to run alone at the end.
+    cases = sorted(map(pathlib.Path, args.cases), key=planned_frames, reverse=True)
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = list(pool.map(run_one, map(pathlib.Path, args.cases)))
+        results = list(pool.map(run_one, cases))
     passed = sum(results)
     failed = len(results) - passed
     print(f"top: {passed} passed, {failed} failed")

@@ -24,11 +24,13 @@ dispatch in `doc/dispatch_check.rst`. Records of decisive runs are in `runs/`.
 
 `make test` runs every check in its own log under `build/` and closes with
 one line `checks: N passed, M failed`: Verilator and Yosys `read_slang` lint,
-the model tests (pytest), the model's case checks, the seven unit
-testbenches, the top-level testbench against the model on 31 short cases
-(among them a domain reset of each clock domain and a link reset), on one
-deliberately wrong expected packet and on transfers forced during reset that
-the reset checks must catch, the pin plan check and its rejected bad plans,
+the two files the Yosys lint and synthesis must refuse, the model tests
+(pytest), the model's case checks, the seven unit testbenches, the top-level
+testbench against the model on 31 short cases (among them a domain reset of
+each clock domain and a link reset), on one deliberately wrong expected
+packet, on a stray byte in a gap, on transfers forced during reset that the
+reset checks must catch and on a renamed dispatcher state that must stop its
+build, the pin plan check and its rejected bad plans,
 the planted faults of `tests/mutants.tsv`, and synthesis of the whole design
 with `synth_ecp5` followed by nextpnr-ecp5 packing. `.ci/run` installs the
 Python packages it needs and calls `make test`.
@@ -41,7 +43,7 @@ Python packages it needs and calls `make test`.
 | `make top-full` | chosen full-length cases on a testbench built with the reset defaults |
 | `make top-coverage` | line coverage of the RTL over the short cases |
 | `make top-netlist` | one case on the synthesized netlist |
-| `make top-fourstate` | four-state run of the whole board in Icarus, every output port checked for x or z after reset |
+| `make top-fourstate` | four-state run of the whole board in Icarus with register requests and a core reset, every output port checked for x or z after each reset, every frame and reply required, and three bad runs that must fail |
 | `make fb-timing`, `make eth-pnr`, `make timing-pnr` | a unit placed and routed alone, out of context |
 | `make eth-delayf-check` | the RGMII receive pins of port 0 with their DELAYF cells and delay controller, placed on the pin plan's pins and packed |
 | `make fb-netlist` | the frame builder's netlist against its RTL in three unit scenarios, port words compared cycle by cycle |
@@ -196,6 +198,11 @@ Misses and parts not built:
 - The four-state run passes whether or not any frame leaves, because it
   checks for unknowns only. On `27dfe5f` no frame left, which was found by
   reading its summary (`runs/top-fourstate/record.rst`).
+- A boundary moved by a timing message is not announced by HEARTBEAT, as the
+  specification states, so the ASICs leave it unmarked and the model marks
+  only announced boundaries. The model refuses a case that moves a boundary
+  while a link is in service, so moved boundaries are tested in empty frames
+  only.
 - The floorplan anchors block RAMs, multipliers and the reset copies but
   holds no other cell to a region, because both placers of nextpnr-ecp5
   0.11.1 stall or stop with regions (`doc/floorplan.rst`).
@@ -215,8 +222,11 @@ Weaknesses found by the work:
 
 - A signal named in a port connection before its declaration simulates
   correctly in Verilator, but `read_slang` in Yosys makes it an undriven
-  one-bit net, and only a warning of the synthesis log shows it. No check
-  fails on that warning.
+  one-bit net. `make lint-yosys` and the flow's synthesis now stop on the
+  implicit-net warning and on any undriven net (`check -assert`), and
+  `make lint-yosys-bad` shows both refusing the two files of
+  `tests/cases/lint`. An unassigned variable reads as x in Yosys and passes
+  there, so only the Verilator lint catches it.
 - The descriptor buffer's block RAM output reaches the budget subtraction
   and the crossing FIFO without a register, so that path depends on where
   the RAM is placed.
@@ -232,6 +242,26 @@ Weaknesses found by the work:
   have their own model tests from `9c67b27` on.
 - The top-level dispatch trace reads RTL signals and state encodings by
   name, so a reordered state type gives wrong trace lines without an error.
+  the backlog and as taken tokens, so the check is pessimistic by up to six
+  packets (about 9 kB), in the RTL and the model alike.
+- The model follows one turned close decision at a time, and the surplus of
+  queued wire bytes that it carries has no test of its own
+  (`runs/top-sustained/record.rst`).
+- The top-level dispatch trace reads RTL signals by name and compares states
+  with the enum constants of `fb_write` and `packet_dispatch`, reached by
+  name, so a reordered state type is followed and a renamed state stops the
+  build (`make top-trace-bad`). The reset checks use the `DOMAIN_RESET` bit
+  numbers of the interface, which the RTL also writes as literals; a moved
+  bit makes the reset plan check fail, because the reset seen is then in
+  another domain than the one planned.
+- The top-level PHY model checks the preamble, the SFD and a gap of at least
+  12 byte times before every frame (`make top-wire-bad` shows both failing on
+  a stray byte). The data-frame load is taken over the data frames' own
+  span, while their packets leave over a longer time, so it can read above
+  100% (126.1/107.0/86.9% on `crc_errors`, 105.5% on `crc_errors_full` at
+  the release). Each case now also reports the load over the whole run
+  (21.7/19.1/20.1% on `crc_errors`, testbench of `e7e0ab6`). The full-length cases
+  were not run again.
 - A done count more than 2^14 ticks behind is taken to show no pass as done,
   which holds because a prefetch that runs empty refreshes its count and a
   suppressor finishes every pass within its age limit of 126 samples.
@@ -245,9 +275,10 @@ Weaknesses found by the work:
   clock resets wait for the chosen main PLL alone, and the `osc_clk` reset
   holds 16 cycles like every other domain (`make timing-test`, with a TX PLL
   that locks late at power-up and after a loss). The routed crossing check
-  passed on `4ce8692`, which holds these changes; X3 (now `osc_clk` to
-  `ref_clk`) has no routed path, because the `ref_clk` toggle has no reset,
-  and the clocking-only build with row K11 was not synthesized. X57, the
+  passed on `4ce8692`, which holds these changes, and the clocking-only
+  build with row K11 was not synthesized. The `ref_clk` domain reset and its
+  crossing X3 are removed, because the `ref_clk` toggle has no reset; no
+  routed crossing check has been run since. X57, the
   forwarding hold of the A7 fix, is within its bound on the four routed
   seeds of `27dfe5f`.
 - A TX reset discards every descriptor the write side has not yet forwarded,
@@ -279,7 +310,6 @@ Weaknesses found by the work:
   cycle of the free-running grid stays one cycle from its specified place
   until a larger move (stated in the specification). The timing core reaches
   111.1 MHz alone after the A4 fix, against 126.7 MHz before.
-- `ref_rst` is still made by the reset control but drives nothing.
 - A frame's time left can be up to 1.6 us short, from the 256 ns rounding of
   the deadline stamps on each side of the crossing. The write side holds its
   forwarding while the TX store holds 480 or more entries, and only a
@@ -321,12 +351,22 @@ Weaknesses found by the work:
 - The top-level reset checks reach RTL signals by name, so a rename stops the
   build, and the four-state run (Icarus, without `bind`) skips them. The
   four-state run simulates Yosys's elaborated netlist of the RTL, not the RTL
-  text, because Icarus 13 cannot read it, and covered only power-on resets.
-- Under load, short top-level cases can exceed their 900 s time-out
-  (`baseline_step` did once on the post-release commit and passed when run
-  alone).
-- The dispatch cycle model runs 297 s against its 300 s limit and covers two
-  ports and one port loss.
+  text, because Icarus 13 cannot read it. It now fails when a heartbeat
+  frame has no packet or a register reply is missing, and resets the core
+  once with `DOMAIN_RESET`, every output checked again after it, but resets
+  no other domain alone and does not compare packet contents (commit
+  `04af515`, `runs/top-fourstate/record.rst`).
+- Short top-level cases could exceed their 900 s time-out under load, and
+  `baseline_step` did once. It simulated 72 data frames (1.50 ms, 407 s of
+  wall time), against 3 to 16 for the other short cases, because its pads
+  recovered at the reset tracking rate. The short case now tracks 16 times
+  faster and runs 12 frames (0.54 ms, 145 s), the longest cases start first,
+  and `make top-test` runs as many cases at once as `make test` runs checks
+  (`CHECK_JOBS`) instead of 8.
+- The dispatch cycle model covers two ports and one port loss. It now runs
+  twice, 165 s without the deadlock check and 110 s with it but without
+  empty frames, against 297 s for the single run before, so a deadlock that
+  needs an empty frame is outside it (`doc/dispatch_check.rst`, Left out).
 - The model's port, buffer and deadline timing is approximate, and decisions
   within 10% of a limit are listed as may-overflow.
 - A packet sent ahead of an older one keeps its derandomizer rows until the
