@@ -10,6 +10,8 @@ import subprocess
 import sys
 import time
 
+import status_requests
+
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 REFERENCE_PERIOD_NS = 25
 SAMPLE_PERIOD_NS = 250
@@ -26,6 +28,7 @@ def prepare(case, outdir, frames_kept=0):
                    check=True, env=env, cwd=ROOT)
     subprocess.run([sys.executable, str(ROOT / "tb" / "top" / "register_reads.py"), str(case), str(outdir)],
                    check=True, env=env, cwd=ROOT)
+    status_requests.write_requests(case, outdir)
     scenario = json.loads((outdir / "scenario.json").read_text())
     free = scenario.get("free_counts", [])
     (outdir / "tb_free.txt").write_text("".join(f"{count:08x}\n" for count in free))
@@ -85,7 +88,7 @@ def write_frame_table(path, frames, settings):
 
 def simulate(binary, outdir, name, end_ns, period, timeout, coverage, dump, extra=()):
     command = [str(binary), f"+case={outdir}", f"+end_ns={end_ns}", f"+name={name}",
-               f"+hb_period={period}", *extra]
+               f"+hb_period={period}", f"+status_replies={outdir / 'status_replies.txt'}", *extra]
     if dump:
         command.append(f"+dump={outdir / 'received.txt'}")
     if coverage:
@@ -168,6 +171,13 @@ def main():
                 extra.append(f"+dispatch_trace={outdir / 'dispatch_trace.txt'}")
             ok, summary = simulate(args.binary, outdir, name, end_ns, period, args.timeout, args.coverage,
                                    args.dump, extra)
+            if (outdir / "tb_status.txt").stat().st_size > 0:
+                checker = status_requests.Checker(case, outdir)
+                errors = checker.run()
+                (outdir / "status_check.txt").write_text("".join(error + "\n" for error in errors))
+                ok = ok and not errors
+                summary += (f"\n  status: {checker.checked} commands checked, {len(errors)} wrong"
+                            + "".join(f"\n    {error}" for error in errors[:40]))
             summary += f"\n  wall time {time.monotonic() - started:.0f} s for {end_ns / 1e6:.2f} ms simulated"
         except (subprocess.CalledProcessError, RuntimeError, KeyError, ValueError) as error:
             ok, summary = False, f"preparation failed: {error}"

@@ -161,6 +161,69 @@ module tb_rgmii_phy #(
       send_request(group_time, request_number + 1, group_address, group_data, group_read, group_tolerance);
   end
 
+  // STATUS REQUESTS
+  // Each line of tb_status.txt is one command of a request sent on a given port at a given
+  // time. The request must find the PHY idle, because a frame queued behind another would be
+  // sent without a gap and merged with it.
+  initial begin
+    string   path, kind, line;
+    int      file, port, sequence_number, current, opcode;
+    longint  at;
+    logic [31:0] address, data;
+    longint  addresses [$];
+    longint  values [$];
+    int      opcodes [$];
+    longint  group_at;
+
+    if (!$value$plusargs("case=%s", path)) $fatal(1, "tb_rgmii_phy: +case=DIR missing");
+    file = $fopen({path, "/tb_status.txt"}, "r");
+    if (file == 0) $fatal(1, "tb_rgmii_phy: cannot open %s/tb_status.txt", path);
+    current = -1;
+    while ($fgets(line, file)) begin
+      if (line.len() <= 1) continue;
+      if ($sscanf(line, "%s %d %d %d %d %h %h", kind, sequence_number, port, at, opcode, address, data) != 7
+          || kind != "command" || sequence_number < STATUS_FIRST)
+        $fatal(1, "tb_status.txt: bad line %s", line);
+      if (sequence_number != current && addresses.size() > 0) begin
+        send_status(group_at, current, addresses, values, opcodes);
+        addresses.delete();
+        values.delete();
+        opcodes.delete();
+      end
+      if (port != PORT) continue;
+      current = sequence_number;
+      group_at = at;
+      addresses.push_back(address);
+      values.push_back(data);
+      opcodes.push_back(opcode);
+    end
+    if (addresses.size() > 0) send_status(group_at, current, addresses, values, opcodes);
+    $fclose(file);
+  end
+
+  task automatic send_status(input longint at, input int request_number, input longint addresses [$],
+                             input longint values [$], input int opcodes [$]);
+    byte payload [$];
+    byte frame [$];
+
+    push_word(payload, 32'(request_number));
+    foreach (addresses[i]) begin
+      push_word(payload, {8'(opcodes[i]), 8'd0, 16'(addresses[i])});
+      push_word(payload, 32'(values[i]));
+    end
+    request_port[request_number] = PORT;
+    frame = udp_request(request_number, payload);
+    fork
+      begin
+        #(at - $realtime);
+        if (send_queue.size() > 0 || idle_bytes > 0) $fatal(1, "port %0d: status request %0d meets a frame on the wire", PORT, request_number);
+        foreach (frame[i]) send_queue.push_back(frame[i]);
+        request_end_ns[request_number] = $realtime + frame.size() * 8.0;
+        requests_sent++;
+      end
+    join_none
+  endtask
+
   function automatic void push_word(ref byte queue [$], input logic [31:0] word);
     for (int i = 3; i >= 0; i--) queue.push_back(word[8 * i +: 8]);
   endfunction
@@ -169,8 +232,6 @@ module tb_rgmii_phy #(
                               input longint values [$], input bit reads [$], input int tolerances [$]);
     byte payload [$];
     byte frame [$];
-    int  sum;
-    byte port_byte;
 
     push_word(payload, 32'(request_number));
     foreach (addresses[i]) begin
@@ -182,8 +243,23 @@ module tb_rgmii_phy #(
       end
     end
     request_port[request_number] = PORT;
+    frame = udp_request(request_number, payload);
 
-    // Ethernet, IPv4 and UDP to the board's address on this port
+    fork
+      begin
+        #(at - $realtime);
+        foreach (frame[i]) send_queue.push_back(frame[i]);
+        requests_sent++;
+      end
+    join_none
+  endtask
+
+  // Ethernet, IPv4 and UDP to the board's address on this port
+  function automatic byte_queue_t udp_request(input int request_number, input byte payload [$]);
+    byte frame [$];
+    int  sum;
+    byte port_byte;
+
     port_byte = 8'(PORT);
     frame = {8'h02, 8'h00, 8'h00, 8'h00, 8'h00, port_byte, 8'h02, 8'h00, 8'h00, 8'h00, 8'h99, 8'h01, 8'h08, 8'h00};
     frame = {frame, 8'h45, 8'h00, 8'((payload.size() + 28) >> 8), 8'(payload.size() + 28), 8'h00, 8'(request_number),
@@ -201,16 +277,8 @@ module tb_rgmii_phy #(
       fcs = crc32(frame, 0, frame.size() - 1);
       frame = {frame, fcs[7:0], fcs[15:8], fcs[23:16], fcs[31:24]};
     end
-    frame = {8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'hD5, frame};
-
-    fork
-      begin
-        #(at - $realtime);
-        foreach (frame[i]) send_queue.push_back(frame[i]);
-        requests_sent++;
-      end
-    join_none
-  endtask
+    return {8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'hD5, frame};
+  endfunction
 
   // RECEIVER RESET
   // A long request (3 us on the wire) is centred on the model's time of the receiver reset,

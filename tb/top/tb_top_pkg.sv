@@ -5,6 +5,8 @@ package tb_top_pkg;
   localparam realtime SAMPLE_PERIOD_NS = 250.0;
   localparam realtime ASIC_LATENCY_NS = 150.0;
 
+  typedef byte byte_queue_t [$];
+
   int command_errors;
   int sync_count [8];
   int hb_period = 64;
@@ -70,6 +72,14 @@ package tb_top_pkg;
   int          reply_errors;
   int          reads_checked;
 
+  // STATUS REQUESTS
+  // Requests numbered from STATUS_FIRST come from tb_status.txt. Their replies are written to
+  // the file of +status_replies=FILE with the times the checks need, and judged after the run.
+  localparam int STATUS_FIRST = 1000;
+  realtime     request_end_ns [int];       // last byte of the request at the pins
+  int          status_file;
+  int          status_replies;
+
   // Stored test packets expected, as the frame ahead of its FCS, with their
   // ports. One flat queue, because Verilator mixes up an array of queues.
   string  stored_expected [$];
@@ -104,6 +114,10 @@ package tb_top_pkg;
     longint count;
     int     index;
 
+    if ($value$plusargs("status_replies=%s", dump_path)) begin
+      status_file = $fopen(dump_path, "w");
+      if (status_file == 0) $fatal(1, "scoreboard: cannot write %s", dump_path);
+    end
     if ($value$plusargs("dump=%s", dump_path)) begin
       dump_file = $fopen(dump_path, "w");
       if (dump_file == 0) $fatal(1, "scoreboard: cannot write %s", dump_path);
@@ -223,6 +237,15 @@ package tb_top_pkg;
       reply_errors++;
       $display("[%0t] port %0d: reply to request %0d, which was sent on port %0d", $realtime, port,
                sequence_number, request_port[sequence_number]);
+    end
+    if (sequence_number >= STATUS_FIRST) begin
+      status_replies++;
+      if (status_file == 0) $fatal(1, "scoreboard: status reply without +status_replies");
+      for (int i = 0; 8 + 8 * i + 8 <= length; i++)
+        $fdisplay(status_file, "reply %0d %0d %0d %0d %08x %0d %08x %08x", sequence_number, port,
+                  longint'(request_end_ns[sequence_number]), longint'($realtime), field32(frame, at + 4), i,
+                  field32(frame, at + 8 + 8 * i), field32(frame, at + 12 + 8 * i));
+      $fflush(status_file);
     end
     for (int i = 0; 8 + 8 * i + 8 <= length; i++) begin
       string       key;
