@@ -3,7 +3,7 @@ TOP_RTL = $(ALL_RTL)
 TOP_SIM_MODELS := $(wildcard sim/ecp5/*.sv)
 TOP_TB := tb/top/tb_top_pkg.sv tb/top/tb_reset_checks.sv tb/top/tb_dispatch_trace.sv tb/top/tb_asic.sv tb/top/tb_timing_system.sv tb/top/tb_rgmii_phy.sv tb/top/tb_top.sv
 TOP_OBJ := $(BUILD)/top/obj
-TOP_CASES ?= $(sort $(filter-out %_full.yaml,$(wildcard tests/cases/*.yaml)))
+TOP_CASES ?= $(sort $(filter-out %_full.yaml tests/cases/status_%.yaml,$(wildcard tests/cases/*.yaml)))
 TOP_JOBS ?= 8
 TOP_BAD_CASE ?= tests/cases/pulses_20_sigma.yaml
 TOP_RESET_BAD_CASE ?= tests/cases/pad_noise.yaml
@@ -23,6 +23,15 @@ top-test: $(TOP_OBJ)/Vtb_top
 
 top-test-bad: $(TOP_OBJ)/Vtb_top
 	$(PYTHON) tb/top/run_cases.py --binary $(TOP_OBJ)/Vtb_top --build $(BUILD)/top/bad --bad-expected $(TOP_BAD_CASE)
+
+# STATUS REGISTERS AND RECEIVE DELAY
+# Requests of the testbench's own on top of ordinary cases, judged by tb/top/status_requests.py.
+STATUS_CASES ?= $(sort $(wildcard tests/cases/status_*.yaml))
+STATUS_JOBS ?= 3
+
+.PHONY: status-top-test
+status-top-test: $(TOP_OBJ)/Vtb_top
+	$(PYTHON) tb/top/run_cases.py --jobs $(STATUS_JOBS) --binary $(TOP_OBJ)/Vtb_top --build $(BUILD)/top/status $(STATUS_CASES)
 
 # Transfers are forced into the receivers, a transmitter, the register block and a FIFO
 # during their power-on reset, and the reset checks must report every one.

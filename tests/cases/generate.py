@@ -323,6 +323,177 @@ CASES = {
 }
 
 
+# STATUS CASES
+# Short cases only. Each adds status requests of its own, sent by the testbench on a given
+# port at a given data frame and sample, and judged by tb/top/status_requests.py. A request
+# that writes is sent 12 samples ahead of a boundary, so that it executes in the write window
+# of that frame. A request open on a port blocks the next one there until its reply leaves
+# after the following boundary, so every port carries at most one request a frame.
+WRITE_LEAD = -12
+
+
+def read(register, index=None, **expect):
+    command = {"op": "read", "register": register}
+    if index is not None:
+        command["index"] = index
+    if expect:
+        command["expect"] = expect
+    return command
+
+
+def write(register, data, index=None, op="write", **expect):
+    command = {"op": op, "register": register, "data": data}
+    if index is not None:
+        command["index"] = index
+    command["expect"] = expect or {"value": data}
+    return command
+
+
+def refused(op, register, index=None):
+    return write(register, 0x5A, index, op=op, refused=True)
+
+
+def request(label, frame, sample, port, commands):
+    return {"label": label, "frame": frame, "sample": sample, "port": port, "commands": commands}
+
+
+def lanes(first, last, kind):
+    return [read("lane_status", lane, lane=kind) for lane in range(first, last + 1)]
+
+
+PORT_UP = 0x5A0F                          # enabled, RX clock, link up, port up, delay 90
+
+
+def status_power_up(period):
+    # The first request comes one frame after the first boundary, while the links train and
+    # no link is in service. A lane word read twice while its link stays aligned must not
+    # change.
+    early = [read("link_status", fields={"enabled": 0xFF, "in_service": 0, "invalid": 0xFF}),
+             read("clock_status", clock=True), read("timing_count", timing_count=True),
+             read("build_commit", value=0), read("build_flags", value=0x2)]
+    early += [read("port_status", port, value=PORT_UP) for port in range(3)]
+    early += [read("rx_delay", port, value=90) for port in range(3)]
+    trained = lanes(0, 31, "trained") + [
+        read("link_status", value=0x00FF00FF), read("clock_status", clock=True),
+        read("timing_count", timing_count=True)]
+    again = [read("lane_status", lane, lane="trained", same=f"lane {lane}") for lane in range(32)]
+    for command in trained[:32]:
+        command["expect"]["same"] = f"lane {command['index']}"
+    refusals = [refused("write", "build_commit"), refused("write", "build_flags"),
+                refused("write", "lane_status", 5), refused("clear", "lane_status", 5),
+                refused("write", "link_status"), refused("clear", "link_status"),
+                refused("write", "clock_status"), refused("clear", "clock_status"),
+                refused("write", "timing_count"), refused("clear", "timing_count"),
+                refused("write", "port_status", 0), refused("clear", "port_status", 1),
+                refused("clear", "rx_delay", 2),
+                read("lane_status", 5, lane="trained", same="lane 5"),
+                read("timing_count", timing_count=True), read("rx_delay", 2, value=90),
+                read("port_status", 0, value=PORT_UP), read("port_status", 1, value=PORT_UP)]
+    return {"description": "Every status register after power-up, during and after training.",
+            "signal": signal(pulse_rate=0.006), "data_frames": 4,
+            "status": [request("training", -11, period // 4, 1, early),
+                       request("trained", 1, period // 4, 1, trained),
+                       request("again", 2, period // 4, 2, again),
+                       request("refusals", 2, WRITE_LEAD, 0, refusals)]}
+
+
+def status_links(period):
+    # ASIC 3 is dead, ASIC 5 drops its lanes for 40 samples in data frame 1 and retrains, and
+    # LINK_RESET retrains link 6 from a write in the same frame, which executes in the write
+    # window of frame 2. The in-service and invalid bytes are compared with the invalid-link
+    # masks of the model's frames.
+    dead = lanes(12, 15, "cleared")
+    before = dead + lanes(20, 27, "trained") + [read("link_status", links=True, fields={"training": 0x08})]
+    lost = lanes(20, 23, "retraining") + lanes(24, 27, "trained") + [
+        read("link_status", links=True, bits=[0x2800, 0x2800])]
+    reset = lanes(24, 27, "cleared") + lanes(20, 23, "retraining") + [
+        read("link_status", links=True, bits=[0x4800, 0x4800])]
+    after = lanes(0, 11, "trained") + dead + lanes(16, 31, "trained") + [
+        read("link_status", links=True, fields={"training": 0x08, "enabled": 0xFF})]
+    return {"description": "Lane and link status with a dead link, a link that loses sync and "
+                           "a link retrained by LINK_RESET.",
+            "signal": signal(pulse_rate=0.006), "data_frames": 17,
+            "settings": {"rejoin_heartbeats": 8},
+            "events": [{"type": "dead_link", "asic": 3},
+                       {"type": "link_drop", "asic": 5, "frame": 1, "sample": period // 4,
+                        "samples": 40},
+                       {"type": "register", "frame": 1, "sample": period // 2, "name": "link_reset",
+                        "value": 0x40}],
+            "status": [request("before", 0, period // 4 + 8, 0, before),
+                       request("lost", 1, period // 2 + 8, 0, lost),
+                       request("reset", 2, period - 4, 2, reset),
+                       request("after", 16, period // 4, 0, after)]}
+
+
+def status_clock_loss(period):
+    # The reference stops in data frame 1 and returns about 100 us later, at the start of data
+    # frame 9. With a RETURN_STABLE of 4000 cycles the core stays on the oscillator for 100 us
+    # after that, and switches back a quarter frame into data frame 15.
+    probe = [read("clock_status", clock=True), read("timing_count", timing_count=True)]
+    return {"description": "CLOCK_STATUS and TIMING_COUNT across a loss of the timing clock.",
+            "signal": signal(pulse_rate=0.004), "data_frames": 3,
+            "settings": {"return_stable": 4000},
+            "events": [{"type": "clock_loss", "frame": 1, "sample": period * 5 // 8,
+                        "outage_us": 100, "count_offset": 0, "osc_ppm": 50}],
+            "status": [request("reference", 1, period // 8, 0, probe),
+                       request("lost", 3, period // 4, 1, probe),
+                       request("outage", 7, period // 4, 2, probe),
+                       request("returned", 12, period // 4, 0, probe),
+                       request("switched", 17, period // 4, 1, probe)]}
+
+
+def status_ports(period):
+    # Port 2's delay moves from 90 to 127 (written as 200, clamped), to 20, up again and, by a
+    # second write in the same request, down to 10, and back to 90. Port 2 takes no request
+    # while its delay is away from 90, because the simulation places the data edges by the
+    # setting. Port 1 goes down for 20 us and port 0 is disabled for two frames.
+    def move(label, after, start, target, timed=True):
+        body = {"label": label, "after": after, "from": start, "to": target}
+        if not timed:
+            body["timed"] = False
+        return read("port_status", 2, move=body)
+
+    clamp = [read("rx_delay", 2, value=90)] + [read("port_status", port, value=PORT_UP) for port in range(3)]
+    clamp += [write("rx_delay", 200, 2, value=127), read("rx_delay", 2, value=127),
+              move("up", "clamp", 90, 127)]
+    clamp += [refused("write", "port_status", 2), refused("clear", "port_status", 2),
+              refused("clear", "rx_delay", 2), move("up", "clamp", 90, 127),
+              read("rx_delay", 0, value=90), read("rx_delay", 1, value=90)]
+    turn = [write("rx_delay", 127, 2)] + [move("turn up", "turn", 20, 127) for _ in range(30)]
+    turn += [write("rx_delay", 10, 2)] + [move("turn down", "turn", 127, 10, timed=False)
+                                          for _ in range(4)]
+    turn += [read("rx_delay", 2, value=10)]
+    return {"description": "PORT_STATUS of a port down and a port disabled, and RX_DELAY moves.",
+            "signal": signal(pulse_rate=0.006), "data_frames": 14,
+            "events": [{"type": "port_down", "frame": 7, "sample": period // 2, "port": 1,
+                        "duration_us": 20}],
+            "status": [
+                request("clamp", 1, WRITE_LEAD, 2, clamp),
+                request("arrived", 1, period // 2 + 8, 0, [read("port_status", 2, fields={"delay": 127, "moving": 0})]),
+                request("down", 2, WRITE_LEAD, 1, [write("rx_delay", 20, 2), move("down", "down", 127, 20)]),
+                request("poll", 2, period * 3 // 8, 0, [move("down", "down", 127, 20), move("down", "down", 127, 20)]),
+                request("turn", 4, WRITE_LEAD, 1, turn),
+                request("turning", 4, period * 5 // 8, 0, [move("turn down", "turn", 127, 10, timed=False)]),
+                request("rest", 6, WRITE_LEAD, 1, [read("port_status", 2, fields={"delay": 10, "moving": 0}),
+                                                   write("rx_delay", 90, 2)]),
+                request("home", 7, period // 8, 2, [read("port_status", 2, value=PORT_UP)]),
+                request("port down", 7, period // 2 + 12, 0, [read("port_status", 1, value=PORT_UP & ~0xC)]),
+                request("disable", 9, WRITE_LEAD, 2, [write("port_enable", 6)]),
+                request("disabled", 10, period // 4, 0, [read("port_status", 0, value=PORT_UP & ~0x9),
+                                                         read("port_status", 1, value=PORT_UP)]),
+                request("enable", 11, WRITE_LEAD, 1, [write("port_enable", 7)]),
+                request("enabled", 12, period // 4, 2, [read("port_status", 0, value=PORT_UP)]),
+            ]}
+
+
+STATUS_CASES = {
+    "status_power_up": status_power_up,
+    "status_links": status_links,
+    "status_clock_loss": status_clock_loss,
+    "status_ports": status_ports,
+}
+
+
 # A case's seed is its place in the table, so a new case goes at the end and the seeds of the
 # cases before it stay as they are.
 def main(outdir=HERE):
@@ -336,6 +507,14 @@ def main(outdir=HERE):
                 handle.write(NOTE)
                 yaml.safe_dump(body, handle, sort_keys=False, default_flow_style=None, width=100)
             written.append(path)
+    for seed, (name, case) in enumerate(STATUS_CASES.items(), start=len(CASES) + 1):
+        body = {"name": name, "base": "short", "seed": seed, "first_count": 1000}
+        body.update(case(64))
+        path = os.path.join(outdir, name + ".yaml")
+        with open(path, "w") as handle:
+            handle.write(NOTE)
+            yaml.safe_dump(body, handle, sort_keys=False, default_flow_style=None, width=100)
+        written.append(path)
     return written
 
 
