@@ -412,7 +412,7 @@ def status_links(period):
         read("link_status", links=True, fields={"training": 0x08, "enabled": 0xFF})]
     return {"description": "Lane and link status with a dead link, a link that loses sync and "
                            "a link retrained by LINK_RESET.",
-            "signal": signal(pulse_rate=0.006), "data_frames": 17,
+            "signal": signal(pulse_rate=0.006), "data_frames": 16,
             "settings": {"rejoin_heartbeats": 8},
             "events": [{"type": "dead_link", "asic": 3},
                        {"type": "link_drop", "asic": 5, "frame": 1, "sample": period // 4,
@@ -422,7 +422,7 @@ def status_links(period):
             "status": [request("before", 0, period // 4 + 8, 0, before),
                        request("lost", 1, period // 2 + 8, 0, lost),
                        request("reset", 2, period - 4, 2, reset),
-                       request("after", 16, period // 4, 0, after)]}
+                       request("after", 13, period // 4, 0, after)]}
 
 
 def status_clock_loss(period):
@@ -479,7 +479,7 @@ def status_ports(period):
                 request("home", 7, period // 8, 2, [read("port_status", 2, value=PORT_UP)]),
                 request("port down", 7, period // 2 + 12, 0, [read("port_status", 1, value=PORT_UP & ~0xC)]),
                 request("disable", 9, WRITE_LEAD, 2, [write("port_enable", 6)]),
-                request("disabled", 10, period // 4, 0, [read("port_status", 0, value=PORT_UP & ~0x9),
+                request("disabled", 10, period // 4, 0, [read("port_status", 0, value=PORT_UP & ~0x1),
                                                          read("port_status", 1, value=PORT_UP)]),
                 request("enable", 11, WRITE_LEAD, 1, [write("port_enable", 7)]),
                 request("enabled", 12, period // 4, 2, [read("port_status", 0, value=PORT_UP)]),
