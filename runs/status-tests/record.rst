@@ -1,8 +1,10 @@
 Status tests on the release RTL
 ===============================
 
-The status cases of ``make status-top-test`` (commit 91a1f50) were run on the
-RTL of release 1.1 (8bcd520), which has none of the status registers, no
+The status cases of ``make status-top-test`` were run on the RTL of release
+1.1 (8bcd520), ``status_power_up`` and ``status_clock_loss`` from commit
+91a1f50 and ``status_links`` and ``status_ports`` from 528df87, in which only
+their request times changed. That RTL is which has none of the status registers, no
 ``RX_DELAY`` and a fixed receive delay. Every case must fail there, and does.
 The board answers every request, so the failures are the checker's and not
 missing replies:
@@ -17,9 +19,9 @@ missing replies:
 Case                   Commands  Wrong    Replies Simulated        Wall time
 =====================  ========  =======  ======  ===============  ==============
 ``status_power_up``    96        83       5 of 5  0.41 ms          90 s
-``status_links``       64        64       6 of 6  0.62 ms          128 s
+``status_links``       64        64       6 of 6  0.60 ms          225 s
 ``status_clock_loss``  10        10       6 of 6  0.86 ms          191 s
-``status_ports``       65        60       14 of 14  0.57 ms        125 s
+``status_ports``       65        60       14 of 14  0.57 ms        208 s
 =====================  ========  =======  ======  ===============  ==============
 
 Each wrong command is a read of a status register or of ``RX_DELAY``, or a
@@ -41,6 +43,12 @@ requests were moved to other ports and frames, and ``write_requests`` now
 refuses such a schedule before the run. ``status_clock_loss`` took 231 s with
 an outage of 250 µs, and the outage was cut to 100 µs to bring it near the
 three minutes allowed for a short case. At 191 s it is still somewhat over.
+The wall times of the 528df87 runs were taken on a loaded machine, where the
+same two cases had taken 128 s and 125 s an hour earlier.
 
-With the testbench changes, ``register_writes``, ``reset_rx_clk_1`` and
-``pedestal_read`` still pass.
+With the testbench changes, 11 of the 31 short cases of ``make top-test``
+were run and pass (``register_writes``, ``reset_rx_clk_1``,
+``pedestal_read``, ``baseline_step``, ``clock_loss_ahead``,
+``clock_loss_behind``, ``clock_loss_dead_link``, ``common_mode_swing``,
+``count_restart_ahead``, ``count_restart_behind``, ``crc_errors``). The other
+20 were not run.
