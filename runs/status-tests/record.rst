@@ -4,7 +4,7 @@ Status tests on the release RTL
 The status cases of ``make status-top-test`` were run on the RTL of release
 1.1 (8bcd520), ``status_power_up`` and ``status_clock_loss`` from commit
 91a1f50 and ``status_links`` and ``status_ports`` from 528df87, in which only
-their request times changed. That RTL is which has none of the status registers, no
+their request times changed. That RTL has none of the status registers, no
 ``RX_DELAY`` and a fixed receive delay. Every case must fail there, and does.
 The board answers every request, so the failures are the checker's and not
 missing replies:
