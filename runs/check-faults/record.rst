@@ -108,6 +108,15 @@ deadlock::
   1614420 states, 7130012 rules fired in 110s.      (cycles_deadlock)
   murphi: cycles_cancel_stuck caught: deadlock
 
+``make test CHECK_JOBS=3`` on ``d160134`` passed 25 of 25 checks, with all
+31 short cases. ``top-test`` took 2,035 s with three cases at once beside
+other work (load average 4 to 25 on 15 cores), so the whole run took about
+41 min, twice the twenty minutes aimed at. The longest short cases are now
+the clock-loss and count-restart cases (1.01 ms simulated, up to 297 s each),
+which have only 3 data frames and so are started late by the new order. An
+order by simulated time would start them first. ``make test`` with the
+default six checks at once was not timed.
+
 Not run
 -------
 

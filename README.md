@@ -278,7 +278,10 @@ Weaknesses found by the work:
   recovered at the reset tracking rate. The short case now tracks 16 times
   faster and runs 12 frames (0.54 ms, 145 s), the longest cases start first,
   and `make top-test` runs as many cases at once as `make test` runs checks
-  (`CHECK_JOBS`) instead of 8.
+  (`CHECK_JOBS`) instead of 8. With `CHECK_JOBS=3` on a loaded machine
+  `make test` still took about 41 min (top-test 2,035 s), and the
+  clock-loss and count-restart cases (1.01 ms, up to 297 s) start last,
+  because the order goes by data frames (`runs/check-faults/record.rst`).
 - The dispatch cycle model covers two ports and one port loss. It now runs
   twice, 165 s without the deadlock check and 110 s with it but without
   empty frames, against 297 s for the single run before, so a deadlock that
