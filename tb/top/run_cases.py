@@ -111,10 +111,14 @@ def simulate(binary, outdir, name, end_ns, period, timeout, coverage, dump, extr
     return True, "\n  ".join(summary)
 
 
-def planned_frames(case):
-    """Data frames of a case, read from its file, to start the longest cases first."""
-    match = re.search(r"^data_frames: *([0-9]+)", case.read_text(), re.MULTILINE)
-    return int(match.group(1)) if match else 0
+def planned_us(case):
+    """Simulated time of a case in microseconds, roughly, to start the longest cases first."""
+    text = case.read_text()
+    frames = re.search(r"^data_frames: *([0-9]+)", text, re.MULTILINE)
+    period = re.search(r"hb_period: *([0-9]+)", text)
+    outages = re.findall(r"(?:outage|duration)_us: *([0-9.]+)", text)
+    samples = int(frames.group(1)) * (int(period.group(1)) if period else 64) if frames else 0
+    return samples * 0.25 + sum(float(us) for us in outages)
 
 
 def corrupt_one_packet(outdir):
@@ -218,7 +222,7 @@ def main():
         return ok
 
     # The longest cases go first, so that none of them is left to run alone at the end.
-    cases = sorted(map(pathlib.Path, args.cases), key=planned_frames, reverse=True)
+    cases = sorted(map(pathlib.Path, args.cases), key=planned_us, reverse=True)
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(run_one, cases))
     passed = sum(results)
