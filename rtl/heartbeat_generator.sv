@@ -26,6 +26,8 @@ module heartbeat_generator
   output logic [11:0] sample_in_frame,
   output logic        frame_start,
   output frame_info_t frame_info,
+  output logic        frame_moved,               // the frame started at a moved boundary
+  output logic        epoch,                     // flips at every move that changes the tags
 
   output logic        sync_request,
   output logic        realignment,
@@ -76,6 +78,7 @@ module heartbeat_generator
   logic        beyond_limit;
   logic [7:0]  gap_count;
   logic        jump;
+  logic        tag_jump;                         // the jump is not a multiple of 128
   logic        frame_end;                        // this sample is the last of its frame
 
   logic [31:0] next_sample;
@@ -188,6 +191,7 @@ module heartbeat_generator
       beyond_limit  <= 1'b0;
       gap_count     <= '0;
       jump          <= 1'b0;
+      tag_jump      <= 1'b0;
       frame_end     <= 1'b0;
     end else begin
       difference    <= pending_count - frame_count - 1'b1;
@@ -203,6 +207,7 @@ module heartbeat_generator
       gap_count    <= 8'(pending_count - 1'b1 - gap_base);
 
       jump      <= pending_sample != board_sample + 1'b1;
+      tag_jump  <= pending_sample[6:0] != 7'(board_sample + 1'b1);
       frame_end <= {1'b0, sample_in_frame} + 1'b1 >= hb_period;
     end
 
@@ -264,6 +269,8 @@ module heartbeat_generator
       highest_count      <= '0;
       frame_start        <= 1'b0;
       frame_info         <= '0;
+      frame_moved        <= 1'b0;
+      epoch              <= 1'b0;
       boundaries         <= '0;
       return_training    <= 1'b0;
       sync_request       <= 1'b0;
@@ -289,6 +296,14 @@ module heartbeat_generator
         frame_count     <= next_count;
         highest_count   <= next_highest;
         frame_start     <= next_frame_start;
+
+        // MOVED BOUNDARIES
+        // A move by a multiple of 128 samples leaves every tag in place, so
+        // the lanes see no break in their tags and the epoch must stay.
+        if (next_frame_start) begin
+          frame_moved <= forced && started && jump;
+          if (forced && started && jump && tag_jump) epoch <= !epoch;
+        end
 
         if (next_frame_start) begin
           frame_start_sample <= next_sample;

@@ -12,6 +12,7 @@ module lane_rx (
   output logic        frame_good,
   output logic [6:0]  frame_tag,
   output logic        frame_mark,
+  output logic        frame_jump,            // good frame whose tag is not the expected one
   output logic [79:0] frame_pads,
   output logic [17:0] status,                // eye width, delay, slip, aligned
 
@@ -508,6 +509,7 @@ module lane_rx (
       frame_good <= good_a;
       frame_tag  <= {tag_now[6] ^ !good_a, tag_now[5:0]};
       frame_mark <= body[80];
+      frame_jump <= good_a && body[87:81] != expected_tag;
       frame_pads <= body[79:0];
     end
 endmodule

@@ -6,6 +6,7 @@ module link_rx #(
   input  logic            word_clk,
   input  logic            word_rst,
   input  logic [3:0]      lane,
+  input  logic            epoch,               // core domain level
   output logic            ready,
   output logic [3:0]      crc_error,
   output logic            sync_lost,
@@ -17,11 +18,11 @@ module link_rx #(
   output logic [39:0]     buf_data,
   output logic [3:0]      buf_tag_we,
   output logic [3:0][5:0] buf_tag_addr,
-  output logic [3:0][8:0] buf_tag_record       // good, mark, tag
+  output logic [3:0][9:0] buf_tag_record       // good, mark, epoch, tag
 );
   // LANES
 
-  logic [3:0]       trained, sync_loss, lane_crc_error, frame_valid, frame_good, frame_mark;
+  logic [3:0]       trained, sync_loss, lane_crc_error, frame_valid, frame_good, frame_mark, frame_jump;
   logic [3:0][6:0]  frame_tag;
   logic [3:0][79:0] frame_pads;
   logic             restart;
@@ -40,7 +41,8 @@ module link_rx #(
       .clk(word_clk), .rst(word_rst), .eclk(eclk), .pad(lane[k]), .restart(restart),
       .trained(trained[k]), .sync_loss(sync_loss[k]), .crc_error(lane_crc_error[k]),
       .frame_valid(frame_valid[k]), .frame_good(frame_good[k]), .frame_tag(frame_tag[k]),
-      .frame_mark(frame_mark[k]), .frame_pads(frame_pads[k]), .status(lane_status[k]),
+      .frame_mark(frame_mark[k]), .frame_jump(frame_jump[k]), .frame_pads(frame_pads[k]),
+      .status(lane_status[k]),
       .eye_request(eye_request[k]), .scan_write(scan_write[k]), .scan_setting(scan_setting[k]),
       .scan_result(scan_result[k]), .scan_low(scan_low[k]),
       .eye_done(eye_done[k]), .eye_start(eye_start), .eye_length(eye_length),
@@ -294,11 +296,28 @@ module link_rx #(
     buf_data      <= {half[9:0], half[19:10], half[29:20], half[39:30]};
   end
 
+  // RECORD EPOCH
+  // The core flips its epoch at a move, but the ASICs keep their old numbering
+  // for three or four samples more, and those records arrive after the flip.
+  // A lane therefore takes the new epoch only at the first good frame that
+  // breaks its tag sequence, which is the first one of the new numbering. An
+  // untrained lane follows the core at once.
+  logic       epoch_word;
+  logic [3:0] lane_epoch;
+
+  sync_bit epoch_sync (.clk(word_clk), .rst(word_rst), .d(epoch), .q(epoch_word));
+
+  always_ff @(posedge word_clk or posedge word_rst)
+    if (word_rst) lane_epoch <= '0;
+    else
+      for (int k = 0; k < 4; k++)
+        if (!trained[k] || (frame_valid[k] && frame_jump[k])) lane_epoch[k] <= epoch_word;
+
   for (genvar k = 0; k < 4; k++) begin : g_record
     always_ff @(posedge word_clk)
       if (record_step && current == 2'(k)) begin
         buf_tag_addr[k]   <= frame_tag[k][5:0];
-        buf_tag_record[k] <= {frame_good[k], frame_mark[k], frame_tag[k]};
+        buf_tag_record[k] <= {frame_good[k], frame_mark[k], lane_epoch[k], frame_tag[k]};
       end else begin
         buf_tag_addr[k]   <= flush_slot;
         buf_tag_record[k] <= '0;

@@ -12,6 +12,8 @@ module sequencer
   input  logic [31:0] board_sample,
   input  logic        frame_start,
   input  frame_info_t board_frame_info,
+  input  logic        frame_moved,
+  input  logic        epoch,
   input  logic        clock_switch,
 
   input  logic [7:0]  link_ready,                // synchronized
@@ -28,6 +30,8 @@ module sequencer
     logic [7:0]  ready;                          // links ready for the whole board sample
     logic        clock_switch;
     logic        frame_start;
+    logic        moved;                          // the sample's frame started at a moved boundary
+    logic        epoch;
     logic [31:0] sample;
     frame_info_t frame_info;
   } record_t;
@@ -47,6 +51,8 @@ module sequencer
   logic [31:0] slot_sample;
   logic        slot_frame_start;
   logic [11:0] slot_in_frame;
+  logic        slot_stale;
+  logic        slot_epoch;
   logic [7:0]  in_service;
   logic [7:0]  service_start;
   settings_t   settings_staged;
@@ -65,6 +71,8 @@ module sequencer
     ready:        ready_held & link_ready,
     clock_switch: switch_seen || clock_switch,
     frame_start:  frame_start,
+    moved:        frame_moved,
+    epoch:        epoch,
     sample:       board_sample,
     frame_info:   board_frame_info
   };
@@ -132,6 +140,8 @@ module sequencer
       slot_frame_start  <= 1'b0;
       slot_in_frame     <= '0;
       slot_clock_switch <= 1'b0;
+      slot_stale        <= 1'b0;
+      slot_epoch        <= 1'b0;
       frame_info        <= '0;
     end else begin
       slot_tick <= proc_tick;
@@ -140,6 +150,8 @@ module sequencer
         slot_frame_start  <= record_out.frame_start;
         slot_in_frame     <= record_out.frame_start ? 12'd0 : slot_in_frame + 1'b1;
         slot_clock_switch <= record_out.clock_switch;
+        slot_stale        <= record_out.moved && (record_out.frame_start || slot_in_frame < 12'(STALE_SAMPLES - 1));
+        slot_epoch        <= record_out.epoch;
         if (record_out.frame_start) frame_info <= record_out.frame_info;
       end
     end
@@ -149,7 +161,9 @@ module sequencer
     sample:        slot_sample,
     pos:           '{frame_start: slot_frame_start, sample_in_frame: slot_in_frame},
     in_service:    in_service,
-    service_start: service_start
+    service_start: service_start,
+    stale:         slot_stale,
+    epoch:         slot_epoch
   };
 
   // SETTINGS IN FORCE

@@ -11,7 +11,7 @@ module skew_buffer #(
   input  logic [3:0]           buf_tag_we,
   input  logic [3:0][5:0]      buf_tag_addr,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [3:0][8:0]      buf_tag_record,     // bits 5:0 repeat the slot address
+  input  logic [3:0][9:0]      buf_tag_record,     // bits 5:0 repeat the slot address
   /* verilator lint_on UNUSEDSIGNAL */
 
   // CORE SIDE
@@ -47,17 +47,17 @@ module skew_buffer #(
   // 10 ns word clock period, so any record path meets this.
   //
   // A record is always written at the slot of its own tag, so only the good
-  // bit, the mark and tag bit 6 are kept. Consecutive tags of one slot differ
-  // in bit 6 alone, so a record read during its own write can only mix the
-  // old and new values of these three bits. It matches the sample only if the
-  // new record is for that sample, whose pads are in place, but its mark bit
-  // can still read old and give one false hb_error. A bad frame keeps the
-  // tag bit that the slot already holds, so it cannot mix into a match.
+  // bit, the mark, the epoch and tag bit 6 are kept. A record read during its
+  // own write can mix the old and new values of these bits, and its pads are
+  // then already in place. A mix can only make a match out of the new
+  // record's pads, or read the mark old and give one false hb_error. A bad
+  // frame keeps the tag bit that the slot already holds, so it cannot mix
+  // into a match.
 
-  logic [3:0][2:0] tag_read, tag_capture, tag_sync;   // good, mark, tag bit 6
+  logic [3:0][3:0] tag_read, tag_capture, tag_sync;   // good, mark, epoch, tag bit 6
 
   for (genvar k = 0; k < 4; k++) begin : g_tag
-    logic [2:0] records [SKEW_SLOTS];
+    logic [3:0] records [SKEW_SLOTS];
 
     // The LUT RAM is zero after configuration, and the sweep clears it only
     // 800 word cycles after a reset, so the model starts from zero as well.
@@ -65,7 +65,7 @@ module skew_buffer #(
       for (int slot_index = 0; slot_index < SKEW_SLOTS; slot_index++) records[slot_index] = '0;
 
     always_ff @(posedge word_clk)
-      if (buf_tag_we[k] && !word_rst) records[buf_tag_addr[k]] <= buf_tag_record[k][8:6];
+      if (buf_tag_we[k] && !word_rst) records[buf_tag_addr[k]] <= buf_tag_record[k][9:6];
 
     assign tag_read[k] = records[read_slot];
   end
@@ -79,6 +79,7 @@ module skew_buffer #(
   logic [31:0] sample;
   sample_pos_t pos;
   logic        in_service, service_start;
+  logic        stale, epoch;
   logic [3:0]  lane_ok, mark_bad;
   logic [2:0]  out_index;
 
@@ -90,8 +91,9 @@ module skew_buffer #(
   for (genvar k = 0; k < 4; k++) begin : g_check
     logic current;
 
-    assign current     = in_service && tag_sync[k][2] && tag_sync[k][0] == sample[6];
-    assign mark_bad[k] = current && tag_sync[k][1] != pos.frame_start;
+    assign current     = in_service && !stale && tag_sync[k][3] && tag_sync[k][1] == epoch &&
+                         tag_sync[k][0] == sample[6];
+    assign mark_bad[k] = current && tag_sync[k][2] != pos.frame_start;
     assign lane_ok[k]  = current && !mark_bad[k];
   end
 
@@ -118,6 +120,8 @@ module skew_buffer #(
       pos           <= slot.pos;
       in_service    <= slot.in_service[ASIC];
       service_start <= slot.service_start[ASIC];
+      stale         <= slot.stale;
+      epoch         <= slot.epoch;
     end
     if (reading && step == 4'd1) tag_capture <= tag_read;
     if (reading && step == 4'd2) tag_sync <= tag_capture;

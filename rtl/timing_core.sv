@@ -49,6 +49,7 @@ module timing_core
   output slot_t              slot,
   output frame_info_t        frame_info,
   output logic               slot_clock_switch,
+  output logic               epoch,              // level, to the word clocks
 
   // ASIC COMMANDS
   input  logic               command_valid,
@@ -86,6 +87,7 @@ module timing_core
   logic [11:0] sample_in_frame;
   logic        frame_start;
   frame_info_t board_frame_info;
+  logic        frame_moved;
   logic        sync_request;
 
   // RESETS
@@ -195,6 +197,8 @@ module timing_core
     .sample_in_frame  (sample_in_frame),
     .frame_start      (frame_start),
     .frame_info       (board_frame_info),
+    .frame_moved      (frame_moved),
+    .epoch            (epoch),
     .sync_request     (sync_request),
     .realignment      (realignment),
     .gap_event        (gap_event),
@@ -212,6 +216,8 @@ module timing_core
     .board_sample      (board_sample),
     .frame_start       (frame_start),
     .board_frame_info  (board_frame_info),
+    .frame_moved       (frame_moved),
+    .epoch             (epoch),
     .clock_switch      (clock_switch),
     .link_ready        (ready | injected[1]),
     .settings_shadow   (settings_shadow),

@@ -35,6 +35,7 @@ package tpc_pkg;
 
   // SKEW BUFFER AND SUPPRESSOR
   localparam int SKEW_SLOTS = 64;
+  localparam int STALE_SAMPLES = 4;          // samples blanked after a moved boundary
   localparam int SUPPRESS_DELAY = 7;         // samples between a sample and its decision
   localparam int PRE_MAX = 7;
   localparam int POST_MAX = 15;
@@ -66,6 +67,8 @@ package tpc_pkg;
     sample_pos_t pos;
     logic [7:0]  in_service;                 // links in service for this sample
     logic [7:0]  service_start;              // link entered service at this sample
+    logic        stale;                      // one of the first four samples after a moved boundary
+    logic        epoch;                      // tag record epoch of the sample's frame
   } slot_t;
 
   // Frame description, valid with the slot of the frame's first sample.

@@ -153,6 +153,7 @@ module tpc_top
   table_write_t [7:0] table_write_in, table_write;
   slot_t              slot;
   frame_info_t        frame_info;
+  logic               epoch;
   logic [7:0]         link_reset;
   logic [31:0]        return_stable;
   logic               neighbour_exclusion;
@@ -187,7 +188,7 @@ module tpc_top
     .timing_data(timing_data_in), .use_local(use_local),
     .link_ready(link_ready), .link_injected(inject_enable), .settings_shadow(settings_shadow), .settings(settings),
     .table_write_in(table_write_in), .table_write(table_write),
-    .slot(slot), .frame_info(frame_info), .slot_clock_switch(slot_clock_switch),
+    .slot(slot), .frame_info(frame_info), .slot_clock_switch(slot_clock_switch), .epoch(epoch),
     .command_valid(1'b0), .command_opcode(3'd0), .command_address(4'd0), .command_argument(7'd0),
     .command_accept(command_accept), .asic_cmd(asic_cmd), .asic_clk_toggle(asic_clk_toggle),
     .timing_crc_error(timing_crc_error), .timing_type_error(timing_type_error), .realignment(realignment),
@@ -264,7 +265,7 @@ module tpc_top
     logic [39:0]      buf_data;
     logic [3:0]       buf_tag_we;
     logic [3:0][5:0]  buf_tag_addr;
-    logic [3:0][8:0]  buf_tag_record;
+    logic [3:0][9:0]  buf_tag_record;
     logic             corrected_valid;
     cm_group_t        corrected_group;
 
@@ -291,7 +292,7 @@ module tpc_top
     end
 
     link_rx #(.ASIC(asic)) link (
-      .eclk(eclk), .word_clk(word_clk), .word_rst(word_rst), .lane(lane_in[4 * asic +: 4]),
+      .eclk(eclk), .word_clk(word_clk), .word_rst(word_rst), .lane(lane_in[4 * asic +: 4]), .epoch(epoch),
       .ready(link_ready[asic]), .crc_error(crc_error[asic]), .sync_lost(sync_lost[asic]),
       .lane_status(lane_status[asic]),
       .buf_data_we(buf_data_we), .buf_data_addr(buf_data_addr), .buf_data(buf_data),

@@ -843,14 +843,19 @@ class _Run:
     # Until the SYNC takes effect the ASICs send the samples that follow the last one before
     # the move, so the lanes see other stimulus lines than the board's numbering gives. The
     # model takes lane faults from the board's numbering, so it refuses any fault on either
-    # set of lines.
+    # set of lines. A wrong CRC on a line of the new numbering is the one exception. Whether
+    # or not the lanes receive that line, it only marks a blank sample invalid and moves no
+    # slot, because a bad frame takes the slot of the expected tag.
     def _check_moved(self, frame, previous):
-        lines = [previous + 1 + index for index in range(STALE_SAMPLES)]
-        lines += [frame.start_sample + index for index in range(STALE_SAMPLES)]
-        for line in lines:
+        lines = [(previous + 1 + index, False) for index in range(STALE_SAMPLES)]
+        lines += [(frame.start_sample + index, True) for index in range(STALE_SAMPLES)]
+        for line, crc_allowed in lines:
             status = self.scenario.lane_status(line + frame.offset)
             for asic, link in enumerate(self.links):
-                if not link.dead and (status[asic] != LANE_GOOD).any():
+                faults = status[asic] != LANE_GOOD
+                if crc_allowed:
+                    faults &= status[asic] != LANE_CRC_ERROR
+                if not link.dead and faults.any():
                     raise ValueError(f"a lane fault of link {asic} lies on sample "
                                      f"{line + frame.offset}, which the lanes may see in the "
                                      f"stale samples of the moved boundary of count "

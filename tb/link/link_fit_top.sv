@@ -56,6 +56,8 @@ module link_fit_top (
       if (cycle == 0) sample <= sample + 1'b1;
       slot.sample          <= sample;
       slot.pos.frame_start <= sample[8:0] == 0;
+      slot.stale           <= sample[8:0] < 9'(STALE_SAMPLES);
+      slot.epoch           <= sample[9];
       slot.pos.sample_in_frame <= {3'b0, sample[8:0]};
       slot.in_service      <= {8{service_core}};
       slot.service_start   <= {8{start_core}};
@@ -67,7 +69,7 @@ module link_fit_top (
   raw_group_t out_group;
 
   link_ooc_top u_unit (
-    .eclk(eclk), .word_clk(word_clk), .word_rst(word_rst), .lane(lane),
+    .eclk(eclk), .word_clk(word_clk), .word_rst(word_rst), .lane(lane), .epoch(slot.epoch),
     .core_clk(core_clk), .core_rst(core_rst), .slot(slot),
     .ready(ready), .crc_error(crc_error), .sync_lost(sync_lost),
     .out_valid(out_valid), .out_group(out_group), .hb_error(hb_error)

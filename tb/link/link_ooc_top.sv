@@ -4,6 +4,7 @@ module link_ooc_top (
   input  logic                 word_clk,
   input  logic                 word_rst,
   input  logic [3:0]           lane,
+  input  logic                 epoch,
   input  logic                 core_clk,
   input  logic                 core_rst,
   input  tpc_pkg::slot_t       slot,
@@ -19,10 +20,10 @@ module link_ooc_top (
   logic [39:0]     data;
   logic [3:0]      tag_we;
   logic [3:0][5:0] tag_addr;
-  logic [3:0][8:0] tag_record;
+  logic [3:0][9:0] tag_record;
 
   link_rx #(.ASIC(0)) u_rx (
-    .eclk(eclk), .word_clk(word_clk), .word_rst(word_rst), .lane(lane),
+    .eclk(eclk), .word_clk(word_clk), .word_rst(word_rst), .lane(lane), .epoch(epoch),
     .ready(ready), .crc_error(crc_error), .sync_lost(sync_lost),
     .buf_data_we(data_we), .buf_data_addr(data_addr), .buf_data(data),
     .buf_tag_we(tag_we), .buf_tag_addr(tag_addr), .buf_tag_record(tag_record)

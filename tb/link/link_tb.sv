@@ -146,12 +146,12 @@ module link_tb;
     logic [39:0]     data;
     logic [3:0]      tag_we;
     logic [3:0][5:0] tag_addr;
-    logic [3:0][8:0] tag_record;
+    logic [3:0][9:0] tag_record;
 
     reset_sync u_word_reset (.clk(word_clk), .rst_in(link_reset_request[l]), .rst_out(word_rst[l]));
 
     link_rx #(.ASIC(l)) u_rx (
-      .eclk(eclk), .word_clk(word_clk), .word_rst(word_rst[l]), .lane(lane_line[l]),
+      .eclk(eclk), .word_clk(word_clk), .word_rst(word_rst[l]), .lane(lane_line[l]), .epoch(1'b0),
       .ready(ready[l]), .crc_error(crc_error[l]), .sync_lost(sync_lost[l]), .lane_status(),
       .buf_data_we(data_we), .buf_data_addr(data_addr), .buf_data(data),
       .buf_tag_we(tag_we), .buf_tag_addr(tag_addr), .buf_tag_record(tag_record)
@@ -185,7 +185,7 @@ module link_tb;
         if (u_rx.g_lane[k].u_lane.state == 4) late_locks++;
 
       always @(posedge word_clk)
-        if (tag_we[k] && tag_record[k][8]) begin
+        if (tag_we[k] && tag_record[k][9]) begin
           int  sample;
           real latency;
           sample = board_sample();

@@ -15,7 +15,7 @@ module link_xcheck_tb;
   logic [39:0]     data;
   logic [3:0]      tag_we;
   logic [3:0][5:0] tag_addr;
-  logic [3:0][8:0] tag_record;
+  logic [3:0][9:0] tag_record;
   integer          cycles = 0, unknown = 0, ticks = 0;
   reg   [99:0]     frame;
 
@@ -27,7 +27,7 @@ module link_xcheck_tb;
   reset_sync u_core_reset (.clk(core_clk), .rst_in(core_reset_request), .rst_out(core_rst));
 
   link_rx u_rx (
-    .eclk(eclk), .word_clk(word_clk), .word_rst(word_rst), .lane(lane),
+    .eclk(eclk), .word_clk(word_clk), .word_rst(word_rst), .lane(lane), .epoch(1'b0),
     .ready(ready), .crc_error(crc_error), .sync_lost(sync_lost),
     .buf_data_we(data_we), .buf_data_addr(data_addr), .buf_data(data),
     .buf_tag_we(tag_we), .buf_tag_addr(tag_addr), .buf_tag_record(tag_record)

@@ -193,7 +193,8 @@ module tb_register_block #(
 
   sequencer #(.RESET_SETTINGS(TEST_SETTINGS)) sequence_unit (
     .clk(clk), .rst(rst), .tick(tick), .started(started), .board_sample(board_sample),
-    .frame_start(frame_start), .board_frame_info(board_frame_info), .clock_switch(1'b0),
+    .frame_start(frame_start), .board_frame_info(board_frame_info), .frame_moved(1'b0), .epoch(1'b0),
+    .clock_switch(1'b0),
     .link_ready(8'hFF), .settings_shadow(settings_shadow),
     .slot(slot), .frame_info(frame_info), .slot_clock_switch(slot_clock_switch), .settings(settings));
 
