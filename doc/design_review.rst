@@ -181,7 +181,9 @@ dropped frames (as of ``702665f``), blocking of crossings at domain resets
 (``6fe31b6``) and moved boundaries (``a37dc80``). Their cases were worked by
 hand against these texts and the present RTL, and nothing was simulated for
 them. The fixes are proposals that the specification does not contain yet, and
-every test named for them is not yet written.
+every test named for them is not yet written. Rows A16 to A18 were revised
+when the RTL of the moved-boundary window was written and its cases were run
+(run record Moved boundaries on the present RTL), which found A18.
 
 .. list-table::
    :header-rows: 1
@@ -488,26 +490,35 @@ every test named for them is not yet written.
    * - A16
      - ``HB_PERIOD`` of 512 (the default), own boundary of count ``c`` at
        sample 5120, and a message at 5125 with count ``c + 1``. The frame is
-       numbered from 5632, a jump of 507, which is -5 modulo 128. With the
-       SYNC at ``n + 1``, the first record of the new numbering is 5636 at
-       time 5129. When that record has a CRC error on one lane, the lane
-       writes it with the good bit clear to the slot of its expected tag
-       (the old 5128 plus one, slot 9). Slot 4 still holds the old record
-       5124, with tag 4, the good bit set and no mark, which matches sample
-       5636 exactly. The eight pads then carry data five samples old as
-       valid, just after the four blank samples of ``STALE_SAMPLES``, in a
-       frame that is sent, while the model has them invalid. The worked
-       table at ``HB_PERIOD`` 64 does not show this, because there the jump
-       is +59 and the stale tag differs.
+       numbered from 5632, a jump of 507, which is -5 modulo 128. No command
+       holds the line, so the SYNC starts at 5632 and the first record of the
+       new numbering is 5635. When it and 5636 have a CRC error on one lane,
+       the lane writes them with the good bit clear to the slots of its
+       expected tags (the old 5128 and 5129). Slot 4 still holds the old
+       record 5124, with tag 4, the good bit set and no mark, which matches
+       sample 5636 exactly. The eight pads then carry data five samples old
+       as valid, just after the four blank samples of ``STALE_SAMPLES``, in a
+       frame that is sent, while the model has them invalid. The review first
+       assumed the SYNC at ``n + 1`` and one bad record, which a move behind
+       never has.
      - low
-     - Each tag record gets one more bit, an epoch that the word-clock side
-       writes from a toggle flipped at every moved boundary. The lane check
-       also requires the epoch of the sample's frame. The toggle crosses from
-       the core as a level and has the four blank samples (1 us) to arrive.
-       The cost is 32 bits of LUT RAM width and one crossing, to be listed.
-     - Case ``moved_behind_crc`` (``HB_PERIOD`` 512, a move behind by 5 with
-       the count stepping on, a CRC error on one lane at the first sample
-       after the blank samples), compared with the model.
+     - Fixed. Each tag record has an epoch bit and the lane check requires
+       the epoch of the sample's frame (specification, Moved boundaries). The
+       generator flips the epoch at every move whose jump is not a multiple
+       of 128, and it crosses to the word clock as a level (X62). A lane
+       takes the new epoch only at the first good frame that breaks its tag
+       sequence. Taking it when the level arrives, as first proposed, would
+       not fix the case, because record 5124 is written about 2.5 samples
+       after the boundary and would carry the new epoch. Two moves closer
+       than the first good record of the new numbering (about six samples)
+       leave the lanes one flip behind for the first move, so its samples
+       after the window read invalid and stale records can match in the
+       second. The messages of the timing system are never that close in
+       the cases.
+     - Case ``moved_behind_crc`` (``HB_PERIOD`` 512, and at 64 with a count
+       step of two, jump 123), with CRC errors on every lane at samples 3
+       and 4 of the moved frame and the pads of one lane at 1023 in the last
+       sample before the move, compared with the model.
    * - A17
      - Moved boundaries, worked with no fault found beyond A16. Against
        ``asic_command`` we worked a command started in ``n - 1`` (the line is
@@ -527,5 +538,21 @@ every test named for them is not yet written.
        so no tag changes and the blank samples only cost data.
      - none
      - None needed.
-     - Cases ``moved_ahead``, ``moved_behind`` and ``moved_retrain`` of
-       ``make boundary-new``.
+     - Cases ``moved_ahead`` and ``moved_retrain`` of ``make top-test``.
+   * - A18
+     - Found by ``moved_behind`` on the RTL with the window. Own boundary of
+       count ``c`` at 960 and a message at 965 with count ``c + 1``
+       (``HB_PERIOD`` 64, jump 59, which is -5 modulo 64). The SYNC starts
+       at 1024, so record 1027 is written to slot 3 about 2.5 samples later.
+       Sample 963 of the cut frame, which is sent, is read from slot 3 eight
+       samples after it was written, after or while 1027 takes the slot, and
+       reads invalid or with the pads of 1027. The model reads it valid. Any
+       move behind by ``d`` samples with a jump of ``-d`` modulo 64 loses the
+       last ``d - 3`` samples of the cut frame in this way, for ``d`` from 4
+       up to about ``SKEW_WINDOW - 2``.
+     - low
+     - Open. Either the specification marks those samples invalid, which
+       the model must then place by the link latency, or the slot is chosen
+       by epoch and tag, which doubles the skew buffer (8 more block RAMs).
+     - Case ``moved_behind`` (count ``3f7``) of ``make boundary-new``,
+       failing.

@@ -110,7 +110,8 @@ frame is written to the slot of the expected tag (the last good tag plus one)
 with its good bit clear. A lane is valid for a sample when the link is in
 service, the sample lies outside the window of a moved boundary (see Moved
 boundaries), the record is good, its tag equals the sample number modulo 128,
-and its heartbeat mark equals the sample's frame start. A wrong mark on a
+its epoch equals that of the sample's frame, and its heartbeat mark equals the
+sample's frame start. A wrong mark on a
 current record outside that window counts a heartbeat-mark error.
 
 A training run of one lane (eye scan and alignment) must end within
@@ -290,13 +291,11 @@ above. Nothing else changes:
   bits.
 
 We chose this rule because it costs almost nothing on a nearly full device.
-The generator already forms the jump to decide on the SYNC. It becomes one
-more bit of the frame description, which travels with the sample record
-through the sequencer's ring, and each skew buffer clears its lane checks
-while the bit is set and the sample in frame is below four. That is one bit of
-LUT RAM in the ring, one bit of the slot, a compare of the slot's
-sample-in-frame count and one more input on each of the 32 lane checks, about
-20 LUTs. The alternatives were worse:
+The generator already forms the jump to decide on the SYNC. A moved bit is
+kept with the frame and travels with each sample record through the
+sequencer's ring. The sequencer raises a stale flag with the slot while the
+bit is set and the sample in frame is below four, and every skew buffer
+clears its lane checks for that slot. The alternatives were worse:
 
 * a window that ends when the SYNC takes effect depends on the register
   commands in flight, which the model does not follow cycle by cycle,
@@ -304,6 +303,30 @@ sample-in-frame count and one more input on each of the 32 lane checks, about
   carries the right tag,
 * blanking the whole moved frame loses up to a heartbeat period of data for a
   step of one sample.
+
+The window alone does not cover every stale record. After a move behind
+whose jump is a few samples short of a multiple of 128, the records of the
+last samples before the move can carry the tags of samples after the window.
+A record of the new numbering normally takes its slot first, but a bad frame
+is written to the slot of the expected tag, and the first bad frames of the
+new numbering therefore land elsewhere and leave the stale record in place.
+Each tag record therefore also carries an epoch bit, and a lane is valid only
+when the epoch of its record equals that of the sample's frame:
+
+* The generator flips its epoch at every moved boundary whose jump is not a
+  multiple of 128. A move by a multiple of 128 leaves every tag in step with
+  the samples and does not flip it.
+* The epoch travels with the sample record through the sequencer's ring to
+  the skew buffers, and crosses to the word clock of every link as a level.
+* A lane writes its own epoch into each record. It takes the core's epoch at
+  the first good frame whose tag is not the expected one, which is the first
+  frame of the new numbering. The records of the old numbering that arrive
+  after the flip, up to four samples of them, keep the old epoch.
+* A lane that is not trained follows the core's epoch at once.
+
+The epoch cannot be taken from the core at the flip itself, because the
+records of the last samples before the move arrive up to four samples after
+the boundary (Skew buffer, latency table) and would carry the new epoch.
 
 A move therefore costs every link 4 samples (1 us) of data. Two messages are
 at least 45 reference cycles apart and the receiver takes no message while one
@@ -436,8 +459,9 @@ The tag of a slot is written one word-clock cycle after the last data of that
 slot and read before the data. Consecutive tags of one slot differ by 64, so
 they differ in bit 6 alone, and a tag read during its write returns either the
 old or the new value. A lane's pads are valid for the engine only when its
-stored tag equals ``s mod 128``, its CRC was good, the link is in service, and
-the sample lies outside the window of a moved boundary.
+stored tag equals ``s mod 128``, its epoch is that of the sample's frame, its
+CRC was good, the link is in service, and the sample lies outside the window
+of a moved boundary.
 
 Common-mode engine
 ------------------

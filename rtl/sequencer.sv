@@ -21,6 +21,8 @@ module sequencer
 
   output slot_t       slot,
   output frame_info_t frame_info,
+  output logic        slot_stale,                // one of the first four samples after a moved boundary
+  output logic        slot_epoch,                // tag record epoch of the slot's sample
   output logic        slot_clock_switch,         // the slot's frame saw a clock switch
   output settings_t   settings
 );
@@ -51,8 +53,6 @@ module sequencer
   logic [31:0] slot_sample;
   logic        slot_frame_start;
   logic [11:0] slot_in_frame;
-  logic        slot_stale;
-  logic        slot_epoch;
   logic [7:0]  in_service;
   logic [7:0]  service_start;
   settings_t   settings_staged;
@@ -161,9 +161,7 @@ module sequencer
     sample:        slot_sample,
     pos:           '{frame_start: slot_frame_start, sample_in_frame: slot_in_frame},
     in_service:    in_service,
-    service_start: service_start,
-    stale:         slot_stale,
-    epoch:         slot_epoch
+    service_start: service_start
   };
 
   // SETTINGS IN FORCE

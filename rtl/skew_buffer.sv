@@ -18,6 +18,8 @@ module skew_buffer #(
   input  logic                 core_clk,
   input  logic                 core_rst,
   input  tpc_pkg::slot_t       slot,
+  input  logic                 slot_stale,
+  input  logic                 slot_epoch,
   output logic                 out_valid,
   output tpc_pkg::raw_group_t  out_group,
   output logic                 hb_error
@@ -120,8 +122,8 @@ module skew_buffer #(
       pos           <= slot.pos;
       in_service    <= slot.in_service[ASIC];
       service_start <= slot.service_start[ASIC];
-      stale         <= slot.stale;
-      epoch         <= slot.epoch;
+      stale         <= slot_stale;
+      epoch         <= slot_epoch;
     end
     if (reading && step == 4'd1) tag_capture <= tag_read;
     if (reading && step == 4'd2) tag_sync <= tag_capture;

@@ -49,6 +49,8 @@ module timing_core
   output slot_t              slot,
   output frame_info_t        frame_info,
   output logic               slot_clock_switch,
+  output logic               slot_stale,
+  output logic               slot_epoch,
   output logic               epoch,              // level, to the word clocks
 
   // ASIC COMMANDS
@@ -223,6 +225,8 @@ module timing_core
     .settings_shadow   (settings_shadow),
     .slot              (slot),
     .frame_info        (frame_info),
+    .slot_stale        (slot_stale),
+    .slot_epoch        (slot_epoch),
     .slot_clock_switch (slot_clock_switch),
     .settings          (settings)
   );

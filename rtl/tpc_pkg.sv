@@ -67,8 +67,6 @@ package tpc_pkg;
     sample_pos_t pos;
     logic [7:0]  in_service;                 // links in service for this sample
     logic [7:0]  service_start;              // link entered service at this sample
-    logic        stale;                      // one of the first four samples after a moved boundary
-    logic        epoch;                      // tag record epoch of the sample's frame
   } slot_t;
 
   // Frame description, valid with the slot of the frame's first sample.

@@ -153,7 +153,7 @@ module tpc_top
   table_write_t [7:0] table_write_in, table_write;
   slot_t              slot;
   frame_info_t        frame_info;
-  logic               epoch;
+  logic               slot_stale, slot_epoch, epoch;
   logic [7:0]         link_reset;
   logic [31:0]        return_stable;
   logic               neighbour_exclusion;
@@ -188,7 +188,8 @@ module tpc_top
     .timing_data(timing_data_in), .use_local(use_local),
     .link_ready(link_ready), .link_injected(inject_enable), .settings_shadow(settings_shadow), .settings(settings),
     .table_write_in(table_write_in), .table_write(table_write),
-    .slot(slot), .frame_info(frame_info), .slot_clock_switch(slot_clock_switch), .epoch(epoch),
+    .slot(slot), .frame_info(frame_info), .slot_clock_switch(slot_clock_switch),
+    .slot_stale(slot_stale), .slot_epoch(slot_epoch), .epoch(epoch),
     .command_valid(1'b0), .command_opcode(3'd0), .command_address(4'd0), .command_argument(7'd0),
     .command_accept(command_accept), .asic_cmd(asic_cmd), .asic_clk_toggle(asic_clk_toggle),
     .timing_crc_error(timing_crc_error), .timing_type_error(timing_type_error), .realignment(realignment),
@@ -302,7 +303,7 @@ module tpc_top
       .word_clk(word_clk), .word_rst(word_rst),
       .buf_data_we(buf_data_we), .buf_data_addr(buf_data_addr), .buf_data(buf_data),
       .buf_tag_we(buf_tag_we), .buf_tag_addr(buf_tag_addr), .buf_tag_record(buf_tag_record),
-      .core_clk(core_clk), .core_rst(chain_rst), .slot(slot),
+      .core_clk(core_clk), .core_rst(chain_rst), .slot(slot), .slot_stale(slot_stale), .slot_epoch(slot_epoch),
       .out_valid(skew_valid[asic]), .out_group(skew_group[asic]), .hb_error(hb_error[asic]));
 
     cm_engine #(.ASIC(asic)) engine (

@@ -41,6 +41,7 @@ module link_fit_top (
   logic [31:0] sample;
   logic        service_core, start_core;
   slot_t       slot;
+  logic        slot_stale, slot_epoch;
 
   sync_bit u_service_sync (.clk(core_clk), .rst(core_rst), .d(in_service), .q(service_core));
   sync_bit u_start_sync (.clk(core_clk), .rst(core_rst), .d(service_start), .q(start_core));
@@ -50,14 +51,16 @@ module link_fit_top (
       cycle  <= '0;
       sample <= '0;
       slot   <= '0;
+      slot_stale <= 1'b0;
+      slot_epoch <= 1'b0;
     end else begin
       cycle                <= (cycle == 5'(CORE_CYCLES_PER_SAMPLE - 1)) ? '0 : cycle + 1'b1;
       slot.tick            <= cycle == 0;
       if (cycle == 0) sample <= sample + 1'b1;
       slot.sample          <= sample;
       slot.pos.frame_start <= sample[8:0] == 0;
-      slot.stale           <= sample[8:0] < 9'(STALE_SAMPLES);
-      slot.epoch           <= sample[9];
+      slot_stale           <= sample[8:0] < 9'(STALE_SAMPLES);
+      slot_epoch           <= sample[9];
       slot.pos.sample_in_frame <= {3'b0, sample[8:0]};
       slot.in_service      <= {8{service_core}};
       slot.service_start   <= {8{start_core}};
@@ -69,8 +72,8 @@ module link_fit_top (
   raw_group_t out_group;
 
   link_ooc_top u_unit (
-    .eclk(eclk), .word_clk(word_clk), .word_rst(word_rst), .lane(lane), .epoch(slot.epoch),
-    .core_clk(core_clk), .core_rst(core_rst), .slot(slot),
+    .eclk(eclk), .word_clk(word_clk), .word_rst(word_rst), .lane(lane), .epoch(slot_epoch),
+    .core_clk(core_clk), .core_rst(core_rst), .slot(slot), .slot_stale(slot_stale), .slot_epoch(slot_epoch),
     .ready(ready), .crc_error(crc_error), .sync_lost(sync_lost),
     .out_valid(out_valid), .out_group(out_group), .hb_error(hb_error)
   );

@@ -8,6 +8,8 @@ module link_ooc_top (
   input  logic                 core_clk,
   input  logic                 core_rst,
   input  tpc_pkg::slot_t       slot,
+  input  logic                 slot_stale,
+  input  logic                 slot_epoch,
   output logic                 ready,
   output logic [3:0]           crc_error,
   output logic                 sync_lost,
@@ -33,7 +35,7 @@ module link_ooc_top (
     .word_clk(word_clk), .word_rst(word_rst),
     .buf_data_we(data_we), .buf_data_addr(data_addr), .buf_data(data),
     .buf_tag_we(tag_we), .buf_tag_addr(tag_addr), .buf_tag_record(tag_record),
-    .core_clk(core_clk), .core_rst(core_rst), .slot(slot),
+    .core_clk(core_clk), .core_rst(core_rst), .slot(slot), .slot_stale(slot_stale), .slot_epoch(slot_epoch),
     .out_valid(out_valid), .out_group(out_group), .hb_error(hb_error)
   );
 endmodule

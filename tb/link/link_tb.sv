@@ -161,7 +161,7 @@ module link_tb;
       .word_clk(word_clk), .word_rst(word_rst[l]),
       .buf_data_we(data_we), .buf_data_addr(data_addr), .buf_data(data),
       .buf_tag_we(tag_we), .buf_tag_addr(tag_addr), .buf_tag_record(tag_record),
-      .core_clk(core_clk), .core_rst(core_rst), .slot(slot),
+      .core_clk(core_clk), .core_rst(core_rst), .slot(slot), .slot_stale(1'b0), .slot_epoch(1'b0),
       .out_valid(out_valid[l]), .out_group(out_group[l]), .hb_error(hb_error[l])
     );
 

@@ -168,7 +168,7 @@ module tb_timing_core #(
   slot_t              slot;
   frame_info_t        frame_info;
   logic               slot_clock_switch;
-  logic               epoch;
+  logic               slot_stale, slot_epoch, epoch;
   logic               command_valid = 1'b0;
   logic [2:0]         command_opcode = '0;
   logic [3:0]         command_address = '0;

@@ -354,20 +354,23 @@ def moved_retrain(period, length):
 
 # A move behind by 5 whose count steps the numbering on by 123 samples at a period of 64 (two
 # counts) and by 507 at 512 (one count), -5 modulo 128 in both. The SYNC starts in the first
-# sample of the moved frame, so sample 3 of the frame is the first of the new numbering. With
-# it and sample 4 bad on lane 1 of ASIC 3, the slot of sample 4 still holds the record of the
-# last sample before the move, with the same tag, and its pads are held at 1023 so that a read
-# of it as valid shows as clusters.
+# sample of the moved frame, so sample 3 of the frame is the first of the new numbering. With it
+# and sample 4 bad on every lane, the slot of sample 4 still holds the record of the last sample
+# before the move, with the same tag. The pads of one lane are held at 1023 in that sample, so
+# that a read of it as valid shows as clusters. Every lane is bad so that no slot of the cut
+# frame is rewritten before it is read (design review, row A18).
 def moved_behind_crc(period, length):
     step = 2 if period == 64 else 1
+    errors = [{"type": "crc_error", "asic": asic, "lane": lane, "frame": 1 + step,
+               "sample": sample}
+              for sample in (3, 4) for asic in range(8) for lane in range(4)]
     return {"description": "A boundary moved behind by 5 samples with the count stepped on, and the "
-                           "first two records of the new numbering with a wrong CRC on one lane.",
+                           "first two records of the new numbering with a wrong CRC on every lane.",
             "signal": signal(pulse_rate=0.006), "data_frames": 5,
             "events": [{"type": "saturate", "frame": 1, "sample": 4, "asic": 3,
                         "pads": list(range(8, 16)), "samples": 1, "value": 1023},
-                       {"type": "move_boundary", "frame": 1, "shift": 5, "count_offset": step},
-                       {"type": "crc_error", "asic": 3, "lane": 1, "frame": 1 + step, "sample": 3},
-                       {"type": "crc_error", "asic": 3, "lane": 1, "frame": 1 + step, "sample": 4}]}
+                       {"type": "move_boundary", "frame": 1, "shift": 5, "count_offset": step}]
+            + errors}
 
 
 CASES = {
