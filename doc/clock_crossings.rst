@@ -425,8 +425,7 @@ section that derives it.
      - ``status_snapshot.sv``
      - 45 (S)
    * - X60
-     - word clock ``link_ready``, ``tx_clk`` ``rx_clock_running``, ``link_up_seen``, ``port_up``,
-       ``osc_clk`` ``use_local``, PLL lock outputs
+     - word clock ``link_ready``, ``tx_clk`` ``rx_clock_running``, ``link_up_seen``, ``port_up``, ``osc_clk`` ``use_local``, PLL lock outputs
      - ``core_clk``, ``status.g_ready``, ``g_port``, ``local_sync``, ``g_lock``
      - two-flop synchronizer of a level, one per flag, status only
      - ``board_status.sv``
@@ -437,6 +436,12 @@ section that derives it.
      - flops held for two core cycles or more, no clocked capture
      - ``rx_delay_control.sv``, ``rgmii_io.sv``
      - none needed
+   * - X62
+     - ``core_clk``, ``timing.heartbeat.epoch``
+     - word clock, ``g_asic[a].link.epoch_sync``
+     - two-flop synchronizer of a level, taken by a lane three samples or more after it flips
+     - ``link_rx.sv``
+     - 45 (S)
 
 Bounds
 ------
@@ -615,7 +620,7 @@ Pair                                        Bound (ns)  Set by
 ``rgmii_rxc[n]`` to ``tx_clk``              8.0         X22, X23, X28, X30, X56
 ``tx_clk`` to ``rgmii_rxc[n]``              8.0         X29, X31
 word clock to ``core_clk``                  12.5        X17, X24, X25
-``core_clk`` to word clock                  45          X7, X8
+``core_clk`` to word clock                  45          X7, X8, X62
 ``ref_clk_in`` to ``osc_clk_in``            12.5        X14
 ``osc_clk_in`` to ``core_clk``              12.5        X1, X15, X50
 ``osc_clk_in`` to ``tx_clk``                8.0         X5

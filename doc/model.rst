@@ -293,7 +293,10 @@ samples, as the specification gives under Moved boundaries. In those samples
 the ASICs still send the lines that follow the last sample before the move,
 while the model takes lane faults from the board's numbering. The model
 therefore refuses a case with a CRC error or a sync fault on a link that is not
-dead on either set of four lines. ``move_boundary`` cannot be combined with
+dead on either set of four lines, except a CRC error on a line of the new
+numbering. Whether or not the lanes receive that line, it only marks a blank
+sample invalid, and a bad frame takes the slot of the expected tag, so it
+moves no record. ``move_boundary`` cannot be combined with
 ``clock_loss`` in one case.
 
 The model takes a message at the sample nearest to its boundary, whereas the

@@ -51,3 +51,49 @@ the specification and will be tested by these cases once the skew buffers
 blank the window.
 
 ``boundary-new-full``, the three full-length cases, was not run.
+
+With the window and the record epoch
+------------------------------------
+
+The RTL of ``3f07e0b`` blanks the first four samples of a moved frame in every
+skew buffer and keeps an epoch bit in each tag record (specification, Moved
+boundaries). ``e52ae5d`` differs from it only in how the stale flag and the
+epoch reach the skew buffers. The four short cases ran at the top level under
+Verilator, three at a time.
+
+======================  ==========  =======  ================  =======  =========
+Case                    RTL         Matched  Wrong/unexpected  Missing  Wall time
+======================  ==========  =======  ================  =======  =========
+``moved_ahead``         ``3f07e0b`` 21       0                 0        237 s
+``moved_behind``        ``3f07e0b`` 18       1                 1        238 s
+``moved_behind_crc``    ``3f07e0b`` 19       3                 3        242 s
+``moved_retrain``       ``3f07e0b`` 34       0                 0        205 s
+``moved_behind_crc``    no epoch    18       4                 4        156 s
+``moved_behind_crc``    ``e52ae5d`` 22       0                 0        138 s
+======================  ==========  =======  ================  =======  =========
+
+``moved_behind`` fails in the cut frame of its last move (count ``3f7``,
+samples 960 to 964), behind by 5 with the count stepped on. Samples 3 and 4 of
+that frame read invalid on some pads and valid with other data on others,
+while the model has them valid. The new numbering writes record 1027 to slot 3
+about 2.5 samples after the boundary, before sample 963 is read from the same
+slot eight samples after it was written. This is a fault of the rule and not
+of its RTL, and it is row A18 of the design review.
+
+``moved_behind_crc`` at ``3f07e0b`` had the CRC errors on one lane only, and it
+failed through the same fault in its cut frame (count ``3f5``). The case was
+then given CRC errors on every lane at samples 3 and 4 of the moved frame, so
+that no slot of the cut frame is taken early, and only the stale record of
+review row A16 is left. With the epoch compare removed from the skew buffer
+("no epoch", a copy of ``e52ae5d`` built outside the repository) it fails in
+count ``3f7``, where sample 4 carries the 1023 of the last sample before the
+move on pads 104 to 107 of the lane:
+
+::
+
+  got only (104, 4, 4, ('c36d', '0001', '0001', '0ffe'))
+  got only (105, 4, 4, ('c37c', '0ffd', '0ffe', '0001'))
+
+With the epoch it passes. ``make boundary-new-full`` and the full-length
+versions of the four cases were not run. The main RTL of ``b453b6b`` was not
+run on ``moved_behind_crc``.

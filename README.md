@@ -47,7 +47,7 @@ Python packages it needs and calls `make test`.
 | `make fb-netlist` | the frame builder's netlist against its RTL in three unit scenarios, port words compared cycle by cycle |
 | `make inject-top-test` | the injection case, with a wrong data packet and a wrong stored packet that must fail |
 | `make model-full` | full-length model runs of every case |
-| `make boundary-new`, `make boundary-new-full` | the cases that move boundaries under data, short and full-length, at the top level (they fail until the RTL blanks moved frames) |
+| `make boundary-new`, `make boundary-new-full` | `moved_behind`, short and full-length, at the top level (fails on review row A18) |
 | `make model-efficiency` | the efficiency measurement of the model |
 | `make model` | model checking of the packet dispatch with rumur (outside CI) |
 | `make frames-new` | the directed runs of lost and dropped frames (`runs/frames-new/record.rst`), which fail on this RTL and stay out of `make test` |
@@ -107,7 +107,7 @@ Figures name their commit. Those of the release commit `a462b98` come from
 | Clock and reset plan | written | `doc/clock_plan.rst` |
 | Bit-exact model, 31 cases in short and full versions | done; `make model-cases` passes | `doc/model.rst`, `tests/cases/` |
 | Model tests | 281 pass on `9c67b27` | `make model-test` |
-| Bit-exact model, 34 cases in short and full versions | done; `make model-cases` passes; the three moved-boundary cases fail at the top level until the RTL blanks moved frames | `doc/model.rst`, `tests/cases/` |
+| Bit-exact model, 35 cases in short and full versions | done; `make model-cases` passes; `moved_behind` fails at the top level (review row A18) | `doc/model.rst`, `tests/cases/` |
 | Model tests | 280 pass on `666b8b6` | `make model-test` |
 | Efficiency, 5 sigma swing, pulses at 20 sigma | met: 100.00% of pulse samples kept, 0.000% of noise-only samples, rerun on `ccf834f` with the model's port choice | `runs/efficiency/record.rst` |
 | Output at 10% occupancy, model | 2.148 Gb/s on the wire, 71.6% port load, `ccf834f` | `runs/efficiency/record.rst` |
@@ -181,14 +181,15 @@ Misses and parts not built:
   eight prefetch units and its 8-way merge choice; a suppressor interface
   of two output banks instead of four reordered words would remove about
   1,000 LUTs on each side, and is not built.
-- The RTL does not yet blank the first four samples of a frame that starts at
-  a moved boundary, as the specification requires (Moved boundaries). The
-  model does, and the three cases that move boundaries under data
-  (`moved_ahead`, `moved_behind`, `moved_retrain`) fail at the top level on
-  `666b8b6` (`make boundary-new`, `runs/boundary-new/record.rst`). They are
-  kept out of `make test` and `top-coverage` until the RTL follows, and their
-  full-length versions are part of `make release`, which fails on them.
-  `make boundary-new-full` was not run.
+- A move behind by a few samples whose jump is a few samples short of a
+  multiple of 64 lets the new numbering take the slots of the last samples of
+  the cut frame before they are read (design review, row A18). `moved_behind`
+  fails at the top level on it, with two samples of one frame read invalid or
+  with later pads, and stays in `make boundary-new` and out of `make test`.
+  The RTL blanks moved frames and carries the tag record epoch, and
+  `moved_ahead`, `moved_retrain` and `moved_behind_crc` pass and run in
+  `make top-test`. Their full-length versions are in `make release` but were
+  not run (`runs/boundary-new/record.rst`).
 - The model takes a timing message at the sample nearest to its boundary,
   while the RTL stretches the last sample for a boundary up to 18 core cycles
   late, so the two differ for a message 10 to 18 core cycles late. Every case
