@@ -97,3 +97,23 @@ move on pads 104 to 107 of the lane:
 With the epoch it passes. ``make boundary-new-full`` and the full-length
 versions of the four cases were not run. The main RTL of ``b453b6b`` was not
 run on ``moved_behind_crc``.
+
+``make test CHECK_JOBS=3 TOP_JOBS=3`` on ``e52ae5d`` passed 21 of its 22
+checks (lint, model, unit tests, ``top-test-bad``, ``top-reset-bad``,
+mutants, ``flow-synth``, ``flow-pack``, pins). ``top-test`` was stopped after
+its first six cases to leave time for the out-of-context runs. Of these,
+``common_mode_swing`` passed, and ``baseline_step``, ``clock_loss_ahead`` and
+``clock_loss_behind`` timed out at 900 s on a loaded machine, the same three
+as in the transmitter margin record. The other two were cut off by the stop.
+The moved-boundary cases that joined ``TOP_CASES`` passed in the runs above.
+
+Out of context on ``e52ae5d``:
+
+=================  ==========  ========================  ===========
+Unit               Aim         Result                    Target
+=================  ==========  ========================  ===========
+Link receiver      133.4 MHz   146.7 (seed 1), 147.5     ``link-pnr``
+                               (seed 2) MHz word clock,
+                               170.2 and 165.3 MHz core
+Timing core        106.7 MHz   111.2 MHz, seed 1         ``timing-pnr``
+=================  ==========  ========================  ===========
