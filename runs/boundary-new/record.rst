@@ -106,6 +106,10 @@ its first six cases to leave time for the out-of-context runs. Of these,
 ``clock_loss_behind`` timed out at 900 s on a loaded machine, the same three
 as in the transmitter margin record. The other two were cut off by the stop.
 The moved-boundary cases that joined ``TOP_CASES`` passed in the runs above.
+Run alone afterwards, ``clock_loss_ahead``, whose return from the oscillator
+moves a boundary and so blanks four samples and flips the epoch, passed
+(58 packets matched, 565 s). The rest of ``top-test`` was not run on this
+commit.
 
 Out of context on ``e52ae5d``:
 
