@@ -108,8 +108,8 @@ as in the transmitter margin record. The other two were cut off by the stop.
 The moved-boundary cases that joined ``TOP_CASES`` passed in the runs above.
 Run alone afterwards, ``clock_loss_ahead``, whose return from the oscillator
 moves a boundary and so blanks four samples and flips the epoch, passed
-(58 packets matched, 565 s). The rest of ``top-test`` was not run on this
-commit.
+(58 packets matched, 565 s), and so did ``count_restart_behind`` (55 packets,
+342 s). The rest of ``top-test`` was not run on this commit.
 
 Out of context on ``e52ae5d``:
 
