@@ -12,6 +12,8 @@ module sequencer
   input  logic [31:0] board_sample,
   input  logic        frame_start,
   input  frame_info_t board_frame_info,
+  input  logic        frame_moved,
+  input  logic        epoch,
   input  logic        clock_switch,
 
   input  logic [7:0]  link_ready,                // synchronized
@@ -19,6 +21,8 @@ module sequencer
 
   output slot_t       slot,
   output frame_info_t frame_info,
+  output logic        slot_stale,                // one of the first four samples after a moved boundary
+  output logic        slot_epoch,                // tag record epoch of the slot's sample
   output logic        slot_clock_switch,         // the slot's frame saw a clock switch
   output settings_t   settings
 );
@@ -28,6 +32,8 @@ module sequencer
     logic [7:0]  ready;                          // links ready for the whole board sample
     logic        clock_switch;
     logic        frame_start;
+    logic        moved;                          // the sample's frame started at a moved boundary
+    logic        epoch;
     logic [31:0] sample;
     frame_info_t frame_info;
   } record_t;
@@ -65,6 +71,8 @@ module sequencer
     ready:        ready_held & link_ready,
     clock_switch: switch_seen || clock_switch,
     frame_start:  frame_start,
+    moved:        frame_moved,
+    epoch:        epoch,
     sample:       board_sample,
     frame_info:   board_frame_info
   };
@@ -132,6 +140,8 @@ module sequencer
       slot_frame_start  <= 1'b0;
       slot_in_frame     <= '0;
       slot_clock_switch <= 1'b0;
+      slot_stale        <= 1'b0;
+      slot_epoch        <= 1'b0;
       frame_info        <= '0;
     end else begin
       slot_tick <= proc_tick;
@@ -140,6 +150,8 @@ module sequencer
         slot_frame_start  <= record_out.frame_start;
         slot_in_frame     <= record_out.frame_start ? 12'd0 : slot_in_frame + 1'b1;
         slot_clock_switch <= record_out.clock_switch;
+        slot_stale        <= record_out.moved && (record_out.frame_start || slot_in_frame < 12'(STALE_SAMPLES - 1));
+        slot_epoch        <= record_out.epoch;
         if (record_out.frame_start) frame_info <= record_out.frame_info;
       end
     end

@@ -49,6 +49,9 @@ module timing_core
   output slot_t              slot,
   output frame_info_t        frame_info,
   output logic               slot_clock_switch,
+  output logic               slot_stale,
+  output logic               slot_epoch,
+  output logic               epoch,              // level, to the word clocks
 
   // ASIC COMMANDS
   input  logic               command_valid,
@@ -85,6 +88,7 @@ module timing_core
   logic [11:0] sample_in_frame;
   logic        frame_start;
   frame_info_t board_frame_info;
+  logic        frame_moved;
   logic        sync_request;
 
   // RESETS
@@ -191,6 +195,8 @@ module timing_core
     .sample_in_frame  (sample_in_frame),
     .frame_start      (frame_start),
     .frame_info       (board_frame_info),
+    .frame_moved      (frame_moved),
+    .epoch            (epoch),
     .sync_request     (sync_request),
     .realignment      (realignment),
     .gap_event        (gap_event),
@@ -208,11 +214,15 @@ module timing_core
     .board_sample      (board_sample),
     .frame_start       (frame_start),
     .board_frame_info  (board_frame_info),
+    .frame_moved       (frame_moved),
+    .epoch             (epoch),
     .clock_switch      (clock_switch),
     .link_ready        (ready | injected[1]),
     .settings_shadow   (settings_shadow),
     .slot              (slot),
     .frame_info        (frame_info),
+    .slot_stale        (slot_stale),
+    .slot_epoch        (slot_epoch),
     .slot_clock_switch (slot_clock_switch),
     .settings          (settings)
   );

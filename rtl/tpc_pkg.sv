@@ -35,6 +35,7 @@ package tpc_pkg;
 
   // SKEW BUFFER AND SUPPRESSOR
   localparam int SKEW_SLOTS = 64;
+  localparam int STALE_SAMPLES = 4;          // samples blanked after a moved boundary
   localparam int SUPPRESS_DELAY = 7;         // samples between a sample and its decision
   localparam int PRE_MAX = 7;
   localparam int POST_MAX = 15;

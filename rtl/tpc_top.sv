@@ -153,6 +153,7 @@ module tpc_top
   table_write_t [7:0] table_write_in, table_write;
   slot_t              slot;
   frame_info_t        frame_info;
+  logic               slot_stale, slot_epoch, epoch;
   logic [7:0]         link_reset;
   logic [31:0]        return_stable;
   logic               neighbour_exclusion;
@@ -188,6 +189,7 @@ module tpc_top
     .link_ready(link_ready), .link_injected(inject_enable), .settings_shadow(settings_shadow), .settings(settings),
     .table_write_in(table_write_in), .table_write(table_write),
     .slot(slot), .frame_info(frame_info), .slot_clock_switch(slot_clock_switch),
+    .slot_stale(slot_stale), .slot_epoch(slot_epoch), .epoch(epoch),
     .command_valid(1'b0), .command_opcode(3'd0), .command_address(4'd0), .command_argument(7'd0),
     .command_accept(command_accept), .asic_cmd(asic_cmd), .asic_clk_toggle(asic_clk_toggle),
     .timing_crc_error(timing_crc_error), .timing_type_error(timing_type_error), .realignment(realignment),
@@ -264,7 +266,7 @@ module tpc_top
     logic [39:0]      buf_data;
     logic [3:0]       buf_tag_we;
     logic [3:0][5:0]  buf_tag_addr;
-    logic [3:0][8:0]  buf_tag_record;
+    logic [3:0][9:0]  buf_tag_record;
     logic             corrected_valid;
     cm_group_t        corrected_group;
 
@@ -291,7 +293,7 @@ module tpc_top
     end
 
     link_rx #(.ASIC(asic)) link (
-      .eclk(eclk), .word_clk(word_clk), .word_rst(word_rst), .lane(lane_in[4 * asic +: 4]),
+      .eclk(eclk), .word_clk(word_clk), .word_rst(word_rst), .lane(lane_in[4 * asic +: 4]), .epoch(epoch),
       .ready(link_ready[asic]), .crc_error(crc_error[asic]), .sync_lost(sync_lost[asic]),
       .lane_status(lane_status[asic]),
       .buf_data_we(buf_data_we), .buf_data_addr(buf_data_addr), .buf_data(buf_data),
@@ -301,7 +303,7 @@ module tpc_top
       .word_clk(word_clk), .word_rst(word_rst),
       .buf_data_we(buf_data_we), .buf_data_addr(buf_data_addr), .buf_data(buf_data),
       .buf_tag_we(buf_tag_we), .buf_tag_addr(buf_tag_addr), .buf_tag_record(buf_tag_record),
-      .core_clk(core_clk), .core_rst(chain_rst), .slot(slot),
+      .core_clk(core_clk), .core_rst(chain_rst), .slot(slot), .slot_stale(slot_stale), .slot_epoch(slot_epoch),
       .out_valid(skew_valid[asic]), .out_group(skew_group[asic]), .hb_error(hb_error[asic]));
 
     cm_engine #(.ASIC(asic)) engine (
