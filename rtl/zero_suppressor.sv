@@ -13,7 +13,10 @@ module zero_suppressor
   output zs_word_t [3:0]  out_word,
   input  logic [1:0]      out_take,       // words taken a cycle earlier
   output logic [15:0]     done_passes,
-  output logic            overflow
+  output logic            overflow,
+  output logic            loss_valid,     // held until loss_take
+  output logic [6:0]      loss_frame,     // frame number modulo 128
+  input  logic            loss_take       // registered, the strobe shown a cycle earlier was taken
 );
   localparam int STORE_SAMPLES = 128;        // per-pad sample history, two banks
   localparam int AGE_LIMIT = 126;            // input samples since the first sample of a cluster
@@ -38,6 +41,7 @@ module zero_suppressor
     logic [31:0] sample;                     // last sample of the clusters
     logic [11:0] sif_last;
     logic        new_frame;                  // a frame started after the previous pass in the queue
+    logic [2:0]  frame_low;                  // frame number bits 2:0, see FRAME NUMBERS
   } pass_t;
 
   // Queue entry, one per group that closes clusters.
@@ -107,6 +111,7 @@ module zero_suppressor
   // INPUT INDEX
 
   logic [15:0] in_index;                     // input sample now arriving
+  logic [6:0]  in_frame;                     // frame of the latest frame start, modulo 128
 
   // ALIGNMENT
   // The state store below is addressed by the group of stage B and C, so every sample must
@@ -130,11 +135,13 @@ module zero_suppressor
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       in_index       <= '0;
+      in_frame       <= '1;
       group_expected <= '0;
       lost           <= 1'b0;
       sample_counted <= 1'b0;
       seen_sample    <= '0;
     end else if (in_valid) begin
+      if (frame_begin) in_frame <= in_frame + 1'b1;
       group_expected <= in_group.group + 1'b1;
       seen_sample    <= in_group.sample;
       if (group_error) lost <= 1'b1;
@@ -194,6 +201,22 @@ module zero_suppressor
       positions[0] <= '{sample: in_group.sample, sif: in_group.pos.sample_in_frame,
                         frame_start: in_group.pos.frame_start, limit_m1: limit_now_m1};
       for (int k = 1; k < 8; k++) positions[k] <= positions[k-1];
+    end
+
+  // The frame starts of the line again, for the frame count only. The line holds no valid
+  // position after a reset, and after a restart those of the samples taken in before the input
+  // stopped are never decided, so both clear it.
+  logic [7:0] start_line;
+  logic       decided_counts;                // decided is a counted frame start
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      start_line     <= '0;
+      decided_counts <= 1'b0;
+    end else begin
+      if (take_in && in_group.first)
+        start_line <= {realign ? 7'd0 : start_line[6:0], in_group.pos.frame_start};
+      decided_counts <= start_line[7];
     end
 
   // GROUP PIPELINE, STAGE B
@@ -360,13 +383,14 @@ module zero_suppressor
   logic [15:0]        decided_next;         // input index after the pass now in stage C
   logic [15:0]        decided_passes;
   logic               frame_passed;         // a frame start was decided after the last pass queued
+  logic [6:0]         decided_frame;        // frame of sample d-1, that of the clusters closing now
 
   assign queue_count = queue_wr - queue_rd;
 
   assign queue_write   = c_valid && close != 4'd0;
   assign queue_wr_data = '{first: !pass_open, group: c_group, mask: close, closed: closed,
                            pass: '{id: c_index, sample: previous_sample, sif_last: previous_sif,
-                                   new_frame: frame_passed}};
+                                   new_frame: frame_passed, frame_low: decided_frame[2:0]}};
   assign queue_rd_next = queue_rd + QBITS'(queue_pop);
 
   // A read of the address being written is skipped. That entry is not visible
@@ -375,6 +399,20 @@ module zero_suppressor
     .wr_clk(clk), .wr_en(queue_write), .wr_addr(queue_fill[QBITS-1:0]), .wr_data(queue_wr_data),
     .rd_clk(clk), .rd_en(queue_rd_next[QBITS-1:0] != queue_fill[QBITS-1:0]),
     .rd_addr(queue_rd_next[QBITS-1:0]), .rd_data(head));
+
+  // FRAME NUMBERS
+  // A pass carries the number of its frame, counted in step with the frames that the builder
+  // takes up. The queue RAM has room for three bits only, so the other four sit beside it in
+  // distributed RAM with the same addresses.
+  (* ram_style = "distributed" *) logic [3:0] frame_high_store [QUEUE_DEPTH];
+  logic [3:0] head_frame_high;
+
+  always_ff @(posedge clk)
+    if (queue_write) frame_high_store[queue_fill[QBITS-1:0]] <= decided_frame[6:3];
+
+  always_ff @(posedge clk)
+    if (queue_rd_next[QBITS-1:0] != queue_fill[QBITS-1:0])
+      head_frame_high <= frame_high_store[queue_rd_next[QBITS-1:0]];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -387,6 +425,7 @@ module zero_suppressor
       pass_count   <= '0;
       decided_passes <= '0;
       frame_passed <= 1'b1;
+      decided_frame <= '1;
     end else begin
       if (queue_write) queue_fill <= queue_fill + 1'b1;
       queue_wr     <= queue_fill;
@@ -399,6 +438,8 @@ module zero_suppressor
       if (pass_decided) decided_passes <= decided_next;
       if (realign || (c_valid && c_last && decided.frame_start)) frame_passed <= 1'b1;
       else if (queue_write && !pass_open)                        frame_passed <= 1'b0;
+      if (realign)                                     decided_frame <= in_frame;
+      else if (c_valid && c_last && decided_counts)    decided_frame <= decided_frame + 1'b1;
     end
 
   // in_index has already moved past the sample in stage C, so it gives the
@@ -418,6 +459,7 @@ module zero_suppressor
     logic [15:0] pass_id;
     logic [31:0] sample;
     logic        new_frame;
+    logic [6:0]  frame;
     logic [31:0] header;
     logic [15:0] first;                      // input index of the first sample
     logic [4:0]  pairs_m1;                   // pair words less one
@@ -425,6 +467,7 @@ module zero_suppressor
 
   entry_t       current;
   pass_t        current_pass;
+  logic [6:0]   current_frame;
   logic         current_valid;
   logic         current_opens;              // next cluster unpacked opens a pass
   logic [3:0]   remaining;
@@ -468,6 +511,7 @@ module zero_suppressor
     unpacked.pass_id = current_pass.id;
     unpacked.sample  = current_pass.sample;
     unpacked.new_frame = current_pass.new_frame;
+    unpacked.frame   = current_frame;
     unpacked.header  = {8'(PADS * ASIC) + 8'({current.group, pick}),
                         current_pass.sif_last - 12'(picked.length_m1), 8'(picked.length_m1) + 8'd1,
                         1'b0, picked.fallback, picked.saturated, picked.continued};
@@ -483,6 +527,7 @@ module zero_suppressor
       current_valid <= 1'b0;
       current       <= '0;
       current_pass  <= '0;
+      current_frame <= '0;
       current_opens <= 1'b0;
       remaining     <= '0;
       queue_rd      <= '0;
@@ -499,6 +544,7 @@ module zero_suppressor
         remaining     <= head.mask;
         if (head.first) begin
           current_pass  <= head.pass;
+          current_frame <= {head_frame_high, head.pass.frame_low};
           current_opens <= 1'b1;
         end
       end
@@ -577,6 +623,64 @@ module zero_suppressor
   assign owed_append = owed_head + 2'(owed_count);
   assign drained     = idle && !owed;
 
+  // LOSS STROBE
+  // The builder flags a frame covered by a span word only when its loss bit is set, so every
+  // frame after the first of an owed run that loses a pass is named to it by the strobe. The
+  // first frame is left out, because the builder may already have taken it up, and its owed word
+  // marks it. Frames that start while the input is stopped lose everything and are named one by
+  // one by a walk from the last decided frame. An owed word after the first waits until the
+  // strobe is taken, so each bit is set before the builder can pass the words that follow it.
+  logic [6:0] loss_last;                    // frame of the latest drop of the owed run
+  logic [6:0] walk, walk_end;               // last frame named by the walk, and its goal
+  logic       walk_started;
+  logic       walking, walk_step;
+  logic       loss_free, loss_due, loss_hold, loss_new;
+
+  assign loss_free = !loss_valid || loss_take;
+  assign walking   = walk != walk_end;
+  assign walk_step = walking && loss_free;
+  assign loss_due  = owed && !dropping && next.frame != loss_last;
+  assign loss_hold = loss_due && (!loss_free || walking);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      walk         <= '1;
+      walk_end     <= '1;
+      walk_started <= 1'b0;
+    end else begin
+      if (lost && !b_valid && !c_valid) begin
+        walk_end <= in_frame;
+        if (!walk_started && !walking) walk <= decided_frame;
+        walk_started <= 1'b1;
+      end else begin
+        if (!walking) begin
+          walk     <= decided_frame;
+          walk_end <= decided_frame;
+        end
+        if (!lost) walk_started <= 1'b0;
+      end
+      if (walk_step) walk <= walk + 1'b1;
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      loss_valid <= 1'b0;
+      loss_frame <= '0;
+      loss_last  <= '0;
+    end else begin
+      if (walk_step) begin
+        loss_valid <= 1'b1;
+        loss_frame <= walk + 1'b1;
+      end else if (loss_new) begin
+        loss_valid <= 1'b1;
+        loss_frame <= next.frame;
+      end else if (loss_take) begin
+        loss_valid <= 1'b0;
+      end
+      if (realign)         loss_last <= in_frame;
+      else if (owed_write) loss_last <= next.frame;
+    end
+
   logic         room;                       // a word can be issued
   logic [10:0]  room_pairs;                 // free space less six, signed
   logic         fits, queue_calm, admit, give_up, owed_out;
@@ -612,7 +716,7 @@ module zero_suppressor
     dropping = drop_pass && !next.pass_first;
     fits = !room_pairs[10] && {room_pairs[9:0], !pass_word_due} >= {5'd0, next.pairs_m1, 1'b1};
     queue_calm = queue_count < QUEUE_PRESSURE[QBITS:0] && pass_count < PASS_PRESSURE[PBITS:0];
-    owed_out = owed && room && copy_state == SCAN;
+    owed_out = owed && room && copy_state == SCAN && (owed_first[owed_head] || (!loss_valid && !walking));
     give_up = dropping || owed || (next_checked && (!next_fresh || !queue_calm));
     admit = !give_up && next_checked && fits;
   end
@@ -638,7 +742,7 @@ module zero_suppressor
       emit = 1'b1;
       emit_word.kind = owed_span[owed_head] ? ZS_OVERFLOW_SPAN : ZS_OVERFLOW;
     end else if (next_valid) begin
-      if (give_up) begin
+      if (give_up && !loss_hold) begin
         slot_pop = 1'b1;
         if (!dropping && !owed && room) begin
           emit = 1'b1;
@@ -689,7 +793,7 @@ module zero_suppressor
 
         // A cluster that does not fit yet waits for the reader as long as its
         // samples stay in the store and the queue is not filling up.
-        if (give_up && !dropping) begin
+        if (give_up && !dropping && !loss_hold) begin
           drop_pass <= 1'b1;
           drop_id   <= next.pass_id;
           overflow  <= 1'b1;
@@ -729,7 +833,9 @@ module zero_suppressor
       end
     end
 
-  assign owed_write = copy_state == SCAN && !owed_out && next_valid && give_up && !dropping && (owed || !room);
+  assign owed_write = copy_state == SCAN && !owed_out && next_valid && give_up && !dropping && (owed || !room) &&
+                      !loss_hold;
+  assign loss_new   = owed_write && loss_due;
 
   always_ff @(posedge clk)
     if (owed_write)     owed_sample[owed_place] <= next.sample;
@@ -809,5 +915,5 @@ module zero_suppressor
   // queue_push is kept for the testbench, which checks the queue against overrun.
   logic unused;
   assign unused = ^{settings, previous.frame_start, previous.limit_m1, current.first, current.mask,
-                    current.pass, queue_push};
+                    current.pass, current_pass.frame_low, queue_push};
 endmodule

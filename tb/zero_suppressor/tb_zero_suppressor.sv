@@ -26,13 +26,43 @@ module tb_zero_suppressor;
   logic [1:0]      out_take;
   logic [15:0]     done_passes;
   logic            overflow;
+  logic            loss_valid, loss_take;
+  logic [6:0]      loss_frame;
 
   always #6.25 clk = ~clk;
 
   zero_suppressor #(.ASIC(ASIC)) dut (
     .clk(clk), .rst(rst), .settings(settings), .in_valid(in_valid), .in_group(in_group),
     .out_avail(out_avail), .out_word(out_word), .out_take(out_take),
-    .done_passes(done_passes), .overflow(overflow));
+    .done_passes(done_passes), .overflow(overflow),
+    .loss_valid(loss_valid), .loss_frame(loss_frame), .loss_take(loss_take));
+
+  // LOSS STROBES
+  // Taken in the suppressor's turn of eight, as the frame builder does. A strobe may only name a
+  // frame that has started at the input, at most 96 frames back.
+  logic [2:0] loss_turn;
+  logic [6:0] frames_started;
+  int         loss_strobes;
+  bit         strobed [int];                 // frame numbers named by loss strobes
+
+  always @(posedge clk)
+    if (rst) begin
+      loss_turn      <= 3'd0;
+      loss_take      <= 1'b0;
+      frames_started <= '1;
+      loss_strobes   <= 0;
+    end else begin
+      loss_turn <= loss_turn + 1'b1;
+      loss_take <= loss_valid && loss_turn == 3'(ASIC);
+      if (in_valid && in_group.first && in_group.pos.frame_start) frames_started <= frames_started + 1'b1;
+      if (loss_valid && loss_turn == 3'(ASIC)) begin
+        loss_strobes <= loss_strobes + 1;
+        strobed[int'(loss_frame)] = 1'b1;
+        if (7'(frames_started - loss_frame) >= 7'd96)
+          $error("loss strobe names frame %0d, %0d frames ahead of the input", loss_frame,
+                 7'(loss_frame - frames_started));
+      end
+    end
 
   // STIMULUS
 
@@ -284,19 +314,27 @@ module tb_zero_suppressor;
 
   // FRAME MARKS
   // Every frame that lost a pass must be named by an overflow word, or lie in
-  // the range of a span word.
+  // the range of a span word and be named by a loss strobe. A strobe must name
+  // a frame that lost a pass.
   int frame_of [logic [31:0]];              // input sample to frame index
+  int number_of [int];                      // frame index to the suppressor's frame number
   int pass_after [logic [31:0]];            // input sample to the pass that closes clusters ending there
   bit frame_dropped [int];
   bit frame_marked [int];
 
   task automatic index_frames();
-    int frame, pass;
+    int frame, pass, number;
     frame = 0;
     pass = 0;
+    number = 127;
     for (int index = 0; index < sample_count; index++) begin
-      if (stimulus[index].reset_before) pass = 0;
+      if (stimulus[index].reset_before) begin
+        pass = 0;
+        number = 127;
+      end
       if (stimulus[index].frame_start || stimulus[index].reset_before) frame++;
+      if (stimulus[index].frame_start) number = (number + 1) % 128;
+      number_of[frame] = number;
       frame_of[stimulus[index].sample] = frame;
       pass_after[stimulus[index].sample] = pass + 8;
       pass++;
@@ -315,7 +353,14 @@ module tb_zero_suppressor;
         if (missing == 0) fail($sformatf("frame %0d lost clusters and carries no overflow mark", frame));
         missing++;
       end
-    $display("frames with drops %0d, unmarked %0d, span words %0d", frame_dropped.size(), missing, span_words);
+    foreach (strobed[number]) begin
+      bit found;
+      found = 1'b0;
+      foreach (frame_dropped[frame]) if (number_of[frame] == number) found = 1'b1;
+      if (!found) fail($sformatf("loss strobe names frame number %0d, which lost nothing", number));
+    end
+    $display("frames with drops %0d, unmarked %0d, span words %0d, loss strobes %0d", frame_dropped.size(), missing,
+             span_words, loss_strobes);
   endtask
 
   task automatic check_word(input zs_word_t word);
@@ -349,7 +394,8 @@ module tb_zero_suppressor;
         end
         frame_marked[frame_of[word.data]] = 1'b1;
         if (word.kind == ZS_OVERFLOW_SPAN && span_first >= 0)
-          for (int frame = span_first; frame < frame_of[word.data]; frame++) frame_marked[frame] = 1'b1;
+          for (int frame = span_first; frame < frame_of[word.data]; frame++)
+            if (strobed.exists(number_of[frame])) frame_marked[frame] = 1'b1;
         pointer = search;
       end
       return;

@@ -15,13 +15,28 @@ module tb_zs_equivalence;
   zs_word_t [3:0]  word, word_ref;
   logic [15:0]     done, done_ref;
   logic            overflow, overflow_ref;
+  logic            loss_valid, loss_take;
+  logic [6:0]      loss_frame;
+  logic [2:0]      loss_turn;
 
   always #6.25 clk = ~clk;
 
   zero_suppressor #(.ASIC(ASIC)) dut (
     .clk(clk), .rst(rst), .settings(settings), .in_valid(in_valid), .in_group(in_group),
     .out_avail(avail), .out_word(word), .out_take(out_take_dut),
-    .done_passes(done), .overflow(overflow));
+    .done_passes(done), .overflow(overflow),
+    .loss_valid(loss_valid), .loss_frame(loss_frame), .loss_take(loss_take));
+
+  // loss strobes, taken in the suppressor's turn of eight
+
+  always @(posedge clk)
+    if (rst) begin
+      loss_turn <= 3'd0;
+      loss_take <= 1'b0;
+    end else begin
+      loss_turn <= loss_turn + 1'b1;
+      loss_take <= loss_valid && loss_turn == 3'(ASIC);
+    end
 
   zero_suppressor_reference #(.ASIC(ASIC)) reference (
     .clk(clk), .rst(rst), .settings(settings), .in_valid(in_valid), .in_group(in_group),

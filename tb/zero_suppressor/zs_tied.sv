@@ -10,10 +10,14 @@ module zs_tied
   output zs_word_t [3:0]  out_word,
   input  logic [1:0]      out_take,
   output logic [15:0]     done_passes,
-  output logic            overflow
+  output logic            overflow,
+  output logic            loss_valid,
+  output logic [6:0]      loss_frame,
+  input  logic            loss_take
 );
   zero_suppressor #(.ASIC(5)) suppressor (
     .clk(clk), .rst(rst), .settings(SETTINGS_DEFAULT), .in_valid(in_valid), .in_group(in_group),
     .out_avail(out_avail), .out_word(out_word), .out_take(out_take),
-    .done_passes(done_passes), .overflow(overflow));
+    .done_passes(done_passes), .overflow(overflow),
+    .loss_valid(loss_valid), .loss_frame(loss_frame), .loss_take(loss_take));
 endmodule
