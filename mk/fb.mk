@@ -1,4 +1,4 @@
-FB_RTL := rtl/fb_pkg.sv rtl/fb_sync_fifo.sv rtl/fb_record_fifo.sv rtl/fb_store.sv rtl/fb_prefetch.sv rtl/fb_write.sv rtl/token_bucket.sv rtl/derandomizer.sv \
+FB_RTL := rtl/fb_pkg.sv rtl/fb_sync_fifo.sv rtl/fb_record_fifo.sv rtl/fb_store.sv rtl/fb_prefetch.sv rtl/fb_loss.sv rtl/fb_write.sv rtl/token_bucket.sv rtl/derandomizer.sv \
           rtl/packet_dispatch.sv rtl/frame_builder.sv
 FB_TB := tb/frame_builder/tb_fb_pkg.sv tb/frame_builder/tb_zs_source.sv tb/frame_builder/tb_port.sv \
          tb/frame_builder/tb_frame_builder.sv
@@ -29,10 +29,11 @@ fb-test: fb-lint fb-test-good fb-test-bad
 # side is held in reset, every port falling once a frame is handed out, so that its resends
 # would leave after the deadline, a TX reset of 300 us at the shortest heartbeat period, and
 # every port down for 2 ms at that period, once more with the deadline of every short frame
-# checked, and every port down for 9.2 ms, longer than the 2^15 passes that a done count can lag.
+# checked, every port down for 9.2 ms, longer than the 2^15 passes that a done count can lag, and
+# a span marker over quiet frames, of which only those named by loss strobes may be flagged.
 # Every run is reported, and the target fails after the last.
 FB_RUNS := plain tx-reset core-reset release-loss cut-cancel short-frames tx-hold late-resend tx-hold-long ports-down \
-           ports-down-deadline ports-down-long
+           ports-down-deadline ports-down-long span-marker
 fb-test-good: $(FB_BUILD)/obj/Vtb_frame_builder
 	failed=; for run in $(FB_RUNS); do \
 	  case $$run in plain) option= ;; *) option=--$$run ;; esac; \

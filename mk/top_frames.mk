@@ -1,9 +1,9 @@
 # DIRECTED RUNS OF LOST AND DROPPED FRAMES
-# These runs check the rules of Ports, tokens and the deadline on owed frames, span markers and
-# the release check, which the frame builder of this revision does not follow yet, so they stay
+# These runs check the rules of Ports, tokens and the deadline on owed frames and the release
+# check, which the frame builder of this revision does not follow yet, so they stay
 # out of make test. Each run is reported, and the target fails after the last.
 FRAMES_NEW_CASES := tests/cases/reset_tx_owed.yaml
-FRAMES_NEW_FB_RUNS := span-marker
+FRAMES_NEW_FB_RUNS :=
 FRAMES_NEW_TIMEOUT ?= 3600
 
 .PHONY: frames-new

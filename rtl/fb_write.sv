@@ -15,6 +15,9 @@ module fb_write
   input  zs_word_t [7:0][3:0]      zs_word,
   output logic [7:0][1:0]          zs_take,
   input  logic [7:0][15:0]         zs_done_passes,
+  input  logic [7:0]               zs_loss_valid,
+  input  logic [7:0][6:0]          zs_loss_frame,
+  output logic [7:0]               zs_loss_take,
 
   output logic [1:0]               ram_en,
   output logic [1:0][ROW_BITS-1:0] ram_row,
@@ -248,6 +251,15 @@ module fb_write
     );
   end
 
+  // LOSS BITS
+  logic frame_lost;                          // the frame taken up lost clusters behind a span marker
+
+  fb_loss loss (
+    .clk(clk), .rst(rst),
+    .loss_valid(zs_loss_valid), .loss_frame(zs_loss_frame), .loss_take(zs_loss_take),
+    .take_up(ff_pop), .frame_lost(frame_lost)
+  );
+
   // NEXT PASS
   // The pass of tick t closes the clusters whose last sample is that of tick t - 8
   // (SUPPRESS_DELAY + 1), so the next pass starts a frame when its start tick is pass + 1 - 8.
@@ -350,8 +362,9 @@ module fb_write
       res_wait[k]   = done_with[k] && cur_valid && lq_overflow[k] && lq_head_new[k];
       res_act[k]    = !res_ok[k] && !res_fire[k] && !res_late[k] && !res_fire_late[k] &&
                       (lq_marker[k] ? compare_ready : seen_all);
-      // A span marker of a later pass also marks every frame that the builder passes meanwhile.
-      res_ovf[k]    = (res_match[k] && lq_overflow[k]) || (has_frame && lq_span[k]);
+      // A span marker of a later pass stands for no words in the frames passed meanwhile, and
+      // their loss bits flag those that lost clusters.
+      res_ovf[k]    = res_match[k] && lq_overflow[k];
     end
 
   assign late_pending = |res_late || |res_fire_late || |res_wait;
@@ -1136,7 +1149,7 @@ module fb_write
           following       <= ff_head.start_sample + 1'b1;
           pass            <= pass + 1'b1;
           done_with       <= '0;
-          ovf_cur         <= ovf_next | ovf_to_next;
+          ovf_cur         <= ovf_next | ovf_to_next | frame_lost;
           ovf_next        <= 1'b0;
           full_seen       <= 1'b0;
           lbuf_lost       <= 1'b0;
@@ -1183,6 +1196,6 @@ module fb_write
     end
 
   logic unused;
-  assign unused = ^{ff_full, cur.prior_mask, slot.service_start, cur.start_tick, cur.start_sample, budget[3:0],
+  assign unused = ^{ff_full, lq_span, cur.prior_mask, slot.service_start, cur.start_tick, cur.start_sample, budget[3:0],
                     cur.info.gap_frames, cur.payload_limit, settings};
 endmodule

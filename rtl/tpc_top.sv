@@ -250,6 +250,8 @@ module tpc_top
   logic [7:0][1:0]      zs_take;
   zs_word_t [7:0][3:0]  zs_word;
   logic [7:0][15:0]     zs_done_passes;
+  logic [7:0]           zs_loss_valid, zs_loss_take;
+  logic [7:0][6:0]      zs_loss_frame;
   logic [7:0]           zs_overflow, hb_error, sync_lost;
   logic [7:0][3:0]      crc_error;
   logic [7:0]           skew_valid, engine_valid;
@@ -315,7 +317,8 @@ module tpc_top
       .clk(core_clk), .rst(chain_rst), .settings(chain_settings),
       .in_valid(corrected_valid), .in_group(corrected_group),
       .out_avail(zs_avail[asic]), .out_word(zs_word[asic]), .out_take(zs_take[asic]),
-      .done_passes(zs_done_passes[asic]), .overflow(zs_overflow[asic]));
+      .done_passes(zs_done_passes[asic]), .overflow(zs_overflow[asic]),
+      .loss_valid(zs_loss_valid[asic]), .loss_frame(zs_loss_frame[asic]), .loss_take(zs_loss_take[asic]));
   end
 
   // TEST DATA INJECTION
@@ -348,6 +351,7 @@ module tpc_top
   frame_builder builder (
     .core_clk(core_clk), .core_rst(builder_core_rst), .settings(settings), .slot(slot), .frame_info(frame_info),
     .clock_switch(slot_clock_switch), .zs_avail(zs_avail), .zs_word(zs_word), .zs_take(zs_take), .zs_done_passes(zs_done_passes),
+    .zs_loss_valid(zs_loss_valid), .zs_loss_frame(zs_loss_frame), .zs_loss_take(zs_loss_take),
     .tx_clk(tx_clk), .tx_rst(builder_tx_rst),
     .pkt_valid(pkt_valid), .pkt_data(pkt_data), .pkt_last(pkt_last), .pkt_ready(pkt_ready),
     .pkt_sent(pkt_sent), .port_up(port_up & port_enable_tx),

@@ -19,7 +19,8 @@ TX_NS = 8.0
 RESET_NS = 100.0               # testbench sources leave reset
 FIRST_TICK_CYCLE = 40          # core cycles from the end of reset to tick 0, as driven by the testbench
 ZS_DATA, ZS_PASS, ZS_OVERFLOW, ZS_OVERFLOW_SPAN = 0, 1, 2, 3
-SPAN_LIST_WORDS = 4
+LOSS_STROBE = 4                # not a word: the source raises its loss strobe with this frame number
+FRAME_NUMBERS = 128            # loss strobes name frames modulo this, counted from the first taken up
 WIRE_OVERHEAD = 66             # bytes per packet on the wire besides the payload
 RELEASE_DELAY_US = 5           # last sample's tick to the release check, about
 CHECK_STATES = {"sum": 3, "compare": 4, "done": 5}   # check_state codes of packet_dispatch
@@ -184,7 +185,8 @@ def main():
 
     if args.span_marker:
         # Four owed markers for 7000 to 7003, then a span over 7004 to 7008 in which ASIC 4
-        # loses clusters in 7005 and 7008 alone and closes none in 7004, 7006 and 7007.
+        # loses clusters in 7005 and 7008 alone and closes none in 7004, 7006 and 7007. The
+        # suppressor names 7005 and 7008 by its loss strobe before the span marker goes out.
         place = next(index for index, item in enumerate(scenario) if item["count"] == 5008)
         span = [dict(count=7000 + number, samples=64, occupancy=0.10) for number in range(10)]
         for number in range(4):
@@ -213,9 +215,10 @@ def main():
     for frame in scenario:
         if frame.get("span"):
             asic, offset, bits = frame["span"]
-            span_words[asic] = [(ZS_OVERFLOW_SPAN, None, frame, offset)] + [
-                (ZS_OVERFLOW_SPAN, (bits >> (32 * word)) & 0xFFFFFFFF, None, None)
-                for word in range(SPAN_LIST_WORDS)]
+            head = next(index for index, item in enumerate(scenario) if item.get("span_head") == asic)
+            span_words[asic] = [(LOSS_STROBE, (head + number) % FRAME_NUMBERS, None, None)
+                                for number in range(bits.bit_length()) if bits >> number & 1]
+            span_words[asic].append((ZS_OVERFLOW_SPAN, None, frame, offset))
     span_frames = {}
     span_sample = 0
     for frame in scenario:

@@ -32,6 +32,8 @@ module tb_frame_builder;
   zs_word_t [7:0][3:0] zs_word;
   logic [7:0][1:0]     zs_take;
   logic [7:0][15:0]    zs_done_passes;
+  logic [7:0]          zs_loss_valid, zs_loss_take;
+  logic [7:0][6:0]     zs_loss_frame;
   int                  zs_peak [8];
   int                  zs_dropped [8];
   string               zs_path [8];
@@ -46,6 +48,7 @@ module tb_frame_builder;
   frame_builder dut (
     .core_clk(core_clk), .core_rst(core_rst), .settings(settings), .slot(slot), .frame_info(frame_info),
     .zs_avail(zs_avail), .zs_word(zs_word), .zs_take(zs_take), .zs_done_passes(zs_done_passes),
+    .zs_loss_valid(zs_loss_valid), .zs_loss_frame(zs_loss_frame), .zs_loss_take(zs_loss_take),
     .tx_clk(tx_clk), .tx_rst(tx_rst),
     .pkt_valid(pkt_valid), .pkt_data(pkt_data), .pkt_last(pkt_last),
     .pkt_ready(pkt_ready), .pkt_sent(pkt_sent), .port_up(port_up),
@@ -58,6 +61,7 @@ module tb_frame_builder;
       .latency(zs_latency + 3 * k), .tick(slot.tick), .path(zs_path[k]),
       .avail(zs_avail[k]), .word(zs_word[k]), .take(zs_take[k]),
       .done_passes(zs_done_passes[k]), .peak_depth(zs_peak[k]),
+      .loss_valid(zs_loss_valid[k]), .loss_frame(zs_loss_frame[k]), .loss_take(zs_loss_take[k]),
       .dropped(zs_dropped[k])
     );
   end

@@ -14,6 +14,9 @@ module tb_zs_source
   output zs_word_t [3:0] word,
   input  logic [1:0]    take,               // words taken a cycle earlier
   output logic [15:0]   done_passes,
+  output logic          loss_valid,
+  output logic [6:0]    loss_frame,
+  input  logic          loss_take,
   output int            peak_depth,
   output int            dropped             // passes sent as an overflow marker only
 );
@@ -29,6 +32,7 @@ module tb_zs_source
 
   int unsigned  file_pass [$];
   zs_word_t     file_word [$];
+  bit           file_strobe [$];              // kind 4, a loss strobe naming frame number data
 
   initial begin
     int          file, status, kind;
@@ -42,7 +46,8 @@ module tb_zs_source
       if (status != 3) $fatal(1, "unreadable line in %s", path);
       if (pass == 32'hFFFF_FFFF) break;
       file_pass.push_back(pass);
-      file_word.push_back('{kind: zs_kind_t'(kind), data: data});
+      file_word.push_back('{kind: zs_kind_t'(kind == 4 ? 0 : kind), data: data});
+      file_strobe.push_back(kind == 4);
     end
     $fclose(file);
   end
@@ -80,6 +85,8 @@ module tb_zs_source
       pass_tick.delete();
       done_pipe.delete();
       for (int i = 1; i < DONE_DELAY; i++) done_pipe.push_back(16'd0);
+      loss_valid    <= 1'b0;
+      loss_frame    <= '0;
       if (rst) begin
         peak_depth <= 0;
         dropped    <= 0;
@@ -87,7 +94,11 @@ module tb_zs_source
     end else begin
       int unsigned line, passes, pass;
       int          kept, depth, backlog;
-      logic        issue;
+      logic        issue, loss_pending;
+
+      // loss strobe, held until taken, and no word is issued meanwhile
+      loss_pending = loss_valid && !loss_take;
+      if (loss_take) loss_valid <= 1'b0;
 
       // port: words taken in the cycle before leave the head
       for (int i = 0; i < int'(take); i++) void'(head.pop_front());
@@ -112,6 +123,14 @@ module tb_zs_source
       while (line < file_pass.size() && (file_pass[line] < base + passes || file_pass[line] < drop_below)) line++;
       while (passes < pass_tick.size() && cycle >= pass_tick[passes] + latency) begin
         pass = base + passes;
+        if (loss_pending) break;
+        if (line < file_pass.size() && file_pass[line] == pass && file_strobe[line]) begin
+          loss_valid <= 1'b1;
+          loss_frame <= 7'(file_word[line].data);
+          line++;
+          if (line >= file_pass.size() || file_pass[line] != pass) passes++;
+          break;
+        end
         if (line < file_pass.size() && file_pass[line] == pass && file_word[line].kind != ZS_DATA &&
             backlog >= CAPACITY) begin
           // no room, so the pass's clusters are dropped and only the overflow marker is sent
