@@ -402,17 +402,28 @@ every test named for them is not yet written.
        set by the suppressor at the drop, gives the same flags (10 to 13, 15
        and 18) and leaves 14, 16 and 17 whole.
      - low
-     - No loss list and no format change. Each suppressor raises a registered
-       loss strobe with its frame number modulo 128 (counted from the
-       frame-start bit that each pass already carries). The builder takes one
-       strobe per cycle in turn, which keeps up since an ASIC drops at most
-       one pass per sample of 20 cycles. It sets one bit of a 128-bit vector,
-       which is cleared when it takes the frame up, and a frame with its bit
-       set is overflowed. The vector covers the same 128 frames as the list,
-       against the span bound of 81. This is about 130
-       flip-flops and 200 LUTs.
-     - Builder run ``span-marker``, unchanged, which must pass with the loss
-       bits in place of the list.
+     - Fixed, with no loss list and no format change. Each suppressor counts
+       frame starts at its input and queues each pass with its frame number
+       modulo 128 (three bits in the queue RAM, four in distributed RAM
+       beside it). A drop of an owed run in a frame after that of the run's
+       previous drop raises a registered loss strobe, held until taken, and
+       frames that start while the input is stopped are named one by one.
+       The assumption that an ASIC drops at most one pass per sample does
+       not hold: while markers are owed the queue drains one entry per
+       cycle, and drops one cycle apart were seen in ``owed_frames``. A drop
+       that must name a new frame therefore waits in the copy engine until
+       the previous strobe is taken, at most ten cycles, and an owed marker
+       after the first also waits, so the bit is set before the builder can
+       pass that marker. The builder takes one strobe per cycle in turn into
+       128 bits of distributed RAM (``fb_loss``), read and cleared as each
+       frame is taken up and swept clear after a core reset.
+     - Builder run ``span-marker`` of ``make fb-test``, its stimulus sending
+       loss strobes for frames 7005 and 7008 in place of the list words,
+       passes with the same expected frames (it failed before the fix on
+       7004, 7006, 7007, 7009 and 5008). The suppressor cases of
+       ``make zs-test`` check that every frame in a span range is named by
+       a strobe and that every named frame lost a pass (42 strobes in
+       ``owed_frames``), and ``make zs-equiv`` still passes on seeds 1 to 4.
    * - A12
      - A frame that would open a fifth owed run sends nothing. The
        specification bounds this by three restarts "within at most 60

@@ -912,7 +912,9 @@ Ethernet ports and the stored packet
        hold, with quiet frames between them
      - Only the frames in which it lost clusters carry the overflow flag, and
        the quiet frames leave whole.
-     - frame builder, run ``span-marker`` (fails on this revision)
+     - frame builder, run ``span-marker``, and the suppressor cases of
+       ``make zs-test``, which check that every frame named by a loss
+       strobe lost a pass
    * - A frame completes while packets of earlier frames wait for tokens
      - Its deadline check runs at once, with the packets that the ports hold
        counted in the backlog and given back to their buckets.

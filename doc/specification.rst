@@ -581,14 +581,38 @@ loses clusters after it, with the frame's latest dropped pass, in four places.
 When a fifth frame loses clusters, the newest place becomes a span marker
 (``ZS_OVERFLOW_SPAN``), and every later dropped pass moves it on. The span
 covers the frames from the one after the previous marker's frame up to the
-span marker's own frame, and the suppressor keeps one loss bit for each frame
-of the span, set when that frame lost clusters of this ASIC. The span marker
-is followed by its loss list, four ``ZS_OVERFLOW_SPAN`` words whose data hold
-the bits of frames 0 to 127 of the span (frame ``i`` in bit ``i mod 32`` of
-word ``i / 32``). The bit of the span marker's own frame is always set, and no
-bit above it is. The frame builder flags exactly the frames of the span whose
-bit is set, so a frame in which this ASIC lost nothing is not flagged by the
-span and goes out whole unless another cause empties it.
+span marker's own frame.
+
+Which frames of a span lost clusters is told to the frame builder by a loss
+strobe, not by the output words. Each suppressor counts frame starts at its
+input, modulo 128, in step with the frames that the builder takes up (both
+count from the first frame start after a core reset), and every queued pass
+carries the number of its frame. A dropped pass of an owed run whose frame
+differs from that of the run's previous drop raises the strobe with its frame
+number. The frame of the pass that started the run is never named, because
+the builder may already have taken it up, and its own owed marker flags it.
+The builder keeps one loss bit per frame number, sets the bit named by a
+strobe, and reads and clears the bit of each frame as it takes the frame up.
+A frame whose bit is set is overflowed. A span marker stands for no words of
+its ASIC in the frames that the builder passes before the marker's own pass,
+so a frame of the span in which this ASIC lost nothing goes out whole unless
+another cause empties it.
+
+A dropped pass always belongs to a frame that the builder has not taken up
+yet. While markers are owed, the done count stays at the pass that started
+the run, so the builder cannot pass that pass without the first marker, and
+every frame named by a strobe comes after it. The strobe is held until the
+builder takes it, and an owed marker after the first goes out only once no
+strobe waits. The bit is therefore set before the marker that lets the builder
+reach the frame enters the output buffer, at least six cycles before the
+builder can see it.
+
+Drops do not come at most one per sample. While markers are owed, the queue
+drains at one entry per cycle, so two dropped passes can be one cycle apart,
+and queued passes can belong to different frames. A drop that must name a new
+frame while the strobe still waits is held in the copy engine until the strobe
+is taken. The builder looks at each suppressor every eight cycles, so a drop
+waits at most ten cycles, and it waits only where the frame changes.
 
 A span holds at most 81 frames. Markers are owed only while the ASIC's output
 buffer has no room, that is while the frame builder takes none of its words.
@@ -596,22 +620,23 @@ The builder stops taking words only while it waits for descriptor room or for
 the end of a ``tx_clk`` reset with fewer than 60 frames queued, so at most 60
 frames start in that wait, and a pass can be held back by the suppressor's
 age limit of 126 samples, in which at most 21 frames start 6.1 samples apart.
-The list of 128 bits therefore covers every span, and the simulation reports
-an error if a span ever reaches 128 frames.
+Frame numbers modulo 128 therefore name every frame of a span once. The
+simulation reports an error when a strobe names one of the eight frames that
+the builder took up last.
 
 For example, with four places owed for frames 10, 11, 12 and 13, passes of
 frames 15 and 18 are dropped while frames 14, 16 and 17 close no cluster of
-this ASIC. The span marker carries the sample of the dropped pass of frame 18
-and the list word 0 holds 0b10010 (frames 14 to 18 are span frames 0 to 4).
-Frames 10 to 13, 15 and 18 carry the overflow flag, and frames 14, 16 and 17
-go out with their clusters.
+this ASIC. The suppressor raises the strobe with frame numbers 15 and 18, and
+the span marker carries the sample of the dropped pass of frame 18. Frames 10
+to 13, 15 and 18 carry the overflow flag, and frames 14, 16 and 17 go out with
+their clusters.
 
 A dropped pass opens a new place when a frame started between it and the pass
 queued before it, however many frames lie between them. The suppressor keeps
-one bit per queued pass for this instead of a frame number, because every pass
+one bit per queued pass for this besides the frame number, because every pass
 that reaches the copy engine during an owed run is dropped in queue order.
 Frames that close no cluster put nothing in the queue, so a frame number
-modulo 8 would take a pass eight quiet frames later for one of the newest
+modulo 128 would take a pass 128 quiet frames later for one of the newest
 place's frame and leave that frame without its marker.
 
 Every sample must bring its eight groups in order. When a group arrives out
@@ -622,7 +647,10 @@ passes are finished as usual. At the first frame start after they have all
 been written and no marker is owed, it restarts with no history, as after a
 reset. The first pass that was not decided (the pass of the sample that
 brought the fault) gets an overflow marker, and a span marker follows up to
-the pass of the sample before the restart. Every frame from the one holding
+the pass of the sample before the restart. The frames after the frame of the
+last decided pass, up to the frame before the restart, lost everything, and
+the suppressor names each of them by its loss strobe in turn once the input
+has stopped. The span marker waits for the last of them. Every frame from the one holding
 the sample eight before the fault up to the frame before the restart is
 therefore sent empty with the overflow flag, and the frame that starts at the
 restart is sent normally. It lacks only what the history before it would have
@@ -797,17 +825,22 @@ flag instead. Overflow and cancel packets may leave after the deadline and are
 not checked.
 
 A frame whose suppressor output overflowed (a ``ZS_OVERFLOW`` word in any of
-its passes, or a span marker whose loss list has the frame's bit set), that does not fit in the free
+its passes, or its loss bit set by a loss strobe), that does not fit in the free
 derandomizer space, or that finds the descriptor buffer full, is sent as an
 empty frame with the overflow flag.
 Gap frames are sent after the previous frame and before the frame that
 carries them. A held frame sends nothing.
 
 A span marker (see Zero suppressor) at the head of an ASIC's output stands
-for every frame that the builder takes up before it reaches the marker's own
-pass. Each of these frames, and the marker's own frame, is marked as
-overflowed when its bit in the loss list is set, and is taken as having no
-words of this ASIC otherwise.
+for no words of this ASIC in every frame that the builder takes up before it
+reaches the marker's own pass. Those of these frames that lost clusters have
+their loss bits set and are overflowed. The builder takes one loss strobe per
+cycle, from each suppressor in turn, and keeps the 128 loss bits in
+distributed RAM with one write port. It clears them one per cycle for 128
+cycles after a core reset, which ends before the first frame can be taken up
+(seven ticks after the first frame start), and clears a frame's bit in the
+cycle after it takes the frame up, while a waiting strobe is held for that
+cycle.
 
 The builder queues every frame that has started and that it has not yet taken
 up, in a queue of 64 frames. It falls behind in two ways:

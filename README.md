@@ -293,13 +293,11 @@ Weaknesses found by the work:
   watchdog) and bounds the window after a loss of lock, and the reset checks
   without the two-edge tolerance (`make resets-new`) fail on the present RTL.
   The RX clock watchdog resets nothing yet.
-- A span marker flags every frame up to its own, including frames in which
-  its ASIC lost nothing. The specification adds a loss list behind the span
-  marker, and the builder run `span-marker` in `make frames-new` fails on
-  this RTL. The suppressor does not send the list yet.
-- `make zs-equiv` fails on seed 1: the suppressor and the revision it is
-  compared with part at 350 us, where the first span marker goes out.
-  its ASIC lost nothing, and no builder unit scenario sends one.
+- Loss strobes name frames modulo 128 and rest on the bound of 81 frames per
+  span in the specification (Zero suppressor). No run reaches that bound, and
+  the builder's check catches only a strobe for one of the eight frames it
+  took up last. The suppressor and the builder count frame starts each on
+  their own from a core reset, and no check compares the two counts directly.
 - `make zs-equiv` compares the suppressor with commit `68c169f`, which keeps
   two owed overflow words per run (the first dropped pass and the latest).
   The specification now keeps one per frame in four places and a span word,
