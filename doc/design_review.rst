@@ -410,7 +410,9 @@ every test named for them is not yet written.
        frames that start while the input is stopped are named one by one.
        The assumption that an ASIC drops at most one pass per sample does
        not hold: while markers are owed the queue drains one entry per
-       cycle, and drops one cycle apart were seen in ``owed_frames``. A drop
+       cycle, and in case ``owed_sparse`` (one pass per frame queued behind
+       a cluster that waits for room) a suppressor without the hold below
+       drops passes of different frames one cycle apart. A drop
        that must name a new frame therefore waits in the copy engine until
        the previous strobe is taken, at most ten cycles, and an owed marker
        after the first also waits, so the bit is set before the builder can
@@ -423,7 +425,10 @@ every test named for them is not yet written.
        7004, 7006, 7007, 7009 and 5008). The suppressor cases of
        ``make zs-test`` check that every frame in a span range is named by
        a strobe and that every named frame lost a pass (42 strobes in
-       ``owed_frames``), and ``make zs-equiv`` still passes on seeds 1 to 4.
+       ``owed_frames``, and 9 in ``owed_sparse`` with drops held 33 cycles
+       in all and at least three cycles apart). ``make zs-loss-bad`` fails
+       on a copy that never raises the strobe. ``make zs-equiv`` still
+       passes on seeds 1 to 4.
    * - A12
      - A frame that would open a fifth owed run sends nothing. The
        specification bounds this by three restarts "within at most 60

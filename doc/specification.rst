@@ -609,9 +609,10 @@ builder can see it.
 
 Drops do not come at most one per sample. While markers are owed, the queue
 drains at one entry per cycle, so two dropped passes can be one cycle apart,
-and queued passes can belong to different frames. A drop that must name a new
-frame while the strobe still waits is held in the copy engine until the strobe
-is taken. The builder looks at each suppressor every eight cycles, so a drop
+and queued passes can belong to different frames, for example where one pass
+per frame has queued behind a cluster that waits for room. A drop that must
+name a new frame while the strobe still waits is held in the copy engine until
+the strobe is taken. The builder looks at each suppressor every eight cycles, so a drop
 waits at most ten cycles, and it waits only where the frame changes.
 
 A span holds at most 81 frames. Markers are owed only while the ASIC's output

@@ -2,7 +2,7 @@ ZS_BUILD := $(BUILD)/zs
 ZS_RTL := $(RTL_PKG) $(RTL_LIB) rtl/zs_output_buffer.sv rtl/zero_suppressor.sv
 ZS_TB := tb/zero_suppressor
 ZS_CASES := random_low random_mid random_high long_runs frame_edges settings full_hit invalid_flags reset overflow stall_long \
-  stall_short pressure wrap drain owed_frames lost_group owed_quiet
+  stall_short pressure wrap drain owed_frames lost_group owed_quiet owed_sparse
 ZS_SEED ?= 1
 
 .PHONY: zs-lint zs-test zs-test-cases zs-test-bad zs-synth zs-synth-tied zs-pnr
@@ -24,7 +24,7 @@ $(ZS_BUILD)/cases/%.stim: $(ZS_TB)/gen_vectors.py model/tpcmodel/zs.py
 	  --case $* --seed $(ZS_SEED) \
 	  --stim $@ --expect $(ZS_BUILD)/cases/$*.expect
 
-zs-test: zs-test-cases zs-test-bad
+zs-test: zs-test-cases zs-test-bad zs-loss-bad
 
 # Every case runs, and the target fails after the last one if any failed. A lost group is an
 # input fault that the suppressor must survive, so its assertion in the RTL may fire in that
@@ -68,6 +68,27 @@ zs-drain-bad: $(ZS_BUILD)/slow/Vtb_zero_suppressor $(ZS_BUILD)/cases/drain.stim
 	    > $(ZS_BUILD)/slow/drain.log
 	grep -E '^(FAIL|drain)' $(ZS_BUILD)/slow/drain.log
 	grep -q '^FAIL .*words held' $(ZS_BUILD)/slow/drain.log
+
+# The frame marks must fail on a suppressor that never raises its loss strobe.
+$(ZS_BUILD)/nostrobe/zero_suppressor.sv: rtl/zero_suppressor.sv
+	mkdir -p $(@D)
+	sed 's/assign loss_new   = owed_write && loss_due;/assign loss_new   = 1'"'"'b0;/' $< > $@.tmp
+	! cmp -s $@.tmp $<
+	mv $@.tmp $@
+
+$(ZS_BUILD)/nostrobe/Vtb_zero_suppressor: $(RTL_PKG) $(RTL_LIB) rtl/zs_output_buffer.sv $(ZS_TB)/tb_zero_suppressor.sv \
+  $(ZS_BUILD)/nostrobe/zero_suppressor.sv
+	verilator --binary --timing -Wno-INITIALDLY \
+	  --timescale 1ns/1ps -O2 --top-module tb_zero_suppressor --Mdir $(ZS_BUILD)/nostrobe \
+	  -o Vtb_zero_suppressor $(RTL_PKG) $(RTL_LIB) rtl/zs_output_buffer.sv \
+	  $(ZS_BUILD)/nostrobe/zero_suppressor.sv $(ZS_TB)/tb_zero_suppressor.sv > $(ZS_BUILD)/nostrobe/build.log
+
+.PHONY: zs-loss-bad
+zs-loss-bad: $(ZS_BUILD)/nostrobe/Vtb_zero_suppressor $(ZS_BUILD)/cases/owed_sparse.stim
+	! timeout 600 $< +stim=$(ZS_BUILD)/cases/owed_sparse.stim +expect=$(ZS_BUILD)/cases/owed_sparse.expect \
+	    > $(ZS_BUILD)/nostrobe/owed_sparse.log
+	grep -q '^FAIL .*lost clusters and carries no overflow mark' $(ZS_BUILD)/nostrobe/owed_sparse.log
+	@echo "zs-loss-bad: the frames left unnamed were caught"
 
 ZS_SYNTH = read_slang $(ZS_RTL) --top zero_suppressor; \
   synth_ecp5 -top zero_suppressor -nowidelut -json $(ZS_BUILD)/zero_suppressor.json; \

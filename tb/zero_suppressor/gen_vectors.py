@@ -146,6 +146,21 @@ class QuietFrames(Case):
         return [index in self.busy or (index == self.late and pad == 3) for pad in range(PADS)]
 
 
+class SparseBehindFull(Case):
+    # Four pads fill the buffer while the reader holds, and then one pad is hit once per frame,
+    # so the passes of several frames queue behind a cluster that waits for room. When it ages
+    # out, they are dropped a few cycles apart, each in a frame of its own.
+    def __init__(self, samples, busy, sparse, **kwargs):
+        super().__init__(samples, **kwargs)
+        self.busy = busy
+        self.sparse = sparse
+        self.settings = (0, 0, 1)
+
+    def hits(self, rng, index, sif):
+        return [(index in self.busy and pad < 4) or (index in self.sparse and sif == 8 and pad == 5)
+                for pad in range(PADS)]
+
+
 def build_cases():
     cases = {}
     cases["random_low"] = RandomHits(3000, rate=0.006, longest=3)
@@ -180,12 +195,14 @@ def build_cases():
                                    spacing=SPACING_TIGHT, reader=READER_STALLS, overflow=True)
     cases["owed_quiet"] = QuietFrames(400, busy=range(12, 80), late=200, period=16,
                                       spacing=SPACING_TIGHT, reader=READER_HOLD, overflow=True)
+    cases["owed_sparse"] = SparseBehindFull(400, busy=range(12, 80), sparse=range(96, 250), period=16,
+                                            spacing=SPACING_TIGHT, reader=READER_HOLD, overflow=True)
     cases["wrap"] = Sparse(65600, hits={10, 11, 11 + 65536}, period=4096, spacing=SPACING_TIGHT)
     return cases
 
 
 # Cases added later take the next seeds, so the earlier cases keep their stimulus.
-LATER_CASES = ["drain", "owed_frames", "lost_group", "owed_quiet"]
+LATER_CASES = ["drain", "owed_frames", "lost_group", "owed_quiet", "owed_sparse"]
 
 
 def seed_order(cases):

@@ -43,6 +43,7 @@ module tb_zero_suppressor;
   logic [2:0] loss_turn;
   logic [6:0] frames_started;
   int         loss_strobes;
+  int         owed_gap, closest_owed, last_owed, hold_cycles;   // owed drops, and drops held for a strobe
   bit         strobed [int];                 // frame numbers named by loss strobes
 
   always @(posedge clk)
@@ -51,7 +52,19 @@ module tb_zero_suppressor;
       loss_take      <= 1'b0;
       frames_started <= '1;
       loss_strobes   <= 0;
+      owed_gap       <= 0;
+      closest_owed   <= 1 << 30;
+      last_owed      <= -1;
+      hold_cycles    <= 0;
     end else begin
+      owed_gap <= owed_gap + 1;
+      if (dut.owed_write) begin
+        if (last_owed >= 0 && owed_gap + 1 < closest_owed) closest_owed <= owed_gap + 1;
+        last_owed <= 0;
+        owed_gap  <= 0;
+      end
+      if (dut.next_valid && dut.give_up && dut.loss_hold && dut.copy_state == 1'b0 && !dut.owed_out)
+        hold_cycles <= hold_cycles + 1;
       loss_turn <= loss_turn + 1'b1;
       loss_take <= loss_valid && loss_turn == 3'(ASIC);
       if (in_valid && in_group.first && in_group.pos.frame_start) frames_started <= frames_started + 1'b1;
@@ -361,6 +374,7 @@ module tb_zero_suppressor;
     end
     $display("frames with drops %0d, unmarked %0d, span words %0d, loss strobes %0d", frame_dropped.size(), missing,
              span_words, loss_strobes);
+    $display("owed drops at least %0d cycles apart, %0d cycles held for a strobe", closest_owed, hold_cycles);
   endtask
 
   task automatic check_word(input zs_word_t word);
