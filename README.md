@@ -139,7 +139,7 @@ above the clock):
 | Unit | Clock | Achieved | Run |
 |---|---|---|---|
 | Common-mode engine | 80 MHz | 152-157 MHz | `runs/cm_engine-neighbours/record.rst` |
-| Zero suppressor | 80 MHz | 114.7-119.7 MHz | `make zs-pnr`, commit `9d3f047` |
+| Zero suppressor | 80 MHz | 114.6 / 111.1 MHz, seeds 1 and 2 | `make zs-pnr`, commit `767f93f`, `runs/loss-strobe/record.rst` |
 | Link receiver | 100 MHz | 141.4-149.7 MHz | `make link-pnr`, commit `9d3f047` |
 | Frame builder, core side | 80 MHz | 105.4 / 110.8 / 107.2 MHz, seeds 1 to 3, aim of 106.7 MHz met on seeds 2 and 3 | `make fb-timing`, commit `233f13e`, `runs/tx-margin/record.rst` |
 | Frame builder, TX side | 125 MHz | 143.2 / 148.2 / 134.2 MHz, seeds 1 to 3, aim of 166.7 MHz missed | `make fb-timing`, commit `233f13e`, `runs/tx-margin/record.rst` |
