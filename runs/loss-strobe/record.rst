@@ -71,7 +71,11 @@ TRELLIS_DPR16X4              52                60
 TRELLIS_FF                   6,037             6,039
 LUT equivalents              12,453            12,467
 ``core_clk``, seed 1         105.40 MHz        92.70 MHz
+``core_clk``, seed 2         not run           105.05 MHz
+``core_clk``, seed 3         not run           102.41 MHz
 ``tx_clk``, seed 1           143.18 MHz        140.90 MHz
+``tx_clk``, seed 2           not run           148.10 MHz
+``tx_clk``, seed 3           not run           144.86 MHz
 ===========================  ================  ================
 
 The builder loses the span term of the resolvers and gains the loss bits,
@@ -81,11 +85,14 @@ through the unpacker and the descriptor buffer, and four ``TRELLIS_DPR16X4``
 beside the queue, about 1,100 over the eight instances. That is far above the
 review's estimate of 200 LUTs, which counted only the strobe itself.
 
-The builder's ``core_clk`` on seed 1 falls from 105.40 to 92.70 MHz. Its
-critical path after the change runs from the TX busy synchronizer's enable
-through a carry chain of the write side, 2.64 ns of logic and 8.15 ns of
-routing, and does not pass through the loss bits. The aim of 106.7 MHz was
-already missed on seed 1 before the change.
+The builder's ``core_clk`` on seed 1 falls from 105.40 to 92.70 MHz, and the
+aim of 106.7 MHz is missed on all three seeds (it was met on seeds 2 and 3 of
+``233f13e``). The critical paths run through the TX busy synchronizer's enable
+and the write side's carry chains and row addresses, with 6.8 to 8.2 ns of
+routing against 2.3 to 2.7 ns of logic, and none passes through the loss bits
+or the resolvers' overflow term. We read this as placement moved by the
+change, not as a new long path, but it is not shown. Seeds 2 and 3 were not
+run on ``b453b6b``.
 
 Not run: ``make top-test`` in full (6 of 31 cases passed, 3 timed out at
 900 s with a load average near 44, the rest were stopped), ``make

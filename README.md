@@ -141,8 +141,8 @@ above the clock):
 | Common-mode engine | 80 MHz | 152-157 MHz | `runs/cm_engine-neighbours/record.rst` |
 | Zero suppressor | 80 MHz | 114.6 / 111.1 MHz, seeds 1 and 2 | `make zs-pnr`, commit `767f93f`, `runs/loss-strobe/record.rst` |
 | Link receiver | 100 MHz | 141.4-149.7 MHz | `make link-pnr`, commit `9d3f047` |
-| Frame builder, core side | 80 MHz | 105.4 / 110.8 / 107.2 MHz, seeds 1 to 3, aim of 106.7 MHz met on seeds 2 and 3 | `make fb-timing`, commit `233f13e`, `runs/tx-margin/record.rst` |
-| Frame builder, TX side | 125 MHz | 143.2 / 148.2 / 134.2 MHz, seeds 1 to 3, aim of 166.7 MHz missed | `make fb-timing`, commit `233f13e`, `runs/tx-margin/record.rst` |
+| Frame builder, core side | 80 MHz | 92.7 / 105.1 / 102.4 MHz, seeds 1 to 3, aim of 106.7 MHz missed (105.4 / 110.8 / 107.2 MHz on `233f13e`) | `make fb-timing`, commit `767f93f`, `runs/loss-strobe/record.rst` |
+| Frame builder, TX side | 125 MHz | 140.9 / 148.1 / 144.9 MHz, seeds 1 to 3, aim of 166.7 MHz missed | `make fb-timing`, commit `767f93f`, `runs/loss-strobe/record.rst` |
 | Ethernet port | 125 MHz TX and RX | 190.0 MHz TX, 169.2 MHz RX, seed 1 | `make eth-pnr`, commit `233f13e` |
 | Timing core | 80 MHz | 111.1 MHz, seed 1 | `make timing-pnr`, commit `7304d89` |
 | Register block, injectors and status unit | 80 / 125 / 100 MHz | 129.0 / 257.5 / 173.6 MHz, seed 1, commit `8c02b2a` | `make inject-pnr`, `runs/status-registers/record.rst` |
@@ -293,6 +293,10 @@ Weaknesses found by the work:
   watchdog) and bounds the window after a loss of lock, and the reset checks
   without the two-edge tolerance (`make resets-new`) fail on the present RTL.
   The RX clock watchdog resets nothing yet.
+- The builder's core side misses its out-of-context aim of 106.7 MHz on all
+  three seeds of `767f93f` (92.7 to 105.1 MHz), after the loss bits were
+  added, where `233f13e` met it on seeds 2 and 3. The critical paths are
+  routing-bound paths of the write side that the change did not touch.
 - Loss strobes name frames modulo 128 and rest on the bound of 81 frames per
   span in the specification (Zero suppressor). No run reaches that bound, and
   the builder's check catches only a strobe for one of the eight frames it
