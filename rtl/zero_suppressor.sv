@@ -119,7 +119,7 @@ module zero_suppressor
   // are then counted by their sample number, so the pass count stays in step with the frame
   // builder, and the suppressor restarts at the first frame start after its output has
   // drained, with no history, as after a reset. The lost passes are marked by an overflow
-  // word and a span word (see OWED OVERFLOW WORDS).
+  // word and a span word (see OWED OVERFLOW WORDS), and the lost frames by the loss strobe.
   logic [2:0]  group_expected;
   logic        group_error, lost, realign, take_in;
   logic        sample_counted;               // the last group of seen_sample has arrived
@@ -599,11 +599,11 @@ module zero_suppressor
   // can be one whose pass word is already out. After it one word is kept per frame, with the
   // frame's latest dropped pass, so every frame that lost clusters gets its mark. When all places
   // are taken, the newest one becomes a span word that takes every later dropped pass. The
-  // builder marks every frame from the previous word's frame up to the span word's frame, so
-  // the marks never run out, at the cost of marking frames in between that lost nothing here.
+  // builder takes the frames before the span word's pass as empty of this ASIC and flags only
+  // those named by the loss strobe (see LOSS STROBE).
   // Every pass that reaches the copy engine during an owed run is dropped here in queue order, so
-  // the new_frame bit of a pass tells whether it belongs to the frame of the newest word. A frame
-  // number modulo 8 would take a pass eight quiet frames later for one of the same frame.
+  // the new_frame bit of a pass tells whether it belongs to the frame of the newest word. The
+  // frame number would take a pass 128 quiet frames later for one of the same frame.
   logic [31:0]                owed_sample [OWED_DEPTH];   // distributed RAM
   logic [OWED_DEPTH-1:0]      owed_first;                // the word that started the owed run
   logic [OWED_DEPTH-1:0]      owed_span;
