@@ -94,9 +94,14 @@ or the resolvers' overflow term. We read this as placement moved by the
 change, not as a new long path, but it is not shown. Seeds 2 and 3 were not
 run on ``b453b6b``.
 
-Not run: ``make top-test`` in full (6 of 31 cases passed, 3 timed out at
-900 s with a load average near 44, the rest were stopped), ``make
-fb-netlist``, the full image place and route. ``make model-cases`` fails on
+``make fb-netlist`` passes on ``767f93f`` (five runs, the netlist handing the
+ports the same 55,730 to 72,494 words as the RTL). ``make test`` with three
+jobs passed 21 of its 22 checks on ``35c81da`` (same RTL as ``767f93f``).
+``top-test`` did not finish: 6 of 31 cases passed, 3 timed out at 900 s with
+a load average near 44 on the machine, and the rest were stopped. Of those,
+``full_hit_asic``, ``reset_core`` and ``port_down`` were run alone afterwards
+and pass. The full image was synthesized and packed by ``make test`` but not
+placed and routed. ``make model-cases`` fails on
 ``b453b6b`` as well (seed numbers of the moved-boundary cases and a
 ``delayf_check`` folder), and this change touches neither the model nor
 ``tests/cases``. The model already flags only the frames whose clusters did
