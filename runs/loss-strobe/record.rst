@@ -99,8 +99,9 @@ ports the same 55,730 to 72,494 words as the RTL). ``make test`` with three
 jobs passed 21 of its 22 checks on ``35c81da`` (same RTL as ``767f93f``).
 ``top-test`` did not finish: 6 of 31 cases passed, 3 timed out at 900 s with
 a load average near 44 on the machine, and the rest were stopped. Of those,
-``full_hit_asic``, ``reset_core`` and ``port_down`` were run alone afterwards
-and pass. The full image was synthesized and packed by ``make test`` but not
+``full_hit_asic``, ``reset_core``, ``port_down``, ``occupancy_20``,
+``pulses_20_sigma`` and ``reset_tx_clk`` were run afterwards and pass, so 12
+of the 31 cases pass and 19 were not completed. The full image was synthesized and packed by ``make test`` but not
 placed and routed. ``make model-cases`` fails on
 ``b453b6b`` as well (seed numbers of the moved-boundary cases and a
 ``delayf_check`` folder), and this change touches neither the model nor
