@@ -29,10 +29,12 @@ fb-test: fb-lint fb-test-good fb-test-bad
 # side is held in reset, every port falling once a frame is handed out, so that its resends
 # would leave after the deadline, a TX reset of 300 us at the shortest heartbeat period, and
 # every port down for 2 ms at that period, once more with the deadline of every short frame
-# checked, and every port down for 9.2 ms, longer than the 2^15 passes that a done count can lag.
+# checked, every port down for 9.2 ms, longer than the 2^15 passes that a done count can lag,
+# every release check timed against its bound under token-limited load, and port 2 lost after
+# three frames have passed their checks behind a backlog.
 # Every run is reported, and the target fails after the last.
 FB_RUNS := plain tx-reset core-reset release-loss cut-cancel short-frames tx-hold late-resend tx-hold-long ports-down \
-           ports-down-deadline ports-down-long
+           ports-down-deadline ports-down-long release-timing release-early-loss
 fb-test-good: $(FB_BUILD)/obj/Vtb_frame_builder
 	failed=; for run in $(FB_RUNS); do \
 	  case $$run in plain) option= ;; *) option=--$$run ;; esac; \

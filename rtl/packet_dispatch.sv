@@ -108,6 +108,8 @@ module packet_dispatch
   logic             recheck;                // a port went down, check the deadline again
   logic             act_in_slots;           // a port slot held a packet of the newest frame last cycle
   logic             frame_discard;          // new frame failed its release check
+  logic             in_ok;                  // release check result of the frame taken in
+  logic             act_free;               // newest frame failed its release check, packets not counted
 
   // INTAKE
   logic [1:0]       intake_stage;
@@ -170,8 +172,9 @@ module packet_dispatch
   logic  restart_q, mark_pending, stale_rows;
   desc_t store_in, desc_data;
 
-  assign store_push = mark_pending || fifo_valid;
-  assign fifo_pop   = fifo_valid && !store_full && !mark_pending;
+  logic  track_hold;                        // a release check owes the tracker's fields
+  assign store_push = mark_pending || fifo_valid && !track_hold;
+  assign fifo_pop   = fifo_valid && !store_full && !mark_pending && !track_hold;
 
   // A budget is stored as its deadline, so the wait in the store is taken off at intake.
   always_comb begin
@@ -244,72 +247,15 @@ module packet_dispatch
   typedef enum logic [2:0] {C_IDLE, C_MULTIPLY, C_ADD, C_PORTS, C_SUM, C_COMPARE, C_DONE} check_state_t;
   check_state_t check_state;
   logic         check_start, check_ok;
+  logic         check_early;                // the check running is a release check
+  logic         down_done;                  // a recheck of the newest frame ends
+  logic [2:0]   check_mask;                 // ports up at the check
   logic [16:0]  check_time, check_time_q;
   logic [17:0]  check_bytes, check_bytes_q;
   logic [19:0]  capacity_sum;
   logic [24:0]  check_product;
   logic [2:0]   check_bit;
   logic [2:0][17:0] port_capacity, port_capacity_q, port_fill_q;
-
-  // The three capacities are added in carry-save form, one LUT and one carry chain, because two
-  // chained adders did not fit a TX cycle.
-  logic [17:0] capacity_bits, capacity_carries;
-  assign capacity_bits    = port_capacity_q[0] ^ port_capacity_q[1] ^ port_capacity_q[2];
-  assign capacity_carries = (port_capacity_q[0] & port_capacity_q[1]) | (port_capacity_q[0] & port_capacity_q[2]) |
-                            (port_capacity_q[1] & port_capacity_q[2]);
-
-  // The tokens plus the fill are registered before the clamp, to keep one carry chain per cycle.
-  always_comb
-    for (int i = 0; i < 3; i++) begin
-      port_capacity[i] = port_fill_q[i];
-      if (port_capacity[i] > 18'(check_time_q)) port_capacity[i] = 18'(check_time_q);
-      if (!up_in[i]) port_capacity[i] = '0;
-    end
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      check_state   <= C_IDLE;
-      check_product <= '0;
-      check_bit     <= '0;
-      check_ok      <= 1'b0;
-      check_time_q  <= '0;
-      check_bytes_q <= '0;
-      capacity_sum  <= '0;
-      port_capacity_q <= '0;
-      port_fill_q     <= '0;
-    end else begin
-      case (check_state)
-        C_IDLE: if (check_start) begin
-          check_product <= '0;
-          check_time_q  <= check_time;
-          check_bit     <= 3'd7;
-          check_state   <= C_MULTIPLY;
-        end
-        C_MULTIPLY: begin
-          check_product <= (check_product << 1) + (port_share[check_bit] ? 25'(check_time_q) : 25'd0);
-          check_bit     <= check_bit - 1'b1;
-          if (check_bit == 3'd0) check_state <= C_ADD;
-        end
-        C_ADD: begin
-          for (int i = 0; i < 3; i++) port_fill_q[i] <= 18'(tokens[i]) + 18'(check_product >> 8);
-          check_state <= C_PORTS;
-        end
-        C_PORTS: begin
-          port_capacity_q <= port_capacity;
-          check_state     <= C_SUM;
-        end
-        C_SUM: begin
-          capacity_sum  <= 20'(capacity_bits) + (20'(capacity_carries) << 1);
-          check_bytes_q <= check_bytes;
-          check_state   <= C_COMPARE;
-        end
-        C_COMPARE: begin
-          check_ok    <= 20'(check_bytes_q) <= capacity_sum;
-          check_state <= C_DONE;
-        end
-        default: check_state <= C_IDLE;
-      endcase
-    end
 
   // DISPATCH
   typedef enum logic [2:0] {D_IDLE, D_CHECK_IN, D_CHECK_DOWN, D_STREAM, D_GAP} dispatch_state_t;
@@ -382,6 +328,146 @@ module packet_dispatch
       eligible[i] = up_in[i] && !lost[i] && ready_in[i] && slot_count[i] != 2'd2 && tokens_ok[i] &&
                     !port_filling[i];
   end
+
+  // RELEASE TRACKER
+  // A frame is checked once its last entry is stored, while packets of earlier frames may still
+  // wait for a port. The tracker follows the stored entries as the intake does. The heartbeat
+  // entry of the next frame waits in the crossing FIFO until the owed check has ended, so one set
+  // of fields serves, at a cost of some 16 cycles a frame.
+  logic [1:0]     track_stage;
+  logic           track_packets;            // packet entries of the frame still arriving
+  logic [6:0]     track_left;
+  logic [31:0]    track_deadline;
+  logic [16:0]    track_wire;
+  logic [7:0]     track_share;
+  logic           track_due;                // complete, its check not yet started
+  logic           store_write;
+  desc_flags_t    track_flags_in;
+  desc_timing_t   track_timing_in;
+  desc_settings_t track_settings_in;
+
+  assign store_write       = store_push && !store_full;
+  assign track_flags_in    = desc_flags_t'(store_in.data);
+  assign track_timing_in   = desc_timing_t'(fifo_data.data);
+  assign track_settings_in = desc_settings_t'(store_in.data);
+  assign track_hold        = (track_due || check_early && check_state != C_IDLE) && fifo_data.kind == DESC_HEARTBEAT;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      track_stage    <= '0;
+      track_packets  <= 1'b0;
+      track_left     <= '0;
+      track_deadline <= '0;
+      track_wire     <= '0;
+      track_share    <= SETTINGS_DEFAULT.port_share;
+      track_due      <= 1'b0;
+    end else begin
+      if (check_start && state != D_CHECK_DOWN) track_due <= 1'b0;
+
+      // a frame cut by a core restart is checked as it stands
+      if (store_write && store_in.kind == DESC_RESTART) begin
+        track_stage   <= '0;
+        track_packets <= 1'b0;
+        if (track_packets) track_due <= 1'b1;
+      end else if (store_write && track_packets) begin
+        if (store_in.kind == DESC_PACKET) begin
+          track_left <= track_left - 1'b1;
+          if (track_left == 7'd1) begin
+            track_packets <= 1'b0;
+            track_due     <= 1'b1;
+          end
+        end
+      end else if (store_write) begin
+        case (track_stage)
+          2'd0: if (store_in.kind == DESC_HEARTBEAT) track_stage <= 2'd1;
+          2'd1: begin
+            track_stage <= (store_in.kind == DESC_FLAGS) ? 2'd2 : 2'd0;
+            track_left  <= track_flags_in.packets;
+          end
+          2'd2: begin
+            track_stage    <= (store_in.kind == DESC_TIMING) ? 2'd3 : 2'd0;
+            track_wire     <= track_timing_in.wire_bytes;
+            track_deadline <= now + 32'({track_timing_in.budget, 1'b0});
+          end
+          default: begin
+            track_stage <= '0;
+            if (store_in.kind == DESC_SETTINGS) begin
+              track_share <= track_settings_in.port_share;
+              if (track_left == '0) track_due <= 1'b1;
+              else                  track_packets <= 1'b1;
+            end
+          end
+        endcase
+      end
+    end
+
+`ifndef SYNTHESIS
+  logic [31:0] track_heartbeat, check_heartbeat;
+
+  always_ff @(posedge clk) begin
+    if (store_write && track_stage == 2'd0 && !track_packets && store_in.kind == DESC_HEARTBEAT)
+      track_heartbeat <= store_in.data[31:0];
+    if (check_start && state != D_CHECK_DOWN) check_heartbeat <= track_heartbeat;
+  end
+
+  // read by the testbench
+  logic unused_probe;
+  assign unused_probe = ^check_heartbeat;
+`endif
+
+  // RELEASE RESULTS
+  // Each check leaves its outcome and the ports that were up, which the intake takes with the
+  // frame. The store holds at most 128 frames, four entries each.
+  localparam int RESULT_DEPTH = 128;
+  logic [3:0] result_ram [RESULT_DEPTH];   // check passed, ports up
+  logic [7:0] result_wr, result_rd;
+  logic [3:0] result_head;
+  logic       result_empty, result_pop, early_done, early_running;
+
+  assign result_empty  = result_wr == result_rd;
+  assign result_head   = result_ram[result_rd[6:0]];
+  assign early_done    = check_early && check_state == C_DONE;
+  assign early_running = check_early && check_state != C_IDLE;
+
+  always_ff @(posedge clk)
+    if (early_done) result_ram[result_wr[6:0]] <= {check_ok, check_mask};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      result_wr <= '0;
+      result_rd <= '0;
+    end else begin
+      result_wr <= result_wr + 8'(early_done);
+      result_rd <= result_rd + 8'(result_pop);
+    end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && early_done && result_wr - result_rd == 8'(RESULT_DEPTH))
+      $error("packet_dispatch: release result queue overflow");
+`endif
+
+  // A port lost after a check marks every result up to that check. A frame whose check counted
+  // the lost port is checked again when it is taken in, before its first packet is handed out,
+  // because only the frame being handed out is rechecked at the loss itself.
+  logic [2:0]      loss_open;
+  logic [2:0][7:0] loss_upto;
+  logic            result_affected;
+
+  assign result_affected = |(loss_open & result_head[2:0]);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      loss_open <= '0;
+      loss_upto <= '0;
+    end else
+      for (int i = 0; i < 3; i++)
+        if (port_up_q[i] && !up_in[i]) begin
+          loss_upto[i] <= result_wr + 8'(early_running);
+          loss_open[i] <= result_wr + 8'(early_running) != result_rd + 8'(result_pop);
+        end else if (result_pop && result_rd + 1'b1 == loss_upto[i]) begin
+          loss_open[i] <= 1'b0;
+        end
 
   // CANDIDATE AND PORT CHOICE REGISTERED
   // Loads, pops and the port choice act on the candidate and the eligible ports of the cycle
@@ -483,7 +569,7 @@ module packet_dispatch
   assign resend_pop = load_now && cand_resend_q;
 
   // a held packet of a frame being cancelled is dropped
-  assign held_kill = state == D_CHECK_DOWN && check_state == C_DONE && !check_ok && held_valid &&
+  assign held_kill = down_done && !check_ok && held_valid &&
                      !held_drop && held.frame == act && !held.cancel && !held.overflow;
 
   // STREAM
@@ -640,6 +726,100 @@ module packet_dispatch
 
   assign resend_push     = mover_go;
   assign resend_push_rec = slot_rec[mover_port][0];
+
+  // PORT LEVELS
+  // A packet that a port holds was charged to its bucket when it was handed over, so its bytes are
+  // given back to the port's level. The held count is updated a cycle after the take, as the bucket
+  // is, and the level is registered ahead of the check.
+  logic [2:0][12:0] held_bytes;
+  logic [2:0][12:0] shift_bytes_q;
+  logic [2:0]       take_q, shift_q;
+  logic [12:0]      take_bytes_q;
+  logic [2:0][17:0] port_level_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      held_bytes   <= '0;
+      take_q       <= '0;
+      shift_q      <= '0;
+      port_level_q <= '0;
+    end else begin
+      take_q  <= token_take;
+      shift_q <= slot_shift;
+      for (int i = 0; i < 3; i++) begin
+        held_bytes[i]   <= held_bytes[i] + (take_q[i] ? take_bytes_q : 13'd0) - (shift_q[i] ? shift_bytes_q[i] : 13'd0);
+        port_level_q[i] <= 18'(tokens[i]) + 18'(held_bytes[i]);
+      end
+    end
+
+  always_ff @(posedge clk) begin
+    take_bytes_q <= 13'(token_bytes);
+    for (int i = 0; i < 3; i++) shift_bytes_q[i] <= 13'(wire_length(slot_rec[i][0].words));
+  end
+
+  // The three capacities are added in carry-save form, one LUT and one carry chain, because two
+  // chained adders did not fit a TX cycle.
+  logic [17:0] capacity_bits, capacity_carries;
+  assign capacity_bits    = port_capacity_q[0] ^ port_capacity_q[1] ^ port_capacity_q[2];
+  assign capacity_carries = (port_capacity_q[0] & port_capacity_q[1]) | (port_capacity_q[0] & port_capacity_q[2]) |
+                            (port_capacity_q[1] & port_capacity_q[2]);
+
+  // The tokens plus the fill are registered before the clamp, to keep one carry chain per cycle.
+  always_comb
+    for (int i = 0; i < 3; i++) begin
+      port_capacity[i] = port_fill_q[i];
+      if (port_capacity[i] > 18'(check_time_q)) port_capacity[i] = 18'(check_time_q);
+      if (!up_in[i]) port_capacity[i] = '0;
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      check_state   <= C_IDLE;
+      check_early   <= 1'b0;
+      check_mask    <= '0;
+      check_product <= '0;
+      check_bit     <= '0;
+      check_ok      <= 1'b0;
+      check_time_q  <= '0;
+      check_bytes_q <= '0;
+      capacity_sum  <= '0;
+      port_capacity_q <= '0;
+      port_fill_q     <= '0;
+    end else begin
+      case (check_state)
+        C_IDLE: if (check_start) begin
+          check_early   <= state != D_CHECK_DOWN;
+          check_product <= '0;
+          check_time_q  <= check_time;
+          check_bit     <= 3'd7;
+          check_state   <= C_MULTIPLY;
+        end
+        C_MULTIPLY: begin
+          check_product <= (check_product << 1) + (port_share[check_bit] ? 25'(check_time_q) : 25'd0);
+          check_bit     <= check_bit - 1'b1;
+          if (check_bit == 3'd0) check_state <= C_ADD;
+        end
+        C_ADD: begin
+          for (int i = 0; i < 3; i++) port_fill_q[i] <= port_level_q[i] + 18'(check_product >> 8);
+          check_state <= C_PORTS;
+        end
+        C_PORTS: begin
+          port_capacity_q <= port_capacity;
+          check_mask      <= up_in;
+          check_state     <= C_SUM;
+        end
+        C_SUM: begin
+          capacity_sum  <= 20'(capacity_bits) + (20'(capacity_carries) << 1);
+          check_bytes_q <= check_bytes;
+          check_state   <= C_COMPARE;
+        end
+        C_COMPARE: begin
+          check_ok    <= 20'(check_bytes_q) <= capacity_sum;
+          check_state <= C_DONE;
+        end
+        default: check_state <= C_IDLE;
+      endcase
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -885,7 +1065,7 @@ module packet_dispatch
   frame_head_t new_head;
   logic        new_overflow, ring_write;
 
-  assign ring_write   = state == D_CHECK_IN && check_state == C_DONE;
+  assign ring_write   = state == D_CHECK_IN;
   assign new_overflow = in_flags.flags.overflow || frame_discard;
   assign new_head = '{
     heartbeat:     in_heartbeat,
@@ -957,7 +1137,9 @@ module packet_dispatch
   logic intake_ready;
   assign intake_ready = !active && !ring_full && state == D_IDLE && !check_in_pending;
   logic intake_go;
-  assign intake_go = intake_ready && settled && desc_valid_q && !assign_now && !load_now && !discard_now;
+  assign intake_go = intake_ready && settled && desc_valid_q && !assign_now && !load_now && !discard_now &&
+                     !(intake_stage == 2'd3 && desc_data.kind == DESC_SETTINGS && result_empty);
+  assign result_pop = intake_go && intake_stage == 2'd3 && desc_data.kind == DESC_SETTINGS;
   assign desc_pop  = intake_go || (load_now && cand_fifo_q);
 
   assign quiet = state == D_IDLE && !recheck_go && !check_in_pending && !assign_now && !load_now &&
@@ -970,32 +1152,38 @@ module packet_dispatch
   always_ff @(posedge clk)
     time_left <= ring_deadline[act] + ~now;
 
-  assign check_start = check_state == C_IDLE && (state == D_CHECK_IN || state == D_CHECK_DOWN);
+  logic [31:0] track_time_left;
 
-  always_comb
-    if (state == D_CHECK_IN) begin
-      check_time  = {in_timing.budget, 1'b0};
-      check_bytes = backlog + 18'(in_timing.wire_bytes);
-    end else begin
-      check_time  = time_left[31] ? '0 : (time_left[30:17] != '0 ? '1 : time_left[16:0]);
-      check_bytes = backlog;
-    end
+  always_ff @(posedge clk)
+    track_time_left <= track_deadline + ~now;
 
-  assign frame_discard = !check_ok;
+  // A recheck of the frame being handed out goes first. Its backlog leaves out the frames checked
+  // behind it.
+  logic [17:0] later_bytes, ahead_bytes;    // checked and not yet taken in, and the rest
+  logic [31:0] check_left;
+
+  assign check_start = check_state == C_IDLE && (state == D_CHECK_DOWN || track_due);
+  assign check_left  = (state == D_CHECK_DOWN) ? time_left : track_time_left;
+  assign down_done   = state == D_CHECK_DOWN && check_state == C_DONE && !check_early;
+
+  always_comb begin
+    check_time  = check_left[31] ? '0 : (check_left[30:17] != '0 ? '1 : check_left[16:0]);
+    check_bytes = check_early ? backlog + 18'(track_wire) : ahead_bytes;
+  end
+
+  assign frame_discard = !in_ok;
 
   // The terms are registered first and summed in two more stages.
   logic [2:0][8:0] sent_words_q;
   logic [1:0]      sent_count_q;
   logic [17:0]     drop_bytes_q, kill_bytes_q, cut_bytes_q, add_bytes_q;
+  logic [17:0]     check_add_q, check_add_q2, later_sub_q;
   logic [10:0]     sent_words_sum;
   logic [17:0]     other_bytes_sum;
 
   always_comb begin
     backlog_add = '0;
-    if (state == D_CHECK_IN && check_state == C_DONE)
-      backlog_add = 18'(in_timing.wire_bytes) +
-                    ((frame_discard && in_flags.packets != '0) ? 18'(PACKET_OVERHEAD) : 18'd0);
-    if (state == D_CHECK_DOWN && check_state == C_DONE && !check_ok)
+    if (down_done && !check_ok)
       backlog_add = 18'(PACKET_OVERHEAD);
     if (cut_now && !final_pending)
       backlog_add = 18'(PACKET_OVERHEAD);
@@ -1005,7 +1193,7 @@ module packet_dispatch
     // packets of the newest frame lost with a core restart
     act_adjust = '0;
     left_taken = took_fifo ? 18'(held_length) : 18'd0;
-    if (state == D_CHECK_DOWN && check_state == C_DONE && !check_ok) act_adjust = 8'd1;
+    if (down_done && !check_ok) act_adjust = 8'd1;
     if (cut_now) act_adjust = 8'(!final_pending) - 8'(act_packets - taken);
   end
 
@@ -1017,16 +1205,27 @@ module packet_dispatch
       kill_bytes_q    <= '0;
       cut_bytes_q     <= '0;
       add_bytes_q     <= '0;
+      check_add_q     <= '0;
+      check_add_q2    <= '0;
+      later_sub_q     <= '0;
+      later_bytes     <= '0;
+      ahead_bytes     <= '0;
       sent_words_sum  <= '0;
       other_bytes_sum <= '0;
       backlog_sub     <= '0;
     end else begin
       for (int i = 0; i < 3; i++) sent_words_q[i] <= sent_ok[i] ? slot_rec[i][0].words : '0;
       sent_count_q    <= 2'(sent_ok[0]) + 2'(sent_ok[1]) + 2'(sent_ok[2]);
-      drop_bytes_q    <= discard_now ? 18'(held_length) : '0;
+      // the packets of a frame that failed its release check were never counted
+      drop_bytes_q    <= discard_now && !(act_free && !held_resend) ? 18'(held_length) : '0;
       kill_bytes_q    <= held_kill ? 18'(held_length) : '0;
       cut_bytes_q     <= cut_now ? left_bytes : '0;
       add_bytes_q     <= backlog_add;
+      check_add_q     <= early_done ? (check_ok ? 18'(track_wire) : 18'(PACKET_OVERHEAD)) : '0;
+      check_add_q2    <= check_add_q;
+      later_sub_q     <= (state == D_CHECK_IN) ? (in_ok ? 18'(in_timing.wire_bytes) : 18'(PACKET_OVERHEAD)) : '0;
+      later_bytes     <= later_bytes + check_add_q2 - later_sub_q;
+      ahead_bytes     <= backlog - later_bytes;
       sent_words_sum  <= 11'(sent_words_q[0]) + 11'(sent_words_q[1]) + 11'(sent_words_q[2]);
       other_bytes_sum <= drop_bytes_q + kill_bytes_q + cut_bytes_q +
                          (sent_count_q[1] ? 18'(2 * PACKET_OVERHEAD) : 18'd0) +
@@ -1071,13 +1270,17 @@ module packet_dispatch
       frame_overflow <= 1'b0;
       packet_resent  <= 1'b0;
       check_in_pending <= 1'b0;
+      in_ok          <= 1'b0;
+      act_free       <= 1'b0;
     end else begin
       frame_sent     <= 1'b0;
       frame_overflow <= 1'b0;
       packet_resent  <= 1'b0;
-      backlog_add_q <= add_bytes_q;
+      backlog_add_q <= add_bytes_q + check_add_q;
       backlog_sub_q <= backlog_sub;
       backlog       <= backlog + backlog_add_q - backlog_sub_q;
+
+      if (check_start && state != D_CHECK_DOWN) port_share <= track_share;
 
       // counts change up to two cycles late, which only delays retirement
       unsent_down_q <= unsent_down;
@@ -1157,8 +1360,8 @@ module packet_dispatch
               2'd2: intake_stage <= (desc_data.kind == DESC_TIMING) ? 2'd3 : 2'd0;
               default: begin
                 if (desc_data.kind == DESC_SETTINGS) begin
-                  port_share       <= fifo_settings.port_share;
-                  recheck          <= 1'b0;
+                  in_ok            <= result_head[3];
+                  recheck          <= result_affected || |(port_up_q & ~up_in);
                   check_in_pending <= 1'b1;
                 end
                 intake_stage <= 2'd0;
@@ -1167,7 +1370,7 @@ module packet_dispatch
           end
         end
 
-        D_CHECK_IN: if (check_state == C_DONE) begin
+        D_CHECK_IN: begin
           ring_valid[tail[1:0]] <= 1'b1;
           cancelled[tail[1:0]]  <= 1'b0;
           unsent[tail[1:0]]     <= 8'(in_flags.packets) + 8'(in_flags.packets == '0 || frame_discard);
@@ -1181,12 +1384,13 @@ module packet_dispatch
           data_left     <= in_flags.packets != '0;
           dispatched    <= '0;
           drain         <= frame_discard;
+          act_free      <= frame_discard;
           final_pending <= in_flags.packets == '0 || frame_discard;
           final_cancel  <= 1'b0;
           state         <= D_IDLE;
         end
 
-        D_CHECK_DOWN: if (check_state == C_DONE) begin
+        D_CHECK_DOWN: if (down_done) begin
           if (held_kill) begin
             held_valid <= 1'b0;
             if (!held_resend) dispatched <= dispatched - 1'b1;
@@ -1293,6 +1497,7 @@ module packet_dispatch
                      state == D_CHECK_IN;
 
   logic unused;
-  assign unused = ^{ring_valid, fifo_packet.zero, fifo_settings.zero, stream_rec.row, stream_rec.frame,
+  assign unused = ^{ring_valid, fifo_packet.zero, fifo_settings.zero, fifo_settings.port_share, track_flags_in,
+                    track_settings_in, stream_rec.row, stream_rec.frame,
                     stream_rec.owns_rows, stream_rec.order, in_flags.rows};
 endmodule

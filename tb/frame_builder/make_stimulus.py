@@ -57,7 +57,8 @@ DOWN_FRAMES = 600
 DOWN_NS = 2_000_000            # every port down, 500 short frames
 LONG_DOWN_FRAMES = 2750
 LONG_DOWN_NS = 9_200_000       # past the range of a deadline stamp
-LATE_RESEND_DOWN_NS = 60_000   # ports down after the final packet of the late-resend frame
+LATE_RESEND_DOWN_NS = 60_000
+RELEASE_BOUND_CYCLES = 64      # completion to the end of the release check, in tx_clk cycles   # ports down after the final packet of the late-resend frame
 
 
 def pad_runs(rng, samples, occupancy, full, end_burst):
@@ -140,6 +141,10 @@ def main():
                         help="the same, with the deadline of every short frame checked")
     parser.add_argument("--span-marker", action="store_true",
                         help="ASIC 4 loses clusters in seven of ten frames, the last three behind a span marker")
+    parser.add_argument("--release-timing", action="store_true",
+                        help="ports held to half their line rate from frame 101 on, every release check timed")
+    parser.add_argument("--release-early-loss", action="store_true",
+                        help="three frames checked while a backlog waits for tokens, then port 2 lost")
     parser.add_argument("--ports-down-long", action="store_true",
                         help="every port down for 9.2 ms while 2750 short frames close, deadlines checked")
     args = parser.parse_args()
@@ -161,6 +166,35 @@ def main():
         frame = next(item for item in scenario if item["count"] == 5004)
         frame.update(allow=1, tight=True)
     triggers = []
+    port_share = 205
+    release_bound = 0
+    if args.release_timing:
+        # From frame 101 on the three ports take 1.5 Gb/s against about 2.1 Gb/s offered, so a
+        # backlog waits for tokens and frames are complete while earlier packets still wait.
+        port_share = 128
+        release_bound = RELEASE_BOUND_CYCLES
+        for frame in scenario:
+            frame["allow"] = max(frame.get("allow", 0), 1)
+        triggers.append(f"drain {101:x} 0 0")
+    if args.release_early_loss:
+        # The ports are held to a quarter of their line rate, 94 bytes per microsecond in all,
+        # from frame 5000 on, so a backlog builds at the testbench's occupancy. Frames 5001 (n - 1),
+        # 5002 (n) and 5003 (n + 1) complete behind it and pass their checks with three ports, and
+        # port 2 then falls for 2 ms. The deadline of 5002 fits its backlog on three ports but
+        # not on two, so it must be checked again before its first packet leaves, and no data
+        # packet of it may leave late.
+        port_share = 64
+        place = next(index for index, item in enumerate(scenario) if item["count"] == 5000)
+        early = [dict(count=5000, samples=512, occupancy=0.10, restart=1, sample_jump=2_000_000,
+                      deadline_us=1000),
+                 dict(count=5001, samples=220, occupancy=0.10, deadline_us=1000),
+                 dict(count=5002, samples=780, occupancy=0.10, checked=True),
+                 dict(count=5003, samples=110, occupancy=0.10, deadline_us=1000, port_down=(2, 12.0, 2000.0)),
+                 dict(count=5004, samples=512, occupancy=0.10)]
+        scenario[place:place + 5] = early
+        for frame in scenario[place:]:
+            frame["allow"] = max(frame.get("allow", 0), 1)
+        triggers.append(f"drain {5000:x} 0 0")
     if args.release_loss:
         # Each deadline leaves time for the frame on three ports but not on two, so the frame
         # must be rechecked after the loss and sent empty with the overflow flag.
@@ -228,12 +262,19 @@ def main():
             sample += frame["sample_jump"]
         frame_starts[frame["count"]] = tick
         clusters = clusters_of_frame(rng, frame)
+        words = [words for offset in range(frame["samples"]) for asic in range(ASICS)
+                 for _, words in clusters.get((offset, asic), [])]
+        frame["wire"] = sum(len(payload) + WIRE_OVERHEAD for payload in
+                            packets.build_frame(frame["count"], words, 0, 0, args.payload_limit, args.board_address))
+        if frame.get("checked"):
+            # 1.2 times what three ports need for the bytes ahead of the frame at its check, which
+            # is 0.8 of what two ports need. The ports send from the end of frame 5000 on.
+            rate = 3 * port_share / 256 * 125.0
+            ahead = sum(item["wire"] for item in scenario if 5000 <= item["count"] <= frame["count"])
+            sent = rate * sum(item["samples"] for item in scenario if 5000 < item["count"] <= frame["count"]) / 4
+            frame["deadline_us"] = min(1000, RELEASE_DELAY_US + int(1.2 * (ahead - sent) / rate))
         if frame.get("tight"):
-            words = [words for offset in range(frame["samples"]) for asic in range(ASICS)
-                     for _, words in clusters.get((offset, asic), [])]
-            wire = sum(len(payload) + WIRE_OVERHEAD for payload in
-                       packets.build_frame(frame["count"], words, 0, 0, args.payload_limit, args.board_address))
-            frame["deadline_us"] = RELEASE_DELAY_US + int(wire / 2.4 / 125.0)
+            frame["deadline_us"] = RELEASE_DELAY_US + int(frame["wire"] / 2.4 / 125.0)
         service = 0xFF
         for asic in frame.get("out_of_service", []):
             service &= ~(1 << asic)
@@ -298,7 +339,7 @@ def main():
                                        args.payload_limit, args.board_address)
         frames.append((frame["count"], frame.get("allow", 0), payloads))
         frame_ends.append((len(frames) - 1, end_ns))
-        if frame.get("tight"):
+        if frame.get("tight") or frame.get("checked"):
             last_tick_ns = RESET_NS + end_ns - CORE_CYCLES_PER_SAMPLE * CORE_NS
             deadlines[frame["count"]] = int(last_tick_ns + frame["deadline_us"] * 1000.0)
         if frame.get("port_down"):
@@ -388,7 +429,8 @@ def main():
     (out / "resets.txt").write_text("".join(" ".join(str(item) for item in reset) + "\n" for reset in resets)
                                     + "end 0 0\n")
     (out / "triggers.txt").write_text("".join(line + "\n" for line in triggers) + "end 0 0 0\n")
-    (out / "settings.txt").write_text(f"{args.payload_limit} {args.board_address} {len(slot_lines)}\n")
+    (out / "settings.txt").write_text(f"{args.payload_limit} {args.board_address} {len(slot_lines)} {port_share} "
+                                      f"{release_bound}\n")
     print(f"{len(frames)} frames, {sum(len(p) for _, _, p in frames)} packets, {len(slot_lines)} ticks")
 
 

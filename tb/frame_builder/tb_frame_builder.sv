@@ -15,7 +15,7 @@ module tb_frame_builder;
   // SETTINGS
   string     dir;
   settings_t settings;
-  int        payload_limit, board_address, tick_total;
+  int        payload_limit, board_address, tick_total, port_share, release_bound;
 
   // SLOT STREAM
   slot_t       slot;
@@ -133,7 +133,7 @@ module tb_frame_builder;
   // port down for a while once the final data packet of one frame has been handed to a chosen port,
   // so that the packets held by the ports must be sent again.
   localparam int TRIGGERS = 4;
-  localparam int D_CHECK_IN_CODE = 1;
+  localparam int RELEASE_CHECK_CODE = 1;
 
   string       trigger_kind [TRIGGERS];
   logic [31:0] trigger_frame [TRIGGERS];
@@ -156,7 +156,7 @@ module tb_frame_builder;
   // A netlist has no hierarchy left to probe, so it runs without directed triggers.
   int          probe_state, probe_check_state;
   logic [31:0] probe_heartbeat;
-  logic        probe_pop;
+  logic        probe_pop, probe_check_done;
   desc_t       probe_desc;
 
 `ifdef TB_NETLIST
@@ -165,19 +165,103 @@ module tb_frame_builder;
   assign probe_heartbeat   = '0;
   assign probe_pop         = 1'b0;
   assign probe_desc        = '0;
+  assign probe_check_done  = 1'b0;
 `else
-  assign probe_state       = int'(dut.dispatch.state);
+  assign probe_state       = int'(dut.dispatch.check_early);
   assign probe_check_state = int'(dut.dispatch.check_state);
-  assign probe_heartbeat   = dut.dispatch.in_heartbeat;
+  assign probe_heartbeat   = dut.dispatch.check_heartbeat;
   assign probe_pop         = dut.dispatch.fifo_pop;
   assign probe_desc        = dut.dispatch.fifo_data;
+  assign probe_check_done  = dut.dispatch.check_early && dut.dispatch.check_state == 6;
+`endif
+
+  // RELEASE CHECK TIME
+  // A frame is complete when its last descriptor entry leaves the crossing FIFO. With a bound set,
+  // its release check must end within that many cycles of it.
+  logic [31:0] complete_heartbeat;
+  int          complete_left;
+  int unsigned complete_cycle [logic [31:0]];
+  int          complete_stage;
+  int          check_delay_max = 0, checks_timed = 0;
+
+  always @(posedge tx_clk)
+    if (release_bound > 0 && !tx_rst) begin
+      if (probe_pop) begin
+        case (probe_desc.kind)
+          DESC_HEARTBEAT: begin
+            complete_heartbeat <= probe_desc.data[31:0];
+            complete_stage     <= 1;
+          end
+          DESC_FLAGS: begin
+            desc_flags_t flags;
+            flags = desc_flags_t'(probe_desc.data);
+            complete_left <= int'(flags.packets);
+          end
+          DESC_TIMING: ;
+          DESC_SETTINGS: if (complete_stage == 1 && complete_left == 0) begin
+            complete_cycle[complete_heartbeat] = tx_cycle;
+            complete_stage <= 0;
+          end
+          DESC_PACKET: if (complete_stage == 1) begin
+            if (complete_left == 1) begin
+              complete_cycle[complete_heartbeat] = tx_cycle;
+              complete_stage <= 0;
+            end
+            complete_left <= complete_left - 1;
+          end
+          default: complete_stage <= 0;
+        endcase
+      end
+      if (probe_check_done) begin
+        if (!complete_cycle.exists(probe_heartbeat))
+          tb_fb_pkg::error($sformatf("count %08x checked before it was complete", probe_heartbeat));
+        else begin
+          int delay;
+          delay = int'(tx_cycle - complete_cycle[probe_heartbeat]);
+          checks_timed++;
+          if (delay > check_delay_max) check_delay_max = delay;
+          if (delay > release_bound)
+            tb_fb_pkg::error($sformatf("count %08x checked %0d cycles after it was complete, bound %0d",
+                                       probe_heartbeat, delay, release_bound));
+          complete_cycle.delete(probe_heartbeat);
+        end
+      end
+    end
+
+  // TOKEN DRAIN
+  // A drain trigger empties every token bucket when the heartbeat entry of one frame leaves the
+  // crossing FIFO, so that the ports are held to their share from then on.
+  bit drain_now = 1'b0;
+
+  always @(posedge tx_clk)
+    if (probe_pop && probe_desc.kind == DESC_HEARTBEAT)
+      for (int t = 0; t < TRIGGERS; t++)
+        if (t < trigger_total && trigger_kind[t] == "drain" && !trigger_fired[t] &&
+            probe_desc.data[31:0] == trigger_frame[t]) begin
+          trigger_fired[t] <= 1'b1;
+          drain_now        <= 1'b1;
+          $display("token buckets drained at count %08x at %0t", trigger_frame[t], $time);
+        end
+
+`ifndef TB_NETLIST
+  always @(posedge tx_clk)
+    if (drain_now) begin
+      force dut.dispatch.g_bucket[0].bucket.level = '0;
+      force dut.dispatch.g_bucket[1].bucket.level = '0;
+      force dut.dispatch.g_bucket[2].bucket.level = '0;
+      @(posedge tx_clk);
+      release dut.dispatch.g_bucket[0].bucket.level;
+      release dut.dispatch.g_bucket[1].bucket.level;
+      release dut.dispatch.g_bucket[2].bucket.level;
+      drain_now <= 1'b0;
+    end
 `endif
 
   always_comb begin
     for (int i = 0; i < 3; i++) directed_down[i] = directed_left[i] != 0;
     for (int t = 0; t < TRIGGERS; t++)
       if (t < trigger_total && trigger_kind[t] == "check" && !trigger_fired[t] &&
-          probe_state == D_CHECK_IN_CODE && probe_check_state == trigger_value[t] - 1 &&
+          probe_state == RELEASE_CHECK_CODE && probe_check_state == trigger_value[t] - 1 &&
           probe_heartbeat == trigger_frame[t])
         directed_down[trigger_port[t]] = 1'b1;
   end
@@ -186,7 +270,7 @@ module tb_frame_builder;
     for (int i = 0; i < 3; i++) if (directed_left[i] != 0) directed_left[i] <= directed_left[i] - 1;
     for (int t = 0; t < TRIGGERS; t++)
       if (t < trigger_total && trigger_kind[t] == "check" && !trigger_fired[t] &&
-          probe_state == D_CHECK_IN_CODE && probe_check_state == trigger_value[t] - 1 &&
+          probe_state == RELEASE_CHECK_CODE && probe_check_state == trigger_value[t] - 1 &&
           probe_heartbeat == trigger_frame[t]) begin
         trigger_fired[t] <= 1'b1;
         directed_left[trigger_port[t]] <= trigger_length[t];
@@ -283,11 +367,13 @@ module tb_frame_builder;
 
     file = $fopen({dir, "/settings.txt"}, "r");
     if (file == 0) $fatal(1, "cannot open %s/settings.txt", dir);
-    if ($fscanf(file, "%d %d %d", payload_limit, board_address, tick_total) != 3) $fatal(1, "bad settings.txt");
+    if ($fscanf(file, "%d %d %d %d %d", payload_limit, board_address, tick_total, port_share, release_bound) != 5)
+      $fatal(1, "bad settings.txt");
     $fclose(file);
     settings = SETTINGS_DEFAULT;
     settings.payload_limit = 11'(payload_limit);
     settings.board_address = 4'(board_address);
+    settings.port_share    = 8'(port_share);
 
     file = $fopen({dir, "/slots.txt"}, "r");
     if (file == 0) $fatal(1, "cannot open slots.txt");
@@ -325,7 +411,7 @@ module tb_frame_builder;
       if ($fscanf(file, "%s %h %d %d", kind, trigger_frame[trigger_total], trigger_value[trigger_total],
                   trigger_port[trigger_total]) != 4) $fatal(1, "bad triggers.txt");
       if (kind == "end") break;
-      if (kind != "check" && kind != "cut" && kind != "last") $fatal(1, "unknown trigger %s", kind);
+      if (kind != "check" && kind != "cut" && kind != "last" && kind != "drain") $fatal(1, "unknown trigger %s", kind);
       if (trigger_total == TRIGGERS) $fatal(1, "more than %0d triggers", TRIGGERS);
       if (kind == "check" && $fscanf(file, "%d", trigger_length[trigger_total]) != 1) $fatal(1, "bad check line");
       trigger_kind[trigger_total] = kind;
@@ -382,6 +468,11 @@ module tb_frame_builder;
     #2ms;
     for (int k = 0; k < 8; k++)
       $display("suppressor %0d: peak output depth %0d words, %0d passes dropped", k, zs_peak[k], zs_dropped[k]);
+    if (release_bound > 0) begin
+      $display("release checks: %0d timed, latest %0d cycles after the frame was complete, bound %0d",
+               checks_timed, check_delay_max, release_bound);
+      if (checks_timed == 0) tb_fb_pkg::error("no release check was timed");
+    end
     $display("counters: %0d frames sent, %0d overflowed, %0d packets resent", frames_sent, frames_overflowed,
              packets_resent);
     for (int t = 0; t < trigger_total; t++)

@@ -5,7 +5,6 @@ module tb_dispatch_trace;
   // encodings of state_t in fb_write, check_state_t and dispatch_state_t in packet_dispatch
   localparam logic [3:0] WRITE_BUDGET = 4'd4;
   localparam logic [2:0] CHECK_DONE = 3'd6;
-  localparam logic [2:0] CHECK_IN = 3'd1;
   localparam logic [2:0] CHECK_DOWN = 3'd2;
 
   int          file;
@@ -43,26 +42,29 @@ module tb_dispatch_trace;
               tb_top.board.builder.write_side.elapsed_q);
 
   // TX SIDE
-  // One line per release check and per check after a port loss, in the cycle of its result.
+  // One line per release check and per recheck of the newest frame, in the cycle of its result.
+  // A release check runs when its frame is complete, and a recheck after a port loss or when the
+  // intake takes a frame whose check counted a port lost since.
   always @(posedge tb_top.board.builder.dispatch.clk)
     if (file != 0 && tb_top.board.builder.dispatch.check_state == CHECK_DONE &&
-        (tb_top.board.builder.dispatch.state == CHECK_IN ||
+        (tb_top.board.builder.dispatch.check_early ||
          tb_top.board.builder.dispatch.state == CHECK_DOWN)) begin
-      $fwrite(file, "%s %0t now %0d count %08x overflow %0d packets %0d rows %0d time %0d wire %0d backlog %0d bytes %0d tokens %0d %0d %0d up %b capacity %0d %0d %0d sum %0d ok %0d\n",
-              tb_top.board.builder.dispatch.state == CHECK_IN ? "release" : "recheck",
+      $fwrite(file, "%s %0t now %0d count %08x time %0d wire %0d backlog %0d bytes %0d tokens %0d %0d %0d held %0d %0d %0d up %b capacity %0d %0d %0d sum %0d ok %0d\n",
+              tb_top.board.builder.dispatch.check_early ? "release" : "recheck",
               $time,
               tb_top.board.builder.dispatch.now,
-              tb_top.board.builder.dispatch.in_heartbeat,
-              tb_top.board.builder.dispatch.in_flags.flags.overflow,
-              tb_top.board.builder.dispatch.in_flags.packets,
-              tb_top.board.builder.dispatch.in_flags.rows,
+              tb_top.board.builder.dispatch.check_early ? tb_top.board.builder.dispatch.check_heartbeat
+                                                         : tb_top.board.builder.dispatch.in_heartbeat,
               tb_top.board.builder.dispatch.check_time_q,
-              tb_top.board.builder.dispatch.in_timing.wire_bytes,
+              tb_top.board.builder.dispatch.track_wire,
               tb_top.board.builder.dispatch.backlog,
               tb_top.board.builder.dispatch.check_bytes_q,
               tb_top.board.builder.dispatch.tokens[0],
               tb_top.board.builder.dispatch.tokens[1],
               tb_top.board.builder.dispatch.tokens[2],
+              tb_top.board.builder.dispatch.held_bytes[0],
+              tb_top.board.builder.dispatch.held_bytes[1],
+              tb_top.board.builder.dispatch.held_bytes[2],
               tb_top.board.builder.dispatch.up_in,
               tb_top.board.builder.dispatch.port_capacity_q[0],
               tb_top.board.builder.dispatch.port_capacity_q[1],
@@ -70,8 +72,8 @@ module tb_dispatch_trace;
               tb_top.board.builder.dispatch.capacity_sum,
               tb_top.board.builder.dispatch.check_ok);
       $fflush(file);
-      if (stop_set && tb_top.board.builder.dispatch.in_heartbeat == stop_count &&
-          tb_top.board.builder.dispatch.state == CHECK_IN) begin
+      if (stop_set && tb_top.board.builder.dispatch.check_early &&
+          tb_top.board.builder.dispatch.check_heartbeat == stop_count) begin
         $display("tb_dispatch_trace: stopped after the release check of %08x", stop_count);
         $finish;
       end
