@@ -331,9 +331,11 @@ module packet_dispatch
 
   // RELEASE TRACKER
   // A frame is checked once its last entry is stored, while packets of earlier frames may still
-  // wait for a port. The tracker follows the stored entries as the intake does. The heartbeat
-  // entry of the next frame waits in the crossing FIFO until the owed check has ended, so one set
-  // of fields serves, at a cost of some 16 cycles a frame.
+  // wait for a port. The tracker follows the stored entries as the intake does, a cycle late from
+  // registers, because the entries come from the crossing FIFO's LUT RAM. The crossing is held
+  // while a check is owed, so one set of fields serves, at a cost of some 16 cycles a frame. The
+  // hold comes a cycle after the frame's last entry, so the heartbeat entry of the next frame
+  // is stored, which moves the tracker to its flags stage and changes no field.
   logic [1:0]     track_stage;
   logic           track_packets;            // packet entries of the frame still arriving
   logic [6:0]     track_left;
@@ -341,16 +343,30 @@ module packet_dispatch
   logic [16:0]    track_wire;
   logic [7:0]     track_share;
   logic           track_due;                // complete, its check not yet started
-  logic           store_write;
+  logic           store_write, track_write;
+  desc_t          track_entry;
+  logic [15:0]    track_budget;             // as crossed, before the deadline stamp
   desc_flags_t    track_flags_in;
   desc_timing_t   track_timing_in;
   desc_settings_t track_settings_in;
 
   assign store_write       = store_push && !store_full;
-  assign track_flags_in    = desc_flags_t'(store_in.data);
-  assign track_timing_in   = desc_timing_t'(fifo_data.data);
-  assign track_settings_in = desc_settings_t'(store_in.data);
-  assign track_hold        = (track_due || check_early && check_state != C_IDLE) && fifo_data.kind == DESC_HEARTBEAT;
+  assign track_flags_in    = desc_flags_t'(track_entry.data);
+  assign track_timing_in   = desc_timing_t'(track_entry.data);
+  assign track_settings_in = desc_settings_t'(track_entry.data);
+  assign track_hold        = track_due || check_early && check_state != C_IDLE;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) track_write <= 1'b0;
+    else     track_write <= store_write;
+
+  desc_timing_t fifo_timing;
+  assign fifo_timing = desc_timing_t'(fifo_data.data);
+
+  always_ff @(posedge clk) begin
+    track_entry  <= store_in;
+    track_budget <= fifo_timing.budget;
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -365,33 +381,33 @@ module packet_dispatch
       if (check_start && state != D_CHECK_DOWN) track_due <= 1'b0;
 
       // a frame cut by a core restart is checked as it stands
-      if (store_write && store_in.kind == DESC_RESTART) begin
+      if (track_write && track_entry.kind == DESC_RESTART) begin
         track_stage   <= '0;
         track_packets <= 1'b0;
         if (track_packets) track_due <= 1'b1;
-      end else if (store_write && track_packets) begin
-        if (store_in.kind == DESC_PACKET) begin
+      end else if (track_write && track_packets) begin
+        if (track_entry.kind == DESC_PACKET) begin
           track_left <= track_left - 1'b1;
           if (track_left == 7'd1) begin
             track_packets <= 1'b0;
             track_due     <= 1'b1;
           end
         end
-      end else if (store_write) begin
+      end else if (track_write) begin
         case (track_stage)
-          2'd0: if (store_in.kind == DESC_HEARTBEAT) track_stage <= 2'd1;
+          2'd0: if (track_entry.kind == DESC_HEARTBEAT) track_stage <= 2'd1;
           2'd1: begin
-            track_stage <= (store_in.kind == DESC_FLAGS) ? 2'd2 : 2'd0;
+            track_stage <= (track_entry.kind == DESC_FLAGS) ? 2'd2 : 2'd0;
             track_left  <= track_flags_in.packets;
           end
           2'd2: begin
-            track_stage    <= (store_in.kind == DESC_TIMING) ? 2'd3 : 2'd0;
+            track_stage    <= (track_entry.kind == DESC_TIMING) ? 2'd3 : 2'd0;
             track_wire     <= track_timing_in.wire_bytes;
-            track_deadline <= now + 32'({track_timing_in.budget, 1'b0});
+            track_deadline <= now + 32'({track_budget, 1'b0});
           end
           default: begin
             track_stage <= '0;
-            if (store_in.kind == DESC_SETTINGS) begin
+            if (track_entry.kind == DESC_SETTINGS) begin
               track_share <= track_settings_in.port_share;
               if (track_left == '0) track_due <= 1'b1;
               else                  track_packets <= 1'b1;
@@ -402,12 +418,13 @@ module packet_dispatch
     end
 
 `ifndef SYNTHESIS
-  logic [31:0] track_heartbeat, check_heartbeat;
+  logic [31:0] track_heartbeat, due_heartbeat, check_heartbeat;
 
   always_ff @(posedge clk) begin
-    if (store_write && track_stage == 2'd0 && !track_packets && store_in.kind == DESC_HEARTBEAT)
-      track_heartbeat <= store_in.data[31:0];
-    if (check_start && state != D_CHECK_DOWN) check_heartbeat <= track_heartbeat;
+    if (track_write && track_stage == 2'd0 && !track_packets && track_entry.kind == DESC_HEARTBEAT)
+      track_heartbeat <= track_entry.data[31:0];
+    if (!track_due) due_heartbeat <= track_heartbeat;
+    if (check_start && state != D_CHECK_DOWN) check_heartbeat <= due_heartbeat;
   end
 
   // read by the testbench
@@ -432,13 +449,19 @@ module packet_dispatch
   always_ff @(posedge clk)
     if (early_done) result_ram[result_wr[6:0]] <= {check_ok, check_mask};
 
+  // The read pointer takes the pop a cycle late, which keeps the intake decision off its carry
+  // chain. The intake takes its next result many cycles later.
+  logic result_pop_q;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      result_wr <= '0;
-      result_rd <= '0;
+      result_wr    <= '0;
+      result_rd    <= '0;
+      result_pop_q <= 1'b0;
     end else begin
-      result_wr <= result_wr + 8'(early_done);
-      result_rd <= result_rd + 8'(result_pop);
+      result_pop_q <= result_pop;
+      result_wr    <= result_wr + 8'(early_done);
+      result_rd    <= result_rd + 8'(result_pop_q);
     end
 
 `ifndef SYNTHESIS
@@ -464,8 +487,8 @@ module packet_dispatch
       for (int i = 0; i < 3; i++)
         if (port_up_q[i] && !up_in[i]) begin
           loss_upto[i] <= result_wr + 8'(early_running);
-          loss_open[i] <= result_wr + 8'(early_running) != result_rd + 8'(result_pop);
-        end else if (result_pop && result_rd + 1'b1 == loss_upto[i]) begin
+          loss_open[i] <= result_wr + 8'(early_running) != result_rd;
+        end else if (result_rd == loss_upto[i]) begin
           loss_open[i] <= 1'b0;
         end
 
@@ -1498,6 +1521,7 @@ module packet_dispatch
 
   logic unused;
   assign unused = ^{ring_valid, fifo_packet.zero, fifo_settings.zero, fifo_settings.port_share, track_flags_in,
+                    track_timing_in.budget, fifo_timing.wire_bytes,
                     track_settings_in, stream_rec.row, stream_rec.frame,
                     stream_rec.owns_rows, stream_rec.order, in_flags.rows};
 endmodule
