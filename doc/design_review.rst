@@ -384,12 +384,20 @@ every test named for them is not yet written.
        after its deadline. Before the change frame ``n`` would have been
        checked at its turn, with two ports, and emptied.
      - high
-     - Each released frame keeps the mask of ports that were up at its check.
-       A frame whose mask has lost a port is checked again when its first
-       packet is about to be handed out, besides the recheck of the frame
-       being handed out. This costs three bits per released frame.
-     - Frame builder run ``release-early-loss`` with the numbers of this case,
-       in which no data packet may leave after its deadline.
+     - Fixed. Each check leaves its result and the mask of ports that were up
+       in a queue of 128 entries of four bits, read when the intake takes the
+       frame. A port loss marks every result up to the check in progress, and
+       a frame whose mask holds a marked port is checked again when taken in,
+       before its first packet is handed out. The recheck's backlog leaves out
+       the frames checked behind it.
+     - Frame builder run ``release-early-loss`` of ``make fb-test``. Its
+       testbench sets the ports to a quarter of line rate, so that a backlog
+       builds at 10% occupancy, with frames of 23, 11, 36 and 5 packets
+       (5000 to 5003) and a deadline of 1,000 us. Frame 5002 passes with
+       three ports, port 2 falls 12 us after 5003 closes, and 5002 is sent
+       empty with the overflow flag and none late (``c33d32c``). With the
+       recheck at intake taken out, 14 of its packets leave up to 337 us
+       after its deadline.
    * - A11
      - The span marker's loss list costs 128 flip-flops in each suppressor,
        1,024 in all, with their set logic and a 32-bit output multiplexer,

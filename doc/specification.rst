@@ -711,7 +711,11 @@ Ports, tokens and the deadline
 A frame is released to the ports when it is complete in the derandomizer,
 that is when its last descriptor entry has reached the TX side. Its release
 check (below) runs then, also while packets of earlier frames still wait for
-a port, and its packets follow those of the earlier frames.
+a port, and its packets follow those of the earlier frames. The check ends
+within 64 ``tx_clk`` cycles (0.5 us) of the frame's last entry reaching the
+TX side. That is one check of another frame ahead of it and its own, about
+15 cycles each. The entries of the next frame after its heartbeat entry wait
+on the crossing until the check has ended.
 Packets are given to the ports in turn, skipping ports whose link is down,
 and each port holds at most one packet ahead of the one it is sending. A
 packet stays in the derandomizer until its port reports it sent. The packets
@@ -780,6 +784,19 @@ port goes down:
   packet of its frame, so it is the last packet of its count on the wire.
 
 A port lost at any point of the release check counts as a loss after release.
+
+Several frames can pass their release checks before any of their packets is
+handed out, and a port loss rechecks only the frame being handed out. Each
+released frame therefore keeps the set of ports that were up at its check.
+When a port of that set is lost after the check, the frame is checked again
+by the rule above when it becomes the frame being handed out, before its
+first packet is handed to a port. The backlog of this check and of the
+recheck at a loss leaves out the frames checked after the frame. For example,
+with no tokens and a backlog ahead, frame ``n`` passes with three ports, frame
+``n + 1`` passes behind it, and port 2 is then lost while frame ``n - 1`` is
+being handed out. Frame ``n - 1`` is rechecked at the loss, and frame ``n``
+when its turn comes, with two ports, and it is sent empty with the overflow
+flag when its backlog no longer fits.
 A frame is rechecked only while it still has data packets to hand out, so
 empty frames, frames discarded at release and frames whose final packet is
 pending or sent go out as they are.

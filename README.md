@@ -220,13 +220,13 @@ Weaknesses found by the work:
 - The descriptor buffer's block RAM output reaches the budget subtraction
   and the crossing FIFO without a register, so that path depends on where
   the RAM is placed.
-- The release check of a frame runs only once every packet of the frame
-  before it has been handed to a port, up to 141 us after the frame is
-  complete under token-limited load; the specification says it runs when the
-  frame is complete. A packet already handed to a port is counted both in
-  the backlog and as taken tokens, so the RTL's check is pessimistic by up
-  to six packets (about 9 kB). The model gives held packets back to their
-  buckets from `9c67b27` on. No testbench times the check on the RTL.
+- The release check runs when a frame is complete and gives held packets
+  back to their buckets from `c33d32c` on. The entries of the next frame
+  wait on the crossing while a check runs, about 16 `tx_clk` cycles a frame.
+  The builder run `release-early-loss` holds the ports to a quarter of line
+  rate with deadlines of 1,000 us, in place of the design review's case at
+  the default share and 500 us, because the testbench's 10% occupancy builds
+  no backlog at 80%.
 - The model follows one turned close decision at a time
   (`runs/top-sustained/record.rst`). The queued wire bytes of its surplus
   have their own model tests from `9c67b27` on.
