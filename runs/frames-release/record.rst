@@ -64,8 +64,20 @@ Builder ``core_clk``, seed 1          105.4 MHz (``233f13e``)     106.6 MHz
 dispatcher checks frame 5002 only at its turn, after the loss. On ``c33d32c``
 the seed-1 figure was 132.8 MHz and 130.5 MHz after the first fix.
 
+``make test CHECK_JOBS=3 TOP_JOBS=3`` on ``3a24e18``, on a machine with a
+load average of 24 to 40: every check but ``top-test`` and ``top-reset-bad``
+passed (``fb-test``, ``mutants``, ``flow-synth`` and ``flow-pack``
+included). Of the top-level cases, 14 of the first 17 passed and three
+(``baseline_step``, ``clock_loss_ahead``, ``clock_loss_behind``) hit the
+900 s time-out at about 1.1 us simulated per second. ``clock_loss_ahead``
+then passed when run alone (587 s, 58 packets matched, latest frame
+19.9 us). The remaining cases had not finished when this record was written.
+
 Not run or not met
 ------------------
+
+* ``make test`` did not finish (see above), so it is not shown to pass.
+* ``make fb-netlist`` was not run on this RTL.
 
 * ``make fb-timing`` ran on seed 1 only. Seeds 2 and 3 were not run, so the
   range of ``233f13e`` (134.2 to 148.2 MHz) is not compared seed by seed. The
