@@ -11,7 +11,7 @@ MODEL_FULL_CASES := $(basename $(notdir $(wildcard tests/cases/*_full.yaml)))
 # scenario files are generated, and the committed copies must match the generator
 model-cases:
 	$(PYTHON) tests/cases/generate.py $(BUILD)/model/cases > /dev/null
-	diff -r -x generate.py -x __pycache__ -x lint tests/cases $(BUILD)/model/cases \
+	diff -r -x generate.py -x __pycache__ -x lint -x delayf_check tests/cases $(BUILD)/model/cases \
 		|| { echo "tests/cases differs from generate.py, run it and commit the result"; exit 1; }
 
 $(BUILD)/model/cases:
