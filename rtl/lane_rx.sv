@@ -20,7 +20,7 @@ module lane_rx (
   output logic        scan_write,
   output logic [6:0]  scan_setting,
   output logic [1:0]  scan_result,           // clean, later
-  output logic [6:0]  scan_low,              // first setting of this scan
+  output logic [2:0]  scan_probe,            // first setting 16p - 15, or 0 for p = 0
   input  logic        eye_done,
   input  logic [6:0]  eye_start,
   input  logic [7:0]  eye_length,
@@ -72,8 +72,11 @@ module lane_rx (
   // stream A and follows the boundary when a scan step crosses a bit. Both
   // words are registered from the next window with the next slip, so they
   // match the current window and slip with no mux in front of the CRC.
+  // Stream B repeats three bits of stream A, so the two words are taken as
+  // one five-bit field and held in one register.
   logic [7:0] window_next;
   logic [1:0] slip, slip_next;
+  logic [4:0] word_pair;                     // stream A in 4:1, stream B in 3:0
   logic [3:0] word_a, word_b;
 
   assign window_next = {word_now, gear};
@@ -87,36 +90,32 @@ module lane_rx (
   // from registers alone, so the late hunt and shift decisions only drive
   // the last two mux levels. The three sources belong to different states.
   logic [8:0]      window_wide;
-  logic [5:0][3:0] offset_word;              // word starting n bits after bit 7
+  logic [4:0][4:0] offset_pair;              // field starting n bits after bit 7
   logic [3:0]      hunt_found;               // sync field at a slip still allowed
   logic            hunt_take, undo_step, shift_later;
   logic [1:0]      slip_back;
-  logic [3:0]      hunt_a, hunt_b, hold_a, hold_b;
+  logic [4:0]      hunt_pair, hold_pair;
 
   assign window_wide = {window_next, 1'b0};
 
-  for (genvar n = 0; n < 6; n++) begin : g_offset_word
-    assign offset_word[n] = window_wide[8 - n -: 4];
+  for (genvar n = 0; n < 5; n++) begin : g_offset_pair
+    assign offset_pair[n] = window_wide[8 - n -: 5];
   end
 
   assign slip_back = slip - 1'b1;
-  assign hold_a    = undo_step ? offset_word[slip_back] : offset_word[slip];
-  assign hold_b    = undo_step ? offset_word[3'(slip_back) + 3'd1] : offset_word[3'(slip) + 3'd1];
+  assign hold_pair = undo_step ? offset_pair[slip_back] : offset_pair[slip];
 
   always_comb begin
-    hunt_a = offset_word[3];
-    hunt_b = offset_word[4];
+    hunt_pair = offset_pair[3];
     for (int k = 2; k >= 0; k--)
-      if (hunt_found[k]) begin
-        hunt_a = offset_word[k];
-        hunt_b = offset_word[k + 1];
-      end
+      if (hunt_found[k]) hunt_pair = offset_pair[k];
   end
 
-  always_ff @(posedge clk) begin
-    word_a <= shift_later ? offset_word[3'(slip) + 3'd1] : hunt_take ? hunt_a : hold_a;
-    word_b <= shift_later ? offset_word[3'(slip) + 3'd2] : hunt_take ? hunt_b : hold_b;
-  end
+  always_ff @(posedge clk)
+    word_pair <= shift_later ? offset_pair[3'(slip) + 3'd1] : hunt_take ? hunt_pair : hold_pair;
+
+  assign word_a = word_pair[4:1];
+  assign word_b = word_pair[3:0];
 
   function automatic logic [7:0] crc8_word(input logic [7:0] crc, input logic [3:0] word);
     logic [7:0] next;
@@ -194,17 +193,18 @@ module lane_rx (
 
   assign word_ok      = !bubble;
   assign end_of_frame = word_ok && index == 5'(WORDS - 1);
-  assign step_now     = state != SCAN || (word_ok && index == 5'(MOVE_WORD));
+  assign step_now     = state == HUNT_WAIT || state == SCAN_WAIT || state == VERIFY_WAIT ||
+                        (state == SCAN && word_ok && index == 5'(MOVE_WORD));
 
   // Probe settings 16p while hunting, 16p - 15 before the scan, then the
-  // centre. The scan runs up to the last setting.
+  // centre. The scan runs up to the last setting. Other states never step,
+  // so they share the scan's target.
   always_comb
     case (state)
       HUNT_WAIT:   target = {probe, 4'd0};
       SCAN_WAIT:   target = {probe - 1'b1, 4'd1};
       VERIFY_WAIT: target = centre;
-      SCAN:        target = 7'(TAPS - 1);
-      default:     target = tap;
+      default:     target = 7'(TAPS - 1);
     endcase
 
   // The CRC is linear, so the body CRC of stream B follows from that of A
@@ -445,14 +445,14 @@ module lane_rx (
   // SCAN RESULTS
   // The link keeps the results in block RAM. Every scan starts from START and
   // covers the settings from its first one up to the last, so the settings
-  // below scan_low read as not clean and no entry needs clearing. The first
+  // below the first read as not clean and no entry needs clearing. The first
   // setting follows from the probe, which holds from the lock to the end of
   // the eye choice.
 
   assign scan_write   = state == SCAN && result_ready;
   assign scan_setting = frame_tap;
   assign scan_result  = {result_clean, result_later};
-  assign scan_low     = (probe == 0) ? 7'd0 : {probe - 1'b1, 4'd1};
+  assign scan_probe   = probe;
 
   assign eye_request = state == CENTRE;
 
@@ -480,8 +480,8 @@ module lane_rx (
       end else if (index == 5'(LAST_BODY_WORD + 1)) begin
         crc_high_a <= crc_a[7:4] == word_a;
         crc_high_b <= crc_b[7:4] == word_b;
-        crc_low_a  <= crc_a[3:0] == offset_word[slip];
-        crc_low_b  <= crc_b[3:0] == offset_word[3'(slip) + 3'd1];
+        crc_low_a  <= crc_a[3:0] == offset_pair[slip][4:1];
+        crc_low_b  <= crc_b[3:0] == offset_pair[slip][3:0];
       end
     end
 

@@ -27,7 +27,8 @@ module link_rx #(
   logic             restart;
   logic [3:0]       eye_request, eye_done;
   logic [3:0]       scan_write;
-  logic [3:0][6:0]  scan_setting, scan_low;
+  logic [3:0][6:0]  scan_setting;
+  logic [3:0][2:0]  scan_probe;
   logic [3:0][1:0]  scan_result;
   logic [6:0]       eye_start, eye_centre;
   logic [7:0]       eye_length;
@@ -42,7 +43,7 @@ module link_rx #(
       .frame_valid(frame_valid[k]), .frame_good(frame_good[k]), .frame_tag(frame_tag[k]),
       .frame_mark(frame_mark[k]), .frame_pads(frame_pads[k]), .status(lane_status[k]),
       .eye_request(eye_request[k]), .scan_write(scan_write[k]), .scan_setting(scan_setting[k]),
-      .scan_result(scan_result[k]), .scan_low(scan_low[k]),
+      .scan_result(scan_result[k]), .scan_probe(scan_probe[k]),
       .eye_done(eye_done[k]), .eye_start(eye_start), .eye_length(eye_length),
       .eye_centre(eye_centre), .eye_undo(eye_undo)
     );
@@ -92,13 +93,15 @@ module link_rx #(
   // this logic, so the RAM is read two cycles ahead and a lane's first cycle
   // only primes the read. The compare against the lane's first scanned
   // setting is registered a cycle early, because its carry chain fed the
-  // enable of the best run.
+  // enable of the best run. A setting s is at or above 16p - 15 exactly
+  // when s[6:4] + (s[3:0] != 0) >= p, which needs only the probe p.
 
   logic       eye_busy, eye_primed;
   logic [3:0] eye_lane, eye_waiting, eye_next_lane;
-  logic [6:0] eye_setting, eye_low;
+  logic [6:0] eye_setting, setting_ahead;
+  logic [2:0] eye_probe;
   logic       entry_clean, entry_later, continues, becomes_best;
-  logic       entry_scanned;                 // eye_setting >= eye_low
+  logic       entry_scanned;                 // eye_setting >= 16 eye_probe - 15
   logic [6:0] run_start, run_centre, best_start, best_centre;
   logic [7:0] run_length, best_length;
   logic [2:0] shift_total, best_shift;
@@ -117,14 +120,16 @@ module link_rx #(
   end
 
   always_comb begin
-    eye_low = '0;
+    eye_probe = '0;
     for (int k = 0; k < 4; k++)
-      if (eye_lane[k]) eye_low = scan_low[k];
+      if (eye_lane[k]) eye_probe = scan_probe[k];
   end
+
+  assign setting_ahead = eye_setting + 7'(eye_primed);
 
   always_ff @(posedge word_clk) begin
     results_q     <= results_rd_data;
-    entry_scanned <= 7'(eye_setting + 7'(eye_primed)) >= eye_low;
+    entry_scanned <= 4'(setting_ahead[6:4]) + 4'(setting_ahead[3:0] != 0) >= 4'(eye_probe);
   end
 
   assign {entry_clean, entry_later} = entry_scanned ? results_q : 2'b00;
