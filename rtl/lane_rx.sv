@@ -94,7 +94,7 @@ module lane_rx (
   logic [3:0]      hunt_found;               // sync field at a slip still allowed
   logic            hunt_take, undo_step, shift_later;
   logic [1:0]      slip_back;
-  logic [4:0]      hunt_pair, hold_pair;
+  logic [4:0]      hunt_pair, hold_pair, slip_pair;
 
   assign window_wide = {window_next, 1'b0};
 
@@ -103,7 +103,8 @@ module lane_rx (
   end
 
   assign slip_back = slip - 1'b1;
-  assign hold_pair = undo_step ? offset_pair[slip_back] : offset_pair[slip];
+  assign slip_pair = offset_pair[slip];
+  assign hold_pair = undo_step ? offset_pair[slip_back] : slip_pair;
 
   always_comb begin
     hunt_pair = offset_pair[3];
@@ -480,8 +481,8 @@ module lane_rx (
       end else if (index == 5'(LAST_BODY_WORD + 1)) begin
         crc_high_a <= crc_a[7:4] == word_a;
         crc_high_b <= crc_b[7:4] == word_b;
-        crc_low_a  <= crc_a[3:0] == offset_pair[slip][4:1];
-        crc_low_b  <= crc_b[3:0] == offset_pair[slip][3:0];
+        crc_low_a  <= crc_a[3:0] == slip_pair[4:1];
+        crc_low_b  <= crc_b[3:0] == slip_pair[3:0];
       end
     end
 
