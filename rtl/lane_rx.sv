@@ -83,18 +83,15 @@ module lane_rx (
 
   // A later shift in the scan moves both streams one bit, so stream A takes
   // the word of B and B the word one bit later. After a shift from slip 3 the
-  // next word is a bubble, so the padding bit of window_wide is never used.
-  //
-  // The words are chosen per source of the slip. A hunt hit takes its words
-  // straight from the registered sync matches, the held and undone slips
-  // from registers alone, so the late hunt and shift decisions only drive
-  // the last two mux levels. The three sources belong to different states.
+  // words come from field 4 and the slip wraps to 0. The next word is then a
+  // bubble, so the padding bit of window_wide is never used.
   logic [8:0]      window_wide;
   logic [4:0][4:0] offset_pair;              // field starting n bits after bit 7
   logic [3:0]      hunt_found;               // sync field at a slip still allowed
   logic            hunt_take, undo_step, shift_later;
-  logic [1:0]      slip_back;
-  logic [4:0]      hunt_pair, hold_pair, slip_pair;
+  logic [1:0]      slip_back, slip_chosen;  // slip_chosen is the next slip without a later shift
+  logic [2:0]      field_next;               // field of the next slip
+  logic [4:0]      slip_pair;
 
   assign window_wide = {window_next, 1'b0};
 
@@ -104,16 +101,8 @@ module lane_rx (
 
   assign slip_back = slip - 1'b1;
   assign slip_pair = offset_pair[slip];
-  assign hold_pair = undo_step ? offset_pair[slip_back] : slip_pair;
 
-  always_comb begin
-    hunt_pair = offset_pair[3];
-    for (int k = 2; k >= 0; k--)
-      if (hunt_found[k]) hunt_pair = offset_pair[k];
-  end
-
-  always_ff @(posedge clk)
-    word_pair <= shift_later ? offset_pair[3'(slip) + 3'd1] : hunt_take ? hunt_pair : hold_pair;
+  always_ff @(posedge clk) word_pair <= offset_pair[field_next];
 
   assign word_a = word_pair[4:1];
   assign word_b = word_pair[3:0];
@@ -255,7 +244,9 @@ module lane_rx (
   assign hunt_take   = state == HUNT && hunt_hit;
   assign undo_step   = state == VERIFY_WAIT && hunt_words == 0 && undo_shifts != 0;
   assign shift_later = state == SCAN && end_of_frame && !good_a && good_b;
-  assign slip_next   = shift_later ? slip + 1'b1 : hunt_take ? hunt_slip : undo_step ? slip_back : slip;
+  assign slip_chosen = hunt_take ? hunt_slip : undo_step ? slip_back : slip;
+  assign field_next  = shift_later ? 3'(slip) + 3'd1 : {1'b0, slip_chosen};
+  assign slip_next   = field_next[1:0];
 
   logic [6:0] tag_now;
   assign tag_now = good_a ? body[87:81] : expected_tag;
