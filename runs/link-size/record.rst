@@ -119,7 +119,30 @@ Checks
 * ``make link-xcheck`` passes. Icarus rejected a variable part-select of a
   packed array inside ``always_ff`` in e9d7fd3, and 2f442b0 moves it to a
   wire.
-* ``make test CHECK_JOBS=3 TOP_JOBS=3`` on 267ec11: see below.
+* ``make test CHECK_JOBS=3 TOP_JOBS=3`` on 267ec11 gave 21 checks passed
+  and ``top-test`` failed. The machine ran at a load average of about 45 on
+  15 cores, and four cases (``baseline_step``, ``clock_loss_ahead``,
+  ``clock_loss_behind``, ``count_restart_ahead``) hit the 900 s wall-time
+  limit of the case runner before their end. ``common_mode_swing`` and
+  ``clock_loss_dead_link`` passed, the second with every link retraining
+  after the clock switch. The run was then stopped, so the other 25 cases of
+  ``top-test`` did not run in it. ``top-test-bad`` and ``top-reset-bad``
+  passed.
+
+Full image
+----------
+
+``make flow-synth`` and ``make flow-pack`` of 267ec11 (inside ``make test``)
+give the link receivers 11,608 LUT4, 680 CCU2C and 10,746 flip-flops, 12,968
+LUT equivalents by ``flow/unit_size.py``, and the packed image 79,928 of
+83,640 logic cells (95.6%)::
+
+  Info:     Total LUT4s:     75155/83640    89%
+  Info: 	        TRELLIS_COMB:   79928/  83640    95%
+
+The full image of b453b6b was not synthesized or packed in this run, so the
+drop from the last packed figure (82,109 cells) also carries the synthesis
+noise of the other units.
 
 What was not done
 -----------------
