@@ -128,6 +128,14 @@ Checks
   after the clock switch. The run was then stopped, so the other 25 cases of
   ``top-test`` did not run in it. ``top-test-bad`` and ``top-reset-bad``
   passed.
+* Six cases were then run with ``tb/top/run_cases.py`` on the same binary,
+  three at a time, once the load had fallen. ``crc_errors``, ``dead_link``,
+  ``retraining_link``, ``reset_link_5``, ``reset_word_left`` and
+  ``baseline_step`` passed, every packet matched (``baseline_step`` in 487 s,
+  the others in 181 to 244 s). Of the 31 top-level cases, 8 passed on
+  267ec11, 3 (``clock_loss_ahead``, ``clock_loss_behind``,
+  ``count_restart_ahead``) are not decided because of the wall-time limit,
+  and 20 were not run.
 
 Full image
 ----------
