@@ -1,5 +1,5 @@
 ETH_RTL := rtl/eth_crc32.sv rtl/rx_delay_control.sv rtl/rgmii_io.sv rtl/eth_rx.sv rtl/eth_request.sv rtl/eth_tx.sv rtl/eth_port.sv \
-  rtl/network_settings.sv
+  rtl/network_settings.sv rtl/test_packet.sv
 ETH_MODELS := sim/ecp5/IDDRX1F.sv sim/ecp5/ODDRX1F.sv sim/ecp5/DELAYF.sv
 ETH_BUILD := $(BUILD)/eth
 

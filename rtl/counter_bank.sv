@@ -1,6 +1,6 @@
 // Saturating 32-bit event counters in block RAM with a read and a read-and-clear port.
 module counter_bank #(
-  parameter int COUNT = 74,
+  parameter int COUNT = 77,
   localparam int IBITS = $clog2(COUNT)
 ) (
   input  logic             clk,

@@ -5,12 +5,16 @@ module eth_port #(
   input  logic        tx_clk,
   input  logic        tx_rst,
   input  logic        rx_domain_rst,            // reset of this port's rx_clk domain
+  input  logic        rx_block,                 // asynchronous, ahead of a DOMAIN_RESET of the RX domain
+  input  logic        watchdog_block,           // tx_clk, ahead of the watchdog's RX reset
+  output logic        rx_stopped,               // tx_clk, RX clock watchdog
   input  logic        pkt_valid,
   input  logic [31:0] pkt_data,
   input  logic        pkt_last,
   output logic        pkt_ready,
   output logic        pkt_sent,
   output logic        port_up,
+  output logic        port_lost,                // tx_clk, link down or RX clock stopped
   input  logic [3:0]  board_address,            // TX clock copies of the network settings
   input  logic [31:0] source_ip,
   input  logic [47:0] dest_mac,
@@ -22,9 +26,11 @@ module eth_port #(
   output logic [8:0]  stored_rd_addr,
   input  logic [31:0] stored_rd_data,
   output logic        stored_done,
+  input  logic        stored_dropped,           // tx_clk, the stored send given up at a loss
 
   input  logic        core_clk,
   input  logic        core_rst,
+  input  logic        core_block,               // asynchronous, ahead of a core reset
   input  logic        address_toggle,
   input  logic [35:0] address_hold,             // {source_ip, board_address}, held under the toggle
   output logic        req_valid,
@@ -51,7 +57,8 @@ module eth_port #(
 
   output logic        count_frame,              // core_clk pulses
   output logic        count_fcs_error,
-  output logic        count_request_dropped
+  output logic        count_request_dropped,
+  output logic        count_port_dropped
 );
   logic rx_clk;
   assign rx_clk = rgmii_rxc;
@@ -125,19 +132,24 @@ module eth_port #(
   // The port is lost only when the PHY has reported the link down or the RX
   // clock has stopped. A port that is down for its own TX or RX reset is not
   // lost, so it keeps a register reply until it is up again.
-  logic       link_up_tx, link_down_tx, port_lost, beat, beat_seen, beat_last;
-  logic [3:0] rx_divider;
+  logic       link_up_tx, link_down_tx, beat, beat_seen, beat_last, rx_blocked;
   logic [6:0] quiet;
 
-  always_ff @(posedge rx_clk or posedge rx_rst)
-    if (rx_rst) rx_divider <= '0;
-    else        rx_divider <= rx_divider + 1'b1;
+  // The beat divider has no reset, so that no reset of the port can stop it
+  // and make a running RX clock look stopped. It starts at the flops'
+  // configuration value.
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] rx_divider = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge rx_clk) rx_divider <= rx_divider + 1'b1;
 
   assign beat = rx_divider[3];
 
   sync_bit link_sync (.clk(tx_clk), .rst(tx_rst), .d(link_up_rx), .q(link_up_tx));
   sync_bit down_sync (.clk(tx_clk), .rst(tx_rst), .d(link_down_rx), .q(link_down_tx));
   sync_bit beat_sync (.clk(tx_clk), .rst(tx_rst), .d(beat), .q(beat_seen));
+  sync_bit #(.RESET_VALUE(1'b1)) block_sync (.clk(tx_clk), .rst(tx_rst), .d(rx_block), .q(rx_blocked));
 
   always_ff @(posedge tx_clk or posedge tx_rst)
     if (tx_rst) begin
@@ -149,26 +161,32 @@ module eth_port #(
       beat_last <= beat_seen;
       if (beat_seen != beat_last) quiet <= '0;
       else if (!quiet[6])         quiet <= quiet + 1'b1;
-      port_up   <= link_up_tx && !quiet[6];
+      port_up   <= link_up_tx && !quiet[6] && !rx_blocked && !watchdog_block;
       port_lost <= link_down_tx || quiet[6];
     end
 
   assign rx_clock_running = !quiet[6];
+  assign rx_stopped       = quiet[6];
   assign link_up_seen     = link_up_tx;
 
   // ARP REPLY HANDSHAKE
-  logic        arp_toggle, arp_ack, arp_ack_seen, arp_seen, arp_pending, arp_done;
+  // Both ends follow the core reset alone, as the register path does, so a
+  // TX or RX reset of the port neither forgets a waiting reply nor invents
+  // one. The TX end takes no reply while a reset of the RX side or of the
+  // core is on its way.
+  logic        arp_toggle, arp_ack, arp_ack_seen, arp_seen, arp_pending, arp_done, core_blocked;
   logic [47:0] arp_mac;
   logic [31:0] arp_ip;
 
-  sync_bit arp_ack_sync (.clk(rx_clk), .rst(rx_rst), .d(arp_ack), .q(arp_ack_seen));
-  sync_bit arp_sync     (.clk(tx_clk), .rst(tx_rst), .d(arp_toggle), .q(arp_seen));
+  sync_bit arp_ack_sync (.clk(rx_clk), .rst(rx_core_rst), .d(arp_ack), .q(arp_ack_seen));
+  sync_bit arp_sync     (.clk(tx_clk), .rst(tx_core_rst), .d(arp_toggle), .q(arp_seen));
+  sync_bit #(.RESET_VALUE(1'b1)) core_block_sync (.clk(tx_clk), .rst(tx_core_rst), .d(core_block), .q(core_blocked));
 
   assign arp_free    = arp_toggle == arp_ack_seen;
-  assign arp_pending = arp_seen != arp_ack;
+  assign arp_pending = arp_seen != arp_ack && !core_blocked && !rx_blocked && !watchdog_block;
 
-  always_ff @(posedge rx_clk or posedge rx_rst)
-    if (rx_rst) begin
+  always_ff @(posedge rx_clk or posedge rx_core_rst)
+    if (rx_core_rst) begin
       arp_toggle <= 1'b0;
       arp_mac    <= '0;
       arp_ip     <= '0;
@@ -178,8 +196,8 @@ module eth_port #(
       arp_ip     <= sender_ip;
     end
 
-  always_ff @(posedge tx_clk or posedge tx_rst)
-    if (tx_rst)        arp_ack <= 1'b0;
+  always_ff @(posedge tx_clk or posedge tx_core_rst)
+    if (tx_core_rst)   arp_ack <= 1'b0;
     else if (arp_done) arp_ack <= arp_seen;
 
   // REGISTER PATH
@@ -194,7 +212,7 @@ module eth_port #(
     .stage_wr_en, .stage_wr_addr, .stage_wr_data,
     .request_accept, .request_words, .sender_mac, .sender_ip, .sender_port,
     .stage_free,
-    .core_clk, .core_rst,
+    .core_clk, .core_rst, .core_block,
     .req_valid, .req_data, .req_last, .req_ready,
     .rsp_valid, .rsp_data, .rsp_last, .rsp_ready,
     .tx_clk, .tx_rst(tx_core_rst),
@@ -211,6 +229,25 @@ module eth_port #(
     .reply_rd_en, .reply_rd_addr, .reply_rd_data, .reply_active, .reply_done,
     .stored_pending, .stored_bytes, .stored_rd_en, .stored_rd_addr, .stored_rd_data, .stored_done,
     .tx_data, .tx_en, .tx_er);
+
+  // DROPS AT A PORT LOSS
+  // A loss can drop the reply, the ARP reply and the stored send in one
+  // cycle, so the drops are owed on tx_clk and cross one at a time as a
+  // count.
+  logic       reply_dropped, arp_dropped;
+  logic [2:0] drops_owed;
+
+  assign reply_dropped = reply_pending && !port_up && port_lost;
+  assign arp_dropped   = arp_pending && !port_up && port_lost;
+
+  always_ff @(posedge tx_clk or posedge tx_core_rst)
+    if (tx_core_rst) drops_owed <= '0;
+    else             drops_owed <= drops_owed + 3'(reply_dropped) + 3'(arp_dropped) + 3'(stored_dropped)
+                                   - 3'(drops_owed != 0);
+
+  event_sync drop_sync (
+    .src_clk(tx_clk), .src_event(drops_owed != 0),
+    .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(count_port_dropped));
 
   // COUNTER EVENTS
   // Events are at least one frame apart, so a toggle crosses each of them.

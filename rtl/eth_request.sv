@@ -14,6 +14,7 @@ module eth_request (
 
   input  logic        core_clk,
   input  logic        core_rst,
+  input  logic        core_block,               // asynchronous, ahead of a core reset
   output logic        req_valid,
   output logic [31:0] req_data,
   output logic        req_last,
@@ -48,10 +49,14 @@ module eth_request (
   logic [7:0]  copy_addr, copy_words;
   logic [31:0] stage_word, fifo_word;
 
-  sync_bit done_sync (.clk(rx_clk), .rst(rx_rst), .d(done_toggle), .q(done_seen));
+  logic core_blocked;
 
-  // A request stays open from its acceptance until its reply has left.
-  assign stage_free = !rx_rst && request_toggle == done_seen && copy == COPY_IDLE;
+  sync_bit done_sync (.clk(rx_clk), .rst(rx_rst), .d(done_toggle), .q(done_seen));
+  sync_bit #(.RESET_VALUE(1'b1)) block_sync (.clk(rx_clk), .rst(rx_rst), .d(core_block), .q(core_blocked));
+
+  // A request stays open from its acceptance until its reply has left. No
+  // request is taken while a core reset is on its way.
+  assign stage_free = !rx_rst && !core_blocked && request_toggle == done_seen && copy == COPY_IDLE;
 
   sdp_ram #(.WIDTH(32), .DEPTH(256)) stage_ram (
     .wr_clk(rx_clk), .wr_en(stage_wr_en), .wr_addr(stage_wr_addr), .wr_data(stage_wr_data),
@@ -105,15 +110,15 @@ module eth_request (
 
   async_fifo #(.WIDTH(33), .DEPTH(16)) request_fifo (
     .wr_clk(rx_clk), .wr_rst(rx_rst), .wr_en(push),
-    .wr_data({copy_addr == copy_words, fifo_word}), .wr_full(fifo_full),
+    .wr_data({copy_addr == copy_words, fifo_word}), .wr_full(fifo_full), .wr_block(core_block),
     .rd_clk(core_clk), .rd_rst(core_rst), .rd_en(req_ready),
-    .rd_data({req_last, req_data}), .rd_empty(req_empty));
+    .rd_data({req_last, req_data}), .rd_empty(req_empty), .rd_block(1'b0));
 
   async_fifo #(.WIDTH(33), .DEPTH(16)) reply_fifo (
     .wr_clk(core_clk), .wr_rst(core_rst), .wr_en(rsp_valid),
-    .wr_data({rsp_last, rsp_data}), .wr_full(rsp_full),
+    .wr_data({rsp_last, rsp_data}), .wr_full(rsp_full), .wr_block(1'b0),
     .rd_clk(tx_clk), .rd_rst(tx_rst), .rd_en(reply_take),
-    .rd_data(rsp_word), .rd_empty(rsp_empty));
+    .rd_data(rsp_word), .rd_empty(rsp_empty), .rd_block(core_block));
 
   // TX SIDE
   logic       request_seen, reply_ready;

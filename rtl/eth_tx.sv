@@ -130,10 +130,10 @@ module eth_tx (
 
   // REPLY HANDSHAKES
   // A register reply cut on the wire by a reset stays pending and leaves again whole.
-  assign arp_done     = (frame_end && kind == KIND_ARP) || (arp_pending && !port_up);
+  assign arp_done     = (frame_end && kind == KIND_ARP) || (arp_pending && !port_up && port_lost);
   assign reply_done   = (frame_end && kind == KIND_REPLY) || (reply_pending && !port_up && port_lost);
   assign reply_active = in_frame && kind == KIND_REPLY;
-  assign stored_done  = (frame_end && kind == KIND_STORED) || (stored_pending && !port_up);
+  assign stored_done  = (frame_end && kind == KIND_STORED) || (stored_pending && !port_up && port_lost);
 
   // FRAME START
   // The choice of the next frame is registered, so it is a cycle old when a frame starts. Every

@@ -14,8 +14,10 @@ module frame_builder
   output logic [7:0][1:0]     zs_take,
   input  logic [7:0][15:0]    zs_done_passes,
 
+  input  logic                core_block = 1'b0,  // asynchronous, ahead of a core reset
   input  logic                tx_clk,
   input  logic                tx_rst,
+  input  logic                tx_block = 1'b0,    // asynchronous, ahead of a tx_clk reset
   output logic [2:0]          pkt_valid,
   output logic [2:0][31:0]    pkt_data,
   output logic [2:0]          pkt_last,
@@ -89,11 +91,13 @@ module frame_builder
 
   async_fifo #(.WIDTH($bits(desc_t)), .DEPTH(16)) desc_fifo (
     .wr_clk(core_clk), .wr_rst(core_fifo_rst), .wr_en(desc_push), .wr_data(desc_in), .wr_full(desc_full),
+    .wr_block(tx_block), .rd_block(core_block),
     .rd_clk(tx_clk), .rd_rst(tx_fifo_rst), .rd_en(desc_pop), .rd_data(desc_out), .rd_empty(desc_empty)
   );
 
   async_fifo #(.WIDTH(ROW_BITS), .DEPTH(16)) free_fifo (
     .wr_clk(tx_clk), .wr_rst(tx_fifo_rst), .wr_en(free_push), .wr_data(free_rows_tx), .wr_full(free_full),
+    .wr_block(core_block), .rd_block(tx_block),
     .rd_clk(core_clk), .rd_rst(core_fifo_rst), .rd_en(free_pop), .rd_data(free_rows_core), .rd_empty(free_empty)
   );
 

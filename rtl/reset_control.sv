@@ -18,6 +18,7 @@ module reset_control #(
   input  logic [6:0] domain_reset,               // core domain pulses, DOMAIN_RESET bits
   input  logic [7:0] link_reset,                 // core domain
   input  logic       retrain,                    // core domain, every link
+  input  logic [2:0] rx_stopped = '0,            // tx_clk, RX clock watchdog of each port
   output logic       core_rst,
   output logic       osc_rst,
   output logic       ref_rst,
@@ -29,7 +30,9 @@ module reset_control #(
   output logic       core_request,               // asynchronous, set with each domain reset
   output logic       tx_request,
   output logic       word_request_left,
-  output logic       word_request_right
+  output logic       word_request_right,
+  output logic [6:0] domain_block,               // core_clk flops, far ends refuse while set
+  output logic [2:0] watchdog_block              // tx_clk flops, far ends of an RX watchdog reset
 );
   localparam int STEADY_BITS = $clog2(STABLE_CYCLES + 2 * STAGE_CYCLES + 1);
   localparam int LOSS_BITS   = $clog2(LOSS_CYCLES + 1);
@@ -116,13 +119,102 @@ module reset_control #(
     end
 
   // REGISTER REQUESTS
-  // A core flop that the core reset leaves alone, so the request it makes
-  // lasts a whole cycle even when it resets the register block behind it.
-  logic [6:0] domain_request;
+  // Each DOMAIN_RESET bit runs a sequencer that only the power-up reset
+  // resets, so the core reset that it starts cannot cut it short. The block
+  // flag is set at once, the request follows BLOCK_LEAD cycles later for one
+  // cycle, and the flag is cleared once the domain's release has been seen
+  // through a synchronizer.
+  localparam int BLOCK_LEAD = 6;
 
-  always_ff @(posedge core_clk or posedge power_reset)
-    if (power_reset) domain_request <= '0;
-    else        domain_request <= domain_reset;
+  typedef enum logic [1:0] {SEQ_IDLE, SEQ_LEAD, SEQ_HELD, SEQ_RELEASE} sequence_t;
+
+  logic [6:0]      domain_request;
+  logic [6:0]      domain_held, domain_held_core;
+  sequence_t [6:0] domain_step;
+  logic [6:0][2:0] domain_lead;
+
+  assign domain_held = {rx_rst, tx_rst, core_rst, word_rst_right, word_rst_left};
+
+  for (genvar domain = 0; domain < 7; domain++) begin : g_domain_sequence
+    sync_bit held_sync (.clk(core_clk), .rst(power_reset), .d(domain_held[domain]), .q(domain_held_core[domain]));
+
+    always_ff @(posedge core_clk or posedge power_reset)
+      if (power_reset) begin
+        domain_step[domain]    <= SEQ_IDLE;
+        domain_lead[domain]    <= '0;
+        domain_block[domain]   <= 1'b0;
+        domain_request[domain] <= 1'b0;
+      end else begin
+        domain_request[domain] <= 1'b0;
+        if (domain_reset[domain]) begin
+          domain_step[domain]  <= SEQ_LEAD;
+          domain_lead[domain]  <= '0;
+          domain_block[domain] <= 1'b1;
+        end else begin
+          case (domain_step[domain])
+            SEQ_LEAD: begin
+              domain_lead[domain] <= domain_lead[domain] + 1'b1;
+              if (domain_lead[domain] == 3'(BLOCK_LEAD - 1)) begin
+                domain_request[domain] <= 1'b1;
+                domain_step[domain]    <= SEQ_HELD;
+              end
+            end
+            SEQ_HELD:    if (domain_held_core[domain]) domain_step[domain] <= SEQ_RELEASE;
+            SEQ_RELEASE:
+              if (!domain_held_core[domain]) begin
+                domain_step[domain]  <= SEQ_IDLE;
+                domain_block[domain] <= 1'b0;
+              end
+            default: ;
+          endcase
+        end
+      end
+  end
+
+  // RX CLOCK WATCHDOG
+  // The same sequence on tx_clk, started when a port's watchdog fires. The
+  // RX reset then lasts until the clock has returned and run its count.
+  logic [2:0]      watchdog_request, stopped_last, rx_held_tx;
+  sequence_t [2:0] watchdog_step;
+  logic [2:0][2:0] watchdog_lead;
+
+  for (genvar port = 0; port < 3; port++) begin : g_watchdog_sequence
+    sync_bit held_sync (.clk(tx_clk), .rst(power_reset), .d(rx_rst[port]), .q(rx_held_tx[port]));
+
+    always_ff @(posedge tx_clk or posedge power_reset)
+      if (power_reset) begin
+        stopped_last[port]     <= 1'b0;
+        watchdog_step[port]    <= SEQ_IDLE;
+        watchdog_lead[port]    <= '0;
+        watchdog_block[port]   <= 1'b0;
+        watchdog_request[port] <= 1'b0;
+      end else begin
+        stopped_last[port]     <= rx_stopped[port];
+        watchdog_request[port] <= 1'b0;
+        if (rx_stopped[port] && !stopped_last[port]) begin
+          watchdog_step[port]  <= SEQ_LEAD;
+          watchdog_lead[port]  <= '0;
+          watchdog_block[port] <= 1'b1;
+        end else begin
+          case (watchdog_step[port])
+            SEQ_LEAD: begin
+              watchdog_lead[port] <= watchdog_lead[port] + 1'b1;
+              if (watchdog_lead[port] == 3'(BLOCK_LEAD - 1)) begin
+                watchdog_request[port] <= 1'b1;
+                watchdog_step[port]    <= SEQ_HELD;
+              end
+            end
+            SEQ_HELD:    if (rx_held_tx[port]) watchdog_step[port] <= SEQ_RELEASE;
+            SEQ_RELEASE:
+              if (!rx_held_tx[port]) begin
+                watchdog_step[port]  <= SEQ_IDLE;
+                watchdog_block[port] <= 1'b0;
+              end
+            default: ;
+          endcase
+        end
+      end
+  end
 
   // DOMAIN RESETS
   // Every request is an OR of flops, so it has no glitch that could set a
@@ -138,7 +230,8 @@ module reset_control #(
   reset_domain word_right_reset (.clk(word_clk_right), .rst_request(word_request_right), .rst(word_rst_right));
 
   for (genvar port = 0; port < 3; port++) begin : g_rx
-    reset_domain rx_reset (.clk(rx_clk[port]), .rst_request(tx_hold || domain_request[4 + port]),
+    reset_domain rx_reset (.clk(rx_clk[port]),
+                           .rst_request(tx_hold || domain_request[4 + port] || watchdog_request[port]),
                            .rst(rx_rst[port]));
   end
 

@@ -13,8 +13,10 @@ module test_packet (
 
   // TX SIDE
   input  logic             tx_clk,
-  input  logic             tx_rst,
+  input  logic             tx_rst,             // core reset, TX side
   input  logic [2:0]       port_up,
+  input  logic [2:0]       port_lost,
+  output logic [2:0]       stored_dropped,     // pulses, a send given up at a port loss
   output logic [2:0]       stored_pending,
   output logic [10:0]      stored_bytes,
   input  logic [2:0]       stored_rd_en,
@@ -25,8 +27,10 @@ module test_packet (
   // HANDSHAKE
   // Four phases: the core holds the request until it sees the TX side busy,
   // and the TX side stays busy until every port is done and the request has
-  // gone. Both synchronizers reset to one, so a reset of either side drops a
-  // send instead of repeating it.
+  // gone. Both synchronizers reset to one, so a core reset drops a send
+  // instead of repeating it. The TX side follows the core reset alone, so a
+  // port's own resets never drop a send that it has taken. A port waits
+  // while it is down for its own reset and gives the send up once it is lost.
   logic       request_seen, busy;
   logic [2:0] pending;
   logic       owner_valid;
@@ -39,16 +43,19 @@ module test_packet (
   always_ff @(posedge tx_clk or posedge tx_rst)
     if (tx_rst) begin
       busy         <= 1'b1;
-      pending      <= '0;
-      stored_bytes <= '0;
+      pending        <= '0;
+      stored_bytes   <= '0;
+      stored_dropped <= '0;
     end else begin
       if (!busy && request_seen) begin
-        busy         <= 1'b1;
-        pending      <= send_mask & port_up;
-        stored_bytes <= send_length;
+        busy           <= 1'b1;
+        pending        <= send_mask & ~port_lost;
+        stored_bytes   <= send_length;
+        stored_dropped <= send_mask & port_lost;
       end else begin
         if (busy && pending == 0 && !request_seen) busy <= 1'b0;
-        pending <= pending & ~stored_done & port_up;
+        pending        <= pending & ~stored_done & ~port_lost;
+        stored_dropped <= pending & port_lost & ~(stored_done & port_up);
       end
     end
 

@@ -32,6 +32,9 @@ module timing_core
   output logic               tx_request,
   output logic               word_request_left,
   output logic               word_request_right,
+  input  logic [2:0]         rx_stopped,         // tx_clk, RX clock watchdogs
+  output logic [6:0]         domain_block,       // core_clk flops, ahead of a DOMAIN_RESET
+  output logic [2:0]         watchdog_block,     // tx_clk flops, ahead of a watchdog RX reset
 
   // TIMING LINK AND CLOCK SELECT
   input  logic               timing_data,
@@ -115,7 +118,10 @@ module timing_core
     .core_request   (core_request),
     .tx_request     (tx_request),
     .word_request_left (word_request_left),
-    .word_request_right(word_request_right)
+    .word_request_right(word_request_right),
+    .rx_stopped     (rx_stopped),
+    .domain_block   (domain_block),
+    .watchdog_block (watchdog_block)
   );
 
   // CLOCK MONITOR

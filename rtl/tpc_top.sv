@@ -173,6 +173,8 @@ module tpc_top
   // Every unit takes its own copy of its domain resets, so no reset net spans
   // the device.
   logic core_request, tx_request, word_request_left, word_request_right;
+  logic [6:0] domain_block;
+  logic [2:0] watchdog_block, rx_stopped;
 
   timing_core #(.RESET_SETTINGS(RESET_SETTINGS), .RETURN_STABLE(RETURN_STABLE)) timing (
     .main_locked({osc_locked, ref_locked}), .tx_locked({osc_tx_locked, ref_tx_locked}),
@@ -184,6 +186,7 @@ module tpc_top
     .link_rst(link_rst), .tx_rst(tx_rst), .rx_rst(rx_rst),
     .core_request(core_request), .tx_request(tx_request),
     .word_request_left(word_request_left), .word_request_right(word_request_right),
+    .rx_stopped(rx_stopped), .domain_block(domain_block), .watchdog_block(watchdog_block),
     .timing_data(timing_data_in), .use_local(use_local),
     .link_ready(link_ready), .link_injected(inject_enable), .settings_shadow(settings_shadow), .settings(settings),
     .table_write_in(table_write_in), .table_write(table_write),
@@ -201,7 +204,7 @@ module tpc_top
   logic [2:0]       port_enable;
   logic [2:0]       req_valid, req_last, req_ready, rsp_valid, rsp_last, rsp_ready;
   logic [2:0][31:0] req_data, rsp_data;
-  logic [73:0]      count_pulse;
+  logic [76:0]      count_pulse;
   logic [6:0]       inject_length;
   logic             pattern_we, packet_we, send_request, send_ack;
   logic [9:0]       pattern_addr;
@@ -348,25 +351,30 @@ module tpc_top
   frame_builder builder (
     .core_clk(core_clk), .core_rst(builder_core_rst), .settings(settings), .slot(slot), .frame_info(frame_info),
     .clock_switch(slot_clock_switch), .zs_avail(zs_avail), .zs_word(zs_word), .zs_take(zs_take), .zs_done_passes(zs_done_passes),
-    .tx_clk(tx_clk), .tx_rst(builder_tx_rst),
+    .core_block(domain_block[2]), .tx_clk(tx_clk), .tx_rst(builder_tx_rst), .tx_block(domain_block[3]),
     .pkt_valid(pkt_valid), .pkt_data(pkt_data), .pkt_last(pkt_last), .pkt_ready(pkt_ready),
     .pkt_sent(pkt_sent), .port_up(port_up & port_enable_tx),
     .frame_sent(frame_sent), .frame_overflow(frame_overflow), .packet_resent(packet_resent));
 
   // ETHERNET PORTS
-  logic [2:0]       count_frame, count_fcs_error, count_request_dropped;
+  logic [2:0]       count_frame, count_fcs_error, count_request_dropped, count_port_dropped;
+  logic [2:0]       port_lost, stored_dropped;
+  logic             packet_core_rst;
   logic [2:0]       rx_clock_running, link_up_seen;
   logic [2:0]       stored_pending, stored_rd_en, stored_done;
   logic [2:0][8:0]  stored_rd_addr;
   logic [10:0]      stored_bytes;
   logic [31:0]      stored_rd_data;
 
+  // The TX side of the stored send follows the core reset alone.
+  reset_cross packet_core_reset (.clk(tx_clk), .rst_far(core_rst), .rst_out(packet_core_rst));
+
   test_packet stored_packet (
     .core_clk(core_clk), .core_rst(core_rst),
     .write_enable(packet_we), .write_addr(packet_addr), .write_data(packet_data),
     .send_request(send_request), .send_mask(send_mask), .send_length(send_length), .send_ack(send_ack),
-    .tx_clk(tx_clk), .tx_rst(tx_rst), .port_up(port_up),
-    .stored_pending(stored_pending), .stored_bytes(stored_bytes),
+    .tx_clk(tx_clk), .tx_rst(packet_core_rst), .port_up(port_up), .port_lost(port_lost),
+    .stored_dropped(stored_dropped), .stored_pending(stored_pending), .stored_bytes(stored_bytes),
     .stored_rd_en(stored_rd_en), .stored_rd_addr(stored_rd_addr), .stored_rd_data(stored_rd_data),
     .stored_done(stored_done));
 
@@ -400,14 +408,16 @@ module tpc_top
 
     eth_port #(.PORT(port)) port_unit (
       .tx_clk(tx_clk), .tx_rst(port_tx_rst), .rx_domain_rst(rx_rst[port]),
+      .rx_block(domain_block[4 + port]), .watchdog_block(watchdog_block[port]), .rx_stopped(rx_stopped[port]),
       .pkt_valid(pkt_valid[port]), .pkt_data(pkt_data[port]), .pkt_last(pkt_last[port]),
       .pkt_ready(pkt_ready[port]), .pkt_sent(pkt_sent[port]), .port_up(port_up[port]),
-      .board_address(tx_board_address), .source_ip(tx_source_ip),
+      .port_lost(port_lost[port]), .board_address(tx_board_address), .source_ip(tx_source_ip),
       .dest_mac(tx_dest_mac), .dest_ip(tx_dest_ip), .dest_port(tx_dest_port),
       .stored_pending(stored_pending[port]), .stored_bytes(stored_bytes),
       .stored_rd_en(stored_rd_en[port]), .stored_rd_addr(stored_rd_addr[port]),
       .stored_rd_data(stored_rd_data), .stored_done(stored_done[port]),
-      .core_clk(core_clk), .core_rst(port_core_rst),
+      .stored_dropped(stored_dropped[port]),
+      .core_clk(core_clk), .core_rst(port_core_rst), .core_block(domain_block[2]),
       .address_toggle(address_toggle), .address_hold(address_hold),
       .req_valid(req_valid[port]), .req_data(req_data[port]), .req_last(req_last[port]),
       .req_ready(req_ready[port]),
@@ -419,7 +429,7 @@ module tpc_top
       .rx_delay_moving(rx_delay_moving[port]),
       .rx_clock_running(rx_clock_running[port]), .link_up_seen(link_up_seen[port]),
       .count_frame(count_frame[port]), .count_fcs_error(count_fcs_error[port]),
-      .count_request_dropped(count_request_dropped[port]));
+      .count_request_dropped(count_request_dropped[port]), .count_port_dropped(count_port_dropped[port]));
   end
 
   // BOARD STATUS
@@ -501,13 +511,14 @@ module tpc_top
   event_sync resent_event (.src_clk(tx_clk), .src_event(packet_resent),
                            .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(packet_resent_core));
 
-  assign count_pulse = {count_request_dropped, count_fcs_error, count_frame,
+  assign count_pulse = {count_port_dropped, count_request_dropped, count_fcs_error, count_frame,
                         packet_resent_core, frame_overflow_core, frame_sent_core,
                         clock_switch, restart_event, gap_event, realignment, timing_type_error, timing_crc_error,
                         zs_overflow, hb_error, sync_lost_core, crc_error_core};
 
+  // The word clock crossings take no block yet, see the interface specification's disagreements.
   logic unused_status;
-  assign unused_status = command_accept;
+  assign unused_status = command_accept ^ domain_block[0] ^ domain_block[1];
 
   // PHY RESET
   // The release waits 2**19 oscillator cycles (13 ms) to cover the reset pulse that common

@@ -9,31 +9,36 @@ module async_fifo #(
   input  logic             wr_en,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_full,
+  input  logic             wr_block,         // asynchronous, set ahead of a read-side reset
 
   input  logic             rd_clk,
   input  logic             rd_rst,
   input  logic             rd_en,
   output logic [WIDTH-1:0] rd_data,
-  output logic             rd_empty
+  output logic             rd_empty,
+  input  logic             rd_block          // asynchronous, set ahead of a write-side reset
 );
   initial assert (DEPTH >= 4 && (DEPTH & (DEPTH - 1)) == 0) else $fatal(1, "async_fifo: DEPTH must be a power of two, 4 or more");
 
   logic [WIDTH-1:0] mem [DEPTH];
   logic [ABITS:0]   wr_bin, wr_gray, rd_gray_wr;
   logic [ABITS:0]   rd_bin, rd_gray, wr_gray_rd;
-  logic             rd_rst_wr, wr_rst_rd;
+  logic             rd_rst_wr, wr_rst_rd, wr_blocked, rd_blocked;
 
   // WRITE SIDE
 
   sync_bit #(.RESET_VALUE(1'b1)) rd_reset_to_wr (.clk(wr_clk), .rst(wr_rst), .d(rd_rst), .q(rd_rst_wr));
+  sync_bit #(.RESET_VALUE(1'b1)) wr_block_sync (.clk(wr_clk), .rst(wr_rst), .d(wr_block), .q(wr_blocked));
 
   for (genvar i = 0; i <= ABITS; i++) begin : g_rd_ptr_sync
     sync_bit #(.STAGES(3)) rd_ptr_bit (.clk(wr_clk), .rst(wr_rst), .d(rd_gray[i]), .q(rd_gray_wr[i]));
   end
 
-  // Full while either side is in reset, so no write is accepted then. The synchronized far
-  // reset is set by the own reset as well, so the flag takes no reset net as data.
-  assign wr_full = rd_rst_wr || (wr_gray == {~rd_gray_wr[ABITS:ABITS-1], rd_gray_wr[ABITS-2:0]});
+  // Full while either side is in reset, so no write is accepted then. A reset that the board
+  // starts sets the block well ahead of the read side's reset and clears it after the release,
+  // so the writer never takes a word in the two edges that the reset synchronizer lags. Both
+  // synchronized flags are set by the own reset as well, so the flag takes no reset net as data.
+  assign wr_full = rd_rst_wr || wr_blocked || (wr_gray == {~rd_gray_wr[ABITS:ABITS-1], rd_gray_wr[ABITS-2:0]});
 
   always_ff @(posedge wr_clk)
     if (wr_en && !wr_full) mem[wr_bin[ABITS-1:0]] <= wr_data;
@@ -56,12 +61,13 @@ module async_fifo #(
   // READ SIDE
 
   sync_bit #(.RESET_VALUE(1'b1)) wr_reset_to_rd (.clk(rd_clk), .rst(rd_rst), .d(wr_rst), .q(wr_rst_rd));
+  sync_bit #(.RESET_VALUE(1'b1)) rd_block_sync (.clk(rd_clk), .rst(rd_rst), .d(rd_block), .q(rd_blocked));
 
   for (genvar i = 0; i <= ABITS; i++) begin : g_wr_ptr_sync
     sync_bit #(.STAGES(3)) wr_ptr_bit (.clk(rd_clk), .rst(rd_rst), .d(wr_gray[i]), .q(wr_gray_rd[i]));
   end
 
-  assign rd_empty = wr_rst_rd || (rd_gray == wr_gray_rd);
+  assign rd_empty = wr_rst_rd || rd_blocked || (rd_gray == wr_gray_rd);
   assign rd_data  = mem[rd_bin[ABITS-1:0]];
 
   always_ff @(posedge rd_clk or posedge rd_rst)

@@ -32,7 +32,8 @@ module tb_eth;
   logic [31:0] rsp_data = '0;
   logic        rgmii_txc, rgmii_tx_ctl, rgmii_rxc, rgmii_rx_ctl;
   logic [3:0]  rgmii_txd, rgmii_rxd;
-  logic        count_frame, count_fcs_error, count_request_dropped;
+  logic        count_frame, count_fcs_error, count_request_dropped, count_port_dropped;
+  logic        port_lost, rx_stopped;
   logic [6:0]  rx_delay = 7'd90, rx_delay_setting;
   logic        rx_delay_moving, rx_clock_running, link_up_seen;
   logic        stored_pending = 1'b0, stored_rd_en, stored_done;
@@ -57,9 +58,30 @@ module tb_eth;
     .board_address(net_board), .address_toggle, .address_hold,
     .tx_clk, .tx_rst, .tx_dest_mac, .tx_dest_ip, .tx_dest_port, .tx_source_ip, .tx_board_address);
 
+  // STORED PACKET UNIT
+  // The unit of the top level, wired as there, for the sends that must outlive the port's own
+  // resets. Port 1 is the only port of its mask.
+  logic            unit_write = 1'b0, unit_request = 1'b0, unit_ack, unit_core_rst;
+  logic [8:0]      unit_addr = '0;
+  logic [2:0]      unit_pending, unit_dropped;
+  logic [10:0]     unit_bytes;
+  logic [31:0]     unit_rd_data;
+
+  reset_cross unit_core_reset (.clk(tx_clk), .rst_far(core_rst), .rst_out(unit_core_rst));
+
+  test_packet unit (
+    .core_clk, .core_rst, .write_enable(unit_write), .write_addr(unit_addr), .write_data(32'h88B5_88B5),
+    .send_request(unit_request), .send_mask(3'b010), .send_length(11'd60), .send_ack(unit_ack),
+    .tx_clk, .tx_rst(unit_core_rst), .port_up({1'b0, port_up, 1'b0}), .port_lost({1'b1, port_lost, 1'b1}),
+    .stored_dropped(unit_dropped),
+    .stored_pending(unit_pending), .stored_bytes(unit_bytes),
+    .stored_rd_en({1'b0, stored_rd_en, 1'b0}), .stored_rd_addr({9'd0, stored_rd_addr, 9'd0}),
+    .stored_rd_data(unit_rd_data), .stored_done({1'b0, stored_done, 1'b0}));
+
   eth_port #(.PORT(1)) dut (
     .tx_clk, .tx_rst, .rx_domain_rst,
-    .pkt_valid, .pkt_data, .pkt_last, .pkt_ready, .pkt_sent, .port_up,
+    .rx_block(1'b0), .watchdog_block(1'b0), .rx_stopped, .core_block(1'b0),
+    .pkt_valid, .pkt_data, .pkt_last, .pkt_ready, .pkt_sent, .port_up, .port_lost,
     .board_address(tx_board_address), .source_ip(tx_source_ip),
     .dest_mac(tx_dest_mac), .dest_ip(tx_dest_ip), .dest_port(tx_dest_port),
     .core_clk, .core_rst, .address_toggle, .address_hold,
@@ -68,8 +90,10 @@ module tb_eth;
     .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl,
     .rgmii_rxc, .rgmii_rxd, .rgmii_rx_ctl,
     .rx_delay, .rx_delay_setting, .rx_delay_moving, .rx_clock_running, .link_up_seen,
-    .stored_pending, .stored_bytes(11'd60), .stored_rd_en, .stored_rd_addr, .stored_rd_data, .stored_done,
-    .count_frame, .count_fcs_error, .count_request_dropped);
+    .stored_pending(stored_pending || unit_pending[1]), .stored_bytes(unit_pending[1] ? unit_bytes : 11'd60),
+    .stored_rd_en, .stored_rd_addr, .stored_rd_data(unit_pending[1] ? unit_rd_data : stored_rd_data), .stored_done,
+    .stored_dropped(unit_dropped[1]),
+    .count_frame, .count_fcs_error, .count_request_dropped, .count_port_dropped);
 
   // STORED PACKET
   // Every word reads 0x88B588B5, so the frame's EtherType is 0x88B5 and the checker tells it
@@ -97,7 +121,7 @@ module tb_eth;
   int  data_written = 0, data_checked = 0, sent_count = 0, replies_checked = 0, arps_checked = 0;
   int  aborts_expected = 0, aborts_seen = 0, frames_seen = 0;
   int  frames_good_sent = 0, frames_bad_sent = 0, drops_expected = 0;
-  int  frame_pulses = 0, fcs_pulses = 0, drop_pulses = 0;
+  int  frame_pulses = 0, fcs_pulses = 0, drop_pulses = 0, port_drop_pulses = 0;
   bit  ident_known = 1'b0;
   logic [15:0] last_ident;
   bit  corrupt_expected = 1'b0;
@@ -244,6 +268,7 @@ module tb_eth;
     if (count_frame) frame_pulses++;
     if (count_fcs_error) fcs_pulses++;
     if (count_request_dropped) drop_pulses++;
+    if (count_port_dropped) port_drop_pulses++;
   end
 
   // NETWORK SETTINGS
@@ -622,6 +647,160 @@ module tb_eth;
     check(stored_checked == 1 && stored_expected == 0, "stored packet not sent once the port is up");
     stored_pending = 1'b0;
     wait_drained(200);
+    stored_checked = 0;
+
+    own_reset_handshakes();
+    lost_port_drops();
+  endtask
+
+  task automatic wait_unit_ack(input bit level);
+    int waited = 0;
+    while (unit_ack !== level && waited < 1000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    check(unit_ack === level, $sformatf("stored send acknowledge did not become %0d", level));
+  endtask
+
+  // The stored send of the unit, taken while a reply frame holds the wire.
+  task automatic take_unit_send();
+    for (int word = 0; word < 15; word++) begin
+      @(negedge core_clk);
+      unit_write = 1'b1;
+      unit_addr  = 9'(word);
+    end
+    @(negedge core_clk) unit_write = 1'b0;
+    unit_request = 1'b1;
+    wait_unit_ack(1'b1);
+    unit_request = 1'b0;
+    wait_tx(4);
+    check(unit_pending[1] === 1'b1, "stored send not taken by the TX side");
+  endtask
+
+  task automatic wait_arp_taken();
+    int waited = 0;
+    while (dut.arp_accept !== 1'b1 && waited < 20000) begin
+      @(posedge rgmii_rxc);
+      waited++;
+    end
+    check(dut.arp_accept === 1'b1, "ARP request not taken");
+    repeat (4) @(negedge tx_clk);
+  endtask
+
+  // HANDSHAKES ACROSS THE PORT'S OWN RESETS
+  // The ARP and stored-send state must follow the core reset alone: an RX reset after an
+  // answered request invents no reply, and a TX reset neither forgets a second ARP request
+  // that waits nor a stored send that the TX side has taken.
+  task automatic own_reset_handshakes();
+    int arps_before;
+
+    $display("%0t RX reset after an answered ARP request", $time);
+    wait_arp_answered();
+    if (dut.arp_toggle !== 1'b1) begin
+      send_arp(OWN_IP, 1'b1);
+      wait_arp_answered();
+    end
+    wait_tx(100);
+    check(dut.arp_toggle === 1'b1 && dut.arp_ack === 1'b1, "ARP handshake not at toggle 1, acknowledge 1");
+    arps_before = arps_checked;
+    rx_domain_rst = 1'b1;
+    wait_port_up(1'b0);
+    repeat (20) @(posedge rgmii_rxc);
+    rx_domain_rst = 1'b0;
+    wait_port_up(1'b1);
+    wait_tx(2000);
+    wait_drained(200);
+    check(arps_checked == arps_before, "ARP reply sent after an RX reset with no request waiting");
+
+    $display("%0t TX reset with a second ARP reply waiting", $time);
+    send_request(64, 16'd142, 0, 0);
+    wait_frame(16'h5451, 40);
+    send_arp(OWN_IP, 1'b1);
+    wait_arp_taken();
+    check(dut.arp_toggle === 1'b0 && dut.arp_ack === 1'b1 && phy.frame_source_port() == 16'h5451,
+          "second ARP request not waiting behind the reply frame at toggle 0, acknowledge 1");
+    arps_before = arps_checked;
+    aborts_expected++;
+    @(negedge tx_clk) tx_rst = 1'b1;
+    wait_tx(20);
+    tx_rst = 1'b0;
+    wait_port_up(1'b1);
+    wait_drained(200);
+    check(arps_checked == arps_before + 1, "ARP reply forgotten at a TX reset");
+    check(aborts_seen == aborts_expected, "reply frame cut by the TX reset not seen");
+    arp_expected.delete();
+
+    $display("%0t TX reset with a taken stored send waiting", $time);
+    send_request(64, 16'd143, 0, 0);
+    wait_frame(16'h5451, 40);
+    take_unit_send();
+    stored_expected++;
+    aborts_expected++;
+    @(negedge tx_clk) tx_rst = 1'b1;
+    wait_tx(20);
+    tx_rst = 1'b0;
+    wait_port_up(1'b1);
+    wait_drained(200);
+    wait_unit_ack(1'b0);
+    wait_tx(200);
+    check(stored_checked == 1 && stored_expected == 0, "taken stored send lost at a TX reset");
+    stored_expected = 0;
+    stored_checked = 0;
+  endtask
+
+  // DROPS AT A PORT LOSS
+  // A reply, an ARP reply and a stored send that wait when the PHY reports the link down are
+  // dropped and counted once each in counter 74 + n.
+  task automatic lost_port_drops();
+    int pulses_before;
+
+    $display("%0t link lost with a reply, an ARP reply and a stored send waiting", $time);
+    wait_tx(400);
+    pulses_before = port_drop_pulses;
+    send_request(64, 16'd145, 0, 0);
+    wait_frame(16'h5451, 40);
+    send_arp(OWN_IP, 1'b1);
+    wait_arp_taken();
+    take_unit_send();
+    check(dut.arp_pending && dut.reply_pending === 1'b1, "ARP reply and register reply not both waiting");
+    aborts_expected++;
+    phy.link_up = 1'b0;
+    wait_port_up(1'b0);
+    wait_tx(2000);
+    check(!dut.arp_pending && !unit_pending[1], "ARP reply or stored send kept by a lost port");
+    check(port_drop_pulses - pulses_before == 3,
+          $sformatf("%0d drops counted at the port loss, 3 expected", port_drop_pulses - pulses_before));
+    arp_expected.delete();
+    reply_expected.delete();
+    stored_expected = 0;
+    phy.link_up = 1'b1;
+    wait_port_up(1'b1);
+    wait_drained(200);
+    check(aborts_seen == aborts_expected, "reply frame cut by the link loss not seen");
+    check(stored_checked == 0, "stored send sent after the port loss");
+
+    $display("%0t stored send taken while the port is lost", $time);
+    pulses_before = port_drop_pulses;
+    phy.link_up = 1'b0;
+    wait_port_up(1'b0);
+    wait_tx(200);
+    for (int word = 0; word < 15; word++) begin
+      @(negedge core_clk);
+      unit_write = 1'b1;
+      unit_addr  = 9'(word);
+    end
+    @(negedge core_clk) unit_write = 1'b0;
+    unit_request = 1'b1;
+    wait_unit_ack(1'b1);
+    unit_request = 1'b0;
+    wait_unit_ack(1'b0);
+    wait_tx(100);
+    check(port_drop_pulses - pulses_before == 1,
+          $sformatf("%0d drops counted for a send taken while lost, 1 expected", port_drop_pulses - pulses_before));
+    phy.link_up = 1'b1;
+    wait_port_up(1'b1);
+    wait_tx(2000);
+    check(stored_checked == 0, "stored send sent on a port lost when it was taken");
   endtask
 
   initial begin : scenario
@@ -711,6 +890,7 @@ module tb_eth;
 
     // LINK DROP IN MID-FRAME
     $display("%0t link drop in mid-frame", $time);
+    check(port_drop_pulses == 0, $sformatf("%0d port-loss drops counted before any loss", port_drop_pulses));
     reply_gate_closed = 1'b1;
     send_request(2, 16'd111, 0, 0);
     for (int i = 0; i < 6; i++) queue_packet(SLOT_WORDS);
@@ -730,6 +910,8 @@ module tb_eth;
     while (reply_busy) @(negedge tx_clk);
     wait_tx(100);
     void'(reply_expected.pop_back());
+    wait_tx(100);
+    check(port_drop_pulses == 1, $sformatf("%0d drops counted for the reply of a lost port, 1 expected", port_drop_pulses));
     phy.link_up = 1'b1;
     wait_port_up(1'b1);
     send_request(2, 16'd112, 0, 0);
