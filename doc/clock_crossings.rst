@@ -437,6 +437,50 @@ section that derives it.
      - flops held for two core cycles or more, no clocked capture
      - ``rx_delay_control.sv``, ``rgmii_io.sv``
      - none needed
+   * - X62
+     - ``core_clk``, ``timing.resets.domain_block[2]``, the block ahead of a core reset
+     - ``rgmii_rxc[n]``, ``request.block_sync`` and ``request_fifo.wr_block_sync``, ``tx_clk``,
+       ``port_unit.core_block_sync``, ``reply_fifo.rd_block_sync``, ``builder.desc_fifo.rd_block_sync``,
+       ``builder.free_fifo.wr_block_sync``
+     - two-flop synchronizer of a level
+     - ``reset_control.sv``, ``async_fifo.sv``, ``eth_request.sv``, ``eth_port.sv``
+     - 8 (S)
+   * - X63
+     - ``core_clk``, ``timing.resets.domain_block[4 + n]``, the block ahead of an RX reset
+     - ``tx_clk``, ``g_port[n].port_unit.block_sync``
+     - two-flop synchronizer of a level
+     - ``eth_port.sv``
+     - 8 (S)
+   * - X64
+     - word clock, ``tx_clk`` and ``rgmii_rxc[n]`` domain resets
+     - ``core_clk``, ``timing.resets.g_domain_sequence[d].held_sync``
+     - two-flop synchronizer of a level, the release seen by the sequencer
+     - ``reset_control.sv``
+     - 12.5 (S), ``tx_clk`` and ``rgmii_rxc[n]`` 8 (S)
+   * - X65
+     - ``rgmii_rxc[n]``, the port's RX domain reset
+     - ``tx_clk``, ``timing.resets.g_watchdog_sequence[n].held_sync``
+     - two-flop synchronizer of a level, the release seen by the watchdog sequencer
+     - ``reset_control.sv``
+     - 8 (S)
+   * - X66
+     - ``tx_clk``, ``timing.resets.watchdog_request[n]``
+     - ``rgmii_rxc[n]``, the port's ``reset_domain``
+     - asynchronous set of a domain reset from a flop, released through its chain
+     - ``reset_control.sv``, ``reset_domain.sv``
+     - 8 (S)
+   * - X67
+     - ``tx_clk``, ``g_port[n].port_unit.drops_owed``
+     - ``core_clk``, ``port_unit.drop_sync``
+     - Gray-coded event count, one event per TX cycle while drops are owed
+     - ``eth_port.sv``, ``event_sync.sv``
+     - 8 (S)
+   * - X68
+     - ``core_clk``, the core reset
+     - ``tx_clk``, ``packet_core_reset``, the TX side of the stored send
+     - synchronizer of another domain's reset
+     - ``tpc_top.sv``, ``reset_cross.sv``
+     - 8 (S)
 
 Bounds
 ------
@@ -608,13 +652,13 @@ holds the same rows for the check, with the build in its first column.
 ==========================================  ==========  ==============================
 Pair                                        Bound (ns)  Set by
 ==========================================  ==========  ==============================
-``core_clk`` to ``tx_clk``                  8.0         X33 to X35, X38, X40
-``tx_clk`` to ``core_clk``                  8.0         X26, X33, X34, X35
-``core_clk`` to ``rgmii_rxc[n]``            8.0         X32, X39
-``rgmii_rxc[n]`` to ``core_clk``            8.0         X32
-``rgmii_rxc[n]`` to ``tx_clk``              8.0         X22, X23, X28, X30, X56
-``tx_clk`` to ``rgmii_rxc[n]``              8.0         X29, X31
-word clock to ``core_clk``                  12.5        X17, X24, X25
+``core_clk`` to ``tx_clk``                  8.0         X33 to X35, X38, X40, X62, X63, X68
+``tx_clk`` to ``core_clk``                  8.0         X26, X33, X34, X35, X64, X67
+``core_clk`` to ``rgmii_rxc[n]``            8.0         X32, X39, X62
+``rgmii_rxc[n]`` to ``core_clk``            8.0         X32, X64
+``rgmii_rxc[n]`` to ``tx_clk``              8.0         X22, X23, X28, X30, X56, X65
+``tx_clk`` to ``rgmii_rxc[n]``              8.0         X29, X31, X66
+word clock to ``core_clk``                  12.5        X17, X24, X25, X64
 ``core_clk`` to word clock                  45          X7, X8
 ``ref_clk_in`` to ``osc_clk_in``            12.5        X14
 ``osc_clk_in`` to ``core_clk``              12.5        X1, X15, X50

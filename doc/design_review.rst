@@ -458,16 +458,21 @@ every test named for them is not yet written.
        ``pending`` mask of ``test_packet``, so a stored send that was taken
        1 us earlier is lost on all three ports, and nothing is counted.
      - medium
-     - The ARP handshake (toggle, address and acknowledgement) and the stored
-       send's pending mask and busy flag follow the core reset only, as the
-       request path's toggles already do. They are cleared besides only when
-       the send is done or the port is lost. A lost port drops a waiting ARP
-       reply by setting ``arp_ack`` to the seen toggle and counts it in
-       counter ``74 + n``.
-     - Ethernet port cases of ``make resets-new`` (RX reset with an ARP reply
-       waiting), extended with a ``tx_clk`` reset on a second ARP request,
-       an RX reset after an answered request (no frame may leave), and a
-       ``tx_clk`` reset with a stored send taken.
+     - The ARP handshake (toggle, address and acknowledgement) and the TX
+       side of ``test_packet`` (pending mask, busy flag, owner) follow the
+       core reset only, through ``reset_cross`` copies on ``rx_clk`` and
+       ``tx_clk``. They are cleared besides only when the send is done or the
+       port is lost. A lost port drops a waiting ARP reply by setting
+       ``arp_ack`` to the seen toggle, and each reply, ARP reply and stored
+       send it drops counts once in counter ``74 + n`` (``drops_owed`` and
+       ``drop_sync`` in ``eth_port``).
+     - ``make eth-test``, run with ``+resets_new``: a ``tx_clk`` reset on a
+       second ARP request waiting at toggle 0 and acknowledge 1, an RX reset
+       after an answered request (no frame may leave), a ``tx_clk`` reset
+       with a stored send taken by ``test_packet``, and a port lost with all
+       three waiting (three counts). On the RTL before the fix the first and
+       third fail. The second passes there too, because that RTL drops the
+       invented reply at the port-down of the RX reset.
    * - A15
      - Domain reset blocking, worked with no fault found beyond A14. We
        recomputed the core reset sequence (assertion at 75 ns, request end
@@ -484,7 +489,9 @@ every test named for them is not yet written.
        between a reply's end and ``done_seen``.
      - none
      - None needed.
-     - ``make resets-new`` and the top-level ``reset_*`` cases.
+     - Top-level ``reset_*`` cases in ``make top-test``, whose reset checks
+       now grant no far edge to a requested reset, and ``reset_control``'s
+       sequencer (``BLOCK_LEAD`` of 6 cycles) built to these counts.
    * - A16
      - ``HB_PERIOD`` of 512 (the default), own boundary of count ``c`` at
        sample 5120, and a message at 5125 with count ``c + 1``. The frame is

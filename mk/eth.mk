@@ -30,6 +30,9 @@ eth-test: $(ETH_OBJ)/Vtb_eth
 	  timeout 600 $(ETH_OBJ)/Vtb_eth +verilator+seed+$$seed +verilator+rand+reset+2 | tee $(ETH_BUILD)/run_$$seed.log | grep -E "ERROR|passed" ; \
 	  grep -qx "eth: [0-9]* passed, 0 failed" $(ETH_BUILD)/run_$$seed.log || exit 1; \
 	done
+	@set -o pipefail; timeout 600 $(ETH_OBJ)/Vtb_eth +resets_new +verilator+seed+3 +verilator+rand+reset+2 \
+	  | tee $(ETH_BUILD)/run_resets.log | grep -E "ERROR|passed"; \
+	grep -qx "eth: [0-9]* passed, 0 failed" $(ETH_BUILD)/run_resets.log
 	@for fault in corrupt_wire=5 corrupt_expected; do \
 	  if timeout 600 $(ETH_OBJ)/Vtb_eth +$$fault > $(ETH_BUILD)/fault.log 2>&1; then \
 	    echo "planted fault $$fault not detected"; exit 1; fi; \

@@ -19,8 +19,11 @@ $(TOP_OBJ)/Vtb_top: $(TOP_RTL) $(TOP_SIM_MODELS) $(TOP_TB) mk/top.mk
 .PHONY: top-build top-test top-test-bad top-reset-bad
 top-build: $(TOP_OBJ)/Vtb_top
 
+# The second run sends a request to port 0 while its first is open.
 top-test: $(TOP_OBJ)/Vtb_top
 	$(PYTHON) tb/top/run_cases.py --jobs $(TOP_JOBS) --binary $(TOP_OBJ)/Vtb_top --build $(BUILD)/top/cases $(TOP_CASES)
+	$(PYTHON) tb/top/run_cases.py --binary $(TOP_OBJ)/Vtb_top --build $(BUILD)/top/second \
+	  --plusarg second_request tests/cases/register_ports.yaml
 
 top-test-bad: $(TOP_OBJ)/Vtb_top
 	$(PYTHON) tb/top/run_cases.py --binary $(TOP_OBJ)/Vtb_top --build $(BUILD)/top/bad --bad-expected $(TOP_BAD_CASE)
@@ -139,24 +142,3 @@ top-netlist-build: $(TOP_NET_DIR)/obj/Vtb_top
 top-netlist: $(TOP_NET_DIR)/obj/Vtb_top
 	$(PYTHON) tb/top/run_cases.py --timeout $(TOP_NET_TIMEOUT) --frames $(TOP_NET_FRAMES) \
 	  --binary $(TOP_NET_DIR)/obj/Vtb_top --build $(TOP_NET_DIR)/cases tests/cases/$(TOP_NET_CASE).yaml
-
-# RESETS OF ONE DOMAIN
-# Outcomes of the specification that the RTL does not meet yet, so not part of make test: the
-# reset cases with no edges granted to the far side of a requested reset, a second request on
-# a port whose first is open, and the Ethernet port kept across its own resets.
-RESETS_JOBS ?= 3
-RESETS_CASES ?= $(sort $(wildcard tests/cases/reset_*.yaml))
-RESETS_BUILD := $(BUILD)/resets
-
-.PHONY: resets-new
-resets-new: $(TOP_OBJ)/Vtb_top $(ETH_OBJ)/Vtb_eth
-	mkdir -p $(RESETS_BUILD)
-	status=0; \
-	$(PYTHON) tb/top/run_cases.py --jobs $(RESETS_JOBS) --binary $(TOP_OBJ)/Vtb_top --build $(RESETS_BUILD)/strict \
-	  --plusarg strict_resets $(filter-out %_full.yaml,$(RESETS_CASES)) || status=1; \
-	$(PYTHON) tb/top/run_cases.py --binary $(TOP_OBJ)/Vtb_top --build $(RESETS_BUILD)/second \
-	  --plusarg second_request tests/cases/register_ports.yaml || status=1; \
-	timeout 600 $(ETH_OBJ)/Vtb_eth +resets_new > $(RESETS_BUILD)/eth.log 2>&1 || status=1; \
-	grep -E "ERROR|passed" $(RESETS_BUILD)/eth.log; \
-	grep -qx "eth: [0-9]* passed, 0 failed" $(RESETS_BUILD)/eth.log || status=1; \
-	exit $$status

@@ -32,7 +32,7 @@ module timing_core
   output logic               tx_request,
   output logic               word_request_left,
   output logic               word_request_right,
-  input  logic [2:0]         rx_stopped,         // tx_clk, RX clock watchdogs
+  input  logic [2:0]         rx_stopped = '0,    // tx_clk, RX clock watchdogs
   output logic [6:0]         domain_block,       // core_clk flops, ahead of a DOMAIN_RESET
   output logic [2:0]         watchdog_block,     // tx_clk flops, ahead of a watchdog RX reset
 

@@ -47,6 +47,8 @@ module tb_reset_control;
   logic [7:0] link_rst;
   logic [2:0] rx_rst;
   logic       core_request, tx_request, word_request_left, word_request_right;
+  logic [6:0] domain_block;
+  logic [2:0] watchdog_block, rx_stopped = '0;
 
   assign main_locked = bad_lock ? {main_locked_true[1], 1'b1} : main_locked_true;
   assign tx_locked   = bad_tx_lock ? {tx_locked_true[1], 1'b1} : tx_locked_true;
@@ -154,6 +156,34 @@ module tb_reset_control;
       if (domain >= 3 && (!chosen_tx || $realtime - chain_steady_since < 800.0) && !dut.domain_request[domain])
         fail($sformatf("domain %0d released %0.1f ns after the chosen TX PLL locked", domain,
                        chosen_tx ? $realtime - chain_steady_since : -1.0));
+    end
+  end
+
+  // BLOCK ORDER
+  // A requested reset is asserted only under its block flag, at least five core cycles after the
+  // flag, and the flag falls only once the reset has been released.
+  realtime blocked_at[DOMAINS];
+
+  for (genvar domain = 0; domain < DOMAINS; domain++) begin : g_block
+    always @(posedge domain_block[domain]) blocked_at[domain] = $realtime;
+
+    always @(posedge dut.domain_request[domain]) begin
+      #0.01;
+      checks++;
+      if (!domain_block[domain] || $realtime - blocked_at[domain] < 5 * 12.5)
+        fail($sformatf("domain %0d requested %0.1f ns after its block", domain, $realtime - blocked_at[domain]));
+    end
+
+    always @(negedge domain_block[domain]) begin
+      checks++;
+      if (domain_rst[domain]) fail($sformatf("domain %0d unblocked while in reset", domain));
+    end
+  end
+
+  for (genvar port = 0; port < 3; port++) begin : g_watchdog_block
+    always @(negedge watchdog_block[port]) begin
+      checks++;
+      if (rx_rst[port]) fail($sformatf("port %0d unblocked by its watchdog while in reset", port));
     end
   end
 
@@ -320,7 +350,7 @@ module tb_reset_control;
     // All bits together
     phase_name = "every bit";
     request_domains(7'h7F);
-    #5 expect_held(7'b111_1111, "every bit");
+    #80 expect_held(7'b111_1111, "every bit");
     #2000 expect_free(7'b111_1111, "after every bit");
 
     // A port whose clock is stopped stays in reset until 16 cycles after it returns.
@@ -331,6 +361,22 @@ module tb_reset_control;
     #5000 expect_held(7'b010_0000, "rx_clk 1 stopped");
     rx_running[1] = 1'b1;
     #2000 expect_free(7'b111_1111, "rx_clk 1 running again");
+
+    // The watchdog of port 2 fires on a stopped clock and resets that RX domain alone, under its
+    // block, until 16 cycles after the clock returns.
+    phase_name = "RX clock watchdog";
+    rx_running[2] = 1'b0;
+    @(posedge tx_clk) #1 rx_stopped[2] = 1'b1;
+    #20;
+    checks++;
+    if (!watchdog_block[2] || rx_rst[2]) fail("watchdog block not set ahead of the RX reset");
+    #100 expect_held(7'b100_0000, "watchdog of port 2");
+    #3000 expect_held(7'b100_0000, "rx_clk 2 stopped");
+    rx_running[2] = 1'b1;
+    #200 rx_stopped[2] = 1'b0;
+    #2000 expect_free(7'b111_1111, "rx_clk 2 running again");
+    checks++;
+    if (watchdog_block[2]) fail("watchdog block still set after the release");
 
     // Links and the edge clock start
     phase_name = "links";

@@ -183,6 +183,8 @@ module tb_timing_core #(
   logic               clock_switch;
   logic               started, message_valid;
   logic [31:0]        message_count;
+  logic [6:0]         domain_block;
+  logic [2:0]         watchdog_block, rx_stopped = '0;
 
   timing_core #(
     .RESET_SETTINGS        (TEST_SETTINGS),

@@ -6,10 +6,10 @@ package tb_reset_pkg;
   localparam int DOMAIN_RX = 4;            // bits 4 to 6, one per port
   localparam int OTHER_SIDE_EDGES = 2;     // edges a synchronized reset takes to reach the far side
 
-  // With +strict_resets a reset that the case requests grants the far side no edges: its end of
-  // every FIFO, and the RX side of each port's request path, must already refuse at the first
-  // far edge at which the reset is asserted, and until the last. The power-on reset keeps the
-  // two edges of a reset that is not blocked ahead.
+  // A reset that the case requests grants the far side no edges: its end of every FIFO, and the
+  // RX side of each port's request path, must already refuse at the first far edge at which the
+  // reset is asserted, and until the last. The power-on reset keeps the two edges of a reset that
+  // is not blocked ahead.
   bit      strict_resets;
 
   // PLAN
@@ -64,7 +64,7 @@ package tb_reset_pkg;
     end
     $fclose(file);
     foreach (tx_first_take[port]) tx_first_take[port] = -1;
-    strict_resets = $test$plusargs("strict_resets");
+    strict_resets = 1'b1;
     plan_loaded = 1'b1;
   endfunction
 
