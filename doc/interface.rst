@@ -688,21 +688,22 @@ Register requests
      - Dropped without a reply, counted as a dropped request of that port.
        The open request is answered normally.
      - Ethernet port, requests dropped or ignored, and top level,
-       ``register_ports`` with a second request (``make resets-new``)
+       ``register_ports`` with a second request (``make top-test``)
    * - A request frame ends while the port's request path is blocked for a
        core reset
      - Dropped without a reply and not counted, since the counters restart
        with the core.
-     - top level, ``make resets-new``, strict reset checks
+     - top level, cases ``reset_*`` with the reset checks
    * - The reply is ready while its port is down for a link loss
      - The reply is dropped, the request closes and counter ``74 + n``
        counts it. A client sees a time-out.
-     - Ethernet port, link drop in mid-frame (the count has no test)
+     - Ethernet port, link drop in mid-frame, and a link lost with a reply,
+       an ARP reply and a stored send waiting (three counts)
    * - An RX reset longer than 64 TX cycles with a reply ready, the RX
        clock running
      - The port is down for its reset and not lost. The reply leaves whole
        once the port is up, and nothing is counted.
-     - Ethernet port, ``make resets-new``, long RX reset with a reply ready
+     - Ethernet port, ``+resets_new``, long RX reset with a reply ready
    * - A core reset with requests queued or open
      - Every queued and open request is dropped with its reply. The first
        request after the reset is served normally, also one whose first word
@@ -821,8 +822,8 @@ Links and resets
      - As Domain resets. The interface behind the reset accepts nothing
        until it ends, and the far end of every crossing of the domain
        refuses from before the assertion until after the release.
-     - top level, cases ``reset_*`` and ``make top-reset-bad``, and with
-       the far-end checks, ``make resets-new``
+     - top level, cases ``reset_*`` with the far-end checks, and ``make
+       top-reset-bad``
 
 Timing input
 ~~~~~~~~~~~~
@@ -875,11 +876,11 @@ Ethernet ports and the stored packet
      - Ethernet port, requests dropped or ignored
    * - An ARP reply waits while the port goes down for its own RX reset
      - The reply leaves once the port is up.
-     - Ethernet port, ``make resets-new``, RX reset with an ARP reply
-       waiting
+     - Ethernet port, ``+resets_new``, RX reset with an ARP reply waiting,
+       and a ``tx_clk`` reset with a second ARP request waiting
    * - An ARP reply waits while the port is lost
      - The reply is dropped and counted in counter ``74 + n``.
-     - none
+     - Ethernet port, ``+resets_new``, link lost with three waiting
    * - A port goes down with data packets held or on the wire
      - The frame on the wire ends with TX_ER, the held packets are not
        reported sent, and the dispatcher gives them to another port. A
@@ -929,17 +930,19 @@ Ethernet ports and the stored packet
    * - The stored packet waits while its port goes down for its own RX
        reset
      - The packet leaves once the port is up.
-     - Ethernet port, ``make resets-new``, RX reset with the stored packet
-       waiting
+     - Ethernet port, ``+resets_new``, RX reset with the stored packet
+       waiting, and a ``tx_clk`` reset with a send taken by ``test_packet``
    * - The stored packet waits or is on the wire while its port is lost
      - A frame on the wire ends with TX_ER. The port is done with this send,
        does not send it later and counts it in counter ``74 + n``. The other
        ports of the mask go on.
-     - none
+     - Ethernet port, ``+resets_new``, link lost with three waiting (the
+       frame on the wire is a reply, the stored send waits)
    * - A port of the mask is lost when the TX side takes a send
      - That port is skipped for this send and counts it in counter
        ``74 + n``.
-     - none
+     - Ethernet port, ``+resets_new``, stored send taken while the port is
+       lost
    * - A send on three ports
      - The ports take turns on the memory, the lowest first, and every copy
        leaves within 100 µs of the write (Test-data injection).
@@ -1015,17 +1018,14 @@ they say otherwise.
 * ``LINK_RESET`` holds the link's reset for one core cycle plus two to
   three word cycles, where Resets asks for 16 cycles of the domain's clock
   for every domain reset.
-* No reset is sequenced with blocking. The far end of a FIFO, and the RX side
-  of a port's request path, learn of a reset through a two-flop synchronizer
-  and can take a transfer at two to three of their own edges after the
-  reset is asserted, for the resets that the board starts too.
-* The RX clock beat is reset with the receiver, so an RX reset longer than
-  about 56 TX cycles makes the port lost and drops a waiting register reply.
-  The RX clock watchdog resets nothing.
-* A port drops a waiting ARP reply and a taken stored packet send on any
-  port-down, its own resets included, and a port that is down for any reason
-  when the TX side takes a send is skipped.
-* Counters 74 to 76 do not exist. Their addresses are refused.
+* ``LINK_RESET`` and the link reset of a clock switch are not sequenced.
+  DOMAIN_RESET bits 0 and 1 are, but no crossing of the word clock sides
+  reads their block flags, so the core ends of the link crossings learn of
+  those resets through their synchronizers as before.
+* The sequenced resets block the four crossing FIFOs, the RX side of each
+  port's request path, the TX end of the ARP handshake and the port status.
+  The settings copies, toggles and status synchronizers into a domain are
+  not blocked, because they carry levels and not transfers.
 
 Outcomes without a test
 -----------------------
@@ -1041,9 +1041,9 @@ Outcome                                                      Reason
 ``LINK_RESET`` together with a clock switch                  no scenario
 False CRC or sync-loss count at a word-clock reset           no scenario
 Stored packet cut on the wire by a port's own reset           no scenario
-Stored packet or ARP reply with its port lost                 no scenario
-Counter ``74 + n`` of a dropped reply or stored packet        the counter is not built
+Counter ``74 + n`` read at the top level                      the Ethernet testbench counts the core pulses only
 Unblocking after a watchdog reset of the RX domain           no scenario stops the clock at the top level
+Far-end transfer in the loss-of-lock window                  no case loses lock with transfers in flight
 ``PORT_ENABLE`` cleared while the port holds packets         no scenario
 ``RETURN_STABLE`` written during a clean run                 the timing testbench keeps the reset value
 Two ``PEDESTAL`` writes of one pad before one boundary       the engine scenario writes threshold and weight twice

@@ -122,45 +122,55 @@ FIFO messages. It is part of ``make test``.
 Checks of the blocking order
 ----------------------------
 
-``make resets-new`` holds the checks of the blocking order of the
-specification's Resets section (Blocking of crossings) and of the port
-outcomes of the interface specification (Domain resets). The present RTL
-does not meet them, so the target is not part of ``make test``.
+These checks follow the specification's Resets section (Blocking of
+crossings) and the port outcomes of the interface specification (Domain
+resets). They are part of ``make test``.
 
-* The reset cases run with ``+strict_resets``. A reset requested by the case
-  then grants the far side no edges. At every write clock edge at which the
-  read side is in reset the FIFO must report full, at every read clock edge
-  at which the write side is in reset it must report empty, and at every RX
-  edge at which the core is in reset the port's request path must be closed
-  (``stage_free`` low) and take no request. Every reset after the first
-  request of a reset case is started by the board, so the rule applies to
-  all of them, and the power-on reset keeps the two edges.
-* ``register_ports`` runs with ``+second_request``. The PHY model of the
-  port that carries the case's first request sends a second request 1 us
-  after the first has left it, while the first waits for its reply. The
-  testbench requires no reply to the second, the reply to the first, exactly
-  one dropped-request count on that port and none on the others.
-  ``+second_request_delay_us=200`` sends it after the first has closed, and
-  the case must then fail.
-* The Ethernet port testbench runs with ``+resets_new``. It sends the stored
-  packet with the port up, then holds the receiver in reset for 100 RX cycles
-  with a register reply ready, resets the receiver for 20 RX cycles while an
-  ARP reply waits behind a reply frame on the wire, and has the TX side take
-  a stored packet send while the receiver is in reset. The reply, the ARP
-  reply and the stored packet must each leave once the port is up.
-  ``+long_reset=20`` shortens the first reset to that of ``DOMAIN_RESET``.
+* A reset requested by a reset case grants the far side no edges. At every
+  write clock edge at which the read side is in reset the FIFO must report
+  full, at every read clock edge at which the write side is in reset it must
+  report empty, and at every RX edge at which the core is in reset the
+  port's request path must be closed (``stage_free`` low) and take no
+  request. Every reset after the first request of a reset case is started by
+  the board, so the rule applies to all of them, and the power-on reset
+  keeps the two edges.
+* ``make top-test`` runs ``register_ports`` a second time with
+  ``+second_request``. The PHY model of the port that carries the case's
+  first request sends a second request 1 us after the first has left it,
+  while the first waits for its reply. The testbench requires no reply to
+  the second, the reply to the first, exactly one dropped-request count on
+  that port and none on the others. ``+second_request_delay_us=200`` sends it
+  after the first has closed, and the case must then fail.
+* ``make eth-test`` runs the Ethernet port testbench once more with
+  ``+resets_new``. It sends the stored packet with the port up, holds the
+  receiver in reset for 100 RX cycles with a register reply ready, resets the
+  receiver for 20 RX cycles while an ARP reply waits behind a reply frame,
+  and has the TX side take a stored packet send while the receiver is in
+  reset. Each must leave once the port is up. It then resets the receiver
+  after an answered ARP request (no reply may leave), resets ``tx_clk`` with
+  a second ARP request waiting at toggle 0 and acknowledge 1, and resets
+  ``tx_clk`` after ``test_packet`` has taken a send. Last, the PHY reports
+  the link down with a reply on the wire, an ARP reply and a stored send
+  waiting, and the port must drop all three and count three events for
+  counter ``74 + n``, and one more for a send taken while the port is lost.
+* The ``reset_control`` testbench checks that a requested reset comes at
+  least five core cycles after its block flag, that the flag falls only
+  after the release, and that a watchdog firing resets its RX domain alone
+  under the watchdog block until 16 cycles after the clock returns.
 
-On the present RTL ``reset_core``, ``reset_tx_clk`` and the three Ethernet
-port scenarios fail, and the second request passes
-(``runs/resets-new/record.rst``). The RX clock watchdog reset, the counters
-74 to 76 and the loss-of-lock window have no test yet.
+The RTL before the blocking sequencer failed ``reset_core`` and
+``reset_tx_clk`` and the Ethernet port scenarios (``runs/resets-new`` and
+``runs/reset-blocking``). The loss-of-lock window and the unblocking after a
+watchdog reset at the top level have no test.
 
 Limits
 ------
 
-* Without ``+strict_resets`` the far side of a crossing FIFO learns of a
-  reset through a two-flop synchronizer, so the check grants it two clock
-  edges.
+* For the power-on reset and a loss of lock the far side of a crossing FIFO
+  learns of the reset through a two-flop synchronizer, so the check grants
+  it two clock edges. The checks watch only the four crossing FIFOs and the
+  request path, and an unblock later than the specification's bound is not
+  judged.
 * The first cycle after a reset is met exactly only for the receivers. For the
   word clock the lanes carry data in every cycle. For the core and
   ``tx_clk`` the release time is not known ahead, so the testbench cannot aim

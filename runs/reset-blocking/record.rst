@@ -1,0 +1,68 @@
+Blocking of board-started resets and the port handshakes across own resets
+==========================================================================
+
+The checks that ``runs/resets-new`` saw fail now pass on ``6ede496`` and
+later. Verilator 5.046, three jobs for the top-level cases.
+
+Cause and fix
+-------------
+
+The far ends of every crossing learned of a reset only through their
+two-flop synchronizers, so a request FIFO, the free-row FIFO and the
+descriptor FIFO stayed open for two to three far edges of a reset that the
+board itself had started. ``reset_control`` now runs each ``DOMAIN_RESET``
+bit through a sequencer reset by the power-up reset alone. It sets the
+domain's block flag at once, requests the reset six core cycles later for
+one cycle, and clears the flag once the release has passed a synchronizer.
+The RX clock watchdog of each port starts the same sequence on ``tx_clk`` and
+now resets the port's RX domain. ``async_fifo`` takes a block for each end
+(``wr_block``, ``rd_block``) through its own synchronizer, and the request
+path closes ``stage_free`` while the core block is seen.
+
+In the port, the ARP handshake and the TX side of ``test_packet`` sat in the
+domains being reset (design review, row A14). They now follow the core reset
+alone, the beat divider of the watchdog has no reset, a waiting ARP reply or
+stored send is dropped only when the port is lost, and every drop at a loss
+counts once in counter ``74 + n`` through ``drops_owed`` and an
+``event_sync``.
+
+Results
+-------
+
+Ethernet port, ``+resets_new``, the new scenarios built against the RTL
+before the fix (``b453b6b``, testbench wired as the top level was then)::
+
+  ERROR: second ARP request not waiting behind the reply frame at toggle 0, acknowledge 1
+  ERROR: ARP reply forgotten at a TX reset
+  ERROR: taken stored send lost at a TX reset
+  ERROR: 0 drops counted at the port loss, 3 expected
+  eth: 2918 passed, 12 failed
+
+=====================================  =========================  ==================
+Check                                  ``b453b6b``                ``6ede496``
+=====================================  =========================  ==================
+``reset_core``, no far edge granted    FAIL, 12 violations        PASS, 0
+``reset_tx_clk``, no far edge granted  FAIL, 2 violations         PASS, 0
+other five ``reset_*`` cases           PASS                       PASS
+``register_ports``, second request     PASS                       PASS
+Ethernet port, ``+resets_new``         FAIL, 12 failed            PASS, 3008 checks
+=====================================  =========================  ==================
+
+The RX reset after an answered ARP request passes on both. The RTL before
+the fix dropped the invented reply at the port-down of the RX reset, so the
+reply to MAC 00:00:00:00:00:00 of row A14 never reached the wire there. The
+case stays, because without the drop it is what stops that reply.
+
+``reset_tx_owed`` was picked up by the old target's file pattern and timed
+out after 900 s at 3.14 ms simulated. It belongs to the directed runs of
+lost and dropped frames and is not part of this change.
+
+Not run or not checked
+----------------------
+
+* ``LINK_RESET``, the clock switch and the word clock sides are not
+  sequenced onto any crossing. Bits 0 and 1 set their block flags, which no
+  crossing reads.
+* The loss-of-lock window, the unblocking after a watchdog reset at the top
+  level and counter ``74 + n`` read through the register block have no test.
+* The ``_full`` reset cases were not run.

@@ -51,7 +51,6 @@ Python packages it needs and calls `make test`.
 | `make model-efficiency` | the efficiency measurement of the model |
 | `make model` | model checking of the packet dispatch with rumur (outside CI) |
 | `make frames-new` | the directed runs of lost and dropped frames (`runs/frames-new/record.rst`), which fail on this RTL and stay out of `make test` |
-| `make resets-new` | the blocking order of board-started resets on the reset cases, a second request on a port with an open one, and the Ethernet port kept across its own resets (`doc/reset_tests.rst`); fails on the present RTL, outside CI |
 
 `build/` holds every output and can be a link to a cache folder. Every stage
 reruns when the content of its inputs changes.
@@ -266,15 +265,13 @@ Weaknesses found by the work:
   leave a count that never goes out, against the frame deadline rule of the
   requirements.
 - An RX reset takes its port down, which cuts a data frame on the TX wire and
-  drops the packets the port holds. The RX clock watchdog is reset with the
-  receiver, so an RX reset longer than about 56 TX cycles would drop a pending
-  reply (a `DOMAIN_RESET` lasts about 22). The ARP and stored-packet
-  handshakes still drop on any port-down. The wanted outcomes are in the
-  interface specification (Domain resets), with counters 74 to 76 for what a
-  lost port drops, and `make resets-new` fails on all three in the Ethernet
-  port testbench. The counters are not built and have no test. Apart from
-  the case of `make resets-new` that does it on purpose, the top-level PHY
-  model can send a request to a port whose previous request is open.
+  drops the packets the port holds, as the specification states. A register
+  reply, an ARP reply and a taken stored send wait for the port, and a lost
+  port drops them and counts them in counters 74 to 76. The counters are
+  checked only as core pulses in the Ethernet port testbench, and a stored
+  frame cut on the wire by a port's own reset has no test. Apart from the
+  second-request run of `make top-test`, the top-level PHY model can send a
+  request to a port whose previous request is open.
 - After a clock return, a tick whose first message lands within one core
   cycle of the free-running grid stays one cycle from its specified place
   until a larger move (stated in the specification). The timing core reaches
@@ -286,13 +283,12 @@ Weaknesses found by the work:
   testbench assertion shows that the crossing FIFO and the forwards in flight
   fit in the 32 places left. Since the lost time is counted, the builder run
   `ports-down` sends 100 frames whole and 518 empty, where it sent 250 whole.
-- For two to three cycles after a far reset begins, a FIFO writer or the RX
-  side of `eth_request` can still accept a word, which is then discarded
-  when both sides restart. The specification now blocks every far end before
-  a reset that the board starts (`DOMAIN_RESET`, `LINK_RESET`, the RX clock
-  watchdog) and bounds the window after a loss of lock, and the reset checks
-  without the two-edge tolerance (`make resets-new`) fail on the present RTL.
-  The RX clock watchdog resets nothing yet.
+- `DOMAIN_RESET` and the RX clock watchdog block the far ends of the
+  crossing FIFOs, the request path and the port's ARP and status ends before
+  the reset (`reset_control`), and the reset cases pass with no far edge
+  granted. `LINK_RESET`, the clock switch and the word clock sides are not
+  sequenced onto any crossing, so their far ends keep the two to three edges
+  of a synchronized reset. The loss-of-lock window has no test.
 - A span marker flags every frame up to its own, including frames in which
   its ASIC lost nothing. The specification adds a loss list behind the span
   marker, and the builder run `span-marker` in `make frames-new` fails on
