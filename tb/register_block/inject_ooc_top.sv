@@ -38,6 +38,8 @@ module inject_ooc_top
   output logic [7:0]         inject_enable,
 
   input  logic [2:0]         port_up,
+  input  logic [2:0]         port_lost,
+  output logic [2:0]         stored_dropped,
   output logic [2:0]         stored_pending,
   output logic [10:0]        stored_bytes,
   input  logic [2:0]         stored_rd_en,
@@ -104,6 +106,6 @@ module inject_ooc_top
   test_packet stored_packet (
     .core_clk(clk), .core_rst(rst), .write_enable(packet_we), .write_addr(packet_addr), .write_data(packet_data),
     .send_request, .send_mask, .send_length, .send_ack,
-    .tx_clk, .tx_rst, .port_up, .stored_pending, .stored_bytes, .stored_rd_en, .stored_rd_addr,
+    .tx_clk, .tx_rst, .port_up, .port_lost, .stored_dropped, .stored_pending, .stored_bytes, .stored_rd_en, .stored_rd_addr,
     .stored_rd_data, .stored_done);
 endmodule
