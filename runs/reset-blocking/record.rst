@@ -57,6 +57,35 @@ case stays, because without the drop it is what stops that reply.
 out after 900 s at 3.14 ms simulated. It belongs to the directed runs of
 lost and dropped frames and is not part of this change.
 
+Timing out of context
+---------------------
+
+``make eth-pnr`` on ``5add8c7``, seed 1, clocks asked at 166.7 MHz::
+
+  Info: Max frequency for clock  'core_clk': 241.08 MHz (PASS at 106.70 MHz)
+  Info: Max frequency for clock    'tx_clk': 187.55 MHz (PASS at 166.72 MHz)
+  ERROR: Max frequency for clock 'rgmii_rxc': 166.67 MHz (FAIL at 166.72 MHz)
+
+=============  =========================  =========================
+Clock          ``233f13e``                ``5add8c7``
+=============  =========================  =========================
+``tx_clk``     190.0 MHz                  187.6 MHz
+``rgmii_rxc``  169.2 MHz                  166.67 MHz
+=============  =========================  =========================
+
+The RX aim of a third above 125 MHz is missed by 0.05 MHz. The worst RX
+path is the stage RAM's output into ``fifo_word`` (4.26 ns clock-to-output
+and 1.74 ns of routing from row 22 to row 4), which this change does not
+touch, so the loss is the placement moving with the added flops (2169 LUTs,
+1615 flip-flops). Registering the RAM output or a second seed was not tried.
+The routed crossings of the unit stay under 2.2 ns against their 8 ns
+bounds.
+
+``make inject-pnr`` on ``5add8c7``, seed 1 (register block with 77
+counters, injectors, status unit and ``test_packet``): ``clk`` 121.7 MHz
+against 106.7 MHz asked (129.0 MHz on ``8c02b2a``), ``tx_clk`` 261.0 MHz,
+word clocks 189.8 and 219.2 MHz. Every clock passes its aim.
+
 Not run or not checked
 ----------------------
 

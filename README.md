@@ -142,9 +142,9 @@ above the clock):
 | Link receiver | 100 MHz | 141.4-149.7 MHz | `make link-pnr`, commit `9d3f047` |
 | Frame builder, core side | 80 MHz | 105.4 / 110.8 / 107.2 MHz, seeds 1 to 3, aim of 106.7 MHz met on seeds 2 and 3 | `make fb-timing`, commit `233f13e`, `runs/tx-margin/record.rst` |
 | Frame builder, TX side | 125 MHz | 143.2 / 148.2 / 134.2 MHz, seeds 1 to 3, aim of 166.7 MHz missed | `make fb-timing`, commit `233f13e`, `runs/tx-margin/record.rst` |
-| Ethernet port | 125 MHz TX and RX | 190.0 MHz TX, 169.2 MHz RX, seed 1 | `make eth-pnr`, commit `233f13e` |
+| Ethernet port | 125 MHz TX and RX | 187.6 MHz TX, 166.67 MHz RX (aim of 166.7 MHz missed by 0.05 MHz), 241.1 MHz core, seed 1 | `make eth-pnr`, commit `5add8c7`, `runs/reset-blocking/record.rst` |
 | Timing core | 80 MHz | 111.1 MHz, seed 1 | `make timing-pnr`, commit `7304d89` |
-| Register block, injectors and status unit | 80 / 125 / 100 MHz | 129.0 / 257.5 / 173.6 MHz, seed 1, commit `8c02b2a` | `make inject-pnr`, `runs/status-registers/record.rst` |
+| Register block, injectors and status unit | 80 / 125 / 100 MHz | 121.7 / 261.0 / 189.8 MHz, seed 1, commit `5add8c7` (129.0 / 257.5 / 173.6 MHz on `8c02b2a`) | `make inject-pnr`, `runs/reset-blocking/record.rst` |
 
 ## Known issues
 
