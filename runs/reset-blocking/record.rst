@@ -77,7 +77,8 @@ The RX aim of a third above 125 MHz is missed by 0.05 MHz. The worst RX
 path is the stage RAM's output into ``fifo_word`` (4.26 ns clock-to-output
 and 1.74 ns of routing from row 22 to row 4), which this change does not
 touch, so the loss is the placement moving with the added flops (2169 LUTs,
-1615 flip-flops). Registering the RAM output or a second seed was not tried.
+1615 flip-flops). Seed 2 gives 191.1 MHz TX and 165.29 MHz RX, also short
+of the aim. Registering the RAM output was not tried.
 The routed crossings of the unit stay under 2.2 ns against their 8 ns
 bounds.
 
