@@ -57,6 +57,16 @@ case stays, because without the drop it is what stops that reply.
 out after 900 s at 3.14 ms simulated. It belongs to the directed runs of
 lost and dropped frames and is not part of this change.
 
+``make test CHECK_JOBS=3 TOP_JOBS=3`` on ``5add8c7`` was stopped unfinished
+at the time limit of this change, on a machine with a load of 33 to 42. The
+other 20 checks passed (lint, model, unit tests with the ``+resets_new``
+run in ``eth-test``, top-build, top-test-bad, top-reset-bad, mutants,
+flow-synth and flow-pack). Of ``top-test``, 19 cases passed and
+``baseline_step`` timed out at 900 s under that load, and the rest, the
+``reset_*`` cases and the second-request run among them, had not run. The
+``reset_*`` cases and the second request passed on ``6ede496`` (same RTL but
+a default on an unused port) in the table above.
+
 Timing out of context
 ---------------------
 
