@@ -29,7 +29,7 @@ module inject_ooc_top
   output logic [31:0]        return_stable,
   output logic [7:0]         link_reset,
   output logic [6:0]         domain_reset,
-  input  logic [73:0]        count_pulse,
+  input  logic [76:0]        count_pulse,
 
   input  logic [7:0]         in_valid,
   input  raw_group_t [7:0]   in_group,
@@ -38,6 +38,8 @@ module inject_ooc_top
   output logic [7:0]         inject_enable,
 
   input  logic [2:0]         port_up,
+  input  logic [2:0]         port_lost,
+  output logic [2:0]         stored_dropped,
   output logic [2:0]         stored_pending,
   output logic [10:0]        stored_bytes,
   input  logic [2:0]         stored_rd_en,
@@ -104,6 +106,6 @@ module inject_ooc_top
   test_packet stored_packet (
     .core_clk(clk), .core_rst(rst), .write_enable(packet_we), .write_addr(packet_addr), .write_data(packet_data),
     .send_request, .send_mask, .send_length, .send_ack,
-    .tx_clk, .tx_rst, .port_up, .stored_pending, .stored_bytes, .stored_rd_en, .stored_rd_addr,
+    .tx_clk, .tx_rst, .port_up, .port_lost, .stored_dropped, .stored_pending, .stored_bytes, .stored_rd_en, .stored_rd_addr,
     .stored_rd_data, .stored_done);
 endmodule

@@ -53,7 +53,6 @@ Python packages it needs and calls `make test`.
 | `make model-efficiency` | the efficiency measurement of the model |
 | `make model` | model checking of the packet dispatch with rumur (outside CI) |
 | `make frames-new` | the directed runs of lost and dropped frames (`runs/frames-new/record.rst`), which fail on this RTL and stay out of `make test` |
-| `make resets-new` | the blocking order of board-started resets on the reset cases, a second request on a port with an open one, and the Ethernet port kept across its own resets (`doc/reset_tests.rst`); fails on the present RTL, outside CI |
 
 `build/` holds every output and can be a link to a cache folder. Every stage
 reruns when the content of its inputs changes.
@@ -152,6 +151,9 @@ above the clock):
 | Ethernet port | 125 MHz TX and RX | 190.0 MHz TX, 169.2 MHz RX, seed 1 | `make eth-pnr`, commit `233f13e` |
 | Timing core | 80 MHz | 111.2 MHz, seed 1 | `make timing-pnr`, commit `e52ae5d` |
 | Register block, injectors and status unit | 80 / 125 / 100 MHz | 129.0 / 257.5 / 173.6 MHz, seed 1, commit `8c02b2a` | `make inject-pnr`, `runs/status-registers/record.rst` |
+| Ethernet port | 125 MHz TX and RX | 187.6 MHz TX, 166.67 MHz RX (aim of 166.7 MHz missed by 0.05 MHz), 241.1 MHz core, seed 1 | `make eth-pnr`, commit `5add8c7`, `runs/reset-blocking/record.rst` |
+| Timing core | 80 MHz | 111.1 MHz, seed 1 | `make timing-pnr`, commit `7304d89` |
+| Register block, injectors and status unit | 80 / 125 / 100 MHz | 121.7 / 261.0 / 189.8 MHz, seed 1, commit `5add8c7` (129.0 / 257.5 / 173.6 MHz on `8c02b2a`) | `make inject-pnr`, `runs/reset-blocking/record.rst` |
 
 ## Known issues
 
@@ -302,15 +304,13 @@ Weaknesses found by the work:
   leave a count that never goes out, against the frame deadline rule of the
   requirements.
 - An RX reset takes its port down, which cuts a data frame on the TX wire and
-  drops the packets the port holds. The RX clock watchdog is reset with the
-  receiver, so an RX reset longer than about 56 TX cycles would drop a pending
-  reply (a `DOMAIN_RESET` lasts about 22). The ARP and stored-packet
-  handshakes still drop on any port-down. The wanted outcomes are in the
-  interface specification (Domain resets), with counters 74 to 76 for what a
-  lost port drops, and `make resets-new` fails on all three in the Ethernet
-  port testbench. The counters are not built and have no test. Apart from
-  the case of `make resets-new` that does it on purpose, the top-level PHY
-  model can send a request to a port whose previous request is open.
+  drops the packets the port holds, as the specification states. A register
+  reply, an ARP reply and a taken stored send wait for the port, and a lost
+  port drops them and counts them in counters 74 to 76. The counters are
+  checked only as core pulses in the Ethernet port testbench, and a stored
+  frame cut on the wire by a port's own reset has no test. Apart from the
+  second-request run of `make top-test`, the top-level PHY model can send a
+  request to a port whose previous request is open.
 - After a clock return, a tick whose first message lands within one core
   cycle of the free-running grid stays one cycle from its specified place
   until a larger move (stated in the specification). The timing core reaches
@@ -337,6 +337,19 @@ Weaknesses found by the work:
   the builder's check catches only a strobe for one of the eight frames it
   took up last. The suppressor and the builder count frame starts each on
   their own from a core reset, and no check compares the two counts directly.
+- `DOMAIN_RESET` and the RX clock watchdog block the far ends of the
+  crossing FIFOs, the request path and the port's ARP and status ends before
+  the reset (`reset_control`), and the reset cases pass with no far edge
+  granted. `LINK_RESET`, the clock switch and the word clock sides are not
+  sequenced onto any crossing, so their far ends keep the two to three edges
+  of a synchronized reset. The loss-of-lock window has no test.
+- A span marker flags every frame up to its own, including frames in which
+  its ASIC lost nothing. The specification adds a loss list behind the span
+  marker, and the builder run `span-marker` in `make frames-new` fails on
+  this RTL. The suppressor does not send the list yet.
+- `make zs-equiv` fails on seed 1: the suppressor and the revision it is
+  compared with part at 350 us, where the first span marker goes out.
+  its ASIC lost nothing, and no builder unit scenario sends one.
 - `make zs-equiv` compares the suppressor with commit `68c169f`, which keeps
   two owed overflow words per run (the first dropped pass and the latest).
   The specification now keeps one per frame in four places and a span word,
