@@ -30,9 +30,11 @@ fb-test: fb-lint fb-test-good fb-test-bad
 # would leave after the deadline, a TX reset of 300 us at the shortest heartbeat period, and
 # every port down for 2 ms at that period, once more with the deadline of every short frame
 # checked, and every port down for 9.2 ms, longer than the 2^15 passes that a done count can lag.
-# Every run is reported, and the target fails after the last.
+# Two more take the 2 ms outage further: a TX reset while the crowded store drains after it, and
+# four count restarts among the dropped frames. Every run is reported, and the target fails after
+# the last.
 FB_RUNS := plain tx-reset core-reset release-loss cut-cancel short-frames tx-hold late-resend tx-hold-long ports-down \
-           ports-down-deadline ports-down-long
+           ports-down-deadline ports-down-long tx-reset-crowded owed-restarts
 fb-test-good: $(FB_BUILD)/obj/Vtb_frame_builder
 	failed=; for run in $(FB_RUNS); do \
 	  case $$run in plain) option= ;; *) option=--$$run ;; esac; \

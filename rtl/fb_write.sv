@@ -30,7 +30,8 @@ module fb_write
 
   input  logic                     store_crowded, // TX descriptor store close to full
   input  logic                     flush,        // TX side restarted, every row is free again
-  input  logic                     tx_busy       // TX side still sends rows written before a core reset
+  input  logic                     tx_busy,      // TX side still sends rows written before a core reset
+  input  logic                     retired       // the TX side retired its oldest frame
 );
   localparam int LBITS = $clog2(LBUF_DEPTH);
   localparam int FRAME_DEPTH = 64;           // frames started and not yet loaded
@@ -212,14 +213,22 @@ module fb_write
     end
 
   // LOST FRAMES
-  // Frames and gap frames dropped from a crowded queue form one run of counts, sent as empty
-  // frames with the overflow flag ahead of the next frame. Their masks and local-clock flags are
-  // merged. A count restart inside a run starts a new run, so the older one is never sent.
-  logic [23:0] lost;                         // lost frames owed
+  // Frames and gap frames dropped from a crowded queue are owed as runs of consecutive counts, sent
+  // as empty frames with the overflow flag ahead of the next frame. The newest run is kept in
+  // registers and the older ones wait in a table, oldest first. A run's masks and local-clock
+  // flags are merged.
+  logic [23:0] lost;                         // counts of the newest run still owed
   logic        lost_owed;                    // lost != 0
-  logic [31:0] lost_first;                   // count of the next lost frame to send
+  logic [31:0] lost_first;                   // next count of the newest run
   logic [7:0]  lost_mask;
   logic        lost_local;
+  logic        lost_restart;                 // the run's next count carries the count-restart flag
+  logic        owed_any;                     // a count is owed, in the table or the newest run
+  logic        walking;                      // a tx_clk reset's take-over of the handed runs
+  logic        walk_start;
+  logic [31:0] send_count;                   // next owed count and its flags
+  logic [7:0]  send_mask;
+  logic        send_local, send_restart, send_cancel, send_run_ends, send_last;
   logic        lose_now;                     // a flush lets a crowded queue drop the current frame
   logic        lose_cur, fold_gaps;
   logic [7:0]  cur_mask;
@@ -774,13 +783,14 @@ module fb_write
     desc_settings_t settings_field;
     logic           gap_entry, lost_entry;
     gap_entry  = state == S_GAP;
-    lost_entry = gap_entry && lost_owed;
+    lost_entry = gap_entry && owed_any;
 
     flags_field = '{
-      flags: '{restart: !gap_entry && cur.info.count_restart, gap: gap_entry && !lost_owed,
-               local_clock: lost_entry ? lost_local : !gap_entry && cur_local,
+      flags: '{restart: lost_entry ? send_restart || send_cancel : !gap_entry && cur.info.count_restart,
+               gap: gap_entry && (!owed_any || send_cancel),
+               local_clock: lost_entry ? send_local : !gap_entry && cur_local,
                overflow: lost_entry || (!gap_entry && discard && !cur.info.force_empty && !switched)},
-      invalid_mask: lost_entry ? lost_mask : (gap_entry ? 8'h00 : cur_mask),
+      invalid_mask: lost_entry ? send_mask : (gap_entry ? 8'h00 : cur_mask),
       packets: gap_entry ? 7'd0 : frame_pkts,
       rows: gap_entry ? '0 : frame_rows
     };
@@ -790,7 +800,7 @@ module fb_write
                        board_address: gap_entry ? ff_head.board_address : cur.board_address};
     case (entry_idx)
       2'd0:    entry = '{kind: DESC_HEARTBEAT,
-                         data: {1'b0, lost_entry ? lost_first : (gap_entry ? gap_heartbeat : cur.info.heartbeat)}};
+                         data: {1'b0, lost_entry ? send_count : (gap_entry ? gap_heartbeat : cur.info.heartbeat)}};
       2'd1:    entry = '{kind: DESC_FLAGS, data: flags_field};
       2'd2:    entry = '{kind: DESC_TIMING, data: timing_field};
       default: entry = '{kind: DESC_SETTINGS, data: settings_field};
@@ -820,7 +830,7 @@ module fb_write
       lbuf_waddr = frame_base[LBITS-1:0] + LBITS'(entry_idx);
       lbuf_wdata = entry;
     end else if (state == S_GAP) begin
-      lbuf_we    = entry_idx != 2'd0 || lbuf_room4;
+      lbuf_we    = !walking && (entry_idx != 2'd0 || lbuf_room4);
       lbuf_wdata = entry;
     end
   end
@@ -884,10 +894,10 @@ module fb_write
                          17'(ff_head.deadline_us);
 
   // CONTROL
-  assign ff_pop   = state == S_LOAD && (queue_crowded || (!flush && lbuf_room4 && !lost_owed));
+  assign ff_pop   = state == S_LOAD && (queue_crowded || (!flush && !walking && lbuf_room4 && !owed_any));
 
   logic load_lost;
-  assign load_lost = flush || !lbuf_room4 || lost_owed;
+  assign load_lost = flush || walking || !lbuf_room4 || owed_any;
 
   assign cur_mask  = switched ? 8'hFF : ff_head.prior_mask[7:0];
   assign cur_local = cur.info.local_clock || switched;
@@ -895,44 +905,299 @@ module fb_write
   assign lose_cur  = (state == S_COMMIT && !flush && cur_lost) || (lose_now && (cur_lost || !cur.info.hold));
   assign fold_gaps = state == S_GAP && entry_idx == 2'd0 && (flush || !lbuf_room4) && queue_crowded;
 
-  // A lost run counts on from its first count, so a frame joins it at its end.
+  // OWED RUN TABLE
+  // Runs older than the newest wait here, oldest first. The runs that a tx_clk reset takes over
+  // from the frames handed over go in at the front.
+  localparam int RUN_SLOTS = 16;
+
+  typedef struct packed {
+    logic [31:0] first;
+    logic [23:0] length;
+    logic [7:0]  mask;
+    logic        local_clock;
+    logic        restart;
+    logic        cancel;                     // counts the TX side held at a reset
+  } owed_run_t;
+
+  owed_run_t   owed_table [RUN_SLOTS];       // distributed RAM
+  logic [3:0]  owed_head;
+  logic [4:0]  owed_runs;
+  logic [23:0] head_sent;                    // counts of the oldest table run already sent
+  owed_run_t   owed_oldest;
+  logic        from_table;
+
+  assign owed_oldest = owed_table[owed_head];
+  assign from_table  = owed_runs != '0;
+  assign owed_any    = lost_owed || from_table;
+
+  // count to send next
+  always_comb
+    if (from_table) begin
+      send_count    = owed_oldest.first + 32'(head_sent);
+      send_mask     = owed_oldest.mask;
+      send_local    = owed_oldest.local_clock;
+      send_restart  = owed_oldest.restart && head_sent == '0;
+      send_cancel   = owed_oldest.cancel;
+      send_run_ends = head_sent + 1'b1 == owed_oldest.length;
+      send_last     = send_run_ends && owed_runs == 5'd1 && !lost_owed;
+    end else begin
+      send_count    = lost_first;
+      send_mask     = lost_mask;
+      send_local    = lost_local;
+      send_restart  = lost_restart;
+      send_cancel   = 1'b0;
+      send_run_ends = lost == 24'd1;
+      send_last     = lost == 24'd1;
+    end
+
+  logic send_step;
+  assign send_step = state == S_GAP && !flush && !walking && owed_any && entry_idx == 2'd3;
+
+  // A dropped frame joins the newest run only when its count follows on. Any other opens a run,
+  // which moves the newest one into the table.
+  logic lost_follows, seal, seal_refused, walk_push;
+  logic [3:0] walk_slot;
+  owed_run_t  walk_run;
+
+  assign lost_follows = lost_owed && !cur.info.count_restart && cur.info.heartbeat == lost_first + 32'(lost);
+  assign seal         = lose_cur && lost_owed && !lost_follows && owed_runs != 5'(RUN_SLOTS);
+  assign seal_refused = lose_cur && lost_owed && !lost_follows && owed_runs == 5'(RUN_SLOTS);
+
+  always_ff @(posedge clk)
+    if (seal)
+      owed_table[owed_head + owed_runs[3:0]] <= '{first: lost_first, length: lost, mask: lost_mask,
+                                                  local_clock: lost_local, restart: lost_restart, cancel: 1'b0};
+    else if (walk_push)
+      owed_table[walk_slot] <= walk_run;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      lost       <= '0;
-      lost_owed  <= 1'b0;
-      lost_first <= '0;
-      lost_mask  <= '0;
-      lost_local <= 1'b0;
+      lost         <= '0;
+      lost_owed    <= 1'b0;
+      lost_first   <= '0;
+      lost_mask    <= '0;
+      lost_local   <= 1'b0;
+      lost_restart <= 1'b0;
     end else if (lose_cur) begin
-      lost_owed <= 1'b1;
-      if (!lost_owed || cur.info.count_restart) begin
-        lost       <= 24'd1;
-        lost_first <= cur.info.heartbeat;
-        lost_mask  <= cur_mask;
-        lost_local <= cur_local;
-      end else begin
+      if (lost_follows) begin
         lost       <= lost + 1'b1;
         lost_mask  <= lost_mask | cur_mask;
         lost_local <= lost_local | cur_local;
+      end else if (!seal_refused) begin
+        lost_owed    <= 1'b1;
+        lost         <= 24'd1;
+        lost_first   <= cur.info.heartbeat;
+        lost_mask    <= cur_mask;
+        lost_local   <= cur_local;
+        lost_restart <= cur.info.count_restart;
       end
     end else if (fold_gaps) begin
       lost_owed <= 1'b1;
       lost      <= lost + 24'(gap_left);
       if (!lost_owed) begin
-        lost_first <= gap_heartbeat;
-        lost_mask  <= '0;
-        lost_local <= 1'b0;
+        lost_first   <= gap_heartbeat;
+        lost_mask    <= '0;
+        lost_local   <= 1'b0;
+        lost_restart <= 1'b0;
       end
-    end else if (state == S_GAP && !flush && lost_owed && entry_idx == 2'd3) begin
-      lost       <= lost - 1'b1;
-      lost_owed  <= lost != 24'd1;
-      lost_first <= lost_first + 1'b1;
+    end else if (send_step && !from_table) begin
+      lost         <= lost - 1'b1;
+      lost_owed    <= lost != 24'd1;
+      lost_first   <= lost_first + 1'b1;
+      lost_restart <= 1'b0;
+    end
+
+  // FRAMES HANDED OVER
+  // Every committed frame is kept in a run of counts until the TX side retires it, so that a
+  // tx_clk reset can owe it. Sequence numbers count the commits, the frames forwarded to the
+  // crossing and the retire events, and a run keeps its first count and the sequence number of
+  // its first commit. Forwarded frames that a reset voids go out with the cancel flag, because
+  // some of their packets may have left, and the others with the overflow flag alone.
+  typedef struct packed {
+    logic [31:0] first;
+    logic [11:0] start;
+    logic [7:0]  mask;
+    logic        local_clock;
+    logic        restart;
+  } handed_run_t;
+
+  handed_run_t handed_table [RUN_SLOTS];     // distributed RAM
+  logic [11:0] handed_start [RUN_SLOTS];     // copy of the start field for the retire side
+  logic [3:0]  handed_head;
+  logic [4:0]  handed_runs;
+  logic [11:0] commit_seq, forward_seq, retire_seq;
+  logic [31:0] handed_next;                  // count after the newest run's last
+  logic [8:0]  handed_flags;                 // local-clock flag and mask of the newest run
+  logic        handed_broken;                // a commit found the table full
+
+  logic        commit_frame, handed_open, handed_join;
+  logic [31:0] commit_count;
+  logic [8:0]  commit_flags;
+  logic        commit_restart;
+
+  always_comb begin
+    if (state == S_COMMIT) begin
+      commit_frame   = !flush && !cur.info.hold;
+      commit_count   = cur.info.heartbeat;
+      commit_flags   = {cur_local, cur_mask};
+      commit_restart = cur.info.count_restart;
+    end else begin
+      commit_frame   = state == S_GAP && !flush && !walking && entry_idx == 2'd3;
+      commit_count   = owed_any ? send_count : gap_heartbeat;
+      commit_flags   = owed_any ? {send_local, send_mask} : 9'd0;
+      commit_restart = owed_any && send_restart;
+    end
+    handed_join = handed_runs != '0 && !commit_restart && commit_count == handed_next &&
+                  commit_flags == handed_flags;
+    handed_open = commit_frame && !handed_join && handed_runs != 5'(RUN_SLOTS);
+  end
+
+  always_ff @(posedge clk)
+    if (handed_open) begin
+      handed_table[handed_head + handed_runs[3:0]] <= '{first: commit_count, start: commit_seq,
+                                                       mask: commit_flags[7:0], local_clock: commit_flags[8],
+                                                       restart: commit_restart};
+      handed_start[handed_head + handed_runs[3:0]] <= commit_seq;
+    end
+
+  // The oldest run is dropped once the next one has begun to retire. The newest run stays.
+  logic        handed_pop;
+  logic [11:0] next_start, retire_ahead;
+  assign next_start   = handed_start[handed_head + 4'd1];
+  assign retire_ahead = retire_seq - next_start;
+  assign handed_pop   = handed_runs > 5'd1 && !retire_ahead[11] && !walking && !walk_start;
+
+  // TX RESET TAKE-OVER
+  // The take-over waits 15 cycles into the flush, so that the retire events still in flight
+  // (three at most) have arrived. It then walks the handed runs from the newest back and puts
+  // each in front of the owed runs, the voided part of a forwarded run first split off with the
+  // cancel flag. A seal of the newest owed run takes the table's write port first.
+  logic [3:0]  flush_age;
+  logic        owed_refused;                 // a frame found the run tables full and is not owed
+  logic [3:0]  walk_index;
+  logic [11:0] walk_end;
+  logic        walk_cancel_part;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)        flush_age <= '0;
+    else if (!flush) flush_age <= '0;
+    else if (flush_age != 4'd15) flush_age <= flush_age + 1'b1;
+
+  assign walk_start = flush && flush_age == 4'd14;
+
+  // split of the run being walked, as offsets from its oldest count still held
+  handed_run_t walk_source;
+  logic [11:0] walk_low, walk_span, walk_split, walk_forward, walk_length, retire_into;
+  logic        walk_whole;
+  always_comb begin
+    walk_source  = handed_table[walk_index];
+    retire_into  = retire_seq - walk_source.start;
+    walk_low     = retire_into[11] ? walk_source.start : retire_seq;
+    walk_span    = walk_end - walk_low;
+    walk_forward = forward_seq - walk_low;
+    if (walk_span[11])                walk_span = '0;
+    if (walk_forward[11])             walk_split = '0;
+    else if (walk_forward > walk_span) walk_split = walk_span;
+    else                              walk_split = walk_forward;
+    walk_whole  = walk_low == walk_source.start;
+    walk_length = walk_cancel_part ? walk_split : walk_span - walk_split;
+    walk_run    = '{first: walk_source.first + 32'(walk_low - walk_source.start) +
+                           32'(walk_cancel_part ? 12'd0 : walk_split),
+                    length: 24'(walk_length), mask: walk_source.mask, local_clock: walk_source.local_clock,
+                    restart: walk_source.restart && walk_whole && (walk_cancel_part || walk_split == '0),
+                    cancel: walk_cancel_part};
+    walk_slot   = owed_head - 4'd1;
+    walk_push   = walking && !seal && walk_length != '0 && owed_runs != 5'(RUN_SLOTS);
+  end
+
+  logic walk_step, walk_refused;
+  assign walk_step    = walking && !seal;
+  assign walk_refused = walk_step && walk_length != '0 && owed_runs == 5'(RUN_SLOTS);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      owed_head        <= '0;
+      owed_runs        <= '0;
+      head_sent        <= '0;
+      handed_head      <= '0;
+      handed_runs      <= '0;
+      commit_seq       <= '0;
+      forward_seq      <= '0;
+      retire_seq       <= '0;
+      handed_next      <= '0;
+      handed_flags     <= '0;
+      handed_broken    <= 1'b0;
+      walking          <= 1'b0;
+      walk_index       <= '0;
+      walk_end         <= '0;
+      walk_cancel_part <= 1'b0;
+      owed_refused     <= 1'b0;
+    end else begin
+      owed_refused <= seal_refused || walk_refused || (walk_start && handed_broken);
+
+      // owed table
+      if (seal) owed_runs <= owed_runs + 1'b1;
+      if (walk_push) begin
+        owed_head <= owed_head - 1'b1;
+        owed_runs <= owed_runs + 1'b1;
+      end
+      if (send_step && from_table) begin
+        if (send_run_ends) begin
+          owed_head <= owed_head + 1'b1;
+          owed_runs <= owed_runs - 1'b1;
+          head_sent <= '0;
+        end else begin
+          head_sent <= head_sent + 1'b1;
+        end
+      end
+
+      // handed runs
+      if (commit_frame) begin
+        commit_seq   <= commit_seq + 1'b1;
+        handed_next  <= commit_count + 1'b1;
+        handed_flags <= commit_flags;
+        if (!handed_join && handed_runs == 5'(RUN_SLOTS)) handed_broken <= 1'b1;
+      end
+      if (desc_push && fwd_entry.kind == DESC_HEARTBEAT) forward_seq <= forward_seq + 1'b1;
+      if (retired && !walking && retire_seq != forward_seq) retire_seq <= retire_seq + 1'b1;
+      handed_runs <= handed_runs + 5'(handed_open) - 5'(handed_pop);
+      if (handed_pop) handed_head <= handed_head + 1'b1;
+
+      // take-over
+      if (walk_start) begin
+        walking          <= !handed_broken && handed_runs != '0;
+        walk_index       <= handed_head + handed_runs[3:0] - 4'd1;
+        walk_end         <= commit_seq;
+        walk_cancel_part <= 1'b0;
+        if (handed_broken) begin
+          handed_runs   <= '0;
+          handed_broken <= 1'b0;
+          retire_seq    <= commit_seq;
+          forward_seq   <= commit_seq;
+        end
+      end else if (walk_step) begin
+        walk_cancel_part <= !walk_cancel_part;
+        if (walk_cancel_part) begin
+          walk_end   <= walk_low;
+          walk_index <= walk_index - 1'b1;
+          if (walk_index == handed_head) begin
+            walking     <= 1'b0;
+            handed_runs <= '0;
+            retire_seq  <= commit_seq;
+            forward_seq <= commit_seq;
+          end
+        end
+      end
     end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (!rst && lose_cur && lost_owed && lost == '1)
-      $error("fb_write: the lost frame count wraps");
+    if (!rst) begin
+      if (lose_cur && lost_follows && lost == '1)
+        $error("fb_write: the lost frame count wraps");
+      if (owed_refused)
+        $error("fb_write: the owed run table is full, and a frame is not owed");
+    end
 `endif
 
   always_ff @(posedge clk or posedge rst)
@@ -1052,13 +1317,13 @@ module fb_write
         S_CLOSE: begin
           elapsed <= (elapsed_ticks > 16'd6000) ? '1 :
                      17'((21'(elapsed_ticks) << 4) + (21'(elapsed_ticks) << 2) + 21'(since_tick));
-          if (flush) begin
+          if (flush || walking) begin
             // the frame is lost, and the flush keeps every row and entry void
             if (lose_now) begin
               gap_heartbeat <= ff_head.info.heartbeat - 32'(gap_left);
               budget        <= 16'(gap_budget_tx >> 1);
               entry_idx     <= '0;
-              state         <= (lost_owed || lose_cur || gap_left != 8'd0) ? S_GAP : S_LOAD;
+              state         <= (owed_any || lose_cur || gap_left != 8'd0) ? S_GAP : S_LOAD;
             end
           end else if (discard) begin
             wr_pos          <= '{row: frame_start_row, half: 1'b0};
@@ -1102,24 +1367,24 @@ module fb_write
           gap_heartbeat <= ff_head.info.heartbeat - 32'(gap_left);
           budget      <= 16'(gap_budget_tx >> 1);
           entry_idx   <= '0;
-          state       <= (gap_left != 8'd0 || lost_owed || lose_cur) ? S_GAP : S_LOAD;
+          state       <= (gap_left != 8'd0 || owed_any || lose_cur) ? S_GAP : S_LOAD;
         end
 
         // Lost frames go first, then gap frames. What finds no descriptor room, or a flush, while
         // the frame queue is crowded joins the lost run.
-        S_GAP: if (fold_gaps) begin
+        S_GAP: if (fold_gaps || (!owed_any && gap_left == 8'd0)) begin
           gap_left <= '0;
           state    <= S_LOAD;
-        end else if (!flush && (entry_idx != 2'd0 || lbuf_room4)) begin
+        end else if (!flush && !walking && (entry_idx != 2'd0 || lbuf_room4)) begin
           lbuf_wr   <= lbuf_wr + 1'b1;
           entry_idx <= entry_idx + 1'b1;
           if (entry_idx == 2'd3) begin
             lbuf_commit <= lbuf_wr + 1'b1;
-            if (!lost_owed) begin
+            if (!owed_any) begin
               gap_left      <= gap_left - 1'b1;
               gap_heartbeat <= gap_heartbeat + 1'b1;
             end
-            if (lost_owed ? (lost == 24'd1 && gap_left == 8'd0) : gap_left == 8'd1) state <= S_LOAD;
+            if (owed_any ? (send_last && gap_left == 8'd0) : gap_left == 8'd1) state <= S_LOAD;
           end
         end
 
@@ -1148,7 +1413,7 @@ module fb_write
           frame_words     <= '0;
           pkt_open        <= 1'b0;
           state           <= S_RUN;
-        end else if (!flush && lost_owed && lbuf_room4) begin
+        end else if (!flush && !walking && owed_any && lbuf_room4) begin
           budget    <= 16'(gap_budget_tx >> 1);
           entry_idx <= '0;
           state     <= S_GAP;
@@ -1184,5 +1449,5 @@ module fb_write
 
   logic unused;
   assign unused = ^{ff_full, cur.prior_mask, slot.service_start, cur.start_tick, cur.start_sample, budget[3:0],
-                    cur.info.gap_frames, cur.payload_limit, settings};
+                    cur.info.gap_frames, cur.payload_limit, settings, retire_ahead[10:0], retire_into[10:0]};
 endmodule

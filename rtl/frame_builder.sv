@@ -50,6 +50,7 @@ module frame_builder
   logic [ROW_BITS-1:0]      free_rows_core;
   logic                     tx_busy, tx_busy_core;
   logic                     store_crowded, store_crowded_core;
+  logic                     retired_core;
 
   fb_write write_side (
     .clk           (core_clk),
@@ -73,12 +74,17 @@ module frame_builder
     .free_pop      (free_pop),
     .store_crowded (store_crowded_core),
     .flush         (tx_restart_core),
-    .tx_busy       (tx_busy_core)
+    .tx_busy       (tx_busy_core),
+    .retired       (retired_core)
   );
 
   assign free_valid = !free_empty;
 
   sync_bit #(.RESET_VALUE(1'b1)) busy_sync (.clk(core_clk), .rst(core_rst), .d(tx_busy), .q(tx_busy_core));
+  // The dispatcher retires at most one frame every second TX cycle, so the two events never meet.
+  event_sync retire_event (.src_clk(tx_clk), .src_event(frame_sent || frame_overflow),
+                           .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(retired_core));
+
   sync_bit crowded_sync (.clk(core_clk), .rst(core_rst), .d(store_crowded), .q(store_crowded_core));
 
   // CROSSINGS

@@ -503,7 +503,11 @@ module packet_dispatch
 
   always_comb begin
     logic [7:0] flags;
-    flags = {2'b00, stream_rec.cancel, header_frame.flags.restart, header_frame.flags.gap,
+    // The core side marks an owed count that a tx_clk reset voided with both the restart and the
+    // gap flag, a pair that no frame carries otherwise, and it leaves with the cancel flag.
+    flags = {2'b00, stream_rec.cancel || (header_frame.flags.restart && header_frame.flags.gap),
+             header_frame.flags.restart && !header_frame.flags.gap,
+             header_frame.flags.gap && !header_frame.flags.restart,
              header_frame.flags.local_clock, header_frame.flags.overflow || stream_rec.overflow,
              stream_rec.last};
     case (stream_count[1:0])

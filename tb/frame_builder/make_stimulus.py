@@ -58,6 +58,9 @@ DOWN_NS = 2_000_000            # every port down, 500 short frames
 LONG_DOWN_FRAMES = 2750
 LONG_DOWN_NS = 9_200_000       # past the range of a deadline stamp
 LATE_RESEND_DOWN_NS = 60_000   # ports down after the final packet of the late-resend frame
+CROWDED_RESET_AFTER_NS = 20_000  # TX reset this long after the ports return, while the store drains
+CROWDED_RESET_NS = 2_000
+OWED_RESTARTS = (300, 340, 380, 420)  # short frames that restart the count, all dropped in the outage
 
 
 def pad_runs(rng, samples, occupancy, full, end_burst):
@@ -140,6 +143,11 @@ def main():
                         help="the same, with the deadline of every short frame checked")
     parser.add_argument("--span-marker", action="store_true",
                         help="ASIC 4 loses clusters in seven of ten frames, the last three behind a span marker")
+    parser.add_argument("--tx-reset-crowded", action="store_true",
+                        help="every port down for 2 ms, then a TX reset 20 us after they return, "
+                             "while the crowded store drains and a frame is on the wire")
+    parser.add_argument("--owed-restarts", action="store_true",
+                        help="every port down for 2 ms, with four count restarts among the dropped frames")
     parser.add_argument("--ports-down-long", action="store_true",
                         help="every port down for 9.2 ms while 2750 short frames close, deadlines checked")
     args = parser.parse_args()
@@ -151,11 +159,19 @@ def main():
         short = [dict(count=6000 + number, samples=16, occupancy=0.05) for number in range(hold_frames)]
         scenario[-1:-1] = short
     args.ports_down_deadline = args.ports_down_deadline or args.ports_down_long
-    args.ports_down = args.ports_down or args.ports_down_deadline
+    args.ports_down = args.ports_down or args.ports_down_deadline or args.tx_reset_crowded or args.owed_restarts
     down_frames, down_length = (LONG_DOWN_FRAMES, LONG_DOWN_NS) if args.ports_down_long else (DOWN_FRAMES, DOWN_NS)
     if args.ports_down:
         # frames of 16 samples, the shortest heartbeat period, so that the frame queue fills
         short = [dict(count=6000 + number, samples=16, occupancy=0.05) for number in range(down_frames)]
+        if args.owed_restarts:
+            # each restart jumps the count by 10000, far past GAP_LIMIT
+            jump = 0
+            for number, frame in enumerate(short):
+                if number in OWED_RESTARTS:
+                    jump += 10000
+                    frame["restart"] = 1
+                frame["count"] += jump
         scenario[-1:-1] = short
     if args.late_resend:
         frame = next(item for item in scenario if item["count"] == 5004)
@@ -349,6 +365,9 @@ def main():
         down_ns = next(end for index, end in frame_ends if frames[index][0] == 6002)
         # the owed run of a long outage takes about 0.5 us a count to drain
         drain_ns = 2_000_000.0 if args.ports_down_long else 400_000.0
+        if args.tx_reset_crowded or args.owed_restarts:
+            # the counts owed by the reset or by the older runs drain behind the others
+            drain_ns = 600_000.0
         for port in range(3):
             port_events.append((int(down_ns / TX_NS), port, int(down_length / TX_NS)))
         for index, end in frame_ends:
@@ -358,6 +377,10 @@ def main():
             if args.ports_down_deadline and count >= 6000:
                 last_tick_ns = RESET_NS + end - CORE_CYCLES_PER_SAMPLE * CORE_NS
                 deadlines[count] = int(last_tick_ns + 500_000.0)
+        if args.tx_reset_crowded:
+            # Every frame must still leave, whole, empty with the overflow flag or cancelled, and
+            # none may be cut short without a cancel packet.
+            resets.append(("tx", int(down_ns + down_length + CROWDED_RESET_AFTER_NS), CROWDED_RESET_NS))
 
     if args.late_resend:
         # Every port falls once the final data packet of the frame has gone to port 1, and comes
