@@ -959,7 +959,10 @@ module fb_write
   logic [3:0] walk_slot;
   owed_run_t  walk_run;
 
-  assign lost_follows = lost_owed && !cur.info.count_restart && cur.info.heartbeat == lost_first + 32'(lost);
+  // Registered, which is exact because the newest run never moves in the cycle before a drop.
+  always_ff @(posedge clk)
+    lost_follows <= lost_owed && !cur.info.count_restart && cur.info.heartbeat == lost_first + 32'(lost);
+
   assign seal         = lose_cur && lost_owed && !lost_follows && owed_runs != 5'(RUN_SLOTS);
   assign seal_refused = lose_cur && lost_owed && !lost_follows && owed_runs == 5'(RUN_SLOTS);
 
@@ -1076,7 +1079,6 @@ module fb_write
   logic        owed_refused;                 // a frame found the run tables full and is not owed
   logic [3:0]  walk_index;
   logic [11:0] walk_end;
-  logic        walk_cancel_part;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)        flush_age <= '0;
@@ -1085,34 +1087,50 @@ module fb_write
 
   assign walk_start = flush && flush_age == 4'd14;
 
-  // split of the run being walked, as offsets from its oldest count still held
+  // The walk takes seven cycles a run, one register stage per step, to keep the sums short.
   handed_run_t walk_source;
-  logic [11:0] walk_low, walk_span, walk_split, walk_forward, walk_length, retire_into;
+  logic [2:0]  walk_phase;
+  logic [11:0] walk_low, walk_span, walk_forward, walk_split, walk_base;
   logic        walk_whole;
-  always_comb begin
-    walk_source  = handed_table[walk_index];
-    retire_into  = retire_seq - walk_source.start;
-    walk_low     = retire_into[11] ? walk_source.start : retire_seq;
-    walk_span    = walk_end - walk_low;
-    walk_forward = forward_seq - walk_low;
-    if (walk_span[11])                walk_span = '0;
-    if (walk_forward[11])             walk_split = '0;
-    else if (walk_forward > walk_span) walk_split = walk_span;
-    else                              walk_split = walk_forward;
-    walk_whole  = walk_low == walk_source.start;
-    walk_length = walk_cancel_part ? walk_split : walk_span - walk_split;
-    walk_run    = '{first: walk_source.first + 32'(walk_low - walk_source.start) +
-                           32'(walk_cancel_part ? 12'd0 : walk_split),
-                    length: 24'(walk_length), mask: walk_source.mask, local_clock: walk_source.local_clock,
-                    restart: walk_source.restart && walk_whole && (walk_cancel_part || walk_split == '0),
-                    cancel: walk_cancel_part};
-    walk_slot   = owed_head - 4'd1;
-    walk_push   = walking && !seal && walk_length != '0 && owed_runs != 5'(RUN_SLOTS);
-  end
+  logic [11:0] retire_into;
+
+  assign retire_into = retire_seq - walk_source.start;
+  assign walk_slot   = owed_head - 4'd1;
+  assign walk_push   = walking && !seal && (walk_phase == 3'd5 || walk_phase == 3'd6) &&
+                       walk_run.length != '0 && owed_runs != 5'(RUN_SLOTS);
 
   logic walk_step, walk_refused;
   assign walk_step    = walking && !seal;
-  assign walk_refused = walk_step && walk_length != '0 && owed_runs == 5'(RUN_SLOTS);
+  assign walk_refused = walk_step && (walk_phase == 3'd5 || walk_phase == 3'd6) && walk_run.length != '0 &&
+                        owed_runs == 5'(RUN_SLOTS);
+
+  always_ff @(posedge clk)
+    if (walk_step)
+      case (walk_phase)
+        3'd0: walk_source <= handed_table[walk_index];
+        3'd1: begin
+          walk_low   <= retire_into[11] ? walk_source.start : retire_seq;
+          walk_whole <= retire_into[11] || retire_into == '0;
+        end
+        3'd2: begin
+          walk_span    <= walk_end - walk_low;
+          walk_forward <= forward_seq - walk_low;
+          walk_base    <= walk_low - walk_source.start;
+        end
+        3'd3: begin
+          if (walk_span[11]) walk_span <= '0;
+          if (walk_forward[11] || walk_span[11]) walk_split <= '0;
+          else if (walk_forward > walk_span)     walk_split <= walk_span;
+          else                                   walk_split <= walk_forward;
+        end
+        3'd4: walk_run <= '{first: walk_source.first + 32'(walk_base + walk_split), length: 24'(walk_span - walk_split),
+                            mask: walk_source.mask, local_clock: walk_source.local_clock,
+                            restart: walk_source.restart && walk_whole && walk_split == '0, cancel: 1'b0};
+        3'd5: walk_run <= '{first: walk_source.first + 32'(walk_base), length: 24'(walk_split),
+                            mask: walk_source.mask, local_clock: walk_source.local_clock,
+                            restart: walk_source.restart && walk_whole, cancel: 1'b1};
+        default: ;
+      endcase
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -1130,7 +1148,7 @@ module fb_write
       walking          <= 1'b0;
       walk_index       <= '0;
       walk_end         <= '0;
-      walk_cancel_part <= 1'b0;
+      walk_phase       <= '0;
       owed_refused     <= 1'b0;
     end else begin
       owed_refused <= seal_refused || walk_refused || (walk_start && handed_broken);
@@ -1168,7 +1186,7 @@ module fb_write
         walking          <= !handed_broken && handed_runs != '0;
         walk_index       <= handed_head + handed_runs[3:0] - 4'd1;
         walk_end         <= commit_seq;
-        walk_cancel_part <= 1'b0;
+        walk_phase       <= '0;
         if (handed_broken) begin
           handed_runs   <= '0;
           handed_broken <= 1'b0;
@@ -1176,8 +1194,8 @@ module fb_write
           forward_seq   <= commit_seq;
         end
       end else if (walk_step) begin
-        walk_cancel_part <= !walk_cancel_part;
-        if (walk_cancel_part) begin
+        walk_phase <= (walk_phase == 3'd6) ? 3'd0 : walk_phase + 1'b1;
+        if (walk_phase == 3'd6) begin
           walk_end   <= walk_low;
           walk_index <= walk_index - 1'b1;
           if (walk_index == handed_head) begin

@@ -332,6 +332,42 @@ def test_every_count_leaves_when_every_port_is_down(tmp_path):
 
 
 
+@pytest.mark.parametrize("restarts", [4, 16])
+def test_every_run_leaves_across_count_restarts_while_every_port_is_down(tmp_path, restarts):
+    # The timing system restarts the count 4 or 16 times in the second half of a 1 ms outage at
+    # the shortest heartbeat period, where the builder owes the frames it drops. Every count of
+    # every run still goes out, oldest run first, and the first count after each restart carries
+    # the restart flag.
+    events = [{"type": "port_down", "frame": 20, "sample": 8, "port": port, "duration_us": 1000}
+              for port in range(3)]
+    spacing = 96 // restarts
+    events += [{"type": "move_boundary", "frame": 160 + spacing * number, "shift": 0, "count_offset": 10000}
+               for number in range(restarts)]
+    body = {"name": f"restarts_{restarts}", "base": "short", "seed": 31, "first_count": 3000,
+            "description": "Count restarts while every port is down.",
+            "signal": {"noise": 2.0, "pulse_rate": 0.0, "pulse_rise": 4.0}, "data_frames": 320,
+            "events": events, "settings": {"hb_period": 16, "train_heartbeats": 1}}
+    path = tmp_path / "restarts.yaml"
+    with open(path, "w") as stream:
+        yaml.safe_dump(body, stream)
+    case = scenario.load(str(path))
+    sent, _ = board.Board(case.settings).run(case)
+    frames = fields_by_count(sent)
+    runs = []
+    for count in sorted(frames):
+        if runs and count == runs[-1][-1] + 1:
+            runs[-1].append(count)
+        else:
+            runs.append([count])
+    assert len(runs) == restarts + 1
+    for run in runs[1:]:
+        assert frames[run[0]][0]["flags"] & FLAG_RESTART
+        assert len(run) >= spacing
+    order = [count for count, _, _ in sent]
+    assert [min(order.index(count) for count in run) for run in runs] == sorted(
+        min(order.index(count) for count in run) for run in runs)
+
+
 # CLOSE DECISIONS
 CROWDED = {"name": "crowded", "base": "short", "seed": 3, "first_count": 1000,
            "description": "Derandomizer full at 18% occupancy.",
