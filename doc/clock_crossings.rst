@@ -222,9 +222,10 @@ section that derives it.
      - 12.5 (T)
    * - X26
      - ``tx_clk``, ``builder.dispatch`` ``frame_sent``, ``frame_overflow``, ``packet_resent``
-     - ``core_clk``, ``sent_event``, ``overflow_event``, ``resent_event``
+     - ``core_clk``, ``sent_event``, ``overflow_event``, ``resent_event``,
+       ``builder.retire_event`` (either of the first two, for the write side)
      - Gray-coded event count, 4 bits
-     - ``tpc_top.sv``, ``event_sync.sv``
+     - ``tpc_top.sv``, ``frame_builder.sv``, ``event_sync.sv``
      - 8 (G)
    * - X27
      - ``rx_clk[n]``, ``event_toggle``

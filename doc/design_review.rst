@@ -357,19 +357,20 @@ every test named for them is not yet written.
        being handed out, and the one cut on the wire leaves its first packets
        with no last packet.
      - high
-     - The write side keeps the counts of the frames that it has forwarded and
-       the TX side has not yet retired, as runs like the owed runs (first
-       count, length, mask and flags). The retire events already cross to the
-       core (``frame_sent`` and ``frame_overflow``, X26), so each one shortens
-       the oldest run. At a ``tx_clk`` reset, once the events in flight have
-       arrived, these runs are owed ahead of the write side's own entries.
-       Each of their counts leaves as one header-only packet with the
-       overflow, cancel and last flags, because some of its packets may have
-       left before the reset.
-     - Case ``reset_tx_owed`` with the TX store crowded when the reset starts,
-       every count from the oldest one held by the TX side checked to leave,
-       and a frame builder run that resets ``tx_clk`` while a frame is on the
-       wire. Not yet written.
+     - Fixed. The write side keeps every frame that it has committed and the
+       TX side has not retired, as runs of counts in a table of 16 runs, and
+       each retire event (X26) takes off the oldest count. Fifteen cycles into
+       a ``tx_clk`` reset these counts are owed ahead of every other run. The
+       counts forwarded to the TX side leave with the overflow, cancel and
+       last flags, and those still on the write side with the overflow and
+       last flags. The core side marks a cancel count with the restart and gap
+       flags together, which the dispatcher turns into the cancel flag.
+     - Frame builder run ``tx-reset-crowded``: every port down for 2 ms, then
+       a ``tx_clk`` reset 20 us after they return, while the crowded store
+       drains. It passes with 101 whole, 414 empty and 105 cancelled, and
+       failed before the fix with 216 of its 620 counts never sent. Case
+       ``reset_tx_owed`` of ``make top-test`` (see the run record of the
+       owed runs).
    * - A10
      - The release check now runs when a frame is complete, so several frames
        can have passed it while none of their packets has been handed out, but
@@ -424,12 +425,16 @@ every test named for them is not yet written.
        ``tx_clk`` reset adds the runs of the write side's entries, which can
        span restarts too.
      - low
-     - The bound in the specification is restated as restarts during one
-       outage. The run table is kept in LUT RAM with 16 entries (16 by about
-       64 bits). A frame that still finds it full counts in a new counter, and
-       the remaining case is listed among the known issues.
-     - Model test with four and then sixteen count restarts during a 9.2 ms
-       outage, and a frame builder run with four.
+     - Fixed in part. The newest run stays in registers and 16 older ones in
+       a table of distributed RAM (67 bits each), and the specification
+       bounds the table by restarts during one outage. A frame that still
+       finds it full is reported by the simulation, but no counter counts it
+       yet, and the case is listed among the known issues.
+     - Frame builder run ``owed-restarts``: four count restarts among the
+       frames dropped during a 2 ms outage. It passes with every count sent,
+       and failed before the fix with 221 of its 620 counts never sent.
+       Model test of 4 and 16 restarts during a 1 ms outage, which passes on
+       the model before and after, because the model has no run table.
    * - A13
      - Counts 2000 to 2011 are owed while every port is down, and link 5 loses
        sync in frame 2005. The board sends all twelve with mask bit 5, the
@@ -440,11 +445,13 @@ every test named for them is not yet written.
        would match the model, but a link that fails every few frames would
        then use up the four runs of A12.
      - medium
-     - The model follows the specification and gives every count of a run
-       the union of its frames' masks and local-clock flags. The RTL needs no
-       change.
-     - Model test of a run with a link lost in its middle, and case
-       ``ports_down_dead_link`` compared with the model.
+     - The model is to follow the specification and give every count of a
+       run the union of its frames' masks and local-clock flags. The RTL
+       needs no change. Not done. The model does not form the builder's runs
+       at all, because it has no frame queue or descriptor buffer, so the
+       union needs that part of the builder in the model first.
+     - Not yet written. A model test of a run with a link lost in its
+       middle, and case ``ports_down_dead_link`` compared with the model.
    * - A14
      - The specification keeps a waiting ARP reply and a taken stored send
        across a port's own resets, but their handshake state sits in the

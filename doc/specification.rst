@@ -843,11 +843,12 @@ gap frame is sent in a run the same way, without the gap flag. A dropped frame
 whose count was already sent sends nothing, as it would have. A run holds up
 to 2^24 counts, 67 s of frames at an ``HB_PERIOD`` of 16.
 
-Four runs are kept, which covers three count restarts while the builder can
-send nothing. A frame that would open a fifth run is not owed and sends
-nothing, and the simulation reports an error. It takes three timing messages
-more than ``GAP_LIMIT`` counts off the expected count within at most 60 frames
-to reach this.
+The newest run is kept in registers and up to 16 older runs wait in a table
+of distributed RAM. Runs stay owed for as long as the builder can send
+nothing, which is the whole of an outage of every port, so the table covers 16
+count restarts during one such outage. A frame that would open a run while the
+table is full is not owed and sends nothing, and the simulation reports an
+error. Such frames are not counted in a register.
 
 For example, counts 2000 to 2011 are dropped while every port is down, and a
 message then restarts the count at 1100, so counts 1100 to 1104 are dropped as
@@ -856,19 +857,40 @@ on 1100. Once there is room, the board sends 2000, 2001, up to 2011, then 1100
 to 1104, each as one empty packet with the overflow and last flags, and then
 frame 1105 and the later frames as usual.
 
-A ``tx_clk`` reset voids the TX side and every descriptor entry that the write
-side holds and has not yet forwarded to it. The frames and gap frames of those
-entries, and lost counts whose entries were written but not forwarded, are
-owed instead, in the order in which they were taken up and ahead of every run
-already owed, and leave by the rules above once there is room. Frames taken up
-during the reset are dropped and owed as before. The frames that the TX side
-held when the reset began are lost with it (see Resets).
+The write side also keeps every frame whose entries it has committed, until
+the TX side retires it (``frame_sent`` or ``frame_overflow``). These frames
+form runs of consecutive counts that share a mask and local-clock flag, in a
+second table of 16 runs. Each retire event, carried to ``core_clk`` as a
+Gray-coded count, takes the oldest count off the oldest run. A count that the
+write side has forwarded to the crossing FIFO is held by the TX side.
 
-For example, the TX store is crowded while every port is down, the write side
-holds the entries of frames 3000 to 3040, and counts 3041 to 3050 are owed.
-A ``tx_clk`` reset then starts, and frames 3051 to 3055 close during it and
-are dropped. Once a port is up, counts 3000 to 3055 leave in this order, each
-as one empty packet with the overflow and last flags.
+A ``tx_clk`` reset voids the TX side, the crossing FIFO and every entry that
+the write side has not yet forwarded. Fifteen core cycles into the reset, when
+the retire events in flight (three at most) have arrived, the write side puts
+every count that it has committed and that was not retired in front of every
+run already owed, oldest first:
+
+* A count held by the TX side leaves as one header-only packet with the
+  overflow, cancel and last flags, its mask and index 0, because some of its
+  packets may have left before the reset. A receiver voids every earlier
+  packet of that count. Such a packet carries no restart flag.
+* A count whose entries were still on the write side, lost counts included,
+  leaves as one header-only packet with the overflow and last flags and the
+  mask, local-clock flag and restart flag of its entries. A gap frame among
+  them goes without the gap flag.
+
+Frames taken up during the reset are dropped and owed as before. The frame
+still being collected goes out empty with the overflow flag, ahead of the
+owed counts. If more than 16 runs of committed frames were needed, the
+frames committed since are not owed at a reset, and the simulation reports an
+error at the reset.
+
+For example, the TX store is crowded while every port is down and holds
+frames 2880 to 2999, the write side holds the entries of frames 3000 to 3040,
+and counts 3041 to 3050 are owed. A ``tx_clk`` reset then starts, and frames
+3051 to 3055 close during it and are dropped. Once a port is up, counts 2880
+to 2999 leave with the overflow, cancel and last flags, then counts 3000 to
+3055 with the overflow and last flags, each as one empty packet.
 
 Ethernet and registers
 ----------------------
@@ -1167,14 +1189,14 @@ core             sample numbering, engines, suppressors, the register block
                  mid-transfer is cancelled. An open register request is
                  dropped with its reply.
 tx_clk           ports and the read side of the derandomizer restart. Frames
-                 being sent are cut short without a cancel packet, and the
-                 other frames that the TX side holds are lost. Frames whose
-                 descriptor entries the write side has not forwarded, lost
-                 counts included, and frames that close during the reset
-                 are owed and leave as empty frames with the overflow flag,
-                 as in Ports, tokens and the deadline. The frame still
-                 being collected goes out empty with the overflow flag, and
-                 later frames are normal.
+                 being sent are cut short. Every frame that the TX side
+                 holds is owed and leaves as one cancel packet. Frames
+                 whose descriptor entries the write side has not
+                 forwarded, lost counts included, and frames that close
+                 during the reset are owed and leave as empty frames with
+                 the overflow flag, as in Ports, tokens and the deadline.
+                 The frame still being collected goes out empty with the
+                 overflow flag, and later frames are normal.
                  The receivers carry on, and an open register request keeps
                  its reply.
 rx_clk ``n``     port ``n``'s receiver drops the frame in progress, and the

@@ -1068,24 +1068,26 @@ module fb_write
   logic [11:0] next_start, retire_ahead;
   assign next_start   = handed_start[handed_head + 4'd1];
   assign retire_ahead = retire_seq - next_start;
-  assign handed_pop   = handed_runs > 5'd1 && !retire_ahead[11] && !walking && !walk_start;
+  assign handed_pop   = handed_runs > 5'd1 && !retire_ahead[11] && !walking;
 
   // TX RESET TAKE-OVER
-  // The take-over waits 15 cycles into the flush, so that the retire events still in flight
-  // (three at most) have arrived. It then walks the handed runs from the newest back and puts
-  // each in front of the owed runs, the voided part of a forwarded run first split off with the
-  // cancel flag. A seal of the newest owed run takes the table's write port first.
-  logic [3:0]  flush_age;
+  // The take-over starts with the flush and holds commits and sends from then on, however short
+  // the flush. It waits 15 cycles, so that the retire events still in flight (three at most)
+  // have arrived, then walks the handed runs from the newest back and puts each in front of the
+  // owed runs, the voided part of a forwarded run first split off with the cancel flag. A seal
+  // of the newest owed run takes the table's write port first.
+  logic        flush_q, walk_active;
+  logic [3:0]  settle;                       // cycles left before the walk
   logic        owed_refused;                 // a frame found the run tables full and is not owed
   logic [3:0]  walk_index;
   logic [11:0] walk_end;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)        flush_age <= '0;
-    else if (!flush) flush_age <= '0;
-    else if (flush_age != 4'd15) flush_age <= flush_age + 1'b1;
+    if (rst) flush_q <= 1'b0;
+    else     flush_q <= flush;
 
-  assign walk_start = flush && flush_age == 4'd14;
+  assign walk_start  = walking && settle == 4'd1;
+  assign walk_active = walking && settle == '0;
 
   // The walk takes seven cycles a run, one register stage per step, to keep the sums short.
   handed_run_t walk_source;
@@ -1096,11 +1098,11 @@ module fb_write
 
   assign retire_into = retire_seq - walk_source.start;
   assign walk_slot   = owed_head - 4'd1;
-  assign walk_push   = walking && !seal && (walk_phase == 3'd5 || walk_phase == 3'd6) &&
+  assign walk_push   = walk_active && !seal && (walk_phase == 3'd5 || walk_phase == 3'd6) &&
                        walk_run.length != '0 && owed_runs != 5'(RUN_SLOTS);
 
   logic walk_step, walk_refused;
-  assign walk_step    = walking && !seal;
+  assign walk_step    = walk_active && !seal;
   assign walk_refused = walk_step && (walk_phase == 3'd5 || walk_phase == 3'd6) && walk_run.length != '0 &&
                         owed_runs == 5'(RUN_SLOTS);
 
@@ -1149,6 +1151,7 @@ module fb_write
       walk_index       <= '0;
       walk_end         <= '0;
       walk_phase       <= '0;
+      settle           <= '0;
       owed_refused     <= 1'b0;
     end else begin
       owed_refused <= seal_refused || walk_refused || (walk_start && handed_broken);
@@ -1177,11 +1180,17 @@ module fb_write
         if (!handed_join && handed_runs == 5'(RUN_SLOTS)) handed_broken <= 1'b1;
       end
       if (desc_push && fwd_entry.kind == DESC_HEARTBEAT) forward_seq <= forward_seq + 1'b1;
-      if (retired && !walking && retire_seq != forward_seq) retire_seq <= retire_seq + 1'b1;
+      if (retired && !walk_active && retire_seq != forward_seq) retire_seq <= retire_seq + 1'b1;
       handed_runs <= handed_runs + 5'(handed_open) - 5'(handed_pop);
       if (handed_pop) handed_head <= handed_head + 1'b1;
 
       // take-over
+      if (flush && !flush_q && !walking) begin
+        walking <= 1'b1;
+        settle  <= 4'd15;
+      end else if (settle != '0) begin
+        settle <= settle - 1'b1;
+      end
       if (walk_start) begin
         walking          <= !handed_broken && handed_runs != '0;
         walk_index       <= handed_head + handed_runs[3:0] - 4'd1;

@@ -59,7 +59,7 @@ LONG_DOWN_FRAMES = 2750
 LONG_DOWN_NS = 9_200_000       # past the range of a deadline stamp
 LATE_RESEND_DOWN_NS = 60_000   # ports down after the final packet of the late-resend frame
 CROWDED_RESET_AFTER_NS = 20_000  # TX reset this long after the ports return, while the store drains
-CROWDED_RESET_NS = 2_000
+CROWDED_RESET_NS = 100          # shorter than the take-over wait
 OWED_RESTARTS = (300, 340, 380, 420)  # short frames that restart the count, all dropped in the outage
 
 
