@@ -1029,11 +1029,11 @@ module fb_write
   logic [3:0]  handed_head;
   logic [4:0]  handed_runs;
   logic [11:0] commit_seq, forward_seq, retire_seq;
-  logic [31:0] handed_next;                  // count after the newest run's last
+  logic [31:0] handed_last;                  // last count of the newest run
   logic [8:0]  handed_flags;                 // local-clock flag and mask of the newest run
   logic        handed_broken;                // a commit found the table full
 
-  logic        commit_frame, handed_open, handed_join;
+  logic        commit_frame, handed_open, handed_join, join_frame, join_owed;
   logic [31:0] commit_count;
   logic [8:0]  commit_flags;
   logic        commit_restart;
@@ -1050,9 +1050,17 @@ module fb_write
       commit_flags   = owed_any ? {send_local, send_mask} : 9'd0;
       commit_restart = owed_any && send_restart;
     end
-    handed_join = handed_runs != '0 && !commit_restart && commit_count == handed_next &&
-                  commit_flags == handed_flags;
+    handed_join = handed_runs != '0 && (state == S_COMMIT ? join_frame : join_owed);
     handed_open = commit_frame && !handed_join && handed_runs != 5'(RUN_SLOTS);
+  end
+
+  // The join compares are registered. They are exact because two commits are at least four
+  // cycles apart, and neither the frame nor the owed count moves in the cycle before a commit.
+  always_ff @(posedge clk) begin
+    join_frame <= !cur.info.count_restart && cur.info.heartbeat == handed_last + 1'b1 &&
+                  {cur_local, cur_mask} == handed_flags;
+    join_owed  <= !(owed_any && send_restart) && (owed_any ? send_count : gap_heartbeat) == handed_last + 1'b1 &&
+                  (owed_any ? {send_local, send_mask} : 9'd0) == handed_flags;
   end
 
   always_ff @(posedge clk)
@@ -1144,7 +1152,7 @@ module fb_write
       commit_seq       <= '0;
       forward_seq      <= '0;
       retire_seq       <= '0;
-      handed_next      <= '0;
+      handed_last      <= '0;
       handed_flags     <= '0;
       handed_broken    <= 1'b0;
       walking          <= 1'b0;
@@ -1175,7 +1183,7 @@ module fb_write
       // handed runs
       if (commit_frame) begin
         commit_seq   <= commit_seq + 1'b1;
-        handed_next  <= commit_count + 1'b1;
+        handed_last  <= commit_count;
         handed_flags <= commit_flags;
         if (!handed_join && handed_runs == 5'(RUN_SLOTS)) handed_broken <= 1'b1;
       end
@@ -1224,6 +1232,12 @@ module fb_write
         $error("fb_write: the lost frame count wraps");
       if (owed_refused)
         $error("fb_write: the owed run table is full, and a frame is not owed");
+      if (commit_frame && handed_runs != '0 &&
+          handed_join != (!commit_restart && commit_count == handed_last + 1'b1 && commit_flags == handed_flags))
+        $error("fb_write: registered join compare of the handed runs is stale");
+      if (lose_cur && lost_follows != (lost_owed && !cur.info.count_restart &&
+                                       cur.info.heartbeat == lost_first + 32'(lost)))
+        $error("fb_write: registered join compare of the newest owed run is stale");
     end
 `endif
 
