@@ -369,8 +369,10 @@ every test named for them is not yet written.
        a ``tx_clk`` reset 20 us after they return, while the crowded store
        drains. It passes with 101 whole, 414 empty and 105 cancelled, and
        failed before the fix with 216 of its 620 counts never sent. Case
-       ``reset_tx_owed`` of ``make top-test`` (see the run record of the
-       owed runs).
+       ``reset_tx_owed`` of ``make frames-new`` went from 140 counts missing
+       to 13 sent with the cancel flag where the model expected none, which
+       the model's entry count caused. It was not yet run on the corrected
+       model (run record of the owed runs).
    * - A10
      - The release check now runs when a frame is complete, so several frames
        can have passed it while none of their packets has been handed out, but

@@ -775,7 +775,8 @@ class _Run:
             elif entries > STORE_CROWDED_ENTRIES and id(packet) in waiting \
                     and frame.sent_packets == 0 and not frame.cancelled:
                 owed.append(frame)
-            entries += FRAME_ENTRIES + 1
+            # A frame sent as one header-only packet has no packet entry.
+            entries += FRAME_ENTRIES + (len(packet.payload) > packets.HEADER_BYTES)
         return owed
 
     def _reset_core(self, step, time, frame, position):

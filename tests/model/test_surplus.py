@@ -78,8 +78,9 @@ def test_frame_without_surplus_is_not_listed():
 
 # TX RESET WITH ENTRIES ON THE WRITE SIDE
 def test_tx_reset_sends_write_side_frames_empty_with_overflow():
-    # 150 empty frames wait for a port while every port is down. The first 96 fill the TX
-    # store to its crowded level of 480 entries, the next ones wait on the write side. After
+    # 150 empty frames wait for a port while every port is down. Each is four entries, since a
+    # header-only packet has no packet entry, so the first 120 fill the TX store to its crowded
+    # level of 480 entries, and the next ones wait on the write side. After
     # a tx_clk reset the write-side frames clear of the crowded level leave as empty frames
     # with the overflow flag, and the frames near the level are not compared.
     run = quiet_run()
@@ -97,8 +98,8 @@ def test_tx_reset_sends_write_side_frames_empty_with_overflow():
     run._reset_tx()
     owed = [frame.count for frame in frames if frame.overflow]
     free = [frame.count for frame in frames if frame.free]
-    assert owed == list(range(2000 + 109, 2150))
-    assert free == list(range(2000, 2109))
+    assert owed == list(range(2000 + 136, 2150))
+    assert free == list(range(2000, 2136))
     assert [packet.frame.count for packet in run.ports.pending] == owed
     for packet in run.ports.pending:
         assert packet.payload[10] == packets.FLAG_OVERFLOW | packets.FLAG_LAST

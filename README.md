@@ -141,8 +141,8 @@ above the clock):
 | Common-mode engine | 80 MHz | 152-157 MHz | `runs/cm_engine-neighbours/record.rst` |
 | Zero suppressor | 80 MHz | 114.7-119.7 MHz | `make zs-pnr`, commit `9d3f047` |
 | Link receiver | 100 MHz | 141.4-149.7 MHz | `make link-pnr`, commit `9d3f047` |
-| Frame builder, core side | 80 MHz | 105.4 / 110.8 / 107.2 MHz, seeds 1 to 3, aim of 106.7 MHz met on seeds 2 and 3 | `make fb-timing`, commit `233f13e`, `runs/tx-margin/record.rst` |
-| Frame builder, TX side | 125 MHz | 143.2 / 148.2 / 134.2 MHz, seeds 1 to 3, aim of 166.7 MHz missed | `make fb-timing`, commit `233f13e`, `runs/tx-margin/record.rst` |
+| Frame builder, core side | 80 MHz | 106.4 / 108.2 MHz, seeds 1 and 2 (seed 3 not run), aim of 106.7 MHz met on seed 2 | `make fb-timing`, commit `ad17e33`, `runs/owed-runs/record.rst` |
+| Frame builder, TX side | 125 MHz | 141.7 / 139.4 MHz, seeds 1 and 2 (seed 3 not run), aim of 166.7 MHz missed | `make fb-timing`, commit `ad17e33`, `runs/owed-runs/record.rst` |
 | Ethernet port | 125 MHz TX and RX | 190.0 MHz TX, 169.2 MHz RX, seed 1 | `make eth-pnr`, commit `233f13e` |
 | Timing core | 80 MHz | 111.1 MHz, seed 1 | `make timing-pnr`, commit `7304d89` |
 | Register block, injectors and status unit | 80 / 125 / 100 MHz | 129.0 / 257.5 / 173.6 MHz, seed 1, commit `8c02b2a` | `make inject-pnr`, `runs/status-registers/record.rst` |
@@ -250,21 +250,29 @@ Weaknesses found by the work:
   and the clocking-only build with row K11 was not synthesized. X57, the
   forwarding hold of the A7 fix, is within its bound on the four routed
   seeds of `27dfe5f`.
-- A TX reset discards every descriptor the write side has not yet forwarded,
-  and those frames, owed lost frames included, leave no packet. A count
-  restart inside a run of dropped frames starts a new run and the older run
-  is never sent. The specification states the wanted rules (owed runs,
-  oldest first), and the top-level case `reset_tx_owed` in `make
-  frames-new` covers the first. The count restart has no case, because the
-  cases restart the count only after a clock loss.
+- The builder keeps 16 owed runs besides the newest, which covers 16 count
+  restarts during one outage of every port. A frame that finds the table
+  full sends nothing, and the simulation reports it, but no register counts
+  it (design review A12). The table of frames handed over also holds 16
+  runs, and a `tx_clk` reset after it filled loses the frames committed
+  since. No top-level case restarts the count while frames are owed,
+  because the cases restart the count only after a clock loss.
 - Dropped frames carry the merged invalid-link masks and local-clock flags
   of their whole run, while the model gives each its own, so a case whose
-  owed frames differ in mask would fail with a correct board. Four runs are
-  kept, and a frame that would open a fifth sends nothing.
-- Frames that the TX side holds when a `tx_clk` reset begins are lost
-  without any packet, as the specification states, so such a reset can
-  leave a count that never goes out, against the frame deadline rule of the
-  requirements.
+  owed frames differ in mask would fail with a correct board. The model has
+  no frame queue or descriptor buffer and does not form the runs (design
+  review A13, not done).
+- The case `reset_tx_owed` stays in `make frames-new`. On the RTL of
+  `b8685a3` it failed on 13 counts that the RTL had forwarded and the model
+  took for write-side frames. The model's entry count is corrected, and the
+  case was not yet rerun on it (`runs/owed-runs/record.rst`).
+- The owed and handed run tables grow the builder by 1,286 logic cells and
+  337 flip-flops out of context, on a device that is about 97% full, and the
+  full image was not packed with them.
+- After a `tx_clk` reset the counts that the TX side held leave as cancel
+  packets with index 0 and without their restart flag. The model lists
+  these counts as free, so no top-level case checks their packets, and only
+  the builder run `tx-reset-crowded` does.
 - An RX reset takes its port down, which cuts a data frame on the TX wire and
   drops the packets the port holds. The RX clock watchdog is reset with the
   receiver, so an RX reset longer than about 56 TX cycles would drop a pending
