@@ -72,12 +72,14 @@ Builder, seed         ``b453b6b`` core / TX (MHz)      ``ad17e33`` core / TX (MH
 ====================  ===============================  ===============================
 1                     105.4 / 143.2                    106.4 / 141.7
 2                     110.8 / 148.2 (README)           108.2 / 139.4
-3                     107.2 / 134.2 (README)           not finished
+3                     107.2 / 134.2 (README)           104.4 / 145.1
 ====================  ===============================  ===============================
 
-The core aim of 106.7 MHz is missed on seed 1 by 0.3 MHz, and the critical
-path there is the marker resolvers' decision, which this change did not
-touch. The TX aim of 166.7 MHz was missed before and still is. Seed 1 of
+The core aim of 106.7 MHz is met on seed 2 and missed on seeds 1 and 3 (by
+0.3 and 2.3 MHz), where it was met on seeds 2 and 3 before. On seed 1 the
+critical path is the marker resolvers' decision, which this change did not
+touch, and the path of seed 3 was not looked at. A first attempt at seed 3
+was ended from outside before routing and was run again. The TX aim of 166.7 MHz was missed before and still is. Seed 1 of
 ``b453b6b`` was run again here, and the other two figures are the README's.
 The builder grows from 13,563 to 14,849 logic cells, 6,037 to 6,374
 flip-flops and 52 to 86 RAM write cells (seed 1 placement reports). The

@@ -141,8 +141,8 @@ above the clock):
 | Common-mode engine | 80 MHz | 152-157 MHz | `runs/cm_engine-neighbours/record.rst` |
 | Zero suppressor | 80 MHz | 114.7-119.7 MHz | `make zs-pnr`, commit `9d3f047` |
 | Link receiver | 100 MHz | 141.4-149.7 MHz | `make link-pnr`, commit `9d3f047` |
-| Frame builder, core side | 80 MHz | 106.4 / 108.2 MHz, seeds 1 and 2 (seed 3 not run), aim of 106.7 MHz met on seed 2 | `make fb-timing`, commit `ad17e33`, `runs/owed-runs/record.rst` |
-| Frame builder, TX side | 125 MHz | 141.7 / 139.4 MHz, seeds 1 and 2 (seed 3 not run), aim of 166.7 MHz missed | `make fb-timing`, commit `ad17e33`, `runs/owed-runs/record.rst` |
+| Frame builder, core side | 80 MHz | 106.4 / 108.2 / 104.4 MHz, seeds 1 to 3, aim of 106.7 MHz met on seed 2 only | `make fb-timing`, commit `ad17e33`, `runs/owed-runs/record.rst` |
+| Frame builder, TX side | 125 MHz | 141.7 / 139.4 / 145.1 MHz, seeds 1 to 3, aim of 166.7 MHz missed | `make fb-timing`, commit `ad17e33`, `runs/owed-runs/record.rst` |
 | Ethernet port | 125 MHz TX and RX | 190.0 MHz TX, 169.2 MHz RX, seed 1 | `make eth-pnr`, commit `233f13e` |
 | Timing core | 80 MHz | 111.1 MHz, seed 1 | `make timing-pnr`, commit `7304d89` |
 | Register block, injectors and status unit | 80 / 125 / 100 MHz | 129.0 / 257.5 / 173.6 MHz, seed 1, commit `8c02b2a` | `make inject-pnr`, `runs/status-registers/record.rst` |
