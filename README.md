@@ -167,8 +167,9 @@ Misses and parts not built:
   above their out-of-context aims, but the full image has not been routed
   with them, so the routed margins of these paths are not known.
 - The frame builder alone misses its out-of-context aim on `tx_clk`
-  (134.2 to 148.2 MHz on `233f13e` against 166.7 MHz), on the dispatcher's
-  candidate and release logic, and on `core_clk` seed 1 (105.4 MHz). The
+  (139.4 to 145.1 MHz on `ad17e33` against 166.7 MHz), on the dispatcher's
+  candidate and release logic, and on `core_clk` seeds 1 and 3 (106.4 and
+  104.4 MHz, `runs/owed-runs/record.rst`). The
   full image was not routed after the changes of `runs/tx-margin`, so the
   release figures above are still those of `a462b98`. Those changes add
   153 LUT equivalents to the builder (79,296 logic cells packed, 94.8%).
