@@ -107,9 +107,16 @@ the TX side, whose store takes 4 entries for an empty frame, while the model
 counted 5 (four plus one packet entry), put the crowded level 24 frames early
 and took them for frames on the write side. The model now counts no packet
 entry for a header-only frame, and its TX reset test follows (owed from 2136
-instead of 2109). The case was started again on the new model, and its result
-was not in when this record was written, so ``reset_tx_owed`` stays in ``make
-frames-new`` and out of ``make top-test``.
+instead of 2109). On the model of ``65dd228`` (same RTL, 1,042 s) every
+packet matches, and the case still fails on the missing reply to the
+``DOMAIN_RESET`` request alone, so ``reset_tx_owed`` stays in ``make
+frames-new`` and out of ``make top-test``:
+
+.. code-block:: text
+
+   case reset_tx_owed: 226 packets matched, 0 wrong or unexpected, 0 missing,
+     10 frames empty with overflow where allowed, 0 bad frames, ports 126/126/125,
+     0 command parity errors, 1 of 2 register replies
 
 What was not run
 ----------------

@@ -263,10 +263,9 @@ Weaknesses found by the work:
   owed frames differ in mask would fail with a correct board. The model has
   no frame queue or descriptor buffer and does not form the runs (design
   review A13, not done).
-- The case `reset_tx_owed` stays in `make frames-new`. On the RTL of
-  `b8685a3` it failed on 13 counts that the RTL had forwarded and the model
-  took for write-side frames. The model's entry count is corrected, and the
-  case was not yet rerun on it (`runs/owed-runs/record.rst`).
+- The case `reset_tx_owed` stays in `make frames-new`. Every packet now
+  matches, but the reply to its `DOMAIN_RESET` request, which arrives while
+  every port is down, is missing (`runs/owed-runs/record.rst`).
 - The owed and handed run tables grow the builder by 1,286 logic cells and
   337 flip-flops out of context, on a device that is about 97% full, and the
   full image was not packed with them.
