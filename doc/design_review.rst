@@ -371,8 +371,9 @@ every test named for them is not yet written.
        failed before the fix with 216 of its 620 counts never sent. Case
        ``reset_tx_owed`` of ``make frames-new`` went from 140 counts missing
        to 13 sent with the cancel flag where the model expected none, which
-       the model's entry count caused. It was not yet run on the corrected
-       model (run record of the owed runs).
+       the model's entry count caused. On the corrected model every packet
+       matches, and it fails on a missing register reply alone (run record
+       of the owed runs).
    * - A10
      - The release check now runs when a frame is complete, so several frames
        can have passed it while none of their packets has been handed out, but
