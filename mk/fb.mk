@@ -32,10 +32,12 @@ fb-test: fb-lint fb-test-good fb-test-bad
 # checked, every port down for 9.2 ms, longer than the 2^15 passes that a done count can lag,
 # a span marker over quiet frames, of which only those named by loss strobes may be flagged,
 # every release check timed against its bound under token-limited load, and port 2 lost after
-# three frames have passed their checks behind a backlog.
-# Every run is reported, and the target fails after the last.
+# three frames have passed their checks behind a backlog. Two more take the 2 ms outage further:
+# a TX reset while the crowded store drains after it, and four count restarts among the dropped
+# frames. Every run is reported, and the target fails after the last.
 FB_RUNS := plain tx-reset core-reset release-loss cut-cancel short-frames tx-hold late-resend tx-hold-long ports-down \
-           ports-down-deadline ports-down-long span-marker release-timing release-early-loss
+           ports-down-deadline ports-down-long span-marker release-timing release-early-loss tx-reset-crowded \
+           owed-restarts
 fb-test-good: $(FB_BUILD)/obj/Vtb_frame_builder
 	failed=; for run in $(FB_RUNS); do \
 	  case $$run in plain) option= ;; *) option=--$$run ;; esac; \
