@@ -34,7 +34,7 @@ FIELDS = {
     "port_status": {"enabled": (0, 1), "rx_clock": (1, 1), "link_up": (2, 1), "port_up": (3, 1),
                     "delay": (8, 7), "moving": (15, 1)},
 }
-UNLISTED = {"lane_status": 0xFF00C0CE, "clock_status": 0xFFFFFCE0, "port_status": 0xFFFF00F0}
+UNLISTED = {"lane_status": 0xFF0080CE, "clock_status": 0xFFFFFCE0, "port_status": 0xFFFF00F0}
 
 # TIMING FROM THE SPECIFICATION
 # A request reaches the register block within 2 us of its end at the pins, and one without a
@@ -46,18 +46,23 @@ WRITE_FIRST_SAMPLE = 1
 WRITE_LAST_SAMPLE = 10
 WRITE_TICK_CYCLES = 18
 STEP_NS = 8 * CORE_NS                     # one delay step every eight core cycles
+COMMAND_NS = CORE_NS                      # commands of a request run one a core cycle
+MAX_COMMANDS = 64
 PIPELINE_NS = 500.0                       # boundary tick and reply path beyond the stated figures
 AGE_NS = {"delay": 100.0, "moving": 100.0, "timing_count": 100.0, "clock": 200.0}
 MESSAGE_NS = 2000.0                       # a message is decoded this close to its boundary
+TX_RELOCK_NS = 4000.0                     # cascaded PLL model, 16 phase-detector cycles of 200 ns
 
 # TESTBENCH MODELS
 # The lanes of the testbench ASIC have ideal edges and a bit of 2.5 ns, which is 100 delay
-# settings of 25 ps in the simulation model of the delay cell. Of 128 settings one bit is seen
-# whole or split in two runs, so the widest clean run holds 64 to 100 settings, and its centre
-# lies at least 30 settings from an edge of the bit.
+# settings of 25 ps in the simulation model of the delay cell. A lane that locks at setting 0
+# scans all 128 settings, where one bit is seen whole or split in two runs, so the widest clean
+# run holds 64 to 100 settings. A lane that retrains while its ASIC is silent can lock as late
+# as setting 112 and then scans 97 to 127 only, so its widest run can be as narrow as 15.
 BIT_NS = 2.5
 DELAY_STEP_NS = 0.025
 EYE_RANGE = (62, 100)
+RETRAINED_EYE_RANGE = (15, 100)
 CENTRE_MARGIN_NS = 0.5                    # centre of a run cut by the end of the settings
 FULL_EYE = 98                             # a run of the whole bit has its centre in mid-bit
 FULL_MARGIN_NS = 1.1
@@ -110,7 +115,7 @@ def check_schedule(spec):
         if sample < free.get(port, -math.inf):
             raise ValueError(f"status request {request.get('label')} starts on port {port} "
                              "while an earlier one is open")
-        if any(command["op"] != "read" for command in request["commands"]):
+        if any(command["op"] == "write" for command in request["commands"]):
             executed = math.ceil((sample + 8 - 18) / period)
         else:
             executed = math.floor((sample + 8) / period)
@@ -166,6 +171,7 @@ class Checker:
         self.moves = {}
         self.same = {}
         self.masks = {}
+        self.last_write = {}
         for line in (self.outdir / "frames.txt").read_text().splitlines():
             fields = line.split()
             if fields:
@@ -177,7 +183,7 @@ class Checker:
 
     def window(self, sequence, request, reply):
         """Bounds of the execution time of a request."""
-        if any(command["op"] != "read" for command in request["commands"]):
+        if any(command["op"] == "write" for command in request["commands"]):
             boundary = self.boundary_before(reply["count"])
             if boundary is None:
                 return reply["end"], reply["arrived"]
@@ -185,7 +191,15 @@ class Checker:
             last = (boundary + (self.skew_window() + WRITE_LAST_SAMPLE) * SAMPLE_NS
                     + WRITE_TICK_CYCLES * CORE_NS + PIPELINE_NS)
             return max(reply["end"], first - PIPELINE_NS), last
-        return reply["end"], reply["end"] + REGISTER_LATENCY_NS + PIPELINE_NS
+        latest = reply["end"] + REGISTER_LATENCY_NS + PIPELINE_NS
+        boundary = self.boundary_before(reply["count"])
+        if boundary is not None and boundary + self.skew_window() * SAMPLE_NS > latest:
+            # held behind a request with a write, so it ran in that request's write window
+            first = boundary + (self.skew_window() + WRITE_FIRST_SAMPLE) * SAMPLE_NS
+            last = (boundary + (self.skew_window() + WRITE_LAST_SAMPLE) * SAMPLE_NS
+                    + WRITE_TICK_CYCLES * CORE_NS + MAX_COMMANDS * COMMAND_NS + PIPELINE_NS)
+            return first - PIPELINE_NS, last
+        return reply["end"], latest
 
     def skew_window(self):
         return (self.spec.get("settings") or {}).get("skew_window", 8)
@@ -223,6 +237,8 @@ class Checker:
         sequence = position[0]
         expect = command.get("expect") or {}
         self.checked += 1
+        if command["op"] == "write":
+            self.last_write[sequence] = position[1]
         if expect.get("refused"):
             if not word & REFUSED or data != 0:
                 self.fail(place, f"taken with data {data:#x}, expected refused with data 0")
@@ -255,10 +271,12 @@ class Checker:
             self.clock(place, data, start, end)
         if "lane" in expect:
             self.lane(place, data, expect["lane"])
-            if expect["lane"] == "trained":
+            if expect["lane"] in ("trained", "retrained"):
                 lanes.setdefault((sequence, int(command["index"]) // 4), {})[int(command["index"]) % 4] = data
         if "move" in expect:
             move = dict(expect["move"])
+            written_at = self.last_write.get(sequence)
+            move.update(since_write=None if written_at is None else position[1] - written_at)
             move.update(place=place, delay=field(data, "port_status", "delay"),
                         moving=field(data, "port_status", "moving"), start=start, end=end,
                         order=(start,) + position)
@@ -296,16 +314,20 @@ class Checker:
             self.fail(place, f"TIMING_COUNT {data}, expected one of {sorted(allowed)}")
 
     def clock_state(self, time):
-        """CLOCK_STATUS of the clocking model: the reference PLL loses lock when its input stops
-        and the PLLs fed by the free-running VCO keep theirs."""
+        """CLOCK_STATUS of the clocking model: the reference PLL loses lock when its input stops,
+        and so does the TX PLL behind it, whose input then drifts with the free-running VCO. The
+        TX PLL locks again 128 of its input cycles after the reference PLL."""
         lost = any(stop + 275.0 <= time and not any(stop < begin <= time for begin in self.starts)
                    for stop in self.stops)
+        tx_lost = any(stop + 275.0 <= time and
+                      not any(stop < begin <= time - TX_RELOCK_NS for begin in self.starts)
+                      for stop in self.stops)
         back = None
         for begin in self.starts:
             back = begin + (self.spec.get("settings") or {}).get("return_stable", 40000) * REFERENCE_NS
         oscillator = any(stop + 275.0 <= time for stop in self.stops) and not (back is not None and time >= back)
-        reference_lock = not lost
-        return (int(oscillator) | int(reference_lock) << 1 | 1 << 2 | 1 << 3 | 1 << 4 | 1 << 8 | 1 << 9)
+        return (int(oscillator) | int(not lost) << 1 | 1 << 2 | int(not tx_lost) << 3 | 1 << 4 |
+                1 << 8 | 1 << 9)
 
     def clock(self, place, data, start, end):
         states = {self.clock_state(time) for time in (start - AGE_NS["clock"], end, (start + end) / 2)}
@@ -320,19 +342,23 @@ class Checker:
         if kind == "cleared":
             if aligned or delay or eye:
                 self.fail(place, f"aligned {aligned} delay {delay} eye {eye}, expected all 0 (word {data:#010x})")
-        elif kind == "trained":
+        elif kind in ("trained", "retrained"):
+            low, high = EYE_RANGE if kind == "trained" else RETRAINED_EYE_RANGE
             if not aligned:
                 self.fail(place, f"not aligned (word {data:#010x})")
-            if not EYE_RANGE[0] <= eye <= EYE_RANGE[1]:
-                self.fail(place, f"eye {eye} outside {EYE_RANGE[0]} to {EYE_RANGE[1]} (word {data:#010x})")
+            if not low <= eye <= high:
+                self.fail(place, f"eye {eye} outside {low} to {high} (word {data:#010x})")
             elif not eye // 2 - 2 <= delay <= 127 - eye // 2 + 2:
                 self.fail(place, f"delay {delay} is not the centre of an eye of {eye} within 0 to 127")
         elif kind == "retraining":
             # aligned clear, and delay and eye either both 0 or both from an eye choice
+            low, high = RETRAINED_EYE_RANGE
             if aligned:
                 self.fail(place, f"aligned while its link retrains (word {data:#010x})")
-            if (delay == 0) != (eye == 0) or (eye and not EYE_RANGE[0] <= eye <= EYE_RANGE[1]):
+            if (delay == 0) != (eye == 0) or (eye and not low <= eye <= high):
                 self.fail(place, f"delay {delay} and eye {eye} are not one eye choice (word {data:#010x})")
+            elif eye and not eye // 2 - 2 <= delay <= 127 - eye // 2 + 2:
+                self.fail(place, f"delay {delay} is not the centre of an eye of {eye} within 0 to 127")
 
     def link_checks(self, lanes):
         """The four lanes of a link share the sampling clock, so the chosen delays put every
@@ -344,8 +370,9 @@ class Checker:
             where = f"request {sequence - STATUS_FIRST} link {link}"
             arrival = [lane_skew_ns(link, k) + field(words[k], "lane_status", "delay") * DELAY_STEP_NS
                        for k in range(4)]
-            margins = [FULL_MARGIN_NS if field(words[k], "lane_status", "eye") >= FULL_EYE
-                       else CENTRE_MARGIN_NS for k in range(4)]
+            eyes = [field(words[k], "lane_status", "eye") for k in range(4)]
+            margins = [FULL_MARGIN_NS if eye >= FULL_EYE
+                       else min(CENTRE_MARGIN_NS, (eye // 2 - 1) * DELAY_STEP_NS) for eye in eyes]
             phases = [phase / 100.0 * BIT_NS for phase in range(100)
                       if all(margin <= (phase / 100.0 * BIT_NS - time) % BIT_NS <= BIT_NS - margin
                              for time, margin in zip(arrival, margins))]
@@ -356,7 +383,7 @@ class Checker:
             sample = phases[len(phases) // 2]
             bits = [math.floor((sample - time) / BIT_NS) for time in arrival]
             slips = [field(words[k], "lane_status", "slip") for k in range(4)]
-            if not any(len({(slips[k] - sign * bits[k]) % 4 for k in range(4)}) == 1 for sign in (1, -1)):
+            if len({(slips[k] + bits[k]) % 4 for k in range(4)}) != 1:
                 self.fail(where, f"slips {slips} do not follow the lane skews (bits {bits})")
 
     def move_checks(self):
@@ -379,7 +406,11 @@ class Checker:
                 if (delay - previous) * direction < 0:
                     self.fail(place, f"delay {delay} went back from {previous} on the move to {target}")
                 previous = delay
-                if delay != target and not moving:
+                # A read a few commands behind the write in its own request can be older than
+                # the write by the field's age.
+                early = (read.get("since_write") is not None and
+                         read["since_write"] * COMMAND_NS < AGE_NS["moving"])
+                if delay != target and not moving and not (early and delay == origin):
                     self.fail(place, f"delay {delay} short of {target} with moving clear")
                 if read.get("timed", True):
                     earliest = read["start"] - AGE_NS["delay"] - written[1]

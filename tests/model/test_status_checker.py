@@ -39,6 +39,15 @@ def test_bad_trained_lane(checker, word):
     assert len(checker.errors) == 1
 
 
+def test_retrained_lane(checker):
+    checker.lane("lane", lane_word(1, 1, 108, 38), "retrained")
+    checker.lane("lane", lane_word(0, 1, 97, 33), "retraining")
+    assert checker.errors == []
+    checker.lane("lane", lane_word(1, 1, 120, 10), "retrained")
+    checker.lane("lane", lane_word(1, 1, 40, 38), "trained")
+    assert len(checker.errors) == 2
+
+
 def test_cleared_lane(checker):
     checker.lane("lane", lane_word(0, 3, 0, 0), "cleared")
     assert checker.errors == []
@@ -82,13 +91,13 @@ def test_link_wrong_delay(checker):
 
 
 # RECEIVE DELAY
-def moves(checker, reads, written=(10_000.0, 12_000.0)):
+def moves(checker, reads, written=(10_000.0, 12_000.0), since_write=None):
     checker.labels["write"] = written
     for number, (start, delay, moving) in enumerate(reads):
         checker.moves.setdefault("up", []).append(
             {"label": "up", "after": "write", "from": 20, "to": 120, "place": f"read {number}",
              "delay": delay, "moving": moving, "start": start, "end": start + 2500.0,
-             "order": (start, number, 0)})
+             "order": (start, number, 0), "since_write": since_write})
     checker.move_checks()
     return checker.errors
 
@@ -115,3 +124,22 @@ def test_timing_count(checker):
     assert checker.errors == []
     checker.timing_count("read", 1002, boundary + 6000.0, boundary + 8500.0)
     assert len(checker.errors) == 1
+
+
+def test_read_behind_write(checker):
+    # Two commands after the write the read can still show the state before it.
+    assert moves(checker, [(10_000.0, 20, 0)], since_write=2) == []
+
+
+def test_read_well_behind_write(checker):
+    assert moves(checker, [(10_000.0, 20, 0)], since_write=8) != []
+
+
+# CLOCKS
+def test_clock_loss_drops_both_reference_locks(checker):
+    checker.stops = [100_000.0]
+    checker.starts = [200_000.0]
+    assert checker.clock_state(90_000.0) == 0x31E
+    assert checker.clock_state(150_000.0) == 0x315
+    assert checker.clock_state(202_000.0) == 0x317
+    assert checker.clock_state(210_000.0) == 0x31F
