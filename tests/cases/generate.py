@@ -474,14 +474,18 @@ def status_links(period):
     # ASIC 3 is dead, ASIC 5 drops its lanes for 40 samples in data frame 1 and retrains, and
     # LINK_RESET retrains link 6 from a write in the same frame, which executes in the write
     # window of frame 2. The in-service and invalid bytes are compared with the invalid-link
-    # masks of the model's frames.
-    dead = lanes(12, 15, "cleared")
+    # masks of the model's frames. The write is sent after the read of the lost link, which
+    # would otherwise wait behind it for the write window. The dead ASIC still answers the TRAIN command, so its lanes
+    # keep the eye choice of their first training. Link 5 locks again late in its hunt because
+    # its ASIC is silent for part of it, so its eyes can be narrow.
+    dead = lanes(12, 15, "retraining")
     before = dead + lanes(20, 27, "trained") + [read("link_status", links=True, fields={"training": 0x08})]
     lost = lanes(20, 23, "retraining") + lanes(24, 27, "trained") + [
         read("link_status", links=True, bits=[0x2800, 0x2800])]
     reset = lanes(24, 27, "cleared") + lanes(20, 23, "retraining") + [
         read("link_status", links=True, bits=[0x4800, 0x4800])]
-    after = lanes(0, 11, "trained") + dead + lanes(16, 31, "trained") + [
+    after = lanes(0, 11, "trained") + dead + lanes(16, 19, "trained") + lanes(20, 23, "retrained") + \
+        lanes(24, 31, "trained") + [
         read("link_status", links=True, fields={"training": 0x08, "enabled": 0xFF})]
     return {"description": "Lane and link status with a dead link, a link that loses sync and "
                            "a link retrained by LINK_RESET.",
@@ -490,11 +494,11 @@ def status_links(period):
             "events": [{"type": "dead_link", "asic": 3},
                        {"type": "link_drop", "asic": 5, "frame": 1, "sample": period // 4,
                         "samples": 40},
-                       {"type": "register", "frame": 1, "sample": period // 2, "name": "link_reset",
+                       {"type": "register", "frame": 1, "sample": period - 8, "name": "link_reset",
                         "value": 0x40}],
             "status": [request("before", 0, period // 4 + 8, 0, before),
                        request("lost", 1, period // 2 + 8, 0, lost),
-                       request("reset", 2, period - 4, 2, reset),
+                       request("reset", 2, period - 20, 2, reset),
                        request("after", 13, period // 4, 0, after)]}
 
 
@@ -569,6 +573,10 @@ STATUS_CASES = {
 
 # A case's seed is its place in the table, so a new case goes at the end and the seeds of the
 # cases before it stay as they are.
+# The status cases were first run with the seeds that followed a shorter table, and keep them.
+STATUS_FIRST_SEED = 32
+
+
 def main(outdir=HERE):
     written = []
     for seed, (name, case) in enumerate(CASES.items(), start=1):
@@ -580,7 +588,7 @@ def main(outdir=HERE):
                 handle.write(NOTE)
                 yaml.safe_dump(body, handle, sort_keys=False, default_flow_style=None, width=100)
             written.append(path)
-    for seed, (name, case) in enumerate(STATUS_CASES.items(), start=len(CASES) + 1):
+    for seed, (name, case) in enumerate(STATUS_CASES.items(), start=STATUS_FIRST_SEED):
         body = {"name": name, "base": "short", "seed": seed, "first_count": 1000}
         body.update(case(64))
         path = os.path.join(outdir, name + ".yaml")
