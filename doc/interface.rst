@@ -220,7 +220,11 @@ returned as received. A command is refused when:
   window, ``PACKET_LENGTH`` or ``PACKET_SEND`` while a send is under way
   (Test-data injection).
 
-A refused command changes nothing. Commands run in the order of the request.
+A refused command changes nothing. Commands run in the order of the request,
+one per core cycle (12.5 ns), with no wait between a write and the commands
+after it. A status read that follows a write in the same request can
+therefore return the state from before the write, within the age given in
+Status updates and coherence.
 
 Which frames are taken
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -259,10 +263,14 @@ its frames start at the processing boundaries (Service rules, Skew buffer).
 * A request reaches the register block within 2 µs of the end of its frame
   at the pins, and is queued in arrival order at the core side.
 * Requests are executed one at a time in that order. A request without a
-  write executes at once. A request with a write waits for samples 1 to 10
+  write executes at once unless an earlier request with a write is still
+  waiting, and then it executes right after that request, in the same write
+  window. A request with a write waits for samples 1 to 10
   of a processing frame, at most 18 core cycles after a processing tick and
   not within 34 processing ticks of a realignment, so all its writes land in
-  one processing frame.
+  one processing frame. A request counts as one with a write when any of its
+  commands has opcode 2, even if every such command is refused. Clears do not
+  make a request wait.
 * The writes apply at the processing boundary that follows the frame in
   which the request executed. The reply carries that boundary's heartbeat
   count.
@@ -341,7 +349,9 @@ Address    Name                      Reset       Range         Read             
 =========  ========================  ==========  ============  ===========================  ==================================
 
 ``p`` is the pad, ``32 * asic + pad``. Values outside a range are clamped to
-its nearer end, and the reply gives the clamped value. ``DEADLINE`` is in
+its nearer end, and the reply gives the clamped value. Data words are
+unsigned, so a value with bit 31 set clamps to the upper end (``RX_DELAY``
+written as 0x80000000 takes 127). ``DEADLINE`` is in
 microseconds and ``RETURN_STABLE`` in oscillator cycles, where 0 acts as 1.
 Addresses not in the table, among them 0x007C, 0x008C to 0x07FC, 0x0898 to
 0x0FFC and 0x3010 to 0x3FFC, do not exist. The meaning of each setting is in the specification
@@ -407,12 +417,26 @@ Bits    Field        Meaning
 23:16   eye          width of the chosen clean run in settings, 0 to 128
 ======  ===========  ============================================================
 
-``slip`` follows the lane through the hunt and the scan, and holds still
-while the lane is aligned. ``delay`` and ``eye`` are those of the lane's
-last eye choice since its link's reset, and 0 before the first. A reset of
-the link (``LINK_RESET``, a word-clock domain reset or a clock switch) sets
-all four fields to 0. A lane can show ``aligned`` clear with a nonzero
-``delay`` and ``eye`` while it retrains after a loss of sync.
+``slip`` is the number of bits by which the word boundary lies after the
+earliest bit (Q0) of the gearbox word. Of two lanes of one link that are
+sampled at the same instant, the one whose data arrive one bit later shows a
+slip one higher, modulo 4. ``slip`` follows the lane through the hunt and the
+scan, and holds still while the lane is aligned. ``delay`` and ``eye`` are
+those of the lane's last eye choice since its link's reset, and 0 before the
+first.
+
+A reset of the link (``LINK_RESET``, a word-clock domain reset or a clock
+switch) sets all four fields to 0. ``slip`` can be nonzero again as soon as
+the hunt starts, so after a reset only ``aligned``, ``delay`` and ``eye`` are
+sure to read 0 until the next eye choice. A lane shows ``aligned`` clear with
+a nonzero ``delay`` and ``eye`` while it retrains after a loss of sync, and
+keeps them while its ASIC sends nothing that locks (a dead link trained at
+power-up reads so for good).
+
+``eye`` counts only the settings that were scanned, from 15 below the lock
+setting up to 127. A lane that locks late in its hunt, for example because
+its ASIC was silent while the early settings were tried, can report an eye
+as narrow as 15 settings, centred in the scanned part.
 
 ``LINK_STATUS`` holds one byte per flag, bit ``a`` of each byte for link
 ``a``:
@@ -431,7 +455,9 @@ Bits    Field        Bit ``a`` set when
 
 An injected link (``INJECT_ENABLE``) counts as in service but still shows its
 own receiver in ``training``. ``invalid`` is 0 until the first processing
-frame has ended. After reset ``LINK_STATUS`` reads 0x0000FFFF until the
+frame has ended. It is loaded on the processing tick that starts a frame, so
+a read that executes up to 0.1 µs after a processing boundary can still
+show the frame before the one that just ended. After reset ``LINK_STATUS`` reads 0x0000FFFF until the
 links train, and ``enabled`` follows ``LINK_ENABLE``.
 
 ``CLOCK_STATUS``:
@@ -449,6 +475,12 @@ Bit   Set when
 9     a good heartbeat message arrived within the last 2\ :sup:`18` core
       cycles (3.28 ms)
 ====  =========================================================================
+
+Bits 1 to 4 are the LOCK outputs of the PLLs. While the timing reference is
+lost, bits 1 and 3 both read 0, because the cascaded TX PLL takes its input
+from the reference PLL, whose output drifts without its reference. After the
+reference returns, bit 1 sets first and bit 3 once the TX PLL has locked in
+turn. Bits 2 and 4 do not depend on the reference.
 
 ``TIMING_COUNT`` is the heartbeat count of the last good timing message, 0
 until one arrives. It keeps its value while the core runs on the
@@ -470,8 +502,10 @@ Bits    Field        Meaning
 15      moving       the delay cells are stepping towards ``RX_DELAY[n]``
 ======  ===========  ============================================================
 
-After a core reset ``PORT_STATUS[n]`` reads 90 in ``delay`` and bit ``n`` of
-``PORT_ENABLE`` in ``enabled``.
+``port up`` does not depend on ``PORT_ENABLE``, so a disabled port whose link
+is up reads ``enabled`` clear and ``port up`` set. After a core reset
+``PORT_STATUS[n]`` reads 90 in ``delay`` and bit ``n`` of ``PORT_ENABLE`` in
+``enabled``.
 
 Status updates and coherence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -517,6 +551,11 @@ shows the setting in force. A frame received while the delay moves can be
 damaged and is then counted as an FCS error. A core reset sets the target
 and the cells back to 90 steps at once. A write that comes while the cells
 move replaces the target, and the cells turn towards the new one.
+
+``moving`` sets three core cycles after the write executes. A read of
+``PORT_STATUS[n]`` in the same request fewer than eight commands after the
+write of ``RX_DELAY[n]`` can show the old setting with ``moving`` clear, and
+every later read shows the new move.
 
 Counters
 ~~~~~~~~

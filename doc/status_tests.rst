@@ -8,7 +8,7 @@ ordinary case whose packets the model predicts as before. Every reply of such a
 request is written out with the time its request ended at the pins and the
 time the reply arrived, and ``tb/top/status_requests.py`` judges the replies
 after the run. ``make status-top-test`` runs the four cases, apart from
-``make top-test``.
+``make top-test``, and ``make test`` runs it as one of its checks.
 
 Timing of a read
 ----------------
@@ -16,7 +16,9 @@ Timing of a read
 The checks need the time at which each command executed. We take it from the
 rules of Interface of the image (Timing of requests and replies):
 
-* a request without a write executes within 2 µs of the end of its frame
+* a request without a write executes within 2 µs of the end of its frame,
+  unless its reply's heartbeat count shows that it waited behind a request
+  with a write, and then it executes in that request's write window
 * a request with a write executes in samples 1 to 10 of a processing frame,
   which starts ``SKEW_WINDOW`` samples after the board boundary, and the
   reply's heartbeat count names the frame after it
@@ -58,19 +60,26 @@ Most values come from the interface text. Three come from the testbench's own
 models:
 
 * ``LANE_STATUS``. The ASIC model has ideal edges and bits of 2.5 ns, which
-  is 100 settings of the simulated delay cell. Of the 128 settings the bit is
-  seen whole or split in two, so the eye must hold 62 to 100 settings and the
-  delay must lie at its centre. The four lanes of a link share the sampling
-  clock, so the lane skew of the ASIC model plus the chosen delay must put
-  every sample inside its bit at one time, 1.1 ns from either edge for a
-  lane whose eye is the whole bit and 0.5 ns for a cut one. The slips must
-  then differ by the whole bits between the lanes, in one of the two
-  directions, because the specification does not say which way the slip
-  counts.
-* ``CLOCK_STATUS``. The PLL model holds its VCO frequency when its input
-  stops, so the reference PLL loses lock and the TX PLL behind it keeps
-  its own. The expected word is 0x31E on the reference, 0x31D in the outage
-  and 0x31F between the return of the reference and the switch back.
+  is 100 settings of the simulated delay cell. A lane that locks at setting
+  0 scans all 128 settings, where the bit is seen whole or split in two, so
+  its eye must hold 62 to 100 settings and the delay must lie at its centre.
+  A lane of a link that retrained after its ASIC went silent can lock late
+  and scan from setting 97 at the most, so its eye must hold 15 to 100
+  settings. The four lanes of a link share the sampling clock, so the lane
+  skew of the ASIC model plus the chosen delay must put every sample inside
+  its bit at one time, 1.1 ns from either edge for a lane whose eye is the
+  whole bit, and 0.5 ns or half the eye, whichever is less, for a cut one.
+  The slips must then differ by the whole bits between the lanes, a lane
+  arriving one bit later showing a slip one higher.
+* The dead ASIC of ``status_links`` answers the TRAIN command and sends
+  nothing that locks afterwards, so its lanes keep the eye choice of their
+  first training with ``aligned`` clear.
+* ``CLOCK_STATUS``. The PLL model lets its VCO run on slightly slow when its
+  input stops, so the reference PLL and the TX PLL behind it both lose lock.
+  The TX PLL locks again 128 of its input cycles (3.2 µs) after the reference
+  PLL, and a read within 4 µs of the return is not judged. The expected word
+  is 0x31E on the reference, 0x315 in the outage and 0x31F between the
+  return of the reference and the switch back.
 * ``TIMING_COUNT`` is the count of the last message of the timing model's
   schedule before the read, or of one within 2 µs of it.
 
@@ -78,6 +87,9 @@ A move of the delay is checked read by read. Each value must lie between the
 old and the new setting and never step back, ``moving`` must be set while the
 value is short of the target, and the number of steps taken must fit one step
 every 100 ns for the bounds of the write's and the read's execution times.
+Commands run one per core cycle, so a read fewer than eight commands after
+the write in its own request may still show the old setting with ``moving``
+clear.
 A value outside the move would also show a word mixed from two settings.
 
 Not covered
@@ -88,5 +100,6 @@ Not covered
 * A core reset while the delay cells move, and a frame received during a
   move, whose damage the interface leaves open.
 * Two registers read in one request, whose order is free.
-* The pace of commands inside one request is not specified, so reads that
-  follow a write in the same request are checked for order and range only.
+* The write window is not checked for a request whose writes are all
+  refused, nor the clamping of a value with bit 31 set.
+* ``slip`` right after a ``LINK_RESET`` is not read.
