@@ -67,7 +67,7 @@ model-test:
 # outputs are ordered, the rest run side by side.
 UNIT_TESTS = cm-test link-test zs-test fb-test eth-test timing-test reg-test
 CHECKS = lint-verilator lint-yosys lint-yosys-bad model-test model-check model-selftest model-crc $(UNIT_TESTS) \
-         top-build top-test top-test-bad top-reset-bad top-trace-bad top-wire-bad flow-pins flow-pins-bad mutants flow-synth flow-pack
+         top-build top-test status-top-test top-test-bad top-reset-bad top-trace-bad top-wire-bad flow-pins flow-pins-bad mutants flow-synth flow-pack
 CHECK_JOBS ?= 6
 
 .PHONY: test unit-test mutants
@@ -94,6 +94,7 @@ check-%:
 	fi
 
 check-top-test: check-top-build
+check-status-top-test: check-top-build
 check-top-test-bad: check-top-build
 check-top-reset-bad: check-top-build
 check-top-wire-bad: check-top-build

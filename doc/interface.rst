@@ -1022,6 +1022,13 @@ Status and the receive delay
      - The cells turn towards the new target. ``PORT_STATUS`` shows every
        setting that the cells pass.
      - Ethernet port, receive delay
+   * - ``PORT_STATUS[n]`` is read in the request that writes ``RX_DELAY[n]``
+     - A read fewer than eight commands after the write can show the old
+       setting with ``moving`` clear. Every later read shows the move.
+     - top level, ``status_ports``
+   * - A read-only request arrives while a request with a write waits
+     - The read waits too and executes after it in the same write window.
+     - top level, ``status_power_up``
    * - ``RX_DELAY`` is written while a frame arrives
      - The frame can be damaged and counted as an FCS error. Later frames
        are taken at the new setting.

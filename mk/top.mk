@@ -29,7 +29,7 @@ top-test-bad: $(TOP_OBJ)/Vtb_top
 # STATUS REGISTERS AND RECEIVE DELAY
 # Requests of the testbench's own on top of ordinary cases, judged by tb/top/status_requests.py.
 STATUS_CASES ?= $(sort $(wildcard tests/cases/status_*.yaml))
-STATUS_JOBS ?= 3
+STATUS_JOBS ?= $(CHECK_JOBS)
 
 .PHONY: status-top-test
 status-top-test: $(TOP_OBJ)/Vtb_top

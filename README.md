@@ -30,7 +30,7 @@ testbench against the model on 31 short cases (among them a domain reset of
 each clock domain and a link reset), on one deliberately wrong expected
 packet, on a stray byte in a gap, on transfers forced during reset that the
 reset checks must catch and on a renamed dispatcher state that must stop its
-build, the pin plan check and its rejected bad plans,
+build, the four status register cases (`doc/status_tests.rst`), the pin plan check and its rejected bad plans,
 the planted faults of `tests/mutants.tsv`, and synthesis of the whole design
 with `synth_ecp5` followed by nextpnr-ecp5 packing. `.ci/run` installs the
 Python packages it needs and calls `make test`.
