@@ -1028,7 +1028,7 @@ Status and the receive delay
      - top level, ``status_ports``
    * - A read-only request arrives while a request with a write waits
      - The read waits too and executes after it in the same write window.
-     - top level, ``status_power_up``
+     - none
    * - ``RX_DELAY`` is written while a frame arrives
      - The frame can be damaged and counted as an FCS error. Later frames
        are taken at the new setting.

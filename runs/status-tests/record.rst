@@ -113,13 +113,16 @@ direction), a request with a refused write still waits for the write window
 count 0x3F7, one frame later than an immediate execution), data words clamp
 as unsigned numbers, ``slip`` can be nonzero soon after ``LINK_RESET``,
 ``port up`` does not depend on ``PORT_ENABLE``, and ``invalid`` can show the
-frame before for 0.1 µs after a boundary.
+frame before for 0.1 µs after a boundary. No case of the final schedule holds a read behind
+a write, so that rule was seen only in the first run of ``status_links``.
 
 Results
 -------
 
-Cases on the RTL of 0008f25, Verilator binary of ``make top-build``, checker
-and cases of 8ae866a, one or two cases at a time beside other work.
+Cases on the RTL of 0008f25, Verilator binary of ``make top-build``, cases of
+8ae866a, one or two cases at a time beside other work. The outputs of
+``status_clock_loss`` and ``status_ports`` were judged again with the checker
+of 8ae866a after its last change.
 
 =====================  ========  ==================  ==================  ===========
 Case                   Commands  Wrong at 0008f25    Wrong at 8ae866a    Wall time
