@@ -46,7 +46,7 @@ lint-yosys-bad:
 	    if [ $$step = lint ]; then \
 	      yosys -q -l $$log -p "$(call YOSYS_READ,$$source)" > /dev/null 2>&1; \
 	    else \
-	      FLOW_JSON=$(BUILD)/lint/bad/$$name.json FLOW_STAT=$(BUILD)/lint/bad/$$name.stat FLOW_RTL=$$source \
+	      FLOW_JSON=$(BUILD)/lint/bad/$$name.json FLOW_STAT=$(BUILD)/lint/bad/$$name.stat FLOW_RTL=$$source FLOW_BUILD= \
 	        FLOW_DEFINES= yosys -q -l $$log -c flow/synth.tcl > /dev/null 2>&1; \
 	    fi; \
 	    status=$$?; \
