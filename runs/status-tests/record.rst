@@ -15,14 +15,14 @@ missing replies:
   request 0 (clamp, port 2) command 4 (write rx_delay[2]): refused
   top: 0 passed, 4 failed
 
-=====================  ========  =======  ======  ===============  ==============
-Case                   Commands  Wrong    Replies Simulated        Wall time
-=====================  ========  =======  ======  ===============  ==============
-``status_power_up``    96        83       5 of 5  0.41 ms          90 s
-``status_links``       64        64       6 of 6  0.60 ms          225 s
-``status_clock_loss``  10        10       6 of 6  0.86 ms          191 s
-``status_ports``       65        60       14 of 14  0.57 ms        208 s
-=====================  ========  =======  ======  ===============  ==============
+=====================  ========  =======  ========  ===============  ==============
+Case                   Commands  Wrong    Replies   Simulated        Wall time
+=====================  ========  =======  ========  ===============  ==============
+``status_power_up``    96        83       5 of 5    0.41 ms          90 s
+``status_links``       64        64       6 of 6    0.60 ms          225 s
+``status_clock_loss``  10        10       6 of 6    0.86 ms          191 s
+``status_ports``       65        60       14 of 14  0.57 ms          208 s
+=====================  ========  =======  ========  ===============  ==============
 
 Each wrong command is a read of a status register or of ``RX_DELAY``, or a
 write of ``RX_DELAY``, refused with data 0 because the address does not exist.
