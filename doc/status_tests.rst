@@ -77,7 +77,7 @@ models:
 * ``CLOCK_STATUS``. The PLL model lets its VCO run on slightly slow when its
   input stops, so the reference PLL and the TX PLL behind it both lose lock.
   The TX PLL locks again 128 of its input cycles (3.2 µs) after the reference
-  PLL, and a read within 4 µs of the return is not judged. The expected word
+  PLL, and a read within 4 µs of the return fails with a request to move it. The expected word
   is 0x31E on the reference, 0x315 in the outage and 0x31F between the
   return of the reference and the switch back.
 * ``TIMING_COUNT`` is the count of the last message of the timing model's
