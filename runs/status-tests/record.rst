@@ -143,3 +143,14 @@ Not checked: the clamping of a value with bit 31 set, ``slip`` right after
 with an eye of 33 settings samples about 0.4 ns from an edge in this
 testbench, and the training does not restart its hunt at setting 0 when data
 return, which would give it the whole eye.
+
+``make test CHECK_JOBS=3`` on b402172, beside three other ``make test`` runs
+on the machine: ``status-top-test`` passed as a check in 651 s (its cases
+took 161 to 620 s each, three at a time), and every other check passed
+except ``top-test``, which had passed 19 of its 31 cases with none failing
+after 36 minutes, when this record was written. A first ``make test`` on
+3ed919b failed ``lint-yosys-bad``, because ``flow/synth.tcl`` reads
+``FLOW_BUILD`` and the check did not set it. That was fixed in f0bc17b.
+Adding the check lengthens ``make test`` by about the 11 minutes of its
+longest case where cores are short. On an idle machine its four cases run
+side by side in about 7 minutes, beside ``top-test``.
