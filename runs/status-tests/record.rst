@@ -145,10 +145,9 @@ testbench, and the training does not restart its hunt at setting 0 when data
 return, which would give it the whole eye.
 
 ``make test CHECK_JOBS=3`` on b402172, beside three other ``make test`` runs
-on the machine: ``status-top-test`` passed as a check in 651 s (its cases
-took 161 to 620 s each, three at a time), and every other check passed
-except ``top-test``, which had passed 19 of its 31 cases with none failing
-after 36 minutes, when this record was written. A first ``make test`` on
+on the machine, passed 26 of 26 checks in about 46 minutes.
+``status-top-test`` took 651 s (its cases 161 to 620 s each, three at a
+time), and ``top-test`` passed 31 of 31 cases. A first ``make test`` on
 3ed919b failed ``lint-yosys-bad``, because ``flow/synth.tcl`` reads
 ``FLOW_BUILD`` and the check did not set it. That was fixed in f0bc17b.
 Adding the check lengthens ``make test`` by about the 11 minutes of its
