@@ -590,12 +590,10 @@ few core cycles late. Each counter gathers up to 15 events between two
 visits of a scan that passes every counter in 77 core cycles, plus one core
 cycle for each counter command in between. The longest gap between two
 visits is therefore 141 cycles, with a request of 64 counter commands in
-between, and no counter can see 15 events in that time. A frame received counts every frame with a good FCS, and an
-visits is therefore 138 cycles, with a request of 64 counter commands in
 between, and no counter can see 15 events in that time. The heartbeat-mark
 error counter of a link does not count in the first four samples of a frame
-that starts at a moved boundary (specification, Moved boundaries). A frame received counts every frame with a good FCS, and an
-FCS error counts every other frame, including runts and broken preambles.
+that starts at a moved boundary (specification, Moved boundaries). A frame
+received counts every frame with a good FCS, and an FCS error counts every other frame, including runts and broken preambles.
 
 Domain resets
 -------------
@@ -960,9 +958,10 @@ Ethernet ports and the stored packet
        counted in the backlog and given back to their buckets.
      - model test of the estimate with held packets. No testbench times the
        check on the RTL.
-   * - The stored packet is sent while its port goes down
-     - The frame on the wire ends with TX_ER. The port is done with this send
-       and does not send it later. The other ports of the mask go on.
+   * - The stored packet is sent while its port is lost
+     - The frame on the wire ends with TX_ER. The port drops this send and
+       counts it in counter 74 + n. The other ports of the mask go on.
+     - none
    * - The stored packet is sent while its port goes down for its own
        reset
      - The frame on the wire ends with TX_ER, and the packet is sent again
