@@ -5,16 +5,16 @@ Moved boundaries on the present RTL
 under data (``moved_ahead``, ``moved_behind``, ``moved_retrain``) at the top
 level under Verilator, on commit ``666b8b6``. Their expected packets come from
 the model with the moved-boundary window of the specification (Moved
-boundaries). The RTL is that of ``8bcd520`` and does not have the window, so
+boundaries). The RTL is that of ``8bcd520``  and does not have the window, so
 every case was expected to fail, and each did.
 
-==================  =======  ================  =======  =========
-Case                Matched  Wrong/unexpected  Missing  Wall time
-==================  =======  ================  =======  =========
-``moved_ahead``     14       7                 7        100 s
-``moved_behind``    14       5                 5        103 s
-``moved_retrain``   26       9                 8        127 s
-==================  =======  ================  =======  =========
+=================  =======  ================  =======  =========
+Case               Matched  Wrong/unexpected  Missing  Wall time
+=================  =======  ================  =======  =========
+``moved_ahead``    14       7                 7        100 s
+``moved_behind``   14       5                 5        103 s
+``moved_retrain``  26       9                 8        127 s
+=================  =======  ================  =======  =========
 
 ::
 
@@ -55,22 +55,22 @@ blank the window.
 With the window and the record epoch
 ------------------------------------
 
-The RTL of ``3f07e0b`` blanks the first four samples of a moved frame in every
+The RTL of ``3f07e0b``  blanks the first four samples of a moved frame in every
 skew buffer and keeps an epoch bit in each tag record (specification, Moved
-boundaries). ``e52ae5d`` differs from it only in how the stale flag and the
+boundaries). ``e52ae5d``  differs from it only in how the stale flag and the
 epoch reach the skew buffers. The four short cases ran at the top level under
 Verilator, three at a time.
 
-======================  ==========  =======  ================  =======  =========
-Case                    RTL         Matched  Wrong/unexpected  Missing  Wall time
-======================  ==========  =======  ================  =======  =========
-``moved_ahead``         ``3f07e0b`` 21       0                 0        237 s
-``moved_behind``        ``3f07e0b`` 18       1                 1        238 s
-``moved_behind_crc``    ``3f07e0b`` 19       3                 3        242 s
-``moved_retrain``       ``3f07e0b`` 34       0                 0        205 s
-``moved_behind_crc``    no epoch    18       4                 4        156 s
-``moved_behind_crc``    ``e52ae5d`` 22       0                 0        138 s
-======================  ==========  =======  ================  =======  =========
+====================  ===========  =======  ================  =======  =========
+Case                  RTL          Matched  Wrong/unexpected  Missing  Wall time
+====================  ===========  =======  ================  =======  =========
+``moved_ahead``       ``3f07e0b``  21       0                 0        237 s
+``moved_behind``      ``3f07e0b``  18       1                 1        238 s
+``moved_behind_crc``  ``3f07e0b``  19       3                 3        242 s
+``moved_retrain``     ``3f07e0b``  34       0                 0        205 s
+``moved_behind_crc``  no epoch     18       4                 4        156 s
+``moved_behind_crc``  ``e52ae5d``  22       0                 0        138 s
+====================  ===========  =======  ================  =======  =========
 
 ``moved_behind`` fails in the cut frame of its last move (count ``3f7``,
 samples 960 to 964), behind by 5 with the count stepped on. Samples 3 and 4 of
@@ -80,12 +80,12 @@ about 2.5 samples after the boundary, before sample 963 is read from the same
 slot eight samples after it was written. This is a fault of the rule and not
 of its RTL, and it is row A18 of the design review.
 
-``moved_behind_crc`` at ``3f07e0b`` had the CRC errors on one lane only, and it
+``moved_behind_crc`` at ``3f07e0b``  had the CRC errors on one lane only, and it
 failed through the same fault in its cut frame (count ``3f5``). The case was
 then given CRC errors on every lane at samples 3 and 4 of the moved frame, so
 that no slot of the cut frame is taken early, and only the stale record of
 review row A16 is left. With the epoch compare removed from the skew buffer
-("no epoch", a copy of ``e52ae5d`` built outside the repository) it fails in
+("no epoch", a copy of ``e52ae5d``  built outside the repository) it fails in
 count ``3f7``, where sample 4 carries the 1023 of the last sample before the
 move on pads 104 to 107 of the lane:
 
@@ -95,10 +95,10 @@ move on pads 104 to 107 of the lane:
   got only (105, 4, 4, ('c37c', '0ffd', '0ffe', '0001'))
 
 With the epoch it passes. ``make boundary-new-full`` and the full-length
-versions of the four cases were not run. The main RTL of ``b453b6b`` was not
+versions of the four cases were not run. The main RTL of ``b453b6b``  was not
 run on ``moved_behind_crc``.
 
-``make test CHECK_JOBS=3 TOP_JOBS=3`` on ``e52ae5d`` passed 21 of its 22
+``make test CHECK_JOBS=3 TOP_JOBS=3`` on ``e52ae5d``  passed 21 of its 22
 checks (lint, model, unit tests, ``top-test-bad``, ``top-reset-bad``,
 mutants, ``flow-synth``, ``flow-pack``, pins). ``top-test`` was stopped after
 its first six cases to leave time for the out-of-context runs. Of these,

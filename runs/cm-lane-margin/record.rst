@@ -1,7 +1,7 @@
 Pad table write stage and lane bit-slip words
 =============================================
 
-The routed run of ``a462b98`` (the record "Full image, commit a462b98") met
+The routed run of ``a462b98``  (the record "Full image, commit a462b98") met
 every clock, but with little margin in two places: ``core_clk`` reached
 80.2 MHz on seed 4 on engine 2's ``table_request`` into its pad table, and
 the word clock reached 103.8 MHz on seed 2 on the lane's ``word_now`` or
@@ -71,45 +71,45 @@ Results
 
 ``make cm-ooc`` (107 MHz, ``--out-of-context``) and ``make link-pnr`` (fit
 wrapper, word clock timed at 133.37 MHz and core clock at 106.69 MHz) ran on
-seeds 1 to 3 for the start ``8bcd520``, the lane change ``8955d62`` and the
+seeds 1 to 3 for the start ``8bcd520``, the lane change ``8955d62``  and the
 final RTL ``4b38640``. Yosys 0.69 and nextpnr-ecp5 0.11.1.
 
-==========================================  ==========  ==========  ==========
-Figure                                      ``8bcd520`` ``8955d62`` ``4b38640``
-==========================================  ==========  ==========  ==========
-Engine Fmax, seeds 1, 2, 3 (MHz)            136.2       -           132.9
-                                            139.7                   123.3
-                                            140.2                   135.3
-Engine LUT4 / CCU2C / DPR16X4               1,351 /     -           1,374 /
-                                            354 / 105               354 / 105
-Engine TRELLIS_FF                           2,045       -           2,135
-Engine LUT equivalents                      2,479       -           2,502
-Word clock Fmax, seeds 1, 2, 3 (MHz)        141.4       150.2       142.4
-                                            149.7       151.1       149.3
-                                            144.4       148.7       140.8
-Core clock of the link fit, seeds 1 to 3    165.4       169.3       165.4
-                                            169.7       166.7       166.6
-                                            169.9       165.3       164.4
-``link_rx`` LUT4 / CCU2C (``link-stat``)    1,453 / 88  -           1,549 / 88
-``link_rx`` TRELLIS_FF                      1,355       -           1,351
-``link_rx`` LUT equivalents                 1,629       -           1,725
-==========================================  ==========  ==========  ==========
+==========================================  ===========  ===========  ===========
+Figure                                      ``8bcd520``  ``8955d62``  ``4b38640``
+==========================================  ===========  ===========  ===========
+Engine Fmax, seeds 1, 2, 3 (MHz)            136.2        -            132.9
+                                            139.7                     123.3
+                                            140.2                     135.3
+Engine LUT4 / CCU2C / DPR16X4               1,351 /      -            1,374 /
+                                            354 / 105                 354 / 105
+Engine TRELLIS_FF                           2,045        -            2,135
+Engine LUT equivalents                      2,479        -            2,502
+Word clock Fmax, seeds 1, 2, 3 (MHz)        141.4        150.2        142.4
+                                            149.7        151.1        149.3
+                                            144.4        148.7        140.8
+Core clock of the link fit, seeds 1 to 3    165.4        169.3        165.4
+                                            169.7        166.7        166.6
+                                            169.9        165.3        164.4
+``link_rx`` LUT4 / CCU2C (``link-stat``)    1,453 / 88   -            1,549 / 88
+``link_rx`` TRELLIS_FF                      1,355        -            1,351
+``link_rx`` LUT equivalents                 1,629        -            1,725
+==========================================  ===========  ===========  ===========
 
 Every unit figure stays above its out-of-context aim (106.7 MHz for the
 engine, 133 MHz for the word clock), but the changed paths are no longer
 the worst ones, so the Fmax moves with placement by as much as the change
 gains. The worst paths after the change:
 
-===========  ======================================================  =======
-Run          Path                                                    ns
-===========  ======================================================  =======
-engine s1    ``table_request`` to ``flight_word`` (source read)      6.88
-engine s2    ``count_included`` to ``select_reciprocal``             7.27
-engine s3    ``count_included`` to ``select_reciprocal``             6.71
-link s1      lane state to a state enable through ``tap == target``  7.02
-link s2      lane state to the scan results read address             6.70
-link s3      lane state to a state enable through ``tap == target``  7.10
-===========  ======================================================  =======
+=========  ======================================================  ====
+Run        Path                                                    ns
+=========  ======================================================  ====
+engine s1  ``table_request`` to ``flight_word`` (source read)      6.88
+engine s2  ``count_included`` to ``select_reciprocal``             7.27
+engine s3  ``count_included`` to ``select_reciprocal``             6.71
+link s1    lane state to a state enable through ``tap == target``  7.02
+link s2    lane state to the scan results read address             6.70
+link s3    lane state to a state enable through ``tap == target``  7.10
+=========  ======================================================  ====
 
 Before the change, the worst engine paths were the pedestal write adder
 into the block RAM (seeds 1 and 3) and a load table bank bit (seed 2), and
@@ -119,7 +119,7 @@ and each link receiver 96 LUT4 for the split word muxes.
 
 Bit-exact behaviour was checked by ``make cm-test`` and ``make link-test``,
 and by a one-off comparison outside the repository. It placed the lane of
-``8bcd520`` beside the new one in every lane of ``link_tb`` and compared
+``8bcd520``  beside the new one in every lane of ``link_tb`` and compared
 their outputs, slip, state, word index, words, delay setting and bubble on
 every word clock cycle after reset. On seeds 1 to 3 (about 39,000 cycles per
 lane, 8 lanes) nothing differed, and a planted fault in the later-shift word
@@ -128,7 +128,7 @@ the highest allowed slip was not caught by it, because the sync field
 ``1101`` cannot occur at two slips less than three bits apart, so the two
 choices agree.
 
-``make test CHECK_JOBS=3 TOP_JOBS=3`` on ``4b38640`` passed every check::
+``make test CHECK_JOBS=3 TOP_JOBS=3`` on ``4b38640``  passed every check::
 
   checks: 22 passed, 0 failed
 

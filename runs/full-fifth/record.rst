@@ -22,15 +22,15 @@ Fit
 
 From ``pack.log``, against commit ``feded80`` of the fourth build:
 
-=================  ===============  ===============
-Cell               ``feded80``      ``f2c8e05``
-=================  ===============  ===============
-TRELLIS_COMB       71,885 (85%)     74,974 (89%)
-TRELLIS_FF         52,414 (62%)     54,284 (64%)
-TRELLIS_RAMW       1,358            1,358
-DP16KD             197 of 208       197 of 208
-MULT18X18D         40 of 156        40 of 156
-=================  ===============  ===============
+============  ============  ============
+Cell          ``feded80``   ``f2c8e05``
+============  ============  ============
+TRELLIS_COMB  71,885 (85%)  74,974 (89%)
+TRELLIS_FF    52,414 (62%)  54,284 (64%)
+TRELLIS_RAMW  1,358         1,358
+DP16KD        197 of 208    197 of 208
+MULT18X18D    40 of 156     40 of 156
+============  ============  ============
 
 Most of the 3,100 added logic cells are the derandomizer's 640 gated output
 registers and the longer suppressor heads.
@@ -42,17 +42,17 @@ Seeds 1 and 2 routed with router1 in 3,186 s and 3,174 s, after 13 to 14
 minutes of placement. nextpnr stopped on the failed clocks, so no bitstream
 was packed. No hold violation was reported. From ``pnr.log`` (MHz):
 
-================  ======  ==========  ======  ======
+================  ======  ===========  ======  ======
 Clock             Target  ``feded80``  Seed 1  Seed 2
-================  ======  ==========  ======  ======
-``core_clk``      80      70.7        91.7    62.7
-``tx_clk``        125     83.4        105.2   91.3
-word clock        100     86.7        105.7   97.2
-``rgmii_rxc[0]``  125     117.2       118.2   132.0
-``rgmii_rxc[1]``  125     160.9       130.7   142.5
-``rgmii_rxc[2]``  125     147.6       153.1   172.5
-``osc_clk_in``    40      158.4       160.0   171.1
-================  ======  ==========  ======  ======
+================  ======  ===========  ======  ======
+``core_clk``      80      70.7         91.7    62.7
+``tx_clk``        125     83.4         105.2   91.3
+word clock        100     86.7         105.7   97.2
+``rgmii_rxc[0]``  125     117.2        118.2   132.0
+``rgmii_rxc[1]``  125     160.9        130.7   142.5
+``rgmii_rxc[2]``  125     147.6        153.1   172.5
+``osc_clk_in``    40      158.4        160.0   171.1
+================  ======  ===========  ======  ======
 
 Seed 1 meets the core and word clocks for the first time, with 15% and 6%
 to spare. Seed 3 had 14,144 arcs left after 4,635 s of routing, falling

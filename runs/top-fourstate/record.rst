@@ -65,19 +65,19 @@ Every port is sampled 1 ns after both edges of its domain clock, so the high
 and low halves of the DDR outputs are both seen. ``mdio`` is read behind the
 board's pull-up, so the released pin reads high and a driven x still shows.
 
-=================  ==============  =============  ===========  =========
-Port               Clock           Reset          Samples      Unknown
-=================  ==============  =============  ===========  =========
-``asic_clk_out``   ``core_clk``    ``core_rst``   20,250       0
-``asic_cmd_out``   ``core_clk``    ``core_rst``   20,250       0
-``leds``           ``core_clk``    ``core_rst``   20,250       0
-``mdc``            ``core_clk``    ``core_rst``   20,250       0
-``mdio``           ``core_clk``    ``core_rst``   20,250       0
-``rgmii_txc``      ``tx_clk``      ``tx_rst``     31,644       0
-``rgmii_txd``      ``tx_clk``      ``tx_rst``     31,644       0
-``rgmii_tx_ctl``   ``tx_clk``      ``tx_rst``     31,644       0
-``phy_reset_n``    ``osc_clk_in``  ``osc_rst``    5,062        0
-=================  ==============  =============  ===========  =========
+================  ==============  ============  =======  =======
+Port              Clock           Reset         Samples  Unknown
+================  ==============  ============  =======  =======
+``asic_clk_out``  ``core_clk``    ``core_rst``  20,250   0
+``asic_cmd_out``  ``core_clk``    ``core_rst``  20,250   0
+``leds``          ``core_clk``    ``core_rst``  20,250   0
+``mdc``           ``core_clk``    ``core_rst``  20,250   0
+``mdio``          ``core_clk``    ``core_rst``  20,250   0
+``rgmii_txc``     ``tx_clk``      ``tx_rst``    31,644   0
+``rgmii_txd``     ``tx_clk``      ``tx_rst``    31,644   0
+``rgmii_tx_ctl``  ``tx_clk``      ``tx_rst``    31,644   0
+``phy_reset_n``   ``osc_clk_in``  ``osc_rst``   5,062    0
+================  ==============  ============  =======  =======
 
 The summary of the run::
 
@@ -110,13 +110,13 @@ does::
   ERROR 4707250 ns: asic_clk_out is unknown
   FAIL tb_fourstate: 1 of 9 ports unknown or unchecked after reset in 20 us
 
-===========================  ==========================  ==========================
-Run                          Result                      Time of one core
-===========================  ==========================  ==========================
-Elaboration and compile      clean                       about 25 s
-Clean run, 130 us            9 of 9 ports never unknown  about 7 min
-``+bad_register``, 20 us     fails on ``asic_clk_out``   about 1 min
-===========================  ==========================  ==========================
+========================  ==========================  ================
+Run                       Result                      Time of one core
+========================  ==========================  ================
+Elaboration and compile   clean                       about 25 s
+Clean run, 130 us         9 of 9 ports never unknown  about 7 min
+``+bad_register``, 20 us  fails on ``asic_clk_out``   about 1 min
+========================  ==========================  ================
 
 The whole target took 8 min 31 s of one core on a shared machine, so it is
 not part of ``make test``.
@@ -171,14 +171,13 @@ every frame of the three TX ports as a PHY would, checks its preamble, SFD
 and FCS, and sorts it by UDP source port into data packets and register
 replies. Three requests are sent, each on its own port:
 
-=========  =====  ====  =====================================  ==================
-Request    Time   Port  Command                                Reply
-=========  =====  ====  =====================================  ==================
-1          40 us  0     read ``ID``                            must come, port 0
-2          110 us 1     write 4 to ``DOMAIN_RESET`` (core)     dropped with the
-                                                               core reset
-3          150 us 2     read ``ID``                            must come, port 2
-=========  =====  ====  =====================================  ==================
+=======  ======  ====  ======================================  ==============================
+Request  Time    Port  Command                                 Reply
+=======  ======  ====  ======================================  ==============================
+1        40 us   0     read ``ID``                             must come, port 0
+2        110 us  1     write 4 to ``DOMAIN_RESET`` (core)      dropped with the core reset
+3        150 us  2     read ``ID``                             must come, port 2
+=======  ======  ====  ======================================  ==============================
 
 The run is now 220 us long. It fails when a reply is missing or on another
 port, when request 2 is answered or the core is not reset by it, when an
