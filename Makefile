@@ -79,7 +79,9 @@ test:
 	@$(MAKE) --no-print-directory -j$(CHECK_JOBS) -k $(addprefix check-,$(CHECKS)) || true
 	@test -f $(BUILD)/checks.log || { echo "no check ran"; exit 1; }
 	@sort $(BUILD)/checks.log
-	@passed=$$(grep -c '^PASS' $(BUILD)/checks.log); failed=$$(grep -c '^FAIL' $(BUILD)/checks.log); \
+	@passed=0; failed=0; for check in $(CHECKS); do \
+	  if grep -q "^FAIL $$check " $(BUILD)/checks.log; then failed=$$((failed + 1)); \
+	  elif grep -q "^PASS $$check " $(BUILD)/checks.log; then passed=$$((passed + 1)); fi; done; \
 	  missing=$$(( $(words $(CHECKS)) - passed - failed )); \
 	  echo "checks: $$passed passed, $$(( failed + missing )) failed"; \
 	  test $$failed -eq 0 && test $$missing -eq 0
