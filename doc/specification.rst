@@ -594,6 +594,14 @@ fit in time, the suppressor drops it with the rest of its pass and marks its
 frame as overflowed. The frame builder then replaces the frame with an empty
 frame carrying the overflow flag.
 
+The buffer keeps even and odd words in two block RAMs and shows the frame
+builder its oldest four words by bank, two of each, rather than in order.
+Word ``n`` after a core reset is in bank ``n mod 2``, and the builder counts
+the words it takes from the same reset, so it knows the bank of every word.
+Each bank feeds the builder's local places of its own parity, and neither
+side needs a multiplexer to put the words in order. This saved about 2,600
+LUTs of the builder's eight local copies (``runs/zs-lanes/record.rst``).
+
 The mark is an overflow marker in the suppressor's output, carrying the sample
 number of a dropped pass. It takes the place of the pass marker, or follows the
 pass's data when the pass marker has already gone out, and the frame builder

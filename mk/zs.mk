@@ -149,7 +149,8 @@ $(ZS_BUILD)/reference/zero_suppressor_reference.sv: mk/zs.mk
 	set -o pipefail; git show $(ZS_REFERENCE):rtl/zero_suppressor.sv \
 	  | sed -e 's/\<module zero_suppressor\>/module zero_suppressor_reference/' \
 	        -e 's/output logic \[1:0\]      out_avail/output logic [2:0]      out_avail/' \
-	        -e 's/output zs_word_t \[1:0\]  out_word/output zs_word_t [3:0]  out_word/' > $@.tmp
+	        -e 's/output zs_word_t \[1:0\]  out_word/output zs_word_t [1:0][1:0] out_lane/' \
+	        -e 's/\.out_word(out_word)/.out_lane(out_lane)/' > $@.tmp
 	mv $@.tmp $@
 
 $(ZS_BUILD)/equiv/%/Vtb_zs_equivalence: $(ZS_RTL) $(ZS_EQUIV_DUT) $(ZS_TB)/tb_zs_equivalence.sv \

@@ -5,7 +5,7 @@ module fb_prefetch
   input  logic                clk,
   input  logic                rst,
   input  logic [2:0]          zs_avail,
-  input  zs_word_t [3:0]      zs_word,
+  input  zs_word_t [1:0][1:0] zs_lane,         // shown words by bank, word n since reset in bank n mod 2
   output logic [1:0]          zs_take,         // registered, the suppressor drops the words a cycle later
   input  logic [15:0]         zs_done_passes,
 
@@ -34,19 +34,28 @@ module fb_prefetch
   logic [2:0]   count;
   logic [5:0]   pairs_left;                    // sample pairs still to come in this cluster
   logic [15:0]  done_q;
+  logic [1:0]   wr_place;                      // place of the next word, its ordinal modulo 4
 
   // SUPPRESSOR PORT
   // The take is registered on its way to the suppressor, so the words taken in the cycle before are
   // still shown there and are skipped here.
   logic [1:0]     took, take, avail;
-  zs_word_t [1:0] word;
+  zs_word_t [1:0] word, bank_word;
 
+  // Words are counted from the reset that the suppressor shares, so the next word to take is word
+  // wr_place, in bank wr_place[0], and the words of the cycle before still lie in front of it.
+  // Each bank's next word is one of its two oldest, and each bank feeds places of its own parity.
   always_comb begin
     logic [2:0] fresh;
     fresh = zs_avail - 3'(took);
     avail = (fresh >= 3'd2) ? 2'd2 : fresh[1:0];
+    for (int b = 0; b < 2; b++) begin
+      logic skip;
+      skip = took == 2'd2 || (took == 2'd1 && wr_place[0] != 1'(b));
+      bank_word[b] = zs_lane[b][skip];
+    end
     for (int i = 0; i < 2; i++)
-      word[i] = zs_word[took + 2'(i)];
+      word[i] = bank_word[wr_place[0] ^ 1'(i)];
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -95,15 +104,12 @@ module fb_prefetch
   // the flags. The oldest word of each lane is shown, and the reader puts the two in order within
   // choices it makes anyway, which costs fewer LUTs than a 4:1 choice per bit here.
   entry_t [3:0] place_entry;
-  logic [1:0]   wr_place, rd_place;
+  logic [1:0]   rd_place;
   entry_t [1:0] to_lane;
 
   always_comb
-    for (int b = 0; b < 2; b++) begin
-      logic source;
-      source = 1'(b) != wr_place[0];
-      to_lane[b] = '{header: new_header[source], data: word[source].data};
-    end
+    for (int b = 0; b < 2; b++)
+      to_lane[b] = '{header: new_header[1'(b) ^ wr_place[0]], data: bank_word[b].data};
 
   always_ff @(posedge clk)
     for (int j = 0; j < 4; j++)

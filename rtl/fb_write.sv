@@ -12,7 +12,7 @@ module fb_write
   input  frame_info_t              frame_info,
   input  logic                     clock_switch, // with a tick, the clocks switched in this frame
   input  logic [7:0][2:0]          zs_avail,
-  input  zs_word_t [7:0][3:0]      zs_word,
+  input  zs_word_t [7:0][1:0][1:0] zs_lane,
   output logic [7:0][1:0]          zs_take,
   input  logic [7:0][15:0]         zs_done_passes,
   input  logic [7:0]               zs_loss_valid,
@@ -250,7 +250,7 @@ module fb_write
   for (genvar k = 0; k < 8; k++) begin : g_prefetch
     fb_prefetch prefetch (
       .clk(clk), .rst(rst),
-      .zs_avail(zs_avail[k]), .zs_word(zs_word[k]), .zs_take(zs_take[k]), .zs_done_passes(zs_done_passes[k]),
+      .zs_avail(zs_avail[k]), .zs_lane(zs_lane[k]), .zs_take(zs_take[k]), .zs_done_passes(zs_done_passes[k]),
       .header(lq_header[k]), .data(lq_data[k]), .head_lane(lq_head_lane[k]), .marker(lq_marker[k]),
       .overflow(lq_overflow[k]), .span(lq_span[k]), .data_count(lq_data_count[k]), .marker_after(lq_marker_after[k]),
       .only_data(lq_only_data[k]),

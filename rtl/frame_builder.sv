@@ -10,7 +10,7 @@ module frame_builder
   input  frame_info_t         frame_info,
   input  logic                clock_switch = 1'b0,  // with a tick, the clocks switched in this frame
   input  logic [7:0][2:0]     zs_avail,
-  input  zs_word_t [7:0][3:0] zs_word,
+  input  zs_word_t [7:0][1:0][1:0] zs_lane,
   output logic [7:0][1:0]     zs_take,
   input  logic [7:0][15:0]    zs_done_passes,
   input  logic [7:0]          zs_loss_valid,
@@ -65,7 +65,7 @@ module frame_builder
     .frame_info    (frame_info),
     .clock_switch  (clock_switch),
     .zs_avail      (zs_avail),
-    .zs_word       (zs_word),
+    .zs_lane       (zs_lane),
     .zs_take       (zs_take),
     .zs_done_passes(zs_done_passes),
     .zs_loss_valid (zs_loss_valid),

@@ -253,7 +253,7 @@ module tpc_top
   // ASIC CHAINS
   logic [7:0][2:0]      zs_avail;
   logic [7:0][1:0]      zs_take;
-  zs_word_t [7:0][3:0]  zs_word;
+  zs_word_t [7:0][1:0][1:0] zs_lane;
   logic [7:0][15:0]     zs_done_passes;
   logic [7:0]           zs_loss_valid, zs_loss_take;
   logic [7:0][6:0]      zs_loss_frame;
@@ -321,7 +321,7 @@ module tpc_top
     zero_suppressor #(.ASIC(asic)) suppressor (
       .clk(core_clk), .rst(chain_rst), .settings(chain_settings),
       .in_valid(corrected_valid), .in_group(corrected_group),
-      .out_avail(zs_avail[asic]), .out_word(zs_word[asic]), .out_take(zs_take[asic]),
+      .out_avail(zs_avail[asic]), .out_lane(zs_lane[asic]), .out_take(zs_take[asic]),
       .done_passes(zs_done_passes[asic]), .overflow(zs_overflow[asic]),
       .loss_valid(zs_loss_valid[asic]), .loss_frame(zs_loss_frame[asic]), .loss_take(zs_loss_take[asic]));
   end
@@ -355,7 +355,7 @@ module tpc_top
 
   frame_builder builder (
     .core_clk(core_clk), .core_rst(builder_core_rst), .settings(settings), .slot(slot), .frame_info(frame_info),
-    .clock_switch(slot_clock_switch), .zs_avail(zs_avail), .zs_word(zs_word), .zs_take(zs_take), .zs_done_passes(zs_done_passes),
+    .clock_switch(slot_clock_switch), .zs_avail(zs_avail), .zs_lane(zs_lane), .zs_take(zs_take), .zs_done_passes(zs_done_passes),
     .zs_loss_valid(zs_loss_valid), .zs_loss_frame(zs_loss_frame), .zs_loss_take(zs_loss_take),
     .core_block(domain_block[2]), .tx_clk(tx_clk), .tx_rst(builder_tx_rst), .tx_block(domain_block[3]),
     .pkt_valid(pkt_valid), .pkt_data(pkt_data), .pkt_last(pkt_last), .pkt_ready(pkt_ready),

@@ -10,7 +10,7 @@ module zero_suppressor
   input  logic            in_valid,
   input  cm_group_t       in_group,
   output logic [2:0]      out_avail,
-  output zs_word_t [3:0]  out_word,
+  output zs_word_t [1:0][1:0] out_lane,  // shown words by bank (zs_output_buffer)
   input  logic [1:0]      out_take,       // words taken a cycle earlier
   output logic [15:0]     done_passes,
   output logic            overflow,
@@ -888,7 +888,7 @@ module zero_suppressor
   zs_output_buffer #(.DEPTH(512)) output_buffer (
     .clk(clk), .rst(rst),
     .wr_en(write_en), .wr_word(write_word), .space(space),
-    .out_avail(out_avail), .out_word(out_word), .out_take(out_take));
+    .out_avail(out_avail), .out_lane(out_lane), .out_take(out_take));
 
   // PASS COUNT
   // done_now moves past a pass in the cycle after its last word is issued,

@@ -13,7 +13,7 @@ module zs_output_buffer
   output logic [ABITS:0]  space,          // free RAM slots
 
   output logic [2:0]      out_avail,
-  output zs_word_t [3:0]  out_word,
+  output zs_word_t [1:0][1:0] out_lane,   // [b][k]: k-th oldest shown word of bank b
   input  logic [1:0]      out_take        // words taken a cycle earlier
 );
   localparam int HEAD = 6;
@@ -125,9 +125,15 @@ module zs_output_buffer
   // The frame builder registers its take before it reaches this buffer, so
   // that neither direction of the handshake crosses the device twice in one
   // cycle. It sees four words, because the two it took in the cycle before
-  // are still here, and the head holds six to keep two words a cycle.
-  for (genvar j = 0; j < 4; j++) begin : g_out
-    assign out_word[j] = lane[head_bank ^ 1'(j % 2)][j / 2];
+  // are still here, and the head holds six to keep two words a cycle. The
+  // words are shown by bank and not in order: the word written n-th since
+  // reset is in bank n mod 2, and the reader, which counts the words it takes
+  // from the same reset, knows the bank of each word without a multiplexer
+  // on either side.
+  for (genvar b = 0; b < 2; b++) begin : g_out
+    for (genvar k = 0; k < 2; k++) begin : g_word
+      assign out_lane[b][k] = lane[b][k];
+    end
   end
   assign out_avail = (head_count >= 3'd4) ? 3'd4 : head_count;
 endmodule

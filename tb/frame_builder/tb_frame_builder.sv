@@ -29,7 +29,7 @@ module tb_frame_builder;
 
   // SUPPRESSORS
   logic [7:0][2:0]     zs_avail;
-  zs_word_t [7:0][3:0] zs_word;
+  zs_word_t [7:0][1:0][1:0] zs_lane;
   logic [7:0][1:0]     zs_take;
   logic [7:0][15:0]    zs_done_passes;
   logic [7:0]          zs_loss_valid, zs_loss_take;
@@ -47,7 +47,7 @@ module tb_frame_builder;
 
   frame_builder dut (
     .core_clk(core_clk), .core_rst(core_rst), .settings(settings), .slot(slot), .frame_info(frame_info),
-    .zs_avail(zs_avail), .zs_word(zs_word), .zs_take(zs_take), .zs_done_passes(zs_done_passes),
+    .zs_avail(zs_avail), .zs_lane(zs_lane), .zs_take(zs_take), .zs_done_passes(zs_done_passes),
     .zs_loss_valid(zs_loss_valid), .zs_loss_frame(zs_loss_frame), .zs_loss_take(zs_loss_take),
     .tx_clk(tx_clk), .tx_rst(tx_rst),
     .pkt_valid(pkt_valid), .pkt_data(pkt_data), .pkt_last(pkt_last),
@@ -59,7 +59,7 @@ module tb_frame_builder;
     tb_zs_source #(.ASIC(k)) source (
       .clk(core_clk), .rst(tb_rst), .restart(core_rst && !tb_rst), .drop_below(drop_below),
       .latency(zs_latency + 3 * k), .tick(slot.tick), .path(zs_path[k]),
-      .avail(zs_avail[k]), .word(zs_word[k]), .take(zs_take[k]),
+      .avail(zs_avail[k]), .word(zs_lane[k]), .take(zs_take[k]),
       .done_passes(zs_done_passes[k]), .peak_depth(zs_peak[k]),
       .loss_valid(zs_loss_valid[k]), .loss_frame(zs_loss_frame[k]), .loss_take(zs_loss_take[k]),
       .dropped(zs_dropped[k])

@@ -11,7 +11,7 @@ module tb_zs_source
   input  logic          tick,
   input  string         path,
   output logic [2:0]    avail,
-  output zs_word_t [3:0] word,
+  output zs_word_t [1:0][1:0] word,       // shown words by bank, as zs_output_buffer
   input  logic [1:0]    take,               // words taken a cycle earlier
   output logic [15:0]   done_passes,
   output logic          loss_valid,
@@ -64,6 +64,7 @@ module tb_zs_source
   logic         arrive;
   zs_word_t     arrive_word;
   zs_word_t     head [$];
+  logic         oldest_bank;                  // bank of head[0], words counted from the reset
   logic [15:0]  done_pipe [$];
 
   // The copy engine issues one word a cycle, from the pass's tick plus the latency on. Words are
@@ -82,6 +83,7 @@ module tb_zs_source
       in_flight.delete();
       ram.delete();
       head.delete();
+      oldest_bank   <= 1'b0;
       pass_tick.delete();
       done_pipe.delete();
       for (int i = 1; i < DONE_DELAY; i++) done_pipe.push_back(16'd0);
@@ -102,6 +104,7 @@ module tb_zs_source
 
       // port: words taken in the cycle before leave the head
       for (int i = 0; i < int'(take); i++) void'(head.pop_front());
+      oldest_bank <= oldest_bank ^ take[0];
       kept = head.size();
 
       // head refill from RAM
@@ -165,6 +168,6 @@ module tb_zs_source
     avail = head.size() >= 4 ? 3'd4 : 3'(head.size());
     word  = '0;
     for (int i = 0; i < 4; i++)
-      if (head.size() > i) word[i] = head[i];
+      if (head.size() > i) word[oldest_bank ^ 1'(i % 2)][i / 2] = head[i];
   end
 endmodule

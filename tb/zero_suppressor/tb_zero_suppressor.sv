@@ -22,7 +22,7 @@ module tb_zero_suppressor;
   logic            in_valid;
   cm_group_t       in_group;
   logic [2:0]      out_avail;
-  zs_word_t [3:0]  out_word;
+  zs_word_t [1:0][1:0] out_lane;
   logic [1:0]      out_take;
   logic [15:0]     done_passes;
   logic            overflow;
@@ -33,7 +33,7 @@ module tb_zero_suppressor;
 
   zero_suppressor #(.ASIC(ASIC)) dut (
     .clk(clk), .rst(rst), .settings(settings), .in_valid(in_valid), .in_group(in_group),
-    .out_avail(out_avail), .out_word(out_word), .out_take(out_take),
+    .out_avail(out_avail), .out_lane(out_lane), .out_take(out_take),
     .done_passes(done_passes), .overflow(overflow),
     .loss_valid(loss_valid), .loss_frame(loss_frame), .loss_take(loss_take));
 
@@ -499,7 +499,10 @@ module tb_zero_suppressor;
         max_age = int'(16'(dut.in_index - dut.next.first));
 
       for (int i = 0; i < 2; i++)
-        if (i < int'(take_now)) check_word(out_word[int'(took) + i]);
+        if (i < int'(take_now))
+          // The oldest shown word is the one taken first in the cycle before, and the tester counts
+          // the words from the reset that the buffer counts its banks from.
+          check_word(zs_shown_word(out_lane, 1'(taken - int'(take_now) - int'(took)), int'(took) + i));
 
       case (reader_mode)
         READER_GREEDY: take = 2'd2;

@@ -12,7 +12,8 @@ module tb_zs_equivalence;
   logic [1:0]      out_take, out_take_dut;
 
   logic [2:0]      avail, avail_ref;
-  zs_word_t [3:0]  word, word_ref;
+  zs_word_t [1:0][1:0] lane, lane_ref;
+  zs_word_t [3:0]  word, word_ref;   // in order, from the bank of each oldest word
   logic [15:0]     done, done_ref;
   logic            overflow, overflow_ref;
   logic            loss_valid, loss_take;
@@ -21,9 +22,15 @@ module tb_zs_equivalence;
 
   always #6.25 clk = ~clk;
 
+  always_comb
+    for (int j = 0; j < 4; j++) begin
+      word[j]     = zs_shown_word(lane, dut.output_buffer.head_bank, j);
+      word_ref[j] = zs_shown_word(lane_ref, reference.output_buffer.head_bank, j);
+    end
+
   zero_suppressor #(.ASIC(ASIC)) dut (
     .clk(clk), .rst(rst), .settings(settings), .in_valid(in_valid), .in_group(in_group),
-    .out_avail(avail), .out_word(word), .out_take(out_take_dut),
+    .out_avail(avail), .out_lane(lane), .out_take(out_take_dut),
     .done_passes(done), .overflow(overflow),
     .loss_valid(loss_valid), .loss_frame(loss_frame), .loss_take(loss_take));
 
@@ -40,7 +47,7 @@ module tb_zs_equivalence;
 
   zero_suppressor_reference #(.ASIC(ASIC)) reference (
     .clk(clk), .rst(rst), .settings(settings), .in_valid(in_valid), .in_group(in_group),
-    .out_avail(avail_ref), .out_word(word_ref), .out_take(out_take),
+    .out_avail(avail_ref), .out_lane(lane_ref), .out_take(out_take),
     .done_passes(done_ref), .overflow(overflow_ref));
 
   // RANDOM NUMBERS

@@ -7,7 +7,7 @@ module zs_tied
   input  logic            in_valid,
   input  cm_group_t       in_group,
   output logic [2:0]      out_avail,
-  output zs_word_t [3:0]  out_word,
+  output zs_word_t [1:0][1:0] out_lane,
   input  logic [1:0]      out_take,
   output logic [15:0]     done_passes,
   output logic            overflow,
@@ -17,7 +17,7 @@ module zs_tied
 );
   zero_suppressor #(.ASIC(5)) suppressor (
     .clk(clk), .rst(rst), .settings(SETTINGS_DEFAULT), .in_valid(in_valid), .in_group(in_group),
-    .out_avail(out_avail), .out_word(out_word), .out_take(out_take),
+    .out_avail(out_avail), .out_lane(out_lane), .out_take(out_take),
     .done_passes(done_passes), .overflow(overflow),
     .loss_valid(loss_valid), .loss_frame(loss_frame), .loss_take(loss_take));
 endmodule
