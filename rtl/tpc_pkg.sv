@@ -118,14 +118,6 @@ package tpc_pkg;
     logic [31:0] data;
   } zs_word_t;
 
-  // A suppressor shows its oldest words by bank: word n since reset is in bank
-  // n mod 2, lanes[b][k] is the k-th oldest shown word of bank b. The j-th
-  // oldest shown word, given the bank of the oldest.
-  function automatic zs_word_t zs_shown_word(input zs_word_t [1:0][1:0] lanes, input logic oldest_bank,
-                                             input int j);
-    return lanes[oldest_bank ^ 1'(j % 2)][j / 2];
-  endfunction
-
   // Per-pad table write into an engine.
   typedef enum logic [1:0] {
     TABLE_THRESHOLD = 2'd0,

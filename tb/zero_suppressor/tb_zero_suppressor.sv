@@ -23,6 +23,12 @@ module tb_zero_suppressor;
   cm_group_t       in_group;
   logic [2:0]      out_avail;
   zs_word_t [1:0][1:0] out_lane;
+
+  // word j of the shown words in order, from the bank of the oldest
+  function automatic zs_word_t zs_shown_word(input zs_word_t [1:0][1:0] lanes, input logic oldest_bank,
+                                             input int j);
+    return lanes[oldest_bank ^ 1'(j % 2)][j / 2];
+  endfunction
   logic [1:0]      out_take;
   logic [15:0]     done_passes;
   logic            overflow;

@@ -14,6 +14,12 @@ module tb_zs_equivalence;
   logic [2:0]      avail, avail_ref;
   zs_word_t [1:0][1:0] lane, lane_ref;
   zs_word_t [3:0]  word, word_ref;   // in order, from the bank of each oldest word
+
+  // word j of the shown words in order, from the bank of the oldest
+  function automatic zs_word_t zs_shown_word(input zs_word_t [1:0][1:0] lanes, input logic oldest_bank,
+                                             input int j);
+    return lanes[oldest_bank ^ 1'(j % 2)][j / 2];
+  endfunction
   logic [15:0]     done, done_ref;
   logic            overflow, overflow_ref;
   logic            loss_valid, loss_take;
