@@ -96,23 +96,21 @@ module cm_engine
 
   // LEARNING
   logic [15:0] learn_left;
-  logic [15:0] learn_length;
+  logic [15:0] learn_count;              // before this sample
   logic        learning;                 // for the sample in phase A
 
-  assign learn_length = frame_start ? settings.learn_samples : learn_samples;
+  always_comb
+    if (!in_group.service_start) learn_count = learn_left;
+    else if (frame_start)        learn_count = settings.learn_samples;
+    else                         learn_count = learn_samples;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       learn_left <= '0;
       learning   <= 1'b0;
     end else if (sample_start) begin
-      if (in_group.service_start) begin
-        learning   <= learn_length != 0;
-        learn_left <= learn_length - 16'(learn_length != 0);
-      end else begin
-        learning   <= learn_left != 0;
-        learn_left <= learn_left - 16'(learn_left != 0);
-      end
+      learning   <= learn_count != 0;
+      learn_left <= learn_count - 16'(learn_count != 0);
     end
 
   // SAMPLE TAG
@@ -190,15 +188,16 @@ module cm_engine
   // of that sample already uses the new value.
   logic [31:0] prev_hit;
   logic [33:0] prev_hit_edged;           // pads -1 and 32 never hit
-  logic [31:0] blocked;
+  logic [5:0]  window;                   // pads 4g - 1 to 4g + 4
+  logic [3:0]  blocked;
   logic        neighbours_next;
 
   assign neighbours_next = frame_start ? neighbour_exclusion : neighbours;
   assign prev_hit_edged  = {1'b0, prev_hit, 1'b0};
+  assign window          = prev_hit_edged[{1'b0, in_group.group, 2'b00} +: 6];
 
-  for (genvar pad = 0; pad < PADS; pad++) begin : g_blocked
-    assign blocked[pad] = prev_hit_edged[pad + 1]
-                       || (neighbours_next && (prev_hit_edged[pad] || prev_hit_edged[pad + 2]));
+  for (genvar lane = 0; lane < 4; lane++) begin : g_blocked
+    assign blocked[lane] = window[lane + 1] || (neighbours_next && (window[lane] || window[lane + 2]));
   end
 
   // STAGE 0: INPUT
@@ -222,7 +221,7 @@ module cm_engine
     s0_group     <= in_group.group;
     s0_pad_valid <= in_group.valid;
     s0_raw       <= in_group.raw;
-    s0_blocked   <= blocked[{in_group.group, 2'b00} +: 4];
+    s0_blocked   <= blocked;
     for (int lane = 0; lane < 4; lane++) begin
       s0_stored_whole[lane]    <= stored[in_group.group] ? pedestal_read[lane][24:14] : 11'd0;
       s0_stored_fraction[lane] <= stored[in_group.group] && !pedestal_loading[lane]
