@@ -335,8 +335,10 @@ module cm_engine
   logic               sample_fallback;
   logic               sample_learning;
   logic [3:0]         sample_shift;
+  logic [15:0]        sample_scale;        // 2 ** (15 - shift)
   logic [15:0]        sample_stuck_below;  // stuck from here after the increment, limit above zero
   logic               stuck_limit_zero;
+  logic               stuck_from_zero;     // a run of zero is stuck
 
   assign fallback = count_included < min_pads;
   assign count    = fallback ? count_usable : count_included;
@@ -352,8 +354,10 @@ module cm_engine
       sample_fallback    <= fallback;
       sample_learning    <= learning;
       sample_shift       <= learning ? learn_shift : ped_shift;
+      sample_scale       <= 16'h8000 >> (learning ? learn_shift : ped_shift);
       sample_stuck_below <= stuck_limit - 16'd1;
       stuck_limit_zero   <= stuck_limit == 0;
+      stuck_from_zero    <= stuck_limit <= 1;
       correct_sample     <= in_sample;
       correct_pos        <= in_pos;
     end
@@ -452,6 +456,7 @@ module cm_engine
   logic [3:0][10:0] c1_error;
   logic [3:0][24:0] c1_pedestal;
   logic [3:0][15:0] c1_hit_run;
+  logic [3:0]       c1_stuck;
   logic [3:0]       c1_can_hit, c1_full_scale, c1_updatable, c1_valid_out, c1_saturated;
 
   always_ff @(posedge clk or posedge rst)
@@ -467,6 +472,8 @@ module cm_engine
       c1_error[lane]      <= c0_entry[lane].error;
       c1_pedestal[lane]   <= c0_entry[lane].pedestal;
       c1_hit_run[lane]    <= stored[c0_group] ? hit_run_read[lane] : 16'd0;
+      c1_stuck[lane]      <= stored[c0_group] ? stuck_limit_zero || hit_run_read[lane] >= sample_stuck_below
+                                              : stuck_from_zero;
       c1_can_hit[lane]    <= c0_entry[lane].valid_out && !sample_learning;
       c1_full_scale[lane] <= c0_entry[lane].full_scale;
       c1_updatable[lane]  <= c0_entry[lane].updatable;
@@ -487,8 +494,26 @@ module cm_engine
     assign hit[lane] = c1_can_hit[lane] && (!hit_margin[lane][14] || c1_full_scale[lane]);
   end
 
-  // The pedestal step is shifted by the low three bits of the shift here and
-  // by its top bit in the next stage.
+  // The pedestal step is the difference shifted right by the sample's shift.
+  // Its top 18 bits are multiplied by 2 ** (15 - shift) and its low 7 bits
+  // go through a small shifter. The two parts never overlap, because the
+  // product has 7 - shift zero bits at the bottom, so they are merged by OR.
+  // A step that is not applied is cleared through the reset of its register.
+  logic [3:0]       update;
+  logic [3:0][24:0] step;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_step
+    logic signed [34:0] scaled;
+    logic [6:0]         fraction;
+    logic               unused_scaled;
+
+    assign update[lane] = c1_updatable[lane] && (!hit[lane] || c1_stuck[lane]);
+    assign scaled       = $signed(c1_difference[lane][24:7]) * $signed({1'b0, sample_scale});
+    assign fraction     = c1_difference[lane][6:0] >> sample_shift;
+    assign step[lane]   = {scaled[32:15], scaled[14:8] | fraction};
+    assign unused_scaled = ^{scaled[34:33], scaled[7:0]};
+  end
+
   logic             c2_valid;
   logic [2:0]       c2_group;
   logic [3:0]       c2_hit;
@@ -497,7 +522,7 @@ module cm_engine
   logic [3:0][24:0] c2_pedestal;
   logic [3:0][15:0] c2_hit_run;
   logic [3:0]       c2_run_full, c2_run_empty;
-  logic [3:0]       c2_stuck, c2_updatable, c2_valid_out, c2_saturated;
+  logic [3:0]       c2_valid_out, c2_saturated;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -514,13 +539,11 @@ module cm_engine
     for (int lane = 0; lane < 4; lane++) begin
       c2_corrected[lane] <= {{3{c1_error[lane][10]}}, c1_error[lane], 1'b0}
                           - {c1_product[lane][24], c1_product[lane][24:11]};
-      c2_step[lane]      <= $signed(c1_difference[lane]) >>> sample_shift[2:0];
+      c2_step[lane]      <= update[lane] ? step[lane] : 25'd0;
       c2_pedestal[lane]  <= c1_pedestal[lane];
       c2_hit_run[lane]   <= c1_hit_run[lane];
       c2_run_full[lane]  <= &c1_hit_run[lane];
       c2_run_empty[lane] <= c1_hit_run[lane] == 16'd0;
-      c2_stuck[lane]     <= stuck_limit_zero || c1_hit_run[lane] >= sample_stuck_below;
-      c2_updatable[lane] <= c1_updatable[lane];
       c2_valid_out[lane] <= c1_valid_out[lane];
       c2_saturated[lane] <= c1_saturated[lane];
     end
@@ -531,19 +554,14 @@ module cm_engine
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_write
     logic [13:0] corrected;
-    logic        update;
     logic        run_moves;
-    logic [24:0] step;
 
     assign corrected   = c2_corrected[lane][14:1];
     assign value[lane] = corrected[13:11] == {3{corrected[13]}} ? corrected[11:0]
                        : corrected[13] ? 12'h800 : 12'h7FF;
 
     // The update never leaves 0 to 2**24 - 1, so the sum needs no clamp.
-    assign update = c2_updatable[lane] && (!c2_hit[lane] || c2_stuck[lane]);
-    assign step   = !update ? 25'd0
-                  : sample_shift[3] ? 25'($signed(c2_step[lane]) >>> 8) : c2_step[lane];
-    assign pedestal_write_data[lane] = c2_pedestal[lane] + step;
+    assign pedestal_write_data[lane] = c2_pedestal[lane] + c2_step[lane];
 
     // The run counts up on a hit and down otherwise, saturating at both ends.
     assign run_moves = c2_hit[lane] ? !c2_run_full[lane] : !c2_run_empty[lane];
