@@ -22,6 +22,7 @@ module cm_engine
   localparam int PEDESTAL_LATENCY = LOOP_LATENCY + 1;
   localparam logic [9:0] FULL_SCALE = 10'd1023;
   localparam logic [13:0] HALF = 14'h2000;    // stored pedestals carry this offset
+  localparam int PEDESTAL_BITS = 24;           // 10 whole and 14 fractional bits
 
   // LOOP BUDGET
   // The pedestal memory is read one cycle ahead of its group, so its loop has
@@ -41,7 +42,7 @@ module cm_engine
 
   typedef struct packed {
     logic [10:0] error;                  // raw minus rounded pedestal
-    logic [24:0] pedestal;               // plus HALF
+    logic [PEDESTAL_BITS-1:0] pedestal;  // plus HALF
     logic        valid_out;              // pad valid and not masked
     logic        updatable;              // pad valid and not saturated
     logic        saturated;
@@ -158,15 +159,18 @@ module cm_engine
 
   // PEDESTAL MEMORY
   // Each pedestal is stored plus one half (HALF), so its rounded value is the
-  // top eleven bits and the adders that use it take plain operands.
+  // top ten bits and the adders that use it take plain operands. A stored
+  // pedestal never exceeds 1023.5 * 2**14, because a load starts it at most
+  // there and every update moves it towards a raw value of at most 1022 plus
+  // one half, so 24 bits hold it.
   //
   // Read one cycle ahead: the address is the group after the one presented,
   // and group 0 while idle, so the word is ready when its group arrives.
   logic [2:0]        pedestal_read_group;
-  logic [3:0][24:0]  pedestal_read;
+  logic [3:0][PEDESTAL_BITS-1:0] pedestal_read;
   logic              pedestal_write;
   logic [2:0]        pedestal_write_group;
-  logic [3:0][24:0]  pedestal_write_data;
+  logic [3:0][PEDESTAL_BITS-1:0] pedestal_write_data;
   logic [7:0]        stored;             // group has been written since reset
 
   assign pedestal_read_group = in_valid ? in_group.group + 3'd1 : 3'd0;
@@ -174,7 +178,7 @@ module cm_engine
   // Idle cycles keep reading group 0 ahead of the next sample. A read that meets
   // the write-back of the same group is skipped, because the block RAM returns
   // undefined data then, and a later idle cycle reads the group again.
-  sdp_ram #(.WIDTH(100), .DEPTH(512)) pedestal_memory (
+  sdp_ram #(.WIDTH(4 * PEDESTAL_BITS), .DEPTH(512)) pedestal_memory (
     .wr_clk(clk), .wr_en(pedestal_write),
     .wr_addr({6'd0, pedestal_write_group}), .wr_data(pedestal_write_data),
     .rd_clk(clk), .rd_en(!(pedestal_write && pedestal_write_group == pedestal_read_group)),
@@ -207,7 +211,7 @@ module cm_engine
   logic [2:0]       s0_group;
   logic [3:0]       s0_pad_valid;
   logic [3:0][9:0]  s0_raw;
-  logic [3:0][10:0] s0_stored_whole;
+  logic [3:0][9:0]  s0_stored_whole;
   logic [3:0][13:0] s0_stored_fraction;
   logic [3:0]       s0_blocked;
 
@@ -223,14 +227,14 @@ module cm_engine
     s0_raw       <= in_group.raw;
     s0_blocked   <= blocked;
     for (int lane = 0; lane < 4; lane++) begin
-      s0_stored_whole[lane]    <= stored[in_group.group] ? pedestal_read[lane][24:14] : 11'd0;
+      s0_stored_whole[lane]    <= stored[in_group.group] ? pedestal_read[lane][23:14] : 10'd0;
       s0_stored_fraction[lane] <= stored[in_group.group] && !pedestal_loading[lane]
                                   ? pedestal_read[lane][13:0] : HALF;
     end
   end
 
   // STAGE 1: ERROR AND EXCLUSION
-  logic [3:0][24:0]  pedestal;
+  logic [3:0][PEDESTAL_BITS-1:0] pedestal;
   logic [3:0][10:0]  error;
   logic [3:0]        saturated;
   logic [3:0]        usable;
@@ -240,9 +244,9 @@ module cm_engine
   assign included = usable & (~s0_blocked | {4{learning}});
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_error
-    assign pedestal[lane] = {pedestal_loaded[lane] ? {1'b0, pedestal_load[lane]} : s0_stored_whole[lane],
+    assign pedestal[lane] = {pedestal_loaded[lane] ? pedestal_load[lane] : s0_stored_whole[lane],
                              s0_stored_fraction[lane]};
-    assign error[lane] = {1'b0, s0_raw[lane]} - pedestal[lane][24:14];
+    assign error[lane] = {1'b0, s0_raw[lane]} - {1'b0, pedestal[lane][23:14]};
     assign saturated[lane] = s0_raw[lane] == '0 || s0_raw[lane] == FULL_SCALE;
     assign usable[lane] = s0_pad_valid[lane] && !mask[lane] && !saturated[lane];
     assign entry[lane] = '{error: error[lane], pedestal: pedestal[lane],
@@ -454,7 +458,7 @@ module cm_engine
   logic [3:0][11:0] c1_margin;           // error minus threshold
   logic [3:0][24:0] c1_difference;       // raw << 14 minus pedestal
   logic [3:0][10:0] c1_error;
-  logic [3:0][24:0] c1_pedestal;
+  logic [3:0][PEDESTAL_BITS-1:0] c1_pedestal;
   logic [3:0][15:0] c1_hit_run;
   logic [3:0]       c1_stuck;
   logic [3:0]       c1_can_hit, c1_full_scale, c1_updatable, c1_valid_out, c1_saturated;
@@ -519,7 +523,7 @@ module cm_engine
   logic [3:0]       c2_hit;
   logic [3:0][14:0] c2_corrected;       // corrected value in bits 14:1
   logic [3:0][24:0] c2_step;
-  logic [3:0][24:0] c2_pedestal;
+  logic [3:0][PEDESTAL_BITS-1:0] c2_pedestal;
   logic [3:0][15:0] c2_hit_run;
   logic [3:0]       c2_run_full, c2_run_empty;
   logic [3:0]       c2_valid_out, c2_saturated;
@@ -561,7 +565,7 @@ module cm_engine
                        : corrected[13] ? 12'h800 : 12'h7FF;
 
     // The update never leaves 0 to 2**24 - 1, so the sum needs no clamp.
-    assign pedestal_write_data[lane] = c2_pedestal[lane] + c2_step[lane];
+    assign pedestal_write_data[lane] = PEDESTAL_BITS'(c2_pedestal[lane] + c2_step[lane]);
 
     // The run counts up on a hit and down otherwise, saturating at both ends.
     assign run_moves = c2_hit[lane] ? !c2_run_full[lane] : !c2_run_empty[lane];
@@ -587,9 +591,9 @@ module cm_engine
   // the block RAM to keep the copy off the update adder.
   logic             readback_write;
   logic [2:0]       readback_group;
-  logic [3:0][10:0] readback_data;
+  logic [3:0][9:0]  readback_data;
   logic [7:0]       readback_stored;
-  logic [3:0][10:0] readback_memory [8];   // distributed RAM
+  logic [3:0][9:0]  readback_memory [8];   // distributed RAM
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -602,9 +606,9 @@ module cm_engine
 
   always_ff @(posedge clk) begin
     readback_group <= c2_group;
-    for (int lane = 0; lane < 4; lane++) readback_data[lane] <= pedestal_write_data[lane][24:14];
+    for (int lane = 0; lane < 4; lane++) readback_data[lane] <= pedestal_write_data[lane][23:14];
     if (readback_write) readback_memory[readback_group] <= readback_data;
-    pedestal_value <= readback_stored[pedestal_pad[4:2]] ? readback_memory[pedestal_pad[4:2]][pedestal_pad[1:0]]
+    pedestal_value <= readback_stored[pedestal_pad[4:2]] ? {1'b0, readback_memory[pedestal_pad[4:2]][pedestal_pad[1:0]]}
                                                          : 11'd0;
   end
 
@@ -625,6 +629,14 @@ module cm_engine
   assign unused = ^{settings, product[32:27], product[9:0]};
 
 `ifndef SYNTHESIS
+  // PEDESTAL RANGE
+  always_ff @(posedge clk)
+    if (!rst && c2_valid)
+      for (int lane = 0; lane < 4; lane++)
+        assert ($signed({2'b00, c2_pedestal[lane]}) + 27'($signed(c2_step[lane])) < 27'sd16777216
+                && $signed({2'b00, c2_pedestal[lane]}) + 27'($signed(c2_step[lane])) >= 0)
+          else $error("pedestal of group %0d lane %0d leaves 24 bits", c2_group, lane);
+
   // LOOP CHECKS
   // A group's hit bits must be written before the same group of the next
   // sample arrives, and its pedestal before the read one cycle ahead of it.
