@@ -227,7 +227,7 @@ module cm_engine
     s0_raw       <= in_group.raw;
     s0_blocked   <= blocked;
     for (int lane = 0; lane < 4; lane++) begin
-      s0_stored_whole[lane]    <= stored[in_group.group] ? pedestal_read[lane][23:14] : 10'd0;
+      s0_stored_whole[lane]    <= stored[in_group.group] ? pedestal_read[lane][PEDESTAL_BITS-1:14] : 10'd0;
       s0_stored_fraction[lane] <= stored[in_group.group] && !pedestal_loading[lane]
                                   ? pedestal_read[lane][13:0] : HALF;
     end
@@ -246,7 +246,7 @@ module cm_engine
   for (genvar lane = 0; lane < 4; lane++) begin : g_error
     assign pedestal[lane] = {pedestal_loaded[lane] ? pedestal_load[lane] : s0_stored_whole[lane],
                              s0_stored_fraction[lane]};
-    assign error[lane] = {1'b0, s0_raw[lane]} - {1'b0, pedestal[lane][23:14]};
+    assign error[lane] = {1'b0, s0_raw[lane]} - {1'b0, pedestal[lane][PEDESTAL_BITS-1:14]};
     assign saturated[lane] = s0_raw[lane] == '0 || s0_raw[lane] == FULL_SCALE;
     assign usable[lane] = s0_pad_valid[lane] && !mask[lane] && !saturated[lane];
     assign entry[lane] = '{error: error[lane], pedestal: pedestal[lane],
@@ -606,7 +606,7 @@ module cm_engine
 
   always_ff @(posedge clk) begin
     readback_group <= c2_group;
-    for (int lane = 0; lane < 4; lane++) readback_data[lane] <= pedestal_write_data[lane][23:14];
+    for (int lane = 0; lane < 4; lane++) readback_data[lane] <= pedestal_write_data[lane][PEDESTAL_BITS-1:14];
     if (readback_write) readback_memory[readback_group] <= readback_data;
     pedestal_value <= readback_stored[pedestal_pad[4:2]] ? {1'b0, readback_memory[pedestal_pad[4:2]][pedestal_pad[1:0]]}
                                                          : 11'd0;
