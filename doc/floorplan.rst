@@ -50,7 +50,7 @@ Setting             Value    Meaning
 ==================  =======  ================================================
 
 A region must also hold free block RAM and multiplier sites for all of its
-hard blocks (17 block RAMs and 5 multipliers for a chain, the stage RAM for a
+hard blocks (17 block RAMs and 9 multipliers for a chain, the stage RAM for a
 port). Block RAM is the scarce kind (197 of 208 used, in four rows of 52
 sites, at rows 22, 46, 70 and 82). The ports claim their sites first, then
 chains 0 to 7 in turn, each taking the free sites nearest its pins. The RX

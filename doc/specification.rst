@@ -1469,13 +1469,13 @@ Unit                        Count  DP16KD      MULT18X18D
 ==========================  =====  ==========  ===========
 Link receiver               8      1 each      0
 Skew buffer                 8      2 each      0
-Common-mode engine          8      5 each      5 each
+Common-mode engine          8      5 each      9 each
 Zero suppressor             8      9 each      0
 Frame builder               1      42          0
 Ethernet port               3      4 each      0
 Register block              1      4           0
 Test-data injectors         1      3           0
-Total                              197 of 208  40 of 156
+Total                              197 of 208  72 of 156
 ==========================  =====  ==========  ===========
 
 Internal streams
