@@ -22,6 +22,7 @@ module cm_engine
   localparam int PEDESTAL_LATENCY = LOOP_LATENCY + 1;
   localparam logic [9:0] FULL_SCALE = 10'd1023;
   localparam logic [13:0] HALF = 14'h2000;    // stored pedestals carry this offset
+  localparam int PEDESTAL_BITS = 24;           // 10 whole and 14 fractional bits
 
   // LOOP BUDGET
   // The pedestal memory is read one cycle ahead of its group, so its loop has
@@ -41,7 +42,7 @@ module cm_engine
 
   typedef struct packed {
     logic [10:0] error;                  // raw minus rounded pedestal
-    logic [24:0] pedestal;               // plus HALF
+    logic [PEDESTAL_BITS-1:0] pedestal;  // plus HALF
     logic        valid_out;              // pad valid and not masked
     logic        updatable;              // pad valid and not saturated
     logic        saturated;
@@ -96,23 +97,21 @@ module cm_engine
 
   // LEARNING
   logic [15:0] learn_left;
-  logic [15:0] learn_length;
+  logic [15:0] learn_count;              // before this sample
   logic        learning;                 // for the sample in phase A
 
-  assign learn_length = frame_start ? settings.learn_samples : learn_samples;
+  always_comb
+    if (!in_group.service_start) learn_count = learn_left;
+    else if (frame_start)        learn_count = settings.learn_samples;
+    else                         learn_count = learn_samples;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       learn_left <= '0;
       learning   <= 1'b0;
     end else if (sample_start) begin
-      if (in_group.service_start) begin
-        learning   <= learn_length != 0;
-        learn_left <= learn_length - 16'(learn_length != 0);
-      end else begin
-        learning   <= learn_left != 0;
-        learn_left <= learn_left - 16'(learn_left != 0);
-      end
+      learning   <= learn_count != 0;
+      learn_left <= learn_count - 16'(learn_count != 0);
     end
 
   // SAMPLE TAG
@@ -160,15 +159,18 @@ module cm_engine
 
   // PEDESTAL MEMORY
   // Each pedestal is stored plus one half (HALF), so its rounded value is the
-  // top eleven bits and the adders that use it take plain operands.
+  // top ten bits and the adders that use it take plain operands. A stored
+  // pedestal never exceeds 1023.5 * 2**14, because a load starts it at most
+  // there and every update moves it towards a raw value of at most 1022 plus
+  // one half, so 24 bits hold it.
   //
   // Read one cycle ahead: the address is the group after the one presented,
   // and group 0 while idle, so the word is ready when its group arrives.
   logic [2:0]        pedestal_read_group;
-  logic [3:0][24:0]  pedestal_read;
+  logic [3:0][PEDESTAL_BITS-1:0] pedestal_read;
   logic              pedestal_write;
   logic [2:0]        pedestal_write_group;
-  logic [3:0][24:0]  pedestal_write_data;
+  logic [3:0][PEDESTAL_BITS-1:0] pedestal_write_data;
   logic [7:0]        stored;             // group has been written since reset
 
   assign pedestal_read_group = in_valid ? in_group.group + 3'd1 : 3'd0;
@@ -176,7 +178,7 @@ module cm_engine
   // Idle cycles keep reading group 0 ahead of the next sample. A read that meets
   // the write-back of the same group is skipped, because the block RAM returns
   // undefined data then, and a later idle cycle reads the group again.
-  sdp_ram #(.WIDTH(100), .DEPTH(512)) pedestal_memory (
+  sdp_ram #(.WIDTH(4 * PEDESTAL_BITS), .DEPTH(512)) pedestal_memory (
     .wr_clk(clk), .wr_en(pedestal_write),
     .wr_addr({6'd0, pedestal_write_group}), .wr_data(pedestal_write_data),
     .rd_clk(clk), .rd_en(!(pedestal_write && pedestal_write_group == pedestal_read_group)),
@@ -190,15 +192,16 @@ module cm_engine
   // of that sample already uses the new value.
   logic [31:0] prev_hit;
   logic [33:0] prev_hit_edged;           // pads -1 and 32 never hit
-  logic [31:0] blocked;
+  logic [5:0]  window;                   // pads 4g - 1 to 4g + 4
+  logic [3:0]  blocked;
   logic        neighbours_next;
 
   assign neighbours_next = frame_start ? neighbour_exclusion : neighbours;
   assign prev_hit_edged  = {1'b0, prev_hit, 1'b0};
+  assign window          = prev_hit_edged[{1'b0, in_group.group, 2'b00} +: 6];
 
-  for (genvar pad = 0; pad < PADS; pad++) begin : g_blocked
-    assign blocked[pad] = prev_hit_edged[pad + 1]
-                       || (neighbours_next && (prev_hit_edged[pad] || prev_hit_edged[pad + 2]));
+  for (genvar lane = 0; lane < 4; lane++) begin : g_blocked
+    assign blocked[lane] = window[lane + 1] || (neighbours_next && (window[lane] || window[lane + 2]));
   end
 
   // STAGE 0: INPUT
@@ -208,7 +211,7 @@ module cm_engine
   logic [2:0]       s0_group;
   logic [3:0]       s0_pad_valid;
   logic [3:0][9:0]  s0_raw;
-  logic [3:0][10:0] s0_stored_whole;
+  logic [3:0][9:0]  s0_stored_whole;
   logic [3:0][13:0] s0_stored_fraction;
   logic [3:0]       s0_blocked;
 
@@ -222,16 +225,16 @@ module cm_engine
     s0_group     <= in_group.group;
     s0_pad_valid <= in_group.valid;
     s0_raw       <= in_group.raw;
-    s0_blocked   <= blocked[{in_group.group, 2'b00} +: 4];
+    s0_blocked   <= blocked;
     for (int lane = 0; lane < 4; lane++) begin
-      s0_stored_whole[lane]    <= stored[in_group.group] ? pedestal_read[lane][24:14] : 11'd0;
+      s0_stored_whole[lane]    <= stored[in_group.group] ? pedestal_read[lane][PEDESTAL_BITS-1:14] : 10'd0;
       s0_stored_fraction[lane] <= stored[in_group.group] && !pedestal_loading[lane]
                                   ? pedestal_read[lane][13:0] : HALF;
     end
   end
 
   // STAGE 1: ERROR AND EXCLUSION
-  logic [3:0][24:0]  pedestal;
+  logic [3:0][PEDESTAL_BITS-1:0] pedestal;
   logic [3:0][10:0]  error;
   logic [3:0]        saturated;
   logic [3:0]        usable;
@@ -241,9 +244,9 @@ module cm_engine
   assign included = usable & (~s0_blocked | {4{learning}});
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_error
-    assign pedestal[lane] = {pedestal_loaded[lane] ? {1'b0, pedestal_load[lane]} : s0_stored_whole[lane],
+    assign pedestal[lane] = {pedestal_loaded[lane] ? pedestal_load[lane] : s0_stored_whole[lane],
                              s0_stored_fraction[lane]};
-    assign error[lane] = {1'b0, s0_raw[lane]} - pedestal[lane][24:14];
+    assign error[lane] = {1'b0, s0_raw[lane]} - {1'b0, pedestal[lane][PEDESTAL_BITS-1:14]};
     assign saturated[lane] = s0_raw[lane] == '0 || s0_raw[lane] == FULL_SCALE;
     assign usable[lane] = s0_pad_valid[lane] && !mask[lane] && !saturated[lane];
     assign entry[lane] = '{error: error[lane], pedestal: pedestal[lane],
@@ -336,8 +339,10 @@ module cm_engine
   logic               sample_fallback;
   logic               sample_learning;
   logic [3:0]         sample_shift;
+  logic [15:0]        sample_scale;        // 2 ** (15 - shift)
   logic [15:0]        sample_stuck_below;  // stuck from here after the increment, limit above zero
   logic               stuck_limit_zero;
+  logic               stuck_from_zero;     // a run of zero is stuck
 
   assign fallback = count_included < min_pads;
   assign count    = fallback ? count_usable : count_included;
@@ -353,8 +358,10 @@ module cm_engine
       sample_fallback    <= fallback;
       sample_learning    <= learning;
       sample_shift       <= learning ? learn_shift : ped_shift;
+      sample_scale       <= 16'h8000 >> (learning ? learn_shift : ped_shift);
       sample_stuck_below <= stuck_limit - 16'd1;
       stuck_limit_zero   <= stuck_limit == 0;
+      stuck_from_zero    <= stuck_limit <= 1;
       correct_sample     <= in_sample;
       correct_pos        <= in_pos;
     end
@@ -451,8 +458,9 @@ module cm_engine
   logic [3:0][11:0] c1_margin;           // error minus threshold
   logic [3:0][24:0] c1_difference;       // raw << 14 minus pedestal
   logic [3:0][10:0] c1_error;
-  logic [3:0][24:0] c1_pedestal;
+  logic [3:0][PEDESTAL_BITS-1:0] c1_pedestal;
   logic [3:0][15:0] c1_hit_run;
+  logic [3:0]       c1_stuck;
   logic [3:0]       c1_can_hit, c1_full_scale, c1_updatable, c1_valid_out, c1_saturated;
 
   always_ff @(posedge clk or posedge rst)
@@ -468,6 +476,8 @@ module cm_engine
       c1_error[lane]      <= c0_entry[lane].error;
       c1_pedestal[lane]   <= c0_entry[lane].pedestal;
       c1_hit_run[lane]    <= stored[c0_group] ? hit_run_read[lane] : 16'd0;
+      c1_stuck[lane]      <= stored[c0_group] ? stuck_limit_zero || hit_run_read[lane] >= sample_stuck_below
+                                              : stuck_from_zero;
       c1_can_hit[lane]    <= c0_entry[lane].valid_out && !sample_learning;
       c1_full_scale[lane] <= c0_entry[lane].full_scale;
       c1_updatable[lane]  <= c0_entry[lane].updatable;
@@ -488,17 +498,35 @@ module cm_engine
     assign hit[lane] = c1_can_hit[lane] && (!hit_margin[lane][14] || c1_full_scale[lane]);
   end
 
-  // The pedestal step is shifted by the low three bits of the shift here and
-  // by its top bit in the next stage.
+  // The pedestal step is the difference shifted right by the sample's shift.
+  // Its top 18 bits are multiplied by 2 ** (15 - shift) and its low 7 bits
+  // go through a small shifter. The two parts never overlap, because the
+  // product has 7 - shift zero bits at the bottom, so they are merged by OR.
+  // A step that is not applied is cleared through the reset of its register.
+  logic [3:0]       update;
+  logic [3:0][24:0] step;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_step
+    logic signed [34:0] scaled;
+    logic [6:0]         fraction;
+    logic               unused_scaled;
+
+    assign update[lane] = c1_updatable[lane] && (!hit[lane] || c1_stuck[lane]);
+    assign scaled       = $signed(c1_difference[lane][24:7]) * $signed({1'b0, sample_scale});
+    assign fraction     = c1_difference[lane][6:0] >> sample_shift;
+    assign step[lane]   = {scaled[32:15], scaled[14:8] | fraction};
+    assign unused_scaled = ^{scaled[34:33], scaled[7:0]};
+  end
+
   logic             c2_valid;
   logic [2:0]       c2_group;
   logic [3:0]       c2_hit;
   logic [3:0][14:0] c2_corrected;       // corrected value in bits 14:1
   logic [3:0][24:0] c2_step;
-  logic [3:0][24:0] c2_pedestal;
+  logic [3:0][PEDESTAL_BITS-1:0] c2_pedestal;
   logic [3:0][15:0] c2_hit_run;
   logic [3:0]       c2_run_full, c2_run_empty;
-  logic [3:0]       c2_stuck, c2_updatable, c2_valid_out, c2_saturated;
+  logic [3:0]       c2_valid_out, c2_saturated;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -515,13 +543,11 @@ module cm_engine
     for (int lane = 0; lane < 4; lane++) begin
       c2_corrected[lane] <= {{3{c1_error[lane][10]}}, c1_error[lane], 1'b0}
                           - {c1_product[lane][24], c1_product[lane][24:11]};
-      c2_step[lane]      <= $signed(c1_difference[lane]) >>> sample_shift[2:0];
+      c2_step[lane]      <= update[lane] ? step[lane] : 25'd0;
       c2_pedestal[lane]  <= c1_pedestal[lane];
       c2_hit_run[lane]   <= c1_hit_run[lane];
       c2_run_full[lane]  <= &c1_hit_run[lane];
       c2_run_empty[lane] <= c1_hit_run[lane] == 16'd0;
-      c2_stuck[lane]     <= stuck_limit_zero || c1_hit_run[lane] >= sample_stuck_below;
-      c2_updatable[lane] <= c1_updatable[lane];
       c2_valid_out[lane] <= c1_valid_out[lane];
       c2_saturated[lane] <= c1_saturated[lane];
     end
@@ -532,19 +558,14 @@ module cm_engine
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_write
     logic [13:0] corrected;
-    logic        update;
     logic        run_moves;
-    logic [24:0] step;
 
     assign corrected   = c2_corrected[lane][14:1];
     assign value[lane] = corrected[13:11] == {3{corrected[13]}} ? corrected[11:0]
                        : corrected[13] ? 12'h800 : 12'h7FF;
 
     // The update never leaves 0 to 2**24 - 1, so the sum needs no clamp.
-    assign update = c2_updatable[lane] && (!c2_hit[lane] || c2_stuck[lane]);
-    assign step   = !update ? 25'd0
-                  : sample_shift[3] ? 25'($signed(c2_step[lane]) >>> 8) : c2_step[lane];
-    assign pedestal_write_data[lane] = c2_pedestal[lane] + step;
+    assign pedestal_write_data[lane] = PEDESTAL_BITS'(c2_pedestal[lane] + c2_step[lane]);
 
     // The run counts up on a hit and down otherwise, saturating at both ends.
     assign run_moves = c2_hit[lane] ? !c2_run_full[lane] : !c2_run_empty[lane];
@@ -570,9 +591,9 @@ module cm_engine
   // the block RAM to keep the copy off the update adder.
   logic             readback_write;
   logic [2:0]       readback_group;
-  logic [3:0][10:0] readback_data;
+  logic [3:0][9:0]  readback_data;
   logic [7:0]       readback_stored;
-  logic [3:0][10:0] readback_memory [8];   // distributed RAM
+  logic [3:0][9:0]  readback_memory [8];   // distributed RAM
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -585,9 +606,9 @@ module cm_engine
 
   always_ff @(posedge clk) begin
     readback_group <= c2_group;
-    for (int lane = 0; lane < 4; lane++) readback_data[lane] <= pedestal_write_data[lane][24:14];
+    for (int lane = 0; lane < 4; lane++) readback_data[lane] <= pedestal_write_data[lane][PEDESTAL_BITS-1:14];
     if (readback_write) readback_memory[readback_group] <= readback_data;
-    pedestal_value <= readback_stored[pedestal_pad[4:2]] ? readback_memory[pedestal_pad[4:2]][pedestal_pad[1:0]]
+    pedestal_value <= readback_stored[pedestal_pad[4:2]] ? {1'b0, readback_memory[pedestal_pad[4:2]][pedestal_pad[1:0]]}
                                                          : 11'd0;
   end
 
@@ -608,6 +629,14 @@ module cm_engine
   assign unused = ^{settings, product[32:27], product[9:0]};
 
 `ifndef SYNTHESIS
+  // PEDESTAL RANGE
+  always_ff @(posedge clk)
+    if (!rst && c2_valid)
+      for (int lane = 0; lane < 4; lane++)
+        assert ($signed({2'b00, c2_pedestal[lane]}) + 27'($signed(c2_step[lane])) < 27'sd16777216
+                && $signed({2'b00, c2_pedestal[lane]}) + 27'($signed(c2_step[lane])) >= 0)
+          else $error("pedestal of group %0d lane %0d leaves 24 bits", c2_group, lane);
+
   // LOOP CHECKS
   // A group's hit bits must be written before the same group of the next
   // sample arrives, and its pedestal before the read one cycle ahead of it.
