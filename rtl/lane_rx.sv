@@ -138,7 +138,7 @@ module lane_rx (
       delay_loadn <= 1'b1;
       if (delay_move) begin
         delay_move <= 1'b0;
-        tap        <= tap + 1'b1;
+        tap        <= 7'(ripple_up(10'(tap)));
         settle     <= 3'(SETTLE_CYCLES);
       end else if (delay_loadn && step_now && tap != target) begin
         delay_move <= 1'b1;
@@ -289,7 +289,7 @@ module lane_rx (
       hunt_allow   <= '1;
 
       // Frame word counter, overridden below by the hunt.
-      if (word_ok) index <= (index == 5'(WORDS - 1)) ? '0 : index + 1'b1;
+      if (word_ok) index <= (index == 5'(WORDS - 1)) ? '0 : 5'(ripple_up(10'(index)));
 
       case (state)
         START: begin
@@ -315,7 +315,7 @@ module lane_rx (
             good_count <= '0;
             state      <= CHECK;
           end else if (hunt_words != 5'(WORDS - 1)) begin
-            hunt_words <= hunt_words + 1'b1;
+            hunt_words <= 5'(ripple_up(10'(hunt_words)));
           end else if (probe != 3'(LAST_PROBE)) begin
             probe <= probe + 1'b1;
             state <= HUNT_WAIT;
@@ -386,7 +386,7 @@ module lane_rx (
         VERIFY_WAIT: begin
           if (hunt_words != 0) begin
             bubble     <= 1'b1;
-            hunt_words <= (hunt_words == 5'(WORDS - 1)) ? '0 : hunt_words + 1'b1;
+            hunt_words <= (hunt_words == 5'(WORDS - 1)) ? '0 : 5'(ripple_up(10'(hunt_words)));
           end else if (undo_shifts != 0) begin
             undo_shifts <= undo_shifts - 1'b1;
             if (slip == 2'd0) hunt_words <= 5'd1;
@@ -401,7 +401,7 @@ module lane_rx (
             if (!good_a) begin
               state <= START;
             end else if (good_count == 3'(TRAIN_GOOD_FRAMES - 1)) begin
-              expected_tag   <= tag_now + 1'b1;
+              expected_tag   <= 7'(ripple_up(10'(tag_now)));
               bad_sync_count <= '0;
               trained        <= 1'b1;
               state          <= DATA;
@@ -414,7 +414,7 @@ module lane_rx (
           if (end_of_frame) begin
             frame_valid  <= 1'b1;
             crc_error    <= sync_a && !good_a;
-            expected_tag <= tag_now + 1'b1;
+            expected_tag <= 7'(ripple_up(10'(tag_now)));
             if (sync_a) begin
               bad_sync_count <= '0;
             end else if (bad_sync_count == 2'(SYNC_LOSS_FRAMES - 1)) begin

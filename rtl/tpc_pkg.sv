@@ -199,4 +199,16 @@ package tpc_pkg;
     return crc;
   endfunction
 
+  // Plus one as a ripple of XORs. Yosys maps a $add to a carry chain, which
+  // for a small counter costs more cells than the LUTs, because the packer
+  // adds a feed-in and a feed-out cell to every chain.
+  function automatic logic [9:0] ripple_up(input logic [9:0] value);
+    logic carry;
+    carry = 1'b1;
+    for (int i = 0; i < 10; i++) begin
+      ripple_up[i] = value[i] ^ carry;
+      carry        = carry & value[i];
+    end
+  endfunction
+
 endpackage
