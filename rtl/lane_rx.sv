@@ -83,27 +83,23 @@ module lane_rx (
   assign window_next = {word_now, gear};
 
   // A later shift in the scan moves both streams one bit, so stream A takes
-  // the word of B and B the word one bit later. After a shift from slip 3 the
-  // words come from field 4 and the slip wraps to 0. The next word is then a
-  // bubble, so the padding bit of window_wide is never used.
-  logic [8:0]      window_wide;
-  logic [4:0][4:0] offset_pair;              // field starting n bits after bit 7
+  // the word of B and B the word one bit later. A shift from slip 3 wraps the
+  // slip to 0 and makes the next word a bubble. The bubble word is never
+  // read, so it is taken at slip 0 and the mux needs no fifth field.
+  logic [3:0][4:0] offset_pair;              // field starting n bits after bit 7
   logic [3:0]      hunt_found;               // sync field at a slip still allowed
   logic            hunt_take, undo_step, shift_later;
   logic [1:0]      slip_back, slip_chosen;  // slip_chosen is the next slip without a later shift
-  logic [2:0]      field_next;               // field of the next slip
   logic [4:0]      slip_pair;
 
-  assign window_wide = {window_next, 1'b0};
-
-  for (genvar n = 0; n < 5; n++) begin : g_offset_pair
-    assign offset_pair[n] = window_wide[8 - n -: 5];
+  for (genvar n = 0; n < 4; n++) begin : g_offset_pair
+    assign offset_pair[n] = window_next[7 - n -: 5];
   end
 
   assign slip_back = slip - 1'b1;
   assign slip_pair = offset_pair[slip];
 
-  always_ff @(posedge clk) word_pair <= offset_pair[field_next];
+  always_ff @(posedge clk) word_pair <= offset_pair[slip_next];
 
   assign word_a = word_pair[4:1];
   assign word_b = word_pair[3:0];
@@ -246,8 +242,7 @@ module lane_rx (
   assign undo_step   = state == VERIFY_WAIT && hunt_words == 0 && undo_shifts != 0;
   assign shift_later = state == SCAN && end_of_frame && !good_a && good_b;
   assign slip_chosen = hunt_take ? hunt_slip : undo_step ? slip_back : slip;
-  assign field_next  = shift_later ? 3'(slip) + 3'd1 : {1'b0, slip_chosen};
-  assign slip_next   = field_next[1:0];
+  assign slip_next   = shift_later ? slip + 1'b1 : slip_chosen;
 
   logic [6:0] tag_now;
   assign tag_now = good_a ? body[87:81] : expected_tag;
