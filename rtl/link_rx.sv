@@ -100,7 +100,7 @@ module link_rx #(
 
   logic       eye_busy, eye_primed;
   logic [3:0] eye_lane, eye_waiting, eye_next_lane;
-  logic [6:0] eye_setting, setting_ahead;
+  logic [6:0] eye_setting, setting_ahead, setting_next;
   logic [2:0] eye_probe;
   logic       entry_clean, entry_later, continues, becomes_best;
   logic       entry_scanned;                 // eye_setting >= 16 eye_probe - 15
@@ -116,10 +116,12 @@ module link_rx #(
   assign results_rd_en = |eye_next_lane;
 
   always_comb begin
-    results_rd_addr = {2'd0, !eye_busy ? 7'd0 : (eye_primed ? eye_setting + 7'd2 : 7'd1)};
+    results_rd_addr = {2'd0, !eye_busy ? 7'd0 : (eye_primed ? {6'(tpc_pkg::ripple_up(10'(eye_setting[6:1]))), eye_setting[0]} : 7'd1)};
     for (int k = 0; k < 4; k++)
       if (eye_next_lane[k]) results_rd_addr[8:7] = 2'(k);
   end
+
+  assign setting_next = 7'(tpc_pkg::ripple_up(10'(eye_setting)));
 
   always_comb begin
     eye_probe = '0;
@@ -127,7 +129,7 @@ module link_rx #(
       if (eye_lane[k]) eye_probe = scan_probe[k];
   end
 
-  assign setting_ahead = eye_setting + 7'(eye_primed);
+  assign setting_ahead = eye_primed ? setting_next : eye_setting;
 
   always_ff @(posedge word_clk) begin
     results_q     <= results_rd_data;
@@ -174,7 +176,7 @@ module link_rx #(
     end else if (!eye_primed) begin
       eye_primed  <= 1'b1;
     end else begin
-      eye_setting <= eye_setting + 1'b1;
+      eye_setting <= setting_next;
       run_start   <= next_run_start;
       run_length  <= next_run_length;
       run_centre  <= next_run_centre;
@@ -275,7 +277,7 @@ module link_rx #(
     else if (restart) untrained_cycles <= '0;
     else if (!sweep)  untrained_cycles <= untrained_cycles + 1'b1;
 
-  assign sweep = untrained_cycles >= 10'd800;
+  assign sweep = tpc_pkg::at_least(16'(untrained_cycles), 16'd800);
 
   always_ff @(posedge word_clk or posedge word_rst)
     if (word_rst) begin
@@ -290,10 +292,11 @@ module link_rx #(
   // HALF SELECT
   // Each half is taken into its own register as it is picked, and the
   // register is cleared when it is not, so the select becomes an OR of eight
-  // registers and the clear maps to the flip-flop reset. The register samples
-  // the pads a cycle before source is set. That is the same value, because a
-  // lane's pads change only with its frame_valid and the lane is picked at
-  // least two and at most twelve cycles later, long before its next frame.
+  // registers and the clear maps to the flip-flop reset. The register loads
+  // at the edge that sets source, so it holds the pads from before that edge.
+  // They are the same, because a lane's pads change only with its frame_valid
+  // and the lane is picked two to twelve cycles later, long before its next
+  // frame.
   logic [7:0][39:0] half_held;
   logic [39:0]      half;
   logic [5:0]       slot;
@@ -320,10 +323,12 @@ module link_rx #(
 
 `ifndef SYNTHESIS
   // HELD HALF CHECK
-  always @(posedge word_clk)
-    for (int k = 0; k < 4; k++)
-      if (!word_rst && source[2 * k +: 2] != 0 && frame_valid[k])
-        $error("link_rx: lane %0d pads changed in the cycle they were picked", k);
+  for (genvar k = 0; k < 4; k++) begin : g_held_check
+    always @(posedge word_clk)
+      if (!word_rst && ((source[2 * k] && half_held[2 * k] != frame_pads[k][79:40]) ||
+                        (source[2 * k + 1] && half_held[2 * k + 1] != frame_pads[k][39:0])))
+        $error("link_rx: held half of lane %0d differs from its pads", k);
+  end
 `endif
 
   // RECORD EPOCH

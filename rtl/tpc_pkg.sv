@@ -211,4 +211,14 @@ package tpc_pkg;
     end
   endfunction
 
+  // value >= limit for a constant limit, as a ripple of ANDs and ORs from the
+  // least significant bit. A compare written with >= becomes a subtraction on
+  // a carry chain.
+  function automatic logic at_least(input logic [15:0] value, input logic [15:0] limit);
+    logic result;
+    result = 1'b1;
+    for (int i = 0; i < 16; i++) result = limit[i] ? value[i] && result : value[i] || result;
+    return result;
+  endfunction
+
 endpackage
