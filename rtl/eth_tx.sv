@@ -194,20 +194,81 @@ module eth_tx (
   // The header goes out of a word register, loaded a cycle ahead with the word of the next byte,
   // so that no 42-way byte choice lies in front of the output stage. The word's index is a counter
   // of its own, kept beside the byte index, so no subtraction lies in front of the word choice.
-  logic [15:0][31:0] udp_words, arp_words;
+  // The kind is chosen word by word ahead of the word choice, so the words
+  // that both headers share (the addresses of the Ethernet header) need no
+  // second multiplexer.
+  logic [15:0][31:0] udp_words, arp_words, header_words;
   logic [3:0]        header_next;                // word of the next byte
   logic [31:0]       header_word;
 
   assign udp_words = {176'b0, udp_header};
   assign arp_words = {176'b0, arp_header};
 
-  always_ff @(posedge clk)
-    header_word <= kind == KIND_ARP ? arp_words[header_next] : udp_words[header_next];
+  for (genvar w = 0; w < 16; w++) begin : g_header_word
+    assign header_words[w] = kind == KIND_ARP ? arp_words[w] : udp_words[w];
+  end
+
+  always_ff @(posedge clk) header_word <= header_words[header_next];
+
+  // IPV4 HEADER CHECKSUM
+  // One adder sums the constant words and the 28 header bytes of the length,
+  // then the identification and both addresses, then folds the carries twice.
+  // The three variable words are read through the header word register in
+  // the preamble, which saves an operand multiplexer.
+  logic [19:0] checksum_base;
+  logic [15:0] checksum_word;
+
+  always_comb
+    case (count[2:0])
+      3'd0: begin
+        checksum_base = 20'h0C52D;
+        checksum_word = {5'b0, payload_bytes};
+      end
+      3'd1, 3'd2, 3'd4: begin
+        checksum_base = checksum_sum;
+        checksum_word = header_word[31:16];
+      end
+      3'd3, 3'd5: begin
+        checksum_base = checksum_sum;
+        checksum_word = header_word[15:0];
+      end
+      default: begin
+        checksum_base = {4'b0, checksum_sum[15:0]};
+        checksum_word = {12'b0, checksum_sum[19:16]};
+      end
+    endcase
 
 `ifndef SYNTHESIS
+  // Word 5 holds the identification, words 3 and 2 the source and destination address.
+  logic [3:0] header_next_expected;
+
+  always_comb
+    if (state == HEADER)
+      header_next_expected = 4'((header_index - 6'd1) >> 2);
+    else if (state == PREAMBLE)
+      header_next_expected = count[2:0] == 3'd0 ? 4'd5 : count[2:0] <= 3'd2 ? 4'd3 : count[2:0] <= 3'd4 ? 4'd2 : 4'd10;
+    else
+      header_next_expected = 4'd10;
+
   always_ff @(posedge clk)
-    if (!rst && header_next != (state == HEADER ? 4'((header_index - 6'd1) >> 2) : 4'd10))
+    if (!rst && header_next != header_next_expected)
       $error("eth_tx: header word %0d for byte index %0d", header_next, header_index);
+
+  logic [15:0] checksum_expected;
+
+  always_comb
+    case (count[2:0])
+      3'd1:    checksum_expected = head_id;
+      3'd2:    checksum_expected = head_source_ip[31:16];
+      3'd3:    checksum_expected = head_source_ip[15:0];
+      3'd4:    checksum_expected = head_dest_ip[31:16];
+      3'd5:    checksum_expected = head_dest_ip[15:0];
+      default: checksum_expected = checksum_word;
+    endcase
+
+  always_ff @(posedge clk)
+    if (!rst && state == PREAMBLE && (kind == KIND_DATA || kind == KIND_REPLY) && checksum_word != checksum_expected)
+      $error("eth_tx: checksum operand %h in preamble byte %0d, expected %h", checksum_word, count[2:0], checksum_expected);
 `endif
 
   assign header_byte  = header_word[{header_index[1:0], 3'b000} +: 8];
@@ -313,6 +374,7 @@ module eth_tx (
                 head_id <= ident;
                 ident   <= ident + 1'b1;
               end
+              header_next <= 4'd5;
             end
           end
 
@@ -335,16 +397,12 @@ module eth_tx (
               head_udp_length <= 16'(payload_bytes) + 16'd8;
             end
 
-            // IPv4 header checksum: constant words and the 28 header bytes of the length first
             case (count[2:0])
-              3'd0:    checksum_sum <= 20'h0C52D + {9'b0, payload_bytes};
-              3'd1:    checksum_sum <= checksum_sum + {4'b0, head_id};
-              3'd2:    checksum_sum <= checksum_sum + {4'b0, head_source_ip[31:16]};
-              3'd3:    checksum_sum <= checksum_sum + {4'b0, head_source_ip[15:0]};
-              3'd4:    checksum_sum <= checksum_sum + {4'b0, head_dest_ip[31:16]};
-              3'd5:    checksum_sum <= checksum_sum + {4'b0, head_dest_ip[15:0]};
-              default: checksum_sum <= {4'b0, checksum_sum[15:0]} + {16'b0, checksum_sum[19:16]};
+              3'd0, 3'd1: header_next <= 4'd3;
+              3'd2, 3'd3: header_next <= 4'd2;
+              default:    header_next <= 4'd10;
             endcase
+            checksum_sum <= checksum_base + {4'b0, checksum_word};
 
             if (count[2:0] == 3'd7) begin
               state <= kind == KIND_STORED ? BODY : HEADER;
