@@ -150,9 +150,9 @@ module eth_request (
       if (reply_take) begin
         if (rsp_word[32]) begin
           reply_ready <= 1'b1;
-          reply_words <= fill < 9'(REPLY_MAX_WORDS) ? fill + 1'b1 : 9'(REPLY_MAX_WORDS);
+          reply_words <= !tpc_pkg::at_least(16'(fill), 16'(REPLY_MAX_WORDS)) ? fill + 1'b1 : 9'(REPLY_MAX_WORDS);
           fill        <= '0;
-        end else if (fill < 9'(REPLY_MAX_WORDS)) begin
+        end else if (!tpc_pkg::at_least(16'(fill), 16'(REPLY_MAX_WORDS))) begin
           fill <= fill + 1'b1;
         end
       end

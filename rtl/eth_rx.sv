@@ -86,7 +86,7 @@ module eth_rx (
     lengths_agree    <= word17[15:0] == udp_length + 16'd20;
     ip_frame_last    <= {1'b0, word17[15:0]} + 17'd17;
     udp_words        <= 8'((udp_length - 16'd8) >> 2);
-    request_size_ok  <= udp_length >= 16'd12 && udp_length <= 16'(REQUEST_MAX_BYTES + 8) &&
+    request_size_ok  <= tpc_pkg::at_least(udp_length, 16'd12) && !tpc_pkg::at_least(udp_length, 16'(REQUEST_MAX_BYTES + 9)) &&
                         udp_length[1:0] == 2'b00;
   end
 
@@ -99,8 +99,8 @@ module eth_rx (
                        to_register_port && lengths_agree;
     ip_length_seen  <= state == BODY && {6'b0, offset} >= ip_frame_last &&
                        !(offset == '1 && ip_frame_last == 17'd2047);
-    frame_long      <= state == BODY && offset >= 11'd63;
-    payload_reached <= state == BODY && offset >= 11'(PAYLOAD_START + 2);
+    frame_long      <= state == BODY && tpc_pkg::at_least(16'(offset), 16'd63);
+    payload_reached <= state == BODY && tpc_pkg::at_least(16'(offset), 16'(PAYLOAD_START + 2));
   end
 
   assign frame_ok  = crc == CRC_RESIDUE && !error_seen && frame_long;
@@ -215,7 +215,7 @@ module eth_rx (
             endcase
 
             // IPv4 header checksum over bytes 14 to 33
-            if (offset >= 11'd15 && offset <= 11'd33 && offset[0])
+            if (tpc_pkg::at_least(16'(offset), 16'd15) && !tpc_pkg::at_least(16'(offset), 16'd34) && offset[0])
               checksum_sum <= checksum_sum + {4'b0, shift_next[15:0]};
             if (offset == 11'd34 || offset == 11'd35)
               checksum_sum <= {4'b0, checksum_sum[15:0]} + {16'b0, checksum_sum[19:16]};

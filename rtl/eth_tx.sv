@@ -91,7 +91,7 @@ module eth_tx (
 
   for (genvar i = 0; i < 2; i++) begin : g_slot
     sdp_ram #(.WIDTH(32), .DEPTH(512)) slot_ram (
-      .wr_clk(clk), .wr_en(accept && write_slot == 1'(i) && write_count < 9'(SLOT_WORDS)),
+      .wr_clk(clk), .wr_en(accept && write_slot == 1'(i) && !tpc_pkg::at_least(16'(write_count), 16'(SLOT_WORDS))),
       .wr_addr(write_count), .wr_data(pkt_data),
       .rd_clk(clk), .rd_en(word_rd_en && read_slot == 1'(i)), .rd_addr(word_addr), .rd_data(slot_word[i]));
   end
@@ -114,10 +114,10 @@ module eth_tx (
       if (accept) begin
         if (pkt_last) begin
           slot_full[write_slot]  <= 1'b1;
-          slot_words[write_slot] <= write_count < 9'(SLOT_WORDS) ? write_count + 1'b1 : 9'(SLOT_WORDS);
+          slot_words[write_slot] <= !tpc_pkg::at_least(16'(write_count), 16'(SLOT_WORDS)) ? write_count + 1'b1 : 9'(SLOT_WORDS);
           write_slot             <= !write_slot;
           write_count            <= '0;
-        end else if (write_count < 9'(SLOT_WORDS)) begin
+        end else if (!tpc_pkg::at_least(16'(write_count), 16'(SLOT_WORDS))) begin
           write_count <= write_count + 1'b1;
         end
       end
@@ -389,9 +389,9 @@ module eth_tx (
             if (count[2:0] == 3'd0) begin
               payload_last    <= payload_bytes - 1'b1;
               if (kind == KIND_STORED)
-                body_last <= payload_bytes < 11'(MIN_FRAME_BYTES) ? 11'(MIN_FRAME_BYTES - 1) : payload_bytes - 1'b1;
+                body_last <= !tpc_pkg::at_least(16'(payload_bytes), 16'(MIN_FRAME_BYTES)) ? 11'(MIN_FRAME_BYTES - 1) : payload_bytes - 1'b1;
               else
-                body_last <= payload_bytes < 11'(MIN_BODY_BYTES) ? 11'(MIN_BODY_BYTES - 1) : payload_bytes - 1'b1;
+                body_last <= !tpc_pkg::at_least(16'(payload_bytes), 16'(MIN_BODY_BYTES)) ? 11'(MIN_BODY_BYTES - 1) : payload_bytes - 1'b1;
               in_payload      <= payload_bytes != '0;
               head_ip_length  <= 16'(payload_bytes) + 16'd28;
               head_udp_length <= 16'(payload_bytes) + 16'd8;

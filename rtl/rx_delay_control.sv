@@ -40,7 +40,7 @@ module rx_delay_control #(
         end
         3'd4: begin
           move    <= 1'b0;
-          setting <= direction ? setting - 1'b1 : setting + 1'b1;
+          setting <= setting + (direction ? 7'h7F : 7'h01);
           phase   <= 3'd5;
         end
         default: phase <= phase + 1'b1;
