@@ -62,6 +62,15 @@ module eth_rx (
 
   assign shift_next = {shift, rx_data};
 
+  // One adder sums the header words and folds the carries.
+  logic        checksum_fold;
+  logic [19:0] checksum_base;
+  logic [15:0] checksum_word;
+
+  assign checksum_fold = offset[5:1] == 5'd17;
+  assign checksum_base = checksum_fold ? {4'b0, checksum_sum[15:0]} : checksum_sum;
+  assign checksum_word = checksum_fold ? {12'b0, checksum_sum[19:16]} : shift_next[15:0];
+
   eth_crc32 crc_step (.crc_in(crc), .data(rx_data), .crc_out(crc_next));
 
   // FIELD CHECKS
@@ -214,11 +223,10 @@ module eth_rx (
               default: ;
             endcase
 
-            // IPv4 header checksum over bytes 14 to 33
-            if (tpc_pkg::at_least(16'(offset), 16'd15) && !tpc_pkg::at_least(16'(offset), 16'd34) && offset[0])
-              checksum_sum <= checksum_sum + {4'b0, shift_next[15:0]};
-            if (offset == 11'd34 || offset == 11'd35)
-              checksum_sum <= {4'b0, checksum_sum[15:0]} + {16'b0, checksum_sum[19:16]};
+            // IPv4 header checksum over bytes 14 to 33, then two folds
+            if ((tpc_pkg::at_least(16'(offset), 16'd15) && !tpc_pkg::at_least(16'(offset), 16'd34) && offset[0]) ||
+                offset == 11'd34 || offset == 11'd35)
+              checksum_sum <= checksum_base + {4'b0, checksum_word};
             if (offset == 11'd36)
               checksum_ok <= checksum_sum[15:0] == 16'hFFFF;
 

@@ -272,7 +272,15 @@ module eth_tx (
 `endif
 
   assign header_byte  = header_word[{header_index[1:0], 3'b000} +: 8];
-  assign payload_word = kind == KIND_REPLY ? reply_word : kind == KIND_STORED ? stored_word : slot_word_q[read_slot];
+  // The source is registered, because the kind and the read slot hold from
+  // the start of a frame to its end, long before its first payload byte.
+  logic [3:0][31:0] payload_sources;
+  logic [1:0]       payload_source;
+
+  assign payload_sources = {stored_word, reply_word, slot_word_q[1], slot_word_q[0]};
+  assign payload_word    = payload_sources[payload_source];
+
+  always_ff @(posedge clk) payload_source <= kind == KIND_REPLY ? 2'd2 : kind == KIND_STORED ? 2'd3 : {1'b0, read_slot};
   assign body_byte    = in_payload ? payload_word[{~count[1:0], 3'b000} +: 8] : 8'h00;
 
   // A payload word is read two bytes ahead of its first byte. The block RAM
