@@ -131,7 +131,8 @@ module eth_request (
   assign reply_pending = reply_ready;
 
   // The word leaves through the block's own output register, two cycles
-  // after reply_rd_en, because the transmitter registers it before any logic.
+  // after reply_rd_en. That is the register the transmitter needs between
+  // the slow block output and its logic.
   sdp_ram_outreg #(.WIDTH(32), .DEPTH(512)) reply_ram (
     .wr_clk(tx_clk), .wr_en(reply_take && fill < 9'(REPLY_MAX_WORDS)), .wr_addr(fill), .wr_data(rsp_word[31:0]),
     .rd_clk(tx_clk), .rd_en(reply_rd_en), .rd_addr(reply_rd_addr), .rd_data(reply_rd_data));
