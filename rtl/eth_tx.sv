@@ -29,7 +29,7 @@ module eth_tx (
   input  logic [15:0] reply_port,
   output logic        reply_rd_en,
   output logic [8:0]  reply_rd_addr,
-  input  logic [31:0] reply_rd_data,
+  input  logic [31:0] reply_rd_data,            // two cycles after reply_rd_en
   output logic        reply_active,
   output logic        reply_done,
 
@@ -86,14 +86,17 @@ module eth_tx (
 
   assign pkt_sent = sent_pipe[SENT_DELAY-1] && port_up;
 
-  // One RAM per slot keeps a multiplexer off the slow block RAM output.
-  logic [1:0][31:0] slot_word;
+  // One RAM per slot keeps a multiplexer off the slow block RAM output. The
+  // word leaves through the block's own output register, which takes the
+  // place of a fabric register, because the route from the block output to
+  // that register set the TX clock.
+  logic [1:0][31:0] slot_word_q;
 
   for (genvar i = 0; i < 2; i++) begin : g_slot
-    sdp_ram #(.WIDTH(32), .DEPTH(512)) slot_ram (
-      .wr_clk(clk), .wr_en(accept && write_slot == 1'(i) && write_count < 9'(SLOT_WORDS)),
+    sdp_ram_outreg #(.WIDTH(32), .DEPTH(512)) slot_ram (
+      .wr_clk(clk), .wr_en(accept && write_slot == 1'(i) && !tpc_pkg::at_least(16'(write_count), 16'(SLOT_WORDS))),
       .wr_addr(write_count), .wr_data(pkt_data),
-      .rd_clk(clk), .rd_en(word_rd_en && read_slot == 1'(i)), .rd_addr(word_addr), .rd_data(slot_word[i]));
+      .rd_clk(clk), .rd_en(word_rd_en && read_slot == 1'(i)), .rd_addr(word_addr), .rd_data(slot_word_q[i]));
   end
 
   // Every held packet is dropped when the link goes down.
@@ -114,10 +117,10 @@ module eth_tx (
       if (accept) begin
         if (pkt_last) begin
           slot_full[write_slot]  <= 1'b1;
-          slot_words[write_slot] <= write_count < 9'(SLOT_WORDS) ? write_count + 1'b1 : 9'(SLOT_WORDS);
+          slot_words[write_slot] <= !tpc_pkg::at_least(16'(write_count), 16'(SLOT_WORDS)) ? write_count + 1'b1 : 9'(SLOT_WORDS);
           write_slot             <= !write_slot;
           write_count            <= '0;
-        end else if (write_count < 9'(SLOT_WORDS)) begin
+        end else if (!tpc_pkg::at_least(16'(write_count), 16'(SLOT_WORDS))) begin
           write_count <= write_count + 1'b1;
         end
       end
@@ -179,7 +182,6 @@ module eth_tx (
   logic [41:0][7:0] udp_header, arp_header;
   logic [5:0]  header_index;                    // counts down, byte 0 is element 41
   logic [7:0]  header_byte, body_byte;
-  logic [1:0][31:0] slot_word_q;
   logic [31:0] payload_word, reply_word, stored_word;
 
   assign udp_header = {head_dest_mac, head_source_mac, 16'h0800,
@@ -194,33 +196,101 @@ module eth_tx (
   // The header goes out of a word register, loaded a cycle ahead with the word of the next byte,
   // so that no 42-way byte choice lies in front of the output stage. The word's index is a counter
   // of its own, kept beside the byte index, so no subtraction lies in front of the word choice.
-  logic [15:0][31:0] udp_words, arp_words;
+  // The kind is chosen word by word ahead of the word choice, so the words
+  // that both headers share (the addresses of the Ethernet header) need no
+  // second multiplexer.
+  logic [15:0][31:0] udp_words, arp_words, header_words;
   logic [3:0]        header_next;                // word of the next byte
   logic [31:0]       header_word;
 
   assign udp_words = {176'b0, udp_header};
   assign arp_words = {176'b0, arp_header};
 
-  always_ff @(posedge clk)
-    header_word <= kind == KIND_ARP ? arp_words[header_next] : udp_words[header_next];
+  for (genvar w = 0; w < 16; w++) begin : g_header_word
+    assign header_words[w] = kind == KIND_ARP ? arp_words[w] : udp_words[w];
+  end
+
+  always_ff @(posedge clk) header_word <= header_words[header_next];
+
+  // IPV4 HEADER CHECKSUM
+  // One adder sums the constant words and the 28 header bytes of the length,
+  // then the identification and both addresses, then folds the carries twice.
+  // The three variable words are read through the header word register in
+  // the preamble, which saves an operand multiplexer.
+  logic [19:0] checksum_base;
+  logic [15:0] checksum_word;
+
+  always_comb
+    case (count[2:0])
+      3'd0: begin
+        checksum_base = 20'h0C52D;
+        checksum_word = {5'b0, payload_bytes};
+      end
+      3'd1, 3'd2, 3'd4: begin
+        checksum_base = checksum_sum;
+        checksum_word = header_word[31:16];
+      end
+      3'd3, 3'd5: begin
+        checksum_base = checksum_sum;
+        checksum_word = header_word[15:0];
+      end
+      default: begin
+        checksum_base = {4'b0, checksum_sum[15:0]};
+        checksum_word = {12'b0, checksum_sum[19:16]};
+      end
+    endcase
 
 `ifndef SYNTHESIS
+  // Word 5 holds the identification, words 3 and 2 the source and destination address.
+  logic [3:0] header_next_expected;
+
+  always_comb
+    if (state == HEADER)
+      header_next_expected = 4'((header_index - 6'd1) >> 2);
+    else if (state == PREAMBLE)
+      header_next_expected = count[2:0] == 3'd0 ? 4'd5 : count[2:0] <= 3'd2 ? 4'd3 : count[2:0] <= 3'd4 ? 4'd2 : 4'd10;
+    else
+      header_next_expected = 4'd10;
+
   always_ff @(posedge clk)
-    if (!rst && header_next != (state == HEADER ? 4'((header_index - 6'd1) >> 2) : 4'd10))
+    if (!rst && header_next != header_next_expected)
       $error("eth_tx: header word %0d for byte index %0d", header_next, header_index);
+
+  logic [15:0] checksum_expected;
+
+  always_comb
+    case (count[2:0])
+      3'd1:    checksum_expected = head_id;
+      3'd2:    checksum_expected = head_source_ip[31:16];
+      3'd3:    checksum_expected = head_source_ip[15:0];
+      3'd4:    checksum_expected = head_dest_ip[31:16];
+      3'd5:    checksum_expected = head_dest_ip[15:0];
+      default: checksum_expected = checksum_word;
+    endcase
+
+  always_ff @(posedge clk)
+    if (!rst && state == PREAMBLE && (kind == KIND_DATA || kind == KIND_REPLY) && checksum_word != checksum_expected)
+      $error("eth_tx: checksum operand %h in preamble byte %0d, expected %h", checksum_word, count[2:0], checksum_expected);
 `endif
 
   assign header_byte  = header_word[{header_index[1:0], 3'b000} +: 8];
-  assign payload_word = kind == KIND_REPLY ? reply_word : kind == KIND_STORED ? stored_word : slot_word_q[read_slot];
+  // The source is registered, because the kind and the read slot hold from
+  // the start of a frame to its end, long before its first payload byte.
+  logic [3:0][31:0] payload_sources;
+  logic [1:0]       payload_source;
+
+  assign payload_sources = {stored_word, reply_word, slot_word_q[1], slot_word_q[0]};
+  assign payload_word    = payload_sources[payload_source];
+
+  always_ff @(posedge clk) payload_source <= kind == KIND_REPLY ? 2'd2 : kind == KIND_STORED ? 2'd3 : {1'b0, read_slot};
   assign body_byte    = in_payload ? payload_word[{~count[1:0], 3'b000} +: 8] : 8'h00;
 
   // A payload word is read two bytes ahead of its first byte. The block RAM
-  // output is slow, so it goes through a register before any logic.
-  always_ff @(posedge clk) begin
-    slot_word_q <= slot_word;
-    reply_word  <= reply_rd_data;
-    stored_word <= stored_rd_data;
-  end
+  // output is slow, so it goes through a register before any logic. The
+  // slot and reply RAMs hold the word in their own output registers.
+  assign reply_word = reply_rd_data;
+
+  always_ff @(posedge clk) stored_word <= stored_rd_data;
 
   // A stored packet has no header, so its first word is read in the preamble.
   assign word_rd_en     = (state == HEADER && count[5:0] == 6'd40) || (state == BODY && count[1:0] == 2'd2) ||
@@ -313,6 +383,7 @@ module eth_tx (
                 head_id <= ident;
                 ident   <= ident + 1'b1;
               end
+              header_next <= 4'd5;
             end
           end
 
@@ -327,24 +398,20 @@ module eth_tx (
             if (count[2:0] == 3'd0) begin
               payload_last    <= payload_bytes - 1'b1;
               if (kind == KIND_STORED)
-                body_last <= payload_bytes < 11'(MIN_FRAME_BYTES) ? 11'(MIN_FRAME_BYTES - 1) : payload_bytes - 1'b1;
+                body_last <= !tpc_pkg::at_least(16'(payload_bytes), 16'(MIN_FRAME_BYTES)) ? 11'(MIN_FRAME_BYTES - 1) : payload_bytes - 1'b1;
               else
-                body_last <= payload_bytes < 11'(MIN_BODY_BYTES) ? 11'(MIN_BODY_BYTES - 1) : payload_bytes - 1'b1;
+                body_last <= !tpc_pkg::at_least(16'(payload_bytes), 16'(MIN_BODY_BYTES)) ? 11'(MIN_BODY_BYTES - 1) : payload_bytes - 1'b1;
               in_payload      <= payload_bytes != '0;
               head_ip_length  <= 16'(payload_bytes) + 16'd28;
               head_udp_length <= 16'(payload_bytes) + 16'd8;
             end
 
-            // IPv4 header checksum: constant words and the 28 header bytes of the length first
             case (count[2:0])
-              3'd0:    checksum_sum <= 20'h0C52D + {9'b0, payload_bytes};
-              3'd1:    checksum_sum <= checksum_sum + {4'b0, head_id};
-              3'd2:    checksum_sum <= checksum_sum + {4'b0, head_source_ip[31:16]};
-              3'd3:    checksum_sum <= checksum_sum + {4'b0, head_source_ip[15:0]};
-              3'd4:    checksum_sum <= checksum_sum + {4'b0, head_dest_ip[31:16]};
-              3'd5:    checksum_sum <= checksum_sum + {4'b0, head_dest_ip[15:0]};
-              default: checksum_sum <= {4'b0, checksum_sum[15:0]} + {16'b0, checksum_sum[19:16]};
+              3'd0, 3'd1: header_next <= 4'd3;
+              3'd2, 3'd3: header_next <= 4'd2;
+              default:    header_next <= 4'd10;
             endcase
+            checksum_sum <= checksum_base + {4'b0, checksum_word};
 
             if (count[2:0] == 3'd7) begin
               state <= kind == KIND_STORED ? BODY : HEADER;

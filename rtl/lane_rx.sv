@@ -83,27 +83,23 @@ module lane_rx (
   assign window_next = {word_now, gear};
 
   // A later shift in the scan moves both streams one bit, so stream A takes
-  // the word of B and B the word one bit later. After a shift from slip 3 the
-  // words come from field 4 and the slip wraps to 0. The next word is then a
-  // bubble, so the padding bit of window_wide is never used.
-  logic [8:0]      window_wide;
-  logic [4:0][4:0] offset_pair;              // field starting n bits after bit 7
+  // the word of B and B the word one bit later. A shift from slip 3 wraps the
+  // slip to 0 and makes the next word a bubble. The bubble word is never
+  // read, so it is taken at slip 0 and the mux needs no fifth field.
+  logic [3:0][4:0] offset_pair;              // field starting n bits after bit 7
   logic [3:0]      hunt_found;               // sync field at a slip still allowed
   logic            hunt_take, undo_step, shift_later;
   logic [1:0]      slip_back, slip_chosen;  // slip_chosen is the next slip without a later shift
-  logic [2:0]      field_next;               // field of the next slip
   logic [4:0]      slip_pair;
 
-  assign window_wide = {window_next, 1'b0};
-
-  for (genvar n = 0; n < 5; n++) begin : g_offset_pair
-    assign offset_pair[n] = window_wide[8 - n -: 5];
+  for (genvar n = 0; n < 4; n++) begin : g_offset_pair
+    assign offset_pair[n] = window_next[7 - n -: 5];
   end
 
   assign slip_back = slip - 1'b1;
   assign slip_pair = offset_pair[slip];
 
-  always_ff @(posedge clk) word_pair <= offset_pair[field_next];
+  always_ff @(posedge clk) word_pair <= offset_pair[slip_next];
 
   assign word_a = word_pair[4:1];
   assign word_b = word_pair[3:0];
@@ -138,7 +134,7 @@ module lane_rx (
       delay_loadn <= 1'b1;
       if (delay_move) begin
         delay_move <= 1'b0;
-        tap        <= tap + 1'b1;
+        tap        <= 7'(ripple_up(10'(tap)));
         settle     <= 3'(SETTLE_CYCLES);
       end else if (delay_loadn && step_now && tap != target) begin
         delay_move <= 1'b1;
@@ -246,8 +242,7 @@ module lane_rx (
   assign undo_step   = state == VERIFY_WAIT && hunt_words == 0 && undo_shifts != 0;
   assign shift_later = state == SCAN && end_of_frame && !good_a && good_b;
   assign slip_chosen = hunt_take ? hunt_slip : undo_step ? slip_back : slip;
-  assign field_next  = shift_later ? 3'(slip) + 3'd1 : {1'b0, slip_chosen};
-  assign slip_next   = field_next[1:0];
+  assign slip_next   = shift_later ? slip + 1'b1 : slip_chosen;
 
   logic [6:0] tag_now;
   assign tag_now = good_a ? body[87:81] : expected_tag;
@@ -289,7 +284,7 @@ module lane_rx (
       hunt_allow   <= '1;
 
       // Frame word counter, overridden below by the hunt.
-      if (word_ok) index <= (index == 5'(WORDS - 1)) ? '0 : index + 1'b1;
+      if (word_ok) index <= (index == 5'(WORDS - 1)) ? '0 : 5'(ripple_up(10'(index)));
 
       case (state)
         START: begin
@@ -315,7 +310,7 @@ module lane_rx (
             good_count <= '0;
             state      <= CHECK;
           end else if (hunt_words != 5'(WORDS - 1)) begin
-            hunt_words <= hunt_words + 1'b1;
+            hunt_words <= 5'(ripple_up(10'(hunt_words)));
           end else if (probe != 3'(LAST_PROBE)) begin
             probe <= probe + 1'b1;
             state <= HUNT_WAIT;
@@ -386,7 +381,7 @@ module lane_rx (
         VERIFY_WAIT: begin
           if (hunt_words != 0) begin
             bubble     <= 1'b1;
-            hunt_words <= (hunt_words == 5'(WORDS - 1)) ? '0 : hunt_words + 1'b1;
+            hunt_words <= (hunt_words == 5'(WORDS - 1)) ? '0 : 5'(ripple_up(10'(hunt_words)));
           end else if (undo_shifts != 0) begin
             undo_shifts <= undo_shifts - 1'b1;
             if (slip == 2'd0) hunt_words <= 5'd1;
@@ -401,7 +396,7 @@ module lane_rx (
             if (!good_a) begin
               state <= START;
             end else if (good_count == 3'(TRAIN_GOOD_FRAMES - 1)) begin
-              expected_tag   <= tag_now + 1'b1;
+              expected_tag   <= 7'(ripple_up(10'(tag_now)));
               bad_sync_count <= '0;
               trained        <= 1'b1;
               state          <= DATA;
@@ -414,7 +409,7 @@ module lane_rx (
           if (end_of_frame) begin
             frame_valid  <= 1'b1;
             crc_error    <= sync_a && !good_a;
-            expected_tag <= tag_now + 1'b1;
+            expected_tag <= 7'(ripple_up(10'(tag_now)));
             if (sync_a) begin
               bad_sync_count <= '0;
             end else if (bad_sync_count == 2'(SYNC_LOSS_FRAMES - 1)) begin
