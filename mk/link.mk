@@ -86,15 +86,13 @@ $(LINK_BUILD)/pnr/seed%.log: $(LINK_BUILD)/link_fit.json tb/link/link_fit.lpf
 	mv $@.tmp $@
 
 # FOUR-STATE CHECK
-# Icarus cannot parse the named-member pattern of SETTINGS_DEFAULT or the
-# variable index into the packed array of zs_shown_word. This unit uses
-# neither, so the package is read without them.
+# Icarus cannot parse the named-member pattern of SETTINGS_DEFAULT, which this
+# unit does not use, so the package is read without it.
 LINK_XCHECK := $(LINK_BUILD)/xcheck.vvp
 
 $(LINK_XCHECK): $(RTL_PKG) $(RTL_LIB) $(LINK_MODELS) $(LINK_RTL) tb/link/link_xcheck_tb.sv tb/link/icarus.f
 	mkdir -p $(LINK_BUILD)
-	sed -e '/localparam settings_t SETTINGS_DEFAULT/,/};/d' -e '/function automatic zs_word_t zs_shown_word/,/endfunction/d' \
-	  $(RTL_PKG) > $(LINK_BUILD)/tpc_pkg_icarus.sv
+	sed '/localparam settings_t SETTINGS_DEFAULT/,/};/d' $(RTL_PKG) > $(LINK_BUILD)/tpc_pkg_icarus.sv
 	iverilog -g2012 -c tb/link/icarus.f -s link_xcheck_tb -o $@ $(LINK_BUILD)/tpc_pkg_icarus.sv \
 	  $(RTL_LIB) $(LINK_MODELS) $(LINK_RTL) tb/link/link_xcheck_tb.sv
 
