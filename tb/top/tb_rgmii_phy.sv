@@ -13,7 +13,9 @@ module tb_rgmii_phy #(
   import tb_top_pkg::*;
 
   // LINK EVENTS
-  logic link_up;
+  logic    link_up;
+  realtime link_at [$];                     // planned link changes of this port, in order
+  logic    link_state [$];
 
   initial begin
     string   path, kind, line;
@@ -28,10 +30,25 @@ module tb_rgmii_phy #(
       if (line.len() <= 1) continue;
       if ($sscanf(line, "%s %d %f", kind, port, at) != 3 || (kind != "down" && kind != "up"))
         $fatal(1, "phy.txt: bad line %s", line);
-      if (port == PORT) schedule_link(kind == "up", at);
+      if (port == PORT) begin
+        schedule_link(kind == "up", at);
+        link_at.push_back(at);
+        link_state.push_back(kind == "up");
+      end
     end
     $fclose(file);
   end
+
+  // 1 when the link is down over the whole interval, 0 when it is up over it, -1 when it changes
+  function automatic int link_down_over(input realtime first_ns, input realtime last_ns);
+    logic level;
+    level = 1'b1;
+    foreach (link_at[i]) begin
+      if (link_at[i] > first_ns && link_at[i] < last_ns && link_state[i] != level) return -1;
+      if (link_at[i] <= first_ns) level = link_state[i];
+    end
+    return level ? 0 : 1;
+  endfunction
 
   task automatic schedule_link(input logic state, input realtime at);
     fork
@@ -250,6 +267,13 @@ module tb_rgmii_phy #(
         #(at - $realtime);
         foreach (frame[i]) send_queue.push_back(frame[i]);
         requests_sent++;
+        // A reply that is ready while its port is lost is dropped and counted (interface
+        // specification, Domain resets). The reply is ready within two frames of the request.
+        case (link_down_over($realtime, $realtime + 3.0 * hb_period * 250.0 + 20000.0))
+          1:  requests_dropped++;
+          -1: $fatal(1, "port %0d: request %0d meets a link change before its reply", PORT, request_number);
+          default: ;
+        endcase
         if (request_number == 1 && $test$plusargs("second_request")) send_second_request();
       end
     join_none
