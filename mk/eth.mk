@@ -45,7 +45,7 @@ ETH_TX_MHZ ?= 166.7
 ETH_CORE_MHZ ?= 106.7
 ETH_SEED ?= 1
 
-ETH_SYNTH_SCRIPT = read_slang -v $(ECP5_CELLS_DIR)/cells_bb.v -v flow/dp16kd_blackbox.sv $(RTL_PKG) $(RTL_LIB) $(ETH_RTL) --top eth_port; synth_ecp5 -top eth_port -json $@
+ETH_SYNTH_SCRIPT = read_slang -v $(ECP5_CELLS_DIR)/cells_bb.v $(RTL_PKG) $(RTL_LIB) $(ETH_RTL) --top eth_port; synth_ecp5 -top eth_port -json $@
 
 $(ETH_BUILD)/eth_port.json: $(RTL_PKG) $(RTL_LIB) $(ETH_RTL) mk/eth.mk
 	mkdir -p $(ETH_BUILD)

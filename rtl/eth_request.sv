@@ -30,7 +30,7 @@ module eth_request (
   input  logic        reply_done,
   input  logic        reply_rd_en,
   input  logic [8:0]  reply_rd_addr,
-  output logic [31:0] reply_rd_data,            // two cycles after reply_rd_en
+  output logic [31:0] reply_rd_data,
   output logic        reply_pending,
   output logic [8:0]  reply_words,
   output logic [47:0] reply_mac,                // RX clock, stable while a request is open
@@ -130,10 +130,7 @@ module eth_request (
   assign reply_take    = !rsp_empty && !reply_ready && !reply_active;
   assign reply_pending = reply_ready;
 
-  // The word leaves through the block's own output register, two cycles
-  // after reply_rd_en. That is the register the transmitter needs between
-  // the slow block output and its logic.
-  sdp_ram_outreg #(.WIDTH(32), .DEPTH(512)) reply_ram (
+  sdp_ram #(.WIDTH(32), .DEPTH(512)) reply_ram (
     .wr_clk(tx_clk), .wr_en(reply_take && fill < 9'(REPLY_MAX_WORDS)), .wr_addr(fill), .wr_data(rsp_word[31:0]),
     .rd_clk(tx_clk), .rd_en(reply_rd_en), .rd_addr(reply_rd_addr), .rd_data(reply_rd_data));
 

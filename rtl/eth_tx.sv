@@ -29,7 +29,7 @@ module eth_tx (
   input  logic [15:0] reply_port,
   output logic        reply_rd_en,
   output logic [8:0]  reply_rd_addr,
-  input  logic [31:0] reply_rd_data,            // two cycles after reply_rd_en
+  input  logic [31:0] reply_rd_data,
   output logic        reply_active,
   output logic        reply_done,
 
@@ -86,17 +86,14 @@ module eth_tx (
 
   assign pkt_sent = sent_pipe[SENT_DELAY-1] && port_up;
 
-  // One RAM per slot keeps a multiplexer off the slow block RAM output. The
-  // word leaves through the block's own output register, which takes the
-  // place of a fabric register, because the route from the block output to
-  // that register set the TX clock.
-  logic [1:0][31:0] slot_word_q;
+  // One RAM per slot keeps a multiplexer off the slow block RAM output.
+  logic [1:0][31:0] slot_word;
 
   for (genvar i = 0; i < 2; i++) begin : g_slot
-    sdp_ram_outreg #(.WIDTH(32), .DEPTH(512)) slot_ram (
+    sdp_ram #(.WIDTH(32), .DEPTH(512)) slot_ram (
       .wr_clk(clk), .wr_en(accept && write_slot == 1'(i) && !tpc_pkg::at_least(16'(write_count), 16'(SLOT_WORDS))),
       .wr_addr(write_count), .wr_data(pkt_data),
-      .rd_clk(clk), .rd_en(word_rd_en && read_slot == 1'(i)), .rd_addr(word_addr), .rd_data(slot_word_q[i]));
+      .rd_clk(clk), .rd_en(word_rd_en && read_slot == 1'(i)), .rd_addr(word_addr), .rd_data(slot_word[i]));
   end
 
   // Every held packet is dropped when the link goes down.
@@ -182,6 +179,7 @@ module eth_tx (
   logic [41:0][7:0] udp_header, arp_header;
   logic [5:0]  header_index;                    // counts down, byte 0 is element 41
   logic [7:0]  header_byte, body_byte;
+  logic [1:0][31:0] slot_word_q;
   logic [31:0] payload_word, reply_word, stored_word;
 
   assign udp_header = {head_dest_mac, head_source_mac, 16'h0800,
@@ -286,11 +284,12 @@ module eth_tx (
   assign body_byte    = in_payload ? payload_word[{~count[1:0], 3'b000} +: 8] : 8'h00;
 
   // A payload word is read two bytes ahead of its first byte. The block RAM
-  // output is slow, so it goes through a register before any logic. The
-  // slot and reply RAMs hold the word in their own output registers.
-  assign reply_word = reply_rd_data;
-
-  always_ff @(posedge clk) stored_word <= stored_rd_data;
+  // output is slow, so it goes through a register before any logic.
+  always_ff @(posedge clk) begin
+    slot_word_q <= slot_word;
+    reply_word  <= reply_rd_data;
+    stored_word <= stored_rd_data;
+  end
 
   // A stored packet has no header, so its first word is read in the preamble.
   assign word_rd_en     = (state == HEADER && count[5:0] == 6'd40) || (state == BODY && count[1:0] == 2'd2) ||
