@@ -55,6 +55,7 @@ module tb_rgmii_phy #(
       begin
         #(at - $realtime);
         link_up = state;
+        note_link(PORT, state);
       end
     join_none
   endtask

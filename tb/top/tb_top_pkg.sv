@@ -49,6 +49,28 @@ package tb_top_pkg;
   bit     free_count [longint];
   bit     may_overflow [longint];          // whole frame or the empty overflow frame
   bit     overflowed [longint];
+  bit     empty_overflow [longint];        // counts sent as one empty packet with the overflow flag
+  bit      port_link [3] = '{1'b1, 1'b1, 1'b1};
+  realtime outage_start [$], outage_end [$];   // every port's link down
+
+  function automatic void note_link(input int port, input bit up);
+    bit all_down_before;
+    all_down_before = !port_link[0] && !port_link[1] && !port_link[2];
+    port_link[port] = up;
+    if (!all_down_before && !port_link[0] && !port_link[1] && !port_link[2]) begin
+      outage_start.push_back($realtime);
+      outage_end.push_back(-1.0);
+    end else if (all_down_before && up) begin
+      outage_end[outage_end.size() - 1] = $realtime;
+    end
+  endfunction
+
+  // an outage of every port overlaps the time from a frame's last sample to its deadline
+  function automatic bit outage_within(input realtime first_ns, input realtime last_ns);
+    foreach (outage_start[i])
+      if (outage_start[i] < last_ns && (outage_end[i] < 0 || outage_end[i] > first_ns)) return 1'b1;
+    return 1'b0;
+  endfunction
   int     frames_overflowed;
   int     packets_matched;
   int     packets_failed;
@@ -364,6 +386,9 @@ package tb_top_pkg;
       if (late_first_count >= 0 && count >= late_first_count) late_wire_bytes[port] += wire_length;
     end
     if (frame_last_sample.exists(count)) last_packet_at[count] = $realtime;
+    // An empty frame with the overflow and last flags that could not leave in time because every
+    // port was down is owed, and leaves once a port is up (specification, owed counts).
+    if (index == 0 && payload.size() == 16 && (payload[10] & 8'h03) == 8'h03) empty_overflow[count] = 1'b1;
     // the empty frame with the overflow and last flags stands for a frame close to a limit
     if (may_overflow.exists(count) && index == 0 && payload.size() == 16 && (payload[10] & 8'h03) == 8'h03) begin
       if (!overflowed.exists(count)) frames_overflowed++;
@@ -397,7 +422,7 @@ package tb_top_pkg;
   function automatic int rate_report(input string name);
     realtime span, late_span, latency, worst;
     longint  worst_count, late_frames, total;
-    int      timed, untimed, late;
+    int      timed, untimed, late, exempt;
 
     span = data_frames * period_ns;
     late_frames = 0;
@@ -421,12 +446,18 @@ package tb_top_pkg;
     timed = 0;
     untimed = 0;
     late = 0;
+    exempt = 0;
     foreach (last_packet_at[c]) begin
       if (!last_sample_at.exists(frame_last_sample[c])) begin
         untimed++;
         continue;
       end
       latency = last_packet_at[c] - last_sample_at[frame_last_sample[c]];
+      if (latency > deadline_ns && empty_overflow.exists(c) &&
+          outage_within(last_sample_at[frame_last_sample[c]], last_sample_at[frame_last_sample[c]] + deadline_ns)) begin
+        exempt++;
+        continue;
+      end
       timed++;
       if (latency > deadline_ns) begin
         late++;
@@ -437,8 +468,8 @@ package tb_top_pkg;
         worst_count = c;
       end
     end
-    $display("case %s: frame latency at most %.1f us (frame %08x), %0d frames timed, %0d untimed, %0d over the %.0f us deadline",
-             name, worst / 1000.0, worst_count, timed, untimed, late, deadline_ns / 1000.0);
+    $display("case %s: frame latency at most %.1f us (frame %08x), %0d frames timed, %0d untimed, %0d over the %.0f us deadline, %0d owed through an outage of every port and sent empty with the overflow flag later",
+             name, worst / 1000.0, worst_count, timed, untimed, late, deadline_ns / 1000.0, exempt);
     return late + (timed == 0 ? 1 : 0);
   endfunction
 
