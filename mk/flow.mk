@@ -68,11 +68,15 @@ flow-synth: $(FLOW_DIR)/tpc_top.json
 
 # PACKING
 $(FLOW_DIR)/pack.sha: $(FLOW_DIR)/tpc_top.json FORCE
-	@{ sha256sum $(FLOW_DIR)/tpc_top.json $(FLOW_LPF); echo "$(FLOW_DEVICE)"; } > $@.new
+	@{ sha256sum $(FLOW_DIR)/tpc_top.json $(FLOW_LPF) tools/check_pins.py tools/check_slice_pairs.py; echo "$(FLOW_DEVICE)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# A carry cell whose two sums feed flip-flops of different control sets, or a LUT RAM output
+# that feeds a flip-flop on another clock, is packed into a slice that no site accepts, and
+# the placers of nextpnr-ecp5 then run without end.
 $(FLOW_DIR)/pack.log: $(FLOW_DIR)/pack.sha
 	$(PYTHON) tools/check_pins.py $(FLOW_LPF) --netlist $(FLOW_DIR)/tpc_top.json
+	$(PYTHON) tools/check_slice_pairs.py $(FLOW_DIR)/tpc_top.json
 	nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_DIR)/tpc_top.json --lpf $(FLOW_LPF) --pack-only \
 	  -q -l $@.tmp
 	mv $@.tmp $@

@@ -1114,10 +1114,12 @@ module fb_write
   handed_run_t walk_source;
   logic [2:0]  walk_phase;
   logic [11:0] walk_low, walk_span, walk_forward, walk_split, walk_base;
+  logic [11:0] span_kept;                    // walk_span, or zero where it went negative
   logic        walk_whole;
   logic [11:0] retire_into;
 
   assign retire_into = retire_seq - walk_source.start;
+  assign span_kept   = walk_span[11] ? '0 : walk_span;
   assign walk_slot   = owed_head - 4'd1;
   assign walk_push   = walk_active && !seal && (walk_phase == 3'd5 || walk_phase == 3'd6) &&
                        walk_run.length != '0 && owed_runs != 5'(RUN_SLOTS);
@@ -1141,12 +1143,14 @@ module fb_write
           walk_base    <= walk_low - walk_source.start;
         end
         3'd3: begin
-          if (walk_span[11]) walk_span <= '0;
+          // The negative span is cleared where it is read, not in its register. A clear here gave the
+          // sign bit another reset than the bit beside it on the same carry cell, a pair that
+          // nextpnr packs into one slice and can then place nowhere.
           if (walk_forward[11] || walk_span[11]) walk_split <= '0;
           else if (walk_forward > walk_span)     walk_split <= walk_span;
           else                                   walk_split <= walk_forward;
         end
-        3'd4: walk_run <= '{first: walk_source.first + 32'(walk_base + walk_split), length: 24'(walk_span - walk_split),
+        3'd4: walk_run <= '{first: walk_source.first + 32'(walk_base + walk_split), length: 24'(span_kept - walk_split),
                             mask: walk_source.mask, local_clock: walk_source.local_clock,
                             restart: walk_source.restart && walk_whole && walk_split == '0, cancel: 1'b0};
         3'd5: walk_run <= '{first: walk_source.first + 32'(walk_base), length: 24'(walk_split),

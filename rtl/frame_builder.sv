@@ -101,7 +101,7 @@ module frame_builder
   logic                free_push, free_full;
   logic [ROW_BITS-1:0] free_rows_tx;
 
-  async_fifo #(.WIDTH($bits(desc_t)), .DEPTH(16)) desc_fifo (
+  async_fifo #(.WIDTH($bits(desc_t)), .DEPTH(16), .SPLIT(1'b1)) desc_fifo (
     .wr_clk(core_clk), .wr_rst(core_fifo_rst), .wr_en(desc_push), .wr_data(desc_in), .wr_full(desc_full),
     .wr_block(tx_block), .rd_block(core_block),
     .rd_clk(tx_clk), .rd_rst(tx_fifo_rst), .rd_en(desc_pop), .rd_data(desc_out), .rd_empty(desc_empty)

@@ -2,6 +2,7 @@
 module async_fifo #(
   parameter int WIDTH = 32,
   parameter int DEPTH = 16,                  // power of two, 4 or more
+  parameter bit SPLIT = 1'b0,                // even and odd words in two LUT RAMs
   localparam int ABITS = $clog2(DEPTH)
 ) (
   input  logic             wr_clk,
@@ -20,7 +21,7 @@ module async_fifo #(
 );
   initial assert (DEPTH >= 4 && (DEPTH & (DEPTH - 1)) == 0) else $fatal(1, "async_fifo: DEPTH must be a power of two, 4 or more");
 
-  logic [WIDTH-1:0] mem [DEPTH];
+  logic [WIDTH-1:0] read_word;
   logic [ABITS:0]   wr_bin, wr_gray, rd_gray_wr;
   logic [ABITS:0]   rd_bin, rd_gray, wr_gray_rd;
   logic             rd_rst_wr, wr_rst_rd, wr_blocked, rd_blocked;
@@ -40,8 +41,31 @@ module async_fifo #(
   // synchronized flags are set by the own reset as well, so the flag takes no reset net as data.
   assign wr_full = rd_rst_wr || wr_blocked || (wr_gray == {~rd_gray_wr[ABITS:ABITS-1], rd_gray_wr[ABITS-2:0]});
 
-  always_ff @(posedge wr_clk)
-    if (wr_en && !wr_full) mem[wr_bin[ABITS-1:0]] <= wr_data;
+  // STORAGE
+  // A split store reads through a LUT that picks the bank. A flip-flop that takes a LUT RAM
+  // output straight from another clock is packed into the RAM's slice by nextpnr-ecp5, which
+  // holds one clock, and no site then accepts it.
+  if (SPLIT) begin : g_split
+    logic [1:0][WIDTH-1:0] bank_word;
+
+    for (genvar b = 0; b < 2; b++) begin : g_bank
+      logic [WIDTH-1:0] mem [DEPTH / 2];
+
+      always_ff @(posedge wr_clk)
+        if (wr_en && !wr_full && wr_bin[0] == 1'(b)) mem[wr_bin[ABITS-1:1]] <= wr_data;
+
+      assign bank_word[b] = mem[rd_bin[ABITS-1:1]];
+    end
+
+    assign read_word = bank_word[rd_bin[0]];
+  end else begin : g_single
+    logic [WIDTH-1:0] mem [DEPTH];
+
+    always_ff @(posedge wr_clk)
+      if (wr_en && !wr_full) mem[wr_bin[ABITS-1:0]] <= wr_data;
+
+    assign read_word = mem[rd_bin[ABITS-1:0]];
+  end
 
   // Either side's reset empties the FIFO on both sides. The pointers are
   // synchronized one stage later than the resets, so the other side sees the
@@ -68,7 +92,7 @@ module async_fifo #(
   end
 
   assign rd_empty = wr_rst_rd || rd_blocked || (rd_gray == wr_gray_rd);
-  assign rd_data  = mem[rd_bin[ABITS-1:0]];
+  assign rd_data  = read_word;
 
   always_ff @(posedge rd_clk or posedge rd_rst)
     if (rd_rst) begin
