@@ -223,21 +223,11 @@ module link_rx #(
   logic       busy, record_step;
   logic [1:0] current;
   logic [1:0] step;
-  logic [7:0] source, source_next;           // one-hot lane and half, 2k for the first half
+  logic [7:0] source;                        // one-hot lane and half, 2k for the first half
   logic [5:0] flush_slot;
 
   assign first_pending = pending & -pending;
   assign record_step   = busy && step == 2'd2;
-
-  always_comb begin
-    source_next = '0;
-    if (busy) begin
-      if (step == 2'd0) source_next = 8'(2'b10) << (2 * current);
-    end else begin
-      for (int k = 0; k < 4; k++)
-        if (first_pending[k]) source_next[2 * k] = 1'b1;
-    end
-  end
 
   always_ff @(posedge word_clk or posedge word_rst)
     if (word_rst) begin
@@ -250,15 +240,19 @@ module link_rx #(
     end else begin
       flush_slot <= flush_slot + 1'b1;
       pending    <= (pending & ~(record_step ? 4'(1) << current : 4'd0)) | frame_valid;
-      source     <= source_next;
+      source     <= '0;
       if (busy) begin
         step <= step + 1'b1;
+        if (step == 2'd0) source <= 8'(2'b10) << (2 * current);
         if (step == 2'd2) busy <= 1'b0;
       end else if (|pending) begin
         busy <= 1'b1;
         step <= '0;
         for (int k = 0; k < 4; k++)
-          if (first_pending[k]) current <= 2'(k);
+          if (first_pending[k]) begin
+            current       <= 2'(k);
+            source[2 * k] <= 1'b1;
+          end
       end
     end
 
@@ -289,30 +283,18 @@ module link_rx #(
         buf_tag_we[k] <= (record_step && current == 2'(k)) || (!trained[k] && sweep);
     end
 
-  // HALF SELECT
-  // Each half is taken into its own register as it is picked, and the
-  // register is cleared when it is not, so the select becomes an OR of eight
-  // registers and the clear maps to the flip-flop reset. The register loads
-  // at the edge that sets source, so it holds the pads from before that edge.
-  // They are the same, because a lane's pads change only with its frame_valid
-  // and the lane is picked two to twelve cycles later, long before its next
-  // frame.
-  logic [7:0][39:0] half_held;
+  // The one-hot source turns the pad select into an AND-OR of eight
+  // halves, which maps to fewer LUTs than a binary mux.
+  logic [3:0][39:0] lane_half;
   logic [39:0]      half;
   logic [5:0]       slot;
 
   for (genvar k = 0; k < 4; k++) begin : g_half
-    always_ff @(posedge word_clk) begin
-      half_held[2 * k]     <= source_next[2 * k] ? frame_pads[k][79:40] : '0;
-      half_held[2 * k + 1] <= source_next[2 * k + 1] ? frame_pads[k][39:0] : '0;
-    end
+    assign lane_half[k] = ({40{source[2 * k]}} & frame_pads[k][79:40]) |
+                          ({40{source[2 * k + 1]}} & frame_pads[k][39:0]);
   end
 
-  always_comb begin
-    half = '0;
-    for (int j = 0; j < 8; j++) half |= half_held[j];
-  end
-
+  assign half = lane_half[0] | lane_half[1] | lane_half[2] | lane_half[3];
   assign slot = 6'(frame_tag[current]);
 
   // Pad 8k is the first on the lane and goes to bits 9:0 of its group.
@@ -320,16 +302,6 @@ module link_rx #(
     buf_data_addr <= {slot, current, step[0]};
     buf_data      <= {half[9:0], half[19:10], half[29:20], half[39:30]};
   end
-
-`ifndef SYNTHESIS
-  // HELD HALF CHECK
-  for (genvar k = 0; k < 4; k++) begin : g_held_check
-    always @(posedge word_clk)
-      if (!word_rst && ((source[2 * k] && half_held[2 * k] != frame_pads[k][79:40]) ||
-                        (source[2 * k + 1] && half_held[2 * k + 1] != frame_pads[k][39:0])))
-        $error("link_rx: held half of lane %0d differs from its pads", k);
-  end
-`endif
 
   // RECORD EPOCH
   // The core flips its epoch at a move, but the ASICs keep their old numbering
