@@ -118,9 +118,8 @@ Checks
 (seeds 1 and 2, the reset run and both planted faults) after every port
 step, with the same pass counts as on ``78146fe`` (35,122, 35,320 and
 3,017). ``link-xcheck`` could not build on ``78146fe``, because Icarus
-refuses the variable index into a packed array of ``zs_shown_word``. It now
-reads the package without that function, as it did for
-``SETTINGS_DEFAULT``.
+refuses the variable index into a packed array of ``zs_shown_word``, which
+has since moved out of the package into the suppressor testbenches.
 
 The held-half check of ``link_rx`` and the header word and checksum operand
 checks of ``eth_tx`` were each seen to fail on a copy of the design with a
@@ -132,3 +131,21 @@ netlist smoke test. The out-of-context figures move by 10 to 25 MHz
 between small changes of the netlist, because the worst paths are mostly
 routes, so a gain or loss of that size is a placement result more than a
 property of the RTL.
+
+Block RAM output register withdrawn
+-----------------------------------
+
+With 207 of 208 DP16KD the whole image no longer places. On ``3314789``
+the static placer's strict legaliser ran 25 minutes on each of four seeds
+without finishing (``Strict legalising 87074 cells...``, where
+``a462b98`` at 198 blocks took under eight minutes), and the HeAP placer
+stops at once::
+
+  ERROR: Failed to expand region (0, 0) |_> (126, 95) of 207 DP16KDs
+
+Commit ``f96b14a`` therefore reads the slot and reply RAMs through the
+fabric copy register again. The image is back at 198 DP16KD, with 75,260
+TRELLIS_COMB (90%) and 62,396 flip-flops after packing, and ``make
+eth-test`` passes. The port's out-of-context ``tx_clk`` returns to the
+161 to 168 MHz of the step before the output register, above the aim of
+166.7 MHz on one seed only.
