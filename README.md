@@ -53,7 +53,7 @@ Python packages it needs and calls `make test`.
 | `make status-top-test` | the four status register cases, also run by `make test` |
 | `make model-efficiency` | the efficiency measurement of the model |
 | `make model` | model checking of the packet dispatch with rumur (outside CI) |
-| `make frames-new` | the case `reset_tx_owed` (a TX reset while frames are owed), which fails on a missing register reply and stays out of `make test` |
+| `make frames-new` | the case `reset_tx_owed` (a TX reset while frames are owed), 23 minutes long, which fails on two late frames and stays out of `make test` |
 
 `build/` holds every output and can be a link to a cache folder. Every stage
 reruns when the content of its inputs changes.
@@ -71,17 +71,23 @@ which is not closed:
 - status and bring-up registers, the build commit and the RGMII receive
   delay adjustable per port through DELAYF (`doc/interface.rst`, Status
   registers);
-- registered paths for the thin margins of `a462b98` (the engine's pad
-  table write, the lane's bit-slip words, the transmitter's body end, the
-  token bucket, the free FIFO push, the descriptor RAM output).
+- registered paths for the thin margins of `a462b98`;
+- a smaller image. The suppressor shows its head words by bank
+  (`runs/zs-lanes/record.rst`), the engine's pedestal step uses the
+  multipliers and the pedestal is one bit narrower (`runs/cm-size/record.rst`),
+  and the ports and lanes lose short carry chains and duplicate adders
+  (`runs/port-link-area/record.rst`). After packing the image needs 75,260 of
+  83,640 logic cells on `f96b14a` (90.0%), against 83,831 on `7310bb1`.
 
-**The tree no longer fits the device.** Synthesis of `caac429` packs into
-84,445 of 83,640 logic cells (101.0%), and commit `b453b6b`, at 82,109
-(98.2%), did not get through the placer's legalisation in 84 minutes on any
-seed (`runs/full-fifteenth/record.rst`). No commit after `a462b98` has
-been routed, so the routed figures below, the crossing check and the margin
-of 5% on every clock are not shown for the present RTL. Making the image
-smaller is the next step (Known issues).
+**The image still does not place.** On `f96b14a` the static placer's
+legalisation did not finish on any of four seeds in 25 minutes, nor without
+the floorplan, and the annealing placer stops in its initial placement
+(`runs/full-sixteenth/record.rst`). Two netlist patterns that nextpnr packs
+into slices with no legal site are removed and checked for at packing, but
+that alone did not make it place, while `a462b98` still places on the same
+machine. No commit after `a462b98` has been routed,
+so the routed figures below, the crossing check and the margin of 5% on every
+clock are not shown for the present RTL.
 
 Routed figures, from seven commits placed and routed on four seeds each, all
 with hold met and every routed clock pair within its crossing bound:
@@ -96,10 +102,11 @@ with hold met and every routed clock pair within its crossing bound:
 | `ccf834f` | 87.7 / 84.4 / 86.3 / 84.2 | 121.8 / **129.3** / **130.1** / **135.7** | met | `runs/full-thirteenth/record.rst` |
 | `a462b98` | **85.2 / 88.5 / 90.0 / 80.2** | **135.6 / 138.2 / 137.2 / 133.5** | met, word clock 103.8-115.0, `rgmii_rxc[0..2]` 133.8-168.9 | `runs/full-fourteenth/record.rst` |
 | `b453b6b` | not placed | not placed | not placed | `runs/full-fifteenth/record.rst` |
+| `f96b14a` | not placed | not placed | not placed | `runs/full-sixteenth/record.rst` |
 
 ## Status
 
-Figures name their commit. `make release` was not run on the present tree.
+Figures name their commit. `make release` ran on `f96b14a` and failed on its place-and-route step; every other step passed (`runs/release-run-3/record.rst`).
 
 | Item | State | Evidence |
 |---|---|---|
@@ -110,20 +117,20 @@ Figures name their commit. `make release` was not run on the present tree.
 | Model tests | pass within `make test` (290 on `65dd228`) | `make model-test` |
 | Efficiency, 5 sigma swing, pulses at 20 sigma | met: 100.00% of pulse samples kept, 0.000% of noise-only samples, `ccf834f` | `runs/efficiency/record.rst` |
 | Output at 10% occupancy, model | 2.148 Gb/s on the wire, 71.6% port load, `ccf834f` | `runs/efficiency/record.rst` |
-| `make test` | each of the 26 checks passed on the tree of `18f852d` in 25 minutes (`top-test` 1,085 s, 34 short cases and the second-request run; `status-top-test` 369 s), beside other runs. A stray line that an earlier, stopped run in the same `build/` wrote made its closing count read wrong and its exit status fail. Not yet run through `.ci/run` on this tree | `build/checks.log` (not committed) |
+| `make test` | 26 of 26 checks on `f47cc8e` and on the tree of `4982a27`, each beside other runs. `.ci/run` now runs as many checks at once as the machine has cores | `build/checks.log` (not committed) |
 | Status registers and receive delay at the top level | 4 of 4 cases pass on `0008f25` (no RTL change after it), failing before on `8bcd520` | `runs/status-tests/record.rst` |
-| Lost and dropped frames | builder runs `span-marker`, `release-timing`, `release-early-loss`, `tx-reset-crowded` and `owed-restarts` pass, each failing before its fix; `reset_tx_owed` matches every packet and misses one register reply | `runs/loss-strobe`, `runs/frames-release`, `runs/owed-runs` |
+| Lost and dropped frames | builder runs `span-marker`, `release-timing`, `release-early-loss`, `tx-reset-crowded` and `owed-restarts` pass, each failing before its fix; `reset_tx_owed` matches every packet and its one expected reply, and two of its frames leave with data 2 to 10 us after the deadline | `runs/loss-strobe`, `runs/frames-release`, `runs/owed-runs` |
 | Board-started resets block their crossings | the reset cases pass with no far edge granted, 12 and 2 violations before | `runs/reset-blocking/record.rst` |
 | Moved boundary under data | `moved_ahead`, `moved_retrain`, `moved_behind_crc` pass at the top level; `moved_behind` fails (A18) | `runs/boundary-new/record.rst` |
 | Checks that must fail | lint and synthesis refuse an implicit and an undriven net, the wire check a stray byte, the trace a renamed state, the four-state run a board that sends too few frames | `runs/check-faults/record.rst`, `runs/top-fourstate/record.rst` |
-| Full-length cases at the top level | 31 of 31 pass bit for bit on `a462b98`; not run on the present RTL | `runs/release-1.1/record.rst` |
-| Input rate, output at 10% occupancy, sustained load, deadline | 10.24 Gb/s in, 2.126-2.166 Gb/s out, 79.8-79.9% at the 80% share, no frame later than 286.5 us, all on `a462b98`; not run on the present RTL | `runs/release-1.1/record.rst` |
-| Line coverage, netlist smoke test | 94.7% and two whole cases on `a462b98`; not run on the present RTL | `runs/release-1.1/record.rst` |
-| Four-state run of the whole board (Icarus) | passes on `04af515` with 23 of 23 frames, two replies and a core reset | `runs/top-fourstate/record.rst` |
+| Full-length cases at the top level | 34 of 34 pass bit for bit on `f96b14a`, among them the three moved-boundary cases | `runs/release-run-3/record.rst` |
+| Input rate, output at 10% occupancy, sustained load, deadline | 10.24 Gb/s in, 2.126-2.166 Gb/s out, 79.8-79.9% at the 80% share with 11 frames sent empty where allowed, no frame later than 286.8 us, all on `f96b14a` | `runs/release-run-3/record.rst` |
+| Line coverage, netlist smoke test | 94.2% (4,492 of 4,767 lines) and two whole cases on `f96b14a` | `runs/release-run-3/record.rst` |
+| Four-state run of the whole board (Icarus) | passes on `f96b14a` with 23 of 23 frames, the replies and a core reset | `runs/release-run-3/record.rst` |
 | Planted faults | 4 of 4 caught within `make test` | `tests/mutants.tsv`, `make mutants` |
 | Pin plan from the Trellis database, with check | done, 7 bad plans rejected | `doc/pin_plan.rst` |
-| Whole design fits | **no**: 84,445 of 83,640 logic cells on `caac429`; 79,126 (94.6%) on `a462b98` | `make flow-synth flow-pack` |
-| Every clock met with hold, release rule | met on `a462b98` (`runs/full-fourteenth/record.rst`); not placed since | `runs/full-fifteenth/record.rst` |
+| Whole design fits | packs: 75,260 of 83,640 logic cells (90.0%) on `f96b14a`, 76,028 on `f47cc8e`, against 83,831 on `7310bb1` | `runs/full-sixteenth/record.rst` |
+| Every clock met with hold, release rule | met on `a462b98` (`runs/full-fourteenth/record.rst`); no later commit places | `runs/full-sixteenth/record.rst` |
 | Margin of 5% on every clock and seed | not shown: the tree does not place | same |
 
 Out-of-context timing of each unit alone, LFE5U-85F grade 8 (aim a third
@@ -132,12 +139,12 @@ not on the merged tree:
 
 | Unit | Clock | Achieved | Run |
 |---|---|---|---|
-| Common-mode engine | 80 MHz | 132.9 / 123.3 / 135.3 MHz, seeds 1 to 3 | `make cm-ooc`, `4b38640`, `runs/cm-lane-margin/record.rst` |
+| Common-mode engine | 80 MHz | 140.9 / 137.9 MHz, seeds 1 and 2, with the pedestal step on multipliers | `make cm-ooc`, `runs/cm-size/record.rst` |
 | Zero suppressor | 80 MHz | 114.6 / 111.1 MHz, seeds 1 and 2 | `make zs-pnr`, `767f93f`, `runs/loss-strobe/record.rst` |
 | Link receiver | 100 MHz | 158.1 / 142.9 / 150.8 MHz, seeds 1 to 3 (`267ec11`); 146.7 / 147.5 MHz with the record epoch (`e52ae5d`) | `make link-pnr`, `runs/link-size/record.rst`, `runs/boundary-new/record.rst` |
 | Frame builder, core side | 80 MHz | 106.4 / 108.2 / 104.4 MHz (`ad17e33`); 92.7 / 105.1 / 102.4 MHz (`767f93f`); aim 106.7 MHz | `make fb-timing`, `runs/owed-runs/record.rst`, `runs/loss-strobe/record.rst` |
 | Frame builder, TX side | 125 MHz | 141.7 / 139.4 / 145.1 MHz (`ad17e33`); 152.1 MHz seed 1 (`3a24e18`); aim 166.7 MHz missed | `make fb-timing`, `runs/owed-runs/record.rst`, `runs/frames-release/record.rst` |
-| Ethernet port | 125 MHz TX and RX | TX 187.6 / 191.1 MHz, RX 166.67 / 165.29 MHz (aim 166.7 missed), seeds 1 and 2 | `make eth-pnr`, `5add8c7`, `runs/reset-blocking/record.rst` |
+| Ethernet port | 125 MHz TX and RX | TX 187.6 / 191.1 MHz, RX 166.67 / 165.29 MHz (aim 166.7 missed), seeds 1 and 2, on `5add8c7`; after the area steps TX 161-168 MHz on seed 1 without the withdrawn RAM output registers, RX not timed | `make eth-pnr`, `runs/reset-blocking/record.rst`, `runs/port-link-area/record.rst` |
 | Timing core | 80 MHz | 111.2 MHz, seed 1 | `make timing-pnr`, `e52ae5d` |
 | Register block, injectors and status unit | 80 / 125 / 100 MHz | 121.7 / 261.0 / 189.8 MHz, seed 1 | `make inject-pnr`, `5add8c7` |
 
@@ -145,24 +152,21 @@ not on the merged tree:
 
 Misses and parts not built:
 
-- The image does not fit. After packing, `caac429` needs 84,445 of the
-  83,640 logic cells, with 59,926 flip-flops and 198 of 208 block RAMs. By
-  `flow/unit_size.py` on its netlist, the engines take 19,884 LUT
-  equivalents (17,600 LUTs in the requirements' estimate), the suppressors
-  13,713 (9,600), the frame builder 15,020 (3,500), the link receivers
-  12,988 (7,200), the Ethernet ports 7,298 (6,600) and the rest 7,317. This
-  revision added the status unit and register decode (about 1,200), the
-  suppressor's loss strobe (about 1,100), the builder's owed-run tables
-  (about 1,300 logic cells) and the timing registers (about 950), and took
-  about 1,500 off the lane receivers (`runs/link-size/record.rst`). At
-  98.2% (`b453b6b`) the legaliser did not finish. The suppressor's four
-  reordered output words, the builder's eight prefetch units and its 8-way
-  merge, and the per-lane training control (164 LUT equivalents a lane) are
-  the candidates, and none is changed yet.
+- The image does not place. It packs into 75,260 of 83,640 logic cells on
+  `f96b14a` (90.0%, 198 of 208 block RAMs), but the static placer's strict
+  legalisation did not finish on any of four seeds, on `f96b14a` or on
+  `f47cc8e`, where `a462b98` legalises in under eight minutes on the same
+  machine. The annealing placer stops in its initial placement, which points
+  to a cluster with no legal site. The two patterns found (a carry cell
+  feeding flip-flops of two control sets, a LUT RAM output taken by a
+  flip-flop on another clock) are removed, checked at packing by
+  `tools/check_slice_pairs.py`, and were not the whole cause
+  (`runs/full-sixteenth/record.rst`). Nor were the DELAYF cells of the
+  RGMII receive delay, and `a462b98` still legalises on the same machine, so
+  the cause is one of the RTL changes from `a462b98` to `b453b6b`.
 - Hence nothing after `a462b98` is routed. The margin of 5% on every clock
-  and seed, the crossing check of X62 to X69 and of the moved X26, and a
-  release 1.2 run of `make release` are not done. The fixes aimed at the
-  thin paths of `a462b98` are timed out of context only.
+  and seed, the crossing check of X62 to X69, of the moved X26 and of the
+  renamed LUT RAM rows X51 to X54, and a passing release run are not done.
 - Out of context, the frame builder misses its aims (table above) on the
   dispatcher's candidate logic and on routing-bound write-side paths, and the
   Ethernet receiver reaches 165.3-166.7 MHz against 166.7 MHz on the stage
@@ -172,26 +176,33 @@ Misses and parts not built:
   numbering overwrites the skew buffer slots of the cut frame's last samples
   before they are read. A fix changes the specification or doubles the skew
   buffer. The full-length moved-boundary cases were not run.
-- `reset_tx_owed` (`make frames-new`) matches all 226 packets but misses the
-  reply to its `DOMAIN_RESET` request, which arrives while every port is
-  down. The cause is not traced.
+- `reset_tx_owed` (`make frames-new`) matches all 229 packets and its one
+  expected reply, but two frames (counts 1287 and 1288) leave with their data
+  502.1 and 509.9 us after their last sample, right after every port comes
+  back from a 2.6 ms outage. A frame held in the TX store through the outage
+  is not turned into an empty frame with the overflow flag when its deadline
+  passes there. The missing reply of the last revision was the testbench's:
+  the request reaches a lost port, and the interface specification drops its
+  reply.
 - The model forms no owed runs, so it gives each owed frame its own
   invalid-link mask and local-clock flag where the board merges them over a
   run (row A13), and no case mixes masks in a run. A frame that finds the
   16-entry run table full is reported by a simulation error only, not by a
   counter (row A12).
-- `sustained_occupancy_full` and every other full-length case, line
-  coverage and the netlist smoke test were not rerun after the release check
-  moved to frame completion, so the frames sent empty with the overflow flag
-  (11 on `a462b98`) have no after figure.
+- The full-length cases, coverage, the netlist smoke test and the four-state
+  run passed on `f96b14a`, and were not repeated after the owed-run walk,
+  descriptor FIFO and link writer changes of `d39c177` and `d15d6c7`.
+  `moved_behind_full` and `reset_tx_owed_full` were not run.
 - `LINK_RESET`, the clock switch and the word clock domains are not
   sequenced by the reset blocking, and settings copies, toggles and status
   synchronizers into a domain are not blocked. The strict reset checks judge
   the four crossing FIFOs and the request path only, and not how late an
   unblock comes.
-- CI time: `make test` took 25 minutes on `18f852d` beside other runs, above the twenty-minute aim. Under load
-  the long short cases (`baseline_step`, the clock-loss and count-restart
-  cases, `status_clock_loss`) can reach their 900 s time-out.
+- CI time: `.ci/run` took 1,437 s on `7310bb1` with six jobs. It now runs
+  as many jobs as the machine has cores, which was not timed through
+  `.ci/run`. Under load the long short cases (`baseline_step`, the
+  clock-loss and count-restart cases, `status_clock_loss`) can reach their
+  900 s time-out.
 - The floorplan anchors block RAMs, multipliers and the reset copies but
   holds no other cell to a region, because both placers of nextpnr-ecp5
   0.11.1 stall or stop with regions (`doc/floorplan.rst`).
