@@ -449,13 +449,13 @@ that domain, has no reset.
      - 8 (S)
    * - X64
      - word clock, ``tx_clk`` and ``rgmii_rxc[n]`` domain resets
-     - ``core_clk``, ``timing.resets.g_domain_sequence[d].held_sync``
+     - ``core_clk``, ``timing.resets.g_domain_sequence[d].steps.held_sync``
      - two-flop synchronizer of a level, the release seen by the sequencer
      - ``reset_control.sv``
      - 12.5 (S), ``tx_clk`` and ``rgmii_rxc[n]`` 8 (S)
    * - X65
      - ``rgmii_rxc[n]``, the port's RX domain reset
-     - ``tx_clk``, ``timing.resets.g_watchdog_sequence[n].held_sync``
+     - ``tx_clk``, ``timing.resets.g_watchdog_sequence[n].steps.held_sync``
      - two-flop synchronizer of a level, the release seen by the watchdog sequencer
      - ``reset_control.sv``
      - 8 (S)

@@ -123,94 +123,29 @@ module reset_control #(
   // through a synchronizer.
   localparam int BLOCK_LEAD = 6;
 
-  typedef enum logic [1:0] {SEQ_IDLE, SEQ_LEAD, SEQ_HELD, SEQ_RELEASE} sequence_t;
-
-  logic [6:0]      domain_request;
-  logic [6:0]      domain_held, domain_held_core;
-  sequence_t [6:0] domain_step;
-  logic [6:0][2:0] domain_lead;
+  logic [6:0] domain_request, domain_held;
 
   assign domain_held = {rx_rst, tx_rst, core_rst, word_rst_right, word_rst_left};
 
   for (genvar domain = 0; domain < 7; domain++) begin : g_domain_sequence
-    sync_bit held_sync (.clk(core_clk), .rst(power_reset), .d(domain_held[domain]), .q(domain_held_core[domain]));
-
-    always_ff @(posedge core_clk or posedge power_reset)
-      if (power_reset) begin
-        domain_step[domain]    <= SEQ_IDLE;
-        domain_lead[domain]    <= '0;
-        domain_block[domain]   <= 1'b0;
-        domain_request[domain] <= 1'b0;
-      end else begin
-        domain_request[domain] <= 1'b0;
-        if (domain_reset[domain]) begin
-          domain_step[domain]  <= SEQ_LEAD;
-          domain_lead[domain]  <= '0;
-          domain_block[domain] <= 1'b1;
-        end else begin
-          case (domain_step[domain])
-            SEQ_LEAD: begin
-              domain_lead[domain] <= domain_lead[domain] + 1'b1;
-              if (domain_lead[domain] == 3'(BLOCK_LEAD - 1)) begin
-                domain_request[domain] <= 1'b1;
-                domain_step[domain]    <= SEQ_HELD;
-              end
-            end
-            SEQ_HELD:    if (domain_held_core[domain]) domain_step[domain] <= SEQ_RELEASE;
-            SEQ_RELEASE:
-              if (!domain_held_core[domain]) begin
-                domain_step[domain]  <= SEQ_IDLE;
-                domain_block[domain] <= 1'b0;
-              end
-            default: ;
-          endcase
-        end
-      end
+    block_sequence #(.LEAD(BLOCK_LEAD)) steps (
+      .clk(core_clk), .rst(power_reset), .start(domain_reset[domain]), .held(domain_held[domain]),
+      .block(domain_block[domain]), .request(domain_request[domain]));
   end
 
   // RX CLOCK WATCHDOG
   // The same sequence on tx_clk, started when a port's watchdog fires. The
   // RX reset then lasts until the clock has returned and run its count.
-  logic [2:0]      watchdog_request, stopped_last, rx_held_tx;
-  sequence_t [2:0] watchdog_step;
-  logic [2:0][2:0] watchdog_lead;
+  logic [2:0] watchdog_request, stopped_last;
+
+  always_ff @(posedge tx_clk or posedge power_reset)
+    if (power_reset) stopped_last <= '0;
+    else             stopped_last <= rx_stopped;
 
   for (genvar port = 0; port < 3; port++) begin : g_watchdog_sequence
-    sync_bit held_sync (.clk(tx_clk), .rst(power_reset), .d(rx_rst[port]), .q(rx_held_tx[port]));
-
-    always_ff @(posedge tx_clk or posedge power_reset)
-      if (power_reset) begin
-        stopped_last[port]     <= 1'b0;
-        watchdog_step[port]    <= SEQ_IDLE;
-        watchdog_lead[port]    <= '0;
-        watchdog_block[port]   <= 1'b0;
-        watchdog_request[port] <= 1'b0;
-      end else begin
-        stopped_last[port]     <= rx_stopped[port];
-        watchdog_request[port] <= 1'b0;
-        if (rx_stopped[port] && !stopped_last[port]) begin
-          watchdog_step[port]  <= SEQ_LEAD;
-          watchdog_lead[port]  <= '0;
-          watchdog_block[port] <= 1'b1;
-        end else begin
-          case (watchdog_step[port])
-            SEQ_LEAD: begin
-              watchdog_lead[port] <= watchdog_lead[port] + 1'b1;
-              if (watchdog_lead[port] == 3'(BLOCK_LEAD - 1)) begin
-                watchdog_request[port] <= 1'b1;
-                watchdog_step[port]    <= SEQ_HELD;
-              end
-            end
-            SEQ_HELD:    if (rx_held_tx[port]) watchdog_step[port] <= SEQ_RELEASE;
-            SEQ_RELEASE:
-              if (!rx_held_tx[port]) begin
-                watchdog_step[port]  <= SEQ_IDLE;
-                watchdog_block[port] <= 1'b0;
-              end
-            default: ;
-          endcase
-        end
-      end
+    block_sequence #(.LEAD(BLOCK_LEAD)) steps (
+      .clk(tx_clk), .rst(power_reset), .start(rx_stopped[port] && !stopped_last[port]),
+      .held(rx_rst[port]), .block(watchdog_block[port]), .request(watchdog_request[port]));
   end
 
   // DOMAIN RESETS
