@@ -5,6 +5,7 @@ import numpy as np
 
 from . import packets
 from .cm import EngineBank
+from .owed import OwedRuns
 from .ports import DERANDOMIZER_BYTES, TOKEN_CAPACITY, Packet, PortModel
 from .settings import PACKET_BYTES, PACKET_WORDS, decode_address
 from .zs import ZeroSuppressor
@@ -45,6 +46,10 @@ TAG_SAMPLES = 128
 FRAME_ENTRIES = 4                # descriptor entries of a frame besides one per packet
 STORE_CROWDED_ENTRIES = 480      # the write side holds its entries while the TX store holds this many
 STORE_MARGIN_ENTRIES = 64        # a frame this close to the crowded level may be on either side
+WRITE_SIDE_ENTRIES = 512         # descriptor buffer of the write side
+LOAD_LIMIT = WRITE_SIDE_ENTRIES - 5   # entries held when a frame or an owed count still goes in
+QUEUE_CROWDED = 60               # frames waiting when the oldest one is dropped
+DECISION_ENTRIES = 8             # a take-up this close to the limit is not predicted
 
 LANE_GOOD = 0
 LANE_CRC_ERROR = 1
@@ -52,7 +57,7 @@ LANE_BAD_SYNC = 2
 LANE_DEAD = 3
 
 
-@dataclass
+@dataclass(eq=False)
 class Frame:
     count: int
     start_pass: int
@@ -89,6 +94,17 @@ class Frame:
     dropped: bool = False            # lost in a core reset, sends nothing
     moved: bool = False              # first sample not numbered one above the sample before
     handed: bool = False             # given to the TX side
+    sequence: int = 0                # place in the list of frames
+    gaps: list = field(default_factory=list)   # gap frames that this frame's record carries
+    taken_in: bool = False           # a port was given one of its packets
+    owed_run: object = None          # the owed run it was dropped into
+    owed_packet: object = None
+    owed_written: bool = False       # its owed count reached the descriptor buffer
+    refused: bool = False            # dropped with the run table full, sends nothing
+    drop_unsure: bool = False        # dropped or taken up within the margin of the limit
+    mask_unsure: bool = False        # written within the margin of a change of its run's flags
+    own_packets: list = None         # what it sends when it is not dropped
+    own_marginal: bool = False
 
 
 @dataclass
@@ -133,6 +149,20 @@ class Statistics:
     @property
     def occupancy(self):
         return self.kept_samples / self.valid_samples if self.valid_samples else 0.0
+
+
+class _Walk:
+    """Write-side entries ahead of each frame whose packets wait for a port."""
+
+    def __init__(self, sequences, levels, used, margin):
+        self.sequences = sequences
+        self.levels = levels
+        self.used = used
+        self.margin = margin
+
+    def used_before(self, frame):
+        place = bisect.bisect_left(self.sequences, frame.sequence)
+        return self.levels[place] if place < len(self.levels) else self.used
 
 
 class Board:
@@ -197,6 +227,17 @@ class _Run:
         self.reset_end = None
         self.replies_dropped = 0
         self.announced = set()           # stimulus samples that a HEARTBEAT command marks
+        self.queue = []                  # frame records in start order, gap frames aside
+        self.queue_head = 0              # next record that the builder takes up
+        self.owed = OwedRuns()
+        self.runs = []                   # every owed run, also those a core reset ended
+        self.unsure_loaded = []          # taken up within the margin, before any run to join
+        self.near_run = None             # run that the last record taken up could have joined
+        self.phantom_entries = 0         # entries of the counts a tx_clk reset voided
+        self.phantom_mark = 0
+        self.taken_mark = 0              # frames taken in when every port was last down
+        self.reset_unsure = False        # a tx_clk reset left descriptors not yet drained
+        self.reset_entries = 0
         for kind, port, time in scenario.phy_events:
             action = self.ports.port_down if kind == "down" else self.ports.port_up
             self.ports.schedule(time, action, port)
@@ -256,11 +297,15 @@ class _Run:
             self.highest_sent = None
         for gap in extra:
             self._hold_rule(gap)
+            gap.sequence = len(self.frames)
             self.frames.append(gap)
             self.frame_starts.append(step)
+        frame.gaps = extra
+        frame.sequence = len(self.frames)
         self.frames.append(frame)
         self.frame_starts.append(step)
         self._hold_rule(frame)
+        self.queue.append(frame)
         return frame
 
     def _hold_rule(self, frame):
@@ -633,7 +678,7 @@ class _Run:
             while position < len(pending) and pending[position].frame is frame:
                 backlog += pending[position].wire
                 position += 1
-            if frame.cancelled or self._slack(frame, backlog) >= 0:
+            if frame.cancelled or frame.owed_run is not None or self._slack(frame, backlog) >= 0:
                 continue
             dropped = [packet for packet in pending if packet.frame is frame]
             kept = [packet for packet in pending if packet.frame is not frame]
@@ -663,6 +708,209 @@ class _Run:
             self.ports.pending = pending = kept
             backlog += replacement[0].wire
             position += 1
+
+    # FRAME QUEUE AND OWED RUNS
+    # The builder takes frame records up in start order. A record needs room for its four entries
+    # in the write side's descriptor buffer, which holds what the TX store does not take once it
+    # is crowded at 480 entries, and owed counts are written before it. While no port sends, the
+    # store and the buffer fill, the records wait, and once 60 wait the oldest one is dropped and
+    # owed. The model releases every frame as before and works out the room from the packets that
+    # wait for a port, in the order in which their entries were written.
+    def _take_up(self):
+        walk = self._descriptor_walk()
+        stalled = not any(port.up for port in self.ports.ports)
+        newest = len(self.queue) - 1
+        while self.queue_head < newest:
+            frame = self.queue[self.queue_head]
+            used = walk.used_before(frame)
+            if used > LOAD_LIMIT:
+                break
+            # A record taken up close to the limit might have waited instead, and it is dropped
+            # only if no room comes before 60 wait, which while every port is down it never does.
+            waiting = newest - self.queue_head + 1
+            self.queue_head += 1
+            if used > LOAD_LIMIT - walk.margin and (stalled or 2 * waiting >= QUEUE_CROWDED):
+                frame.drop_unsure = True
+                if self.near_run is not None:
+                    self.near_run.near.append(frame)
+                else:
+                    self.unsure_loaded.append(frame)
+            else:
+                self.near_run = None
+        if newest - self.queue_head + 1 >= QUEUE_CROWDED:
+            frame = self.queue[self.queue_head]
+            self.queue_head += 1
+            unsure = walk.used_before(frame) <= LOAD_LIMIT + walk.margin
+            for item in frame.gaps + [frame]:
+                self._drop(item, unsure, walk)
+
+    def _descriptor_walk(self):
+        ports = self.ports
+        stalled = not any(port.up for port in ports.ports)
+        if stalled:
+            self.taken_mark = ports.frames_taken
+        if self.phantom_entries and ports.frames_taken > self.phantom_mark:
+            self.phantom_entries = 0
+        margin = DECISION_ENTRIES + MARGIN * FRAME_ENTRIES * (ports.frames_taken - self.taken_mark)
+        # After a tx_clk reset the split of the TX store is known to 64 entries, and once a port
+        # is back the voided counts that the model does not send put it ahead of the board.
+        if self.reset_unsure:
+            margin += STORE_MARGIN_ENTRIES if stalled else self.reset_entries
+        voided = self.phantom_entries // FRAME_ENTRIES
+        store_frames = min(voided, -(-STORE_CROWDED_ENTRIES // FRAME_ENTRIES))
+        store = FRAME_ENTRIES * store_frames
+        used = FRAME_ENTRIES * (voided - store_frames)
+        # Counts that a port took since the last walk were written before it.
+        for frame in self.owed.unwritten():
+            if not frame.owed_packet.handed:
+                break
+            self._write_owed(frame)
+        sequences = []
+        levels = []
+        seen = set()
+        active = False
+        for packet in ports.pending:
+            frame = packet.frame
+            # Frames that a port was given are in the TX ring. Unless one of them is still being
+            # handed out, the first of the others is taken in, and neither holds store entries.
+            if frame.taken_in:
+                active |= not packet.handed
+            if id(frame) in seen:
+                continue
+            seen.add(id(frame))
+            if frame.owed_run is not None and not frame.owed_written and used <= LOAD_LIMIT:
+                self._write_owed(frame)
+            if frame.taken_in:
+                continue
+            if not active:
+                active = True
+                continue
+            if sequences and frame.sequence < sequences[-1]:
+                raise RuntimeError("packets wait for a port out of frame order")
+            sequences.append(frame.sequence)
+            levels.append(used)
+            entries = self._entries(frame)
+            if store < STORE_CROWDED_ENTRIES:
+                store += entries
+            else:
+                used += entries
+        if not ports.pending:
+            self.reset_unsure = False
+        return _Walk(sequences, levels, used, margin)
+
+    def _entries(self, frame):
+        """Descriptor entries that the write side gives a frame."""
+        if frame.owed_run is not None or frame.gap or frame.forced_empty or frame.zs_overflow \
+                or frame.derandomizer_overflow or not frame.clusters:
+            return FRAME_ENTRIES
+        return FRAME_ENTRIES + len(frame.whole)
+
+    def _drop(self, frame, unsure, walk):
+        if frame.hold or frame.dropped:
+            return
+        if not frame.released or frame.taken_in:
+            raise RuntimeError(f"count {frame.count} is dropped after it was handed out")
+        previous = self.owed.newest
+        before = (previous.mask, previous.local) if previous is not None else None
+        flags = 0 if frame.gap else frame.flags
+        run = self.owed.drop(frame, bool(flags & packets.FLAG_RESTART),
+                             0 if frame.gap else frame.mask, bool(flags & packets.FLAG_LOCAL_CLOCK))
+        frame.own_packets = list(frame.packets)
+        frame.own_marginal = frame.marginal
+        frame.drop_unsure = unsure
+        pending = self.ports.pending
+        places = [place for place, packet in enumerate(pending) if packet.frame is frame]
+        for place in reversed(places):
+            self.ports.finish(pending.pop(place))
+        frame.data_bytes = 0
+        if run is None:
+            frame.refused = True
+            frame.packets = []
+            return
+        if run.length == 1:
+            self.runs.append(run)
+            run.near.extend(self.unsure_loaded)
+            self.unsure_loaded = []
+        self.near_run = run
+        frame.owed_run = run
+        frame.overflow = True
+        frame.owed_packet = Packet(frame=frame, index=0, payload=b"", data_bytes=0)
+        pending.insert(places[0] if places else len(pending), frame.owed_packet)
+        sending = any(port.up for port in self.ports.ports)
+        if run is previous and before != (run.mask, run.local) and sending:
+            # Counts written close to this drop may carry the flags from before it or after it.
+            # While every port is down no count is written.
+            for member in run.frames[:-1]:
+                if abs(walk.used_before(member) - LOAD_LIMIT) <= walk.margin:
+                    member.mask_unsure = True
+        for member in run.frames:
+            if not member.owed_written:
+                self._owed_payload(member)
+
+    def _owed_payload(self, frame):
+        payload = self.owed.payload(frame.owed_run, frame)
+        frame.packets = [payload]
+        frame.owed_packet.payload = payload
+
+    def _write_owed(self, frame):
+        self.owed.write(frame.owed_run)
+        frame.owed_written = True
+        if frame.owed_packet.handed:
+            frame.packets = [frame.owed_packet.payload]
+        else:
+            self._owed_payload(frame)
+
+    def _settle_owed(self):
+        """Owed counts whose payload the margins leave open are listed free."""
+        for frame in self.frames:
+            if frame.refused:
+                frame.marginal = False
+                frame.free |= frame.drop_unsure
+        for frame in self.owed.unwritten():
+            frame.mask_unsure |= frame.owed_run is self.owed.newest
+        for frame in self.unsure_loaded:
+            self._settle_near(frame, frame.mask, bool(frame.flags & packets.FLAG_LOCAL_CLOCK))
+        for run in self.runs:
+            certain = [frame for frame in run.frames if not frame.drop_unsure and not frame.gap]
+            mask = 0
+            local = False
+            for frame in certain:
+                mask |= frame.mask
+                local |= bool(frame.flags & packets.FLAG_LOCAL_CLOCK)
+            others = [frame for frame in run.frames + run.near
+                      if frame.drop_unsure and not frame.gap]
+            if any(frame.mask & ~mask or (frame.flags & packets.FLAG_LOCAL_CLOCK and not local)
+                   for frame in others):
+                for frame in run.frames + run.near:
+                    frame.free = True
+                continue
+            for frame in run.frames:
+                frame.marginal = False
+                if frame.mask_unsure:
+                    frame.free = True
+                elif frame.drop_unsure and frame.own_marginal and not frame.gap:
+                    frame.marginal = True
+                elif frame.drop_unsure and frame.own_packets != frame.packets:
+                    frame.free = True
+            for frame in run.near:
+                self._settle_near(frame, run.mask, run.local)
+
+    def _settle_near(self, frame, mask, local):
+        """A frame taken up that the builder may have dropped instead."""
+        for gap in frame.gaps:
+            if not gap.hold:
+                gap.free = True
+        if frame.hold:
+            return
+        flags = packets.FLAG_OVERFLOW | packets.FLAG_LAST
+        if local:
+            flags |= packets.FLAG_LOCAL_CLOCK
+        if frame.flags & packets.FLAG_RESTART and not frame.gap:
+            flags |= packets.FLAG_RESTART
+        owed = packets.header_bytes(frame.count, 0, flags, mask | (0 if frame.gap else frame.mask),
+                                    0, 0, frame.board_address)
+        if frame.packets != [owed] and (frame.gap or not frame.marginal):
+            frame.free = True
 
     # DOMAIN RESETS
     def _domain_reset(self, step, time, name, value, frame, position):
@@ -723,9 +971,15 @@ class _Run:
             port.tokens = TOKEN_CAPACITY
             port.updated = now
         owed = self._write_side_frames()
+        # Counts that the builder owes stay owed behind the frames taken over. The voided counts
+        # that leave with the cancel flag are not modelled, but their entries are counted until
+        # a port sends again.
+        dropped = [packet for packet in ports.pending if packet.frame.owed_run is not None]
+        voided = set()
         for packet in ports.pending:
-            if packet.frame not in owed:
+            if packet.frame not in owed and packet.frame.owed_run is None:
                 packet.frame.free = True
+                voided.add(id(packet.frame))
         ports.pending = []
         ports.written.clear()
         ports.derandomizer_used = 0
@@ -737,6 +991,13 @@ class _Run:
             frame.packets = packets.build_frame(frame.count, [], flags, frame.mask,
                                                 frame.payload_limit, frame.board_address)
             self._enqueue(frame, frame.packets)
+        if dropped:
+            ports.pending = sorted(ports.pending + dropped,
+                                   key=lambda packet: packet.frame.sequence)
+        self.phantom_entries = FRAME_ENTRIES * len(voided)
+        self.phantom_mark = ports.frames_taken
+        self.reset_entries = STORE_MARGIN_ENTRIES + self.phantom_entries
+        self.reset_unsure = True
         for frame in self.frames:
             if frame.gap or frame.dropped:
                 continue
@@ -766,6 +1027,8 @@ class _Run:
         waiting = {id(packet) for packet in self.ports.pending}
         for packet in held + self.ports.pending:
             frame = packet.frame
+            if frame.owed_run is not None:
+                continue
             if id(frame) in seen:
                 entries += 1
                 continue
@@ -796,6 +1059,16 @@ class _Run:
         frame.end_pass = step - 1
         self.zs_queue = []
         self.zs_used = [0] * ASICS
+        # Owed counts not yet written send nothing. Which were written is known to the margin only.
+        for item in self.owed.unwritten():
+            item.free = True
+            item.packets = []
+            self.ports.pending = [packet for packet in self.ports.pending
+                                  if packet is not item.owed_packet]
+        self.owed = OwedRuns()
+        self.queue_head = len(self.queue)
+        self.near_run = None
+        self.unsure_loaded = []
         for name, value in self.reset_settings.as_dict().items():
             if name != "board_address":
                 setattr(self.settings, name, value)
@@ -948,6 +1221,7 @@ class _Run:
             if frame_start:
                 restarted = self.restart_pending
                 frame = self._open_frame(step, time, message)
+                self._take_up()
                 self.restart_pending = False
                 frame.moved = previous is not None and not restarted \
                     and frame.start_sample != previous + 1
@@ -1014,6 +1288,7 @@ class _Run:
                                   for cluster in frame.clusters)
         stats.recovery = {pad: self._recovered(counts)
                           for pad, counts in self.recovery_pads.items()}
+        self._settle_owed()
         if self.uncertain_from is not None:
             for frame in self.frames[self.uncertain_from:]:
                 frame.free = True

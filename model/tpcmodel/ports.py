@@ -24,6 +24,7 @@ class Packet:
     data_bytes: int                        # cluster bytes held in the derandomizer
     sent: bool = False
     finished: bool = False                 # sent or dropped, its space may be released
+    handed: bool = False                   # given to a port at least once
 
     @property
     def wire(self):
@@ -58,6 +59,7 @@ class PortModel:
         self.occupancy_area = 0.0
         self.sent = []
         self.on_port_down = None
+        self.frames_taken = 0                  # frames of which a port was given a packet
 
     @property
     def refill(self):
@@ -170,6 +172,10 @@ class PortModel:
             if chosen is None:
                 return
             self.pending.pop(0)
+            packet.handed = True
+            if not getattr(packet.frame, "taken_in", False):
+                packet.frame.taken_in = True
+                self.frames_taken += 1
             chosen.tokens -= packet.wire
             chosen.queue.append(packet)
             self.turn = (chosen.number + 1) % PORTS
