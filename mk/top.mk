@@ -4,7 +4,7 @@ TOP_SIM_MODELS := $(wildcard sim/ecp5/*.sv)
 TOP_TB := tb/top/tb_top_pkg.sv tb/top/tb_reset_checks.sv tb/top/tb_dispatch_trace.sv tb/top/tb_asic.sv tb/top/tb_timing_system.sv tb/top/tb_rgmii_phy.sv tb/top/tb_top.sv
 TOP_OBJ := $(BUILD)/top/obj
 BOUNDARY_CASES := tests/cases/moved_behind.yaml
-TOP_CASES ?= $(sort $(filter-out %_full.yaml $(FRAMES_NEW_CASES) $(BOUNDARY_CASES) tests/cases/status_%.yaml,$(wildcard tests/cases/*.yaml)))
+TOP_CASES ?= $(sort $(filter-out %_full.yaml $(FRAMES_NEW_CASES) $(BOUNDARY_CASES) $(OWED_CASES) tests/cases/status_%.yaml,$(wildcard tests/cases/*.yaml)))
 # As many cases at once as make test runs checks, because the other checks run beside them.
 TOP_JOBS ?= $(CHECK_JOBS)
 TOP_BAD_CASE ?= tests/cases/pulses_20_sigma.yaml
@@ -96,6 +96,16 @@ boundary-new: $(TOP_OBJ)/Vtb_top
 boundary-new-full: $(TOP_FULL_OBJ)/Vtb_top
 	$(PYTHON) tb/top/run_cases.py --jobs 3 --timeout $(TOP_FULL_TIMEOUT) --binary $(TOP_FULL_OBJ)/Vtb_top \
 	  --build $(BUILD)/top/boundary_full $(BOUNDARY_CASES:.yaml=_full.yaml)
+
+# OWED RUNS
+# Every port down past the frame queue, with a link lost in the middle of the owed run. The case
+# simulates 1.6 ms, too long for top-test.
+OWED_CASES := tests/cases/ports_down_dead_link.yaml
+OWED_TIMEOUT ?= 3600
+
+.PHONY: owed-runs
+owed-runs: $(TOP_OBJ)/Vtb_top
+	$(PYTHON) tb/top/run_cases.py --timeout $(OWED_TIMEOUT) --binary $(TOP_OBJ)/Vtb_top --build $(BUILD)/top/owed $(OWED_CASES)
 
 # LINE COVERAGE
 # The short cases on a build with line coverage, merged, and the share of

@@ -378,6 +378,32 @@ def moved_behind_crc(period, length):
             + errors}
 
 
+# Every port is down past what the TX store, the descriptor buffer and the frame queue hold at
+# 4 us frames, so the builder drops and owes frames from about 1 ms into the outage. ASIC 5 loses
+# sync in the middle of the owed run and stays down to the end, and every count of the run must
+# carry its mask bit. The outage lasts until every frame held on the write side is past its
+# deadline, so that those frames leave empty with the overflow flag. Frames of 4 us take 32
+# training boundaries, as many samples as the other short cases, before every link is ready.
+# The ports go down 3 us after the model sends the last frame before the outage, because the
+# board sends it about 1 us later than the model. The pads carry noise alone, as in
+# reset_tx_owed.
+def ports_down_dead_link(period, length):
+    short = length == "short"
+    period = 16 if short else period
+    down_frame = 4
+    frames = 380
+    events = [{"type": "port_down", "frame": down_frame, "sample": 12, "port": port,
+               "duration_us": frames * period // 4} for port in range(3)]
+    events.append({"type": "link_drop", "asic": 5, "frame": down_frame + 288, "sample": 4,
+                   "samples": 128 * period})
+    return {"description": "Every port down past the frame queue, and ASIC 5 losing sync in the "
+                           "middle of the owed run.",
+            "signal": signal(pulse_rate=0.0),
+            "data_frames": down_frame + frames + 20,
+            "settings": {"hb_period": period, "train_heartbeats": 32 if short else 8},
+            "events": events}
+
+
 CASES = {
     "pad_noise": pad_noise,
     "common_mode_swing": common_mode_swing,
@@ -415,6 +441,7 @@ CASES = {
     "moved_behind": moved_behind,
     "moved_retrain": moved_retrain,
     "moved_behind_crc": moved_behind_crc,
+    "ports_down_dead_link": ports_down_dead_link,
 }
 
 
