@@ -474,13 +474,19 @@ when the RTL of the moved-boundary window was written and its cases were run
        would match the model, but a link that fails every few frames would
        then use up the four runs of A12.
      - medium
-     - The model is to follow the specification and give every count of a
-       run the union of its frames' masks and local-clock flags. The RTL
-       needs no change. Not done. The model does not form the builder's runs
-       at all, because it has no frame queue or descriptor buffer, so the
-       union needs that part of the builder in the model first.
-     - Not yet written. A model test of a run with a link lost in its
-       middle, and case ``ports_down_dead_link`` compared with the model.
+     - Fixed in the model, the RTL needs no change. The model keeps the
+       builder's frame queue and owed runs, works out the descriptor room from
+       the packets that wait for a port, and gives every count of a run the
+       union of the masks and local-clock flags of the frames that joined the
+       run before the count was written. A take-up close to the room limit is
+       not predicted, and the counts that it could change are not compared
+       (Bit-exact model, Frame queue and owed runs).
+     - Model tests of a run with a link lost in its middle, of a run across a
+       clock switch, of gap frames in a run and of a restart that finds the
+       table full, each failing on the model before the change. Case
+       ``ports_down_dead_link`` (``make owed-runs``, outside ``make test``)
+       passes at the top level with every count of its run carrying mask
+       bit 5.
    * - A14
      - The specification keeps a waiting ARP reply and a taken stored send
        across a port's own resets, but their handshake state sits in the

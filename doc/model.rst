@@ -25,6 +25,7 @@ Module                 Contents
 ``packets``            packing of a frame into UDP payloads, and parsing
 ``ports``              timing model of the three ports, token buckets and the
                        derandomizer read side
+``owed``               owed runs of the frame builder and their table
 ``board``              the whole board: links, service, heartbeat generator, clock
                        switches, frames, flags, derandomizer and deadline
 ``physics``            pedestals, noise, pickup and pulses of the simulated ASICs
@@ -107,13 +108,57 @@ at all is listed in ``free_counts`` and not compared. This covers a cancelled
 frame, and every frame from the point where a link could have entered service
 at more than one boundary or a register write came within 4 us of a boundary.
 
-The model does not keep the frame queue or the owed runs of the frame
-builder. A frame that the board drops and owes is a frame that the model
-releases with no port able to send it, so it goes out empty with the overflow
-flag in both. The model gives each such frame its own invalid-link mask and
-local-clock flag, where the board sends the union over its run, so a case
-whose owed frames differ in mask or clock flag would fail with a correct
-board. No case does this.
+Frame queue and owed runs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model keeps the frame builder's queue of frame records and its owed runs.
+It still releases every frame at its own time, so a frame that the board
+drops has already been released into the port queue when the model drops it.
+Its packets there are then replaced by its one owed packet, which has the
+length of an empty frame, so the port timing of an empty frame is unchanged.
+
+At every frame start the model works out the room on the write side from the
+packets that wait for a port, in frame order. A frame of which a port holds a
+packet is on the TX side, and so is the first of the others, which is being
+handed out. The frames behind fill the TX store up to its crowded level of
+480 entries and then the write side's descriptor buffer of 512 entries, four
+entries per frame and one per data packet, four in all for an owed count, an
+empty frame or a frame discarded on the write side. A frame record is taken
+up, and an owed count is written, while at most 507 entries are held ahead of
+it, which leaves room for its four and the margin of one. Once 60 records
+wait, the oldest one is dropped, together with the gap frames that its record
+carries. The runs then follow the specification (Ports, tokens and the
+deadline), with the newest run in registers, 16 older runs in the table and
+2^24 counts to a run. A frame that would open a run while the table is full
+sends nothing, and a run that would grow past its limit makes the model
+refuse the scenario.
+
+The room is a timing model too, and the following decisions are not
+predicted:
+
+* A take-up or a drop within 8 entries of the limit, widened by 10% of the
+  entries handed out since every port was last down. A record taken up is
+  counted only while every port is down or while 30 or more records wait,
+  because otherwise room comes before the queue is crowded.
+* After a ``tx_clk`` reset, until the packets waiting for a port have
+  drained, the margin grows by 64 entries while every port is down and by the
+  entries of the counts that the TX side held once a port is up. The model
+  does not send those cancel packets, but counts their entries until a port
+  takes a packet.
+* A count written within the margin while a frame with a new mask bit or
+  local-clock flag joins its run.
+
+A frame whose own packets and owed packet differ is listed in
+``free_counts`` when its take-up or drop is not predicted, unless it is
+already listed under ``may_overflow``. When such a frame could add a mask bit
+or the local-clock flag to a run, every count of the run is free. A core reset
+ends the owed runs, and their counts not yet written are free.
+
+The entries of a frame with data are those of its whole packets. The board's
+derandomizer fills with the rows of the frames held in the store during a
+long outage, and later frames are then discarded on the write side with four
+entries, so for frames with data the room is less exact than for empty
+frames. Every case with an outage of every port carries noise alone.
 
 Rules the model fixes
 ---------------------
@@ -160,6 +205,12 @@ and the RTL must do the same.
   tokens and the deadline). The RTL of this revision still counts them twice.
 * A cancel packet takes the index after the last packet of the frame as
   packed. Packets of the frame that no port holds yet are dropped.
+* An owed count carries the union of the masks and local-clock flags of the
+  frames that had joined its run when the count was written to the descriptor
+  buffer. A frame that joins later does not change the counts already
+  written. A dropped frame joins the newest run only while that run still has
+  counts to write, so a frame that follows a run already written opens a new
+  one.
 
 Domain resets
 -------------
