@@ -454,16 +454,24 @@ when the RTL of the moved-boundary window was written and its cases were run
        ``tx_clk`` reset adds the runs of the write side's entries, which can
        span restarts too.
      - low
-     - Fixed in part. The newest run stays in registers and 16 older ones in
-       a table of distributed RAM (67 bits each), and the specification
-       bounds the table by restarts during one outage. A frame that still
-       finds it full is reported by the simulation, but no counter counts it
-       yet, and the case is listed among the known issues.
+     - Fixed. The newest run stays in registers and 16 older ones in a
+       table of distributed RAM (67 bits each), and the specification bounds
+       the table by restarts during one outage. A frame that still finds it
+       full sends nothing and counts once in counter 77, and a ``tx_clk``
+       reset whose take-over finds no place for some committed frames counts
+       once (interface specification, Counters). The simulation error is
+       gone, since the case is now counted.
      - Frame builder run ``owed-restarts``: four count restarts among the
        frames dropped during a 2 ms outage. It passes with every count sent,
        and failed before the fix with 221 of its 620 counts never sent.
-       Model test of 4 and 16 restarts during a 1 ms outage, which passes on
-       the model before and after, because the model has no run table.
+       Frame builder run ``owed-full``: twenty restarts in the same outage,
+       86 frames refused, each sending nothing and each counted. It fails
+       with none counted on a copy of ``fb_write`` whose counter pulse is held
+       low, and every other run requires the counter to stay at zero. The
+       register testbench reads and clears counter 77 and takes index 78 as
+       missing. Model test of 4 and 16 restarts during a 1 ms outage, which
+       passes on the model before and after, because the model has no run
+       table.
    * - A13
      - Counts 2000 to 2011 are owed while every port is down, and link 5 loses
        sync in frame 2005. The board sends all twelve with mask bit 5, the

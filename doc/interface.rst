@@ -583,17 +583,27 @@ Index     Event                                         Counted in
 71 to 73  dropped register request, port ``n``          ``rx_clk[n]``
 74 to 76  reply or stored packet dropped at a port      ``tx_clk``
           loss, port ``n``
+77        frame refused by the owed run table           core
 ========  ============================================  =============
 
 Events from other clocks reach the counters through toggle synchronizers, a
 few core cycles late. Each counter gathers up to 15 events between two
-visits of a scan that passes every counter in 77 core cycles, plus one core
+visits of a scan that passes every counter in 78 core cycles, plus one core
 cycle for each counter command in between. The longest gap between two
-visits is therefore 141 cycles, with a request of 64 counter commands in
+visits is therefore 142 cycles, with a request of 64 counter commands in
 between, and no counter can see 15 events in that time. The heartbeat-mark
 error counter of a link does not count in the first four samples of a frame
 that starts at a moved boundary (specification, Moved boundaries). A frame
 received counts every frame with a good FCS, and an FCS error counts every other frame, including runts and broken preambles.
+
+Counter 77 counts each dropped frame that would open an owed run while the
+table of 16 runs is full. Such a frame sends nothing at all, so over a run
+with no ``tx_clk`` reset the counter equals the number of counts that never
+appear on the wire. A ``tx_clk`` reset whose take-over finds no place for
+some of the frames committed before it counts once, however many frames it
+leaves out (specification, Ports, tokens and the deadline). Dropped frames
+are at least one frame's passes apart, so the counter sees far fewer than 15
+events between two visits of the scan.
 
 Domain resets
 -------------

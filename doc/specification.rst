@@ -930,8 +930,8 @@ The newest run is kept in registers and up to 16 older runs wait in a table
 of distributed RAM. Runs stay owed for as long as the builder can send
 nothing, which is the whole of an outage of every port, so the table covers 16
 count restarts during one such outage. A frame that would open a run while the
-table is full is not owed and sends nothing, and the simulation reports an
-error. Such frames are not counted in a register.
+table is full is not owed and sends nothing. Each such frame counts once in
+counter 77 (frames refused by the owed run table).
 
 For example, counts 2000 to 2011 are dropped while every port is down, and a
 message then restarts the count at 1100, so counts 1100 to 1104 are dropped as
@@ -964,9 +964,10 @@ run already owed, oldest first:
 
 Frames taken up during the reset are dropped and owed as before. The frame
 still being collected goes out empty with the overflow flag, ahead of the
-owed counts. If more than 16 runs of committed frames were needed, the
-frames committed since are not owed at a reset, and the simulation reports an
-error at the reset.
+owed counts. If more than 16 runs of committed frames were needed, or the
+owed runs and these runs together need more than the 16 places of the table,
+the frames that find no place are not owed, and counter 77 counts the reset
+once.
 
 For example, the TX store is crowded while every port is down and holds
 frames 2880 to 2999, the write side holds the entries of frames 3000 to 3040,
@@ -1148,6 +1149,8 @@ Index        Counter
 65 to 67     received frames, port ``n``
 68 to 70     FCS errors, port ``n``
 71 to 73     dropped register requests, port ``n``
+74 to 76     replies or stored packets dropped at a port loss, port ``n``
+77           frames refused by the owed run table
 ===========  =====================================================
 
 The board's own MAC address is 02:00:00:00:``b``:``n`` for port ``n``, where

@@ -34,7 +34,8 @@ module fb_write
   input  logic                     store_crowded, // TX descriptor store close to full
   input  logic                     flush,        // TX side restarted, every row is free again
   input  logic                     tx_busy,      // TX side still sends rows written before a core reset
-  input  logic                     retired       // the TX side retired its oldest frame
+  input  logic                     retired,      // the TX side retired its oldest frame
+  output logic                     owed_refused  // a frame, or a take-over, found the run table full
 );
   localparam int LBITS = $clog2(LBUF_DEPTH);
   localparam int FRAME_DEPTH = 64;           // frames started and not yet loaded
@@ -1099,7 +1100,7 @@ module fb_write
   // of the newest owed run takes the table's write port first.
   logic        flush_q, walk_active;
   logic [3:0]  settle;                       // cycles left before the walk
-  logic        owed_refused;                 // a frame found the run tables full and is not owed
+  logic        walk_refusing;                // the take-over has been refused a run already
   logic [3:0]  walk_index;
   logic [11:0] walk_end;
 
@@ -1178,8 +1179,12 @@ module fb_write
       walk_phase       <= '0;
       settle           <= '0;
       owed_refused     <= 1'b0;
+      walk_refusing    <= 1'b0;
     end else begin
-      owed_refused <= seal_refused || walk_refused || (walk_start && handed_broken);
+      // A take-over that finds the table full is refused every run after, two a run every seven
+      // cycles, which a counter would not follow, so it counts once.
+      owed_refused  <= seal_refused || (walk_refused && !walk_refusing) || (walk_start && handed_broken);
+      walk_refusing <= walking && (walk_refusing || walk_refused);
 
       // owed table
       if (seal) owed_runs <= owed_runs + 1'b1;
@@ -1247,8 +1252,6 @@ module fb_write
     if (!rst) begin
       if (lose_cur && lost_follows && lost == '1)
         $error("fb_write: the lost frame count wraps");
-      if (owed_refused)
-        $error("fb_write: the owed run table is full, and a frame is not owed");
       if (commit_frame && handed_runs != '0 &&
           handed_join != (!commit_restart && commit_count == handed_last + 1'b1 && commit_flags == handed_flags))
         $error("fb_write: registered join compare of the handed runs is stale");

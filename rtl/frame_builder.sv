@@ -16,6 +16,7 @@ module frame_builder
   input  logic [7:0]          zs_loss_valid,
   input  logic [7:0][6:0]     zs_loss_frame,
   output logic [7:0]          zs_loss_take,
+  output logic                owed_refused,    // core_clk pulses
 
   input  logic                core_block = 1'b0,  // asynchronous, ahead of a core reset
   input  logic                tx_clk,
@@ -83,7 +84,8 @@ module frame_builder
     .store_crowded (store_crowded_core),
     .flush         (tx_restart_core),
     .tx_busy       (tx_busy_core),
-    .retired       (retired_core)
+    .retired       (retired_core),
+    .owed_refused  (owed_refused)
   );
 
   assign free_valid = !free_empty;

@@ -11,7 +11,7 @@ module register_block
   parameter logic [31:0] RESET_RETURN_STABLE = 32'd40000,
   parameter logic [31:0] BUILD_COMMIT        = 32'd0,      // first eight hex digits of the commit
   parameter logic [1:0]  BUILD_FLAGS         = 2'b10,      // no commit, modified checkout
-  localparam int         COUNTERS            = 77
+  localparam int         COUNTERS            = 78
 ) (
   input  logic               clk,
   input  logic               rst,

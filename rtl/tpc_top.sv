@@ -206,7 +206,7 @@ module tpc_top
   logic [2:0]       port_enable;
   logic [2:0]       req_valid, req_last, req_ready, rsp_valid, rsp_last, rsp_ready;
   logic [2:0][31:0] req_data, rsp_data;
-  logic [76:0]      count_pulse;
+  logic [77:0]      count_pulse;
   logic [6:0]       inject_length;
   logic             pattern_we, packet_we, send_request, send_ack;
   logic [9:0]       pattern_addr;
@@ -338,7 +338,7 @@ module tpc_top
   // FRAME BUILDER
   logic [2:0]       pkt_valid, pkt_last, pkt_ready, pkt_sent, port_up, port_enable_tx;
   logic [2:0][31:0] pkt_data;
-  logic             frame_sent, frame_overflow, packet_resent;
+  logic             frame_sent, frame_overflow, packet_resent, owed_refused;
 
   // Each enable bit reaches the dispatcher through one synchronizer, so all
   // its readers see a change in the same cycle.
@@ -357,7 +357,7 @@ module tpc_top
     .core_clk(core_clk), .core_rst(builder_core_rst), .settings(settings), .slot(slot), .frame_info(frame_info),
     .clock_switch(slot_clock_switch), .zs_avail(zs_avail), .zs_lane(zs_lane), .zs_take(zs_take), .zs_done_passes(zs_done_passes),
     .zs_loss_valid(zs_loss_valid), .zs_loss_frame(zs_loss_frame), .zs_loss_take(zs_loss_take),
-    .core_block(domain_block[2]), .tx_clk(tx_clk), .tx_rst(builder_tx_rst), .tx_block(domain_block[3]),
+    .owed_refused(owed_refused), .core_block(domain_block[2]), .tx_clk(tx_clk), .tx_rst(builder_tx_rst), .tx_block(domain_block[3]),
     .pkt_valid(pkt_valid), .pkt_data(pkt_data), .pkt_last(pkt_last), .pkt_ready(pkt_ready),
     .pkt_sent(pkt_sent), .port_up(port_up & port_enable_tx),
     .frame_sent(frame_sent), .frame_overflow(frame_overflow), .packet_resent(packet_resent));
@@ -517,7 +517,7 @@ module tpc_top
   event_sync resent_event (.src_clk(tx_clk), .src_event(packet_resent),
                            .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(packet_resent_core));
 
-  assign count_pulse = {count_port_dropped, count_request_dropped, count_fcs_error, count_frame,
+  assign count_pulse = {owed_refused, count_port_dropped, count_request_dropped, count_fcs_error, count_frame,
                         packet_resent_core, frame_overflow_core, frame_sent_core,
                         clock_switch, restart_event, gap_event, realignment, timing_type_error, timing_crc_error,
                         zs_overflow, hb_error, sync_lost_core, crc_error_core};

@@ -63,6 +63,10 @@ RELEASE_BOUND_CYCLES = 64      # completion to the end of the release check, in 
 CROWDED_RESET_AFTER_NS = 20_000  # TX reset this long after the ports return, while the store drains
 CROWDED_RESET_NS = 100          # shorter than the take-over wait
 OWED_RESTARTS = (300, 340, 380, 420)  # short frames that restart the count, all dropped in the outage
+# Twenty restarts open 21 runs, four more than the newest run and the table of 16 hold, so the
+# frames from the 17th restart on may find the table full.
+OWED_FULL_RESTARTS = tuple(range(300, 380, 4))
+OWED_FULL_FIRST = OWED_FULL_RESTARTS[16]
 
 
 def pad_runs(rng, samples, occupancy, full, end_burst):
@@ -154,6 +158,9 @@ def main():
                              "while the crowded store drains and a frame is on the wire")
     parser.add_argument("--owed-restarts", action="store_true",
                         help="every port down for 2 ms, with four count restarts among the dropped frames")
+    parser.add_argument("--owed-full", action="store_true",
+                        help="every port down for 2 ms, with twenty count restarts among the dropped frames, "
+                             "more than the owed run table holds")
     parser.add_argument("--ports-down-long", action="store_true",
                         help="every port down for 9.2 ms while 2750 short frames close, deadlines checked")
     args = parser.parse_args()
@@ -165,19 +172,23 @@ def main():
         short = [dict(count=6000 + number, samples=16, occupancy=0.05) for number in range(hold_frames)]
         scenario[-1:-1] = short
     args.ports_down_deadline = args.ports_down_deadline or args.ports_down_long
-    args.ports_down = args.ports_down or args.ports_down_deadline or args.tx_reset_crowded or args.owed_restarts
+    args.ports_down = (args.ports_down or args.ports_down_deadline or args.tx_reset_crowded or args.owed_restarts
+                       or args.owed_full)
     down_frames, down_length = (LONG_DOWN_FRAMES, LONG_DOWN_NS) if args.ports_down_long else (DOWN_FRAMES, DOWN_NS)
     if args.ports_down:
         # frames of 16 samples, the shortest heartbeat period, so that the frame queue fills
         short = [dict(count=6000 + number, samples=16, occupancy=0.05) for number in range(down_frames)]
-        if args.owed_restarts:
+        if args.owed_restarts or args.owed_full:
             # each restart jumps the count by 10000, far past GAP_LIMIT
+            restarts = OWED_FULL_RESTARTS if args.owed_full else OWED_RESTARTS
             jump = 0
             for number, frame in enumerate(short):
-                if number in OWED_RESTARTS:
+                if number in restarts:
                     jump += 10000
                     frame["restart"] = 1
                 frame["count"] += jump
+                if args.owed_full and number >= OWED_FULL_FIRST:
+                    frame["refusable"] = True
         scenario[-1:-1] = short
     if args.late_resend:
         frame = next(item for item in scenario if item["count"] == 5004)
@@ -257,6 +268,7 @@ def main():
     frames = []
     port_events = []
     frame_ends = []
+    refusable = set()                  # counts that may send nothing once the owed run table is full
     frame_starts = {}
     deadlines = {}
     tick = 0
@@ -357,6 +369,8 @@ def main():
         payloads = packets.build_frame(frame["count"], data, flags, invalid_mask,
                                        args.payload_limit, args.board_address)
         frames.append((frame["count"], frame.get("allow", 0), payloads))
+        if frame.get("refusable"):
+            refusable.add(frame["count"])
         frame_ends.append((len(frames) - 1, end_ns))
         if frame.get("tight") or frame.get("checked"):
             last_tick_ns = RESET_NS + end_ns - CORE_CYCLES_PER_SAMPLE * CORE_NS
@@ -409,7 +423,7 @@ def main():
         down_ns = next(end for index, end in frame_ends if frames[index][0] == 6002)
         # the owed run of a long outage takes about 0.5 us a count to drain
         drain_ns = 2_000_000.0 if args.ports_down_long else 400_000.0
-        if args.tx_reset_crowded or args.owed_restarts:
+        if args.tx_reset_crowded or args.owed_restarts or args.owed_full:
             # the counts owed by the reset or by the older runs drain behind the others
             drain_ns = 600_000.0
         for port in range(3):
@@ -417,7 +431,7 @@ def main():
         for index, end in frame_ends:
             count, _, payloads = frames[index]
             if down_ns - 600_000.0 <= end <= down_ns + down_length + drain_ns:
-                frames[index] = (count, 1, payloads)
+                frames[index] = (count, 4 if count in refusable else 1, payloads)
             if args.ports_down_deadline and count >= 6000:
                 last_tick_ns = RESET_NS + end - CORE_CYCLES_PER_SAMPLE * CORE_NS
                 deadlines[count] = int(last_tick_ns + 500_000.0)
@@ -456,7 +470,7 @@ def main():
                                     + "end 0 0\n")
     (out / "triggers.txt").write_text("".join(line + "\n" for line in triggers) + "end 0 0 0\n")
     (out / "settings.txt").write_text(f"{args.payload_limit} {args.board_address} {len(slot_lines)} {port_share} "
-                                      f"{release_bound}\n")
+                                      f"{release_bound} {int(args.owed_full)}\n")
     print(f"{len(frames)} frames, {sum(len(p) for _, _, p in frames)} packets, {len(slot_lines)} ticks")
 
 

@@ -2,7 +2,7 @@ package tb_fb_pkg;
 
   typedef struct {
     int allow;                                 // 1: may be empty with overflow or cancelled, 2: may be cut short,
-                                               // 3: must be cancelled
+                                               // 3: must be cancelled, 4: may also send nothing
     int packets;
     longint deadline;                          // ns, 0 when not checked
     int received;
@@ -124,12 +124,22 @@ package tb_fb_pkg;
     end
   endfunction
 
+  // frames that sent no packet at all, neither whole nor empty nor cancelled
+  function automatic int silent();
+    int total;
+    total = 0;
+    foreach (frames[count])
+      if (frames[count].received == 0 && !frames[count].overflowed && !frames[count].cancelled) total++;
+    return total;
+  endfunction
+
   function automatic int report();
-    int whole, empty, cancelled, cut;
+    int whole, empty, cancelled, cut, unsent;
     whole = 0;
     empty = 0;
     cancelled = 0;
     cut = 0;
+    unsent = 0;
     foreach (frames[count]) begin
       frame_t frame;
       frame = frames[count];
@@ -142,14 +152,15 @@ package tb_fb_pkg;
         $display("count %08x sent empty with the overflow flag", count);
       end
       else if (frame.received == frame.packets && !frame.overflowed) whole++;
+      else if (frame.allow == 4 && frame.received == 0 && !frame.overflowed) unsent++;
       else if (frame.allow == 2) begin
         cut++;
         $display("count %08x cut short by a reset: %0d of %0d packets", count, frame.received, frame.packets);
       end else error($sformatf("count %08x: %0d of %0d packets, overflow %0d", count, frame.received,
                            frame.packets, frame.overflowed));
     end
-    $display("frames: %0d whole, %0d empty with overflow, %0d cancelled, %0d cut by a reset; packets: %0d delivered, %0d matched, %0d duplicates",
-             whole, empty, cancelled, cut, delivered, checked, duplicates);
+    $display("frames: %0d whole, %0d empty with overflow, %0d cancelled, %0d cut by a reset, %0d sent nothing; packets: %0d delivered, %0d matched, %0d duplicates",
+             whole, empty, cancelled, cut, unsent, delivered, checked, duplicates);
     return errors;
   endfunction
 

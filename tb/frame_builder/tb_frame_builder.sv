@@ -16,6 +16,7 @@ module tb_frame_builder;
   string     dir;
   settings_t settings;
   int        payload_limit, board_address, tick_total, port_share, release_bound;
+  int        refusals_expected;                  // the owed run table must fill
 
   // SLOT STREAM
   slot_t       slot;
@@ -42,14 +43,14 @@ module tb_frame_builder;
   // PORTS
   logic [2:0]       pkt_valid, pkt_last, pkt_ready, pkt_sent, port_up, port_down;
   logic [2:0][31:0] pkt_data;
-  logic             frame_sent, frame_overflow, packet_resent;
+  logic             frame_sent, frame_overflow, packet_resent, owed_refused;
   int               max_gap;
 
   frame_builder dut (
     .core_clk(core_clk), .core_rst(core_rst), .settings(settings), .slot(slot), .frame_info(frame_info),
     .zs_avail(zs_avail), .zs_lane(zs_lane), .zs_take(zs_take), .zs_done_passes(zs_done_passes),
     .zs_loss_valid(zs_loss_valid), .zs_loss_frame(zs_loss_frame), .zs_loss_take(zs_loss_take),
-    .tx_clk(tx_clk), .tx_rst(tx_rst),
+    .owed_refused(owed_refused), .tx_clk(tx_clk), .tx_rst(tx_rst),
     .pkt_valid(pkt_valid), .pkt_data(pkt_data), .pkt_last(pkt_last),
     .pkt_ready(pkt_ready), .pkt_sent(pkt_sent), .port_up(port_up),
     .frame_sent(frame_sent), .frame_overflow(frame_overflow), .packet_resent(packet_resent)
@@ -344,7 +345,7 @@ module tb_frame_builder;
         if (pkt_valid[i]) $fwrite(trace_file, "%0t %0d %08x %0d\n", $time, i, pkt_data[i], pkt_last[i]);
 
   // COUNTERS
-  int frames_sent, frames_overflowed, packets_resent;
+  int frames_sent, frames_overflowed, packets_resent, frames_refused;
 
   always @(posedge tx_clk)
     if (!tx_rst) begin
@@ -352,6 +353,9 @@ module tb_frame_builder;
       frames_overflowed <= frames_overflowed + int'(frame_overflow);
       packets_resent    <= packets_resent + int'(packet_resent);
     end
+
+  always @(posedge core_clk)
+    if (!core_rst) frames_refused <= frames_refused + int'(owed_refused);
 
   // RUN
   int    reset_at [$], reset_length [$], reset_drop [$];
@@ -365,13 +369,15 @@ module tb_frame_builder;
     frames_sent = 0;
     frames_overflowed = 0;
     packets_resent = 0;
+    frames_refused = 0;
     if (!$value$plusargs("dir=%s", dir)) $fatal(1, "no +dir=");
     if (!$value$plusargs("max_gap=%d", max_gap)) max_gap = 40;
     void'($value$plusargs("zs_latency=%d", zs_latency));
 
     file = $fopen({dir, "/settings.txt"}, "r");
     if (file == 0) $fatal(1, "cannot open %s/settings.txt", dir);
-    if ($fscanf(file, "%d %d %d %d %d", payload_limit, board_address, tick_total, port_share, release_bound) != 5)
+    if ($fscanf(file, "%d %d %d %d %d %d", payload_limit, board_address, tick_total, port_share, release_bound,
+                refusals_expected) != 6)
       $fatal(1, "bad settings.txt");
     $fclose(file);
     settings = SETTINGS_DEFAULT;
@@ -477,8 +483,17 @@ module tb_frame_builder;
                checks_timed, check_delay_max, release_bound);
       if (checks_timed == 0) tb_fb_pkg::error("no release check was timed");
     end
-    $display("counters: %0d frames sent, %0d overflowed, %0d packets resent", frames_sent, frames_overflowed,
-             packets_resent);
+    $display("counters: %0d frames sent, %0d overflowed, %0d packets resent, %0d refused by the owed run table",
+             frames_sent, frames_overflowed, packets_resent, frames_refused);
+
+    // Each refused frame sends nothing, and no other frame of these runs may go missing.
+    if (refusals_expected == 0 && frames_refused != 0)
+      tb_fb_pkg::error($sformatf("%0d frames refused by the owed run table", frames_refused));
+    if (refusals_expected != 0 && frames_refused == 0)
+      tb_fb_pkg::error("no frame was refused by the owed run table");
+    if (refusals_expected != 0 && frames_refused != tb_fb_pkg::silent())
+      tb_fb_pkg::error($sformatf("%0d frames refused by the owed run table, %0d sent nothing", frames_refused,
+                                 tb_fb_pkg::silent()));
     for (int t = 0; t < trigger_total; t++)
       if (!trigger_fired[t]) tb_fb_pkg::error($sformatf("%s trigger of count %08x never fired", trigger_kind[t],
                                                         trigger_frame[t]));

@@ -29,7 +29,7 @@ module inject_ooc_top
   output logic [31:0]        return_stable,
   output logic [7:0]         link_reset,
   output logic [6:0]         domain_reset,
-  input  logic [76:0]        count_pulse,
+  input  logic [77:0]        count_pulse,
 
   input  logic [7:0]         in_valid,
   input  raw_group_t [7:0]   in_group,

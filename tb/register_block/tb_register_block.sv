@@ -5,7 +5,7 @@ module tb_register_block #(
 );
   import tpc_pkg::*;
 
-  localparam int COUNTERS = 77;
+  localparam int COUNTERS = 78;
   localparam int FIRST_COUNT = 100;
   localparam int CUT_JUMP = 5;
 

@@ -54,7 +54,7 @@ module tb_register_block_xcheck;
   wire [2:0]          port_enable;
   wire [7:0]          link_reset;
   wire [6:0]          domain_reset;
-  reg  [73:0]         count_pulse = '0;
+  reg  [77:0]         count_pulse = '0;
   wire [7:0]          inject_enable;
   wire [6:0]          inject_length;
   wire                pattern_we, packet_we, packet_request;
