@@ -605,3 +605,23 @@ when the RTL of the moved-boundary window was written and its cases were run
        by epoch and tag, which doubles the skew buffer (8 more block RAMs).
      - Case ``moved_behind`` (count ``3f7``) of ``make boundary-new``,
        failing.
+   * - A19
+     - Found by ``reset_tx_owed`` on the RTL. Every port returns after
+       2.6 ms, and 34 us later empty frame 1287 passes its release check
+       behind 123 header-only packets with ``R`` = 3,390 byte times and
+       2 bytes to spare. The check counts three ports sending back to back,
+       but the dispatcher hands out one header-only packet about every 28
+       ``tx_clk`` cycles where the ports take one every 27.3, so the packet
+       of 1287 reaches a port just before the deadline and is on the wire
+       until 0.5 us after it. No recheck covers an empty frame, so nothing
+       turns it into the empty frame with the overflow flag.
+     - medium
+     - Fixed. The one packet of an empty frame is held to ``LATE_MARGIN``
+       on its first send as a resend is, and a late one leaves with the
+       overflow flag. A data frame that passes its check with as little to
+       spare behind such a run is still checked again only after a port
+       loss, which no case shows yet.
+     - Case ``reset_tx_owed`` of ``make frames-new`` passes with 1287 to 1290
+       sent empty with the overflow flag, and failed before on 1287 and 1288.
+       The 17 earlier runs of ``make fb-test`` give the same frames and
+       counters as before.

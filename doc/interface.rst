@@ -950,12 +950,23 @@ Ethernet ports and the stored packet
      - Each count of those frames and of the owed runs leaves once a port is
        up, in the order taken up, as one empty packet with the overflow and
        last flags. Frames that the TX side held are lost with it.
-     - top level, ``reset_tx_owed`` (fails on this revision)
+     - top level, ``reset_tx_owed``
    * - A count restart while dropped frames are owed
      - The older run leaves first, then the run of the restarted counts, each
        count as one empty packet with the overflow and last flags, the first
        count after the restart also with the count-restart flag.
-     - none
+     - frame builder, run ``owed-restarts``
+   * - More count restarts while every port is down than the newest run and
+       the 16 places of the owed run table hold
+     - A dropped frame that would open another run is not owed, sends
+       nothing and counts once in counter 77. Every other frame leaves as
+       above.
+     - frame builder, run ``owed-full``
+   * - An empty frame passes its check behind a long run of header-only
+       packets, and its packet reaches a port with less than ``LATE_MARGIN``
+       left to its deadline
+     - The packet leaves with the overflow flag.
+     - top level, ``reset_tx_owed``
    * - An ASIC loses clusters in more frames than its four owed markers
        hold, with quiet frames between them
      - Only the frames in which it lost clusters carry the overflow flag, and

@@ -874,6 +874,20 @@ The one packet of an empty frame, when found late, is sent with the overflow
 flag instead. Overflow and cancel packets may leave after the deadline and are
 not checked.
 
+The one packet of an empty frame is checked against the same margin when it is
+first given to a port, because no recheck covers an empty frame. The release
+check counts every port as sending back to back, but the dispatcher hands out
+a header-only packet about every 28 ``tx_clk`` cycles, where three ports take
+one every 27.3. After an outage of every port the owed counts and the frames
+discarded meanwhile leave as a run of such packets, and an empty frame that
+passed its check behind that run with little to spare can still be waiting
+when its deadline comes. For example, 34 us after a 2.6 ms outage an empty
+frame passes its check behind 123 header-only packets with ``R`` = 3,390 byte
+times, 2 bytes more than those packets and its own need. Its packet is handed
+to a port just before the deadline and is on the wire until 0.5 us after it.
+With the check at the first send, that packet and those of the next empty
+frames within the margin leave with the overflow flag.
+
 A frame whose suppressor output overflowed (a ``ZS_OVERFLOW`` word in any of
 its passes, or its loss bit set by a loss strobe), that does not fit in the free
 derandomizer space, or that finds the descriptor buffer full, is sent as an

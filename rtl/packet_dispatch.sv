@@ -1133,11 +1133,15 @@ module packet_dispatch
   // The held packet's check is registered, so that the frame choice stays off the held register's
   // enables. A packet just loaded is checked a cycle later than before, still ahead of its first
   // possible assignment, and one that waits is dropped in the same cycle as before.
+  // A header-only packet is checked on its first send as well. No recheck covers an empty frame,
+  // and one that passed its release check with little to spare can wait past its deadline behind
+  // a long run of header-only packets, which the dispatcher hands out a little slower than three
+  // ports can send them.
   logic held_late;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) held_late <= 1'b0;
-    else     held_late <= held_valid && held_resend && frame_late[held.frame];
+    else     held_late <= frame_late[held.frame] && (!held.owns_rows || held_resend) && held_valid;
 
   // The held register loads under an inverted copy of its valid flag, which drives nothing else,
   // because the flag itself reaches the dispatch decisions and spreads across the builder.
