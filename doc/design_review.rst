@@ -623,5 +623,6 @@ when the RTL of the moved-boundary window was written and its cases were run
        loss, which no case shows yet.
      - Case ``reset_tx_owed`` of ``make frames-new`` passes with 1287 to 1290
        sent empty with the overflow flag, and failed before on 1287 and 1288.
-       The 17 earlier runs of ``make fb-test`` give the same frames and
-       counters as before.
+       The case reads every latency 8 us high, so 1288 was in fact on time
+       (run record of the empty frame deadline). The 17 earlier runs of
+       ``make fb-test`` give the same frames and counters as before.

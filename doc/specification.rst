@@ -978,9 +978,9 @@ run already owed, oldest first:
 
 Frames taken up during the reset are dropped and owed as before. The frame
 still being collected goes out empty with the overflow flag, ahead of the
-owed counts. If more than 16 runs of committed frames were needed, or the
-owed runs and these runs together need more than the 16 places of the table,
-the frames that find no place are not owed, and counter 77 counts the reset
+owed counts. If more than 16 runs of committed frames were needed, none of
+them is owed at the reset, and a run of committed frames that finds the owed
+run table full is not owed either. Either way counter 77 counts the reset
 once.
 
 For example, the TX store is crowded while every port is down and holds

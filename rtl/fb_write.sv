@@ -1181,8 +1181,8 @@ module fb_write
       owed_refused     <= 1'b0;
       walk_refusing    <= 1'b0;
     end else begin
-      // A take-over that finds the table full is refused every run after, two a run every seven
-      // cycles, which a counter would not follow, so it counts once.
+      // Once the table is full, a take-over is refused every run it walks, two in seven cycles,
+      // faster than a counter can follow, so it counts once.
       owed_refused  <= seal_refused || (walk_refused && !walk_refusing) || (walk_start && handed_broken);
       walk_refusing <= walking && (walk_refusing || walk_refused);
 
