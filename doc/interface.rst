@@ -583,17 +583,27 @@ Index     Event                                         Counted in
 71 to 73  dropped register request, port ``n``          ``rx_clk[n]``
 74 to 76  reply or stored packet dropped at a port      ``tx_clk``
           loss, port ``n``
+77        frame refused by the owed run table           core
 ========  ============================================  =============
 
 Events from other clocks reach the counters through toggle synchronizers, a
 few core cycles late. Each counter gathers up to 15 events between two
-visits of a scan that passes every counter in 77 core cycles, plus one core
+visits of a scan that passes every counter in 78 core cycles, plus one core
 cycle for each counter command in between. The longest gap between two
-visits is therefore 141 cycles, with a request of 64 counter commands in
+visits is therefore 142 cycles, with a request of 64 counter commands in
 between, and no counter can see 15 events in that time. The heartbeat-mark
 error counter of a link does not count in the first four samples of a frame
 that starts at a moved boundary (specification, Moved boundaries). A frame
 received counts every frame with a good FCS, and an FCS error counts every other frame, including runts and broken preambles.
+
+Counter 77 counts each dropped frame that would open an owed run while the
+table of 16 runs is full. Such a frame sends nothing at all, so over a run
+with no ``tx_clk`` reset the counter equals the number of counts that never
+appear on the wire. A ``tx_clk`` reset whose take-over finds no place for
+some of the frames committed before it counts once, however many frames it
+leaves out (specification, Ports, tokens and the deadline). Dropped frames
+are at least one frame's passes apart, so the counter sees far fewer than 15
+events between two visits of the scan.
 
 Domain resets
 -------------
@@ -940,12 +950,23 @@ Ethernet ports and the stored packet
      - Each count of those frames and of the owed runs leaves once a port is
        up, in the order taken up, as one empty packet with the overflow and
        last flags. Frames that the TX side held are lost with it.
-     - top level, ``reset_tx_owed`` (fails on this revision)
+     - top level, ``reset_tx_owed``
    * - A count restart while dropped frames are owed
      - The older run leaves first, then the run of the restarted counts, each
        count as one empty packet with the overflow and last flags, the first
        count after the restart also with the count-restart flag.
-     - none
+     - frame builder, run ``owed-restarts``
+   * - More count restarts while every port is down than the newest run and
+       the 16 places of the owed run table hold
+     - A dropped frame that would open another run is not owed, sends
+       nothing and counts once in counter 77. Every other frame leaves as
+       above.
+     - frame builder, run ``owed-full``
+   * - An empty frame passes its check behind a long run of header-only
+       packets, and its packet reaches a port with less than ``LATE_MARGIN``
+       left to its deadline
+     - The packet leaves with the overflow flag.
+     - top level, ``reset_tx_owed``
    * - An ASIC loses clusters in more frames than its four owed markers
        hold, with quiet frames between them
      - Only the frames in which it lost clusters carry the overflow flag, and

@@ -874,6 +874,20 @@ The one packet of an empty frame, when found late, is sent with the overflow
 flag instead. Overflow and cancel packets may leave after the deadline and are
 not checked.
 
+The one packet of an empty frame is checked against the same margin when it is
+first given to a port, because no recheck covers an empty frame. The release
+check counts every port as sending back to back, but the dispatcher hands out
+a header-only packet about every 28 ``tx_clk`` cycles, where three ports take
+one every 27.3. After an outage of every port the owed counts and the frames
+discarded meanwhile leave as a run of such packets, and an empty frame that
+passed its check behind that run with little to spare can still be waiting
+when its deadline comes. For example, 34 us after a 2.6 ms outage an empty
+frame passes its check behind 123 header-only packets with ``R`` = 3,390 byte
+times, 2 bytes more than those packets and its own need. Its packet is handed
+to a port just before the deadline and is on the wire until 0.5 us after it.
+With the check at the first send, that packet and those of the next empty
+frames within the margin leave with the overflow flag.
+
 A frame whose suppressor output overflowed (a ``ZS_OVERFLOW`` word in any of
 its passes, or its loss bit set by a loss strobe), that does not fit in the free
 derandomizer space, or that finds the descriptor buffer full, is sent as an
@@ -930,8 +944,8 @@ The newest run is kept in registers and up to 16 older runs wait in a table
 of distributed RAM. Runs stay owed for as long as the builder can send
 nothing, which is the whole of an outage of every port, so the table covers 16
 count restarts during one such outage. A frame that would open a run while the
-table is full is not owed and sends nothing, and the simulation reports an
-error. Such frames are not counted in a register.
+table is full is not owed and sends nothing. Each such frame counts once in
+counter 77 (frames refused by the owed run table).
 
 For example, counts 2000 to 2011 are dropped while every port is down, and a
 message then restarts the count at 1100, so counts 1100 to 1104 are dropped as
@@ -964,9 +978,10 @@ run already owed, oldest first:
 
 Frames taken up during the reset are dropped and owed as before. The frame
 still being collected goes out empty with the overflow flag, ahead of the
-owed counts. If more than 16 runs of committed frames were needed, the
-frames committed since are not owed at a reset, and the simulation reports an
-error at the reset.
+owed counts. If more than 16 runs of committed frames were needed, none of
+them is owed at the reset, and a run of committed frames that finds the owed
+run table full is not owed either. Either way counter 77 counts the reset
+once.
 
 For example, the TX store is crowded while every port is down and holds
 frames 2880 to 2999, the write side holds the entries of frames 3000 to 3040,
@@ -1148,6 +1163,8 @@ Index        Counter
 65 to 67     received frames, port ``n``
 68 to 70     FCS errors, port ``n``
 71 to 73     dropped register requests, port ``n``
+74 to 76     replies or stored packets dropped at a port loss, port ``n``
+77           frames refused by the owed run table
 ===========  =====================================================
 
 The board's own MAC address is 02:00:00:00:``b``:``n`` for port ``n``, where
