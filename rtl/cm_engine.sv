@@ -498,6 +498,21 @@ module cm_engine
     assign hit[lane] = c1_can_hit[lane] && (!hit_margin[lane][14] || c1_full_scale[lane]);
   end
 
+  // The corrected value is clamped before its register, so the output stage
+  // only copies it.
+  logic [3:0][11:0] value;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_value
+    logic [14:0] doubled;                // corrected value in bits 14:1
+    logic [13:0] corrected;
+
+    assign doubled     = {{3{c1_error[lane][10]}}, c1_error[lane], 1'b0}
+                       - {c1_product[lane][24], c1_product[lane][24:11]};
+    assign corrected   = 14'(doubled >> 1);
+    assign value[lane] = corrected[13:11] == {3{corrected[13]}} ? corrected[11:0]
+                       : corrected[13] ? 12'h800 : 12'h7FF;
+  end
+
   // The pedestal step is the difference shifted right by the sample's shift.
   // Its top 18 bits are multiplied by 2 ** (15 - shift) and its low 7 bits
   // go through a small shifter. The two parts never overlap, because the
@@ -521,7 +536,7 @@ module cm_engine
   logic             c2_valid;
   logic [2:0]       c2_group;
   logic [3:0]       c2_hit;
-  logic [3:0][14:0] c2_corrected;       // corrected value in bits 14:1
+  logic [3:0][11:0] c2_value;           // corrected and clamped
   logic [3:0][24:0] c2_step;
   logic [3:0][PEDESTAL_BITS-1:0] c2_pedestal;
   logic [3:0][15:0] c2_hit_run;
@@ -541,8 +556,7 @@ module cm_engine
     c2_group <= c1_group;
     c2_hit   <= hit;
     for (int lane = 0; lane < 4; lane++) begin
-      c2_corrected[lane] <= {{3{c1_error[lane][10]}}, c1_error[lane], 1'b0}
-                          - {c1_product[lane][24], c1_product[lane][24:11]};
+      c2_value[lane]     <= value[lane];
       c2_step[lane]      <= update[lane] ? step[lane] : 25'd0;
       c2_pedestal[lane]  <= c1_pedestal[lane];
       c2_hit_run[lane]   <= c1_hit_run[lane];
@@ -554,15 +568,8 @@ module cm_engine
   end
 
   // STAGE C3: STATE WRITE AND OUTPUT
-  logic [3:0][11:0] value;
-
   for (genvar lane = 0; lane < 4; lane++) begin : g_write
-    logic [13:0] corrected;
-    logic        run_moves;
-
-    assign corrected   = c2_corrected[lane][14:1];
-    assign value[lane] = corrected[13:11] == {3{corrected[13]}} ? corrected[11:0]
-                       : corrected[13] ? 12'h800 : 12'h7FF;
+    logic run_moves;
 
     // The update never leaves 0 to 2**24 - 1, so the sum needs no clamp.
     assign pedestal_write_data[lane] = PEDESTAL_BITS'(c2_pedestal[lane] + c2_step[lane]);
@@ -622,7 +629,7 @@ module cm_engine
     out_group.valid     <= c2_valid_out;
     out_group.hit       <= c2_hit;
     out_group.saturated <= c2_saturated;
-    out_group.value     <= value;
+    out_group.value     <= c2_value;
   end
 
   logic unused;
