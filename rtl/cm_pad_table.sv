@@ -33,54 +33,53 @@ module cm_pad_table
   logic [7:0]       source_valids;             // pending | written, likewise
 
   // WRITE
-  // The merged word is registered and written to the memory a cycle later,
-  // which keeps the read, merge and write of a request out of one cycle. The
-  // word in flight is forwarded to the two reads that can meet it: the source
-  // of a write to the same group in the next cycle, and the mask read in the
-  // cycle after a frame start that switched its group in.
+  // A request is registered with the words that it names, and its source is
+  // read, merged and written in the next cycle, which keeps the source bank
+  // choice off the path from the RAM read into the RAM. The source of a write
+  // to the same group in the next cycle is then read after this one is
+  // written. It names the same word, because the first write set the group
+  // pending or, with a frame start, switched it in.
   logic             write;
   logic [2:0]       write_group;
-  logic [1:0]       write_lane;
-  logic             source_bank;
+  logic             store;                   // registered write
+  table_sel_t       store_sel;
+  logic [1:0]       store_lane;
+  logic [9:0]       store_data;
+  logic [3:0]       store_address;
+  logic [3:0]       source_address;
   logic             source_valid;
-  logic             source_forward;
   pad_entry_t [3:0] source;
   pad_entry_t [3:0] merged;
-  logic             flight_write;            // merged word waits for the memory
-  logic [3:0]       flight_address;
-  pad_entry_t [3:0] flight_word;
 
-  assign write          = request.valid && request.sel != TABLE_PEDESTAL;
-  assign write_group    = request.pad[4:2];
-  assign write_lane     = request.pad[1:0];
-  assign source_bank    = source_banks[write_group];
-  assign source_valid   = source_valids[write_group];
-  assign source_forward = flight_write && flight_address[2:0] == write_group;
-  assign source         = source_forward ? flight_word
-                        : source_valid ? memory[{source_bank, write_group}] : GROUP_DEFAULT;
+  assign write       = request.valid && request.sel != TABLE_PEDESTAL;
+  assign write_group = request.pad[4:2];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) store <= 1'b0;
+    else     store <= write;
+
+  always_ff @(posedge clk) begin
+    store_sel      <= request.sel;
+    store_lane     <= request.pad[1:0];
+    store_data     <= request.data[9:0];
+    store_address  <= {~bank[write_group], write_group};
+    source_address <= {source_banks[write_group], write_group};
+    source_valid   <= source_valids[write_group];
+  end
+
+  assign source = source_valid ? memory[source_address] : GROUP_DEFAULT;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_merge
     logic here;
 
-    assign here = write_lane == 2'(lane);
-    assign merged[lane].threshold = here && request.sel == TABLE_THRESHOLD ? request.data[9:0] : source[lane].threshold;
-    assign merged[lane].weight    = here && request.sel == TABLE_WEIGHT    ? request.data[9:0] : source[lane].weight;
-    assign merged[lane].mask      = here && request.sel == TABLE_MASK      ? request.data[0]   : source[lane].mask;
-  end
-
-  // A second write to the group in flight names the same word, because the
-  // first one set the group pending or, with a frame start, switched it in.
-  always_ff @(posedge clk or posedge rst)
-    if (rst) flight_write <= 1'b0;
-    else     flight_write <= write;
-
-  always_ff @(posedge clk) begin
-    flight_address <= {~bank[write_group], write_group};
-    flight_word    <= merged;
+    assign here = store_lane == 2'(lane);
+    assign merged[lane].threshold = here && store_sel == TABLE_THRESHOLD ? store_data : source[lane].threshold;
+    assign merged[lane].weight    = here && store_sel == TABLE_WEIGHT    ? store_data : source[lane].weight;
+    assign merged[lane].mask      = here && store_sel == TABLE_MASK      ? store_data[0] : source[lane].mask;
   end
 
   always_ff @(posedge clk)
-    if (flight_write) memory[flight_address] <= flight_word;
+    if (store) memory[store_address] <= merged;
 
   // BANK CONTROL
   assign switching = pending | (write ? 8'd1 << write_group : 8'd0);
@@ -150,7 +149,7 @@ module cm_pad_table
   // reset inputs.
   logic [2:0]       group;
   logic             read_bank, read_written;
-  logic             mask_forward;            // the read meets the word in flight
+  logic             mask_forward;            // the read meets the word being written
   logic [3:0]       address;
   pad_entry_t [3:0] entry;
 
@@ -165,7 +164,7 @@ module cm_pad_table
   assign entry   = memory[address];
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    assign mask[lane] = read_written && (mask_forward ? flight_word[lane].mask : entry[lane].mask);
+    assign mask[lane] = read_written && (mask_forward ? merged[lane].mask : entry[lane].mask);
 
     always_ff @(posedge clk) begin
       threshold[lane] <= setting_written ? entry[lane].threshold : PAD_DEFAULT.threshold;
@@ -175,23 +174,36 @@ module cm_pad_table
 
 `ifndef SYNTHESIS
   // FORWARDING CHECK
-  // A copy written in the cycle of the request, as the memory was before the
-  // write stage, must agree with every read that is used. The setting read
-  // needs no forwarding, because its bank bit is taken in the cycle that the
-  // word in flight was addressed, and then names the other word.
+  // A copy of the memory is written in the cycle of the request, from its own
+  // source read. Every stored word, every mask read and every setting read
+  // must agree with it.
   pad_entry_t [3:0] shadow [16];
-  pad_entry_t [3:0] shadow_entry;
+  pad_entry_t [3:0] shadow_source, shadow_merged, shadow_entry, shadow_store;
+
+  always_comb begin
+    shadow_source = source_valids[write_group] ? shadow[{source_banks[write_group], write_group}] : GROUP_DEFAULT;
+    shadow_merged = shadow_source;
+    case (request.sel)
+      TABLE_THRESHOLD: shadow_merged[request.pad[1:0]].threshold = request.data[9:0];
+      TABLE_WEIGHT:    shadow_merged[request.pad[1:0]].weight    = request.data[9:0];
+      TABLE_MASK:      shadow_merged[request.pad[1:0]].mask      = request.data[0];
+      default: ;
+    endcase
+  end
 
   always_ff @(posedge clk)
-    if (write) shadow[{~bank[write_group], write_group}] <= merged;
+    if (write) begin
+      shadow[{~bank[write_group], write_group}] <= shadow_merged;
+      shadow_store <= shadow_merged;
+    end
 
   assign shadow_entry = shadow[address];
 
   always_ff @(posedge clk)
     if (!rst) begin
-      if (write && source_valid)
-        assert (source == shadow[{source_bank, write_group}])
-          else $error("pad table: source of the write to group %0d differs from the memory", write_group);
+      if (store)
+        assert (merged == shadow_store)
+          else $error("pad table: word stored to group %0d differs from the copy", store_address[2:0]);
       if (!setting_read)
         for (int lane = 0; lane < 4; lane++)
           assert (mask[lane] == (read_written && shadow_entry[lane].mask))
