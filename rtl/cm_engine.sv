@@ -40,14 +40,22 @@ module cm_engine
     $fatal(1, "pedestal loop of %0d cycles exceeds the sample period", PEDESTAL_LATENCY);
   end
 
+  // Entry buffer words, one for each correction stage that reads them
   typedef struct packed {
     logic [10:0] error;                  // raw minus rounded pedestal
-    logic [PEDESTAL_BITS-1:0] pedestal;  // plus HALF
+    logic [13:0] fraction;               // of the pedestal plus HALF
     logic        valid_out;              // pad valid and not masked
+  } margin_entry_t;
+
+  typedef struct packed {
     logic        updatable;              // pad valid and not saturated
-    logic        saturated;
     logic        full_scale;
-  } pad_entry_t;
+  } decision_entry_t;
+
+  typedef struct packed {
+    logic [9:0]  whole;                  // of the pedestal plus HALF
+    logic        saturated;
+  } write_entry_t;
 
   typedef struct packed {
     logic [9:0] threshold;
@@ -239,7 +247,9 @@ module cm_engine
   logic [3:0]        saturated;
   logic [3:0]        usable;
   logic [3:0]        included;
-  pad_entry_t [3:0]  entry;
+  margin_entry_t [3:0]   margin_entry;
+  decision_entry_t [3:0] decision_entry;
+  write_entry_t [3:0]    write_entry;
 
   assign included = usable & (~s0_blocked | {4{learning}});
 
@@ -249,10 +259,11 @@ module cm_engine
     assign error[lane] = {1'b0, s0_raw[lane]} - {1'b0, pedestal[lane][PEDESTAL_BITS-1:14]};
     assign saturated[lane] = s0_raw[lane] == '0 || s0_raw[lane] == FULL_SCALE;
     assign usable[lane] = s0_pad_valid[lane] && !mask[lane] && !saturated[lane];
-    assign entry[lane] = '{error: error[lane], pedestal: pedestal[lane],
-                           valid_out: s0_pad_valid[lane] && !mask[lane],
-                           updatable: s0_pad_valid[lane] && !saturated[lane],
-                           saturated: saturated[lane], full_scale: s0_raw[lane] == FULL_SCALE};
+    assign margin_entry[lane]   = '{error: error[lane], fraction: pedestal[lane][13:0],
+                                    valid_out: s0_pad_valid[lane] && !mask[lane]};
+    assign decision_entry[lane] = '{updatable: s0_pad_valid[lane] && !saturated[lane],
+                                    full_scale: s0_raw[lane] == FULL_SCALE};
+    assign write_entry[lane]    = '{whole: pedestal[lane][PEDESTAL_BITS-1:14], saturated: saturated[lane]};
   end
 
   // Errors left out of a sum are cleared through the reset input of their
@@ -278,10 +289,20 @@ module cm_engine
   end
 
   // ENTRY BUFFER
-  pad_entry_t [3:0] entry_memory [8];
+  // Each stage of the correction reads its own part of the entry straight
+  // from the buffer, so no field is carried through stages that do not use
+  // it. Group g of the next sample is written at least three cycles after the
+  // last of these reads, as the pedestal loop check shows.
+  margin_entry_t [3:0]   margin_memory [8];
+  decision_entry_t [3:0] decision_memory [8];
+  write_entry_t [3:0]    write_memory [8];
 
   always_ff @(posedge clk)
-    if (s0_valid) entry_memory[s0_group] <= entry;
+    if (s0_valid) begin
+      margin_memory[s0_group]   <= margin_entry;
+      decision_memory[s0_group] <= decision_entry;
+      write_memory[s0_group]    <= write_entry;
+    end
 
   // STAGE 2: GROUP SUMS
   function automatic logic signed [12:0] group_sum(input logic [3:0][10:0] value);
@@ -433,7 +454,7 @@ module cm_engine
   // STAGE C0: BUFFER READ
   logic               c0_valid;
   logic [2:0]         c0_group;
-  pad_entry_t [3:0]   c0_entry;
+  margin_entry_t [3:0] c0_entry;
   pad_setting_t [3:0] c0_setting;
 
   always_ff @(posedge clk or posedge rst)
@@ -442,8 +463,9 @@ module cm_engine
 
   always_ff @(posedge clk) begin
     c0_group <= correct_group;
-    c0_entry <= entry_memory[correct_group];
   end
+
+  assign c0_entry = margin_memory[c0_group];
 
   assign c0_setting = setting_stage[LOOP_PAD];
 
@@ -458,10 +480,11 @@ module cm_engine
   logic [3:0][11:0] c1_margin;           // error minus threshold
   logic [3:0][24:0] c1_difference;       // raw << 14 minus pedestal
   logic [3:0][10:0] c1_error;
-  logic [3:0][PEDESTAL_BITS-1:0] c1_pedestal;
+  logic [3:0][13:0] c1_fraction;
   logic [3:0][15:0] c1_hit_run;
   logic [3:0]       c1_stuck;
-  logic [3:0]       c1_can_hit, c1_full_scale, c1_updatable, c1_valid_out, c1_saturated;
+  logic [3:0]       c1_can_hit, c1_valid_out;
+  decision_entry_t [3:0] c1_entry;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) c1_valid <= 1'b0;
@@ -472,19 +495,18 @@ module cm_engine
     for (int lane = 0; lane < 4; lane++) begin
       c1_product[lane]    <= 25'($signed({1'b0, c0_setting[lane].weight}) * estimate);
       c1_margin[lane]     <= 12'(signed'(c0_entry[lane].error)) - 12'(c0_setting[lane].threshold);
-      c1_difference[lane] <= {c0_entry[lane].error, HALF} - 25'(c0_entry[lane].pedestal[13:0]);
+      c1_difference[lane] <= {c0_entry[lane].error, HALF} - 25'(c0_entry[lane].fraction);
       c1_error[lane]      <= c0_entry[lane].error;
-      c1_pedestal[lane]   <= c0_entry[lane].pedestal;
+      c1_fraction[lane]   <= c0_entry[lane].fraction;
       c1_hit_run[lane]    <= stored[c0_group] ? hit_run_read[lane] : 16'd0;
       c1_stuck[lane]      <= stored[c0_group] ? stuck_limit_zero || hit_run_read[lane] >= sample_stuck_below
                                               : stuck_from_zero;
       c1_can_hit[lane]    <= c0_entry[lane].valid_out && !sample_learning;
-      c1_full_scale[lane] <= c0_entry[lane].full_scale;
-      c1_updatable[lane]  <= c0_entry[lane].updatable;
       c1_valid_out[lane]  <= c0_entry[lane].valid_out;
-      c1_saturated[lane]  <= c0_entry[lane].saturated;
     end
   end
+
+  assign c1_entry = decision_memory[c1_group];
 
   // STAGE C2: HIT DECISION
   // y >= threshold is the same as margin - correction >= 0, and the clamp of
@@ -495,7 +517,7 @@ module cm_engine
   for (genvar lane = 0; lane < 4; lane++) begin : g_hit
     assign hit_margin[lane] = {c1_margin[lane][11], c1_margin[lane][11], c1_margin[lane], 1'b0}
                             - {c1_product[lane][24], c1_product[lane][24:11]};
-    assign hit[lane] = c1_can_hit[lane] && (!hit_margin[lane][14] || c1_full_scale[lane]);
+    assign hit[lane] = c1_can_hit[lane] && (!hit_margin[lane][14] || c1_entry[lane].full_scale);
   end
 
   // The corrected value is clamped before its register, so the output stage
@@ -526,7 +548,7 @@ module cm_engine
     logic [6:0]         fraction;
     logic               unused_scaled;
 
-    assign update[lane] = c1_updatable[lane] && (!hit[lane] || c1_stuck[lane]);
+    assign update[lane] = c1_entry[lane].updatable && (!hit[lane] || c1_stuck[lane]);
     assign scaled       = $signed(c1_difference[lane][24:7]) * $signed({1'b0, sample_scale});
     assign fraction     = c1_difference[lane][6:0] >> sample_shift;
     assign step[lane]   = {scaled[32:15], scaled[14:8] | fraction};
@@ -538,10 +560,12 @@ module cm_engine
   logic [3:0]       c2_hit;
   logic [3:0][11:0] c2_value;           // corrected and clamped
   logic [3:0][24:0] c2_step;
-  logic [3:0][PEDESTAL_BITS-1:0] c2_pedestal;
+  logic [3:0][13:0] c2_fraction;
   logic [3:0][15:0] c2_hit_run;
   logic [3:0]       c2_run_full, c2_run_empty;
-  logic [3:0]       c2_valid_out, c2_saturated;
+  logic [3:0]       c2_valid_out;
+  write_entry_t [3:0] c2_entry;
+  logic [3:0][PEDESTAL_BITS-1:0] c2_pedestal;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -558,20 +582,22 @@ module cm_engine
     for (int lane = 0; lane < 4; lane++) begin
       c2_value[lane]     <= value[lane];
       c2_step[lane]      <= update[lane] ? step[lane] : 25'd0;
-      c2_pedestal[lane]  <= c1_pedestal[lane];
+      c2_fraction[lane]  <= c1_fraction[lane];
       c2_hit_run[lane]   <= c1_hit_run[lane];
       c2_run_full[lane]  <= &c1_hit_run[lane];
       c2_run_empty[lane] <= c1_hit_run[lane] == 16'd0;
       c2_valid_out[lane] <= c1_valid_out[lane];
-      c2_saturated[lane] <= c1_saturated[lane];
     end
   end
+
+  assign c2_entry = write_memory[c2_group];
 
   // STAGE C3: STATE WRITE AND OUTPUT
   for (genvar lane = 0; lane < 4; lane++) begin : g_write
     logic run_moves;
 
     // The update never leaves 0 to 2**24 - 1, so the sum needs no clamp.
+    assign c2_pedestal[lane]         = {c2_entry[lane].whole, c2_fraction[lane]};
     assign pedestal_write_data[lane] = PEDESTAL_BITS'(c2_pedestal[lane] + c2_step[lane]);
 
     // The run counts up on a hit and down otherwise, saturating at both ends.
@@ -628,7 +654,7 @@ module cm_engine
     out_group.fallback  <= sample_fallback;
     out_group.valid     <= c2_valid_out;
     out_group.hit       <= c2_hit;
-    out_group.saturated <= c2_saturated;
+    for (int lane = 0; lane < 4; lane++) out_group.saturated[lane] <= c2_entry[lane].saturated;
     out_group.value     <= c2_value;
   end
 
