@@ -71,28 +71,22 @@ module zero_suppressor
     logic [6:0]       fallback;
   } group_state_t;
 
-  // Fields of one pad that the closing decision needs first.
+  // Pad state as stored, the reach apart.
   typedef struct packed {
-    logic       covered_last;                // covered[6]
-    logic       valid_last;                  // valid[6]
-    logic [3:0] reach;
+    logic [6:0] covered;
+    logic [6:0] valid;
+    logic [6:0] saturated;
     logic       open;
     logic [5:0] length_m1;
-  } pad_early_t;
-
-  typedef struct packed {
-    logic [5:0] covered;
-    logic [5:0] valid;
-    logic [6:0] saturated;
     logic       saturated_any;
     logic       fallback_any;
     logic       continued;
-  } pad_late_t;
+  } pad_stored_t;
 
   typedef struct packed {
-    pad_late_t [3:0] pad;
-    logic [6:0]      fallback;
-  } group_late_t;
+    pad_stored_t [3:0] pad;
+    logic [6:0]        fallback;
+  } group_stored_t;
 
   // Position of one input sample.
   typedef struct packed {
@@ -302,63 +296,63 @@ module zero_suppressor
   // STATE STORE
   // The state of each group is kept in distributed RAM at its group number and
   // written back from stage C, where the same group of the next sample finds
-  // it at least seven groups later. The early fields are read by stage B into
-  // registers. The late fields are read by stage C itself, which keeps them out
-  // of flip-flops.
-  // Reset and restart clear the early fields of every group read in the first
-  // pass, which stands for a pad with no open cluster and no valid history.
-  // The late fields are left as they are. Each is used only under an open
-  // cluster or a valid[6] of its pad and has gone through the same shifts as
-  // that bit, so it can be stale only where the bit is zero. To keep that
-  // true, valid[6] is written as zero for the first six passes.
+  // it at least seven groups later. Stage C reads it there, so it takes no
+  // flip-flops, except the reach, which stage B reads into c_reach.
+  // Reset and restart leave the RAM as it is, and the state of an older run is
+  // hidden instead. The reach is cleared and the open flag ignored in the first
+  // pass, and no sample is kept before the eighth pass, the first whose
+  // valid[6] was written since. Every other field is read only under an open
+  // cluster or a kept sample, so each group starts as a pad with no open
+  // cluster and no valid history.
 
-  pad_early_t [3:0]  early_store [GROUPS];
-  group_late_t       late_store [GROUPS];
-  pad_early_t [3:0]  c_early;
-  group_late_t       c_late;
-  logic [2:0]        history;               // passes through stage B since the restart, up to 7
-  logic              c_aged;                // the pass in stage C is the seventh or later
+  logic [3:0][3:0]   reach_store [GROUPS];
+  group_stored_t     state_store [GROUPS];
+  logic [3:0][3:0]   c_reach;
+  group_stored_t     c_stored;
+  logic [2:0]        history;               // passes through stage C since the restart, up to 7
+  logic              b_live;                // the pass in stage B is the second or later
+  logic              c_live;                // the same for stage C
+  logic              c_aged;                // the pass in stage C is the eighth or later
   group_state_t      next_state;
 
   always_ff @(posedge clk)
     if (c_valid) begin
       for (int i = 0; i < GROUP_PADS; i++) begin
-        early_store[c_group][i] <= '{covered_last: next_state.pad[i].covered[6],
-                                     valid_last: next_state.pad[i].valid[6], reach: next_state.pad[i].reach,
-                                     open: next_state.pad[i].open, length_m1: next_state.pad[i].length_m1};
-        late_store[c_group].pad[i] <= '{covered: next_state.pad[i].covered[5:0],
-                                        valid: next_state.pad[i].valid[5:0],
-                                        saturated: next_state.pad[i].saturated,
-                                        saturated_any: next_state.pad[i].saturated_any,
-                                        fallback_any: next_state.pad[i].fallback_any,
-                                        continued: next_state.pad[i].continued};
+        reach_store[c_group][i] <= next_state.pad[i].reach;
+        state_store[c_group].pad[i] <= '{covered: next_state.pad[i].covered, valid: next_state.pad[i].valid,
+                                         saturated: next_state.pad[i].saturated, open: next_state.pad[i].open,
+                                         length_m1: next_state.pad[i].length_m1,
+                                         saturated_any: next_state.pad[i].saturated_any,
+                                         fallback_any: next_state.pad[i].fallback_any,
+                                         continued: next_state.pad[i].continued};
       end
-      late_store[c_group].fallback <= next_state.fallback;
+      state_store[c_group].fallback <= next_state.fallback;
     end
 
   // Groups arrive in order from a restart on, so one count of passes tells
-  // every group whether it has been written since.
+  // every group how long it has been written.
   always_ff @(posedge clk or posedge rst)
     if (rst)                                          history <= '0;
     else if (realign)                                 history <= '0;
-    else if (b_valid && b_last && history != 3'd7)    history <= history + 1'b1;
+    else if (c_valid && c_last && history != 3'd7)    history <= history + 1'b1;
 
-  assign c_aged = c_last ? history == 3'd7 : history >= 3'd6;
+  assign b_live = history != 3'd0 || (c_valid && c_last);
+  assign c_live = history != 3'd0;
+  assign c_aged = history == 3'd7;
 
   always_ff @(posedge clk)
-    c_early <= (history != 3'd0) ? early_store[b_group] : '0;
+    c_reach <= b_live ? reach_store[b_group] : '0;
 
-  assign c_late = late_store[c_group];
+  assign c_stored = state_store[c_group];
 
   always_comb begin
-    c_state.fallback = c_late.fallback;
+    c_state.fallback = c_stored.fallback;
     for (int i = 0; i < GROUP_PADS; i++)
-      c_state.pad[i] = '{covered: {c_early[i].covered_last, c_late.pad[i].covered},
-                         valid: {c_early[i].valid_last, c_late.pad[i].valid},
-                         saturated: c_late.pad[i].saturated, reach: c_early[i].reach,
-                         open: c_early[i].open, length_m1: c_early[i].length_m1,
-                         saturated_any: c_late.pad[i].saturated_any,
-                         fallback_any: c_late.pad[i].fallback_any, continued: c_late.pad[i].continued};
+      c_state.pad[i] = '{covered: c_stored.pad[i].covered, valid: c_stored.pad[i].valid,
+                         saturated: c_stored.pad[i].saturated, reach: c_reach[i],
+                         open: c_stored.pad[i].open && c_live, length_m1: c_stored.pad[i].length_m1,
+                         saturated_any: c_stored.pad[i].saturated_any,
+                         fallback_any: c_stored.pad[i].fallback_any, continued: c_stored.pad[i].continued};
   end
 
   // DECISION
@@ -395,10 +389,10 @@ module zero_suppressor
       covered = {old.covered, old.reach != 4'd0};
       for (int k = 0; k < 8; k++)
         if (c_hit[i] && k <= int'(c_pre)) covered[k] = 1'b1;
-      keep = covered[7] && old.valid[6];
+      keep = covered[7] && old.valid[6] && c_aged;
 
       fresh.covered   = covered[6:0];
-      fresh.valid     = {old.valid[5] && c_aged, old.valid[4:0], c_pad_valid[i]};
+      fresh.valid     = {old.valid[5:0], c_pad_valid[i]};
       fresh.saturated = {old.saturated[5:0], c_saturated[i]};
       fresh.reach     = (c_hit[i] && c_post >= old.reach) ? c_post
                         : old.reach - 4'(old.reach != 4'd0);
