@@ -71,6 +71,23 @@ module zero_suppressor
     logic [6:0]       fallback;
   } group_state_t;
 
+  // Pad state as stored, the reach apart.
+  typedef struct packed {
+    logic [6:0] covered;
+    logic [6:0] valid;
+    logic [6:0] saturated;
+    logic       open;
+    logic [5:0] length_m1;
+    logic       saturated_any;
+    logic       fallback_any;
+    logic       continued;
+  } pad_stored_t;
+
+  typedef struct packed {
+    pad_stored_t [3:0] pad;
+    logic [6:0]        fallback;
+  } group_stored_t;
+
   // Position of one input sample.
   typedef struct packed {
     logic [31:0] sample;
@@ -277,26 +294,66 @@ module zero_suppressor
   end
 
   // STATE STORE
-  // The state of each group is kept in distributed RAM at its group number.
-  // Stage B reads the state of its group, which the same group of the previous
-  // sample wrote back from stage C at least seven groups earlier. Reset marks
-  // every group as not yet written, which stands for a pad with no open
+  // The state of each group is kept in distributed RAM at its group number and
+  // written back from stage C, where the same group of the next sample finds
+  // it at least seven groups later. Stage C reads it there, so it takes no
+  // flip-flops, except the reach, which stage B reads into c_reach.
+  // Reset and restart leave the RAM as it is, and the state of an older run is
+  // hidden instead. The reach is cleared and the open flag ignored in the first
+  // pass, and no sample is kept before the eighth pass, the first whose
+  // valid[6] was written since. Every other field is read only under an open
+  // cluster or a kept sample, so each group starts as a pad with no open
   // cluster and no valid history.
 
-  group_state_t      state_store [GROUPS];
-  logic [GROUPS-1:0] state_live;
+  logic [3:0][3:0]   reach_store [GROUPS];
+  group_stored_t     state_store [GROUPS];
+  logic [3:0][3:0]   c_reach;
+  group_stored_t     c_stored;
+  logic [2:0]        history;               // passes through stage C since the restart, up to 7
+  logic              b_live;                // the pass in stage B is the second or later
+  logic              c_live;                // the same for stage C
+  logic              c_aged;                // the pass in stage C is the eighth or later
   group_state_t      next_state;
 
   always_ff @(posedge clk)
-    if (c_valid) state_store[c_group] <= next_state;
+    if (c_valid) begin
+      for (int i = 0; i < GROUP_PADS; i++) begin
+        reach_store[c_group][i] <= next_state.pad[i].reach;
+        state_store[c_group].pad[i] <= '{covered: next_state.pad[i].covered, valid: next_state.pad[i].valid,
+                                         saturated: next_state.pad[i].saturated, open: next_state.pad[i].open,
+                                         length_m1: next_state.pad[i].length_m1,
+                                         saturated_any: next_state.pad[i].saturated_any,
+                                         fallback_any: next_state.pad[i].fallback_any,
+                                         continued: next_state.pad[i].continued};
+      end
+      state_store[c_group].fallback <= next_state.fallback;
+    end
 
+  // Groups arrive in order from a restart on, so one count of passes tells
+  // every group how long it has been written.
   always_ff @(posedge clk or posedge rst)
-    if (rst)          state_live <= '0;
-    else if (realign) state_live <= '0;
-    else if (c_valid) state_live[c_group] <= 1'b1;
+    if (rst)                                          history <= '0;
+    else if (realign)                                 history <= '0;
+    else if (c_valid && c_last && history != 3'd7)    history <= history + 1'b1;
+
+  assign b_live = history != 3'd0 || (c_valid && c_last);
+  assign c_live = history != 3'd0;
+  assign c_aged = history == 3'd7;
 
   always_ff @(posedge clk)
-    c_state <= state_live[b_group] ? state_store[b_group] : '0;
+    c_reach <= b_live ? reach_store[b_group] : '0;
+
+  assign c_stored = state_store[c_group];
+
+  always_comb begin
+    c_state.fallback = c_stored.fallback;
+    for (int i = 0; i < GROUP_PADS; i++)
+      c_state.pad[i] = '{covered: c_stored.pad[i].covered, valid: c_stored.pad[i].valid,
+                         saturated: c_stored.pad[i].saturated, reach: c_reach[i],
+                         open: c_stored.pad[i].open && c_live, length_m1: c_stored.pad[i].length_m1,
+                         saturated_any: c_stored.pad[i].saturated_any,
+                         fallback_any: c_stored.pad[i].fallback_any, continued: c_stored.pad[i].continued};
+  end
 
   // DECISION
   // The pass of input sample t decides sample d = t-7. A cluster is closed one
@@ -332,7 +389,7 @@ module zero_suppressor
       covered = {old.covered, old.reach != 4'd0};
       for (int k = 0; k < 8; k++)
         if (c_hit[i] && k <= int'(c_pre)) covered[k] = 1'b1;
-      keep = covered[7] && old.valid[6];
+      keep = covered[7] && old.valid[6] && c_aged;
 
       fresh.covered   = covered[6:0];
       fresh.valid     = {old.valid[5:0], c_pad_valid[i]};
