@@ -164,18 +164,18 @@ module lane_rx (
   logic [2:0]  probe;
   logic [4:0]  hunt_words;                    // positions examined in this pass, or skipped counts
   logic [3:0]  hunt_allow;                    // slips examined this cycle
+  logic        hunt_resume;                   // first hunt cycle after a failed candidate
   logic        hunt_hit;
   logic [1:0]  hunt_slip;
 
   logic [6:0]  frame_tap;                     // setting of the frame in the scan
-  logic [2:0]  undo_shifts;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [2:0]  shift_count;                   // kept for the testbench report
   logic [6:0]  best_start;
   logic [7:0]  best_length;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [2:0]  good_count;
-  logic [1:0]  bad_sync_count;
+  logic [2:0]  state_count;                   // good frames, bad sync frames or shifts to undo
+  logic [6:0]  last_tag;                      // tag of the last frame taken
   logic [6:0]  expected_tag;
 
   assign word_ok      = !bubble;
@@ -227,6 +227,9 @@ module lane_rx (
   always_ff @(posedge clk)
     for (int k = 0; k < 4; k++) sync_seen[k] <= window_next[7 - k -: 4] == LANE_SYNC;
 
+  // A failed candidate resumes the hunt at the slip after its own. The slip
+  // holds from the failed check into that cycle.
+  assign hunt_allow = hunt_resume ? 4'b1110 << slip : 4'b1111;
   assign hunt_found = sync_seen & hunt_allow;
   assign hunt_hit   = |hunt_found;
 
@@ -239,13 +242,15 @@ module lane_rx (
   logic result_ready, result_clean, result_later;
 
   assign hunt_take   = state == HUNT && hunt_hit;
-  assign undo_step   = state == VERIFY_WAIT && hunt_words == 0 && undo_shifts != 0;
+  assign undo_step   = state == VERIFY_WAIT && hunt_words == 0 && state_count != 0;
   assign shift_later = state == SCAN && end_of_frame && !good_a && good_b;
   assign slip_chosen = hunt_take ? hunt_slip : undo_step ? slip_back : slip;
   assign slip_next   = shift_later ? slip + 1'b1 : slip_chosen;
 
+  // The expected tag follows the last one, so only the last is held.
   logic [6:0] tag_now;
-  assign tag_now = good_a ? body[87:81] : expected_tag;
+  assign expected_tag = 7'(ripple_up(10'(last_tag)));
+  assign tag_now      = good_a ? body[87:81] : expected_tag;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -256,18 +261,16 @@ module lane_rx (
       centre         <= '0;
       probe          <= '0;
       hunt_words     <= '0;
-      hunt_allow     <= '1;
+      hunt_resume    <= 1'b0;
       frame_tap      <= '0;
       shift_count    <= '0;
-      undo_shifts    <= '0;
       result_ready   <= 1'b0;
       result_clean   <= 1'b0;
       result_later   <= 1'b0;
       best_start     <= '0;
       best_length    <= '0;
-      good_count     <= '0;
-      bad_sync_count <= '0;
-      expected_tag   <= '0;
+      state_count    <= '0;
+      last_tag       <= 7'h7F;
       trained        <= 1'b0;
       sync_loss      <= 1'b0;
       crc_error      <= 1'b0;
@@ -281,7 +284,7 @@ module lane_rx (
       frame_valid  <= 1'b0;
       bubble       <= 1'b0;
       result_ready <= 1'b0;
-      hunt_allow   <= '1;
+      hunt_resume  <= 1'b0;
 
       // Frame word counter, overridden below by the hunt.
       if (word_ok) index <= (index == 5'(WORDS - 1)) ? '0 : 5'(ripple_up(10'(index)));
@@ -306,9 +309,9 @@ module lane_rx (
         // resumes after a failed candidate completes the position.
         HUNT:
           if (hunt_hit) begin
-            index      <= 5'd1;
-            good_count <= '0;
-            state      <= CHECK;
+            index       <= 5'd1;
+            state_count <= '0;
+            state       <= CHECK;
           end else if (hunt_words != 5'(WORDS - 1)) begin
             hunt_words <= 5'(ripple_up(10'(hunt_words)));
           end else if (probe != 3'(LAST_PROBE)) begin
@@ -322,8 +325,8 @@ module lane_rx (
         // one bit after it.
         CHECK:
           if (end_of_frame) begin
-            if (good_a && good_count != 3'(LOCK_FRAMES - 1)) begin
-              good_count <= good_count + 1'b1;
+            if (good_a && state_count != 3'(LOCK_FRAMES - 1)) begin
+              state_count <= state_count + 1'b1;
             end else if (good_a) begin
               shift_count <= '0;
               if (probe == 0) begin
@@ -333,8 +336,8 @@ module lane_rx (
                 state        <= SCAN_WAIT;
               end
             end else begin
-              hunt_allow <= 4'b1110 << slip;
-              state     <= HUNT;
+              hunt_resume <= 1'b1;
+              state       <= HUNT;
             end
           end
 
@@ -369,7 +372,7 @@ module lane_rx (
             end else begin
               load_request <= 1'b1;
               centre       <= eye_centre;
-              undo_shifts  <= eye_undo;
+              state_count  <= eye_undo;
               hunt_words   <= '0;
               state        <= VERIFY_WAIT;
             end
@@ -382,12 +385,12 @@ module lane_rx (
           if (hunt_words != 0) begin
             bubble     <= 1'b1;
             hunt_words <= (hunt_words == 5'(WORDS - 1)) ? '0 : 5'(ripple_up(10'(hunt_words)));
-          end else if (undo_shifts != 0) begin
-            undo_shifts <= undo_shifts - 1'b1;
+          end else if (state_count != 0) begin
+            state_count <= state_count - 1'b1;
             if (slip == 2'd0) hunt_words <= 5'd1;
           end else if (delay_idle && !load_request && end_of_frame) begin
-            good_count <= '0;
-            state      <= VERIFY;
+            state_count <= '0;
+            state       <= VERIFY;
           end
         end
 
@@ -395,13 +398,13 @@ module lane_rx (
           if (end_of_frame) begin
             if (!good_a) begin
               state <= START;
-            end else if (good_count == 3'(TRAIN_GOOD_FRAMES - 1)) begin
-              expected_tag   <= 7'(ripple_up(10'(tag_now)));
-              bad_sync_count <= '0;
-              trained        <= 1'b1;
-              state          <= DATA;
+            end else if (state_count == 3'(TRAIN_GOOD_FRAMES - 1)) begin
+              last_tag    <= tag_now;
+              state_count <= '0;
+              trained     <= 1'b1;
+              state       <= DATA;
             end else begin
-              good_count <= good_count + 1'b1;
+              state_count <= state_count + 1'b1;
             end
           end
 
@@ -409,15 +412,15 @@ module lane_rx (
           if (end_of_frame) begin
             frame_valid  <= 1'b1;
             crc_error    <= sync_a && !good_a;
-            expected_tag <= 7'(ripple_up(10'(tag_now)));
+            last_tag     <= tag_now;
             if (sync_a) begin
-              bad_sync_count <= '0;
-            end else if (bad_sync_count == 2'(SYNC_LOSS_FRAMES - 1)) begin
+              state_count <= '0;
+            end else if (state_count == 3'(SYNC_LOSS_FRAMES - 1)) begin
               sync_loss <= 1'b1;
               trained   <= 1'b0;
               state     <= START;
             end else begin
-              bad_sync_count <= bad_sync_count + 1'b1;
+              state_count <= state_count + 1'b1;
             end
           end
 
@@ -489,12 +492,15 @@ module lane_rx (
   // FRAME OUTPUT
   // A bad frame is written with the tag that the slot already holds from
   // 64 samples earlier and the good bit clear, so a read that overlaps the
-  // write sees at most the good bit change.
+  // write sees at most the good bit change. The tag comes from last_tag,
+  // which also loads on the last training frame, but the link reads it only
+  // after a data frame.
+
+  assign frame_tag = {last_tag[6] ^ !frame_good, last_tag[5:0]};
 
   always_ff @(posedge clk)
     if (state == DATA && end_of_frame) begin
       frame_good <= good_a;
-      frame_tag  <= {tag_now[6] ^ !good_a, tag_now[5:0]};
       frame_mark <= body[80];
       frame_jump <= good_a && body[87:81] != expected_tag;
       frame_pads <= body[79:0];
