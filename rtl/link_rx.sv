@@ -224,6 +224,7 @@ module link_rx #(
   logic [1:0] current;
   logic [1:0] step;
   logic [7:0] source;                        // one-hot lane and half, 2k for the first half
+  logic [7:0] source_out;                    // source of the half at the write port
   logic [5:0] flush_slot;
 
   assign first_pending = pending & -pending;
@@ -236,8 +237,10 @@ module link_rx #(
       current    <= '0;
       step       <= '0;
       source     <= '0;
+      source_out <= '0;
       flush_slot <= '0;
     end else begin
+      source_out <= source;
       flush_slot <= flush_slot + 1'b1;
       pending    <= (pending & ~(record_step ? 4'(1) << current : 4'd0)) | frame_valid;
       source     <= '0;
@@ -284,24 +287,27 @@ module link_rx #(
     end
 
   // The one-hot source turns the pad select into an AND-OR of eight
-  // halves, which maps to fewer LUTs than a binary mux.
+  // halves, which maps to fewer LUTs than a binary mux. The select is
+  // delayed by a cycle and the halves go to the RAM unregistered. A lane's
+  // pads and tag hold for 25 cycles and its turn ends within 16, so they
+  // cannot change under the write. Address and data are valid only while
+  // buf_data_we is asserted.
   logic [3:0][39:0] lane_half;
   logic [39:0]      half;
   logic [5:0]       slot;
 
   for (genvar k = 0; k < 4; k++) begin : g_half
-    assign lane_half[k] = ({40{source[2 * k]}} & frame_pads[k][79:40]) |
-                          ({40{source[2 * k + 1]}} & frame_pads[k][39:0]);
+    assign lane_half[k] = ({40{source_out[2 * k]}} & frame_pads[k][79:40]) |
+                          ({40{source_out[2 * k + 1]}} & frame_pads[k][39:0]);
   end
 
   assign half = lane_half[0] | lane_half[1] | lane_half[2] | lane_half[3];
   assign slot = 6'(frame_tag[current]);
 
-  // Pad 8k is the first on the lane and goes to bits 9:0 of its group.
-  always_ff @(posedge word_clk) begin
-    buf_data_addr <= {slot, current, step[0]};
-    buf_data      <= {half[9:0], half[19:10], half[29:20], half[39:30]};
-  end
+  // Pad 8k is the first on the lane and goes to bits 9:0 of its group. The
+  // second half is written while step is 2.
+  assign buf_data_addr = {slot, current, step[1]};
+  assign buf_data      = {half[9:0], half[19:10], half[29:20], half[39:30]};
 
   // RECORD EPOCH
   // The core flips its epoch at a move, but the ASICs keep their old numbering
