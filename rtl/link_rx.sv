@@ -54,17 +54,24 @@ module link_rx #(
   // SCAN RESULTS
   // The four lanes share one block RAM at lane and setting. A lane has at
   // most one result per frame, so a result waits at most three cycles for
-  // the write port. It is taken from the lane itself, which holds it for
-  // at least 20 cycles after scan_write.
+  // the write port. The lane holds it for at least 20 cycles after
+  // scan_write, so the port reads it from the lane in the cycle of the write.
 
   logic [3:0]      result_pending, result_pick;
   logic            results_we;
+  logic [1:0]      results_lane, pick_lane;
   logic [8:0]      results_wr_addr;
   logic [1:0]      results_wr_data, results_rd_data, results_q;
   logic [8:0]      results_rd_addr;
   logic            results_rd_en;
 
   assign result_pick = result_pending & -result_pending;
+
+  always_comb begin
+    pick_lane = '0;
+    for (int k = 0; k < 4; k++)
+      if (result_pick[k]) pick_lane = 2'(k);
+  end
 
   always_ff @(posedge word_clk or posedge word_rst)
     if (word_rst) begin
@@ -75,13 +82,10 @@ module link_rx #(
       results_we     <= |result_pending;
     end
 
-  always_ff @(posedge word_clk) begin
-    for (int k = 0; k < 4; k++)
-      if (result_pick[k]) begin
-        results_wr_addr <= {2'(k), scan_setting[k]};
-        results_wr_data <= scan_result[k];
-      end
-  end
+  always_ff @(posedge word_clk) results_lane <= pick_lane;
+
+  assign results_wr_addr = {results_lane, scan_setting[results_lane]};
+  assign results_wr_data = scan_result[results_lane];
 
   sdp_ram #(.WIDTH(2), .DEPTH(512)) scan_results (
     .wr_clk(word_clk), .wr_en(results_we), .wr_addr(results_wr_addr), .wr_data(results_wr_data),
