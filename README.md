@@ -176,19 +176,18 @@ Misses and parts not built:
   numbering overwrites the skew buffer slots of the cut frame's last samples
   before they are read. A fix changes the specification or doubles the skew
   buffer. The full-length moved-boundary cases were not run.
-- `reset_tx_owed` (`make frames-new`) matches all 229 packets and its one
-  expected reply, but two frames (counts 1287 and 1288) leave with their data
-  502.1 and 509.9 us after their last sample, right after every port comes
-  back from a 2.6 ms outage. A frame held in the TX store through the outage
-  is not turned into an empty frame with the overflow flag when its deadline
-  passes there. The missing reply of the last revision was the testbench's:
-  the request reaches a lost port, and the interface specification drops its
-  reply.
-- The model forms no owed runs, so it gives each owed frame its own
-  invalid-link mask and local-clock flag where the board merges them over a
-  run (row A13), and no case mixes masks in a run. A frame that finds the
-  16-entry run table full is reported by a simulation error only, not by a
-  counter (row A12).
+- The model numbers frame 1001 of `reset_tx_owed` from sample 32, where the
+  board realigns it to sample 64 after the early `HB_PERIOD` write, so the
+  case reads every latency 8 us high. By the specification's write window the
+  board is right. At `HB_PERIOD` 16 the board also takes a link's loss and
+  rejoin three frames earlier than the model, which `ports_down_dead_link`
+  avoids by training longer (`runs/owed-union/record.rst`).
+- An empty frame sent late with the overflow flag is counted by counter 62 as
+  sent, as late resends already were. A data frame that passes its release
+  check with as little room as frame 1287 had is rechecked only after a port
+  loss, and no case shows it. The take-over refusal of a `tx_clk` reset that
+  finds the owed-run table full was run once by hand and is not in
+  `make fb-test` (`runs/empty-frame-deadline/record.rst`).
 - The full-length cases, coverage, the netlist smoke test and the four-state
   run passed on `f96b14a`, and were not repeated after the owed-run walk,
   descriptor FIFO and link writer changes of `d39c177` and `d15d6c7`.
