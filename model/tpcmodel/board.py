@@ -166,8 +166,8 @@ class _Walk:
 
 
 class Board:
-    def __init__(self, settings):
-        self.settings = settings.copy()
+    def __init__(self, reset_settings):
+        self.settings = reset_settings.copy()
 
     def run(self, scenario):
         run = _Run(self.settings.copy(), scenario)
@@ -207,9 +207,9 @@ class _Run:
         self.other_bytes = 0             # derandomizer bytes that the other outcome holds beyond ours
         self.other_wire = 0              # wire bytes that it has queued beyond ours
         self.uncertain_from = None
-        self.writes = sorted(scenario.register_writes)
-        self.training_end_steps = None   # steps after a switch or reset before links enter
-        self.training_boundaries = None  # frame starts left in the training time after a switch
+        self.writes = sorted(scenario.setup_writes + scenario.register_writes)
+        self.training = False            # board-wide training time after a start or a switch
+        self.boundaries = 0              # frame starts since the start or the switch
         self.training_forced = False
         self.on_oscillator = False
         self.recovery_pads = {pad: {} for pad in scenario.watch_pads}
@@ -274,9 +274,11 @@ class _Run:
         # register writes load at the boundary
         # The register block executes a request that writes in samples 1 to 10
         # of a processing frame, so it applies at the boundary after the frame
-        # in which it arrived, or after the next one when it arrived late.
+        # in which it arrived, or after the next one when it arrived late. A
+        # write that arrives before the numbering starts waits for the first
+        # frame, so the first frame always runs with the reset values.
         if current is None:
-            window_end = time
+            window_end = float("-inf")
         else:
             window_end = current.open_time + (settings.skew_window + WRITE_WINDOW_SAMPLES) * SAMPLE_NS
         self.inject_in_force = settings.inject_enable
@@ -409,7 +411,7 @@ class _Run:
             if link.in_service:
                 continue
             link.boundaries_since_loss += 1
-            if self.training_end_steps is not None:
+            if self.training:
                 continue
             if link.lost and link.boundaries_since_loss < settings.rejoin_heartbeats:
                 continue
@@ -1082,8 +1084,7 @@ class _Run:
             link.in_service = False
             link.lost = False
             link.waiting_since = None
-        self.training_end_steps = None
-        self.training_boundaries = None
+        self.training = False
         self.training_forced = False
         self.restart_pending = True
         self.reset_end = time
@@ -1111,7 +1112,7 @@ class _Run:
         if self.sample_offset % TAG_SAMPLES:
             raise ValueError("a core reset must restart the numbering on a multiple of 128 samples")
         self.suppressor.passes = step
-        self.training_end_steps = step + self.settings.train_heartbeats * self.settings.hb_period
+        self._start_training()
 
     # MOVED BOUNDARIES
     # Until the SYNC takes effect the ASICs send the samples that follow the last one before
@@ -1135,13 +1136,29 @@ class _Run:
                                      f"stale samples of the moved boundary of count "
                                      f"{frame.count}")
 
+    # TRAINING TIME
+    # The generator counts frame starts, cut frames included, from the start of the numbering
+    # or from a clock switch, and ends the training time at the first frame start at which the
+    # count reaches TRAIN_HEARTBEATS. It compares with the value in force, which a write loads
+    # only at the processing boundary after the frame start.
+    def _start_training(self):
+        self.training = True
+        self.boundaries = -1             # the frame that starts the numbering counts none
+
+    def _count_boundary(self, train_heartbeats):
+        if not self.training:
+            return
+        self.boundaries += 1
+        if self.boundaries >= train_heartbeats:
+            self.training = False
+            self.training_forced = False
+
     # CLOCK SWITCHES
     def _switch(self, step, frame_index, to_oscillator):
         self.on_oscillator = to_oscillator
         self._lose_all_links(step)
-        # After a switch the training time counts frame starts, cut frames included.
-        self.training_end_steps = float("inf")
-        self.training_boundaries = self.settings.train_heartbeats
+        self.training = True
+        self.boundaries = 0
         self.training_forced = True
         self._force(self.frames[frame_index])
 
@@ -1166,7 +1183,7 @@ class _Run:
         back_time = None
         frame = None
         position = 0
-        self.training_end_steps = self.settings.train_heartbeats * self.settings.hb_period
+        self._start_training()
         for link in self.links:
             link.in_service = False
 
@@ -1220,6 +1237,7 @@ class _Run:
             frame_start = frame is None or message is not None or position >= frame.period
             if frame_start:
                 restarted = self.restart_pending
+                train_heartbeats = self.settings.train_heartbeats
                 frame = self._open_frame(step, time, message)
                 self._take_up()
                 self.restart_pending = False
@@ -1231,14 +1249,7 @@ class _Run:
                 position = 0
                 index = len(self.frames) - 1
                 entering = []
-                if self.training_boundaries is not None:
-                    self.training_boundaries -= 1
-                    if self.training_boundaries <= 0:
-                        self.training_boundaries = None
-                        self.training_end_steps = step
-                if self.training_end_steps is not None and step >= self.training_end_steps:
-                    self.training_end_steps = None
-                    self.training_forced = False
+                self._count_boundary(train_heartbeats)
                 if self.training_forced:
                     self._force(frame)
                 if self.on_oscillator:

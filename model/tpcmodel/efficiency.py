@@ -80,7 +80,10 @@ def board_run(rate, period=512, frames=12, seed=7, share=205, rise=2.0, train=1)
     spec = {"name": f"rate{rate}", "base": "full", "seed": seed, "data_frames": frames,
             "settings": {"hb_period": period, "train_heartbeats": train, "port_share": share},
             "signal": {"noise": 2.0, "pulse_rate": rate, "pulse_rise": rise}}
-    case = scenario.build(spec)
+    # The board is built with the run's settings as reset values, so that it starts in step with
+    # the timing system at any period.
+    reset = Settings.from_dict(spec["settings"])
+    case = scenario.build(spec, reset_settings=reset)
     output, stats, frames_run = case.result()
     start = case.data_start
     data = [frame for frame in frames_run if frame.end_pass is not None

@@ -27,11 +27,12 @@ class Scenario:
     settings: Settings
     seed: int
     first_count: int
-    data_start: int
+    data_start: int                                      # sample number of data frame 0
     data_frames: int
     steps: int = 0
     raw: np.ndarray = None
     first_sample: int = 0                                # sample number of raw[0]
+    lead: int = 0                                        # samples skipped at the second boundary
     status: np.ndarray = None
     generated: object = None
     dead_links: int = 0
@@ -59,9 +60,14 @@ class Scenario:
     def lane_status(self, sample):
         return self.status[sample - self.first_sample]
 
+    def time_of(self, sample):
+        """Time at which the board starts a sample of the first numbering, in ns."""
+        return FIRST_BOUNDARY_CYCLE * REFERENCE_NS + _step_of(sample, self.lead,
+                                                             self.settings.hb_period) * SAMPLE_NS
+
     def result(self):
         if self._result is None:
-            board = Board(self.settings)
+            board = Board(self.reset_settings)
             output, stats = board.run(self)
             self.board = board
             self._result = (output, stats, board.frames)
@@ -69,45 +75,76 @@ class Scenario:
 
 
 # LOADING
-def load(path):
+def load(path, reset_settings=None):
     with open(path) as handle:
         spec = yaml.safe_load(handle)
-    return build(spec)
+    return build(spec, reset_settings)
 
 
 def _absolute(item, period, data_start):
     return data_start + period * int(item.get("frame", 0)) + int(item.get("sample", 0))
 
 
-def build(spec):
-    base = Settings.short() if spec.get("base", "short") == "short" else Settings()
-    settings = Settings.from_dict(spec.get("settings") or {}, base)
+def _step_of(sample, lead, period):
+    """Samples from the first boundary to a sample of the first numbering."""
+    if sample < period:
+        return sample
+    if sample < period + lead:
+        raise ValueError(f"sample {sample} is skipped by the board at the second boundary")
+    return sample - lead
+
+
+def board_reset(base):
+    """Settings that the testbench's board resets to."""
+    if base == "short":
+        # the short testbench builds the board with RETURN_STABLE at 4000 cycles
+        reset = Settings.short()
+        reset.return_stable = 4000
+        return reset
+    return Settings()
+
+
+def build(spec, reset_settings=None):
+    base = spec.get("base", "short")
+    settings = Settings.from_dict(spec.get("settings") or {},
+                                  Settings.short() if base == "short" else Settings())
+    reset = (reset_settings or board_reset(base)).copy()
     period = settings.hb_period
+
+    # The setup writes execute in the first processing frame, so the board runs the first frame
+    # with its reset period, and the message of the second frame cuts it short. The numbering
+    # then goes on from the reset period, ahead of the timing system by the difference.
+    if period > reset.hb_period:
+        raise ValueError(f"HB_PERIOD {period} is longer than the board's reset value "
+                         f"{reset.hb_period}, so the board's second frame would start before "
+                         "its message")
+    lead = reset.hb_period - period
     learn_frames = math.ceil(settings.learn_samples / period)
-    data_start = (settings.train_heartbeats + learn_frames) * period
+    start_step = (settings.train_heartbeats + learn_frames) * period
+    data_start = start_step + lead
     scenario = Scenario(name=spec["name"], settings=settings, seed=int(spec.get("seed", 1)),
                         first_count=int(spec.get("first_count", 1000)), data_start=data_start,
-                        data_frames=int(spec.get("data_frames", 4)),
-                        description=spec.get("description", ""), reset_settings=base.copy())
+                        data_frames=int(spec.get("data_frames", 4)), lead=lead,
+                        description=spec.get("description", ""), reset_settings=reset)
     events = spec.get("events") or []
     for event in events:
         if event["type"] not in EVENT_TYPES:
             raise ValueError(f"unknown event type {event['type']}")
 
     origin = FIRST_BOUNDARY_CYCLE * REFERENCE_NS
-    steps = data_start + scenario.data_frames * period
-    highest = steps
+    steps = start_step + scenario.data_frames * period
+    highest = steps + lead
     lowest = 0
     missing = set()
     loss = None
     moves = []
     for event in events:
         if event["type"] == "missing_heartbeat":
-            missing |= {data_start + period * frame for frame in event["frames"]}
+            missing |= {start_step + period * frame for frame in event["frames"]}
         if event["type"] == "clock_loss":
             loss = event
         if event["type"] == "move_boundary":
-            moves.append((data_start + period * int(event["frame"]), int(event["shift"]),
+            moves.append((start_step + period * int(event["frame"]), int(event["shift"]),
                           int(event.get("count_offset", 0))))
     if moves and loss is not None:
         raise ValueError("a case cannot both move a boundary and lose the clock")
@@ -122,15 +159,15 @@ def build(spec):
 
     if moves:
         final_shift, final_offset = stepped(steps)
-        highest = max(highest, steps + period * final_offset - final_shift + period)
+        highest = max(highest, steps + lead + period * final_offset - final_shift + period)
         lowest = min(lowest, period * final_offset)
 
     # TIMING SYSTEM
     messages = []
-    last_message_sample = steps + period
+    last_message_step = steps + period
     if loss is not None:
-        stop_sample = _absolute(loss, period, data_start)
-        stop_time = origin + stop_sample * SAMPLE_NS
+        stop_step = _step_of(_absolute(loss, period, data_start), lead, period)
+        stop_time = origin + stop_step * SAMPLE_NS
         scenario.osc_ppm = float(loss.get("osc_ppm", 50))
         stable_ns = settings.return_stable * REFERENCE_NS
         earliest = stop_time + float(loss.get("outage_us", 20)) * 1000.0
@@ -147,19 +184,19 @@ def build(spec):
         scenario.starts = [start_cycle * REFERENCE_NS]
         scenario.timing_lines += [(stop_cycle, f"stop {stop_cycle}"),
                                   (start_cycle, f"start {start_cycle}")]
-        last_message_sample = stop_sample
-        message_sample = (frame + MESSAGE_PHASE) * period
+        last_message_step = stop_step
+        message_step = (frame + MESSAGE_PHASE) * period
         expected = scenario.first_count + frame + 1
         count = expected + int(loss.get("count_offset", 0))
-        renumbered = period * (count - scenario.first_count)
+        renumbered = lead + period * (count - scenario.first_count)
         tail = (settings.train_heartbeats + 2 + learn_frames + scenario.data_frames) * period
-        steps = int(message_sample) + tail
-        highest = max(int(message_sample) + period, renumbered + tail)
+        steps = int(message_step) + tail
+        highest = max(int(message_step) + lead + period, renumbered + tail)
         lowest = min(0, renumbered)
         for index in range(tail // period + 2):
-            sample = message_sample + index * period
-            messages.append((origin + sample * SAMPLE_NS, count + index))
-    for boundary in range(0, last_message_sample, period):
+            step = message_step + index * period
+            messages.append((origin + step * SAMPLE_NS, count + index))
+    for boundary in range(0, last_message_step, period):
         if boundary in missing and boundary != 0:
             continue
         shift, offset = stepped(boundary)
@@ -184,7 +221,7 @@ def build(spec):
     for event in events:
         kind = event["type"]
         first = _absolute(event, period, data_start)
-        time = origin + first * SAMPLE_NS
+        time = scenario.time_of(first)
         first -= lowest
         if kind == "rate":
             last = first + period * int(event.get("frames", 1))
@@ -239,18 +276,18 @@ def build(spec):
     scenario.raw = scenario.generated.raw
     scenario.status = status
 
-    # settings that differ from the reset values are written before the first boundary
-    reset = Settings()
+    # settings that differ from the reset defaults are written before the first boundary
+    defaults = Settings()
     time = REGISTER_SETUP_NS
     for name, value in settings.as_dict().items():
         if name in ("threshold", "weight", "mask", "board_address"):
             if name != "board_address":
                 for pad, entry in enumerate(value):
-                    if entry != getattr(reset, name)[pad]:
+                    if entry != getattr(defaults, name)[pad]:
                         scenario.setup_writes.append((time, address_of(name, pad), entry))
                         time += 1000.0
             continue
-        if value != getattr(reset, name):
+        if value != getattr(defaults, name):
             scenario.setup_writes.append((time, address_of(name), value))
             time += 1000.0
     if time >= origin - 10000.0:
@@ -394,6 +431,7 @@ def write_expected(scenario, outdir):
         "description": scenario.description,
         "settings": _compact(scenario.settings.as_dict()),
         "samples": scenario.steps,
+        "data_start": scenario.data_start,
         "hex_lines": len(scenario.raw),
         "first_boundary_cycle": FIRST_BOUNDARY_CYCLE,
         "first_count": min(counts) if counts else None,

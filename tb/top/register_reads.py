@@ -27,16 +27,15 @@ def main():
     if reads:
         # the board's own run keeps no engine state, so the run is repeated here
         scenario = cases.load(args.case)
-        run = _Run(scenario.settings.copy(), scenario)
+        run = _Run(scenario.reset_settings.copy(), scenario)
         run.execute()
         pedestal = run.engines.pedestal
         period = scenario.settings.hb_period
-        origin = cases.FIRST_BOUNDARY_CYCLE * cases.REFERENCE_NS
         for read in reads:
             if read.get("table") != "pedestal":
                 sys.exit(f"{args.case}: reads of {read.get('table')} are not supported")
             sample = scenario.data_start + period * int(read.get("frame", 0)) + int(read.get("sample", 0))
-            time = origin + sample * cases.SAMPLE_NS
+            time = scenario.time_of(sample)
             for pad in read["pads"]:
                 value = (int(pedestal[pad // 32, pad % 32]) + (1 << 13)) >> 14
                 lines.append(f"read {int(round(time))} {address_of('pedestal', pad):08x} {value} "

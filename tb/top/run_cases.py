@@ -3,7 +3,6 @@
 import argparse
 import concurrent.futures
 import json
-import math
 import os
 import pathlib
 import re
@@ -54,7 +53,7 @@ def prepare(case, outdir, frames_kept=0):
     (outdir / "tb_config.txt").write_text(f"last_count {last_in_time:08x}\n"
                                           f"deadline_us {settings['deadline_us']}\n"
                                           f"hb_period {period}\n")
-    write_frame_table(outdir / "tb_frames.txt", frames, settings)
+    write_frame_table(outdir / "tb_frames.txt", frames, period, scenario["data_start"])
     boundaries = {}
     for line in (outdir / "timing.txt").read_text().splitlines():
         fields = line.split()
@@ -69,10 +68,8 @@ def prepare(case, outdir, frames_kept=0):
     return scenario, end_ns, period
 
 
-def write_frame_table(path, frames, settings):
+def write_frame_table(path, frames, period, data_start):
     """Last sample number of every frame but gap frames, and whether it is a data frame."""
-    period = settings["hb_period"]
-    data_start = (settings["train_heartbeats"] + math.ceil(settings["learn_samples"] / period)) * period
     timed = []
     for fields in frames:
         values = dict(zip(fields[1::2], fields[2::2]))

@@ -29,6 +29,8 @@ module tb_top #(
   localparam settings_t BOARD_SETTINGS = FULL_SETTINGS ? SETTINGS_DEFAULT : SHORT_SETTINGS;
   localparam int        BOARD_RETURN_STABLE = FULL_SETTINGS ? 40000 : 4000;
 
+  initial reset_period = int'(BOARD_SETTINGS.hb_period);
+
   // BOARD PINS
   logic        ref_clk, timing_data, osc_clk;
   logic [31:0] lane;

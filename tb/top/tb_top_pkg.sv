@@ -10,6 +10,7 @@ package tb_top_pkg;
   int command_errors;
   int sync_count [8];
   int hb_period = 64;
+  int reset_period = 64;                  // HB_PERIOD of the board's first frame
 
   // timing schedule of the case, in reference time
   realtime boundary_time [$];
@@ -23,13 +24,18 @@ package tb_top_pkg;
   endfunction
 
   // Sample number expected at a time from the timing schedule.
+  // The board loads the case's HB_PERIOD only after its first frame, so a
+  // shorter period has the second message cut that frame, and the numbering
+  // runs ahead of the schedule by the difference from then on.
   function automatic longint nominal_sample(input realtime at);
-    int last;
+    int     last;
+    longint lead;
     last = -1;
     foreach (boundary_time[i]) if (boundary_time[i] <= at) last = i;
     if (boundary_time.size() == 0) return -1000;
-    if (last < 0) return longint'($floor((at - boundary_time[0]) / SAMPLE_PERIOD_NS + 0.5));
-    return longint'(hb_period) * (boundary_count[last] - boundary_count[0]) +
+    if (last <= 0) return longint'($floor((at - boundary_time[0]) / SAMPLE_PERIOD_NS + 0.5));
+    lead = reset_period > hb_period ? longint'(reset_period - hb_period) : 0;
+    return longint'(hb_period) * (boundary_count[last] - boundary_count[0]) + lead +
            longint'($floor((at - boundary_time[last]) / SAMPLE_PERIOD_NS + 0.5));
   endfunction
 

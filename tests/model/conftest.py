@@ -31,18 +31,18 @@ def header_fields(payload):
     }
 
 
-def run_body(directory, body):
+def run_body(directory, body, reset_settings=None):
     path = os.path.join(directory, body["name"] + ".yaml")
     with open(path, "w") as stream:
         yaml.safe_dump(body, stream)
-    case = scenario.load(path)
-    sent, _ = board.Board(case.settings).run(case)
+    case = scenario.load(path, reset_settings)
+    sent, _ = board.Board(case.reset_settings).run(case)
     return sent
 
 
 def run_file(name):
     case = scenario.load(os.path.join(CASES, name + ".yaml"))
-    sent, _ = board.Board(case.settings).run(case)
+    sent, _ = board.Board(case.reset_settings).run(case)
     return sent
 
 

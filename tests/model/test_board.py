@@ -8,6 +8,7 @@ import yaml
 from conftest import (FLAG_CANCEL, FLAG_GAP, FLAG_LAST, FLAG_LOCAL, FLAG_OVERFLOW, FLAG_RESTART,
                       board, frames_of, header_fields, run_body, run_file, scenario)
 from tpcmodel.packets import parse_packet
+from tpcmodel.settings import Settings
 
 TRAIN_FRAMES = 8
 FIRST_COUNT = 1000
@@ -35,6 +36,12 @@ def check_whole_frames(sent):
         masks = {fields["mask"] for fields in packets.values()}
         assert len(frame_flags) == 1 and len(masks) == 1, f"count {count} mixes flags or masks"
         assert all(fields["count"] == count for fields in packets.values())
+
+
+def steady(body):
+    """Reset values of a board built for frames of 512 samples, which the short board's first
+    frame of 64 samples would otherwise cut."""
+    return Settings.from_dict(body["settings"], Settings.short())
 
 
 def single(sent, count):
@@ -283,7 +290,7 @@ def test_cancel_when_every_port_goes_down(tmp_path):
             "events": [{"type": "port_down", "frame": 1, "sample": 100, "port": port,
                         "duration_us": 30} for port in range(3)],
             "settings": {"hb_period": 512, "train_heartbeats": 1}}
-    sent = run_body(str(tmp_path), body)
+    sent = run_body(str(tmp_path), body, steady(body))
     frames = fields_by_count(sent)
     cancels = [(count, index) for count, packets in frames.items()
                for index, fields in packets.items() if fields["flags"] & FLAG_CANCEL]
@@ -316,7 +323,7 @@ def test_every_count_leaves_when_every_port_is_down(tmp_path):
     with open(path, "w") as stream:
         yaml.safe_dump(body, stream)
     case = scenario.load(str(path))
-    model = board.Board(case.settings)
+    model = board.Board(case.reset_settings)
     sent, _ = model.run(case)
     frames = fields_by_count(sent)
     assert sorted(frames) == list(range(min(frames), max(frames) + 1))
@@ -351,7 +358,7 @@ def test_every_run_leaves_across_count_restarts_while_every_port_is_down(tmp_pat
     with open(path, "w") as stream:
         yaml.safe_dump(body, stream)
     case = scenario.load(str(path))
-    sent, _ = board.Board(case.settings).run(case)
+    sent, _ = board.Board(case.reset_settings).run(case)
     frames = fields_by_count(sent)
     runs = []
     for count in sorted(frames):
@@ -380,8 +387,8 @@ def crowded_outcomes():
         path = os.path.join(directory, "crowded.yaml")
         with open(path, "w") as stream:
             yaml.safe_dump(CROWDED, stream)
-        case = scenario.load(path)
-        model = board.Board(case.settings)
+        case = scenario.load(path, steady(CROWDED))
+        model = board.Board(case.reset_settings)
         model.run(case)
     return {frame.count: (frame.overflow, frame.marginal) for frame in model.frames}
 

@@ -33,7 +33,7 @@ def run(case_body):
         with open(path, "w") as stream:
             yaml.safe_dump(case_body, stream)
         case = scenario.load(path)
-    model = board.Board(case.settings)
+    model = board.Board(case.reset_settings)
     sent, _ = model.run(case)
     return frames_of(sent), model
 

@@ -53,7 +53,7 @@ def outage_packets(kind):
     if kind == "clock":
         body["settings"]["return_stable"] = 4000
     case = scenario.build(body)
-    sent, _ = board.Board(case.settings).run(case)
+    sent, _ = board.Board(case.reset_settings).run(case)
     return frames_of(sent)
 
 
