@@ -404,6 +404,24 @@ def ports_down_dead_link(period, length):
             "events": events}
 
 
+# At frames of 4 us the setup writes load at the second boundary, whose message cuts the board's
+# first frame of 64 samples, so the board numbers every later sample 48 higher than the timing
+# system's count gives. ASIC 5 loses sync in data frame 4 and rejoins 32 boundaries later, past
+# the 400-sample training bound, and both must fall in the frames that the model gives. Frames of
+# 4 us take 32 training boundaries, as in ports_down_dead_link.
+def short_frames_link_loss(period, length):
+    short = length == "short"
+    period = 16 if short else period
+    settings = {"hb_period": period}
+    if short:
+        settings.update(train_heartbeats=32, rejoin_heartbeats=32)
+    return {"description": f"ASIC 5 loses sync for 40 samples and rejoins, at frames of "
+                           f"{period // 4} us.",
+            "signal": signal(pulse_rate=0.006), "data_frames": 44 if short else 8,
+            "settings": settings,
+            "events": [{"type": "link_drop", "asic": 5, "frame": 4, "sample": 4, "samples": 40}]}
+
+
 CASES = {
     "pad_noise": pad_noise,
     "common_mode_swing": common_mode_swing,
@@ -442,6 +460,7 @@ CASES = {
     "moved_retrain": moved_retrain,
     "moved_behind_crc": moved_behind_crc,
     "ports_down_dead_link": ports_down_dead_link,
+    "short_frames_link_loss": short_frames_link_loss,
 }
 
 
