@@ -3,6 +3,7 @@
 import argparse
 import concurrent.futures
 import json
+import math
 import os
 import pathlib
 import re
@@ -50,9 +51,6 @@ def prepare(case, outdir, frames_kept=0):
     last_in_time = int(frames[-1][0], 16)
     settings = scenario["settings"]
     period = settings["hb_period"]
-    (outdir / "tb_config.txt").write_text(f"last_count {last_in_time:08x}\n"
-                                          f"deadline_us {settings['deadline_us']}\n"
-                                          f"hb_period {period}\n")
     write_frame_table(outdir / "tb_frames.txt", frames, period, scenario["data_start"])
     boundaries = {}
     for line in (outdir / "timing.txt").read_text().splitlines():
@@ -65,6 +63,12 @@ def prepare(case, outdir, frames_kept=0):
     # last frame, skew window, suppressor delay, then time on the ports
     tail_ns = 60_000 if frames_kept else max(60_000, 2 * period * SAMPLE_PERIOD_NS)
     end_ns = last * REFERENCE_PERIOD_NS + (period + 32) * SAMPLE_PERIOD_NS + tail_ns
+    # every frame that starts before the end, at least eight
+    beyond = max(8, math.ceil((end_ns - last * REFERENCE_PERIOD_NS) / (period * SAMPLE_PERIOD_NS)) + 1)
+    (outdir / "tb_config.txt").write_text(f"last_count {last_in_time:08x}\n"
+                                          f"beyond_counts {beyond}\n"
+                                          f"deadline_us {settings['deadline_us']}\n"
+                                          f"hb_period {period}\n")
     return scenario, end_ns, period
 
 

@@ -85,6 +85,7 @@ package tb_top_pkg;
   int     packets_per_port [3];
   int     data_udp_port = 'h5450;
   longint last_count = 64'hFFFF_FFFF;
+  int     beyond_counts = -1;              // counts after last_count let through unchecked
   int     packets_beyond;
   int     requests_sent;
   int     requests_dropped;                // by a reset, so they get no reply
@@ -174,14 +175,16 @@ package tb_top_pkg;
       if (line.len() <= 1) continue;
       if ($sscanf(line, "%s %d", key, value) != 2) $fatal(1, "tb_config.txt: bad line %s", line);
       case (key)
-        "last_count":  have_last = $sscanf(line, "%s %h", key, last_count) == 2;
-        "deadline_us": deadline_ns = value * 1000.0;
-        "hb_period":   period_ns = value * SAMPLE_PERIOD_NS;
-        default:       $fatal(1, "tb_config.txt: unknown key %s", key);
+        "last_count":    have_last = $sscanf(line, "%s %h", key, last_count) == 2;
+        "beyond_counts": beyond_counts = int'(value);
+        "deadline_us":   deadline_ns = value * 1000.0;
+        "hb_period":     period_ns = value * SAMPLE_PERIOD_NS;
+        default:         $fatal(1, "tb_config.txt: unknown key %s", key);
       endcase
     end
     $fclose(file);
     if (!have_last) $fatal(1, "scoreboard: no last_count in %s/tb_config.txt", path);
+    if (beyond_counts < 0) $fatal(1, "scoreboard: no beyond_counts in %s/tb_config.txt", path);
 
     // count, last sample number and whether it is a data frame, gap frames left out
     file = $fopen({path, "/tb_frames.txt"}, "r");
@@ -403,7 +406,7 @@ package tb_top_pkg;
     end
     if (!expected_payload.exists(key)) begin
       if (free_count.exists(count)) return;
-      if (count > last_count && count <= last_count + 8) begin
+      if (count > last_count && count <= last_count + beyond_counts) begin
         packets_beyond++;
         return;
       end
