@@ -787,6 +787,15 @@ Settings, tables and counters
      - The settings of a request all apply at one boundary, the first
        processing boundary after the frame in which it executed.
      - register block, cut frames
+   * - ``HB_PERIOD`` is written before the sample numbering starts
+     - The write executes in the first processing frame, so the first frame
+       runs with the reset period and the new one applies from the second
+       boundary. A shorter period has the message of the second frame cut
+       the first one, and the second frame is numbered from the reset period
+       (sample 64 after a reset value of 64). The training time counts that
+       cut frame like any other.
+     - model, first frame, and top level, ``short_frames_link_loss`` and
+       ``reset_tx_owed``
    * - A pad table entry is written twice before one boundary
      - The last write applies. No sample is processed with a mix of the two.
      - engine, same pad written twice

@@ -181,9 +181,10 @@ and the RTL must do the same.
   frame, whether or not the message falls on the generator's own boundary.
   The new frame's first sample number is computed with the period of the frame
   that the message ends.
-* The board-wide training time ends at the first boundary at least
-  ``TRAIN_HEARTBEATS`` x ``HB_PERIOD`` samples after the switch or after
-  sample 0.
+* The board-wide training time ends at the first frame start at which the
+  count of frame starts since sample 0 or since the switch, cut frames
+  included, reaches ``TRAIN_HEARTBEATS``. The count is compared with the
+  value in force before the loads of that boundary, as the generator does.
 * Gap frames carry the gap and last flags and an invalid-link mask of zero.
   Held frames send no packet at all. Forced-empty frames carry the local-clock
   flag and a mask of 0xFF.
@@ -323,15 +324,30 @@ File               Contents
                    writes among them, with the model's time of execution,
                    empty in most cases
 ``expected.txt``   ``COUNT INDEX PAYLOAD`` sorted by count and index
-``scenario.json``  settings, samples to run, compared counts, free and held
-                   counts, tolerances and the model's own figures
+``scenario.json``  settings, samples to run, the sample number of data
+                   frame 0, compared counts, free and held counts,
+                   tolerances and the model's own figures
 ``frames.txt``     one line per compared frame (first sample in the stimulus
                    numbering, flags, mask, clusters, packets, state), for
                    reading failures
 =================  ========================================================
 
 Settings that differ from the reset values are written as register writes
-from 50 us on, so they load at the first boundary (4000 reference cycles).
+from 50 us on, before the first boundary (4000 reference cycles). Like any
+other write they execute in the first processing frame and load at the
+second boundary, so the first frame runs with the values that the
+testbench's board resets to (``HB_PERIOD`` 64 for the short cases, 512 for
+the full-length ones). A case with a shorter period then has the message of
+count 1001 cut the first frame, and the board numbers frame 1001 from the
+reset period. At ``HB_PERIOD`` 16 frame 1001 starts at sample 64 where the
+timing system's count gives 16, so every later sample is numbered 48 higher
+than its time from the first boundary. The scenario places the events of a
+data frame in that numbering and at the board's time, and the testbench
+unwraps the ASIC tags with the same lead. A period longer than the reset
+value is refused, because the board's own second boundary would come before
+its message. The efficiency runs, which the testbench does not play, use a
+board built with their own settings as reset values.
+
 Before sample 0 the ASIC model may send any valid frames, because no link is
 in service before the training time ends. The heartbeat mark is set on the
 samples that a HEARTBEAT command announces, that is on the sample after every

@@ -113,13 +113,13 @@ Figures name their commit. `make release` ran on `f96b14a` and failed on its pla
 | Specification, review of the plan (R1-R9, P1-P6) and of its later changes (A1-A18) | written; A9 to A17 reviewed the three changes of this revision before their RTL; A18 open | `doc/specification.rst`, `doc/design_review.rst` |
 | Interface specification and interface timing budgets | written, with the status registers, the receive delay and the outcomes of domain resets | `doc/interface.rst`, `doc/interface_timing.rst`, `doc/status_tests.rst` |
 | Clock and reset plan, crossing list | written; crossings X62 to X69 added, X3 retired | `doc/clock_plan.rst`, `doc/clock_crossings.rst` |
-| Bit-exact model, 40 short cases, 36 of them with full-length versions | `make model-cases` passes on `18f852d` | `doc/model.rst`, `tests/cases/` |
-| Model tests | pass within `make test` (290 on `65dd228`) | `make model-test` |
+| Bit-exact model, 42 short cases, 38 of them with full-length versions | `make model-cases` passes on `13caa2a` | `doc/model.rst`, `tests/cases/` |
+| Model tests | pass within `make test` (333 on `13caa2a`) | `make model-test` |
 | Efficiency, 5 sigma swing, pulses at 20 sigma | met: 100.00% of pulse samples kept, 0.000% of noise-only samples, `ccf834f` | `runs/efficiency/record.rst` |
 | Output at 10% occupancy, model | 2.148 Gb/s on the wire, 71.6% port load, `ccf834f` | `runs/efficiency/record.rst` |
 | `make test` | 26 of 26 checks on `f47cc8e` and on the tree of `4982a27`, each beside other runs. `.ci/run` now runs as many checks at once as the machine has cores | `build/checks.log` (not committed) |
 | Status registers and receive delay at the top level | 4 of 4 cases pass on `0008f25` (no RTL change after it), failing before on `8bcd520` | `runs/status-tests/record.rst` |
-| Lost and dropped frames | builder runs `span-marker`, `release-timing`, `release-early-loss`, `tx-reset-crowded` and `owed-restarts` pass, each failing before its fix; `reset_tx_owed` matches every packet and its one expected reply, and two of its frames leave with data 2 to 10 us after the deadline | `runs/loss-strobe`, `runs/frames-release`, `runs/owed-runs` |
+| Lost and dropped frames | builder runs `span-marker`, `release-timing`, `release-early-loss`, `tx-reset-crowded` and `owed-restarts` pass, each failing before its fix; `reset_tx_owed` matches every packet and its one expected reply, with no frame later than 494.1 us on `13caa2a` | `runs/loss-strobe`, `runs/frames-release`, `runs/owed-runs`, `runs/model-boundaries` |
 | Board-started resets block their crossings | the reset cases pass with no far edge granted, 12 and 2 violations before | `runs/reset-blocking/record.rst` |
 | Moved boundary under data | `moved_ahead`, `moved_retrain`, `moved_behind_crc` pass at the top level; `moved_behind` fails (A18) | `runs/boundary-new/record.rst` |
 | Checks that must fail | lint and synthesis refuse an implicit and an undriven net, the wire check a stray byte, the trace a renamed state, the four-state run a board that sends too few frames | `runs/check-faults/record.rst`, `runs/top-fourstate/record.rst` |
@@ -176,12 +176,14 @@ Misses and parts not built:
   numbering overwrites the skew buffer slots of the cut frame's last samples
   before they are read. A fix changes the specification or doubles the skew
   buffer. The full-length moved-boundary cases were not run.
-- The model numbers frame 1001 of `reset_tx_owed` from sample 32, where the
-  board realigns it to sample 64 after the early `HB_PERIOD` write, so the
-  case reads every latency 8 us high. By the specification's write window the
-  board is right. At `HB_PERIOD` 16 the board also takes a link's loss and
-  rejoin three frames earlier than the model, which `ports_down_dead_link`
-  avoids by training longer (`runs/owed-union/record.rst`).
+- The model now loads a setting written before the first boundary at the
+  second one, as the board does, so frame 1001 of a case at `HB_PERIOD` 32
+  or 16 starts at sample 64 on both sides. `reset_tx_owed` times its frames
+  from the right samples, and `short_frames_link_loss` (in `make top-test`)
+  checks a link's loss and rejoin at `HB_PERIOD` 16. No case changes a
+  setting during the training time after a clock switch, and the
+  full-length cases were not rerun after the change
+  (`runs/model-boundaries/record.rst`).
 - An empty frame sent late with the overflow flag is counted by counter 62 as
   sent, as late resends already were. A data frame that passes its release
   check with as little room as frame 1287 had is rechecked only after a port
