@@ -122,6 +122,10 @@ Check                                    before (``f5ea738``)         after (``1
 ``make top-test``                        not run                      35 of 35 and the second
                                                                       request run pass
 ``make model-selftest``                  not run                      both bad copies rejected
+``make owed-runs``                       not run                      passes, 446 matched,
+                                                                      latest 496.3 us (0x52b)
+``make model-efficiency-quick``          not run                      passes, pulse samples kept
+                                                                      1.00000, noise-only 0.00000
 =======================================  ===========================  ===========================
 
 ``make top-test`` ran with ``TOP_JOBS=3`` beside ``make frames-new``, so that
@@ -134,8 +138,8 @@ Not run
   run after the change, neither through the model nor at the top level.
   Every one of them runs at the full board's reset period of 512 samples,
   so their numbering does not move.
-* ``make owed-runs`` (``ports_down_dead_link``) and
-  ``make model-efficiency-quick`` were not run after the change.
+* ``make owed-runs`` and ``make model-efficiency-quick`` were not run on
+  ``f5ea738``, so the table gives no before figure for them.
 * No case writes ``TRAIN_HEARTBEATS`` below its reset value of 8 or changes
   a setting during the training time after a clock switch, so the comparison
   with the value in force is covered by the model tests alone.
