@@ -962,6 +962,12 @@ Ethernet ports and the stored packet
        nothing and counts once in counter 77. Every other frame leaves as
        above.
      - frame builder, run ``owed-full``
+   * - A ``tx_clk`` reset while every port is down and the owed run table
+       is full
+     - The committed frames that the take-over cannot place send nothing.
+       Counter 77 counts the reset once, beside the dropped frames that the
+       table refused.
+     - frame builder, run ``owed-takeover``
    * - An empty frame passes its check behind a long run of header-only
        packets, and its packet reaches a port with less than ``LATE_MARGIN``
        left to its deadline

@@ -67,6 +67,18 @@ OWED_RESTARTS = (300, 340, 380, 420)  # short frames that restart the count, all
 # frames from the 17th restart on may find the table full.
 OWED_FULL_RESTARTS = tuple(range(300, 380, 4))
 OWED_FULL_FIRST = OWED_FULL_RESTARTS[16]
+PORT_GAP = 40                  # most idle cycles a testbench port adds after a packet
+RELEASE_MARGIN_BYTES = 3 * 57 * 32   # what three ports send in the release check's margin
+# After the 2 ms outage the store holds a run of about 124 header-only packets, which the
+# dispatcher hands out every 28 to 29 cycles against 27.3 for three ports at line rate. Three
+# short frames behind it get deadlines, found with +show_checks on this seed, that leave three
+# ports at line rate the given bytes to spare by the true deadline: a data frame within the
+# release margin, which must not leave late, a data frame just outside it, which must pass its
+# check and leave whole in time, and a frame without clusters, which must pass its check and
+# then be handed to a port within LATE_MARGIN of its deadline (low bound -1).
+SQUEEZED = {471: dict(deadline_us=236, room=(0, 1000)),
+            477: dict(deadline_us=229, room=(RELEASE_MARGIN_BYTES, RELEASE_MARGIN_BYTES + 1000), allow=0),
+            480: dict(deadline_us=220, room=(-1, -1), allow=5, quiet=list(range(ASICS)))}
 
 
 def pad_runs(rng, samples, occupancy, full, end_burst):
@@ -161,9 +173,18 @@ def main():
     parser.add_argument("--owed-full", action="store_true",
                         help="every port down for 2 ms, with twenty count restarts among the dropped frames, "
                              "more than the owed run table holds")
+    parser.add_argument("--tight-after-outage", action="store_true",
+                        help="every port down for 2 ms, then a data frame meets its release check with little "
+                             "room behind the run of header-only packets, and an empty frame is handed out late")
+    parser.add_argument("--owed-takeover", action="store_true",
+                        help="as --owed-full, with the TX reset of --tx-reset-crowded, whose take-over finds the "
+                             "owed run table full")
     parser.add_argument("--ports-down-long", action="store_true",
                         help="every port down for 9.2 ms while 2750 short frames close, deadlines checked")
     args = parser.parse_args()
+    if args.owed_takeover:
+        args.owed_full = True
+        args.tx_reset_crowded = True
 
     scenario = [dict(frame) for frame in SCENARIO]
     hold_frames, hold_ns = (LONG_HOLD_FRAMES, LONG_HOLD_NS) if args.tx_hold_long else (HOLD_FRAMES, HOLD_NS)
@@ -173,7 +194,7 @@ def main():
         scenario[-1:-1] = short
     args.ports_down_deadline = args.ports_down_deadline or args.ports_down_long
     args.ports_down = (args.ports_down or args.ports_down_deadline or args.tx_reset_crowded or args.owed_restarts
-                       or args.owed_full)
+                       or args.owed_full or args.tight_after_outage)
     down_frames, down_length = (LONG_DOWN_FRAMES, LONG_DOWN_NS) if args.ports_down_long else (DOWN_FRAMES, DOWN_NS)
     if args.ports_down:
         # frames of 16 samples, the shortest heartbeat period, so that the frame queue fills
@@ -189,6 +210,9 @@ def main():
                 frame["count"] += jump
                 if args.owed_full and number >= OWED_FULL_FIRST:
                     frame["refusable"] = True
+        if args.tight_after_outage:
+            for number, setting in SQUEEZED.items():
+                short[number].update(setting)
         scenario[-1:-1] = short
     if args.late_resend:
         frame = next(item for item in scenario if item["count"] == 5004)
@@ -269,6 +293,7 @@ def main():
     port_events = []
     frame_ends = []
     refusable = set()                  # counts that may send nothing once the owed run table is full
+    squeezed = {}                      # count: least and most bytes to spare at the release check
     frame_starts = {}
     deadlines = {}
     tick = 0
@@ -371,8 +396,10 @@ def main():
         frames.append((frame["count"], frame.get("allow", 0), payloads))
         if frame.get("refusable"):
             refusable.add(frame["count"])
+        if frame.get("room"):
+            squeezed[frame["count"]] = frame
         frame_ends.append((len(frames) - 1, end_ns))
-        if frame.get("tight") or frame.get("checked"):
+        if frame.get("tight") or frame.get("checked") or frame.get("room"):
             last_tick_ns = RESET_NS + end_ns - CORE_CYCLES_PER_SAMPLE * CORE_NS
             deadlines[frame["count"]] = int(last_tick_ns + frame["deadline_us"] * 1000.0)
         if frame.get("port_down"):
@@ -431,7 +458,10 @@ def main():
         for index, end in frame_ends:
             count, _, payloads = frames[index]
             if down_ns - 600_000.0 <= end <= down_ns + down_length + drain_ns:
-                frames[index] = (count, 4 if count in refusable else 1, payloads)
+                # With the table full, the take-over owes none of the committed frames.
+                allow = 4 if count in refusable else 6 if args.owed_takeover else 1
+                frames[index] = (count, squeezed[count].get("allow", allow) if count in squeezed else allow,
+                                 payloads)
             if args.ports_down_deadline and count >= 6000:
                 last_tick_ns = RESET_NS + end - CORE_CYCLES_PER_SAMPLE * CORE_NS
                 deadlines[count] = int(last_tick_ns + 500_000.0)
@@ -469,8 +499,12 @@ def main():
     (out / "resets.txt").write_text("".join(" ".join(str(item) for item in reset) + "\n" for reset in resets)
                                     + "end 0 0\n")
     (out / "triggers.txt").write_text("".join(line + "\n" for line in triggers) + "end 0 0 0\n")
+    (out / "squeezed.txt").write_text("".join(f"{count:08x} {frame['room'][0]} {frame['room'][1]}\n"
+                                              for count, frame in squeezed.items()) + "ffffffff -2 0\n")
+    # Ports of the squeezed run send at line rate, as the release check assumes.
+    port_gap = 0 if args.tight_after_outage else PORT_GAP
     (out / "settings.txt").write_text(f"{args.payload_limit} {args.board_address} {len(slot_lines)} {port_share} "
-                                      f"{release_bound} {int(args.owed_full)}\n")
+                                      f"{release_bound} {int(args.owed_full)} {int(args.owed_takeover)} {port_gap}\n")
     print(f"{len(frames)} frames, {sum(len(p) for _, _, p in frames)} packets, {len(slot_lines)} ticks")
 
 

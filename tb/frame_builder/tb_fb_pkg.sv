@@ -2,13 +2,17 @@ package tb_fb_pkg;
 
   typedef struct {
     int allow;                                 // 1: may be empty with overflow or cancelled, 2: may be cut short,
-                                               // 3: must be cancelled, 4: may also send nothing
+                                               // 3: must be cancelled, 4: may also send nothing (refused by
+                                               // the owed run table), 5: must be empty with overflow,
+                                               // 6: may send nothing (left out by a take-over)
     int packets;
     longint deadline;                          // ns, 0 when not checked
     int received;
     bit seen [int];
     bit overflowed;
     bit cancelled;
+    bit built_overflow;                        // expected as one packet with the overflow flag
+    longint spare;                             // ns from the end of its latest packet to the deadline
   } frame_t;
 
   string  expected [string];
@@ -48,11 +52,18 @@ package tb_fb_pkg;
         frame.received = 0;
         frame.overflowed = 0;
         frame.cancelled = 0;
+        frame.built_overflow = 0;
+        frame.spare = deadline;
         frames[count] = frame;
       end else if (tag == "P") begin
         status = $fscanf(file, "%h %h %s", count, index, payload);
         if (status != 3) $fatal(1, "bad packet line in %s", path);
         expected[key(count, index)] = payload;
+        if (index == 0 && frames.exists(count)) begin
+          int flags;
+          flags = payload.substr(20, 21).atohex();
+          frames[count].built_overflow = flags[1];
+        end
       end else begin
         $fatal(1, "unknown tag %s in %s", tag, path);
       end
@@ -84,6 +95,8 @@ package tb_fb_pkg;
       return;
     end
     if (frames[count].cancelled) error($sformatf("count %08x index %0d follows its cancel packet", count, index));
+    if (frames[count].deadline - longint'($time) < frames[count].spare)
+      frames[count].spare = frames[count].deadline - longint'($time);
     // an empty overflow packet or a cancel packet may leave after the deadline
     if (frames[count].deadline != 0 && longint'($time) > frames[count].deadline && !flags[5] && !flags[1])
       error($sformatf("count %08x index %0d on the wire %0d ns after its deadline", count, index,
@@ -124,13 +137,31 @@ package tb_fb_pkg;
     end
   endfunction
 
-  // frames that sent no packet at all, neither whole nor empty nor cancelled
-  function automatic int silent();
+  // frames that sent no packet at all, neither whole nor empty nor cancelled, with a given allow code
+  function automatic int silent(int allow);
     int total;
     total = 0;
     foreach (frames[count])
-      if (frames[count].received == 0 && !frames[count].overflowed && !frames[count].cancelled) total++;
+      if (frames[count].allow == allow && frames[count].received == 0 && !frames[count].overflowed &&
+          !frames[count].cancelled)
+        total++;
     return total;
+  endfunction
+
+  // Frames that left as built count as sent (counter 62). Frames that left as one packet with the
+  // overflow flag, as built or not, or were cancelled, count as overflowed (counter 63).
+  function automatic void outcomes(output int sent, output int overflowed);
+    sent = 0;
+    overflowed = 0;
+    foreach (frames[count]) begin
+      frame_t frame;
+      frame = frames[count];
+      if (frame.cancelled || frame.overflowed) overflowed++;
+      else if (frame.packets != 0 && frame.received == frame.packets) begin
+        if (frame.built_overflow) overflowed++;
+        else sent++;
+      end
+    end
   endfunction
 
   function automatic int report();
@@ -144,6 +175,8 @@ package tb_fb_pkg;
       frame_t frame;
       frame = frames[count];
       if (frame.allow == 3 && !frame.cancelled) error($sformatf("count %08x was not cancelled", count));
+      if (frame.allow == 5 && (frame.cancelled || !frame.overflowed || frame.received != 0))
+        error($sformatf("count %08x was not sent empty with the overflow flag", count));
       if (frame.cancelled) begin
         cancelled++;
         $display("count %08x cancelled after %0d of %0d packets", count, frame.received, frame.packets);
@@ -152,7 +185,7 @@ package tb_fb_pkg;
         $display("count %08x sent empty with the overflow flag", count);
       end
       else if (frame.received == frame.packets && !frame.overflowed) whole++;
-      else if (frame.allow == 4 && frame.received == 0 && !frame.overflowed) unsent++;
+      else if ((frame.allow == 4 || frame.allow == 6) && frame.received == 0 && !frame.overflowed) unsent++;
       else if (frame.allow == 2) begin
         cut++;
         $display("count %08x cut short by a reset: %0d of %0d packets", count, frame.received, frame.packets);

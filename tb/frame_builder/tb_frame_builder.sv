@@ -17,6 +17,8 @@ module tb_frame_builder;
   settings_t settings;
   int        payload_limit, board_address, tick_total, port_share, release_bound;
   int        refusals_expected;                  // the owed run table must fill
+  int        takeovers_expected;                 // tx_clk resets whose take-over finds the table full
+  int        port_gap;                           // most idle cycles a port adds after a packet
 
   // SLOT STREAM
   slot_t       slot;
@@ -233,6 +235,52 @@ module tb_frame_builder;
       end
     end
 
+  // RELEASE CHECK ROOM
+  // A squeezed frame must meet its release check with a backlog that three ports at line rate
+  // send just inside the time to its true deadline, between 0 and its bound in bytes to spare. A
+  // late frame must pass its check and then leave empty with the overflow flag. With +show_checks
+  // every release check is printed with what it compared.
+  int          squeeze_low [logic [31:0]];      // bytes to spare, or -1 for a late frame
+  int          squeeze_high [logic [31:0]];
+  bit          squeeze_seen [logic [31:0]];
+  bit          show_checks;
+  int          probe_bytes, probe_capacity, probe_time;
+  logic        probe_ok;
+
+`ifdef TB_NETLIST
+  assign probe_bytes    = 0;
+  assign probe_capacity = 0;
+  assign probe_time     = 0;
+  assign probe_ok       = 1'b0;
+`else
+  assign probe_bytes    = int'(dut.dispatch.check_bytes_q);
+  assign probe_capacity = int'(dut.dispatch.capacity_sum);
+  assign probe_time     = int'(dut.dispatch.check_time_q);
+  assign probe_ok       = dut.dispatch.check_ok;
+`endif
+
+  initial show_checks = $test$plusargs("show_checks");
+
+  always @(posedge tx_clk)
+    if (probe_check_done) begin
+      if (show_checks)
+        $display("check %08x at %0t ok %0b bytes %0d capacity %0d time %0d", probe_heartbeat, $time, probe_ok,
+                 probe_bytes, probe_capacity, probe_time);
+      if (squeeze_low.exists(probe_heartbeat)) begin
+        longint room;
+        room = 3 * (tb_fb_pkg::frames[probe_heartbeat].deadline - longint'($time)) / 8 - longint'(probe_bytes);
+        squeeze_seen[probe_heartbeat] = 1'b1;
+        $display("count %08x checked with %0d bytes, %0d to spare by its deadline, passed %0b", probe_heartbeat,
+                 probe_bytes, room, probe_ok);
+        if (squeeze_low[probe_heartbeat] < 0 && !probe_ok)
+          tb_fb_pkg::error($sformatf("count %08x failed its release check", probe_heartbeat));
+        if (squeeze_low[probe_heartbeat] >= 0 &&
+            (room < squeeze_low[probe_heartbeat] || room > squeeze_high[probe_heartbeat]))
+          tb_fb_pkg::error($sformatf("count %08x checked with %0d bytes to spare, outside %0d to %0d", probe_heartbeat,
+                                     room, squeeze_low[probe_heartbeat], squeeze_high[probe_heartbeat]));
+      end
+    end
+
   // TOKEN DRAIN
   // A drain trigger empties every token bucket when the heartbeat entry of one frame leaves the
   // crossing FIFO, so that the ports are held to their share from then on.
@@ -371,15 +419,15 @@ module tb_frame_builder;
     packets_resent = 0;
     frames_refused = 0;
     if (!$value$plusargs("dir=%s", dir)) $fatal(1, "no +dir=");
-    if (!$value$plusargs("max_gap=%d", max_gap)) max_gap = 40;
     void'($value$plusargs("zs_latency=%d", zs_latency));
 
     file = $fopen({dir, "/settings.txt"}, "r");
     if (file == 0) $fatal(1, "cannot open %s/settings.txt", dir);
-    if ($fscanf(file, "%d %d %d %d %d %d", payload_limit, board_address, tick_total, port_share, release_bound,
-                refusals_expected) != 6)
+    if ($fscanf(file, "%d %d %d %d %d %d %d %d", payload_limit, board_address, tick_total, port_share, release_bound,
+                refusals_expected, takeovers_expected, port_gap) != 8)
       $fatal(1, "bad settings.txt");
     $fclose(file);
+    if (!$value$plusargs("max_gap=%d", max_gap)) max_gap = port_gap;
     settings = SETTINGS_DEFAULT;
     settings.payload_limit = 11'(payload_limit);
     settings.board_address = 4'(board_address);
@@ -433,6 +481,23 @@ module tb_frame_builder;
 `endif
 
     tb_fb_pkg::load({dir, "/expected.txt"});
+
+    file = $fopen({dir, "/squeezed.txt"}, "r");
+    if (file == 0) $fatal(1, "cannot open squeezed.txt");
+    forever begin
+      logic [31:0] squeezed;
+      int          low, high;
+      if ($fscanf(file, "%h %d %d", squeezed, low, high) != 3) $fatal(1, "bad squeezed.txt");
+      if (low < -1) break;
+      if (!tb_fb_pkg::frames.exists(squeezed) || tb_fb_pkg::frames[squeezed].deadline == 0)
+        $fatal(1, "squeezed count %08x has no deadline", squeezed);
+      squeeze_low[squeezed]  = low;
+      squeeze_high[squeezed] = high;
+    end
+    $fclose(file);
+`ifdef TB_NETLIST
+    if (squeeze_low.size() != 0) $fatal(1, "squeezed frames need the RTL");
+`endif
     for (int k = 0; k < 8; k++) zs_path[k] = $sformatf("%s/zs_%0d.txt", dir, k);
 
     file = $fopen({dir, "/resets.txt"}, "r");
@@ -486,14 +551,29 @@ module tb_frame_builder;
     $display("counters: %0d frames sent, %0d overflowed, %0d packets resent, %0d refused by the owed run table",
              frames_sent, frames_overflowed, packets_resent, frames_refused);
 
-    // Each refused frame sends nothing, and no other frame of these runs may go missing.
+    // Every frame retired by the TX side counts once, as sent or as overflowed.
+    begin
+      int sent_seen, overflowed_seen;
+      tb_fb_pkg::outcomes(sent_seen, overflowed_seen);
+      if (frames_sent != sent_seen || frames_overflowed != overflowed_seen)
+        tb_fb_pkg::error($sformatf("counters give %0d frames sent and %0d overflowed, the wire %0d and %0d",
+                                   frames_sent, frames_overflowed, sent_seen, overflowed_seen));
+    end
+
+    // Each refused frame sends nothing and counts once, and a take-over that finds the table full
+    // counts once however many committed frames it leaves out. No other frame may go missing.
     if (refusals_expected == 0 && frames_refused != 0)
       tb_fb_pkg::error($sformatf("%0d frames refused by the owed run table", frames_refused));
-    if (refusals_expected != 0 && frames_refused == 0)
+    if (refusals_expected != 0 && tb_fb_pkg::silent(4) == 0)
       tb_fb_pkg::error("no frame was refused by the owed run table");
-    if (refusals_expected != 0 && frames_refused != tb_fb_pkg::silent())
-      tb_fb_pkg::error($sformatf("%0d frames refused by the owed run table, %0d sent nothing", frames_refused,
-                                 tb_fb_pkg::silent()));
+    if (refusals_expected != 0 && frames_refused != tb_fb_pkg::silent(4) + takeovers_expected)
+      tb_fb_pkg::error($sformatf("%0d frames refused by the owed run table, %0d sent nothing, %0d take-overs expected",
+                                 frames_refused, tb_fb_pkg::silent(4), takeovers_expected));
+    if (takeovers_expected != 0 && tb_fb_pkg::silent(6) == 0)
+      tb_fb_pkg::error("the take-over left out no committed frame");
+    foreach (squeeze_low[count])
+      if (!squeeze_seen.exists(count)) tb_fb_pkg::error($sformatf("squeezed count %08x was never checked", count));
+      else $display("count %08x: latest packet %0d ns before its deadline", count, tb_fb_pkg::frames[count].spare);
     for (int t = 0; t < trigger_total; t++)
       if (!trigger_fired[t]) tb_fb_pkg::error($sformatf("%s trigger of count %08x never fired", trigger_kind[t],
                                                         trigger_frame[t]));
