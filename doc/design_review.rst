@@ -624,11 +624,29 @@ when the RTL of the moved-boundary window was written and its cases were run
      - medium
      - Fixed. The one packet of an empty frame is held to ``LATE_MARGIN``
        on its first send as a resend is, and a late one leaves with the
-       overflow flag. A data frame that passes its check with as little to
-       spare behind such a run is still checked again only after a port
-       loss, which no case shows yet.
+       overflow flag. The frame then counts in counter 63, not 62. The data
+       frame of the same kind is row A20.
      - Case ``reset_tx_owed`` of ``make frames-new`` passes with 1287 to 1290
        sent empty with the overflow flag, and failed before on 1287 and 1288.
        The case reads every latency 8 us high, so 1288 was in fact on time
-       (run record of the empty frame deadline). The 17 earlier runs of
-       ``make fb-test`` give the same frames and counters as before.
+       (run record of the empty frame deadline). Builder run
+       ``tight-after-outage`` checks counters 62 and 63 on frame 6480.
+   * - A20
+     - Found by builder run ``tight-after-outage``. After a 2 ms outage of
+       every port, data frame 6471 (one packet of 312 wire bytes) passes its
+       release check behind 124 header-only packets with 431 bytes to spare
+       by its deadline. The dispatcher hands those packets out at 28.7
+       cycles each on average, and the frame's packet is then sent by one
+       port alone, so it ends 2.3 us after the deadline. The estimate
+       spreads a frame's last packet over three ports in any backlog, which
+       is worth up to 1,410 cycles at the largest payload limit, but no run
+       shows that part alone.
+     - medium
+     - Fixed. The release check counts ``R`` to ``RELEASE_MARGIN`` (1,824
+       cycles) before the deadline, one packet at the largest payload limit
+       plus 256 cycles (specification, Ports, tokens and the deadline).
+       The rechecks keep the deadline itself.
+     - Builder run ``tight-after-outage``: 6471 is refused at its check and
+       leaves empty with the overflow flag, and data frame 6477, given 5,719
+       bytes to spare, passes and ends 9.1 us before its deadline. Before
+       the fix 6471 ended 2.3 us late.

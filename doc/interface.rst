@@ -596,6 +596,17 @@ error counter of a link does not count in the first four samples of a frame
 that starts at a moved boundary (specification, Moved boundaries). A frame
 received counts every frame with a good FCS, and an FCS error counts every other frame, including runts and broken preambles.
 
+Every frame that the TX side retires counts once, in counter 62 or 63.
+Counter 62 counts a frame whose packets left as built, data or empty, gap
+frames included. Counter 63 counts a frame that left as one header-only packet
+with the overflow flag, whatever set the flag (the frame itself, its release
+check, a recheck, or a send within ``LATE_MARGIN`` of its deadline), and a
+frame that was cancelled. A frame dropped from a crowded queue and sent later
+as an owed count is retired as such a packet and counts in counter 63. A
+frame that the TX side held at a ``tx_clk`` reset counts in counter 63 once
+the packet that the take-over owes for it is retired, and in neither counter
+when the owed run table had no place for it.
+
 Counter 77 counts each dropped frame that would open an owed run while the
 table of 16 runs is full. Such a frame sends nothing at all, so over a run
 with no ``tx_clk`` reset the counter equals the number of counts that never
@@ -968,11 +979,19 @@ Ethernet ports and the stored packet
        Counter 77 counts the reset once, beside the dropped frames that the
        table refused.
      - frame builder, run ``owed-takeover``
+   * - A frame's release check finds its backlog within ``RELEASE_MARGIN``
+       of what the ports can send by its deadline, for example a data frame
+       behind a long run of header-only packets
+     - The frame is sent empty with the overflow flag. One just outside the
+       margin leaves whole before its deadline.
+     - frame builder, run ``tight-after-outage``
    * - An empty frame passes its check behind a long run of header-only
        packets, and its packet reaches a port with less than ``LATE_MARGIN``
        left to its deadline
-     - The packet leaves with the overflow flag.
-     - top level, ``reset_tx_owed``
+     - The packet leaves with the overflow flag, and the frame counts in
+       counter 63.
+     - frame builder, run ``tight-after-outage``, and top level,
+       ``reset_tx_owed``
    * - An ASIC loses clusters in more frames than its four owed markers
        hold, with quiet frames between them
      - Only the frames in which it lost clusters carry the overflow flag, and

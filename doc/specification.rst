@@ -813,10 +813,27 @@ the ports that are up of ``min(R, T + H + R * PORT_SHARE / 256)`` bytes,
 where ``T`` is the port's tokens and ``H`` the wire bytes of the packets it
 holds. When the backlog does not fit, the frame is discarded and sent as one header-only packet with the overflow and
 last flags and the frame's own flags and mask. ``R`` runs from the release
-to the deadline, so the time that the frame's descriptors waited on either
-side, for example while every port was down, is already spent. Each side
-holds the deadline in units of 256 ns and rounds down, so ``R`` can be short
-by up to 1.6 us.
+to ``RELEASE_MARGIN`` before the deadline, so the time that the frame's
+descriptors waited on either side, for example while every port was down, is
+already spent. Each side holds the deadline in units of 256 ns and rounds
+down, so ``R`` can be short by up to 1.6 us more.
+
+``RELEASE_MARGIN`` is 57 units of 256 ns (1,824 ``tx_clk`` cycles,
+14.6 us), one packet at the largest payload limit plus 256 cycles, rounded
+up. We need it because the estimate shares the backlog among the ports byte
+by byte, while the ports take whole packets:
+
+* The frame's last packet is streamed to one port and then sent by it alone.
+  It can end 11/12 of its wire time after the estimate, 1,410 cycles at the
+  largest payload limit, plus about 12 cycles of pipeline.
+* The dispatcher hands out a header-only packet every 28 to 29 cycles, where
+  three ports take one every 27.3. Behind a full store of header-only frames
+  (128 and the 4 of the frame ring) that costs up to about 190 cycles.
+
+Without the margin, data frame 6471 of builder run ``tight-after-outage``
+passes its check behind 124 header-only packets with 431 bytes to spare by
+its deadline, and its one packet ends 2.3 us late. The rechecks below use the
+deadline itself.
 
 Two worked cases fix the check:
 
@@ -875,18 +892,21 @@ flag instead. Overflow and cancel packets may leave after the deadline and are
 not checked.
 
 The one packet of an empty frame is checked against the same margin when it is
-first given to a port, because no recheck covers an empty frame. The release
-check counts every port as sending back to back, but the dispatcher hands out
-a header-only packet about every 28 ``tx_clk`` cycles, where three ports take
-one every 27.3. After an outage of every port the owed counts and the frames
-discarded meanwhile leave as a run of such packets, and an empty frame that
-passed its check behind that run with little to spare can still be waiting
-when its deadline comes. For example, 34 us after a 2.6 ms outage an empty
-frame passes its check behind 123 header-only packets with ``R`` = 3,390 byte
-times, 2 bytes more than those packets and its own need. Its packet is handed
-to a port just before the deadline and is on the wire until 0.5 us after it.
-With the check at the first send, that packet and those of the next empty
-frames within the margin leave with the overflow flag.
+first given to a port, because no recheck covers an empty frame.
+``LATE_MARGIN`` is longer than ``RELEASE_MARGIN``, so an empty frame that
+passes its release check behind a long run of header-only packets can still
+reach a port within ``LATE_MARGIN`` of its deadline, and its packet then
+leaves with the overflow flag. After an outage of every port the owed counts
+and the frames discarded meanwhile leave as such a run. For example, empty
+frame 6480 of builder run ``tight-after-outage`` passes its check with a
+backlog of 11,006 bytes, most of them header-only packets, and 6,541 bytes to
+spare by its deadline. Its packet leaves with the overflow flag 11.4 us before
+the deadline.
+
+Every frame that the TX side retires counts once, in counter 62 when its
+packets left as built, or in counter 63 when it left as one header-only packet
+with the overflow flag or was cancelled. An empty frame whose packet was given
+the overflow flag at its send counts in counter 63 like the others.
 
 A frame whose suppressor output overflowed (a ``ZS_OVERFLOW`` word in any of
 its passes, or its loss bit set by a loss strobe), that does not fit in the free

@@ -34,14 +34,15 @@ fb-test: fb-lint fb-test-good fb-test-bad
 # every release check timed against its bound under token-limited load, and port 2 lost after
 # three frames have passed their checks behind a backlog. Two more take the 2 ms outage further:
 # a TX reset while the crowded store drains after it, and four count restarts among the dropped
-# frames. The last two runs restart the count twenty times in the outage, more often than the owed
-# run table can follow, and the frames it refuses must each send nothing and be counted, once
-# without and once with a TX reset whose take-over finds the table full and counts once. Every run
-# also checks the frames sent and overflowed against the wire, is reported, and the target fails
-# after the last.
+# frames. Then the count restarts twenty times in the outage, more often than the owed run table can
+# follow, and the frames it refuses must each send nothing and be counted, once without and once
+# with a TX reset whose take-over finds the table full and counts once. The last run squeezes two
+# data frames and an empty frame behind the header-only packets that follow the outage. Every
+# run also checks the frames sent and overflowed against the wire, is reported, and the target
+# fails after the last.
 FB_RUNS := plain tx-reset core-reset release-loss cut-cancel short-frames tx-hold late-resend tx-hold-long ports-down \
            ports-down-deadline ports-down-long span-marker release-timing release-early-loss tx-reset-crowded \
-           owed-restarts owed-full owed-takeover
+           owed-restarts owed-full owed-takeover tight-after-outage
 fb-test-good: $(FB_BUILD)/obj/Vtb_frame_builder
 	failed=; for run in $(FB_RUNS); do \
 	  case $$run in plain) option= ;; *) option=--$$run ;; esac; \

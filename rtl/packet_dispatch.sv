@@ -36,6 +36,7 @@ module packet_dispatch
   localparam int ORDER_DEPTH = 32;          // packets between the oldest unreleased and the newest
   localparam int ORDER_BITS = $clog2(ORDER_DEPTH);
   localparam int LATE_MARGIN = 2 * (1472 + 66) + 256;  // cycles, see the late resend check
+  localparam int RELEASE_MARGIN = 57;       // units of 32 cycles, see the release tracker
 
   typedef struct packed {
     logic [1:0]            frame;
@@ -81,7 +82,7 @@ module packet_dispatch
   logic [3:0]       rows_void;              // rows of the entry were written before a core restart
   logic [3:0]       ring_valid;
   logic [3:0][7:0]  unsent;                 // packets still to be reported sent or dropped
-  logic [3:0]       cancelled;
+  logic [3:0]       cancelled;              // retires as overflowed, also when its empty packet left late
   logic [3:0][6:0]  ring_packets;           // data packets of the entry, the index of a late cancel
   logic [3:0][17:0] late_time;              // low bits of the deadline less the late margin
   logic [3:0]       frame_late;             // too late for a resend, held until the entry is reused
@@ -345,7 +346,7 @@ module packet_dispatch
   logic           track_due;                // complete, its check not yet started
   logic           store_write, track_write;
   desc_t          track_entry;
-  logic [15:0]    track_budget;             // as crossed, before the deadline stamp
+  logic [15:0]    track_budget;             // as crossed less the release margin
   desc_flags_t    track_flags_in;
   desc_timing_t   track_timing_in;
   desc_settings_t track_settings_in;
@@ -363,9 +364,15 @@ module packet_dispatch
   desc_timing_t fifo_timing;
   assign fifo_timing = desc_timing_t'(fifo_data.data);
 
+  // The release check takes the deadline RELEASE_MARGIN early, one packet at the largest payload
+  // limit plus 256 cycles. Its estimate shares the backlog among the ports byte by byte, but the
+  // frame's last packet is streamed to one port and sent by it alone, up to 11/12 of its wire time
+  // later, and a run of header-only packets is handed out at 28 to 29 cycles a packet, where three
+  // ports take one every 27.3.
   always_ff @(posedge clk) begin
     track_entry  <= store_in;
-    track_budget <= fifo_timing.budget;
+    track_budget <= (fifo_timing.budget[15:4] > 12'(RELEASE_MARGIN)) ? fifo_timing.budget - 16'(RELEASE_MARGIN << 4)
+                                                                      : '0;
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -1346,6 +1353,10 @@ module packet_dispatch
             held_valid   <= 1'b0;
             turn         <= (chosen == 2'd2) ? 2'd0 : chosen + 1'b1;
             if (held_resend) packet_resent <= 1'b1;
+
+            // An empty frame whose packet leaves with the overflow flag counts as overflowed,
+            // whether the flag came with the frame or from the late check at hand-out.
+            if (held.overflow) cancelled[held.frame] <= 1'b1;
           end else if (load_now) begin
             held_valid  <= 1'b1;
             if (cand_fifo_q) begin
