@@ -649,4 +649,5 @@ when the RTL of the moved-boundary window was written and its cases were run
      - Builder run ``tight-after-outage``: 6471 is refused at its check and
        leaves empty with the overflow flag, and data frame 6477, given 5,719
        bytes to spare, passes and ends 9.1 us before its deadline. Before
-       the fix 6471 ended 2.3 us late.
+       the fix 6471 ended 2.3 us late. The model checks at the same point
+       (``tests/model/test_release.py``).

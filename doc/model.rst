@@ -82,10 +82,13 @@ timing models, and their results can differ from the RTL by a few cycles:
 A decision that depends on these models is flagged when it is close. A frame
 whose deadline slack or buffer fill comes within 10% of its limit is listed
 under ``may_overflow``, and the testbench accepts either the whole frame or the
-empty frame with the overflow flag. The model checks a frame against its whole
-deadline, where the RTL's release check stops ``RELEASE_MARGIN`` (14.6 us)
-short of it, which lies inside the 50 us of that band at the default
-``DEADLINE``.
+empty frame with the overflow flag. The release check ends ``RELEASE_MARGIN``
+(14.6 us) before the deadline, as in the RTL, and the 10% band is taken around
+that point. The rechecks at a port loss use the deadline itself, and the
+smallest slack of the efficiency figures is also counted to the deadline.
+``tests/model/test_release.py`` releases an empty frame on idle ports at
+several distances from its deadline and checks which side of the margin it
+falls on.
 
 A close decision also sets the room and port time left to the frames after
 it. When the model drops a close frame, it keeps the frame's derandomizer and

@@ -39,6 +39,7 @@ RESET_CORE = 1 << 2
 RESET_TX = 1 << 3
 RESET_MARGIN_NS = 4000.0         # a frame handed or sent this close before a reset is not compared
 RELEASE_MARGIN_NS = 1000.0       # a frame released this close after a reset is not compared
+RELEASE_CHECK_NS = 57 * 256.0    # RELEASE_MARGIN, the release check ends this far before the deadline
 MESSAGE_LEAD_NS = 61 * REFERENCE_NS   # start bit of a message ahead of its boundary
 HEARTBEAT_LEAD = 4               # HEARTBEAT starts this many samples before an own boundary
 STALE_SAMPLES = 4                # samples of a moved frame in which every link is invalid
@@ -603,7 +604,7 @@ class _Run:
         overflow = frame.zs_overflow or frame.derandomizer_overflow
         wire = sum(packets.wire_bytes(len(payload)) for payload in frame.whole)
         queued = sum(packet.wire for packet in self.ports.pending)
-        frame.slack_ns = self._slack(frame, queued + wire)
+        frame.slack_ns = self._slack(frame, queued + wire, RELEASE_CHECK_NS)
         if frame.slack_ns == float("-inf") and self._port_returns_before(frame):
             # The RTL releases a frame only when its entries reach the TX side, which can be
             # after a port is back, so the frame may still leave whole.
@@ -612,7 +613,7 @@ class _Run:
         if not overflow and -close < frame.slack_ns < 0:
             frame.kept_otherwise = True
         elif not overflow and frame.slack_ns >= 0 and not frame.dropped_otherwise and self.other_wire \
-                and self._slack(frame, queued + wire + self.other_wire) < 0:
+                and self._slack(frame, queued + wire + self.other_wire, RELEASE_CHECK_NS) < 0:
             frame.marginal = True
             frame.dropped_otherwise = True
             self.other_bytes = max(0, self.other_bytes - frame.data_bytes)
@@ -629,16 +630,19 @@ class _Run:
         else:
             frame.packets = frame.whole
             self._enqueue(frame, frame.whole)
-        if self.stats.min_slack_ns is None or frame.slack_ns < self.stats.min_slack_ns:
-            self.stats.min_slack_ns = frame.slack_ns
+
+        # The efficiency figures report the slack to the deadline itself.
+        deadline_slack = frame.slack_ns + RELEASE_CHECK_NS
+        if self.stats.min_slack_ns is None or deadline_slack < self.stats.min_slack_ns:
+            self.stats.min_slack_ns = deadline_slack
 
     def _port_returns_before(self, frame):
         deadline = frame.last_sample_time + self.settings.deadline_us * 1000.0
         return any(action == self.ports.port_up and time <= deadline
                    for time, _, action, _ in self.ports.events)
 
-    def _slack(self, frame, backlog_wire):
-        deadline = frame.last_sample_time + self.settings.deadline_us * 1000.0
+    def _slack(self, frame, backlog_wire, margin_ns=0.0):
+        deadline = frame.last_sample_time + self.settings.deadline_us * 1000.0 - margin_ns
         slack = deadline - (self.ports.now + self.ports.time_needed(backlog_wire))
         if abs(slack) < MARGIN * self.settings.deadline_us * 1000.0:
             frame.marginal = True
