@@ -119,7 +119,7 @@ Figures name their commit. `make release` ran on `f96b14a` and failed on its pla
 | Output at 10% occupancy, model | 2.148 Gb/s on the wire, 71.6% port load, `ccf834f` | `runs/efficiency/record.rst` |
 | `make test` | 26 of 26 checks on `f47cc8e` and on the tree of `4982a27`, each beside other runs. `.ci/run` now runs as many checks at once as the machine has cores | `build/checks.log` (not committed) |
 | Status registers and receive delay at the top level | 4 of 4 cases pass on `0008f25` (no RTL change after it), failing before on `8bcd520` | `runs/status-tests/record.rst` |
-| Lost and dropped frames | builder runs `span-marker`, `release-timing`, `release-early-loss`, `tx-reset-crowded` and `owed-restarts` pass, each failing before its fix; `reset_tx_owed` matches every packet and its one expected reply, and two of its frames leave with data 2 to 10 us after the deadline | `runs/loss-strobe`, `runs/frames-release`, `runs/owed-runs` |
+| Lost and dropped frames | builder runs `span-marker`, `release-timing`, `release-early-loss`, `tx-reset-crowded`, `owed-restarts` and `tight-after-outage` pass, each failing before its fix, `owed-takeover` passes and fails on a copy without the take-over's count, and every builder run checks counters 62 and 63 against the wire; `reset_tx_owed` passes on `a2d39e3` with 227 packets matched, 9 frames empty with the overflow flag where allowed and none later than 494.3 us | `runs/loss-strobe`, `runs/frames-release`, `runs/owed-runs`, `runs/late-empty-frames` |
 | Board-started resets block their crossings | the reset cases pass with no far edge granted, 12 and 2 violations before | `runs/reset-blocking/record.rst` |
 | Moved boundary under data | `moved_ahead`, `moved_retrain`, `moved_behind_crc` pass at the top level; `moved_behind` fails (A18) | `runs/boundary-new/record.rst` |
 | Checks that must fail | lint and synthesis refuse an implicit and an undriven net, the wire check a stray byte, the trace a renamed state, the four-state run a board that sends too few frames | `runs/check-faults/record.rst`, `runs/top-fourstate/record.rst` |
@@ -182,12 +182,6 @@ Misses and parts not built:
   board is right. At `HB_PERIOD` 16 the board also takes a link's loss and
   rejoin three frames earlier than the model, which `ports_down_dead_link`
   avoids by training longer (`runs/owed-union/record.rst`).
-- An empty frame sent late with the overflow flag is counted by counter 62 as
-  sent, as late resends already were. A data frame that passes its release
-  check with as little room as frame 1287 had is rechecked only after a port
-  loss, and no case shows it. The take-over refusal of a `tx_clk` reset that
-  finds the owed-run table full was run once by hand and is not in
-  `make fb-test` (`runs/empty-frame-deadline/record.rst`).
 - The full-length cases, coverage, the netlist smoke test and the four-state
   run passed on `f96b14a`, and were not repeated after the owed-run walk,
   descriptor FIFO and link writer changes of `d39c177` and `d15d6c7`.
@@ -227,6 +221,13 @@ Weaknesses found by the work:
   and the builder count frame starts each on their own from a core reset,
   and the clearing of the loss bits after reset relies on the first frame
   being taken up after 128 cycles, guarded by a simulation error only.
+- The release check stops `RELEASE_MARGIN` (14.6 us) short of the deadline,
+  because the ports take whole packets and the dispatcher hands out
+  header-only packets slower than three ports send them (review row A20).
+  A data frame behind 124 header-only packets used 6.2 us of it, but no run
+  places a packet at the largest payload limit behind such a run. The model
+  ends its release check at the same point, and the rechecks after a port
+  loss keep the deadline itself (`runs/late-empty-frames/record.rst`).
 - The model rechecks every waiting frame at a port loss, while the RTL
   rechecks a queued frame when it is taken in, so frames near the limit can
   differ. The release check uses the exact time left and the recheck the
