@@ -53,7 +53,7 @@ Python packages it needs and calls `make test`.
 | `make status-top-test` | the four status register cases, also run by `make test` |
 | `make model-efficiency` | the efficiency measurement of the model |
 | `make model` | model checking of the packet dispatch with rumur (outside CI) |
-| `make frames-new` | the case `reset_tx_owed` (a TX reset while frames are owed), 23 minutes long, which fails on two late frames and stays out of `make test` |
+| `make frames-new` | the case `reset_tx_owed` (a TX reset while frames are owed), 23 minutes long, kept out of `make test` for its length |
 
 `build/` holds every output and can be a link to a cache folder. Every stage
 reruns when the content of its inputs changes.
@@ -119,7 +119,7 @@ Figures name their commit. `make release` ran on `f96b14a` and failed on its pla
 | Output at 10% occupancy, model | 2.148 Gb/s on the wire, 71.6% port load, `ccf834f` | `runs/efficiency/record.rst` |
 | `make test` | 26 of 26 checks on `f47cc8e` and on the tree of `4982a27`, each beside other runs. `.ci/run` now runs as many checks at once as the machine has cores | `build/checks.log` (not committed) |
 | Status registers and receive delay at the top level | 4 of 4 cases pass on `0008f25` (no RTL change after it), failing before on `8bcd520` | `runs/status-tests/record.rst` |
-| Lost and dropped frames | builder runs `span-marker`, `release-timing`, `release-early-loss`, `tx-reset-crowded` and `owed-restarts` pass, each failing before its fix; `reset_tx_owed` matches every packet and its one expected reply, with no frame later than 494.1 us on `13caa2a` | `runs/loss-strobe`, `runs/frames-release`, `runs/owed-runs`, `runs/model-boundaries` |
+| Lost and dropped frames | builder runs `span-marker`, `release-timing`, `release-early-loss`, `tx-reset-crowded`, `owed-restarts` and `tight-after-outage` pass, each failing before its fix, `owed-takeover` passes and fails on a copy without the take-over's count, and every builder run checks counters 62 and 63 against the wire; `reset_tx_owed` matches every packet and its one expected reply with no frame later than 494.1 us on `13caa2a` (model numbering fixed) and 494.3 us on `a2d39e3` (release margin), each run on its own branch | `runs/loss-strobe`, `runs/frames-release`, `runs/owed-runs`, `runs/model-boundaries`, `runs/late-empty-frames` |
 | Board-started resets block their crossings | the reset cases pass with no far edge granted, 12 and 2 violations before | `runs/reset-blocking/record.rst` |
 | Moved boundary under data | `moved_ahead`, `moved_retrain`, `moved_behind_crc` pass at the top level; `moved_behind` fails (A18) | `runs/boundary-new/record.rst` |
 | Checks that must fail | lint and synthesis refuse an implicit and an undriven net, the wire check a stray byte, the trace a renamed state, the four-state run a board that sends too few frames | `runs/check-faults/record.rst`, `runs/top-fourstate/record.rst` |
@@ -184,12 +184,6 @@ Misses and parts not built:
   setting during the training time after a clock switch, and the
   full-length cases were not rerun after the change
   (`runs/model-boundaries/record.rst`).
-- An empty frame sent late with the overflow flag is counted by counter 62 as
-  sent, as late resends already were. A data frame that passes its release
-  check with as little room as frame 1287 had is rechecked only after a port
-  loss, and no case shows it. The take-over refusal of a `tx_clk` reset that
-  finds the owed-run table full was run once by hand and is not in
-  `make fb-test` (`runs/empty-frame-deadline/record.rst`).
 - The full-length cases, coverage, the netlist smoke test and the four-state
   run passed on `f96b14a`, and were not repeated after the owed-run walk,
   descriptor FIFO and link writer changes of `d39c177` and `d15d6c7`.
@@ -229,6 +223,13 @@ Weaknesses found by the work:
   and the builder count frame starts each on their own from a core reset,
   and the clearing of the loss bits after reset relies on the first frame
   being taken up after 128 cycles, guarded by a simulation error only.
+- The release check stops `RELEASE_MARGIN` (14.6 us) short of the deadline,
+  because the ports take whole packets and the dispatcher hands out
+  header-only packets slower than three ports send them (review row A20).
+  A data frame behind 124 header-only packets used 6.2 us of it, but no run
+  places a packet at the largest payload limit behind such a run. The model
+  ends its release check at the same point, and the rechecks after a port
+  loss keep the deadline itself (`runs/late-empty-frames/record.rst`).
 - The model rechecks every waiting frame at a port loss, while the RTL
   rechecks a queued frame when it is taken in, so frames near the limit can
   differ. The release check uses the exact time left and the recheck the
