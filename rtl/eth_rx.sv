@@ -76,6 +76,7 @@ module eth_rx (
   // FIELD CHECKS
   // Every check is registered as soon as its fields are in. Frames shorter
   // than 64 bytes are refused, so no check can see fields of an earlier frame.
+  logic        sender_take;
   logic        is_arp, is_ipv4, dest_own, dest_broadcast, target_own, arp_fixed, ipv4_fixed;
   logic        to_register_port, lengths_agree, request_size_ok;
   logic        ip_fields_match, ip_length_seen, frame_long, payload_reached;
@@ -141,6 +142,7 @@ module eth_rx (
       checksum_ok    <= 1'b0;
       sender_mac     <= '0;
       sender_ip      <= '0;
+      sender_take    <= 1'b0;
       sender_port    <= '0;
       stage_wr_en    <= 1'b0;
       stage_wr_addr  <= '0;
@@ -158,7 +160,12 @@ module eth_rx (
       arp_accept     <= 1'b0;
       frame_good     <= 1'b0;
       frame_bad      <= 1'b0;
+      sender_take    <= 1'b0;
       if (settle != 3'd7) settle <= settle + 1'b1;
+
+      // The sender address is taken from shift a cycle after its last byte,
+      // because its flip-flops are placed near the reply logic, far from the pins.
+      if (sender_take) sender_ip <= shift[31:0];
 
       case (state)
         IDLE: begin
@@ -213,8 +220,8 @@ module eth_rx (
               11'd21:  word21      <= shift_next[31:0];
               11'd23:  ip_protocol <= shift_next[7:0];
               11'd27:  if (is_arp)  sender_mac <= shift_next;
-              11'd29:  if (is_ipv4) sender_ip  <= shift_next[31:0];
-              11'd31:  if (is_arp)  sender_ip  <= shift_next[31:0];
+              11'd29:  sender_take <= is_ipv4;
+              11'd31:  sender_take <= is_arp;
               11'd33:  if (is_ipv4) target_ip  <= shift_next[31:0];
               11'd35:  sender_port <= shift_next[15:0];
               11'd37:  dest_port   <= shift_next[15:0];

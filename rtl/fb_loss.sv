@@ -49,8 +49,19 @@ module fb_loss (
   assign frame_lost = loss_bits[next_frame];
 
   // STROBES IN TURN
-  // One suppressor is looked at per cycle. Its take is registered, and its next turn comes eight
-  // picks later, after it has dropped the strobe.
+  // One suppressor is looked at per cycle. The strobes and the take are registered, because the
+  // suppressors lie all over the device, and a suppressor's next turn comes eight picks later,
+  // after its dropped strobe has come through the input register.
+  logic [7:0]      strobe;
+  logic [7:0][6:0] strobe_frame;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) strobe <= '0;
+    else     strobe <= loss_valid & ~loss_take;
+
+  always_ff @(posedge clk)
+    strobe_frame <= loss_frame;
+
   assign pick_free = !pick_valid || (!sweeping && !clear_due);
 
   always_ff @(posedge clk or posedge rst)
@@ -68,9 +79,9 @@ module fb_loss (
 
       loss_take <= '0;
       if (pick_free) begin
-        pick_valid <= loss_valid[turn] && !sweeping;
-        pick_frame <= loss_frame[turn];
-        loss_take[turn] <= loss_valid[turn] && !sweeping;
+        pick_valid <= strobe[turn] && !sweeping;
+        pick_frame <= strobe_frame[turn];
+        loss_take[turn] <= strobe[turn] && !sweeping;
         turn <= turn + 1'b1;
       end
 

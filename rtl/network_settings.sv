@@ -33,10 +33,16 @@ module network_settings (
   // copy is taken while the register changes. The toggle also flips every
   // 1024 cycles without a load, because two flips made while an RX clock was
   // stopped cancel and would leave that copy stale.
-  logic       toggle, send, loaded, update;
+  logic       toggle, send, loaded, update, differ;
   logic [9:0] age;                              // cycles since the last flip, saturating
 
-  assign update = !send && age >= 10'(GUARD) && (!loaded || wanted != hold);
+  // The compare is registered, so a new setting loads one cycle later. It
+  // cannot load a stale value, because hold stays put for GUARD cycles
+  // after each load and differ is fresh again after one.
+  always_ff @(posedge core_clk)
+    differ <= wanted != hold;
+
+  assign update = !send && age >= 10'(GUARD) && (!loaded || differ);
 
   always_ff @(posedge core_clk)
     if (update) hold <= wanted;

@@ -20,7 +20,7 @@ module status_snapshot #(
   // A word is taken twice on consecutive cycles and handed over only when both
   // agree, because a link reset asserts asynchronously and a single capture
   // could then mix reset bits with old ones.
-  logic                   request, request_seen, answer;
+  logic                   request, request_seen, request_live, answer, agree;
   logic [1:0]             phase;
   logic [IBITS-1:0]       index;
   logic [WIDTH-1:0]       first_take, second_take;
@@ -28,9 +28,13 @@ module status_snapshot #(
 
   sync_bit request_sync (.clk(word_clk), .rst(word_rst), .d(request), .q(request_seen));
 
+  // The synchronized request and the compare of the two takes are registered
+  // once more, because the sync flip-flop is placed near the core side.
   always_ff @(posedge word_clk) begin
-    first_take  <= words[index];
-    second_take <= first_take;
+    first_take   <= words[index];
+    second_take  <= first_take;
+    agree        <= first_take == second_take;
+    request_live <= request_seen;
   end
 
   always_ff @(posedge word_clk or posedge word_rst)
@@ -38,12 +42,12 @@ module status_snapshot #(
       answer <= 1'b0;
       phase  <= '0;
       index  <= '0;
-    end else if (!request_seen) begin
+    end else if (!request_live) begin
       answer <= 1'b0;
       phase  <= '0;
     end else if (!answer) begin
       if (phase != 2'd3) phase <= phase + 1'b1;
-      else if (first_take == second_take) begin
+      else if (agree) begin
         hold   <= {index, second_take};
         answer <= 1'b1;
         index  <= index == IBITS'(WORDS - 1) ? '0 : index + 1'b1;
