@@ -183,7 +183,9 @@ hand against these texts and the present RTL, and nothing was simulated for
 them. The fixes are proposals that the specification does not contain yet, and
 every test named for them is not yet written. Rows A16 to A18 were revised
 when the RTL of the moved-boundary window was written and its cases were run
-(run record Moved boundaries on the present RTL), which found A18.
+(run record Moved boundaries on the present RTL), which found A18. The fix of
+A18 was worked by hand against the specification and the RTL of the sequencer
+and the skew buffer, and nothing was run for it.
 
 .. list-table::
    :header-rows: 1
@@ -606,11 +608,26 @@ when the RTL of the moved-boundary window was written and its cases were run
        last ``d - 3`` samples of the cut frame in this way, for ``d`` from 4
        up to about ``SKEW_WINDOW - 2``.
      - low
-     - Open. Either the specification marks those samples invalid, which
-       the model must then place by the link latency, or the slot is chosen
-       by epoch and tag, which doubles the skew buffer (8 more block RAMs).
+     - Proposed, in the specification (Moved boundaries) but not yet in the
+       RTL or the model. The slot offset of a move is ``j = -jump mod 64``
+       (5 here). When it is 4 to ``SKEW_WINDOW - 1``, the last ``j - 3``
+       samples before the boundary (963 and 964) are invalid on every link
+       and belong to the window of the move. Their reads come at least four
+       samples after the boundary, so the sequencer flags them in its ring
+       with 32 flip-flops and no block RAM, and the model places them by
+       sample number. An offset of ``SKEW_WINDOW`` or more needs nothing,
+       because a record of the new numbering spends a whole sample on the
+       wire and cannot reach the slot before the read. Blanking a fixed
+       count before every move was rejected because it costs data at moves
+       that share no slot with a pending read, marking only the samples
+       actually overwritten because it depends on the link latency, and a
+       slot chosen by epoch and tag because it doubles the skew buffer
+       (8 more block RAMs).
      - Case ``moved_behind`` (count ``3f7``) of ``make boundary-new``,
-       failing.
+       failing until the RTL and the model have the rule. ``moved_behind_crc`` then also
+       blanks samples 3 and 4 of its cut frame. Cases behind by 7 and by 8
+       with the count stepped on (4 samples blank, none blank) are not yet
+       written.
    * - A19
      - Found by ``reset_tx_owed`` on the RTL. Every port returns after
        2.6 ms, and 34 us later empty frame 1287 passes its release check

@@ -328,43 +328,113 @@ The epoch cannot be taken from the core at the flip itself, because the
 records of the last samples before the move arrive up to four samples after
 the boundary (Skew buffer, latency table) and would carry the new epoch.
 
-A move therefore costs every link 4 samples (1 us) of data. Two messages are
-at least 45 reference cycles apart and the receiver takes no message while one
-is pending, so a moved frame is at least four samples long and the windows of
-two moves never overlap.
+The samples just before a move can lose their records too. They are read up
+to ``SKEW_WINDOW - 1`` samples after the boundary, while the new numbering
+already writes the skew buffers. Let ``N`` be the number of the first sample
+of the moved frame and ``t`` the number one above the last sample before it,
+so the jump is ``N - t``. We call ``j = (t - N) mod 64`` the slot offset of the
+move. The record of ``N + k`` goes to slot ``(N + k) mod 64``, which is the
+slot of sample ``t - j + k`` of the old numbering. The first record with a new
+tag is that of ``N + 3``, so for ``3 <= k < j`` a record of the new numbering
+takes the slot of a sample before the move. That sample is read
+``SKEW_WINDOW - j`` samples after ``N + k`` starts.
 
-The cases below use ``HB_PERIOD`` = 64 and an own boundary of count ``c`` at
-sample 640, after a frame of count ``c - 1`` from sample 576. A boundary "at
-639" is a message boundary at the time at which sample 639 would have started.
-In every row samples 640 to 643 of the moved frame are invalid on every link,
-and the tags follow from 644 at the latest.
+* With ``j >= SKEW_WINDOW`` the read ends within the first 12 core cycles of
+  the board sample in which ``N + k`` starts, or in an earlier sample. The frame of
+  ``N + k`` alone takes a whole sample on the wire, so its record can never
+  take the slot first, whatever the link latency.
+* With ``j`` from 4 to ``SKEW_WINDOW - 1`` the record can take the slot
+  before the read at the latencies of the latency table (Skew buffer).
+  Whether it does depends on the link. A read during the write can also
+  return the old tag with the new pads, because the tag is written after the
+  data and read before it.
 
-=======================  ================================  ==============
-Move                     Frames                            Latest SYNC
-=======================  ================================  ==============
-Ahead by 1, at 639       ``c - 1`` 576 to 638 sent,        641
+The rule is that, when the slot offset is 4 to ``SKEW_WINDOW - 1``, the pads of
+every link are also invalid in the last ``j - 3`` samples before the boundary
+(``t - j + 3`` to ``t - 1``), whatever their records hold and whichever frame
+they belong to. These samples and the first ``STALE_SAMPLES`` samples of the
+moved frame form the window of the moved boundary, and the list above applies
+to the whole window. Every sample of the tail is read at least four samples
+after the boundary, when the jump is known, so the board applies the rule
+exactly, and the model places it by sample number without a link latency.
+
+The generator takes the slot offset from the low six bits of the jump that it
+already forms. The sequencer keeps one flag per ring entry (32 flip-flops).
+At a moved boundary with an offset of 4 to ``SKEW_WINDOW - 1`` it sets the
+flags of the last ``j - 3`` entries written before the entry of ``N``. A
+flagged entry raises the stale flag when it is read, and a write clears the
+flag. No block RAM is added. We rejected these alternatives:
+
+* Blanking every sample read after the boundary, or a fixed
+  ``SKEW_WINDOW - 4`` samples before every move, saves only the offset
+  compare. It costs data at every move, although most moves (every move
+  ahead by a few samples, every move by a multiple of 64) share no slot with
+  a pending read.
+* Blanking only the samples whose slots are actually taken depends on the
+  link latency, which the model does not follow.
+* Choosing the slot by epoch and tag keeps every sample but doubles the skew
+  buffers (8 more block RAMs), which the device does not have.
+
+A move therefore costs every link the 4 samples (1 us) after it, and up to
+``SKEW_WINDOW - 4`` samples (1 us at the default) before it when its slot
+offset is 4 to ``SKEW_WINDOW - 1``. Two messages are at least 45 reference
+cycles apart and the receiver takes no message while one is pending, so a
+moved frame is at least four samples long and the first four samples of two
+moves never overlap. The tail of a later move can reach into the window of an
+earlier one, which only clears valid bits that are already clear.
+
+The cases below use ``HB_PERIOD`` = 64, ``SKEW_WINDOW`` = 8 and an own
+boundary of count ``c`` at sample 640, after a frame of count ``c - 1`` from
+sample 576. A boundary "at 639" is a message boundary at the time at which
+sample 639 would have started. In every row samples 640 to 643 of the moved
+frame are invalid on every link, and the tags follow from 644 at the latest.
+The last column gives the slot offset and the samples before the move that
+are invalid on every link.
+
+=======================  ================================  ===========  ================
+Move                     Frames                            Latest SYNC  Offset, blank
+=======================  ================================  ===========  ================
+Ahead by 1, at 639       ``c - 1`` 576 to 638 sent,        641          63, none
                          ``c`` from 640
-Ahead by 3, at 637       ``c - 1`` 576 to 636 sent,        641
+Ahead by 3, at 637       ``c - 1`` 576 to 636 sent,        641          61, none
                          ``c`` from 640
-Ahead by 40, at 600      ``c - 1`` 576 to 599 sent,        641
+Ahead by 40, at 600      ``c - 1`` 576 to 599 sent,        641          24, none
                          ``c`` from 640
-Behind by 1, at 641      ``c`` 640 sent, ``c`` again       641
+Behind by 1, at 641      ``c`` 640 sent, ``c`` again       641          1, none
                          from 640 held
-Behind by 30, at 670     ``c`` 640 to 669 sent, ``c``      641
+Behind by 5, at 645      ``c`` 640 to 644 sent, ``c``      641          5, 643 and 644
                          again from 640 held
-Behind by 5, at 645,     ``c`` 640 to 644 sent,            705
+Behind by 30, at 670     ``c`` 640 to 669 sent, ``c``      641          30, none
+                         again from 640 held
+Behind by 4, at 644,     ``c`` 640 to 643 sent,            705          4, 643
 count ``c + 1``          ``c + 1`` from 704
-=======================  ================================  ==============
+Behind by 5, at 645,     ``c`` 640 to 644 sent,            705          5, 643 and 644
+count ``c + 1``          ``c + 1`` from 704
+Behind by 7, at 647,     ``c`` 640 to 646 sent,            705          7, 643 to 646
+count ``c + 1``          ``c + 1`` from 704
+Behind by 8, at 648,     ``c`` 640 to 647 sent,            705          8, none
+count ``c + 1``          ``c + 1`` from 704
+=======================  ================================  ===========  ================
 
 In the second row the HEARTBEAT for 640 starts at 636, the last sample before
 the move, and can hold the line through 640. In the other rows a register
 command started in the sample before the move can do the same. Without the rule the stale
 records read valid in some of the four samples and invalid in others, in a
 pattern set by the move, the commands and the ASIC clock at the move. In the
-rows behind, the held frame sends nothing, so the window shows in the
-clusters of the frame before, whose pre-samples reach into it, and in the
-engine state. The last row is a move behind whose count steps on, so its frame
-is sent with its first four samples empty.
+rows behind with the count repeated, the held frame sends nothing, so the
+window shows in the clusters of the frame before, whose pre-samples reach into
+it, and in the engine state. The last four rows are moves behind whose count
+steps on, so their frames are sent with their first four samples empty.
+
+In the rows with a blank tail, the records of 707 onwards (643 onwards at the
+count repeated) take the slots of the cut frame's last samples. In the row
+behind by 5 with the count stepped on, record 707 goes to slot 3, and sample
+643 is read from that slot at the start of 710, three samples after 707 starts.
+Behind by 8, sample 643 is read at the start of 707 itself, before any record
+of 707 can arrive. The offset does not depend on ``SKEW_WINDOW``, but the tail
+does. At ``SKEW_WINDOW`` = 32 the move ahead by 40 blanks samples 579 to 599 of
+frame ``c - 1``, because record 643 goes to slot 3 and sample 579 is read from
+it eight samples after 643 starts.
 
 A link that lost sync is out of service through a move, and its lanes train
 on the stale samples like on any other frames. It counts a moved boundary for

@@ -174,8 +174,10 @@ Misses and parts not built:
 - `moved_behind` fails at the top level (review row A18): after a move
   behind by 4 to about 6 samples with a count jump near -d modulo 64, the new
   numbering overwrites the skew buffer slots of the cut frame's last samples
-  before they are read. A fix changes the specification or doubles the skew
-  buffer. The full-length moved-boundary cases were not run.
+  before they are read. The specification (Moved boundaries) now blanks the
+  last `j - 3` samples before a move whose slot offset `j` is 4 to
+  `SKEW_WINDOW - 1`, but neither the RTL nor the model has this rule yet.
+  The full-length moved-boundary cases were not run.
 - The model numbers frame 1001 of `reset_tx_owed` from sample 32, where the
   board realigns it to sample 64 after the early `HB_PERIOD` write, so the
   case reads every latency 8 us high. By the specification's write window the
