@@ -187,6 +187,11 @@ when the RTL of the moved-boundary window was written and its cases were run
 A18 was worked by hand against the specification and the RTL of the sequencer
 and the skew buffer, and nothing was run for it.
 
+Rows A20 to A22 review that fix (as of ``5865419``) against the RTL of the
+generator, the sequencer, the skew buffer and the link receiver, and against
+the model. They were worked by hand, and nothing was simulated. A20 and A21
+are open, and the specification does not yet contain their fixes.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 27
@@ -649,3 +654,104 @@ and the skew buffer, and nothing was run for it.
        The case reads every latency 8 us high, so 1288 was in fact on time
        (run record of the empty frame deadline). The 17 earlier runs of
        ``make fb-test`` give the same frames and counters as before.
+   * - A20
+     - Two moves close together at a period that is not a multiple of 64.
+       ``SKEW_WINDOW`` 14, ``HB_PERIOD`` 16, own frame of count ``c`` from
+       576. A message with count ``c + 7`` at 580 starts the next frame at
+       688 (jump 108, offset 20), and one with count ``c + 8`` five samples
+       later, at 693, starts the next at 704 (jump 11, offset 53). Neither
+       offset is below the window, so nothing is blanked before either move.
+       The ASICs send 580 to 582, 691 and 692, then 693 to 695, and 707 from
+       board sample 707 on. Record 707 reaches slot 3 during board samples 708
+       to 710 (1.8 to 3.7 samples after its start), and sample 579 of
+       the cut frame, which is sent, is read from slot 3 at board sample 712.
+       Both tags are 67 modulo 128 and the two flips give the epoch back, so
+       579 reads valid with the pads of 707 on every link. With ``c + 3``
+       for the first message (jump 44) the tags differ in bit 6 and 579
+       reads invalid where the model has it valid. The second numbering is
+       shifted by 16 modulo 64 from the first, so it takes slots of samples
+       before the first move that the first numbering would have reached
+       only after their reads. The offset of each move alone cannot see
+       this. At a period that is a multiple of 64 (64 and the default 512)
+       the numberings agree modulo 64 and the first move's tail covers every
+       such slot. At ``SKEW_WINDOW`` 8 no read before the first move is late
+       enough, because the hazard needs a window of 10 or more on the
+       fastest links (a frame on the wire and the capture, 1.8 samples) and
+       12 at the latencies of the table. The RTL cannot
+       select such a window yet (interface, Disagreements).
+     - low
+     - Open. State the rule by slot, which for one move is the present
+       rule. At a moved boundary ``N``, a sample ``s`` that is still to be
+       read and was written ``m`` board samples before ``N`` is invalid on
+       every link when ``(s - N) mod 64`` is 3 to ``SKEW_WINDOW - m - 1``.
+       For one move ``s = t - m``, which gives ``m <= j - 3`` and
+       ``j <= SKEW_WINDOW - 1`` as now. The window is then defined by the
+       order in which samples are processed and not by their numbers, which
+       also covers a tail that reaches past an earlier move. The sequencer
+       scans the entries still to be read, one per core cycle, from a 32 x 6
+       LUT RAM copy of the low sample bits, with one 6-bit subtraction and
+       one compare, and sets the same 32 flags. A flagged read can only come
+       four samples (80 cycles) after ``N`` or later, so the scan of at most
+       31 entries finishes in time. A cheaper fix blanks every sample still
+       to be read at a move that comes fewer than ``SKEW_WINDOW`` samples
+       after the previous one.
+     - Not yet written. A top-level case with the two messages above at
+       ``SKEW_WINDOW`` 14 and ``HB_PERIOD`` 16, once with ``c + 7`` (wrong
+       pads) and once with ``c + 3`` (a blank), which needs a skew window
+       setting in the top-level testbench. It must fail on an RTL with the
+       offset rule alone.
+   * - A21
+     - The model cannot place the tail at the step where it learns of the
+       move. It runs the engines on every sample in the step that numbers
+       it, so at the move the last ``j - 3`` samples have already updated
+       pedestals, hit state and clusters. A match by sample number alone is
+       also wrong in a move behind with the count repeated. Behind by 5 at
+       645 with count ``c``, the old 643 and 644 are blank, but the new 644
+       is the first valid sample of the held frame and carries the same
+       number. The model further takes a message that comes more than half a
+       sample late one sample later than the RTL (README, known issues), and
+       this changes ``t`` and the tail. A message 4.6 samples behind with the
+       count stepped on gives the RTL ``t`` = 644 and one blank sample (643),
+       and the model ``t`` = 645 and two (643 and 644).
+     - low
+     - Open. The model holds the engine inputs of the last
+       ``SKEW_WINDOW - 4`` steps in a queue and runs the engines as a sample
+       leaves it. At a move it clears the valid bits of the queued samples by
+       the rule of A20, by queue position and not by number. Frame release
+       times stay on the board step. Cases keep placing messages on sample
+       boundaries, as they do now.
+     - Not yet written. A model unit test of the move behind by 5 with the
+       count repeated, which checks that the old 643 and 644 are blank and
+       the new 644 is valid, and the case of A20.
+   * - A22
+     - The offset rule of A18, worked with no fault found beyond A20 and
+       A21. We rechecked the ten moves of the specification's table
+       (offsets 63, 61, 24, 1, 5, 30, 4, 5, 7 and 8). With the SYNC at
+       ``n + 1`` the first new tag is ``N + 4``, so the rule blanks one
+       sample more than needed and misses none. The records of the old
+       numbering (``t`` to ``t + 3``) go to slots that no pending read
+       uses, which would need a window of 60. A CRC error on ``N + 3`` puts
+       that frame in the old slot ``t + 3``, so the blanked sample
+       ``t - j + 3`` keeps its own record. The flags are in time, because
+       tail entry ``m`` is read at ``N + SKEW_WINDOW - m``, at least four
+       samples after ``N``, and the jump is formed about 14 cycles after the
+       message, more than 10 cycles before the forced tick. At ``SKEW_WINDOW`` 32 an
+       entry is read and rewritten at the same tick, so its flag must be
+       registered with ``record_out`` in the cycle before the tick, ahead
+       of the clearing write. We also worked ``SKEW_WINDOW`` 4 (no offset
+       qualifies), 5 (offset 4 blanks ``t - 1``) and 32 (a move ahead by 40
+       blanks 579 to 599, and a move behind by 31 with the count repeated
+       blanks 28 samples, 7 us). At ``HB_PERIOD`` 16 and ``SKEW_WINDOW`` 8 a
+       move ahead with a count step of 1 to 3 has an offset of at least 17,
+       and one of 4 has the cut frame length as its offset. A count restart
+       and moves by 64 and by 128 follow from the offset alone. Two moves at
+       a period that is a multiple of 64 give the second move the length of
+       the moved frame as its offset, so its tail stays inside that frame.
+       An untrained lane takes the new epoch at once, and its old records go
+       to the slots of ``N + j`` onward, which their own records rewrite
+       ``SKEW_WINDOW - 4`` samples or more before the read. Injected links
+       keep the pattern and their valid bits through the tail.
+     - none
+     - None needed, apart from the flag timing above.
+     - Cases ``moved_ahead``, ``moved_retrain`` and ``moved_behind`` of
+       ``make boundary-new``. The other cases here were only worked by hand.

@@ -178,6 +178,11 @@ Misses and parts not built:
   last `j - 3` samples before a move whose slot offset `j` is 4 to
   `SKEW_WINDOW - 1`, but neither the RTL nor the model has this rule yet.
   The full-length moved-boundary cases were not run.
+- The offset rule misses two moves a few samples apart at a period that is
+  not a multiple of 64 and a skew window of 10 or more, where a sample before
+  the first move can read valid with the pads of the second numbering
+  (review row A20). The model also has to hold back its engine input to
+  apply the rule (A21). Both are open and were worked by hand only.
 - The model numbers frame 1001 of `reset_tx_owed` from sample 32, where the
   board realigns it to sample 64 after the early `HB_PERIOD` write, so the
   case reads every latency 8 us high. By the specification's write window the
