@@ -350,6 +350,20 @@ sample invalid, and a bad frame takes the slot of the expected tag, so it
 moves no record. ``move_boundary`` cannot be combined with
 ``clock_loss`` in one case.
 
+The samples just before a move can be blanked as well (the tail of the move).
+The model learns of a move only at the step that opens the moved frame, so the
+engines and the suppressor run ``SKEW_WINDOW - 4`` steps behind the board
+step. Each step's engine input (raw pads, valid bits, service starts and, at a
+frame start, the latched settings and table writes) waits in a queue of that
+depth. At a moved boundary ``N`` the model clears the valid bits of a queued
+sample ``s`` on every link that is not injected when ``(s - N) mod 64`` is 3
+to ``SKEW_WINDOW - m - 1``, where ``m`` is the sample's place in the queue
+counted from the newest (1). The tail is thereby placed by step and not by
+number, which matters when a move behind repeats the numbers that it blanks.
+Frames are released from the processed step with the release time that the
+board step would give, so packets and their times do not change with the
+queue. A core reset first runs the queue empty.
+
 The model takes a message at the sample nearest to its boundary, whereas the
 RTL stretches the last sample for a boundary up to 18 core cycles behind its
 own one. The two disagree for a message 10 to 18 core cycles late, so every

@@ -42,6 +42,7 @@ RELEASE_MARGIN_NS = 1000.0       # a frame released this close after a reset is 
 MESSAGE_LEAD_NS = 61 * REFERENCE_NS   # start bit of a message ahead of its boundary
 HEARTBEAT_LEAD = 4               # HEARTBEAT starts this many samples before an own boundary
 STALE_SAMPLES = 4                # samples of a moved frame in which every link is invalid
+SKEW_SLOTS = 64
 TAG_SAMPLES = 128
 FRAME_ENTRIES = 4                # descriptor entries of a frame besides one per packet
 STORE_CROWDED_ENTRIES = 480      # the write side holds its entries while the TX store holds this many
@@ -105,6 +106,21 @@ class Frame:
     mask_unsure: bool = False        # written within the margin of a change of its run's flags
     own_packets: list = None         # what it sends when it is not dropped
     own_marginal: bool = False
+
+
+@dataclass
+class _Input:
+    """Engine input of one board step, held until the tail of a later move is known."""
+    step: int
+    time: float
+    sample: int
+    position: int
+    frame_start: bool
+    raw: np.ndarray
+    valid: np.ndarray
+    service_start: np.ndarray
+    injected: int
+    taken: tuple
 
 
 @dataclass
@@ -192,6 +208,8 @@ class _Run:
         self.scenario = scenario
         self.engines = EngineBank(settings, range(ASICS))
         self.suppressor = ZeroSuppressor(settings, asics=range(ASICS))
+        self.waiting = []                # engine inputs not yet processed, oldest first
+        self._latch_window()
         self.ports = PortModel(settings.port_share)
         self.ports.on_port_down = self._recheck_deadlines
         self.frames = []
@@ -392,6 +410,10 @@ class _Run:
             raise ValueError("injection reads pattern entries that were never written")
         return np.array(row, dtype=np.int16)
 
+    def _latch_window(self):
+        self.skew_window = self.settings.skew_window
+        self.tail_depth = max(self.skew_window - STALE_SAMPLES, 0)
+
     def _uncertain(self, frame_index):
         if self.uncertain_from is None or frame_index < self.uncertain_from:
             self.uncertain_from = frame_index
@@ -455,7 +477,10 @@ class _Run:
                 link.boundaries_since_loss = 0
 
     # DATA PATH
-    def _data(self, step, frame, position, sample, frame_start, entering):
+    # The engines run SKEW_WINDOW - STALE_SAMPLES steps behind the board step, so that a moved
+    # boundary can still clear the valid bits of the samples before it (Moved boundaries). Frame
+    # releases follow the processed step and keep their times.
+    def _data(self, step, time, frame, position, sample, frame_start, entering):
         scenario = self.scenario
         raw = scenario.raw_sample(sample + self.sample_offset)
         status = scenario.lane_status(sample + self.sample_offset)
@@ -476,13 +501,40 @@ class _Run:
                     valid[asic] = in_service[asic]
         service_start = np.zeros(ASICS, dtype=bool)
         service_start[list(entering)] = True
-        result = self.engines.process(raw, valid, service_start, frame_start)
+        taken = None
+        if frame_start:
+            taken = (self.engines.frame_settings(), self.suppressor.frame_settings())
+        self.waiting.append(_Input(step, time, sample, position, frame_start, raw, valid,
+                                   service_start, injected, taken))
+        while len(self.waiting) > self.tail_depth:
+            self._process(self.waiting.pop(0))
+
+    def _process(self, item):
+        engine_taken, suppressor_taken = item.taken if item.taken is not None else (None, None)
+        result = self.engines.process(item.raw, item.valid, item.service_start, item.frame_start,
+                                      taken=engine_taken)
         self.stats.valid_samples += int(result[3].sum())
         if self.recovery_pads:
-            self._watch(result[1], sample)
-        for cluster in self.suppressor.process(sample, frame_start, position, result):
+            self._watch(result[1], item.sample)
+        for cluster in self.suppressor.process(item.sample, item.frame_start, item.position,
+                                               result, taken=suppressor_taken):
             self._queue_cluster(cluster.pad // 32, cluster)
         self._drain()
+        self._release_ready(item.step, item.time)
+
+    def _flush(self):
+        while self.waiting:
+            self._process(self.waiting.pop(0))
+
+    def _blank_tail(self, first):
+        """Clear the samples before a moved boundary whose slots the new numbering can take."""
+        window = self.skew_window
+        for back, item in enumerate(reversed(self.waiting), start=1):
+            offset = (item.sample - first) % SKEW_SLOTS
+            if STALE_SAMPLES - 1 <= offset <= window - back - 1:
+                for asic in range(ASICS):
+                    if not item.injected >> asic & 1:
+                        item.valid[asic] = False
 
     def _watch(self, hits, sample):
         block = sample // RECOVERY_BLOCK
@@ -1045,6 +1097,7 @@ class _Run:
     def _reset_core(self, step, time, frame, position):
         if self.on_oscillator:
             raise ValueError("the model has no core reset on the local oscillator")
+        self._flush()
         for item in self.frames:
             if item.gap or item.dropped:
                 continue
@@ -1073,6 +1126,7 @@ class _Run:
             if name != "board_address":
                 setattr(self.settings, name, value)
         self.ports.share = self.settings.port_share
+        self._latch_window()
         self.engines = EngineBank(self.settings, range(ASICS))
         self.suppressor = ZeroSuppressor(self.settings, asics=range(ASICS))
         self.inject_history.append((step, 0))
@@ -1227,6 +1281,7 @@ class _Run:
                     and frame.start_sample != previous + 1
                 if frame.moved:
                     self._check_moved(frame, previous)
+                    self._blank_tail(frame.start_sample)
                 frame.period = self.settings.hb_period
                 position = 0
                 index = len(self.frames) - 1
@@ -1258,16 +1313,16 @@ class _Run:
             if position == frame.period - HEARTBEAT_LEAD:
                 self.announced.add(frame.offset + frame.start_sample + frame.period)
             frame.last_sample_time = time
-            self._data(step, frame, position, sample, frame_start, entering)
+            self._data(step, time, frame, position, sample, frame_start, entering)
             self.stats.samples += 1
             position += 1
 
-            self._release_ready(step, time)
             self.ports.advance(time)
             time += step_ns
 
         if self.resets:
             raise ValueError("a reset request is not executed within the case")
+        self._flush()
         self.end_time = time
         self.ports.advance(time + 2e6)
         return self._finish(origin)

@@ -58,8 +58,15 @@ class EngineBank:
             raise ValueError("pad out of range")
         self.pending.append((row, sel, pad, data & TABLE_MASKS[sel]))
 
-    def _frame_start(self):
-        for row, sel, pad, data in self.pending:
+    def frame_settings(self):
+        """Table writes and latched settings that the next frame start takes, handed over."""
+        taken = (self.pending, {name: getattr(self.settings, name) for name in LATCHED})
+        self.pending = []
+        return taken
+
+    def _frame_start(self, taken=None):
+        pending, active = taken if taken is not None else self.frame_settings()
+        for row, sel, pad, data in pending:
             if sel == "threshold":
                 self.threshold[row, pad] = data
             elif sel == "weight":
@@ -68,13 +75,12 @@ class EngineBank:
                 self.mask[row, pad] = bool(data)
             else:
                 self.pedestal[row, pad] = data << 14
-        self.pending = []
-        self.active = {name: getattr(self.settings, name) for name in LATCHED}
+        self.active = active
 
-    def process(self, raw, valid, service_start, frame_start=False):
+    def process(self, raw, valid, service_start, frame_start=False, taken=None):
         """raw and valid are rows x 32, service_start one flag per row."""
         if frame_start:
-            self._frame_start()
+            self._frame_start(taken)
         active = self.active
         self.learning_left = np.where(service_start, active["learn_samples"], self.learning_left)
         learning = self.learning_left > 0

@@ -64,12 +64,13 @@ class ZeroSuppressor:
         self.open = {}
         self.prev_kept = np.zeros(width, dtype=bool)
 
-    def _latch(self):
-        self.pre = self.settings.pre_samples
-        self.post = self.settings.post_samples
-        self.max_cluster = self.settings.max_cluster
+    def frame_settings(self):
+        return self.settings.pre_samples, self.settings.post_samples, self.settings.max_cluster
 
-    def process(self, sample, frame_start, sample_in_frame, result):
+    def _latch(self, taken=None):
+        self.pre, self.post, self.max_cluster = taken if taken is not None else self.frame_settings()
+
+    def process(self, sample, frame_start, sample_in_frame, result, taken=None):
         if isinstance(result, tuple):
             value, hit, saturated, valid, fallback = result[:5]
         else:
@@ -85,7 +86,7 @@ class ZeroSuppressor:
         current = self.passes
         self.passes += 1
         if frame_start:
-            self._latch()
+            self._latch(taken)
 
         # STORE THIS SAMPLE
         slot = current % RING
