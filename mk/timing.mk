@@ -34,8 +34,30 @@ $(TIMING_BUILD)/obj_reset/Vtb_reset_control: $(RTL_LIB) rtl/reset_control.sv tb/
 	  tb/timing/tb_reset_control.sv > $(TIMING_BUILD)/obj_reset/build.log 2>&1 \
 	  || { tail -30 $(TIMING_BUILD)/obj_reset/build.log; exit 1; }
 
+# The sequencer alone at five skew windows, for the stale flags around moved boundaries.
+$(TIMING_BUILD)/obj_tail/Vtb_sequencer_tail: $(RTL_PKG) $(RTL_LIB) rtl/service_manager.sv rtl/sequencer.sv \
+  tb/timing/tb_sequencer_tail.sv mk/timing.mk
+	mkdir -p $(TIMING_BUILD)/obj_tail
+	verilator --binary --timing -j 2 --timescale 1ns/1ps -O2 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_sequencer_tail -Mdir $(TIMING_BUILD)/obj_tail $(RTL_PKG) $(RTL_LIB) \
+	  rtl/service_manager.sv rtl/sequencer.sv tb/timing/tb_sequencer_tail.sv \
+	  > $(TIMING_BUILD)/obj_tail/build.log 2>&1 || { tail -30 $(TIMING_BUILD)/obj_tail/build.log; exit 1; }
+
+# The same with the tail flags never set, for timing-test-bad.
+TIMING_TAIL_BAD := $(TIMING_BUILD)/tail_bad
+
+$(TIMING_TAIL_BAD)/Vtb_sequencer_tail: $(RTL_PKG) $(RTL_LIB) rtl/service_manager.sv rtl/sequencer.sv \
+  tb/timing/tb_sequencer_tail.sv mk/timing.mk
+	mkdir -p $(TIMING_TAIL_BAD)
+	sed 's/if (tail_hit) .*$$//' rtl/sequencer.sv > $(TIMING_TAIL_BAD)/sequencer.sv
+	! cmp -s rtl/sequencer.sv $(TIMING_TAIL_BAD)/sequencer.sv
+	verilator --binary --timing -j 2 --timescale 1ns/1ps -O2 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_sequencer_tail -Mdir $(TIMING_TAIL_BAD) $(RTL_PKG) $(RTL_LIB) \
+	  rtl/service_manager.sv $(TIMING_TAIL_BAD)/sequencer.sv tb/timing/tb_sequencer_tail.sv \
+	  > $(TIMING_TAIL_BAD)/build.log 2>&1 || { tail -30 $(TIMING_TAIL_BAD)/build.log; exit 1; }
+
 timing-build: $(TIMING_OBJ)/Vtb_timing_core $(TIMING_BUILD)/obj_wide/Vtb_timing_core \
-  $(TIMING_BUILD)/obj_reset/Vtb_reset_control
+  $(TIMING_BUILD)/obj_reset/Vtb_reset_control $(TIMING_BUILD)/obj_tail/Vtb_sequencer_tail
 
 # The testbench prints one PASS line and exits with status 0 only when every
 # check ran. A crash, a time-out or a missing binary leaves no PASS line. The
@@ -50,11 +72,15 @@ timing-test: timing-build
 	  tail -8 test_hold.log; test $$status -eq 0 && grep -q '^PASS tb_timing_core' test_hold.log
 	cd $(TIMING_BUILD) && timeout 600 obj_reset/Vtb_reset_control > test_reset.log 2>&1; status=$$?; \
 	  tail -3 test_reset.log; test $$status -eq 0 && grep -q '^PASS tb_reset_control' test_reset.log
+	cd $(TIMING_BUILD) && timeout 600 obj_tail/Vtb_sequencer_tail > test_tail.log 2>&1; status=$$?; \
+	  tail -8 test_tail.log; test $$status -eq 0 && grep -q '^PASS tb_sequencer_tail' test_tail.log
 	$(MAKE) --no-print-directory timing-test-bad timing-rx-test
 
-# A corrupted message count must make the frame checks fail, and a main or TX
-# lock wired from a PLL that is still locking must make the reset checks fail.
-timing-test-bad: $(TIMING_OBJ)/Vtb_timing_core $(TIMING_BUILD)/obj_reset/Vtb_reset_control
+# A corrupted message count must make the frame checks fail, a main or TX
+# lock wired from a PLL that is still locking must make the reset checks fail,
+# and a sequencer without tail flags must fail the stale checks.
+timing-test-bad: $(TIMING_OBJ)/Vtb_timing_core $(TIMING_BUILD)/obj_reset/Vtb_reset_control \
+  $(TIMING_TAIL_BAD)/Vtb_sequencer_tail
 	cd $(TIMING_BUILD) && timeout 600 obj/Vtb_timing_core +bad_count > test_bad.log 2>&1; status=$$?; \
 	  grep '^ERROR' test_bad.log | head -5; \
 	  test $$status -ne 0 && grep -q '^FAIL tb_timing_core' test_bad.log && ! grep -q '^PASS' test_bad.log
@@ -64,6 +90,9 @@ timing-test-bad: $(TIMING_OBJ)/Vtb_timing_core $(TIMING_BUILD)/obj_reset/Vtb_res
 	cd $(TIMING_BUILD) && timeout 600 obj_reset/Vtb_reset_control +bad_tx_lock > test_bad_tx_lock.log 2>&1; \
 	  status=$$?; grep '^ERROR' test_bad_tx_lock.log | head -3; \
 	  test $$status -ne 0 && grep -q '^FAIL tb_reset_control' test_bad_tx_lock.log && ! grep -q '^PASS' test_bad_tx_lock.log
+	cd $(TIMING_BUILD) && timeout 600 tail_bad/Vtb_sequencer_tail > test_tail_bad.log 2>&1; status=$$?; \
+	  grep '^ERROR' test_tail_bad.log | head -3; \
+	  test $$status -ne 0 && grep -q '^FAIL tb_sequencer_tail' test_tail_bad.log && ! grep -q '^PASS' test_tail_bad.log
 
 # DATA LINE SAMPLING
 # The receiver alone against a line that drifts over several bit periods with

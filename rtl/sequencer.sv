@@ -21,7 +21,7 @@ module sequencer
 
   output slot_t       slot,
   output frame_info_t frame_info,
-  output logic        slot_stale,                // one of the first four samples after a moved boundary
+  output logic        slot_stale,                // in the window of a moved boundary
   output logic        slot_epoch,                // tag record epoch of the slot's sample
   output logic        slot_clock_switch,         // the slot's frame saw a clock switch
   output settings_t   settings
@@ -48,6 +48,16 @@ module sequencer
   logic       window_full;
   logic       switch_seen;
   logic       proc_tick;
+
+  logic [5:0]       sample_slots [DEPTH];        // sample bits 5:0, a second read port for the scan
+  logic [DEPTH-1:0] tail;                        // entry lies in the tail of a moved boundary
+  logic             tail_out;
+  logic             scanning;
+  logic [4:0]       scan_index;
+  logic [5:0]       scan_room;                   // skew - m - 1 for the entry m back
+  logic [5:0]       first_slot;                  // N mod 64
+  logic             tail_hit;
+  logic [4:0]       tail_index;
 
   logic        slot_tick;
   logic [31:0] slot_sample;
@@ -86,15 +96,59 @@ module sequencer
   always_ff @(posedge clk)
     if (tick && started) ring[write_index] <= record_in;
 
+  // The tail flag is registered with record_out. At a window of DEPTH the
+  // entry is read and rewritten at the same tick, and the write clears it.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       read_index  <= '0;
       record_out  <= '0;
+      tail_out    <= 1'b0;
       window_full <= 1'b0;
     end else begin
       read_index  <= write_index - skew[4:0];
       record_out  <= ring[read_index];
+      tail_out    <= tail[read_index];
       window_full <= written >= skew;
+    end
+
+  // MOVED BOUNDARY TAIL
+  // At a moved boundary N the entries still to be read are scanned, newest
+  // first, one a cycle. Entry m back is flagged when its sample lies 3 to
+  // skew - m - 1 slots after N, because a record of the new numbering can take
+  // its slot before the read. The scan ends within 30 cycles, and the first
+  // flagged read comes four ticks after N.
+  logic [5:0] scan_slot;
+
+  always_ff @(posedge clk)
+    if (tick && started) sample_slots[write_index] <= board_sample[5:0];
+
+  assign scan_slot = sample_slots[scan_index] - first_slot;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      scanning   <= 1'b0;
+      scan_index <= '0;
+      scan_room  <= '0;
+      first_slot <= '0;
+      tail_hit   <= 1'b0;
+      tail_index <= '0;
+      tail       <= '0;
+    end else begin
+      if (tick && started && frame_start && frame_moved && skew > 6'(STALE_SAMPLES)) begin
+        scanning   <= 1'b1;
+        scan_index <= write_index - 1'b1;
+        scan_room  <= skew - 6'd2;
+        first_slot <= board_sample[5:0];
+      end else if (scanning) begin
+        scanning   <= scan_room != 6'(STALE_SAMPLES - 1);
+        scan_index <= scan_index - 1'b1;
+        scan_room  <= scan_room - 1'b1;
+      end
+
+      tail_hit   <= scanning && scan_slot >= 6'(STALE_SAMPLES - 1) && scan_slot <= scan_room;
+      tail_index <= scan_index;
+      if (tail_hit)        tail[tail_index]  <= 1'b1;
+      if (tick && started) tail[write_index] <= 1'b0;
     end
 
   always_ff @(posedge clk or posedge rst)
@@ -150,7 +204,8 @@ module sequencer
         slot_frame_start  <= record_out.frame_start;
         slot_in_frame     <= record_out.frame_start ? 12'd0 : slot_in_frame + 1'b1;
         slot_clock_switch <= record_out.clock_switch;
-        slot_stale        <= record_out.moved && (record_out.frame_start || slot_in_frame < 12'(STALE_SAMPLES - 1));
+        slot_stale        <= record_out.moved && (record_out.frame_start || slot_in_frame < 12'(STALE_SAMPLES - 1)) ||
+                             tail_out;
         slot_epoch        <= record_out.epoch;
         if (record_out.frame_start) frame_info <= record_out.frame_info;
       end
