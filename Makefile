@@ -118,7 +118,7 @@ model: murphi
 # any did or left no result.
 RELEASE_NET_CASES ?= zero_pedestals_full pulses_20_sigma_full
 RELEASE_LONG_CASES := sustained_occupancy_full
-RELEASE_FULL_CASES = $(RELEASE_LONG_CASES) $(filter-out $(RELEASE_LONG_CASES),$(patsubst tests/cases/%.yaml,%,$(sort $(filter-out $(FRAMES_NEW_CASES:.yaml=_full.yaml) $(BOUNDARY_CASES:.yaml=_full.yaml),$(wildcard tests/cases/*_full.yaml)))))
+RELEASE_FULL_CASES = $(RELEASE_LONG_CASES) $(filter-out $(RELEASE_LONG_CASES),$(patsubst tests/cases/%.yaml,%,$(sort $(filter-out $(FRAMES_NEW_CASES:.yaml=_full.yaml),$(wildcard tests/cases/*_full.yaml)))))
 RELEASE_DIR := $(BUILD)/release
 RELEASE_STEPS ?= flow full-cases coverage netlist fourstate
 

@@ -3,8 +3,8 @@ TOP_RTL = $(ALL_RTL)
 TOP_SIM_MODELS := $(wildcard sim/ecp5/*.sv)
 TOP_TB := tb/top/tb_top_pkg.sv tb/top/tb_reset_checks.sv tb/top/tb_dispatch_trace.sv tb/top/tb_asic.sv tb/top/tb_timing_system.sv tb/top/tb_rgmii_phy.sv tb/top/tb_top.sv
 TOP_OBJ := $(BUILD)/top/obj
-BOUNDARY_CASES := tests/cases/moved_behind.yaml
-TOP_CASES ?= $(sort $(filter-out %_full.yaml $(FRAMES_NEW_CASES) $(BOUNDARY_CASES) $(OWED_CASES) tests/cases/status_%.yaml,$(wildcard tests/cases/*.yaml)))
+BOUNDARY_CASES := $(filter-out %_full.yaml,$(wildcard tests/cases/moved_*.yaml))
+TOP_CASES ?= $(sort $(filter-out %_full.yaml $(FRAMES_NEW_CASES) $(OWED_CASES) tests/cases/status_%.yaml,$(wildcard tests/cases/*.yaml)))
 # As many cases at once as make test runs checks, because the other checks run beside them.
 TOP_JOBS ?= $(CHECK_JOBS)
 TOP_BAD_CASE ?= tests/cases/pulses_20_sigma.yaml
@@ -86,12 +86,10 @@ top-full: $(TOP_FULL_OBJ)/Vtb_top
 	  $(if $(TOP_FULL_TRACE),--trace) --build $(BUILD)/top/full $(addprefix tests/cases/,$(addsuffix .yaml,$(TOP_FULL_CASES)))
 
 # MOVED BOUNDARIES
-# A move behind by 5 samples with the count stepped on, kept out of top-test because the new
-# numbering takes the slots of the last samples of the cut frame before they are read (design
-# review, row A18). The other moved-boundary cases are in TOP_CASES.
+# The short cases that move a boundary under data, also part of TOP_CASES.
 .PHONY: boundary-new boundary-new-full
 boundary-new: $(TOP_OBJ)/Vtb_top
-	$(PYTHON) tb/top/run_cases.py --jobs 3 --binary $(TOP_OBJ)/Vtb_top --build $(BUILD)/top/boundary $(BOUNDARY_CASES)
+	$(PYTHON) tb/top/run_cases.py --jobs 4 --binary $(TOP_OBJ)/Vtb_top --build $(BUILD)/top/boundary $(BOUNDARY_CASES)
 
 boundary-new-full: $(TOP_FULL_OBJ)/Vtb_top
 	$(PYTHON) tb/top/run_cases.py --jobs 3 --timeout $(TOP_FULL_TIMEOUT) --binary $(TOP_FULL_OBJ)/Vtb_top \

@@ -362,8 +362,9 @@ def moved_retrain(period, length):
 # sample of the moved frame, so sample 3 of the frame is the first of the new numbering. With it
 # and sample 4 bad on every lane, the slot of sample 4 still holds the record of the last sample
 # before the move, with the same tag. The pads of one lane are held at 1023 in that sample, so
-# that a read of it as valid shows as clusters. Every lane is bad so that no slot of the cut
-# frame is rewritten before it is read (design review, row A18).
+# that a read of it as valid shows as clusters. Every lane is bad, and the last two samples of the
+# cut frame are blank by the tail rule, so that no slot of the cut frame is rewritten before it
+# is read (design review, row A18).
 def moved_behind_crc(period, length):
     step = 2 if period == 64 else 1
     errors = [{"type": "crc_error", "asic": asic, "lane": lane, "frame": 1 + step,
@@ -404,6 +405,17 @@ def ports_down_dead_link(period, length):
             "events": events}
 
 
+# Two moves behind with the count stepped on. Behind by 7 the slot offset is 7, so the cut frame
+# loses its last four samples, and behind by 8 it is 8, so the cut frame keeps every sample
+# (specification, Moved boundaries).
+def moved_behind_step(period, length):
+    return {"description": "Boundaries moved behind by 7 and by 8 samples with the count stepped "
+                           "on.",
+            "signal": signal(pulse_rate=0.006), "data_frames": 5,
+            "events": [{"type": "move_boundary", "frame": 1, "shift": 7, "count_offset": 1},
+                       {"type": "move_boundary", "frame": 3, "shift": 8, "count_offset": 1}]}
+
+
 CASES = {
     "pad_noise": pad_noise,
     "common_mode_swing": common_mode_swing,
@@ -442,6 +454,7 @@ CASES = {
     "moved_retrain": moved_retrain,
     "moved_behind_crc": moved_behind_crc,
     "ports_down_dead_link": ports_down_dead_link,
+    "moved_behind_step": moved_behind_step,
 }
 
 
