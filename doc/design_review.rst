@@ -183,14 +183,13 @@ hand against these texts and the present RTL, and nothing was simulated for
 them. The fixes are proposals that the specification does not contain yet, and
 every test named for them is not yet written. Rows A16 to A18 were revised
 when the RTL of the moved-boundary window was written and its cases were run
-(run record Moved boundaries on the present RTL), which found A18. The fix of
-A18 was worked by hand against the specification and the RTL of the sequencer
-and the skew buffer, and nothing was run for it.
+(run record Moved boundaries on the present RTL), which found A18.
 
 Rows A20 to A22 review that fix (as of ``5865419``) against the RTL of the
 generator, the sequencer, the skew buffer and the link receiver, and against
-the model. They were worked by hand, and nothing was simulated. A20 and A21
-are open, and the specification does not yet contain their fixes.
+the model. They were worked by hand. The fixes of A18, A20 and A21 are now in
+the specification, the model and the RTL, and the tests named for them were
+run (run record Moved behind).
 
 .. list-table::
    :header-rows: 1
@@ -613,8 +612,7 @@ are open, and the specification does not yet contain their fixes.
        last ``d - 3`` samples of the cut frame in this way, for ``d`` from 4
        up to about ``SKEW_WINDOW - 2``.
      - low
-     - Proposed, in the specification (Moved boundaries) but not yet in the
-       RTL or the model. The slot offset of a move is ``j = -jump mod 64``
+     - Fixed (specification, Moved boundaries). The slot offset of a move is ``j = -jump mod 64``
        (5 here). When it is 4 to ``SKEW_WINDOW - 1``, the last ``j - 3``
        samples before the boundary (963 and 964) are invalid on every link
        and belong to the window of the move. Their reads come at least four
@@ -628,11 +626,13 @@ are open, and the specification does not yet contain their fixes.
        actually overwritten because it depends on the link latency, and a
        slot chosen by epoch and tag because it doubles the skew buffer
        (8 more block RAMs).
-     - Case ``moved_behind`` (count ``3f7``) of ``make boundary-new``,
-       failing until the RTL and the model have the rule. ``moved_behind_crc`` then also
-       blanks samples 3 and 4 of its cut frame. Cases behind by 7 and by 8
-       with the count stepped on (4 samples blank, none blank) are not yet
-       written.
+     - Case ``moved_behind`` (count ``3f7``) of ``make boundary-new``
+       fails on ``f5ea738`` and passes with the tail. ``moved_behind_crc``
+       now also blanks samples 3 and 4 of its cut frame, and
+       ``moved_behind_step`` moves behind by 7 and by 8 with the count
+       stepped on (4 samples blank, none blank). Both pass. The unit
+       testbench ``tb_sequencer_tail`` of ``make timing-test`` checks the
+       stale flag at windows 4 to 32.
    * - A19
      - Found by ``reset_tx_owed`` on the RTL. Every port returns after
        2.6 ms, and 34 us later empty frame 1287 passes its release check
@@ -680,8 +680,8 @@ are open, and the specification does not yet contain their fixes.
        12 at the latencies of the table. The RTL cannot
        select such a window yet (interface, Disagreements).
      - low
-     - Open. State the rule by slot, which for one move is the present
-       rule. At a moved boundary ``N``, a sample ``s`` that is still to be
+     - Fixed as proposed here. State the rule by slot, which for one move
+       is the offset rule. At a moved boundary ``N``, a sample ``s`` that is still to be
        read and was written ``m`` board samples before ``N`` is invalid on
        every link when ``(s - N) mod 64`` is 3 to ``SKEW_WINDOW - m - 1``.
        For one move ``s = t - m``, which gives ``m <= j - 3`` and
@@ -695,11 +695,12 @@ are open, and the specification does not yet contain their fixes.
        31 entries finishes in time. A cheaper fix blanks every sample still
        to be read at a move that comes fewer than ``SKEW_WINDOW`` samples
        after the previous one.
-     - Not yet written. A top-level case with the two messages above at
-       ``SKEW_WINDOW`` 14 and ``HB_PERIOD`` 16, once with ``c + 7`` (wrong
-       pads) and once with ``c + 3`` (a blank), which needs a skew window
-       setting in the top-level testbench. It must fail on an RTL with the
-       offset rule alone.
+     - ``tb_sequencer_tail`` (``make timing-test``) runs the two messages
+       above at ``SKEW_WINDOW`` 14 and checks that 579 is stale. It fails
+       on a copy of the sequencer with the offset rule alone and passes.
+       Model test ``test_tail_of_two_close_moves``. The top-level case is
+       not written, because the top-level testbench cannot set the skew
+       window.
    * - A21
      - The model cannot place the tail at the step where it learns of the
        move. It runs the engines on every sample in the step that numbers
@@ -714,15 +715,17 @@ are open, and the specification does not yet contain their fixes.
        count stepped on gives the RTL ``t`` = 644 and one blank sample (643),
        and the model ``t`` = 645 and two (643 and 644).
      - low
-     - Open. The model holds the engine inputs of the last
+     - Fixed. The model holds the engine inputs of the last
        ``SKEW_WINDOW - 4`` steps in a queue and runs the engines as a sample
        leaves it. At a move it clears the valid bits of the queued samples by
        the rule of A20, by queue position and not by number. Frame release
        times stay on the board step. Cases keep placing messages on sample
        boundaries, as they do now.
-     - Not yet written. A model unit test of the move behind by 5 with the
-       count repeated, which checks that the old 643 and 644 are blank and
-       the new 644 is valid, and the case of A20.
+     - Model tests ``test_tail_is_placed_by_step_not_number`` (the move
+       behind by 5 with the count repeated) and
+       ``test_tail_of_two_close_moves`` fail on the model without the queue
+       and pass. The moved cases of ``make boundary-new`` pass bit for
+       bit with the RTL.
    * - A22
      - The offset rule of A18, worked with no fault found beyond A20 and
        A21. We rechecked the ten moves of the specification's table
@@ -753,5 +756,8 @@ are open, and the specification does not yet contain their fixes.
        keep the pattern and their valid bits through the tail.
      - none
      - None needed, apart from the flag timing above.
-     - Cases ``moved_ahead``, ``moved_retrain`` and ``moved_behind`` of
-       ``make boundary-new``. The other cases here were only worked by hand.
+     - Cases ``moved_ahead``, ``moved_retrain``, ``moved_behind``,
+       ``moved_behind_crc`` and ``moved_behind_step`` of
+       ``make boundary-new``, and the flag timing at windows 4, 5, 8, 14 and
+       32 in ``tb_sequencer_tail``. The SYNC at ``n + 1``, the untrained
+       lane and the injected links were only worked by hand.

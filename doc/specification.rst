@@ -354,16 +354,30 @@ every link are also invalid in the last ``j - 3`` samples before the boundary
 (``t - j + 3`` to ``t - 1``), whatever their records hold and whichever frame
 they belong to. These samples and the first ``STALE_SAMPLES`` samples of the
 moved frame form the window of the moved boundary, and the list above applies
-to the whole window. Every sample of the tail is read at least four samples
-after the boundary, when the jump is known, so the board applies the rule
-exactly, and the model places it by sample number without a link latency.
+to the whole window.
 
-The generator takes the slot offset from the low six bits of the jump that it
-already forms. The sequencer keeps one flag per ring entry (32 flip-flops).
-At a moved boundary with an offset of 4 to ``SKEW_WINDOW - 1`` it sets the
-flags of the last ``j - 3`` entries written before the entry of ``N``. A
-flagged entry raises the stale flag when it is read, and a write clears the
-flag. No block RAM is added. We rejected these alternatives:
+The samples still to be read need not carry one numbering, because an earlier
+move can lie among them. The rule is therefore stated by the order in which
+samples are processed. At a moved boundary ``N``, a sample ``s`` that is still
+to be read and was written ``m`` board samples before ``N`` (``m`` = 1 for the
+sample just before the boundary) is invalid on every link when
+``(s - N) mod 64`` is 3 to ``SKEW_WINDOW - m - 1``. For one move ``s = t - m``,
+which gives the ``j - 3`` samples above. Every sample of the tail is read at
+least four samples after the boundary, when the jump is known, so the board
+applies the rule exactly. The model places the tail by processing step and not
+by sample number, because a move behind with the count repeated numbers the
+samples of its tail again.
+
+The sequencer keeps a 32 x 6 LUT RAM copy of the low sample bits beside its
+ring, and one flag per ring entry. At a moved boundary it scans the entries
+still to be read, newest first and one per core cycle, with one 6-bit
+subtraction and one compare, and sets the flag of every entry that the rule
+names. The scan of at most 28 entries ends within 30 cycles, and the first
+flagged read comes four samples (80 cycles) after ``N``. A flagged entry raises
+the stale flag when it is read, and a write clears the flag. At a window of 32
+an entry is read and rewritten at the same tick, so the flag is registered
+with the record in the cycle before the tick. The tail adds 57 flip-flops and
+four ``DPR16X4`` to the sequencer and no block RAM. We rejected these alternatives:
 
 * Blanking every sample read after the boundary, or a fixed
   ``SKEW_WINDOW - 4`` samples before every move, saves only the offset
@@ -380,8 +394,16 @@ A move therefore costs every link the 4 samples (1 us) after it, and up to
 offset is 4 to ``SKEW_WINDOW - 1``. Two messages are at least 45 reference
 cycles apart and the receiver takes no message while one is pending, so a
 moved frame is at least four samples long and the first four samples of two
-moves never overlap. The tail of a later move can reach into the window of an
-earlier one, which only clears valid bits that are already clear.
+moves never overlap. The tail of a later move can reach past an earlier move.
+At a period that is a multiple of 64 both numberings agree modulo 64, and the
+tail stays inside the moved frame or clears valid bits that are already clear.
+At other periods the second numbering can take the slot of a sample before
+the first move, which the offset of neither move shows. With ``HB_PERIOD`` = 16
+and ``SKEW_WINDOW`` = 14, an own frame from 576, a message with count ``c + 7``
+at 580 (next frame from 688, offset 20) and one with count ``c + 8`` at 693
+(next frame from 704, offset 53), record 707 goes to slot 3 before sample 579
+is read from it at 712. Sample 579 was written six samples before 704 and
+``(579 - 704) mod 64`` is 3, so the rule blanks it.
 
 The cases below use ``HB_PERIOD`` = 64, ``SKEW_WINDOW`` = 8 and an own
 boundary of count ``c`` at sample 640, after a frame of count ``c - 1`` from

@@ -49,7 +49,7 @@ Python packages it needs and calls `make test`.
 | `make fb-netlist` | the frame builder's netlist against its RTL in three unit scenarios, port words compared cycle by cycle |
 | `make inject-top-test` | the injection case, with a wrong data packet and a wrong stored packet that must fail |
 | `make model-full` | full-length model runs of every case |
-| `make boundary-new`, `make boundary-new-full` | `moved_behind`, short and full-length, at the top level (fails on review row A18) |
+| `make boundary-new`, `make boundary-new-full` | every `moved_*` case, short and full-length, at the top level (the short ones are also in `make top-test`) |
 | `make status-top-test` | the four status register cases, also run by `make test` |
 | `make model-efficiency` | the efficiency measurement of the model |
 | `make model` | model checking of the packet dispatch with rumur (outside CI) |
@@ -171,18 +171,9 @@ Misses and parts not built:
   dispatcher's candidate logic and on routing-bound write-side paths, and the
   Ethernet receiver reaches 165.3-166.7 MHz against 166.7 MHz on the stage
   RAM output into `fifo_word`.
-- `moved_behind` fails at the top level (review row A18): after a move
-  behind by 4 to about 6 samples with a count jump near -d modulo 64, the new
-  numbering overwrites the skew buffer slots of the cut frame's last samples
-  before they are read. The specification (Moved boundaries) now blanks the
-  last `j - 3` samples before a move whose slot offset `j` is 4 to
-  `SKEW_WINDOW - 1`, but neither the RTL nor the model has this rule yet.
-  The full-length moved-boundary cases were not run.
-- The offset rule misses two moves a few samples apart at a period that is
-  not a multiple of 64 and a skew window of 10 or more, where a sample before
-  the first move can read valid with the pads of the second numbering
-  (review row A20). The model also has to hold back its engine input to
-  apply the rule (A21). Both are open and were worked by hand only.
+- The tail rule of review rows A18 and A20 has no top-level case with two
+  close moves, because the top-level testbench cannot set the skew window.
+  Only the sequencer testbench and the model tests cover that case.
 - The model numbers frame 1001 of `reset_tx_owed` from sample 32, where the
   board realigns it to sample 64 after the early `HB_PERIOD` write, so the
   case reads every latency 8 us high. By the specification's write window the
@@ -248,6 +239,7 @@ Weaknesses found by the work:
   and gap together.
 - Two moved boundaries closer than about six samples leave a lane one epoch
   behind, which loses a sample and reopens the stale match of row A16. The
+  tail rule blanks only samples before a move and does not change this. The
   model takes a timing message at the nearest sample, while the RTL stretches
   the last sample for a message up to 18 core cycles late.
 - At a loss-of-lock core reset the ARP handshake has a narrow race, not
