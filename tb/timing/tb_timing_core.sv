@@ -234,6 +234,8 @@ module tb_timing_core #(
     int          in_frame;
     frame_info_t info;
     bit [7:0]    ready;                          // links ready through the whole board sample
+    bit          moved;                          // its frame started at a moved boundary
+    bit          tail;                           // before a moved boundary, its slot can be taken
   } record_t;
 
   bit [7:0] board_ready_held;
@@ -247,6 +249,8 @@ module tb_timing_core #(
   int unsigned model_count;
   int unsigned model_frame_sample;
   int unsigned model_highest;
+  bit          model_moved;
+  int          tail_marks;
   int          model_boundaries;
   bit          model_return_training;
   frame_info_t model_info;
@@ -359,6 +363,7 @@ module tb_timing_core #(
       model_count = count;
       model_frame_sample = 0;
       model_highest = count;
+      model_moved = 1'b0;
       model_boundaries = -1;
       model_frame(1'b0, 1'b0, 0);
     end else if (forced) begin
@@ -385,11 +390,13 @@ module tb_timing_core #(
       model_frame(restart, hold, gap);
       if (core_cycles - last_tick_cycle != CORE_CYCLES_PER_SAMPLE) forced_phase_changes++;
       expect_realignment = difference != 0 || model_sample != sample_before + 1 || moved_phase;
+      model_moved = model_sample != sample_before + 1;
     end else begin
       model_sample++;
       model_in_frame++;
       if (model_in_frame >= PERIOD) begin
         model_in_frame = 0;
+        model_moved = 1'b0;
         model_count++;
         model_frame_sample = model_sample;
         if (later(model_count, model_highest)) begin
@@ -423,7 +430,19 @@ module tb_timing_core #(
         fail($sformatf("board frame info %p, expected %p", dut.heartbeat.frame_info, model_info));
     end
     records.push_back('{model_sample, model_in_frame == 0, model_in_frame, model_info,
-                        board_ready_held & dut.ready});
+                        board_ready_held & dut.ready, model_moved, 1'b0});
+
+    // The tail of a moved boundary N: the sample m records back is still to be read, and is
+    // stale when it lies 3 to SKEW - m - 1 slots after N.
+    if (model_moved && model_in_frame == 0)
+      for (int back = 1; back <= SKEW - STALE_SAMPLES && back < records.size(); back++) begin
+        int unsigned offset;
+        offset = (records[records.size() - 1 - back].sample - model_sample) % 64;
+        if (offset >= STALE_SAMPLES - 1 && offset <= SKEW - back - 1) begin
+          records[records.size() - 1 - back].tail = 1'b1;
+          tail_marks++;
+        end
+      end
   endtask
 
   // BOARD TIME CHECKS
@@ -457,6 +476,7 @@ module tb_timing_core #(
   // that the core sees in that cycle, and compared with the slot one cycle
   // later.
   int          slots;
+  int          tail_slots;
   int          boundaries_seen;
   int          first_entry [8];
   bit          entered_once [8];
@@ -497,6 +517,9 @@ module tb_timing_core #(
           expect_equal(slot.sample, expected.sample, "slot sample");
           expect_equal(slot.pos.frame_start, expected.frame_start, "slot frame start");
           expect_equal(slot.pos.sample_in_frame, expected.in_frame, "slot sample in frame");
+          expect_equal(slot_stale, expected.moved && expected.in_frame < STALE_SAMPLES || expected.tail,
+                       $sformatf("slot stale, sample %0d", expected.sample));
+          if (expected.tail && slot_stale) tail_slots++;
           if (expected.frame_start) begin
             checks++;
             if (frame_info != expected.info)
@@ -922,6 +945,16 @@ module tb_timing_core #(
     send(boundary, count);
     expect_equal(sync_count - sync_before, 1, "SYNC after the late move");
 
+    // five samples behind with the count of the next frame, so the numbering steps on by 59 and
+    // takes the slots of the cut frame's last two samples before they are read
+    phase_name = "behind by 5";
+    boundary += REF_PER_FRAME + 5 * REF_CYCLES_PER_SAMPLE;
+    count += 2;
+    send(boundary, count);
+    boundary += REF_PER_FRAME;
+    count++;
+    send(boundary, count);
+
     // corrupted and foreign messages are dropped and counted
     phase_name = "bad messages";
     boundary += REF_PER_FRAME;
@@ -1027,6 +1060,8 @@ module tb_timing_core #(
     expect_equal(reset_commands, 2, "RESET commands");
     checks++;
     if (gaps != 2 || restarts != 1) fail($sformatf("%0d gap events and %0d restarts", gaps, restarts));
+    checks++;
+    if (tail_slots < 2) fail($sformatf("only %0d slots in the tail of a moved boundary", tail_slots));
     expect_equal(directed.size(), 0, "directed frames not processed");
     expect_equal(switch_flags_seen, 4, "slots flagged with a clock switch");
     expect_equal(switches_seen, 4, "clock switches");
@@ -1040,6 +1075,7 @@ module tb_timing_core #(
              sync_count, sync_landings, heartbeat_count, heartbeat_checks);
     $display("realignments %0d, phase changes %0d, gap events %0d, restarts %0d, %0d moved boundaries checked (%0d after a HEARTBEAT)",
              realignments, forced_phase_changes, gaps, restarts, moved_checks, moved_after_heartbeat);
+    $display("%0d slots stale in the tail of a moved boundary (%0d marked)", tail_slots, tail_marks);
     $display("%0d ticks checked for a realignment, boundaries taken at the own tick: %0d a core cycle early, %0d late",
              realignment_checks, phase_holds[0], phase_holds[1]);
     $display("%0d checks, %0d errors", checks, errors);
