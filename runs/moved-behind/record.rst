@@ -107,6 +107,20 @@ and 32). The seven tail tests of ``test_moved`` fail on the model of
 ``716b047`` and pass on ``9750099``, and ``make model-test`` passes 338
 tests.
 
+The five full-length moved cases were run on ``12cf2f1`` outside
+``make boundary-new-full`` (``moved_behind_full`` alone, then the other four
+side by side), and every one passes bit for bit.
+
+==========================  =======  =========
+Case                        Packets  Wall time
+==========================  =======  =========
+``moved_behind_full``       45       689 s
+``moved_behind_crc_full``   59       726 s
+``moved_behind_step_full``  61       731 s
+``moved_ahead_full``        62       742 s
+``moved_retrain_full``      77       832 s
+==========================  =======  =========
+
 Size
 ----
 
@@ -131,9 +145,7 @@ traced further. Timing of the sequencer was not run.
 Not run
 -------
 
-``make boundary-new-full`` was not run as a whole for lack of time. Only
-``moved_behind_full`` was started, alone, and its result is given below if it
-finished. The top-level case with the two close moves of A20 is not written,
+The top-level case with the two close moves of A20 is not written,
 because the top-level testbench cannot set the skew window. No place and
 route of the sequencer or of the image was run, and ``make test`` was not run
-as a whole.
+as a whole. Of ``make unit-test`` only ``timing-test`` was run.

@@ -174,7 +174,6 @@ Misses and parts not built:
 - The tail rule of review rows A18 and A20 has no top-level case with two
   close moves, because the top-level testbench cannot set the skew window.
   Only the sequencer testbench and the model tests cover that case.
-  `make boundary-new-full` has not been run with the tail rule.
 - The model numbers frame 1001 of `reset_tx_owed` from sample 32, where the
   board realigns it to sample 64 after the early `HB_PERIOD` write, so the
   case reads every latency 8 us high. By the specification's write window the
