@@ -185,6 +185,12 @@ every test named for them is not yet written. Rows A16 to A18 were revised
 when the RTL of the moved-boundary window was written and its cases were run
 (run record Moved boundaries on the present RTL), which found A18.
 
+Rows A20 to A22 review that fix (as of ``5865419``) against the RTL of the
+generator, the sequencer, the skew buffer and the link receiver, and against
+the model. They were worked by hand. The fixes of A18, A20 and A21 are now in
+the specification, the model and the RTL, and the tests named for them were
+run (run record Moved behind).
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 27
@@ -606,11 +612,27 @@ when the RTL of the moved-boundary window was written and its cases were run
        last ``d - 3`` samples of the cut frame in this way, for ``d`` from 4
        up to about ``SKEW_WINDOW - 2``.
      - low
-     - Open. Either the specification marks those samples invalid, which
-       the model must then place by the link latency, or the slot is chosen
-       by epoch and tag, which doubles the skew buffer (8 more block RAMs).
-     - Case ``moved_behind`` (count ``3f7``) of ``make boundary-new``,
-       failing.
+     - Fixed (specification, Moved boundaries). The slot offset of a move is ``j = -jump mod 64``
+       (5 here). When it is 4 to ``SKEW_WINDOW - 1``, the last ``j - 3``
+       samples before the boundary (963 and 964) are invalid on every link
+       and belong to the window of the move. Their reads come at least four
+       samples after the boundary, so the sequencer flags them in its ring
+       with 32 flip-flops and no block RAM, and the model places them by
+       sample number. An offset of ``SKEW_WINDOW`` or more needs nothing,
+       because a record of the new numbering spends a whole sample on the
+       wire and cannot reach the slot before the read. Blanking a fixed
+       count before every move was rejected because it costs data at moves
+       that share no slot with a pending read, marking only the samples
+       actually overwritten because it depends on the link latency, and a
+       slot chosen by epoch and tag because it doubles the skew buffer
+       (8 more block RAMs).
+     - Case ``moved_behind`` (count ``3f7``) of ``make boundary-new``
+       fails on ``f5ea738`` and passes with the tail. ``moved_behind_crc``
+       now also blanks samples 3 and 4 of its cut frame, and
+       ``moved_behind_step`` moves behind by 7 and by 8 with the count
+       stepped on (4 samples blank, none blank). Both pass. The unit
+       testbench ``tb_sequencer_tail`` of ``make timing-test`` checks the
+       stale flag at windows 4 to 32.
    * - A19
      - Found by ``reset_tx_owed`` on the RTL. Every port returns after
        2.6 ms, and 34 us later empty frame 1287 passes its release check
@@ -625,13 +647,120 @@ when the RTL of the moved-boundary window was written and its cases were run
      - Fixed. The one packet of an empty frame is held to ``LATE_MARGIN``
        on its first send as a resend is, and a late one leaves with the
        overflow flag. The frame then counts in counter 63, not 62. The data
-       frame of the same kind is row A20.
+       frame of the same kind is row A23.
      - Case ``reset_tx_owed`` of ``make frames-new`` passes with 1287 to 1290
        sent empty with the overflow flag, and failed before on 1287 and 1288.
        The case reads every latency 8 us high, so 1288 was in fact on time
        (run record of the empty frame deadline). Builder run
        ``tight-after-outage`` checks counters 62 and 63 on frame 6480.
    * - A20
+     - Two moves close together at a period that is not a multiple of 64.
+       ``SKEW_WINDOW`` 14, ``HB_PERIOD`` 16, own frame of count ``c`` from
+       576. A message with count ``c + 7`` at 580 starts the next frame at
+       688 (jump 108, offset 20), and one with count ``c + 8`` five samples
+       later, at 693, starts the next at 704 (jump 11, offset 53). Neither
+       offset is below the window, so nothing is blanked before either move.
+       The ASICs send 580 to 582, 691 and 692, then 693 to 695, and 707 from
+       board sample 707 on. Record 707 reaches slot 3 during board samples 708
+       to 710 (1.8 to 3.7 samples after its start), and sample 579 of
+       the cut frame, which is sent, is read from slot 3 at board sample 712.
+       Both tags are 67 modulo 128 and the two flips give the epoch back, so
+       579 reads valid with the pads of 707 on every link. With ``c + 3``
+       for the first message (jump 44) the tags differ in bit 6 and 579
+       reads invalid where the model has it valid. The second numbering is
+       shifted by 16 modulo 64 from the first, so it takes slots of samples
+       before the first move that the first numbering would have reached
+       only after their reads. The offset of each move alone cannot see
+       this. At a period that is a multiple of 64 (64 and the default 512)
+       the numberings agree modulo 64 and the first move's tail covers every
+       such slot. At ``SKEW_WINDOW`` 8 no read before the first move is late
+       enough, because the hazard needs a window of 10 or more on the
+       fastest links (a frame on the wire and the capture, 1.8 samples) and
+       12 at the latencies of the table. The RTL cannot
+       select such a window yet (interface, Disagreements).
+     - low
+     - Fixed as proposed here. State the rule by slot, which for one move
+       is the offset rule. At a moved boundary ``N``, a sample ``s`` that is still to be
+       read and was written ``m`` board samples before ``N`` is invalid on
+       every link when ``(s - N) mod 64`` is 3 to ``SKEW_WINDOW - m - 1``.
+       For one move ``s = t - m``, which gives ``m <= j - 3`` and
+       ``j <= SKEW_WINDOW - 1`` as now. The window is then defined by the
+       order in which samples are processed and not by their numbers, which
+       also covers a tail that reaches past an earlier move. The sequencer
+       scans the entries still to be read, one per core cycle, from a 32 x 6
+       LUT RAM copy of the low sample bits, with one 6-bit subtraction and
+       one compare, and sets the same 32 flags. A flagged read can only come
+       four samples (80 cycles) after ``N`` or later, so the scan of at most
+       31 entries finishes in time. A cheaper fix blanks every sample still
+       to be read at a move that comes fewer than ``SKEW_WINDOW`` samples
+       after the previous one.
+     - ``tb_sequencer_tail`` (``make timing-test``) runs the two messages
+       above at ``SKEW_WINDOW`` 14 and checks that 579 is stale. It fails
+       on a copy of the sequencer with the offset rule alone and passes.
+       Model test ``test_tail_of_two_close_moves``. The top-level case is
+       not written, because the top-level testbench cannot set the skew
+       window.
+   * - A21
+     - The model cannot place the tail at the step where it learns of the
+       move. It runs the engines on every sample in the step that numbers
+       it, so at the move the last ``j - 3`` samples have already updated
+       pedestals, hit state and clusters. A match by sample number alone is
+       also wrong in a move behind with the count repeated. Behind by 5 at
+       645 with count ``c``, the old 643 and 644 are blank, but the new 644
+       is the first valid sample of the held frame and carries the same
+       number. The model further takes a message that comes more than half a
+       sample late one sample later than the RTL (README, known issues), and
+       this changes ``t`` and the tail. A message 4.6 samples behind with the
+       count stepped on gives the RTL ``t`` = 644 and one blank sample (643),
+       and the model ``t`` = 645 and two (643 and 644).
+     - low
+     - Fixed. The model holds the engine inputs of the last
+       ``SKEW_WINDOW - 4`` steps in a queue and runs the engines as a sample
+       leaves it. At a move it clears the valid bits of the queued samples by
+       the rule of A20, by queue position and not by number. Frame release
+       times stay on the board step. Cases keep placing messages on sample
+       boundaries, as they do now.
+     - Model tests ``test_tail_is_placed_by_step_not_number`` (the move
+       behind by 5 with the count repeated) and
+       ``test_tail_of_two_close_moves`` fail on the model without the queue
+       and pass. The moved cases of ``make boundary-new`` pass bit for
+       bit with the RTL.
+   * - A22
+     - The offset rule of A18, worked with no fault found beyond A20 and
+       A21. We rechecked the ten moves of the specification's table
+       (offsets 63, 61, 24, 1, 5, 30, 4, 5, 7 and 8). With the SYNC at
+       ``n + 1`` the first new tag is ``N + 4``, so the rule blanks one
+       sample more than needed and misses none. The records of the old
+       numbering (``t`` to ``t + 3``) go to slots that no pending read
+       uses, which would need a window of 60. A CRC error on ``N + 3`` puts
+       that frame in the old slot ``t + 3``, so the blanked sample
+       ``t - j + 3`` keeps its own record. The flags are in time, because
+       tail entry ``m`` is read at ``N + SKEW_WINDOW - m``, at least four
+       samples after ``N``, and the jump is formed about 14 cycles after the
+       message, more than 10 cycles before the forced tick. At ``SKEW_WINDOW`` 32 an
+       entry is read and rewritten at the same tick, so its flag must be
+       registered with ``record_out`` in the cycle before the tick, ahead
+       of the clearing write. We also worked ``SKEW_WINDOW`` 4 (no offset
+       qualifies), 5 (offset 4 blanks ``t - 1``) and 32 (a move ahead by 40
+       blanks 579 to 599, and a move behind by 31 with the count repeated
+       blanks 28 samples, 7 us). At ``HB_PERIOD`` 16 and ``SKEW_WINDOW`` 8 a
+       move ahead with a count step of 1 to 3 has an offset of at least 17,
+       and one of 4 has the cut frame length as its offset. A count restart
+       and moves by 64 and by 128 follow from the offset alone. Two moves at
+       a period that is a multiple of 64 give the second move the length of
+       the moved frame as its offset, so its tail stays inside that frame.
+       An untrained lane takes the new epoch at once, and its old records go
+       to the slots of ``N + j`` onward, which their own records rewrite
+       ``SKEW_WINDOW - 4`` samples or more before the read. Injected links
+       keep the pattern and their valid bits through the tail.
+     - none
+     - None needed, apart from the flag timing above.
+     - Cases ``moved_ahead``, ``moved_retrain``, ``moved_behind``,
+       ``moved_behind_crc`` and ``moved_behind_step`` of
+       ``make boundary-new``, and the flag timing at windows 4, 5, 8, 14 and
+       32 in ``tb_sequencer_tail``. The SYNC at ``n + 1``, the untrained
+       lane and the injected links were only worked by hand.
+   * - A23
      - Found by builder run ``tight-after-outage``. After a 2 ms outage of
        every port, data frame 6471 (one packet of 312 wire bytes) passes its
        release check behind 124 header-only packets with 431 bytes to spare

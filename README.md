@@ -49,7 +49,7 @@ Python packages it needs and calls `make test`.
 | `make fb-netlist` | the frame builder's netlist against its RTL in three unit scenarios, port words compared cycle by cycle |
 | `make inject-top-test` | the injection case, with a wrong data packet and a wrong stored packet that must fail |
 | `make model-full` | full-length model runs of every case |
-| `make boundary-new`, `make boundary-new-full` | `moved_behind`, short and full-length, at the top level (fails on review row A18) |
+| `make boundary-new`, `make boundary-new-full` | every `moved_*` case, short and full-length, at the top level (the short ones are also in `make top-test`) |
 | `make status-top-test` | the four status register cases, also run by `make test` |
 | `make model-efficiency` | the efficiency measurement of the model |
 | `make model` | model checking of the packet dispatch with rumur (outside CI) |
@@ -110,7 +110,7 @@ Figures name their commit. `make release` ran on `f96b14a` and failed on its pla
 
 | Item | State | Evidence |
 |---|---|---|
-| Specification, review of the plan (R1-R9, P1-P6) and of its later changes (A1-A18) | written; A9 to A17 reviewed the three changes of this revision before their RTL; A18 open | `doc/specification.rst`, `doc/design_review.rst` |
+| Specification, review of the plan (R1-R9, P1-P6) and of its later changes (A1-A23) | written; A9 to A17 reviewed the three changes of this revision before their RTL, A20 to A22 the tail rule of A18 before its RTL | `doc/specification.rst`, `doc/design_review.rst` |
 | Interface specification and interface timing budgets | written, with the status registers, the receive delay and the outcomes of domain resets | `doc/interface.rst`, `doc/interface_timing.rst`, `doc/status_tests.rst` |
 | Clock and reset plan, crossing list | written; crossings X62 to X69 added, X3 retired | `doc/clock_plan.rst`, `doc/clock_crossings.rst` |
 | Bit-exact model, 42 short cases, 38 of them with full-length versions | `make model-cases` passes on `13caa2a` | `doc/model.rst`, `tests/cases/` |
@@ -121,7 +121,7 @@ Figures name their commit. `make release` ran on `f96b14a` and failed on its pla
 | Status registers and receive delay at the top level | 4 of 4 cases pass on `0008f25` (no RTL change after it), failing before on `8bcd520` | `runs/status-tests/record.rst` |
 | Lost and dropped frames | builder runs `span-marker`, `release-timing`, `release-early-loss`, `tx-reset-crowded`, `owed-restarts` and `tight-after-outage` pass, each failing before its fix, `owed-takeover` passes and fails on a copy without the take-over's count, and every builder run checks counters 62 and 63 against the wire; `reset_tx_owed` matches every packet and its one expected reply with no frame later than 494.1 us on `13caa2a` (model numbering fixed) and 494.3 us on `a2d39e3` (release margin), each run on its own branch | `runs/loss-strobe`, `runs/frames-release`, `runs/owed-runs`, `runs/model-boundaries`, `runs/late-empty-frames` |
 | Board-started resets block their crossings | the reset cases pass with no far edge granted, 12 and 2 violations before | `runs/reset-blocking/record.rst` |
-| Moved boundary under data | `moved_ahead`, `moved_retrain`, `moved_behind_crc` pass at the top level; `moved_behind` fails (A18) | `runs/boundary-new/record.rst` |
+| Moved boundary under data | `moved_ahead`, `moved_retrain`, `moved_behind`, `moved_behind_crc` and `moved_behind_step` pass at the top level and in full length on the tail rule's branch (`5fbf77a`); `moved_behind` and `moved_behind_step` fail without it | `runs/moved-behind/record.rst`, `runs/boundary-new/record.rst` |
 | Checks that must fail | lint and synthesis refuse an implicit and an undriven net, the wire check a stray byte, the trace a renamed state, the four-state run a board that sends too few frames | `runs/check-faults/record.rst`, `runs/top-fourstate/record.rst` |
 | Full-length cases at the top level | 34 of 34 pass bit for bit on `f96b14a`, among them the three moved-boundary cases | `runs/release-run-3/record.rst` |
 | Input rate, output at 10% occupancy, sustained load, deadline | 10.24 Gb/s in, 2.126-2.166 Gb/s out, 79.8-79.9% at the 80% share with 11 frames sent empty where allowed, no frame later than 286.8 us, all on `f96b14a` | `runs/release-run-3/record.rst` |
@@ -171,11 +171,9 @@ Misses and parts not built:
   dispatcher's candidate logic and on routing-bound write-side paths, and the
   Ethernet receiver reaches 165.3-166.7 MHz against 166.7 MHz on the stage
   RAM output into `fifo_word`.
-- `moved_behind` fails at the top level (review row A18): after a move
-  behind by 4 to about 6 samples with a count jump near -d modulo 64, the new
-  numbering overwrites the skew buffer slots of the cut frame's last samples
-  before they are read. A fix changes the specification or doubles the skew
-  buffer. The full-length moved-boundary cases were not run.
+- The tail rule of review rows A18 and A20 has no top-level case with two
+  close moves, because the top-level testbench cannot set the skew window.
+  Only the sequencer testbench and the model tests cover that case.
 - The model now loads a setting written before the first boundary at the
   second one, as the board does, so frame 1001 of a case at `HB_PERIOD` 32
   or 16 starts at sample 64 on both sides. `reset_tx_owed` times its frames
@@ -225,7 +223,7 @@ Weaknesses found by the work:
   being taken up after 128 cycles, guarded by a simulation error only.
 - The release check stops `RELEASE_MARGIN` (14.6 us) short of the deadline,
   because the ports take whole packets and the dispatcher hands out
-  header-only packets slower than three ports send them (review row A20).
+  header-only packets slower than three ports send them (review row A23).
   A data frame behind 124 header-only packets used 6.2 us of it, but no run
   places a packet at the largest payload limit behind such a run. The model
   ends its release check at the same point, and the rechecks after a port
@@ -244,6 +242,7 @@ Weaknesses found by the work:
   and gap together.
 - Two moved boundaries closer than about six samples leave a lane one epoch
   behind, which loses a sample and reopens the stale match of row A16. The
+  tail rule blanks only samples before a move and does not change this. The
   model takes a timing message at the nearest sample, while the RTL stretches
   the last sample for a message up to 18 core cycles late.
 - At a loss-of-lock core reset the ARP handshake has a narrow race, not
