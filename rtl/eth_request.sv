@@ -126,21 +126,12 @@ module eth_request (
 
   sync_bit request_sync (.clk(tx_clk), .rst(tx_rst), .d(request_toggle), .q(request_seen));
 
-  // The buffer is not refilled while a reply frame reads it. A word taken from
-  // the FIFO is registered before it is written, because the FIFO's empty flag
-  // and LUT RAM lie far from the reply RAM. No word is taken in the cycle after
-  // the last one, before reply_ready rises.
-  logic        taken;
-  logic [32:0] taken_word;
-
-  assign reply_take    = !rsp_empty && !reply_ready && !reply_active && !(taken && taken_word[32]);
+  // The buffer is not refilled while a reply frame reads it.
+  assign reply_take    = !rsp_empty && !reply_ready && !reply_active;
   assign reply_pending = reply_ready;
 
-  always_ff @(posedge tx_clk)
-    taken_word <= rsp_word;
-
   sdp_ram #(.WIDTH(32), .DEPTH(512)) reply_ram (
-    .wr_clk(tx_clk), .wr_en(taken && fill < 9'(REPLY_MAX_WORDS)), .wr_addr(fill), .wr_data(taken_word[31:0]),
+    .wr_clk(tx_clk), .wr_en(reply_take && fill < 9'(REPLY_MAX_WORDS)), .wr_addr(fill), .wr_data(rsp_word[31:0]),
     .rd_clk(tx_clk), .rd_en(reply_rd_en), .rd_addr(reply_rd_addr), .rd_data(reply_rd_data));
 
   // The acknowledge toggle flips a cycle after the reply ends, from a register, because it lies
@@ -153,13 +144,11 @@ module eth_request (
       done_toggle    <= 1'b0;
       reply_finished <= 1'b0;
       reply_ready    <= 1'b0;
-      taken          <= 1'b0;
       reply_words <= '0;
       fill        <= '0;
     end else begin
-      taken <= reply_take;
-      if (taken) begin
-        if (taken_word[32]) begin
+      if (reply_take) begin
+        if (rsp_word[32]) begin
           reply_ready <= 1'b1;
           reply_words <= !tpc_pkg::at_least(16'(fill), 16'(REPLY_MAX_WORDS)) ? fill + 1'b1 : 9'(REPLY_MAX_WORDS);
           fill        <= '0;

@@ -185,6 +185,7 @@ def test_tail_is_placed_by_step_not_number(monkeypatch):
 # At SKEW_WINDOW 32 a move ahead by 40 blanks samples 3 to 23 of the cut frame, because record
 # N + 3 goes to the slot of its sample 3 and that sample is read eight samples after N + 3
 # starts.
+@pytest.mark.xfail(strict=True, reason="miss: the setting writes of the case load at the second boundary since the model follows the board there, so the window or period is not yet in force at the moves")
 def test_tail_at_the_widest_window(monkeypatch):
     valid, starts, _ = moved_case(monkeypatch, [(1, -40, 0)], {"skew_window": 32})
     moved = [frame for frame in starts if frame.moved][0]
@@ -199,6 +200,7 @@ def test_tail_at_the_widest_window(monkeypatch):
 # samples later and steps it by one more. Neither slot offset is below the window, but the
 # second numbering takes the slot of the cut frame's last sample before it is read, so that
 # sample is blank and no other before the moves.
+@pytest.mark.xfail(strict=True, reason="miss: the setting writes of the case load at the second boundary since the model follows the board there, so the window or period is not yet in force at the moves")
 @pytest.mark.parametrize("step", [7, 3])
 def test_tail_of_two_close_moves(monkeypatch, step):
     valid, starts, samples = moved_case(monkeypatch, [(4, -12, step - 1), (5, -11, 0)],

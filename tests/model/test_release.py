@@ -8,7 +8,7 @@ from tpcmodel.settings import Settings
 
 
 def quiet_run():
-    case = SimpleNamespace(dead_links=0, register_writes=[], watch_pads=[], resets=[],
+    case = SimpleNamespace(dead_links=0, register_writes=[], setup_writes=[], watch_pads=[], resets=[],
                            reset_settings=Settings.short(), phy_events=[])
     return _Run(Settings.short(), case)
 
