@@ -61,11 +61,12 @@ Pin behaviour
 
 * ``asic_clk_out`` rises at the start of every even core cycle of a sample,
   so it has exactly 10 cycles per sample. A phase change stretches a cycle
-  and never shortens it. Both outputs leave an ODDRX1F whose two data inputs
-  carry the same bit, so the pin changes once per core cycle.
-* ``asic_cmd_out`` changes on the core edge that raises the ASIC clock and
-  is sampled by the ASIC on the next rising edge. The image sends only SYNC
-  and HEARTBEAT, always broadcast, so both command lines carry the same bits.
+  and never shortens it. Both outputs leave an ODDRX1F, and each pin changes
+  at most once per core cycle, the clock on a rising core edge.
+* ``asic_cmd_out`` changes on the falling core edge 6.25 ns after the ASIC
+  clock rises, and is sampled by the ASIC on the next rising edge. The image
+  sends only SYNC and HEARTBEAT, always broadcast, so both command lines carry
+  the same bits.
   The command word and the schedule are in ASIC commands.
 * ``rgmii_txc`` runs whenever ``tx_clk`` runs, also during a ``tx_clk``
   reset, and rises with the first nibble of every byte. The PHY must add the
@@ -106,7 +107,7 @@ Offset   Bytes  Content
 12       2      0x0800
 14       2      0x4500
 16       2      IPv4 total length, payload bytes plus 28
-18       2      identification, one count per port, shared with register replies
+18       2      identification, one count per port from 0 after a ``tx_clk`` reset, shared with register replies
 20       2      0x4000, DF set, no fragment
 22       2      TTL 64, protocol 17
 24       2      IPv4 header checksum
@@ -242,7 +243,8 @@ Of the frames taken:
 * a payload of 4 + 8n bytes with n from 0 to 64 is executed
 * a payload whose length is a multiple of 4 but not of the form 4 + 8n, up
   to 516 bytes, is not executed, and its reply holds the sequence number, the
-  heartbeat count and one pair, 0x00800000 and the payload length in bytes
+  heartbeat count and one pair, 0x00800000 and the payload length in bytes.
+  It is answered like a read-only request.
 * a payload that is not a multiple of 4 bytes, shorter than 4 bytes or
   longer than 516 bytes is dropped without a reply and counted as a dropped
   request
@@ -260,8 +262,11 @@ Timing of requests and replies
 The processing timeline runs ``SKEW_WINDOW`` samples behind board time, and
 its frames start at the processing boundaries (Service rules, Skew buffer).
 
-* A request reaches the register block within 2 µs of the end of its frame
-  at the pins, and is queued in arrival order at the core side.
+* The port passes the payload on at 24 ns a word, so a request with none
+  ahead of it is loaded whole, and can execute, within 0.2 µs plus 25 ns for
+  each 32-bit word of its payload after the end of its frame at the pins
+  (under 3.5 µs at 64 commands). Requests are queued in arrival order at the
+  core side.
 * Requests are executed one at a time in that order. A request without a
   write executes at once unless an earlier request with a write is still
   waiting, and then it executes right after that request, in the same write
@@ -278,6 +283,9 @@ its frames start at the processing boundaries (Service rules, Skew buffer).
   follows its execution. Replies are handed to the ports in execution
   order, each to the port of its request.
 * Nothing is answered before the sample numbering starts.
+* After a core reset the register block clears its tables for 1024 core
+  cycles (12.8 µs) and executes no request before that. Requests that arrive
+  meanwhile wait.
 
 A request that arrives when the window of the current frame has passed
 waits for sample 1 of the next processing frame and applies one boundary
@@ -594,7 +602,9 @@ visits is therefore 142 cycles, with a request of 64 counter commands in
 between, and no counter can see 15 events in that time. The heartbeat-mark
 error counter of a link does not count in the first four samples of a frame
 that starts at a moved boundary (specification, Moved boundaries). A frame
-received counts every frame with a good FCS, and an FCS error counts every other frame, including runts and broken preambles.
+received counts every frame of at least 64 bytes with a good FCS and no RX_ER,
+and an FCS error counts every other frame, including runts and broken
+preambles.
 
 Every frame that the TX side retires counts once, in counter 62 or 63.
 Counter 62 counts a frame whose packets left as built, data or empty, gap
@@ -764,8 +774,9 @@ Register requests
      - Ethernet port, ``+resets_new``, long RX reset with a reply ready
    * - A core reset with requests queued or open
      - Every queued and open request is dropped with its reply. The first
-       request after the reset is served normally, also one whose first word
-       arrives in the first cycle after the reset.
+       request after the reset waits for the 1024-cycle table clear and is
+       then served normally, also one whose first word arrives in the first
+       cycle after the reset.
      - register block, reset, and Ethernet port, core reset alone
    * - A ``tx_clk`` reset with a request open
      - The request stays open and its reply leaves after the reset.
@@ -799,12 +810,13 @@ Settings, tables and counters
        processing boundary after the frame in which it executed.
      - register block, cut frames
    * - ``HB_PERIOD`` is written before the sample numbering starts
-     - The write executes in the first processing frame, so the first frame
-       runs with the reset period and the new one applies from the second
-       boundary. A shorter period has the message of the second frame cut
-       the first one, and the second frame is numbered from the reset period
-       (sample 64 after a reset value of 64). The training time counts that
-       cut frame like any other.
+     - The write executes in the first write window after the table clear
+       that follows the core reset, normally that of the first processing
+       frame. The first frame runs with the reset period, and after a write
+       in that frame the new one applies from the second boundary. A shorter
+       period has the message of the second frame cut the first one, and the
+       second frame is numbered from the reset period (sample 64 after a reset
+       value of 64). The training time counts that cut frame like any other.
      - model, first frame, and top level, ``short_frames_link_loss`` and
        ``reset_tx_owed``
    * - A pad table entry is written twice before one boundary
@@ -1108,9 +1120,6 @@ they say otherwise.
   only after a core reset, and a core reset also returns the register to 8.
   A written value therefore never takes effect, while the specification
   says it applies after the next core reset.
-* A payload that is not a multiple of 4 bytes, or longer than 516 bytes (65
-  commands or more), is dropped by the port and counted, without the error
-  reply that Register protocol asks for.
 * ``HB_PERIOD`` and ``SKEW_WINDOW`` are clamped on their own, so a period
   that is not larger than ``SKEW_WINDOW + 1`` can be written, against the
   rule in Skew buffer.

@@ -250,9 +250,13 @@ ASIC clock and command outputs
 
 ``asic_clk_out`` and ``asic_cmd_out`` of one group leave ODDRX1F cells on
 ``core_clk`` in one bank (rows 83 and 86 of bank 6, rows 50 and 53 of
-bank 3). The ASIC takes each command bit on the next rising edge of its
-clock. With both pins changing on the core edge that raises the ASIC clock,
-the budget is:
+bank 3). The clock pin changes on rising core edges. The command cell takes
+the bit already on the line on its first data input and the next bit on its
+second, so the command pin changes on the falling core edge, 6.25 ns after
+the ASIC clock rises. The ASIC takes each bit on the next rising edge of its
+clock, 18.75 ns after the change. A phase change only stretches an ASIC clock
+cycle, which adds to the setup margin. The 0.306 ns below is the spread of the
+clock-to-pin delays plus the two skews.
 
 =========================================================  ============  ===============================
 Item                                                       ns            Source
@@ -261,20 +265,13 @@ Clock to pin, both outputs                                 1.696-1.702   Trellis
 ``core_clk`` arrival difference between the two sites      ±0.1          assumed
 Skew between the clock and command pairs to the ASIC       ±0.2          assumed
 ASIC setup / hold                                          1.0 / 0.5     assumed
-Setup margin, 25 − 0.306 − 1.0                             23.7
-Hold margin, 0 − 0.306 − 0.5                               −0.81
+Command change after the ASIC clock edge                   6.25          half a core cycle
+Setup margin, 25 − 6.25 − 0.306 − 1.0                      17.4
+Hold margin, 6.25 − 0.306 − 0.5                            5.4
 =========================================================  ============  ===============================
 
-The command changes with the clock edge that the ASIC uses for the bit
-before, so the hold rests on the skew alone. In the worst case it is
-negative for any ASIC that needs a hold time at all. This is a finding.
-
-The fix is built. The command ODDRX1F takes the old bit on its first data
-input and the new bit on its second, so the command pin changes on the
-falling core edge, 6.25 ns after the ASIC clock rises. The margins become
-17.4 ns of setup and 5.4 ns of hold with the figures above, and the ASIC
-still takes each bit on the same edge. The lane budget does not depend on
-the ASIC clock's phase, because training centres each lane on its own.
+The lane budget does not depend on the ASIC clock's phase, because training
+centres each lane on its own.
 
 ``core_clk`` met 80 MHz on all four routed seeds, at 80.5 to 87.7 MHz
 (``runs/full-sixth/record.rst``).
@@ -291,7 +288,7 @@ Timing data                3.82 ns                 four samples per bit in the I
 RGMII receive              0.645 ns setup          at a tuned ``RX_DELAY``, Δ to measure
 RGMII transmit             0.32 ns                 met on assumed figures, duty cycle to measure
 MDC and MDIO               not used                none
-ASIC command               5.4 ns hold             command moved to the falling edge
+ASIC command               5.4 ns hold             met on assumed figures
 =========================  ======================  ==================================================
 
 None of these budgets has been measured on a board.

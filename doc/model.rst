@@ -71,7 +71,9 @@ timing models, and their results can differ from the RTL by a few cycles:
   the length is charged then. A port sends the packets it holds back to back.
 * Loss of the reference is taken 275 ns after the last edge, return after
   ``RETURN_STABLE`` oscillator cycles plus 100 ns, and a register write 2 us
-  after its request is sent.
+  after its request is sent. Sent to an idle port, a request of up to 11
+  commands has reached the register block by then (Interface of the image,
+  Timing of requests and replies), and one of 64 commands within 8 us.
 * A link is taken to be ready 400 samples (``T_TRAIN_MAX``) after its last bad
   frame or after a clock switch.
 * A stored test packet is only checked for its content and its order on each
@@ -226,9 +228,10 @@ A write to ``DOMAIN_RESET`` (0x0074) or ``LINK_RESET`` (0x0070) acts when
 the request executes, at the start of the first write window (sample 1 of a
 processing frame) after the request has arrived, and not at a boundary. The
 request must leave after the end of one window and 2 us before the start of
-the next, or the model refuses the scenario, because the real arrival can come
-up to 2 us earlier. A reset therefore acts nine samples into a frame, before
-the previous frame is handed to the TX side. The model follows the specification's reset table as
+the next, or the model refuses the scenario, because the real arrival lies
+between the send and the model's time (at most 0.9 us after the send for a
+request of one command). A reset therefore acts nine samples into a frame,
+before the previous frame is handed to the TX side. The model follows the specification's reset table as
 below. Wherever the exact sample or cycle of the reset decides a packet, the
 frame is listed in ``free_counts`` and is not compared.
 

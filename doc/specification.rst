@@ -122,9 +122,10 @@ ASIC commands
 ~~~~~~~~~~~~~
 
 ASICs 0 to 3 share one clock pair and one command pair, and ASICs 4 to 7 share
-the other two. The command line is driven on the rising edge of the ASIC clock
-and sampled by the ASIC on the next rising edge, one bit per 40 MHz cycle. It
-idles low. A command is 16 bits, most significant first.
+the other two. Each command bit is put on the line by the falling core edge
+6.25 ns after the ASIC clock rises, and is sampled by the ASIC on the next
+rising edge of its clock, one bit per 40 MHz cycle. The line idles low. A
+command is 16 bits, most significant first.
 
 ========  ======  ===========================================================
 Bits      Width   Field
@@ -183,8 +184,8 @@ CRC bit. Messages with a wrong CRC or another type are dropped and counted.
 
 One heartbeat generator runs at all times in the core domain. It divides the
 sample clock by the heartbeat period (``HB_PERIOD`` samples). Every valid
-message realigns it, and without messages it free-runs. The first sample of a
-heartbeat frame is the heartbeat boundary.
+message sets its next boundary, and without messages it free-runs. The first
+sample of a heartbeat frame is the heartbeat boundary.
 
 The data line is sampled in the I/O logic on both edges of ``core_clk``,
 which is phase locked to the reference, so each bit gets four samples 6.25 ns
@@ -212,10 +213,11 @@ Sample numbering
 ~~~~~~~~~~~~~~~~
 
 The board's sample number is set to 0 at the boundary given by the first
-valid heartbeat message after reset, and counts samples from there. Sample
-phase and tags follow it, and the board sends SYNC so that the ASICs' tags
-equal the board's sample number modulo 128. The model and the testbench index
-every stimulus by this sample number.
+valid heartbeat message after reset, and counts samples from there. The frame
+at which the numbering starts carries neither the gap nor the count-restart
+flag. Sample phase and tags follow it, and the board sends SYNC so that the
+ASICs' tags equal the board's sample number modulo 128. The model and the
+testbench index every stimulus by this sample number.
 
 Until the first message the board sends nothing. If no message arrives within
 ``FIRST_MESSAGE_TIMEOUT`` (80,000 core cycles, 1 ms), the board starts at
@@ -246,8 +248,12 @@ the frame there. The cut frame is closed at that boundary and sent normally.
 Sample numbers are tied to heartbeat counts: the first sample of a frame with
 count ``c`` that follows a frame with count ``c'`` starting at sample ``s'``
 gets the number ``s' + HB_PERIOD * (c - c')``. Without a realignment this is
-ordinary counting. After a realignment the sample number jumps, and the board
-sends SYNC so that the ASIC tags follow.
+ordinary counting. When a message moves the boundary the sample number jumps,
+and the board sends SYNC so that the ASIC tags follow.
+
+A realignment is a valid message whose boundary is moved (Moved boundaries) or
+lies more than one core cycle from the generator's own tick. Counter 58 counts
+each, and write requests wait 34 processing ticks after each.
 
 Moved boundaries
 ~~~~~~~~~~~~~~~~
@@ -512,7 +518,8 @@ Service rules
 
 A link that lost sync alone, outside the board-wide training time, enters
 service again at the first heartbeat boundary at least ``REJOIN_HEARTBEATS``
-(default 2) boundaries after the loss, once it is ready. After the training
+(default 2) boundaries after the loss, once it is ready. A boundary at the
+sample of the loss does not count. After the training
 time, a link that was not ready enters at the first boundary at which it is
 ready. A link whose enable bit is clear is never in service, and one that
 leaves because its enable bit was cleared rejoins without the wait. When a link
@@ -668,6 +675,7 @@ A sample of pad ``p`` at sample number ``t`` is kept when the pad is valid at
 ``t`` and a hit of that pad lies at some ``u`` with
 ``u - pre(u) <= t <= u + post(u)``. ``pre`` (0 to 7, default 2) and ``post``
 (0 to 15, default 3) are the values in force in the frame that contains ``u``.
+A masked pad counts as not valid, so none of its samples is kept.
 A cluster is a run of consecutive kept samples of one pad within one frame.
 A run longer than ``MAX_CLUSTER`` samples (1 to 64, default 64) is split
 into clusters of ``MAX_CLUSTER`` and a remainder. Clusters that touch after
@@ -1121,7 +1129,9 @@ mix of the two, and once a frame has carried the new values no later frame
 carries the old ones. A received frame whose last byte arrives 0.2 us or more
 after the tick is checked against the new address. A port leaving a
 ``tx_clk`` or ``rx_clk`` reset takes the values in force, and a receiver whose
-clock has stopped takes them within 15 us of the clock's return.
+clock has stopped takes them within 15 us of the clock's return. Until the
+first processing boundary after power-up or a core reset, every port uses
+board address 0 and the reset values of the network settings.
 
 Register protocol
 ~~~~~~~~~~~~~~~~~
@@ -1141,13 +1151,17 @@ first sample of that frame. A request that writes is executed only in samples
 1 to 10 of a processing frame, at most 18 cycles after a slot tick, and never
 within 34 slot ticks of a realignment, so all its writes land in one frame and
 clear of the engines' table switch. It applies at the boundary after the
-frame in which it executed. A request reaches the register block within 2 us
-of the end of its frame at the pins. Every reply is sent after that boundary,
+frame in which it executed. Every reply is sent after that boundary,
 read-only requests included, and nothing is answered before the sample
-numbering starts. Requests are served in arrival order, the lower port first
-on a tie. A payload that is not 4 + 8n bytes long, or that holds more than 64
-commands, is not executed, and its reply holds one pair: 0x00800000 and the
-length received in bytes.
+numbering starts. The port passes the payload on at 24 ns a word, so a request
+with none ahead of it is loaded whole, and can execute, within 0.2 us plus
+25 ns for each 32-bit word of its payload after the end of its frame at the
+pins (under 3.5 us at 64 commands). Requests are served in arrival order,
+the lower port first on a tie. A payload whose length is a multiple of 4
+bytes, up to 516 bytes, but not of the form 4 + 8n is not executed, and its
+reply holds one pair, 0x00800000 and the length received in bytes. A payload
+that is not a multiple of 4 bytes, shorter than 4 bytes or longer than 516
+bytes is dropped by the port without a reply and counted as a dropped request.
 
 Writes are clamped to each register's range and bit fields are masked, and
 the reply and later reads return the value taken (``PEDESTAL`` reads are the
