@@ -16,18 +16,21 @@ Timing of a read
 The checks need the time at which each command executed. We take it from the
 rules of Interface of the image (Timing of requests and replies):
 
-* a request without a write executes within 2 µs of the end of its frame,
-  unless its reply's heartbeat count shows that it waited behind a request
-  with a write, and then it executes in that request's write window
+* a request without a write and with none ahead of it executes within
+  0.2 µs plus 25 ns a payload word of the end of its frame (2 µs at 35
+  commands), unless its reply's heartbeat count shows that it waited
+  behind a request with a write, and then it executes in that request's write window
 * a request with a write executes in samples 1 to 10 of a processing frame,
   which starts ``SKEW_WINDOW`` samples after the board boundary, and the
   reply's heartbeat count names the frame after it
 * the reply of a request leaves after the processing boundary that follows
   its execution, so a port takes at most one request a frame.
 
-A further 0.5 µs is allowed for the boundary tick and the reply path, and
-each field gets the age of Interface of the image (Status updates and
-coherence). The request times in the case table keep every read clear of a
+The checks allow 2 µs for the first rule whatever the length of the request,
+and a further 0.5 µs for the boundary tick and the reply path. A request of
+more than 45 commands can therefore be judged late although the board keeps
+the rule. Each field gets the age of Interface of the image (Status updates
+and coherence). The request times in the case table keep every read clear of a
 boundary or a clock change it depends on, and the generator refuses a
 schedule in which a request would start on a port that still has one open.
 The model's own requests are not part of that check.
