@@ -1047,7 +1047,7 @@ Ethernet ports and the stored packet
        another port. The port itself stays up and still sends the packets it
        holds, so they can arrive twice. It still answers ARP and register
        requests.
-     - none
+     - top level, ``port_enable_stream``
    * - Network settings change while frames start
      - A frame starting at the pins 0.2 µs or more after the boundary tick
        carries the new values, an earlier one the old or the new, never a
@@ -1146,7 +1146,6 @@ Stored packet cut on the wire by a port's own reset           no scenario
 Counter ``74 + n`` read at the top level                      the Ethernet testbench counts the core pulses only
 Unblocking after a watchdog reset of the RX domain           no scenario stops the clock at the top level
 Far-end transfer in the loss-of-lock window                  no case loses lock with transfers in flight
-``PORT_ENABLE`` cleared while the port holds packets         no scenario
 ``RETURN_STABLE`` written during a clean run                 the timing testbench keeps the reset value
 Two ``PEDESTAL`` writes of one pad before one boundary       the engine scenario writes threshold and weight twice
 Order of requests ending within 25 ns at different pins      the testbenches drive the core side

@@ -652,10 +652,76 @@ STATUS_CASES = {
 }
 
 
+# PORT CASES
+# Short cases only, at the deadline of 60 us. Port 2's link is down from two frames before data
+# frame 0 to the end, so that ports 0 and 1 take turns.
+PORT_SETTINGS = {"deadline_us": 60}
+PORT_2_DOWN = {"type": "port_down", "frame": -2, "sample": 0, "port": 2, "duration_us": 1000}
+
+
+# Port 0 is lost for longer than the deadline while it sends, so port 1 must take every packet
+# meanwhile. At 0.4% of samples hit, one port carries the load.
+def port_turn_loss(period):
+    period = 16
+    return {"description": "Port 0 lost for 80 us while port 2 is down, at a load that port 1 "
+                           "carries alone.",
+            "signal": signal(pulse_rate=0.004), "data_frames": 36,
+            "settings": dict(PORT_SETTINGS, hb_period=period, train_heartbeats=32,
+                             payload_limit=1024),
+            "events": [PORT_2_DOWN,
+                       {"type": "port_down", "frame": 4, "sample": 6, "port": 0,
+                        "duration_us": 80}]}
+
+
+# Three pads of every ASIC are hit on every sample, so each frame is one packet of 1,444 bytes
+# and one of 220. Ports 0 and 1 carry both at line rate only if the large packets do not all
+# go to one port. Data frames 0 and 9 have no hits and one packet each, which sets the ports
+# that the large and the small packets take in turn.
+def port_turn_balance(period):
+    period = 32
+    pads = [4, 15, 26]
+    events = [PORT_2_DOWN]
+    for first, frames in ((1, 8), (10, 20)):
+        events += [{"type": "saturate", "frame": first, "sample": 0, "asic": asic, "pads": pads,
+                    "samples": frames * period, "value": 400} for asic in range(8)]
+    return {"description": "Every frame one large and one small packet on ports 0 and 1.",
+            "signal": signal(), "data_frames": 30,
+            "settings": dict(PORT_SETTINGS, hb_period=period, train_heartbeats=16),
+            "events": events}
+
+
+# PORT_ENABLE clears port 0 and port 1 in turn for one frame each, while packets stream to the
+# ports. The model does not know PORT_ENABLE, which changes only the port each packet takes,
+# because the port left on carries a frame's load alone. A port must send whole packets only.
+# At frames of 4 us a reply leaves up to 11 us after its request, so each port takes a request
+# every third frame.
+def port_enable_stream(period):
+    period = 16
+    values = [2, 3, 1, 3] * 5
+    status = [request(f"enable {value}", 2 + 3 * (number // 2) + number % 2, WRITE_LEAD,
+                      number % 2, [write("port_enable", value)])
+              for number, value in enumerate(values)]
+    return {"description": "PORT_ENABLE bits of ports 0 and 1 cleared and set again while "
+                           "packets stream.",
+            "signal": signal(pulse_rate=0.006), "data_frames": 36,
+            "settings": dict(PORT_SETTINGS, hb_period=period, train_heartbeats=32,
+                             payload_limit=1024),
+            "events": [PORT_2_DOWN], "status": status}
+
+
+PORT_CASES = {
+    "port_turn_loss": port_turn_loss,
+    "port_turn_balance": port_turn_balance,
+    "port_enable_stream": port_enable_stream,
+}
+
+
 # A case's seed is its place in the table, so a new case goes at the end and the seeds of the
 # cases before it stay as they are.
 # The status cases were first run with the seeds that followed a shorter table, and keep them.
 STATUS_FIRST_SEED = 32
+# The port cases take the seeds after the case table's.
+PORT_FIRST_SEED = 40
 
 
 def main(outdir=HERE):
@@ -669,7 +735,9 @@ def main(outdir=HERE):
                 handle.write(NOTE)
                 yaml.safe_dump(body, handle, sort_keys=False, default_flow_style=None, width=100)
             written.append(path)
-    for seed, (name, case) in enumerate(STATUS_CASES.items(), start=STATUS_FIRST_SEED):
+    short_cases = list(enumerate(STATUS_CASES.items(), start=STATUS_FIRST_SEED))
+    short_cases += enumerate(PORT_CASES.items(), start=PORT_FIRST_SEED)
+    for seed, (name, case) in short_cases:
         body = {"name": name, "base": "short", "seed": seed, "first_count": 1000}
         body.update(case(64))
         path = os.path.join(outdir, name + ".yaml")
