@@ -27,11 +27,11 @@ eth-sim: $(ETH_OBJ)/Vtb_eth
 # bit on the wire, a flipped expected byte) must each fail a check.
 eth-test: $(ETH_OBJ)/Vtb_eth
 	@set -o pipefail; for seed in 1 2; do \
-	  timeout 600 $(ETH_OBJ)/Vtb_eth +verilator+seed+$$seed +verilator+rand+reset+2 | tee $(ETH_BUILD)/run_$$seed.log | grep -E "ERROR|passed" ; \
+	  timeout 600 $(ETH_OBJ)/Vtb_eth +verilator+seed+$$seed +verilator+rand+reset+2 | tee $(ETH_BUILD)/run_$$seed.log | grep -E "ERROR|%Error|passed" ; \
 	  grep -qx "eth: [0-9]* passed, 0 failed" $(ETH_BUILD)/run_$$seed.log || exit 1; \
 	done
 	@set -o pipefail; timeout 600 $(ETH_OBJ)/Vtb_eth +resets_new +verilator+seed+3 +verilator+rand+reset+2 \
-	  | tee $(ETH_BUILD)/run_resets.log | grep -E "ERROR|passed"; \
+	  | tee $(ETH_BUILD)/run_resets.log | grep -E "ERROR|%Error|passed"; \
 	grep -qx "eth: [0-9]* passed, 0 failed" $(ETH_BUILD)/run_resets.log
 	@for fault in corrupt_wire=5 corrupt_expected; do \
 	  if timeout 600 $(ETH_OBJ)/Vtb_eth +$$fault > $(ETH_BUILD)/fault.log 2>&1; then \

@@ -522,6 +522,16 @@ module tb_eth;
     wait_frame(16'h5450, position);
   endtask
 
+  // Waits until the frame on the wire, of any kind, is this many bytes on.
+  task automatic wait_wire(input int position);
+    int waited = 0;
+    while (phy.bytes_in_frame() < position && waited < 200000) begin
+      @(negedge tx_clk);
+      waited++;
+    end
+    check(waited < 200000, $sformatf("no frame %0d bytes onto the wire", position));
+  endtask
+
   task automatic wait_port_up(input bit level);
     int waited = 0;
     while (port_up != level && waited < 10000) begin
@@ -853,6 +863,36 @@ module tb_eth;
       send_request($urandom_range(0, 64), 16'(i), 0, 0);
     end
     wait_drained(2000);
+    check(sent_count == data_written, $sformatf("%0d packets reported sent, %0d written", sent_count, data_written));
+
+    // DATA WRITTEN BESIDE OTHER FRAMES
+    // With no data packet held, a packet is written while a register reply, an ARP reply or the
+    // stored packet is on the wire. Each starts at several byte positions, so that the writes
+    // overtake the words read for that frame, and the slot RAM's check must see no read and
+    // write of one address in one cycle.
+    $display("%0t data packets written beside replies, ARP replies and stored packets", $time);
+    for (int i = 0; i < 8; i++) begin
+      send_request(64, 16'(200 + i), 0, 0);
+      wait_wire(52 + 40 * i);
+      queue_packet(SLOT_WORDS);
+      wait_drained(200);
+    end
+    for (int i = 0; i < 8; i++) begin
+      send_arp(OWN_IP, 1'b1);
+      wait_wire(44 + 2 * i);
+      queue_packet(SLOT_WORDS);
+      wait_drained(200);
+    end
+    for (int i = 0; i < 8; i++) begin
+      stored_pending = 1'b1;
+      stored_expected++;
+      wait_wire(8 + 4 * i);
+      queue_packet(SLOT_WORDS);
+      wait_drained(200);
+      check(!stored_pending && stored_expected == 0, "stored packet not sent beside a data packet");
+    end
+    stored_checked = 0;
+    stored_done_count = 0;
     check(sent_count == data_written, $sformatf("%0d packets reported sent, %0d written", sent_count, data_written));
 
     // REQUESTS THAT ARE DROPPED OR IGNORED
