@@ -290,7 +290,7 @@ module tb_register_block #(
     model_global[10] = 3;
     model_global[11] = 64;
     model_global[12] = 1472;
-    model_global[13] = 205;
+    model_global[13] = int'(SETTINGS_DEFAULT.port_share);
     model_global[14] = 500;
     model_global[15] = 8;
     model_global[16] = 12;
@@ -999,6 +999,13 @@ module tb_register_block #(
 
     // Every register after reset
     phase_name = "reset values";
+
+    // A bucket fills by PORT_SHARE/256 byte per tx_clk cycle, one byte time on the wire, so the
+    // reset share is the average load of a port under overload, which must stay under 80%.
+    checks++;
+    if (int'(settings_shadow.port_share) * 100 >= 80 * 256)
+      fail($sformatf("PORT_SHARE resets to %0d, an average port load of %.2f%% of line rate",
+                     settings_shadow.port_share, 100.0 * settings_shadow.port_share / 256.0));
     words = {32'h1111_0001};
     for (int address = 0; address <= 'h78; address += 4) begin
       words.push_back(command_word(1, address));

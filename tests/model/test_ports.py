@@ -1,11 +1,15 @@
+import os
+import re
 from types import SimpleNamespace
 
 from conftest import board, scenario  # noqa: F401  (puts the model on the path)
 from tpcmodel import packets
 from tpcmodel.ports import TOKEN_CAPACITY, Packet, PortModel
+from tpcmodel.settings import Settings
 
 SHARE = 205
 PAYLOAD = 1472
+RTL_PACKAGE = os.path.join(os.path.dirname(__file__), "..", "..", "rtl", "tpc_pkg.sv")
 
 
 def packet(index):
@@ -78,3 +82,14 @@ def test_estimate_without_held_packets_follows_the_tokens():
     backlog = 3 * 4000
     expected = backlog / (3 * model.refill)
     assert abs(model.time_needed(backlog) - expected) < 1e-6
+
+
+# DEFAULT SHARE
+def test_default_share_keeps_the_average_load_under_80_percent():
+    # A bucket fills by PORT_SHARE/256 byte per byte time, so under overload a port's average
+    # load is the share. The model resets to the share of the RTL's package.
+    with open(RTL_PACKAGE) as handle:
+        found = re.search(r"8'd([0-9]+),\s*// port_share", handle.read())
+    assert found, "no port_share default in rtl/tpc_pkg.sv"
+    assert Settings().port_share == int(found.group(1))
+    assert Settings().port_share / 256 < 0.80
