@@ -288,6 +288,8 @@ Event                  Effect
 ``crc_error``          one lane frame with a payload bit flipped
 ``dead_link``          all four lanes of an ASIC send zeros for the whole case
 ``link_drop``          all four lanes send zeros for a number of samples
+``sync_error``         one lane sends zeros, so a wrong sync field, for a
+                       number of samples
 ``saturate``           pads held at a value for a number of samples
 ``baseline_step``      pads shifted by a number of counts from a sample on
 ``rate``               pulse rate changed for a number of frames

@@ -18,7 +18,7 @@ RETURN_PHASE = 0.25               # switch-back lands a quarter frame into a loc
 MESSAGE_PHASE = 0.5               # returning messages land half a frame off the local grid
 EVENT_TYPES = ("crc_error", "dead_link", "link_drop", "saturate", "baseline_step", "rate",
                "missing_heartbeat", "register", "port_down", "clock_loss", "watch",
-               "inject_pattern", "stored_packet", "move_boundary")
+               "inject_pattern", "stored_packet", "move_boundary", "sync_error")
 
 
 @dataclass
@@ -248,6 +248,9 @@ def build(spec, reset_settings=None):
         elif kind == "link_drop":
             last = first + int(event.get("samples", 16))
             status[first:last, int(event["asic"]), :] = LANE_BAD_SYNC
+        elif kind == "sync_error":
+            last = first + int(event.get("samples", 1))
+            status[first:last, int(event["asic"]), int(event["lane"])] = LANE_BAD_SYNC
         elif kind == "dead_link":
             status[:, int(event["asic"]), :] = LANE_DEAD
             scenario.dead_links |= 1 << int(event["asic"])

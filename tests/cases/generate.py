@@ -434,6 +434,70 @@ def moved_behind_step(period, length):
                        {"type": "move_boundary", "frame": 3, "shift": 8, "count_offset": 1}]}
 
 
+# Four wrong sync fields in a row on one lane take a link out of service from the sample of the
+# fourth, at positions 14, 5 and 10 of three frames on three ASICs. One pad of every lane of those
+# ASICs is held 250 to 350 counts above its pedestal, so a sample kept after the loss lengthens a
+# cluster. Frame 1 carries ASIC 4's bit of the invalid-link mask. The links rejoin after the case.
+def sync_loss_position(period, length):
+    short = length == "short"
+    period = 16 if short else period
+    settings = {"hb_period": period}
+    if short:
+        settings.update(train_heartbeats=32, rejoin_heartbeats=32)
+    events = []
+    for frame, (asic, lane, position) in enumerate([(4, 2, 14), (2, 1, 5), (6, 3, 10)], start=1):
+        events += [{"type": "saturate", "frame": 0, "sample": 0, "asic": asic,
+                    "pads": [3, 11, 19, 27], "samples": 6 * period, "value": 450},
+                   {"type": "sync_error", "asic": asic, "lane": lane, "frame": frame,
+                    "sample": position - 3, "samples": 4}]
+    return {"description": "One lane of ASICs 4, 2 and 6 loses sync with its fourth wrong sync "
+                           "field at positions 14, 5 and 10 of a frame.",
+            "signal": signal(pulse_rate=0.006), "data_frames": 6,
+            "settings": settings, "events": events}
+
+
+# Pairs of messages 5 or 6 samples apart: the first 1 to 3 samples ahead of or behind the own
+# boundary, the second with the count stepped on or repeated. The second message is a move ahead
+# in the next frame by the period less 5 or 6 samples. One pad of every lane is held above its
+# pedestal in every frame, so a sample lost on any lane outside the windows of the moves splits a
+# cluster.
+def moved_close(period, length):
+    short = length == "short"
+    period = 16 if short else period
+    settings = {"hb_period": period}
+    if short:
+        settings["train_heartbeats"] = 32
+    pairs = [(-2, 5, 0), (2, 6, -1), (-1, 6, 0), (3, 5, 0), (1, 5, -1)]
+    events = [{"type": "saturate", "frame": 0, "sample": 0, "asic": asic, "pads": [4, 13, 18, 29],
+               "samples": (3 * len(pairs) + 2) * period, "value": 450} for asic in range(8)]
+    for number, (first, apart, count_offset) in enumerate(pairs):
+        frame = 1 + 3 * number
+        events += [{"type": "move_boundary", "frame": frame, "shift": first},
+                   {"type": "move_boundary", "frame": frame + 1, "shift": apart - period,
+                    "count_offset": count_offset}]
+    return {"description": "Pairs of moved boundaries 5 and 6 samples apart, the second with "
+                           "the count stepped on or repeated.",
+            "signal": signal(pulse_rate=0.006), "data_frames": 3 * len(pairs) + 1,
+            "settings": settings, "events": events}
+
+
+# The reference stops at sample 2 of a frame at frames of 4 us, so the last samples of the frame
+# before are still in the skew buffer when the board switches to the oscillator. They were
+# received before the switch and are kept, and that frame carries no bit of the invalid-link mask.
+def clock_loss_early(period, length):
+    short = length == "short"
+    period = 16 if short else period
+    settings = {"hb_period": period}
+    if short:
+        settings.update(train_heartbeats=32, return_stable=4000)
+    return {"description": "Timing clock lost at sample 2 of a frame and back with the expected "
+                           "count.",
+            "signal": signal(pulse_rate=0.004), "data_frames": 2,
+            "settings": settings,
+            "events": [{"type": "clock_loss", "frame": 1, "sample": 2,
+                        "outage_us": 20 if short else 1500, "count_offset": 0, "osc_ppm": 50}]}
+
+
 CASES = {
     "pad_noise": pad_noise,
     "common_mode_swing": common_mode_swing,
@@ -474,6 +538,9 @@ CASES = {
     "ports_down_dead_link": ports_down_dead_link,
     "short_frames_link_loss": short_frames_link_loss,
     "moved_behind_step": moved_behind_step,
+    "sync_loss_position": sync_loss_position,
+    "moved_close": moved_close,
+    "clock_loss_early": clock_loss_early,
 }
 
 
