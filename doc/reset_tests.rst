@@ -112,6 +112,12 @@ at the reset and exactly one started in the first cycle after it. For a
 ``tx_clk`` reset it reports how many TX cycles after the release each port
 took its first packet word.
 
+In every case the testbench also times each high and low phase of both
+``asic_clk_out`` pins, and a phase shorter than 12.4 ns (one core cycle, with
+room for the oscillator's offset) fails the case. This is aimed at the core
+reset, which must not cut a clock pulse short. A clock that is stretched or
+held low passes.
+
 With ``+bad_reset_accept`` the testbench forces transfers during the
 power-on reset: every receiver's ``request_accept``, port 0's ``pkt_valid``
 and ``pkt_ready``, request word 0 of the register block, and a write into the

@@ -80,6 +80,16 @@ module tb_top #(
       .lane     (lane[4 * a +: 4]));
   end
 
+  // ASIC CLOCK PHASES
+  for (genvar g = 0; g < 2; g++) begin : g_asic_clock
+    realtime last_edge = -1.0;
+
+    always @(asic_clk[g]) begin
+      if (last_edge >= 0.0 && !$isunknown(asic_clk[g])) check_asic_phase(g, !asic_clk[g], $realtime - last_edge);
+      last_edge = $realtime;
+    end
+  end
+
   // PHYS
   for (genvar p = 0; p < 3; p++) begin : g_phy
     tb_rgmii_phy #(.PORT(p), .PPM(p == 0 ? 100.0 : (p == 1 ? -100.0 : 0.0))) phy (

@@ -12,6 +12,25 @@ package tb_top_pkg;
   int hb_period = 64;
   int reset_period = 64;                  // HB_PERIOD of the board's first frame
 
+  // ASIC CLOCKS
+  // A phase may be stretched or held low, never shorter than one core cycle (12.5 ns). The limit
+  // leaves room for the oscillator's 50 ppm and nothing else, because the PLL models have no jitter.
+  localparam realtime ASIC_PHASE_MIN_NS = 12.4;
+
+  int      asic_clock_errors;
+  longint  asic_phases [2];
+  realtime asic_shortest [2] = '{1.0e9, 1.0e9};
+
+  function automatic void check_asic_phase(input int group, input bit high, input realtime length);
+    asic_phases[group]++;
+    if (length < asic_shortest[group]) asic_shortest[group] = length;
+    if (length >= ASIC_PHASE_MIN_NS) return;
+    asic_clock_errors++;
+    if (asic_clock_errors <= 10)
+      $display("[%0t] asic_clk_out[%0d]: %s phase of %.3f ns, shorter than one core cycle", $realtime, group,
+               high ? "high" : "low", length);
+  endfunction
+
   // timing schedule of the case, in reference time
   realtime boundary_time [$];
   longint  boundary_count [$];
@@ -502,7 +521,9 @@ package tb_top_pkg;
              replies_seen, requests_sent - requests_dropped, frames_cut, stored_matched, stored_unexpected, stored_missing);
     $display("case %s: %0d register replies wrong or on the wrong port, %0d of %0d reads checked", name,
              reply_errors, reads_checked, read_expected.num());
-    return reply_errors + (read_expected.num() - reads_checked) + packets_failed + missing + frames_bad + command_errors +
+    $display("case %s: %0d short ASIC clock phases, %0d/%0d phases, shortest %.3f/%.3f ns", name,
+             asic_clock_errors, asic_phases[0], asic_phases[1], asic_shortest[0], asic_shortest[1]);
+    return asic_clock_errors + int'(asic_phases[0] == 0 || asic_phases[1] == 0) + reply_errors + (read_expected.num() - reads_checked) + packets_failed + missing + frames_bad + command_errors +
            int'(requests_sent - requests_dropped != replies_seen) +
            stored_unexpected + stored_missing + rate_report(name);
   endfunction

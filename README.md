@@ -26,8 +26,9 @@ dispatch in `doc/dispatch_check.rst`. Records of decisive runs are in `runs/`.
 one line `checks: N passed, M failed`: Verilator and Yosys `read_slang` lint,
 the two files the Yosys lint and synthesis must refuse, the model tests
 (pytest), the model's case checks, the seven unit testbenches, the top-level
-testbench against the model on 31 short cases (among them a domain reset of
-each clock domain and a link reset), on one deliberately wrong expected
+testbench against the model on 40 short cases (among them a domain reset of
+each clock domain and a link reset, every case also checking that no ASIC
+clock phase is shorter than a core cycle), on one deliberately wrong expected
 packet, on a stray byte in a gap, on transfers forced during reset that the
 reset checks must catch and on a renamed dispatcher state that must stop its
 build, the four status register cases (`doc/status_tests.rst`), the pin plan check and its rejected bad plans,
@@ -150,6 +151,15 @@ not on the merged tree:
 
 Misses and parts not built:
 
+- Four top-level checks fail on the present RTL and stay in `make top-test`
+  until the RTL is mended: `sync_loss_position` (a sync loss leaves service
+  one or more samples late, and frame 1 lacks ASIC 4's mask bit),
+  `moved_close` (two moves 5 or 6 samples apart lose sample 4 of the first
+  moved frame on every link, and the estimates of two later frames differ),
+  `clock_loss_early` (the frame before a clock loss at sample 2 carries mask
+  0xFF and loses its last four samples) and the ASIC clock check of
+  `reset_core` (the core reset cuts a high phase of both ASIC clocks to
+  0 ns).
 - Three of four seeds of `f5ea738` miss `tx_clk` (121.5-124.2 MHz) and seed 1
   misses `core_clk` (74.4 MHz), so the release rule and the margin of 5% are
   not met. The registers of `eac7c1a` for the network settings compare, the
