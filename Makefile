@@ -66,7 +66,7 @@ model-test:
 # Each check runs in its own make with its own log. Checks that share build
 # outputs are ordered, the rest run side by side.
 UNIT_TESTS = cm-test link-test zs-test fb-test eth-test timing-test reg-test
-CHECKS = lint-verilator lint-yosys lint-yosys-bad model-test model-check model-selftest model-crc $(UNIT_TESTS) \
+CHECKS = lint-verilator lint-yosys lint-yosys-bad model-test model-cases model-check model-selftest model-crc $(UNIT_TESTS) \
          top-build top-test status-top-test top-test-bad top-reset-bad top-trace-bad top-wire-bad flow-pins flow-pins-bad mutants flow-synth flow-pack
 CHECK_JOBS ?= 6
 
