@@ -554,8 +554,10 @@ module packet_dispatch
       chosen       <= turn;
       chosen_valid <= 1'b0;
       for (int j = 2; j >= 0; j--) begin
+        logic [2:0] offset;                 // three bits, because turn 2 plus 2 must not wrap to 0
         logic [1:0] port;
-        port = (2'(j) + turn >= 2'd3) ? 2'(j) + turn - 2'd3 : 2'(j) + turn;
+        offset = 3'(j) + 3'(turn);
+        port   = 2'((offset >= 3'd3) ? offset - 3'd3 : offset);
         if (eligible[port]) begin
           chosen       <= port;
           chosen_valid <= 1'b1;
