@@ -86,14 +86,18 @@ module eth_tx (
 
   assign pkt_sent = sent_pipe[SENT_DELAY-1] && port_up;
 
-  // One RAM per slot keeps a multiplexer off the slow block RAM output.
+  // One RAM per slot keeps a multiplexer off the slow block RAM output. A slot is read only for a
+  // data frame, because during any other frame the dispatcher may be writing the read slot.
   logic [1:0][31:0] slot_word;
+  logic             slot_rd_en;
+
+  assign slot_rd_en = word_rd_en && kind == KIND_DATA;
 
   for (genvar i = 0; i < 2; i++) begin : g_slot
     sdp_ram #(.WIDTH(32), .DEPTH(512)) slot_ram (
       .wr_clk(clk), .wr_en(accept && write_slot == 1'(i) && !tpc_pkg::at_least(16'(write_count), 16'(SLOT_WORDS))),
       .wr_addr(write_count), .wr_data(pkt_data),
-      .rd_clk(clk), .rd_en(word_rd_en && read_slot == 1'(i)), .rd_addr(word_addr), .rd_data(slot_word[i]));
+      .rd_clk(clk), .rd_en(slot_rd_en && read_slot == 1'(i)), .rd_addr(word_addr), .rd_data(slot_word[i]));
   end
 
   // Every held packet is dropped when the link goes down.
