@@ -303,3 +303,12 @@ Left out
   what the unsent-count invariant checks, and the frame builder testbench and
   the top-level cases check in simulation that the packets of each frame
   return exactly the rows that its writer claimed.
+* ``PORT_ENABLE``. A port's ``port_up`` in the models is its link, with the
+  enable bit always set. In the RTL a cleared bit makes the port down for the
+  choice, the checks and the resend queue, while the stream to the port goes
+  on and the port still sends what it holds. The port stays lost until its
+  own count of those packets is zero, so no late sent report is taken for a
+  new packet.
+* The port choice. The cycle model takes the lowest eligible port, which
+  covers every choice that ``turn`` and the token buckets make, so it cannot
+  show a rotation that never offers a port.

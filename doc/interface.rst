@@ -1045,8 +1045,11 @@ Ethernet ports and the stored packet
    * - ``PORT_ENABLE`` bit cleared while the port holds packets
      - The dispatcher treats the port as down and gives its packets to
        another port. The port itself stays up and still sends the packets it
-       holds, so they can arrive twice. It still answers ARP and register
-       requests.
+       holds, so they can arrive twice. A packet that is being handed to the
+       port is still taken whole. The port sends only whole packets, and
+       it still answers ARP and register requests. Once the bit is set
+       again, the port is given new packets only after every packet it held
+       has left.
      - none
    * - Network settings change while frames start
      - A frame starting at the pins 0.2 µs or more after the boundary tick

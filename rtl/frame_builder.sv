@@ -28,6 +28,7 @@ module frame_builder
   input  logic [2:0]          pkt_ready,
   input  logic [2:0]          pkt_sent,
   input  logic [2:0]          port_up,
+  input  logic [2:0]          port_enable = 3'b111,
 
   output logic                frame_sent,      // tx_clk pulses
   output logic                frame_overflow,
@@ -153,6 +154,7 @@ module frame_builder
     .pkt_ready     (pkt_ready),
     .pkt_sent      (pkt_sent),
     .port_up       (port_up),
+    .port_enable   (port_enable),
     .busy          (tx_busy),
     .frame_sent    (frame_sent),
     .frame_overflow(frame_overflow),

@@ -26,6 +26,7 @@ module packet_dispatch
   input  logic [2:0]          pkt_ready,
   input  logic [2:0]          pkt_sent,
   input  logic [2:0]          port_up,
+  input  logic [2:0]          port_enable,
 
   output logic                busy,          // rows or frames still held
   output logic                frame_sent,
@@ -122,18 +123,22 @@ module packet_dispatch
 
   // PORTS
   // The ports' flags are registered on entry, because the ports lie across the device and the
-  // flags feed the port choice.
-  logic [2:0]       ready_in, sent_in, up_in;
+  // flags feed the port choice. A port whose enable bit is clear counts as down for the choice
+  // and the checks, but its stream is cut only when its link goes down, because the port itself
+  // stays up and sends whatever it has taken.
+  logic [2:0]       ready_in, sent_in, up_in, link_in;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       ready_in <= '0;
       sent_in  <= '0;
       up_in    <= '0;
+      link_in  <= '0;
     end else begin
       ready_in <= pkt_ready;
       sent_in  <= pkt_sent;
-      up_in    <= port_up;
+      up_in    <= port_up & port_enable;
+      link_in  <= port_up;
     end
 
   logic [2:0][1:0]  slot_count;
@@ -640,7 +645,7 @@ module packet_dispatch
   logic stream_end, stream_abort, stream_at_end;
   logic [9:0] stream_before_end;
   assign stream_end   = state == D_STREAM && stream_at_end;
-  assign stream_abort = state == D_STREAM && !up_in[stream_port];
+  assign stream_abort = state == D_STREAM && !link_in[stream_port];
 
   // The read enable is registered a cycle ahead, because it fans out to every derandomizer block.
   logic stream_body;
@@ -665,7 +670,7 @@ module packet_dispatch
       out_valid <= {out_valid[READ_DELAY-2:0], state == D_STREAM && !stream_abort};
       out_last  <= {out_last[READ_DELAY-2:0], stream_end};
       for (int i = 0; i < 3; i++) begin
-        pkt_valid[i] <= out_valid[READ_DELAY-1] && out_port[READ_DELAY-1] == 2'(i) && up_in[i];
+        pkt_valid[i] <= out_valid[READ_DELAY-1] && out_port[READ_DELAY-1] == 2'(i) && link_in[i];
         pkt_last[i]  <= out_last[READ_DELAY-1];
       end
     end
@@ -857,6 +862,27 @@ module packet_dispatch
       endcase
     end
 
+  // PORT HOLDINGS
+  // A disabled port still sends the packets that it holds after their records have gone to the
+  // resend queue, and reports them sent. The port's own packets are counted until its link goes
+  // down, and a lost port stays lost until they have left, so that no late report is taken for a
+  // packet handed to it after its enable bit is set again.
+  logic [2:0][1:0] port_holds;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) port_holds <= '0;
+    else
+      for (int i = 0; i < 3; i++)
+        if (!link_in[i]) port_holds[i] <= '0;
+        else             port_holds[i] <= port_holds[i] + 2'(token_take[i]) - 2'(sent_in[i] && port_holds[i] != '0);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    for (int i = 0; i < 3; i++)
+      if (!rst && link_in[i] && token_take[i] && port_holds[i] == 2'd2 && !sent_in[i])
+        $error("packet_dispatch: port %0d given a third packet", i);
+`endif
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       slot_count <= '0;
@@ -866,7 +892,7 @@ module packet_dispatch
       port_up_q <= up_in;
       for (int i = 0; i < 3; i++) begin
         if (port_up_q[i] && !up_in[i]) lost[i] <= 1'b1;
-        else if (lost[i] && slot_count[i] == 2'd0) lost[i] <= 1'b0;
+        else if (lost[i] && slot_count[i] == 2'd0 && port_holds[i] == 2'd0) lost[i] <= 1'b0;
 
         if (slot_shift[i] && !token_take[i])      slot_count[i] <= slot_count[i] - 1'b1;
         else if (token_take[i] && !sent_ok[i])    slot_count[i] <= slot_count[i] + 1'b1;

@@ -359,7 +359,7 @@ module tpc_top
     .zs_loss_valid(zs_loss_valid), .zs_loss_frame(zs_loss_frame), .zs_loss_take(zs_loss_take),
     .owed_refused(owed_refused), .core_block(domain_block[2]), .tx_clk(tx_clk), .tx_rst(builder_tx_rst), .tx_block(domain_block[3]),
     .pkt_valid(pkt_valid), .pkt_data(pkt_data), .pkt_last(pkt_last), .pkt_ready(pkt_ready),
-    .pkt_sent(pkt_sent), .port_up(port_up & port_enable_tx),
+    .pkt_sent(pkt_sent), .port_up(port_up), .port_enable(port_enable_tx),
     .frame_sent(frame_sent), .frame_overflow(frame_overflow), .packet_resent(packet_resent));
 
   // ETHERNET PORTS
