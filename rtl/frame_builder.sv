@@ -28,7 +28,7 @@ module frame_builder
   input  logic [2:0]          pkt_ready,
   input  logic [2:0]          pkt_sent,
   input  logic [2:0]          port_up,
-  input  logic [2:0]          port_enable = 3'b111,
+  input  logic [2:0]          port_enable,
 
   output logic                frame_sent,      // tx_clk pulses
   output logic                frame_overflow,

@@ -54,7 +54,7 @@ module tb_frame_builder;
     .zs_loss_valid(zs_loss_valid), .zs_loss_frame(zs_loss_frame), .zs_loss_take(zs_loss_take),
     .owed_refused(owed_refused), .tx_clk(tx_clk), .tx_rst(tx_rst),
     .pkt_valid(pkt_valid), .pkt_data(pkt_data), .pkt_last(pkt_last),
-    .pkt_ready(pkt_ready), .pkt_sent(pkt_sent), .port_up(port_up),
+    .pkt_ready(pkt_ready), .pkt_sent(pkt_sent), .port_up(port_up), .port_enable(3'b111),
     .frame_sent(frame_sent), .frame_overflow(frame_overflow), .packet_resent(packet_resent)
   );
 
