@@ -103,6 +103,28 @@ Check                                       Result
 top-level cases                             20 of 20 pass, and the second request
 ==========================================  ======================================
 
+The committed tests of the three faults fail on ``886515d`` and pass after
+the mends:
+
+======================  ================================  ================================
+Test                    before                            after
+======================  ================================  ================================
+``port_turn_loss``      fails: 74 matched, 8 wrong,       passes: 82 matched, ports
+                        8 missing, ports 40/40/14         30/50/14
+``port_turn_balance``   fails: 76 matched, 2 wrong,       passes: 80 matched, ports
+                        4 missing, ports 40/35/7          37/41/7
+``port_enable_stream``  fails: 78 matched, 4 wrong,       passes: 82 matched, 22 of 22
+                        4 missing                         replies
+``make eth-test``       stops on the slot RAM check       passes, 36,631 and 36,160 checks
+                        (address 4 of slot 1)             on seeds 1 and 2
+======================  ================================  ================================
+
+The first version of the builder's new enable input had a default of all
+ones, which the synthesized netlist drops. ``make fb-netlist`` then saw every
+port disabled and no packet left (``count 00001388: 0 of 23 packets``). The
+input now has no default and the builder testbench ties it high, and
+``make fb-netlist`` passes its five runs with the port words of the RTL.
+
 The top-level cases were ``status_ports`` (clears ``PORT_ENABLE`` bit 0 for
 two frames), ``port_down``, ``ports_down_dead_link``,
 ``short_frames_link_loss``, ``register_ports`` with and without the second
