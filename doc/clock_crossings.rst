@@ -480,7 +480,7 @@ that domain, has no reset.
    * - X69
      - ``core_clk``, ``timing.heartbeat.epoch``
      - word clock, ``g_asic[a].link.epoch_sync``
-     - two-flop synchronizer of a level, taken by a lane three samples or more after it flips
+     - two-flop synchronizer of a level, each change counted by the lanes three samples or more before they take it
      - ``link_rx.sv``
      - 45 (S)
 

@@ -567,15 +567,14 @@ run (run record Moved behind).
        the epoch of the sample's frame (specification, Moved boundaries). The
        generator flips the epoch at every move whose jump is not a multiple
        of 128, and it crosses to the word clock as a level (X69). A lane
-       takes the new epoch only at the first good frame that breaks its tag
-       sequence. Taking it when the level arrives, as first proposed, would
-       not fix the case, because record 5124 is written about 2.5 samples
-       after the boundary and would carry the new epoch. Two moves closer
-       than the first good record of the new numbering (about six samples)
-       leave the lanes one flip behind for the first move, so its samples
-       after the window read invalid and stale records can match in the
-       second. The messages of the timing system are never that close in
-       the cases.
+       counts the flips that it owes and takes one only at each good frame
+       that breaks its tag sequence. Taking the level when it arrives, as
+       first proposed, would not fix the case, because record 5124 is
+       written about 2.5 samples after the boundary and would carry the new
+       epoch. Taking the level at the first frame of the new numbering
+       would skip the first of two moves closer than that frame (about six
+       samples), and the first moved frame would lose its samples after the
+       window on every lane whose frame comes after the second flip.
      - Case ``moved_behind_crc`` (``HB_PERIOD`` 512, and at 64 with a count
        step of two, jump 123), with CRC errors on every lane at samples 3
        and 4 of the moved frame and the pads of one lane at 1023 in the last

@@ -318,15 +318,23 @@ when the epoch of its record equals that of the sample's frame:
   the samples and does not flip it.
 * The epoch travels with the sample record through the sequencer's ring to
   the skew buffers, and crosses to the word clock of every link as a level.
-* A lane writes its own epoch into each record. It takes the core's epoch at
-  the first good frame whose tag is not the expected one, which is the first
-  frame of the new numbering. The records of the old numbering that arrive
-  after the flip, up to four samples of them, keep the old epoch.
-* A lane that is not trained follows the core's epoch at once.
+* A lane writes its own epoch into each record. It counts the flips of the
+  core's epoch that it has not yet taken, and at each good frame whose tag
+  is not the expected one, which is the first frame of a new numbering, it
+  takes one of them by flipping its own epoch. The records of the old
+  numbering that arrive after the flip, up to four samples of them, keep the
+  old epoch.
+* A lane that is not trained follows the core's epoch at once and owes no
+  flip.
 
 The epoch cannot be taken from the core at the flip itself, because the
 records of the last samples before the move arrive up to four samples after
-the boundary (Skew buffer, latency table) and would carry the new epoch.
+the boundary (Skew buffer, latency table) and would carry the new epoch. Nor
+can a lane take the core's level at the first frame of the new numbering.
+That frame arrives up to eight samples after the boundary, and two messages
+45 reference cycles apart can flip the level again before it, so the lane
+would skip the epoch of the first move and lose the samples of that moved
+frame after its window.
 
 The samples just before a move can lose their records too. They are read up
 to ``SKEW_WINDOW - 1`` samples after the boundary, while the new numbering

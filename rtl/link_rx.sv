@@ -316,19 +316,37 @@ module link_rx #(
   // RECORD EPOCH
   // The core flips its epoch at a move, but the ASICs keep their old numbering
   // for three or four samples more, and those records arrive after the flip.
-  // A lane therefore takes the new epoch only at the first good frame that
-  // breaks its tag sequence, which is the first one of the new numbering. An
-  // untrained lane follows the core at once.
-  logic       epoch_word;
-  logic [3:0] lane_epoch;
+  // A lane therefore counts the flips that it still owes and takes one of
+  // them at each good frame that breaks its tag sequence, which is the first
+  // one of a new numbering. The count is needed because the second of two
+  // moves about six samples apart can flip the level before the first new
+  // numbering arrives. An untrained lane follows the core at once.
+  logic            epoch_word, epoch_last;
+  logic [3:0]      lane_epoch, epoch_take;
+  logic [3:0][1:0] epoch_owed;               // flips not yet taken
 
   sync_bit epoch_sync (.clk(word_clk), .rst(word_rst), .d(epoch), .q(epoch_word));
 
+  for (genvar k = 0; k < 4; k++) begin : g_epoch
+    assign epoch_take[k] = trained[k] && frame_valid[k] && frame_jump[k] && epoch_owed[k] != 0;
+  end
+
   always_ff @(posedge word_clk or posedge word_rst)
-    if (word_rst) lane_epoch <= '0;
-    else
+    if (word_rst) begin
+      epoch_last <= 1'b0;
+      lane_epoch <= '0;
+      epoch_owed <= '0;
+    end else begin
+      epoch_last <= epoch_word;
       for (int k = 0; k < 4; k++)
-        if (!trained[k] || (frame_valid[k] && frame_jump[k])) lane_epoch[k] <= epoch_word;
+        if (!trained[k]) begin
+          lane_epoch[k] <= epoch_word;
+          epoch_owed[k] <= '0;
+        end else begin
+          if (epoch_take[k]) lane_epoch[k] <= !lane_epoch[k];
+          epoch_owed[k] <= epoch_owed[k] + 2'(epoch_word != epoch_last) - 2'(epoch_take[k]);
+        end
+    end
 
   for (genvar k = 0; k < 4; k++) begin : g_record
     always_ff @(posedge word_clk)
