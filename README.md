@@ -236,11 +236,8 @@ Weaknesses found by the work:
   frames where the RTL drops it. Cancel packets are checked in the builder
   run only. The descriptor has no spare bit, so a cancel is coded as restart
   and gap together.
-- Two moved boundaries closer than about six samples leave a lane one epoch
-  behind, which loses a sample and reopens the stale match of row A16. The
-  tail rule blanks only samples before a move and does not change this. The
-  model takes a timing message at the nearest sample, while the RTL stretches
-  the last sample for a message up to 18 core cycles late.
+- The model takes a timing message at the nearest sample, while the RTL
+  stretches the last sample for a message up to 18 core cycles late.
 - At a loss-of-lock core reset the ARP handshake has a narrow race, not
   proven safe. A stored send whose port never comes up waits, and holds
   later sends, as the specification says.
