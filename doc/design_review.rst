@@ -578,7 +578,8 @@ run (run record Moved behind).
      - Case ``moved_behind_crc`` (``HB_PERIOD`` 512, and at 64 with a count
        step of two, jump 123), with CRC errors on every lane at samples 3
        and 4 of the moved frame and the pads of one lane at 1023 in the last
-       sample before the move, compared with the model.
+       sample before the move, compared with the model. Case
+       ``moved_close`` for the lane's count of owed flips.
    * - A17
      - Moved boundaries, worked with no fault found beyond A16. Against
        ``asic_command`` we worked a command started in ``n - 1`` (the line is

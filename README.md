@@ -151,11 +151,9 @@ not on the merged tree:
 
 Misses and parts not built:
 
-- Four top-level checks fail on the present RTL and stay in `make top-test`
+- Three top-level checks fail on the present RTL and stay in `make top-test`
   until the RTL is mended: `sync_loss_position` (a sync loss leaves service
   one or more samples late, and frame 1 lacks ASIC 4's mask bit),
-  `moved_close` (two moves 5 or 6 samples apart lose sample 4 of the first
-  moved frame on every link, and the estimates of two later frames differ),
   `clock_loss_early` (the frame before a clock loss at sample 2 carries mask
   0xFF and loses its last four samples) and the ASIC clock check of
   `reset_core` (the core reset cuts a high phase of both ASIC clocks to
