@@ -151,11 +151,9 @@ not on the merged tree:
 
 Misses and parts not built:
 
-- Four top-level checks fail on the present RTL and stay in `make top-test`
+- Three top-level checks fail on the present RTL and stay in `make top-test`
   until the RTL is mended: `sync_loss_position` (a sync loss leaves service
   one or more samples late, and frame 1 lacks ASIC 4's mask bit),
-  `moved_close` (two moves 5 or 6 samples apart lose sample 4 of the first
-  moved frame on every link, and the estimates of two later frames differ),
   `clock_loss_early` (the frame before a clock loss at sample 2 carries mask
   0xFF and loses its last four samples) and the ASIC clock check of
   `reset_core` (the core reset cuts a high phase of both ASIC clocks to
@@ -246,11 +244,8 @@ Weaknesses found by the work:
   frames where the RTL drops it. Cancel packets are checked in the builder
   run only. The descriptor has no spare bit, so a cancel is coded as restart
   and gap together.
-- Two moved boundaries closer than about six samples leave a lane one epoch
-  behind, which loses a sample and reopens the stale match of row A16. The
-  tail rule blanks only samples before a move and does not change this. The
-  model takes a timing message at the nearest sample, while the RTL stretches
-  the last sample for a message up to 18 core cycles late.
+- The model takes a timing message at the nearest sample, while the RTL
+  stretches the last sample for a message up to 18 core cycles late.
 - At a loss-of-lock core reset the ARP handshake has a narrow race, not
   proven safe. A stored send whose port never comes up waits, and holds
   later sends, as the specification says.
