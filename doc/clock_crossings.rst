@@ -483,6 +483,18 @@ that domain, has no reset.
      - two-flop synchronizer of a level, taken by a lane three samples or more after it flips
      - ``link_rx.sv``
      - 45 (S)
+   * - X70
+     - word clock, ``g_asic[a].link.out_of_sync``
+     - ``core_clk``, ``timing.g_loss[a].loss_sync``
+     - two-flop synchronizer of a level
+     - ``timing_core.sv``
+     - 12.5 (S)
+   * - X71
+     - word clock, ``g_asic[a].link.loss_slot``
+     - ``core_clk``, ``timing.loss_slot``
+     - data held while X70 is high, taken on the edge after its rise is seen
+     - ``timing_core.sv``
+     - 12.5 (S), data 25 (H)
 
 Bounds
 ------
@@ -511,6 +523,11 @@ includes clock-to-output and setup but no clock insertion delay.
   in time whatever the answer's own delay. The word side takes each lane
   word twice on consecutive cycles and hands it over only when both takes
   agree, because a link reset asserts without regard to the word clock.
+  The loss slot of X71 loads on the word-clock edge that raises
+  ``out_of_sync`` and holds until the link has trained again, tens of
+  microseconds later. It has no reset, so a link reset clears the level but
+  leaves the slot alone. The core takes the slot on the edge after its
+  second synchronizer flop shows the rise, so the same 25 ns apply.
 * H, data under a toggle handshake. The data changes at the source edge that
   flips the toggle and is first used one destination edge after the second
   synchronizer flop, that is two destination periods after the toggle is
@@ -660,7 +677,7 @@ Pair                                        Bound (ns)  Set by
 ``rgmii_rxc[n]`` to ``core_clk``            8.0         X32, X64
 ``rgmii_rxc[n]`` to ``tx_clk``              8.0         X22, X23, X28, X30, X56, X65
 ``tx_clk`` to ``rgmii_rxc[n]``              8.0         X29, X31, X66
-word clock to ``core_clk``                  12.5        X17, X24, X25, X64
+word clock to ``core_clk``                  12.5        X17, X24, X25, X64, X70, X71
 ``core_clk`` to word clock                  45          X7, X8, X69
 ``ref_clk_in`` to ``osc_clk_in``            12.5        X14
 ``osc_clk_in`` to ``core_clk``              12.5        X1, X15, X50

@@ -10,6 +10,8 @@ module link_rx #(
   output logic            ready,
   output logic [3:0]      crc_error,
   output logic            sync_lost,
+  output logic            out_of_sync,         // lost sync while ready, until trained again
+  output logic [5:0]      loss_slot,           // slot of the frame that lost it, held
   output logic [3:0][17:0] lane_status,        // word clock, per lane
 
   // SKEW BUFFER WRITE PORT
@@ -216,6 +218,30 @@ module link_rx #(
       if (restart)                   loss_holdoff <= 2'd3;
       else if (loss_holdoff != 2'd0) loss_holdoff <= loss_holdoff - 1'b1;
     end
+
+  // LOSS SLOT
+  // The core ties a sync loss to the sample of the lane's fourth bad frame,
+  // whose slot it takes when out_of_sync rises. The slot changes only with
+  // that rise and is held until the link has trained again, so it has no
+  // reset. The losing lane's frame_tag holds the expected tag of that frame.
+  logic       loss_start;
+  logic [5:0] losing_slot;
+
+  assign loss_start = restart && ready && !out_of_sync;
+
+  always_comb begin
+    losing_slot = frame_tag[0][5:0];
+    for (int k = 3; k >= 0; k--)
+      if (sync_loss[k]) losing_slot = frame_tag[k][5:0];
+  end
+
+  always_ff @(posedge word_clk or posedge word_rst)
+    if (word_rst)        out_of_sync <= 1'b0;
+    else if (loss_start) out_of_sync <= 1'b1;
+    else if (ready)      out_of_sync <= 1'b0;
+
+  always_ff @(posedge word_clk)
+    if (loss_start) loss_slot <= losing_slot;
 
   // WRITER
   // Lanes take turns, the lowest waiting lane first. A lane holds the port

@@ -17,6 +17,8 @@ module sequencer
   input  logic        clock_switch,
 
   input  logic [7:0]  link_ready,                // synchronized
+  input  logic [7:0]  link_lost = '0,            // one cycle, sync lost at loss_slot
+  input  logic [7:0][5:0] loss_slot = '0,
   input  settings_t   settings_shadow,
 
   output slot_t       slot,
@@ -68,8 +70,8 @@ module sequencer
   settings_t   settings_staged;
 
   // SAMPLE RECORDS
-  // Link readiness travels with the sample, so a link that loses sync leaves
-  // service at the processing sample of its loss, not a skew window earlier.
+  // Link readiness travels with the sample, so a link that leaves service
+  // does so in processing time, not a skew window earlier.
   logic [7:0] ready_held;
 
   always_ff @(posedge clk or posedge rst)
@@ -170,11 +172,43 @@ module sequencer
       switch_seen <= 1'b1;
     end
 
+  // SYNC LOSS
+  // A link that loses sync leaves service at the sample of its fourth bad
+  // frame, but the records written until the loss reaches the core still
+  // show it ready. Up to the first record written after the loss, a record
+  // from the loss slot on therefore reads as not ready. The slots are
+  // compared modulo 64, because every record read in that time lies within
+  // 32 samples of the loss.
+  logic [7:0][5:0] loss_from;
+  logic [7:0][5:0] loss_distance;                // record slot less the loss slot
+  logic [5:0]      loss_ticks [8];               // ticks until the last covered record is read
+  logic [7:0]      ready_read;
+
+  always_comb
+    for (int link = 0; link < 8; link++) loss_distance[link] = record_out.sample[5:0] - loss_from[link];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      loss_from  <= '0;
+      ready_read <= '0;
+      for (int link = 0; link < 8; link++) loss_ticks[link] <= '0;
+    end else
+      for (int link = 0; link < 8; link++) begin
+        if (link_lost[link]) begin
+          loss_from[link]  <= loss_slot[link];
+          loss_ticks[link] <= (tick && started) ? skew : skew + 1'b1;
+        end else if (tick && started && loss_ticks[link] != 0) begin
+          loss_ticks[link] <= loss_ticks[link] - 1'b1;
+        end
+
+        ready_read[link] <= record_out.ready[link] && !(loss_ticks[link] != 0 && !loss_distance[link][5]);
+      end
+
   // LINK SERVICE
   service_manager service (
     .clk               (clk),
     .rst               (rst),
-    .link_ready        (record_out.ready),
+    .link_ready        (ready_read),
     .clock_switch      (clock_switch && started),
     .proc_tick         (proc_tick),
     .proc_frame_start  (record_out.frame_start),

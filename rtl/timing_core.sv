@@ -42,6 +42,8 @@ module timing_core
 
   // LINKS AND SETTINGS
   input  logic [7:0]         link_ready,         // word clock domains
+  input  logic [7:0]         link_out_of_sync,   // word clock domains
+  input  logic [7:0][5:0]    link_loss_slot,     // word clock domains, held while out of sync
   input  logic [7:0]         link_injected,      // core domain, counts as ready
   input  settings_t          settings_shadow,
   output settings_t          settings,
@@ -157,6 +159,28 @@ module timing_core
     if (core_rst) injected <= '0;
     else          injected <= {injected[0], link_injected};
 
+  // The loss slot is taken on the edge after the synchronized out_of_sync
+  // shows its rise, two core cycles or more after the slot last changed. An
+  // injected link ignores the loss, as it ignores its readiness.
+  logic [7:0]      out_of_sync, out_of_sync_last, link_lost;
+  logic [7:0][5:0] loss_slot;
+
+  for (genvar link = 0; link < 8; link++) begin : g_loss
+    sync_bit loss_sync (.clk(core_clk), .rst(core_rst), .d(link_out_of_sync[link]), .q(out_of_sync[link]));
+  end
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      out_of_sync_last <= '0;
+      link_lost        <= '0;
+      loss_slot        <= '0;
+    end else begin
+      out_of_sync_last <= out_of_sync;
+      link_lost        <= out_of_sync & ~out_of_sync_last & ~injected[1];
+      for (int link = 0; link < 8; link++)
+        if (out_of_sync[link] && !out_of_sync_last[link]) loss_slot[link] <= link_loss_slot[link];
+    end
+
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
       settle       <= '0;
@@ -224,6 +248,8 @@ module timing_core
     .epoch             (epoch),
     .clock_switch      (clock_switch),
     .link_ready        (ready | injected[1]),
+    .link_lost         (link_lost),
+    .loss_slot         (loss_slot),
     .settings_shadow   (settings_shadow),
     .slot              (slot),
     .frame_info        (frame_info),

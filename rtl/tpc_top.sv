@@ -146,7 +146,8 @@ module tpc_top
 `else
   // TIMING, RESETS AND SEQUENCING
   logic               core_rst, tx_rst;
-  logic [7:0]         link_rst, link_ready;
+  logic [7:0]         link_rst, link_ready, link_out_of_sync;
+  logic [7:0][5:0]    link_loss_slot;
   logic [1:0]         asic_cmd;
   logic               asic_clk_toggle;
   settings_t          settings_shadow, settings;
@@ -189,7 +190,8 @@ module tpc_top
     .word_request_left(word_request_left), .word_request_right(word_request_right),
     .rx_stopped(rx_stopped), .domain_block(domain_block), .watchdog_block(watchdog_block),
     .timing_data(timing_data_in), .use_local(use_local),
-    .link_ready(link_ready), .link_injected(inject_enable), .settings_shadow(settings_shadow), .settings(settings),
+    .link_ready(link_ready), .link_out_of_sync(link_out_of_sync), .link_loss_slot(link_loss_slot),
+    .link_injected(inject_enable), .settings_shadow(settings_shadow), .settings(settings),
     .table_write_in(table_write_in), .table_write(table_write),
     .slot(slot), .frame_info(frame_info), .slot_clock_switch(slot_clock_switch),
     .slot_stale(slot_stale), .slot_epoch(slot_epoch), .epoch(epoch),
@@ -300,6 +302,7 @@ module tpc_top
     link_rx #(.ASIC(asic)) link (
       .eclk(eclk), .word_clk(word_clk), .word_rst(word_rst), .lane(lane_in[4 * asic +: 4]), .epoch(epoch),
       .ready(link_ready[asic]), .crc_error(crc_error[asic]), .sync_lost(sync_lost[asic]),
+      .out_of_sync(link_out_of_sync[asic]), .loss_slot(link_loss_slot[asic]),
       .lane_status(lane_status[asic]),
       .buf_data_we(buf_data_we), .buf_data_addr(buf_data_addr), .buf_data(buf_data),
       .buf_tag_we(buf_tag_we), .buf_tag_addr(buf_tag_addr), .buf_tag_record(buf_tag_record));

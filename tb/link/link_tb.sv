@@ -153,6 +153,7 @@ module link_tb;
     link_rx #(.ASIC(l)) u_rx (
       .eclk(eclk), .word_clk(word_clk), .word_rst(word_rst[l]), .lane(lane_line[l]), .epoch(1'b0),
       .ready(ready[l]), .crc_error(crc_error[l]), .sync_lost(sync_lost[l]), .lane_status(),
+      .out_of_sync(), .loss_slot(),
       .buf_data_we(data_we), .buf_data_addr(data_addr), .buf_data(data),
       .buf_tag_we(tag_we), .buf_tag_addr(tag_addr), .buf_tag_record(tag_record)
     );

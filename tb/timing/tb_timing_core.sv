@@ -161,6 +161,8 @@ module tb_timing_core #(
   logic [31:0]        return_stable = 32'(RETURN_STABLE);
   logic               timing_data = 1'b0;
   logic [7:0]         link_ready = '0;
+  logic [7:0]         link_out_of_sync = '0;
+  logic [7:0][5:0]    link_loss_slot = '0;
   settings_t          settings_shadow = TEST_SETTINGS;
   settings_t          settings;
   table_write_t [7:0] table_write_in = '0;
