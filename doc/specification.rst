@@ -488,6 +488,19 @@ heartbeat generator keeps its count and free-runs on the oscillator.
 * Every frame while ``core_clk`` runs from the oscillator carries the
   local-clock flag.
 
+As on a sync loss, the links leave service from a board sample, and not when
+the processing timeline reaches the switch. That sample lies
+``SWITCH_SAMPLES`` (7) samples before the first board sample that starts
+after the switch, or ``SKEW_WINDOW - 1`` samples before it when the skew
+window is smaller than 8. The link receivers can be reset as early as the
+last reference edge, and the records of a sample are written up to 930 ns
+after it starts (Skew buffer), so every sample whose records may still have
+been in flight is out of service. The detection bound of 275 ns, 50 ns to
+the switch pulse in ``core_clk``, up to 250 ns to the next board sample and
+those 930 ns add up to 1505 ns, or 6.02 samples. The samples before the
+first one out of service keep their pads, and a frame that ends before it
+gets no mask bit for the switch.
+
 Return follows the same steps. The reference must have toggled without a gap
 for ``RETURN_STABLE`` oscillator cycles (default 1 ms) before the board
 switches back. A value of 0 acts as 1. The oscillator side takes a new

@@ -172,17 +172,31 @@ module sequencer
       switch_seen <= 1'b1;
     end
 
-  // SYNC LOSS
+  // SYNC LOSS AND CLOCK SWITCH
   // A link that loses sync leaves service at the sample of its fourth bad
   // frame, but the records written until the loss reaches the core still
   // show it ready. Up to the first record written after the loss, a record
   // from the loss slot on therefore reads as not ready. The slots are
   // compared modulo 64, because every record read in that time lies within
   // 32 samples of the loss.
+  //
+  // A clock switch is a loss of every link from SWITCH_SAMPLES before the
+  // first sample after it, because the receivers can be reset that much
+  // earlier with records still in flight. A skew window of SWITCH_SAMPLES or
+  // less starts the loss at the oldest record that is surely not yet read.
+  localparam int SWITCH_SAMPLES = 7;
+
   logic [7:0][5:0] loss_from;
   logic [7:0][5:0] loss_distance;                // record slot less the loss slot
   logic [5:0]      loss_ticks [8];               // ticks until the last covered record is read
   logic [7:0]      ready_read;
+  logic            switch_loss;
+  logic [5:0]      switch_back;
+  logic [5:0]      switch_from;
+
+  assign switch_loss = clock_switch && started;
+  assign switch_back = skew > 6'(SWITCH_SAMPLES) ? 6'(SWITCH_SAMPLES) : skew - 1'b1;
+  assign switch_from = board_sample[5:0] + {5'd0, !tick} - switch_back;
 
   always_comb
     for (int link = 0; link < 8; link++) loss_distance[link] = record_out.sample[5:0] - loss_from[link];
@@ -194,8 +208,8 @@ module sequencer
       for (int link = 0; link < 8; link++) loss_ticks[link] <= '0;
     end else
       for (int link = 0; link < 8; link++) begin
-        if (link_lost[link]) begin
-          loss_from[link]  <= loss_slot[link];
+        if (switch_loss || link_lost[link]) begin
+          loss_from[link]  <= switch_loss ? switch_from : loss_slot[link];
           loss_ticks[link] <= (tick && started) ? skew : skew + 1'b1;
         end else if (tick && started && loss_ticks[link] != 0) begin
           loss_ticks[link] <= loss_ticks[link] - 1'b1;

@@ -34,9 +34,12 @@ module service_manager (
   logic [7:0] since_loss [8];                    // boundaries, saturating
   logic [7:0] since_loss_next [8];
 
+  // A clock switch takes the links out through their readiness, from a few
+  // samples before the switch, and by the switch flag at the latest. The
+  // samples read before those still count.
   assign switch_now = switched || clock_switch;
   assign ready_now  = link_ready;
-  assign kept       = in_service & ready_now & {8{!switch_now}} &
+  assign kept       = in_service & ready_now & {8{!proc_switch}} &
                       (proc_frame_start ? link_enable : 8'hFF);
 
   // TRAINING STATE

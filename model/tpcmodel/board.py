@@ -22,6 +22,7 @@ REGISTER_LATENCY_NS = 2000.0
 REGISTER_MARGIN_NS = 1000.0
 WRITE_WINDOW_SAMPLES = 10
 SYNC_LOSS_FRAMES = 4
+SWITCH_SAMPLES = 7               # a clock switch takes the links out this many samples early
 ZS_BUFFER_WORDS = 512
 DERANDOMIZER_WORDS_PER_SAMPLE = 40   # 64 bits per core cycle, 20 cycles
 MARGIN = 0.1                     # closer than this to a limit, overflow is not predicted
@@ -231,6 +232,7 @@ class _Run:
         self.boundaries = 0              # frame starts since the start or the switch
         self.training_forced = False
         self.on_oscillator = False
+        self.next_switch_ns = None       # time at which the next clock switch is taken
         self.recovery_pads = {pad: {} for pad in scenario.watch_pads}
         self.pattern = [[None] * 32 for _ in range(PATTERN_SAMPLES)]
         self.packet = [None] * PACKET_WORDS
@@ -479,16 +481,26 @@ class _Run:
                 link.lost = True
                 link.boundaries_since_loss = 0
 
+    def _before_switch(self, time, step_ns):
+        """Whether a clock switch takes the links out of service at this sample already."""
+        if self.next_switch_ns is None:
+            return False
+        window = min(SWITCH_SAMPLES, self.skew_window - 1)
+        return time < self.next_switch_ns <= time + window * step_ns
+
     # DATA PATH
     # The engines run SKEW_WINDOW - STALE_SAMPLES steps behind the board step, so that a moved
     # boundary can still clear the valid bits of the samples before it (Moved boundaries). Frame
     # releases follow the processed step and keep their times.
-    def _data(self, step, time, frame, position, sample, frame_start, entering):
+    def _data(self, step, time, frame, position, sample, frame_start, entering, step_ns=SAMPLE_NS):
         scenario = self.scenario
         raw = scenario.raw_sample(sample + self.sample_offset)
         status = scenario.lane_status(sample + self.sample_offset)
         self._check_sync(step, status)
         in_service = np.array([link.in_service for link in self.links])
+        if self._before_switch(time, step_ns):
+            in_service[:] = False
+            entering = []
         for asic in np.flatnonzero(~in_service):
             frame.mask |= 1 << int(asic)
         valid = np.repeat(status == LANE_GOOD, 8, axis=1) & in_service[:, None]
@@ -1263,6 +1275,12 @@ class _Run:
                     back_time = None
                     switch = "return"
                     step_ns = SAMPLE_NS
+            if switch is None and not self.on_oscillator and stops:
+                self.next_switch_ns = stops[0] + LOSS_DETECT_NS
+            elif switch is None and self.on_oscillator and starts:
+                self.next_switch_ns = back_time
+            else:
+                self.next_switch_ns = None
 
             # domain resets
             while self.resets and frame is not None and not self.restart_pending \
@@ -1328,7 +1346,7 @@ class _Run:
             if position == frame.period - HEARTBEAT_LEAD:
                 self.announced.add(frame.offset + frame.start_sample + frame.period)
             frame.last_sample_time = time
-            self._data(step, time, frame, position, sample, frame_start, entering)
+            self._data(step, time, frame, position, sample, frame_start, entering, step_ns)
             self.stats.samples += 1
             position += 1
 

@@ -32,6 +32,7 @@ module tb_timing_core #(
   localparam int TIMEOUT = 80000;
   localparam real LOSS_BOUND_NS = 275.0;
   localparam real LINK_TRAIN_NS = 10000.0;
+  localparam int SWITCH_WINDOW = SKEW > 7 ? 7 : SKEW - 1;   // samples out of service before a switch
   localparam int REF_PER_FRAME = PERIOD * REF_CYCLES_PER_SAMPLE;
 
   // Data edge after the reference edge, +data_delay_ns=N to move it. With
@@ -238,6 +239,7 @@ module tb_timing_core #(
     bit [7:0]    ready;                          // links ready through the whole board sample
     bit          moved;                          // its frame started at a moved boundary
     bit          tail;                           // before a moved boundary, its slot can be taken
+    bit          before_switch;                  // within SWITCH_WINDOW before a clock switch
   } record_t;
 
   bit [7:0] board_ready_held;
@@ -432,7 +434,7 @@ module tb_timing_core #(
         fail($sformatf("board frame info %p, expected %p", dut.heartbeat.frame_info, model_info));
     end
     records.push_back('{model_sample, model_in_frame == 0, model_in_frame, model_info,
-                        board_ready_held & dut.ready, model_moved, 1'b0});
+                        board_ready_held & dut.ready, model_moved, 1'b0, 1'b0});
 
     // The tail of a moved boundary N: the sample m records back is still to be read, and is
     // stale when it lies 3 to SKEW - m - 1 slots after N.
@@ -465,6 +467,12 @@ module tb_timing_core #(
       if (dut.clock_switch) begin
         switches_pending++;
         switched_to_reference = !dut.local_last;
+        // the switch flags the record of this tick, or else the next one
+        for (int back = 1; back <= SWITCH_WINDOW; back++) begin
+          int index;
+          index = records.size() - back - (dut.heartbeat.tick ? 1 : 0);
+          if (index >= 0) records[index].before_switch = 1'b1;
+        end
       end
       local_in_advance <= dut.local_last;
     end
@@ -569,7 +577,7 @@ module tb_timing_core #(
         boundary = records[slots].frame_start;
         switch_now = switch_since_tick || (clock_switch && dut.heartbeat.started);
         // readiness recorded with the processed sample, a skew window earlier
-        ready_now = records[slots].ready;
+        ready_now = records[slots].before_switch ? 8'h00 : records[slots].ready;
         enable = boundary ? settings_shadow.link_enable : 8'hFF;
         end_of_training = 1'b0;
         if (switch_now) begin
@@ -586,7 +594,8 @@ module tb_timing_core #(
           if (boundary && since_loss[link] < 255) since_loss[link]++;
           if (end_of_training) since_loss[link] = 255;
           if (previous_service[link] && !ready_now[link] && !in_training && !switch_now) since_loss[link] = 0;
-          kept = previous_service[link] && ready_now[link] && !switch_now && enable[link];
+          kept = previous_service[link] && ready_now[link] && !dut.sequence_unit.record_out.clock_switch &&
+                 enable[link];
           expected_start[link] = boundary && !kept && ready_now[link] && enable[link] && !in_training &&
                                  since_loss[link] >= REJOIN;
           expected_service[link] = kept || expected_start[link];

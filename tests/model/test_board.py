@@ -412,3 +412,22 @@ def test_may_overflow_covers_a_close_decision_and_the_frame_after(monkeypatch, c
     turned = [count for count in expected if expected[count][0] != other[count][0]]
     unlisted = [count for count in turned if not expected[count][1]]
     assert unlisted == []
+
+
+# CLOCK SWITCH WINDOW
+# With frames of 16 samples the loss at position p is taken at position p + 2, and every link
+# is out of service from seven samples before that. A loss at position 4 reaches the last
+# sample of the frame before, one at position 5 leaves that frame whole.
+@pytest.mark.parametrize("position, mask", [(4, 0xFF), (5, 0x00)])
+def test_links_leave_service_seven_samples_before_a_switch(tmp_path, position, mask):
+    body = {"name": f"switch_window_{position}", "base": "short", "seed": 8, "first_count": FIRST_COUNT,
+            "description": "Timing clock lost early in a frame of 16 samples.",
+            "signal": {"noise": 2.0, "pulse_rate": 0.004}, "data_frames": 40,
+            "events": [{"type": "clock_loss", "frame": 8, "sample": position, "outage_us": 250,
+                        "count_offset": 0, "osc_ppm": 50}],
+            "settings": {"return_stable": 4000, "hb_period": 16, "train_heartbeats": 32}}
+    frames = fields_by_count(run_body(str(tmp_path), body))
+    loss = min(count for count in frames if frames[count][0]["flags"] & FLAG_LOCAL)
+    assert frames[loss][0]["mask"] == 0xFF
+    assert frames[loss - 1][0]["flags"] & ~FLAG_LAST == 0
+    assert frames[loss - 1][0]["mask"] == mask
