@@ -63,6 +63,12 @@ Pin behaviour
   so it has exactly 10 cycles per sample. A phase change stretches a cycle
   and never shortens it. Both outputs leave an ODDRX1F whose two data inputs
   carry the same bit, so the pin changes once per core cycle.
+* During a core reset both ASIC clocks stop low. A high phase under way when
+  the reset is asserted ends whole on the next core edge, and from then on
+  the pins stay low. The first rising edge comes on the third core edge after
+  the edge that releases the core reset, with the restarted sample timeline,
+  so the cycle that spans the reset is stretched and none is shortened. The
+  command lines go low on the same core edge as the clocks.
 * ``asic_cmd_out`` changes on the core edge that raises the ASIC clock and
   is sampled by the ASIC on the next rising edge. The image sends only SYNC
   and HEARTBEAT, always broadcast, so both command lines carry the same bits.
@@ -628,7 +634,8 @@ Bit  Domain               Seen at the interface
 ===  ===================  ==============================================================
 0    word clock, left     links 0 to 3 retrain and leave service
 1    word clock, right    links 4 to 7 retrain and leave service
-2    core                 as a core reset, this request is dropped without a reply
+2    core                 as a core reset, this request is dropped without a reply,
+                          and the ASIC clocks stop low (Pin behaviour)
 3    ``tx_clk``           frames on the wire are cut, the frame being collected is sent empty
 4    ``rx_clk[0]``        port 0 drops the frame it is receiving
 5    ``rx_clk[1]``        port 1 drops the frame it is receiving

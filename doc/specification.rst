@@ -1399,7 +1399,9 @@ core             sample numbering, engines, suppressors, the register block
                  the TX side still leave, the frame in progress and frames
                  not yet handed over send nothing, and a frame cut in
                  mid-transfer is cancelled. An open register request is
-                 dropped with its reply.
+                 dropped with its reply. The ASIC clocks and command lines
+                 stop low on a core edge and restart with the sample
+                 timeline, and no clock pulse is cut short.
 tx_clk           ports and the read side of the derandomizer restart. Frames
                  being sent are cut short. Every frame that the TX side
                  holds is owed and leaves as one cancel packet. Frames

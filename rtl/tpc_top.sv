@@ -129,9 +129,9 @@ module tpc_top
     else          asic_toggle <= !asic_toggle;
 
   for (genvar group = 0; group < 2; group++) begin : g_asic_group
-    ODDRX1F clk_out (.SCLK(core_clk), .RST(core_rst), .D0(asic_toggle), .D1(asic_toggle), .Q(asic_clk_out[group]));
+    ODDRX1F clk_out (.SCLK(core_clk), .RST(1'b0), .D0(asic_toggle), .D1(asic_toggle), .Q(asic_clk_out[group]));
     ODDRX1F cmd_out (
-      .SCLK(core_clk), .RST(core_rst), .D0(side_parity_core[group]), .D1(side_parity_core[group]),
+      .SCLK(core_clk), .RST(1'b0), .D0(side_parity_core[group]), .D1(side_parity_core[group]),
       .Q(asic_cmd_out[group]));
   end
 
@@ -461,6 +461,9 @@ module tpc_top
   // ASIC CLOCK AND COMMAND OUTPUTS
   // A command bit leaves on the falling core edge, half a cycle after the clock edge that the
   // ASIC samples, so its hold time does not rest on the skew between the two pins.
+  // The output cells have no reset, because a core reset is asserted between core edges and
+  // would cut short the clock pulse or command bit on the pins. The flops in front of them
+  // clear instead, so the pins still change only on core edges and stop low.
   logic [1:0] asic_cmd_last;
 
   always_ff @(posedge core_clk or posedge core_rst)
@@ -469,9 +472,9 @@ module tpc_top
 
   for (genvar group = 0; group < 2; group++) begin : g_asic_group
     ODDRX1F clk_out (
-      .SCLK(core_clk), .RST(core_rst), .D0(asic_clk_toggle), .D1(asic_clk_toggle), .Q(asic_clk_out[group]));
+      .SCLK(core_clk), .RST(1'b0), .D0(asic_clk_toggle), .D1(asic_clk_toggle), .Q(asic_clk_out[group]));
     ODDRX1F cmd_out (
-      .SCLK(core_clk), .RST(core_rst), .D0(asic_cmd_last[group]), .D1(asic_cmd[group]), .Q(asic_cmd_out[group]));
+      .SCLK(core_clk), .RST(1'b0), .D0(asic_cmd_last[group]), .D1(asic_cmd[group]), .Q(asic_cmd_out[group]));
   end
 
   // STATUS LEDS
