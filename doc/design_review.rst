@@ -88,7 +88,7 @@ First review
      - At a sustained 12.5% occupancy the ports run at 86% and nothing limits
        them to the 80% average load.
      - medium
-     - A token bucket per port at 80% of line rate.
+     - A token bucket per port, filled at just under 80% of line rate.
      - Full-length model run of ``sustained_occupancy`` (port load 79.9% over
        the second half, overflowed frames flagged).
    * - R9

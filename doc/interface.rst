@@ -316,7 +316,7 @@ Address    Name                      Reset       Range         Read             
 0x0028     ``POST_SAMPLES``          3           0 to 15       last value taken             boundary
 0x002C     ``MAX_CLUSTER``           64          1 to 64       last value taken             boundary
 0x0030     ``PAYLOAD_LIMIT``         1472        1024 to 1472  last value taken             boundary
-0x0034     ``PORT_SHARE``            205         0 to 255      last value taken             boundary
+0x0034     ``PORT_SHARE``            204         0 to 255      last value taken             boundary
 0x0038     ``DEADLINE``              500         0 to 1023     last value taken             boundary
 0x003C     ``MIN_PADS``              8           0 to 32       last value taken             boundary
 0x0040     ``PED_SHIFT``             12          0 to 15       last value taken             boundary

@@ -890,7 +890,7 @@ Packets to be resent go before new ones.
 
 Each port has a token bucket counted in bytes on the wire (payload plus 66
 bytes of headers, FCS, preamble and gap). It fills by ``PORT_SHARE``/256 byte
-per ``tx_clk`` cycle (default 205, 80% of line rate) up to 81,920 bytes, and
+per ``tx_clk`` cycle (default 204, 79.69% of line rate) up to 81,920 bytes, and
 starts full. A port is given a packet only when its bucket holds the packet's
 wire length, and the length is then taken from the bucket.
 
@@ -1217,7 +1217,7 @@ Address    Name                         Reset       Notes
 0x0028     ``POST_SAMPLES``             3           0 to 15
 0x002C     ``MAX_CLUSTER``              64          1 to 64
 0x0030     ``PAYLOAD_LIMIT``            1472        bytes, 1024 to 1472
-0x0034     ``PORT_SHARE``               205         of 256
+0x0034     ``PORT_SHARE``               204         of 256
 0x0038     ``DEADLINE``                 500         microseconds
 0x003C     ``MIN_PADS``                 8           0 to 32
 0x0040     ``PED_SHIFT``                12          0 to 15
@@ -1583,14 +1583,14 @@ Same with isolated 20 sigma pulses          2.269 Gb/s, port load 75.6%
 Frame at 512 samples and 10%, mean          32.1 KB
 Derandomizer peak at 512 samples and 10%    36.3 KB of 80 KB
 Longest heartbeat period at 10%             1216 samples (304 us)
-Sustained occupancy at the 80% share        about 11.2% of samples kept
+Sustained occupancy at the default share    about 11.2% of samples kept
 Smallest deadline slack at 10%              400 us
 ==========================================  ===================================
 
 At 10% a frame takes about 64 bytes per sample, so the 80 KB derandomizer
 holds about 1280 samples, and the previous frame has left before the next one
-closes. The token share of 205/256 gives 2.402 Gb/s on the three ports, and
-scaling the 10% run gives the sustained limit of 10.02% x 0.8008 / 0.7157.
+closes. The token share of 204/256 gives 2.391 Gb/s on the three ports, and
+scaling the 10% run gives the sustained limit of 10.02% x 0.7969 / 0.7157.
 
 Block RAM and multipliers per unit, from the synthesis of the whole image
 (``flow/unit_size.py``, see the README for the commit):

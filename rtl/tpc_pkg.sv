@@ -166,7 +166,7 @@ package tpc_pkg;
     4'd3,               // post_samples
     8'd64,              // max_cluster
     11'd1472,           // payload_limit
-    8'd205,             // port_share
+    8'd204,             // port_share
     10'd500,            // deadline_us
     6'd8,               // min_pads
     4'd12,              // ped_shift

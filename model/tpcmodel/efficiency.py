@@ -75,7 +75,7 @@ def keep_fractions(samples, seed, common_mode=10.0, peak=40.0, rate=0.002, rise=
 LONG = {"rise": 4.0, "rate": 0.0108}
 SHORT = {"rise": 2.0, "rate": 0.0138}
 
-def board_run(rate, period=512, frames=12, seed=7, share=205, rise=2.0, train=1):
+def board_run(rate, period=512, frames=12, seed=7, share=Settings.port_share, rise=2.0, train=1):
     """A full-settings board run; figures are taken over the data frames only."""
     spec = {"name": f"rate{rate}", "base": "full", "seed": seed, "data_frames": frames,
             "settings": {"hb_period": period, "train_heartbeats": train, "port_share": share},
@@ -172,10 +172,10 @@ def main(argv=None):
                                 seed=13)
     show("longest_period", {"hb_period": best, "runs": rows})
 
-    # sustained occupancy around the limit set by the 80% token share
+    # sustained occupancy around the limit set by the default token share
     load = report["ten_percent"]["port_load"]
     occupancy = report["ten_percent"]["occupancy"]
-    limit = occupancy * (205 / 256) / load
+    limit = occupancy * (Settings.port_share / 256) / load
     rows = []
     for factor in ([1.1] if arguments.quick else [0.97, 1.08]):
         rate = LONG["rate"] * limit / occupancy * factor

@@ -15,7 +15,7 @@ class Settings:
     post_samples: int = 3
     max_cluster: int = 64
     payload_limit: int = 1472
-    port_share: int = 205
+    port_share: int = 204
     deadline_us: int = 500
     min_pads: int = 8
     neighbour_exclusion: int = 1

@@ -15,7 +15,7 @@ module tb_top #(
     post_samples:      4'd3,
     max_cluster:       8'd64,
     payload_limit:     11'd1472,
-    port_share:        8'd205,
+    port_share:        8'd204,
     deadline_us:       10'd500,
     min_pads:          6'd8,
     ped_shift:         4'd12,

@@ -122,7 +122,7 @@ Figures name their commit. `make release` ran on `f96b14a` and failed on its pla
 | Moved boundary under data | `moved_ahead`, `moved_retrain`, `moved_behind`, `moved_behind_crc` and `moved_behind_step` pass at the top level and in full length on the tail rule's branch (`5fbf77a`); `moved_behind` and `moved_behind_step` fail without it | `runs/moved-behind/record.rst`, `runs/boundary-new/record.rst` |
 | Checks that must fail | lint and synthesis refuse an implicit and an undriven net, the wire check a stray byte, the trace a renamed state, the four-state run a board that sends too few frames | `runs/check-faults/record.rst`, `runs/top-fourstate/record.rst` |
 | Full-length cases at the top level | 34 of 34 pass bit for bit on `f96b14a`, among them the three moved-boundary cases | `runs/release-run-3/record.rst` |
-| Input rate, output at 10% occupancy, sustained load, deadline | 10.24 Gb/s in, 2.126-2.166 Gb/s out, 79.8-79.9% at the 80% share with 11 frames sent empty where allowed, no frame later than 286.8 us, all on `f96b14a` | `runs/release-run-3/record.rst` |
+| Input rate, output at 10% occupancy, sustained load, deadline | 10.24 Gb/s in, 2.126-2.166 Gb/s out, 79.8-79.9% at a share of 205/256 with 11 frames sent empty where allowed, no frame later than 286.8 us, all on `f96b14a` | `runs/release-run-3/record.rst` |
 | Line coverage, netlist smoke test | 94.2% (4,492 of 4,767 lines) and two whole cases on `f96b14a` | `runs/release-run-3/record.rst` |
 | Four-state run of the whole board (Icarus) | passes on `f96b14a` with 23 of 23 frames, the replies and a core reset | `runs/release-run-3/record.rst` |
 | Planted faults | 4 of 4 caught within `make test` | `tests/mutants.tsv`, `make mutants` |
