@@ -483,6 +483,30 @@ that domain, has no reset.
      - two-flop synchronizer of a level, taken by a lane three samples or more after it flips
      - ``link_rx.sv``
      - 45 (S)
+   * - X70
+     - ``core_clk``, ``stored_packet.request_core`` (``PACKET_SEND``)
+     - ``tx_clk``, ``stored_packet.request_sync``
+     - four-phase handshake, request
+     - ``test_packet.sv``
+     - 8 (S)
+   * - X71
+     - ``tx_clk``, ``stored_packet.busy``
+     - ``core_clk``, ``stored_packet.ack_sync``
+     - four-phase handshake, acknowledgement
+     - ``test_packet.sv``
+     - 12.5 (S)
+   * - X72
+     - ``core_clk``, ``registers.send_mask``, ``send_length``
+     - ``tx_clk``, ``stored_packet.pending``, ``stored_dropped``, ``stored_bytes``
+     - data held from a core cycle before the request of X70 until the acknowledgement falls
+     - ``register_block.sv``, ``test_packet.sv``
+     - 28.5 (H)
+   * - X73
+     - ``core_clk``, write port of ``stored_packet.packet_ram``
+     - ``tx_clk``, its read port
+     - block RAM written only while no send is requested or acknowledged
+     - ``test_packet.sv``
+     - those of X70, X71 (P)
 
 Bounds
 ------
@@ -534,6 +558,15 @@ includes clock-to-output and setup but no clock insertion delay.
   stopped cancel, so the toggle also flips every 1024 core cycles without a
   load, and such a receiver loads the current values within 13 us of its
   clock's return.
+* H, data under a four-phase handshake. The mask of a stored send (X72) is
+  set on the core edge that raises ``send_request``, and ``request_core``
+  passes the request on one core cycle later. The length is written by an
+  earlier command. The TX side takes both two TX edges after the first
+  synchronizer flop has sampled the request, so they may take one core and
+  two TX periods (28.5 ns), as the data of X38. The register block refuses
+  every write to them while the request or the acknowledgement is high, and
+  the TX side keeps what it took until it drops its busy flag, so nothing
+  changes while it is read.
 * G, Gray-pointer FIFO. A Gray pointer changes one bit at a time, at most once
   per source period. When every bit's path is shorter than one source period,
   no bit can overtake the one before it, and a sampled pointer is always the
@@ -623,6 +656,12 @@ includes clock-to-output and setup but no clock insertion delay.
   after popping the descriptor that names it, at least three TX periods after
   the push, and the core writes the row again only after it has come back
   through ``free_fifo``. The order is therefore kept by the bounds of X34 and X35.
+  The stored packet memory (X73) follows the same rule with the handshake of
+  X70 and X71. Its last write before a send lands on the core edge on which
+  the send's mask is set at the latest, a core cycle before ``request_core``
+  rises, and a port reads it only after the TX side has taken the send. The
+  register block refuses writes until the acknowledgement has fallen, which
+  comes after every port is done with the memory.
 * C, clock control. The DCSC and ECLKBRIDGECS selects are asynchronous by
   design. After ``use_local`` changes, the core takes it through
   ``select_sync`` and stops the edge clock eight core cycles later, and the
@@ -654,8 +693,8 @@ holds the same rows for the check, with the build in its first column.
 ==========================================  ==========  ==============================
 Pair                                        Bound (ns)  Set by
 ==========================================  ==========  ==============================
-``core_clk`` to ``tx_clk``                  8.0         X33 to X35, X38, X40, X62, X63, X68
-``tx_clk`` to ``core_clk``                  8.0         X26, X33, X34, X35, X64, X67
+``core_clk`` to ``tx_clk``                  8.0         X33 to X35, X38, X40, X62, X63, X68, X70, X72
+``tx_clk`` to ``core_clk``                  8.0         X26, X33, X34, X35, X64, X67, X71
 ``core_clk`` to ``rgmii_rxc[n]``            8.0         X32, X39, X62
 ``rgmii_rxc[n]`` to ``core_clk``            8.0         X32, X64
 ``rgmii_rxc[n]`` to ``tx_clk``              8.0         X22, X23, X28, X30, X56, X65

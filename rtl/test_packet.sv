@@ -7,8 +7,8 @@ module test_packet (
   input  logic [8:0]       write_addr,
   input  logic [31:0]      write_data,
   input  logic             send_request,       // held until send_ack
-  input  logic [2:0]       send_mask,          // stable while requested
-  input  logic [10:0]      send_length,
+  input  logic [2:0]       send_mask,          // set with the request, stable until send_ack falls
+  input  logic [10:0]      send_length,        // stable while requested
   output logic             send_ack,
 
   // TX SIDE
@@ -31,15 +31,35 @@ module test_packet (
   // instead of repeating it. The TX side follows the core reset alone, so a
   // port's own resets never drop a send that it has taken. A port waits
   // while it is down for its own reset and gives the send up once it is lost.
-  logic       request_seen, busy;
+  logic       request_core, request_seen, busy;
   logic [2:0] pending;
   logic       owner_valid;
   logic [1:0] owner;
 
-  sync_bit #(.RESET_VALUE(1'b1)) request_sync (.clk(tx_clk), .rst(tx_rst), .d(send_request), .q(request_seen));
+  // The request leaves one core cycle after the mask is set, so the mask and
+  // length have settled a core cycle before the request flop changes and are
+  // taken two TX edges after the request is first sampled. Their paths may
+  // therefore take one core and two TX periods, whatever the request's own
+  // delay.
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) request_core <= 1'b0;
+    else          request_core <= send_request;
+
+  sync_bit #(.RESET_VALUE(1'b1)) request_sync (.clk(tx_clk), .rst(tx_rst), .d(request_core), .q(request_seen));
   sync_bit #(.RESET_VALUE(1'b1)) ack_sync (.clk(core_clk), .rst(core_rst), .d(busy), .q(send_ack));
 
-  // The mask and length were set at least two TX cycles before the request is seen.
+`ifndef SYNTHESIS
+  logic [13:0] settings_last;
+
+  always @(posedge core_clk) begin
+    if (!core_rst && (request_core || send_ack) && {send_mask, send_length} != settings_last)
+      $error("test_packet: mask or length changed while the send was requested");
+    if (!core_rst && (request_core || send_ack) && write_enable)
+      $error("test_packet: memory written while the send was requested");
+    settings_last <= {send_mask, send_length};
+  end
+`endif
+
   always_ff @(posedge tx_clk or posedge tx_rst)
     if (tx_rst) begin
       busy         <= 1'b1;

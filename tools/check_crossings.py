@@ -18,6 +18,7 @@ FREQUENCY = "Info: Max frequency for clock"
 TABLE_COLUMNS = ["build", "source", "destination", "bound_ns", "crossings"]
 LIST_ROW = re.compile(r"   \* - ([A-Z]+[0-9]+)$")
 LIST_FIELD = re.compile(r"     - (.*)$")
+LIST_MORE = re.compile(r"       (\S.*)$")
 SIMPLE_ROW = re.compile(r"([A-Z]+[0-9]+)  .*  ([0-9]+(?:\.[0-9]+)?)(?: \([A-Z]\))?$")
 BOUND = re.compile(r"([0-9]+(?:\.[0-9]+)?)\b")
 
@@ -132,12 +133,15 @@ def read_document(path, problems):
     for line in lines:
         start = LIST_ROW.match(line)
         field = LIST_FIELD.match(line)
+        more = LIST_MORE.match(line)
         simple = SIMPLE_ROW.fullmatch(line.rstrip())
         if start:
             close()
             row, fields = start.group(1), []
         elif field and row is not None:
             fields.append(field.group(1))
+        elif more and row is not None and fields:
+            fields[-1] += " " + more.group(1)
         else:
             close()
             row, fields = None, []

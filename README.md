@@ -110,7 +110,7 @@ Figures name their commit. `make release` ran on `f96b14a` and failed on its pla
 |---|---|---|
 | Specification, review of the plan (R1-R9, P1-P6) and of its later changes (A1-A23) | written; A9 to A17 reviewed the three changes of this revision before their RTL, A20 to A22 the tail rule of A18 before its RTL | `doc/specification.rst`, `doc/design_review.rst` |
 | Interface specification and interface timing budgets | written, with the status registers, the receive delay and the outcomes of domain resets | `doc/interface.rst`, `doc/interface_timing.rst`, `doc/status_tests.rst` |
-| Clock and reset plan, crossing list | written; crossings X62 to X69 added, X3 retired | `doc/clock_plan.rst`, `doc/clock_crossings.rst` |
+| Clock and reset plan, crossing list | written; crossings X62 to X73 added, X3 retired | `doc/clock_plan.rst`, `doc/clock_crossings.rst` |
 | Bit-exact model, 42 short cases, 38 of them with full-length versions | `make model-cases` passes on `13caa2a` | `doc/model.rst`, `tests/cases/` |
 | Model tests | pass within `make test` (333 on `13caa2a`) | `make model-test` |
 | Efficiency, 5 sigma swing, pulses at 20 sigma | met: 100.00% of pulse samples kept, 0.000% of noise-only samples, `ccf834f` | `runs/efficiency/record.rst` |
