@@ -111,7 +111,7 @@ Figures name their commit. `make release` ran on `f96b14a` and failed on its pla
 |---|---|---|
 | Specification, review of the plan (R1-R9, P1-P6) and of its later changes (A1-A23) | written; A9 to A17 reviewed the three changes of this revision before their RTL, A20 to A22 the tail rule of A18 before its RTL | `doc/specification.rst`, `doc/design_review.rst` |
 | Interface specification and interface timing budgets | written, with the status registers, the receive delay and the outcomes of domain resets | `doc/interface.rst`, `doc/interface_timing.rst`, `doc/status_tests.rst` |
-| Clock and reset plan, crossing list | written; crossings X62 to X69 added, X3 retired | `doc/clock_plan.rst`, `doc/clock_crossings.rst` |
+| Clock and reset plan, crossing list | written; crossings X62 to X75 added, X3 retired | `doc/clock_plan.rst`, `doc/clock_crossings.rst` |
 | Bit-exact model, 42 short cases, 38 of them with full-length versions | `make model-cases` passes on `13caa2a` | `doc/model.rst`, `tests/cases/` |
 | Model tests | pass within `make test` (333 on `13caa2a`) | `make model-test` |
 | Efficiency, 5 sigma swing, pulses at 20 sigma | met: 100.00% of pulse samples kept, 0.000% of noise-only samples, `ccf834f` | `runs/efficiency/record.rst` |
@@ -123,7 +123,7 @@ Figures name their commit. `make release` ran on `f96b14a` and failed on its pla
 | Moved boundary under data | `moved_ahead`, `moved_retrain`, `moved_behind`, `moved_behind_crc` and `moved_behind_step` pass at the top level and in full length on the tail rule's branch (`5fbf77a`); `moved_behind` and `moved_behind_step` fail without it | `runs/moved-behind/record.rst`, `runs/boundary-new/record.rst` |
 | Checks that must fail | lint and synthesis refuse an implicit and an undriven net, the wire check a stray byte, the trace a renamed state, the four-state run a board that sends too few frames | `runs/check-faults/record.rst`, `runs/top-fourstate/record.rst` |
 | Full-length cases at the top level | 34 of 34 pass bit for bit on `f96b14a`, among them the three moved-boundary cases | `runs/release-run-3/record.rst` |
-| Input rate, output at 10% occupancy, sustained load, deadline | 10.24 Gb/s in, 2.126-2.166 Gb/s out, 79.8-79.9% at the 80% share with 11 frames sent empty where allowed, no frame later than 286.8 us, all on `f96b14a` | `runs/release-run-3/record.rst` |
+| Input rate, output at 10% occupancy, sustained load, deadline | 10.24 Gb/s in, 2.126-2.166 Gb/s out, 79.8-79.9% at a share of 205/256 with 11 frames sent empty where allowed, no frame later than 286.8 us, all on `f96b14a` | `runs/release-run-3/record.rst` |
 | Line coverage, netlist smoke test | 94.2% (4,492 of 4,767 lines) and two whole cases on `f96b14a` | `runs/release-run-3/record.rst` |
 | Four-state run of the whole board (Icarus) | passes on `f96b14a` with 23 of 23 frames, the replies and a core reset | `runs/release-run-3/record.rst` |
 | Planted faults | 4 of 4 caught within `make test` | `tests/mutants.tsv`, `make mutants` |
