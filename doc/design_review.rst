@@ -191,6 +191,10 @@ the model. They were worked by hand. The fixes of A18, A20 and A21 are now in
 the specification, the model and the RTL, and the tests named for them were
 run (run record Moved behind).
 
+Rows A24 to A30 are faults of the RTL found after the image was first laid
+out, by cases worked through the RTL and the model. Each fix has a test that
+failed before it.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 27
@@ -780,3 +784,79 @@ run (run record Moved behind).
        bytes to spare, passes and ends 9.1 us before its deadline. Before
        the fix 6471 ended 2.3 us late. The model checks at the same point
        (``tests/model/test_release.py``).
+   * - A24
+     - Port 0 loses its link while it sends a data packet and port 2 is
+       disabled. The held packet is resent on port 1 and ``turn`` becomes 2.
+       The registered port choice forms ``j + turn`` in two bits, so the
+       candidates are 2, 0 and 0, port 1 is never offered, and no packet
+       leaves for the rest of the loss. Frames then miss their deadline or
+       go out empty. With every port up, every large packet follows a port 1
+       packet to port 0 and frames leave up to 4.7 us late.
+     - high
+     - Fixed. The sum is formed in three bits.
+     - Cases ``port_turn_loss`` and ``port_turn_balance``.
+   * - A25
+     - ``PORT_ENABLE`` is cleared while the dispatcher streams a packet to
+       that port. The dispatcher aborts the stream, the port keeps the 23
+       words it took, and the next packet handed to the port after the bit is
+       set again is appended to them and sent under the first header.
+     - high
+     - Fixed. The stream abort and the word gate follow the port's link
+       alone, so a port only ever receives whole packets. The enable bit
+       takes part only in the choice of ports and the resend rules, and a
+       port whose bit was cleared counts as lost until it has reported
+       every packet it held.
+     - Case ``port_enable_stream``.
+   * - A26
+     - A port that carries data packets answers a request of 64 reads. The
+       transmitter enables the read of its data slot RAM during the reply,
+       while the dispatcher writes the next packet into the same slot, and
+       ``sdp_ram`` reports a read and a write of one address in one cycle.
+       The same happens beside ARP replies and the stored packet.
+     - medium
+     - Fixed. The slot read is enabled only during a data frame.
+     - ``make eth-test``, run of data packets written beside replies, ARP
+       replies and stored packets.
+   * - A27
+     - Lane 2 of ASIC 4 sends a wrong sync field on four consecutive frames,
+       the fourth at position 14 of a frame. The sequencer takes the loss
+       from ``link_ready`` during the board sample in which the receiver
+       drops it, after the other lanes' records of the fourth frame's sample
+       were written good. Three hit pads keep one sample too many and the
+       frame has no bit in the invalid-link mask.
+     - medium
+     - Fixed. The link holds the slot of its fourth bad frame (X70, X71) and
+       the sequencer reads every record from that slot on as not ready.
+     - Case ``sync_loss_position``.
+   * - A28
+     - A core reset in mid-traffic. Both ASIC clock output cells take the
+       core reset, which is asserted a few ns after a core edge, so on every
+       other reset a high phase that has just begun is cut to a runt.
+     - medium
+     - Fixed. The output cells take no reset and the flops in front of them
+       clear, so both clocks stop low on a core edge (interface, Pin
+       behaviour).
+     - The top-level testbench times every ASIC clock phase in every case.
+       ``reset_core`` failed on a phase of 0 ns before the fix.
+   * - A29
+     - The stored packet's mask and length cross from ``core_clk`` to
+       ``tx_clk`` on the core edge of the send request. They are taken
+       correctly only while their paths are shorter than the request's
+       synchronizer, which no bound holds.
+     - medium
+     - Fixed. The request leaves a core cycle after the mask, and the four
+       crossings of the stored send are listed (X72 to X75) with their
+       bounds in the crossing check.
+     - ``make cdc-check`` on the routed result.
+   * - A30
+     - The reference stops at position 2 of a frame, so the frame before
+       still has samples in the skew window. The RTL took every link out at
+       the next processing tick after the switch, and the model at the board
+       sample of the switch, so the frame before differed.
+     - medium
+     - Fixed. Every link leaves service ``SWITCH_SAMPLES`` (7) board samples
+       before the first board sample after the switch, in the RTL and the
+       model (specification, Clock loss and return). Keeping every sample
+       received before the switch was not possible, because the link reset
+       at the loss of lock cuts the samples still in flight lane by lane.
+     - Case ``clock_loss_early``.
