@@ -151,13 +151,6 @@ not on the merged tree:
 
 Misses and parts not built:
 
-- Three top-level checks fail on the present RTL and stay in `make top-test`
-  until the RTL is mended: `sync_loss_position` (a sync loss leaves service
-  one or more samples late, and frame 1 lacks ASIC 4's mask bit),
-  `clock_loss_early` (the frame before a clock loss at sample 2 carries mask
-  0xFF and loses its last four samples) and the ASIC clock check of
-  `reset_core` (the core reset cuts a high phase of both ASIC clocks to
-  0 ns).
 - Three of four seeds of `f5ea738` miss `tx_clk` (121.5-124.2 MHz) and seed 1
   misses `core_clk` (74.4 MHz), so the release rule and the margin of 5% are
   not met. The registers of `eac7c1a` for the network settings compare, the
@@ -214,6 +207,29 @@ Misses and parts not built:
 
 Weaknesses found by the work:
 
+- The skew buffer collision that two moves 5 or 6 samples apart were also
+  seen to cause (`sdp_ram` read and write of one address) was not
+  reproduced by `moved_close` or by 40 other pairs of close moves, before or
+  after the lanes' count of owed flips, so its cause is not shown to be
+  removed.
+- A clock switch takes every link out of service `SWITCH_SAMPLES` (7)
+  samples before it, so samples received before the switch are dropped
+  (review row A30). The 7 rests on a 50 ns estimate of the core
+  synchronizer. A clock switch while a sync loss is pending overwrites that
+  link's loss slot, a change of numbering between a loss and its read can
+  misplace the modulo-64 compare, and the model's look-ahead assumes regular
+  samples in the 7 before a switch.
+- A core reset stops the ASIC clocks low but can cut a command short. The
+  ASIC fills the rest with idle zeros, and some cut commands pass its parity
+  check (a broadcast SYNC can become tag 0). The RGMII data and control
+  output cells still take the asynchronous `tx_clk` reset.
+- The model does not know `PORT_ENABLE`, so `port_enable_stream` relies on
+  the port left on carrying the load alone, and 4 of its 20 writes land
+  while a packet streams. `port_turn_balance` catches the port choice only
+  when the large packets follow a port 1 packet. The Murphi models of the
+  dispatch have no enable bit and no rotation. The status request schedule
+  check does not see clashes at `HB_PERIOD` 16, and its fixed 2 us
+  allowance can judge a request of more than 45 commands late.
 - Status coherence rests on the handshake design and the 25 ns crossing
   bound; the testbench cannot show metastability. After an eye choice that
   finds no clean run, `LANE_STATUS` shows width 0 with the previous delay. A
