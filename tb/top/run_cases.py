@@ -59,7 +59,12 @@ def prepare(case, outdir, frames_kept=0):
             boundaries[int(fields[2])] = int(fields[1])
     if not boundaries:
         raise RuntimeError(f"{case}: timing.txt has no boundary")
-    last = boundaries.get(last_in_time, max(boundaries.values()))
+    if last_in_time in boundaries:
+        last = boundaries[last_in_time]
+    else:
+        # After the last message the board counts on by its own ticks, one frame a period.
+        count, cycle = max(boundaries.items(), key=lambda item: item[1])
+        last = cycle + max(0, last_in_time - count) * period * SAMPLE_PERIOD_NS // REFERENCE_PERIOD_NS
     # last frame, skew window, suppressor delay, then time on the ports
     tail_ns = 60_000 if frames_kept else max(60_000, 2 * period * SAMPLE_PERIOD_NS)
     end_ns = last * REFERENCE_PERIOD_NS + (period + 32) * SAMPLE_PERIOD_NS + tail_ns
