@@ -69,7 +69,10 @@ timing models, and their results can differ from the RTL by a few cycles:
   packet is given to the first port after the last one used that is up, holds
   fewer than two packets and has the packet's wire length in its bucket, and
   the length is charged then. A port sends the packets it holds back to back.
-* Loss of the reference is taken 275 ns after the last edge, return after
+* Loss of the reference is taken 275 ns after the first missing edge. The
+  board's switch pulse comes 225 to 262.5 ns after that edge, by the
+  oscillator's phase, so the cases stop the reference 100 ns into a sample,
+  and both fall in the same board sample. Return is taken after
   ``RETURN_STABLE`` oscillator cycles plus 100 ns, and a register write 2 us
   after its request is sent. Sent to an idle port, a request of up to 11
   commands has reached the register block by then (Interface of the image,

@@ -16,6 +16,10 @@ FIRST_BOUNDARY_CYCLE = 4000
 REGISTER_SETUP_NS = 50000.0       # initial settings are written before the first boundary
 RETURN_PHASE = 0.25               # switch-back lands a quarter frame into a local frame
 MESSAGE_PHASE = 0.5               # returning messages land half a frame off the local grid
+# The reference stops this far into its sample. The board's switch pulse comes 225 to 262.5 ns
+# after the first missing edge, by the oscillator's phase, and the model takes it at 275 ns, so
+# that both fall in the same board sample only when the stop is well clear of a sample start.
+STOP_PHASE_NS = 100.0
 EVENT_TYPES = ("crc_error", "dead_link", "link_drop", "saturate", "baseline_step", "rate",
                "missing_heartbeat", "register", "port_down", "clock_loss", "watch",
                "inject_pattern", "stored_packet", "move_boundary", "sync_error")
@@ -167,7 +171,7 @@ def build(spec, reset_settings=None):
     last_message_step = steps + period
     if loss is not None:
         stop_step = _step_of(_absolute(loss, period, data_start), lead, period)
-        stop_time = origin + stop_step * SAMPLE_NS
+        stop_time = origin + stop_step * SAMPLE_NS + STOP_PHASE_NS
         scenario.osc_ppm = float(loss.get("osc_ppm", 50))
         stable_ns = settings.return_stable * REFERENCE_NS
         earliest = stop_time + float(loss.get("outage_us", 20)) * 1000.0
