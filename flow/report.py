@@ -24,6 +24,7 @@ def read_seed(directory, expected_clocks):
 
     status_file = directory / "status"
     if not status_file.exists():
+        result["unreported"] = True
         return result, [f"{directory.name}: no status file, the run did not finish"]
     status = status_file.read_text().strip()
     if status != "0":
@@ -32,6 +33,7 @@ def read_seed(directory, expected_clocks):
     report_file = directory / "report.json"
     log_file = directory / "pnr.log"
     if not report_file.exists() or not log_file.exists():
+        result["unreported"] = True
         return result, problems + [f"{directory.name}: report.json or pnr.log missing"]
     report = json.loads(report_file.read_text())
     log = log_file.read_text()
@@ -46,12 +48,14 @@ def read_seed(directory, expected_clocks):
 
     # CLOCKS
     if "fmax" not in report:
+        result["unreported"] = True
         problems.append(f"{directory.name}: fmax section missing")
     else:
         for name, figures in report["fmax"].items():
             result["clocks"][clock_key(name)] = (figures["achieved"], figures["constraint"])
     for clock in expected_clocks:
         if not any(name in result["clocks"] for name in clock.split("|")):
+            result["unreported"] = True
             problems.append(f"{directory.name}: clock {clock} not in the report")
     for clock, (achieved, constraint) in result["clocks"].items():
         if achieved < constraint:
@@ -66,6 +70,7 @@ def read_seed(directory, expected_clocks):
 
     # HOLD
     if not FINAL_TIMING.search(log) or "Slack histogram" not in log:
+        result["unreported"] = True
         problems.append(f"{directory.name}: no final timing analysis in pnr.log")
     else:
         match = HOLD_LINE.search(log)
@@ -125,6 +130,9 @@ def main():
                         help="only check that every resource in a pack log fits the device")
     parser.add_argument("--clocks", default="", help="clocks that every run must report")
     parser.add_argument("--summary", type=pathlib.Path)
+    parser.add_argument("--committed", metavar="SEED_DIR_NAME",
+                        help="release rule: every run reported, and every clock met with hold on this run "
+                             "and on at least one other; without it every run must meet every clock")
     args = parser.parse_args()
     if args.fit:
         sys.exit(check_fit(args.fit))
@@ -143,10 +151,27 @@ def main():
         text += "\n\n" + "\n".join(f"FAIL {problem}" for problem in problems)
     passed = [r["seed"] for r in results if not any(p.startswith(r["seed"] + ":") for p in problems)]
     text += f"\n\n{len(passed)} passed, {len(results) - len(passed)} failed\n"
+    failed = bool(problems)
+    if args.committed:
+        names = [r["seed"] for r in results]
+        unreported = [r["seed"] for r in results if r.get("unreported")]
+        if args.committed not in names:
+            rule = f"release rule: FAIL, {args.committed} is not among the runs"
+        elif unreported:
+            rule = f"release rule: FAIL, not reported: {', '.join(unreported)}"
+        elif args.committed not in passed:
+            rule = f"release rule: FAIL, the committed {args.committed} misses"
+        elif len(passed) < 2:
+            rule = f"release rule: FAIL, no run besides the committed {args.committed} meets every clock"
+        else:
+            others = ", ".join(name for name in passed if name != args.committed)
+            rule = f"release rule: PASS, every clock met with hold on the committed {args.committed} and on {others}"
+        failed = not rule.startswith("release rule: PASS")
+        text += rule + "\n"
     print(text, end="")
     if args.summary:
         args.summary.write_text(text)
-    sys.exit(1 if problems else 0)
+    sys.exit(1 if failed else 0)
 
 
 if __name__ == "__main__":

@@ -1,5 +1,6 @@
 FLOW_VARIANT ?= full
-# The first seed is the committed one.
+# The first seed is the committed one. The report passes when every seed reports and every clock
+# is met with hold on the committed seed and on at least one other.
 FLOW_SEEDS ?= 1 2 3 4
 FLOW_JOBS ?= 2
 FLOW_DIR := $(BUILD)/flow/$(FLOW_VARIANT)
@@ -92,6 +93,7 @@ flow-pnr: $(FLOW_DIR)/tpc_top.json
 
 flow-report: flow-pnr
 	$(PYTHON) flow/report.py --clocks "$(FLOW_CLOCKS_$(FLOW_VARIANT))" --summary $(FLOW_DIR)/summary.txt \
+	  --committed seed-$(firstword $(FLOW_SEEDS)) \
 	  $(addprefix $(FLOW_DIR)/seed-,$(FLOW_SEEDS))
 
 flow-picture: flow-pnr

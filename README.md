@@ -26,7 +26,7 @@ dispatch in `doc/dispatch_check.rst`. Records of decisive runs are in `runs/`.
 one line `checks: N passed, M failed`: Verilator and Yosys `read_slang` lint,
 the two files the Yosys lint and synthesis must refuse, the model tests
 (pytest), the model's case checks, the seven unit testbenches, the top-level
-testbench against the model on 40 short cases (among them a domain reset of
+testbench against the model on 43 short cases (among them a domain reset of
 each clock domain and a link reset, every case also checking that no ASIC
 clock phase is shorter than a core cycle), on one deliberately wrong expected
 packet, on a stray byte in a gap, on transfers forced during reset that the
@@ -80,14 +80,16 @@ which is not closed:
   (`runs/port-link-area/record.rst`). After packing the image needs 75,260 of
   83,640 logic cells on `f96b14a` (90.0%), against 83,831 on `7310bb1`.
 
-The image places and routes again. On `f5ea738`, after the pair reductions
-of the engine, the suppressor and the link receiver, every seed legalises in
-about ten minutes and routes with hold met. Seed 3 meets every clock, the
-other three miss `tx_clk` by up to 3.5 MHz, and seed 1 misses `core_clk` at
-74.4 MHz on the network settings compare (`runs/full-eighteenth/record.rst`).
-The registers added for the worst paths in `eac7c1a` have not been routed.
+On `b447e5e` every seed of the whole image meets every clock with hold:
+`core_clk` 87.7-95.2 MHz, `tx_clk` 129.1-135.2 MHz, the word clock
+111.2-119.7 MHz and the RGMII receive clocks 135.0-174.4 MHz. The release
+rule is met on the committed seed 1 and on the three others, and the crossing
+check passes on the four routed results with 0.85 ns of least margin
+(`runs/full-nineteenth/record.rst`). The RTL, constraints and floorplan are
+unchanged after `b447e5e`. Line coverage, the netlist smoke test and the
+four-state run were not repeated on it, so release 1.2 is not closed.
 
-Routed figures, from eight commits placed and routed on four seeds each, all
+Routed figures, from nine commits placed and routed on four seeds each, all
 with hold met (the crossing check was not run on `f5ea738`):
 
 | Commit | `core_clk` (80 MHz) | `tx_clk` (125 MHz) | Other clocks | Record |
@@ -102,39 +104,41 @@ with hold met (the crossing check was not run on `f5ea738`):
 | `b453b6b` | not placed | not placed | not placed | `runs/full-fifteenth/record.rst` |
 | `f96b14a` | not placed | not placed | not placed | `runs/full-sixteenth/record.rst` |
 | `f5ea738` | 74.4 / 90.3 / 94.4 / 91.8 | 124.2 / 121.5 / **127.1** / 122.7 | met, word clock 113.4-121.9, `rgmii_rxc[0..2]` 134.6-168.4 | `runs/full-eighteenth/record.rst` |
+| `b447e5e` | **95.2 / 88.4 / 87.7 / 95.1** | 129.1 / 129.2 / **135.0 / 135.2** | met, word clock 111.2-119.7, `rgmii_rxc[0..2]` 135.0-174.4 | `runs/full-nineteenth/record.rst` |
 
 ## Status
 
-Figures name their commit. `make release` ran on `f96b14a` and failed on its place-and-route step; every other step passed (`runs/release-run-3/record.rst`).
+Figures name their commit. `make release` ran on `f96b14a` and failed on its place-and-route step; every other step passed (`runs/release-run-3/record.rst`). On `b447e5e` its flow, crossing and full-length steps were run one by one, and the coverage, netlist and four-state steps were not.
 
 | Item | State | Evidence |
 |---|---|---|
-| Specification, review of the plan (R1-R9, P1-P6) and of its later changes (A1-A23) | written; A9 to A17 reviewed the three changes of this revision before their RTL, A20 to A22 the tail rule of A18 before its RTL | `doc/specification.rst`, `doc/design_review.rst` |
+| Specification, review of the plan (R1-R9, P1-P6) and of its later changes (A1-A30) | written; A9 to A17 reviewed the three changes of this revision before their RTL, A20 to A22 the tail rule of A18 before its RTL | `doc/specification.rst`, `doc/design_review.rst` |
 | Interface specification and interface timing budgets | written, with the status registers, the receive delay and the outcomes of domain resets | `doc/interface.rst`, `doc/interface_timing.rst`, `doc/status_tests.rst` |
 | Clock and reset plan, crossing list | written; crossings X62 to X75 added, X3 retired | `doc/clock_plan.rst`, `doc/clock_crossings.rst` |
-| Bit-exact model, 42 short cases, 38 of them with full-length versions | `make model-cases` passes on `13caa2a` | `doc/model.rst`, `tests/cases/` |
-| Model tests | pass within `make test` (333 on `13caa2a`) | `make model-test` |
+| Bit-exact model, 49 short cases, 42 of them with full-length versions | `make model-cases` passes on `3c76fc4` | `doc/model.rst`, `tests/cases/` |
+| Model tests | 350 pass and 3 fail as strict expected failures on `3c76fc4` | `make model-test` |
 | Efficiency, 5 sigma swing, pulses at 20 sigma | met: 100.00% of pulse samples kept, 0.000% of noise-only samples, `ccf834f` | `runs/efficiency/record.rst` |
 | Output at 10% occupancy, model | 2.148 Gb/s on the wire, 71.6% port load, `ccf834f` | `runs/efficiency/record.rst` |
-| `make test` | 26 of 26 checks on `eac7c1a` in a clean clone with 15 jobs, 1,002 s; the three tail tests run as strict expected failures; packing gives 23,303 flip-flops paired with LUTs | `build/checks.log` (not committed) |
+| `make test` | 27 of 27 checks on `b447e5e` in a clean clone with 9 jobs beside four place-and-route runs, 1,691 s; the three tail tests run as strict expected failures | `build/checks.log` (not committed) |
 | Status registers and receive delay at the top level | 4 of 4 cases pass on `0008f25` (no RTL change after it), failing before on `8bcd520` | `runs/status-tests/record.rst` |
 | Lost and dropped frames | builder runs `span-marker`, `release-timing`, `release-early-loss`, `tx-reset-crowded`, `owed-restarts` and `tight-after-outage` pass, each failing before its fix, `owed-takeover` passes and fails on a copy without the take-over's count, and every builder run checks counters 62 and 63 against the wire; `reset_tx_owed` matches every packet and its one expected reply with no frame later than 494.1 us on `13caa2a` (model numbering fixed) and 494.3 us on `a2d39e3` (release margin), each run on its own branch | `runs/loss-strobe`, `runs/frames-release`, `runs/owed-runs`, `runs/model-boundaries`, `runs/late-empty-frames` |
 | Board-started resets block their crossings | the reset cases pass with no far edge granted, 12 and 2 violations before | `runs/reset-blocking/record.rst` |
 | Moved boundary under data | `moved_ahead`, `moved_retrain`, `moved_behind`, `moved_behind_crc` and `moved_behind_step` pass at the top level and in full length on the tail rule's branch (`5fbf77a`); `moved_behind` and `moved_behind_step` fail without it | `runs/moved-behind/record.rst`, `runs/boundary-new/record.rst` |
 | Checks that must fail | lint and synthesis refuse an implicit and an undriven net, the wire check a stray byte, the trace a renamed state, the four-state run a board that sends too few frames | `runs/check-faults/record.rst`, `runs/top-fourstate/record.rst` |
-| Full-length cases at the top level | 34 of 34 pass bit for bit on `f96b14a`, among them the three moved-boundary cases | `runs/release-run-3/record.rst` |
-| Input rate, output at 10% occupancy, sustained load, deadline | 10.24 Gb/s in, 2.126-2.166 Gb/s out, 79.8-79.9% at a share of 205/256 with 11 frames sent empty where allowed, no frame later than 286.8 us, all on `f96b14a` | `runs/release-run-3/record.rst` |
+| Full-length cases at the top level | on `b447e5e`, 38 of the 41 cases of `make release` (all but `reset_tx_owed_full`) pass bit for bit; `moved_close_full` and `clock_loss_early_full` failed on the testbench's run end and the stimulus's stop phase, and pass after `51ad9a6` and `3c76fc4` with the five other clock-loss cases; `ports_down_dead_link_full` (52 ms simulated) was stopped unfinished | `runs/full-nineteenth/record.rst` |
+| Input rate, output at 10% occupancy, sustained load, deadline | 10.24 Gb/s in, 2.126-2.166 Gb/s out on `f96b14a`; on `b447e5e` `sustained_occupancy_full` loads the ports 79.7-79.9% over its second half at a share of 204/256, with 12 frames sent empty where allowed and no frame later than 285.6 us | `runs/release-run-3/record.rst`, `runs/full-nineteenth/record.rst` |
 | Line coverage, netlist smoke test | 94.2% (4,492 of 4,767 lines) and two whole cases on `f96b14a` | `runs/release-run-3/record.rst` |
 | Four-state run of the whole board (Icarus) | passes on `f96b14a` with 23 of 23 frames, the replies and a core reset | `runs/release-run-3/record.rst` |
 | Planted faults | 4 of 4 caught within `make test` | `tests/mutants.tsv`, `make mutants` |
 | Pin plan from the Trellis database, with check | done, 7 bad plans rejected | `doc/pin_plan.rst` |
-| Whole design fits | packs: 75,528 of 83,640 logic cells (90%), 23,243 flip-flops paired with LUTs and 198 of 208 block RAMs on `f5ea738`, and places and routes | `runs/full-eighteenth/record.rst` |
-| Every clock met with hold, release rule | met on `a462b98` (`runs/full-fourteenth/record.rst`); on `f5ea738` hold is met on four seeds and every clock on seed 3 only | `runs/full-eighteenth/record.rst` |
-| Margin of 5% on every clock and seed | not met on `f5ea738` | `runs/full-eighteenth/record.rst` |
+| Whole design fits | packs: 76,620 of 83,640 logic cells (91.6%), 55,707 flip-flops and 198 of 208 block RAMs on `b447e5e`, and places and routes | `runs/full-nineteenth/record.rst` |
+| Every clock met with hold, release rule | met on `b447e5e` on all four seeds; `flow/report.py` judges the rule on the committed seed 1 and the three others | `runs/full-nineteenth/record.rst` |
+| Crossings bounded in the routed delays | `make cdc-check` passes on the four seeds of `b447e5e`, least margin 0.85 ns, and `make cdc-check-bad` rejects each bad input | `runs/full-nineteenth/record.rst` |
+| Margin of 5% on every clock and seed | not met on `b447e5e`: `tx_clk` 129.1 and 129.2 MHz on seeds 1 and 2 | `runs/full-nineteenth/record.rst` |
 
 Out-of-context timing of each unit alone, LFE5U-85F grade 8 (aim a third
-above the clock). These runs were made on the unit's own branch of work,
-not on the merged tree:
+above the clock). The runs were made on the commit named, most of them on
+the unit's own branch of work before it was merged:
 
 | Unit | Clock | Achieved | Run |
 |---|---|---|---|
@@ -143,21 +147,18 @@ not on the merged tree:
 | Link receiver | 100 MHz | 158.1 / 142.9 / 150.8 MHz, seeds 1 to 3 (`267ec11`); 146.7 / 147.5 MHz with the record epoch (`e52ae5d`) | `make link-pnr`, `runs/link-size/record.rst`, `runs/boundary-new/record.rst` |
 | Frame builder, core side | 80 MHz | 106.4 / 108.2 / 104.4 MHz (`ad17e33`); 92.7 / 105.1 / 102.4 MHz (`767f93f`); aim 106.7 MHz | `make fb-timing`, `runs/owed-runs/record.rst`, `runs/loss-strobe/record.rst` |
 | Frame builder, TX side | 125 MHz | 141.7 / 139.4 / 145.1 MHz (`ad17e33`); 152.1 MHz seed 1 (`3a24e18`); aim 166.7 MHz missed | `make fb-timing`, `runs/owed-runs/record.rst`, `runs/frames-release/record.rst` |
-| Ethernet port | 125 MHz TX and RX | TX 187.6 / 191.1 MHz, RX 166.67 / 165.29 MHz (aim 166.7 missed), seeds 1 and 2, on `5add8c7`; after the area steps TX 161-168 MHz on seed 1 without the withdrawn RAM output registers, RX not timed | `make eth-pnr`, `runs/reset-blocking/record.rst`, `runs/port-link-area/record.rst` |
-| Timing core | 80 MHz | 111.2 MHz, seed 1 | `make timing-pnr`, `e52ae5d` |
+| Ethernet port | 125 MHz TX and RX | TX 165.5 MHz (aim 166.7 missed), RX 185.1 MHz, seed 1 | `make eth-pnr`, `b447e5e` |
+| Timing core | 80 MHz | 113.6 MHz, seed 1 | `make timing-pnr`, `246d147` |
 | Register block, injectors and status unit | 80 / 125 / 100 MHz | 121.7 / 261.0 / 189.8 MHz, seed 1 | `make inject-pnr`, `5add8c7` |
 
 ## Known issues
 
 Misses and parts not built:
 
-- Three of four seeds of `f5ea738` miss `tx_clk` (121.5-124.2 MHz) and seed 1
-  misses `core_clk` (74.4 MHz), so the release rule and the margin of 5% are
-  not met. The registers of `eac7c1a` for the network settings compare, the
-  status snapshot, the port receiver's sender address and the builder's loss
-  strobes are not routed, and the owed-table and descriptor FIFO paths are
-  unchanged. The crossing check was not run on the routed results
-  (`runs/full-eighteenth/record.rst`).
+- Release 1.2 is not closed: line coverage, the netlist smoke test and the
+  four-state run were not repeated on `b447e5e`, `reset_tx_owed_full` was not
+  run, and seeds 1 and 2 lack the margin of 5% on `tx_clk`
+  (`runs/full-nineteenth/record.rst`).
 - Three model tests of the tail rule fail since the setup writes load at the
   second boundary, because the skew window and period they set are not yet in
   force at their moves. They are kept as strict expected failures
@@ -166,8 +167,7 @@ Misses and parts not built:
   alone.
 - Out of context, the frame builder misses its aims (table above) on the
   dispatcher's candidate logic and on routing-bound write-side paths, and the
-  Ethernet receiver reaches 165.3-166.7 MHz against 166.7 MHz on the stage
-  RAM output into `fifo_word`.
+  Ethernet transmitter reaches 165.5 MHz against 166.7 MHz on `b447e5e`.
 - The tail rule of review rows A18 and A20 has no top-level case with two
   close moves, because the top-level testbench cannot set the skew window.
   Only the sequencer testbench and the model tests cover that case.
@@ -179,10 +179,6 @@ Misses and parts not built:
   setting during the training time after a clock switch, and the
   full-length cases were not rerun after the change
   (`runs/model-boundaries/record.rst`).
-- The full-length cases, coverage, the netlist smoke test and the four-state
-  run passed on `f96b14a`, and were not repeated after the owed-run walk,
-  descriptor FIFO and link writer changes of `d39c177` and `d15d6c7`.
-  `moved_behind_full` and `reset_tx_owed_full` were not run.
 - `LINK_RESET`, the clock switch and the word clock domains are not
   sequenced by the reset blocking, and settings copies, toggles and status
   synchronizers into a domain are not blocked. The strict reset checks judge
@@ -218,7 +214,12 @@ Weaknesses found by the work:
   synchronizer. A clock switch while a sync loss is pending overwrites that
   link's loss slot, a change of numbering between a loss and its read can
   misplace the modulo-64 compare, and the model's look-ahead assumes regular
-  samples in the 7 before a switch.
+  samples in the 7 before a switch. The model takes the switch 275 ns after
+  the first missing reference edge, while the board's pulse comes 225 to
+  262.5 ns after it by the oscillator's phase, so a stop less than about
+  50 ns before a sample start can put the two in different samples. The
+  cases stop the reference 100 ns into a sample; with the stop on a sample
+  start `clock_loss_early_full` lost one sample more on the board.
 - A core reset stops the ASIC clocks low but can cut a command short. The
   ASIC fills the rest with idle zeros, and some cut commands pass its parity
   check (a broadcast SYNC can become tag 0). The RGMII data and control
