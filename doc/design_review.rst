@@ -89,8 +89,9 @@ First review
        them to the 80% average load.
      - medium
      - A token bucket per port, filled at just under 80% of line rate.
-     - Full-length model run of ``sustained_occupancy`` (port load 79.9% over
-       the second half, overflowed frames flagged).
+     - Full-length run of ``sustained_occupancy`` at the top level against
+       the model (port load 79.7 to 79.9% over the second half at a share of
+       204/256, overflowed frames flagged).
    * - R9
      - The clock-capable pins of banks 3 and 6 are at mid-height, so the RGMII
        groups do not fit in the lower rows.
