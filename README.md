@@ -78,7 +78,11 @@ which is not closed:
   multipliers and the pedestal is one bit narrower (`runs/cm-size/record.rst`),
   and the ports and lanes lose short carry chains and duplicate adders
   (`runs/port-link-area/record.rst`). After packing the image needs 75,260 of
-  83,640 logic cells on `f96b14a` (90.0%), against 83,831 on `7310bb1`.
+  83,640 logic cells on `f96b14a` (90.0%), against 83,831 on `7310bb1`;
+- the port choice, port enable, data slot read, sync loss, moved boundary,
+  ASIC clock, port share, stored packet crossing and clock switch faults of
+  review rows A16 and A24 to A30, mended in the RTL, the model and the
+  documents, each with a case that failed before the mend.
 
 On `b447e5e` every seed of the whole image meets every clock with hold:
 `core_clk` 87.7-95.2 MHz, `tx_clk` 129.1-135.2 MHz, the word clock
