@@ -82,7 +82,7 @@ which is not closed:
 - the port choice, port enable, data slot read, sync loss, moved boundary,
   ASIC clock, port share, stored packet crossing and clock switch faults of
   review rows A16 and A24 to A30, mended in the RTL, the model and the
-  documents, each with a case that failed before the mend.
+  documents, each with a test that failed before the mend.
 
 On `b447e5e` every seed of the whole image meets every clock with hold:
 `core_clk` 87.7-95.2 MHz, `tx_clk` 129.1-135.2 MHz, the word clock
