@@ -123,7 +123,7 @@ Figures name their commit. `make release` ran on `f96b14a` and failed on its pla
 | Model tests | 350 pass and 3 fail as strict expected failures on `3c76fc4` | `make model-test` |
 | Efficiency, 5 sigma swing, pulses at 20 sigma | met: 100.00% of pulse samples kept, 0.000% of noise-only samples, `ccf834f` | `runs/efficiency/record.rst` |
 | Output at 10% occupancy, model | 2.148 Gb/s on the wire, 71.6% port load, `ccf834f` | `runs/efficiency/record.rst` |
-| `make test` | 27 of 27 checks on `b447e5e` in a clean clone with 9 jobs beside four place-and-route runs, 1,691 s; the three tail tests run as strict expected failures | `build/checks.log` (not committed) |
+| `make test` | 27 of 27 checks through `.ci/run` on `af86ea2` in a clean clone with an empty HOME and 15 jobs, 1,140 s (on `b447e5e` with 9 jobs beside four place-and-route runs, 1,691 s); the three tail tests run as strict expected failures | `build/checks.log` (not committed) |
 | Status registers and receive delay at the top level | 4 of 4 cases pass on `0008f25` (no RTL change after it), failing before on `8bcd520` | `runs/status-tests/record.rst` |
 | Lost and dropped frames | builder runs `span-marker`, `release-timing`, `release-early-loss`, `tx-reset-crowded`, `owed-restarts` and `tight-after-outage` pass, each failing before its fix, `owed-takeover` passes and fails on a copy without the take-over's count, and every builder run checks counters 62 and 63 against the wire; `reset_tx_owed` matches every packet and its one expected reply with no frame later than 494.1 us on `13caa2a` (model numbering fixed) and 494.3 us on `a2d39e3` (release margin), each run on its own branch | `runs/loss-strobe`, `runs/frames-release`, `runs/owed-runs`, `runs/model-boundaries`, `runs/late-empty-frames` |
 | Board-started resets block their crossings | the reset cases pass with no far edge granted, 12 and 2 violations before | `runs/reset-blocking/record.rst` |
@@ -188,9 +188,9 @@ Misses and parts not built:
   synchronizers into a domain are not blocked. The strict reset checks judge
   the four crossing FIFOs and the request path only, and not how late an
   unblock comes.
-- CI time: `.ci/run` took 1,437 s on `7310bb1` with six jobs. It now runs
-  as many jobs as the machine has cores, which was not timed through
-  `.ci/run`. Under load the long short cases (`baseline_step`, the
+- CI time: `.ci/run` took 1,140 s on `af86ea2` in a clean clone with an
+  empty HOME and 15 jobs, close to the aim of 20 minutes, and `top-test`
+  alone 1,082 s of it. Under load the long short cases (`baseline_step`, the
   clock-loss and count-restart cases, `status_clock_loss`) can reach their
   900 s time-out.
 - The floorplan anchors block RAMs, multipliers and the reset copies but
