@@ -99,3 +99,18 @@ was stopped unfinished. Two failed:
   sample started and the model's 275 ns after it. With the reference stopped
   100 ns into the sample (``3c76fc4``) it passes, and so do the five other
   full-length and seven short clock-loss cases.
+
+Other release steps
+-------------------
+
+These ran on ``eda30fb``, whose RTL is that of ``b447e5e``:
+
+- ``make top-coverage TOP_COV_JOBS=9``: the 43 short cases pass in the
+  coverage build, and line coverage is 95.2% (4,628 of 4,862 lines) against
+  the limit of 90%.
+- The netlist smoke test on the synthesized netlist of ``b447e5e`` (the
+  flow's ``tpc_top.json``), whole cases: ``zero_pedestals_full`` (12 packets,
+  1,117 s) and ``pulses_20_sigma_full`` (91 packets, 1,451 s) pass.
+- ``make top-fourstate``: ``9 of 9 ports never unknown after reset, 23 of 23
+  frames sent, every reply right in 220 us``, and the three bad runs fail for
+  their planted reasons.

@@ -90,8 +90,10 @@ On `b447e5e` every seed of the whole image meets every clock with hold:
 rule is met on the committed seed 1 and on the three others, and the crossing
 check passes on the four routed results with 0.85 ns of least margin
 (`runs/full-nineteenth/record.rst`). The RTL, constraints and floorplan are
-unchanged after `b447e5e`. Line coverage, the netlist smoke test and the
-four-state run were not repeated on it, so release 1.2 is not closed.
+unchanged after `b447e5e`. Line coverage reaches 95.2%, the netlist smoke
+test passes on its netlist and the four-state run passes. These steps of
+`make release` were run one by one rather than as one release run, and one
+full-length case was stopped unfinished, so release 1.2 is not closed.
 
 Routed figures, from nine commits placed and routed on four seeds each, all
 with hold met (the crossing check was not run on `f5ea738`):
@@ -112,7 +114,7 @@ with hold met (the crossing check was not run on `f5ea738`):
 
 ## Status
 
-Figures name their commit. `make release` ran on `f96b14a` and failed on its place-and-route step; every other step passed (`runs/release-run-3/record.rst`). On `b447e5e` its flow, crossing and full-length steps were run one by one, and the coverage, netlist and four-state steps were not.
+Figures name their commit. `make release` ran on `f96b14a` and failed on its place-and-route step; every other step passed (`runs/release-run-3/record.rst`). Its steps were run one by one on the RTL of `b447e5e`: the flow and crossing check, the full-length cases, coverage, the netlist smoke test and the four-state run (`runs/full-nineteenth/record.rst`).
 
 | Item | State | Evidence |
 |---|---|---|
@@ -131,8 +133,8 @@ Figures name their commit. `make release` ran on `f96b14a` and failed on its pla
 | Checks that must fail | lint and synthesis refuse an implicit and an undriven net, the wire check a stray byte, the trace a renamed state, the four-state run a board that sends too few frames | `runs/check-faults/record.rst`, `runs/top-fourstate/record.rst` |
 | Full-length cases at the top level | on `b447e5e`, 38 of the 41 cases of `make release` (all but `reset_tx_owed_full`) pass bit for bit; `moved_close_full` and `clock_loss_early_full` failed on the testbench's run end and the stimulus's stop phase, and pass after `51ad9a6` and `3c76fc4` with the five other clock-loss cases; `ports_down_dead_link_full` (52 ms simulated) was stopped unfinished | `runs/full-nineteenth/record.rst` |
 | Input rate, output at 10% occupancy, sustained load, deadline | 10.24 Gb/s in, 2.126-2.166 Gb/s out on `f96b14a`; on `b447e5e` `sustained_occupancy_full` loads the ports 79.7-79.9% over its second half at a share of 204/256, with 12 frames sent empty where allowed and no frame later than 285.6 us | `runs/release-run-3/record.rst`, `runs/full-nineteenth/record.rst` |
-| Line coverage, netlist smoke test | 94.2% (4,492 of 4,767 lines) and two whole cases on `f96b14a` | `runs/release-run-3/record.rst` |
-| Four-state run of the whole board (Icarus) | passes on `f96b14a` with 23 of 23 frames, the replies and a core reset | `runs/release-run-3/record.rst` |
+| Line coverage, netlist smoke test | 95.2% (4,628 of 4,862 lines) on `eda30fb`, the 43 short cases passing in the coverage build; `zero_pedestals_full` and `pulses_20_sigma_full` whole on the netlist of `b447e5e` | `runs/full-nineteenth/record.rst` |
+| Four-state run of the whole board (Icarus) | passes on `eda30fb` with 23 of 23 frames, the replies and a core reset, and its three bad runs fail | `runs/full-nineteenth/record.rst` |
 | Planted faults | 4 of 4 caught within `make test` | `tests/mutants.tsv`, `make mutants` |
 | Pin plan from the Trellis database, with check | done, 7 bad plans rejected | `doc/pin_plan.rst` |
 | Whole design fits | packs: 76,620 of 83,640 logic cells (91.6%), 55,707 flip-flops and 198 of 208 block RAMs on `b447e5e`, and places and routes | `runs/full-nineteenth/record.rst` |
@@ -159,9 +161,9 @@ the unit's own branch of work before it was merged:
 
 Misses and parts not built:
 
-- Release 1.2 is not closed: line coverage, the netlist smoke test and the
-  four-state run were not repeated on `b447e5e`, `reset_tx_owed_full` was not
-  run, and seeds 1 and 2 lack the margin of 5% on `tx_clk`
+- Release 1.2 is not closed: `make release` was not run as one run,
+  `ports_down_dead_link_full` was stopped unfinished, `reset_tx_owed_full`
+  was not run, and seeds 1 and 2 lack the margin of 5% on `tx_clk`
   (`runs/full-nineteenth/record.rst`).
 - Three model tests of the tail rule fail since the setup writes load at the
   second boundary, because the skew window and period they set are not yet in
