@@ -301,7 +301,8 @@ The generator already forms the jump to decide on the SYNC. A moved bit is
 kept with the frame and travels with each sample record through the
 sequencer's ring. The sequencer raises a stale flag with the slot while the
 bit is set and the sample in frame is below four, and every skew buffer
-clears its lane checks for that slot. The alternatives were worse:
+clears its lane checks for that slot and reads none of its pads, since the
+link can be writing that slot again after a repeated count. The alternatives were worse:
 
 * a window that ends when the SYNC takes effect depends on the register
   commands in flight, which the model does not follow cycle by cycle,
@@ -513,7 +514,9 @@ been in flight is out of service. The detection bound of 275 ns, 50 ns to
 the switch pulse in ``core_clk``, up to 250 ns to the next board sample and
 those 930 ns add up to 1505 ns, or 6.02 samples. The samples before the
 first one out of service keep their pads, and a frame that ends before it
-gets no mask bit for the switch.
+gets no mask bit for the switch. A link that lost sync at an earlier sample
+stays out of service from that sample, whichever of the two reaches the
+core first.
 
 Return follows the same steps. The reference must have toggled without a gap
 for ``RETURN_STABLE`` oscillator cycles (default 1 ms) before the board

@@ -296,6 +296,9 @@ module link_rx #(
   // One count serves the four lanes. A trained lane drops out only through
   // restart, which clears trained on every lane within a cycle, so the time
   // since the last restart is how long an untrained lane has been untrained.
+  // The lane that loses sync clears trained on the edge that raises restart,
+  // while the count still holds its old value, so no lane sweeps while
+  // restart is high.
   logic [9:0] untrained_cycles;
   logic       sweep;
 
@@ -313,7 +316,7 @@ module link_rx #(
     end else begin
       buf_data_we <= |source && frame_good[current];
       for (int k = 0; k < 4; k++)
-        buf_tag_we[k] <= (record_step && current == 2'(k)) || (!trained[k] && sweep);
+        buf_tag_we[k] <= (record_step && current == 2'(k)) || (!trained[k] && sweep && !restart);
     end
 
   // The one-hot source turns the pad select into an AND-OR of eight

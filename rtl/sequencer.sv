@@ -184,9 +184,16 @@ module sequencer
   // first sample after it, because the receivers can be reset that much
   // earlier with records still in flight. A skew window of SWITCH_SAMPLES or
   // less starts the loss at the oldest record that is surely not yet read.
+  //
+  // A loss that comes while another is still pending never moves the start
+  // to a later slot: the earlier of the two slots stands, and the count runs
+  // on from the later loss. The same holds for a link loss and a switch in
+  // one cycle.
   localparam int SWITCH_SAMPLES = 7;
 
   logic [7:0][5:0] loss_from;
+  logic [7:0][5:0] loss_new;                     // start of a loss that comes in this cycle
+  logic [7:0]      loss_take;                    // loss_new replaces loss_from
   logic [7:0][5:0] loss_distance;                // record slot less the loss slot
   logic [5:0]      loss_ticks [8];               // ticks until the last covered record is read
   logic [7:0]      ready_read;
@@ -198,8 +205,24 @@ module sequencer
   assign switch_back = skew > 6'(SWITCH_SAMPLES) ? 6'(SWITCH_SAMPLES) : skew - 1'b1;
   assign switch_from = board_sample[5:0] + {5'd0, !tick} - switch_back;
 
+  // Slot a lies before slot b when a - b is negative modulo 64.
+  function automatic logic slot_before(input logic [5:0] a, input logic [5:0] b);
+    logic [5:0] difference;
+    difference = a - b;
+    return difference[5];
+  endfunction
+
   always_comb
-    for (int link = 0; link < 8; link++) loss_distance[link] = record_out.sample[5:0] - loss_from[link];
+    for (int link = 0; link < 8; link++) begin
+      loss_distance[link] = record_out.sample[5:0] - loss_from[link];
+      loss_new[link]      = (link_lost[link] && !(switch_loss && slot_before(switch_from, loss_slot[link])))
+                            ? loss_slot[link] : switch_from;
+      // The earlier of two new slots lies before loss_from when either does,
+      // so the three compares run side by side.
+      loss_take[link]     = loss_ticks[link] == 0 ||
+                            (link_lost[link] && slot_before(loss_slot[link], loss_from[link])) ||
+                            (switch_loss && slot_before(switch_from, loss_from[link]));
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -209,7 +232,7 @@ module sequencer
     end else
       for (int link = 0; link < 8; link++) begin
         if (switch_loss || link_lost[link]) begin
-          loss_from[link]  <= switch_loss ? switch_from : loss_slot[link];
+          if (loss_take[link]) loss_from[link] <= loss_new[link];
           loss_ticks[link] <= (tick && started) ? skew : skew + 1'b1;
         end else if (tick && started && loss_ticks[link] != 0) begin
           loss_ticks[link] <= loss_ticks[link] - 1'b1;

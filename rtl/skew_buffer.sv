@@ -74,7 +74,10 @@ module skew_buffer #(
 
   // READ SEQUENCE
   // tick at step 0, records captured at step 1 and retimed at step 2, pad
-  // reads at steps 2 to 9, groups out at steps 4 to 11.
+  // reads at steps 2 to 9, groups out at steps 4 to 11. The pads of a stale
+  // sample are not read: its slot can be the one that the link is writing
+  // after a repeated count, and its pads go out invalid whatever the RAM
+  // holds.
 
   logic [3:0]  step;
   logic        reading;
@@ -86,7 +89,7 @@ module skew_buffer #(
   logic [2:0]  out_index;
 
   assign read_slot   = sample[5:0];
-  assign read_enable = reading && step >= 4'd2 && step <= 4'd9;
+  assign read_enable = reading && !stale && step >= 4'd2 && step <= 4'd9;
   assign read_addr   = {read_slot, 3'(step - 4'd2)};
   assign out_index   = 3'(step - 4'd3);
 
