@@ -192,7 +192,7 @@ the model. They were worked by hand. The fixes of A18, A20 and A21 are now in
 the specification, the model and the RTL, and the tests named for them were
 run (run record Moved behind).
 
-Rows A24 to A30 are faults of the RTL found after the image was first laid
+Rows A24 to A33 are faults of the RTL found after the image was first laid
 out, by cases worked through the RTL and the model. Each fix has a test that
 failed before it.
 
@@ -861,3 +861,44 @@ failed before it.
        received before the switch was not possible, because the link reset
        at the loss of lock cuts the samples still in flight lane by lane.
      - Case ``clock_loss_early``.
+   * - A31
+     - A lane loses sync more than 800 word cycles after its link last
+       restarted. It clears ``trained`` on the edge that raises ``restart``,
+       while the count of untrained cycles still holds 800, so for one cycle
+       the sweep writes a cleared tag record at the free-running flush slot.
+       When that slot holds one of the last good records still to be read,
+       the lane's eight pads are invalid at that sample with no flag, and
+       their clusters are split or cut short.
+     - high
+     - Fixed. No lane sweeps while ``restart`` is high, so no record is
+       swept before the 800 word cycles after a loss.
+     - Case ``sync_loss_sweep``: 64 losses over the eight links with ASIC
+       latencies 10 ns apart. Before the fix three packets differed, where
+       the sweep had cleared the last or the second last good sample of
+       links 4, 5 and 6.
+   * - A32
+     - A sync loss whose fourth bad frame is the last sample of a frame,
+       and a clock switch whose first out-of-service sample is the next
+       one. The switch loaded the switch slot into the link's loss slot
+       while the sync loss was still pending, so the record of the fourth
+       bad frame read ready and the frame had no bit in the invalid-link
+       mask.
+     - medium
+     - Fixed. A loss that comes while another is pending replaces its slot
+       only when the new slot is earlier modulo 64, and a link loss and a
+       switch in one cycle take the earlier of the two (specification,
+       Clock loss and return).
+     - Case ``switch_after_loss``: before the fix frame 0x419 carried the
+       mask 0x10 where 0x12 was due.
+   * - A33
+     - Two moved boundaries 5 or 6 samples apart with the count repeated.
+       The skew buffers read the pads of the stale samples of the first
+       moved frame while the link wrote the repeated samples to the same
+       slots, so the block RAM saw a read and a write of one address in
+       one cycle, which its use rules out. The pads of a stale sample are
+       discarded, so no packet was wrong.
+     - low
+     - Fixed. A skew buffer reads no pads of a stale sample.
+     - Case ``moved_close_repeat``, twelve such pairs at ASIC latencies
+       150 to 220 ns: before the fix the RAM check stopped the run on ASIC
+       6 (latency 210 ns).

@@ -316,6 +316,14 @@ The simulated ASICs have pedestals drawn between 100 and 200 counts, 2 counts
 of noise, pickup weights of 1.0 with a spread of 0.05 and semi-Gaussian
 (CR-RC4) pulses. The default pulse peaks two samples after its start.
 
+A case may give ``asic_latency_ns``, eight latencies from an ASIC's sample
+start to the first bit of its frame, 100 to 460 ns (specification, Skew
+buffer, latency table). The model does not read it, since no packet may
+depend on the latency; the testbench uses 150 ns for an ASIC when the case
+gives none. ``sync_loss_sweep`` and ``moved_close_repeat`` set 150 to 220 ns
+in steps of one word-clock cycle, so that the links meet the word clock and
+the core's reads at eight phases.
+
 Testbench files
 ---------------
 

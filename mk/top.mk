@@ -4,7 +4,7 @@ TOP_SIM_MODELS := $(wildcard sim/ecp5/*.sv)
 TOP_TB := tb/top/tb_top_pkg.sv tb/top/tb_reset_checks.sv tb/top/tb_dispatch_trace.sv tb/top/tb_asic.sv tb/top/tb_timing_system.sv tb/top/tb_rgmii_phy.sv tb/top/tb_top.sv
 TOP_OBJ := $(BUILD)/top/obj
 BOUNDARY_CASES := $(filter-out %_full.yaml,$(wildcard tests/cases/moved_*.yaml))
-TOP_CASES ?= $(sort $(filter-out %_full.yaml $(FRAMES_NEW_CASES) $(OWED_CASES) tests/cases/status_%.yaml,$(wildcard tests/cases/*.yaml)))
+TOP_CASES ?= $(sort $(filter-out %_full.yaml $(FRAMES_NEW_CASES) $(OWED_CASES) $(SWEEP_CASES) tests/cases/status_%.yaml,$(wildcard tests/cases/*.yaml)))
 # As many cases at once as make test runs checks, because the other checks run beside them.
 TOP_JOBS ?= $(CHECK_JOBS)
 TOP_BAD_CASE ?= tests/cases/pulses_20_sigma.yaml
@@ -104,6 +104,17 @@ OWED_TIMEOUT ?= 3600
 .PHONY: owed-runs
 owed-runs: $(TOP_OBJ)/Vtb_top
 	$(PYTHON) tb/top/run_cases.py --timeout $(OWED_TIMEOUT) --binary $(TOP_OBJ)/Vtb_top --build $(BUILD)/top/owed $(OWED_CASES)
+
+# SYNC LOSS SWEEP
+# 64 sync losses over the eight links, 1.35 ms simulated, about 500 s of one core, kept out of
+# top-test for its length. Every top-level case checks the rule it guards (no tag sweep within
+# 800 word cycles of a restart) in the testbench itself.
+SWEEP_CASES := tests/cases/sync_loss_sweep.yaml
+SWEEP_TIMEOUT ?= 3600
+
+.PHONY: sync-sweep
+sync-sweep: $(TOP_OBJ)/Vtb_top
+	$(PYTHON) tb/top/run_cases.py --timeout $(SWEEP_TIMEOUT) --binary $(TOP_OBJ)/Vtb_top --build $(BUILD)/top/sweep $(SWEEP_CASES)
 
 # LINE COVERAGE
 # The short cases on a build with line coverage, merged, and the share of

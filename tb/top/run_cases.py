@@ -11,6 +11,8 @@ import subprocess
 import sys
 import time
 
+import yaml
+
 import status_requests
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
@@ -73,8 +75,19 @@ def prepare(case, outdir, frames_kept=0):
     (outdir / "tb_config.txt").write_text(f"last_count {last_in_time:08x}\n"
                                           f"beyond_counts {beyond}\n"
                                           f"deadline_us {settings['deadline_us']}\n"
-                                          f"hb_period {period}\n")
+                                          f"hb_period {period}\n"
+                                          + latency_lines(case))
     return scenario, end_ns, period
+
+
+def latency_lines(case):
+    """The case's ASIC latencies in ns, sample start to first bit, for the testbench."""
+    latencies = yaml.safe_load(pathlib.Path(case).read_text()).get("asic_latency_ns")
+    if latencies is None:
+        return ""
+    if len(latencies) != 8 or not all(100 <= value <= 460 for value in latencies):
+        raise ValueError(f"{case}: asic_latency_ns needs eight values from 100 to 460 ns")
+    return "".join(f"asic{asic}_latency_ps {round(value * 1000)}\n" for asic, value in enumerate(latencies))
 
 
 def write_frame_table(path, frames, period, data_start):

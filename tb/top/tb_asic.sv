@@ -103,7 +103,7 @@ module tb_asic #(
   end
 
   // LANES
-  // The frame of a sample leaves during the next sample, at a fixed latency plus
+  // The frame of a sample leaves during the next sample, at the ASIC's latency plus
   // each lane's own skew, which includes a fraction of a bit.
   realtime clock_period = 25.0;
   realtime last_edge;
@@ -137,7 +137,7 @@ module tb_asic #(
   function automatic void note_sample_end(input longint sample, input realtime bit_period);
     realtime at;
     for (int k = 0; k < 4; k++) begin
-      at = $realtime + ASIC_LATENCY_NS + lane_skew_ns(ASIC, k) + 100 * bit_period;
+      at = $realtime + asic_latency_ns[ASIC] + lane_skew_ns(ASIC, k) + 100 * bit_period;
       if (!last_sample_at.exists(sample) || at > last_sample_at[sample]) last_sample_at[sample] = at;
     end
   endfunction
@@ -145,7 +145,7 @@ module tb_asic #(
   task automatic send_lane(input int k, input logic [99:0] bits, input realtime bit_period);
     fork
       begin
-        #(ASIC_LATENCY_NS + lane_skew_ns(ASIC, k));
+        #(asic_latency_ns[ASIC] + lane_skew_ns(ASIC, k));
         for (int b = 99; b >= 0; b--) begin
           lane[k] = bits[b];
           #(bit_period);

@@ -109,6 +109,27 @@ module tb_top #(
   tb_dispatch_trace dispatch_trace ();
 `endif
 
+  // TAG SWEEP
+  // An untrained lane clears its tag records only 800 word cycles after its link's last restart
+  // or reset, so the records of the samples before a loss of sync are still read. A tag write
+  // that is not a record write is a sweep, and its cause lies one cycle before the write.
+`ifndef TB_NETLIST
+  for (genvar asic = 0; asic < 8; asic++) begin : g_sweep_check
+    int   age = 0;                                   // word cycles since restart or reset
+    logic [3:0] record_cause = '0;
+
+    always @(posedge board.g_asic[asic].link.word_clk) begin
+      for (int k = 0; k < 4; k++)
+        if (board.g_asic[asic].link.buf_tag_we[k] && !record_cause[k] && age < 800)
+          $error("link %0d lane %0d: tag record swept %0d word cycles after a restart", asic, k, age);
+      for (int k = 0; k < 4; k++)
+        record_cause[k] = board.g_asic[asic].link.record_step && board.g_asic[asic].link.current == 2'(k);
+      if (board.g_asic[asic].link.word_rst || board.g_asic[asic].link.restart) age = 0;
+      else if (age < 1000) age++;
+    end
+  end
+`endif
+
   // RUN
   initial begin
     string   path, name;

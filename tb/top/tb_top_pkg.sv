@@ -3,7 +3,7 @@ package tb_top_pkg;
 
   localparam realtime REF_PERIOD_NS = 25.0;
   localparam realtime SAMPLE_PERIOD_NS = 250.0;
-  localparam realtime ASIC_LATENCY_NS = 150.0;
+  localparam realtime ASIC_LATENCY_NS = 150.0;          // sample start to first bit, unless the case sets it
 
   typedef byte byte_queue_t [$];
 
@@ -148,6 +148,7 @@ package tb_top_pkg;
   bit      data_frame [longint];
   bit      frame_end [longint];            // sample numbers that end a frame
   realtime last_sample_at [longint];       // by sample number, last lane bit at the pins
+  realtime asic_latency_ns [8] = '{default: ASIC_LATENCY_NS};
   realtime last_packet_at [longint];       // by heartbeat count
   realtime deadline_ns = 500_000.0;
   int      dump_file;                      // every data packet received, with +dump=FILE
@@ -198,7 +199,13 @@ package tb_top_pkg;
         "beyond_counts": beyond_counts = int'(value);
         "deadline_us":   deadline_ns = value * 1000.0;
         "hb_period":     period_ns = value * SAMPLE_PERIOD_NS;
-        default:         $fatal(1, "tb_config.txt: unknown key %s", key);
+        // asicN_latency_ps, the latency of ASIC N from its sample start to its first bit
+        default:
+          if (key.len() == 16 && key.substr(0, 3) == "asic" && key.substr(5, 15) == "_latency_ps" &&
+              key.getc(4) >= "0" && key.getc(4) <= "7")
+            asic_latency_ns[key.getc(4) - "0"] = value / 1000.0;
+          else
+            $fatal(1, "tb_config.txt: unknown key %s", key);
       endcase
     end
     $fclose(file);

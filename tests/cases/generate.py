@@ -498,6 +498,90 @@ def clock_loss_early(period, length):
                         "outage_us": 20 if short else 1500, "count_offset": 0, "osc_ppm": 50}]}
 
 
+# ASIC latencies 150 to 220 ns, one word clock cycle apart, so that the eight links meet the
+# word clock and the core's reads at eight phases (specification, Skew buffer, latency table).
+LATENCY_STEPS = [150 + 10 * asic for asic in range(8)]
+
+
+# One lane of each link in turn loses sync, more than 800 word cycles after its link last
+# restarted and after the engine has learned again, with all eight pads of the lane held above
+# their pedestals on the ten samples before the four wrong sync fields. The fourth bad frame falls
+# at every position modulo 8 on every link, and the ASIC latencies differ, so the free-running
+# sweep slot of a link meets the records that are still to be read at the loss. Those samples
+# keep their pads (specification, Link training and service).
+def sync_loss_sweep(period, length):
+    short = length == "short"
+    period = 16 if short else period
+    settings = {"hb_period": period}
+    if short:
+        settings.update(train_heartbeats=32, rejoin_heartbeats=26, learn_samples=64, learn_shift=2)
+    rounds = 8
+    events = []
+    for turn in range(rounds):
+        for asic in range(8):
+            lane = (turn + asic) % 4
+            residue = (3 * turn + 5 * asic) % 8
+            if short:
+                frame, last = 1 + 34 * turn + 3 * asic, 8 + residue
+            else:
+                frame, last = 1 + 3 * turn, 64 * asic + 16 + residue
+            first = frame * period + last - 13
+            events += [{"type": "saturate", "frame": first // period, "sample": first % period,
+                        "asic": asic, "pads": list(range(8 * lane, 8 * lane + 8)), "samples": 10,
+                        "value": 450},
+                       {"type": "sync_error", "asic": asic, "lane": lane, "frame": frame,
+                        "sample": last - 3, "samples": 4}]
+    return {"description": "One lane of every link in turn loses sync, with its pads hit on the "
+                           "ten samples before, at every position modulo 8.",
+            "signal": signal(pulse_rate=0.002),
+            "data_frames": 34 * (rounds - 1) + 3 * 7 + 2 if short else 3 * rounds + 1,
+            "settings": settings, "events": events, "asic_latency_ns": LATENCY_STEPS}
+
+
+# Links lose sync with their fourth wrong sync field at positions 12 and 15 of a frame, and at
+# positions 3 and 4 of the next, and the reference stops in sample 5 of that next frame, so the
+# clock switch takes every link out from its first sample. The losses before that sample stand
+# (specification, Link training and service; Clock loss and return).
+def switch_after_loss(period, length):
+    short = length == "short"
+    period = 16 if short else period
+    settings = {"hb_period": period}
+    if short:
+        settings.update(train_heartbeats=32, return_stable=4000)
+    losses = [(1, 2, 1, period - 1), (4, 0, 1, period - 4), (6, 3, 2, 3), (3, 1, 2, 4)]
+    events = [{"type": "sync_error", "asic": asic, "lane": lane, "frame": frame,
+               "sample": last - 3, "samples": 4} for asic, lane, frame, last in losses]
+    events.append({"type": "clock_loss", "frame": 2, "sample": 5,
+                   "outage_us": 20 if short else 1500, "count_offset": 0, "osc_ppm": 50})
+    return {"description": "Sync lost on four links around a loss of the timing clock, two of "
+                           "them in the frame before the switch.",
+            "signal": signal(pulse_rate=0.004), "data_frames": 3,
+            "settings": settings, "events": events}
+
+
+# Pairs of messages 5 or 6 samples apart with the count repeated, the first 1 to 3 samples ahead
+# of or behind the own boundary, at frames of 5 us. The links write the repeated samples while the
+# skew buffers read the stale samples of the first moved frame.
+def moved_close_repeat(period, length):
+    short = length == "short"
+    period = 20 if short else period
+    settings = {"hb_period": period}
+    if short:
+        settings.update(train_heartbeats=32, learn_samples=64, learn_shift=2)
+    pairs = [(first, apart) for first in (-3, -2, -1, 1, 2, 3) for apart in (5, 6)]
+    events = [{"type": "saturate", "frame": 0, "sample": 0, "asic": asic, "pads": [4, 13, 18, 29],
+               "samples": (3 * len(pairs) + 2) * period, "value": 450} for asic in range(8)]
+    for number, (first, apart) in enumerate(pairs):
+        frame = 1 + 3 * number
+        events += [{"type": "move_boundary", "frame": frame, "shift": first},
+                   {"type": "move_boundary", "frame": frame + 1, "shift": apart - period,
+                    "count_offset": -1}]
+    return {"description": "Pairs of moved boundaries 5 and 6 samples apart with the count "
+                           "repeated, at frames of 5 us.",
+            "signal": signal(pulse_rate=0.006), "data_frames": 3 * len(pairs) + 1,
+            "settings": settings, "events": events, "asic_latency_ns": LATENCY_STEPS}
+
+
 CASES = {
     "pad_noise": pad_noise,
     "common_mode_swing": common_mode_swing,
@@ -541,6 +625,9 @@ CASES = {
     "sync_loss_position": sync_loss_position,
     "moved_close": moved_close,
     "clock_loss_early": clock_loss_early,
+    "sync_loss_sweep": sync_loss_sweep,
+    "switch_after_loss": switch_after_loss,
+    "moved_close_repeat": moved_close_repeat,
 }
 
 
