@@ -206,11 +206,13 @@ module sequencer
   assign switch_from = board_sample[5:0] + {5'd0, !tick} - switch_back;
 
   // Slot a lies before slot b when a - b is negative modulo 64.
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic slot_before(input logic [5:0] a, input logic [5:0] b);
     logic [5:0] difference;
     difference = a - b;
     return difference[5];
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb
     for (int link = 0; link < 8; link++) begin
