@@ -468,6 +468,15 @@ def moved_close(period, length):
     if short:
         settings["train_heartbeats"] = 32
     pairs = [(-2, 5, 0), (2, 6, -1), (-1, 6, 0), (3, 5, 0), (1, 5, -1)]
+    return {"description": "Pairs of moved boundaries 5 and 6 samples apart, the second with "
+                           "the count stepped on or repeated.",
+            "signal": signal(pulse_rate=0.006), "data_frames": 3 * len(pairs) + 1,
+            "settings": settings, "events": close_moves(period, pairs)}
+
+
+# Events of pairs of close moves (first shift, samples apart, count offset of the second), one
+# pair every three frames from data frame 1, with four pads of every ASIC held high throughout.
+def close_moves(period, pairs):
     events = [{"type": "saturate", "frame": 0, "sample": 0, "asic": asic, "pads": [4, 13, 18, 29],
                "samples": (3 * len(pairs) + 2) * period, "value": 450} for asic in range(8)]
     for number, (first, apart, count_offset) in enumerate(pairs):
@@ -475,10 +484,7 @@ def moved_close(period, length):
         events += [{"type": "move_boundary", "frame": frame, "shift": first},
                    {"type": "move_boundary", "frame": frame + 1, "shift": apart - period,
                     "count_offset": count_offset}]
-    return {"description": "Pairs of moved boundaries 5 and 6 samples apart, the second with "
-                           "the count stepped on or repeated.",
-            "signal": signal(pulse_rate=0.006), "data_frames": 3 * len(pairs) + 1,
-            "settings": settings, "events": events}
+    return events
 
 
 # The reference stops at sample 2 of a frame at frames of 4 us, so the last samples of the frame
@@ -568,18 +574,12 @@ def moved_close_repeat(period, length):
     settings = {"hb_period": period}
     if short:
         settings.update(train_heartbeats=32, learn_samples=64, learn_shift=2)
-    pairs = [(first, apart) for first in (-3, -2, -1, 1, 2, 3) for apart in (5, 6)]
-    events = [{"type": "saturate", "frame": 0, "sample": 0, "asic": asic, "pads": [4, 13, 18, 29],
-               "samples": (3 * len(pairs) + 2) * period, "value": 450} for asic in range(8)]
-    for number, (first, apart) in enumerate(pairs):
-        frame = 1 + 3 * number
-        events += [{"type": "move_boundary", "frame": frame, "shift": first},
-                   {"type": "move_boundary", "frame": frame + 1, "shift": apart - period,
-                    "count_offset": -1}]
+    pairs = [(first, apart, -1) for first in (-3, -2, -1, 1, 2, 3) for apart in (5, 6)]
     return {"description": "Pairs of moved boundaries 5 and 6 samples apart with the count "
                            "repeated, at frames of 5 us.",
             "signal": signal(pulse_rate=0.006), "data_frames": 3 * len(pairs) + 1,
-            "settings": settings, "events": events, "asic_latency_ns": LATENCY_STEPS}
+            "settings": settings, "events": close_moves(period, pairs),
+            "asic_latency_ns": LATENCY_STEPS}
 
 
 CASES = {
