@@ -26,9 +26,10 @@ dispatch in `doc/dispatch_check.rst`. Records of decisive runs are in `runs/`.
 one line `checks: N passed, M failed`: Verilator and Yosys `read_slang` lint,
 the two files the Yosys lint and synthesis must refuse, the model tests
 (pytest), the model's case checks, the seven unit testbenches, the top-level
-testbench against the model on 43 short cases (among them a domain reset of
+testbench against the model on 45 short cases (among them a domain reset of
 each clock domain and a link reset, every case also checking that no ASIC
-clock phase is shorter than a core cycle), on one deliberately wrong expected
+clock phase is shorter than a core cycle and that no lane sweeps a tag record
+within 800 word cycles of its link's restart), on one deliberately wrong expected
 packet, on a stray byte in a gap, on transfers forced during reset that the
 reset checks must catch and on a renamed dispatcher state that must stop its
 build, the four status register cases (`doc/status_tests.rst`), the pin plan check and its rejected bad plans,
@@ -55,6 +56,7 @@ Python packages it needs and calls `make test`.
 | `make model-efficiency` | the efficiency measurement of the model |
 | `make model` | model checking of the packet dispatch with rumur (outside CI) |
 | `make frames-new` | the case `reset_tx_owed` (a TX reset while frames are owed), 23 minutes long, kept out of `make test` for its length |
+| `make sync-sweep` | the case `sync_loss_sweep` (64 sync losses over the eight links at eight ASIC latencies), about 500 s, kept out of `make test` for its length |
 
 `build/` holds every output and can be a link to a cache folder. Every stage
 reruns when the content of its inputs changes.
@@ -82,20 +84,27 @@ which is not closed:
 - the port choice, port enable, data slot read, sync loss, moved boundary,
   ASIC clock, port share, stored packet crossing and clock switch faults of
   review rows A16 and A24 to A30, mended in the RTL, the model and the
-  documents, each with a test that failed before the mend.
+  documents, each with a test that failed before the mend;
+- the tag sweep at a sync loss, the clock switch over a pending sync loss
+  and the skew buffer's read of stale samples (review rows A31 to A33),
+  mended in the RTL of `04f5d3f`, each with a test that failed before the
+  mend.
 
-On `b447e5e` every seed of the whole image meets every clock with hold:
-`core_clk` 87.7-95.2 MHz, `tx_clk` 129.1-135.2 MHz, the word clock
-111.2-119.7 MHz and the RGMII receive clocks 135.0-174.4 MHz. The release
-rule is met on the committed seed 1 and on the three others, and the crossing
-check passes on the four routed results with 0.85 ns of least margin
-(`runs/full-nineteenth/record.rst`). The RTL, constraints and floorplan are
-unchanged after `b447e5e`. Line coverage reaches 95.2%, the netlist smoke
-test passes on its netlist and the four-state run passes. These steps of
-`make release` were run one by one rather than as one release run, and one
-full-length case was stopped unfinished, so release 1.2 is not closed.
+On `04f5d3f` seeds 1, 3 and 4 of the whole image meet every clock with hold
+and with 5% of margin: `core_clk` 86.6-91.6 MHz, `tx_clk` 132.6-140.8 MHz,
+the word clock 109.7-111.7 MHz and the RGMII receive clocks 138.8-168.7 MHz.
+Seed 2 misses `tx_clk` at 120.4 MHz on a path that did not change. The
+release rule is met on the committed seed 1 and on seeds 3 and 4, and the
+crossing check passes on the four routed results with 2.08 ns of least
+margin (`runs/full-twentieth/record.rst`). The logic, constraints and
+floorplan are unchanged after `04f5d3f` (`7fe0544` adds a lint comment).
+Line coverage reaches 95.2%, the netlist smoke test passes on its netlist,
+the four-state run passes and the three new full-length cases pass. These
+steps of `make release` were run one by one rather than as one release run,
+and the other 41 full-length cases were not rerun on this RTL, so release
+1.2 is not closed.
 
-Routed figures, from nine commits placed and routed on four seeds each, all
+Routed figures, from ten commits placed and routed on four seeds each, all
 with hold met (the crossing check was not run on `f5ea738`):
 
 | Commit | `core_clk` (80 MHz) | `tx_clk` (125 MHz) | Other clocks | Record |
@@ -111,36 +120,38 @@ with hold met (the crossing check was not run on `f5ea738`):
 | `f96b14a` | not placed | not placed | not placed | `runs/full-sixteenth/record.rst` |
 | `f5ea738` | 74.4 / 90.3 / 94.4 / 91.8 | 124.2 / 121.5 / **127.1** / 122.7 | met, word clock 113.4-121.9, `rgmii_rxc[0..2]` 134.6-168.4 | `runs/full-eighteenth/record.rst` |
 | `b447e5e` | **95.2 / 88.4 / 87.7 / 95.1** | 129.1 / 129.2 / **135.0 / 135.2** | met, word clock 111.2-119.7, `rgmii_rxc[0..2]` 135.0-174.4 | `runs/full-nineteenth/record.rst` |
+| `04f5d3f` | **91.6 / 92.5 / 86.6 / 89.9** | **140.8** / 120.4 / **137.4 / 132.6** | met, word clock 109.7-115.2, `rgmii_rxc[0..2]` 138.8-168.7 | `runs/full-twentieth/record.rst` |
 
 ## Status
 
-Figures name their commit. `make release` ran on `f96b14a` and failed on its place-and-route step; every other step passed (`runs/release-run-3/record.rst`). Its steps were run one by one on the RTL of `b447e5e`: the flow and crossing check, the full-length cases, coverage, the netlist smoke test and the four-state run (`runs/full-nineteenth/record.rst`).
+Figures name their commit. `make release` ran on `f96b14a` and failed on its place-and-route step; every other step passed (`runs/release-run-3/record.rst`). Its steps were run one by one on the RTL of `b447e5e` (`runs/full-nineteenth/record.rst`) and again on that of `04f5d3f`: the flow and crossing check, coverage, the netlist smoke test, the four-state run and the three new full-length cases (`runs/full-twentieth/record.rst`).
 
 | Item | State | Evidence |
 |---|---|---|
-| Specification, review of the plan (R1-R9, P1-P6) and of its later changes (A1-A30) | written; A9 to A17 reviewed the three changes of this revision before their RTL, A20 to A22 the tail rule of A18 before its RTL | `doc/specification.rst`, `doc/design_review.rst` |
+| Specification, review of the plan (R1-R9, P1-P6) and of its later changes (A1-A33) | written; A9 to A17 reviewed the three changes of this revision before their RTL, A20 to A22 the tail rule of A18 before its RTL | `doc/specification.rst`, `doc/design_review.rst` |
 | Interface specification and interface timing budgets | written, with the status registers, the receive delay and the outcomes of domain resets | `doc/interface.rst`, `doc/interface_timing.rst`, `doc/status_tests.rst` |
 | Clock and reset plan, crossing list | written; crossings X62 to X75 added, X3 retired | `doc/clock_plan.rst`, `doc/clock_crossings.rst` |
-| Bit-exact model, 49 short cases, 42 of them with full-length versions | `make model-cases` passes on `3c76fc4` | `doc/model.rst`, `tests/cases/` |
-| Model tests | 350 pass and 3 fail as strict expected failures on `3c76fc4` | `make model-test` |
+| Bit-exact model, 52 short cases, 45 of them with full-length versions | `make model-cases` passes on `7fe0544` | `doc/model.rst`, `tests/cases/` |
+| Model tests | 350 pass and 3 fail as strict expected failures on `7fe0544` | `make model-test` |
 | Efficiency, 5 sigma swing, pulses at 20 sigma | met: 100.00% of pulse samples kept, 0.000% of noise-only samples, `ccf834f` | `runs/efficiency/record.rst` |
 | Output at 10% occupancy, model | 2.148 Gb/s on the wire, 71.6% port load, `ccf834f` | `runs/efficiency/record.rst` |
-| `make test` | 27 of 27 checks through `.ci/run` on `af86ea2` in a clean clone with an empty HOME and 15 jobs, 1,140 s (on `b447e5e` with 9 jobs beside four place-and-route runs, 1,691 s); the three tail tests run as strict expected failures | `build/checks.log` (not committed) |
+| `make test` | 27 of 27 checks through `.ci/run` on `7fe0544` in a clean clone with an empty HOME and 15 jobs, 1,118 s, partly beside a place-and-route run; the three tail tests run as strict expected failures | `build/checks.log` (not committed) |
 | Status registers and receive delay at the top level | 4 of 4 cases pass on `0008f25` (no RTL change after it), failing before on `8bcd520` | `runs/status-tests/record.rst` |
 | Lost and dropped frames | builder runs `span-marker`, `release-timing`, `release-early-loss`, `tx-reset-crowded`, `owed-restarts` and `tight-after-outage` pass, each failing before its fix, `owed-takeover` passes and fails on a copy without the take-over's count, and every builder run checks counters 62 and 63 against the wire; `reset_tx_owed` matches every packet and its one expected reply with no frame later than 494.1 us on `13caa2a` (model numbering fixed) and 494.3 us on `a2d39e3` (release margin), each run on its own branch | `runs/loss-strobe`, `runs/frames-release`, `runs/owed-runs`, `runs/model-boundaries`, `runs/late-empty-frames` |
 | Board-started resets block their crossings | the reset cases pass with no far edge granted, 12 and 2 violations before | `runs/reset-blocking/record.rst` |
 | Moved boundary under data | `moved_ahead`, `moved_retrain`, `moved_behind`, `moved_behind_crc` and `moved_behind_step` pass at the top level and in full length on the tail rule's branch (`5fbf77a`); `moved_behind` and `moved_behind_step` fail without it | `runs/moved-behind/record.rst`, `runs/boundary-new/record.rst` |
 | Checks that must fail | lint and synthesis refuse an implicit and an undriven net, the wire check a stray byte, the trace a renamed state, the four-state run a board that sends too few frames | `runs/check-faults/record.rst`, `runs/top-fourstate/record.rst` |
-| Full-length cases at the top level | on `b447e5e`, 38 of the 41 cases of `make release` (all but `reset_tx_owed_full`) pass bit for bit; `moved_close_full` and `clock_loss_early_full` failed on the testbench's run end and the stimulus's stop phase, and pass after `51ad9a6` and `3c76fc4` with the five other clock-loss cases; `ports_down_dead_link_full` (52 ms simulated) was stopped unfinished | `runs/full-nineteenth/record.rst` |
+| Full-length cases at the top level | on `b447e5e`, 38 of the 41 cases of `make release` then (all but `reset_tx_owed_full`) pass bit for bit; `moved_close_full` and `clock_loss_early_full` failed on the testbench's run end and the stimulus's stop phase, and pass after `51ad9a6` and `3c76fc4` with the five other clock-loss cases; `ports_down_dead_link_full` (52 ms simulated) was stopped unfinished. On the RTL of `04f5d3f` the three new cases `sync_loss_sweep_full`, `switch_after_loss_full` and `moved_close_repeat_full` pass; the 41 others were not rerun | `runs/full-nineteenth/record.rst`, `runs/full-twentieth/record.rst` |
+| Sync loss sweep, clock switch over a pending loss, skew buffer read of stale samples (A31-A33) | mended in `04f5d3f`; `sync_loss_sweep`, `switch_after_loss` and `moved_close_repeat` fail before the mend (three packets wrong, a wrong invalid-link mask, the RAM check) and pass after it, and the testbench's sweep check, run in every case, stops `sync_loss_position` and `retraining_link` before it | `runs/full-twentieth/record.rst` |
 | Input rate, output at 10% occupancy, sustained load, deadline | 10.24 Gb/s in, 2.126-2.166 Gb/s out on `f96b14a`; on `b447e5e` `sustained_occupancy_full` loads the ports 79.7-79.9% over its second half at a share of 204/256, with 12 frames sent empty where allowed and no frame later than 285.6 us | `runs/release-run-3/record.rst`, `runs/full-nineteenth/record.rst` |
-| Line coverage, netlist smoke test | 95.2% (4,628 of 4,862 lines) on `eda30fb`, the 43 short cases passing in the coverage build; `zero_pedestals_full` and `pulses_20_sigma_full` whole on the netlist of `b447e5e` | `runs/full-nineteenth/record.rst` |
-| Four-state run of the whole board (Icarus) | passes on `eda30fb` with 23 of 23 frames, the replies and a core reset, and its three bad runs fail | `runs/full-nineteenth/record.rst` |
+| Line coverage, netlist smoke test | 95.2% (4,638 of 4,871 lines) on `7fe0544`, the 45 short cases passing in the coverage build; `zero_pedestals_full` and `pulses_20_sigma_full` whole on the netlist of `04f5d3f` | `runs/full-twentieth/record.rst` |
+| Four-state run of the whole board (Icarus) | passes on `7fe0544` with 23 of 23 frames, the replies and a core reset, and its three bad runs fail | `runs/full-twentieth/record.rst` |
 | Planted faults | 4 of 4 caught within `make test` | `tests/mutants.tsv`, `make mutants` |
 | Pin plan from the Trellis database, with check | done, 7 bad plans rejected | `doc/pin_plan.rst` |
-| Whole design fits | packs: 76,620 of 83,640 logic cells (91.6%), 55,707 flip-flops and 198 of 208 block RAMs on `b447e5e`, and places and routes | `runs/full-nineteenth/record.rst` |
-| Every clock met with hold, release rule | met on `b447e5e` on all four seeds; `flow/report.py` judges the rule on the committed seed 1 and the three others | `runs/full-nineteenth/record.rst` |
-| Crossings bounded in the routed delays | `make cdc-check` passes on the four seeds of `b447e5e`, least margin 0.85 ns, and `make cdc-check-bad` rejects each bad input | `runs/full-nineteenth/record.rst` |
-| Margin of 5% on every clock and seed | not met on `b447e5e`: `tx_clk` 129.1 and 129.2 MHz on seeds 1 and 2 | `runs/full-nineteenth/record.rst` |
+| Whole design fits | packs: 76,789 of 83,640 logic cells (91.8%), 55,707 flip-flops and 198 of 208 block RAMs on `04f5d3f`, and places and routes | `runs/full-twentieth/record.rst` |
+| Every clock met with hold, release rule | rule met on `04f5d3f`: every clock with hold on the committed seed 1 and on seeds 3 and 4; seed 2 misses `tx_clk` (120.4 MHz) with hold met | `runs/full-twentieth/record.rst` |
+| Crossings bounded in the routed delays | `make cdc-check` passes on the four seeds of `04f5d3f`, least margin 2.08 ns, and `make cdc-check-bad` rejects each of its 17 bad inputs | `runs/full-twentieth/record.rst` |
+| Margin of 5% on every clock and seed | met on seeds 1, 3 and 4 of `04f5d3f`; not on seed 2, which misses `tx_clk` | `runs/full-twentieth/record.rst` |
 
 Out-of-context timing of each unit alone, LFE5U-85F grade 8 (aim a third
 above the clock). The runs were made on the commit named, most of them on
@@ -154,17 +165,23 @@ the unit's own branch of work before it was merged:
 | Frame builder, core side | 80 MHz | 106.4 / 108.2 / 104.4 MHz (`ad17e33`); 92.7 / 105.1 / 102.4 MHz (`767f93f`); aim 106.7 MHz | `make fb-timing`, `runs/owed-runs/record.rst`, `runs/loss-strobe/record.rst` |
 | Frame builder, TX side | 125 MHz | 141.7 / 139.4 / 145.1 MHz (`ad17e33`); 152.1 MHz seed 1 (`3a24e18`); aim 166.7 MHz missed | `make fb-timing`, `runs/owed-runs/record.rst`, `runs/frames-release/record.rst` |
 | Ethernet port | 125 MHz TX and RX | TX 165.5 MHz (aim 166.7 missed), RX 185.1 MHz, seed 1 | `make eth-pnr`, `b447e5e` |
-| Timing core | 80 MHz | 113.6 MHz, seed 1 | `make timing-pnr`, `246d147` |
+| Timing core | 80 MHz | 113.6 MHz, seed 1 (`246d147` and `04f5d3f`) | `make timing-pnr` |
 | Register block, injectors and status unit | 80 / 125 / 100 MHz | 121.7 / 261.0 / 189.8 MHz, seed 1 | `make inject-pnr`, `5add8c7` |
 
 ## Known issues
 
 Misses and parts not built:
 
-- Release 1.2 is not closed: `make release` was not run as one run,
-  `ports_down_dead_link_full` was stopped unfinished, `reset_tx_owed_full`
-  was not run, and seeds 1 and 2 lack the margin of 5% on `tx_clk`
-  (`runs/full-nineteenth/record.rst`).
+- Release 1.2 is not closed: `make release` was not run as one run, the 41
+  older full-length cases were not rerun on the RTL of `04f5d3f`
+  (`ports_down_dead_link_full` was stopped unfinished and
+  `reset_tx_owed_full` not run on `b447e5e` either), and seed 2 of
+  `04f5d3f` misses `tx_clk` at 120.4 MHz on the dispatcher's TX store fill
+  count, a path that met on the three other seeds
+  (`runs/full-twentieth/record.rst`).
+- `sync_loss_sweep` (about 500 s) runs in `make sync-sweep` and in its
+  full-length version in `make release`, not in `make test`, to keep CI near
+  its aim; `make test` checks the sweep rule in every case instead.
 - Three model tests of the tail rule fail since the setup writes load at the
   second boundary, because the skew window and period they set are not yet in
   force at their moves. They are kept as strict expected failures
@@ -190,9 +207,9 @@ Misses and parts not built:
   synchronizers into a domain are not blocked. The strict reset checks judge
   the four crossing FIFOs and the request path only, and not how late an
   unblock comes.
-- CI time: `.ci/run` took 1,140 s on `af86ea2` in a clean clone with an
+- CI time: `.ci/run` took 1,118 s on `7fe0544` in a clean clone with an
   empty HOME and 15 jobs, close to the aim of 20 minutes, and `top-test`
-  alone 1,082 s of it. Under load the long short cases (`baseline_step`, the
+  alone 1,057 s of it. Under load the long short cases (`baseline_step`, the
   clock-loss and count-restart cases, `status_clock_loss`) can reach their
   900 s time-out.
 - The floorplan anchors block RAMs, multipliers and the reset copies but
@@ -209,16 +226,20 @@ Misses and parts not built:
 
 Weaknesses found by the work:
 
-- The skew buffer collision that two moves 5 or 6 samples apart were also
-  seen to cause (`sdp_ram` read and write of one address) was not
-  reproduced by `moved_close` or by 40 other pairs of close moves, before or
-  after the lanes' count of owed flips, so its cause is not shown to be
-  removed.
+- The tag sweep fault of review row A31 shows in packets only where a
+  link's free-running sweep slot meets one of its last two good records
+  still to be read. At the testbench's ASIC latency of 150 ns the sweep
+  slot met none in the 16 losses traced, so `sync_loss_sweep` spreads the
+  ASIC latencies over eight word-clock cycles (150 to 220 ns) and meets
+  three, on the links at 190 to 210 ns. The skew buffer collision of row
+  A33 appeared only at 210 ns, on one of eight ASICs, and in none of 21 runs
+  of such pairs at 150 ns (eight data seeds, periods of 20, 24 and 28).
+  Both cases depend on the testbench's phases. The testbench check of the
+  sweep rule catches the fault at every sync loss in every case.
 - A clock switch takes every link out of service `SWITCH_SAMPLES` (7)
   samples before it, so samples received before the switch are dropped
   (review row A30). The 7 rests on a 50 ns estimate of the core
-  synchronizer. A clock switch while a sync loss is pending overwrites that
-  link's loss slot, a change of numbering between a loss and its read can
+  synchronizer. A change of numbering between a loss and its read can
   misplace the modulo-64 compare, and the model's look-ahead assumes regular
   samples in the 7 before a switch. The model takes the switch 275 ns after
   the first missing reference edge, while the board's pulse comes 225 to
