@@ -875,7 +875,9 @@ failed before it.
      - Case ``sync_loss_sweep``: 64 losses over the eight links with ASIC
        latencies 10 ns apart. Before the fix three packets differed, where
        the sweep had cleared the last or the second last good sample of
-       links 4, 5 and 6.
+       links 4, 5 and 6. The top-level testbench also stops any case in
+       which a lane sweeps within 800 word cycles of its link's restart,
+       which stopped ``sync_loss_position`` before the fix.
    * - A32
      - A sync loss whose fourth bad frame is the last sample of a frame,
        and a clock switch whose first out-of-service sample is the next
