@@ -77,7 +77,8 @@ These ran on ``7fe0544`` (logic of ``04f5d3f``) unless named otherwise:
 
 - ``make test`` through ``.ci/run`` in a clean clone with an empty HOME and
   15 jobs, partly beside the last place-and-route run: 27 of 27 checks in
-  1,118 s, ``top-test`` 1,057 s over 45 short cases.
+  1,118 s, ``top-test`` 1,057 s over 45 short cases. On ``146b425``, with
+  the machine otherwise idle, 27 of 27 in 1,086 s.
 - ``make top-coverage TOP_COV_JOBS=4``: the 45 short cases pass in the
   coverage build, and line coverage is 95.2% (4,638 of 4,871 lines) against
   the limit of 90%.
@@ -94,8 +95,11 @@ These ran on ``7fe0544`` (logic of ``04f5d3f``) unless named otherwise:
   (546 packets, 3,047 s) pass bit for bit. ``sync_loss_sweep``, the case of
   ``make sync-sweep``, passes on the same testbench, 295 packets.
 
-The other 41 full-length cases of ``make release`` were not rerun on this
-RTL.
+``make top-full TOP_FULL_JOBS=14`` then ran the 39 older full-length cases
+of ``make release`` but ``sustained_occupancy_full`` (2.5 h) and
+``ports_down_dead_link_full`` (52 ms simulated) on ``146b425`` (logic of
+``04f5d3f``, the testbench with its sweep check): 39 of 39 pass bit for bit,
+the longest in 2,206 s. Those two cases were not rerun on this RTL.
 
 Tests before the mends
 ----------------------

@@ -99,10 +99,10 @@ crossing check passes on the four routed results with 2.08 ns of least
 margin (`runs/full-twentieth/record.rst`). The logic, constraints and
 floorplan are unchanged after `04f5d3f` (`7fe0544` adds a lint comment).
 Line coverage reaches 95.2%, the netlist smoke test passes on its netlist,
-the four-state run passes and the three new full-length cases pass. These
-steps of `make release` were run one by one rather than as one release run,
-and the other 41 full-length cases were not rerun on this RTL, so release
-1.2 is not closed.
+the four-state run passes, and 42 of the 44 full-length cases of `make
+release` pass. These steps were run one by one rather than as one release
+run, and `sustained_occupancy_full` and `ports_down_dead_link_full` were not
+rerun on this RTL, so release 1.2 is not closed.
 
 Routed figures, from ten commits placed and routed on four seeds each, all
 with hold met (the crossing check was not run on `f5ea738`):
@@ -124,7 +124,7 @@ with hold met (the crossing check was not run on `f5ea738`):
 
 ## Status
 
-Figures name their commit. `make release` ran on `f96b14a` and failed on its place-and-route step; every other step passed (`runs/release-run-3/record.rst`). Its steps were run one by one on the RTL of `b447e5e` (`runs/full-nineteenth/record.rst`) and again on that of `04f5d3f`: the flow and crossing check, coverage, the netlist smoke test, the four-state run and the three new full-length cases (`runs/full-twentieth/record.rst`).
+Figures name their commit. `make release` ran on `f96b14a` and failed on its place-and-route step; every other step passed (`runs/release-run-3/record.rst`). Its steps were run one by one on the RTL of `b447e5e` (`runs/full-nineteenth/record.rst`) and again on that of `04f5d3f`: the flow and crossing check, coverage, the netlist smoke test, the four-state run and 42 of the 44 full-length cases (`runs/full-twentieth/record.rst`).
 
 | Item | State | Evidence |
 |---|---|---|
@@ -135,13 +135,13 @@ Figures name their commit. `make release` ran on `f96b14a` and failed on its pla
 | Model tests | 350 pass and 3 fail as strict expected failures on `7fe0544` | `make model-test` |
 | Efficiency, 5 sigma swing, pulses at 20 sigma | met: 100.00% of pulse samples kept, 0.000% of noise-only samples, `ccf834f` | `runs/efficiency/record.rst` |
 | Output at 10% occupancy, model | 2.148 Gb/s on the wire, 71.6% port load, `ccf834f` | `runs/efficiency/record.rst` |
-| `make test` | 27 of 27 checks through `.ci/run` on `7fe0544` in a clean clone with an empty HOME and 15 jobs, 1,118 s, partly beside a place-and-route run; the three tail tests run as strict expected failures | `build/checks.log` (not committed) |
+| `make test` | 27 of 27 checks through `.ci/run` on `146b425` in a clean clone with an empty HOME and 15 jobs, 1,086 s (on `7fe0544` partly beside a place-and-route run, 1,118 s); the three tail tests run as strict expected failures | `build/checks.log` (not committed) |
 | Status registers and receive delay at the top level | 4 of 4 cases pass on `0008f25` (no RTL change after it), failing before on `8bcd520` | `runs/status-tests/record.rst` |
 | Lost and dropped frames | builder runs `span-marker`, `release-timing`, `release-early-loss`, `tx-reset-crowded`, `owed-restarts` and `tight-after-outage` pass, each failing before its fix, `owed-takeover` passes and fails on a copy without the take-over's count, and every builder run checks counters 62 and 63 against the wire; `reset_tx_owed` matches every packet and its one expected reply with no frame later than 494.1 us on `13caa2a` (model numbering fixed) and 494.3 us on `a2d39e3` (release margin), each run on its own branch | `runs/loss-strobe`, `runs/frames-release`, `runs/owed-runs`, `runs/model-boundaries`, `runs/late-empty-frames` |
 | Board-started resets block their crossings | the reset cases pass with no far edge granted, 12 and 2 violations before | `runs/reset-blocking/record.rst` |
 | Moved boundary under data | `moved_ahead`, `moved_retrain`, `moved_behind`, `moved_behind_crc` and `moved_behind_step` pass at the top level and in full length on the tail rule's branch (`5fbf77a`); `moved_behind` and `moved_behind_step` fail without it | `runs/moved-behind/record.rst`, `runs/boundary-new/record.rst` |
 | Checks that must fail | lint and synthesis refuse an implicit and an undriven net, the wire check a stray byte, the trace a renamed state, the four-state run a board that sends too few frames | `runs/check-faults/record.rst`, `runs/top-fourstate/record.rst` |
-| Full-length cases at the top level | on `b447e5e`, 38 of the 41 cases of `make release` then (all but `reset_tx_owed_full`) pass bit for bit; `moved_close_full` and `clock_loss_early_full` failed on the testbench's run end and the stimulus's stop phase, and pass after `51ad9a6` and `3c76fc4` with the five other clock-loss cases; `ports_down_dead_link_full` (52 ms simulated) was stopped unfinished. On the RTL of `04f5d3f` the three new cases `sync_loss_sweep_full`, `switch_after_loss_full` and `moved_close_repeat_full` pass; the 41 others were not rerun | `runs/full-nineteenth/record.rst`, `runs/full-twentieth/record.rst` |
+| Full-length cases at the top level | on `b447e5e`, 38 of the 41 cases of `make release` then (all but `reset_tx_owed_full`) pass bit for bit; `moved_close_full` and `clock_loss_early_full` failed on the testbench's run end and the stimulus's stop phase, and pass after `51ad9a6` and `3c76fc4` with the five other clock-loss cases; `ports_down_dead_link_full` (52 ms simulated) was stopped unfinished. On the RTL of `04f5d3f` the three new cases `sync_loss_sweep_full`, `switch_after_loss_full` and `moved_close_repeat_full` pass on `0a8edd9`, and the 39 other cases of `make release` but `sustained_occupancy_full` and `ports_down_dead_link_full` pass bit for bit on `146b425` | `runs/full-nineteenth/record.rst`, `runs/full-twentieth/record.rst` |
 | Sync loss sweep, clock switch over a pending loss, skew buffer read of stale samples (A31-A33) | mended in `04f5d3f`; `sync_loss_sweep`, `switch_after_loss` and `moved_close_repeat` fail before the mend (three packets wrong, a wrong invalid-link mask, the RAM check) and pass after it, and the testbench's sweep check, run in every case, stops `sync_loss_position` and `retraining_link` before it | `runs/full-twentieth/record.rst` |
 | Input rate, output at 10% occupancy, sustained load, deadline | 10.24 Gb/s in, 2.126-2.166 Gb/s out on `f96b14a`; on `b447e5e` `sustained_occupancy_full` loads the ports 79.7-79.9% over its second half at a share of 204/256, with 12 frames sent empty where allowed and no frame later than 285.6 us | `runs/release-run-3/record.rst`, `runs/full-nineteenth/record.rst` |
 | Line coverage, netlist smoke test | 95.2% (4,638 of 4,871 lines) on `7fe0544`, the 45 short cases passing in the coverage build; `zero_pedestals_full` and `pulses_20_sigma_full` whole on the netlist of `04f5d3f` | `runs/full-twentieth/record.rst` |
@@ -172,10 +172,10 @@ the unit's own branch of work before it was merged:
 
 Misses and parts not built:
 
-- Release 1.2 is not closed: `make release` was not run as one run, the 41
-  older full-length cases were not rerun on the RTL of `04f5d3f`
-  (`ports_down_dead_link_full` was stopped unfinished and
-  `reset_tx_owed_full` not run on `b447e5e` either), and seed 2 of
+- Release 1.2 is not closed: `make release` was not run as one run,
+  `sustained_occupancy_full` and `ports_down_dead_link_full` were not rerun
+  on the RTL of `04f5d3f` (the second was stopped unfinished on `b447e5e`,
+  and `reset_tx_owed_full` was not run there either), and seed 2 of
   `04f5d3f` misses `tx_clk` at 120.4 MHz on the dispatcher's TX store fill
   count, a path that met on the three other seeds
   (`runs/full-twentieth/record.rst`).
@@ -207,9 +207,8 @@ Misses and parts not built:
   synchronizers into a domain are not blocked. The strict reset checks judge
   the four crossing FIFOs and the request path only, and not how late an
   unblock comes.
-- CI time: `.ci/run` took 1,118 s on `7fe0544` in a clean clone with an
-  empty HOME and 15 jobs, close to the aim of 20 minutes, and `top-test`
-  alone 1,057 s of it. Under load the long short cases (`baseline_step`, the
+- CI time: `.ci/run` took 1,086 s on `146b425` in a clean clone with an
+  empty HOME and 15 jobs, close to the aim of 20 minutes. Under load the long short cases (`baseline_step`, the
   clock-loss and count-restart cases, `status_clock_loss`) can reach their
   900 s time-out.
 - The floorplan anchors block RAMs, multipliers and the reset copies but
