@@ -208,7 +208,8 @@ Misses and parts not built:
   the four crossing FIFOs and the request path only, and not how late an
   unblock comes.
 - CI time: `.ci/run` took 1,086 s on `146b425` in a clean clone with an
-  empty HOME and 15 jobs, close to the aim of 20 minutes. Under load the long short cases (`baseline_step`, the
+  empty HOME and 15 jobs, close to the aim of 20 minutes, and `top-test`
+  alone 1,031 s of it. Under load the long short cases (`baseline_step`, the
   clock-loss and count-restart cases, `status_clock_loss`) can reach their
   900 s time-out.
 - The floorplan anchors block RAMs, multipliers and the reset copies but
