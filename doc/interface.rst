@@ -179,8 +179,10 @@ Other frames on the wire
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 * An ARP request sent to the broadcast or the port's own MAC address and
-  asking for the port's own IP address is answered. One reply waits at a
-  time, and a request that comes while it waits is ignored.
+  asking for the port's own IP address is answered. One reply is held at a
+  time, until its last byte has left. A request that ends while a reply
+  waits or is on the wire is ignored, and one that ends less than 100 ns
+  before or after that byte may be answered or ignored.
 * An ARP reply goes to the requester's MAC address, with EtherType 0x0806,
   hardware type 1, protocol type 0x0800, sizes 6 and 4, operation 2, the
   port's own MAC and IP address as sender and the requester as target. It is
@@ -957,7 +959,7 @@ Ethernet ports and the stored packet
        reply, the stored packet and the data packets.
      - Ethernet port, data with ARP and register traffic, and top level,
        ``test_injection``
-   * - A second ARP request while a reply waits
+   * - A second ARP request that ends while a reply waits or is on the wire
      - Ignored.
      - Ethernet port, requests dropped or ignored
    * - An ARP reply waits while the port goes down for its own RX reset

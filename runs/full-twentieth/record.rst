@@ -117,3 +117,8 @@ testbench's ASIC latency of 150 ns a link's sweep slot lies 0 or 1 slots
 (modulo 8) below that of the fourth bad frame, while the two good records
 still unread at the loss lie 4 and 5 below it, which is why the case spreads
 the latencies.
+In the 16 losses traced at 150 ns the sweep slot met no unread good record;
+with the latencies spread over 150 to 220 ns it met three, on the links at
+190 to 210 ns. The skew buffer collision appeared only at 210 ns, on one of
+eight ASICs, and in none of 21 runs of repeated-count pairs at 150 ns
+(eight data seeds, heartbeat periods of 20, 24 and 28).

@@ -226,16 +226,10 @@ Misses and parts not built:
 
 Weaknesses found by the work:
 
-- The tag sweep fault of review row A31 shows in packets only where a
-  link's free-running sweep slot meets one of its last two good records
-  still to be read. At the testbench's ASIC latency of 150 ns the sweep
-  slot met none in the 16 losses traced, so `sync_loss_sweep` spreads the
-  ASIC latencies over eight word-clock cycles (150 to 220 ns) and meets
-  three, on the links at 190 to 210 ns. The skew buffer collision of row
-  A33 appeared only at 210 ns, on one of eight ASICs, and in none of 21 runs
-  of such pairs at 150 ns (eight data seeds, periods of 20, 24 and 28).
-  Both cases depend on the testbench's phases. The testbench check of the
-  sweep rule catches the fault at every sync loss in every case.
+- The tag sweep and skew buffer faults of review rows A31 and A33 showed in
+  packets only at some ASIC latencies, so `sync_loss_sweep` and
+  `moved_close_repeat` spread the latencies over eight word-clock cycles,
+  and the testbench checks the sweep rule at every sync loss.
 - A clock switch takes every link out of service `SWITCH_SAMPLES` (7)
   samples before it, so samples received before the switch are dropped
   (review row A30). The 7 rests on a 50 ns estimate of the core
